@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it and recomputing its budgets. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. A covering test named here that is not yet built
+or not yet passing is listed in the known issues of the README.
+
+Findings on the architecture
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Batch N is in pass two when N + 1 ends, so N + 1's table goes out
+       ahead of N's lines. The egress link then fails past its replay limit
+       with part of the table unacknowledged. Failing only N lets N + 1
+       complete later with no table at the host.
+     - critical
+     - An egress failure fails every batch with a frame queued or
+       unacknowledged. Table frames must be acknowledged before completion.
+     - top-level test breaking the egress link during a table; link model
+   * - R2
+     - A reset of tx_clk alone zeroes the line FIFO's read pointer while the
+       core's write pointer stays put. Stale words are read as headers and a
+       Gray counter jumps by several steps.
+     - critical
+     - Every crossing resets both sides through a handshake and each side
+       stays blocked until it has seen the other leave reset. Batch
+       acknowledgements cross as events in a FIFO, not as a Gray counter.
+     - crossing unit test, top-level reset of each domain alone in mid-traffic
+       with an access in the first cycle after the reset
+   * - R3
+     - A 1,024-row batch arrives whole on credit already granted while no
+       batch slot is free, and waits up to 48 ms in the frame buffer, so its
+       table is late.
+     - critical
+     - A begin frame needs a batch credit, granted only while a slot is
+       free.
+     - top-level test queueing short batches behind a long one, measuring
+       each table latency
+   * - R4
+     - The host writes the descriptor of a later batch while an earlier one
+       is still in the frame buffer, so the earlier batch is bound to the
+       wrong descriptor, or to one half old and half new.
+     - critical
+     - Four descriptor slots with valid bits, named by the begin frame and
+       locked while in use.
+     - top-level SPI writes to every slot in flight, begin frame naming an
+       invalid slot
+   * - R5
+     - With two slots, a 1 MiB batch behind a 32 MiB batch holds the second
+       slot for about 48 ms, and alternating batches reach 2.5 Gb/s.
+     - critical
+     - Four batch slots, each with its own staging bank, histogram bank and
+       descriptor.
+     - full-length run of alternating 32 MiB and 1 MiB batches
+   * - R6
+     - A core reset cleared the status registers, so the host saw an idle
+       card and waited for ever.
+     - major
+     - The register file and status history reset only at power-on. A core
+       reset records the lost batches as failed, sets a sticky cause and
+       invalidates every slot.
+     - top-level core reset in mid-traffic followed by a begin frame
+   * - R7
+     - Two fixed row slots reach 65 M rows/s against 71.9 M, and two
+       misaligned 4,096-byte rows overflow 1,024 words.
+     - major
+     - An 8 KiB ring of words a lane, at least four row entries, rows
+       realigned to byte 0 as they enter.
+     - parser unit test and top-level test with full-rate 8-byte rows and
+       back-to-back misaligned 4,096-byte rows to one lane
+   * - R8
+     - Pass one's count update and pass two's offset request for one
+       partition meet in a shared pipeline, and a forward on the partition
+       alone returns the other bank's count.
+     - major
+     - A counting pipeline and an offset pipeline a lane, each on one bank at
+       a time, forwarding on bank and partition.
+     - histogram lane model, lane unit test, top-level test with both passes
+       on one partition in one lane
+   * - R9
+     - At 512 partitions a 256 KiB batch needs 624 us of egress against
+       456 us of ingress.
+     - major
+     - Partial lines carry only their valid words. The smallest batch that
+       sustains 4.6 Gb/s at 512 partitions is derived and listed as a known
+       limit, because the requirements name no smallest batch.
+     - full-length run at that batch size
+   * - R10
+     - Four parallel key products a lane need 200 MULT18 for 32-byte keys
+       against 156 on the device.
+     - major
+     - One word-serial product unit a lane, 32 MULT18 now and after the
+       string-key change.
+     - out-of-context timing of the lane, test of back-to-back minimum-length
+       rows for a 16-byte key
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - 8-byte rows at P = 512 with every lane share 64-byte aligned fill all
+       2,048 lines in step. A slot cannot be rewritten until its line leaves,
+       so pass two stalls while egress drains and then egress idles, about
+       57 M rows/s against 72 M.
+     - major
+     - Each combiner lane has a queue of completed lines, so a slot is free
+       as soon as its line completes. The queue depth is derived in the
+       specification.
+     - combiner unit test and full-length run of the line-burst case
+   * - S2
+     - A begin frame names a valid slot that an earlier batch still uses.
+       The new batch counts into the old batch's running offsets, and the
+       old batch completes with misplaced rows.
+     - critical
+     - A begin frame that names a busy slot fails its own batch and leaves
+       the slot, its staging buffer and its histogram bank untouched.
+     - top-level test with a begin frame naming a busy slot
+   * - S3
+     - The begin frame of N + 1 is corrupted while N's last frames are still
+       in the frame buffer. A flag that crosses by synchronizer fails N,
+       which was intact, and N + 1 is never reported.
+     - critical
+     - The error travels through the frame buffer as an in-order marker
+       that names the batch it hit. Between batches it names, and consumes,
+       the next batch number.
+     - ingress unit test and top-level test with an error between batches
+   * - S4
+     - Four one-row batches at P = 512 end within 1 us. Four 13 us tables
+       finish about 58 us after the last row.
+     - major
+     - Table entries are 10 bytes (a table of 512 partitions is 16 frames of
+       67 link words, 7.1 us), and the batch limit lets at most two batches
+       have begun without their table sent.
+     - top-level test of back-to-back short batches with the table latency
+       of each
+   * - S5
+     - A staging bit error sends a row to another partition, and the last
+       lane share of the output overruns its region into a completed batch's
+       memory.
+     - critical
+     - Every lane share carries its end offset, a row that would pass it is
+       dropped and fails the batch, and a clear sweep after pass two checks
+       every running offset against its end.
+     - histogram lane unit test of overflow, top-level staging corruption
+       test
+   * - S6
+     - An 8-byte write header pads every full write to 16 link words of 40
+       bits, leaving 4.2% of egress for partial lines, tables, statuses and
+       replay.
+     - major
+     - The full-write header is 7 bytes, so a full write is exactly 15 link
+       words.
+     - egress unit test, rates and budgets

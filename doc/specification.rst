@@ -1,0 +1,640 @@
+Row-partitioning card specification
+====================================
+
+Design
+------
+
+The card hash-partitions batches of length-prefixed rows in two passes on an
+LFE5U-85F-8BG756. Pass one receives a batch on the ingress link, counts every
+row into its lane's histogram and stages the batch in SDRAM. At the end of the
+batch the exclusive scan turns the four lanes' histograms into region offsets,
+publishes them on the egress link as the batch table and loads each lane's
+start offsets. Pass two reads the staged batch back, parses and hashes every
+row again and appends it at its lane's running offset for its partition
+through a write combiner, which emits addressed 64-byte writes on the egress
+link. Pass two of one batch runs while pass one takes the next.
+
+The card holds up to four batches between their begin frame and their
+completion. Each batch occupies one batch slot, which is at once a descriptor
+slot, a staging buffer in its own SDRAM bank and a histogram bank in every
+lane. The begin frame names the slot.
+
+Rows are dealt to lanes by their index in the batch: row i goes to lane
+i mod 4 in both passes. Within a partition the output holds lane 0's rows in
+batch order, then those of lanes 1, 2 and 3. The reference model produces
+exactly this order.
+
+Formats
+-------
+
+Rows and batches
+~~~~~~~~~~~~~~~~
+
+A batch is a byte stream of rows with no padding, at most 32 MiB (2^25 bytes).
+Every row begins with a 16-bit little-endian length that counts the whole row,
+length field included, from 8 to 4,096 bytes. A batch therefore holds at most
+2^22 rows, so a row count needs 23 bits and a byte count or offset 26 bits.
+An empty batch (no rows) is legal and completes with an all-zero table.
+
+Descriptor
+~~~~~~~~~~
+
+A descriptor holds one to four key columns, a partition count P from 1 to 512
+and a region base. A key column is a byte offset from the row start and a
+width. The rules below are checked when the host sets the slot's valid bit,
+and a descriptor that breaks one is refused (see the interface manual).
+
+* Every width is at least 1 and the widths add up to K, at most 16 bytes.
+* Every offset is at least 2, so no column covers the length field.
+* Every column ends inside a 4,096-byte row (offset + width <= 4,096).
+* The region base is given in 64-byte lines (32 bits), so it is 64-byte
+  aligned and the host can place output anywhere in a 256 GiB space.
+
+Key, hash and partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The key is the columns' bytes in descriptor order, zero-padded to 16 bytes,
+read as four little-endian 32-bit words w0 to w3. The hash is
+
+   h = (w0 M0 + w1 M1 + w2 M2 + w3 M3) mod 2^32
+
+with M0 = 0x9E3779B1, M1 = 0x85EBCA77, M2 = 0xC2B2AE3D and M3 = 0x27D4EB2F.
+All four are odd, so each word's product is a bijection of that word. The
+partition is p = (h[31:14] P) >> 18, which lies in 0 to P - 1 for every P
+from 1 to 512 and uses the high bits of h, where the products mix best.
+
+A row that ends before one of its key columns (offset + width greater than
+the row length) is malformed and fails its batch, because the card and the
+host must never hash different bytes.
+
+Table
+~~~~~
+
+For each partition p below P the card publishes rows[p], bytes[p] and
+offset[p], the sum of bytes[q] over q < p. The region of p is
+[offset[p], offset[p] + bytes[p]) bytes from the region base, so the regions
+tile [0, L) for a batch of L bytes. Lane l's share of partition p starts at
+start[l][p], which is offset[p] plus the bytes of the rows of lanes below l in
+p. The lane starts are internal and are not published.
+
+Output writes
+~~~~~~~~~~~~~
+
+Output byte b of a batch lands at host address 64 base + b. The card writes
+64-byte lines. A line that lies wholly inside one lane's share of one
+partition is sent as a full write. Every other line is sent as one partial
+write for each lane share that covers part of it. A partial write carries a
+contiguous byte range [first, last] of the line, and only the 8-byte words
+from first / 8 to last / 8, because a lane share is contiguous. A line of host
+memory can therefore receive several partial writes. The order of writes on
+the link is free. The set of writes is fixed by the table and the reference
+model produces it exactly.
+
+Core streams
+------------
+
+Inside the core a batch moves as 64-bit words, one a clock at 90 MHz, with
+byte 0 in bits 7:0. Every stream uses valid and ready, and a word moves on a
+clock where both are high.
+
+Batch stream
+~~~~~~~~~~~~
+
+The ingress frame buffer delivers a batch stream to the batch manager.
+
+========  =====  ==========================================================
+Signal    Width  Meaning
+========  =====  ==========================================================
+kind      2      0 data, 1 begin, 2 end, 3 link error
+data      64     data: batch bytes. begin: slot in bits 1:0, batch number in
+                 bits 31:16. end: declared byte length in bits 25:0 (bit 26
+                 set means the length is 2^25 or more). link error: batch
+                 number of the batch that was hit in bits 31:16, bit 8 set
+                 when that batch was open, cause in bits 3:0.
+count    4      data: valid bytes, 1 to 8 (bytes 0 to count - 1). Every data
+                 word of a batch holds 8 bytes except its last.
+========  =====  ==========================================================
+
+Row streams
+~~~~~~~~~~~
+
+The pass-one and pass-two parsers take a batch as data words with first and
+last flags: in_data, in_count (1 to 8), in_first on the first word of the
+batch and in_last on its last word. An empty batch is one word with both
+flags and a count of 0. The staging reader produces the same stream for pass
+two.
+
+A pass-two lane passes each row to its combiner lane as words realigned to
+byte 0 of the row (word k holds row bytes 8k to 8k + 7), with row_first and
+row_last. The first word carries the partition, the row length and the
+offset at which the row lands. A row whose offset request reports an
+overflow is dropped and fails its batch.
+
+Line stream
+~~~~~~~~~~~
+
+Combiner lanes emit lines as a header word followed by data words. The
+combiner merge joins the four lanes and the batch manager's end markers,
+frame by frame, into the one line stream that crosses to the egress link.
+
+===========  =============================================================
+Header bits  Meaning
+===========  =============================================================
+63:60        kind: 1 full line, 2 partial line, 3 batch end
+59:58        batch slot
+57:52        partial: first byte
+51:46        partial: last byte
+31:0         full and partial: line address (region base + offset / 64).
+             batch end: batch number in bits 15:0
+===========  =============================================================
+
+A full line is followed by 8 words. A partial line is followed by the words
+first / 8 to last / 8. A batch end has no data words.
+
+Message stream
+~~~~~~~~~~~~~~
+
+The scan's table frames and the batch manager's status frames cross to the
+egress link on a separate message stream, which the egress link serves ahead
+of lines. A message is a header word followed by its payload words.
+
+===========  =============================================================
+Header bits  Meaning
+===========  =============================================================
+63:56        egress frame type (table or status)
+55:48        payload bytes that follow the sequence number, n
+47:46        batch slot
+===========  =============================================================
+
+The header is followed by (n + 7) / 8 words holding the payload bytes in
+order, byte 0 in bits 7:0.
+
+Histogram lane
+--------------
+
+A histogram lane has four banks of 512 entries, one bank for each batch slot.
+An entry is 52 bits and has two meanings in turn.
+
+=========  ================  ===============================================
+Phase      Bits              Content
+=========  ================  ===============================================
+counting   22:0, 48:23       rows, bytes of the lane's rows in the partition
+offsets    25:0, 51:26       running offset, end offset of the lane's share
+=========  ================  ===============================================
+
+Pass one adds one row and its length to the entry of the row's partition.
+The scan reads the counts of all four lanes and overwrites each entry with
+the lane's start as running offset and start + bytes as end offset. Pass two reads the running
+offset of the row's partition, returns it with the row and adds the row's
+length. A request whose running offset plus length would pass the end
+offset returns an overflow instead and leaves the entry unchanged, which
+bounds every write of a batch to its lane share even when the staged data
+is damaged. After pass two the clear sweep checks that every running offset
+equals its end offset, which proves that the published counts equal what
+was written, and zeroes the bank.
+
+A lane has a counting pipeline and an offset pipeline. Each accepts an update
+every clock to any partition and forwards every update in flight to the same
+bank and partition, so a run of rows to one partition never stalls. A bank is
+used by at most one of the counting pipeline, the offset pipeline and the scan
+port at a time, and the batch manager hands a bank from one to the next only
+after the previous user's pipeline has drained.
+
+Exclusive scan
+--------------
+
+The scan unit reads partition p of the batch's bank in all four lanes, one
+partition a clock, for p from 0 to P - 1. It adds the four lanes' counts,
+keeps the running region offset, writes each lane's (start, end) pair back,
+and packs the partition's table entry. Table entries leave as table frames of
+up to 32 entries on the message stream. The clear sweep uses the same port.
+
+A table entry is 10 bytes, an 80-bit little-endian integer with rows in bits
+22:0, bytes in bits 48:23 and the region offset in bits 74:49. Bits 79:75 are
+zero.
+
+Write combiner
+--------------
+
+A combiner lane keeps one partial line for each of the 512 partitions. A row
+is rotated to its offset within the line and written into its partition's
+line word by word. A line that fills leaves through a queue of completed
+lines, so its slot can be written again at once. At the end of pass two the
+flush emits every partial line as a partial write and clears the slots.
+
+Batch slots and life cycle
+--------------------------
+
+========================  =================================================
+State                     Leaves when
+========================  =================================================
+free                      a begin frame names the slot
+pass one                  the end frame is checked and the last count
+                          update has drained
+scan                      the table has been queued
+waiting for pass two      the previous batch's pass two has finished
+pass two                  the last row has passed its combiner
+flush and check           the flush and the clear sweep have finished and
+                          the batch end has been queued
+acknowledge               the egress link reports every frame of the batch
+                          acknowledged, after which the completion status
+                          is queued
+========================  =================================================
+
+A batch that fails in any state stops, has its failure status queued, and has
+its bank cleared before its slot becomes free. The slot's descriptor stays
+valid after the batch ends.
+
+Ingress link
+------------
+
+Physical layer
+~~~~~~~~~~~~~~
+
+The ingress link has eight data pairs and a forwarded clock pair at 2.5 V
+LVDS in bank 7. Each pair carries 600 Mb/s on both edges of a 300 MHz
+forwarded clock. The clock enters on a PCLK pin and drives ECLKSYNCB
+straight to the edge clock (rx_eclk, 300 MHz), and CLKDIVF divides it to
+rx_clk (150 MHz). The ingress clock goes through no PLL, because a PLL's
+relock time would be charged to the retrain. Each data pair passes a DELAYF
+and an IDDRX2F, which delivers four bits a lane every rx_clk with Q0 the
+earliest. Bit alignment (the DELAYF setting), word alignment (a bit slip of 0
+to 3 in fabric) and lane deskew (0 to 3 rx_clk words a lane) are trained.
+
+After training, lane j's four bits of one rx_clk form bits 4j + 3 to 4j of a
+32-bit link word, the earliest bit in bit 4j. The link therefore carries one
+32-bit word a clock, 4.8 Gb/s raw.
+
+Training
+~~~~~~~~
+
+While training, the sender repeats four link words without pause.
+
+=======  ==============  =========================================
+Word     Value           Each lane sends, earliest bit first
+=======  ==============  =========================================
+TW0      0x00000000      0000
+TW1      0xFFFFFFFF      1111
+TW2      0x33333333      1100
+TW3      0x55555555      1010
+=======  ==============  =========================================
+
+Every lane thus repeats the 16-bit sequence 0000 1111 1100 1010, whose 16
+rotations all differ, so a lane that has found the run of four zeros followed
+by six ones knows both its bit slip and its word phase. Lane skew up to one
+and a half words (six bit times) is removed unambiguously, which covers the
+board's matched pairs with a wide margin.
+
+The receiver trains each lane in turn of its own: it steps the DELAYF through
+its taps, marks the taps at which the received sequence is stable for a dwell
+of 256 rx_clk cycles, and sets the tap in the middle of the longest stable
+run. It then finds the bit slip and word phase, aligns the lanes, and checks
+64 periods of the sequence on all lanes at once before it reports training
+done.
+
+Retrain sequence
+~~~~~~~~~~~~~~~~
+
+1. The card detects an error, loses the clock or alignment, or the host asks
+   for a retrain through the control register.
+2. The card discards any partial frame, writes a link error marker into the
+   frame buffer behind the last good frame, and sends training requests on
+   the ingress status pair.
+3. The sender stops at the next word, abandons the batch it was sending and
+   sends training words.
+4. The card trains and sends training done with the next batch number.
+5. The sender sends idle words. The card leaves training on the first idle
+   word, restarts its frame credit count from zero, and the sender sends
+   frames again against new credits.
+
+The retrain is bounded in the rates and budgets section. A retrain that has
+not finished within 1 ms starts again, and the retrain counter counts every
+start.
+
+Framing
+~~~~~~~
+
+Between frames the sender sends the idle word 0xB4B4B4B4. A frame is a header
+word, its payload words and a CRC word. Any other word where a header or idle
+word is due is a framing error.
+
+==========  ================================================================
+Header      Meaning
+==========  ================================================================
+31:24       0xFB
+23:20       type: 1 begin, 2 data, 3 end
+19:10       zero
+9:0         payload bytes minus 1
+==========  ================================================================
+
+The payload follows with byte 0 in bits 7:0 of the first payload word, and
+the last word is padded with zeros. Begin and end frames carry 8 payload
+bytes. A begin frame carries the slot in bits 1:0 of byte 0 and the batch
+number in bytes 2 and 3 (little-endian). An end frame carries the batch's
+byte length in bytes 0 to 3. A data frame carries 1 to 512 bytes, and every
+data frame of a batch except its last carries a multiple of 8 bytes. The CRC
+word is the CRC-32 of the Ethernet polynomial (reflected, initial value all
+ones, final inversion, as computed by zlib) over the header bytes and the
+padded payload bytes in link order, each word little-endian. A frame with a
+bad CRC, a header with a nonzero reserved field, an unknown type, a payload
+over 512 bytes, a begin or end frame of the wrong size, or a data frame that
+follows a short one in the same batch is a framing error.
+
+Frame buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame buffer is a store-and-forward asynchronous FIFO from rx_clk to
+core_clk of 1,536 entries, each a 64-bit word with its kind and byte count,
+so it holds 12 KiB of payload. A frame is written at a tentative pointer and
+committed only when its CRC checks, so the core never sees a bad frame. A
+frame that fails is rolled back and replaced by a link error marker.
+
+A frame credit allows one frame of any type. A full data frame takes 64
+entries, so the buffer holds 24 frames and the card grants 24 frame credits.
+The card sends a frame credit limit F, the number of frames received since
+the last training plus the free frame places, counted mod 2^16. The sender
+may send a frame while the number of frames it has sent since training is
+below F. F never decreases between trainings, so a lost or late message only
+delays credit.
+
+A batch credit allows one begin frame. Batch numbers are 16 bits. The sender
+numbers its begin frames consecutively from the next batch number given in
+training done. The card sends a batch limit G, and the sender may send the
+begin frame of batch n only while n is below G (mod 2^16). The card raises G
+when a batch slot becomes free, but holds it so that at most two batches
+have begun and have no table sent (or failure status queued). This bounds the
+table latency of back-to-back short batches (see rates and budgets).
+
+Link error marker
+~~~~~~~~~~~~~~~~~
+
+The write side of the frame buffer sees the frames in order and knows
+whether a batch is open. When an error hits an open batch, the marker names
+that batch. When it hits between batches, the marker names the next batch
+number, which is then consumed: training done reports the number after it.
+The marker travels in order through the frame buffer, so the core fails
+exactly the batch that the error hit and never one whose frames were all
+good. A batch number that the sender had not used yet may therefore be
+reported failed after an error on an idle link, and the host ignores it.
+
+Loss of clock and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core watches a toggle flop on rx_clk through a synchronizer and declares
+the ingress clock lost after 64 core_clk cycles (0.71 us) without a change.
+The rx_clk logic itself cannot act without its clock, so the marker is
+written and training starts when the clock returns. Alignment is lost at any
+framing error and at any training word outside training.
+
+Egress link
+-----------
+
+Physical layer
+~~~~~~~~~~~~~~
+
+The egress link has ten data pairs and a forwarded clock pair at 2.5 V LVDS
+on A/B pairs of bank 2. A PLL next to bank 2 makes tx_eclk (300 MHz), which
+drives ECLKSYNCB and the ODDRX2F of every pair, and CLKDIVF divides it to
+tx_clk (150 MHz). The forwarded clock is an ODDRX2F driven with 0101, so it
+is edge-aligned with the data, and the host's receiver trains its own delays.
+Lane j sends bits 4j to 4j + 3 of each 40-bit link word, bit 4j first, so the
+link carries 6.0 Gb/s raw. Training uses the same four words as the ingress
+link, widened to 40 bits.
+
+Frames
+~~~~~~
+
+Egress frames are byte strings. A frame starts at a link word boundary,
+byte k of the frame goes in bits 8(k mod 5) + 7 to 8(k mod 5) of word k / 5,
+and after the CRC the frame is padded with zeros to the word boundary.
+Between frames the card sends the idle word 0xB4B4B4B4B4. Every frame
+carries a 16-bit sequence number, consecutive over all frame types, and ends
+with the CRC-32 of all its bytes (as on the ingress link), little-endian.
+
+======  =============  =================================================  =========
+Type    Frame          Header bytes after type and sequence number        Payload
+======  =============  =================================================  =========
+0xF1    full write     line address (4)                                   64 bytes
+0xF2    partial write  line address (4), first byte (1), last byte (1)    words
+                                                                          first / 8
+                                                                          to
+                                                                          last / 8
+0xF3    table          batch number (2), first partition (2), entries    entries of
+                       (1)                                                10 bytes
+0xF4    status         batch number (2), status (1), cause (1), slot (1)  none
+======  =============  =================================================  =========
+
+A full write is 75 bytes, exactly 15 link words. The architecture gave the
+write an 8-byte header, which would pad every full write to 16 words. The
+7-byte header keeps 10.1% more capacity for lines (see rates and budgets). A
+table frame holds up to 32 entries, so a table of 512 partitions is 16
+frames. A status frame reports status 1 (complete) or 2 (failed) with the
+cause code of the interface manual.
+
+Acknowledgement and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame is kept in the 16 KiB replay buffer until it is acknowledged, and
+a frame is sent only when it fits there. The host's receiver returns on the
+egress status pair ACK s, which acknowledges every frame up to s, and NAK s,
+which acknowledges every frame before s and asks for a replay from s. The
+receiver sends NAK on a bad CRC, an unknown type or a sequence number above
+the one it expects, and then hunts for a resync burst. It discards a frame
+with a sequence number below the one it expects and acknowledges again.
+
+On a NAK the card finishes the frame in progress, sends a resync burst (two
+periods of the training words and the start word 0xC3C3C3C3C3) and replays
+from s. The card also replays from the oldest unacknowledged frame when no
+acknowledgement has advanced for 50 us while frames are outstanding. Eight
+replays without an advance are a link failure. The card then retrains:
+it sends training words until the receiver reports its link up, then a
+resync burst, then replays. A retrain that fails to finish within 1 ms is an
+egress failure. The card then discards the replay buffer, reports the failure
+to the core, which fails every batch with a frame queued or unacknowledged,
+and keeps on retraining. Lines of a failed batch that are still queued may
+reach the host after its failure status, and the host treats a failed
+batch's region as undefined.
+
+Priority and completion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At every frame boundary the card sends a message (table or status) ahead of
+any line. A batch's table is queued before its pass two starts, so every
+table frame of a batch is sent before its lines. When a batch end marker
+reaches the egress link, the card notes the sequence number of the last frame
+sent. When the acknowledgements pass it, the egress link reports the slot to
+the core, which frees the slot and only then queues the completion status.
+The host therefore never sees a completion before every frame of the batch,
+its table included, is acknowledged, and never sees a slot as free before the
+card does.
+
+Status pairs
+------------
+
+Each status pair is an asynchronous serial line at 15 Mb/s, idle high, with
+bytes framed as a start bit, eight data bits (least significant first) and a
+stop bit. A message is five bytes: 0xA5, type, argument low byte, argument
+high byte and a CRC-8 (polynomial x^8 + x^2 + x + 1, initial value zero) over
+the type and argument bytes. A message takes 50 bit times, 3.3 us. A
+receiver discards a message with a bad CRC or an unknown type. The ingress
+status transmitter runs on core_clk at exactly six clocks a bit. The egress
+status receiver samples on tx_clk, ten times a bit, and resynchronizes on
+every start bit, so it tolerates a rate error of 2%.
+
+=====  ==========  ==============  ============================================
+Type   Pair        Name            Argument
+=====  ==========  ==============  ============================================
+0x01   ingress     frame credit    frame credit limit F
+0x02   ingress     batch credit    batch limit G
+0x03   ingress     train request   zero
+0x04   ingress     train done      next batch number
+0x11   egress      ACK             sequence number
+0x12   egress      NAK             sequence number
+0x13   egress      link state      0 receiver not aligned (retrain), 1 link up
+=====  ==========  ==============  ============================================
+
+Outside training the ingress status transmitter alternates frame credit and
+batch credit messages. While training it sends train request, and from the
+end of training until the first idle word it sends train done.
+
+SDRAM staging
+-------------
+
+Each of the four channels has a 16M x 32 SDR SDRAM of four banks, 8,192 rows
+and 512 columns, so one row is 2 KiB and one bank 16 MiB. The board ties DQM
+low and CKE high, so every write is a whole BL8 burst of 32 bytes and a write
+after a read waits for the read burst to end. The controllers run at 125 MHz
+with CAS latency 3.
+
+Staging deals the batch in 32-byte bursts round-robin across the channels.
+Burst k of the batch in slot s goes to channel k mod 4, bank s, row
+(k / 4) / 64 and column 8 ((k / 4) mod 64). A 32 MiB batch takes 8 MiB of
+each channel, half of one bank. The write stream of pass one and the read
+stream of pass two are in different slots and so in different banks, and each
+keeps its own row open. The final burst of a batch is padded and the padding
+is never read as data, because pass two knows the byte length.
+
+The staging writer keeps a CRC-32 of the batch as it was received. Pass two
+computes the same CRC over what it reads and compares both it and the row
+and byte counts with pass one. Any difference fails the batch.
+
+Errors
+------
+
+===========================================  ===============================================
+Event                                        Effect
+===========================================  ===============================================
+Ingress framing or CRC error, lost clock     the batch named by the link error marker fails;
+or alignment                                 the link retrains; pass two goes on
+Row length out of range, a key column        the pass-one batch fails; the rest of its
+beyond the row, a truncated last row,        frames are discarded
+batch over 32 MiB, end length mismatch
+Begin frame naming an invalid slot, a slot   the new batch fails; the slot in use, its
+in use, or a batch number other than the     staging buffer and its histogram bank are left
+next                                         untouched
+Staging CRC, row or byte count mismatch in   the pass-two batch fails
+pass two
+Offset overflow in pass two                  the row is dropped and the pass-two batch fails
+Running offset not equal to end offset       the batch fails
+after pass two
+Egress frame error                           replay, the batch is unaffected
+Egress replay limit followed by a failed     every batch with a frame queued or
+retrain                                      unacknowledged fails
+Reset of the rx, tx or SDRAM domain alone    every batch that uses the domain fails
+Reset of the core domain                     every batch in flight fails, every descriptor
+                                             slot becomes invalid, and a sticky reset cause
+                                             is set
+===========================================  ===============================================
+
+A failed batch is reported in the status history and by the interrupt, and by
+a status frame on the egress link where the link still works. A batch is
+never marked complete after any of these events.
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+===============  =========  ==================================  ===========================
+Clock            Frequency  Source                              Logic
+===============  =========  ==================================  ===========================
+ref_clk          100 MHz    oscillator on a PCLK pin of bank 6  PLL references only
+core_clk         90 MHz     PLL (VCO 720 MHz)                   parsers, histograms, scan,
+                                                                combiners, staging ports,
+                                                                batch manager, SPI,
+                                                                ingress status transmitter
+sdram_clk        125 MHz    PLL (VCO 625 MHz), and a phase-     four SDRAM controllers
+                            shifted output for read capture
+tx_eclk, tx_clk  300, 150   PLL (VCO 600 MHz), ECLKSYNCB,       egress link
+                 MHz        CLKDIVF
+rx_eclk, rx_clk  300, 150   forwarded ingress clock,            ingress link up to the frame
+                 MHz        ECLKSYNCB, CLKDIVF                  buffer's write side
+===============  =========  ==================================  ===========================
+
+No VCO between 400 and 800 MHz divides to both 90 and 125 MHz, so the card
+uses three of the four PLLs. Every gearbox port on a divided clock is driven
+by that divided clock.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously. At power-on every domain is held until its PLL has locked.
+The board reset pin resets every domain except the register file and the
+status history, which only power-on clears. The control register can reset
+each domain alone.
+
+A reset of either side of a crossing resets both sides of that crossing
+through a request and acknowledge handshake, and each side stays blocked
+until it has seen the other leave reset. While one side is in reset the other
+side sees a full or empty FIFO and accepts no transfer. No port accepts a
+transfer while the logic behind it is in reset, and the first transfer after
+a reset ends is accepted normally.
+
+=======  ================================================================
+Domain   What a reset of this domain alone does
+=======  ================================================================
+rx       The frame buffer empties on both sides. The open pass-one batch
+         fails, and the sender treats every batch numbered from the next
+         batch number on that it had begun as failed. The link retrains.
+tx       The line and message FIFOs and the replay buffer empty. Every
+         batch with a frame queued or unacknowledged fails. The link
+         retrains.
+sdram    The staging FIFOs empty and the staged data is lost. Every batch
+         in pass one, waiting for pass two or in pass two fails. The
+         controllers initialize the SDRAM again.
+core     Every batch in flight fails and is recorded as failed in the
+         status history, every descriptor slot becomes invalid, the sticky
+         reset cause is set, the batch number restarts at zero, every
+         crossing resets, and both links retrain.
+=======  ================================================================
+
+Crossings
+~~~~~~~~~
+
+==========  ==========  =====================================  =================================
+From        To          Content                                Method
+==========  ==========  =====================================  =================================
+rx_clk      core_clk    frames and link error markers          store-and-forward asynchronous
+                                                               FIFO, Gray pointers (frame buffer)
+rx_clk      core_clk    link state, training state, clock      two-flop synchronizers, toggle
+                        activity                               watch
+core_clk    rx_clk      retrain request, next batch number     level synchronizer with
+                                                               handshake, value held stable
+core_clk    sdram_clk   staging writes, read requests          asynchronous FIFO a channel
+sdram_clk   core_clk    pass-two read data                     asynchronous FIFO a channel
+core_clk    tx_clk      lines, messages                        two asynchronous FIFOs, messages
+                                                               served first
+tx_clk      core_clk    slot acknowledged, egress failure,     asynchronous FIFO of events,
+                        link state                             synchronizers
+pins        core_clk    SPI, reset                             two-flop synchronizers,
+                                                               oversampled
+pin         tx_clk      egress status pair                     two-flop synchronizer, ten
+                                                               samples a bit
+==========  ==========  =====================================  =================================
+
+The architecture returned the acknowledged sequence number to the core as a
+Gray-coded counter. The core needs only to know when a whole batch is
+acknowledged and when the link has failed, and these events must stay in
+order, so they cross in one small FIFO instead.

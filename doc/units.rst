@@ -1,0 +1,273 @@
+Unit interfaces
+===============
+
+This chapter fixes the ports between the units of the card. The formats of
+the streams are in the specification (core streams). Every stream moves a
+word on a clock where valid and ready are both high, and every reset input is
+active high, asserted asynchronously and released synchronously to the clock
+of its domain. Vectors for the four lanes are packed with lane 0 in the low
+bits.
+
+Clock-domain crossing library
+-----------------------------
+
+``cdc_fifo`` is the asynchronous FIFO used at every crossing except the frame
+buffer. It carries the reset handshake: a reset of either side empties both
+sides, and each side stays blocked (write_ready low, read_valid low) until
+both sides have left reset and seen each other do so.
+
+==============  ===  =====================  ===================================
+Port            Dir  Width                  Meaning
+==============  ===  =====================  ===================================
+write_clk       in   1
+write_rst       in   1                      reset of the write domain
+write_valid     in   1
+write_ready     out  1
+write_data      in   WIDTH
+write_level     out  DEPTH_LOG2 + 1         entries in use, as seen by the
+                                            writer (may overstate)
+read_clk        in   1
+read_rst        in   1                      reset of the read domain
+read_valid      out  1
+read_ready      in   1
+read_data       out  WIDTH                  first-word fall-through
+read_level      out  DEPTH_LOG2 + 1         entries in use, as seen by the
+                                            reader (may understate)
+==============  ===  =====================  ===================================
+
+Parameters: WIDTH, DEPTH_LOG2. ``cdc_sync`` (parameter WIDTH, ports clk,
+rst, d, q) is a two-flop synchronizer for levels and Gray codes.
+``cdc_pulse`` (ports source_clk, source_rst, source_pulse, dest_clk,
+dest_rst, dest_pulse) carries single pulses by a toggle.
+
+Histogram lane (hst_lane)
+-------------------------
+
+=====================  ===  =====  ================================================
+Port                   Dir  Width  Meaning
+=====================  ===  =====  ================================================
+clk, rst               in   1      core_clk and its reset
+count_valid            in   1      add one row to an entry
+count_bank             in   2
+count_partition        in   9
+count_length           in   13     row length, 8 to 4,096
+offset_valid           in   1      request the running offset of an entry
+offset_bank            in   2
+offset_partition       in   9
+offset_length          in   13
+offset_done            out  1      result, OFFSET_LATENCY clocks after the
+                                   request, in request order
+offset_value           out  26     running offset before this row
+offset_overflow        out  1      running offset + length would pass the end
+                                   offset; the entry was not changed
+scan_read              in   1
+scan_read_bank         in   2
+scan_read_partition    in   9
+scan_read_data         out  52     entry, SCAN_LATENCY clocks after scan_read
+scan_write             in   1
+scan_write_bank        in   2
+scan_write_partition   in   9
+scan_write_data        in   52
+=====================  ===  =====  ================================================
+
+Both latencies are localparams of the module, published in this chapter once
+the lane is timed. The batch manager leaves DRAIN clocks between the last
+update of one user of a bank and the first of the next.
+
+Parsers
+-------
+
+``prs_pass1`` takes the pass-one row stream and drives the four lanes'
+counting pipelines. ``prs_pass2`` takes the staged row stream, holds each row
+in its lane's ring until its partition is known, asks the offset pipeline for
+its offset, and passes the row to the lane's combiner.
+
+Common ports of both:
+
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Meaning
+===================  ===  =====  ===============================================
+clk, rst             in   1
+key_columns          in   3      1 to 4, stable from in_first to done
+key_offset           in   48     four 12-bit column offsets, column 0 low
+key_width            in   20     four 5-bit column widths
+partitions           in   10     P, 1 to 512
+in_valid, in_ready   in,  1
+                     out
+in_data              in   64
+in_count             in   4      valid bytes of the word, 0 only for an empty
+                                 batch
+in_first, in_last    in   1      first and last word of the batch
+done                 out  1      pulse, after in_last, once every row has left
+                                 the unit (pass one: its count update issued)
+error                out  4      sticky until in_first: 0 row length out of
+                                 range, 1 key column beyond the row, 2 last row
+                                 truncated, 3 (pass two only) offset overflow
+row_count            out  23     rows seen in the batch
+byte_count           out  26     bytes seen in the batch
+===================  ===  =====  ===============================================
+
+``prs_pass1`` adds count_valid (4), count_partition (36) and count_length
+(52), one update a lane at most every clock, with no back pressure.
+
+``prs_pass2`` adds, for the four lanes, offset_valid (4), offset_partition
+(36), offset_length (52), offset_done (4), offset_value (104),
+offset_overflow (4), and the row streams row_valid (4), row_ready (4),
+row_data (256), row_first (4), row_last (4), row_partition (36),
+row_length (52) and row_offset (104), where partition, length and offset are
+valid with row_first.
+
+Combiner
+--------
+
+``cmb_lane``:
+
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Meaning
+===================  ===  =====  ===============================================
+clk, rst             in   1
+region_base          in   32     line address of byte 0 of the region
+slot                 in   2      batch slot, copied into line headers
+row_valid/ready      in,  1
+                     out
+row_data             in   64     realigned row word
+row_first, row_last  in   1
+row_partition        in   9      with row_first
+row_length           in   13     with row_first
+row_offset           in   26     with row_first
+flush_start          in   1      pulse after the batch's last row has been
+                                 accepted
+flush_done           out  1      pulse when every partial line has left and
+                                 every slot is clear
+line_valid/ready     out, 1
+                     in
+line_data            out  64     line stream (header word, data words)
+line_first           out  1      header word
+line_last            out  1      last word of the line
+===================  ===  =====  ===============================================
+
+``cmb_merge`` joins four lane line streams and an end-marker input
+(end_valid, end_ready, end_slot, end_batch) into one line stream, a whole
+line at a time, round-robin. An end marker is taken only when the four
+lanes have no line in flight in the merge.
+
+Scan (scn_unit)
+---------------
+
+=======================  ===  =====  ==============================================
+Port                     Dir  Width  Meaning
+=======================  ===  =====  ==============================================
+clk, rst                 in   1
+scan_start               in   1      pulse: scan bank scan_bank for P partitions
+clear_start              in   1      pulse: check and clear bank scan_bank
+scan_bank                in   2
+partitions               in   10
+batch_number             in   16     for the table frames
+slot                     in   2
+busy                     out  1
+done                     out  1      pulse at the end of a scan or clear
+check_failed             out  1      with done after a clear: some running offset
+                                     differed from its end offset
+total_bytes              out  26     with done after a scan
+hst_read ...             out         scan_read, scan_read_bank and
+                                     scan_read_partition for the four lanes
+                                     (shared bank and partition)
+hst_read_data            in   208    four lanes' scan_read_data
+hst_write ...            out         scan_write (4), scan_write_bank,
+                                     scan_write_partition, scan_write_data (208)
+message_valid/ready      out, 1      table frames on the message stream
+                         in
+message_data             out  64
+message_last             out  1
+=======================  ===  =====  ==============================================
+
+Staging (sdr_stage)
+-------------------
+
+=========================  ===  =====  ==========================================
+Port                       Dir  Width  Meaning
+=========================  ===  =====  ==========================================
+core_clk, core_rst         in   1
+sdram_clk, sdram_rst       in   1
+sdram_capture_clk          in   1      phase-shifted sdram_clk for read capture
+write_valid/ready          in,  1      batch bytes, 8 a word
+                           out
+write_data                 in   64
+write_slot                 in   2      stable through a batch
+write_first, write_last    in   1      write_last flushes the padded last burst
+write_idle                 out  1      every write of the batch is in SDRAM
+read_start                 in   1      pulse
+read_slot                  in   2
+read_length                in   26     bytes
+read_valid/ready           out, 1
+                           in
+read_data                  out  64     staged words in order
+read_last                  out  1      last word of the batch
+sdramN_*                   pins        per channel N: clk, cs_n, ras_n, cas_n,
+                                       we_n, ba, a, dq (inout in the top;
+                                       the unit exposes dq_out, dq_oe, dq_in)
+=========================  ===  =====  ==========================================
+
+Ingress link (ing_link)
+-----------------------
+
+======================  ===  =====  ===========================================
+Port                    Dir  Width  Meaning
+======================  ===  =====  ===========================================
+rx_clk_pin              in   1      forwarded clock from its input buffer
+rx_data_pin             in   8      data pairs from their input buffers
+rx_status_pin           out  1      ingress status pair
+core_clk, core_rst      in   1
+rx_rst_request          in   1      reset of the rx domain alone
+retrain_request         in   1      pulse from the control register
+batch_valid/ready       out, 1      batch stream
+                        in
+batch_kind              out  2
+batch_data              out  64
+batch_count             out  4
+batch_limit             in   16     G, from the batch manager
+next_batch              in   16     batch number the core expects next
+link_up                 out  1
+retrain_count           out  16
+error_count             out  16
+clock_lost              out  1
+======================  ===  =====  ===========================================
+
+Egress link (egr_link)
+----------------------
+
+======================  ===  =====  ===========================================
+Port                    Dir  Width  Meaning
+======================  ===  =====  ===========================================
+tx_eclk                 in   1      300 MHz from the PLL
+tx_clk_pin              out  1      forwarded clock to its output buffer
+tx_data_pin             out  10
+tx_status_pin           in   1
+core_clk, core_rst      in   1
+tx_rst_request          in   1      reset of the tx domain alone
+line_valid/ready        in,  1      line stream
+                        out
+line_data               in   64
+line_first, line_last   in   1
+message_valid/ready     in,  1      message stream
+                        out
+message_data            in   64
+message_last            in   1
+event_valid             out  1      one event a clock at most, no back pressure
+event_kind              out  2      1 slot acknowledged, 2 egress failure
+event_slot              out  2
+link_up                 out  1
+replay_count            out  16
+retrain_count           out  16
+======================  ===  =====  ===========================================
+
+The egress link makes tx_clk from tx_eclk with its own CLKDIVF and owns the
+tx reset synchronizer.
+
+Batch manager (bm_unit)
+-----------------------
+
+The batch manager owns the SPI port, the register file, the batch slots and
+every sequencing decision. It connects to every other unit's control ports
+named above and to the pins spi_sclk, spi_cs_n, spi_mosi, spi_miso, irq_n
+and led. Its register map is in the interface manual.
