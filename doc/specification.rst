@@ -285,7 +285,8 @@ by six ones knows both its bit slip and its word phase. Lane skew up to one
 and a half words (six bit times) is removed unambiguously, which covers the
 board's matched pairs with a wide margin.
 
-The receiver trains each lane in turn of its own: it steps the DELAYF through
+The receiver trains all eight lanes at once, each with its own DELAYF. It
+steps each DELAYF through
 its taps, marks the taps at which the received sequence is stable for a dwell
 of 256 rx_clk cycles, and sets the tap in the middle of the longest stable
 run. It then finds the bit slip and word phase, aligns the lanes, and checks
@@ -638,3 +639,102 @@ The architecture returned the acknowledged sequence number to the core as a
 Gray-coded counter. The core needs only to know when a whole batch is
 acknowledged and when the link has failed, and these events must stay in
 order, so they cross in one small FIFO instead.
+
+Rates and budgets
+-----------------
+
+Link and core rates
+~~~~~~~~~~~~~~~~~~~
+
+=========================  ===========  ===========  ==========================
+Path                       Capacity     Load         Derivation
+=========================  ===========  ===========  ==========================
+Ingress payload            4.73 Gb/s    4.6 Gb/s     4.8 Gb/s x 128 / 130, a
+                                                     full data frame being a
+                                                     header, 128 payload words
+                                                     and a CRC word
+Core stream                5.76 Gb/s    4.6 Gb/s     64 bits at 90 MHz
+Pass-one rows (8 bytes)    90 M rows/s  71.9 M       one row start a word
+Egress full writes         5.12 Gb/s    4.6 Gb/s     15 words of 40 bits at
+                                                     150 MHz a 64-byte line
+SDRAM (four channels)      11.2 Gb/s    9.2 Gb/s     16 Gb/s raw at 70%
+=========================  ===========  ===========  ==========================
+
+Begin and end frames are four words each, so they cost under 0.01% of a batch
+of 1 MiB. The sender needs no idle words. The ingress margin is therefore
+2.7% over the required payload rate, within the 4.2% that the requirements
+allow for framing and CRC.
+
+The egress link carries full writes at 10 M lines a second, 11% above the
+load of 4.6 Gb/s. The rest carries the fixed cost of each batch: the partial
+writes at the head and tail of every lane share (at most 2 x 4 x 512 = 4,096
+at P = 512), the table (16 frames of 67 words, 1,072 words at P = 512) and
+the status frame (3 words). A partial write costs 13 + 8n bytes for n words,
+rounded up to whole link words, against 15 n / 8 words for the same bytes in
+full writes, so a lane share costs at most about 9 words more than its bytes
+alone. At P = 512 this is about 2,048 x 9 + 1,072, some 19,500 words or
+130 us a batch.
+
+Smallest batch at full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A batch of B bytes takes 8B / 4.6 Gb/s at ingress and about (15B / 64 + C) /
+150 MHz at egress, where C is its fixed cost in link words. The card
+sustains 4.6 Gb/s only while the egress time is the shorter, that is for
+B >= 37.8 C. With C = 19,500 words at P = 512 the smallest batch is about
+740 KB. The exact figure depends on how rows fall into lane shares, and it is
+measured by a full-length run. Below it the card still produces correct
+output, more slowly, because ingress waits for batch credits. The
+requirements name no smallest batch, so this is listed as a known limit.
+
+Frame buffer and replay buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A status message takes 3.3 us and the ingress status transmitter alternates
+frame and batch credits, so a new frame credit limit leaves the card within
+6.7 us and arrives 3.3 us later. The sender therefore sees a freed frame
+place within about 10 us, during which it sends 5.9 KB at 4.73 Gb/s, against
+12 KiB of frame buffer. On the egress side an acknowledgement takes about
+10 us to return (a frame in flight, the receiver's acknowledgement interval
+of 2 us, the 3.3 us message and its synchronizer), which is 7.5 KB at
+6.0 Gb/s against the 16 KiB replay buffer.
+
+Sequence numbers are 16 bits and the replay buffer holds at most 218 full
+writes (16 KiB / 75 bytes) or 1,310 of the shortest frames (12 bytes, padded
+to 15), so an acknowledgement can never be mistaken for one 2^15 frames
+older.
+
+Table latency
+~~~~~~~~~~~~~
+
+The table must reach the egress pins within 50 us of the last byte of the
+batch's last row at the ingress pins.
+
+=================================================  ==========
+Step                                               Worst case
+=================================================  ==========
+last data frame stored and checked                 0.9 us
+a full frame buffer ahead of it (12 KiB at         17.1 us
+5.76 Gb/s)
+pass-one pipeline and histogram drain              0.3 us
+scan of 512 partitions                             5.8 us
+one earlier table queued ahead (batch limit)       7.1 us
+frame in progress and crossing                     0.3 us
+own table on the link                              7.1 us
+replay buffer full, waiting for one ACK            10.0 us
+=================================================  ==========
+
+The sum is 48.6 us against 50 us. The scan unit serves a scan ahead of a
+clear sweep that has not started, and a clear sweep in progress gives way
+to a scan at the next partition, so a clear never adds to this sum. The
+full frame buffer, the replay wait and the earlier table are not likely to
+meet, and the top-level testbench measures every batch's latency.
+
+Retrain time
+~~~~~~~~~~~~
+
+A retrain costs a train request (3.3 us), the sender's reaction, the DELAYF
+sweep of each lane (128 taps with a dwell of 256 rx_clk cycles, 218 us, the
+lanes trained together), the alignment and the check of 64 periods (under
+3 us), and the train done message (3.3 us), about 230 us in all against the
+1 ms limit. The DELAYF tap delay of about 25 ps is an assumed figure.

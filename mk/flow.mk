@@ -1,0 +1,39 @@
+FLOW_OUT := build/flow
+FLOW_RTL := $(sort $(wildcard rtl/*.v))
+FLOW_JSON := $(FLOW_OUT)/irbid_top.json
+FLOW_NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/irbid.lpf --pre-pack flow/clocks.py
+FLOW_SEED ?= 1
+FLOW_SEEDS := 1 2 3 4
+
+.PHONY: synth pack-check pnr pnr-seeds
+
+# whole design
+$(FLOW_JSON): $(FLOW_RTL) mk/flow.mk
+	mkdir -p $(FLOW_OUT)
+	python3 scripts/stage.py $(FLOW_OUT)/synth.stamp $(addprefix -i ,$(FLOW_RTL)) -o $(FLOW_JSON) -- \
+		yosys -q -l $(FLOW_OUT)/synth.log -p "synth_ecp5 -nowidelut -top irbid_top -json $(FLOW_JSON)" $(FLOW_RTL)
+
+synth: $(FLOW_JSON)
+	python3 scripts/check_top_ports.py $(FLOW_JSON) constraints/ports.txt
+
+# packed for the device, every port on its site
+pack-check: synth
+	$(FLOW_NEXTPNR) --json $(FLOW_JSON) --pack-only -l $(FLOW_OUT)/pack.log
+	grep -q "Info: Device utilisation" $(FLOW_OUT)/pack.log
+
+# one full place and route, outside ci
+pnr: synth
+	mkdir -p $(FLOW_OUT)/seed$(FLOW_SEED)
+	python3 scripts/stage.py $(FLOW_OUT)/seed$(FLOW_SEED)/pnr.stamp -i $(FLOW_JSON) -i constraints/irbid.lpf -i flow/clocks.py \
+		-o $(FLOW_OUT)/seed$(FLOW_SEED)/report.json -- \
+		$(FLOW_NEXTPNR) --json $(FLOW_JSON) --seed $(FLOW_SEED) --placer static \
+		--textcfg $(FLOW_OUT)/seed$(FLOW_SEED)/irbid_top.config \
+		--report $(FLOW_OUT)/seed$(FLOW_SEED)/report.json \
+		--placed-svg $(FLOW_OUT)/seed$(FLOW_SEED)/placed.svg \
+		-l $(FLOW_OUT)/seed$(FLOW_SEED)/nextpnr.log
+
+pnr-seeds: synth
+	$(MAKE) -j4 $(addprefix pnr-seed-,$(FLOW_SEEDS))
+
+pnr-seed-%:
+	$(MAKE) pnr FLOW_SEED=$*

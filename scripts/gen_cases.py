@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+from partmodel import Case  # noqa: E402
+
+CASES = []
+
+
+def recipe(seed, rows, length, key=None):
+    table = {"seed": seed, "rows": rows, "length": length}
+    if key is not None:
+        table["key"] = key
+    return {"recipe": table}
+
+
+def row_hex(length, declared=None, fill=0xA5):
+    declared = length if declared is None else declared
+    body = bytes([declared & 0xFF, declared >> 8]) + bytes([fill]) * (length - 2)
+    return body.hex()
+
+
+def case(name, note, columns, partitions, base, segments, expect="COMPLETE", end_delta=None):
+    table = {
+        "name": name,
+        "note": note,
+        "descriptor": {"columns": columns, "partitions": partitions, "base": base},
+        "segments": segments,
+        "expect": expect,
+    }
+    if end_delta is not None:
+        table["end_length"] = Case(table).length() + end_delta
+    CASES.append(table)
+
+
+# normal traffic
+case("rows8_p512", "8-byte rows at full rate, 512 partitions",
+     [[2, 6]], 512, 0x1000,
+     [recipe("rows8_p512", 8192, {"fixed": 8})])
+
+case("rows4096_p64", "4,096-byte rows",
+     [[2, 4], [1000, 8]], 64, 0,
+     [recipe("rows4096_p64", 64, {"fixed": 4096})])
+
+case("odd_lengths_p7", "odd row lengths, rows misaligned to the 64-bit word",
+     [[3, 5]], 7, 0x20000,
+     [recipe("odd_lengths_p7", 400,
+             {"cycle": [9, 13, 15, 17, 23, 31, 61, 63, 65, 127, 129, 255, 257, 511, 1023, 4095]})])
+
+case("skew_p512", "every row in partition 300",
+     [[2, 4]], 512, 0x40,
+     [recipe("skew_p512", 4096, {"fixed": 8}, {"rule": "fixed", "partition": 300})])
+
+case("mixed_p1", "one partition, random lengths",
+     [[4, 4], [2, 2]], 1, 0x300,
+     [recipe("mixed_p1", 300, {"uniform": [8, 300]})])
+
+case("mixed_p7", "random lengths, overlapping key columns, high region base",
+     [[2, 3], [6, 2], [4, 1]], 7, 0xFFFF0000,
+     [recipe("mixed_p7", 300, {"uniform": [8, 300]})])
+
+case("mixed_p512", "random lengths, 16-byte key in three columns",
+     [[6, 4], [2, 4], [10, 8]], 512, 0x12345,
+     [recipe("mixed_p512", 400, {"uniform": [18, 300]})])
+
+# key placement and lane corner cases
+case("key16_end4095", "16-byte key in four columns out of order, ending at byte 4,095",
+     [[4092, 4], [4080, 4], [4088, 4], [4084, 4]], 512, 0x800,
+     [recipe("key16_end4095", 32, {"fixed": 4096})])
+
+case("minlen_key16", "18-byte rows, the shortest that hold a 16-byte key",
+     [[2, 4], [6, 4], [10, 4], [14, 4]], 512, 0,
+     [recipe("minlen_key16", 2048, {"fixed": 18})])
+
+case("minlen_key9", "11-byte rows, the shortest that hold a 9-byte key",
+     [[2, 9]], 37, 0x77,
+     [recipe("minlen_key9", 2048, {"fixed": 11})])
+
+case("lane0_rows4096", "misaligned 4,096-byte rows back to back in lane 0",
+     [[2, 6]], 16, 0,
+     [recipe("lane0_rows4096", 64, {"cycle": [4096, 9, 8, 8]})])
+
+case("line_burst_p512", "row i in partition floor(i/4) mod 512, every write a full line",
+     [[2, 4]], 512, 0x10000,
+     [recipe("line_burst_p512", 32768, {"fixed": 8}, {"rule": "sequence", "divisor": 4})])
+
+case("empty_p7", "empty batch",
+     [[2, 4]], 7, 0,
+     [])
+
+# failures
+case("bad_length_7", "row length 7 after 37 good rows",
+     [[2, 4]], 7, 0,
+     [recipe("bad_length_7", 37, {"uniform": [8, 64]}),
+      {"hex": [row_hex(7)]},
+      recipe("bad_length_7/after", 5, {"fixed": 8})],
+     expect="FAILED ROW_LENGTH")
+
+case("bad_length_4097", "row length 4,097 after 37 good rows",
+     [[2, 4]], 7, 0,
+     [recipe("bad_length_4097", 37, {"uniform": [8, 64]}),
+      {"hex": [row_hex(64, declared=4097)]},
+      recipe("bad_length_4097/after", 5, {"fixed": 8})],
+     expect="FAILED ROW_LENGTH")
+
+case("bad_length_0", "row length 0 after 37 good rows",
+     [[2, 4]], 7, 0,
+     [recipe("bad_length_0", 37, {"uniform": [8, 64]}),
+      {"hex": [row_hex(8, declared=0)]},
+      recipe("bad_length_0/after", 5, {"fixed": 8})],
+     expect="FAILED ROW_LENGTH")
+
+case("truncated_row", "last row declares 100 bytes and has 40",
+     [[2, 4]], 7, 0,
+     [recipe("truncated_row", 40, {"uniform": [8, 64]}),
+      {"hex": [row_hex(40, declared=100)]}],
+     expect="FAILED ROW_LENGTH")
+
+case("key_beyond_row", "a 23-byte row under a key that ends at byte 24",
+     [[20, 4]], 7, 0,
+     [recipe("key_beyond_row", 30, {"uniform": [24, 64]}),
+      {"hex": [row_hex(24), row_hex(23)]},
+      recipe("key_beyond_row/after", 5, {"fixed": 32})],
+     expect="FAILED KEY_BEYOND_ROW")
+
+case("end_length_long", "end frame declares 8 bytes more than sent",
+     [[2, 4]], 7, 0,
+     [recipe("end_length_long", 100, {"uniform": [8, 64]})],
+     expect="FAILED END_LENGTH", end_delta=8)
+
+case("end_length_short", "end frame declares 1 byte less than sent",
+     [[2, 4]], 7, 0,
+     [recipe("end_length_short", 100, {"uniform": [8, 64]})],
+     expect="FAILED END_LENGTH", end_delta=-1)
+
+# full size
+case("batch_32m", "exactly 32 MiB of 8-byte rows",
+     [[2, 6]], 512, 0,
+     [recipe("batch_32m", 1 << 22, {"fixed": 8})])
+
+case("batch_32m_plus8", "32 MiB and one more 8-byte row",
+     [[2, 6]], 512, 0,
+     [recipe("batch_32m_plus8", (1 << 22) + 1, {"fixed": 8})],
+     expect="FAILED BATCH_SIZE")
+
+
+def case_text(table):
+    lines = []
+    for name, value in table.items():
+        if name == "segments" and value:
+            inner = ",\n".join("  " + json.dumps(segment) for segment in value)
+            lines.append(' "segments": [\n%s\n ]' % inner)
+        else:
+            lines.append(" %s: %s" % (json.dumps(name), json.dumps(value)))
+    return "{\n" + ",\n".join(lines) + "\n}\n"
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    for table in CASES:
+        Case(table)
+        path = os.path.join(args.out, table["name"] + ".json")
+        with open(path, "w") as handle:
+            handle.write(case_text(table))
+    print("wrote %d cases to %s" % (len(CASES), args.out))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
