@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 include $(sort $(wildcard mk/*.mk))
 
-CI_CHECKS := model-test pins-check pins-selftest
+CI_CHECKS := model-test cases pins-check pins-selftest
 
 .PHONY: test model
 test: $(CI_CHECKS)

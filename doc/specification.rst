@@ -547,6 +547,14 @@ Reset of the core domain                     every batch in flight fails, every 
                                              is set
 ===========================================  ===============================================
 
+When a batch breaks several rules, the cause reported is the one seen first
+in stream order, placed at the byte where it becomes visible: a bad row
+length or a key column beyond the row at the second byte of the row's length
+field, and BATCH_SIZE at byte 2^25, which wins a tie with a length field on
+the same byte. At the end frame a truncated last row is reported before an
+end length mismatch. Key columns may overlap. A line address that passes
+2^32 - 1 wraps.
+
 A failed batch is reported in the status history and by the interrupt, and by
 a status frame on the egress link where the link still works. A batch is
 never marked complete after any of these events.
