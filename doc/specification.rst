@@ -410,7 +410,12 @@ byte k of the frame goes in bits 8(k mod 5) + 7 to 8(k mod 5) of word k / 5,
 and after the CRC the frame is padded with zeros to the word boundary.
 Between frames the card sends the idle word 0xB4B4B4B4B4. Every frame
 carries a 16-bit sequence number, consecutive over all frame types, and ends
-with the CRC-32 of all its bytes (as on the ingress link), little-endian.
+with the CRC-32 of all its bytes (as on the ingress link). Every multi-byte
+field, the sequence number and the CRC included, is little-endian. When the
+link comes up after training, the card sends a resync burst (see below)
+before its first frame, and the receiver accepts frames only after a start
+word. Sequence numbers start at zero after a reset of the tx or core domain,
+and a receiver accepts the restart because it follows training.
 
 ======  =============  =================================================  =========
 Type    Frame          Header bytes after type and sequence number        Payload
@@ -475,8 +480,9 @@ Status pairs
 Each status pair is an asynchronous serial line at 15 Mb/s, idle high, with
 bytes framed as a start bit, eight data bits (least significant first) and a
 stop bit. A message is five bytes: 0xA5, type, argument low byte, argument
-high byte and a CRC-8 (polynomial x^8 + x^2 + x + 1, initial value zero) over
-the type and argument bytes. A message takes 50 bit times, 3.3 us. A
+high byte and a CRC-8 (polynomial x^8 + x^2 + x + 1, initial value zero,
+not reflected, most significant bit first, check value 0xF4) over the type
+and argument bytes. A message takes 50 bit times, 3.3 us. A
 receiver discards a message with a bad CRC or an unknown type. The ingress
 status transmitter runs on core_clk at exactly six clocks a bit. The egress
 status receiver samples on tx_clk, ten times a bit, and resynchronizes on
@@ -542,7 +548,7 @@ Egress frame error                           replay, the batch is unaffected
 Egress replay limit followed by a failed     every batch with a frame queued or
 retrain                                      unacknowledged fails
 Reset of the rx, tx or SDRAM domain alone    every batch that uses the domain fails
-Reset of the core domain                     every batch in flight fails, every descriptor
+Reset of the core domain or board reset      every batch in flight fails, every descriptor
                                              slot becomes invalid, and a sticky reset cause
                                              is set
 ===========================================  ===============================================
