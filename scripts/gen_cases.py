@@ -142,6 +142,14 @@ case("batch_32m", "exactly 32 MiB of 8-byte rows",
      [[2, 6]], 512, 0,
      [recipe("batch_32m", 1 << 22, {"fixed": 8})])
 
+case("mixed_1m", "about 1 MiB of random lengths, the short batch of the alternating run",
+     [[2, 6]], 512, 0,
+     [recipe("mixed_1m", 6900, {"uniform": [8, 300]})])
+
+case("min_sustain_p512", "about 740 KB of random lengths at 512 partitions, the smallest batch at full rate",
+     [[2, 6]], 512, 0,
+     [recipe("min_sustain_p512", 4800, {"uniform": [8, 300]})])
+
 case("batch_32m_plus8", "32 MiB and one more 8-byte row",
      [[2, 6]], 512, 0,
      [recipe("batch_32m_plus8", (1 << 22) + 1, {"fixed": 8})],
