@@ -148,8 +148,10 @@ Header bits  Meaning
              batch end: batch number in bits 15:0
 ===========  =============================================================
 
-A full line is followed by 8 words. A partial line is followed by the words
-first / 8 to last / 8. A batch end has no data words.
+A full line carries first = 0 and last = 63. A full line is followed by 8
+words. A partial line is followed by the words first / 8 to last / 8, with
+the bytes outside [first, last] zero. A batch end has no data words.
+Header bits not named are zero.
 
 Message stream
 ~~~~~~~~~~~~~~
@@ -162,8 +164,9 @@ of lines. A message is a header word followed by its payload words.
 Header bits  Meaning
 ===========  =============================================================
 63:56        egress frame type (table or status)
-55:48        payload bytes that follow the sequence number, n
+55:48        payload bytes that follow the sequence number, n, bits 7:0
 47:46        batch slot
+45:44        n, bits 9:8 (a table frame of 32 entries has n = 325)
 ===========  =============================================================
 
 The header is followed by (n + 7) / 8 words holding the payload bytes in

@@ -1,0 +1,303 @@
+`default_nettype none
+
+module scn_unit #(
+    parameter SCAN_LATENCY = 2
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         scan_start,
+    input  wire         clear_start,
+    input  wire [1:0]   scan_bank,
+    input  wire [9:0]   partitions,
+    input  wire [15:0]  batch_number,
+    input  wire [1:0]   slot,
+    output wire         busy,
+    output reg          done,
+    output reg          check_failed,
+    output reg  [25:0]  total_bytes,
+
+    output wire [3:0]   hst_read,
+    output wire [1:0]   hst_read_bank,
+    output wire [8:0]   hst_read_partition,
+    input  wire [207:0] hst_read_data,
+    output reg  [3:0]   hst_write,
+    output wire [1:0]   hst_write_bank,
+    output reg  [8:0]   hst_write_partition,
+    output reg  [207:0] hst_write_data,
+
+    output wire         message_valid,
+    input  wire         message_ready,
+    output wire [63:0]  message_data,
+    output wire         message_last
+);
+
+    localparam [7:0] TABLE_FRAME = 8'hf3;
+
+    reg         scanning;
+    reg         clearing;
+    reg  [1:0]  bank;
+    reg  [9:0]  count;
+    reg  [15:0] batch;
+    reg  [1:0]  batch_slot;
+
+    assign busy = scanning || clearing;
+    assign hst_read_bank  = bank;
+    assign hst_write_bank = bank;
+
+    // read issue
+    reg  [9:0] issue_index;
+    wire       issue = busy && issue_index != count;
+
+    assign hst_read           = {4{issue}};
+    assign hst_read_partition = issue_index[8:0];
+
+    reg  [SCAN_LATENCY-1:0] pending_valid;
+    reg  [9*SCAN_LATENCY-1:0] pending_partition;
+    wire       arrive = pending_valid[SCAN_LATENCY-1];
+    wire [8:0] arrive_partition = pending_partition[9*SCAN_LATENCY-1 -: 9];
+
+    integer stage;
+    always @(posedge clk) begin
+        pending_valid[0] <= issue && !rst;
+        pending_partition[8:0] <= issue_index[8:0];
+        for (stage = 1; stage < SCAN_LATENCY; stage = stage + 1) begin
+            pending_valid[stage] <= pending_valid[stage-1] && !rst;
+            pending_partition[9*stage +: 9] <= pending_partition[9*(stage-1) +: 9];
+        end
+    end
+
+    // lane sums
+    wire [25:0] lane_bytes0 = hst_read_data[48:23];
+    wire [25:0] lane_bytes1 = hst_read_data[52+48:52+23];
+    wire [25:0] lane_bytes2 = hst_read_data[104+48:104+23];
+    wire [25:0] lane_bytes3 = hst_read_data[156+48:156+23];
+    wire [22:0] lane_rows0  = hst_read_data[22:0];
+    wire [22:0] lane_rows1  = hst_read_data[52+22:52];
+    wire [22:0] lane_rows2  = hst_read_data[104+22:104];
+    wire [22:0] lane_rows3  = hst_read_data[156+22:156];
+    wire [25:0] first_two   = lane_bytes0 + lane_bytes1;
+    wire [25:0] last_two    = lane_bytes2 + lane_bytes3;
+
+    reg         sum_valid;
+    reg  [8:0]  sum_partition;
+    reg  [25:0] sum_before1, sum_before2, sum_before3, sum_bytes;
+    reg  [22:0] sum_rows;
+    reg         sum_mismatch;
+
+    always @(posedge clk) begin
+        if (rst)
+            sum_valid <= 1'b0;
+        else
+            sum_valid <= arrive;
+        sum_partition <= arrive_partition;
+        sum_before1   <= lane_bytes0;
+        sum_before2   <= first_two;
+        sum_before3   <= first_two + lane_bytes2;
+        sum_bytes     <= first_two + last_two;
+        sum_rows      <= lane_rows0 + lane_rows1 + lane_rows2 + lane_rows3;
+        sum_mismatch  <= hst_read_data[25:0] != hst_read_data[51:26]
+                      || hst_read_data[52+25:52] != hst_read_data[52+51:52+26]
+                      || hst_read_data[104+25:104] != hst_read_data[104+51:104+26]
+                      || hst_read_data[156+25:156] != hst_read_data[156+51:156+26];
+    end
+
+    // region offsets and write-back
+    reg  [25:0] running;
+    wire [25:0] start1 = running + sum_before1;
+    wire [25:0] start2 = running + sum_before2;
+    wire [25:0] start3 = running + sum_before3;
+    wire [25:0] finish = running + sum_bytes;
+
+    reg  [9:0]  written;
+
+    always @(posedge clk) begin
+        hst_write           <= 4'b0000;
+        hst_write_partition <= sum_partition;
+        hst_write_data      <= 208'd0;
+        if (sum_valid) begin
+            hst_write <= 4'b1111;
+            if (scanning)
+                hst_write_data <= {finish, start3, start3, start2, start2, start1, start1, running};
+        end
+        if (rst)
+            hst_write <= 4'b0000;
+    end
+
+    (* no_rw_check *)
+    reg  [48:0] entry_memory [0:511];
+
+    always @(posedge clk)
+        if (sum_valid && scanning)
+            entry_memory[sum_partition] <= {sum_bytes, sum_rows};
+
+    // table frames
+    localparam EMIT_IDLE    = 3'd0;
+    localparam EMIT_HEADER  = 3'd1;
+    localparam EMIT_TABLE   = 3'd2;
+    localparam EMIT_ENTRIES = 3'd3;
+    localparam EMIT_END     = 3'd4;
+
+    reg  [2:0]   emit_state;
+    reg  [9:0]   entry_index;
+    reg  [9:0]   frame_first;
+    reg  [5:0]   frame_entries;
+    reg  [5:0]   frame_taken;
+    reg  [25:0]  emit_offset;
+    reg  [48:0]  entry_read;
+    reg          entry_valid;
+
+    reg  [135:0] pack;
+    reg  [4:0]   pack_fill;
+    reg          pack_closing;
+
+    wire [9:0]  entries_after   = count - entry_index - 10'd1;
+    wire [5:0]  next_entries    = entries_after > 10'd32 ? 6'd32 : entries_after[5:0];
+    wire [9:0]  frame_payload   = 10'd5 + {frame_entries, 3'b000} + {2'b00, frame_entries, 1'b0};
+
+    assign message_valid = !rst && (pack_fill >= 5'd8 || (pack_closing && pack_fill != 5'd0));
+    assign message_last  = pack_closing && pack_fill <= 5'd8;
+    assign message_data  = pack[63:0];
+    wire        message_fire = message_valid && message_ready;
+
+    wire [4:0]   fill_left = message_fire ? (pack_fill >= 5'd8 ? pack_fill - 5'd8 : 5'd0) : pack_fill;
+    wire [135:0] pack_left = message_fire ? {64'd0, pack[135:64]} : pack;
+    wire         closing_left = pack_closing && !(message_fire && message_last);
+    wire         pack_open = fill_left <= 5'd7 && !closing_left;
+
+    reg          item_valid;
+    reg  [79:0]  item;
+    reg  [4:0]   item_bytes;
+    always @(*) begin
+        item_valid = 1'b0;
+        item       = 80'd0;
+        item_bytes = 5'd0;
+        case (emit_state)
+            EMIT_HEADER: begin
+                item_valid = fill_left == 5'd0;
+                item       = {16'd0, TABLE_FRAME, frame_payload[7:0], batch_slot, frame_payload[9:8], 44'd0};
+                item_bytes = 5'd8;
+            end
+            EMIT_TABLE: begin
+                item_valid = 1'b1;
+                item       = {40'd0, 2'b00, frame_entries, 6'd0, frame_first, batch};
+                item_bytes = 5'd5;
+            end
+            EMIT_ENTRIES: begin
+                item_valid = entry_valid;
+                item       = {5'd0, emit_offset, entry_read[48:23], entry_read[22:0]};
+                item_bytes = 5'd10;
+            end
+            default: ;
+        endcase
+    end
+
+    wire        item_take  = item_valid && pack_open;
+    wire        entry_take = item_take && emit_state == EMIT_ENTRIES;
+    wire [9:0]  entry_next = entry_take ? entry_index + 10'd1 : entry_index;
+
+    always @(posedge clk) begin
+        entry_read  <= entry_memory[entry_next[8:0]];
+        entry_valid <= entry_next < written;
+    end
+
+    always @(posedge clk) begin
+        // bytes above the fill must stay zero, since items are merged in with an or
+        if (rst)
+            pack <= 136'd0;
+        else if (item_take)
+            pack <= pack_left | ({56'd0, item} << {fill_left[2:0], 3'b000});
+        else
+            pack <= pack_left;
+        if (rst) begin
+            pack_fill    <= 5'd0;
+            pack_closing <= 1'b0;
+        end else begin
+            pack_fill    <= fill_left + (item_take ? item_bytes : 5'd0);
+            pack_closing <= closing_left || (entry_take && frame_taken + 6'd1 == frame_entries);
+        end
+    end
+
+    // sequencing
+    always @(posedge clk) begin
+        done <= 1'b0;
+        if (rst) begin
+            scanning     <= 1'b0;
+            clearing     <= 1'b0;
+            emit_state   <= EMIT_IDLE;
+            check_failed <= 1'b0;
+            issue_index  <= 10'd0;
+            written      <= 10'd0;
+        end else begin
+            if (issue)
+                issue_index <= issue_index + 10'd1;
+            if (sum_valid)
+                written <= written + 10'd1;
+            if (sum_valid && clearing && sum_mismatch)
+                check_failed <= 1'b1;
+            if (sum_valid && scanning)
+                running <= finish;
+
+            if (!busy && scan_start) begin
+                scanning     <= 1'b1;
+                bank         <= scan_bank;
+                count        <= partitions;
+                batch        <= batch_number;
+                batch_slot   <= slot;
+                issue_index  <= 10'd0;
+                written      <= 10'd0;
+                running      <= 26'd0;
+                emit_state   <= EMIT_HEADER;
+                entry_index  <= 10'd0;
+                emit_offset  <= 26'd0;
+                frame_first  <= 10'd0;
+                frame_entries <= partitions > 10'd32 ? 6'd32 : partitions[5:0];
+                frame_taken  <= 6'd0;
+            end else if (!busy && clear_start) begin
+                clearing     <= 1'b1;
+                bank         <= scan_bank;
+                count        <= 10'd512;
+                issue_index  <= 10'd0;
+                written      <= 10'd0;
+                check_failed <= 1'b0;
+            end
+
+            if (clearing && written == 10'd512 && !sum_valid) begin
+                clearing <= 1'b0;
+                done     <= 1'b1;
+            end
+
+            case (emit_state)
+                EMIT_HEADER:
+                    if (item_take)
+                        emit_state <= EMIT_TABLE;
+                EMIT_TABLE:
+                    if (item_take)
+                        emit_state <= EMIT_ENTRIES;
+                EMIT_ENTRIES:
+                    if (entry_take) begin
+                        entry_index <= entry_index + 10'd1;
+                        emit_offset <= emit_offset + entry_read[48:23];
+                        frame_taken <= frame_taken + 6'd1;
+                        if (frame_taken + 6'd1 == frame_entries) begin
+                            frame_taken   <= 6'd0;
+                            frame_first   <= entry_index + 10'd1;
+                            frame_entries <= next_entries;
+                            emit_state    <= entry_index + 10'd1 == count ? EMIT_END : EMIT_HEADER;
+                        end
+                    end
+                EMIT_END:
+                    if (!closing_left && fill_left == 5'd0) begin
+                        emit_state  <= EMIT_IDLE;
+                        scanning    <= 1'b0;
+                        done        <= 1'b1;
+                        total_bytes <= running;
+                    end
+                default: ;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire

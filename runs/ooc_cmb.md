@@ -1,0 +1,145 @@
+# Write combiner and scan, out of context
+
+The combiner lane (`cmb_lane`), the combiner merge (`cmb_merge`) and the scan unit
+(`scn_unit`) were placed and routed alone at 120 MHz, a third above core_clk. The runs
+were made with `make -f mk/cmb.mk cmb-ooc scn-ooc`, which calls `synth_ecp5` and then
+`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --placer static
+--seed 1`. Each unit was synthesized both with and without `-nowidelut`. The make fragment
+keeps the variant with the higher Fmax.
+
+## Final figures
+
+| Unit | Synthesis | Fmax (MHz) | LUT4 | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|
+| cmb_lane | default | 134.75 | 2,710 | 1,919 | 31 | 0 |
+| cmb_lane | -nowidelut | 127.53 | 2,636 | 1,919 | 31 | 0 |
+| cmb_merge | default | 163.80 | 294 | 78 | 0 | 0 |
+| cmb_merge | -nowidelut | 161.84 | 281 | 78 | 0 | 0 |
+| scn_unit | default | 119.49 (fail) | 1,327 | 610 | 2 | 0 |
+| scn_unit | -nowidelut | 122.97 | 1,316 | 610 | 2 | 0 |
+
+LUT4 is the TRELLIS_COMB count of the nextpnr report, and EBR is DP16KD. The kept variants
+report the following:
+
+```
+build/cmb/ooc/cmb_lane_pnr.log:Info: Max frequency for clock 'clk': 134.75 MHz (PASS at 120.00 MHz)
+build/cmb/ooc/cmb_merge_pnr.log:Info: Max frequency for clock 'clk': 163.80 MHz (PASS at 120.00 MHz)
+build/scn/ooc/scn_unit_pnr.log:Info: Max frequency for clock 'clk': 122.97 MHz (PASS at 120.00 MHz)
+```
+
+Yosys maps `slot_memory` (512 x 545) and `queue_memory` (512 x 539) of the lane, and
+`entry_memory` (512 x 49) of the scan, through `$__PDPW16KD_` to 16, 15 and 2 DP16KD.
+No multiplier is inferred. Both lane memories carry `no_rw_check`. Without it, yosys wrapped
+them in read-first emulation (about 1,000 LUTs and 1,100 flip-flops), which the design does
+not need, because no read that meets a write on the same edge is ever used.
+
+## Combiner lane
+
+The first complete lane reached 89.30 MHz (wide LUTs 65.63 MHz). Every critical path began
+or ended at an EBR, whose unregistered output costs 4.1 to 4.3 ns, and then passed a few
+levels of control logic that had been placed after the RAM output. Each fix below moved
+one decision onto a flip-flop. The testbench was rerun after every step.
+
+| Step | Change | Fmax, -nowidelut | Fmax, default |
+|---|---|---|---|
+| 1 | first complete version | 89.30 | 65.63 |
+| 2 | line register after the queue RAM, room flag registered | 77.88 | not run |
+| 3 | queue entry written every merge or sweep cycle, pointer moved on the next clock | 110.45 | 110.85 |
+| 4 | forwarding select decided a clock early, occupied bit and last byte kept in the slot record | 119.83 | 112.15 |
+| 5 | queue RAM write registered | 117.97 | not run |
+| 6 | queue read port addressed by the pointer register | 127.53 | 134.75 |
+
+The critical paths were as follows.
+
+1. The queue RAM output (`queue_memory.0.14.DOB16`, 4.26 ns) went through the line-last
+   compare and the pop into the queue count adder, for 11.2 ns in all.
+2. The registered room flag now depended on the push, and the sweep's push was decided
+   from the slot RAM output, for 12.84 ns.
+3. The chain ran from the merge partition through the forwarding compare and the empty
+   test into the queue header, for 9.05 ns.
+4. The path ran from the slot RAM output through the two-level merge mux into the queue
+   RAM data input, for 8.35 ns (3.59 ns of it routing).
+5. The path ran from the line-last compare through the load to the read address of 15 EBRs,
+   for 8.48 ns (6.48 ns of it routing).
+
+The remaining path runs from the slot RAM output through the merge mux back into the slot
+RAM (`slot_memory.0.1.DOA3` to `DIA3`, 7.42 ns). This is the one-clock read-modify-write
+of a slot and cannot be cut without a second forwarding stage on 545 bits.
+
+Step 3 costs three lines of queue capacity. Step 6 blanks the read port for one clock after
+each load, which is free because a line takes at least two clocks to leave. Together with
+the output register, a queue of N lines behaves like N - 2 lines in the burst runs below.
+
+## Combiner merge
+
+The first merge searched the five requesters in a loop from the last owner. It reached
+118.75 MHz with -nowidelut, on a path of seven LUT levels from `owner` to the clock enable
+of `line_data`. With wide LUTs it met timing at 133.92 MHz, but with 797 LUT4. A one-hot
+arbiter with a registered mask of the requesters above the last owner brought it to 161.84
+and 163.80 MHz, with 281 and 294 LUT4.
+
+## Scan unit
+
+The first version met timing with -nowidelut (122.97 MHz) and missed it with wide LUTs
+(119.49 MHz). The critical path runs from `pack_fill` to `entry_valid` (8.13 ns, 5.39 ns of
+it routing). The margin is 2.5%, so this unit is the first to check if the core floorplan
+moves.
+
+## Line-burst queue
+
+In the burst case, rows are 8 bytes, P = 512, row i goes to partition floor(i/4) mod 512
+and lane i mod 4, and every lane share is 64-byte aligned. Lane row k therefore goes to
+partition k mod 512. A period has 4,096 rows a lane. Its first 3,584 rows complete nothing
+and its last 512 rows complete a line each. At the required 72 M rows/s (0.2 rows a clock a
+lane) the completing phase lasts 2,560 clocks. Egress takes 8.6 core clocks a line for the
+card, so the round-robin merge drains one line a lane every 34.4 clocks, or 74.4 lines in
+those 2,560 clocks. The queue therefore reaches 512 - 74.4 = 437.6 lines, so 438 lines a lane
+are needed. The queue then drains in 438 x 34.4 = 15,070 clocks, inside the 17,920 clocks of
+the next quiet phase. A full write as the specification frames it is 75 bytes, or 15 link
+words, which take 9.0 core clocks. That gives 36 clocks a lane and 441 lines.
+
+With 320 lines and rows arriving at exactly 0.2 a clock, the queue fills after 1,872 clocks.
+The other 138 completing rows then wait 34.4 clocks each, so a period takes 24,540 clocks
+(0.167 rows a clock a lane, 60 M rows/s for the card). A parser lane can run at 0.25 rows a
+clock, so it can catch up during the quiet phase. That raises the steady state to about
+0.196 rows a clock (70 M rows/s), and the same arithmetic puts the smallest queue at about
+333 lines.
+
+The testbench measures both cases (`cmb_lane_tb`, burst phase). Lines are drained at 34.4
+clocks a line. Rows are due every 5 clocks and are sent no faster than one every 4 clocks
+when the source is behind. The runs were compiled with `iverilog -g2012
+-P cmb_lane_tb.QUEUE_LINES=N -P cmb_lane_tb.CHECK_RATE=0 -P cmb_lane_tb.BURST_PERIODS=M`.
+The 320-line and 512-line two-period runs are also part of `make cmb-test`.
+
+| QUEUE_LINES | Periods | Whole run (rows a clock a lane) | Last period | Card rate, whole run |
+|---|---|---|---|---|
+| 320 | 2 | 0.1788 | 0.1938 | 64.4 M rows/s |
+| 320 | 6 | 0.1885 | 0.1938 | 67.9 M rows/s |
+| 333 | 6 | 0.1926 | 0.1981 | 69.3 M rows/s |
+| 340 | 6 | 0.1945 | 0.2000 | 70.0 M rows/s |
+| 350 | 6 | 0.1950 | 0.2000 | 70.2 M rows/s |
+| 360 | 6 | 0.1956 | 0.2000 | 70.4 M rows/s |
+| 438 | 2 | 0.1996 | | 71.9 M rows/s |
+| 439 | 2 | 0.1999 | | 72.0 M rows/s |
+| 440 | 6 | 0.2000 | 0.2000 | 72.0 M rows/s |
+| 441 | 2 | 0.2000 | | 72.0 M rows/s |
+| 512 | 2 | 0.2000 | 0.2000 | 72.0 M rows/s |
+
+The 441-line and 512-line runs take 40,957 clocks for 8,192 rows, which is the source
+schedule itself. At 438 lines the run takes 41,042 clocks. With the lane's own two-line
+margin this matches the 438 lines derived above. When the last period reaches 0.2 but the
+whole run does not, the lane caught up in the quiet phases and lost only the final burst.
+With that catch-up, the smallest queue lies between 334 and 340 lines (333 + 2 by
+arithmetic). A steady source needs QUEUE_LINES = 441, and 320 lines hold neither case.
+
+The lane is built with 512 lines. Fifteen EBR in 512 x 36 mode hold 512 lines of 539 bits,
+and a shallower queue of the same width would need the same fifteen. `make cmb-test` fails
+if the 512-line lane runs below 0.1995 rows a clock.
+
+## Not checked
+
+Only seed 1 was run. Hold time was not examined, and ports are not timed out of context.
+The row inputs of `cmb_lane` reach the slot RAM read address through one mux. The
+combiner uses 31 EBR and about 2,700 LUT4 a lane, against an estimate of 16 EBR (without
+the queue) and 1,800 LUT4. Four lanes take 124 EBR, which brings the card's estimate of 148
+EBR to 208, every EBR of the device.
