@@ -5,6 +5,13 @@ include $(sort $(wildcard mk/*.mk))
 
 CI_CHECKS := model-test cases pins-check pins-selftest
 
-.PHONY: test model
+.PHONY: test model mutants
 test: $(CI_CHECKS)
 	@echo "make test: every CI check ran and passed"
+
+# protocol models, outside ci
+model: murphi-link murphi-hst
+
+# planted faults, each must be caught by its check
+mutants:
+	python3 scripts/mutants.py run
