@@ -1,13 +1,22 @@
-# clock constraints on internal nets; the lpf constrains the two clock pins
-for net, mhz in [
-    ("core_clk", 90),
-    ("sdram_clk", 125),
-    ("sdram_capture_clk", 125),
-    ("tx_eclk", 300),
-    ("tx_clk", 150),
-    ("rx_eclk", 300),
-    ("rx_clk_div", 150),
-]:
-    if net not in ctx.nets:
-        raise RuntimeError(f"clock net {net} not found in the netlist")
-    ctx.addClock(net, mhz)
+# clock constraints by driving cell, so that net names given by synthesis do not matter;
+# the lpf constrains the two clock pins
+expected = {
+    ("EHXPLLL", "CLKOP"): [90, 125, 300],
+    ("EHXPLLL", "CLKOS"): [125],
+    ("ECLKSYNCB", "ECLKO"): [300, 300],
+    ("CLKDIVF", "CDIVX"): [150, 150],
+}
+found = {key: [] for key in expected}
+for name, cell in ctx.cells:
+    for (cell_type, port), _ in expected.items():
+        if cell.type == cell_type and port in cell.ports and cell.ports[port].net is not None:
+            net = cell.ports[port].net
+            if cell_type == "EHXPLLL":
+                mhz = float(cell.attrs["FREQUENCY_PIN_" + port])
+            else:
+                mhz = 300 if cell_type == "ECLKSYNCB" else 150
+            ctx.addClock(net.name, mhz)
+            found[(cell_type, port)].append(round(mhz))
+for key, frequencies in expected.items():
+    if sorted(found[key]) != sorted(frequencies):
+        raise RuntimeError(f"clock constraints: {key} drives {found[key]} MHz, expected {frequencies}")

@@ -1,0 +1,117 @@
+`default_nettype none
+
+module bm_messages (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        tx_rst_request,
+
+    input  wire        report_valid,
+    input  wire        report_failed,
+    input  wire [3:0]  report_cause,
+    input  wire [1:0]  report_slot,
+    input  wire [15:0] report_number,
+
+    input  wire        table_valid,
+    output wire        table_ready,
+    input  wire [63:0] table_data,
+    input  wire        table_last,
+
+    output reg         message_valid,
+    input  wire        message_ready,
+    output reg  [63:0] message_data,
+    output reg         message_last,
+    output wire        table_open
+);
+
+    localparam [7:0] STATUS_FRAME = 8'hF4;
+    localparam [7:0] STATUS_BYTES = 8'd5;
+
+    // status queue, which drops a report when it is full
+    reg [22:0] queue [0:15];
+    reg [4:0]  queue_write;
+    reg [4:0]  queue_read;
+
+    wire [4:0] queue_level = queue_write - queue_read;
+    wire       queue_push  = report_valid && !queue_level[4];
+
+    always @(posedge clk)
+        if (queue_push)
+            queue[queue_write[3:0]] <= {report_failed, report_cause, report_slot, report_number};
+
+    wire [22:0] head = queue[queue_read[3:0]];
+    wire        status_valid = queue_level != 5'd0;
+
+    wire [63:0] status_header  = {STATUS_FRAME, STATUS_BYTES, head[17:16], 46'd0};
+    wire [63:0] status_payload = {24'd0, 6'd0, head[17:16], 4'd0, head[21:18],
+                                  6'd0, head[22] ? 2'd2 : 2'd1, head[15:0]};
+
+    // whole messages, alternating between the two sources
+    reg  owner_table;
+    reg  locked;
+    reg  status_second;
+    reg  dropping;
+    reg  [4:0] hold;
+
+    wire pick_table = locked ? owner_table :
+                      table_valid && (!status_valid || !owner_table);
+    wire source_valid = pick_table ? table_valid : status_valid;
+    wire source_last  = pick_table ? table_last : status_second;
+    wire [63:0] source_data = pick_table ? table_data :
+                              status_second ? status_payload : status_header;
+
+    wire space = !message_valid || message_ready;
+    wire take  = !rst && source_valid && (dropping || (space && hold == 5'd0));
+
+    assign table_ready = take && pick_table;
+    assign table_open  = locked && owner_table;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_write   <= 5'd0;
+            queue_read    <= 5'd0;
+            owner_table   <= 1'b0;
+            locked        <= 1'b0;
+            status_second <= 1'b0;
+            dropping      <= 1'b0;
+            hold          <= 5'd0;
+            message_valid <= 1'b0;
+        end else begin
+            if (queue_push)
+                queue_write <= queue_write + 5'd1;
+            if (hold != 5'd0)
+                hold <= hold - 5'd1;
+            if (message_valid && message_ready)
+                message_valid <= 1'b0;
+
+            if (take) begin
+                owner_table <= pick_table;
+                locked      <= !source_last;
+                if (!pick_table) begin
+                    status_second <= !status_second;
+                    if (status_second)
+                        queue_read <= queue_read + 5'd1;
+                end
+                if (dropping) begin
+                    if (source_last)
+                        dropping <= 1'b0;
+                end else
+                    message_valid <= 1'b1;
+            end
+
+            // a tx reset empties the egress message FIFO, so the rest of a message in progress is dropped and
+            // nothing is sent until the FIFO has had time to block for the reset.
+            if (tx_rst_request) begin
+                message_valid <= 1'b0;
+                hold          <= 5'd31;
+                dropping      <= take ? !source_last : locked;
+            end
+        end
+        if (take && !dropping) begin
+            message_data <= source_data;
+            message_last <= source_last;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

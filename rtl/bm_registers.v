@@ -1,0 +1,365 @@
+`default_nettype none
+
+module bm_registers (
+    input  wire         clk,
+    input  wire         power_on_rst,
+    input  wire         core_rst,
+    input  wire         board_rst,
+
+    input  wire [7:0]   address,
+    input  wire         write_strobe,
+    input  wire [31:0]  write_data,
+    input  wire         read_capture,
+    input  wire         read_finish,
+    output reg  [31:0]  read_data,
+
+    input  wire [3:0]   slot_busy,
+    input  wire [3:0]   slot_claim,
+    output reg  [3:0]   slot_valid,
+    output wire [11:0]  slot_columns,
+    output wire [191:0] slot_offset,
+    output wire [79:0]  slot_width,
+    output wire [39:0]  slot_partitions,
+    output wire [127:0] slot_base,
+
+    input  wire         ing_link_up,
+    input  wire         ing_clock_lost,
+    input  wire         egr_link_up,
+    input  wire [15:0]  next_batch,
+    input  wire [15:0]  ing_error_count,
+    input  wire [15:0]  ing_retrain_count,
+    input  wire [15:0]  egr_replay_count,
+    input  wire [15:0]  egr_retrain_count,
+
+    input  wire         report_valid,
+    input  wire         report_failed,
+    input  wire [3:0]   report_cause,
+    input  wire [1:0]   report_slot,
+    input  wire [15:0]  report_number,
+
+    output reg          ing_retrain_request,
+    output reg          egr_retrain_request,
+    output reg          rx_rst_request,
+    output reg          tx_rst_request,
+    output reg          sdram_rst_request,
+    output reg          core_rst_request,
+
+    output reg          irq_n,
+    output reg  [3:0]   led
+);
+
+    localparam [31:0] ID_VALUE = 32'h49524250;
+
+    localparam [7:0] ADDRESS_ID               = 8'h00;
+    localparam [7:0] ADDRESS_CONTROL          = 8'h01;
+    localparam [7:0] ADDRESS_LINK             = 8'h02;
+    localparam [7:0] ADDRESS_RESET_CAUSE      = 8'h03;
+    localparam [7:0] ADDRESS_IRQ_STATUS       = 8'h04;
+    localparam [7:0] ADDRESS_IRQ_ENABLE       = 8'h05;
+    localparam [7:0] ADDRESS_HISTORY_LEVEL    = 8'h06;
+    localparam [7:0] ADDRESS_HISTORY          = 8'h07;
+    localparam [7:0] ADDRESS_INGRESS_ERRORS   = 8'h08;
+    localparam [7:0] ADDRESS_INGRESS_RETRAINS = 8'h09;
+    localparam [7:0] ADDRESS_EGRESS_REPLAYS   = 8'h0A;
+    localparam [7:0] ADDRESS_EGRESS_RETRAINS  = 8'h0B;
+    localparam [7:0] ADDRESS_COMPLETE         = 8'h0C;
+    localparam [7:0] ADDRESS_FAILED           = 8'h0D;
+    localparam [7:0] ADDRESS_REFUSED          = 8'h0E;
+
+    // descriptor slots
+    reg [1:0]  columns_minus1 [0:3];
+    reg [11:0] column_offset  [0:15];
+    reg [4:0]  column_width   [0:15];
+    reg [9:0]  partitions     [0:3];
+    reg [31:0] base           [0:3];
+    reg [3:0]  refused;
+
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : slot_out
+            assign slot_columns[3*s +: 3]     = {1'b0, columns_minus1[s]} + 3'd1;
+            assign slot_offset[48*s +: 48]    = {column_offset[4*s+3], column_offset[4*s+2],
+                                                 column_offset[4*s+1], column_offset[4*s]};
+            assign slot_width[20*s +: 20]     = {column_width[4*s+3], column_width[4*s+2],
+                                                 column_width[4*s+1], column_width[4*s]};
+            assign slot_partitions[10*s +: 10] = partitions[s];
+            assign slot_base[32*s +: 32]      = base[s];
+        end
+    endgenerate
+
+    wire       slot_access = address[7:3] >= 5'd2 && address[7:3] <= 5'd5;
+    wire [1:0] slot_index  = address[4:3] - 2'd2;
+    wire [2:0] slot_field  = address[2:0];
+    wire       slot_locked = slot_busy[slot_index] || slot_claim[slot_index];
+
+    // descriptor checks are registered for every slot and column count, so a write that sets valid only
+    // selects one result. the registers cannot change within a clock of a write because SPI writes are
+    // microseconds apart.
+    reg [15:0] check_next;
+    reg [15:0] check_ok;
+    reg [3:0]  column_ok;
+    reg [5:0]  width_sum;
+    reg [12:0] column_end;
+    integer c;
+    integer d;
+    always @(*) begin
+        column_ok  = 4'd0;
+        width_sum  = 6'd0;
+        column_end = 13'd0;
+        check_next = 16'd0;
+        for (d = 0; d < 4; d = d + 1) begin
+            width_sum = 6'd0;
+            for (c = 0; c < 4; c = c + 1) begin
+                column_end   = {1'b0, column_offset[4*d+c]} + {8'd0, column_width[4*d+c]};
+                column_ok[c] = column_width[4*d+c] != 5'd0 && column_offset[4*d+c] >= 12'd2
+                               && column_end <= 13'd4096;
+                width_sum    = width_sum + {1'b0, column_width[4*d+c]};
+                check_next[4*d+c] = partitions[d] >= 10'd1 && partitions[d] <= 10'd512 && width_sum <= 6'd16
+                                    && (column_ok | ~((4'd2 << c) - 4'd1)) == 4'hF;
+            end
+        end
+    end
+
+    always @(posedge clk)
+        check_ok <= check_next;
+
+    wire check_pass = check_ok[{slot_index, write_data[5:4]}];
+
+    wire slot_write   = write_strobe && slot_access && slot_field != 3'd7;
+    wire write_refuse = slot_write && (slot_locked || (slot_field == 3'd0 && write_data[0] && !check_pass));
+
+    integer k;
+    always @(posedge clk) begin
+        if (power_on_rst) begin
+            slot_valid <= 4'd0;
+            refused    <= 4'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                columns_minus1[k] <= 2'd0;
+                partitions[k]     <= 10'd0;
+                base[k]           <= 32'd0;
+            end
+            for (k = 0; k < 16; k = k + 1) begin
+                column_offset[k] <= 12'd0;
+                column_width[k]  <= 5'd0;
+            end
+        end else if (core_rst) begin
+            slot_valid <= 4'd0;
+        end else if (slot_write) begin
+            if (slot_locked)
+                refused[slot_index] <= 1'b1;
+            else begin
+                refused[slot_index]    <= 1'b0;
+                slot_valid[slot_index] <= 1'b0;
+                case (slot_field)
+                    3'd0: begin
+                        columns_minus1[slot_index] <= write_data[5:4];
+                        if (write_data[0]) begin
+                            slot_valid[slot_index] <= check_pass;
+                            refused[slot_index]    <= !check_pass;
+                        end
+                    end
+                    3'd5: partitions[slot_index] <= write_data[9:0];
+                    3'd6: base[slot_index] <= write_data;
+                    default: begin
+                        column_offset[4*slot_index + slot_field - 1] <= write_data[27:16];
+                        column_width[4*slot_index + slot_field - 1]  <= write_data[4:0];
+                    end
+                endcase
+            end
+        end
+    end
+
+    // control
+    wire control_write = write_strobe && address == ADDRESS_CONTROL;
+
+    always @(posedge clk) begin
+        ing_retrain_request <= control_write && write_data[0];
+        egr_retrain_request <= control_write && write_data[1];
+        rx_rst_request      <= control_write && write_data[4];
+        tx_rst_request      <= control_write && write_data[5];
+        sdram_rst_request   <= control_write && write_data[6];
+        core_rst_request    <= control_write && write_data[7];
+    end
+
+    // reset cause
+    reg [8:0] reset_cause;
+    wire cause_clear = write_strobe && address == ADDRESS_RESET_CAUSE;
+
+    // the core and board resets count from their rising edge, so the tail of the power-on reset sets neither
+    reg core_rst_last;
+    reg board_rst_last;
+
+    always @(posedge clk) begin
+        core_rst_last  <= core_rst || power_on_rst;
+        board_rst_last <= board_rst || power_on_rst;
+        if (power_on_rst)
+            reset_cause <= 9'h100;
+        else begin
+            if (cause_clear)
+                reset_cause <= reset_cause & ~{write_data[8], 3'd0, write_data[4:0]};
+            if (core_rst && !core_rst_last)
+                reset_cause[0] <= 1'b1;
+            if (board_rst && !board_rst_last)
+                reset_cause[4] <= 1'b1;
+            if (rx_rst_request)
+                reset_cause[1] <= 1'b1;
+            if (tx_rst_request)
+                reset_cause[2] <= 1'b1;
+            if (sdram_rst_request)
+                reset_cause[3] <= 1'b1;
+        end
+    end
+
+    // status history
+    reg [22:0] history [0:15];
+    reg [4:0]  history_write;
+    reg [4:0]  history_read;
+    reg        history_armed;
+
+    wire [4:0] history_level = history_write - history_read;
+    wire       history_full  = history_level[4];
+    wire       history_push  = report_valid && !history_full;
+    wire       history_pop   = read_finish && history_armed;
+
+    always @(posedge clk) begin
+        if (history_push)
+            history[history_write[3:0]] <= {report_failed, report_cause, report_slot, report_number};
+    end
+
+    always @(posedge clk) begin
+        if (power_on_rst) begin
+            history_write <= 5'd0;
+            history_read  <= 5'd0;
+            history_armed <= 1'b0;
+        end else begin
+            if (history_push)
+                history_write <= history_write + 5'd1;
+            if (read_capture)
+                history_armed <= address == ADDRESS_HISTORY && history_level != 5'd0;
+            if (history_pop) begin
+                history_read  <= history_read + 5'd1;
+                history_armed <= 1'b0;
+            end
+        end
+    end
+
+    wire [22:0] history_entry = history[history_read[3:0]];
+    wire [31:0] history_value = history_level == 5'd0 ? 32'd0 :
+        {1'b1, history_entry[22], 2'd0, history_entry[21:18], 2'd0, history_entry[17:16], 4'd0,
+         history_entry[15:0]};
+
+    // interrupt
+    reg [3:0] irq_status;
+    reg [3:0] irq_enable;
+    reg [2:0] link_last;
+
+    wire [2:0] link_now   = {ing_clock_lost, egr_link_up, ing_link_up};
+    wire       irq_clear  = write_strobe && address == ADDRESS_IRQ_STATUS;
+    wire [3:0] irq_events = {link_now != link_last, report_valid && history_full,
+                             report_valid && report_failed, report_valid && !report_failed};
+
+    always @(posedge clk) begin
+        link_last <= link_now;
+        if (power_on_rst) begin
+            irq_status <= 4'd0;
+            irq_enable <= 4'd0;
+            irq_n      <= 1'b1;
+        end else begin
+            irq_status <= (irq_clear ? irq_status & ~write_data[3:0] : irq_status) | irq_events;
+            if (write_strobe && address == ADDRESS_IRQ_ENABLE)
+                irq_enable <= write_data[3:0];
+            irq_n <= (irq_status & irq_enable) == 4'd0;
+        end
+    end
+
+    always @(posedge clk)
+        led <= {irq_status[1], slot_busy != 4'd0, egr_link_up, ing_link_up};
+
+    // counters
+    reg [31:0] ingress_errors;
+    reg [31:0] ingress_retrains;
+    reg [31:0] egress_replays;
+    reg [31:0] egress_retrains;
+    reg [31:0] batches_complete;
+    reg [31:0] batches_failed;
+    reg [31:0] writes_refused;
+    reg [15:0] ing_error_last;
+    reg [15:0] ing_retrain_last;
+    reg [15:0] egr_replay_last;
+    reg [15:0] egr_retrain_last;
+
+    // the link counters restart with the core reset, so the deltas are ignored while it is asserted.
+    wire [15:0] ing_error_step   = core_rst ? 16'd0 : ing_error_count - ing_error_last;
+    wire [15:0] ing_retrain_step = core_rst ? 16'd0 : ing_retrain_count - ing_retrain_last;
+    wire [15:0] egr_replay_step  = core_rst ? 16'd0 : egr_replay_count - egr_replay_last;
+    wire [15:0] egr_retrain_step = core_rst ? 16'd0 : egr_retrain_count - egr_retrain_last;
+
+    always @(posedge clk) begin
+        ing_error_last   <= ing_error_count;
+        ing_retrain_last <= ing_retrain_count;
+        egr_replay_last  <= egr_replay_count;
+        egr_retrain_last <= egr_retrain_count;
+        if (power_on_rst) begin
+            ingress_errors   <= 32'd0;
+            ingress_retrains <= 32'd0;
+            egress_replays   <= 32'd0;
+            egress_retrains  <= 32'd0;
+            batches_complete <= 32'd0;
+            batches_failed   <= 32'd0;
+            writes_refused   <= 32'd0;
+        end else begin
+            ingress_errors   <= ingress_errors + {16'd0, ing_error_step};
+            ingress_retrains <= ingress_retrains + {16'd0, ing_retrain_step};
+            egress_replays   <= egress_replays + {16'd0, egr_replay_step};
+            egress_retrains  <= egress_retrains + {16'd0, egr_retrain_step};
+            if (report_valid && !report_failed)
+                batches_complete <= batches_complete + 32'd1;
+            if (report_valid && report_failed)
+                batches_failed <= batches_failed + 32'd1;
+            if (write_refuse)
+                writes_refused <= writes_refused + 32'd1;
+        end
+    end
+
+    // read
+    wire [1:0] read_slot = address[4:3] - 2'd2;
+    reg [31:0] read_value;
+
+    always @(*) begin
+        read_value = 32'd0;
+        case (address)
+            ADDRESS_ID:               read_value = ID_VALUE;
+            ADDRESS_LINK:             read_value = {next_batch, 4'd0, slot_busy, 5'd0, link_now};
+            ADDRESS_RESET_CAUSE:      read_value = {23'd0, reset_cause};
+            ADDRESS_IRQ_STATUS:       read_value = {28'd0, irq_status};
+            ADDRESS_IRQ_ENABLE:       read_value = {28'd0, irq_enable};
+            ADDRESS_HISTORY_LEVEL:    read_value = {27'd0, history_level};
+            ADDRESS_HISTORY:          read_value = history_value;
+            ADDRESS_INGRESS_ERRORS:   read_value = ingress_errors;
+            ADDRESS_INGRESS_RETRAINS: read_value = ingress_retrains;
+            ADDRESS_EGRESS_REPLAYS:   read_value = egress_replays;
+            ADDRESS_EGRESS_RETRAINS:  read_value = egress_retrains;
+            ADDRESS_COMPLETE:         read_value = batches_complete;
+            ADDRESS_FAILED:           read_value = batches_failed;
+            ADDRESS_REFUSED:          read_value = writes_refused;
+            default:
+                if (slot_access)
+                    case (address[2:0])
+                        3'd0: read_value = {26'd0, columns_minus1[read_slot], 1'b0, refused[read_slot],
+                                            slot_busy[read_slot], slot_valid[read_slot]};
+                        3'd1, 3'd2, 3'd3, 3'd4:
+                            read_value = {4'd0, column_offset[4*read_slot + address[2:0] - 1], 11'd0,
+                                          column_width[4*read_slot + address[2:0] - 1]};
+                        3'd5: read_value = {22'd0, partitions[read_slot]};
+                        3'd6: read_value = base[read_slot];
+                        default: ;
+                    endcase
+        endcase
+    end
+
+    always @(posedge clk)
+        read_data <= read_value;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,998 @@
+`default_nettype none
+
+module bm_unit #(
+    parameter DRAIN = 16
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         power_on_rst,
+    input  wire         board_rst,
+
+    input  wire         spi_sclk,
+    input  wire         spi_cs_n,
+    input  wire         spi_mosi,
+    output wire         spi_miso,
+    output wire         irq_n,
+    output wire [3:0]   led,
+
+    input  wire         batch_valid,
+    output wire         batch_ready,
+    input  wire [1:0]   batch_kind,
+    input  wire [63:0]  batch_data,
+    input  wire [3:0]   batch_count,
+    output reg  [15:0]  batch_limit,
+    output reg  [15:0]  next_batch,
+    input  wire         ing_link_up,
+    input  wire         ing_clock_lost,
+    input  wire [15:0]  ing_retrain_count,
+    input  wire [15:0]  ing_error_count,
+    output wire         ing_retrain_request,
+    output wire         rx_rst_request,
+
+    output wire [2:0]   p1_key_columns,
+    output wire [47:0]  p1_key_offset,
+    output wire [19:0]  p1_key_width,
+    output wire [9:0]   p1_partitions,
+    output wire         p1_in_valid,
+    input  wire         p1_in_ready,
+    output wire [63:0]  p1_in_data,
+    output wire [3:0]   p1_in_count,
+    output wire         p1_in_first,
+    output wire         p1_in_last,
+    input  wire         p1_done,
+    input  wire [3:0]   p1_error,
+    input  wire [22:0]  p1_row_count,
+    input  wire [25:0]  p1_byte_count,
+
+    output wire [2:0]   p2_key_columns,
+    output wire [47:0]  p2_key_offset,
+    output wire [19:0]  p2_key_width,
+    output wire [9:0]   p2_partitions,
+    output reg          p2_in_valid,
+    input  wire         p2_in_ready,
+    output reg  [63:0]  p2_in_data,
+    output reg  [3:0]   p2_in_count,
+    output reg          p2_in_first,
+    output reg          p2_in_last,
+    input  wire         p2_done,
+    input  wire [3:0]   p2_error,
+    input  wire [22:0]  p2_row_count,
+    input  wire [25:0]  p2_byte_count,
+
+    output wire [1:0]   count_bank,
+    output wire [1:0]   offset_bank,
+
+    output wire         stage_write_valid,
+    input  wire         stage_write_ready,
+    output wire [63:0]  stage_write_data,
+    output wire [1:0]   stage_write_slot,
+    output wire         stage_write_first,
+    output wire         stage_write_last,
+    input  wire         stage_write_idle,
+    output reg          stage_read_start,
+    output wire [1:0]   stage_read_slot,
+    output wire [25:0]  stage_read_length,
+    input  wire         stage_read_valid,
+    output reg          stage_read_ready,
+    input  wire [63:0]  stage_read_data,
+    input  wire         stage_read_last,
+    output wire         sdram_rst_request,
+
+    output reg          scan_start,
+    output reg          clear_start,
+    output wire [1:0]   scan_bank,
+    output wire [9:0]   scan_partitions,
+    output wire [15:0]  scan_batch_number,
+    output wire [1:0]   scan_slot,
+    input  wire         scan_busy,
+    input  wire         scan_done,
+    input  wire         scan_check_failed,
+    input  wire [25:0]  scan_total_bytes,
+    input  wire         table_valid,
+    output wire         table_ready,
+    input  wire [63:0]  table_data,
+    input  wire         table_last,
+
+    output wire [31:0]  cmb_region_base,
+    output wire [1:0]   cmb_slot,
+    output reg          flush_start,
+    input  wire [3:0]   flush_done,
+    output wire         end_valid,
+    input  wire         end_ready,
+    output wire [1:0]   end_slot,
+    output wire [15:0]  end_batch,
+
+    output wire         message_valid,
+    input  wire         message_ready,
+    output wire [63:0]  message_data,
+    output wire         message_last,
+    input  wire         event_valid,
+    input  wire [1:0]   event_kind,
+    input  wire [1:0]   event_slot,
+    input  wire         egr_link_up,
+    input  wire [15:0]  egr_replay_count,
+    input  wire [15:0]  egr_retrain_count,
+    output wire         egr_retrain_request,
+    output wire         tx_rst_request,
+
+    output wire         core_rst_request
+);
+
+    // cause codes
+    localparam [3:0] CAUSE_NONE           = 4'd0;
+    localparam [3:0] CAUSE_LINK_ERROR     = 4'd1;
+    localparam [3:0] CAUSE_ROW_LENGTH     = 4'd2;
+    localparam [3:0] CAUSE_KEY_BEYOND_ROW = 4'd3;
+    localparam [3:0] CAUSE_BATCH_SIZE     = 4'd4;
+    localparam [3:0] CAUSE_END_LENGTH     = 4'd5;
+    localparam [3:0] CAUSE_SLOT           = 4'd6;
+    localparam [3:0] CAUSE_STAGING        = 4'd7;
+    localparam [3:0] CAUSE_REGION_BOUND   = 4'd8;
+    localparam [3:0] CAUSE_EGRESS_FAILURE = 4'd9;
+    localparam [3:0] CAUSE_DOMAIN_RESET   = 4'd10;
+    localparam [3:0] CAUSE_CORE_RESET     = 4'd11;
+
+    // slot states
+    localparam [3:0] S_FREE    = 4'd0;
+    localparam [3:0] S_PASS1   = 4'd1;
+    localparam [3:0] S_SCANQ   = 4'd2;
+    localparam [3:0] S_READY2  = 4'd3;
+    localparam [3:0] S_PASS2   = 4'd4;
+    localparam [3:0] S_CHECKQ  = 4'd5;
+    localparam [3:0] S_END     = 4'd6;
+    localparam [3:0] S_ACK     = 4'd7;
+    localparam [3:0] S_CLEARQ  = 4'd8;
+    localparam [3:0] S_REPORT  = 4'd9;
+    localparam [3:0] S_INITCLR = 4'd10;
+
+    // pass-one engine
+    localparam [1:0] P1_IDLE   = 2'd0;
+    localparam [1:0] P1_OPEN   = 2'd1;
+    localparam [1:0] P1_FINISH = 2'd2;
+
+    localparam [1:0] TERM_END  = 2'd0;
+    localparam [1:0] TERM_CUT  = 2'd1;
+    localparam [1:0] TERM_PRS  = 2'd2;
+    localparam [1:0] TERM_EXT  = 2'd3;
+
+    // pass-two engine
+    localparam [2:0] E_IDLE  = 3'd0;
+    localparam [2:0] E_FEED  = 3'd1;
+    localparam [2:0] E_ABORT = 3'd2;
+    localparam [2:0] E_WAIT  = 3'd3;
+    localparam [2:0] E_FLUSH = 3'd4;
+    localparam [2:0] E_CHECK = 3'd5;
+    localparam [2:0] E_END   = 3'd6;
+
+    localparam [1:0] KIND_DATA   = 2'd0;
+    localparam [1:0] KIND_BEGIN  = 2'd1;
+    localparam [1:0] KIND_END    = 2'd2;
+    localparam [1:0] KIND_MARKER = 2'd3;
+
+    localparam [1:0] EVENT_ACKNOWLEDGED = 2'd1;
+    localparam [1:0] EVENT_FAILURE      = 2'd2;
+
+    localparam [26:0] BATCH_MAX = 27'd1 << 25;
+    localparam [5:0]  DRAIN_COUNT = DRAIN;
+
+    // register port
+    wire [7:0]  spi_address;
+    wire        spi_write;
+    wire [31:0] spi_write_data;
+    wire        spi_read_capture;
+    wire        spi_read_finish;
+    wire [31:0] spi_read_data;
+
+    bm_spi spi (
+        .clk(clk), .rst(rst),
+        .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+        .address(spi_address), .write_strobe(spi_write), .write_data(spi_write_data),
+        .read_capture(spi_read_capture), .read_finish(spi_read_finish), .read_data(spi_read_data)
+    );
+
+    wire [3:0]   slot_valid;
+    wire [11:0]  slot_columns;
+    wire [191:0] slot_offset;
+    wire [79:0]  slot_width;
+    wire [39:0]  slot_partitions;
+    wire [127:0] slot_base;
+    wire [3:0]   slot_active;
+    reg  [3:0]   slot_claim;
+    reg  [3:0]   claim_held;
+    reg  [3:0]   active_held;
+
+    // the register file sees the slot states a clock late, and the claim of a begin frame covers that clock
+    wire [3:0] slot_busy = active_held | claim_held;
+
+    always @(posedge clk) begin
+        active_held <= slot_active;
+        claim_held  <= slot_claim;
+    end
+
+    reg         report_valid;
+    reg         report_failed;
+    reg  [3:0]  report_cause;
+    reg  [1:0]  report_slot;
+    reg  [15:0] report_number;
+
+    bm_registers registers (
+        .clk(clk), .power_on_rst(power_on_rst), .core_rst(rst), .board_rst(board_rst),
+        .address(spi_address), .write_strobe(spi_write), .write_data(spi_write_data),
+        .read_capture(spi_read_capture), .read_finish(spi_read_finish), .read_data(spi_read_data),
+        .slot_busy(slot_busy), .slot_claim(slot_claim), .slot_valid(slot_valid),
+        .slot_columns(slot_columns), .slot_offset(slot_offset), .slot_width(slot_width),
+        .slot_partitions(slot_partitions), .slot_base(slot_base),
+        .ing_link_up(ing_link_up), .ing_clock_lost(ing_clock_lost), .egr_link_up(egr_link_up),
+        .next_batch(next_batch),
+        .ing_error_count(ing_error_count), .ing_retrain_count(ing_retrain_count),
+        .egr_replay_count(egr_replay_count), .egr_retrain_count(egr_retrain_count),
+        .report_valid(report_valid), .report_failed(report_failed), .report_cause(report_cause),
+        .report_slot(report_slot), .report_number(report_number),
+        .ing_retrain_request(ing_retrain_request), .egr_retrain_request(egr_retrain_request),
+        .rx_rst_request(rx_rst_request), .tx_rst_request(tx_rst_request),
+        .sdram_rst_request(sdram_rst_request), .core_rst_request(core_rst_request),
+        .irq_n(irq_n), .led(led)
+    );
+
+    wire table_open;
+
+    bm_messages messages (
+        .clk(clk), .rst(rst), .tx_rst_request(tx_rst_request),
+        .report_valid(report_valid), .report_failed(report_failed), .report_cause(report_cause),
+        .report_slot(report_slot), .report_number(report_number),
+        .table_valid(table_valid), .table_ready(table_ready), .table_data(table_data),
+        .table_last(table_last),
+        .message_valid(message_valid), .message_ready(message_ready), .message_data(message_data),
+        .message_last(message_last), .table_open(table_open)
+    );
+
+    // slot table
+    reg [3:0]  state  [0:3];
+    reg [3:0]  cause  [0:3];
+    reg [5:0]  drain  [0:3];
+    reg [3:0]  failed;
+    reg [3:0]  resolved_flag;
+    reg [31:0] pass_crc   [0:3];
+    reg [22:0] pass_rows  [0:3];
+    reg [25:0] pass_bytes [0:3];
+
+    // batch numbers and the in-flight marks survive a core reset, so the batches it kills can be recorded.
+    reg [15:0] number [0:3];
+    reg [3:0]  in_flight;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : busy_bits
+            assign slot_active[g] = state[g] != S_FREE && state[g] != S_INITCLR;
+        end
+    endgenerate
+
+    // failures from resets and the egress link
+    wire egress_failure = event_valid && event_kind == EVENT_FAILURE;
+
+    reg [1:0]  p1_state;
+    reg [1:0]  p1_slot;
+    reg [2:0]  p2_state;
+    reg [1:0]  p2_slot;
+    reg        op_active;
+    reg        op_clear;
+    reg [1:0]  op_slot;
+
+    reg [3:0] fail_now;
+    reg [3:0] fail_cause_now [0:3];
+    integer s;
+    always @(*) begin
+        for (s = 0; s < 4; s = s + 1) begin
+            fail_now[s] = 1'b0;
+            fail_cause_now[s] = CAUSE_DOMAIN_RESET;
+            if (!failed[s]) begin
+                if (rx_rst_request && p1_state == P1_OPEN && p1_slot == s[1:0])
+                    fail_now[s] = 1'b1;
+                if (sdram_rst_request && (state[s] == S_PASS1 || state[s] == S_SCANQ
+                        || state[s] == S_READY2 || state[s] == S_PASS2))
+                    fail_now[s] = 1'b1;
+                if ((tx_rst_request || egress_failure)
+                        && ((state[s] == S_SCANQ && op_active && !op_clear && op_slot == s[1:0])
+                            || state[s] == S_READY2 || state[s] == S_PASS2 || state[s] == S_CHECKQ
+                            || state[s] == S_END || state[s] == S_ACK)) begin
+                    fail_now[s] = 1'b1;
+                    if (!rx_rst_request && !sdram_rst_request && !tx_rst_request)
+                        fail_cause_now[s] = CAUSE_EGRESS_FAILURE;
+                end
+            end
+        end
+    end
+
+    // descriptor of each engine's slot
+    assign p1_key_columns = slot_columns[3*p1_slot +: 3];
+    assign p1_key_offset  = slot_offset[48*p1_slot +: 48];
+    assign p1_key_width   = slot_width[20*p1_slot +: 20];
+    assign p1_partitions  = slot_partitions[10*p1_slot +: 10];
+    assign p2_key_columns = slot_columns[3*p2_slot +: 3];
+    assign p2_key_offset  = slot_offset[48*p2_slot +: 48];
+    assign p2_key_width   = slot_width[20*p2_slot +: 20];
+    assign p2_partitions  = slot_partitions[10*p2_slot +: 10];
+    assign cmb_region_base = slot_base[32*p2_slot +: 32];
+    assign cmb_slot       = p2_slot;
+    assign count_bank     = p1_slot;
+    assign offset_bank    = p2_slot;
+
+    // pass one: input word and the word held back
+    wire in_data   = batch_kind == KIND_DATA;
+    wire in_begin  = batch_kind == KIND_BEGIN;
+    wire in_end    = batch_kind == KIND_END;
+    wire in_marker = batch_kind == KIND_MARKER;
+
+    reg         begin_take;
+    reg  [1:0]  begin_slot;
+    reg  [15:0] begin_number;
+    wire [15:0] marker_number = batch_data[31:16];
+    wire        marker_open  = batch_data[8];
+
+    reg        held_valid;
+    reg [63:0] held_data;
+    reg [3:0]  held_count;
+    reg        out_valid;
+    reg [63:0] out_data;
+    reg [3:0]  out_count;
+    reg        out_first;
+    reg        out_last;
+    reg        out_stage;
+    reg        sent_prs;
+    reg        sent_stage;
+    reg        first_pending;
+    reg [26:0] p1_bytes;
+    reg        terminate_pending;
+    reg [1:0]  term_reason;
+    reg        end_mismatch;
+    reg        p1_first_taken;
+    reg        p1_last_sent;
+    reg        p1_done_seen;
+    reg [2:0]  settle;
+    reg        extra_valid;
+
+    assign p1_in_valid  = out_valid && !sent_prs;
+    assign p1_in_data   = out_data;
+    assign p1_in_count  = out_count;
+    assign p1_in_first  = out_first;
+    assign p1_in_last   = out_last;
+    assign stage_write_valid = out_valid && out_stage && !sent_stage;
+    assign stage_write_data  = out_data;
+    assign stage_write_slot  = p1_slot;
+    assign stage_write_first = out_first;
+    assign stage_write_last  = out_last;
+
+    wire prs_take   = p1_in_valid && p1_in_ready;
+    wire stage_take = stage_write_valid && stage_write_ready;
+    wire out_clear  = out_valid && (sent_prs || prs_take) && (!out_stage || sent_stage || stage_take);
+    wire out_free   = !out_valid || out_clear;
+
+    wire p1_crc_busy;
+    wire [31:0] p1_crc;
+
+    wire init_done = state[0] != S_INITCLR && state[1] != S_INITCLR
+                     && state[2] != S_INITCLR && state[3] != S_INITCLR;
+
+    wire [26:0] bytes_after = p1_bytes + {23'd0, batch_count};
+    // every data word but the last holds 8 bytes, so only a word that arrives once 2^25 bytes are in can pass
+    // the limit.
+    wire        size_cut    = p1_bytes >= BATCH_MAX;
+    wire        prs1_bad    = p1_first_taken && (p1_error[0] || p1_error[1]);
+
+    // what the input word does this clock
+    reg input_take;
+    reg data_accept;
+    reg data_cut;
+    reg begin_capture;
+    reg consume_take;
+    always @(*) begin
+        input_take    = 1'b0;
+        data_accept   = 1'b0;
+        data_cut      = 1'b0;
+        begin_capture = 1'b0;
+        consume_take  = 1'b0;
+        if (batch_valid && !rst && !begin_take) begin
+            if (p1_state == P1_OPEN && !failed[p1_slot] && !prs1_bad) begin
+                if (in_data && !p1_crc_busy && (!held_valid || out_free)) begin
+                    input_take  = 1'b1;
+                    data_accept = !size_cut;
+                    data_cut    = size_cut;
+                end else if (in_end || in_marker)
+                    input_take = 1'b1;
+            end else if (p1_state != P1_OPEN) begin
+                if (in_data || in_end || (in_marker && marker_open))
+                    input_take = 1'b1;
+                else if (in_marker && !extra_valid) begin
+                    input_take   = 1'b1;
+                    consume_take = marker_number == next_batch;
+                end else if (in_begin && p1_state == P1_IDLE && init_done && !extra_valid) begin
+                    input_take    = 1'b1;
+                    begin_capture = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign batch_ready = input_take;
+
+    // a begin frame is decided on the clock after it is taken. its slot is locked against SPI writes from
+    // that clock on, so a write either lands before the decision or is refused.
+    always @(posedge clk) begin
+        begin_take <= begin_capture;
+        if (begin_capture) begin
+            begin_slot   <= batch_data[1:0];
+            begin_number <= batch_data[31:16];
+        end
+    end
+
+    wire begin_ok = begin_take && begin_number == next_batch && slot_valid[begin_slot]
+                    && state[begin_slot] == S_FREE;
+
+    always @(*) begin
+        slot_claim = 4'd0;
+        if (begin_take)
+            slot_claim[begin_slot] = 1'b1;
+    end
+
+    bm_crc64 pass_one_crc (
+        .clk(clk), .start(begin_ok), .word_valid(data_accept), .word_data(batch_data),
+        .word_count(batch_count), .busy(p1_crc_busy), .crc(p1_crc)
+    );
+
+    // pass-one outcome, once its streams are finished
+    wire p1_finished = p1_state == P1_FINISH && !terminate_pending && !out_valid && !p1_crc_busy
+                       && p1_done_seen && settle == 3'd0 && stage_write_idle;
+
+    reg [3:0] p1_outcome;
+    always @(*) begin
+        if (p1_error[0])
+            p1_outcome = CAUSE_ROW_LENGTH;
+        else if (p1_error[1])
+            p1_outcome = CAUSE_KEY_BEYOND_ROW;
+        else case (term_reason)
+            TERM_CUT: p1_outcome = CAUSE_BATCH_SIZE;
+            TERM_END:
+                if (p1_error[2])
+                    p1_outcome = CAUSE_ROW_LENGTH;
+                else if (end_mismatch)
+                    p1_outcome = CAUSE_END_LENGTH;
+                else
+                    p1_outcome = failed[p1_slot] ? cause[p1_slot] : CAUSE_NONE;
+            default: p1_outcome = failed[p1_slot] ? cause[p1_slot] : CAUSE_LINK_ERROR;
+        endcase
+    end
+
+    // scan queue and pass-two queue, both in begin order
+    reg [1:0] scan_queue  [0:3];
+    reg [2:0] scan_write;
+    reg [2:0] scan_read;
+    reg [1:0] pass_queue  [0:3];
+    reg [2:0] pass_write;
+    reg [2:0] pass_read;
+
+    wire       scan_queued = scan_write != scan_read;
+    wire [1:0] scan_head   = scan_queue[scan_read[1:0]];
+    wire       pass_queued = pass_write != pass_read;
+    wire [1:0] pass_head   = pass_queue[pass_read[1:0]];
+
+    wire flush_queues = sdram_rst_request || tx_rst_request || egress_failure;
+
+    // scan unit: one operation at a time, scans first
+    wire scan_idle   = !op_active && !scan_busy && !scan_start && !clear_start;
+    wire scan_waits  = scan_queued && state[scan_head] == S_SCANQ;
+    wire scan_go     = scan_idle && scan_waits && drain[scan_head] == 6'd0;
+    wire scan_stale  = scan_idle && scan_queued && state[scan_head] != S_SCANQ;
+    wire scan_soon   = scan_waits || (p1_state == P1_FINISH && !failed[p1_slot]);
+
+    reg       clear_go;
+    reg [1:0] clear_slot;
+    integer c;
+    always @(*) begin
+        clear_go   = 1'b0;
+        clear_slot = 2'd0;
+        for (c = 3; c >= 0; c = c - 1)
+            if ((state[c] == S_CLEARQ || state[c] == S_CHECKQ || state[c] == S_INITCLR) && drain[c] == 6'd0) begin
+                clear_go   = scan_idle && !scan_soon;
+                clear_slot = c[1:0];
+            end
+    end
+
+    assign scan_bank         = op_slot;
+    assign scan_slot         = op_slot;
+    assign scan_partitions   = op_clear ? 10'd512 : slot_partitions[10*op_slot +: 10];
+    assign scan_batch_number = number[op_slot];
+
+    // pass two
+    reg        p2_first_pending;
+    reg        p2_first_taken;
+    reg        p2_last_sent;
+    reg        p2_read_over;
+    reg        p2_done_seen;
+    reg        staging_lost;
+    reg [3:0]  flush_seen;
+    wire [25:0] p2_length = pass_bytes[p2_slot];
+    wire        p2_empty  = p2_length == 26'd0;
+    wire [3:0]  p2_tail   = p2_length[2:0] == 3'd0 ? 4'd8 : {1'b0, p2_length[2:0]};
+    wire        prs2_bad  = p2_first_taken && p2_error != 4'd0;
+
+    assign stage_read_slot   = p2_slot;
+    assign stage_read_length = p2_length;
+
+    always @(*) begin
+        p2_in_valid      = 1'b0;
+        p2_in_data       = stage_read_data;
+        p2_in_count      = 4'd8;
+        p2_in_first      = p2_first_pending;
+        p2_in_last       = 1'b1;
+        stage_read_ready = 1'b1;
+        if (p2_state == E_FEED && !failed[p2_slot] && !prs2_bad) begin
+            if (p2_empty) begin
+                p2_in_valid = !p2_last_sent;
+                p2_in_count = 4'd0;
+            end else begin
+                p2_in_valid      = stage_read_valid;
+                p2_in_count      = stage_read_last ? p2_tail : 4'd8;
+                p2_in_last       = stage_read_last;
+                stage_read_ready = p2_in_ready;
+            end
+        end else if (p2_state == E_ABORT) begin
+            p2_in_valid      = !p2_last_sent;
+            p2_in_data       = 64'd0;
+            p2_in_count      = p2_first_pending ? 4'd0 : 4'd8;
+            stage_read_ready = !p2_read_over;
+        end
+        if (rst)
+            stage_read_ready = 1'b0;
+    end
+
+    wire p2_take = p2_in_valid && p2_in_ready;
+    wire p2_crc_busy;
+    wire [31:0] p2_crc;
+
+    bm_crc64 pass_two_crc (
+        .clk(clk), .start(stage_read_start || (p2_state == E_IDLE)),
+        .word_valid(p2_take && p2_state == E_FEED && !p2_empty), .word_data(stage_read_data),
+        .word_count(p2_in_count), .busy(p2_crc_busy), .crc(p2_crc)
+    );
+
+    // compared a clock late, behind a registered idle flag of the CRC
+    reg p2_compare_bad;
+    reg p2_crc_idle;
+    always @(posedge clk) begin
+        p2_compare_bad <= p2_crc != pass_crc[p2_slot] || p2_row_count != pass_rows[p2_slot]
+                          || p2_byte_count != pass_bytes[p2_slot];
+        p2_crc_idle    <= !p2_crc_busy && p2_state == E_FLUSH;
+    end
+
+    assign end_valid = p2_state == E_END && state[p2_slot] == S_END && !failed[p2_slot];
+    assign end_slot  = p2_slot;
+    assign end_batch = number[p2_slot];
+
+    // reports, one a clock, in slot order
+    reg       report_slot_go;
+    reg [1:0] report_slot_pick;
+    integer r;
+    always @(*) begin
+        report_slot_go   = 1'b0;
+        report_slot_pick = 2'd0;
+        for (r = 3; r >= 0; r = r - 1)
+            if (state[r] == S_REPORT) begin
+                report_slot_go   = 1'b1;
+                report_slot_pick = r[1:0];
+            end
+    end
+
+    reg        extra_consumed;
+    reg [3:0]  extra_cause;
+    reg [1:0]  extra_slot;
+    reg [15:0] extra_number;
+    reg [15:0] retired;
+    reg [15:0] resolved;
+
+    wire report_extra_go = !report_slot_go && extra_valid;
+    wire scan_finished   = op_active && scan_done && !op_clear;
+    wire clear_finished  = op_active && scan_done && op_clear;
+
+    wire [1:0] retire_step  = {1'b0, report_slot_go} + {1'b0, report_extra_go && extra_consumed};
+    wire [1:0] resolve_step = {1'b0, report_slot_go && !resolved_flag[report_slot_pick]}
+                              + {1'b0, report_extra_go && extra_consumed}
+                              + {1'b0, scan_finished && !resolved_flag[op_slot]};
+
+    // the limit is computed over two clocks from inputs sampled together, so it only ever lags. a sender
+    // that ignores it can push a margin below zero, and the limit then stays at the next batch number.
+    reg  [15:0] slot_limit;
+    reg  [15:0] table_limit;
+    reg  [15:0] limit_base;
+    wire [15:0] slot_margin  = slot_limit - limit_base;
+    wire [15:0] table_margin = table_limit - limit_base;
+
+    // power-on only
+    integer t;
+    integer u;
+    integer v;
+    always @(posedge clk) begin
+        if (power_on_rst) begin
+            in_flight <= 4'd0;
+            for (v = 0; v < 4; v = v + 1)
+                number[v] <= 16'd0;
+        end else begin
+            if (begin_ok) begin
+                in_flight[begin_slot] <= 1'b1;
+                number[begin_slot]    <= begin_number;
+            end
+            if (!rst && report_slot_go)
+                in_flight[report_slot_pick] <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        report_valid     <= 1'b0;
+        scan_start       <= 1'b0;
+        clear_start      <= 1'b0;
+        stage_read_start <= 1'b0;
+        flush_start      <= 1'b0;
+
+        if (rst) begin
+            for (t = 0; t < 4; t = t + 1) begin
+                state[t] <= S_INITCLR;
+                drain[t] <= 6'd0;
+            end
+            failed            <= 4'd0;
+            resolved_flag     <= 4'd0;
+            p1_state          <= P1_IDLE;
+            p1_slot           <= 2'd0;
+            p2_state          <= E_IDLE;
+            p2_slot           <= 2'd0;
+            op_active         <= 1'b0;
+            op_clear          <= 1'b0;
+            op_slot           <= 2'd0;
+            held_valid        <= 1'b0;
+            out_valid         <= 1'b0;
+            terminate_pending <= 1'b0;
+            extra_valid       <= 1'b0;
+            settle            <= 3'd0;
+            scan_write        <= 3'd0;
+            scan_read         <= 3'd0;
+            pass_write        <= 3'd0;
+            pass_read         <= 3'd0;
+            next_batch        <= 16'd0;
+            retired           <= 16'd0;
+            resolved          <= 16'd0;
+            batch_limit       <= 16'd0;
+            slot_limit        <= 16'd0;
+            table_limit       <= 16'd0;
+            limit_base        <= 16'd0;
+            staging_lost      <= 1'b0;
+        end else begin
+            // a failed batch that still holds its bank goes to the clear queue, and one whose bank is clear
+            // is reported. this runs a clock after the failure to keep the failure logic off the state path.
+            for (u = 0; u < 4; u = u + 1) begin
+                if (drain[u] != 6'd0)
+                    drain[u] <= drain[u] - 6'd1;
+                if (failed[u] && (state[u] == S_SCANQ || state[u] == S_READY2))
+                    state[u] <= S_CLEARQ;
+                if (failed[u] && (state[u] == S_END || state[u] == S_ACK))
+                    state[u] <= S_REPORT;
+            end
+
+            retired  <= retired + {14'd0, retire_step};
+            resolved <= resolved + {14'd0, resolve_step};
+            slot_limit  <= retired + 16'd4;
+            table_limit <= resolved + 16'd2;
+            limit_base  <= next_batch;
+            batch_limit <= slot_margin[15] || table_margin[15] ? limit_base
+                           : slot_margin < table_margin ? slot_limit : table_limit;
+
+            // begin frames and numbers consumed between batches
+            if (begin_take) begin
+                if (begin_number == next_batch)
+                    next_batch <= next_batch + 16'd1;
+                if (begin_ok) begin
+                    state[begin_slot]         <= S_PASS1;
+                    failed[begin_slot]        <= 1'b0;
+                    cause[begin_slot]         <= CAUSE_NONE;
+                    resolved_flag[begin_slot] <= 1'b0;
+                    p1_slot             <= begin_slot;
+                    p1_state            <= P1_OPEN;
+                    first_pending       <= 1'b1;
+                    p1_bytes            <= 27'd0;
+                    term_reason         <= TERM_END;
+                    end_mismatch        <= 1'b0;
+                    p1_first_taken      <= 1'b0;
+                    p1_last_sent        <= 1'b0;
+                    p1_done_seen        <= 1'b0;
+                end else begin
+                    extra_valid    <= 1'b1;
+                    extra_consumed <= begin_number == next_batch;
+                    extra_cause    <= CAUSE_SLOT;
+                    extra_slot     <= begin_slot;
+                    extra_number   <= begin_number;
+                end
+            end
+
+            if (consume_take) begin
+                next_batch     <= next_batch + 16'd1;
+                extra_valid    <= 1'b1;
+                extra_consumed <= 1'b1;
+                extra_cause    <= CAUSE_LINK_ERROR;
+                extra_slot     <= 2'd0;
+                extra_number   <= marker_number;
+            end
+
+
+            // pass one
+            if (prs_take) begin
+                sent_prs <= 1'b1;
+                if (out_first)
+                    p1_first_taken <= 1'b1;
+                if (out_last)
+                    p1_last_sent <= 1'b1;
+            end
+            if (stage_take) begin
+                sent_stage <= 1'b1;
+                if (out_last)
+                    settle <= 3'd4;
+            end else if (settle != 3'd0)
+                settle <= settle - 3'd1;
+            if (out_clear)
+                out_valid <= 1'b0;
+            if (p1_done && p1_last_sent)
+                p1_done_seen <= 1'b1;
+
+            if (data_accept) begin
+                held_valid <= 1'b1;
+                held_data  <= batch_data;
+                held_count <= batch_count;
+                p1_bytes   <= bytes_after;
+                if (held_valid) begin
+                    out_valid     <= 1'b1;
+                    out_data      <= held_data;
+                    out_count     <= held_count;
+                    out_first     <= first_pending;
+                    out_last      <= 1'b0;
+                    out_stage     <= 1'b1;
+                    sent_prs      <= 1'b0;
+                    sent_stage    <= 1'b0;
+                    first_pending <= 1'b0;
+                end
+            end
+
+            if (p1_state == P1_OPEN) begin
+                if (data_cut) begin
+                    p1_state          <= P1_FINISH;
+                    terminate_pending <= 1'b1;
+                    term_reason       <= TERM_CUT;
+                end else if (failed[p1_slot] || prs1_bad) begin
+                    p1_state          <= P1_FINISH;
+                    terminate_pending <= 1'b1;
+                    term_reason       <= failed[p1_slot] ? TERM_EXT : TERM_PRS;
+                end else if (batch_valid && (in_begin || (input_take && (in_end || in_marker)))) begin
+                    p1_state          <= P1_FINISH;
+                    terminate_pending <= 1'b1;
+                    term_reason       <= in_end ? TERM_END : TERM_EXT;
+                    end_mismatch      <= batch_data[25:0] != p1_bytes[25:0] || (batch_data[26] && !p1_bytes[25]);
+                    if (!in_end) begin
+                        failed[p1_slot] <= 1'b1;
+                        cause[p1_slot]  <= CAUSE_LINK_ERROR;
+                    end
+                end
+            end
+
+            if (p1_state == P1_FINISH && terminate_pending && out_free) begin
+                terminate_pending <= 1'b0;
+                if (held_valid) begin
+                    held_valid <= 1'b0;
+                    out_valid  <= 1'b1;
+                    out_data   <= held_data;
+                    out_count  <= held_count;
+                    out_first  <= first_pending;
+                    out_last   <= 1'b1;
+                    out_stage  <= 1'b1;
+                    sent_prs   <= 1'b0;
+                    sent_stage <= 1'b0;
+                end else begin
+                    out_valid  <= 1'b1;
+                    out_data   <= 64'd0;
+                    out_count  <= 4'd0;
+                    out_first  <= 1'b1;
+                    out_last   <= 1'b1;
+                    out_stage  <= 1'b0;
+                    sent_prs   <= 1'b0;
+                    sent_stage <= 1'b0;
+                end
+                first_pending <= 1'b0;
+            end
+
+            if (p1_finished) begin
+                p1_state       <= P1_IDLE;
+                drain[p1_slot] <= DRAIN_COUNT;
+                if (p1_outcome != CAUSE_NONE) begin
+                    state[p1_slot]  <= S_CLEARQ;
+                    failed[p1_slot] <= 1'b1;
+                    cause[p1_slot]  <= p1_outcome;
+                end else begin
+                    state[p1_slot]       <= S_SCANQ;
+                    pass_crc[p1_slot]    <= p1_crc;
+                    pass_rows[p1_slot]   <= p1_row_count;
+                    pass_bytes[p1_slot]  <= p1_bytes[25:0];
+                    scan_queue[scan_write[1:0]] <= p1_slot;
+                    scan_write           <= scan_write + 3'd1;
+                end
+            end
+
+            // scan unit
+            if (scan_go) begin
+                scan_start <= 1'b1;
+                op_active  <= 1'b1;
+                op_clear   <= 1'b0;
+                op_slot    <= scan_head;
+                scan_read  <= scan_read + 3'd1;
+            end else if (scan_stale)
+                scan_read <= scan_read + 3'd1;
+            else if (clear_go) begin
+                clear_start <= 1'b1;
+                op_active   <= 1'b1;
+                op_clear    <= 1'b1;
+                op_slot     <= clear_slot;
+            end
+
+            if (scan_finished) begin
+                op_active              <= 1'b0;
+                resolved_flag[op_slot] <= 1'b1;
+                if (state[op_slot] == S_SCANQ && !failed[op_slot]) begin
+                    state[op_slot]              <= S_READY2;
+                    pass_queue[pass_write[1:0]] <= op_slot;
+                    pass_write                  <= pass_write + 3'd1;
+                end
+            end
+
+            if (clear_finished) begin
+                op_active <= 1'b0;
+                case (state[op_slot])
+                    S_INITCLR:
+                        if (in_flight[op_slot]) begin
+                            state[op_slot]  <= S_REPORT;
+                            failed[op_slot] <= 1'b1;
+                            cause[op_slot]  <= CAUSE_CORE_RESET;
+                        end else
+                            state[op_slot] <= S_FREE;
+                    S_CLEARQ:
+                        state[op_slot] <= S_REPORT;
+                    S_CHECKQ:
+                        if (failed[op_slot])
+                            state[op_slot] <= S_REPORT;
+                        else if (scan_check_failed) begin
+                            state[op_slot]  <= S_REPORT;
+                            failed[op_slot] <= 1'b1;
+                            cause[op_slot]  <= CAUSE_REGION_BOUND;
+                        end else
+                            state[op_slot] <= S_END;
+                    default: ;
+                endcase
+            end
+
+            // pass two
+            if (p2_take) begin
+                p2_first_pending <= 1'b0;
+                p2_first_taken   <= 1'b1;
+                if (p2_in_last)
+                    p2_last_sent <= 1'b1;
+            end
+            if (stage_read_valid && stage_read_ready && stage_read_last && p2_state != E_IDLE)
+                p2_read_over <= 1'b1;
+            if (p2_done && p2_last_sent)
+                p2_done_seen <= 1'b1;
+            flush_seen <= flush_seen | flush_done;
+            if (sdram_rst_request)
+                staging_lost <= 1'b1;
+
+            case (p2_state)
+                E_IDLE:
+                    if (pass_queued && (state[pass_head] != S_READY2 || failed[pass_head]))
+                        pass_read <= pass_read + 3'd1;
+                    else if (pass_queued && !flush_queues && !(op_active && !op_clear) && !table_valid
+                             && !table_open) begin
+                        pass_read        <= pass_read + 3'd1;
+                        state[pass_head] <= S_PASS2;
+                        p2_slot          <= pass_head;
+                        p2_state         <= E_FEED;
+                        stage_read_start <= pass_bytes[pass_head] != 26'd0;
+                        p2_first_pending <= 1'b1;
+                        p2_first_taken   <= 1'b0;
+                        p2_last_sent     <= 1'b0;
+                        p2_read_over     <= pass_bytes[pass_head] == 26'd0;
+                        p2_done_seen     <= 1'b0;
+                        staging_lost     <= 1'b0;
+                    end
+                E_FEED:
+                    if (failed[p2_slot] || prs2_bad) begin
+                        p2_state <= E_ABORT;
+                        if (!failed[p2_slot]) begin
+                            failed[p2_slot] <= 1'b1;
+                            cause[p2_slot]  <= p2_error[3] ? CAUSE_REGION_BOUND : CAUSE_STAGING;
+                        end
+                    end else if (p2_take && p2_in_last)
+                        p2_state <= E_WAIT;
+                E_ABORT:
+                    if (p2_last_sent && (p2_read_over || staging_lost))
+                        p2_state <= E_WAIT;
+                E_WAIT:
+                    if (p2_done_seen) begin
+                        p2_state       <= E_FLUSH;
+                        flush_start    <= 1'b1;
+                        flush_seen     <= 4'd0;
+                        drain[p2_slot] <= DRAIN_COUNT;
+                    end
+                E_FLUSH:
+                    if (flush_seen == 4'hF && p2_crc_idle && !p2_crc_busy && !flush_start) begin
+                        if (failed[p2_slot]) begin
+                            state[p2_slot] <= S_CLEARQ;
+                            p2_state       <= E_IDLE;
+                        end else if (p2_error != 4'd0 || p2_compare_bad) begin
+                            state[p2_slot]  <= S_CLEARQ;
+                            failed[p2_slot] <= 1'b1;
+                            cause[p2_slot]  <= p2_error[3] ? CAUSE_REGION_BOUND : CAUSE_STAGING;
+                            p2_state        <= E_IDLE;
+                        end else begin
+                            state[p2_slot] <= S_CHECKQ;
+                            p2_state       <= E_CHECK;
+                        end
+                    end
+                E_CHECK:
+                    if (state[p2_slot] == S_END)
+                        p2_state <= E_END;
+                    else if (state[p2_slot] != S_CHECKQ)
+                        p2_state <= E_IDLE;
+                E_END:
+                    if (state[p2_slot] != S_END)
+                        p2_state <= E_IDLE;
+                    else if (failed[p2_slot]) begin
+                        state[p2_slot] <= S_REPORT;
+                        p2_state       <= E_IDLE;
+                    end else if (end_ready) begin
+                        state[p2_slot] <= S_ACK;
+                        p2_state       <= E_IDLE;
+                    end
+                default: p2_state <= E_IDLE;
+            endcase
+
+            // egress acknowledgement completes a batch
+            if (event_valid && event_kind == EVENT_ACKNOWLEDGED && state[event_slot] == S_ACK
+                    && !failed[event_slot])
+                state[event_slot] <= S_REPORT;
+
+            // failures from resets and the egress link
+            for (u = 0; u < 4; u = u + 1)
+                if (fail_now[u]) begin
+                    failed[u] <= 1'b1;
+                    cause[u]  <= fail_cause_now[u];
+                end
+            if (sdram_rst_request)
+                scan_read <= scan_write;
+            if (flush_queues)
+                pass_read <= pass_write;
+
+            // reports
+            if (report_slot_go) begin
+                state[report_slot_pick] <= S_FREE;
+                report_valid  <= 1'b1;
+                report_failed <= failed[report_slot_pick];
+                report_cause  <= cause[report_slot_pick];
+                report_slot   <= report_slot_pick;
+                report_number <= number[report_slot_pick];
+            end else if (extra_valid) begin
+                extra_valid   <= 1'b0;
+                report_valid  <= 1'b1;
+                report_failed <= 1'b1;
+                report_cause  <= extra_cause;
+                report_slot   <= extra_slot;
+                report_number <= extra_number;
+            end
+        end
+    end
+
+    wire unused_inputs = &{1'b0, scan_total_bytes, p1_byte_count, p1_error[3]};
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,224 @@
+`default_nettype none
+
+module cdc_fifo #(
+    parameter WIDTH      = 64,
+    parameter DEPTH_LOG2 = 4
+) (
+    input  wire                  write_clk,
+    input  wire                  write_rst,
+    input  wire                  write_valid,
+    output wire                  write_ready,
+    input  wire [WIDTH-1:0]      write_data,
+    output wire [DEPTH_LOG2:0]   write_level,
+
+    input  wire                  read_clk,
+    input  wire                  read_rst,
+    output wire                  read_valid,
+    input  wire                  read_ready,
+    output wire [WIDTH-1:0]      read_data,
+    output wire [DEPTH_LOG2:0]   read_level
+);
+
+    localparam DEPTH = 1 << DEPTH_LOG2;
+    localparam [DEPTH_LOG2:0] FULL_MASK = 3 << (DEPTH_LOG2 - 1);
+
+    function [DEPTH_LOG2:0] gray_to_binary;
+        input [DEPTH_LOG2:0] gray;
+        integer i;
+        begin
+            gray_to_binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
+            for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1)
+                gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
+        end
+    endfunction
+
+    reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+    reg [DEPTH_LOG2:0] write_pointer;
+    initial write_pointer = {(DEPTH_LOG2 + 1){1'b0}};
+    reg [DEPTH_LOG2:0] write_pointer_gray;
+    initial write_pointer_gray = {(DEPTH_LOG2 + 1){1'b0}};
+    reg [DEPTH_LOG2:0] read_pointer;
+    initial read_pointer = {(DEPTH_LOG2 + 1){1'b0}};
+    reg [DEPTH_LOG2:0] read_pointer_gray;
+    initial read_pointer_gray = {(DEPTH_LOG2 + 1){1'b0}};
+
+    // Reset handshake. A side that enters reset holds its request until the
+    // other side has acknowledged it. A side clears its pointer only while
+    // the other side is blocked with its pointer synchronizer held at zero,
+    // so the multi-bit jump of the clear is never sampled.
+    reg write_request;
+    initial write_request = 1'b1;
+    reg read_request;
+    initial read_request = 1'b1;
+    reg read_block_q;
+    initial read_block_q = 1'b1;
+
+    wire read_request_w;
+    wire read_ack_w;
+    wire read_block_w;
+    wire write_request_r;
+    wire write_ack_r;
+
+    cdc_sync #(.WIDTH(3)) write_handshake_sync (
+        .clk (write_clk),
+        .rst (1'b0),
+        .d   ({read_request, write_request_r, read_block_q}),
+        .q   ({read_request_w, read_ack_w, read_block_w})
+    );
+
+    cdc_sync #(.WIDTH(2)) read_handshake_sync (
+        .clk (read_clk),
+        .rst (1'b0),
+        .d   ({write_request, read_request_w}),
+        .q   ({write_request_r, write_ack_r})
+    );
+
+    // write side
+    wire write_clear = read_request_w || read_ack_w;
+    wire write_block = write_rst || write_request || write_clear || read_block_w;
+
+    always @(posedge write_clk)
+        if (write_rst)
+            write_request <= 1'b1;
+        else if (read_ack_w)
+            write_request <= 1'b0;
+
+    wire [DEPTH_LOG2:0] read_pointer_gray_w;
+
+    cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_sync (
+        .clk (write_clk),
+        .rst (write_block),
+        .d   (read_pointer_gray),
+        .q   (read_pointer_gray_w)
+    );
+
+    // full is registered from the pointer after this cycle's push, so it
+    // can only overstate while the read pointer moves
+    reg  write_full;
+    initial write_full = 1'b0;
+    wire write_push = write_valid && write_ready;
+    wire [DEPTH_LOG2:0] write_pointer_next = write_pointer + 1'b1;
+    wire [DEPTH_LOG2:0] write_gray_after = write_push ? write_pointer_next ^ (write_pointer_next >> 1)
+                                                      : write_pointer_gray;
+
+    always @(posedge write_clk)
+        write_full <= !write_clear && (write_gray_after ^ read_pointer_gray_w) == FULL_MASK;
+
+    assign write_ready = !write_block && !write_full;
+
+    // The levels are registered to keep the pointer arithmetic off the
+    // callers' paths. Correcting for the last cycle's own transfer keeps the
+    // write level an upper and the read level a lower bound.
+    reg [DEPTH_LOG2:0] read_pointer_w;
+    reg [DEPTH_LOG2:0] write_level_q;
+    reg                write_push_q;
+
+    always @(posedge write_clk) begin
+        read_pointer_w <= gray_to_binary(read_pointer_gray_w);
+        write_level_q  <= write_pointer - read_pointer_w;
+        write_push_q   <= write_push;
+    end
+
+    assign write_level = write_level_q + {{DEPTH_LOG2{1'b0}}, write_push_q};
+
+    always @(posedge write_clk)
+        if (write_push)
+            memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+
+    always @(posedge write_clk)
+        if (write_clear) begin
+            write_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
+            write_pointer_gray <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (write_push) begin
+            write_pointer      <= write_pointer_next;
+            write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+        end
+
+    // read side
+    wire read_clear = write_request_r || write_ack_r;
+    wire read_block = read_rst || read_request || read_clear;
+
+    always @(posedge read_clk) begin
+        if (read_rst)
+            read_request <= 1'b1;
+        else if (write_ack_r)
+            read_request <= 1'b0;
+        read_block_q <= read_block;
+    end
+
+    wire [DEPTH_LOG2:0] write_pointer_gray_r;
+
+    cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_sync (
+        .clk (read_clk),
+        .rst (read_block),
+        .d   (write_pointer_gray),
+        .q   (write_pointer_gray_r)
+    );
+
+    // The RAM output register is followed by a fabric register, so that
+    // read_data leaves a flop and not the slow RAM output.
+    reg             fetched_valid;
+    initial fetched_valid = 1'b0;
+    reg [WIDTH-1:0] fetched_data;
+    reg             output_valid;
+    initial output_valid = 1'b0;
+    reg [WIDTH-1:0] output_data;
+
+    wire read_empty = read_pointer_gray == write_pointer_gray_r;
+    wire read_move  = fetched_valid && (!output_valid || read_ready);
+    wire read_fetch = !read_block && !read_empty && (!fetched_valid || read_move);
+    wire [DEPTH_LOG2:0] read_pointer_next = read_pointer + 1'b1;
+
+    // Same as !read_block, because read_request and write_ack_r never rise
+    // without read_block_q, and one LUT shorter.
+    assign read_valid = output_valid && !read_rst && !write_request_r && !read_block_q;
+    assign read_data  = output_data;
+    reg [DEPTH_LOG2:0] write_pointer_r;
+    reg [DEPTH_LOG2:0] read_level_q;
+    reg                read_pop_q;
+
+    always @(posedge read_clk) begin
+        write_pointer_r <= gray_to_binary(write_pointer_gray_r);
+        read_level_q    <= write_pointer_r - read_pointer
+                           + {{DEPTH_LOG2{1'b0}}, fetched_valid} + {{DEPTH_LOG2{1'b0}}, output_valid};
+        read_pop_q      <= read_valid && read_ready;
+    end
+
+    assign read_level = read_level_q - {{DEPTH_LOG2{1'b0}}, read_pop_q};
+
+    always @(posedge read_clk) begin
+        if (read_fetch)
+            fetched_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+        if (read_move)
+            output_data <= fetched_data;
+    end
+
+    always @(posedge read_clk) begin
+        if (read_block) begin
+            fetched_valid <= 1'b0;
+            output_valid  <= 1'b0;
+        end else begin
+            if (read_fetch)
+                fetched_valid <= 1'b1;
+            else if (read_move)
+                fetched_valid <= 1'b0;
+
+            if (read_move)
+                output_valid <= 1'b1;
+            else if (read_ready)
+                output_valid <= 1'b0;
+        end
+
+        if (read_clear) begin
+            read_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_pointer_gray <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (read_fetch) begin
+            read_pointer      <= read_pointer_next;
+            read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,289 @@
+`default_nettype none
+
+module core_top #(
+    parameter SCAN_LATENCY = 3,
+    parameter DRAIN = 3
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         power_on_rst,
+    input  wire         board_rst,
+
+    input  wire         spi_sclk,
+    input  wire         spi_cs_n,
+    input  wire         spi_mosi,
+    output wire         spi_miso,
+    output wire         irq_n,
+    output wire [3:0]   led,
+
+    input  wire         batch_valid,
+    output wire         batch_ready,
+    input  wire [1:0]   batch_kind,
+    input  wire [63:0]  batch_data,
+    input  wire [3:0]   batch_count,
+    output wire [15:0]  batch_limit,
+    output wire [15:0]  next_batch,
+    input  wire         ing_link_up,
+    input  wire         ing_clock_lost,
+    input  wire [15:0]  ing_retrain_count,
+    input  wire [15:0]  ing_error_count,
+    output wire         ing_retrain_request,
+    output wire         rx_rst_request,
+
+    output wire         stage_write_valid,
+    input  wire         stage_write_ready,
+    output wire [63:0]  stage_write_data,
+    output wire [1:0]   stage_write_slot,
+    output wire         stage_write_first,
+    output wire         stage_write_last,
+    input  wire         stage_write_idle,
+    output wire         stage_read_start,
+    output wire [1:0]   stage_read_slot,
+    output wire [25:0]  stage_read_length,
+    input  wire         stage_read_valid,
+    output wire         stage_read_ready,
+    input  wire [63:0]  stage_read_data,
+    input  wire         stage_read_last,
+    output wire         sdram_rst_request,
+
+    output wire         line_valid,
+    input  wire         line_ready,
+    output wire [63:0]  line_data,
+    output wire         line_first,
+    output wire         line_last,
+    output wire         message_valid,
+    input  wire         message_ready,
+    output wire [63:0]  message_data,
+    output wire         message_last,
+    input  wire         event_valid,
+    input  wire [1:0]   event_kind,
+    input  wire [1:0]   event_slot,
+    input  wire         egr_link_up,
+    input  wire [15:0]  egr_replay_count,
+    input  wire [15:0]  egr_retrain_count,
+    output wire         egr_retrain_request,
+    output wire         tx_rst_request,
+
+    output wire         core_rst_request
+);
+
+    // pass one
+    wire [2:0]   p1_key_columns;
+    wire [47:0]  p1_key_offset;
+    wire [19:0]  p1_key_width;
+    wire [9:0]   p1_partitions;
+    wire         p1_in_valid;
+    wire         p1_in_ready;
+    wire [63:0]  p1_in_data;
+    wire [3:0]   p1_in_count;
+    wire         p1_in_first;
+    wire         p1_in_last;
+    wire         p1_done;
+    wire [3:0]   p1_error;
+    wire [22:0]  p1_row_count;
+    wire [25:0]  p1_byte_count;
+    wire [3:0]   count_valid;
+    wire [35:0]  count_partition;
+    wire [51:0]  count_length;
+    wire [1:0]   count_bank;
+
+    prs_pass1 pass_one (
+        .clk(clk), .rst(rst),
+        .key_columns(p1_key_columns), .key_offset(p1_key_offset), .key_width(p1_key_width),
+        .partitions(p1_partitions),
+        .in_valid(p1_in_valid), .in_ready(p1_in_ready), .in_data(p1_in_data), .in_count(p1_in_count),
+        .in_first(p1_in_first), .in_last(p1_in_last),
+        .done(p1_done), .error(p1_error), .row_count(p1_row_count), .byte_count(p1_byte_count),
+        .count_valid(count_valid), .count_partition(count_partition), .count_length(count_length)
+    );
+
+    // pass two
+    wire [2:0]   p2_key_columns;
+    wire [47:0]  p2_key_offset;
+    wire [19:0]  p2_key_width;
+    wire [9:0]   p2_partitions;
+    wire         p2_in_valid;
+    wire         p2_in_ready;
+    wire [63:0]  p2_in_data;
+    wire [3:0]   p2_in_count;
+    wire         p2_in_first;
+    wire         p2_in_last;
+    wire         p2_done;
+    wire [3:0]   p2_error;
+    wire [22:0]  p2_row_count;
+    wire [25:0]  p2_byte_count;
+    wire [3:0]   offset_valid;
+    wire [35:0]  offset_partition;
+    wire [51:0]  offset_length;
+    wire [3:0]   offset_done;
+    wire [103:0] offset_value;
+    wire [3:0]   offset_overflow;
+    wire [1:0]   offset_bank;
+    wire [3:0]   row_valid;
+    wire [3:0]   row_ready;
+    wire [255:0] row_data;
+    wire [3:0]   row_first;
+    wire [3:0]   row_last;
+    wire [35:0]  row_partition;
+    wire [51:0]  row_length;
+    wire [103:0] row_offset;
+
+    prs_pass2 pass_two (
+        .clk(clk), .rst(rst),
+        .key_columns(p2_key_columns), .key_offset(p2_key_offset), .key_width(p2_key_width),
+        .partitions(p2_partitions),
+        .in_valid(p2_in_valid), .in_ready(p2_in_ready), .in_data(p2_in_data), .in_count(p2_in_count),
+        .in_first(p2_in_first), .in_last(p2_in_last),
+        .done(p2_done), .error(p2_error), .row_count(p2_row_count), .byte_count(p2_byte_count),
+        .offset_valid(offset_valid), .offset_partition(offset_partition), .offset_length(offset_length),
+        .offset_done(offset_done), .offset_value(offset_value), .offset_overflow(offset_overflow),
+        .row_valid(row_valid), .row_ready(row_ready), .row_data(row_data), .row_first(row_first),
+        .row_last(row_last), .row_partition(row_partition), .row_length(row_length),
+        .row_offset(row_offset)
+    );
+
+    // scan
+    wire         scan_start;
+    wire         clear_start;
+    wire [1:0]   scan_bank;
+    wire [9:0]   scan_partitions;
+    wire [15:0]  scan_batch_number;
+    wire [1:0]   scan_slot;
+    wire         scan_busy;
+    wire         scan_done;
+    wire         scan_check_failed;
+    wire [25:0]  scan_total_bytes;
+    wire [3:0]   scan_read;
+    wire [1:0]   scan_read_bank;
+    wire [8:0]   scan_read_partition;
+    wire [207:0] scan_read_data;
+    wire [3:0]   scan_write;
+    wire [1:0]   scan_write_bank;
+    wire [8:0]   scan_write_partition;
+    wire [207:0] scan_write_data;
+    wire         table_valid;
+    wire         table_ready;
+    wire [63:0]  table_data;
+    wire         table_last;
+
+    scn_unit #(.SCAN_LATENCY(SCAN_LATENCY)) scan (
+        .clk(clk), .rst(rst),
+        .scan_start(scan_start), .clear_start(clear_start), .scan_bank(scan_bank),
+        .partitions(scan_partitions), .batch_number(scan_batch_number), .slot(scan_slot),
+        .busy(scan_busy), .done(scan_done), .check_failed(scan_check_failed),
+        .total_bytes(scan_total_bytes),
+        .hst_read(scan_read), .hst_read_bank(scan_read_bank), .hst_read_partition(scan_read_partition),
+        .hst_read_data(scan_read_data),
+        .hst_write(scan_write), .hst_write_bank(scan_write_bank),
+        .hst_write_partition(scan_write_partition), .hst_write_data(scan_write_data),
+        .message_valid(table_valid), .message_ready(table_ready), .message_data(table_data),
+        .message_last(table_last)
+    );
+
+    // lanes
+    wire [31:0]  region_base;
+    wire [1:0]   cmb_slot;
+    wire         flush_start;
+    wire [3:0]   flush_done;
+    wire [3:0]   lane_line_valid;
+    wire [3:0]   lane_line_ready;
+    wire [255:0] lane_line_data;
+    wire [3:0]   lane_line_first;
+    wire [3:0]   lane_line_last;
+
+    genvar l;
+    generate
+        for (l = 0; l < 4; l = l + 1) begin : lane
+            hst_lane histogram (
+                .clk(clk), .rst(rst),
+                .count_valid(count_valid[l]), .count_bank(count_bank),
+                .count_partition(count_partition[9*l +: 9]), .count_length(count_length[13*l +: 13]),
+                .offset_valid(offset_valid[l]), .offset_bank(offset_bank),
+                .offset_partition(offset_partition[9*l +: 9]), .offset_length(offset_length[13*l +: 13]),
+                .offset_done(offset_done[l]), .offset_value(offset_value[26*l +: 26]),
+                .offset_overflow(offset_overflow[l]),
+                .scan_read(scan_read[l]), .scan_read_bank(scan_read_bank),
+                .scan_read_partition(scan_read_partition), .scan_read_data(scan_read_data[52*l +: 52]),
+                .scan_write(scan_write[l]), .scan_write_bank(scan_write_bank),
+                .scan_write_partition(scan_write_partition), .scan_write_data(scan_write_data[52*l +: 52])
+            );
+
+            cmb_lane combiner (
+                .clk(clk), .rst(rst),
+                .region_base(region_base), .slot(cmb_slot),
+                .row_valid(row_valid[l]), .row_ready(row_ready[l]), .row_data(row_data[64*l +: 64]),
+                .row_first(row_first[l]), .row_last(row_last[l]),
+                .row_partition(row_partition[9*l +: 9]), .row_length(row_length[13*l +: 13]),
+                .row_offset(row_offset[26*l +: 26]),
+                .flush_start(flush_start), .flush_done(flush_done[l]),
+                .line_valid(lane_line_valid[l]), .line_ready(lane_line_ready[l]),
+                .line_data(lane_line_data[64*l +: 64]), .line_first(lane_line_first[l]),
+                .line_last(lane_line_last[l])
+            );
+        end
+    endgenerate
+
+    wire         end_valid;
+    wire         end_ready;
+    wire [1:0]   end_slot;
+    wire [15:0]  end_batch;
+
+    cmb_merge merge (
+        .clk(clk), .rst(rst),
+        .lane_valid(lane_line_valid), .lane_ready(lane_line_ready), .lane_data(lane_line_data),
+        .lane_first(lane_line_first), .lane_last(lane_line_last),
+        .end_valid(end_valid), .end_ready(end_ready), .end_slot(end_slot), .end_batch(end_batch),
+        .line_valid(line_valid), .line_ready(line_ready), .line_data(line_data),
+        .line_first(line_first), .line_last(line_last)
+    );
+
+    // batch manager
+    bm_unit #(.DRAIN(DRAIN)) manager (
+        .clk(clk), .rst(rst), .power_on_rst(power_on_rst), .board_rst(board_rst),
+        .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+        .irq_n(irq_n), .led(led),
+        .batch_valid(batch_valid), .batch_ready(batch_ready), .batch_kind(batch_kind),
+        .batch_data(batch_data), .batch_count(batch_count),
+        .batch_limit(batch_limit), .next_batch(next_batch),
+        .ing_link_up(ing_link_up), .ing_clock_lost(ing_clock_lost),
+        .ing_retrain_count(ing_retrain_count), .ing_error_count(ing_error_count),
+        .ing_retrain_request(ing_retrain_request), .rx_rst_request(rx_rst_request),
+        .p1_key_columns(p1_key_columns), .p1_key_offset(p1_key_offset), .p1_key_width(p1_key_width),
+        .p1_partitions(p1_partitions),
+        .p1_in_valid(p1_in_valid), .p1_in_ready(p1_in_ready), .p1_in_data(p1_in_data),
+        .p1_in_count(p1_in_count), .p1_in_first(p1_in_first), .p1_in_last(p1_in_last),
+        .p1_done(p1_done), .p1_error(p1_error), .p1_row_count(p1_row_count), .p1_byte_count(p1_byte_count),
+        .p2_key_columns(p2_key_columns), .p2_key_offset(p2_key_offset), .p2_key_width(p2_key_width),
+        .p2_partitions(p2_partitions),
+        .p2_in_valid(p2_in_valid), .p2_in_ready(p2_in_ready), .p2_in_data(p2_in_data),
+        .p2_in_count(p2_in_count), .p2_in_first(p2_in_first), .p2_in_last(p2_in_last),
+        .p2_done(p2_done), .p2_error(p2_error), .p2_row_count(p2_row_count), .p2_byte_count(p2_byte_count),
+        .count_bank(count_bank), .offset_bank(offset_bank),
+        .stage_write_valid(stage_write_valid), .stage_write_ready(stage_write_ready),
+        .stage_write_data(stage_write_data), .stage_write_slot(stage_write_slot),
+        .stage_write_first(stage_write_first), .stage_write_last(stage_write_last),
+        .stage_write_idle(stage_write_idle),
+        .stage_read_start(stage_read_start), .stage_read_slot(stage_read_slot),
+        .stage_read_length(stage_read_length), .stage_read_valid(stage_read_valid),
+        .stage_read_ready(stage_read_ready), .stage_read_data(stage_read_data),
+        .stage_read_last(stage_read_last), .sdram_rst_request(sdram_rst_request),
+        .scan_start(scan_start), .clear_start(clear_start), .scan_bank(scan_bank),
+        .scan_partitions(scan_partitions), .scan_batch_number(scan_batch_number), .scan_slot(scan_slot),
+        .scan_busy(scan_busy), .scan_done(scan_done), .scan_check_failed(scan_check_failed),
+        .scan_total_bytes(scan_total_bytes),
+        .table_valid(table_valid), .table_ready(table_ready), .table_data(table_data),
+        .table_last(table_last),
+        .cmb_region_base(region_base), .cmb_slot(cmb_slot), .flush_start(flush_start),
+        .flush_done(flush_done),
+        .end_valid(end_valid), .end_ready(end_ready), .end_slot(end_slot), .end_batch(end_batch),
+        .message_valid(message_valid), .message_ready(message_ready), .message_data(message_data),
+        .message_last(message_last),
+        .event_valid(event_valid), .event_kind(event_kind), .event_slot(event_slot),
+        .egr_link_up(egr_link_up), .egr_replay_count(egr_replay_count),
+        .egr_retrain_count(egr_retrain_count), .egr_retrain_request(egr_retrain_request),
+        .tx_rst_request(tx_rst_request), .core_rst_request(core_rst_request)
+    );
+
+endmodule
+
+`default_nettype wire

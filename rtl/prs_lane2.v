@@ -1,0 +1,250 @@
+`default_nettype none
+
+module prs_lane2 (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         word_valid,
+    input  wire [63:0]  word_data,
+    input  wire         word_start,
+    input  wire [2:0]   word_pos,
+    input  wire [12:0]  word_length,
+    input  wire         word_end,
+    input  wire [143:0] byte_word,
+    input  wire [47:0]  byte_lane,
+    input  wire [15:0]  byte_valid,
+    input  wire [8:0]   last_word,
+    input  wire [2:0]   key_words,
+    input  wire [9:0]   partitions,
+    output wire         offset_valid,
+    output reg  [8:0]   offset_partition,
+    output reg  [12:0]  offset_length,
+    input  wire         offset_done,
+    input  wire [25:0]  offset_value,
+    input  wire         offset_overflow,
+    output wire         row_valid,
+    input  wire         row_ready,
+    output wire [63:0]  row_data,
+    output wire         row_first,
+    output wire         row_last,
+    output wire [8:0]   row_partition,
+    output wire [12:0]  row_length,
+    output wire [25:0]  row_offset,
+    output reg          nearly_full,
+    output wire         busy,
+    output reg          dropped,
+    output wire         overrun
+);
+
+    localparam integer ROWS = 8;
+
+    // realigned words into the ring
+    reg  [10:0] write_pointer;
+    reg  [10:0] read_pointer;
+    reg         ring_tight;
+    wire        aligned_valid;
+    wire [8:0]  aligned_index;
+    wire [63:0] aligned_data;
+    wire        aligned_first;
+    wire        aligned_last;
+    wire [12:0] aligned_length;
+    wire        align_busy;
+
+    prs_align align (
+        .clk(clk), .rst(rst),
+        .word_valid(word_valid), .word_data(word_data), .word_start(word_start),
+        .word_pos(word_pos), .word_length(word_length), .word_end(word_end), .hold(ring_tight),
+        .out_valid(aligned_valid), .out_index(aligned_index), .out_data(aligned_data),
+        .out_first(aligned_first), .out_last(aligned_last), .out_length(aligned_length),
+        .busy(align_busy)
+    );
+
+    wire        read_issue;
+    wire [63:0] ring_data;
+
+    prs_ring ring (
+        .clk(clk),
+        .write_enable(aligned_valid), .write_address(write_pointer[9:0]), .write_data(aligned_data),
+        .read_address(read_pointer[9:0]), .read_data(ring_data)
+    );
+
+    // key and hash
+    wire         key_valid;
+    wire [127:0] key;
+    wire [12:0]  key_length;
+
+    prs_key gather (
+        .clk(clk), .rst(rst),
+        .in_valid(aligned_valid), .in_index(aligned_index), .in_data(aligned_data),
+        .in_length(aligned_length),
+        .byte_word(byte_word), .byte_lane(byte_lane), .byte_valid(byte_valid),
+        .last_word(last_word),
+        .key_valid(key_valid), .key(key), .key_length(key_length)
+    );
+
+    wire        hash_done;
+    wire [8:0]  hash_partition;
+    wire [12:0] hash_length;
+    wire        hash_busy;
+    wire [12:0] hash_rounded = hash_length + 13'd7;
+
+    prs_hash hasher (
+        .clk(clk), .rst(rst),
+        .load(key_valid), .key(key), .key_words(key_words), .length(key_length),
+        .partitions(partitions),
+        .done(hash_done), .partition(hash_partition), .done_length(hash_length),
+        .busy(hash_busy), .overrun(overrun)
+    );
+
+    // Row entries stay in order from the hash to the last word read, and the offset pipeline
+    // answers in request order, so one index serves the entry and its offset.
+    reg [8:0]  entry_partition [0:ROWS-1];
+    reg [12:0] entry_length [0:ROWS-1];
+    reg [9:0]  entry_words [0:ROWS-1];
+    reg [25:0] entry_offset [0:ROWS-1];
+    reg        entry_overflow [0:ROWS-1];
+    reg [3:0]  entry_write;
+    reg [3:0]  result_write;
+    reg [3:0]  entry_read;
+    reg [3:0]  rows;
+    reg        request;
+
+    // outputs are held off through reset, so nothing moves in its first clock either
+    assign offset_valid = request && !rst;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            request      <= 1'b0;
+            entry_write  <= 4'd0;
+            result_write <= 4'd0;
+        end else begin
+            request      <= hash_done;
+            if (hash_done)
+                entry_write <= entry_write + 4'd1;
+            if (offset_done)
+                result_write <= result_write + 4'd1;
+        end
+
+        offset_partition <= hash_partition;
+        offset_length    <= hash_length;
+        if (hash_done) begin
+            entry_partition[entry_write[2:0]] <= hash_partition;
+            entry_length[entry_write[2:0]]    <= hash_length;
+            entry_words[entry_write[2:0]]     <= hash_rounded[12:3];
+        end
+        if (offset_done) begin
+            entry_offset[result_write[2:0]]   <= offset_value;
+            entry_overflow[result_write[2:0]] <= offset_overflow;
+        end
+    end
+
+    // read the head row out of the ring
+    localparam integer DEPTH = 4;
+
+    reg        streaming;
+    reg [9:0]  words_left;
+    reg        fetch_valid;
+    reg        fetch_first;
+    reg        fetch_last;
+    reg [8:0]  fetch_partition;
+    reg [12:0] fetch_length;
+    reg [25:0] fetch_offset;
+    reg [2:0]  queue_count;
+
+    wire [8:0]  head_partition = entry_partition[entry_read[2:0]];
+    wire [12:0] head_length    = entry_length[entry_read[2:0]];
+    wire [25:0] head_offset    = entry_offset[entry_read[2:0]];
+    wire        head_overflow  = entry_overflow[entry_read[2:0]];
+    wire        head_ready     = result_write != entry_read;
+    wire [9:0]  head_words     = entry_words[entry_read[2:0]];
+    wire        word_ready     = write_pointer != read_pointer;
+    wire        room           = {1'b0, queue_count} + {3'b000, fetch_valid} <= 4'd2;
+
+    assign read_issue = head_ready && word_ready && (head_overflow || room);
+
+    wire       head_done   = read_issue && (streaming ? words_left == 10'd1 : head_words == 10'd1);
+    wire       row_started = word_valid && word_start;
+    wire [3:0] rows_next   = rows + {3'b000, row_started} - {3'b000, head_done};
+    wire [10:0] used       = write_pointer - read_pointer;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_pointer <= 11'd0;
+            read_pointer  <= 11'd0;
+            entry_read    <= 4'd0;
+            rows          <= 4'd0;
+            streaming     <= 1'b0;
+            fetch_valid   <= 1'b0;
+            dropped       <= 1'b0;
+            nearly_full   <= 1'b0;
+            ring_tight    <= 1'b0;
+        end else begin
+            if (aligned_valid)
+                write_pointer <= write_pointer + 11'd1;
+            if (read_issue)
+                read_pointer <= read_pointer + 11'd1;
+            rows        <= rows_next;
+            fetch_valid <= read_issue && !head_overflow;
+            dropped     <= head_done && head_overflow;
+            // the flags lag the pointers by a clock, so the margins cover two more words and rows
+            nearly_full <= rows >= 4'd5 || used >= 11'd1000;
+            ring_tight  <= used >= 11'd1016;
+            if (read_issue) begin
+                streaming <= !head_done;
+                if (head_done)
+                    entry_read <= entry_read + 4'd1;
+            end
+        end
+
+        if (read_issue)
+            words_left <= (streaming ? words_left : head_words) - 10'd1;
+
+        fetch_first     <= !streaming;
+        fetch_last      <= head_done;
+        fetch_partition <= head_partition;
+        fetch_length    <= head_length;
+        fetch_offset    <= head_offset;
+    end
+
+    // output queue behind the ring's read register
+    reg [63:0] queue_data [0:DEPTH-1];
+    reg [49:0] queue_tag [0:DEPTH-1];
+    reg [1:0]  queue_head;
+    reg [1:0]  queue_tail;
+
+    wire queue_pop = row_valid && row_ready;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_head  <= 2'd0;
+            queue_tail  <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (fetch_valid)
+                queue_tail <= queue_tail + 2'd1;
+            if (queue_pop)
+                queue_head <= queue_head + 2'd1;
+            queue_count <= queue_count + {2'b00, fetch_valid} - {2'b00, queue_pop};
+        end
+        if (fetch_valid) begin
+            queue_data[queue_tail] <= ring_data;
+            queue_tag[queue_tail]  <= {fetch_first, fetch_last, fetch_partition, fetch_length, fetch_offset};
+        end
+    end
+
+    wire [49:0] head_tag = queue_tag[queue_head];
+
+    assign row_valid     = queue_count != 3'd0 && !rst;
+    assign row_data      = queue_data[queue_head];
+    assign row_first     = head_tag[49];
+    assign row_last      = head_tag[48];
+    assign row_partition = head_tag[47:39];
+    assign row_length    = head_tag[38:26];
+    assign row_offset    = head_tag[25:0];
+
+    assign busy = rows != 4'd0 || fetch_valid || queue_count != 3'd0 || align_busy || hash_busy || request;
+
+    wire unused_flags = aligned_first || aligned_last;
+
+endmodule
+
+`default_nettype wire

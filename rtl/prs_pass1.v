@@ -1,0 +1,111 @@
+`default_nettype none
+
+module prs_pass1 (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire [2:0]  key_columns,
+    input  wire [47:0] key_offset,
+    input  wire [19:0] key_width,
+    input  wire [9:0]  partitions,
+    input  wire        in_valid,
+    output wire        in_ready,
+    input  wire [63:0] in_data,
+    input  wire [3:0]  in_count,
+    input  wire        in_first,
+    input  wire        in_last,
+    output reg         done,
+    output wire [3:0]  error,
+    output wire [22:0] row_count,
+    output wire [25:0] byte_count,
+    output wire [3:0]  count_valid,
+    output wire [35:0] count_partition,
+    output wire [51:0] count_length
+);
+
+    wire [143:0] byte_word;
+    wire [47:0]  byte_lane;
+    wire [15:0]  byte_valid;
+    wire [12:0]  key_end;
+    wire [8:0]   last_word;
+    wire [2:0]   key_words;
+    wire [9:0]   partitions_q;
+
+    wire batch_start;
+
+    prs_config descriptor (
+        .clk(clk), .start(batch_start),
+        .key_columns(key_columns), .key_offset(key_offset), .key_width(key_width),
+        .partitions(partitions),
+        .byte_word(byte_word), .byte_lane(byte_lane), .byte_valid(byte_valid),
+        .key_end(key_end), .last_word(last_word), .key_words(key_words),
+        .partitions_q(partitions_q)
+    );
+
+    wire        word_valid;
+    wire [63:0] word_data;
+    wire        word_start;
+    wire [1:0]  word_lane;
+    wire [2:0]  word_pos;
+    wire [12:0] word_length;
+    wire        word_end;
+    wire        split_busy;
+    wire [2:0]  split_error;
+
+    prs_split splitter (
+        .clk(clk), .rst(rst),
+        .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_count(in_count),
+        .in_first(in_first), .in_last(in_last),
+        .stall(1'b0), .reopen(done), .key_end(key_end),
+        .word_valid(word_valid), .word_data(word_data), .word_start(word_start),
+        .word_lane(word_lane), .word_pos(word_pos), .word_length(word_length),
+        .word_end(word_end), .busy(split_busy), .batch_start(batch_start),
+        .error(split_error), .row_count(row_count), .byte_count(byte_count)
+    );
+
+    assign error = {1'b0, split_error};
+
+    // lanes
+    wire [3:0] lane_busy;
+    wire [3:0] lane_overrun;
+
+    genvar l;
+    generate
+        for (l = 0; l < 4; l = l + 1) begin : lane
+            prs_lane1 unit (
+                .clk(clk), .rst(rst),
+                .word_valid(word_valid), .word_data(word_data),
+                .word_start(word_start && word_lane == l),
+                .word_pos(word_pos), .word_length(word_length), .word_end(word_end),
+                .byte_word(byte_word), .byte_lane(byte_lane), .byte_valid(byte_valid),
+                .last_word(last_word), .key_words(key_words), .partitions(partitions_q),
+                .count_valid(count_valid[l]),
+                .count_partition(count_partition[9*l +: 9]),
+                .count_length(count_length[13*l +: 13]),
+                .busy(lane_busy[l]), .overrun(lane_overrun[l])
+            );
+        end
+    endgenerate
+
+    // done once the last word has passed and every lane has issued its update
+    reg ending;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ending <= 1'b0;
+            done   <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            if (word_end)
+                ending <= 1'b1;
+            else if (ending && !split_busy && lane_busy == 4'b0000) begin
+                ending <= 1'b0;
+                done   <= 1'b1;
+            end
+        end
+    end
+
+    wire unused_overrun = |lane_overrun;
+
+endmodule
+
+`default_nettype wire

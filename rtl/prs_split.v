@@ -1,0 +1,179 @@
+`default_nettype none
+
+module prs_split (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        in_valid,
+    output wire        in_ready,
+    input  wire [63:0] in_data,
+    input  wire [3:0]  in_count,
+    input  wire        in_first,
+    input  wire        in_last,
+    input  wire        stall,
+    input  wire        reopen,
+    input  wire [12:0] key_end,
+    output reg         word_valid,
+    output reg  [63:0] word_data,
+    output reg         word_start,
+    output reg  [1:0]  word_lane,
+    output reg  [2:0]  word_pos,
+    output reg  [12:0] word_length,
+    output reg         word_end,
+    output wire        busy,
+    output wire        batch_start,
+    output reg  [2:0]  error,
+    output reg  [22:0] row_count,
+    output reg  [25:0] byte_count
+);
+
+    // two-word window, so a length field that straddles words is read in one piece
+    reg        hold_valid;
+    reg [63:0] hold_data;
+    reg [3:0]  hold_count;
+    reg        hold_first;
+    reg        hold_last;
+
+    reg        work_valid;
+    reg [63:0] work_data;
+    reg [3:0]  work_count;
+    reg        work_first;
+    reg        work_last;
+
+    reg        closed;
+    reg [4:0]  settle;
+
+    wire work_go   = work_valid && (work_last || hold_valid) && !stall && settle == 5'd0;
+    wire work_free = !work_valid || work_go;
+    wire hold_go   = hold_valid && work_free;
+    wire hold_free = !hold_valid || hold_go;
+    wire accept;
+
+    assign in_ready = !rst && !closed && hold_free;
+    assign accept   = in_valid && in_ready;
+    assign busy     = hold_valid || work_valid || word_valid;
+    assign batch_start = accept && in_first;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hold_valid <= 1'b0;
+            work_valid <= 1'b0;
+            closed     <= 1'b0;
+            settle     <= 5'd0;
+        end else begin
+            // wait for the descriptor decode, which takes 16 clocks from the first word
+            if (accept && in_first)
+                settle <= 5'd17;
+            else if (settle != 5'd0)
+                settle <= settle - 5'd1;
+
+            if (accept)
+                hold_valid <= 1'b1;
+            else if (hold_go)
+                hold_valid <= 1'b0;
+
+            if (hold_go)
+                work_valid <= 1'b1;
+            else if (work_go)
+                work_valid <= 1'b0;
+
+            if (accept && in_last)
+                closed <= 1'b1;
+            else if (reopen)
+                closed <= 1'b0;
+        end
+
+        if (accept) begin
+            hold_data  <= in_data;
+            hold_count <= in_count;
+            hold_first <= in_first;
+            hold_last  <= in_last;
+        end
+
+        if (hold_go) begin
+            work_data  <= hold_data;
+            work_count <= hold_count;
+            work_first <= hold_first;
+            work_last  <= hold_last;
+        end
+    end
+
+    // row walk
+    reg  [12:0] gap;
+    reg         stopped;
+
+    wire [12:0] gap_now    = work_first ? 13'd0 : gap;
+    wire [2:0]  position   = gap_now[2:0];
+    wire        row_here   = gap_now < {9'b0, work_count};
+    wire [71:0] window     = {hold_data[7:0], work_data};
+    wire [15:0] length     = window[{1'b0, position, 3'b000} +: 16];
+    wire        field_cut  = work_last && ({1'b0, position} == work_count - 4'd1);
+    wire        length_bad = length < 16'd8 || length > 16'd4096;
+    wire        key_cut    = length < {3'b000, key_end};
+    wire [12:0] next_start = row_here ? {10'b0, position} + length[12:0] : gap_now;
+    wire        end_cut    = work_last && (field_cut || next_start != {9'b0, work_count});
+    wire        row_good   = row_here && !field_cut && !length_bad && !key_cut;
+    wire        go_on      = !(work_first ? 1'b0 : stopped);
+
+    wire [2:0] found;
+    assign found[0] = go_on && row_here && !field_cut && length_bad;
+    assign found[1] = go_on && row_here && !field_cut && !length_bad && key_cut;
+    assign found[2] = go_on && !found[0] && !found[1] && end_cut;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            word_valid <= 1'b0;
+            word_start <= 1'b0;
+            word_lane  <= 2'd0;
+            stopped    <= 1'b0;
+            gap        <= 13'd0;
+        end else begin
+            word_valid <= work_go;
+            word_start <= work_go && go_on && row_good;
+            if (work_go) begin
+                gap     <= next_start - 13'd8;
+                stopped <= !go_on || (found != 3'b000);
+            end
+
+            // rows are dealt in turn, and the count moves after the row is issued to keep
+            // it off the length decode path
+            if (work_go && work_first)
+                word_lane <= 2'd0;
+            else if (word_start)
+                word_lane <= word_lane + 2'd1;
+        end
+
+        word_data   <= work_data;
+        word_pos    <= position;
+        word_length <= length[12:0];
+        word_end    <= work_go && work_last;
+    end
+
+    // counts and errors, cleared by the first word of a batch
+    always @(posedge clk) begin
+        if (rst) begin
+            error      <= 3'b000;
+            row_count  <= 23'd0;
+            byte_count <= 26'd0;
+        end else begin
+            if (accept && in_first)
+                byte_count <= {22'b0, in_count};
+            else if (accept && byte_count <= 26'h3FFFFFF - {22'b0, in_count})
+                byte_count <= byte_count + {22'b0, in_count};
+            else if (accept)
+                byte_count <= 26'h3FFFFFF;
+
+            if (accept && in_first) begin
+                error     <= 3'b000;
+                row_count <= 23'd0;
+            end else begin
+                if (work_go)
+                    error <= error | found;
+                if (word_start && row_count != 23'h7FFFFF)
+                    row_count <= row_count + 23'd1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,287 @@
+`default_nettype none
+
+module sdr_stage #(
+    parameter INIT_CYCLES    = 25100,
+    parameter REFRESH_CYCLES = 900,
+    parameter READ_LATENCY   = 5
+) (
+    input  wire                 core_clk,
+    input  wire                 core_rst,
+    input  wire                 sdram_clk,
+    input  wire                 sdram_rst,
+    input  wire                 sdram_capture_clk,
+
+    input  wire                 write_valid,
+    output wire                 write_ready,
+    input  wire [63:0]          write_data,
+    input  wire [1:0]           write_slot,
+    input  wire                 write_first,
+    input  wire                 write_last,
+    output wire                 write_idle,
+
+    input  wire                 read_start,
+    input  wire [1:0]           read_slot,
+    input  wire [25:0]          read_length,
+    output wire                 read_valid,
+    input  wire                 read_ready,
+    output wire [63:0]          read_data,
+    output wire                 read_last,
+
+    output wire                 sdram0_clk,
+    output wire                 sdram0_cs_n,
+    output wire                 sdram0_ras_n,
+    output wire                 sdram0_cas_n,
+    output wire                 sdram0_we_n,
+    output wire [1:0]           sdram0_ba,
+    output wire [12:0]          sdram0_a,
+    output wire [31:0]          sdram0_dq_out,
+    output wire                 sdram0_dq_oe,
+    input  wire [31:0]          sdram0_dq_in,
+
+    output wire                 sdram1_clk,
+    output wire                 sdram1_cs_n,
+    output wire                 sdram1_ras_n,
+    output wire                 sdram1_cas_n,
+    output wire                 sdram1_we_n,
+    output wire [1:0]           sdram1_ba,
+    output wire [12:0]          sdram1_a,
+    output wire [31:0]          sdram1_dq_out,
+    output wire                 sdram1_dq_oe,
+    input  wire [31:0]          sdram1_dq_in,
+
+    output wire                 sdram2_clk,
+    output wire                 sdram2_cs_n,
+    output wire                 sdram2_ras_n,
+    output wire                 sdram2_cas_n,
+    output wire                 sdram2_we_n,
+    output wire [1:0]           sdram2_ba,
+    output wire [12:0]          sdram2_a,
+    output wire [31:0]          sdram2_dq_out,
+    output wire                 sdram2_dq_oe,
+    input  wire [31:0]          sdram2_dq_in,
+
+    output wire                 sdram3_clk,
+    output wire                 sdram3_cs_n,
+    output wire                 sdram3_ras_n,
+    output wire                 sdram3_cas_n,
+    output wire                 sdram3_we_n,
+    output wire [1:0]           sdram3_ba,
+    output wire [12:0]          sdram3_a,
+    output wire [31:0]          sdram3_dq_out,
+    output wire                 sdram3_dq_oe,
+    input  wire [31:0]          sdram3_dq_in
+);
+
+    wire [3:0]   pin_clk;
+    wire [3:0]   pin_cs_n;
+    wire [3:0]   pin_ras_n;
+    wire [3:0]   pin_cas_n;
+    wire [3:0]   pin_we_n;
+    wire [7:0]   pin_ba;
+    wire [51:0]  pin_a;
+    wire [127:0] pin_dq_out;
+    wire [3:0]   pin_dq_oe;
+    wire [127:0] pin_dq_in;
+
+    assign sdram0_clk    = pin_clk[0];
+    assign sdram0_cs_n   = pin_cs_n[0];
+    assign sdram0_ras_n  = pin_ras_n[0];
+    assign sdram0_cas_n  = pin_cas_n[0];
+    assign sdram0_we_n   = pin_we_n[0];
+    assign sdram0_ba     = pin_ba[1:0];
+    assign sdram0_a      = pin_a[12:0];
+    assign sdram0_dq_out = pin_dq_out[31:0];
+    assign sdram0_dq_oe  = pin_dq_oe[0];
+    assign sdram1_clk    = pin_clk[1];
+    assign sdram1_cs_n   = pin_cs_n[1];
+    assign sdram1_ras_n  = pin_ras_n[1];
+    assign sdram1_cas_n  = pin_cas_n[1];
+    assign sdram1_we_n   = pin_we_n[1];
+    assign sdram1_ba     = pin_ba[3:2];
+    assign sdram1_a      = pin_a[25:13];
+    assign sdram1_dq_out = pin_dq_out[63:32];
+    assign sdram1_dq_oe  = pin_dq_oe[1];
+    assign sdram2_clk    = pin_clk[2];
+    assign sdram2_cs_n   = pin_cs_n[2];
+    assign sdram2_ras_n  = pin_ras_n[2];
+    assign sdram2_cas_n  = pin_cas_n[2];
+    assign sdram2_we_n   = pin_we_n[2];
+    assign sdram2_ba     = pin_ba[5:4];
+    assign sdram2_a      = pin_a[38:26];
+    assign sdram2_dq_out = pin_dq_out[95:64];
+    assign sdram2_dq_oe  = pin_dq_oe[2];
+    assign sdram3_clk    = pin_clk[3];
+    assign sdram3_cs_n   = pin_cs_n[3];
+    assign sdram3_ras_n  = pin_ras_n[3];
+    assign sdram3_cas_n  = pin_cas_n[3];
+    assign sdram3_we_n   = pin_we_n[3];
+    assign sdram3_ba     = pin_ba[7:6];
+    assign sdram3_a      = pin_a[51:39];
+    assign sdram3_dq_out = pin_dq_out[127:96];
+    assign sdram3_dq_oe  = pin_dq_oe[3];
+    assign pin_dq_in = {sdram3_dq_in, sdram2_dq_in, sdram1_dq_in, sdram0_dq_in};
+
+    // channel crossings
+    wire [3:0]   stage_ready;
+    wire [3:0]   stage_valid;
+    wire [67:0]  stage_entry;
+    wire [3:0]   command_ready;
+    wire [3:0]   command_valid;
+    wire [91:0]  command_data;
+    wire [3:0]   fetch_valid;
+    wire [3:0]   fetch_ready;
+    wire [263:0] fetch_data;
+    wire [3:0]   marker_done;
+    wire         sdram_in_reset;
+
+    cdc_sync #(.WIDTH(1)) sdram_reset_sync (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (sdram_rst),
+        .q   (sdram_in_reset)
+    );
+
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : channel
+            wire        write_valid_s;
+            wire        write_ready_s;
+            wire [67:0] write_entry_s;
+            wire [9:0]  write_level_s;
+            wire        command_valid_s;
+            wire        command_ready_s;
+            wire [22:0] command_s;
+            wire        read_valid_s;
+            wire [65:0] read_data_s;
+            wire [9:0]  read_level_s;
+            wire        marker_done_s;
+
+            cdc_fifo #(.WIDTH(68), .DEPTH_LOG2(9)) write_fifo (
+                .write_clk   (core_clk),
+                .write_rst   (core_rst),
+                .write_valid (stage_valid[n]),
+                .write_ready (stage_ready[n]),
+                .write_data  (stage_entry),
+                .write_level (),
+                .read_clk    (sdram_clk),
+                .read_rst    (sdram_rst),
+                .read_valid  (write_valid_s),
+                .read_ready  (write_ready_s),
+                .read_data   (write_entry_s),
+                .read_level  (write_level_s)
+            );
+
+            cdc_fifo #(.WIDTH(23), .DEPTH_LOG2(2)) command_fifo (
+                .write_clk   (core_clk),
+                .write_rst   (core_rst),
+                .write_valid (command_valid[n]),
+                .write_ready (command_ready[n]),
+                .write_data  (command_data[23*n+22:23*n]),
+                .write_level (),
+                .read_clk    (sdram_clk),
+                .read_rst    (sdram_rst),
+                .read_valid  (command_valid_s),
+                .read_ready  (command_ready_s),
+                .read_data   (command_s),
+                .read_level  ()
+            );
+
+            cdc_fifo #(.WIDTH(66), .DEPTH_LOG2(9)) read_fifo (
+                .write_clk   (sdram_clk),
+                .write_rst   (sdram_rst),
+                .write_valid (read_valid_s),
+                .write_ready (),
+                .write_data  (read_data_s),
+                .write_level (read_level_s),
+                .read_clk    (core_clk),
+                .read_rst    (core_rst),
+                .read_valid  (fetch_valid[n]),
+                .read_ready  (fetch_ready[n]),
+                .read_data   (fetch_data[66*n+65:66*n]),
+                .read_level  ()
+            );
+
+            cdc_pulse marker_pulse (
+                .source_clk   (sdram_clk),
+                .source_rst   (sdram_rst),
+                .source_pulse (marker_done_s),
+                .dest_clk     (core_clk),
+                .dest_rst     (core_rst),
+                .dest_pulse   (marker_done[n])
+            );
+
+            sdr_channel #(
+                .INIT_CYCLES    (INIT_CYCLES),
+                .REFRESH_CYCLES (REFRESH_CYCLES),
+                .READ_LATENCY   (READ_LATENCY),
+                .FIFO_LOG2      (9)
+            ) controller (
+                .clk            (sdram_clk),
+                .rst            (sdram_rst),
+                .capture_clk    (sdram_capture_clk),
+                .write_valid    (write_valid_s),
+                .write_ready    (write_ready_s),
+                .write_entry    (write_entry_s),
+                .write_level    (write_level_s),
+                .command_valid  (command_valid_s),
+                .command_ready  (command_ready_s),
+                .command_tag    (command_s[22:21]),
+                .command_slot   (command_s[20:19]),
+                .command_bursts (command_s[18:0]),
+                .read_valid     (read_valid_s),
+                .read_data      (read_data_s),
+                .read_level     (read_level_s),
+                .marker_done    (marker_done_s),
+                .sdram_clk      (pin_clk[n]),
+                .sdram_cs_n     (pin_cs_n[n]),
+                .sdram_ras_n    (pin_ras_n[n]),
+                .sdram_cas_n    (pin_cas_n[n]),
+                .sdram_we_n     (pin_we_n[n]),
+                .sdram_ba       (pin_ba[2*n+1:2*n]),
+                .sdram_a        (pin_a[13*n+12:13*n]),
+                .sdram_dq_out   (pin_dq_out[32*n+31:32*n]),
+                .sdram_dq_oe    (pin_dq_oe[n]),
+                .sdram_dq_in    (pin_dq_in[32*n+31:32*n])
+            );
+        end
+    endgenerate
+
+    sdr_writer writer (
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .sdram_in_reset (sdram_in_reset),
+        .write_valid    (write_valid),
+        .write_ready    (write_ready),
+        .write_data     (write_data),
+        .write_slot     (write_slot),
+        .write_first    (write_first),
+        .write_last     (write_last),
+        .write_idle     (write_idle),
+        .stage_valid    (stage_valid),
+        .stage_ready    (stage_ready),
+        .stage_entry    (stage_entry),
+        .marker_done    (marker_done)
+    );
+
+    sdr_reader reader (
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .sdram_in_reset (sdram_in_reset),
+        .read_start     (read_start),
+        .read_slot      (read_slot),
+        .read_length    (read_length),
+        .read_valid     (read_valid),
+        .read_ready     (read_ready),
+        .read_data      (read_data),
+        .read_last      (read_last),
+        .command_valid  (command_valid),
+        .command_ready  (command_ready),
+        .command_data   (command_data),
+        .fetch_valid    (fetch_valid),
+        .fetch_ready    (fetch_ready),
+        .fetch_data     (fetch_data)
+    );
+
+endmodule
+
+`default_nettype wire
