@@ -188,3 +188,254 @@ and fails if any committed case file differs, is missing or is extra.
 checks that the writes of ``batch_32m`` add up to 2^25 bytes. The full
 invariant check is not run at that size, because it takes too long in
 Python.
+
+Top-level testbench
+-------------------
+
+The top-level testbench ``tb_top`` (``tb/top/``) drives only the pins of
+``irbid_top``. It runs in Verilator for CI and full-length runs. A separate
+short testbench ``tb_reset`` runs in Icarus for the four-state reset check.
+Both use a timescale of 1 ps.
+
+==================  ==========================================================
+File                Content
+==================  ==========================================================
+``tb_pkg.sv``       CRC-32 and CRC-8, cause codes, the batch job class, the
+                    sender's queue and the host memory
+``tb_clocks.sv``    100 MHz reference oscillator and ``rst_n``
+``spi_master.sv``   register reads and writes at 10 MHz, mode 0
+``ing_sender.sv``   ingress link sender and ingress status receiver
+``egr_receiver.sv`` egress link receiver and egress status transmitter
+``tb_top.sv``       the card, four ``sdram_model`` devices, the scenarios and
+                    the checkers
+``tb_reset.sv``     four-state reset check (Icarus)
+``standin/``        an ``irbid_top`` with idle pins and an empty
+                    ``sdram_model``, for building the testbench without the
+                    card
+==================  ==========================================================
+
+The primitive models are in ``tb/prim/``. ``EHXPLLL.v`` measures two CLKI
+periods, starts its outputs at VCO / CLKx_DIV with VCO = f(CLKI) CLKFB_DIV
+D / CLKI_DIV (D the divider of the output named by FEEDBK_PATH), delays each
+output by CLKx_CPHASE - (CLKx_DIV - 1) + CLKx_FPHASE / 8 VCO periods, and
+raises LOCK after ``SIM_LOCK_CYCLES`` (256) CLKI cycles. RST stops the
+outputs and drops LOCK. CLKFB, the dynamic phase ports and the enables are
+not modelled.
+
+Ingress sender
+~~~~~~~~~~~~~~
+
+The sender has its own oscillator. Its bit time is 1/600 MHz, and its
+frequency moves along a triangle between -200 and +200 ppm of nominal with a
+period of 400 us, so every run sees the drift against ``ref_clk``. The
+forwarded clock ``rx_clk`` toggles at every bit, rising at the first bit of a
+word. Each data lane is delayed by a fixed whole number of bits (0 to 4, one
+word at most) and a fixed fraction of a bit (100 to 1,500 ps), both drawn
+from the seed and printed at the start of a run.
+
+The sender starts with idle words. A train request makes it drop the frame in
+progress at the next word and send training words. The first train done in
+training sets the next batch number, clears the frame count and starts idle
+words. Frame and batch credits are taken only outside training and are
+dropped at every train request. A frame is sent while frames sent since
+training is below F, and a begin frame for batch n while n is below G, both
+mod 2^16. The sender fails the run if F ever goes back.
+
+A batch is sent as a begin frame, data frames of 512 bytes (the last one
+short) and an end frame with the declared length. With stalls on, after
+each frame an idle gap of 1 to 24 words is inserted with a probability of
+20%. A batch that is in progress at a train request is abandoned, and so is
+every batch from the number reported in train done on. A test can mark a
+batch to be sent again after it is abandoned, and it then gets a new number.
+The sender can corrupt the CRC of one frame of a batch and can stop its
+clock for a given time.
+
+Egress receiver
+~~~~~~~~~~~~~~~
+
+The receiver samples every lane half a bit after each edge of ``tx_clk``. It
+finds the word phase when all ten lanes have just received the training
+sequence 0000 1111 1100 1010, and reports the link up after four such
+periods. It then waits for the start word and parses frames. It sends NAK on
+a bad CRC, an unknown type, a sequence number above the expected one, a
+malformed header or a word that is neither idle, training nor a frame start,
+and then waits for the next start word. A frame below the expected sequence
+number is dropped and acknowledged again. ACK carries the last accepted
+number and is sent after 8 unacknowledged frames or 2 us after the last
+one. Link state is sent when it changes and every 20 us. The status
+transmitter runs 0.3% slow. A test can corrupt the next received frames or
+hold back every ACK for a time.
+
+A write is attributed to the batch whose region holds its bytes. Its bytes
+first to last are stored in a host memory of 64-byte lines, with a valid bit
+a byte. Table and status frames are attributed by their batch number.
+
+Checks
+~~~~~~
+
+=====================  ======================================================
+Check                  Passes when
+=====================  ======================================================
+status                 the status frame and the history entry (read over SPI
+                       every 20 us) both give the expected outcome and cause,
+                       the slot is the one the batch used, and each appears
+                       once
+table                  every partition below P has exactly one entry, equal
+                       to ``expect.txt`` in rows, bytes and offset, and bits
+                       79:75 are zero
+writes                 the multiset of received writes equals ``writes.txt``
+image                  every byte of [base, base + L) has been written and
+                       equals ``image.hex``
+region bound           every write lies inside the region of a batch of the
+                       run (checked for failed batches too)
+table first            no write of a batch arrives before its table is
+                       complete
+completion             a complete status arrives only after an ACK covering
+                       every table frame and write of the batch was sent
+table latency          the last table frame ends at most 50 us after the
+                       last data word of the batch left the sender
+frame formats          padding bytes are zero, CRC and sequence numbers are
+                       good apart from corruption the test asked for
+=====================  ======================================================
+
+The latency is measured from the sender's last data word plus nine bit times
+(the word and the largest lane delay) to the receiver's sample of the last
+word of the last table frame. Batches expected to fail are checked for
+status and region bound only. A batch caught by a reset may complete, and is
+then checked in full, or fail with the cause of that reset.
+
+Running
+~~~~~~~
+
+==========================  ===================================================
+Target                      Action
+==========================  ===================================================
+``make tb-build``           build ``build/tb/obj/tb_top`` from ``rtl/``,
+                            ``tb/prim/`` and ``tb/models/sdram_model.v``
+``make tb-smoke``           run the CI set
+``make tb-full``            run the full-length set
+``make tb-icarus-reset``    run ``tb_reset`` in Icarus
+``TB_DUT=standin``          build and run against the stand-ins instead
+==========================  ===================================================
+
+``tests/top/run_tb.py`` expands each job's case with the reference model into
+``build/tb/run/SET/TEST/jobN/``, runs the binary once a test, in parallel,
+and prints one line a test and a total. The region base of job n is moved by
+n 2^21 lines (mod 2^32) so that no two batches of a test share host lines.
+A missing case, a model error, a missing result line, a non-zero exit or a
+wall-clock time-out counts as a failure. The binary takes:
+
+====================  ========================================================
+Argument              Meaning
+====================  ========================================================
+``+test=NAME``        scenario (default ``batches``)
+``+jobs=N``           number of jobs, given as ``+job0=DIR`` and so on
+``+seed=N``           lane skews, drift phase and stalls
+``+stall=N``          percentage of frames followed by an idle gap (0 none)
+``+skew=N``           largest whole-bit lane delay
+``+timeout_us=N``     simulated time limit
+``+verbose``          log every SPI access and begin frame
+====================  ========================================================
+
+A run ends with ``N passed, M failed``, one count a checked batch or directed
+test and one for errors outside them, and exits non-zero on any failure.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench takes the points below as stated here. Each changes the
+result of some check if the card reads it otherwise.
+
+* The CRC-8 of the status pairs is computed most significant bit first and
+  not reflected (the SMBus CRC-8, check value 0xF4).
+* The egress sequence number and every multi-byte header field are
+  little-endian.
+* The card sends a resync burst before its first frame after power-up as it
+  does after a retrain, and the receiver accepts frames only after a start
+  word.
+* After a reset of the tx or core domain the card may number egress frames
+  from zero again. The receiver accepts one restart at zero in those tests.
+* A batch that fails in pass one because of a reset of the rx, tx or SDRAM
+  domain reports ``DOMAIN_RESET``, and a board reset acts as a core reset
+  (``CORE_RESET``).
+* A batch number consumed by an error between batches may appear as failed
+  in the history and on the link, and never as complete.
+
+Test plan
+---------
+
+The CI set runs with ``make tb-smoke``. Every test also applies the checks
+above to every batch it sends, stalls are on unless the table says
+otherwise, and the ingress clock drifts in every test.
+
+========================  =================================================  =============================================
+Test                      Covers                                             Passes when
+========================  =================================================  =============================================
+``mixed_stalls``          mixed lengths, P = 1, 7 and 512, an empty batch,    all five batches complete and match the model
+                          a region base that wraps, stalls
+``pass_one_errors``       length 7, short end length, key beyond the row,     four fail with the model's cause, the last
+                          truncated last row, then a good batch               completes
+``ingress_crc_in_batch``  a bad CRC on the third frame of a batch             that batch fails with ``LINK_ERROR``, the
+                                                                             link retrains, the others complete
+``ingress_crc_between``   a bad CRC on a begin frame                          the batch is sent again and completes, its
+                                                                             first number never shows complete
+``ingress_clock_stop``    the ingress clock stopped for 5 us inside a batch   that batch fails with ``LINK_ERROR``, the
+                                                                             link retrains, the others complete
+``egress_replay``         NAK of one frame after the first table (R1)         every batch completes, ``EGRESS_REPLAYS``
+                                                                             grows
+``slot_invalid``          begin frame naming an invalid slot (R4)             that batch fails with ``SLOT``, the others
+                                                                             complete
+``slot_busy``             begin frame naming the slot of a batch in flight    the intruder fails with ``SLOT``, the first
+                                                                             batch completes unchanged
+``spi_busy_refused``      SPI writes to every busy slot (R4)                  each write is refused, registers keep their
+                                                                             values, refused is set and
+                                                                             ``WRITE_REFUSED`` grows by the writes made
+``queued_latency``        short batches queued behind a 256 KiB batch (R3)    every table within 50 us, no stalls
+``both_passes``           two batches with every row in partition 300, back   both complete, no stalls
+                          to back, so both passes hit one partition (R8)
+``rows8_full_rate``       8-byte rows at full rate, P = 512 (R7)              completes, no stalls
+``lane0_rows4096``        misaligned 4,096-byte rows back to back in lane 0   completes, no stalls
+                          (R7)
+``minlen_key16``          18-byte rows under a 16-byte key (R10)              completes, no stalls
+``reset_rx``              rx domain reset in mid-traffic (R2)                 caught batches complete or fail with
+                                                                             ``DOMAIN_RESET``, the next batch completes
+``reset_tx``              tx domain reset in mid-traffic (R2)                 as ``reset_rx``
+``reset_sdram``           SDRAM domain reset in mid-traffic (R2)              as ``reset_rx``
+``reset_core``            core domain reset in mid-traffic, then a new        caught batches complete or fail with
+                          descriptor and a begin frame (R2, R6)               ``CORE_RESET``, ``RESET_CAUSE`` bit 0 is set,
+                                                                             the next batch completes
+``board_reset``           ``rst_n`` in mid-traffic, an SPI read starting in   the read returns the ID, ``RESET_CAUSE``
+                          the first ``ref_clk`` cycle after release           bit 4 is set, the next batch completes
+========================  =================================================  =============================================
+
+The full set runs with ``make tb-full``, outside CI.
+
+======================  ==============================================  =============================================
+Test                    Covers                                          Passes when
+======================  ==============================================  =============================================
+``batch_32m``           a 32 MiB batch of 8-byte rows                   completes and matches the model
+``rate_32m``            sustained ingress rate                          as above, and the payload rate at the
+                                                                        ingress pins is at least 4.6 Gb/s
+``alternate_32m_1m``    alternating 32 MiB and 1 MiB batches (R5)       all complete at 4.6 Gb/s or more
+``line_burst``          every write a full line, P = 512                completes
+``min_sustain_p512``    the smallest batch that sustains the rate at    four batches complete at 4.6 Gb/s or more
+                        P = 512 (R9)
+``egress_ack_hold``     ACKs held back for 120 us, so the card replays  every batch completes, ``EGRESS_REPLAYS``
+                        on its 50 us timer                              grows
+======================  ==============================================  =============================================
+
+The rate is the payload sent between the first and the last data word of
+the test, over that time, with the sender limited only by credits.
+
+Not yet covered
+~~~~~~~~~~~~~~~
+
+* An access in the first core cycle after a reset of one domain alone is not
+  aligned to that cycle, because the domain resets are not visible at the
+  pins. Only ``board_reset`` starts an access in the first ``ref_clk`` cycle
+  after ``rst_n`` rises.
+* R1 (an egress failure during a table) needs eight replays and a failed
+  retrain, which the receiver cannot yet force.
+* The cases ``mixed_1m`` and ``min_sustain_p512`` do not exist yet, so the two
+  full-set tests that use them fail.
+* The interrupt pin is not checked.

@@ -1,0 +1,37 @@
+TB_OUT := build/tb
+TB_DUT ?= rtl
+TB_PEERS := tb/top/tb_pkg.sv tb/top/tb_clocks.sv tb/top/spi_master.sv tb/top/ing_sender.sv \
+	tb/top/egr_receiver.sv tb/top/tb_top.sv
+
+ifeq ($(TB_DUT),standin)
+TB_CARD := tb/top/standin/irbid_top.v tb/top/standin/sdram_model.v
+TB_OBJ := $(TB_OUT)/standin/obj
+else
+TB_CARD := $(wildcard rtl/*.v) $(wildcard tb/prim/*.v) tb/models/sdram_model.v
+TB_OBJ := $(TB_OUT)/obj
+endif
+
+TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
+	--x-assign fast --x-initial fast -O2 -j 15
+
+.PHONY: tb-build tb-smoke tb-full tb-icarus-reset
+
+tb-build:
+	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
+	@test -f tb/models/sdram_model.v -o "$(TB_DUT)" = standin || { echo "tb/models/sdram_model.v is missing"; exit 1; }
+	mkdir -p $(TB_OBJ)
+	$(TB_VERILATOR) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
+
+tb-smoke: tb-build
+	python3 tests/top/run_tb.py --set smoke --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run
+
+tb-full: tb-build
+	python3 tests/top/run_tb.py --set full --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --wall 36000
+
+# four-state run: no control output is X or Z after reset
+tb-icarus-reset:
+	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
+	mkdir -p $(TB_OUT)/icarus
+	iverilog -g2012 -o $(TB_OUT)/icarus/tb_reset -s tb_reset tb/top/tb_reset.sv $(TB_CARD)
+	vvp -n $(TB_OUT)/icarus/tb_reset | tee $(TB_OUT)/icarus/tb_reset.log
+	@tail -n 1 $(TB_OUT)/icarus/tb_reset.log | grep -qx "1 passed, 0 failed"

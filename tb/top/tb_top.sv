@@ -1,0 +1,808 @@
+`timescale 1ps/1ps
+
+module tb_top;
+  import tb_pkg::*;
+
+  // pins of irbid_top
+  wire ref_clk;
+  wire rst_n;
+  wire spi_sclk;
+  wire spi_cs_n;
+  wire spi_mosi;
+  wire spi_miso;
+  wire irq_n;
+  wire [3:0] led;
+  wire rx_clk;
+  wire [7:0] rx_data;
+  wire rx_status;
+  wire tx_clk;
+  wire [9:0] tx_data;
+  wire tx_status;
+
+  wire sdram_clk[4];
+  wire sdram_cs_n[4];
+  wire sdram_ras_n[4];
+  wire sdram_cas_n[4];
+  wire sdram_we_n[4];
+  wire [1:0] sdram_ba[4];
+  wire [12:0] sdram_a[4];
+  wire [31:0] sdram0_dq, sdram1_dq, sdram2_dq, sdram3_dq;
+
+  tb_clocks clocks (.ref_clk(ref_clk), .rst_n(rst_n));
+  spi_master spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+  ing_sender ingress (.rx_clk(rx_clk), .rx_data(rx_data), .rx_status(rx_status));
+  egr_receiver egress (.tx_clk(tx_clk), .tx_data(tx_data), .tx_status(tx_status));
+
+  irbid_top dut (
+      .ref_clk(ref_clk), .rst_n(rst_n),
+      .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+      .irq_n(irq_n), .led(led),
+      .rx_clk(rx_clk), .rx_data(rx_data), .rx_status(rx_status),
+      .tx_clk(tx_clk), .tx_data(tx_data), .tx_status(tx_status),
+      .sdram0_clk(sdram_clk[0]), .sdram0_cs_n(sdram_cs_n[0]), .sdram0_ras_n(sdram_ras_n[0]),
+      .sdram0_cas_n(sdram_cas_n[0]), .sdram0_we_n(sdram_we_n[0]), .sdram0_ba(sdram_ba[0]),
+      .sdram0_a(sdram_a[0]), .sdram0_dq(sdram0_dq),
+      .sdram1_clk(sdram_clk[1]), .sdram1_cs_n(sdram_cs_n[1]), .sdram1_ras_n(sdram_ras_n[1]),
+      .sdram1_cas_n(sdram_cas_n[1]), .sdram1_we_n(sdram_we_n[1]), .sdram1_ba(sdram_ba[1]),
+      .sdram1_a(sdram_a[1]), .sdram1_dq(sdram1_dq),
+      .sdram2_clk(sdram_clk[2]), .sdram2_cs_n(sdram_cs_n[2]), .sdram2_ras_n(sdram_ras_n[2]),
+      .sdram2_cas_n(sdram_cas_n[2]), .sdram2_we_n(sdram_we_n[2]), .sdram2_ba(sdram_ba[2]),
+      .sdram2_a(sdram_a[2]), .sdram2_dq(sdram2_dq),
+      .sdram3_clk(sdram_clk[3]), .sdram3_cs_n(sdram_cs_n[3]), .sdram3_ras_n(sdram_ras_n[3]),
+      .sdram3_cas_n(sdram_cas_n[3]), .sdram3_we_n(sdram_we_n[3]), .sdram3_ba(sdram_ba[3]),
+      .sdram3_a(sdram_a[3]), .sdram3_dq(sdram3_dq));
+
+  sdram_model sdram0 (.clk(sdram_clk[0]), .cs_n(sdram_cs_n[0]), .ras_n(sdram_ras_n[0]),
+      .cas_n(sdram_cas_n[0]), .we_n(sdram_we_n[0]), .ba(sdram_ba[0]), .a(sdram_a[0]), .dq(sdram0_dq));
+  sdram_model sdram1 (.clk(sdram_clk[1]), .cs_n(sdram_cs_n[1]), .ras_n(sdram_ras_n[1]),
+      .cas_n(sdram_cas_n[1]), .we_n(sdram_we_n[1]), .ba(sdram_ba[1]), .a(sdram_a[1]), .dq(sdram1_dq));
+  sdram_model sdram2 (.clk(sdram_clk[2]), .cs_n(sdram_cs_n[2]), .ras_n(sdram_ras_n[2]),
+      .cas_n(sdram_cas_n[2]), .we_n(sdram_we_n[2]), .ba(sdram_ba[2]), .a(sdram_a[2]), .dq(sdram2_dq));
+  sdram_model sdram3 (.clk(sdram_clk[3]), .cs_n(sdram_cs_n[3]), .ras_n(sdram_ras_n[3]),
+      .cas_n(sdram_cas_n[3]), .we_n(sdram_we_n[3]), .ba(sdram_ba[3]), .a(sdram_a[3]), .dq(sdram3_dq));
+
+  // register map
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_CONTROL = 8'h01;
+  localparam bit [7:0] REG_LINK = 8'h02;
+  localparam bit [7:0] REG_RESET_CAUSE = 8'h03;
+  localparam bit [7:0] REG_HISTORY_LEVEL = 8'h06;
+  localparam bit [7:0] REG_HISTORY = 8'h07;
+  localparam bit [7:0] REG_EGRESS_REPLAYS = 8'h0A;
+  localparam bit [7:0] REG_WRITE_REFUSED = 8'h0E;
+  localparam realtime US = 1.0e6;
+  localparam realtime LATENCY_LIMIT = 50.0 * US;
+
+  function automatic bit [7:0] slot_reg(int slot, int index);
+    return 8'(8'h10 + 8 * slot + index);
+  endfunction
+
+  string test_name;
+  int seed;
+  int passed;
+  int failed;
+  int check_errors;
+  realtime timeout;
+  bit poll_history = 1;
+  bit finished;
+
+  // model outputs
+  function automatic bit read_lines(string path, ref string lines[$]);
+    int fd = $fopen(path, "r");
+    string line;
+    lines.delete();
+    if (fd == 0)
+      return 0;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 0 && line[line.len() - 1] == "\n")
+        line = line.substr(0, line.len() - 2);
+      lines.push_back(line);
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic batch_job load_job(int id, string dir);
+    batch_job job = new(id);
+    string lines[$];
+    string word;
+    int fd;
+    int value;
+    longint a, b, c, d;
+    bit [63:0] data_word;
+    job.dir = dir;
+    job.name = dir.substr(dir.len() > 40 ? dir.len() - 40 : 0, dir.len() - 1);
+
+    if (!read_lines({dir, "/name"}, lines) || lines.size() == 0) begin
+      fail($sformatf("job %0d: %s/name is missing", id, dir));
+      return null;
+    end
+    job.name = lines[0];
+
+    if (!read_lines({dir, "/descriptor.txt"}, lines) || lines.size() < 3) begin
+      fail($sformatf("job %0d: %s/descriptor.txt is missing", id, dir));
+      return null;
+    end
+    void'($sscanf(lines[0], "columns %d", job.columns));
+    for (int k = 0; k < job.columns; k++)
+      void'($sscanf(lines[1 + k], "%d %d", job.column_offset[k], job.column_width[k]));
+    void'($sscanf(lines[1 + job.columns], "P %d", job.partitions));
+    void'($sscanf(lines[2 + job.columns], "base %d", job.base));
+
+    if (!read_lines({dir, "/expect.txt"}, lines) || lines.size() == 0) begin
+      fail($sformatf("job %0d: %s/expect.txt is missing", id, dir));
+      return null;
+    end
+    if (lines[0] == "COMPLETE") begin
+      job.expect_status = "COMPLETE";
+      job.expect_cause = "NONE";
+      job.table_rows = new[job.partitions];
+      job.table_bytes = new[job.partitions];
+      job.table_offset = new[job.partitions];
+      for (int p = 0; p < job.partitions; p++) begin
+        void'($sscanf(lines[1 + p], "%d %d %d %d", a, b, c, d));
+        job.table_rows[p] = b;
+        job.table_bytes[p] = c;
+        job.table_offset[p] = d;
+      end
+    end else begin
+      job.expect_status = "FAILED";
+      job.expect_cause = lines[0].substr(7, lines[0].len() - 1);
+    end
+
+    if (!read_lines({dir, "/batch.len"}, lines) || lines.size() == 0) begin
+      fail($sformatf("job %0d: %s/batch.len is missing", id, dir));
+      return null;
+    end
+    void'($sscanf(lines[0], "%d", job.length));
+    if (!read_lines({dir, "/end.len"}, lines) || lines.size() == 0) begin
+      fail($sformatf("job %0d: %s/end.len is missing", id, dir));
+      return null;
+    end
+    void'($sscanf(lines[0], "%d", job.declared));
+
+    job.data = new[job.length];
+    fd = $fopen({dir, "/batch.hex"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("job %0d: %s/batch.hex is missing", id, dir));
+      return null;
+    end
+    for (longint k = 0; k < job.length; k += 8) begin
+      if ($fscanf(fd, "%h", data_word) != 1) begin
+        fail($sformatf("job %0d: batch.hex ends before byte %0d", id, k));
+        $fclose(fd);
+        return null;
+      end
+      for (int byte_index = 0; byte_index < 8 && k + byte_index < job.length; byte_index++)
+        job.data[k + byte_index] = data_word[8 * byte_index +: 8];
+    end
+    $fclose(fd);
+
+    if (job.expect_status == "COMPLETE") begin
+      fd = $fopen({dir, "/writes.txt"}, "r");
+      if (fd == 0) begin
+        fail($sformatf("job %0d: %s/writes.txt is missing", id, dir));
+        return null;
+      end
+      while ($fscanf(fd, "%s", word) == 1) begin
+        longint key;
+        if (word == "FULL") begin
+          void'($fscanf(fd, "%d", a));
+          key = write_key(1, a, 0, 63);
+        end else if (word == "PARTIAL") begin
+          void'($fscanf(fd, "%d %d %d", a, b, c));
+          key = write_key(2, a, int'(b), int'(c));
+        end else begin
+          fail($sformatf("job %0d: writes.txt has an unparsed word %s", id, word));
+          break;
+        end
+        if (job.expected_writes.exists(key))
+          job.expected_writes[key]++;
+        else
+          job.expected_writes[key] = 1;
+      end
+      $fclose(fd);
+    end
+    job.have_expect = 1;
+    job.slot = id % 4;
+    return job;
+  endfunction
+
+  // image.hex is read only when the batch is checked
+  function automatic int compare_image(batch_job job);
+    int fd = $fopen({job.dir, "/image.hex"}, "r");
+    bit [63:0] data_word;
+    int mismatches = 0;
+    if (fd == 0) begin
+      fail($sformatf("%s: image.hex is missing", job.name));
+      return 1;
+    end
+    for (longint k = 0; k < job.length; k += 8) begin
+      longint line = (job.base + k / 64) & LINE_MASK;
+      int line_offset = int'(k % 64);
+      if ($fscanf(fd, "%h", data_word) != 1) begin
+        fail($sformatf("%s: image.hex ends before byte %0d", job.name, k));
+        mismatches++;
+        break;
+      end
+      for (int b = 0; b < 8 && k + b < job.length; b++) begin
+        bit landed = host_valid.exists(line) && host_valid[line][line_offset + b];
+        bit [7:0] value = landed ? host_line[line][8 * (line_offset + b) +: 8] : 8'h00;
+        if (!landed || value != data_word[8 * b +: 8]) begin
+          if (mismatches < 5)
+            fail($sformatf("%s: output byte %0d is %s, model has %02x", job.name, k + b,
+                           landed ? $sformatf("%02x", value) : "not written", data_word[8 * b +: 8]));
+          mismatches++;
+        end
+      end
+    end
+    $fclose(fd);
+    return mismatches;
+  endfunction
+
+  // per-batch verdict
+  function automatic void check_job(batch_job job);
+    int errors_before = errors;
+    bit expect_complete = job.expect_status == "COMPLETE";
+    int expect_cause = cause_code(job.expect_cause);
+    realtime latency;
+    string verdict;
+
+    if (job.either_outcome && job.status_seen && job.status_value == 2) begin
+      expect_complete = 0;
+      expect_cause = cause_code(job.alternate_cause);
+    end else if (job.either_outcome && job.status_seen && job.status_value == 1 && job.have_expect
+                 && job.table_rows.size() != 0) begin
+      expect_complete = 1;
+      expect_cause = 0;
+    end
+
+    if (!job.status_seen)
+      fail($sformatf("%s (batch %0d): no status frame", job.name, job.number));
+    else begin
+      if (job.status_value != (expect_complete ? 1 : 2) || job.status_cause != expect_cause)
+        fail($sformatf("%s (batch %0d): status frame says %0d cause %s, expected %s cause %s",
+                       job.name, job.number, job.status_value, cause_name(job.status_cause),
+                       expect_complete ? "complete" : "failed", cause_name(expect_cause)));
+      if (job.status_slot != job.slot)
+        fail($sformatf("%s: status frame names slot %0d, batch used slot %0d", job.name,
+                       job.status_slot, job.slot));
+    end
+    if (!job.history_seen)
+      fail($sformatf("%s (batch %0d): no status history entry", job.name, job.number));
+    else begin
+      if (job.history_failed != !expect_complete || job.history_cause != expect_cause)
+        fail($sformatf("%s (batch %0d): history says %s cause %s, expected %s cause %s", job.name,
+                       job.number, job.history_failed ? "failed" : "complete",
+                       cause_name(job.history_cause), expect_complete ? "complete" : "failed",
+                       cause_name(expect_cause)));
+      if (job.history_count > 1)
+        fail($sformatf("%s: %0d history entries", job.name, job.history_count));
+    end
+
+    if (expect_complete) begin
+      int missing = 0;
+      int extra = 0;
+
+      // table
+      if (job.table_seen.size() != job.partitions)
+        fail($sformatf("%s: no table frames", job.name));
+      else
+        for (int p = 0; p < job.partitions; p++) begin
+          if (!job.table_seen[p])
+            fail($sformatf("%s: table entry %0d missing", job.name, p));
+          else if (job.got_rows[p] != job.table_rows[p] || job.got_bytes[p] != job.table_bytes[p]
+                   || job.got_offset[p] != job.table_offset[p])
+            fail($sformatf("%s: partition %0d rows %0d bytes %0d offset %0d, model %0d %0d %0d",
+                           job.name, p, job.got_rows[p], job.got_bytes[p], job.got_offset[p],
+                           job.table_rows[p], job.table_bytes[p], job.table_offset[p]));
+        end
+
+      // set of writes
+      foreach (job.expected_writes[key]) begin
+        int got = job.got_writes.exists(key) ? job.got_writes[key] : 0;
+        if (got != job.expected_writes[key]) begin
+          if (missing < 5)
+            fail($sformatf("%s: %s received %0d times, model %0d", job.name, write_text(key), got,
+                           job.expected_writes[key]));
+          missing++;
+        end
+      end
+      foreach (job.got_writes[key])
+        if (!job.expected_writes.exists(key)) begin
+          if (extra < 5)
+            fail($sformatf("%s: %s is not in the model's writes", job.name, write_text(key)));
+          extra++;
+        end
+      if (missing + extra > 0)
+        fail($sformatf("%s: %0d writes differ, %0d unexpected", job.name, missing, extra));
+
+      // landed data
+      void'(compare_image(job));
+
+      // completion only after every frame of the batch was acknowledged
+      if (job.status_seen && (job.last_table_sequence > job.status_acked_upto
+                              || job.last_write_sequence > job.status_acked_upto))
+        fail($sformatf("%s: completion arrived with frame %0d unacknowledged (acknowledged to %0d)",
+                       job.name, job.last_table_sequence > job.last_write_sequence ?
+                       job.last_table_sequence : job.last_write_sequence, job.status_acked_upto));
+
+      // table latency
+      if (job.table_time == 0)
+        fail($sformatf("%s: table never complete", job.name));
+      else begin
+        latency = job.table_time - job.last_row_time;
+        note($sformatf("%s: table latency %0.2f us", job.name, latency / US));
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("%s: table latency %0.2f us over 50 us", job.name, latency / US));
+      end
+    end
+
+    foreach (job.notes[k])
+      note($sformatf("%s: %s", job.name, job.notes[k]));
+    if (errors == errors_before) begin
+      passed++;
+      verdict = "PASS";
+    end else begin
+      failed++;
+      verdict = "FAIL";
+    end
+    check_errors += errors - errors_before;
+    $display("%s batch %s (batch %0d, slot %0d, %0d bytes, %0d writes, %0d table frames)", verdict,
+             job.name, job.number, job.slot, job.length, job.write_count, job.table_frames);
+  endfunction
+
+  function automatic void check_directed(string name, int errors_before);
+    if (errors == errors_before) begin
+      passed++;
+      $display("PASS test %s", name);
+    end else begin
+      failed++;
+      $display("FAIL test %s", name);
+    end
+    check_errors += errors - errors_before;
+  endfunction
+
+  // status history, read over SPI
+  task automatic read_history();
+    logic [31:0] level;
+    logic [31:0] entry;
+    spi.read_reg(REG_HISTORY_LEVEL, level);
+    for (int k = 0; k < level && k < 16; k++) begin
+      int number;
+      spi.read_reg(REG_HISTORY, entry);
+      if (!entry[31]) begin
+        fail($sformatf("history entry read with valid clear (%08x)", entry));
+        continue;
+      end
+      number = entry[15:0];
+      if (!by_number.exists(number) || by_number[number].number != number) begin
+        if (by_number.exists(number) && entry[30] == 1'b0)
+          fail($sformatf("abandoned batch %0d recorded as complete", number));
+        note($sformatf("history: batch %0d %s cause %s (no current job)", number,
+                       entry[30] ? "failed" : "complete", cause_name(entry[27:24])));
+        continue;
+      end
+      begin
+        batch_job job = by_number[number];
+        job.history_seen = 1;
+        job.history_count++;
+        job.history_failed = entry[30];
+        job.history_cause = entry[27:24];
+        job.history_slot = entry[21:20];
+        debug($sformatf("history: batch %0d %s", number, entry[30] ? "failed" : "complete"));
+      end
+    end
+  endtask
+
+  initial begin : history_poller
+    #(5.0 * US);
+    forever begin
+      #(20.0 * US);
+      if (poll_history && rst_n === 1'b1 && ingress.running())
+        read_history();
+    end
+  end
+
+  function automatic bit job_final(batch_job job);
+    return job.status_seen && job.history_seen;
+  endfunction
+
+  task automatic wait_final(batch_job job);
+    while (!job_final(job))
+      #(5.0 * US);
+  endtask
+
+  task automatic wait_all();
+    foreach (jobs[k])
+      wait_final(jobs[k]);
+  endtask
+
+  // descriptors
+  task automatic wait_slot_free(int slot);
+    logic [31:0] value;
+    foreach (jobs[k])
+      if (jobs[k].slot == slot && jobs[k].state != JOB_WAITING && jobs[k].state != JOB_ABORTED)
+        wait_final(jobs[k]);
+    forever begin
+      spi.read_reg(slot_reg(slot, 0), value);
+      if (!value[1])
+        break;
+      #(10.0 * US);
+    end
+  endtask
+
+  task automatic write_descriptor(batch_job job);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++)
+      spi.write_reg(slot_reg(job.slot, 1 + k),
+                    k < job.columns ? {4'd0, 12'(job.column_offset[k]), 11'd0, 5'(job.column_width[k])}
+                                    : 32'd0);
+    spi.write_reg(slot_reg(job.slot, 5), 32'(job.partitions));
+    spi.write_reg(slot_reg(job.slot, 6), job.base[31:0]);
+    spi.write_reg(slot_reg(job.slot, 0), {26'd0, 2'(job.columns - 1), 4'b0001});
+    spi.read_reg(slot_reg(job.slot, 0), value);
+    if (value[2:0] !== 3'b001)
+      fail($sformatf("%s: slot %0d control reads %08x after the descriptor write", job.name,
+                     job.slot, value));
+  endtask
+
+  task automatic submit(batch_job job, bit write = 1);
+    if (write) begin
+      wait_slot_free(job.slot);
+      write_descriptor(job);
+    end
+    clear_region(job);
+    job.state = JOB_QUEUED;
+    send_queue.push_back(job);
+    debug($sformatf("queued %s for slot %0d", job.name, job.slot));
+  endtask
+
+  task automatic submit_all();
+    foreach (jobs[k])
+      submit(jobs[k]);
+  endtask
+
+  task automatic wait_begun(batch_job job);
+    while (job.state == JOB_QUEUED || job.state == JOB_WAITING)
+      #(1.0 * US);
+  endtask
+
+  // bring-up
+  task automatic power_up(bit read_id = 1);
+    logic [31:0] value;
+    realtime start;
+    clocks.hold_reset(2.0 * US);
+    start = $realtime;
+    while (!(ingress.running() && egress.link_up)) begin
+      #(5.0 * US);
+      if ($realtime - start > 3000.0 * US) begin
+        fail($sformatf("links not up %0.0f us after reset (ingress %0d trainings, egress %s)",
+                       ($realtime - start) / US, ingress.trainings, egress.link_up ? "up" : "down"));
+        return;
+      end
+    end
+    note($sformatf("links up %0.1f us after reset", ($realtime - start) / US));
+    if (!read_id)
+      return;
+    spi.read_reg(REG_ID, value);
+    if (value !== 32'h4952_4250)
+      fail($sformatf("ID reads %08x", value));
+  endtask
+
+  // directed scenarios
+  task automatic run_batches();
+    submit_all();
+    wait_all();
+  endtask
+
+  task automatic run_slot_invalid();
+    batch_job bad = jobs[1];
+    logic [31:0] value;
+    bad.slot = 3;
+    bad.expect_status = "FAILED";
+    bad.expect_cause = "SLOT";
+    spi.write_reg(slot_reg(3, 0), 32'd0);
+    spi.read_reg(slot_reg(3, 0), value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("slot 3 control reads %08x after clearing valid", value));
+    submit(jobs[0]);
+    submit(bad, 0);
+    for (int k = 2; k < jobs.size(); k++) begin
+      jobs[k].slot = k - 2;
+      submit(jobs[k]);
+    end
+    wait_all();
+  endtask
+
+  task automatic run_slot_busy();
+    batch_job first = jobs[0];
+    batch_job intruder = jobs[1];
+    intruder.slot = first.slot;
+    intruder.expect_status = "FAILED";
+    intruder.expect_cause = "SLOT";
+    submit(first);
+    wait_begun(first);
+    submit(intruder, 0);
+    for (int k = 2; k < jobs.size(); k++) begin
+      jobs[k].slot = 1 + (k - 2) % 3;
+      submit(jobs[k]);
+    end
+    wait_all();
+  endtask
+
+  task automatic run_spi_busy_refused();
+    int errors_before = errors;
+    logic [31:0] refused_before, refused_after, value, base_before;
+    int attempts = 0;
+    foreach (jobs[k])
+      submit(jobs[k]);
+    wait_begun(jobs[jobs.size() - 1]);
+    spi.read_reg(REG_WRITE_REFUSED, refused_before);
+    foreach (jobs[k]) begin
+      batch_job job = jobs[k];
+      if (job_final(job))
+        continue;
+      spi.read_reg(slot_reg(job.slot, 0), value);
+      if (!value[1]) begin
+        note($sformatf("slot %0d no longer busy, skipped", job.slot));
+        continue;
+      end
+      spi.read_reg(slot_reg(job.slot, 6), base_before);
+      spi.write_reg(slot_reg(job.slot, 6), base_before ^ 32'h0000_0100);
+      spi.write_reg(slot_reg(job.slot, 1), 32'h0002_0001);
+      spi.write_reg(slot_reg(job.slot, 0), 32'd0);
+      attempts += 3;
+      spi.read_reg(slot_reg(job.slot, 6), value);
+      if (value !== base_before)
+        fail($sformatf("busy slot %0d base changed from %08x to %08x", job.slot, base_before, value));
+      spi.read_reg(slot_reg(job.slot, 0), value);
+      if (value[2] !== 1'b1 || value[0] !== 1'b1)
+        fail($sformatf("busy slot %0d control reads %08x after refused writes", job.slot, value));
+    end
+    spi.read_reg(REG_WRITE_REFUSED, refused_after);
+    if (attempts == 0)
+      fail("no slot was busy when the writes were made");
+    if (refused_after - refused_before != attempts)
+      fail($sformatf("WRITE_REFUSED went from %0d to %0d after %0d refused writes", refused_before,
+                     refused_after, attempts));
+    check_directed("spi_busy_refused", errors_before);
+    wait_all();
+  endtask
+
+  task automatic run_ingress_crc(int frame, bit resend);
+    batch_job hit = jobs[1];
+    hit.corrupt_frame = frame;
+    hit.resend_on_abort = resend;
+    if (!resend) begin
+      hit.expect_status = "FAILED";
+      hit.expect_cause = "LINK_ERROR";
+    end
+    submit_all();
+    wait_all();
+    if (ingress.trainings < 2)
+      fail("the ingress link did not retrain after the CRC error");
+  endtask
+
+  task automatic run_clock_stop();
+    batch_job hit = jobs[1];
+    hit.expect_status = "FAILED";
+    hit.expect_cause = "LINK_ERROR";
+    submit_all();
+    wait_begun(hit);
+    #(10.0 * US);
+    if (hit.state != JOB_SENDING)
+      fail($sformatf("%s was no longer being sent when the clock stopped", hit.name));
+    ingress.stop_clock(5.0 * US);
+    wait_all();
+    if (ingress.trainings < 2)
+      fail("the ingress link did not retrain after the clock stop");
+  endtask
+
+  task automatic run_egress_replay(bit hold);
+    int errors_before;
+    logic [31:0] replays_before, replays_after;
+    spi.read_reg(REG_EGRESS_REPLAYS, replays_before);
+    submit_all();
+    while (jobs[0].table_time == 0)
+      #(1.0 * US);
+    errors_before = errors;
+    if (hold) begin
+      egress.hold_acks = 1;
+      #(120.0 * US);
+      egress.hold_acks = 0;
+    end else
+      egress.corrupt_frames(1);
+    wait_all();
+    spi.read_reg(REG_EGRESS_REPLAYS, replays_after);
+    if (replays_after == replays_before)
+      fail($sformatf("EGRESS_REPLAYS stayed at %0d", replays_after));
+    if (!hold && egress.naks_sent == 0)
+      fail("the receiver sent no NAK");
+    check_directed(hold ? "egress_ack_hold" : "egress_replay", errors_before);
+  endtask
+
+  task automatic run_domain_reset(int bit_index, string cause);
+    int errors_before = errors;
+    logic [31:0] value;
+    int caught[$];
+    batch_job last = jobs[jobs.size() - 1];
+    for (int k = 0; k < jobs.size() - 1; k++)
+      submit(jobs[k]);
+    wait_begun(jobs[jobs.size() - 2]);
+    #(20.0 * US);
+
+    // every unfinished batch may fail with the reset's cause
+    foreach (jobs[k])
+      if (k < jobs.size() - 1 && !job_final(jobs[k])) begin
+        jobs[k].either_outcome = 1;
+        jobs[k].alternate_cause = cause;
+        jobs[k].resend_on_abort = 0;
+        caught.push_back(k);
+      end
+    egress.allow_restart = (bit_index == 5 || bit_index == 7);
+    note($sformatf("reset of domain bit %0d with %0d batches in flight", bit_index, caught.size()));
+    spi.write_reg(REG_CONTROL, 32'(1) << bit_index);
+    if (bit_index == 7) begin
+      spi.read_reg(REG_RESET_CAUSE, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("RESET_CAUSE reads %08x after a core reset", value));
+    end
+
+    // the next batch must go through on a fresh descriptor
+    while (!(ingress.running() && egress.link_up))
+      #(5.0 * US);
+    last.slot = 0;
+    foreach (caught[k])
+      wait_final(jobs[caught[k]]);
+    submit(last);
+    wait_all();
+    check_directed($sformatf("reset_%s", bit_index == 4 ? "rx" : bit_index == 5 ? "tx" :
+                                         bit_index == 6 ? "sdram" : "core"), errors_before);
+  endtask
+
+  task automatic run_board_reset();
+    int errors_before = errors;
+    logic [31:0] value;
+    batch_job last = jobs[jobs.size() - 1];
+    for (int k = 0; k < jobs.size() - 1; k++)
+      submit(jobs[k]);
+    wait_begun(jobs[0]);
+    #(20.0 * US);
+    foreach (jobs[k])
+      if (k < jobs.size() - 1 && !job_final(jobs[k])) begin
+        jobs[k].either_outcome = 1;
+        jobs[k].alternate_cause = "CORE_RESET";
+      end
+    poll_history = 0;
+    egress.allow_restart = 1;
+    clocks.rst_n_low();
+    #(3.0 * US);
+
+    // an access in the first reference clock cycle after the release
+    fork
+      clocks.release_reset();
+      begin
+        @(posedge rst_n);
+        spi.read_reg(REG_ID, value);
+      end
+    join
+    if (value !== 32'h4952_4250)
+      fail($sformatf("ID read right after the board reset returns %08x", value));
+    spi.read_reg(REG_RESET_CAUSE, value);
+    if (value[4] !== 1'b1)
+      fail($sformatf("RESET_CAUSE reads %08x after the board reset", value));
+    poll_history = 1;
+    while (!(ingress.running() && egress.link_up))
+      #(5.0 * US);
+    last.slot = 0;
+    submit(last);
+    wait_all();
+    check_directed("board_reset", errors_before);
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    wait (timeout > 0);
+    #(timeout);
+    if (!finished) begin
+      fail($sformatf("time-out after %0.0f us", timeout / US));
+      foreach (jobs[k])
+        if (!job_final(jobs[k]))
+          fail($sformatf("%s (batch %0d) has no final status: frame %0d, history %0d", jobs[k].name,
+                         jobs[k].number, jobs[k].status_seen, jobs[k].history_seen));
+      finish_run();
+    end
+  end
+
+  function automatic void finish_run();
+    int stray;
+    finished = 1;
+    foreach (jobs[k])
+      check_job(jobs[k]);
+    stray = errors - check_errors;
+    if (stray > 0) begin
+      failed++;
+      $display("FAIL run-level checks (%0d errors outside the batch checks)", stray);
+    end
+    if (passed + failed == 0) begin
+      failed++;
+      $display("FAIL nothing was checked");
+    end
+    $display("ingress: %0d frames, %0d trainings, %0d bad status messages; egress: %0d frames, %0d NAKs, %0d duplicates",
+             ingress.frames_total, ingress.trainings, ingress.bad_messages, egress.frames_accepted,
+             egress.naks_sent, egress.duplicates);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1);
+    $finish;
+  endfunction
+
+  initial begin : main
+    string dir;
+    int count;
+    int stall;
+    int skew;
+    int timeout_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "batches";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("timeout_us=%d", timeout_us))
+      timeout_us = 20000;
+    if (!$value$plusargs("stall=%d", stall))
+      stall = 20;
+    if (!$value$plusargs("skew=%d", skew))
+      skew = 4;
+    verbose = $test$plusargs("verbose");
+    timeout = timeout_us * US;
+    ingress.stall_percent = stall;
+    ingress.configure(seed, skew);
+    if (!$value$plusargs("jobs=%d", count))
+      count = 0;
+    for (int k = 0; k < count; k++) begin
+      batch_job job;
+      if (!$value$plusargs($sformatf("job%0d=%%s", k), dir)) begin
+        fail($sformatf("job %0d has no +job%0d= argument", k, k));
+        continue;
+      end
+      job = load_job(k, dir);
+      if (job != null) begin
+        job.no_stalls = stall == 0;
+        jobs.push_back(job);
+      end
+    end
+    note($sformatf("test %s, seed %0d, %0d jobs", test_name, seed, jobs.size()));
+    if (errors != 0)
+      finish_run();
+
+    power_up(test_name != "bringup");
+    if (errors == 0)
+      case (test_name)
+        "bringup":             check_directed("bringup", 0);
+        "batches":             run_batches();
+        "slot_invalid":        run_slot_invalid();
+        "slot_busy":           run_slot_busy();
+        "spi_busy_refused":    run_spi_busy_refused();
+        "ingress_crc_in_batch": run_ingress_crc(2, 0);
+        "ingress_crc_between": run_ingress_crc(0, 1);
+        "ingress_clock_stop":  run_clock_stop();
+        "egress_replay":       run_egress_replay(0);
+        "egress_ack_hold":     run_egress_replay(1);
+        "reset_rx":            run_domain_reset(4, "DOMAIN_RESET");
+        "reset_tx":            run_domain_reset(5, "DOMAIN_RESET");
+        "reset_sdram":         run_domain_reset(6, "DOMAIN_RESET");
+        "reset_core":          run_domain_reset(7, "CORE_RESET");
+        "board_reset":         run_board_reset();
+        "rate": begin
+          run_batches();
+          note($sformatf("ingress payload rate %0.3f Gb/s", ingress.payload_rate()));
+          if (ingress.payload_rate() < 4.6)
+            fail($sformatf("ingress payload rate %0.3f Gb/s below 4.6 Gb/s", ingress.payload_rate()));
+        end
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+CASES = os.path.join(ROOT, "tests", "cases")
+LINE_SPACE = 1 << 32
+BASE_STEP = 1 << 21
+
+# name, scenario, cases, settings
+SMOKE = [
+    ("mixed_stalls", "batches", ["mixed_p7", "mixed_p1", "odd_lengths_p7", "empty_p7", "mixed_p512"], {}),
+    ("pass_one_errors", "batches",
+     ["bad_length_7", "end_length_short", "key_beyond_row", "truncated_row", "mixed_p7"], {}),
+    ("ingress_crc_in_batch", "ingress_crc_in_batch", ["mixed_p7", "odd_lengths_p7", "mixed_p1"], {}),
+    ("ingress_crc_between", "ingress_crc_between", ["mixed_p7", "mixed_p1", "mixed_p7"], {}),
+    ("ingress_clock_stop", "ingress_clock_stop", ["mixed_p7", "odd_lengths_p7", "mixed_p1"], {}),
+    ("egress_replay", "egress_replay", ["mixed_p512", "mixed_p7"], {}),
+    ("slot_invalid", "slot_invalid", ["mixed_p7", "mixed_p1", "mixed_p7"], {}),
+    ("slot_busy", "slot_busy", ["rows4096_p64", "mixed_p7", "mixed_p1"], {}),
+    ("spi_busy_refused", "spi_busy_refused", ["rows4096_p64", "odd_lengths_p7"], {}),
+    ("queued_latency", "batches", ["rows4096_p64", "mixed_p7", "mixed_p1", "empty_p7", "mixed_p7"],
+     {"stall": 0}),
+    ("both_passes", "batches", ["skew_p512", "skew_p512"], {"stall": 0}),
+    ("rows8_full_rate", "batches", ["rows8_p512"], {"stall": 0}),
+    ("lane0_rows4096", "batches", ["lane0_rows4096"], {"stall": 0}),
+    ("minlen_key16", "batches", ["minlen_key16"], {"stall": 0}),
+    ("reset_rx", "reset_rx", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
+    ("reset_tx", "reset_tx", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
+    ("reset_sdram", "reset_sdram", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
+    ("reset_core", "reset_core", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
+    ("board_reset", "board_reset", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
+]
+
+FULL = [
+    ("batch_32m", "batches", ["batch_32m"], {"stall": 0, "timeout_us": 200000}),
+    ("rate_32m", "rate", ["batch_32m"], {"stall": 0, "timeout_us": 200000}),
+    ("alternate_32m_1m", "rate", ["batch_32m", "mixed_1m", "batch_32m", "mixed_1m"],
+     {"stall": 0, "timeout_us": 600000}),
+    ("line_burst", "batches", ["line_burst_p512"], {"stall": 0, "timeout_us": 20000}),
+    ("min_sustain_p512", "rate", ["min_sustain_p512"] * 4, {"stall": 0, "timeout_us": 100000}),
+    ("egress_ack_hold", "egress_ack_hold", ["mixed_p512", "mixed_p7"], {}),
+]
+
+SETS = {"smoke": SMOKE, "full": FULL}
+
+
+def expand_job(test_dir, index, case_name, model_env):
+    source = os.path.join(CASES, case_name + ".json")
+    if not os.path.exists(source):
+        raise RuntimeError("case %s is missing (%s)" % (case_name, source))
+    with open(source) as handle:
+        table = json.load(handle)
+    # later jobs move their region so that batches in flight never share host lines
+    base = table["descriptor"].get("base", 0)
+    table["descriptor"]["base"] = (base + index * BASE_STEP) % LINE_SPACE
+    job_dir = os.path.join(test_dir, "job%d" % index)
+    os.makedirs(job_dir, exist_ok=True)
+    case_path = os.path.join(job_dir, "case.json")
+    with open(case_path, "w") as handle:
+        json.dump(table, handle)
+    result = subprocess.run([sys.executable, "-m", "partmodel", "expand", case_path, job_dir],
+                            env=model_env, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError("model failed on %s: %s" % (case_name, result.stderr.strip()))
+    with open(os.path.join(job_dir, "name"), "w") as handle:
+        handle.write("%s.%d\n" % (case_name, index))
+    with open(os.path.join(job_dir, "batch.len")) as handle:
+        length = int(handle.read())
+    return job_dir, table["descriptor"]["base"], length
+
+
+def check_regions(regions):
+    spans = []
+    for base, length in regions:
+        lines = (length + 63) // 64
+        if base + lines > LINE_SPACE:
+            spans += [(base, LINE_SPACE), (0, base + lines - LINE_SPACE)]
+        else:
+            spans.append((base, base + lines))
+    spans.sort()
+    for (_, end), (start, _) in zip(spans, spans[1:]):
+        if start < end:
+            raise RuntimeError("job regions overlap")
+
+
+def run_test(test, binary, out_root, seed, model_env, wall_limit):
+    name, scenario, cases, settings = test
+    test_dir = os.path.join(out_root, name)
+    os.makedirs(test_dir, exist_ok=True)
+    log_path = os.path.join(test_dir, "run.log")
+    began = time.monotonic()
+    try:
+        jobs = [expand_job(test_dir, k, case, model_env) for k, case in enumerate(cases)]
+        check_regions([(base, length) for _, base, length in jobs])
+    except (RuntimeError, OSError, ValueError, KeyError) as error:
+        return name, 0, 1, "cannot start: %s" % error, 0.0
+    command = [binary, "+test=" + scenario, "+seed=%d" % seed, "+jobs=%d" % len(jobs)]
+    command += ["+job%d=%s" % (k, job_dir) for k, (job_dir, _, _) in enumerate(jobs)]
+    for key in ("stall", "timeout_us", "skew"):
+        if key in settings:
+            command.append("+%s=%d" % (key, settings[key]))
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        return name, 0, 1, "wall-clock time-out after %d s, see %s" % (wall_limit, log_path), \
+            time.monotonic() - began
+    except OSError as error:
+        return name, 0, 1, "cannot run %s: %s" % (binary, error), 0.0
+    elapsed = time.monotonic() - began
+    with open(log_path, errors="replace") as log:
+        lines = [line.rstrip("\n") for line in log]
+    counts = None
+    for line in reversed(lines):
+        match = re.fullmatch(r"(\d+) passed, (\d+) failed", line.strip())
+        if match:
+            counts = int(match.group(1)), int(match.group(2))
+            break
+    if counts is None:
+        return name, 0, 1, "no result line (exit %d), see %s" % (code, log_path), elapsed
+    passed, failed = counts
+    if code != 0 and failed == 0:
+        failed = 1
+    detail = [line for line in lines if line.startswith(("FAIL", "PASS"))]
+    return name, passed, failed, "; ".join(detail) or "exit %d" % code, elapsed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", default=os.path.join(ROOT, "build", "tb", "obj", "tb_top"))
+    parser.add_argument("--set", choices=sorted(SETS), default="smoke")
+    parser.add_argument("--only", nargs="*", help="run only these tests of the set")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "tb", "run"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
+    parser.add_argument("--wall", type=int, default=900, help="wall-clock limit a test, seconds")
+    args = parser.parse_args()
+
+    tests = SETS[args.set]
+    if args.only:
+        unknown = set(args.only) - {test[0] for test in tests}
+        if unknown:
+            print("unknown tests: %s" % ", ".join(sorted(unknown)))
+            print("0 passed, 1 failed")
+            return 1
+        tests = [test for test in tests if test[0] in args.only]
+    if not os.access(args.binary, os.X_OK):
+        print("testbench binary %s is missing, run make tb-build" % args.binary)
+        print("0 passed, 1 failed")
+        return 1
+
+    model_env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
+    out_root = os.path.join(args.out, args.set)
+    total_passed = total_failed = 0
+    began = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_test, test, args.binary, out_root, args.seed, model_env, args.wall)
+                   for test in tests]
+        for future in futures:
+            name, passed, failed, detail, elapsed = future.result()
+            total_passed += passed
+            total_failed += failed
+            print("%-22s %s  %d passed, %d failed  %.0f s  %s" % (
+                name, "ok  " if failed == 0 else "FAIL", passed, failed, elapsed, detail))
+    print("wall time %.0f s" % (time.monotonic() - began))
+    print("%d passed, %d failed" % (total_passed, total_failed))
+    return 1 if total_failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
