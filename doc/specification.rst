@@ -107,8 +107,8 @@ Signal    Width  Meaning
 ========  =====  ==========================================================
 kind      2      0 data, 1 begin, 2 end, 3 link error
 data      64     data: batch bytes. begin: slot in bits 1:0, batch number in
-                 bits 31:16. end: declared byte length in bits 25:0 (bit 26
-                 set means the length is 2^25 or more). link error: batch
+                 bits 31:16. end: declared byte length in bits 25:0, and bit 26
+                 set when the declared length is 2^26 or more. link error: batch
                  number of the batch that was hit in bits 31:16, bit 8 set
                  when that batch was open, cause in bits 3:0.
 count    4      data: valid bytes, 1 to 8 (bytes 0 to count - 1). Every data

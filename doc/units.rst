@@ -70,9 +70,17 @@ scan_write_partition   in   9
 scan_write_data        in   52
 =====================  ===  =====  ================================================
 
-Both latencies are localparams of the module, published in this chapter once
-the lane is timed. The batch manager leaves DRAIN clocks between the last
-update of one user of a bank and the first of the next.
+OFFSET_LATENCY is 4 and SCAN_LATENCY is 3. The batch manager leaves DRAIN =
+3 clocks between the last update of one user of a bank and the first of the
+next, because a request taken at clock t writes its entry at the end of
+clock t + 4 and a read taken at t' returns the entry as it stood at the end
+of t' + 1. The scan port never forwards, so the scan unit must not read an
+entry on the clock that it writes it. A request that overflows writes back
+the unchanged entry. A reset clears the pipeline valid bits, drops requests
+in the first three stages and lets updates in the later stages finish, so
+the entries addressed in the last three clocks before a reset are undefined
+and the bank is swept before it is used again. The banks are zero after
+configuration and a core reset does not clear them.
 
 Parsers
 -------
@@ -268,6 +276,146 @@ Batch manager (bm_unit)
 -----------------------
 
 The batch manager owns the SPI port, the register file, the batch slots and
-every sequencing decision. It connects to every other unit's control ports
-named above and to the pins spi_sclk, spi_cs_n, spi_mosi, spi_miso, irq_n
-and led. Its register map is in the interface manual.
+every sequencing decision. Its register map is in the interface manual. A
+port named ``p1_x`` or ``p2_x`` connects to port ``x`` of ``prs_pass1`` or
+``prs_pass2``, a port named ``stage_x`` to port ``x`` of ``sdr_stage``, and
+``table_x`` to the message stream of ``scn_unit``. The parameter DRAIN is the
+number of clocks left between the last update of a histogram pipeline and the
+first scan-port access to the same bank, and it must be at least the
+histogram lane's own DRAIN.
+
+=============================  ====  ======  ============================================
+Port                           Dir   Width   Meaning
+=============================  ====  ======  ============================================
+clk, rst                       in    1       core_clk and the core reset
+power_on_rst                   in    1       from clk_reset, the only reset of the
+                                             register file, the status history and
+                                             the table of batches in flight
+board_rst                      in    1       from clk_reset, sets RESET_CAUSE bit 4
+spi_sclk, spi_cs_n, spi_mosi   in    1       pins
+spi_miso, irq_n                out   1       pins, irq_n is a level that is low while
+                                             any enabled IRQ_STATUS bit is set
+led                            out   4       pins, see the interface manual
+batch_valid/ready              in,   1       batch stream from the ingress link
+                               out
+batch_kind, batch_data,        in    2, 64,
+batch_count                          4
+batch_limit, next_batch        out   16      G and the number the core expects next
+ing_link_up, ing_clock_lost    in    1       from ing_link
+ing_retrain_count,             in    16      from ing_link
+ing_error_count
+ing_retrain_request            out   1       pulse, CONTROL bit 0
+rx_rst_request                 out   1       one-clock pulse, CONTROL bit 4
+p1_key_columns ...             out           descriptor of the pass-one slot
+p1_partitions
+p1_in_valid ... p1_in_last     out           pass-one row stream (in_ready is an input)
+p1_done, p1_error,             in            from prs_pass1
+p1_row_count, p1_byte_count
+p2_key_columns ...             \-            the same set for prs_pass2
+count_bank                     out   2       bank of the four counting pipelines, the
+                                             pass-one slot
+offset_bank                    out   2       bank of the four offset pipelines, the
+                                             pass-two slot
+stage_write_valid ...          out           staging writer, the pass-one words
+stage_write_last
+stage_write_ready,             in    1
+stage_write_idle
+stage_read_start,              out           one-clock pulse, slot and byte length
+stage_read_slot,
+stage_read_length
+stage_read_valid, _data,       in,           staged words; ready is an output
+_last                          out
+sdram_rst_request              out   1       one-clock pulse, CONTROL bit 6
+scan_start, clear_start        out   1       to scn_unit
+scan_bank, scan_partitions,    out           scn_unit's scan_bank, partitions,
+scan_batch_number, scan_slot                 batch_number and slot
+scan_busy, scan_done,          in            scn_unit's busy, done, check_failed and
+scan_check_failed,                           total_bytes (total_bytes is not used)
+scan_total_bytes
+table_valid/ready, _data,      in,           scn_unit's message stream
+_last                          out
+cmb_region_base, cmb_slot      out   32, 2   region_base and slot of the four
+                                             combiner lanes
+flush_start                    out   1       to all four combiner lanes
+flush_done                     in    4       lane 0 in bit 0
+end_valid/ready, end_slot,     out,          batch end marker into cmb_merge
+end_batch                      in
+message_valid/ready,           out,          message stream to egr_link
+message_data, message_last     in
+event_valid, event_kind,       in            events from egr_link
+event_slot
+egr_link_up                    in    1
+egr_replay_count,              in    16
+egr_retrain_count
+egr_retrain_request            out   1       pulse, CONTROL bit 1
+tx_rst_request                 out   1       one-clock pulse, CONTROL bit 5
+core_rst_request               out   1       one-clock pulse, CONTROL bit 7, to
+                                             clk_reset
+=============================  ====  ======  ============================================
+
+The reset requests are single core_clk pulses. ``clk_reset`` takes
+``core_rst_request`` and ``sdram_rst_request`` as asynchronous inputs, and
+the two links take ``rx_rst_request`` and ``tx_rst_request`` into their own
+reset handshakes. The manager fails the batches that each reset affects on
+the clock of the request.
+
+Pass one
+~~~~~~~~
+
+The manager takes a begin frame only when the previous pass one has finished
+(parser done, staging CRC done and ``stage_write_idle`` high at least four
+clocks after the last staging write) and, after a reset, once all four banks
+have been cleared. It holds back one data word so that it can flag the last
+word when the end frame arrives, and sends the same words to the parser and
+the staging writer. An empty batch is sent to the parser as one word of count
+0 with both flags and is not staged. The word that would carry the batch past
+2^25 bytes is dropped, the word before it is sent as the last, and the batch
+fails with BATCH_SIZE unless the parser reports a row length or key error.
+After a failure the rest of the batch's frames are dropped.
+
+A begin frame with the next batch number consumes that number whether or not
+it is taken. A begin frame with any other number fails with SLOT, is recorded
+with its own number, and consumes none.
+
+Scan unit and pass two
+~~~~~~~~~~~~~~~~~~~~~~
+
+The manager starts one scan-unit operation at a time and only while
+``scan_busy`` is low. Scans are served in the order in which pass one
+finished, ahead of clears. A clear does not start while a scan is queued or a
+pass one is finishing, and a clear always sweeps 512 entries.
+
+Pass two takes one batch at a time in begin order. It starts when no table
+frame is in flight between the scan unit and the message stream. Its reads
+are fed to ``prs_pass2`` with in_first, in_last and the byte count of the
+last word computed from the staged length. After a pass-two failure the
+manager discards the rest of the staged stream and ends the parser's stream
+with one extra word flagged last. Every pass two, failed or not, is followed
+by a flush of all four combiner lanes.
+
+Reports
+~~~~~~~
+
+A batch that ends (complete or failed) is freed and reported on the same
+clock, one report a clock. Slots are reported in slot order, followed by
+begin frames that were refused and numbers consumed by a link error marker
+between batches. A report writes the status history, the interrupt status
+and the counters, and queues a status message. The status queue holds 16
+messages, and a report that finds it full sends no status frame. Status
+messages and table frames are joined a whole message at a time, taking turns
+when both wait. After ``tx_rst_request`` the manager drops the rest of the
+message in progress and sends nothing for 31 clocks, so that the egress
+link's message FIFO has blocked before the next message starts.
+
+Core (core_top)
+---------------
+
+``core_top`` holds the core_clk part of the card: ``prs_pass1``,
+``prs_pass2``, four ``hst_lane``, ``scn_unit``, four ``cmb_lane``,
+``cmb_merge`` and ``bm_unit``. Its ports are the bm_unit ports that leave the
+core (pins, ingress link, staging, egress link and reset requests) and the
+merged line stream to the egress link (line_valid, line_ready, line_data,
+line_first, line_last). The parameters SCAN_LATENCY (default 3) and DRAIN
+(default 3) are passed to ``scn_unit`` and ``bm_unit``. SCAN_LATENCY must
+equal the histogram lane's localparam of that name, and DRAIN must be at
+least the lane's DRAIN.

@@ -235,7 +235,7 @@ module ing_framer (
                             end
                             TYPE_END: begin
                                 write_data[69:68] <= KIND_END;
-                                write_data[63:0] <= {37'd0, |lower[31:25], lower[25:0]};
+                                write_data[63:0] <= {37'd0, |lower[31:26], lower[25:0]};
                             end
                             default: begin
                                 write_data[69:68] <= KIND_DATA;
