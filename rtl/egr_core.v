@@ -35,7 +35,8 @@ module egr_core #(
     output reg  [15:0] retrain_count
 );
 
-    // gearbox start sequence on core_clk
+    // gearbox start on core_clk: the edge clock is stopped while the divider leaves reset,
+    // so the divider and every ODDRX2F start on the same phase
     reg reset_source;
     reg [4:0] start_count;
     reg tx_hold;

@@ -162,7 +162,7 @@ module egr_framer (
     wire select_message = gen_state == GEN_SELECT && frame_allowed && message_valid;
     // a word that is not a header at a frame boundary is dropped to regain framing
     wire select_line = gen_state == GEN_SELECT && !message_valid && line_valid
-                       && (!line_first || (line_kind != 4'd3 ? frame_allowed : mark_ready));
+                       && (!line_first || (frame_allowed && (line_kind != 4'd3 || mark_ready)));
     wire data_source_valid = gen_message ? message_valid : line_valid;
     wire [63:0] data_source = gen_message ? message_data : line_data;
 
@@ -374,12 +374,19 @@ module egr_framer (
     wire pack_out_last = pack_last && pack_count == 5'd5;
     wire pack_out_ready;
     wire pack_pop = pack_out_valid && pack_out_ready;
-    wire [4:0] pack_remaining = pack_pop ? minus5(pack_count) : pack_count;
-    wire [127:0] pack_shifted = pack_pop ? {40'd0, pack_buffer[127:40]} : pack_buffer;
-    wire [4:0] pack_next;
+    wire [4:0] pack_less = minus5(pack_count);
+
+    // every outcome of pop and take is formed from registers, and the late pop and take only select
+    wire [4:0] count_hold = pack_count;
+    wire [4:0] count_pop = pack_less;
+    wire [4:0] count_take = pack_count + {1'b0, queue_count[0]};
+    wire [4:0] count_both = pack_less + {1'b0, queue_count[0]};
+    wire [127:0] insert_hold = pack_buffer | ({64'd0, queue_data[0]} << {pack_count[3:0], 3'b000});
+    wire [127:0] insert_pop = {40'd0, pack_buffer[127:40]} | ({64'd0, queue_data[0]} << {pack_less[3:0], 3'b000});
 
     assign queue_take = queue_fill != 2'd0 && !pack_last && (pack_pop ? pack_room_after_pop : pack_room);
-    assign pack_next = pack_remaining + (queue_take ? {1'b0, queue_count[0]} : 5'd0);
+
+    wire [4:0] pack_next = pack_pop ? (queue_take ? count_both : count_pop) : (queue_take ? count_take : count_hold);
 
     always @(posedge clk) begin
         if (pack_pop && pack_out_last) begin
@@ -390,7 +397,10 @@ module egr_framer (
         if (pack_pop)
             pack_first <= pack_out_last;
 
-        pack_buffer <= pack_shifted | ({64'd0, queue_take ? queue_data[0] : 64'd0} << {pack_remaining[3:0], 3'b000});
+        if (pack_pop)
+            pack_buffer <= queue_take ? insert_pop : {40'd0, pack_buffer[127:40]};
+        else if (queue_take)
+            pack_buffer <= insert_hold;
         pack_count <= pack_next;
         pack_out_valid <= pack_next[4] || pack_next[3] || (pack_next[2] && (pack_next[1] || pack_next[0]));
         pack_room <= !pack_next[4] && (!pack_next[3] || pack_next[2:0] == 3'd0);

@@ -107,7 +107,7 @@ module prs_pass2 (
         end
     endgenerate
 
-    // done once the last word has passed and every lane has issued its update
+    // done once the last word has passed and every row has left its lane
     reg ending;
 
     always @(posedge clk) begin

@@ -101,18 +101,31 @@ module prs_split (
     reg  [12:0] gap;
     reg         stopped;
 
-    wire [12:0] gap_now    = work_first ? 13'd0 : gap;
-    wire [2:0]  position   = gap_now[2:0];
-    wire        row_here   = gap_now < {9'b0, work_count};
-    wire [71:0] window     = {hold_data[7:0], work_data};
+    // The length checks are made at all eight byte positions at once and the row's position
+    // picks one, so the wide compares stay off the gap recurrence.
+    wire [71:0] window = {hold_data[7:0], work_data};
+    wire [7:0]  bad_at;
+    wire [7:0]  short_at;
+
+    genvar p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : check
+            wire [15:0] candidate = window[8*p +: 16];
+            assign bad_at[p]   = candidate < 16'd8 || candidate > 16'd4096;
+            assign short_at[p] = candidate < {3'b000, key_end};
+        end
+    endgenerate
+
+    wire [2:0]  position   = gap[2:0];
+    wire        row_here   = gap < {9'b0, work_count};
     wire [15:0] length     = window[{1'b0, position, 3'b000} +: 16];
     wire        field_cut  = work_last && ({1'b0, position} == work_count - 4'd1);
-    wire        length_bad = length < 16'd8 || length > 16'd4096;
-    wire        key_cut    = length < {3'b000, key_end};
-    wire [12:0] next_start = row_here ? {10'b0, position} + length[12:0] : gap_now;
+    wire        length_bad = bad_at[position];
+    wire        key_cut    = short_at[position];
+    wire [12:0] next_start = row_here ? {10'b0, position} + length[12:0] : gap;
     wire        end_cut    = work_last && (field_cut || next_start != {9'b0, work_count});
     wire        row_good   = row_here && !field_cut && !length_bad && !key_cut;
-    wire        go_on      = !(work_first ? 1'b0 : stopped);
+    wire        go_on      = !stopped;
 
     wire [2:0] found;
     assign found[0] = go_on && row_here && !field_cut && length_bad;
@@ -129,9 +142,13 @@ module prs_split (
         end else begin
             word_valid <= work_go;
             word_start <= work_go && go_on && row_good;
-            if (work_go) begin
+            // the walk starts afresh after the last word of a batch
+            if (work_go && work_last) begin
+                gap     <= 13'd0;
+                stopped <= 1'b0;
+            end else if (work_go) begin
                 gap     <= next_start - 13'd8;
-                stopped <= !go_on || (found != 3'b000);
+                stopped <= stopped || found != 3'b000;
             end
 
             // rows are dealt in turn, and the count moves after the row is issued to keep

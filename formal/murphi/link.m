@@ -1,0 +1,853 @@
+
+const
+  SEQ_MOD: 4;
+  WINDOW: 3;
+  BATCHES: 2;
+  SLOTS: 1;
+  BUFFER_FRAMES: 2;
+  REPLAY_LIMIT: 2;
+  CHANNEL: 2;
+  UNTABLED_LIMIT: 2;
+  FRAMES: 6;
+  INGRESS_FRAMES: 6;
+  EVENTS: 4;
+  -- planted faults: 1 NAK s also acknowledges s, 2 window as large as the sequence space,
+  -- 3 a failed slot is freed before its stale end marker returns,
+  -- 4 the replay buffer is discarded at an egress failure
+  PLANTED_BUG: 0;
+  SEND_WINDOW: WINDOW;
+
+type
+  seq_t: 0..SEQ_MOD - 1;
+  count_t: 0..SEQ_MOD;
+  batch_t: 0..BATCHES - 1;
+  batch_count_t: 0..BATCHES;
+  slot_t: 0..SLOTS - 1;
+  ghost_t: 0..FRAMES - 1;
+  ghost_count_t: 0..FRAMES;
+  ingress_count_t: 0..INGRESS_FRAMES;
+  limit_t: 0..INGRESS_FRAMES + BUFFER_FRAMES;
+
+  frame_kind_t: enum { TABLE, LINE, STATUS };
+  frame_t: record
+    kind: frame_kind_t;
+    batch: batch_t;
+    failed: boolean;
+    ghost: ghost_t;
+  end;
+
+  item_kind_t: enum { ITEM_FRAME, ITEM_BURST, ITEM_TRAIN };
+  item_t: record
+    what: item_kind_t;
+    seq: seq_t;
+    frame: frame_t;
+  end;
+
+  fault_t: enum { INTACT, CORRUPTED, LOST };
+
+  reply_kind_t: enum { ACK, NAK, LINK_UP };
+  reply_t: record
+    valid: boolean;
+    kind: reply_kind_t;
+    seq: seq_t;
+  end;
+
+  line_kind_t: enum { LINE_DATA, LINE_END };
+  line_t: record
+    kind: line_kind_t;
+    batch: batch_t;
+    slot: slot_t;
+  end;
+
+  mark_t: record
+    slot: slot_t;
+    seq: seq_t;
+  end;
+
+  event_kind_t: enum { SLOT_ACKNOWLEDGED, EGRESS_FAILURE };
+  event_t: record
+    kind: event_kind_t;
+    slot: slot_t;
+  end;
+
+  ingress_kind_t: enum { BEGIN_FRAME, DATA_FRAME, END_FRAME };
+  ingress_t: record
+    kind: ingress_kind_t;
+    batch: batch_t;
+  end;
+
+  credit_t: record
+    valid: boolean;
+    is_batch: boolean;
+    value: limit_t;
+  end;
+
+  slot_state_t: enum { FREE, PASS_ONE, AWAIT_ACK, FAILED_AWAIT_END };
+  egress_state_t: enum { EGRESS_RUN, EGRESS_RETRAIN };
+  receiver_state_t: enum { RX_RUN, RX_HUNT, RX_ALIGNED };
+  host_status_t: enum { NO_STATUS, COMPLETE, FAILED };
+
+var
+  -- host sender, ingress
+  host_batch: batch_count_t;
+  host_phase: 0..2;
+  host_sent: ingress_count_t;
+  host_frame_limit: limit_t;
+  host_batch_limit: limit_t;
+
+  -- frame buffer and credits
+  buffer: array [0..BUFFER_FRAMES - 1] of ingress_t;
+  buffer_count: 0..BUFFER_FRAMES;
+  consumed: ingress_count_t;
+  credit: credit_t;
+
+  -- core
+  slot_state: array [slot_t] of slot_state_t;
+  slot_batch: array [slot_t] of batch_t;
+  begun: batch_count_t;
+  batch_done: array [batch_t] of boolean;
+  message_queue: array [0..BATCHES * 2 - 1] of frame_t;
+  message_count: 0..BATCHES * 2;
+  line_queue: array [0..BATCHES * 2 - 1] of line_t;
+  line_count: 0..BATCHES * 2;
+  events: array [0..EVENTS - 1] of event_t;
+  event_count: 0..EVENTS;
+
+  -- egress sender
+  egress_state: egress_state_t;
+  ack_base: seq_t;
+  next_seq: seq_t;
+  outstanding: count_t;
+  resend: count_t;
+  replay: array [seq_t] of frame_t;
+  replays: 0..REPLAY_LIMIT;
+  burst_due: boolean;
+  train_sent: boolean;
+  failure_reported: boolean;
+  marks: array [0..BATCHES - 1] of mark_t;
+  mark_count: 0..BATCHES;
+
+  -- link
+  channel: array [0..CHANNEL - 1] of item_t;
+  channel_count: 0..CHANNEL;
+  reply: reply_t;
+
+  -- host receiver
+  rx_state: receiver_state_t;
+  expected: seq_t;
+  delivered: ghost_count_t;
+  got_table: array [batch_t] of boolean;
+  got_line: array [batch_t] of boolean;
+  host_status: array [batch_t] of host_status_t;
+
+  -- ghost bookkeeping
+  next_ghost: ghost_count_t;
+  ghost_acked: array [ghost_t] of boolean;
+  ghost_discarded: array [ghost_t] of boolean;
+  table_ghost: array [batch_t] of ghost_t;
+  line_ghost: array [batch_t] of ghost_t;
+
+function seq_add(a: seq_t; b: 0..SEQ_MOD): seq_t;
+begin
+  return (a + b) % SEQ_MOD;
+end;
+
+function seq_diff(a: seq_t; b: seq_t): seq_t;
+begin
+  return (a + SEQ_MOD - b) % SEQ_MOD;
+end;
+
+function free_slots(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for s: slot_t do
+    if slot_state[s] = FREE then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function untabled(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for s: slot_t do
+    if slot_state[s] = PASS_ONE then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function batch_limit(): 0..BATCHES + SLOTS;
+var room: 0..SLOTS;
+begin
+  room := free_slots();
+  if room > UNTABLED_LIMIT - untabled() then
+    room := UNTABLED_LIMIT - untabled();
+  endif;
+  return begun + room;
+end;
+
+-- queues
+
+procedure push_event(kind: event_kind_t; slot: slot_t);
+begin
+  assert event_count < EVENTS "event queue overflow";
+  events[event_count].kind := kind;
+  events[event_count].slot := slot;
+  event_count := event_count + 1;
+end;
+
+procedure pop_event();
+begin
+  for i: 0..EVENTS - 2 do
+    events[i] := events[i + 1];
+  endfor;
+  undefine events[EVENTS - 1];
+  event_count := event_count - 1;
+end;
+
+procedure push_message(kind: frame_kind_t; batch: batch_t; failed: boolean);
+begin
+  assert message_count < BATCHES * 2 "message queue overflow";
+  message_queue[message_count].kind := kind;
+  message_queue[message_count].batch := batch;
+  message_queue[message_count].failed := failed;
+  message_count := message_count + 1;
+end;
+
+procedure pop_message();
+begin
+  for i: 0..BATCHES * 2 - 2 do
+    message_queue[i] := message_queue[i + 1];
+  endfor;
+  undefine message_queue[BATCHES * 2 - 1];
+  message_count := message_count - 1;
+end;
+
+procedure push_line(kind: line_kind_t; batch: batch_t; slot: slot_t);
+begin
+  assert line_count < BATCHES * 2 "line queue overflow";
+  line_queue[line_count].kind := kind;
+  line_queue[line_count].batch := batch;
+  line_queue[line_count].slot := slot;
+  line_count := line_count + 1;
+end;
+
+procedure pop_line();
+begin
+  for i: 0..BATCHES * 2 - 2 do
+    line_queue[i] := line_queue[i + 1];
+  endfor;
+  undefine line_queue[BATCHES * 2 - 1];
+  line_count := line_count - 1;
+end;
+
+procedure push_item(what: item_kind_t);
+begin
+  assert channel_count < CHANNEL "link channel overflow";
+  channel[channel_count].what := what;
+  channel_count := channel_count + 1;
+end;
+
+procedure drop_item(index: 0..CHANNEL - 1);
+begin
+  for i: 0..CHANNEL - 2 do
+    if i >= index then channel[i] := channel[i + 1]; endif;
+  endfor;
+  undefine channel[CHANNEL - 1];
+  channel_count := channel_count - 1;
+end;
+
+procedure send_reply(kind: reply_kind_t; seq: seq_t);
+begin
+  reply.valid := true;
+  reply.kind := kind;
+  if kind = LINK_UP then
+    undefine reply.seq;
+  else
+    reply.seq := seq;
+  endif;
+end;
+
+-- egress sender
+
+procedure release_marks();
+begin
+  for i: 0..BATCHES - 1 do
+    if i < mark_count then
+      push_event(SLOT_ACKNOWLEDGED, marks[i].slot);
+    endif;
+    undefine marks[i];
+  endfor;
+  mark_count := 0;
+end;
+
+-- acknowledge d frames from ack_base
+procedure advance(d: count_t);
+var seq: seq_t;
+var kept: 0..BATCHES;
+begin
+  assert d <= outstanding "acknowledgement beyond the last frame sent";
+  for i: 0..SEQ_MOD - 1 do
+    if i < d then
+      seq := seq_add(ack_base, i);
+      assert !isundefined(replay[seq].ghost) "acknowledged an empty replay entry";
+      assert replay[seq].ghost < delivered "acknowledged a frame that the host never received";
+      ghost_acked[replay[seq].ghost] := true;
+      undefine replay[seq];
+    endif;
+  endfor;
+
+  -- marks are in sequence order, so the passed ones lead
+  kept := 0;
+  for i: 0..BATCHES - 1 do
+    if i < mark_count then
+      if seq_diff(marks[i].seq, ack_base) < d then
+        push_event(SLOT_ACKNOWLEDGED, marks[i].slot);
+      else
+        marks[kept] := marks[i];
+        kept := kept + 1;
+      endif;
+    endif;
+  endfor;
+  for i: 0..BATCHES - 1 do
+    if i >= kept then undefine marks[i]; endif;
+  endfor;
+  mark_count := kept;
+
+  ack_base := seq_add(ack_base, d);
+  outstanding := outstanding - d;
+  if resend > outstanding then resend := outstanding; endif;
+  if d > 0 then
+    replays := 0;
+    failure_reported := false;
+  endif;
+end;
+
+procedure start_replay();
+begin
+  if replays + 1 >= REPLAY_LIMIT then
+    egress_state := EGRESS_RETRAIN;
+    train_sent := false;
+    replays := 0;
+    burst_due := false;
+  else
+    replays := replays + 1;
+    burst_due := true;
+  endif;
+  resend := outstanding;
+end;
+
+procedure new_frame(frame: frame_t);
+begin
+  assert isundefined(replay[next_seq].ghost) "replay entry overwritten before acknowledgement";
+  replay[next_seq] := frame;
+  replay[next_seq].ghost := next_ghost;
+  channel[channel_count].what := ITEM_FRAME;
+  channel[channel_count].seq := next_seq;
+  channel[channel_count].frame := replay[next_seq];
+  channel_count := channel_count + 1;
+  if frame.kind = TABLE then table_ghost[frame.batch] := next_ghost; endif;
+  if frame.kind = LINE then line_ghost[frame.batch] := next_ghost; endif;
+  next_ghost := next_ghost + 1;
+  next_seq := seq_add(next_seq, 1);
+  outstanding := outstanding + 1;
+end;
+
+-- host receiver
+
+procedure deliver(frame: frame_t);
+begin
+  assert frame.ghost >= delivered "frame delivered twice or out of order";
+  for g: ghost_t do
+    if g >= delivered & g < frame.ghost then
+      assert ghost_discarded[g] "frame skipped that was never discarded";
+    endif;
+  endfor;
+  delivered := frame.ghost + 1;
+
+  switch frame.kind
+  case TABLE:
+    got_table[frame.batch] := true;
+  case LINE:
+    got_line[frame.batch] := true;
+  case STATUS:
+    assert host_status[frame.batch] = NO_STATUS "second status for one batch";
+    if frame.failed then
+      host_status[frame.batch] := FAILED;
+    else
+      assert got_table[frame.batch] & got_line[frame.batch] "completion before every frame of the batch";
+      host_status[frame.batch] := COMPLETE;
+    endif;
+  endswitch;
+end;
+
+function finished(): boolean;
+begin
+  if host_batch != BATCHES | buffer_count != 0 | message_count != 0 | line_count != 0 then
+    return false;
+  endif;
+  if event_count != 0 | outstanding != 0 | mark_count != 0 | egress_state != EGRESS_RUN then
+    return false;
+  endif;
+  for s: slot_t do
+    if slot_state[s] != FREE then return false; endif;
+  endfor;
+  return true;
+end;
+
+startstate
+begin
+  host_batch := 0;
+  host_phase := 0;
+  host_sent := 0;
+  host_frame_limit := 0;
+  host_batch_limit := 0;
+  undefine buffer;
+  buffer_count := 0;
+  consumed := 0;
+  credit.valid := false;
+  undefine credit.is_batch;
+  undefine credit.value;
+
+  for s: slot_t do
+    slot_state[s] := FREE;
+  endfor;
+  undefine slot_batch;
+  begun := 0;
+  for b: batch_t do
+    batch_done[b] := false;
+    got_table[b] := false;
+    got_line[b] := false;
+    host_status[b] := NO_STATUS;
+  endfor;
+  undefine message_queue;
+  message_count := 0;
+  undefine line_queue;
+  line_count := 0;
+  undefine events;
+  event_count := 0;
+
+  egress_state := EGRESS_RUN;
+  ack_base := 0;
+  next_seq := 0;
+  outstanding := 0;
+  resend := 0;
+  undefine replay;
+  replays := 0;
+  burst_due := false;
+  train_sent := false;
+  failure_reported := false;
+  undefine marks;
+  mark_count := 0;
+
+  undefine channel;
+  channel_count := 0;
+  reply.valid := false;
+  undefine reply.kind;
+  undefine reply.seq;
+
+  rx_state := RX_RUN;
+  expected := 0;
+  delivered := 0;
+
+  next_ghost := 0;
+  for g: ghost_t do
+    ghost_acked[g] := false;
+    ghost_discarded[g] := false;
+  endfor;
+  undefine table_ghost;
+  undefine line_ghost;
+end;
+
+-- host sender, ingress
+
+rule "host sends a frame"
+  host_batch < BATCHES & host_sent < host_frame_limit
+  & (host_phase != 0 | host_batch < host_batch_limit)
+==>
+begin
+  if buffer_count >= BUFFER_FRAMES then
+    error "frame credit overran the frame buffer";
+  endif;
+  switch host_phase
+  case 0: buffer[buffer_count].kind := BEGIN_FRAME;
+  case 1: buffer[buffer_count].kind := DATA_FRAME;
+  case 2: buffer[buffer_count].kind := END_FRAME;
+  endswitch;
+  buffer[buffer_count].batch := host_batch;
+  buffer_count := buffer_count + 1;
+  host_sent := host_sent + 1;
+  if host_phase = 2 then
+    host_phase := 0;
+    host_batch := host_batch + 1;
+  else
+    host_phase := host_phase + 1;
+  endif;
+end;
+
+ruleset is_batch: boolean do
+  rule "card sends a credit message"
+    !credit.valid
+  ==>
+  begin
+    credit.valid := true;
+    credit.is_batch := is_batch;
+    if is_batch then
+      credit.value := batch_limit();
+    else
+      credit.value := consumed + BUFFER_FRAMES;
+    endif;
+  end;
+endruleset;
+
+rule "host takes a credit message"
+  credit.valid
+==>
+begin
+  if credit.is_batch then
+    if credit.value > host_batch_limit then host_batch_limit := credit.value; endif;
+  else
+    if credit.value > host_frame_limit then host_frame_limit := credit.value; endif;
+  endif;
+  credit.valid := false;
+  undefine credit.is_batch;
+  undefine credit.value;
+end;
+
+rule "credit message lost"
+  credit.valid
+==>
+begin
+  credit.valid := false;
+  undefine credit.is_batch;
+  undefine credit.value;
+end;
+
+-- core
+
+rule "core takes a frame"
+  buffer_count > 0
+==>
+var slot: slot_t;
+var found: boolean;
+begin
+  alias head: buffer[0] do
+    switch head.kind
+    case BEGIN_FRAME:
+      assert head.batch = begun "begin frame out of order";
+      found := false;
+      for s: slot_t do
+        if !found & slot_state[s] = FREE then
+          slot := s;
+          found := true;
+        endif;
+      endfor;
+      if !found then
+        error "batch credit began more batches than the card has slots";
+      endif;
+      assert untabled() < UNTABLED_LIMIT "too many batches begun without a table";
+      slot_state[slot] := PASS_ONE;
+      slot_batch[slot] := head.batch;
+      begun := begun + 1;
+    case DATA_FRAME:
+    case END_FRAME:
+      found := false;
+      for s: slot_t do
+        if slot_state[s] = PASS_ONE & slot_batch[s] = head.batch then
+          slot := s;
+          found := true;
+        endif;
+      endfor;
+      assert found "end frame with no batch in pass one";
+      push_message(TABLE, head.batch, false);
+      push_line(LINE_DATA, head.batch, slot);
+      push_line(LINE_END, head.batch, slot);
+      slot_state[slot] := AWAIT_ACK;
+    endswitch;
+  endalias;
+
+  for i: 0..BUFFER_FRAMES - 2 do
+    buffer[i] := buffer[i + 1];
+  endfor;
+  undefine buffer[BUFFER_FRAMES - 1];
+  buffer_count := buffer_count - 1;
+  consumed := consumed + 1;
+end;
+
+rule "core takes an event"
+  event_count > 0
+==>
+begin
+  alias head: events[0] do
+    if head.kind = EGRESS_FAILURE then
+      for s: slot_t do
+        if slot_state[s] = AWAIT_ACK then
+          batch_done[slot_batch[s]] := true;
+          push_message(STATUS, slot_batch[s], true);
+          if PLANTED_BUG = 3 then
+            slot_state[s] := FREE;
+            undefine slot_batch[s];
+          else
+            slot_state[s] := FAILED_AWAIT_END;
+          endif;
+        endif;
+      endfor;
+    else
+      switch slot_state[head.slot]
+      case AWAIT_ACK:
+        assert ghost_acked[table_ghost[slot_batch[head.slot]]] "table not acknowledged at completion";
+        assert ghost_acked[line_ghost[slot_batch[head.slot]]] "line not acknowledged at completion";
+        batch_done[slot_batch[head.slot]] := true;
+        push_message(STATUS, slot_batch[head.slot], false);
+        slot_state[head.slot] := FREE;
+        undefine slot_batch[head.slot];
+      case FAILED_AWAIT_END:
+        slot_state[head.slot] := FREE;
+        undefine slot_batch[head.slot];
+      else
+        error "slot acknowledged in a state that does not expect it";
+      endswitch;
+    endif;
+  endalias;
+  pop_event();
+end;
+
+-- egress sender
+
+rule "egress sends a resync burst"
+  egress_state = EGRESS_RUN & burst_due & channel_count < CHANNEL
+==>
+begin
+  push_item(ITEM_BURST);
+  burst_due := false;
+end;
+
+rule "egress replays a frame"
+  egress_state = EGRESS_RUN & !burst_due & resend > 0 & channel_count < CHANNEL
+==>
+var seq: seq_t;
+begin
+  seq := seq_add(ack_base, outstanding - resend);
+  channel[channel_count].what := ITEM_FRAME;
+  channel[channel_count].seq := seq;
+  channel[channel_count].frame := replay[seq];
+  channel_count := channel_count + 1;
+  resend := resend - 1;
+end;
+
+rule "egress sends a message"
+  egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
+  & message_count > 0 & outstanding < SEND_WINDOW
+==>
+begin
+  new_frame(message_queue[0]);
+  pop_message();
+end;
+
+rule "egress sends a line"
+  egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
+  & message_count = 0 & line_count > 0 & outstanding < SEND_WINDOW
+  & line_queue[0].kind = LINE_DATA
+==>
+var frame: frame_t;
+begin
+  frame.kind := LINE;
+  frame.batch := line_queue[0].batch;
+  frame.failed := false;
+  undefine frame.ghost;
+  new_frame(frame);
+  pop_line();
+end;
+
+rule "egress takes a batch end marker"
+  line_count > 0 & line_queue[0].kind = LINE_END
+==>
+begin
+  if outstanding = 0 then
+    push_event(SLOT_ACKNOWLEDGED, line_queue[0].slot);
+  else
+    assert mark_count < BATCHES "mark list overflow";
+    marks[mark_count].slot := line_queue[0].slot;
+    marks[mark_count].seq := seq_add(next_seq, SEQ_MOD - 1);
+    mark_count := mark_count + 1;
+  endif;
+  pop_line();
+end;
+
+rule "replay timer expires"
+  egress_state = EGRESS_RUN & outstanding > 0
+==>
+begin
+  start_replay();
+end;
+
+rule "egress sends training"
+  egress_state = EGRESS_RETRAIN & !train_sent & channel_count < CHANNEL
+==>
+begin
+  push_item(ITEM_TRAIN);
+  train_sent := true;
+end;
+
+-- one failure report until an acknowledgement advances, and the 1 ms limit leaves the
+-- core ample time to drain the event crossing first
+rule "retrain time limit"
+  egress_state = EGRESS_RETRAIN & !failure_reported & event_count = 0
+==>
+begin
+  push_event(EGRESS_FAILURE, 0);
+  if PLANTED_BUG = 4 then
+    for i: 0..SEQ_MOD - 1 do
+      if i < outstanding then
+        ghost_discarded[replay[seq_add(ack_base, i)].ghost] := true;
+        undefine replay[seq_add(ack_base, i)];
+      endif;
+    endfor;
+    ack_base := next_seq;
+    outstanding := 0;
+    resend := 0;
+    release_marks();
+  endif;
+  failure_reported := true;
+  train_sent := false;
+end;
+
+rule "retrain starts again"
+  egress_state = EGRESS_RETRAIN & failure_reported & train_sent
+==>
+begin
+  train_sent := false;
+end;
+
+rule "egress takes a reply"
+  reply.valid
+==>
+var d: seq_t;
+begin
+  switch reply.kind
+  case LINK_UP:
+    if egress_state = EGRESS_RETRAIN then
+      egress_state := EGRESS_RUN;
+      burst_due := true;
+      resend := outstanding;
+    endif;
+  case ACK:
+    d := seq_diff(seq_add(reply.seq, 1), ack_base);
+    if d <= outstanding then
+      advance(d);
+    else
+      error "ACK outside the window";
+    endif;
+  case NAK:
+    d := seq_diff(reply.seq, ack_base);
+    if PLANTED_BUG = 1 & d < outstanding then
+      d := d + 1;
+    endif;
+    if d <= outstanding then
+      advance(d);
+      if egress_state = EGRESS_RUN then
+        start_replay();
+      endif;
+    else
+      error "NAK outside the window";
+    endif;
+  endswitch;
+  reply.valid := false;
+  undefine reply.kind;
+  undefine reply.seq;
+end;
+
+rule "reply lost"
+  reply.valid
+==>
+begin
+  reply.valid := false;
+  undefine reply.kind;
+  undefine reply.seq;
+end;
+
+-- host receiver
+
+-- a training sequence is long enough never to be lost
+ruleset fault: fault_t do
+rule "receiver takes an item"
+  channel_count > 0 & (fault = INTACT | channel[0].what != ITEM_TRAIN)
+  & (fault != CORRUPTED | channel[0].what = ITEM_FRAME)
+==>
+var d: seq_t;
+begin
+  alias head: channel[0] do
+    if fault = LOST then
+      -- nothing arrives
+    else
+    switch head.what
+    case ITEM_TRAIN:
+      rx_state := RX_ALIGNED;
+      send_reply(LINK_UP, 0);
+    case ITEM_BURST:
+      rx_state := RX_RUN;
+    case ITEM_FRAME:
+      switch rx_state
+      case RX_RUN:
+        d := seq_diff(head.seq, expected);
+        if fault = CORRUPTED then
+          send_reply(NAK, expected);
+          rx_state := RX_HUNT;
+        elsif d = 0 then
+          deliver(head.frame);
+          send_reply(ACK, expected);
+          expected := seq_add(expected, 1);
+        elsif d < SEQ_MOD / 2 then
+          send_reply(NAK, expected);
+          rx_state := RX_HUNT;
+        else
+          send_reply(ACK, seq_add(expected, SEQ_MOD - 1));
+        endif;
+      else
+      endswitch;
+    endswitch;
+    endif;
+  endalias;
+  drop_item(0);
+end;
+endruleset;
+
+rule "receiver repeats its link state"
+  rx_state = RX_ALIGNED & !reply.valid
+==>
+begin
+  send_reply(LINK_UP, 0);
+end;
+
+rule "every batch ended"
+  finished()
+==>
+begin
+end;
+
+invariant "sender holds at most the window"
+  outstanding <= SEND_WINDOW & resend <= outstanding;
+
+invariant "no batch both complete and failed at the host"
+  forall b: batch_t do
+    host_status[b] = COMPLETE -> (got_table[b] & got_line[b])
+  endforall;
+
+liveness "every batch can finish"
+  finished();
+
+cover "every batch complete at the host"
+  forall b: batch_t do host_status[b] = COMPLETE endforall;
+
+cover "a failed batch reported at the host"
+  exists b: batch_t do host_status[b] = FAILED endexists;
+
+cover "a slot reused after a failure"
+  host_status[0] = FAILED & host_status[1] = COMPLETE;
+
+cover "sequence wrapped with frames outstanding"
+  next_ghost > SEQ_MOD & outstanding = WINDOW;
+
+cover "retrain"
+  egress_state = EGRESS_RETRAIN & train_sent;

@@ -1,0 +1,750 @@
+`timescale 1ps/1ps
+`default_nettype none
+
+module egr_link_tb;
+
+    localparam integer TIMER_CYCLES = 7500;
+    localparam integer RETRAIN_CYCLES = 20000;
+    localparam integer BIT_PS = 66000;
+    localparam [39:0] IDLE_WORD = 40'hB4B4B4B4B4;
+    localparam [39:0] START_WORD = 40'hC3C3C3C3C3;
+
+    reg tx_eclk = 1'b0;
+    reg core_clk = 1'b0;
+    always #1667 tx_eclk = ~tx_eclk;
+    always #5556 core_clk = ~core_clk;
+
+    reg core_rst = 1'b1;
+    reg tx_rst_request = 1'b0;
+    reg retrain_request = 1'b0;
+    reg tx_status_pin = 1'b1;
+
+    wire tx_clk_pin;
+    wire [9:0] tx_data_pin;
+    reg line_valid = 1'b0;
+    wire line_ready;
+    reg [63:0] line_data = 64'd0;
+    reg line_first = 1'b0;
+    reg line_last = 1'b0;
+    reg message_valid = 1'b0;
+    wire message_ready;
+    reg [63:0] message_data = 64'd0;
+    reg message_last = 1'b0;
+    wire event_valid;
+    wire [1:0] event_kind;
+    wire [1:0] event_slot;
+    wire link_up;
+    wire [15:0] replay_count;
+    wire [15:0] retrain_count;
+
+    egr_link #(
+        .TIMER_CYCLES   (TIMER_CYCLES),
+        .RETRAIN_CYCLES (RETRAIN_CYCLES)
+    ) dut (
+        .tx_eclk         (tx_eclk),
+        .tx_clk_pin      (tx_clk_pin),
+        .tx_data_pin     (tx_data_pin),
+        .tx_status_pin   (tx_status_pin),
+        .core_clk        (core_clk),
+        .core_rst        (core_rst),
+        .tx_rst_request  (tx_rst_request),
+        .retrain_request (retrain_request),
+        .line_valid      (line_valid),
+        .line_ready      (line_ready),
+        .line_data       (line_data),
+        .line_first      (line_first),
+        .line_last       (line_last),
+        .message_valid   (message_valid),
+        .message_ready   (message_ready),
+        .message_data    (message_data),
+        .message_last    (message_last),
+        .event_valid     (event_valid),
+        .event_kind      (event_kind),
+        .event_slot      (event_slot),
+        .link_up         (link_up),
+        .replay_count    (replay_count),
+        .retrain_count   (retrain_count)
+    );
+
+    localparam integer RX_TRAIN = 0;
+    localparam integer RX_HUNT = 1;
+    localparam integer RX_RUN = 2;
+    localparam integer RX_FRAME = 3;
+
+    reg [7:0] frame_bytes [0:511];
+    integer receiver_state = RX_TRAIN;
+
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic check(input bit condition, input string what);
+        if (condition) begin
+            passed = passed + 1;
+        end else begin
+            failed = failed + 1;
+            $display("FAIL at %0t: %s", $time, what);
+        end
+    endtask
+
+    // reference crc, zlib style
+    function automatic [31:0] crc32(input int start, input int count);
+        reg [31:0] c;
+        c = 32'hFFFFFFFF;
+        for (int i = 0; i < count; i++) begin
+            c = c ^ {24'd0, frame_bytes[start + i]};
+            for (int k = 0; k < 8; k++)
+                c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
+        end
+        return ~c;
+    endfunction
+
+    function automatic [7:0] crc8(input [7:0] type_byte, input [15:0] argument);
+        reg [7:0] c;
+        reg [23:0] bytes;
+        bytes = {argument, type_byte};
+        c = 8'd0;
+        for (int i = 0; i < 24; i++) begin
+            if (i % 8 == 0)
+                c = c ^ bytes[i +: 8];
+            c = c[7] ? {c[6:0], 1'b0} ^ 8'h07 : {c[6:0], 1'b0};
+        end
+        return c;
+    endfunction
+
+    // core-side streams and the frames they must become
+    reg [65:0] line_queue [$];
+    reg [64:0] message_queue [$];
+    reg [7:0] expected_bytes [0:1048575];
+    integer expected_fill = 0;
+    integer expected_line_start [$];
+    integer expected_line_length [$];
+    integer expected_message_start [$];
+    integer expected_message_length [$];
+    integer lines_queued = 0;
+    integer messages_queued = 0;
+    integer lines_delivered = 0;
+    integer messages_delivered = 0;
+    integer end_slot [$];
+    integer end_lines [$];
+    integer end_messages [$];
+    integer batch_messages [0:3];
+    integer slot_events = 0;
+    integer failure_events = 0;
+    integer order_errors = 0;
+
+    function automatic [63:0] random_word();
+        return {$urandom, $urandom};
+    endfunction
+
+    task automatic queue_full_line(input [1:0] slot, input [31:0] address);
+        reg [63:0] word;
+        expected_line_start.push_back(expected_fill);
+        expected_line_length.push_back(71);
+        line_queue.push_back({1'b1, 1'b0, 4'd1, slot, 26'd0, address});
+        expected_bytes[expected_fill] = 8'hF1;
+        expected_bytes[expected_fill + 1] = 8'h00;
+        expected_bytes[expected_fill + 2] = 8'h00;
+        for (int i = 0; i < 4; i++)
+            expected_bytes[expected_fill + 3 + i] = address[8 * i +: 8];
+        for (int w = 0; w < 8; w++) begin
+            word = random_word();
+            line_queue.push_back({1'b0, w == 7, word});
+            for (int i = 0; i < 8; i++)
+                expected_bytes[expected_fill + 7 + 8 * w + i] = word[8 * i +: 8];
+        end
+        expected_fill = expected_fill + 71;
+        lines_queued = lines_queued + 1;
+    endtask
+
+    task automatic queue_partial_line(input [1:0] slot, input [31:0] address, input [5:0] first, input [5:0] last);
+        reg [63:0] word;
+        integer words;
+        words = last[5:3] - first[5:3] + 1;
+        expected_line_start.push_back(expected_fill);
+        expected_line_length.push_back(9 + 8 * words);
+        line_queue.push_back({1'b1, 1'b0, 4'd2, slot, first, last, 14'd0, address});
+        expected_bytes[expected_fill] = 8'hF2;
+        expected_bytes[expected_fill + 1] = 8'h00;
+        expected_bytes[expected_fill + 2] = 8'h00;
+        for (int i = 0; i < 4; i++)
+            expected_bytes[expected_fill + 3 + i] = address[8 * i +: 8];
+        expected_bytes[expected_fill + 7] = {2'b00, first};
+        expected_bytes[expected_fill + 8] = {2'b00, last};
+        for (int w = 0; w < words; w++) begin
+            word = random_word();
+            line_queue.push_back({1'b0, w == words - 1, word});
+            for (int i = 0; i < 8; i++)
+                expected_bytes[expected_fill + 9 + 8 * w + i] = word[8 * i +: 8];
+        end
+        expected_fill = expected_fill + 9 + 8 * words;
+        lines_queued = lines_queued + 1;
+    endtask
+
+    task automatic queue_random_line(input [1:0] slot);
+        reg [5:0] first;
+        reg [5:0] last;
+        if ($urandom % 3 == 0) begin
+            first = $urandom;
+            last = $urandom;
+            if (last < first) begin
+                last = first;
+                first = $urandom % (last + 1);
+            end
+            queue_partial_line(slot, $urandom, first, last);
+        end else begin
+            queue_full_line(slot, $urandom);
+        end
+    endtask
+
+    task automatic queue_end(input [1:0] slot, input [15:0] batch);
+        line_queue.push_back({1'b1, 1'b1, 4'd3, slot, 42'd0, batch});
+        end_slot.push_back(slot);
+        end_lines.push_back(lines_queued);
+        end_messages.push_back(batch_messages[slot]);
+    endtask
+
+    // payload holds the bytes after the sequence number, and a table names its entry count in byte 4
+    task automatic queue_message(input [7:0] frame_type, input [1:0] slot, input integer count);
+        reg [63:0] word;
+        reg [7:0] payload [0:263];
+        integer words;
+        words = (count + 7) / 8;
+        for (int i = 0; i < 8 * words; i++)
+            payload[i] = i < count ? $urandom : 8'h00;
+        if (frame_type == 8'hF3)
+            payload[4] = (count - 5) / 10;
+        expected_message_start.push_back(expected_fill);
+        expected_message_length.push_back(3 + count);
+        message_queue.push_back({words == 0, frame_type, count[7:0], slot, 46'd0});
+        expected_bytes[expected_fill] = frame_type;
+        expected_bytes[expected_fill + 1] = 8'h00;
+        expected_bytes[expected_fill + 2] = 8'h00;
+        for (int i = 0; i < count; i++)
+            expected_bytes[expected_fill + 3 + i] = payload[i];
+        for (int w = 0; w < words; w++) begin
+            for (int i = 0; i < 8; i++)
+                word[8 * i +: 8] = payload[8 * w + i];
+            message_queue.push_back({w == words - 1, word});
+        end
+        expected_fill = expected_fill + 3 + count;
+        messages_queued = messages_queued + 1;
+    endtask
+
+    task automatic queue_table(input [1:0] slot, input [15:0] batch, input integer entries);
+        queue_message(8'hF3, slot, 5 + 10 * entries);
+        batch_messages[slot] = messages_queued;
+    endtask
+
+    task automatic queue_status(input [1:0] slot);
+        queue_message(8'hF4, slot, 5);
+    endtask
+
+    task automatic queue_batch(input [1:0] slot, input [15:0] batch, input integer lines);
+        queue_table(slot, batch, 1 + $urandom % 12);
+        for (int i = 0; i < lines; i++)
+            queue_random_line(slot);
+        queue_end(slot, batch);
+    endtask
+
+    // core-side drivers, one word a clock while the queues hold any
+    always @(posedge core_clk) begin
+        if (line_valid && line_ready)
+            void'(line_queue.pop_front());
+        if (message_valid && message_ready)
+            void'(message_queue.pop_front());
+    end
+
+    reg [65:0] line_head;
+    reg [64:0] message_head;
+
+    always @(negedge core_clk) begin
+        line_valid <= line_queue.size() != 0;
+        if (line_queue.size() != 0) begin
+            line_head = line_queue[0];
+            line_first <= line_head[65];
+            line_last <= line_head[64];
+            line_data <= line_head[63:0];
+        end
+        message_valid <= message_queue.size() != 0;
+        if (message_queue.size() != 0) begin
+            message_head = message_queue[0];
+            message_last <= message_head[64];
+            message_data <= message_head[63:0];
+        end
+    end
+
+    // events
+    always @(posedge core_clk)
+        if (event_valid) begin
+            if (event_kind == 2'd1) begin
+                slot_events = slot_events + 1;
+                if (end_slot.size() == 0) begin
+                    check(0, "slot acknowledged with no batch end queued");
+                end else begin
+                    check(event_slot == end_slot[0], "slot acknowledged out of order");
+                    check(lines_delivered >= end_lines[0], "slot acknowledged before its lines were delivered");
+                    check(messages_delivered >= end_messages[0], "slot acknowledged before its table was delivered");
+                    void'(end_slot.pop_front());
+                    void'(end_lines.pop_front());
+                    void'(end_messages.pop_front());
+                end
+            end else if (event_kind == 2'd2) begin
+                failure_events = failure_events + 1;
+            end else begin
+                check(0, "unknown event kind");
+            end
+        end
+
+    // receiver model: status transmitter
+    bit silent = 1'b0;
+    bit block_acks = 1'b0;
+    integer ack_loss = 0;
+    integer status_corruption = 0;
+    bit pending_nak = 1'b0;
+    bit pending_link = 1'b0;
+    bit pending_ack = 1'b0;
+    reg [15:0] nak_value;
+    reg [15:0] ack_value;
+
+    task automatic send_byte(input [7:0] value);
+        tx_status_pin = 1'b0;
+        #(BIT_PS);
+        for (int i = 0; i < 8; i++) begin
+            tx_status_pin = value[i];
+            #(BIT_PS);
+        end
+        tx_status_pin = 1'b1;
+        #(BIT_PS);
+    endtask
+
+    task automatic send_message(input [7:0] type_byte, input [15:0] argument);
+        reg [7:0] check_byte;
+        check_byte = crc8(type_byte, argument);
+        if (status_corruption != 0 && $urandom % 100 < status_corruption)
+            check_byte = check_byte ^ 8'h10;
+        send_byte(8'hA5);
+        send_byte(type_byte);
+        send_byte(argument[7:0]);
+        send_byte(argument[15:8]);
+        send_byte(check_byte);
+        #(BIT_PS * 2);
+    endtask
+
+    initial begin
+        forever begin
+            #(BIT_PS);
+            if (silent) begin
+                pending_nak = 1'b0;
+                pending_ack = 1'b0;
+                pending_link = 1'b0;
+            end else if (pending_nak) begin
+                pending_nak = 1'b0;
+                send_message(8'h12, nak_value);
+            end else if (pending_link) begin
+                pending_link = 1'b0;
+                send_message(8'h13, 16'd1);
+            end else if (pending_ack) begin
+                pending_ack = 1'b0;
+                if (!block_acks && !(ack_loss != 0 && $urandom % 100 < ack_loss))
+                    send_message(8'h11, ack_value);
+            end
+        end
+    end
+
+    // receiver model: deserializer on the forwarded clock
+    reg [9:0] lane_bits [0:3];
+    reg [15:0] lane0_history = 16'd0;
+    integer bit_phase = -1;
+    bit aligned = 1'b0;
+
+    always @(tx_clk_pin) begin
+        #700;
+        lane0_history = {lane0_history[14:0], tx_data_pin[0]};
+        if (bit_phase >= 0) begin
+            lane_bits[bit_phase] = tx_data_pin;
+            bit_phase = (bit_phase + 1) % 4;
+            if (bit_phase == 0)
+                take_word(assemble());
+        end
+        // a restarted gearbox can change the word phase, so alignment is taken again outside frames
+        if ((receiver_state == RX_TRAIN || receiver_state == RX_HUNT) && lane0_history == 16'h0FCA) begin
+            bit_phase = 0;
+            aligned = 1'b1;
+        end
+    end
+
+    function automatic [39:0] assemble();
+        reg [39:0] word;
+        for (int lane = 0; lane < 10; lane++)
+            for (int k = 0; k < 4; k++)
+                word[4 * lane + k] = lane_bits[k][lane];
+        return word;
+    endfunction
+
+    // receiver model: framing and acknowledgement
+    integer training_words = 0;
+    reg [15:0] expected_seq = 16'd0;
+    integer frame_fill = 0;
+    integer frame_words_needed = 0;
+    integer frame_length = 0;
+    integer corrupt_rate = 0;
+    integer loss_rate = 0;
+    integer frames_seen = 0;
+    integer frames_corrupted = 0;
+    integer frames_lost = 0;
+    integer duplicates = 0;
+    integer naks_sent = 0;
+    integer link_reports = 0;
+    integer frames_matched = 0;
+    bit reset_window = 1'b0;
+
+    function automatic bit training_word(input [39:0] word);
+        return word == 40'h0 || word == 40'hFFFFFFFFFF || word == 40'h3333333333 || word == 40'h5555555555;
+    endfunction
+
+    task automatic send_nak();
+        nak_value = expected_seq;
+        pending_nak = 1'b1;
+        naks_sent = naks_sent + 1;
+        receiver_state = RX_HUNT;
+    endtask
+
+    task automatic send_ack();
+        ack_value = expected_seq - 16'd1;
+        pending_ack = 1'b1;
+    endtask
+
+    task automatic take_word(input [39:0] word);
+        if (training_word(word))
+            training_words = training_words + 1;
+        else
+            training_words = 0;
+
+        // a long run of training is a retrain, which the receiver answers with its link state
+        if (training_words >= 16 && training_words % 1024 == 16) begin
+            link_reports = link_reports + 1;
+            if (receiver_state == RX_TRAIN || receiver_state == RX_HUNT || receiver_state == RX_RUN)
+                pending_link = !silent;
+            if (receiver_state != RX_TRAIN)
+                receiver_state = RX_HUNT;
+        end
+
+        case (receiver_state)
+            RX_TRAIN:
+                if (training_words >= 16)
+                    receiver_state = RX_HUNT;
+            RX_HUNT:
+                if (word == START_WORD) begin
+                    receiver_state = RX_RUN;
+                    send_ack();
+                end
+            RX_RUN:
+                if (word == IDLE_WORD) begin
+                end else if (training_word(word)) begin
+                    receiver_state = RX_HUNT;
+                end else if (word[7:0] >= 8'hF1 && word[7:0] <= 8'hF4) begin
+                    frame_fill = 0;
+                    frame_words_needed = 2;
+                    receiver_state = RX_FRAME;
+                    add_frame_word(word);
+                end else begin
+                    send_nak();
+                end
+            default:
+                add_frame_word(word);
+        endcase
+    endtask
+
+    task automatic add_frame_word(input [39:0] word);
+        for (int i = 0; i < 5; i++)
+            frame_bytes[frame_fill + i] = word[8 * i +: 8];
+        frame_fill = frame_fill + 5;
+        if (frame_fill == 10) begin
+            case (frame_bytes[0])
+                8'hF1: frame_length = 71;
+                8'hF2: frame_length = 9 + 8 * (frame_bytes[8][5:3] - frame_bytes[7][5:3] + 1);
+                8'hF3: frame_length = 8 + 10 * frame_bytes[7];
+                default: frame_length = 8;
+            endcase
+            frame_words_needed = (frame_length + 4 + 4) / 5;
+        end
+        if (frame_fill >= 10 && frame_fill == 5 * frame_words_needed)
+            end_frame();
+    endtask
+
+    task automatic end_frame();
+        reg [31:0] received_crc;
+        reg [15:0] seq;
+        reg [15:0] distance;
+        bit lose;
+        bit corrupt;
+        bit padding_good;
+        frames_seen = frames_seen + 1;
+        receiver_state = RX_RUN;
+        lose = loss_rate != 0 && $urandom % 100 < loss_rate;
+        corrupt = corrupt_rate != 0 && $urandom % 100 < corrupt_rate;
+        if (lose) begin
+            frames_lost = frames_lost + 1;
+            return;
+        end
+        if (corrupt) begin
+            frames_corrupted = frames_corrupted + 1;
+            frame_bytes[$urandom % frame_length] ^= 8'h04;
+        end
+        received_crc = {frame_bytes[frame_length + 3], frame_bytes[frame_length + 2],
+                        frame_bytes[frame_length + 1], frame_bytes[frame_length]};
+        if (received_crc != crc32(0, frame_length)) begin
+            if (!corrupt && !reset_window)
+                check(0, "crc error on an uncorrupted frame");
+            send_nak();
+            return;
+        end
+        if (corrupt)
+            check(0, "corrupted frame passed the crc");
+        padding_good = 1'b1;
+        for (int i = frame_length + 4; i < frame_fill; i++)
+            if (frame_bytes[i] != 8'h00)
+                padding_good = 1'b0;
+        if (!padding_good)
+            check(0, $sformatf("nonzero padding in a frame of type %02x", frame_bytes[0]));
+        seq = {frame_bytes[2], frame_bytes[1]};
+        distance = seq - expected_seq;
+        if (distance == 16'd0) begin
+            deliver();
+            expected_seq = expected_seq + 16'd1;
+            send_ack();
+        end else if (distance < 16'h8000) begin
+            send_nak();
+        end else begin
+            duplicates = duplicates + 1;
+            send_ack();
+        end
+    endtask
+
+    task automatic deliver();
+        integer start;
+        integer length;
+        bit same;
+        same = 1'b1;
+        if (frame_bytes[0] == 8'hF1 || frame_bytes[0] == 8'hF2) begin
+            if (expected_line_start.size() == 0) begin
+                check(0, "line frame with no line queued");
+                return;
+            end
+            start = expected_line_start.pop_front();
+            length = expected_line_length.pop_front();
+            lines_delivered = lines_delivered + 1;
+        end else begin
+            if (expected_message_start.size() == 0) begin
+                check(0, "message frame with no message queued");
+                return;
+            end
+            start = expected_message_start.pop_front();
+            length = expected_message_length.pop_front();
+            messages_delivered = messages_delivered + 1;
+        end
+        if (length != frame_length)
+            same = 1'b0;
+        for (int i = 0; i < length && same; i++)
+            if (i != 1 && i != 2 && expected_bytes[start + i] != frame_bytes[i])
+                same = 1'b0;
+        if (!same) begin
+            order_errors = order_errors + 1;
+            $display("frame %02x length %0d expected %0d", frame_bytes[0], frame_length, length);
+            for (int i = 0; i < frame_fill && i < 120; i++)
+                $write("%02x%s", frame_bytes[i], i < length ? (expected_bytes[start + i] == frame_bytes[i] || i == 1 || i == 2 ? " " : "*") : "_");
+            $display("");
+        end
+        if (!same)
+            check(0, "frame content differs from the next one queued");
+        else
+            frames_matched = frames_matched + 1;
+    endtask
+
+    task automatic core_cycles(input integer count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic wait_drained(input integer limit, input string what);
+        integer waited;
+        waited = 0;
+        while ((expected_line_start.size() != 0 || expected_message_start.size() != 0 || end_slot.size() != 0)
+               && waited < limit) begin
+            core_cycles(100);
+            waited = waited + 100;
+        end
+        check(expected_line_start.size() == 0, {what, ": every line delivered"});
+        check(expected_message_start.size() == 0, {what, ": every message delivered"});
+        check(end_slot.size() == 0, {what, ": every batch end acknowledged"});
+    endtask
+
+    task automatic forget_queued();
+        line_queue.delete();
+        message_queue.delete();
+        expected_line_start.delete();
+        expected_line_length.delete();
+        expected_message_start.delete();
+        expected_message_length.delete();
+        end_slot.delete();
+        end_lines.delete();
+        end_messages.delete();
+        lines_queued = 0;
+        messages_queued = 0;
+        lines_delivered = 0;
+        messages_delivered = 0;
+        for (int s = 0; s < 4; s++)
+            batch_messages[s] = 0;
+    endtask
+
+    integer outstanding_peak;
+    integer delivered_before;
+    integer failures_before;
+    integer replays_before;
+    integer retrains_before;
+
+    initial begin
+        for (int s = 0; s < 4; s++)
+            batch_messages[s] = 0;
+
+        // power-on and training
+        core_cycles(20);
+        core_rst = 1'b0;
+        for (int i = 0; i < 2000 && link_up !== 1'b1; i++)
+            core_cycles(100);
+        check(link_up === 1'b1, "link up after reset");
+        check(aligned, "receiver aligned on the training words");
+
+        // clean traffic
+        $display("%0t: clean traffic", $time);
+        queue_batch(2'd0, 16'd0, 40);
+        queue_status(2'd3);
+        queue_batch(2'd1, 16'd1, 25);
+        wait_drained(200000, "clean traffic");
+        check(slot_events == 2, "two slot events on a clean link");
+        check(failure_events == 0, "no failure on a clean link");
+        check(duplicates == 0 && naks_sent == 0, "no replay on a clean link");
+
+        // a message queued behind lines goes at the next frame boundary
+        $display("%0t: a message queued behind lines goes at the next frame boundary", $time);
+        queue_batch(2'd2, 16'd2, 30);
+        core_cycles(40);
+        delivered_before = lines_delivered;
+        queue_status(2'd2);
+        wait (messages_delivered == messages_queued || lines_delivered == lines_queued);
+        check(lines_delivered < lines_queued, "status frame overtakes queued lines");
+        wait_drained(200000, "message priority");
+
+        // corrupted frames, lost frames and lost acknowledgements
+        $display("%0t: corrupted frames, lost frames and lost acknowledgements", $time);
+        corrupt_rate = 6;
+        loss_rate = 3;
+        ack_loss = 25;
+        status_corruption = 5;
+        for (int b = 0; b < 6; b++) begin
+            queue_batch(b % 4, 16'd3 + b, 20 + $urandom % 20);
+            if (b % 2 == 0)
+                queue_status(b % 4);
+        end
+        wait_drained(2000000, "link faults");
+        check(frames_corrupted > 0 && frames_lost > 0, "faults were injected");
+        check(replay_count > 0, "replays counted");
+        corrupt_rate = 0;
+        loss_rate = 0;
+        ack_loss = 0;
+        status_corruption = 0;
+
+        // a NAK acknowledges only the frames before its number
+        $display("%0t: a NAK acknowledges only the frames before its number", $time);
+        delivered_before = frames_corrupted;
+        corrupt_rate = 100;
+        queue_full_line(2'd0, 32'h1234);
+        wait (frames_corrupted > delivered_before);
+        corrupt_rate = 0;
+        wait_drained(200000, "replay of the nak'd frame");
+
+        // sequence window: acknowledgements withheld, the card stops at its frame limit
+        $display("%0t: sequence window: acknowledgements withheld, the card stops at its frame limit", $time);
+        block_acks = 1'b1;
+        delivered_before = messages_delivered;
+        for (int i = 0; i < 1100; i++)
+            queue_status(i % 4);
+        core_cycles(20000);
+        outstanding_peak = messages_delivered - delivered_before;
+        check(outstanding_peak <= 1000, "no more than 1000 frames unacknowledged");
+        check(outstanding_peak >= 900, $sformatf("the window fills while acknowledgements are withheld (%0d)", outstanding_peak));
+        block_acks = 1'b0;
+        wait_drained(2000000, "window release");
+
+        // replay limit, retrain and egress failure with a batch unacknowledged
+        $display("%0t: replay limit, retrain and egress failure with a batch unacknowledged", $time);
+        failures_before = failure_events;
+        retrains_before = retrain_count;
+        silent = 1'b1;
+        queue_batch(2'd1, 16'd20, 10);
+        core_cycles(8 * TIMER_CYCLES + 3 * RETRAIN_CYCLES);
+        check(failure_events == failures_before + 1, "one egress failure reported");
+        check(retrain_count > retrains_before, "retrain counted");
+        check(end_slot.size() == 1, "the batch end is held across the failure");
+        silent = 1'b0;
+        wait_drained(2000000, "replay after the failure");
+
+        // retrain from the control register
+        $display("%0t: retrain from the control register", $time);
+        retrains_before = retrain_count;
+        @(posedge core_clk) retrain_request <= 1'b1;
+        @(posedge core_clk) retrain_request <= 1'b0;
+        queue_batch(2'd3, 16'd21, 10);
+        wait_drained(2000000, "requested retrain");
+        check(retrain_count == retrains_before + 1, "requested retrain counted");
+
+        // tx reset alone in mid-traffic, then an access in the first cycle after it
+        $display("%0t: tx reset alone in mid-traffic, then an access in the first cycle after it", $time);
+        queue_batch(2'd0, 16'd22, 60);
+        core_cycles(300);
+        reset_window = 1'b1;
+        @(posedge core_clk) tx_rst_request <= 1'b1;
+        core_cycles(5);
+        @(posedge core_clk) tx_rst_request <= 1'b0;
+        core_cycles(2);
+        check(!line_ready && !message_ready, "no transfer while the tx domain is in reset");
+        forget_queued();
+        line_valid <= 1'b0;
+        queue_batch(2'd1, 16'd23, 20);
+        wait_drained(2000000, "traffic after a tx reset");
+        reset_window = 1'b0;
+
+        // core reset alone
+        $display("%0t: core reset alone", $time);
+        queue_batch(2'd2, 16'd24, 40);
+        core_cycles(200);
+        reset_window = 1'b1;
+        core_rst = 1'b1;
+        core_cycles(4);
+        core_rst = 1'b0;
+        forget_queued();
+        core_cycles(2);
+        queue_batch(2'd3, 16'd25, 20);
+        wait_drained(2000000, "traffic after a core reset");
+        reset_window = 1'b0;
+
+        check(order_errors == 0, "in-order exactly-once delivery");
+        check(frames_matched > 1000, "frames compared with the queued ones");
+        $display("frames %0d, matched %0d, corrupted %0d, lost %0d, duplicates %0d, naks %0d, replays %0d, retrains %0d, slot events %0d, failures %0d",
+                 frames_seen, frames_matched, frames_corrupted, frames_lost, duplicates, naks_sent, replay_count,
+                 retrain_count, slot_events, failure_events);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "egr_link_tb failed");
+        $finish;
+    end
+
+    initial begin
+        #60000000000;
+        $display("FAIL: time limit");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "egr_link_tb timed out");
+    end
+
+endmodule
+
+`default_nettype wire

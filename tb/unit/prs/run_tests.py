@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+
+CASES = "build/prs/cases"
+
+# (bench, cases in one simulation, extra plusargs)
+RUNS = [
+    ("pass1", ["rows8_p512"], []),
+    ("pass1", ["minlen_key16"], []),
+    ("pass1", ["minlen_key9"], []),
+    ("pass1", ["key16_end4095"], []),
+    ("pass1", ["lane0_rows4096"], []),
+    ("pass1", ["odd_lengths_p7"], []),
+    ("pass1", ["mixed_p1", "mixed_p7", "mixed_p512", "skew_p512"], []),
+    ("pass1", ["bad_length_0", "bad_length_7", "bad_length_4097", "key_beyond_row"], []),
+    ("pass1", ["truncated_row", "empty_p7", "mixed_p7"], []),
+    ("pass1", ["odd_lengths_p7", "minlen_key16"], ["+gap=30"]),
+    ("pass1", ["mixed_p7", "rows8_p512", "empty_p7"], ["+reset_after=100"]),
+    ("pass2", ["rows8_p512"], []),
+    ("pass2", ["minlen_key16"], []),
+    ("pass2", ["minlen_key9"], []),
+    ("pass2", ["key16_end4095"], []),
+    ("pass2", ["lane0_rows4096"], []),
+    ("pass2", ["odd_lengths_p7"], []),
+    ("pass2", ["rows4096_p64"], ["+latency=9"]),
+    ("pass2", ["mixed_p1", "mixed_p7", "mixed_p512", "skew_p512"], []),
+    ("pass2", ["bad_length_0", "bad_length_7", "bad_length_4097", "key_beyond_row"], []),
+    ("pass2", ["truncated_row", "empty_p7", "mixed_p7"], []),
+    ("pass2", ["odd_lengths_p7", "key16_end4095"], ["+ready=30", "+latency=2"]),
+    ("pass2", ["mixed_p512", "truncated_row"], ["+gap=30", "+ready=70", "+latency=1"]),
+    ("pass2", ["rows8_p512", "mixed_p7"], ["+shrink=1", "+ready=50"]),
+    ("pass2", ["mixed_p7", "rows8_p512", "empty_p7"], ["+reset_after=100"]),
+]
+
+RESULT = re.compile(r"^(\d+) passed, (\d+) failed$")
+RATE = re.compile(r"^rate: ")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/prs")
+    parser.add_argument("--timeout", type=int, default=120)
+    parser.add_argument("--jobs", type=int, default=8)
+    args = parser.parse_args()
+
+    def simulate(number):
+        bench, cases, extra = RUNS[number]
+        image = os.path.join(args.build, "tb_%s.vvp" % bench)
+        command = ["vvp", "-n", image]
+        command += ["+case%d=%s" % (k, os.path.join(CASES, name)) for k, name in enumerate(cases)]
+        command += extra
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
+            return result.stdout + result.stderr, result.returncode
+        except subprocess.TimeoutExpired:
+            return "time-out after %d s\n" % args.timeout, -1
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(simulate, range(len(RUNS))))
+
+    passed = failed = 0
+    for number, (output, status) in enumerate(outcomes):
+        bench, cases, extra = RUNS[number]
+        label = " ".join([bench] + cases + extra)
+        log = os.path.join(args.build, "run%02d.log" % number)
+        with open(log, "w") as handle:
+            handle.write(output)
+
+        lines = output.splitlines()
+        summary = [RESULT.match(line) for line in lines if RESULT.match(line)]
+        if len(summary) != 1 or status != 0:
+            print("FAIL %s: exit %d, see %s" % (label, status, log))
+            failed += 1
+            continue
+        run_passed, run_failed = int(summary[0].group(1)), int(summary[0].group(2))
+        if run_failed or not run_passed:
+            print("FAIL %s: %d passed, %d failed, see %s" % (label, run_passed, run_failed, log))
+            failed += 1
+            continue
+        for line in lines:
+            if RATE.match(line):
+                print("  %s: %s" % (label, line[6:]))
+        passed += 1
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 and passed == len(RUNS) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
