@@ -417,8 +417,11 @@ with the CRC-32 of all its bytes (as on the ingress link). Every multi-byte
 field, the sequence number and the CRC included, is little-endian. When the
 link comes up after training, the card sends a resync burst (see below)
 before its first frame, and the receiver accepts frames only after a start
-word. Sequence numbers start at zero after a reset of the tx or core domain,
-and a receiver accepts the restart because it follows training.
+word. The receiver answers every start word with ACK e - 1, where e is the
+sequence number that it expects next. After any reset the card builds no
+frame until that acknowledgement arrives and numbers its first frame e, so
+the sequence stays continuous across a reset of the tx or core domain and
+the host never has to guess a restart.
 
 ======  =============  =================================================  =========
 Type    Frame          Header bytes after type and sequence number        Payload
@@ -453,14 +456,20 @@ with a sequence number below the one it expects and acknowledges again.
 
 On a NAK the card finishes the frame in progress, sends a resync burst (two
 periods of the training words and the start word 0xC3C3C3C3C3) and replays
-from s. The card also replays from the oldest unacknowledged frame when no
+from s. Every replay, from a NAK or from the timer, starts with a resync
+burst. A frame with sequence number s is ahead of the expected number e when
+(s - e) mod 2^16 is below 2^15. Go-back-N needs the window to be smaller than
+the sequence space, and the card keeps at most 1,000 frames outstanding. The card also replays from the oldest unacknowledged frame when no
 acknowledgement has advanced for 50 us while frames are outstanding. Eight
 replays without an advance are a link failure. The card then retrains:
 it sends training words until the receiver reports its link up, then a
 resync burst, then replays. A retrain that fails to finish within 1 ms is an
-egress failure. The card then discards the replay buffer, reports the failure
-to the core, which fails every batch with a frame queued or unacknowledged,
-and keeps on retraining. Lines of a failed batch that are still queued may
+egress failure. The card reports the failure to the core once (again only
+after an acknowledgement has advanced), and the core fails every batch with
+a frame queued or unacknowledged. The card keeps its replay buffer and its
+sequence numbers and keeps on retraining, and the held frames are replayed
+when the link returns. Discarding them would leave the receiver expecting
+numbers that never come, which the link model shows. Lines of a failed batch that are still queued may
 reach the host after its failure status, and the host treats a failed
 batch's region as undefined.
 
@@ -473,6 +482,9 @@ table frame of a batch is sent before its lines. When a batch end marker
 reaches the egress link, the card notes the sequence number of the last frame
 sent. When the acknowledgements pass it, the egress link reports the slot to
 the core, which frees the slot and only then queues the completion status.
+Every batch end marker yields exactly one slot-acknowledged event, also for
+a batch that has failed meanwhile, and such a batch keeps its slot until the
+event arrives.
 The host therefore never sees a completion before every frame of the batch,
 its table included, is acknowledged, and never sees a slot as free before the
 card does.

@@ -266,6 +266,7 @@ module egr_receiver (
     if (state == R_WAIT_START) begin
       if (word == START_WORD) begin
         state = R_NORMAL;
+        ack_pending = 1;
         debug("egress receiver saw the start word");
       end
       return;
@@ -273,6 +274,8 @@ module egr_receiver (
 
     // between frames
     if (frame.size() == 0) begin
+      if (word == START_WORD)
+        ack_pending = 1;
       if (word == IDLE_WORD || word == START_WORD)
         return;
       if (is_training(word)) begin
