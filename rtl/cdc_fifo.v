@@ -43,10 +43,10 @@ module cdc_fifo #(
     reg [DEPTH_LOG2:0] read_pointer_gray;
     initial read_pointer_gray = {(DEPTH_LOG2 + 1){1'b0}};
 
-    // Reset handshake. A side that enters reset holds its request until the
-    // other side has acknowledged it. A side clears its pointer only while
-    // the other side is blocked with its pointer synchronizer held at zero,
-    // so the multi-bit jump of the clear is never sampled.
+    // reset handshake: a side in reset holds its request until the other
+    // side acknowledges, and a pointer is cleared only while the other side
+    // is blocked with its synchronizer held at zero, so the multi-bit jump
+    // of the clear is never sampled
     reg write_request;
     initial write_request = 1'b1;
     reg read_request;
@@ -107,9 +107,9 @@ module cdc_fifo #(
 
     assign write_ready = !write_block && !write_full;
 
-    // The levels are registered to keep the pointer arithmetic off the
-    // callers' paths. Correcting for the last cycle's own transfer keeps the
-    // write level an upper and the read level a lower bound.
+    // levels are registered to keep the pointer arithmetic off the callers'
+    // paths, and corrected for the last cycle's own transfer so that the
+    // write level stays an upper and the read level a lower bound
     reg [DEPTH_LOG2:0] read_pointer_w;
     reg [DEPTH_LOG2:0] write_level_q;
     reg                write_push_q;
@@ -156,8 +156,8 @@ module cdc_fifo #(
         .q   (write_pointer_gray_r)
     );
 
-    // The RAM output register is followed by a fabric register, so that
-    // read_data leaves a flop and not the slow RAM output.
+    // a fabric register follows the RAM output register, so that read_data
+    // leaves a flop and not the slow RAM output
     reg             fetched_valid;
     initial fetched_valid = 1'b0;
     reg [WIDTH-1:0] fetched_data;
@@ -170,8 +170,8 @@ module cdc_fifo #(
     wire read_fetch = !read_block && !read_empty && (!fetched_valid || read_move);
     wire [DEPTH_LOG2:0] read_pointer_next = read_pointer + 1'b1;
 
-    // Same as !read_block, because read_request and write_ack_r never rise
-    // without read_block_q, and one LUT shorter.
+    // same as !read_block but one LUT shorter, because read_request and
+    // write_ack_r never rise without read_block_q
     assign read_valid = output_valid && !read_rst && !write_request_r && !read_block_q;
     assign read_data  = output_data;
     reg [DEPTH_LOG2:0] write_pointer_r;

@@ -9,8 +9,8 @@ module cdc_pulse (
     output wire dest_pulse
 );
 
-    // The toggle is never reset, so a reset of one side alone cannot send a
-    // false pulse. Pulses sent while either side is in reset are lost.
+    // the toggle is never reset, so a reset of one side alone cannot send a
+    // false pulse, and pulses sent while either side is in reset are lost
     reg source_toggle;
     initial source_toggle = 1'b0;
 

@@ -172,10 +172,10 @@ module sdr_channel #(
     reg exec_write;
     wire exec_any = exec_precharge_all || exec_refresh || exec_activate || exec_precharge || exec_read || exec_write;
 
-    // FIFO levels are registered and compared a cycle later, so they are two
-    // cycles old. The write level is corrected for a pop in those cycles
-    // (pops are two cycles apart), and the read room allows for a burst
-    // issued and two entries written meanwhile.
+    // FIFO levels are registered and compared a cycle later, two cycles old
+    // in all, so the write level is corrected for a pop in those cycles (pops
+    // are two cycles apart) and the read room allows for a burst issued and
+    // two entries written meanwhile
     reg [FIFO_LOG2:0] write_level_q;
     reg [FIFO_LOG2:0] read_level_q;
     reg write_pop_q;
@@ -185,8 +185,8 @@ module sdr_channel #(
     reg hit;
     reg current_settled;
 
-    // Burst availability is registered. A flag can be a cycle stale only
-    // while a burst is picked or on the pins, when no pick is made anyway.
+    // availability is registered, and is a cycle stale only while a burst is
+    // picked or on the pins, when no pick is made anyway
     wire write_engaged = write_busy || exec_write || (current_valid && current_write);
     reg  marker_pop;
     reg  write_available;
@@ -196,8 +196,8 @@ module sdr_channel #(
     wire write_coming = (write_busy || exec_write) && write_plenty;
     wire hold_for_write = last_write && group_left != 0 && write_coming;
 
-    // A burst whose entries vanished in a reset of the core side pops no
-    // further, so the next burst starts on an entry boundary.
+    // a burst whose entries vanished in a reset of the core side pops no
+    // further, so the next burst starts on an entry boundary
     wire write_pop = write_busy && write_beat[0] && !write_broken;
 
     assign write_ready = write_pop || marker_pop;
@@ -211,10 +211,10 @@ module sdr_channel #(
 
     wire [1:0]  bank  = current_bank;
 
-    // A command is decided in one cycle and issued in the next. The timer
-    // checks are registered and each is true when its timer will be zero by
-    // the issue. They miss the reloads of the command being issued, so no
-    // decision is taken until two cycles after it.
+    // a command is decided in one cycle and issued in the next, and each
+    // registered timer check is true when its timer will be zero by the
+    // issue, but the checks miss the reloads of the command being issued,
+    // so no decision is taken until two cycles after it
     reg global_ok;
     reg precharge_all_ok;
     reg all_closed_ok;
@@ -377,9 +377,9 @@ module sdr_channel #(
                 end
 
             default: begin
-                // The next write burst of a group is guessed to follow in the
-                // same batch while the last one is still on the pins, and
-                // checked when its first entry reaches the head.
+                // the next write burst of a group is guessed to follow in the
+                // same batch while the last one is still on the pins, and is
+                // checked when its first entry reaches the head
                 if (!current_valid && !refresh_pending && hold_for_write) begin
                     current_valid      <= 1'b1;
                     current_write      <= 1'b1;
@@ -498,9 +498,9 @@ module sdr_channel #(
         end
         issued <= exec_any;
 
-        // A write burst on the pins runs to its end through a reset, and the
+        // a write burst on the pins runs to its end through a reset, and the
         // precharge of the new initialization waits 16 clocks, so that the
-        // device never sees a cut burst or a precharge inside tWR.
+        // device never sees a cut burst or a precharge inside tWR
         if (rst) begin
             state           <= INIT_WAIT;
             init_count      <= 15'd0;

@@ -25,8 +25,8 @@ module sdr_reader (
     wire [22:0] length_words = read_length == 26'd0 ? 23'd1 : read_length[25:3] + {22'd0, read_length[2:0] != 3'd0};
     wire [20:0] length_bursts = length_words[22:2] + {20'd0, length_words[1:0] != 2'd0};
 
-    // The tag is never reset. Entries of a read cut short by a core reset
-    // carry an old tag and are dropped from every channel as they arrive.
+    // the tag is never reset, so entries of a read cut short by a core reset
+    // carry an old tag and are dropped from every channel as they arrive
     reg [1:0] tag;
     initial tag = 2'd0;
 
@@ -104,6 +104,7 @@ module sdr_reader (
         if (rst || sdram_in_reset) begin
             active        <= 1'b0;
             output_valid  <= 1'b0;
+            read_last     <= 1'b0;
             command_valid <= 4'b0000;
         end
     end

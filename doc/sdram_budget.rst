@@ -1,0 +1,156 @@
+SDRAM interface budget
+======================
+
+Each of the four staging channels drives one 16M x 32 SDR SDRAM at 125 MHz
+(T = 8.0 ns) through 3.3 V fabric I/O. The command, bank and address outputs
+and the DQ inputs sit in I/O registers. The forwarded clock comes from an
+ODDRX1F driven with 0 then 1, so the device clock is sdram_clk inverted and
+the device samples every output half a cycle after the FPGA launched it. Read
+data is captured in the DQ input registers on sdram_capture_clk, a
+phase-shifted copy of sdram_clk from the same PLL, and passed to sdram_clk in
+the next fabric register.
+
+Every board and device figure below is assumed. The device figures are those
+of a -6 speed grade class part and are the parameters of the testbench's SDRAM
+model. No board has been measured, and no vendor timing report was run for the
+I/O paths, because the flow has no static timing of pads.
+
+Assumed figures
+---------------
+
+=====================================================  ==========  =======
+Figure                                                 Value       Source
+=====================================================  ==========  =======
+tAC, access time from clock at CL3 (max)               5.4 ns      assumed
+tOH, output hold from clock (min)                      2.5 ns      assumed
+tHZ, output to high impedance (max)                    5.4 ns      assumed
+tIS, input setup (min)                                 1.5 ns      assumed
+tIH, input hold (min)                                  0.8 ns      assumed
+FPGA clock-to-pad, I/O register or ODDRX1F, LVCMOS33   3.5-5.0 ns  assumed
+Skew of those outputs within one bank                  0.5 ns      assumed
+Extra delay of a fabric register driving a pad         0.5-1.5 ns  assumed
+Pad to DQ input register                               0.9 ns      assumed
+Spread of the pad to input register delay              0.5 ns      assumed
+Input register setup plus hold window                  1.0 ns      assumed
+Board trace, clock and each signal                     0.5 ns      assumed
+Trace mismatch within a channel                        0.1 ns      assumed
+PLL phase error and jitter of sdram_capture_clk        0.3 ns      assumed
+Skew of sdram_capture_clk across the 32 DQ pads        0.3 ns      assumed
+=====================================================  ==========  =======
+
+Outputs to the device
+---------------------
+
+An output launched on the sdram_clk edge at 0 is sampled by the device at
+T/2 plus the clock path delay. Because the clock and the output leave through
+the same kind of pad, only their skew and the trace mismatch are charged.
+
+=========================  =====================================  ======
+Path                       Margin                                 ns
+=========================  =====================================  ======
+Command, address: setup    T/2 - 0.5 - 0.1 - tIS                  1.9
+Command, address: hold     T/2 - 0.5 - 0.1 - tIH                  2.6
+Write DQ: setup            T/2 - (0.5 + 1.5) - 0.1 - tIS          0.4
+Write DQ: hold             T/2 + 0.5 - 0.5 - 0.1 - tIH            3.1
+=========================  =====================================  ======
+
+Write DQ and its output enable come from fabric registers, because an ECP5
+I/O logic block takes a single clock and the DQ input register of the same pad
+runs on sdram_capture_clk (nextpnr-ecp5 reports "IOLOGIC ... has conflicting
+clocks" for the combination). The write setup margin of 0.4 ns is therefore
+the weakest output figure, and it depends on the placer keeping the 32 DQ and
+the output-enable registers next to their pads. Yosys also merges identical
+flops, so each channel has a single output-enable register that fans out to
+its 32 pads.
+
+A write may follow a read only when the device has released the bus. The last
+read word is driven until tHZ after the device edge of cycle CL + 7, and the
+controller drives write data from the edge after it. A WRITE command is
+therefore issued at least 12 cycles after a READ, which leaves more than
+4 ns of bus turnaround.
+
+Read capture
+------------
+
+The device drives read word n between tAC after its clock edge of cycle
+CL - 1 + n and tOH after the next edge, so the data is valid at the pin for
+
+   T - tAC + tOH = 8.0 - 5.4 + 2.5 = 5.1 ns.
+
+The uncertainties below are charged against that window.
+
+==========================================================  ======
+Item                                                        ns
+==========================================================  ======
+Window at the pin                                           5.1
+Spread of the forwarded clock delay                         -1.5
+Spread of the pad to input register delay                   -0.5
+Trace mismatch, clock and DQ                                -0.2
+Input register setup and hold                               -1.0
+PLL phase error and jitter                                  -0.3
+Capture clock skew across the pads                          -0.3
+Remaining capture margin                                    1.3
+==========================================================  ======
+
+The margin of 1.3 ns (plus or minus 0.65 ns around the tuned phase) agrees
+with the window of about 1.6 ns that the architecture expected. With the
+typical delays above, the centre of the window for a READ issued on edge k
+lies 2.0 ns after sdram_clk edge k + 4, which sets the capture phase. The
+captured word is taken into sdram_clk on edge k + 5, so READ_LATENCY is 5.
+The transfer from the capture register to sdram_clk then has T - 2.0 = 6.0 ns
+and needs less than 2 ns in the out-of-context run. The phase must lie between
+0 and about 4.5 ns after the sdram_clk edge for this latency. A board whose
+window centre falls later needs a falling-edge transfer stage, which the RTL
+does not have.
+
+The unit test reproduces the window with its own board delays (4.0 ns on the
+clock path and 1.5 ns on the DQ return), for which the centre is 1.45 ns
+after edge k + 4. Capture phases from 0 to 4.0 ns pass and phases from 4.5 ns
+on fail, as the window predicts. The test runs at 1.45 ns and 3.5 ns.
+
+Efficiency
+----------
+
+Each channel raw rate is 32 bits at 125 MHz, 4.0 Gb/s. The specification
+asks for 4.6 Gb/s of writes and 4.6 Gb/s of reads at once, 1.15 + 1.15 Gb/s a
+channel, which is 57.5% of the raw rate. The requirements budget 70%.
+
+Writes and reads use different banks, each with its own open row. The
+controller serves each stream in groups of up to four BL8 bursts.
+
+===============================  ==========================================
+Step                             Clocks
+===============================  ==========================================
+Four reads                       READ every 8 clocks
+Read to write                    first WRITE 12 clocks after the last READ
+Four writes                      WRITE every 10 clocks: 8 data clocks, then
+                                 the check of the next burst's first FIFO
+                                 entry and the decide-then-issue stage
+Write to read                    first READ 8 clocks after the last WRITE
+===============================  ==========================================
+
+A group pair takes 24 + 12 + 30 + 8 = 74 clocks for 64 data clocks, 86.5%.
+Refresh takes a precharge, tRP, the REFRESH and tRFC, about 20 clocks every
+900 clocks (7.2 us, under the 7.8 us limit), which costs 2.2%. Each stream
+opens a new row every 64 bursts. A precharge, tRP, an activate and tRCD cost
+about 10 clocks each time, 1.7% for both streams. The derived efficiency is
+
+   0.865 x (1 - 0.022 - 0.017) = 83%,
+
+which gives 4 x 4.0 x 0.83 = 13.3 Gb/s against the 9.2 Gb/s load and the
+11.2 Gb/s of the requirements.
+
+=============================================  ===========  ===========  ==========
+Unit test run                                  Writes       Reads        Data on
+                                                                         the pins
+=============================================  ===========  ===========  ==========
+Core at 90 MHz, both streams at the port rate  5.76 Gb/s    5.76 Gb/s    72.0%
+Core at 200 MHz, both streams saturated        9.92 Gb/s    6.48 Gb/s    81.3%
+=============================================  ===========  ===========  ==========
+
+The figures come from ``make sdr-test``. At 90 MHz each stream is limited by
+the 64-bit core port to 5.76 Gb/s, above the 4.6 Gb/s needed. The saturated
+run raises the core clock only to find the channels' own limit, and its 81.3%
+is counted over the clocks during which both streams ran. Writes get the
+larger share because a write group is never cut short while the staging FIFO
+holds data, whereas reads are paced by the room in the read FIFO.
