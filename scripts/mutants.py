@@ -124,41 +124,58 @@ def tracked_files():
     return [path for path in listing.stdout.decode().split("\0") if path]
 
 
+# a check counts as catching the fault only when it ran and reported a failure,
+# so a mutant that does not build is not taken for a caught one
+CAUGHT = re.compile(r"(\b\d+ passed, [1-9]\d* failed\b|check_pins: FAIL)")
+
+
+def run_one(row, work_root, files):
+    work = os.path.join(work_root, f"mutant{row['id']}")
+    shutil.rmtree(work, ignore_errors=True)
+    for path in files:
+        if os.path.isfile(path):
+            target = os.path.join(work, path)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy2(path, target)
+    with open(os.path.join(work, row["file"])) as handle:
+        changed, problem = mutate(handle.read(), row)
+    if problem:
+        return False, f"mutant {row['id']}: FAIL: {problem} ({row['file']}: {row['anchor']})"
+    with open(os.path.join(work, row["file"]), "w") as handle:
+        handle.write(changed)
+    log = os.path.join(work, "check.log")
+    with open(log, "w") as handle:
+        result = subprocess.run(["make", "-C", work, row["check"]], stdout=handle,
+                                stderr=subprocess.STDOUT)
+    logs = [log]
+    for folder, _, names in os.walk(os.path.join(work, "build")):
+        logs += [os.path.join(folder, name) for name in names if name.endswith(".log")]
+    reported = None
+    for path in logs:
+        with open(path, errors="replace") as handle:
+            reported = reported or CAUGHT.search(handle.read())
+    if result.returncode != 0 and reported:
+        return True, f"mutant {row['id']}: caught by {row['check']} ({row['operator']} in {row['file']}): {reported.group(0)}"
+    if result.returncode != 0:
+        return False, f"mutant {row['id']}: FAIL: {row['check']} stopped without reporting a failed check, see {log}"
+    return False, (f"mutant {row['id']}: FAIL: {row['check']} passed with {row['operator']} "
+                   f"in {row['file']}: {row['anchor']}")
+
+
 def run(args):
+    import concurrent.futures
     rows = read_table()
     if args.only:
         rows = [row for row in rows if row["id"] in args.only]
     if not rows:
         sys.exit("mutants: no rows to run")
-    caught = 0
-    escaped = 0
-    for row in rows:
-        work = os.path.join(args.work, f"mutant{row['id']}")
-        shutil.rmtree(work, ignore_errors=True)
-        for path in tracked_files():
-            if os.path.isfile(path):
-                target = os.path.join(work, path)
-                os.makedirs(os.path.dirname(target), exist_ok=True)
-                shutil.copy2(path, target)
-        with open(os.path.join(work, row["file"])) as handle:
-            changed, problem = mutate(handle.read(), row)
-        if problem:
-            print(f"mutant {row['id']}: FAIL: {problem} ({row['file']}: {row['anchor']})")
-            escaped += 1
-            continue
-        with open(os.path.join(work, row["file"]), "w") as handle:
-            handle.write(changed)
-        log = os.path.join(work, "check.log")
-        with open(log, "w") as handle:
-            result = subprocess.run(["make", "-C", work, row["check"]], stdout=handle,
-                                    stderr=subprocess.STDOUT)
-        if result.returncode != 0:
-            print(f"mutant {row['id']}: caught by {row['check']} ({row['operator']} in {row['file']})")
-            caught += 1
-        else:
-            print(f"mutant {row['id']}: FAIL: {row['check']} passed with {row['operator']} "
-                  f"in {row['file']}: {row['anchor']}")
-            escaped += 1
+    files = tracked_files()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_one(row, args.work, files), rows))
+    for _, message in results:
+        print(message)
+    caught = sum(1 for ok, _ in results if ok)
+    escaped = len(results) - caught
     print(f"{caught} passed, {escaped} failed")
     if escaped:
         sys.exit(1)
@@ -176,6 +193,7 @@ def main():
     running = commands.add_parser("run")
     running.add_argument("--work", default="build/mutants")
     running.add_argument("--only", nargs="*")
+    running.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.command == "draw":
         unknown = set(args.operators) - set(OPERATORS)
