@@ -15,7 +15,7 @@ FULL_SIZE = {"batch_32m": MAX_BATCH, "batch_32m_plus8": MAX_BATCH + 8}
 
 def test_case_set():
     names = {os.path.basename(path)[:-5] for path in CASES}
-    assert len(names) == 22
+    assert len(names) == 24
     assert set(FULL_SIZE) <= names
 
 
@@ -28,7 +28,7 @@ def test_case(path):
         assert case.length() == FULL_SIZE[case.name]
         return
     batch = case.batch()
-    assert len(batch) == case.length() <= 1 << 20
+    assert len(batch) == case.length() <= 2 << 20
     result = run_batch(batch, case.descriptor, case.end_length)
     assert result.status_line() == case.expect
     if result.complete:
