@@ -381,11 +381,23 @@ exactly the batch that the error hit and never one whose frames were all
 good. A batch number that the sender had not used yet may therefore be
 reported failed after an error on an idle link, and the host ignores it.
 
+A marker carries its cause in bits 3:0 of its data: 1 CRC error, 2 framing
+error, 3 loss of alignment (a training word where a header or idle word is
+due), 4 frame buffer overrun, 5 lost clock and 6 retrain requested. A marker
+is written only when the link was up, so a restart during training writes
+none and consumes no batch number. Markers count as frame places in F. Begin,
+end and marker entries carry a byte count of zero. A data frame outside a
+batch and a begin frame inside an open batch are passed on, and the batch
+manager fails the batch concerned.
+
 Loss of clock and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core watches a toggle flop on rx_clk through a synchronizer and declares
-the ingress clock lost after 64 core_clk cycles (0.71 us) without a change.
+The core watches a counter bit on rx_clk that changes every eight rx_clk
+cycles, through a synchronizer, and declares the ingress clock lost after 64
+core_clk cycles (0.71 us) without a change. A flop toggling on every rx_clk
+edge could not be sampled reliably at 90 MHz. While the clock is lost the
+link reads as down and the status transmitter sends train requests.
 The rx_clk logic itself cannot act without its clock, so the marker is
 written and training starts when the clock returns. Alignment is lost at any
 framing error and at any training word outside training.
@@ -766,4 +778,9 @@ A retrain costs a train request (3.3 us), the sender's reaction, the DELAYF
 sweep of each lane (128 taps with a dwell of 256 rx_clk cycles, 218 us, the
 lanes trained together), the alignment and the check of 64 periods (under
 3 us), and the train done message (3.3 us), about 230 us in all against the
-1 ms limit. The DELAYF tap delay of about 25 ps is an assumed figure.
+1 ms limit. The training state machine's constants give a worst case of
+39,602 rx_clk cycles (264 us) plus the status messages, about 271 us, and
+the ingress unit test measured 268 to 271 us with the production constants.
+A retrain that has not finished restarts after 150,000 rx_clk cycles (1 ms).
+The DELAYF tap delay of about 25 ps is an assumed figure, and the sweep time
+does not depend on it.
