@@ -18,13 +18,15 @@ def digest(inputs, command):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(usage="stage.py STAMP [-i INPUT]... [-o OUTPUT]... -- COMMAND...")
     parser.add_argument("stamp")
     parser.add_argument("--input", "-i", action="append", default=[])
     parser.add_argument("--output", "-o", action="append", default=[])
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    args = parser.parse_args()
-    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if "--" not in sys.argv:
+        parser.error("no command after --")
+    split = sys.argv.index("--")
+    args = parser.parse_args(sys.argv[1:split])
+    command = sys.argv[split + 1:]
     if not command:
         parser.error("no command")
     missing = [path for path in args.input if not os.path.isfile(path)]
