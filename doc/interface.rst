@@ -9,10 +9,10 @@ SPI port
 --------
 
 The register port is an SPI slave in mode 0 (SCLK idle low, data sampled on
-the rising edge, changed on the falling edge), most significant bit first,
-at up to 10 MHz. SCLK, CS_N and MOSI are synchronized to core_clk by two
-flops and oversampled, so the port needs no clock of its own. A transaction
-starts when CS_N falls and ends when it rises.
+the rising edge), most significant bit first, at up to 10 MHz. SCLK, CS_N
+and MOSI are synchronized to core_clk by two flops and oversampled, so the
+port needs no clock of its own. A transaction starts when CS_N falls and
+ends when it rises.
 
 ==========  ========================================================
 Transaction Bytes on MOSI
@@ -26,7 +26,10 @@ A write takes effect when its last data bit has been received. A
 transaction that ends early, or has another command byte, changes nothing.
 Bytes after the sixth of a write, or the seventh of a read, are ignored.
 MISO is driven low outside the data bytes of a read. The register value of a
-read is captured on the last bit of the dummy byte.
+read is captured on the last bit of the dummy byte. The card changes MISO
+within five core_clk cycles (56 ns) after a rising SCLK edge instead of on
+the falling edge, because the synchronizers delay its view of SCLK, so a bit
+is stable for about 40 ns before the rising edge that samples it.
 
 Registers
 ---------
@@ -52,7 +55,8 @@ Address     Name                  Access  Content
                                           2 history overflow, 3 link event
 0x05        IRQ_ENABLE            RW      same bits as IRQ_STATUS
 0x06        HISTORY_LEVEL         RO      entries in the status history (0 to 16)
-0x07        HISTORY               RO      oldest entry, removed by the read:
+0x07        HISTORY               RO      oldest entry, removed by a read that
+                                          runs to its last bit:
                                           31 valid, 30 failed, 27-24 cause,
                                           21-20 slot, 15-0 batch number
 0x08        INGRESS_ERRORS        RO      framing and CRC errors
@@ -74,7 +78,21 @@ Address     Name                  Access  Content
 ==========  ====================  ======  =========================================
 
 Counters wrap and reset only at power-on. The status history, the counters,
-RESET_CAUSE and the IRQ registers reset only at power-on.
+RESET_CAUSE and the IRQ registers reset only at power-on. RESET_CAUSE bit 0
+is set by every core reset after power-on, including one caused by the
+board reset pin (which also sets bit 4) or by CONTROL bit 7. The link
+counters add up the links' own counts, which restart with the core reset.
+
+The four LEDs are driven high while their condition holds.
+
+===  ===============================================================
+LED  Condition
+===  ===============================================================
+0    ingress link up
+1    egress link up
+2    at least one batch slot in use
+3    IRQ_STATUS bit 1 (batch failed) set
+===  ===============================================================
 
 Descriptor slots
 ~~~~~~~~~~~~~~~~
@@ -82,8 +100,10 @@ Descriptor slots
 The host writes a descriptor into a slot's registers and then writes
 SLOT_CONTROL with bit 0 set. The card checks the descriptor against the
 rules of the specification (descriptor). If it passes, the slot becomes
-valid. If it fails, valid stays clear and refused is set. Writing bit 0
-clear makes the slot invalid.
+valid. If it fails, valid stays clear, refused is set and the write counts
+in WRITE_REFUSED. Writing bit 0 clear makes the slot invalid, and so does a
+write to any other register of the slot, until SLOT_CONTROL sets valid
+again. An accepted write clears refused.
 
 A slot is busy from the begin frame that names it until its batch completes
 or fails and its histogram bank is clear. Every write to a busy slot's
@@ -97,7 +117,12 @@ Status history
 The card records every batch that completes or fails as one history entry,
 in the order in which the batches end. Two batches that end on the same clock
 are recorded in slot order. When 16 entries are waiting, a new entry is
-dropped and history overflow is set.
+dropped and history overflow is set. A refused begin frame is recorded with
+the slot it named, and a batch number consumed by a link error between
+batches with slot 0. After a core reset every batch that was in flight is
+recorded as failed with CORE_RESET and its old batch number, before any
+batch begun after the reset. Each entry is also sent as a status frame,
+unless 16 status frames are already waiting for the egress link.
 
 Cause codes
 ~~~~~~~~~~~
@@ -131,6 +156,10 @@ Case                                            Outcome
 SPI write to a slot in use                      refused, see descriptor slots
 Begin frame naming a busy slot                  the new batch fails with SLOT; the busy slot's
                                                 batch goes on unchanged
+SPI write to a slot on the clock that a begin   the begin frame takes the slot and the write
+frame takes it                                  is refused
+Begin frame with a batch number other than the  the batch fails with SLOT under its own
+next                                            number, and no number is consumed
 Two batches ending on one clock                 recorded in slot order, one interrupt
 Table and lines competing for egress            the table goes first, at frame boundaries
 Both passes on one partition in one lane        independent: each pipeline has its own bank

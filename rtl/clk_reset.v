@@ -1,8 +1,8 @@
 `default_nettype none
 
 module clk_reset #(
-    parameter CAPTURE_CPHASE = 5,
-    parameter CAPTURE_FPHASE = 6
+    parameter CAPTURE_CPHASE = 3,
+    parameter CAPTURE_FPHASE = 2
 ) (
     input  wire ref_clk,
     input  wire rst_n_pin,
@@ -62,7 +62,8 @@ module clk_reset #(
         .LOCK(core_locked)
     );
 
-    // sdram pll, vco 625 MHz, clkos shifted for read capture
+    // sdram pll, vco 625 MHz. CLKOS lags CLKOP by CPHASE and FPHASE / 8 vco periods beyond CLKOP's
+    // own setting, here 1.25 periods (2.0 ns), the centre of the read window for a READ_LATENCY of 5.
     (* FREQUENCY_PIN_CLKI = "100" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "125" *)

@@ -98,16 +98,17 @@ module egr_framer (
     endfunction
 
     // zero bytes ahead of a frame of 3 + n bytes that end it on a word boundary, from the
-    // residues of n's nibbles, because 16 is 1 mod 5
+    // residues of n's nibbles and bits 9:8, because 16 and 256 are 1 mod 5
     function [2:0] message_prefix_of;
+        input [1:0] top;
         input [2:0] high;
         input [2:0] low;
         reg [3:0] sum;
         begin
-            sum = {1'b0, high} + {1'b0, low};
+            sum = {2'b00, top} + {1'b0, high} + {1'b0, low};
             case (sum)
-                4'd0, 4'd5: message_prefix_of = 3'd2;
-                4'd1, 4'd6: message_prefix_of = 3'd1;
+                4'd0, 4'd5, 4'd10: message_prefix_of = 3'd2;
+                4'd1, 4'd6, 4'd11: message_prefix_of = 3'd1;
                 4'd2, 4'd7: message_prefix_of = 3'd0;
                 4'd3, 4'd8: message_prefix_of = 3'd4;
                 default: message_prefix_of = 3'd3;
@@ -154,7 +155,8 @@ module egr_framer (
     wire [2:0] line_first_word = line_data[57:55];
     wire [2:0] line_last_word = line_data[51:49];
     wire [3:0] partial_words = {1'b0, line_last_word} - {1'b0, line_first_word} + 4'd1;
-    wire [7:0] message_bytes = message_data[55:48];
+    wire [9:0] message_bytes = {message_data[45:44], message_data[55:48]};
+    reg [1:0] residue_top;
     reg [2:0] residue_high;
     reg [2:0] residue_low;
     reg [2:0] span;
@@ -218,6 +220,7 @@ module egr_framer (
         case (gen_state)
             GEN_SELECT: begin
                 gen_type <= message_data[63:56];
+                residue_top <= message_bytes[9:8];
                 residue_high <= nibble_residue(message_bytes[7:4]);
                 residue_low <= nibble_residue(message_bytes[3:0]);
                 span <= line_last_word - line_first_word;
@@ -227,7 +230,7 @@ module egr_framer (
                 gen_seq <= build_seq;
                 if (select_message) begin
                     gen_message <= 1'b1;
-                    gen_words <= ({1'b0, message_bytes[7:3]} + {5'd0, message_bytes[2:0] != 3'd0});
+                    gen_words <= message_bytes[8:3] + {5'd0, message_bytes[2:0] != 3'd0};
                     gen_last_count <= (message_bytes[2:0] == 3'd0) ? 4'd8 : {1'b0, message_bytes[2:0]};
                     build_seq <= build_seq + 16'd1;
                     gen_state <= GEN_PREFIX;
@@ -259,8 +262,8 @@ module egr_framer (
                 gen_state <= GEN_SELECT;
             GEN_PREFIX: begin
                 if (gen_message) begin
-                    gen_prefix <= message_prefix_of(residue_high, residue_low);
-                    gen_header_bytes <= {2'd0, message_prefix_of(residue_high, residue_low)} + 5'd3;
+                    gen_prefix <= message_prefix_of(residue_top, residue_high, residue_low);
+                    gen_header_bytes <= {2'd0, message_prefix_of(residue_top, residue_high, residue_low)} + 5'd3;
                 end else if (gen_full) begin
                     gen_prefix <= 3'd4;
                     gen_header_bytes <= 5'd11;

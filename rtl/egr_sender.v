@@ -62,16 +62,16 @@ module egr_sender #(
 
     // replay buffer and frame table
     reg [39:0] buffer [0:4095];
-    reg [17:0] frame_table [0:1023];
+    reg [18:0] frame_table [0:1023];
 
     reg [11:0] write_addr;
     reg [11:0] frame_start;
-    reg [5:0] frame_length;
+    reg [6:0] frame_length;
     reg [15:0] committed_seq;
     reg [11:0] commit_addr;
 
     wire [11:0] current_start = word_first ? write_addr : frame_start;
-    wire [5:0] current_length = word_first ? 6'd1 : frame_length + 6'd1;
+    wire [6:0] current_length = word_first ? 7'd1 : frame_length + 7'd1;
 
     always @(posedge clk)
         if (word_valid)
@@ -92,7 +92,7 @@ module egr_sender #(
 
         if (rst) begin
             write_addr <= 12'd0;
-            frame_length <= 6'd0;
+            frame_length <= 7'd0;
             commit_addr <= 12'd0;
         end
     end
@@ -151,12 +151,12 @@ module egr_sender #(
     // transmitter
     reg sending;
     reg [11:0] send_addr;
-    reg [5:0] send_left;
+    reg [6:0] send_left;
     reg [15:0] tx_seq;
     reg [15:0] tx_seq_next;
     reg prefetch_valid;
     reg [15:0] prefetch_seq;
-    reg [17:0] prefetch_entry;
+    reg [18:0] prefetch_entry;
     reg lookup_issued;
     reg issued_for_ack;
     reg [15:0] issued_seq;
@@ -164,7 +164,7 @@ module egr_sender #(
     reg lookup_busy;
     reg lookup_for_ack;
     reg [15:0] lookup_seq;
-    reg [17:0] table_q;
+    reg [18:0] table_q;
     reg [39:0] buffer_q;
     reg from_buffer;
     reg [39:0] generated;
@@ -231,8 +231,8 @@ module egr_sender #(
 
         if (sending) begin
             send_addr <= send_addr + 12'd1;
-            send_left <= send_left - 6'd1;
-            if (send_left == 6'd1) begin
+            send_left <= send_left - 7'd1;
+            if (send_left == 7'd1) begin
                 sending <= 1'b0;
                 tx_seq <= tx_seq_next;
                 tx_seq_next <= tx_seq_next + 16'd1;
@@ -258,7 +258,7 @@ module egr_sender #(
         end else if (start_frame) begin
             sending <= 1'b1;
             send_addr <= prefetch_entry[11:0] + 12'd1;
-            send_left <= prefetch_entry[17:12] - 6'd1;
+            send_left <= prefetch_entry[18:12] - 7'd1;
             if (tx_seq - sent_high < 16'h8000)
                 sent_high <= tx_seq_next;
         end

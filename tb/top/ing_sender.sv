@@ -132,8 +132,16 @@ module ing_sender (
       if (send_queue.size() == 0 || !batch_credit(next_batch))
         return 0;
       current = send_queue.pop_front();
-      if (current.number >= 0)
+      if (current.number >= 0) begin
         current.notes.push_back($sformatf("resent, was batch %0d", current.number));
+
+        // the card may report the abandoned attempt before the sender learns of the retrain
+        if ((current.status_seen && current.status_value != 2) || (current.history_seen && !current.history_failed))
+          fail($sformatf("abandoned batch %0d (%s) reported complete", current.number, current.name));
+        current.status_seen = 0;
+        current.history_seen = 0;
+        current.history_count = 0;
+      end
       current.number = next_batch;
       next_batch++;
       by_number[current.number] = current;
@@ -360,7 +368,7 @@ module ing_sender (
       rx_clk = (index % 2) == 0;
       elapsed = 0.0;
       for (int e = 0; e < 8; e++) begin
-        int j = lane_order[e];
+        automatic int j = lane_order[e];
         if (skew_ps[j] > elapsed) begin
           #(skew_ps[j] - elapsed);
           elapsed = skew_ps[j];

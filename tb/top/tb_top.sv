@@ -52,14 +52,18 @@ module tb_top;
       .sdram3_cas_n(sdram_cas_n[3]), .sdram3_we_n(sdram_we_n[3]), .sdram3_ba(sdram_ba[3]),
       .sdram3_a(sdram_a[3]), .sdram3_dq(sdram3_dq));
 
-  sdram_model sdram0 (.clk(sdram_clk[0]), .cs_n(sdram_cs_n[0]), .ras_n(sdram_ras_n[0]),
-      .cas_n(sdram_cas_n[0]), .we_n(sdram_we_n[0]), .ba(sdram_ba[0]), .a(sdram_a[0]), .dq(sdram0_dq));
-  sdram_model sdram1 (.clk(sdram_clk[1]), .cs_n(sdram_cs_n[1]), .ras_n(sdram_ras_n[1]),
-      .cas_n(sdram_cas_n[1]), .we_n(sdram_we_n[1]), .ba(sdram_ba[1]), .a(sdram_a[1]), .dq(sdram1_dq));
-  sdram_model sdram2 (.clk(sdram_clk[2]), .cs_n(sdram_cs_n[2]), .ras_n(sdram_ras_n[2]),
-      .cas_n(sdram_cas_n[2]), .we_n(sdram_we_n[2]), .ba(sdram_ba[2]), .a(sdram_a[2]), .dq(sdram2_dq));
-  sdram_model sdram3 (.clk(sdram_clk[3]), .cs_n(sdram_cs_n[3]), .ras_n(sdram_ras_n[3]),
-      .cas_n(sdram_cas_n[3]), .we_n(sdram_we_n[3]), .ba(sdram_ba[3]), .a(sdram_a[3]), .dq(sdram3_dq));
+  sdram_board #(.INDEX(0)) sdram0 (.clk(sdram_clk[0]), .cs_n(sdram_cs_n[0]), .ras_n(sdram_ras_n[0]),
+      .cas_n(sdram_cas_n[0]), .we_n(sdram_we_n[0]), .ba(sdram_ba[0]), .a(sdram_a[0]), .dq(sdram0_dq),
+      .dq_out(dut.sdram0_dq_out), .dq_oe(dut.sdram0_dq_oe));
+  sdram_board #(.INDEX(1)) sdram1 (.clk(sdram_clk[1]), .cs_n(sdram_cs_n[1]), .ras_n(sdram_ras_n[1]),
+      .cas_n(sdram_cas_n[1]), .we_n(sdram_we_n[1]), .ba(sdram_ba[1]), .a(sdram_a[1]), .dq(sdram1_dq),
+      .dq_out(dut.sdram1_dq_out), .dq_oe(dut.sdram1_dq_oe));
+  sdram_board #(.INDEX(2)) sdram2 (.clk(sdram_clk[2]), .cs_n(sdram_cs_n[2]), .ras_n(sdram_ras_n[2]),
+      .cas_n(sdram_cas_n[2]), .we_n(sdram_we_n[2]), .ba(sdram_ba[2]), .a(sdram_a[2]), .dq(sdram2_dq),
+      .dq_out(dut.sdram2_dq_out), .dq_oe(dut.sdram2_dq_oe));
+  sdram_board #(.INDEX(3)) sdram3 (.clk(sdram_clk[3]), .cs_n(sdram_cs_n[3]), .ras_n(sdram_ras_n[3]),
+      .cas_n(sdram_cas_n[3]), .we_n(sdram_we_n[3]), .ba(sdram_ba[3]), .a(sdram_a[3]), .dq(sdram3_dq),
+      .dq_out(dut.sdram3_dq_out), .dq_oe(dut.sdram3_dq_oe));
 
   // register map
   localparam bit [7:0] REG_ID = 8'h00;
@@ -804,5 +808,65 @@ module tb_top;
       endcase
     finish_run();
   end
+
+endmodule
+
+// Pads and board between the card and one device, with the typical figures of
+// the SDRAM interface budget. Both DQ drivers are read through the hierarchy,
+// because the shared pin can't tell the card's drive from the returned data.
+module sdram_board #(
+    parameter integer INDEX = 0
+) (
+    input  wire        clk,
+    input  wire        cs_n,
+    input  wire        ras_n,
+    input  wire        cas_n,
+    input  wire        we_n,
+    input  wire [1:0]  ba,
+    input  wire [12:0] a,
+    inout  wire [31:0] dq,
+    input  wire [31:0] dq_out,
+    input  wire        dq_oe
+);
+
+  localparam realtime CLOCK_DELAY = 4000.0;
+  localparam realtime COMMAND_DELAY = 3500.0;
+  localparam realtime DQ_OUT_DELAY = 4500.0;
+  localparam realtime DQ_IN_DELAY = 1500.0;
+
+  logic        device_clk = 1'b0;
+  logic [3:0]  device_command = 4'hF;
+  logic [1:0]  device_ba = '0;
+  logic [12:0] device_a = '0;
+  logic [31:0] device_dq_out = '0;
+  logic        device_oe = 1'b0;
+  logic [31:0] returned = '0;
+  logic        returned_oe = 1'b0;
+  wire  [31:0] device_dq;
+
+  always @(clk) device_clk <= #(CLOCK_DELAY) clk;
+
+  always @(cs_n, ras_n, cas_n, we_n, ba, a) begin
+    device_command <= #(COMMAND_DELAY) {cs_n, ras_n, cas_n, we_n};
+    device_ba <= #(COMMAND_DELAY) ba;
+    device_a <= #(COMMAND_DELAY) a;
+  end
+
+  always @(dq_out, dq_oe) begin
+    device_dq_out <= #(DQ_OUT_DELAY) dq_out;
+    device_oe <= #(DQ_OUT_DELAY) dq_oe;
+  end
+
+  assign device_dq = device_oe ? device_dq_out : 32'bz;
+
+  always @(device.driving, device.drive_value) begin
+    returned_oe <= #(DQ_IN_DELAY) device.driving;
+    returned <= #(DQ_IN_DELAY) device.drive_value;
+  end
+  assign dq = returned_oe && !dq_oe ? returned : 32'bz;
+
+  sdram_model #(.INDEX(INDEX)) device (
+      .clk(device_clk), .cs_n(device_command[3]), .ras_n(device_command[2]), .cas_n(device_command[1]),
+      .we_n(device_command[0]), .ba(device_ba), .a(device_a), .dq(device_dq));
 
 endmodule
