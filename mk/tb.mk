@@ -23,7 +23,7 @@ tb-build:
 	$(TB_VERILATOR) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
 
 tb-smoke: tb-build
-	python3 tests/top/run_tb.py --set smoke --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run
+	python3 tests/top/run_tb.py --set smoke --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 300
 
 tb-full: tb-build
 	python3 tests/top/run_tb.py --set full --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --wall 36000

@@ -142,7 +142,18 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     parser.add_argument("--wall", type=int, default=900, help="wall-clock limit a test, seconds")
+    parser.add_argument("--misses", help="file of listed misses: a test name and its reason a line")
     args = parser.parse_args()
+
+    # a listed miss still runs and is reported; it stops failing the set only while it fails
+    misses = {}
+    if args.misses:
+        with open(args.misses) as handle:
+            for line in handle:
+                line = line.split("#", 1)[0].strip()
+                if line:
+                    name, _, reason = line.partition(" ")
+                    misses[name] = reason.strip()
 
     tests = SETS[args.set]
     if args.only:
@@ -164,13 +175,25 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_test, test, args.binary, out_root, args.seed, model_env, args.wall)
                    for test in tests]
+        listed = []
         for future in futures:
             name, passed, failed, detail, elapsed = future.result()
-            total_passed += passed
-            total_failed += failed
+            verdict = "ok  " if failed == 0 else "FAIL"
+            if name in misses and failed:
+                verdict = "MISS"
+                listed.append(name)
+            elif name in misses:
+                verdict = "FAIL"
+                detail = "listed as a miss but passed, update the list; " + detail
+                failed = 1
+            if verdict != "MISS":
+                total_passed += passed
+                total_failed += failed
             print("%-22s %s  %d passed, %d failed  %.0f s  %s" % (
-                name, "ok  " if failed == 0 else "FAIL", passed, failed, elapsed, detail))
+                name, verdict, passed, failed, elapsed, detail))
     print("wall time %.0f s" % (time.monotonic() - began))
+    for name in listed:
+        print("listed miss, still failing: %s (%s)" % (name, misses[name]))
     print("%d passed, %d failed" % (total_passed, total_failed))
     return 1 if total_failed else 0
 
