@@ -14,26 +14,104 @@ a frozen pinout.
 | doc/interface.rst | SPI port, register map, cause codes, requests that meet |
 | doc/units.rst | ports between the units |
 | doc/pinout.rst | bank plan and pin tables (frozen) |
+| doc/sdram_budget.rst | SDRAM interface timing budget and efficiency |
 | doc/design_review.rst | review findings, fixes and covering tests |
+| doc/verification.rst | reference model, cases, top-level testbench and test plan |
+| runs/ | run records: out-of-context timing, protocol models, place and route |
+
+## Layout
+
+| Folder | Content |
+|---|---|
+| rtl/ | the card, one module a file, prefixed by unit (ing, egr, sdr, prs, hst, scn, cmb, bm, cdc) |
+| constraints/ | the LPF and the frozen port list |
+| model/ | bit-exact reference model (Python package partmodel) |
+| tb/ | unit testbenches, the top-level testbench, primitive and SDRAM models |
+| formal/murphi/ | protocol models of the link and of a histogram lane |
+| tests/ | model tests, generated cases, pin-check plants, planted-fault table |
+| flow/, mk/, scripts/ | synthesis and place-and-route flow, make fragments, checks |
 
 ## Test command
 
     make test
 
-`.ci/run` installs what the checks need and runs `make test`. The Murphi
-protocol models run outside CI with `make model`.
+`.ci/run` installs what the checks need and runs `make test`: the model's
+unit tests, the case generator check, the pin check and its planted faults,
+lint and unit tests of every unit, the top-level smoke set in Verilator,
+synthesis of the whole design packed for the device, and the planted-fault
+table. Outside CI, `make model` runs the Murphi models, `make pnr-seeds`
+places and routes four seeds side by side, and `make tb-full` runs the
+full-length cases.
 
 ## Status
 
-Figures and results below are from commit (filled in at each landing).
+The figures below name the run record that holds them.
 
 ### Met
 
 - Pin plan: every port has a site and an I/O standard, checked against the
   Trellis database (`make pins-check`), and the check rejects each of ten
   planted faults (`make pins-selftest`).
+- Reference model: 100 pytest checks, including hash vectors worked out by
+  hand, and 24 generated cases (`make model-test`, `make cases`).
+- Protocol models: the link model checks replay, credits and completion with
+  liveness in 126 s and catches four planted faults (runs/murphi_link.md).
+  The histogram lane model passes at a cut-down size and catches three
+  planted pipeline faults (runs/murphi_hst.md).
+- Every unit passes its own lint and unit tests in CI.
+- Out of context, every unit's core_clk logic meets 120 MHz on seed 1:
+  histogram lane 140.63 MHz (runs/ooc_hst.md), parsers 127.08 and 131.20 MHz
+  and the lane hasher 178.89 MHz (runs/ooc_prs.md), combiner lane 134.75 MHz,
+  merge 163.80 MHz and scan 122.97 MHz (runs/ooc_cmb.md), batch manager
+  128.97 MHz (bm-ooc), staging core side 144.78 MHz and sdram_clk
+  167.28 MHz (runs/ooc_sdr.md), ingress rx_clk 207.00 MHz and core side
+  153.87 MHz (runs/ooc_ing.md).
+- The whole design synthesizes and packs for the LFE5U-85F CABGA756 with
+  every port on its site (`make pack-check`).
+- Top-level smoke set: batches cross the card end to end through the real
+  pins and match the reference model in 17 of 19 tests, including ingress
+  CRC errors in and between batches, a lost ingress clock, an egress replay,
+  invalid and busy slots, refused SPI writes, full-rate 8-byte rows,
+  misaligned 4,096-byte rows to one lane, minimum-length rows for a 16-byte
+  key, both passes on one partition, and resets of the rx, tx and SDRAM
+  domains alone in mid-traffic.
 
 ### Known issues
 
-- The RTL, the top-level testbench and the place and route are not yet in
-  the repository.
+- No clock meets timing in the whole-card place and route yet, and routing
+  of the whole card has not converged (see runs/pnr.md). The core assembly
+  reaches 71.74 MHz out of context against 120 MHz, because row and line
+  streams between units are combinational.
+- The egress link reaches 150.35 MHz on tx_clk out of context against the
+  200 MHz target (runs/ooc_egr.md).
+- The card uses 207 of the device's 208 EBR, mostly because each combiner
+  lane queues 512 completed lines (runs/ooc_cmb.md), which spreads every
+  unit's block RAM across the whole die.
+- Listed misses of the top-level smoke set (tests/top/known_misses.txt):
+  `reset_core` (the staging channels keep a read of the interrupted batch
+  across a core reset) and `board_reset` (the testbench cannot account for
+  batches whose begin frame the reset discarded).
+- The four-state reset run in Icarus shows unknown SDRAM address outputs
+  after reset (the address registers have no reset value).
+- The histogram lane's Murphi model runs with two banks, one bank user at a
+  time, every row length 1 and entries mod 2, because the full lane did not
+  finish within five minutes (runs/murphi_hst.md). The link model leaves out
+  the sequence continuity after a reset, which only the egress unit test
+  covers.
+- A clear sweep that has already started delays a scan by up to 512 clocks,
+  which the table latency budget does not allow for.
+- LUT estimates are exceeded in several units: ingress 2,850 against 2,600,
+  egress 3,601 against 3,000, combiner lane 2,710 against about 1,800, batch
+  manager about 4,300 against 2,600. The whole card packs into 56,963 LUT4
+  cells of 83,640.
+- The egress replay buffer holds 20 KiB in 10 EBR against the specified
+  16 KiB.
+- The smallest batch that sustains 4.6 Gb/s at 512 partitions (about
+  740 KB by the budget) has not been measured; the requirements name no
+  smallest batch, so it stays a known limit.
+- Not yet run: the full-length Verilator runs (32 MiB batch, sustained rate,
+  alternating 32 MiB and 1 MiB batches), line coverage, the smoke test on the
+  synthesized netlist, hold analysis, and bounds on the routed delays of the
+  clock crossings.
+- Unit tests were written by the engineers who wrote each unit. The
+  top-level testbench was written from the specification alone.
