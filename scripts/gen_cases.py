@@ -88,6 +88,10 @@ case("line_burst_p512", "row i in partition floor(i/4) mod 512, every write a fu
      [[2, 4]], 512, 0x10000,
      [recipe("line_burst_p512", 32768, {"fixed": 8}, {"rule": "sequence", "divisor": 4})])
 
+case("one_row_p512", "a single 64-byte row at 512 partitions, for back-to-back short batches",
+     [[2, 6]], 512, 0,
+     [recipe("one_row_p512", 1, {"fixed": 64})])
+
 case("empty_p7", "empty batch",
      [[2, 4]], 7, 0,
      [])

@@ -68,16 +68,10 @@ def main():
         handle.write(b"P6 %d %d 255\n" % (width * SCALE, height * SCALE))
         handle.write(pixels)
 
-    legend = []
+    subprocess.run(["convert", ppm, sys.argv[2]], check=True)
     for _, label, colour in UNITS + [(None,) + OTHER]:
         if label in counts:
-            legend += ["-fill", "rgb(%d,%d,%d)" % colour,
-                       "-annotate", "+%d+%d" % (10, 20 + 18 * (len(legend) // 4)),
-                       "%s (%d cells)" % (label, counts[label])]
-    subprocess.run(["convert", ppm, "-gravity", "NorthWest", "-background", "white",
-                    "-extent", "%dx%d" % (width * SCALE + 260, height * SCALE),
-                    "-gravity", "NorthEast", "-pointsize", "13"] + legend + [sys.argv[2]],
-                   check=True)
+            print("placement_png: rgb%s %s, %d cells" % (colour, label, counts[label]))
     print("placement_png: %d tiles, %d cells drawn to %s" % (len(tiles), sum(counts.values()), sys.argv[2]))
 
 

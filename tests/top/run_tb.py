@@ -27,6 +27,7 @@ SMOKE = [
     ("spi_busy_refused", "spi_busy_refused", ["rows4096_p64", "odd_lengths_p7"], {}),
     ("queued_latency", "batches", ["rows4096_p64", "mixed_p7", "mixed_p1", "empty_p7", "mixed_p7"],
      {"stall": 0}),
+    ("short_tables", "batches", ["one_row_p512"] * 4, {"stall": 0}),
     ("both_passes", "batches", ["skew_p512", "skew_p512"], {"stall": 0}),
     ("rows8_full_rate", "batches", ["rows8_p512"], {"stall": 0}),
     ("lane0_rows4096", "batches", ["lane0_rows4096"], {"stall": 0}),
