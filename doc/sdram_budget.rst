@@ -69,6 +69,27 @@ controller drives write data from the edge after it. A WRITE command is
 therefore issued at least 12 cycles after a READ, which leaves more than
 4 ns of bus turnaround.
 
+Resets
+------
+
+An SDRAM reset holds every channel's outputs at a deselect (CS_N, RAS_N,
+CAS_N and WE_N high) with BA and A at zero, and the same values are the
+registers' initial values at configuration. The sync reset uses the LSR input
+of the I/O register, so the command, bank and address registers stay packed
+in IOLOGIC. Every cycle without a command is a deselect rather than a NOP
+with CS_N low, because a CS_N register with a constant input does not pack. A write burst on the pins at the reset runs to its end, and the
+channel then initializes the device again without the 200 us wait.
+
+A core reset reaches each channel through its own two-flop synchronizer.
+The channel then drops its read command, the read data still in its
+pipeline and any burst that has been picked but not issued, and takes no new
+read command for 16 clocks after the synchronized reset falls. That covers
+the clear of the staging and read FIFOs, which the same reset starts through
+their handshakes, so no entry or command queued before the reset is used
+after it. A write burst already on the pins stops popping and runs out into
+the slot of the failed batch. Refresh, the bank timers and the open rows are
+not touched, so the device sees legal timing throughout.
+
 Read capture
 ------------
 

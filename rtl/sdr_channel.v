@@ -10,6 +10,7 @@ module sdr_channel #(
     input  wire                 clk,
     input  wire                 rst,
     input  wire                 capture_clk,
+    input  wire                 core_in_reset,
 
     input  wire                 write_valid,
     output wire                 write_ready,
@@ -56,7 +57,7 @@ module sdr_channel #(
     localparam WRITE_TO_PRE   = 8;
     localparam [12:0] MODE = 13'h032;
 
-    localparam [3:0] CMD_NOP       = 4'b0111;
+    localparam [3:0] CMD_DESELECT  = 4'b1111;
     localparam [3:0] CMD_ACTIVE    = 4'b0011;
     localparam [3:0] CMD_READ      = 4'b0101;
     localparam [3:0] CMD_WRITE     = 4'b0100;
@@ -88,7 +89,13 @@ module sdr_channel #(
     (* syn_useioff *) reg [12:0] address_q;
     reg [31:0] dq_out_q;
     reg        dq_oe_q;
-    initial dq_oe_q = 1'b0;
+    initial begin
+        command_q = CMD_DESELECT;
+        bank_q    = 2'b00;
+        address_q = 13'h0000;
+        dq_out_q  = 32'h00000000;
+        dq_oe_q   = 1'b0;
+    end
 
     assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command_q;
     assign sdram_ba     = bank_q;
@@ -163,6 +170,25 @@ module sdr_channel #(
     reg        read_half;
     reg [31:0] read_low;
 
+    // A core reset cancels the streams of the core side. It is held for 16
+    // clocks after the synchronized reset falls, so that it overlaps the clear
+    // of the crossings that the same reset starts and no entry that was queued
+    // before the reset is picked after it.
+    reg       flushing;
+    reg [3:0] flush_count;
+    initial begin
+        flushing    = 1'b0;
+        flush_count = 4'd0;
+    end
+
+    always @(posedge clk) begin
+        if (core_in_reset)
+            flush_count <= 4'd15;
+        else if (flush_count != 0)
+            flush_count <= flush_count - 1'b1;
+        flushing <= core_in_reset || flush_count != 0;
+    end
+
     reg issued;
     reg exec_precharge_all;
     reg exec_refresh;
@@ -202,7 +228,7 @@ module sdr_channel #(
 
     assign write_ready = write_pop || marker_pop;
 
-    assign command_ready = state == RUN && !read_pending && !rst;
+    assign command_ready = state == RUN && !read_pending && !flushing && !rst;
 
     wire stay = group_left != 0 && (last_write ? write_available : read_available);
     wire choose_write = stay ? last_write : (last_write ? !read_available : write_available);
@@ -225,7 +251,9 @@ module sdr_channel #(
     integer b;
 
     always @(posedge clk) begin
-        command_q   <= CMD_NOP;
+        // idle cycles deselect, so that CS_N has a register that packs into
+        // IOLOGIC; a constant pin register does not pack
+        command_q   <= CMD_DESELECT;
         marker_done <= 1'b0;
 
         write_available <= write_valid && !write_entry[67] && write_enough && !write_engaged
@@ -498,13 +526,41 @@ module sdr_channel #(
         end
         issued <= exec_any;
 
+        // core reset: drop the read and any burst not yet issued, and stop
+        // popping for a write burst on the pins, whose data runs out into the
+        // slot of the failed batch. Timers, open rows and refresh go on.
+        if (flushing) begin
+            marker_pending  <= 1'b0;
+            marker_pop      <= 1'b0;
+            marker_done     <= 1'b0;
+            write_available <= 1'b0;
+            read_available  <= 1'b0;
+            current_valid   <= 1'b0;
+            current_settled <= 1'b0;
+            current_unverified <= 1'b0;
+            exec_read       <= 1'b0;
+            exec_write      <= 1'b0;
+            group_left      <= 2'd0;
+            read_left       <= 19'd0;
+            read_pending    <= 1'b0;
+            read_picked     <= 1'b0;
+            inflight        <= 5'd0;
+            read_pipe       <= {(READ_LATENCY + 8){1'b0}};
+            read_half       <= 1'b0;
+            read_valid      <= 1'b0;
+            if (write_busy && write_beat != 3'd7)
+                write_broken <= 1'b1;
+        end
+
         // a write burst on the pins runs to its end through a reset, and the
         // precharge of the new initialization waits 16 clocks, so that the
         // device never sees a cut burst or a precharge inside tWR
         if (rst) begin
             state           <= INIT_WAIT;
             init_count      <= 15'd0;
-            command_q       <= CMD_NOP;
+            command_q       <= CMD_DESELECT;
+            bank_q          <= 2'b00;
+            address_q       <= 13'h0000;
             marker_pending  <= 1'b0;
             marker_pop      <= 1'b0;
             marker_done     <= 1'b0;

@@ -39,6 +39,11 @@ module sdr_reader (
     reg [1:0]  channel;
     reg [1:0]  beat;
     reg        output_valid;
+    initial begin
+        read_data    = 64'd0;
+        read_last    = 1'b0;
+        output_valid = 1'b0;
+    end
 
     // channel n takes burst b when b mod 4 = n
     wire [3:0] extra_burst = {1'b0, &bursts[1:0], bursts[1], |bursts[1:0]};

@@ -155,6 +155,14 @@ module sdr_stage #(
             wire [65:0] read_data_s;
             wire [9:0]  read_level_s;
             wire        marker_done_s;
+            wire        core_in_reset_s;
+
+            cdc_sync #(.WIDTH(1)) core_reset_sync (
+                .clk (sdram_clk),
+                .rst (1'b0),
+                .d   (core_rst),
+                .q   (core_in_reset_s)
+            );
 
             cdc_fifo #(.WIDTH(68), .DEPTH_LOG2(9)) write_fifo (
                 .write_clk   (core_clk),
@@ -219,6 +227,7 @@ module sdr_stage #(
                 .clk            (sdram_clk),
                 .rst            (sdram_rst),
                 .capture_clk    (sdram_capture_clk),
+                .core_in_reset  (core_in_reset_s),
                 .write_valid    (write_valid_s),
                 .write_ready    (write_ready_s),
                 .write_entry    (write_entry_s),

@@ -240,6 +240,121 @@ module tb_sdr_stage;
                     bursts_at_pins[c]++;
         end
 
+    // streams cut by a core reset stop at the reset, and the words moved
+    // until then are counted
+    int unsigned written_words = 0;
+    int unsigned read_words = 0;
+
+    task automatic write_until_reset(input int unsigned slot, input int unsigned batch, input int unsigned length);
+        int unsigned words;
+        bit fire;
+        words = words_of(length);
+        written_words = 0;
+        @(posedge core_clk);
+        while (written_words < words && !core_rst) begin
+            write_valid <= 1'b1;
+            write_data  <= pattern(batch, written_words);
+            write_slot  <= slot;
+            write_first <= written_words == 0;
+            write_last  <= written_words == words - 1;
+            @(negedge core_clk);
+            fire = write_valid && write_ready;
+            @(posedge core_clk);
+            if (fire)
+                written_words++;
+        end
+        write_valid <= 1'b0;
+    endtask
+
+    task automatic read_until_reset(input int unsigned slot, input int unsigned batch, input int unsigned length);
+        int unsigned words;
+        bit fire;
+        logic [63:0] data;
+        words = words_of(length);
+        read_words = 0;
+        @(posedge core_clk);
+        read_start  <= 1'b1;
+        read_slot   <= slot;
+        read_length <= length;
+        @(posedge core_clk);
+        read_start <= 1'b0;
+        read_ready <= 1'b1;
+        while (read_words < words && !core_rst) begin
+            @(negedge core_clk);
+            fire = read_valid && read_ready;
+            data = read_data;
+            @(posedge core_clk);
+            if (fire) begin
+                check(data === pattern(batch, read_words),
+                      $sformatf("batch %0d word %0d before the reset: %h", batch, read_words, data));
+                read_words++;
+            end
+        end
+        read_ready <= 1'b0;
+    endtask
+
+    task automatic core_reset(input int unsigned cycles);
+        @(posedge core_clk);
+        #2345;
+        core_rst = 1'b1;
+        repeat (cycles) @(posedge core_clk);
+    endtask
+
+    // starts a read in the first cycle after the reset ends
+    task automatic read_after_reset(input int unsigned slot, input int unsigned batch, input int unsigned length);
+        int unsigned words, word, cycles;
+        bit fire, last;
+        logic [63:0] data;
+        words = words_of(length);
+        word = 0;
+        cycles = 0;
+        core_rst    <= 1'b0;
+        read_start  <= 1'b1;
+        read_slot   <= slot;
+        read_length <= length;
+        @(posedge core_clk);
+        read_start <= 1'b0;
+        read_ready <= 1'b1;
+        while (word < words && cycles < 2000000) begin
+            @(negedge core_clk);
+            fire = read_valid && read_ready;
+            data = read_data;
+            last = read_last;
+            @(posedge core_clk);
+            cycles++;
+            if (fire) begin
+                check(data === pattern(batch, word),
+                      $sformatf("batch %0d word %0d after the reset: %h, expected %h", batch, word, data, pattern(batch, word)));
+                check(last == (word == words - 1), $sformatf("batch %0d word %0d: read_last %b", batch, word, last));
+                word++;
+            end
+        end
+        check(word == words, $sformatf("batch %0d: %0d of %0d words read after the reset", batch, word, words));
+        read_ready <= 1'b0;
+    endtask
+
+    // writes a batch from the first cycle after the reset ends
+    task automatic write_after_reset(input int unsigned slot, input int unsigned batch, input int unsigned length);
+        int unsigned words, word;
+        bit fire;
+        words = words_of(length);
+        word = 0;
+        core_rst <= 1'b0;
+        while (word < words) begin
+            write_valid <= 1'b1;
+            write_data  <= pattern(batch, word);
+            write_slot  <= slot;
+            write_first <= word == 0;
+            write_last  <= word == words - 1;
+            @(negedge core_clk);
+            fire = write_valid && write_ready;
+            @(posedge core_clk);
+            if (fire)
+                word++;
+        end
+        write_valid <= 1'b0;
+    endtask
+
     int unsigned model_errors;
     int unsigned short_lengths [13] = '{0, 1, 7, 8, 9, 31, 32, 33, 95, 127, 128, 129, 200};
 
@@ -368,6 +483,41 @@ module tb_sdr_stage;
             wait_idle("batch 41");
             read_batch(0, 41, 5000);
             read_batch(1, 32, 3000);
+
+            // a core reset during a read of slot 0 and a write of slot 1,
+            // then a new batch in slot 0 from the first cycle after it; the
+            // cut read still has bursts queued where the new batch lands
+            write_batch(3, 60, 4000);
+            wait_idle("batch 60");
+            write_batch(0, 61, 24000);
+            wait_idle("batch 61");
+            fork
+                read_until_reset(0, 61, 24000);
+                write_until_reset(1, 62, 24000);
+                begin
+                    wait (read_words >= 600);
+                    core_reset(20);
+                    write_after_reset(0, 63, 24000);
+                end
+            join
+            check(read_words < 3000 && written_words < 3000, "the reset came after a stream ended");
+            wait_idle("batch 63");
+            read_batch(0, 63, 24000);
+
+            // a core reset during a write of slot 2, then a read of slot 3
+            // in the first cycle after it
+            fork
+                write_until_reset(2, 64, 24000);
+                begin
+                    wait (written_words >= 1000);
+                    core_reset(3);
+                    read_after_reset(3, 60, 4000);
+                end
+            join
+            write_batch(2, 65, 8000);
+            wait_idle("batch 65");
+            read_batch(2, 65, 8000);
+            read_batch(0, 63, 24000);
         end
 
         repeat (100) @(posedge sdram_clk);
