@@ -784,3 +784,40 @@ the ingress unit test measured 268 to 271 us with the production constants.
 A retrain that has not finished restarts after 150,000 rx_clk cycles (1 ms).
 The DELAYF tap delay of about 25 ps is an assumed figure, and the sweep time
 does not depend on it.
+
+Protocol models
+---------------
+
+Two Murphi models were checked before the RTL that they describe, and `make
+model` runs both (run records in runs/).
+
+The link model covers the egress acknowledgement and replay protocol with
+the ingress frame and batch credits. It reduces sequence numbers to four
+values with a replay window of three frames, and has two batches, one slot,
+a frame buffer of two frames, a replay limit of two and a link that can lose
+or corrupt any frame, resync burst or status message. It leaves out ingress
+errors and retrain, domain resets, SDRAM and pass two, tables and batches of
+more than one frame each, and the sequence base that the card takes from the
+receiver after a reset, which only the egress unit test covers. It forced
+these rules, all now in this specification: an egress failure keeps the
+replay buffer and its sequence numbers, every batch end marker yields
+exactly one slot-acknowledged event and a failed batch keeps its slot until
+then, an egress failure is reported once until an acknowledgement advances,
+NAK s acknowledges only the frames before s, and the window stays below the
+sequence space.
+
+The histogram lane model steps one lane a clock at a time with the stages of
+the RTL's counting and offset pipelines, the scan port and the hand-over of
+banks between users with DRAIN idle clocks. It runs with two banks, one bank
+user at a time, one request a clock, every length 1 and entries modulo 2,
+because four banks with all users active did not finish within five
+minutes. It leaves out three users holding banks at once, the RAM port
+routing between users on different banks, and a long row that overflows
+followed by a shorter one that fits, which the lane's unit test covers. It
+forced DRAIN = 3, forwarding from the three stages after the RAM read
+(youngest first, comparing bank and partition), a registered forward select,
+and an overflowing request that writes back its unchanged entry.
+
+Every counterexample that either model produced, including those of the
+planted faults, is a directed test in the unit testbench of the egress link
+or of the histogram lane.
