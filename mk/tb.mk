@@ -34,4 +34,4 @@ tb-icarus-reset:
 	mkdir -p $(TB_OUT)/icarus
 	iverilog -g2012 -o $(TB_OUT)/icarus/tb_reset -s tb_reset tb/top/tb_reset.sv $(TB_CARD)
 	vvp -n $(TB_OUT)/icarus/tb_reset | tee $(TB_OUT)/icarus/tb_reset.log
-	@tail -n 1 $(TB_OUT)/icarus/tb_reset.log | grep -qx "1 passed, 0 failed"
+	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_OUT)/icarus/tb_reset.log | tail -n 1 | grep -qx "1 passed, 0 failed"
