@@ -22,9 +22,6 @@ prs, hst, cmb, scn   middle of the die                    the lanes exchange wid
 bm                   middle of the die                    talks to every unit
 ===================  ===================================  =======================
 
-The pass-two read data is registered at each channel and again in the middle
-of the die, so that no path crosses the die in one core_clk cycle.
-
 The flow does not constrain units to regions yet. In the placements made so
 far (runs/pnr.md) the placer put each link and each SDRAM channel beside its
 bank as intended, the pass-two parser towards the left, the histogram lanes
