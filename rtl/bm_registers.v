@@ -43,6 +43,8 @@ module bm_registers (
     output reg          tx_rst_request,
     output reg          sdram_rst_request,
     output reg          core_rst_request,
+    input  wire         tx_lost,
+    input  wire         sdram_lost,
 
     output reg          irq_n,
     output reg  [3:0]   led
@@ -203,9 +205,9 @@ module bm_registers (
                 reset_cause[4] <= 1'b1;
             if (rx_rst_request)
                 reset_cause[1] <= 1'b1;
-            if (tx_rst_request)
+            if (tx_rst_request || tx_lost)
                 reset_cause[2] <= 1'b1;
-            if (sdram_rst_request)
+            if (sdram_rst_request || sdram_lost)
                 reset_cause[3] <= 1'b1;
         end
     end

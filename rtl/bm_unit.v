@@ -85,7 +85,9 @@ module bm_unit #(
     output wire [15:0]  scan_batch_number,
     output wire [1:0]   scan_slot,
     input  wire         scan_busy,
+    input  wire         clear_busy,
     input  wire         scan_done,
+    input  wire         clear_done,
     input  wire         scan_check_failed,
     input  wire [25:0]  scan_total_bytes,
     input  wire         table_valid,
@@ -114,6 +116,8 @@ module bm_unit #(
     input  wire [15:0]  egr_retrain_count,
     output wire         egr_retrain_request,
     output wire         tx_rst_request,
+    input  wire         tx_pll_lost,
+    input  wire         sdram_pll_lost,
 
     output wire         core_rst_request
 );
@@ -175,6 +179,18 @@ module bm_unit #(
     localparam [26:0] BATCH_MAX = 27'd1 << 25;
     localparam [5:0]  DRAIN_COUNT = DRAIN;
 
+    // a pll that loses lock resets its domain without a request, and the manager acts on the rising edge
+    reg  tx_lost_held;
+    reg  sdram_lost_held;
+    always @(posedge clk) begin
+        tx_lost_held    <= tx_pll_lost || rst;
+        sdram_lost_held <= sdram_pll_lost || rst;
+    end
+    wire tx_lost_edge    = tx_pll_lost && !tx_lost_held && !rst;
+    wire sdram_lost_edge = sdram_pll_lost && !sdram_lost_held && !rst;
+    wire tx_reset;
+    wire sdram_reset;
+
     // register port
     wire [7:0]  spi_address;
     wire        spi_write;
@@ -231,13 +247,17 @@ module bm_unit #(
         .ing_retrain_request(ing_retrain_request), .egr_retrain_request(egr_retrain_request),
         .rx_rst_request(rx_rst_request), .tx_rst_request(tx_rst_request),
         .sdram_rst_request(sdram_rst_request), .core_rst_request(core_rst_request),
+        .tx_lost(tx_lost_edge), .sdram_lost(sdram_lost_edge),
         .irq_n(irq_n), .led(led)
     );
 
     wire table_open;
 
+    assign tx_reset    = tx_rst_request || tx_lost_edge;
+    assign sdram_reset = sdram_rst_request || sdram_lost_edge;
+
     bm_messages messages (
-        .clk(clk), .rst(rst), .tx_rst_request(tx_rst_request),
+        .clk(clk), .rst(rst), .tx_rst_request(tx_reset),
         .report_valid(report_valid), .report_failed(report_failed), .report_cause(report_cause),
         .report_slot(report_slot), .report_number(report_number),
         .table_valid(table_valid), .table_ready(table_ready), .table_data(table_data),
@@ -274,9 +294,10 @@ module bm_unit #(
     reg [1:0]  p1_slot;
     reg [2:0]  p2_state;
     reg [1:0]  p2_slot;
-    reg        op_active;
-    reg        op_clear;
-    reg [1:0]  op_slot;
+    reg        scan_active;
+    reg [1:0]  scan_op_slot;
+    reg        clear_active;
+    reg [1:0]  clear_op_slot;
 
     reg [3:0] fail_now;
     reg [3:0] fail_cause_now [0:3];
@@ -288,15 +309,15 @@ module bm_unit #(
             if (!failed[s]) begin
                 if (rx_rst_request && p1_state == P1_OPEN && p1_slot == s[1:0])
                     fail_now[s] = 1'b1;
-                if (sdram_rst_request && (state[s] == S_PASS1 || state[s] == S_SCANQ
+                if (sdram_reset && (state[s] == S_PASS1 || state[s] == S_SCANQ
                         || state[s] == S_READY2 || state[s] == S_PASS2))
                     fail_now[s] = 1'b1;
-                if ((tx_rst_request || egress_failure)
-                        && ((state[s] == S_SCANQ && op_active && !op_clear && op_slot == s[1:0])
+                if ((tx_reset || egress_failure)
+                        && ((state[s] == S_SCANQ && scan_active && scan_op_slot == s[1:0])
                             || state[s] == S_READY2 || state[s] == S_PASS2 || state[s] == S_CHECKQ
                             || state[s] == S_END || state[s] == S_ACK)) begin
                     fail_now[s] = 1'b1;
-                    if (!rx_rst_request && !sdram_rst_request && !tx_rst_request)
+                    if (!rx_rst_request && !sdram_reset && !tx_reset)
                         fail_cause_now[s] = CAUSE_EGRESS_FAILURE;
                 end
             end
@@ -475,14 +496,16 @@ module bm_unit #(
     wire       pass_queued = pass_write != pass_read;
     wire [1:0] pass_head   = pass_queue[pass_read[1:0]];
 
-    wire flush_queues = sdram_rst_request || tx_rst_request || egress_failure;
+    wire flush_queues = sdram_reset || tx_reset || egress_failure;
 
-    // scan unit: one operation at a time, scans first
-    wire scan_idle   = !op_active && !scan_busy && !scan_start && !clear_start;
+    // scan unit: a scan starts whenever none runs, and takes the scan port from a clear in progress. a clear
+    // starts only while no scan runs or waits, which also keeps it off the bank of a batch that fails in its scan.
+    wire scan_free   = !scan_active && !scan_busy;
     wire scan_waits  = scan_queued && state[scan_head] == S_SCANQ;
-    wire scan_go     = scan_idle && scan_waits && drain[scan_head] == 6'd0;
-    wire scan_stale  = scan_idle && scan_queued && state[scan_head] != S_SCANQ;
+    wire scan_go     = scan_free && scan_waits && drain[scan_head] == 6'd0;
+    wire scan_stale  = scan_free && scan_queued && state[scan_head] != S_SCANQ;
     wire scan_soon   = scan_waits || (p1_state == P1_FINISH && !failed[p1_slot]);
+    wire clear_free  = scan_free && !clear_active && !clear_busy;
 
     reg       clear_go;
     reg [1:0] clear_slot;
@@ -492,15 +515,15 @@ module bm_unit #(
         clear_slot = 2'd0;
         for (c = 3; c >= 0; c = c - 1)
             if ((state[c] == S_CLEARQ || state[c] == S_CHECKQ || state[c] == S_INITCLR) && drain[c] == 6'd0) begin
-                clear_go   = scan_idle && !scan_soon;
+                clear_go   = clear_free && !scan_soon;
                 clear_slot = c[1:0];
             end
     end
 
-    assign scan_bank         = op_slot;
-    assign scan_slot         = op_slot;
-    assign scan_partitions   = op_clear ? 10'd512 : slot_partitions[10*op_slot +: 10];
-    assign scan_batch_number = number[op_slot];
+    assign scan_bank         = clear_start ? clear_op_slot : scan_op_slot;
+    assign scan_slot         = scan_op_slot;
+    assign scan_partitions   = slot_partitions[10*scan_op_slot +: 10];
+    assign scan_batch_number = number[scan_op_slot];
 
     // pass two
     reg        p2_first_pending;
@@ -590,13 +613,13 @@ module bm_unit #(
     reg [15:0] resolved;
 
     wire report_extra_go = !report_slot_go && extra_valid;
-    wire scan_finished   = op_active && scan_done && !op_clear;
-    wire clear_finished  = op_active && scan_done && op_clear;
+    wire scan_finished   = scan_active && scan_done;
+    wire clear_finished  = clear_active && clear_done;
 
     wire [1:0] retire_step  = {1'b0, report_slot_go} + {1'b0, report_extra_go && extra_consumed};
     wire [1:0] resolve_step = {1'b0, report_slot_go && !resolved_flag[report_slot_pick]}
                               + {1'b0, report_extra_go && extra_consumed}
-                              + {1'b0, scan_finished && !resolved_flag[op_slot]};
+                              + {1'b0, scan_finished && !resolved_flag[scan_op_slot]};
 
     // the limit is computed over two clocks from inputs sampled together, so it only ever lags. a sender
     // that ignores it can push a margin below zero, and the limit then stays at the next batch number.
@@ -643,9 +666,10 @@ module bm_unit #(
             p1_slot           <= 2'd0;
             p2_state          <= E_IDLE;
             p2_slot           <= 2'd0;
-            op_active         <= 1'b0;
-            op_clear          <= 1'b0;
-            op_slot           <= 2'd0;
+            scan_active       <= 1'b0;
+            scan_op_slot      <= 2'd0;
+            clear_active      <= 1'b0;
+            clear_op_slot     <= 2'd0;
             held_valid        <= 1'b0;
             out_valid         <= 1'b0;
             terminate_pending <= 1'b0;
@@ -770,7 +794,7 @@ module bm_unit #(
                     p1_state          <= P1_FINISH;
                     terminate_pending <= 1'b1;
                     term_reason       <= in_end ? TERM_END : TERM_EXT;
-                    end_mismatch      <= batch_data[25:0] != p1_bytes[25:0] || (batch_data[26] && !p1_bytes[25]);
+                    end_mismatch      <= batch_data[25:0] != p1_bytes[25:0] || batch_data[26];
                     if (!in_end) begin
                         failed[p1_slot] <= 1'b1;
                         cause[p1_slot]  <= CAUSE_LINK_ERROR;
@@ -822,51 +846,49 @@ module bm_unit #(
 
             // scan unit
             if (scan_go) begin
-                scan_start <= 1'b1;
-                op_active  <= 1'b1;
-                op_clear   <= 1'b0;
-                op_slot    <= scan_head;
-                scan_read  <= scan_read + 3'd1;
+                scan_start   <= 1'b1;
+                scan_active  <= 1'b1;
+                scan_op_slot <= scan_head;
+                scan_read    <= scan_read + 3'd1;
             end else if (scan_stale)
                 scan_read <= scan_read + 3'd1;
             else if (clear_go) begin
-                clear_start <= 1'b1;
-                op_active   <= 1'b1;
-                op_clear    <= 1'b1;
-                op_slot     <= clear_slot;
+                clear_start   <= 1'b1;
+                clear_active  <= 1'b1;
+                clear_op_slot <= clear_slot;
             end
 
             if (scan_finished) begin
-                op_active              <= 1'b0;
-                resolved_flag[op_slot] <= 1'b1;
-                if (state[op_slot] == S_SCANQ && !failed[op_slot]) begin
-                    state[op_slot]              <= S_READY2;
-                    pass_queue[pass_write[1:0]] <= op_slot;
+                scan_active                 <= 1'b0;
+                resolved_flag[scan_op_slot] <= 1'b1;
+                if (state[scan_op_slot] == S_SCANQ && !failed[scan_op_slot]) begin
+                    state[scan_op_slot]         <= S_READY2;
+                    pass_queue[pass_write[1:0]] <= scan_op_slot;
                     pass_write                  <= pass_write + 3'd1;
                 end
             end
 
             if (clear_finished) begin
-                op_active <= 1'b0;
-                case (state[op_slot])
+                clear_active <= 1'b0;
+                case (state[clear_op_slot])
                     S_INITCLR:
-                        if (in_flight[op_slot]) begin
-                            state[op_slot]  <= S_REPORT;
-                            failed[op_slot] <= 1'b1;
-                            cause[op_slot]  <= CAUSE_CORE_RESET;
+                        if (in_flight[clear_op_slot]) begin
+                            state[clear_op_slot]  <= S_REPORT;
+                            failed[clear_op_slot] <= 1'b1;
+                            cause[clear_op_slot]  <= CAUSE_CORE_RESET;
                         end else
-                            state[op_slot] <= S_FREE;
+                            state[clear_op_slot] <= S_FREE;
                     S_CLEARQ:
-                        state[op_slot] <= S_REPORT;
+                        state[clear_op_slot] <= S_REPORT;
                     S_CHECKQ:
-                        if (failed[op_slot])
-                            state[op_slot] <= S_REPORT;
+                        if (failed[clear_op_slot])
+                            state[clear_op_slot] <= S_REPORT;
                         else if (scan_check_failed) begin
-                            state[op_slot]  <= S_REPORT;
-                            failed[op_slot] <= 1'b1;
-                            cause[op_slot]  <= CAUSE_REGION_BOUND;
+                            state[clear_op_slot]  <= S_REPORT;
+                            failed[clear_op_slot] <= 1'b1;
+                            cause[clear_op_slot]  <= CAUSE_REGION_BOUND;
                         end else
-                            state[op_slot] <= S_END;
+                            state[clear_op_slot] <= S_END;
                     default: ;
                 endcase
             end
@@ -883,14 +905,14 @@ module bm_unit #(
             if (p2_done && p2_last_sent)
                 p2_done_seen <= 1'b1;
             flush_seen <= flush_seen | flush_done;
-            if (sdram_rst_request)
+            if (sdram_reset)
                 staging_lost <= 1'b1;
 
             case (p2_state)
                 E_IDLE:
                     if (pass_queued && (state[pass_head] != S_READY2 || failed[pass_head]))
                         pass_read <= pass_read + 3'd1;
-                    else if (pass_queued && !flush_queues && !(op_active && !op_clear) && !table_valid
+                    else if (pass_queued && !flush_queues && !scan_active && !table_valid
                              && !table_open) begin
                         pass_read        <= pass_read + 3'd1;
                         state[pass_head] <= S_PASS2;
@@ -967,7 +989,7 @@ module bm_unit #(
                     failed[u] <= 1'b1;
                     cause[u]  <= fail_cause_now[u];
                 end
-            if (sdram_rst_request)
+            if (sdram_reset)
                 scan_read <= scan_write;
             if (flush_queues)
                 pass_read <= pass_write;

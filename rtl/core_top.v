@@ -63,6 +63,8 @@ module core_top #(
     input  wire [15:0]  egr_retrain_count,
     output wire         egr_retrain_request,
     output wire         tx_rst_request,
+    input  wire         tx_pll_lost,
+    input  wire         sdram_pll_lost,
 
     output wire         core_rst_request
 );
@@ -150,7 +152,9 @@ module core_top #(
     wire [15:0]  scan_batch_number;
     wire [1:0]   scan_slot;
     wire         scan_busy;
+    wire         clear_busy;
     wire         scan_done;
+    wire         clear_done;
     wire         scan_check_failed;
     wire [25:0]  scan_total_bytes;
     wire [3:0]   scan_read;
@@ -170,7 +174,8 @@ module core_top #(
         .clk(clk), .rst(rst),
         .scan_start(scan_start), .clear_start(clear_start), .scan_bank(scan_bank),
         .partitions(scan_partitions), .batch_number(scan_batch_number), .slot(scan_slot),
-        .busy(scan_busy), .done(scan_done), .check_failed(scan_check_failed),
+        .scan_busy(scan_busy), .clear_busy(clear_busy), .scan_done(scan_done), .clear_done(clear_done),
+        .check_failed(scan_check_failed),
         .total_bytes(scan_total_bytes),
         .hst_read(scan_read), .hst_read_bank(scan_read_bank), .hst_read_partition(scan_read_partition),
         .hst_read_data(scan_read_data),
@@ -269,7 +274,8 @@ module core_top #(
         .stage_read_last(stage_read_last), .sdram_rst_request(sdram_rst_request),
         .scan_start(scan_start), .clear_start(clear_start), .scan_bank(scan_bank),
         .scan_partitions(scan_partitions), .scan_batch_number(scan_batch_number), .scan_slot(scan_slot),
-        .scan_busy(scan_busy), .scan_done(scan_done), .scan_check_failed(scan_check_failed),
+        .scan_busy(scan_busy), .clear_busy(clear_busy), .scan_done(scan_done), .clear_done(clear_done),
+        .scan_check_failed(scan_check_failed),
         .scan_total_bytes(scan_total_bytes),
         .table_valid(table_valid), .table_ready(table_ready), .table_data(table_data),
         .table_last(table_last),
@@ -281,7 +287,8 @@ module core_top #(
         .event_valid(event_valid), .event_kind(event_kind), .event_slot(event_slot),
         .egr_link_up(egr_link_up), .egr_replay_count(egr_replay_count),
         .egr_retrain_count(egr_retrain_count), .egr_retrain_request(egr_retrain_request),
-        .tx_rst_request(tx_rst_request), .core_rst_request(core_rst_request)
+        .tx_rst_request(tx_rst_request), .tx_pll_lost(tx_pll_lost), .sdram_pll_lost(sdram_pll_lost),
+        .core_rst_request(core_rst_request)
     );
 
 endmodule

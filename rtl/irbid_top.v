@@ -202,6 +202,15 @@ module irbid_top #(
         .sdram3_dq_out(sdram3_dq_out), .sdram3_dq_oe(sdram3_dq_oe), .sdram3_dq_in(sdram3_dq)
     );
 
+    // pll losses, seen in the core domain. clk_reset brings out no lock of the sdram pll, so the sdram domain
+    // reset stands in for it. that reset also follows a requested one, which the manager has already acted on.
+    wire tx_pll_lost;
+    wire sdram_pll_lost;
+
+    cdc_sync #(.WIDTH(2)) pll_watch (
+        .clk(core_clk), .rst(1'b0), .d({sdram_rst, ~tx_pll_locked}), .q({sdram_pll_lost, tx_pll_lost})
+    );
+
     // core
     core_top core (
         .clk(core_clk), .rst(core_rst), .power_on_rst(power_on_rst), .board_rst(board_rst),
@@ -229,6 +238,7 @@ module irbid_top #(
         .event_valid(event_valid), .event_kind(event_kind), .event_slot(event_slot),
         .egr_link_up(egr_link_up), .egr_replay_count(egr_replay_count), .egr_retrain_count(egr_retrain_count),
         .egr_retrain_request(egr_retrain_request), .tx_rst_request(tx_rst_request),
+        .tx_pll_lost(tx_pll_lost), .sdram_pll_lost(sdram_pll_lost),
         .core_rst_request(core_rst_request)
     );
 

@@ -12,8 +12,10 @@ module scn_unit #(
     input  wire [9:0]   partitions,
     input  wire [15:0]  batch_number,
     input  wire [1:0]   slot,
-    output wire         busy,
-    output reg          done,
+    output wire         scan_busy,
+    output wire         clear_busy,
+    output reg          scan_done,
+    output reg          clear_done,
     output reg          check_failed,
     output reg  [25:0]  total_bytes,
 
@@ -22,7 +24,7 @@ module scn_unit #(
     output wire [8:0]   hst_read_partition,
     input  wire [207:0] hst_read_data,
     output reg  [3:0]   hst_write,
-    output wire [1:0]   hst_write_bank,
+    output reg  [1:0]   hst_write_bank,
     output reg  [8:0]   hst_write_partition,
     output reg  [207:0] hst_write_data,
 
@@ -37,32 +39,42 @@ module scn_unit #(
     reg         scanning;
     reg         clearing;
     reg  [1:0]  bank;
+    reg  [1:0]  clear_bank;
     reg  [9:0]  count;
     reg  [15:0] batch;
     reg  [1:0]  batch_slot;
 
-    assign busy = scanning || clearing;
-    assign hst_read_bank  = bank;
-    assign hst_write_bank = bank;
+    assign scan_busy  = scanning;
+    assign clear_busy = clearing;
 
-    // read issue
+    // a scan takes the port from a clear on the next clock, and the clear goes on once the scan has issued
+    // its last read. the caller never clears the bank under scan, so no entry is read on the clock that it
+    // is written.
     reg  [9:0] issue_index;
-    wire       issue = busy && issue_index != count;
+    reg  [9:0] clear_index;
+    wire       scan_issue  = scanning && issue_index != count;
+    wire       clear_issue = clearing && !scan_issue && !clear_index[9];
+    wire       issue       = scan_issue || clear_issue;
 
     assign hst_read           = {4{issue}};
-    assign hst_read_partition = issue_index[8:0];
+    assign hst_read_bank      = scan_issue ? bank : clear_bank;
+    assign hst_read_partition = scan_issue ? issue_index[8:0] : clear_index[8:0];
 
     reg  [SCAN_LATENCY-1:0] pending_valid;
+    reg  [SCAN_LATENCY-1:0] pending_clear;
     reg  [9*SCAN_LATENCY-1:0] pending_partition;
     wire       arrive = pending_valid[SCAN_LATENCY-1];
+    wire       arrive_clear = pending_clear[SCAN_LATENCY-1];
     wire [8:0] arrive_partition = pending_partition[9*SCAN_LATENCY-1 -: 9];
 
     integer stage;
     always @(posedge clk) begin
         pending_valid[0] <= issue && !rst;
-        pending_partition[8:0] <= issue_index[8:0];
+        pending_clear[0] <= !scan_issue;
+        pending_partition[8:0] <= hst_read_partition;
         for (stage = 1; stage < SCAN_LATENCY; stage = stage + 1) begin
             pending_valid[stage] <= pending_valid[stage-1] && !rst;
+            pending_clear[stage] <= pending_clear[stage-1];
             pending_partition[9*stage +: 9] <= pending_partition[9*(stage-1) +: 9];
         end
     end
@@ -80,6 +92,7 @@ module scn_unit #(
     wire [25:0] last_two    = lane_bytes2 + lane_bytes3;
 
     reg         sum_valid;
+    reg         sum_clear;
     reg  [8:0]  sum_partition;
     reg  [25:0] sum_before1, sum_before2, sum_before3, sum_bytes;
     reg  [22:0] sum_rows;
@@ -90,6 +103,7 @@ module scn_unit #(
             sum_valid <= 1'b0;
         else
             sum_valid <= arrive;
+        sum_clear     <= arrive_clear;
         sum_partition <= arrive_partition;
         sum_before1   <= lane_bytes0;
         sum_before2   <= first_two;
@@ -110,16 +124,19 @@ module scn_unit #(
     wire [25:0] finish = running + sum_bytes;
 
     reg  [9:0]  written;
+    reg  [9:0]  cleared;
+    wire        scan_sum  = sum_valid && !sum_clear;
+    wire        clear_sum = sum_valid && sum_clear;
 
     always @(posedge clk) begin
         hst_write           <= 4'b0000;
+        hst_write_bank      <= sum_clear ? clear_bank : bank;
         hst_write_partition <= sum_partition;
         hst_write_data      <= 208'd0;
-        if (sum_valid) begin
+        if (sum_valid)
             hst_write <= 4'b1111;
-            if (scanning)
-                hst_write_data <= {finish, start3, start3, start2, start2, start1, start1, running};
-        end
+        if (scan_sum)
+            hst_write_data <= {finish, start3, start3, start2, start2, start1, start1, running};
         if (rst)
             hst_write <= 4'b0000;
     end
@@ -128,7 +145,7 @@ module scn_unit #(
     reg  [48:0] entry_memory [0:511];
 
     always @(posedge clk)
-        if (sum_valid && scanning)
+        if (scan_sum)
             entry_memory[sum_partition] <= {sum_bytes, sum_rows};
 
     // table frames
@@ -144,8 +161,6 @@ module scn_unit #(
     reg  [5:0]   frame_entries;
     reg  [5:0]   frame_taken;
     reg  [25:0]  emit_offset;
-    reg  [48:0]  entry_read;
-    reg          entry_valid;
 
     reg  [135:0] pack;
     reg  [4:0]   pack_fill;
@@ -164,6 +179,16 @@ module scn_unit #(
     wire [135:0] pack_left = message_fire ? {64'd0, pack[135:64]} : pack;
     wire         closing_left = pack_closing && !(message_fire && message_last);
     wire         pack_open = fill_left <= 5'd7 && !closing_left;
+
+    // the RAM output is too slow to feed the byte shift of the packer, so entries pass through a two-entry
+    // queue of flops on the way
+    reg  [9:0]   fetch_index;
+    reg          fetch_pending;
+    reg  [48:0]  memory_read;
+    reg  [48:0]  entry_read;
+    reg  [48:0]  entry_second;
+    reg  [1:0]   queue_count;
+    wire         entry_valid = queue_count != 2'd0;
 
     reg          item_valid;
     reg  [79:0]  item;
@@ -194,11 +219,33 @@ module scn_unit #(
 
     wire        item_take  = item_valid && pack_open;
     wire        entry_take = item_take && emit_state == EMIT_ENTRIES;
-    wire [9:0]  entry_next = entry_take ? entry_index + 10'd1 : entry_index;
+
+    // entry queue
+    wire [1:0]  queue_kept = queue_count - {1'b0, entry_take};
+    wire        fetch      = fetch_index < written && queue_kept + {1'b0, fetch_pending} <= 2'd1;
+
+    always @(posedge clk)
+        memory_read <= entry_memory[fetch_index[8:0]];
 
     always @(posedge clk) begin
-        entry_read  <= entry_memory[entry_next[8:0]];
-        entry_valid <= entry_next < written;
+        if (entry_take)
+            entry_read <= entry_second;
+        if (fetch_pending) begin
+            if (queue_kept == 2'd0)
+                entry_read <= memory_read;
+            else
+                entry_second <= memory_read;
+        end
+        if (rst || (!scanning && scan_start)) begin
+            fetch_index   <= 10'd0;
+            fetch_pending <= 1'b0;
+            queue_count   <= 2'd0;
+        end else begin
+            if (fetch)
+                fetch_index <= fetch_index + 10'd1;
+            fetch_pending <= fetch;
+            queue_count   <= queue_kept + {1'b0, fetch_pending};
+        end
     end
 
     always @(posedge clk) begin
@@ -220,25 +267,33 @@ module scn_unit #(
 
     // sequencing
     always @(posedge clk) begin
-        done <= 1'b0;
+        scan_done  <= 1'b0;
+        clear_done <= 1'b0;
         if (rst) begin
             scanning     <= 1'b0;
             clearing     <= 1'b0;
             emit_state   <= EMIT_IDLE;
             check_failed <= 1'b0;
             issue_index  <= 10'd0;
+            clear_index  <= 10'd0;
             written      <= 10'd0;
+            cleared      <= 10'd0;
         end else begin
-            if (issue)
+            if (scan_issue)
                 issue_index <= issue_index + 10'd1;
-            if (sum_valid)
+            if (clear_issue)
+                clear_index <= clear_index + 10'd1;
+            if (scan_sum) begin
                 written <= written + 10'd1;
-            if (sum_valid && clearing && sum_mismatch)
-                check_failed <= 1'b1;
-            if (sum_valid && scanning)
                 running <= finish;
+            end
+            if (clear_sum) begin
+                cleared <= cleared + 10'd1;
+                if (sum_mismatch)
+                    check_failed <= 1'b1;
+            end
 
-            if (!busy && scan_start) begin
+            if (!scanning && scan_start) begin
                 scanning     <= 1'b1;
                 bank         <= scan_bank;
                 count        <= partitions;
@@ -253,18 +308,19 @@ module scn_unit #(
                 frame_first  <= 10'd0;
                 frame_entries <= partitions > 10'd32 ? 6'd32 : partitions[5:0];
                 frame_taken  <= 6'd0;
-            end else if (!busy && clear_start) begin
+            end
+
+            if (!clearing && clear_start) begin
                 clearing     <= 1'b1;
-                bank         <= scan_bank;
-                count        <= 10'd512;
-                issue_index  <= 10'd0;
-                written      <= 10'd0;
+                clear_bank   <= scan_bank;
+                clear_index  <= 10'd0;
+                cleared      <= 10'd0;
                 check_failed <= 1'b0;
             end
 
-            if (clearing && written == 10'd512 && !sum_valid) begin
-                clearing <= 1'b0;
-                done     <= 1'b1;
+            if (clearing && cleared == 10'd512) begin
+                clearing   <= 1'b0;
+                clear_done <= 1'b1;
             end
 
             case (emit_state)
@@ -290,7 +346,7 @@ module scn_unit #(
                     if (!closing_left && fill_left == 5'd0) begin
                         emit_state  <= EMIT_IDLE;
                         scanning    <= 1'b0;
-                        done        <= 1'b1;
+                        scan_done   <= 1'b1;
                         total_bytes <= running;
                     end
                 default: ;

@@ -177,7 +177,7 @@ module bm_tb_stage (
     end
 endmodule
 
-// scan unit stand-in: one operation at a time, a two-word table message a scan
+// scan unit stand-in: a scan pauses a clear in progress, a two-word table message a scan
 module bm_tb_scan (
     input  wire        clk,
     input  wire        rst,
@@ -187,8 +187,10 @@ module bm_tb_scan (
     input  wire [9:0]  partitions,
     input  wire [15:0] batch_number,
     input  wire [1:0]  slot,
-    output logic       busy,
-    output logic       done,
+    output logic       scan_busy,
+    output logic       clear_busy,
+    output logic       scan_done,
+    output logic       clear_done,
     output logic       check_failed,
     output logic       message_valid,
     input  wire        message_ready,
@@ -197,94 +199,121 @@ module bm_tb_scan (
 );
     bit  hold_scans;
     bit  fail_check;
+    int  clear_clocks;
     int  errors;
     int  scans;
     int  clears;
+    int  overlaps;
     int  clear_banks [0:3];
     int  timer;
-    bit  scanning;
+    int  clear_timer;
     bit  emitting;
-    int  emitted;
     logic [1:0] bank;
+    logic [1:0] clear_bank;
     logic [15:0] number;
     logic [9:0] count;
+    logic [1:0] table_slot;
 
     initial begin
-        busy = 1'b0;
-        done = 1'b0;
+        scan_busy = 1'b0;
+        clear_busy = 1'b0;
+        scan_done = 1'b0;
+        clear_done = 1'b0;
         check_failed = 1'b0;
         message_valid = 1'b0;
         message_data = 64'd0;
         message_last = 1'b0;
         hold_scans = 1'b0;
         fail_check = 1'b0;
+        clear_clocks = 30;
         errors = 0;
         scans = 0;
         clears = 0;
+        overlaps = 0;
         for (int b = 0; b < 4; b++)
             clear_banks[b] = 0;
         emitting = 1'b0;
+        timer = 0;
+        clear_timer = 0;
     end
 
     always @(posedge clk) begin
-        done <= 1'b0;
+        scan_done <= 1'b0;
+        clear_done <= 1'b0;
         if (rst) begin
-            busy <= 1'b0;
+            scan_busy <= 1'b0;
+            clear_busy <= 1'b0;
             emitting <= 1'b0;
+            timer <= 0;
+            clear_timer <= 0;
             message_valid <= 1'b0;
         end else begin
-            if ((scan_start || clear_start) && busy) begin
-                $display("ERROR: scan unit started while busy");
+            if ((scan_start && scan_busy) || (clear_start && clear_busy)) begin
+                $display("ERROR %0t: scan unit operation started while busy", $time);
                 errors++;
             end
             if (scan_start && clear_start) begin
-                $display("ERROR: scan and clear started together");
+                $display("ERROR %0t: scan and clear started together", $time);
                 errors++;
             end
-            if (scan_start && !busy) begin
-                busy <= 1'b1;
-                scanning <= 1'b1;
+            if ((scan_start && clear_busy && scan_bank == clear_bank)
+                    || (clear_start && scan_busy && scan_bank == bank)) begin
+                $display("ERROR %0t: scan and clear on bank %0d at once", $time, scan_bank);
+                errors++;
+            end
+
+            if (scan_start && !scan_busy) begin
+                scan_busy <= 1'b1;
                 bank <= scan_bank;
                 number <= batch_number;
                 count <= partitions;
+                table_slot <= slot;
                 timer <= 20;
                 scans++;
-            end else if (clear_start && !busy) begin
-                busy <= 1'b1;
-                scanning <= 1'b0;
-                bank <= scan_bank;
-                timer <= 30;
+                if (clear_busy)
+                    overlaps++;
+            end
+            if (clear_start && !clear_busy) begin
+                clear_busy <= 1'b1;
+                clear_bank <= scan_bank;
+                clear_timer <= clear_clocks;
                 clears++;
                 clear_banks[scan_bank]++;
-            end else if (busy) begin
-                if (scanning && !emitting && timer == 1 && hold_scans)
+            end
+
+            // the scan's reads take the port, so the clear only counts down between them
+            if (scan_busy && !emitting) begin
+                if (timer == 1 && hold_scans)
                     ;
                 else if (timer > 1)
                     timer <= timer - 1;
                 else if (timer == 1) begin
                     timer <= 0;
-                    if (scanning) begin
-                        emitting <= 1'b1;
-                        emitted <= 0;
-                        message_valid <= 1'b1;
-                        message_data <= {8'hF3, 8'd15, slot, 46'd0};
-                        message_last <= 1'b0;
-                    end else begin
-                        busy <= 1'b0;
-                        done <= 1'b1;
-                        check_failed <= fail_check;
-                    end
+                    emitting <= 1'b1;
+                    message_valid <= 1'b1;
+                    message_data <= {8'hF3, 8'd15, table_slot, 46'd0};
+                    message_last <= 1'b0;
                 end
-                if (emitting && message_valid && message_ready) begin
-                    if (message_last) begin
-                        message_valid <= 1'b0;
-                        emitting <= 1'b0;
-                        busy <= 1'b0;
-                        done <= 1'b1;
-                    end else begin
-                        message_data <= {32'd0, 6'd0, count, number};
-                        message_last <= 1'b1;
-                    end
+            end else if (clear_busy && !clear_start) begin
+                if (clear_timer > 1)
+                    clear_timer <= clear_timer - 1;
+                else begin
+                    clear_timer <= 0;
+                    clear_busy <= 1'b0;
+                    clear_done <= 1'b1;
+                    check_failed <= fail_check;
+                end
+            end
+
+            if (emitting && message_valid && message_ready) begin
+                if (message_last) begin
+                    message_valid <= 1'b0;
+                    emitting <= 1'b0;
+                    scan_busy <= 1'b0;
+                    scan_done <= 1'b1;
+                end else begin
+                    message_data <= {32'd0, 6'd0, count, number};
+                    message_last <= 1'b1;
                 end
             end
         end

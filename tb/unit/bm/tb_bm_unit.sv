@@ -84,7 +84,7 @@ module tb_bm_unit;
     wire [63:0] stage_read_data;
     wire        sdram_rst_request;
 
-    wire        scan_start, clear_start, scan_busy, scan_done, scan_check_failed;
+    wire        scan_start, clear_start, scan_busy, clear_busy, scan_done, clear_done, scan_check_failed;
     wire [1:0]  scan_bank, scan_slot;
     wire [9:0]  scan_partitions;
     wire [15:0] scan_batch_number;
@@ -114,6 +114,8 @@ module tb_bm_unit;
     wire        egr_retrain_request;
     wire        tx_rst_request;
     wire        core_rst_request;
+    logic       tx_pll_lost = 1'b0;
+    logic       sdram_pll_lost = 1'b0;
 
     bm_unit #(.DRAIN(DRAIN)) dut (.*);
 
@@ -141,7 +143,8 @@ module tb_bm_unit;
     bm_tb_scan scan (
         .clk(clk), .rst(rst), .scan_start(scan_start), .clear_start(clear_start), .scan_bank(scan_bank),
         .partitions(scan_partitions), .batch_number(scan_batch_number), .slot(scan_slot),
-        .busy(scan_busy), .done(scan_done), .check_failed(scan_check_failed),
+        .scan_busy(scan_busy), .clear_busy(clear_busy), .scan_done(scan_done), .clear_done(clear_done),
+        .check_failed(scan_check_failed),
         .message_valid(table_valid), .message_ready(table_ready), .message_data(table_data),
         .message_last(table_last)
     );
@@ -496,6 +499,7 @@ module tb_bm_unit;
     int number;
     int statuses_before;
     int refused_before;
+    int overlaps_before;
     logic [15:0] limit_before;
     int start_cycle;
 
@@ -798,17 +802,107 @@ module tb_bm_unit;
         wait_history(1, "full rate");
         expect_history(18, 1'b0, CAUSE_NONE, 0, "full-rate batch completes");
 
+        // end length: bit 26 declares 2^26 bytes or more, whatever bits 25:0 hold
+        write_slot(1, 1, 2, 4, 0, 0, 5, 32'h1000, 1'b1);
+        write_slot(2, 1, 2, 4, 0, 0, 3, 32'h2000, 1'b1);
+        write_slot(3, 1, 2, 4, 0, 0, 512, 32'h3000, 1'b1);
+        send_begin(0, 19);
+        send_data(4, 8);
+        send_end((1 << 26) | 32);
+        wait_history(1, "end length bit 26");
+        expect_history(19, 1'b1, CAUSE_END_LENGTH, 0, "end length with bit 26 set fails");
+        send_batch(0, 20, 4, 8);
+        wait_history(1, "end length exact");
+        expect_history(20, 1'b0, CAUSE_NONE, 0, "end length equal to the bytes completes");
+
+        // a scan that becomes due while a clear sweep runs starts at once, ahead of the clear's end
+        scan.clear_clocks = 600;
+        overlaps_before = scan.overlaps;
+        send_batch(0, 21, 3, 8);
+        wait_state(0, 5, "batch 21 in its clear sweep");
+        send_batch(1, 22, 3, 8);
+        wait_state(1, 2, "batch 22 waits for its scan");
+        start_cycle = cycle;
+        while (!scan_start && cycle - start_cycle < 1000)
+            @(posedge clk);
+        number = cycle - start_cycle;
+        @(posedge clk);
+        $display("scan during a clear: started %0d clocks after pass one", number);
+        check(scan.overlaps == overlaps_before + 1 && number <= DRAIN + 4,
+              $sformatf("scan started %0d clocks after pass one while the clear ran", number));
+        wait_history(2, "scan during a clear");
+        expect_history(21, 1'b0, CAUSE_NONE, 0, "batch whose clear was paused completes");
+        expect_history(22, 1'b0, CAUSE_NONE, 1, "batch scanned during the clear completes");
+
+        // the check result of a paused clear still decides its batch
+        overlaps_before = scan.overlaps;
+        scan.fail_check = 1'b1;
+        send_batch(2, 23, 3, 8);
+        wait_state(2, 5, "batch 23 in its clear sweep");
+        send_batch(3, 24, 5, 8);
+        wait_history(1, "paused clear check");
+        scan.fail_check = 1'b0;
+        expect_history(23, 1'b1, CAUSE_REGION_BOUND, 2, "paused clear sweep check failed");
+        wait_history(1, "scan during a failing clear");
+        expect_history(24, 1'b0, CAUSE_NONE, 3, "batch scanned during a failing clear completes");
+        check(scan.overlaps == overlaps_before + 1, "second scan overlapped a clear");
+        scan.clear_clocks = 30;
+
+        // a pll that loses lock resets its domain without a request
+        spi_write(8'h03, 32'h0000000C);
+        expect_register(8'h03, 32'h0000000C, 32'h0, "tx and SDRAM causes cleared");
+        auto_ack = 1'b0;
+        send_batch(1, 25, 3, 8);
+        wait_state(1, 7, "batch 25 waits for acknowledgement");
+        @(negedge clk) tx_pll_lost = 1'b1;
+        wait_history(1, "tx pll");
+        expect_history(25, 1'b1, CAUSE_DOMAIN_RESET, 1, "egress pll loss fails an unacknowledged batch");
+        expect_register(8'h03, 32'h0000000C, 32'h4, "egress pll loss sets the tx reset cause");
+        auto_ack = 1'b1;
+        ack_sent = ends_seen;
+        send_batch(1, 26, 3, 8);
+        wait_history(1, "tx pll held");
+        expect_history(26, 1'b0, CAUSE_NONE, 1, "batch begun while the egress pll is out of lock completes");
+        @(negedge clk) tx_pll_lost = 1'b0;
+        scan.hold_scans = 1'b1;
+        send_batch(2, 27, 3, 8);
+        wait_state(2, 2, "batch 27 waits for its scan");
+        send_begin(3, 28);
+        send_data(2, 8);
+        @(negedge clk) sdram_pll_lost = 1'b1;
+        wait_cycles(2);
+        @(negedge clk) sdram_pll_lost = 1'b0;
+        scan.hold_scans = 1'b0;
+        send_end(16);
+        wait_history(2, "sdram pll");
+        expect_history(27, 1'b1, CAUSE_DOMAIN_RESET, 2, "SDRAM pll loss fails a staged batch");
+        expect_history(28, 1'b1, CAUSE_DOMAIN_RESET, 3, "SDRAM pll loss fails the batch in pass one");
+        expect_register(8'h03, 32'h0000000C, 32'hC, "SDRAM pll loss sets the SDRAM reset cause");
+        check(tx_resets == 1 && sdram_resets == 1, "pll losses send no reset request");
+        send_batch(2, 29, 3, 8);
+        wait_history(1, "after the pll losses");
+        expect_history(29, 1'b0, CAUSE_NONE, 2, "first batch after the pll losses completes");
+
         // the word that passes 2^25 bytes is cut off. this takes 15 s in Verilator and 20 minutes in Icarus,
         // so it runs only on request.
         if ($test$plusargs("batch_size")) begin
-            send_begin(0, 19);
+            send_begin(0, 30);
             for (int w = 0; w <= 1 << 22; w++)
                 ing_word(2'd0, 64'(w), 4'd8);
             send_end(0);
             wait_history(1, "batch size");
-            expect_history(19, 1'b1, 4, 0, "batch over 32 MiB fails with BATCH_SIZE");
+            expect_history(30, 1'b1, 4, 0, "batch over 32 MiB fails with BATCH_SIZE");
             check(pass_one.word_total == 1 << 22 && pass_one.last_seen,
                   "parser gets exactly 2^25 bytes, last flagged");
+
+            // exactly 2^25 bytes sets bit 25 of the received length, and a declared length of 2^26 + 2^25
+            // matches it in bits 25:0
+            send_begin(0, 31);
+            for (int w = 0; w < 1 << 22; w++)
+                ing_word(2'd0, 64'(w), 4'd8);
+            send_end((1 << 26) | (1 << 25));
+            wait_history(1, "end length of 2^26 + 2^25");
+            expect_history(31, 1'b1, CAUSE_END_LENGTH, 0, "2^25 bytes against a declared 2^26 + 2^25 fails");
         end
 
         check(scan.errors == 0, "scan unit never started while busy");
