@@ -674,6 +674,8 @@ pins        core_clk    SPI, reset                             two-flop synchron
                                                                oversampled
 pin         tx_clk      egress status pair                     two-flop synchronizer, ten
                                                                samples a bit
+tx PLL      core_clk    egress PLL lock, SDRAM domain reset    two-flop synchronizer, a rising
+sdram_clk                                                      edge fails batches as a reset
 ==========  ==========  =====================================  =================================
 
 The architecture returned the acknowledged sequence number to the core as a
@@ -765,9 +767,10 @@ own table on the link                              7.1 us
 replay buffer full, waiting for one ACK            10.0 us
 =================================================  ==========
 
-The sum is 48.6 us against 50 us. The scan unit serves a scan ahead of a
-clear sweep that has not started, and a clear sweep in progress gives way
-to a scan at the next partition, so a clear never adds to this sum. The
+The sum is 48.6 us against 50 us. The scan unit takes a scan on the clock after
+it is requested, even while a clear sweep runs. The clear pauses at the next
+partition and resumes after the scan's last read, so a clear never adds to
+this sum. The
 full frame buffer, the replay wait and the earlier table are not likely to
 meet, and the top-level testbench measures every batch's latency.
 

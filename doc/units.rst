@@ -172,11 +172,12 @@ scan_bank                in   2
 partitions               in   10
 batch_number             in   16     for the table frames
 slot                     in   2
-busy                     out  1
-done                     out  1      pulse at the end of a scan or clear
-check_failed             out  1      with done after a clear: some running offset
+scan_busy, clear_busy    out  1      a scan, a clear sweep is running
+scan_done, clear_done    out  1      pulse at the end of a scan, a clear sweep;
+                                     never on the same clock
+check_failed             out  1      with clear_done: some running offset
                                      differed from its end offset
-total_bytes              out  26     with done after a scan
+total_bytes              out  26     with scan_done
 hst_read ...             out         scan_read, scan_read_bank and
                                      scan_read_partition for the four lanes
                                      (shared bank and partition)
@@ -329,9 +330,12 @@ sdram_rst_request              out   1       one-clock pulse, CONTROL bit 6
 scan_start, clear_start        out   1       to scn_unit
 scan_bank, scan_partitions,    out           scn_unit's scan_bank, partitions,
 scan_batch_number, scan_slot                 batch_number and slot
-scan_busy, scan_done,          in            scn_unit's busy, done, check_failed and
+scan_busy, scan_done,          in            scn_unit's scan_busy, scan_done,
+clear_busy, clear_done,                      clear_busy, clear_done, check_failed and
 scan_check_failed,                           total_bytes (total_bytes is not used)
 scan_total_bytes
+tx_pll_lost, sdram_pll_lost    in    1       levels synchronized to core_clk; a rising
+                                             edge acts as the matching reset request
 table_valid/ready, _data,      in,           scn_unit's message stream
 _last                          out
 cmb_region_base, cmb_slot      out   32, 2   region_base and slot of the four
