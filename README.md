@@ -69,12 +69,15 @@ The figures below name the run record that holds them.
 - The whole design synthesizes and packs for the LFE5U-85F CABGA756 with
   every port on its site (`make pack-check`).
 - Top-level smoke set: batches cross the card end to end through the real
-  pins and match the reference model in 17 of 19 tests, including ingress
+  pins and match the reference model in 19 of 20 tests, including ingress
   CRC errors in and between batches, a lost ingress clock, an egress replay,
-  invalid and busy slots, refused SPI writes, full-rate 8-byte rows,
-  misaligned 4,096-byte rows to one lane, minimum-length rows for a 16-byte
-  key, both passes on one partition, and resets of the rx, tx and SDRAM
-  domains alone in mid-traffic.
+  invalid and busy slots, refused SPI writes, four back-to-back one-row
+  batches at 512 partitions (each table within 9.09 us), full-rate 8-byte
+  rows, misaligned 4,096-byte rows to one lane, minimum-length rows for a
+  16-byte key, both passes on one partition, and resets of the rx, tx, SDRAM
+  and core domains alone in mid-traffic.
+- The four-state reset run in Icarus shows no unknown value on any output
+  pin after reset (2,000 samples, `make tb-icarus-reset`).
 
 ### Known issues
 
@@ -87,19 +90,18 @@ The figures below name the run record that holds them.
 - The card uses 207 of the device's 208 EBR, mostly because each combiner
   lane queues 512 completed lines (runs/ooc_cmb.md), which spreads every
   unit's block RAM across the whole die.
-- Listed misses of the top-level smoke set (tests/top/known_misses.txt):
-  `reset_core` (the staging channels keep a read of the interrupted batch
-  across a core reset) and `board_reset` (the testbench cannot account for
-  batches whose begin frame the reset discarded).
-- The four-state reset run in Icarus shows unknown SDRAM address outputs
-  after reset (the address registers have no reset value).
+- Listed miss of the top-level smoke set (tests/top/known_misses.txt):
+  `board_reset`, because the testbench cannot account for batches whose
+  begin frame the reset discarded.
+- The batch manager learns of a lost SDRAM PLL lock by watching the SDRAM
+  domain reset, which a CONTROL reset of that domain also raises, so a batch
+  entering a staged state within about three clocks of such a request can
+  fail with DOMAIN_RESET as well (never complete wrongly).
 - The histogram lane's Murphi model runs with two banks, one bank user at a
   time, every row length 1 and entries mod 2, because the full lane did not
   finish within five minutes (runs/murphi_hst.md). The link model leaves out
   the sequence continuity after a reset, which only the egress unit test
   covers.
-- A clear sweep that has already started delays a scan by up to 512 clocks,
-  which the table latency budget does not allow for.
 - LUT estimates are exceeded in several units: ingress 2,850 against 2,600,
   egress 3,601 against 3,000, combiner lane 2,710 against about 1,800, batch
   manager about 4,300 against 2,600. The whole card packs into 56,963 LUT4
