@@ -35,10 +35,9 @@ module egr_framer (
     localparam [2:0] GEN_SELECT = 3'd0;
     localparam [2:0] GEN_PREFIX = 3'd1;
     localparam [2:0] GEN_PREPARE = 3'd2;
-    localparam [2:0] GEN_HEAD0 = 3'd3;
-    localparam [2:0] GEN_HEAD1 = 3'd4;
-    localparam [2:0] GEN_DATA = 3'd5;
-    localparam [2:0] GEN_POP = 3'd6;
+    localparam [2:0] GEN_HEAD = 3'd3;
+    localparam [2:0] GEN_DATA = 3'd4;
+    localparam [2:0] GEN_POP = 3'd5;
 
     function [31:0] crc_step;
         input [31:0] crc;
@@ -130,6 +129,40 @@ module egr_framer (
         end
     endfunction
 
+    // {whole words completed, byte phase mod 5} after a chunk of count bytes, as a table so it
+    // stays off the carry chains
+    function [4:0] phase_step;
+        input [2:0] phase;
+        input [3:0] count;
+        integer p;
+        integer c;
+        reg [4:0] sum;
+        begin
+            phase_step = 5'd0;
+            for (p = 0; p < 5; p = p + 1)
+                for (c = 0; c < 9; c = c + 1)
+                    if ({29'd0, phase} == p && {28'd0, count} == c) begin
+                        sum = p[4:0] + c[4:0];
+                        phase_step = sum >= 5'd10 ? {2'd2, sum[2:0] - 3'd2}
+                                     : sum >= 5'd5 ? {2'd1, sum[2:0] - 3'd5} : sum;
+                    end
+        end
+    endfunction
+
+    // packer flags for 5 words + phase bytes, in order out valid, room for a chunk of up to 8 bytes,
+    // room after a pop, and the upper insert place now and after a pop
+    function [4:0] pack_flags;
+        input [1:0] words;
+        input [2:0] phase;
+        begin
+            pack_flags[4] = words != 2'd0;
+            pack_flags[3] = words == 2'd0 || (words == 2'd1 && phase <= 3'd3);
+            pack_flags[2] = words <= 2'd1 || (words == 2'd2 && phase <= 3'd3);
+            pack_flags[1] = words == 2'd1;
+            pack_flags[0] = words == 2'd2;
+        end
+    endfunction
+
     // chunk generator
     reg [2:0] gen_state;
     reg gen_message;
@@ -140,16 +173,35 @@ module egr_framer (
     reg [5:0] gen_last_byte;
     reg [15:0] gen_seq;
     reg [2:0] gen_prefix;
-    reg [127:0] gen_header;
     reg [4:0] gen_header_bytes;
     reg [5:0] gen_words;
     reg [3:0] gen_last_count;
+    reg [63:0] gen_last_mask;
+    reg [5:0] message_words;
+    reg [3:0] message_last_count;
+    reg [63:0] message_last_mask;
+    reg [5:0] line_words;
+
+    // chunk outputs are registered per state, so a chunk leaves through one mux
+    reg gen_head;
+    reg gen_data;
+    reg [63:0] head_word;
+    reg [63:0] head_high;
+    reg [3:0] chunk_bytes;
+    reg [3:0] head_high_count;
+    reg head_more;
+    reg head_last;
+    reg words_zero;
+    reg data_last;
+    reg [3:0] data_count;
+    reg [63:0] data_mask;
+    reg [2:0] gen_phase;
 
     wire chunk_ready;
-    reg chunk_valid;
-    reg [63:0] chunk_data;
-    reg [3:0] chunk_count;
-    reg chunk_last;
+    wire chunk_valid;
+    wire [63:0] chunk_data;
+    wire [3:0] chunk_count;
+    wire chunk_last;
 
     wire [3:0] line_kind = line_data[63:60];
     wire [2:0] line_first_word = line_data[57:55];
@@ -160,62 +212,47 @@ module egr_framer (
     reg [2:0] residue_high;
     reg [2:0] residue_low;
     reg [2:0] span;
+    reg mark_room;
 
     wire select_message = gen_state == GEN_SELECT && frame_allowed && message_valid;
     // a word that is not a header at a frame boundary is dropped to regain framing
     wire select_line = gen_state == GEN_SELECT && !message_valid && line_valid
-                       && (!line_first || (frame_allowed && (line_kind != 4'd3 || mark_ready)));
+                       && (!line_first || (frame_allowed && (line_kind != 4'd3 || mark_room)));
     wire data_source_valid = gen_message ? message_valid : line_valid;
     wire [63:0] data_source = gen_message ? message_data : line_data;
 
-    always @(*) begin
-        chunk_valid = 1'b0;
-        chunk_data = 64'd0;
-        chunk_count = 4'd0;
-        chunk_last = 1'b0;
-        case (gen_state)
-            GEN_HEAD0: begin
-                chunk_valid = 1'b1;
-                chunk_data = gen_header[63:0];
-                if (gen_header_bytes > 5'd8) begin
-                    chunk_count = 4'd8;
-                end else begin
-                    chunk_count = gen_header_bytes[3:0];
-                    chunk_last = gen_words == 6'd0;
-                end
-            end
-            GEN_HEAD1: begin
-                chunk_valid = 1'b1;
-                chunk_data = gen_header[127:64];
-                chunk_count = gen_header_bytes[3:0] - 4'd8;
-                chunk_last = gen_words == 6'd0;
-            end
-            GEN_DATA: begin
-                chunk_valid = data_source_valid;
-                chunk_last = gen_words == 6'd1;
-                chunk_count = chunk_last ? gen_last_count : 4'd8;
-                chunk_data = data_source;
-                if (chunk_last && gen_last_count != 4'd8)
-                    chunk_data = data_source & ~({64{1'b1}} << {gen_last_count[2:0], 3'b000});
-            end
-            default: ;
-        endcase
-    end
+    assign chunk_valid = gen_head || (gen_data && data_source_valid);
+    assign chunk_data = gen_head ? head_word : data_source & data_mask;
+    assign chunk_count = chunk_bytes;
+    assign chunk_last = gen_head ? head_last : data_last;
 
+    wire head_accept = gen_head && chunk_ready;
+    wire data_accept = gen_data && data_source_valid && chunk_ready;
     wire chunk_accept = chunk_valid && chunk_ready;
-    wire data_accept = gen_state == GEN_DATA && chunk_accept;
+    wire [4:0] chunk_step = phase_step(gen_phase, chunk_count);
+    wire [127:0] header_message = {104'd0, gen_seq, gen_type} << {gen_prefix, 3'b000};
+    wire [127:0] header_partial = {56'd0, 2'b00, gen_last_byte, 2'b00, gen_first_byte,
+                                   gen_address, gen_seq, TYPE_PARTIAL} << {gen_prefix, 3'b000};
+    wire [127:0] header_full = {40'd0, gen_address, gen_seq, TYPE_FULL, 32'd0};
+    wire [127:0] header = gen_message ? header_message : gen_full ? header_full : header_partial;
+    wire next_last = gen_words == 6'd2;
 
     // the header leaves its queue a clock after the choice, so the queue handshake stays shallow
     reg pop_message;
     reg pop_line;
 
-    assign message_ready = pop_message || (data_accept && gen_message);
-    assign line_ready = pop_line || (data_accept && !gen_message);
+    assign message_ready = pop_message || (gen_data && gen_message && message_valid && chunk_ready);
+    assign line_ready = pop_line || (gen_data && !gen_message && line_valid && chunk_ready);
 
     always @(posedge clk) begin
         mark_valid <= 1'b0;
+        // one clock late, so a mark in flight counts as taken
+        mark_room <= mark_ready && !mark_valid;
         pop_message <= select_message;
         pop_line <= select_line;
+
+        if (chunk_accept)
+            gen_phase <= chunk_step[2:0];
 
         case (gen_state)
             GEN_SELECT: begin
@@ -228,25 +265,20 @@ module egr_framer (
                 gen_first_byte <= line_data[57:52];
                 gen_last_byte <= line_data[51:46];
                 gen_seq <= build_seq;
+                message_words <= message_bytes[8:3] + {5'd0, message_bytes[2:0] != 3'd0};
+                message_last_count <= (message_bytes[2:0] == 3'd0) ? 4'd8 : {1'b0, message_bytes[2:0]};
+                message_last_mask <= (message_bytes[2:0] == 3'd0) ? {64{1'b1}}
+                                     : ~({64{1'b1}} << {message_bytes[2:0], 3'b000});
+                line_words <= line_kind == 4'd1 ? 6'd8 : {2'd0, partial_words};
+                gen_full <= line_kind == 4'd1;
                 if (select_message) begin
                     gen_message <= 1'b1;
-                    gen_words <= message_bytes[8:3] + {5'd0, message_bytes[2:0] != 3'd0};
-                    gen_last_count <= (message_bytes[2:0] == 3'd0) ? 4'd8 : {1'b0, message_bytes[2:0]};
-                    build_seq <= build_seq + 16'd1;
                     gen_state <= GEN_PREFIX;
                 end else if (select_line && line_first) begin
                     gen_message <= 1'b0;
-                    gen_last_count <= 4'd8;
-                    gen_full <= line_kind == 4'd1;
-                    if (line_kind == 4'd1) begin
-                        gen_words <= 6'd8;
-                        build_seq <= build_seq + 16'd1;
+                    if (line_kind == 4'd1 || line_kind == 4'd2)
                         gen_state <= GEN_PREFIX;
-                    end else if (line_kind == 4'd2) begin
-                        gen_words <= {2'd0, partial_words};
-                        build_seq <= build_seq + 16'd1;
-                        gen_state <= GEN_PREFIX;
-                    end else begin
+                    else begin
                         gen_state <= GEN_POP;
                         if (line_kind == 4'd3) begin
                             mark_valid <= 1'b1;
@@ -271,30 +303,49 @@ module egr_framer (
                     gen_prefix <= partial_prefix_of(span);
                     gen_header_bytes <= {2'd0, partial_prefix_of(span)} + 5'd9;
                 end
+                gen_words <= gen_message ? message_words : line_words;
+                gen_last_count <= gen_message ? message_last_count : 4'd8;
+                gen_last_mask <= gen_message ? message_last_mask : {64{1'b1}};
+                words_zero <= gen_message && message_words == 6'd0;
+                build_seq <= build_seq + 16'd1;
                 gen_state <= GEN_PREPARE;
             end
             GEN_PREPARE: begin
-                if (gen_message)
-                    gen_header <= {104'd0, gen_seq, gen_type} << {gen_prefix, 3'b000};
-                else if (gen_full)
-                    gen_header <= {40'd0, gen_address, gen_seq, TYPE_FULL, 32'd0};
-                else
-                    gen_header <= {56'd0, 2'b00, gen_last_byte, 2'b00, gen_first_byte,
-                                   gen_address, gen_seq, TYPE_PARTIAL} << {gen_prefix, 3'b000};
-                gen_state <= GEN_HEAD0;
+                head_word <= header[63:0];
+                head_high <= header[127:64];
+                head_more <= gen_header_bytes > 5'd8;
+                chunk_bytes <= gen_header_bytes > 5'd8 ? 4'd8 : gen_header_bytes[3:0];
+                head_high_count <= gen_header_bytes[3:0] - 4'd8;
+                head_last <= gen_header_bytes <= 5'd8 && words_zero;
+                data_last <= gen_words == 6'd1;
+                data_count <= gen_words == 6'd1 ? gen_last_count : 4'd8;
+                data_mask <= gen_words == 6'd1 ? gen_last_mask : {64{1'b1}};
+                gen_phase <= 3'd0;
+                gen_head <= 1'b1;
+                gen_state <= GEN_HEAD;
             end
-            GEN_HEAD0:
-                if (chunk_accept)
-                    gen_state <= gen_header_bytes > 5'd8 ? GEN_HEAD1 :
-                                 gen_words == 6'd0 ? GEN_SELECT : GEN_DATA;
-            GEN_HEAD1:
-                if (chunk_accept)
-                    gen_state <= gen_words == 6'd0 ? GEN_SELECT : GEN_DATA;
+            GEN_HEAD:
+                if (head_accept) begin
+                    head_word <= head_high;
+                    chunk_bytes <= head_more ? head_high_count : data_count;
+                    head_more <= 1'b0;
+                    head_last <= words_zero;
+                    if (!head_more) begin
+                        gen_head <= 1'b0;
+                        gen_data <= !words_zero;
+                        gen_state <= words_zero ? GEN_SELECT : GEN_DATA;
+                    end
+                end
             default:
-                if (chunk_accept) begin
+                if (data_accept) begin
                     gen_words <= gen_words - 6'd1;
-                    if (chunk_last)
+                    data_last <= next_last;
+                    chunk_bytes <= next_last ? gen_last_count : 4'd8;
+                    data_mask <= next_last ? gen_last_mask : {64{1'b1}};
+                    if (data_last) begin
+                        gen_data <= 1'b0;
                         gen_state <= GEN_SELECT;
+                    end
                 end
         endcase
 
@@ -303,93 +354,119 @@ module egr_framer (
 
         if (rst) begin
             gen_state <= GEN_SELECT;
+            gen_head <= 1'b0;
+            gen_data <= 1'b0;
             build_seq <= 16'd0;
             mark_valid <= 1'b0;
+            mark_room <= 1'b0;
             pop_message <= 1'b0;
             pop_line <= 1'b0;
         end
     end
 
-    // two-entry chunk queue, so the packer works from registers and the generator sees a registered ready
+    // two-entry chunk queue on pointers, so a write never waits for the packer's decision
     reg [63:0] queue_data [0:1];
-    reg [3:0] queue_count [0:1];
     reg [1:0] queue_last;
     reg [2:0] queue_prefix [0:1];
+    reg [2:0] queue_phase [0:1];
+    reg [4:0] queue_step [0:1];
+    reg queue_write;
+    reg queue_read;
     reg [1:0] queue_fill;
 
-    wire queue_take;
-    wire queue_shift = queue_take && queue_fill == 2'd2;
-    wire queue_slot = !(queue_fill == 2'd0 || (queue_fill == 2'd1 && queue_take));
+    wire stage_load;
+    wire queue_valid = queue_fill != 2'd0;
+    wire [63:0] head_data = queue_data[queue_read];
+    wire [2:0] head_phase = queue_phase[queue_read];
+    wire [4:0] head_step = queue_step[queue_read];
 
-    assign chunk_ready = queue_fill != 2'd2;
+    // the fill never passes 2, so bit 1 alone means full
+    assign chunk_ready = !queue_fill[1];
 
     always @(posedge clk) begin
-        if (queue_shift) begin
-            queue_data[0] <= queue_data[1];
-            queue_count[0] <= queue_count[1];
-            queue_last[0] <= queue_last[1];
-            queue_prefix[0] <= queue_prefix[1];
-        end
         if (chunk_accept) begin
-            queue_data[queue_slot] <= chunk_data;
-            queue_count[queue_slot] <= chunk_count;
-            queue_last[queue_slot] <= chunk_last;
-            queue_prefix[queue_slot] <= gen_prefix;
+            queue_data[queue_write] <= chunk_data;
+            queue_last[queue_write] <= chunk_last;
+            queue_prefix[queue_write] <= gen_prefix;
+            queue_phase[queue_write] <= gen_phase;
+            queue_step[queue_write] <= chunk_step;
+            queue_write <= !queue_write;
         end
-        queue_fill <= queue_fill + {1'b0, chunk_accept} - {1'b0, queue_take};
-        if (rst)
+        if (stage_load)
+            queue_read <= !queue_read;
+        queue_fill <= queue_fill + {1'b0, chunk_accept} - {1'b0, stage_load};
+        if (rst) begin
             queue_fill <= 2'd0;
+            queue_write <= 1'b0;
+            queue_read <= 1'b0;
+        end
     end
 
-    // a table rather than a subtractor keeps the carry chain off the pop path
-    function [4:0] minus5;
-        input [4:0] count;
-        begin
-            case (count)
-                5'd5: minus5 = 5'd0;
-                5'd6: minus5 = 5'd1;
-                5'd7: minus5 = 5'd2;
-                5'd8: minus5 = 5'd3;
-                5'd9: minus5 = 5'd4;
-                5'd10: minus5 = 5'd5;
-                5'd11: minus5 = 5'd6;
-                5'd12: minus5 = 5'd7;
-                5'd13: minus5 = 5'd8;
-                5'd14: minus5 = 5'd9;
-                5'd15: minus5 = 5'd10;
-                5'd16: minus5 = 5'd11;
-                default: minus5 = 5'd0;
-            endcase
-        end
-    endfunction
+    // rotate stage: a chunk is moved to its byte phase within the 5-byte word before the packer
+    // sees it, so the packer inserts at one of two fixed places
+    reg stage_valid;
+    reg [103:0] stage_data;
+    reg stage_last;
+    reg [2:0] stage_prefix;
+    reg [1:0] stage_carry;
+    reg [2:0] stage_phase;
 
-    // byte packer, one frame at a time
+    wire pack_take;
+    assign stage_load = queue_valid && (!stage_valid || pack_take);
+
+    always @(posedge clk) begin
+        if (stage_load) begin
+            stage_data <= {40'd0, head_data} << {head_phase, 3'b000};
+            stage_last <= queue_last[queue_read];
+            stage_prefix <= queue_prefix[queue_read];
+            stage_carry <= head_step[4:3];
+            stage_phase <= head_step[2:0];
+        end
+        if (stage_load)
+            stage_valid <= 1'b1;
+        else if (pack_take)
+            stage_valid <= 1'b0;
+        if (rst)
+            stage_valid <= 1'b0;
+    end
+
+    // byte packer, one frame at a time, holding pack_words whole words and pack_phase bytes
     reg [127:0] pack_buffer;
-    reg [4:0] pack_count;
+    reg [1:0] pack_words;
+    reg [2:0] pack_phase;
     reg pack_out_valid;
     reg pack_room;
     reg pack_room_after_pop;
+    reg pack_high;
+    reg pack_high_after_pop;
     reg pack_last;
     reg pack_first;
     reg [2:0] pack_prefix;
+    // the state part of the crc after a frame's first word, taken at its first pop
+    reg [31:0] pack_crc_first;
     reg pack_frame_prefix_set;
 
-    wire pack_out_last = pack_last && pack_count == 5'd5;
+    wire pack_out_last = pack_last && pack_words == 2'd1;
     wire pack_out_ready;
     wire pack_pop = pack_out_valid && pack_out_ready;
-    wire [4:0] pack_less = minus5(pack_count);
 
-    // every outcome of pop and take is formed from registers, and the late pop and take only select
-    wire [4:0] count_hold = pack_count;
-    wire [4:0] count_pop = pack_less;
-    wire [4:0] count_take = pack_count + {1'b0, queue_count[0]};
-    wire [4:0] count_both = pack_less + {1'b0, queue_count[0]};
-    wire [127:0] insert_hold = pack_buffer | ({64'd0, queue_data[0]} << {pack_count[3:0], 3'b000});
-    wire [127:0] insert_pop = {40'd0, pack_buffer[127:40]} | ({64'd0, queue_data[0]} << {pack_less[3:0], 3'b000});
+    assign pack_take = stage_valid && !pack_last && (pack_pop ? pack_room_after_pop : pack_room);
 
-    assign queue_take = queue_fill != 2'd0 && !pack_last && (pack_pop ? pack_room_after_pop : pack_room);
+    // flags for every outcome of pop and take are formed from registers, and the late pop and take only select
+    wire [1:0] words_pop = pack_words - 2'd1;
+    wire [1:0] words_take = pack_words + stage_carry;
+    wire [1:0] words_both = pack_words - 2'd1 + stage_carry;
+    wire [1:0] words_next = pack_pop ? (pack_take ? words_both : words_pop) : (pack_take ? words_take : pack_words);
+    wire [2:0] phase_next = pack_take ? stage_phase : pack_phase;
+    wire [4:0] flags_hold = pack_flags(pack_words, pack_phase);
+    wire [4:0] flags_pop = pack_flags(words_pop, pack_phase);
+    wire [4:0] flags_take = pack_flags(words_take, stage_phase);
+    wire [4:0] flags_both = pack_flags(words_both, stage_phase);
+    wire [4:0] flags_next = pack_pop ? (pack_take ? flags_both : flags_pop) : (pack_take ? flags_take : flags_hold);
 
-    wire [4:0] pack_next = pack_pop ? (queue_take ? count_both : count_pop) : (queue_take ? count_take : count_hold);
+    wire [127:0] buffer_shifted = pack_pop ? {40'd0, pack_buffer[127:40]} : pack_buffer;
+    wire insert_high = pack_pop ? pack_high_after_pop : pack_high;
+    wire [127:0] insert = insert_high ? {stage_data[87:0], 40'd0} : {24'd0, stage_data};
 
     always @(posedge clk) begin
         if (pack_pop && pack_out_last) begin
@@ -400,29 +477,26 @@ module egr_framer (
         if (pack_pop)
             pack_first <= pack_out_last;
 
-        if (pack_pop)
-            pack_buffer <= queue_take ? insert_pop : {40'd0, pack_buffer[127:40]};
-        else if (queue_take)
-            pack_buffer <= insert_hold;
-        pack_count <= pack_next;
-        pack_out_valid <= pack_next[4] || pack_next[3] || (pack_next[2] && (pack_next[1] || pack_next[0]));
-        pack_room <= !pack_next[4] && (!pack_next[3] || pack_next[2:0] == 3'd0);
-        pack_room_after_pop <= !pack_next[4] && !(pack_next[3] && pack_next[2] && (pack_next[1] || pack_next[0]));
+        if (pack_pop || pack_take)
+            pack_buffer <= buffer_shifted | (pack_take ? insert : 128'd0);
+        pack_words <= words_next;
+        pack_phase <= phase_next;
+        {pack_out_valid, pack_room, pack_room_after_pop, pack_high, pack_high_after_pop} <= flags_next;
 
-        if (queue_take) begin
-            if (queue_last[0])
+        if (pack_take) begin
+            if (stage_last)
                 pack_last <= 1'b1;
             if (!pack_frame_prefix_set) begin
-                pack_prefix <= queue_prefix[0];
+                pack_prefix <= stage_prefix;
+                pack_crc_first <= crc_step(crc_start(stage_prefix), 40'd0);
                 pack_frame_prefix_set <= 1'b1;
             end
         end
 
         if (rst) begin
-            pack_count <= 5'd0;
-            pack_out_valid <= 1'b0;
-            pack_room <= 1'b1;
-            pack_room_after_pop <= 1'b1;
+            pack_words <= 2'd0;
+            pack_phase <= 3'd0;
+            {pack_out_valid, pack_room, pack_room_after_pop, pack_high, pack_high_after_pop} <= 5'b01100;
             pack_last <= 1'b0;
             pack_first <= 1'b1;
             pack_frame_prefix_set <= 1'b0;
@@ -431,7 +505,6 @@ module egr_framer (
     end
 
     // crc over the prefixed stream, then realign to the frame start
-    reg [31:0] crc;
     reg crc_slot;
     reg flush_pending;
     reg [39:0] previous;
@@ -441,16 +514,22 @@ module egr_framer (
     assign pack_out_ready = !crc_slot;
 
     wire [39:0] pack_word = pack_buffer[39:0];
-    wire [31:0] crc_next;
+    // the crc is kept as the carried state and the last word's own term, whose XOR is the crc, so
+    // each update is one XOR level shallower
+    reg [31:0] crc_state;
+    reg [31:0] crc_data;
+    wire [31:0] crc_state_next;
+    wire [31:0] crc_data_next;
 
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : crc_bit
             localparam [71:0] MASK = crc_mask(bit_index[4:0]);
-            assign crc_next[bit_index] = ^({pack_word, crc} & MASK);
+            assign crc_state_next[bit_index] = ^({crc_state, crc_data} & {MASK[31:0], MASK[31:0]});
+            assign crc_data_next[bit_index] = ^(pack_word & MASK[71:32]);
         end
     endgenerate
-    wire [39:0] crc_bytes = {8'd0, ~crc};
+    wire [39:0] crc_bytes = {8'd0, ~(crc_state ^ crc_data)};
 
     function [39:0] realign;
         input [71:0] pair;
@@ -466,55 +545,71 @@ module egr_framer (
         end
     endfunction
 
+    // output words are chosen first and realigned a clock later
+    reg out_valid;
+    reg out_first;
+    reg out_last;
+    reg [71:0] out_pair;
+    reg [2:0] out_prefix;
+
     always @(posedge clk) begin
-        word_valid <= 1'b0;
-        word_first <= 1'b0;
-        word_last <= 1'b0;
+        word_valid <= out_valid;
+        word_first <= out_first;
+        word_last <= out_last;
+        word_data <= realign(out_pair, out_prefix);
+        if (rst)
+            word_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        out_valid <= 1'b0;
+        out_first <= 1'b0;
+        out_last <= 1'b0;
+        out_prefix <= frame_prefix;
 
         if (crc_slot) begin
             crc_slot <= 1'b0;
-            word_valid <= 1'b1;
-            word_data <= realign({crc_bytes[31:0], previous}, frame_prefix);
-            word_last <= frame_prefix == 3'd4;
+            out_valid <= 1'b1;
+            out_pair <= {crc_bytes[31:0], previous};
+            out_last <= frame_prefix == 3'd4;
             previous <= crc_bytes;
             flush_pending <= frame_prefix != 3'd4;
         end else if (pack_pop) begin
-            crc <= crc_next;
+            crc_state <= pack_first ? pack_crc_first : crc_state_next;
+            crc_data <= crc_data_next;
             previous <= pack_word;
             if (pack_first) begin
                 frame_prefix <= pack_prefix;
                 first_pending <= 1'b1;
                 if (flush_pending) begin
-                    word_valid <= 1'b1;
-                    word_data <= realign({32'd0, previous}, frame_prefix);
-                    word_last <= 1'b1;
+                    out_valid <= 1'b1;
+                    out_pair <= {32'd0, previous};
+                    out_last <= 1'b1;
                     flush_pending <= 1'b0;
                 end
             end else begin
-                word_valid <= 1'b1;
-                word_data <= realign({pack_word[31:0], previous}, frame_prefix);
-                word_first <= first_pending;
+                out_valid <= 1'b1;
+                out_pair <= {pack_word[31:0], previous};
+                out_first <= first_pending;
                 first_pending <= 1'b0;
             end
             if (pack_out_last)
                 crc_slot <= 1'b1;
         end else if (flush_pending) begin
-            word_valid <= 1'b1;
-            word_data <= realign({32'd0, previous}, frame_prefix);
-            word_last <= 1'b1;
+            out_valid <= 1'b1;
+            out_pair <= {32'd0, previous};
+            out_last <= 1'b1;
             flush_pending <= 1'b0;
         end
 
         // the first chunk of a frame is taken no earlier than the previous frame's crc slot,
         // and the frame's first pop comes a clock later
-        if (queue_take && !pack_frame_prefix_set)
-            crc <= crc_start(queue_prefix[0]);
 
         if (rst) begin
             crc_slot <= 1'b0;
             flush_pending <= 1'b0;
             first_pending <= 1'b0;
-            word_valid <= 1'b0;
+            out_valid <= 1'b0;
         end
     end
 

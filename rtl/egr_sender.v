@@ -42,11 +42,14 @@ module egr_sender #(
     localparam [7:0] REPLY_NAK = 8'h12;
     localparam [7:0] REPLY_LINK = 8'h13;
     localparam [3:0] BURST_WORDS = 4'd9;
+    localparam [11:0] BUFFER_WORDS = 12'd3584;
     localparam [11:0] BUFFER_MARGIN = 12'd128;
     localparam [15:0] TABLE_LIMIT = 16'd1000;
 
     localparam integer TIMER_BITS = $clog2(TIMER_CYCLES + 1);
     localparam integer RETRAIN_BITS = $clog2(RETRAIN_CYCLES + 1);
+    localparam integer TIMER_LAST_VALUE = TIMER_CYCLES - 1;
+    localparam [TIMER_BITS-1:0] TIMER_LAST = TIMER_LAST_VALUE[TIMER_BITS-1:0];
 
     function [39:0] training_word;
         input [1:0] index;
@@ -60,9 +63,25 @@ module egr_sender #(
         end
     endfunction
 
-    // replay buffer and frame table
-    reg [39:0] buffer [0:4095];
-    reg [18:0] frame_table [0:1023];
+    function [11:0] next_addr;
+        input [11:0] address;
+        begin
+            next_addr = address == BUFFER_WORDS - 12'd1 ? 12'd0 : address + 12'd1;
+        end
+    endfunction
+
+    // replay buffer of 3,584 words in eight EBR: bits 35:0 in banks of 2,048, 1,024 and 512 words
+    // (2K x 9, 1K x 18 and 512 x 36 blocks), bits 39:36 in one 4K x 4 block. Every block is its own
+    // array, so none is cascaded in depth behind a mux.
+    // no_rw_check drops the collision bypass in front of each block output. A word is read only
+    // after its frame is committed, and a table entry only for a committed frame of the window, so
+    // a read never meets a write to the same address.
+    (* no_rw_check *) reg [35:0] bank_small [0:511];
+    (* no_rw_check *) reg [3:0] buffer_top [0:4095];
+
+    // frame table, one 1K x 18 block and one block for the top bit of the length
+    (* no_rw_check *) reg [17:0] frame_table [0:1023];
+    (* no_rw_check *) reg frame_table_top [0:1023];
 
     reg [11:0] write_addr;
     reg [11:0] frame_start;
@@ -73,21 +92,61 @@ module egr_sender #(
     wire [11:0] current_start = word_first ? write_addr : frame_start;
     wire [6:0] current_length = word_first ? 7'd1 : frame_length + 7'd1;
 
-    always @(posedge clk)
+    reg [11:0] read_addr_q;
+    reg read_enable_q;
+    reg [35:0] large_q;
+    reg [35:0] middle_q;
+    reg [35:0] small_q;
+    reg [3:0] top_q;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : large_slice
+            (* no_rw_check *) reg [8:0] bank_large [0:2047];
+
+            always @(posedge clk) begin
+                if (word_valid && !write_addr[11])
+                    bank_large[write_addr[10:0]] <= word_data[9 * slice +: 9];
+                if (read_enable_q)
+                    large_q[9 * slice +: 9] <= bank_large[read_addr_q[10:0]];
+            end
+        end
+        for (slice = 0; slice < 2; slice = slice + 1) begin : middle_slice
+            (* no_rw_check *) reg [17:0] bank_middle [0:1023];
+
+            always @(posedge clk) begin
+                if (word_valid && write_addr[11:10] == 2'b10)
+                    bank_middle[write_addr[9:0]] <= word_data[18 * slice +: 18];
+                if (read_enable_q)
+                    middle_q[18 * slice +: 18] <= bank_middle[read_addr_q[9:0]];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (word_valid && write_addr[11:9] == 3'b110)
+            bank_small[write_addr[8:0]] <= word_data[35:0];
+        if (read_enable_q)
+            small_q <= bank_small[read_addr_q[8:0]];
         if (word_valid)
-            buffer[write_addr] <= word_data;
+            buffer_top[write_addr] <= word_data[39:36];
+        if (read_enable_q)
+            top_q <= buffer_top[read_addr_q];
+    end
 
     always @(posedge clk)
-        if (word_valid && word_last)
-            frame_table[committed_seq[9:0]] <= {current_length, current_start};
+        if (word_valid && word_last) begin
+            frame_table[committed_seq[9:0]] <= {current_length[5:0], current_start};
+            frame_table_top[committed_seq[9:0]] <= current_length[6];
+        end
 
     always @(posedge clk) begin
         if (word_valid) begin
-            write_addr <= write_addr + 12'd1;
+            write_addr <= next_addr(write_addr);
             frame_start <= current_start;
             frame_length <= current_length;
             if (word_last)
-                commit_addr <= write_addr + 12'd1;
+                commit_addr <= next_addr(write_addr);
         end
 
         if (rst) begin
@@ -115,8 +174,8 @@ module egr_sender #(
     reg [3:0] burst_left;
     reg [1:0] train_index;
 
-    // replies are registered once with their distances, which is safe because they come
-    // at most every 50 status bits
+    // replies are registered twice, first with their distances and then with their checks, which
+    // is safe because they come at most every 50 status bits
     reg reply_held;
     reg [7:0] reply_held_type;
     reg [15:0] reply_held_argument;
@@ -124,6 +183,7 @@ module egr_sender #(
     reg [15:0] ack_advance;
     reg [15:0] nak_advance;
     reg [15:0] window;
+    reg window_zero;
 
     always @(posedge clk) begin
         reply_held <= reply_valid && !rst;
@@ -133,20 +193,46 @@ module egr_sender #(
         ack_advance <= reply_argument + 16'd1 - ack_seq;
         nak_advance <= reply_argument - ack_seq;
         window <= sent_high - ack_seq;
+        window_zero <= sent_high == ack_seq;
     end
 
-    wire ack_in_window = base_known && reply_held && reply_held_type == REPLY_ACK && ack_advance <= window;
-    wire nak_in_window = base_known && reply_held && reply_held_type == REPLY_NAK && nak_advance <= window;
+    reg reply_ack;
+    reg reply_ack_ok;
+    reg reply_ack_moves;
+    reg reply_nak_ok;
+    reg reply_nak_moves;
+    reg reply_link_up;
+    reg reply_link_down;
+    reg [15:0] reply_argument_q;
+    reg [15:0] reply_next_q;
+
+    always @(posedge clk) begin
+        reply_ack <= reply_held && reply_held_type == REPLY_ACK && !rst;
+        reply_ack_ok <= reply_held && reply_held_type == REPLY_ACK && ack_advance <= window && !rst;
+        reply_ack_moves <= ack_advance != 16'd0;
+        reply_nak_ok <= reply_held && reply_held_type == REPLY_NAK && nak_advance <= window && !rst;
+        reply_nak_moves <= nak_advance != 16'd0;
+        reply_link_up <= reply_held && reply_held_type == REPLY_LINK && reply_held_argument[0] && !rst;
+        reply_link_down <= reply_held && reply_held_type == REPLY_LINK && !reply_held_argument[0] && !rst;
+        reply_argument_q <= reply_held_argument;
+        reply_next_q <= reply_next;
+    end
+
+    reg timer_expired;
+
+    wire ack_in_window = base_known && reply_ack_ok;
+    wire nak_in_window = base_known && reply_nak_ok;
     wire base_reply = !base_known && !training && !train_pending && !replay_pending && burst_left == 4'd0
-                      && reply_held && reply_held_type == REPLY_ACK;
-    wire advance = (ack_in_window && ack_advance != 16'd0) || (nak_in_window && nak_advance != 16'd0);
-    wire [15:0] advance_to = ack_in_window ? reply_next : reply_held_argument;
-    wire link_report_up = reply_held && reply_held_type == REPLY_LINK && reply_held_argument[0];
-    wire link_report_down = reply_held && reply_held_type == REPLY_LINK && !reply_held_argument[0];
-    wire timer_expired = replay_timer == TIMER_CYCLES[TIMER_BITS-1:0];
+                      && reply_ack;
+    wire advance = (ack_in_window && reply_ack_moves) || (nak_in_window && reply_nak_moves);
+    wire [15:0] advance_to = ack_in_window ? reply_next_q : reply_argument_q;
+    wire link_report_up = reply_link_up;
+    wire link_report_down = reply_link_down;
     wire replay_request = !training && !train_pending
-                          && (nak_in_window || (timer_expired && (window != 16'd0 || !base_known)));
+                          && (nak_in_window || (timer_expired && (!window_zero || !base_known)));
     wire limit_reached = replays == REPLAY_LIMIT[3:0] - 4'd1;
+    wire timer_clear = advance || (window_zero && base_known) || training || train_pending || replay_pending
+                       || replay_request || base_reply;
 
     // transmitter
     reg sending;
@@ -164,62 +250,122 @@ module egr_sender #(
     reg lookup_busy;
     reg lookup_for_ack;
     reg [15:0] lookup_seq;
-    reg [18:0] table_q;
-    reg [39:0] buffer_q;
+    reg [17:0] table_q;
+    reg table_top_q;
     reg from_buffer;
     reg [39:0] generated;
 
     wire [15:0] fetch_seq = sending ? tx_seq_next : tx_seq;
     wire fetch_needed = fetch_seq != committed_seq && !(prefetch_valid && prefetch_seq == fetch_seq);
-    wire tx_lookup = fetch_needed && !lookup_issued && !lookup_busy;
+    wire lookup_idle = !lookup_issued && !lookup_busy && !lookup_done;
+    // a lookup is decided on a fetch check one clock old. The frame it names stays committed and the
+    // answer carries its sequence number, so an outdated lookup costs only a table read.
+    reg fetch_wanted;
+    reg [15:0] fetch_seq_q;
+    wire tx_lookup = fetch_wanted && lookup_idle;
     wire ack_stale = ack_seq != committed_seq;
-    wire ack_lookup = !tx_lookup && !lookup_issued && !lookup_busy && ack_stale;
-    wire [9:0] table_addr = tx_lookup ? fetch_seq[9:0] : ack_seq[9:0];
+    wire ack_lookup = !tx_lookup && lookup_idle && ack_stale;
+    wire [9:0] table_addr = tx_lookup ? fetch_seq_q[9:0] : ack_seq[9:0];
 
     wire at_gap = !sending;
     // a prefetched entry is used once, so its low bits name it within the 1000-frame window
+    // the hit is a clock old, so it is trusted only when neither the prefetch nor tx_seq moved
+    reg prefetch_hit;
+    reg prefetch_moved;
     wire start_frame = at_gap && !training && !train_pending && burst_left == 4'd0 && !replay_pending
-                       && prefetch_valid && prefetch_seq[9:0] == tx_seq[9:0];
+                       && prefetch_hit && !prefetch_moved;
     wire [11:0] read_addr = start_frame ? prefetch_entry[11:0] : send_addr;
     wire read_enable = start_frame || sending;
-    reg [11:0] read_addr_q;
-    reg read_enable_q;
     reg from_buffer_q;
     reg [39:0] generated_q;
+    reg from_buffer_r;
+    reg [39:0] generated_r;
+
+    // every EBR output goes straight into a fabric flop, because its clock-to-out leaves no room for logic
+    reg [18:0] table_r;
+    reg [35:0] large_r;
+    reg [35:0] middle_r;
+    reg [35:0] small_r;
+    reg [3:0] top_r;
+    reg [1:0] read_bank_q;
+    reg [1:0] read_bank;
+    reg [1:0] read_bank_r;
+    reg lookup_done;
+    reg done_for_ack;
+    reg [15:0] done_seq;
+    reg done_match;
+    reg [11:0] commit_addr_q;
+    reg ack_stale_q;
+    reg space_ok;
+    reg [11:0] used_raw;
+    reg used_wrapped;
+    reg window_ok;
 
     always @(posedge clk) begin
         table_q <= frame_table[table_addr_q];
-        if (read_enable_q)
-            buffer_q <= buffer[read_addr_q];
+        table_top_q <= frame_table_top[table_addr_q];
+        table_r <= {table_top_q, table_q};
+        large_r <= large_q;
+        middle_r <= middle_q;
+        small_r <= small_q;
+        top_r <= top_q;
+    end
+
+    // the bank is chosen a clock after the block outputs are registered
+    wire [35:0] buffer_low = read_bank_r == 2'd0 ? large_r : read_bank_r == 2'd1 ? middle_r : small_r;
+
+    always @(posedge clk) begin
+        read_bank_q <= !read_addr[11] ? 2'd0 : !read_addr[10] ? 2'd1 : 2'd2;
+        read_bank <= read_bank_q;
+        read_bank_r <= read_bank;
     end
 
     always @(posedge clk) begin
         if (start_frame)
             prefetch_valid <= 1'b0;
+        prefetch_hit <= prefetch_valid && prefetch_seq[9:0] == tx_seq[9:0];
+        prefetch_moved <= start_frame || (lookup_done && !done_for_ack) || (sending && send_left == 7'd1)
+                          || (!sending && !training && !train_pending && burst_left == 4'd0 && replay_pending)
+                          || base_reply || rst;
 
-        // the table address is registered ahead of the EBR, so a lookup answers two clocks later
+        // the table address is registered ahead of the EBR and its output behind it, so a lookup
+        // answers three clocks later
         table_addr_q <= table_addr;
         lookup_issued <= tx_lookup || ack_lookup;
         issued_for_ack <= !tx_lookup;
-        issued_seq <= tx_lookup ? fetch_seq : ack_seq;
+        issued_seq <= tx_lookup ? fetch_seq_q : ack_seq;
+        fetch_wanted <= fetch_needed && !(lookup_done && !done_for_ack);
+        fetch_seq_q <= fetch_seq;
         lookup_busy <= lookup_issued;
         lookup_for_ack <= issued_for_ack;
         lookup_seq <= issued_seq;
+        lookup_done <= lookup_busy;
+        done_for_ack <= lookup_for_ack;
+        done_seq <= lookup_seq;
 
-        if (lookup_busy && !lookup_for_ack) begin
+        if (lookup_done && !done_for_ack) begin
             prefetch_valid <= 1'b1;
-            prefetch_seq <= lookup_seq;
-            prefetch_entry <= table_q;
+            prefetch_seq <= done_seq;
+            prefetch_entry <= table_r;
         end
 
-        // the start of frame ack_seq, which bounds the free space
-        if (!ack_stale)
-            ack_addr <= commit_addr;
-        else if (lookup_busy && lookup_for_ack && lookup_seq == ack_seq)
-            ack_addr <= table_q[11:0];
+        // start of frame ack_seq, which bounds the free space. Every input is a snapshot one clock
+        // old, which can only understate the free space.
+        commit_addr_q <= commit_addr;
+        ack_stale_q <= ack_stale;
+        done_match <= lookup_seq == ack_seq;
+        if (!ack_stale_q)
+            ack_addr <= commit_addr_q;
+        else if (lookup_done && done_for_ack && done_match)
+            ack_addr <= table_r[11:0];
 
-        frame_allowed <= base_known && (write_addr - ack_addr) < (12'd0 - BUFFER_MARGIN)
-                         && (build_seq - ack_seq) < TABLE_LIMIT;
+        // a difference that wrapped modulo 4,096 is 512 above the used space
+        used_raw <= write_addr - ack_addr;
+        used_wrapped <= write_addr < ack_addr;
+        space_ok <= used_wrapped ? used_raw < BUFFER_WORDS + 12'd512 - BUFFER_MARGIN
+                                 : used_raw < BUFFER_WORDS - BUFFER_MARGIN;
+        window_ok <= (build_seq - ack_seq) < TABLE_LIMIT;
+        frame_allowed <= base_known && space_ok && window_ok;
 
         read_addr_q <= read_addr;
         read_enable_q <= read_enable;
@@ -227,10 +373,12 @@ module egr_sender #(
         generated_q <= IDLE_WORD;
         from_buffer <= from_buffer_q;
         generated <= generated_q;
-        link_word <= from_buffer ? buffer_q : generated;
+        from_buffer_r <= from_buffer;
+        generated_r <= generated;
+        link_word <= from_buffer_r ? {top_r, buffer_low} : generated_r;
 
         if (sending) begin
-            send_addr <= send_addr + 12'd1;
+            send_addr <= next_addr(send_addr);
             send_left <= send_left - 7'd1;
             if (send_left == 7'd1) begin
                 sending <= 1'b0;
@@ -257,7 +405,7 @@ module egr_sender #(
             prefetch_valid <= 1'b0;
         end else if (start_frame) begin
             sending <= 1'b1;
-            send_addr <= prefetch_entry[11:0] + 12'd1;
+            send_addr <= next_addr(prefetch_entry[11:0]);
             send_left <= prefetch_entry[18:12] - 7'd1;
             if (tx_seq - sent_high < 16'h8000)
                 sent_high <= tx_seq_next;
@@ -274,13 +422,12 @@ module egr_sender #(
         if (base_reply) begin
             base_known <= 1'b1;
             seq_load <= 1'b1;
-            seq_base <= reply_next;
-            ack_seq <= reply_next;
-            sent_high <= reply_next;
-            tx_seq <= reply_next;
-            tx_seq_next <= reply_next + 16'd1;
-            committed_seq <= reply_next;
-            replay_timer <= {TIMER_BITS{1'b0}};
+            seq_base <= reply_next_q;
+            ack_seq <= reply_next_q;
+            sent_high <= reply_next_q;
+            tx_seq <= reply_next_q;
+            tx_seq_next <= reply_next_q + 16'd1;
+            committed_seq <= reply_next_q;
         end
 
         if (failure_taken)
@@ -292,13 +439,16 @@ module egr_sender #(
             failure_reported <= 1'b0;
         end
 
-        if (advance || (window == 16'd0 && base_known) || training || train_pending || replay_pending)
+        // the expiry flag is kept beside the count, so replay_timer == TIMER_CYCLES exactly while it is set
+        if (timer_clear) begin
             replay_timer <= {TIMER_BITS{1'b0}};
-        else if (!timer_expired)
+            timer_expired <= 1'b0;
+        end else if (!timer_expired) begin
             replay_timer <= replay_timer + 1'b1;
+            timer_expired <= replay_timer == TIMER_LAST;
+        end
 
         if (replay_request) begin
-            replay_timer <= {TIMER_BITS{1'b0}};
             if (limit_reached && !advance) begin
                 train_pending <= 1'b1;
                 retrain_pulse <= 1'b1;
@@ -340,6 +490,7 @@ module egr_sender #(
             ack_seq <= 16'd0;
             replays <= 4'd0;
             replay_timer <= {TIMER_BITS{1'b0}};
+            timer_expired <= 1'b0;
             retrain_timer <= {RETRAIN_BITS{1'b0}};
             failure_reported <= 1'b0;
             train_pending <= 1'b0;
@@ -352,13 +503,20 @@ module egr_sender #(
             prefetch_valid <= 1'b0;
             lookup_busy <= 1'b0;
             lookup_issued <= 1'b0;
+            lookup_done <= 1'b0;
+            fetch_wanted <= 1'b0;
             ack_addr <= 12'd0;
+            commit_addr_q <= 12'd0;
+            ack_stale_q <= 1'b0;
+            space_ok <= 1'b0;
+            window_ok <= 1'b0;
             frame_allowed <= 1'b0;
             training <= 1'b1;
             train_index <= 2'd0;
             burst_left <= 4'd0;
             from_buffer <= 1'b0;
             from_buffer_q <= 1'b0;
+            from_buffer_r <= 1'b0;
             read_enable_q <= 1'b0;
         end
     end
@@ -370,22 +528,36 @@ module egr_sender #(
     reg [17:0] marks [0:3];
     reg [2:0] mark_head;
     reg [2:0] mark_tail;
+    reg [17:0] mark_first;
+    reg mark_present;
+    reg [15:0] ack_last;
+    reg mark_ripe;
+    reg mark_moved;
+    reg mark_settled;
 
-    wire marks_empty = mark_head == mark_tail;
-    wire [17:0] mark_first = marks[mark_head[1:0]];
-    wire [15:0] mark_behind = ack_seq - 16'd1 - mark_first[15:0];
-    wire mark_done = !marks_empty && mark_behind < 16'h8000;
+    wire mark_push = mark_valid && mark_ready;
 
-    assign failure_taken = failure_pending && !mark_done;
+    // the head check takes two clocks, so it is trusted only after two clocks in which neither the
+    // queue nor ack_seq moved; a failure waits for it too, which keeps events in their old order
+    wire mark_done = mark_ripe && mark_settled;
+
+    assign failure_taken = failure_pending && mark_settled && !mark_ripe;
     assign mark_ready = (mark_tail - mark_head) != 3'd4;
 
     always @(posedge clk)
-        if (mark_valid && mark_ready)
+        if (mark_push)
             marks[mark_tail[1:0]] <= {mark_slot, mark_seq};
 
     always @(posedge clk) begin
+        mark_first <= marks[mark_head[1:0]];
+        mark_present <= mark_head != mark_tail;
+        ack_last <= ack_seq - 16'd1;
+        mark_ripe <= mark_present && ack_last - mark_first[15:0] < 16'h8000;
+        mark_moved <= mark_push || mark_done || advance || base_reply;
+        mark_settled <= !mark_moved && !(mark_push || mark_done || advance || base_reply);
+
         event_valid <= 1'b0;
-        if (mark_valid && mark_ready)
+        if (mark_push)
             mark_tail <= mark_tail + 3'd1;
 
         if (mark_done) begin
@@ -393,7 +565,7 @@ module egr_sender #(
             event_valid <= 1'b1;
             event_kind <= 2'd1;
             event_slot <= mark_first[17:16];
-        end else if (failure_pending) begin
+        end else if (failure_taken) begin
             event_valid <= 1'b1;
             event_kind <= 2'd2;
             event_slot <= 2'd0;
@@ -402,6 +574,10 @@ module egr_sender #(
         if (rst) begin
             mark_head <= 3'd0;
             mark_tail <= 3'd0;
+            mark_present <= 1'b0;
+            mark_ripe <= 1'b0;
+            mark_moved <= 1'b1;
+            mark_settled <= 1'b0;
             event_valid <= 1'b0;
         end
     end

@@ -17,27 +17,28 @@ module egr_skid #(
 
     reg [WIDTH-1:0] head;
     reg [WIDTH-1:0] tail;
-    reg [1:0] fill;
+    reg head_valid;
+    reg tail_valid;
 
     wire push = in_valid && in_ready;
     wire pop = out_valid && out_ready;
 
-    assign in_ready = fill != 2'd2;
-    assign out_valid = fill != 2'd0;
+    assign in_ready = !tail_valid;
+    assign out_valid = head_valid;
     assign out_data = head;
 
+    // an empty register loads the input every clock, so only pop steers the data
     always @(posedge clk) begin
-        if (pop)
-            head <= tail;
-        if (push) begin
-            if (fill == 2'd0 || (fill == 2'd1 && pop))
-                head <= in_data;
-            else
-                tail <= in_data;
+        if (pop || !head_valid)
+            head <= pop && tail_valid ? tail : in_data;
+        if (pop || !tail_valid)
+            tail <= in_data;
+        head_valid <= push || (head_valid && (!pop || tail_valid));
+        tail_valid <= head_valid && (tail_valid ? !pop : push && !pop);
+        if (rst) begin
+            head_valid <= 1'b0;
+            tail_valid <= 1'b0;
         end
-        fill <= fill + {1'b0, push} - {1'b0, pop};
-        if (rst)
-            fill <= 2'd0;
     end
 
 endmodule

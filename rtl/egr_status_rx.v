@@ -89,7 +89,17 @@ module egr_status_rx (
     reg [2:0] byte_count;
     reg [23:0] fields;
 
+    reg [7:0] fields_crc;
+    reg fields_known;
+
     wire [23:0] fields_next = {byte_data, fields[23:8]};
+
+    // the check byte comes a whole byte time after the fields, so their crc and type check are
+    // registered ahead of it
+    always @(posedge clk) begin
+        fields_crc <= crc8(fields);
+        fields_known <= fields[7:4] == 4'h1 && fields[3:0] >= 4'h1 && fields[3:0] <= 4'h3;
+    end
 
     always @(posedge clk) begin
         reply_valid <= 1'b0;
@@ -100,12 +110,9 @@ module egr_status_rx (
                     byte_count <= 3'd1;
             end else if (byte_count == 3'd4) begin
                 byte_count <= 3'd0;
-                if (byte_data == crc8(fields) && fields[7:4] == 4'h1
-                    && fields[3:0] >= 4'h1 && fields[3:0] <= 4'h3) begin
-                    reply_valid <= 1'b1;
-                    reply_type <= fields[7:0];
-                    reply_argument <= fields[23:8];
-                end
+                reply_valid <= byte_data == fields_crc && fields_known;
+                reply_type <= fields[7:0];
+                reply_argument <= fields[23:8];
             end else begin
                 byte_count <= byte_count + 3'd1;
                 fields <= fields_next;

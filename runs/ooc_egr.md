@@ -1,32 +1,45 @@
 # Egress link out of context
 
-The I/O primitives need pins, so `make egr-ooc` times the logic behind them as `egr_core` (crossing FIFOs, framer, replay sender, status receiver, counters, gearbox start sequence) with tx_clk at 200 MHz and core_clk at 120 MHz. It runs `synth_ecp5` without `-nowidelut`, which gave the better tx_clk on the committed RTL (150.35 against 147.23 MHz), and `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1`.
+The I/O primitives need pins, so `make egr-ooc` times the logic behind them as `egr_core` (crossing FIFOs, framer, replay sender, status receiver, counters, gearbox start sequence) with tx_clk at 200 MHz and core_clk at 120 MHz. It runs `synth_ecp5` without `-nowidelut` and `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1`. Runs 14 to 25 repeat the same yosys and nextpnr commands from a copy of the RTL under `build/egr_timing/<run>/`, with seeds 1 and 2 side by side and in both flows. Run 25 is the RTL as it stands, and `make -f mk/egr.mk egr-ooc` on it gives the seed 1 figures of the table again.
 
 ## Result
 
-tx_clk misses its target. The committed RTL reaches 150.35 MHz against 200 MHz, which leaves no margin at the 150 MHz operating clock. core_clk passes.
+tx_clk still misses 200 MHz. It rose from 152.39 and 151.26 MHz to 184.98 and 183.45 MHz (seeds 1 and 2, default flow), which is at least 22% above the 150 MHz operating clock but 8% short of the target on the worse seed. core_clk passes in every run. The unit now uses 10 EBR, within its budget.
 
 ```
-ERROR: Max frequency for clock   'tx_clk': 150.35 MHz (FAIL at 200.00 MHz)
-Info: Max frequency for clock 'core_clk': 192.38 MHz (PASS at 120.00 MHz)
+before (committed RTL, make egr-ooc)
+ERROR: Max frequency for clock   'tx_clk': 152.39 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock 'core_clk': 191.20 MHz (PASS at 120.00 MHz)
+after (run 25, make egr-ooc)
+ERROR: Max frequency for clock   'tx_clk': 184.98 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock 'core_clk': 190.11 MHz (PASS at 120.00 MHz)
 ```
 
-| Resource | Default flow (committed) | `-nowidelut` | Budget |
-|---|---|---|---|
-| LUT4 (yosys) | 3,601 | 3,075 | about 3,000 |
-| PFUMX, L6MUX21 (yosys) | 775, 185 | none | |
-| CCU2C | 219 | 219 | |
-| TRELLIS_COMB (nextpnr) | 4,433 | 3,907 | |
-| TRELLIS_FF | 2,225 | 2,225 | |
-| DP16KD | 11 | 11 | 10 |
-| TRELLIS_DPR16X4 | 39 | 39 | |
-| MULT18X18D | 0 | 0 | 0 |
+| Figure | Before, default | Before, `-nowidelut` | After, default | After, `-nowidelut` | Budget |
+|---|---|---|---|---|---|
+| tx_clk seed 1 (MHz) | 152.39 | 151.86 | 184.98 | 158.48 | 200 |
+| tx_clk seed 2 (MHz) | 151.26 | 143.25 | 183.45 | 187.41 | 200 |
+| core_clk seed 1 / 2 (MHz) | 191.20 / 191.79 | 191.35 / 191.79 | 190.11 / 208.55 | 185.87 / 198.10 | 120 |
+| LUT4 (yosys) | 3,509 | 3,064 | 3,183 | 3,045 | about 3,000 |
+| PFUMX, L6MUX21 (yosys) | 748, 177 | none | 322, 42 | none | |
+| CCU2C (yosys) | 225 | 225 | 229 | 229 | |
+| TRELLIS_COMB (nextpnr) | 4,347 | 3,902 | 4,125 | 3,987 | |
+| TRELLIS_FF | 2,235 | 2,235 | 2,570 | 2,570 | |
+| DP16KD (nextpnr, PDPW16KD included) | 12 | 12 | 10 | 10 | 10 |
+| TRELLIS_DPR16X4 | 39 | 39 | 55 | 55 | |
+| MULT18X18D | 0 | 0 | 0 | 0 | 0 |
 
-The replay buffer (4,096 words of 40 bits) takes 10 DP16KD and the frame table (1,024 entries of 18 bits) takes one. The yosys log shows `sender.buffer` and `sender.frame_table` mapped to `$__DP16KD_`, and the three crossing FIFOs and the mark queue to `$__TRELLIS_DPR16X4_`. The LUT count is over the budget by a fifth in the default flow and by 3% with `-nowidelut`, and the EBR count by one.
+The committed RTL measured 152.39 MHz and 12 DP16KD in this session, against the 150.35 MHz and 11 DP16KD recorded for run 13. The frame table entry is 19 bits, which no single block holds, so the count of 11 for run 13 looks misread. The default flow stays the one `make egr-ooc` uses. It is the better flow on seed 1 and on the worst of the two seeds (183.45 against 158.48 MHz), while `-nowidelut` gives the best single figure (187.41 MHz on seed 2).
+
+## Replay buffer
+
+The replay buffer is 3,584 words of 40 bits (17.5 KiB) in eight EBR. Bits 35:0 sit in three banks of 2,048, 1,024 and 512 words, built from four 2K x 9 blocks, two 1K x 18 blocks and one 512 x 36 block (PDPW16KD). Bits 39:36 sit in one 4K x 4 block, of which 3,584 words are used. The bank follows from address bits 11:9, and every address wraps at 3,584. The frame table takes one 1K x 18 block and one more block for bit 6 of the frame length.
+
+Exactly 16 KiB cannot be packed into eight EBR at a power-of-two depth. At 4,096 words a block holds at most 4.5 bits of every word (9 bits over two 2K x 9 blocks, or 4 bits in 4K x 4 mode), so 40 bits need nine blocks. 2,048 words (10 KiB) fit in five. Any depth in between needs the ninth bits of the x9, x18 and x36 modes and an address that wraps at a depth other than a power of two, and the arrangement above gives 3,584. 16 KiB needs 3,277 words, so 3,584 words meet it with 307 words to spare. Against the 128-word margin, the 1,000-frame window stays the tighter limit for the shortest frames (1,000 frames of 3 words).
 
 ## Runs
 
-Each row is one `make egr-ooc` after the change named. The figures are the routed "Max frequency" lines of nextpnr.
+Each row up to 13 is one `make egr-ooc` after the change named. From run 14 each row gives the routed "Max frequency" lines of four nextpnr runs, for seeds 1 and 2 in the default flow and with `-nowidelut`, and the core_clk figures of the default flow.
 
 | Run | Change | tx_clk (MHz) | core_clk (MHz) |
 |---|---|---|---|
@@ -50,12 +63,65 @@ Each row is one `make egr-ooc` after the change named. The figures are the route
 | 13 | run 11 with one comment line added (committed RTL) | 150.35 | 192.38 |
 | 13 | same, `-nowidelut` | 147.23 | 192.53 |
 
+| Run | Change | tx_clk default s1 / s2 | tx_clk `-nowidelut` s1 / s2 | core_clk s1 / s2 |
+|---|---|---|---|---|
+| 13 | committed RTL, rerun | 152.39 / 151.26 | 151.86 / 143.25 | 191.20 / 191.79 |
+| 14 | generator chunk fields registered per state, pointer chunk queue, rotate stage that moves each chunk to its byte phase mod 5, packer inserting at one of two fixed places | 156.37 / 155.79 | 148.72 / 160.23 | 212.13 / 174.49 |
+| 15 | second reply stage with the window checks registered, replay timer expiry flag, batch end check over two clocks | 158.25 / 148.41 | 160.64 / 139.31 | 217.06 / 207.99 |
+| 16 | EBR outputs registered again in fabric flops, framer output chosen and realigned on separate clocks | 162.95 / 164.12 | 145.45 / 161.52 | 200.72 / 193.09 |
+| 17 | skid buffers with head and tail valid flags, so only pop steers the head | 170.56 / 164.42 | 165.07 / 157.48 | 209.51 / 197.55 |
+| 18 | message and line word counts formed unconditionally at the choice, picked a clock later | 174.92 / 166.56 | 161.66 / 156.96 | 183.42 / 207.90 |
+| 19 | byte phase from a table, crc kept as state and word terms | 172.18 / 180.28 | 156.13 / 157.36 | 183.15 / 183.49 |
+| 20 | free space and window checks registered apart, ack_addr from snapshots one clock old | 180.64 / 181.46 | 167.14 / 162.07 | 207.77 / 207.60 |
+| 21 | crc state after a frame's first word precomputed, table lookups decided a clock ahead | 172.35 / 181.55 | 168.07 / 173.25 | 201.21 / 201.65 |
+| 22 | replay buffer of 3,584 words in eight separate blocks with a registered bank mux | 178.67 / 177.05 | 162.71 / 169.92 | 215.98 / 223.76 |
+| 23 | `no_rw_check` on the buffer and table blocks, prefetch hit registered | 177.81 / 180.57 | 170.44 / 173.91 | 195.20 / 202.06 |
+| 24 | chunk byte count kept in one register, head and data accepts split | 184.98 / 183.45 | 158.48 / 187.41 | 190.11 / 208.55 |
+| 25 | run 24 with comments reworded (RTL as it stands) | 184.98 / 183.45 | 158.48 / 187.41 | 190.11 / 208.55 |
+
 In run 1 the critical path ran from the line FIFO output through the partial-write prefix (a modulo-5 adder chain) into the header shifter. In run 2 the prefix of a message frame was written as a 256-step loop that synthesized as a priority chain, which run 3 replaced with a table of nibble residues. The CRC over five bytes was the next limit (13 LUT levels) until run 5 flattened it. In run 6 the limit was the prefetch compare feeding the address of the ten buffer EBRs, and in runs 7 and 8 it was the packer's fill count and then the framer's frame selection into the FIFO read side.
 
 Run 12 registered the frame table output, which had set the path of run 11 (EBR clock-to-out into the free-space pointer), but both flows came out slower, so it was reverted. Runs 11 and 13 have the same logic and differ only in one comment line, which moves the source line numbers in the cell names. Their tx_clk differs by 8 MHz, so differences of that size between runs are placement noise.
 
-The critical paths of the committed RTL are routing-bound. In the default flow the path runs from the message skid buffer's fill count through the framer's frame choice and chunk handshake into the line skid buffer's head register (1.61 ns logic, 5.04 ns routing). With `-nowidelut` it runs from `crc_slot` through the packer's pop and room flags and the fill count select into the packer (2.02 ns logic, 4.78 ns routing). Reaching 200 MHz needs the framer's chunk handshake registered once more and the packer rebuilt around a fixed insertion point. This was not done in the time available.
+In run 13 the paths ran from the skid buffers through the framer's frame choice and chunk handshake, and from the packer's pop and room flags through its count and buffer select. Run 14 removed the variable insertion point from the packer. The count of bytes in the buffer always equals the frame's byte count so far mod 5, plus whole words, so the rotate stage shifts each chunk by its own phase (0 to 4 bytes) and the packer inserts it either at that place or 5 bytes higher. The packer state became a word count and a phase, and its flags are formed for all four pop and take outcomes from registers. Runs 15 to 18 moved the limit through the reply checks, the batch end check, the skid head select and the choice of word count. Each of these decisions is rare or has slack, so each now takes one more clock.
+
+Run 20 showed the next wall. A DP16KD read without its output register has a clock-to-out of 4.26 ns in the nextpnr model, and yosys maps no output register. A block output must therefore reach a flop with no logic in between, and the depth cascade of the 4,096-word buffer (2K x 9 blocks behind a mux) and the read-write collision logic that yosys adds in front of the block outputs both broke that (the LUT between DOB and the flop went away with `no_rw_check`). Runs 22 and 23 gave every block its own array and set `no_rw_check`, after which the worst path is
+
+```
+Info:   clk-to-q  0.40  0.40 Source framer.crc_slot_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.52 Source framer.pack_pop_LUT4_Z.F
+Info:      logic  0.18  2.32 Source framer.pack_room_LUT4_A.F
+Info:      logic  0.18  2.53 Source framer.pack_take_LUT4_Z.F
+Info:      logic  0.18  3.67 Source framer.stage_load_LUT4_Z.F
+Info:      logic  0.18  4.23 Source framer.stage_data_TRELLIS_FF_Q_LSR_LUT4_Z.F
+Info:      setup  0.29  5.41 Source framer.stage_data_TRELLIS_FF_Q_19.LSR
+Info: 1.58 ns logic, 3.82 ns routing
+```
+
+(run 25, seed 1). The packer's take still depends on the same clock's pop, and the rotate stage loads only when the packer takes, so the take fans out to all 104 stage bits, here through the sync reset that yosys uses for the zero fill of the rotate. The next step is a two-entry rotate stage, so that its load depends only on registered state. In `-nowidelut` seed 1 the limit is the crc state (six LUT levels after `pack_first`).
+
+## Behaviour changed by the pipelining
+
+The frame formats, the protocol and the order of events are unchanged, but several steps take longer.
+
+| Step | Change |
+|---|---|
+| reply from the status receiver to its effect | one clock more |
+| frame table lookup, issue to answer | one clock more (three clocks) |
+| prefetched frame to its start | one clock more |
+| framer output, packer to word_valid | one clock more |
+| replay buffer read to link_word | one clock more, plus one for the bank mux |
+| batch end events | at most every third clock instead of every clock |
+| free space check | two clocks older |
+| frame window check and build_seq | one clock older |
+| replay buffer | 3,584 words (17.5 KiB) in 8 EBR instead of 4,096 words (20 KiB) in 10 |
+
+A failure event still waits while a batch end is ripe, so a slot acknowledgement never falls behind a failure it preceded before. When the framer starts a frame, the words not yet in the buffer are the tail of the previous frame in the chunk queue, rotate stage, packer and output registers (about 11 words), the new frame (at most 67 words) and the few words that the older write address misses, about 80 in all against the 128-word margin. The older acknowledgement address can only understate the space. A lookup decided on an outdated check reads a committed entry and is tagged with its sequence number. The `no_rw_check` attribute is safe because a buffer word is read only after its frame is committed, and a table entry only for a committed frame inside the 1,000-frame window.
+
+## Checks
+
+`make -f mk/egr.mk egr-lint` is clean and `make -f mk/egr.mk egr-test` gives `83 passed, 0 failed` on run 25. The unit test caught one fault during the work: when the table lookup was first decided a clock ahead, a finished acknowledgement lookup also blocked the next fetch, so the acknowledgement lookups starved the prefetch, and the test failed with `4 passed, 5 failed` (no slot event on a clean link, then the time limit). The top-level testbench was built with the command of `mk/tb.mk` into `build/egr_timing/tb_obj` and run with `python3 tests/top/run_tb.py --set smoke --only egress_replay mixed_stalls queued_latency`, which gave `13 passed, 0 failed` (egress_replay 3, mixed_stalls 5, queued_latency 5). That binary was built from the RTL of run 24, which differs from run 25 only in comments.
 
 ## Not checked
 
-Only seed 1 was run. `-abc9` gave the same figures as the default flow in run 8 (128.53 MHz), and the default `synth_ecp5` log already shows ABC9 passes. The primitives outside `egr_core` (ECLKSYNCB, CLKDIVF and the ODDRX2F gearboxes) are not timed here and need the top-level run with the pin constraints.
+tx_clk misses 200 MHz in every run, so `make egr-ooc` still exits non-zero. Only seeds 1 and 2 were run. The placement noise seen between runs 11 and 13 (8 MHz) applies here too, so single-run differences of that size mean little. The primitives outside `egr_core` (ECLKSYNCB, CLKDIVF and the ODDRX2F gearboxes) are not timed here, and the whole-card placement was not rerun. The unit test does not fill the replay buffer by space, because the 1,000-frame window of 3-word status frames (3,000 words) stops the sender first, and neither test reaches the 128-word margin. The throughput cost of the longer lookup and prefetch steps on back-to-back short frames was not measured.
