@@ -51,6 +51,10 @@ module cmb_lane #(
     reg         queue_room;
     reg         queue_commit;
     reg         out_valid;
+    reg         line_hold;
+    reg         skid_valid;
+    reg  [65:0] line_word;
+    reg  [65:0] skid_word;
 
     // row input
     reg  [25:0] cursor;
@@ -230,7 +234,7 @@ module cmb_lane #(
                         mode <= MODE_DRAIN;
                 end
                 default: begin
-                    if (queue_count == 10'd0 && !queue_commit && !out_valid) begin
+                    if (queue_count == 10'd0 && !queue_commit && !out_valid && !line_hold && !skid_valid) begin
                         mode          <= MODE_RUN;
                         flush_pending <= 1'b0;
                         flush_done    <= 1'b1;
@@ -307,8 +311,17 @@ module cmb_lane #(
     wire [19:0] out_line    = out_record[531:512];
     wire [5:0]  out_last    = out_flushed ? out_record[509:504] : 6'd63;
     wire        out_full    = !out_flushed && out_first == 6'd0;
-    wire [31:0] out_address = region_base + {12'd0, out_line};
-    wire [63:0] out_header  = {out_full ? 4'd1 : 4'd2, slot, out_first, out_last, 14'd0, out_address};
+    // The base and slot change only between passes, long before the first line of the next
+    // batch, so they are registered here to keep the manager's slot select off the header path.
+    reg  [31:0] region_line;
+    reg  [1:0]  line_slot;
+    always @(posedge clk) begin
+        region_line <= region_base;
+        line_slot <= slot;
+    end
+
+    wire [31:0] out_address = region_line + {12'd0, out_line};
+    wire [63:0] out_header  = {out_full ? 4'd1 : 4'd2, line_slot, out_first, out_last, 14'd0, out_address};
 
     wire [63:0] out_word = out_record[64*word_index +: 64];
     reg  [63:0] out_masked;
@@ -323,11 +336,37 @@ module cmb_lane #(
         end
     end
 
-    assign line_valid = out_valid && !rst;
-    assign line_first = on_header;
-    assign line_last  = !on_header && word_index == out_last[5:3];
-    assign line_data  = on_header ? out_header : out_masked;
-    assign queue_load = queue_read_valid && (!out_valid || (line_ready && line_last));
+    // Words leave through a two-entry skid, so line_ready reaches only the skid and the
+    // record load sees a registered ready.
+    wire        send_ready = !skid_valid;
+    wire        send_first = on_header;
+    wire        send_last  = !on_header && word_index == out_last[5:3];
+    wire [63:0] send_data  = on_header ? out_header : out_masked;
+    wire        send_take  = out_valid && send_ready;
+    wire        line_free  = !line_hold || line_ready;
+
+    assign queue_load = queue_read_valid && (!out_valid || (send_ready && send_last));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            line_hold  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (line_free) begin
+            line_hold  <= skid_valid || send_take;
+            skid_valid <= 1'b0;
+        end else if (send_take) begin
+            skid_valid <= 1'b1;
+        end
+        if (line_free)
+            line_word <= skid_valid ? skid_word : {send_first, send_last, send_data};
+        if (send_take)
+            skid_word <= {send_first, send_last, send_data};
+    end
+
+    assign line_valid = line_hold && !rst;
+    assign line_first = line_word[65];
+    assign line_last  = line_word[64];
+    assign line_data  = line_word[63:0];
 
     always @(posedge clk)
         if (queue_load)
@@ -339,11 +378,11 @@ module cmb_lane #(
             on_header  <= 1'b1;
             word_index <= 3'd0;
         end else begin
-            if (line_valid && line_ready) begin
+            if (send_take) begin
                 if (on_header) begin
                     on_header  <= 1'b0;
                     word_index <= out_first[5:3];
-                end else if (line_last) begin
+                end else if (send_last) begin
                     on_header  <= 1'b1;
                     out_valid  <= 1'b0;
                 end else begin

@@ -211,7 +211,12 @@ module prs_lane2 (
     reg [1:0]  queue_head;
     reg [1:0]  queue_tail;
 
-    wire queue_pop = row_valid && row_ready;
+    // the head row word is registered before it leaves the unit
+    reg         row_hold;
+    reg  [63:0] row_word;
+    reg  [49:0] row_tag;
+
+    wire queue_pop = queue_count != 3'd0 && (!row_hold || row_ready);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -231,17 +236,29 @@ module prs_lane2 (
         end
     end
 
-    wire [49:0] head_tag = queue_tag[queue_head];
+    always @(posedge clk) begin
+        if (rst)
+            row_hold <= 1'b0;
+        else if (queue_pop)
+            row_hold <= 1'b1;
+        else if (row_ready)
+            row_hold <= 1'b0;
+        if (queue_pop) begin
+            row_word <= queue_data[queue_head];
+            row_tag  <= queue_tag[queue_head];
+        end
+    end
 
-    assign row_valid     = queue_count != 3'd0 && !rst;
-    assign row_data      = queue_data[queue_head];
-    assign row_first     = head_tag[49];
-    assign row_last      = head_tag[48];
-    assign row_partition = head_tag[47:39];
-    assign row_length    = head_tag[38:26];
-    assign row_offset    = head_tag[25:0];
+    assign row_valid     = row_hold && !rst;
+    assign row_data      = row_word;
+    assign row_first     = row_tag[49];
+    assign row_last      = row_tag[48];
+    assign row_partition = row_tag[47:39];
+    assign row_length    = row_tag[38:26];
+    assign row_offset    = row_tag[25:0];
 
-    assign busy = rows != 4'd0 || fetch_valid || queue_count != 3'd0 || align_busy || hash_busy || request;
+    assign busy = rows != 4'd0 || fetch_valid || queue_count != 3'd0 || row_hold || align_busy
+                  || hash_busy || request;
 
     wire unused_flags = aligned_first || aligned_last;
 

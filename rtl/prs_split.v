@@ -39,6 +39,18 @@ module prs_split (
     reg        work_first;
     reg        work_last;
 
+    reg        entry_valid;
+    reg [63:0] entry_data;
+    reg [3:0]  entry_count;
+    reg        entry_first;
+    reg        entry_last;
+
+    reg        spare_valid;
+    reg [63:0] spare_data;
+    reg [3:0]  spare_count;
+    reg        spare_first;
+    reg        spare_last;
+
     reg        closed;
     reg [4:0]  settle;
 
@@ -46,25 +58,39 @@ module prs_split (
     wire work_free = !work_valid || work_go;
     wire hold_go   = hold_valid && work_free;
     wire hold_free = !hold_valid || hold_go;
-    wire accept;
 
-    assign in_ready = !rst && !closed && hold_free;
-    assign accept   = in_valid && in_ready;
-    assign busy     = hold_valid || work_valid || word_valid;
-    assign batch_start = accept && in_first;
+    // Input words pass a two-entry skid (entry and spare) ahead of the window, so in_ready
+    // is a flop and the sender's valid reaches nothing but these registers.
+    assign in_ready = !rst && !closed && !spare_valid;
+
+    wire take       = in_valid && in_ready;
+    wire accept     = entry_valid && hold_free;
+    wire entry_free = !entry_valid || hold_free;
+
+    assign busy        = entry_valid || spare_valid || hold_valid || work_valid || word_valid;
+    assign batch_start = accept && entry_first;
 
     always @(posedge clk) begin
         if (rst) begin
-            hold_valid <= 1'b0;
-            work_valid <= 1'b0;
-            closed     <= 1'b0;
-            settle     <= 5'd0;
+            entry_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            hold_valid  <= 1'b0;
+            work_valid  <= 1'b0;
+            closed      <= 1'b0;
+            settle      <= 5'd0;
         end else begin
             // wait for the descriptor decode, which takes 16 clocks from the first word
-            if (accept && in_first)
+            if (batch_start)
                 settle <= 5'd17;
             else if (settle != 5'd0)
                 settle <= settle - 5'd1;
+
+            if (entry_free) begin
+                entry_valid <= spare_valid || take;
+                spare_valid <= 1'b0;
+            end else if (take) begin
+                spare_valid <= 1'b1;
+            end
 
             if (accept)
                 hold_valid <= 1'b1;
@@ -76,17 +102,31 @@ module prs_split (
             else if (work_go)
                 work_valid <= 1'b0;
 
-            if (accept && in_last)
+            if (take && in_last)
                 closed <= 1'b1;
             else if (reopen)
                 closed <= 1'b0;
         end
 
+        if (take) begin
+            spare_data  <= in_data;
+            spare_count <= in_count;
+            spare_first <= in_first;
+            spare_last  <= in_last;
+        end
+
+        if (entry_free) begin
+            entry_data  <= spare_valid ? spare_data : in_data;
+            entry_count <= spare_valid ? spare_count : in_count;
+            entry_first <= spare_valid ? spare_first : in_first;
+            entry_last  <= spare_valid ? spare_last : in_last;
+        end
+
         if (accept) begin
-            hold_data  <= in_data;
-            hold_count <= in_count;
-            hold_first <= in_first;
-            hold_last  <= in_last;
+            hold_data  <= entry_data;
+            hold_count <= entry_count;
+            hold_first <= entry_first;
+            hold_last  <= entry_last;
         end
 
         if (hold_go) begin
@@ -172,22 +212,24 @@ module prs_split (
             row_count  <= 23'd0;
             byte_count <= 26'd0;
         end else begin
-            if (accept && in_first)
-                byte_count <= {22'b0, in_count};
-            else if (accept && byte_count <= 26'h3FFFFFF - {22'b0, in_count})
-                byte_count <= byte_count + {22'b0, in_count};
+            if (accept && entry_first)
+                byte_count <= {22'b0, entry_count};
+            else if (accept && byte_count <= 26'h3FFFFFF - {22'b0, entry_count})
+                byte_count <= byte_count + {22'b0, entry_count};
             else if (accept)
                 byte_count <= 26'h3FFFFFF;
 
-            if (accept && in_first) begin
-                error     <= 3'b000;
+            if (accept && entry_first)
                 row_count <= 23'd0;
-            end else begin
-                if (work_go)
-                    error <= error | found;
-                if (word_start && row_count != 23'h7FFFFF)
-                    row_count <= row_count + 23'd1;
-            end
+            else if (word_start && row_count != 23'h7FFFFF)
+                row_count <= row_count + 23'd1;
+
+            // cleared as the sender hands over the first word, so a stale error never meets
+            // the new batch while that word waits in the skid
+            if (take && in_first)
+                error <= 3'b000;
+            else if (work_go)
+                error <= error | found;
         end
     end
 
