@@ -83,13 +83,22 @@ The figures below name the run record that holds them.
 
 - No clock meets timing in the whole-card place and route yet, and routing
   of the whole card has not converged (see runs/pnr.md). The core assembly
-  reaches 71.74 MHz out of context against 120 MHz, because row and line
-  streams between units are combinational.
-- The egress link reaches 150.35 MHz on tx_clk out of context against the
-  200 MHz target (runs/ooc_egr.md).
-- The card uses 207 of the device's 208 EBR, mostly because each combiner
-  lane queues 512 completed lines (runs/ooc_cmb.md), which spreads every
-  unit's block RAM across the whole die.
+  reached 71.74 MHz out of context against 120 MHz after routing, with the
+  row stream between the parser and the combiner combinational. That stream,
+  the parser input and the combiner output now leave from flops, but the
+  estimate after placement stays near 57 MHz and no routed figure exists for
+  the new RTL (runs/ooc_core.md).
+- The egress link reaches 184.98 MHz on tx_clk out of context against the
+  200 MHz target (runs/ooc_egr.md, seed 1).
+- The egress framer takes 16 tx_clk cycles for a full write of 15 link
+  words, because of its CRC slot, so full writes can carry 4.8 Gb/s rather
+  than the 5.12 Gb/s of the rates and budgets section. This leaves 4.2%
+  over the 4.6 Gb/s load and raises the smallest batch that sustains the
+  rate. It was found by reading the framer and has not been measured.
+- The card uses 206 of the device's 208 EBR (208 before the egress replay
+  buffer moved into 8 EBR), mostly because each combiner lane queues 512
+  completed lines (runs/ooc_cmb.md), which spreads every unit's block RAM
+  across the whole die.
 - Listed miss of the top-level smoke set (tests/top/known_misses.txt):
   `board_reset`, because the testbench cannot account for batches whose
   begin frame the reset discarded.
@@ -106,8 +115,8 @@ The figures below name the run record that holds them.
   egress 3,601 against 3,000, combiner lane 2,710 against about 1,800, batch
   manager about 4,300 against 2,600. The whole card packs into 56,963 LUT4
   cells of 83,640.
-- The egress replay buffer holds 20 KiB in 10 EBR against the specified
-  16 KiB.
+- The egress replay buffer holds 17.5 KiB (3,584 words of 40 bits) in 8 EBR,
+  because exactly 16 KiB does not pack into 8 EBR at a power-of-two depth.
 - The smallest batch that sustains 4.6 Gb/s at 512 partitions (about
   740 KB by the budget) has not been measured; the requirements name no
   smallest batch, so it stays a known limit.
