@@ -458,8 +458,10 @@ cause code of the interface manual.
 Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every frame is kept in the 16 KiB replay buffer until it is acknowledged, and
-a frame is sent only when it fits there. The host's receiver returns on the
+Every frame is kept in the replay buffer until it is acknowledged, and
+a frame is sent only when it fits there. The replay buffer holds 3,584
+link words (17.5 KiB) in 8 EBR, the smallest depth of at least 16 KiB that 8
+EBR can hold, and the card keeps at most 1,000 frames outstanding. The host's receiver returns on the
 egress status pair ACK s, which acknowledges every frame up to s, and NAK s,
 which acknowledges every frame before s and asks for a replay from s. The
 receiver sends NAK on a bad CRC, an unknown type or a sequence number above
@@ -740,12 +742,12 @@ place within about 10 us, during which it sends 5.9 KB at 4.73 Gb/s, against
 12 KiB of frame buffer. On the egress side an acknowledgement takes about
 10 us to return (a frame in flight, the receiver's acknowledgement interval
 of 2 us, the 3.3 us message and its synchronizer), which is 7.5 KB at
-6.0 Gb/s against the 16 KiB replay buffer.
+6.0 Gb/s against the 17.5 KiB replay buffer.
 
-Sequence numbers are 16 bits and the replay buffer holds at most 218 full
-writes (16 KiB / 75 bytes) or 1,310 of the shortest frames (12 bytes, padded
-to 15), so an acknowledgement can never be mistaken for one 2^15 frames
-older.
+Sequence numbers are 16 bits. The replay buffer holds at most 238 full
+writes (3,584 words / 15) or 1,194 of the shortest frames (12 bytes, padded
+to 3 words), and the card keeps at most 1,000 frames outstanding, so an
+acknowledgement can never be mistaken for one 2^15 frames older.
 
 Table latency
 ~~~~~~~~~~~~~
