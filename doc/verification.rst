@@ -248,7 +248,8 @@ each frame an idle gap of 1 to 24 words is inserted with a probability of
 every batch from the number reported in train done on. A test can mark a
 batch to be sent again after it is abandoned, and it then gets a new number.
 The sender can corrupt the CRC of one frame of a batch and can stop its
-clock for a given time.
+clock for a given time. A test can also hold back every new begin frame,
+while the batch in progress goes on.
 
 Egress receiver
 ~~~~~~~~~~~~~~~
@@ -266,9 +267,25 @@ one. Link state is sent when it changes and every 20 us. The status
 transmitter runs 0.3% slow. A test can corrupt the next received frames or
 hold back every ACK for a time.
 
+A test can also break the link, at once or on the first table frame of a
+given batch. The receiver then ignores every word, sends neither ACK nor
+NAK, and sends link state 0 every 20 us. When the link is mended it trains
+and waits for the start word as after power-up. The frame that triggers a
+break is accepted and left unacknowledged.
+
 A write is attributed to the batch whose region holds its bytes. Its bytes
 first to last are stored in a host memory of 64-byte lines, with a valid bit
 a byte. Table and status frames are attributed by their batch number.
+
+SDRAM devices
+~~~~~~~~~~~~~
+
+Each channel has one ``sdram_model``, which checks the command timing and
+stores what is written. For the staging corruption test the testbench sets
+``corrupt_address`` and ``corrupt_mask`` in one device. Every read of that
+word then returns it with the mask's bits flipped, while the stored word
+stays intact. The device counts these reads in ``corrupt_reads`` and keeps
+the clean word in ``corrupt_original``.
 
 Checks
 ~~~~~~
@@ -301,8 +318,37 @@ frame formats          padding bytes are zero, CRC and sequence numbers are
 The latency is measured from the sender's last data word plus nine bit times
 (the word and the largest lane delay) to the receiver's sample of the last
 word of the last table frame. Batches expected to fail are checked for
-status and region bound only. A batch caught by a reset may complete, and is
-then checked in full, or fail with the cause of that reset.
+status and region bound only.
+
+A batch caught by a reset or an egress failure may complete, and is then
+checked in full, or fail with the cause of the event. After a core or board
+reset it may complete only if its complete status arrived before the reset.
+A batch is caught when it has begun and has no final status when the reset
+is applied. The rules below follow from the batch numbers restarting at zero
+after a core reset, and from the frame buffer emptying at an rx or core
+reset.
+
+* A caught batch that the sender counts lost at the next train done (its
+  number is the reported next batch number or later) may get no status at
+  all, because the card may never have seen its begin frame. It is taken as
+  unseen when neither a status frame nor a history entry has arrived 60 us
+  after that train done. If it has either, it must have both.
+* From the reset until every caught batch has its status or is taken as
+  unseen, the sender holds back new begin frames, and the history is then
+  read once more. An entry for an old batch number can therefore never be
+  credited to a new batch with the same number, and an entry that arrives
+  later is a failure of the card.
+* A batch still queued at a core or board reset is sent after the retrain
+  with its descriptor slot invalid, so it must fail with ``SLOT``.
+* After a core or board reset at least one caught batch must have a history
+  entry with ``CORE_RESET``, so that the test cannot pass without exercising
+  the record of lost batches.
+
+At an egress failure a batch is caught when it has begun and is not final
+when the link breaks. A caught batch of which the receiver has accepted a
+table frame or write that it has not acknowledged (nor begun to acknowledge)
+must fail with ``EGRESS_FAILURE``. Its status frame is expected once the
+link works again.
 
 Running
 ~~~~~~~
@@ -360,6 +406,14 @@ result of some check if the card reads it otherwise.
   (``CORE_RESET``).
 * A batch number consumed by an error between batches may appear as failed
   in the history and on the link, and never as complete.
+* Word w of a staging burst holds batch bytes 4w to 4w + 3, byte 4w + j in
+  DQ bits 8j + 7 to 8j. ``staging_corrupt`` uses this to place its flipped
+  bit, and fails if the word read back at that address is not those four
+  batch bytes.
+* A link state 0 from the egress receiver may start a retrain at once,
+  without the eight replays that a silent link needs. ``egress_failure``
+  therefore requires ``EGRESS_RETRAINS`` to grow and only reports the change
+  in ``EGRESS_REPLAYS``.
 
 Test plan
 ---------
@@ -401,11 +455,25 @@ Test                      Covers                                             Pas
                                                                              ``DOMAIN_RESET``, the next batch completes
 ``reset_tx``              tx domain reset in mid-traffic (R2)                 as ``reset_rx``
 ``reset_sdram``           SDRAM domain reset in mid-traffic (R2)              as ``reset_rx``
-``reset_core``            core domain reset in mid-traffic, then a new        caught batches complete or fail with
-                          descriptor and a begin frame (R2, R6)               ``CORE_RESET``, ``RESET_CAUSE`` bit 0 is set,
+``reset_core``            core domain reset in mid-traffic, then a new        caught batches follow the reset rules of
+                          descriptor and a begin frame (R2, R6)               the checks, at least one is recorded with
+                                                                             ``CORE_RESET``, ``RESET_CAUSE`` bit 0 is set,
                                                                              the next batch completes
-``board_reset``           ``rst_n`` in mid-traffic, an SPI read starting in   the read returns the ID, ``RESET_CAUSE``
-                          the first ``ref_clk`` cycle after release           bit 4 is set, the next batch completes
+``board_reset``           ``rst_n`` as the second batch begins, with a third  the read returns the ID, ``RESET_CAUSE``
+                          queued, and an SPI read starting in the first       bits 0 and 4 are set, caught batches follow
+                          ``ref_clk`` cycle after release (R6)                the reset rules, the queued batch fails with
+                                                                             ``SLOT``, the next batch completes
+``egress_failure``        the receiver breaks the link on the first table     every batch with a frame unacknowledged at
+                          frame of a 512-partition batch while the batch      the break fails with ``EGRESS_FAILURE`` in
+                          ahead is in pass two, and reads as not aligned      the history and in a status frame after the
+                          for 1.8 ms, then comes back (R1)                    link returns, no batch reports both failed
+                                                                             and complete, ``LINK`` bit 1 is clear during
+                                                                             the break, ``EGRESS_RETRAINS`` grows, and a
+                                                                             batch begun after the link returns completes
+``staging_corrupt``       pass two reads one key bit of a row in the second   that batch fails with ``STAGING`` or
+                          half of a P = 7 batch flipped, so the row hashes    ``REGION_BOUND``, every write lies inside a
+                          to another partition (S5)                           batch region, the corrupted word was read,
+                                                                             the other three batches complete
 ========================  =================================================  =============================================
 
 The full set runs with ``make tb-full``, outside CI.
@@ -434,8 +502,10 @@ Not yet covered
   aligned to that cycle, because the domain resets are not visible at the
   pins. Only ``board_reset`` starts an access in the first ``ref_clk`` cycle
   after ``rst_n`` rises.
-* R1 (an egress failure during a table) needs eight replays and a failed
-  retrain, which the receiver cannot yet force.
+* ``staging_corrupt`` flips one bit of one word. A corruption of a length
+  field, which derails the pass-two splitter, is not tested.
+* Whether a caught batch that got no status had really not been seen by the
+  card cannot be told at the pins, so the reset tests accept either.
 * The cases ``mixed_1m`` and ``min_sustain_p512`` do not exist yet, so the two
   full-set tests that use them fail.
 * The interrupt pin is not checked.

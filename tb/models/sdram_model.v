@@ -110,6 +110,13 @@ module sdram_model #(
     logic [31:0] launch_data [0:15];
     initial for (int i = 0; i < 16; i++) launch[i] = 0;
 
+    // test hook, set by the testbench: reads of one word return it with the
+    // mask's bits flipped, while the stored word stays intact
+    logic [23:0] corrupt_address = '0;
+    logic [31:0] corrupt_mask = '0;
+    int unsigned corrupt_reads = 0;
+    logic [31:0] corrupt_original = '0;
+
     // write data input
     int unsigned write_left = 0;
     logic [23:0] write_address;
@@ -218,6 +225,11 @@ module sdram_model #(
                     address = address_of(ba, bank_row[ba], {a[8:3], a[2:0] + n[2:0]});
                     launch[(cycle + CL - 1 + n) % 16] = 1;
                     launch_data[(cycle + CL - 1 + n) % 16] = fetch(address);
+                    if (corrupt_mask != 0 && address == corrupt_address) begin
+                        corrupt_reads++;
+                        corrupt_original = launch_data[(cycle + CL - 1 + n) % 16];
+                        launch_data[(cycle + CL - 1 + n) % 16] = corrupt_original ^ corrupt_mask;
+                    end
                 end
                 last_read_command = cycle;
                 last_read_cycle[ba] = cycle;

@@ -25,6 +25,7 @@ module egr_receiver (
   // sequence numbers, unwrapped
   longint expected;
   longint acked_upto = -1;
+  longint ack_sending = -1;
   int unacked;
   realtime last_accept_time;
   bit ack_pending;
@@ -33,6 +34,12 @@ module egr_receiver (
   bit hold_acks;
   int corrupt_count;
   bit allow_restart;
+
+  // a broken link: every word is ignored, nothing is acknowledged and the
+  // link state reads 0 until the test clears force_down
+  bit force_down;
+  int break_on_table = -1;
+  realtime break_time;
 
   int frames_accepted;
   int naks_sent;
@@ -139,6 +146,10 @@ module egr_receiver (
     end
     job.table_frames++;
     job.last_table_sequence = frame_number;
+    if (number == break_on_table) begin
+      break_on_table = -1;
+      break_link();
+    end
     for (int k = 0; k < entries; k++) begin
       int p = first + k;
       bit [79:0] entry = '0;
@@ -320,6 +331,13 @@ module egr_receiver (
 
   function automatic void take_bits(logic [9:0] lanes);
     bit all_match = 1;
+    if (force_down) begin
+      state = R_UNALIGNED;
+      set_link(0);
+      pattern_hits = 0;
+      frame.delete();
+      return;
+    end
     for (int j = 0; j < 10; j++) begin
       history[j] = {history[j][14:0], lanes[j] === 1'b1};
       if (history[j] != PATTERN)
@@ -390,11 +408,21 @@ module egr_receiver (
     last_state_time = 0;
     reported = 0;
     forever begin
-      if (nak_pending) begin
+      if (force_down) begin
+        nak_pending = 0;
+        ack_pending = 0;
+        if (reported || $realtime - last_state_time > 20.0e6) begin
+          reported = 0;
+          last_state_time = $realtime;
+          send_message(8'h13, 16'd0);
+        end else
+          #(50000);
+      end else if (nak_pending) begin
         nak_pending = 0;
         value = nak_value;
         ack_pending = 0;
         unacked = 0;
+        ack_sending = value - 1;
         send_message(8'h12, 16'(value));
         if (value - 1 > acked_upto)
           acked_upto = value - 1;
@@ -402,6 +430,7 @@ module egr_receiver (
         ack_pending = 0;
         unacked = 0;
         value = expected - 1;
+        ack_sending = value;
         send_message(8'h11, 16'(value));
         acks_sent++;
         if (value > acked_upto)
@@ -418,5 +447,16 @@ module egr_receiver (
   task automatic corrupt_frames(int count);
     corrupt_count = count;
   endtask
+
+  function automatic void break_link();
+    force_down = 1;
+    break_time = $realtime;
+    note($sformatf("egress receiver link broken, acknowledged up to %0d", acked_upto));
+  endfunction
+
+  function automatic void mend_link();
+    force_down = 0;
+    note("egress receiver mended, hunting for training words");
+  endfunction
 
 endmodule

@@ -26,6 +26,7 @@ module ing_sender (
   // traffic settings
   int stall_percent = 20;
   int stall_max = 24;
+  bit hold_batches;
   bit [63:0] random_state = 64'h1234_5678_9ABC_DEF1;
 
   // link state
@@ -129,7 +130,7 @@ module ing_sender (
 
     // begin frame of the next queued batch
     if (current == null) begin
-      if (send_queue.size() == 0 || !batch_credit(next_batch))
+      if (send_queue.size() == 0 || hold_batches || !batch_credit(next_batch))
         return 0;
       current = send_queue.pop_front();
       if (current.number >= 0) begin
@@ -260,11 +261,15 @@ module ing_sender (
     foreach (jobs[k]) begin
       batch_job job = jobs[k];
       if ((job.state == JOB_SENT || job.state == JOB_ABORTED) && job.number >= 0
-          && job.begin_time >= trained_time
+          && job.begin_time >= trained_time && !(job.status_seen && job.status_value == 1)
           && (16'(job.number) - number) < 16'h8000) begin
         if (job.state == JOB_SENT)
           note($sformatf("ingress counts sent batch %0d as lost", job.number));
         job.state = JOB_ABORTED;
+        if (!job.counted_lost) begin
+          job.counted_lost = 1;
+          job.lost_time = $realtime;
+        end
       end
       if (job.state == JOB_ABORTED && job.resend_on_abort) begin
         job.state = JOB_QUEUED;

@@ -131,8 +131,17 @@ package tb_pkg;
     string notes[$];
 
     // set when the test accepts either outcome, for batches caught by a reset
+    // or an egress failure
     bit either_outcome;
     string alternate_cause;
+    bit must_fail;
+    realtime complete_before;
+    string other_cause;
+
+    // begun, then given up by the sender at a training done; the card may
+    // never have seen its begin frame, so it can go without any status
+    bit counted_lost;
+    realtime lost_time;
 
     function new(int id);
       this.id = id;

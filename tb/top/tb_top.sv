@@ -73,6 +73,7 @@ module tb_top;
   localparam bit [7:0] REG_HISTORY_LEVEL = 8'h06;
   localparam bit [7:0] REG_HISTORY = 8'h07;
   localparam bit [7:0] REG_EGRESS_REPLAYS = 8'h0A;
+  localparam bit [7:0] REG_EGRESS_RETRAINS = 8'h0B;
   localparam bit [7:0] REG_WRITE_REFUSED = 8'h0E;
   localparam realtime US = 1.0e6;
   localparam realtime LATENCY_LIMIT = 50.0 * US;
@@ -251,17 +252,26 @@ module tb_top;
     int expect_cause = cause_code(job.expect_cause);
     realtime latency;
     string verdict;
+    bit unseen = job.either_outcome && job.counted_lost && !job.status_seen && !job.history_seen;
 
-    if (job.either_outcome && job.status_seen && job.status_value == 2) begin
+    if (job.either_outcome && (job.must_fail || (job.status_seen && job.status_value == 2))) begin
       expect_complete = 0;
       expect_cause = cause_code(job.alternate_cause);
     end else if (job.either_outcome && job.status_seen && job.status_value == 1 && job.have_expect
                  && job.table_rows.size() != 0) begin
       expect_complete = 1;
       expect_cause = 0;
+      if (job.complete_before > 0 && job.status_time > job.complete_before)
+        fail($sformatf("%s (batch %0d): reported complete after the reset", job.name, job.number));
     end
+    if (!expect_complete && job.other_cause != "" && job.status_seen
+        && job.status_cause == cause_code(job.other_cause))
+      expect_cause = cause_code(job.other_cause);
 
-    if (!job.status_seen)
+    if (unseen) begin
+      expect_complete = 0;
+      job.notes.push_back("no status, as the sender counted it lost at the retrain");
+    end else if (!job.status_seen)
       fail($sformatf("%s (batch %0d): no status frame", job.name, job.number));
     else begin
       if (job.status_value != (expect_complete ? 1 : 2) || job.status_cause != expect_cause)
@@ -272,7 +282,9 @@ module tb_top;
         fail($sformatf("%s: status frame names slot %0d, batch used slot %0d", job.name,
                        job.status_slot, job.slot));
     end
-    if (!job.history_seen)
+    if (unseen)
+      ;
+    else if (!job.history_seen)
       fail($sformatf("%s (batch %0d): no status history entry", job.name, job.number));
     else begin
       if (job.history_failed != !expect_complete || job.history_cause != expect_cause)
@@ -408,7 +420,13 @@ module tb_top;
     end
   end
 
+  // a batch counted lost gets three history polls to show up before it is
+  // taken as never seen by the card
+  localparam realtime LOST_SETTLE = 60.0 * US;
+
   function automatic bit job_final(batch_job job);
+    if (job.either_outcome && job.counted_lost && !job.status_seen && !job.history_seen)
+      return $realtime - job.lost_time > LOST_SETTLE;
     return job.status_seen && job.history_seen;
   endfunction
 
@@ -626,62 +644,111 @@ module tb_top;
     check_directed(hold ? "egress_ack_hold" : "egress_replay", errors_before);
   endtask
 
+  // batches caught by a reset: unfinished ones may complete or fail with the
+  // reset's cause, and after a core reset none may complete
+  task automatic catch_batches(string cause, bit core, realtime reset_time, ref int caught[$]);
+    ingress.hold_batches = 1;
+    foreach (jobs[k]) begin
+      batch_job job = jobs[k];
+      if (job_final(job) || job.state == JOB_WAITING)
+        continue;
+      if (job.state == JOB_QUEUED) begin
+        if (core) begin
+          job.expect_status = "FAILED";
+          job.expect_cause = "SLOT";
+          note($sformatf("%s is queued with a descriptor that the reset invalidates", job.name));
+        end
+        continue;
+      end
+      job.either_outcome = 1;
+      job.alternate_cause = cause;
+      job.resend_on_abort = 0;
+      if (core)
+        job.complete_before = reset_time;
+      caught.push_back(k);
+    end
+  endtask
+
+  // no new begin frame until every caught batch has its status or is taken as
+  // unseen, because a core reset restarts the batch numbers at zero
+  task automatic settle_caught(int caught[$]);
+    while (!(ingress.running() && egress.link_up))
+      #(5.0 * US);
+    foreach (caught[k])
+      wait_final(jobs[caught[k]]);
+    read_history();
+    ingress.hold_batches = 0;
+  endtask
+
+  function automatic void check_core_reset_recorded(int caught[$]);
+    int recorded = 0;
+    foreach (caught[k])
+      if (jobs[caught[k]].history_seen && jobs[caught[k]].history_failed
+          && jobs[caught[k]].history_cause == cause_code("CORE_RESET"))
+        recorded++;
+    if (recorded == 0)
+      fail("no batch in flight was recorded as failed with CORE_RESET");
+    else
+      note($sformatf("%0d of %0d caught batches recorded with CORE_RESET", recorded, caught.size()));
+  endfunction
+
   task automatic run_domain_reset(int bit_index, string cause);
     int errors_before = errors;
     logic [31:0] value;
     int caught[$];
+    bit core = bit_index == 7;
+    string name;
     batch_job last = jobs[jobs.size() - 1];
     for (int k = 0; k < jobs.size() - 1; k++)
       submit(jobs[k]);
     wait_begun(jobs[jobs.size() - 2]);
     #(20.0 * US);
 
-    // every unfinished batch may fail with the reset's cause
-    foreach (jobs[k])
-      if (k < jobs.size() - 1 && !job_final(jobs[k])) begin
-        jobs[k].either_outcome = 1;
-        jobs[k].alternate_cause = cause;
-        jobs[k].resend_on_abort = 0;
-        caught.push_back(k);
-      end
     egress.allow_restart = (bit_index == 5 || bit_index == 7);
-    note($sformatf("reset of domain bit %0d with %0d batches in flight", bit_index, caught.size()));
     spi.write_reg(REG_CONTROL, 32'(1) << bit_index);
-    if (bit_index == 7) begin
+    catch_batches(cause, core, $realtime, caught);
+    note($sformatf("reset of domain bit %0d with %0d batches in flight", bit_index, caught.size()));
+    if (core) begin
       spi.read_reg(REG_RESET_CAUSE, value);
       if (value[0] !== 1'b1)
         fail($sformatf("RESET_CAUSE reads %08x after a core reset", value));
     end
 
     // the next batch must go through on a fresh descriptor
-    while (!(ingress.running() && egress.link_up))
-      #(5.0 * US);
+    settle_caught(caught);
+    if (core)
+      check_core_reset_recorded(caught);
     last.slot = 0;
-    foreach (caught[k])
-      wait_final(jobs[caught[k]]);
     submit(last);
     wait_all();
-    check_directed($sformatf("reset_%s", bit_index == 4 ? "rx" : bit_index == 5 ? "tx" :
-                                         bit_index == 6 ? "sdram" : "core"), errors_before);
+    case (bit_index)
+      4: name = "reset_rx";
+      5: name = "reset_tx";
+      6: name = "reset_sdram";
+      default: name = "reset_core";
+    endcase
+    check_directed(name, errors_before);
   endtask
 
   task automatic run_board_reset();
     int errors_before = errors;
     logic [31:0] value;
+    int caught[$];
+    realtime reset_time;
     batch_job last = jobs[jobs.size() - 1];
     for (int k = 0; k < jobs.size() - 1; k++)
       submit(jobs[k]);
-    wait_begun(jobs[0]);
-    #(20.0 * US);
-    foreach (jobs[k])
-      if (k < jobs.size() - 1 && !job_final(jobs[k])) begin
-        jobs[k].either_outcome = 1;
-        jobs[k].alternate_cause = "CORE_RESET";
-      end
+    wait_begun(jobs[1]);
+
+    // the sender goes on until the card asks it to train, so a begin frame
+    // can still enter while the card is held in reset
     poll_history = 0;
     egress.allow_restart = 1;
     clocks.rst_n_low();
+    reset_time = $realtime;
     #(3.0 * US);
+    catch_batches("CORE_RESET", 1, reset_time, caught);
+    note($sformatf("board reset with %0d batches in flight", caught.size()));
 
     // an access in the first reference clock cycle after the release
     fork
@@ -694,15 +761,169 @@ module tb_top;
     if (value !== 32'h4952_4250)
       fail($sformatf("ID read right after the board reset returns %08x", value));
     spi.read_reg(REG_RESET_CAUSE, value);
-    if (value[4] !== 1'b1)
+    if (value[4] !== 1'b1 || value[0] !== 1'b1)
       fail($sformatf("RESET_CAUSE reads %08x after the board reset", value));
     poll_history = 1;
-    while (!(ingress.running() && egress.link_up))
-      #(5.0 * US);
+
+    settle_caught(caught);
+    check_core_reset_recorded(caught);
     last.slot = 0;
     submit(last);
     wait_all();
     check_directed("board_reset", errors_before);
+  endtask
+
+  // the receiver reads as not aligned well past the 1 ms retrain limit
+  localparam realtime BREAK_LENGTH = 1800.0 * US;
+
+  task automatic run_egress_failure();
+    int errors_before = errors;
+    logic [31:0] replays_before, replays_after, retrains_before, retrains_after, value;
+    longint acked;
+    int caught[$];
+    batch_job hit = jobs[1];
+    batch_job later = jobs[jobs.size() - 1];
+    spi.read_reg(REG_EGRESS_REPLAYS, replays_before);
+    spi.read_reg(REG_EGRESS_RETRAINS, retrains_before);
+    for (int k = 0; k < jobs.size() - 1; k++)
+      submit(jobs[k]);
+    wait_begun(hit);
+    egress.break_on_table = hit.number;
+    while (!egress.force_down)
+      #(0.1 * US);
+
+    // a frame of the batch the receiver has seen but not acknowledged
+    // forces the failure, anything else may still complete
+    acked = egress.acked_upto > egress.ack_sending ? egress.acked_upto : egress.ack_sending;
+    foreach (jobs[k]) begin
+      batch_job job = jobs[k];
+      if (job == later || job_final(job) || job.state == JOB_WAITING)
+        continue;
+      job.either_outcome = 1;
+      job.alternate_cause = "EGRESS_FAILURE";
+      job.must_fail = job.last_table_sequence > acked || job.last_write_sequence > acked;
+      caught.push_back(k);
+      note($sformatf("%s (batch %0d) caught by the break%s", job.name, job.number,
+                     job.must_fail ? " with frames unacknowledged" : ""));
+    end
+    if (!hit.must_fail || hit.table_time != 0)
+      fail($sformatf("the break did not fall inside the table of batch %0d", hit.number));
+
+    #(BREAK_LENGTH);
+    spi.read_reg(REG_LINK, value);
+    if (value[1] !== 1'b0)
+      fail($sformatf("LINK reads %08x with the egress link broken", value));
+    egress.mend_link();
+    while (!egress.link_up)
+      #(5.0 * US);
+    foreach (caught[k])
+      wait_final(jobs[caught[k]]);
+    submit(later);
+    wait_all();
+
+    spi.read_reg(REG_EGRESS_REPLAYS, replays_after);
+    spi.read_reg(REG_EGRESS_RETRAINS, retrains_after);
+    note($sformatf("EGRESS_REPLAYS %0d to %0d, EGRESS_RETRAINS %0d to %0d", replays_before,
+                   replays_after, retrains_before, retrains_after));
+    if (retrains_after == retrains_before)
+      fail($sformatf("EGRESS_RETRAINS stayed at %0d", retrains_after));
+    check_directed("egress_failure", errors_before);
+  endtask
+
+  // staging corruption: pass two reads one key bit of one row flipped
+  function automatic int row_partition(batch_job job, longint start, longint flip_at,
+                                       bit [7:0] flip_mask);
+    bit [7:0] key[16];
+    bit [31:0] words[4];
+    bit [31:0] hash;
+    int filled = 0;
+    for (int c = 0; c < job.columns; c++)
+      for (int b = 0; b < job.column_width[c]; b++) begin
+        longint at = start + job.column_offset[c] + b;
+        key[filled++] = job.data[at] ^ (at == flip_at ? flip_mask : 8'h00);
+      end
+    for (int b = filled; b < 16; b++)
+      key[b] = 8'h00;
+    for (int w = 0; w < 4; w++)
+      words[w] = {key[4 * w + 3], key[4 * w + 2], key[4 * w + 1], key[4 * w]};
+    hash = words[0] * 32'h9E37_79B1 + words[1] * 32'h85EB_CA77 + words[2] * 32'hC2B2_AE3D
+         + words[3] * 32'h27D4_EB2F;
+    return int'((longint'(hash[31:14]) * job.partitions) >> 18);
+  endfunction
+
+  task automatic run_staging_corrupt();
+    int errors_before;
+    batch_job hit = jobs[1];
+    longint start = 0;
+    longint target = -1;
+    bit [7:0] mask;
+    int home, away;
+    longint burst;
+    int channel;
+    bit [23:0] address;
+    bit [31:0] word_mask, stored;
+    int unsigned reads;
+    logic [31:0] original;
+
+    // first row in the second half of the batch with a key bit that moves it
+    while (start + 2 <= hit.length && target < 0) begin
+      longint row_length = hit.data[start] | (longint'(hit.data[start + 1]) << 8);
+      if (start >= hit.length / 2)
+        for (int c = 0; c < hit.columns && target < 0; c++)
+          for (int b = 0; b < 8 && target < 0; b++) begin
+            longint at = start + hit.column_offset[c];
+            home = row_partition(hit, start, -1, 8'h00);
+            away = row_partition(hit, start, at, 8'(1 << b));
+            if (away != home) begin
+              target = at;
+              mask = 8'(1 << b);
+            end
+          end
+      if (target < 0)
+        start += row_length;
+    end
+    if (target < 0) begin
+      fail($sformatf("%s has no key bit that moves a row to another partition", hit.name));
+      return;
+    end
+
+    // burst k of slot s: channel k mod 4, bank s, row (k / 4) / 64, column 8 ((k / 4) mod 64)
+    burst = target / 32;
+    channel = int'(burst % 4);
+    address = {2'(hit.slot), 13'((burst / 4) / 64), 9'(8 * ((burst / 4) % 64) + (target % 32) / 4)};
+    word_mask = 32'(mask) << (8 * (target % 4));
+    for (int b = 0; b < 4; b++)
+      stored[8 * b +: 8] = hit.data[target - target % 4 + b];
+    note($sformatf("%s: row at byte %0d moves from partition %0d to %0d with byte %0d ^ %02x, channel %0d address %06x",
+                   hit.name, start, home, away, target, mask, channel, address));
+    case (channel)
+      0: begin sdram0.device.corrupt_address = address; sdram0.device.corrupt_mask = word_mask; end
+      1: begin sdram1.device.corrupt_address = address; sdram1.device.corrupt_mask = word_mask; end
+      2: begin sdram2.device.corrupt_address = address; sdram2.device.corrupt_mask = word_mask; end
+      default: begin sdram3.device.corrupt_address = address; sdram3.device.corrupt_mask = word_mask; end
+    endcase
+    hit.expect_status = "FAILED";
+    hit.expect_cause = "STAGING";
+    hit.other_cause = "REGION_BOUND";
+
+    errors_before = errors;
+    submit_all();
+    wait_all();
+    case (channel)
+      0: begin reads = sdram0.device.corrupt_reads; original = sdram0.device.corrupt_original; sdram0.device.corrupt_mask = '0; end
+      1: begin reads = sdram1.device.corrupt_reads; original = sdram1.device.corrupt_original; sdram1.device.corrupt_mask = '0; end
+      2: begin reads = sdram2.device.corrupt_reads; original = sdram2.device.corrupt_original; sdram2.device.corrupt_mask = '0; end
+      default: begin reads = sdram3.device.corrupt_reads; original = sdram3.device.corrupt_original; sdram3.device.corrupt_mask = '0; end
+    endcase
+
+    // a layout other than byte 4w + j in bits 8j + 7:8j of burst word w would
+    // flip some other bit, so the word read back must be the one expected
+    if (reads == 0)
+      fail($sformatf("channel %0d never read address %06x", channel, address));
+    else if (original !== stored)
+      fail($sformatf("channel %0d address %06x holds %08x, the batch has %08x there", channel,
+                     address, original, stored));
+    check_directed("staging_corrupt", errors_before);
   endtask
 
   // watchdog
@@ -798,6 +1019,8 @@ module tb_top;
         "reset_sdram":         run_domain_reset(6, "DOMAIN_RESET");
         "reset_core":          run_domain_reset(7, "CORE_RESET");
         "board_reset":         run_board_reset();
+        "egress_failure":      run_egress_failure();
+        "staging_corrupt":     run_staging_corrupt();
         "rate": begin
           run_batches();
           note($sformatf("ingress payload rate %0.3f Gb/s", ingress.payload_rate()));

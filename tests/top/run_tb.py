@@ -37,6 +37,8 @@ SMOKE = [
     ("reset_sdram", "reset_sdram", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("reset_core", "reset_core", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("board_reset", "board_reset", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
+    ("egress_failure", "egress_failure", ["odd_lengths_p7", "mixed_p512", "mixed_p7", "mixed_p1"], {}),
+    ("staging_corrupt", "staging_corrupt", ["mixed_p512", "mixed_p7", "mixed_p1", "odd_lengths_p7"], {}),
 ]
 
 FULL = [
