@@ -475,7 +475,8 @@ burst. A frame with sequence number s is ahead of the expected number e when
 (s - e) mod 2^16 is below 2^15. Go-back-N needs the window to be smaller than
 the sequence space, and the card keeps at most 1,000 frames outstanding. The card also replays from the oldest unacknowledged frame when no
 acknowledgement has advanced for 50 us while frames are outstanding. Eight
-replays without an advance are a link failure. The card then retrains:
+replays without an advance are a link failure, and so is link state 0 from
+the receiver, which starts the retrain at once. The card then retrains:
 it sends training words until the receiver reports its link up, then a
 resync burst, then replays. A retrain that fails to finish within 1 ms is an
 egress failure. The card reports the failure to the core once (again only
@@ -548,7 +549,9 @@ Burst k of the batch in slot s goes to channel k mod 4, bank s, row
 each channel, half of one bank. The write stream of pass one and the read
 stream of pass two are in different slots and so in different banks, and each
 keeps its own row open. The final burst of a batch is padded and the padding
-is never read as data, because pass two knows the byte length.
+is never read as data, because pass two knows the byte length. Word w of a
+burst holds batch bytes 4w to 4w + 3 of the burst, with byte 4w + j on DQ
+bits 8j + 7 to 8j.
 
 The staging writer keeps a CRC-32 of the batch as it was received. Pass two
 computes the same CRC over what it reads and compares both it and the row
