@@ -257,6 +257,7 @@ module egr_sender #(
 
     wire [15:0] fetch_seq = sending ? tx_seq_next : tx_seq;
     wire fetch_needed = fetch_seq != committed_seq && !(prefetch_valid && prefetch_seq == fetch_seq);
+    reg lookup_done;
     wire lookup_idle = !lookup_issued && !lookup_busy && !lookup_done;
     // a lookup is decided on a fetch check one clock old. The frame it names stays committed and the
     // answer carries its sequence number, so an outdated lookup costs only a table read.
@@ -290,7 +291,6 @@ module egr_sender #(
     reg [1:0] read_bank_q;
     reg [1:0] read_bank;
     reg [1:0] read_bank_r;
-    reg lookup_done;
     reg done_for_ack;
     reg [15:0] done_seq;
     reg done_match;
