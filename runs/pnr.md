@@ -1,5 +1,48 @@
 # Whole-card place and route
 
+## Second attempt, commit b71ca0a
+
+The whole card at commit b71ca0a was synthesized with `synth_ecp5 -nowidelut`
+and placed and routed with `nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--placer static` (router1) on seeds 1 and 2 side by side, with flow/clocks.py
+and the LPF. Placement took about 35 minutes a seed. Routing had not
+converged when the results below were taken: after 3,471 s of routing seed 1
+still had 95,208 arcs to route, down from about 182,000 after the first
+1,000 s, so no routed timing or hold figure exists yet. nextpnr 0.11 has no
+hold analysis for this device, so hold is unchecked in any case.
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 53,738 | 83,640 | 64% |
+| TRELLIS_FF | 28,604 | 83,640 | 34% |
+| TRELLIS_RAMW | 299 | 10,455 | 3% |
+| DP16KD | 208 | 208 | 100% |
+| MULT18X18D | 32 | 156 | 20% |
+| EHXPLLL | 3 | 4 | 75% |
+| TRELLIS_IO | 241 | 365 | 66% |
+| IOLOGIC, SIOLOGIC | 121, 102 | 224, 141 | 54%, 72% |
+
+The placer's estimates after placement:
+
+| Clock | Seed 1 (MHz) | Seed 2 (MHz) | Constraint (MHz) |
+|---|---|---|---|
+| rx_clk | 164.77 | 112.88 | 150 |
+| tx_clk | 106.66 | 119.49 | 150 |
+| sdram_clk | 71.62 | 79.92 | 125 |
+| core_clk | 52.57 | 44.63 | 90 |
+
+![placement, seed 1](pnr_b71ca0a_seed1.png)
+
+The picture (scripts/placement_png.py on the placement of seed 1, one pixel
+block a tile, the colour of the unit with most cells in it) shows ingress
+(red) at the upper left beside bank 7, egress (blue) at the upper right beside
+bank 2, the SDRAM staging logic (brown) along the top and at the lower
+corners beside its banks, the pass-one parser (dark green) across the top
+middle, the pass-two parser (light green) at the left, the combiner lanes
+(cyan) in the lower middle, the histogram lanes (magenta) and the scan
+(yellow) at the right, and the batch manager (grey) between them.
+
+
 ## First attempt, commit ea8f123
 
 The whole card was synthesized with `synth_ecp5 -nowidelut` and placed with
