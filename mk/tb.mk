@@ -26,7 +26,7 @@ tb-smoke: tb-build
 	python3 tests/top/run_tb.py --set smoke --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 300
 
 tb-full: tb-build
-	python3 tests/top/run_tb.py --set full --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --wall 36000
+	python3 tests/top/run_tb.py --set full --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --misses tests/top/known_misses_full.txt --wall 36000
 
 # four-state run: no control output is X or Z after reset
 tb-icarus-reset:

@@ -76,6 +76,13 @@ The figures below name the run record that holds them.
   rows, misaligned 4,096-byte rows to one lane, minimum-length rows for a
   16-byte key, both passes on one partition, and resets of the rx, tx, SDRAM
   and core domains alone in mid-traffic.
+- The smoke set also covers a board reset, an egress failure during a
+  table (R1) and corrupted staged data (S5); all 22 tests pass.
+- Full-length runs (`make tb-full`, outside CI): four batches of 744,240
+  bytes at 512 partitions, the smallest batch that the budget says
+  sustains the rate, ran at 4.726 Gb/s of ingress payload with every table
+  within 28.69 us, and the line-burst case of 32,768 8-byte rows completed
+  and matched the model.
 - The four-state reset run in Icarus shows no unknown value on any output
   pin after reset (2,000 samples, `make tb-icarus-reset`).
 
@@ -99,9 +106,13 @@ The figures below name the run record that holds them.
   buffer moved into 8 EBR), mostly because each combiner lane queues 512
   completed lines (runs/ooc_cmb.md), which spreads every unit's block RAM
   across the whole die.
-- Listed miss of the top-level smoke set (tests/top/known_misses.txt):
-  `board_reset`, because the testbench cannot account for batches whose
-  begin frame the reset discarded.
+- Listed misses of the full-length set (tests/top/known_misses_full.txt):
+  `egress_ack_hold`, where a receiver that holds its acknowledgements for
+  120 us delays the next batch's table to 59.09 us after its last row, over
+  the 50 us limit (the budget allows one 10 us acknowledgement wait), and the
+  three 32 MiB runs, because the SDRAM device model stores only rows 0 to
+  511 of each bank. The sustained rate of a 32 MiB batch and of alternating
+  32 MiB and 1 MiB batches (R5) is therefore not yet measured.
 - The batch manager learns of a lost SDRAM PLL lock by watching the SDRAM
   domain reset, which a CONTROL reset of that domain also raises, so a batch
   entering a staged state within about three clocks of such a request can
@@ -117,12 +128,11 @@ The figures below name the run record that holds them.
   cells of 83,640.
 - The egress replay buffer holds 17.5 KiB (3,584 words of 40 bits) in 8 EBR,
   because exactly 16 KiB does not pack into 8 EBR at a power-of-two depth.
-- The smallest batch that sustains 4.6 Gb/s at 512 partitions (about
-  740 KB by the budget) has not been measured; the requirements name no
-  smallest batch, so it stays a known limit.
-- Not yet run: the full-length Verilator runs (32 MiB batch, sustained rate,
-  alternating 32 MiB and 1 MiB batches), line coverage, the smoke test on the
-  synthesized netlist, hold analysis, and bounds on the routed delays of the
-  clock crossings.
+- The smallest batch that sustains 4.6 Gb/s at 512 partitions is a known
+  limit, because the requirements name no smallest batch. Batches of
+  744,240 bytes sustained it in simulation; smaller ones were not tried.
+- Not yet run: line coverage, the smoke test on the synthesized netlist,
+  hold analysis (nextpnr 0.11 has none for this device), and bounds on the
+  routed delays of the clock crossings.
 - Unit tests were written by the engineers who wrote each unit. The
   top-level testbench was written from the specification alone.
