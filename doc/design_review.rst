@@ -27,7 +27,7 @@ Findings on the architecture
      - critical
      - An egress failure fails every batch with a frame queued or
        unacknowledged. Table frames must be acknowledged before completion.
-     - top-level test breaking the egress link during a table; link model
+     - top-level test ``egress_failure`` (passes); link model
    * - R2
      - A reset of tx_clk alone zeroes the line FIFO's read pointer while the
        core's write pointer stays put. Stale words are read as headers and a
@@ -36,8 +36,8 @@ Findings on the architecture
      - Every crossing resets both sides through a handshake and each side
        stays blocked until it has seen the other leave reset. Batch
        acknowledgements cross as events in a FIFO, not as a Gray counter.
-     - crossing unit test, top-level reset of each domain alone in mid-traffic
-       with an access in the first cycle after the reset
+     - crossing unit test (``cdc-test``); top-level ``reset_rx``,
+       ``reset_tx``, ``reset_sdram``, ``reset_core`` (all pass)
    * - R3
      - A 1,024-row batch arrives whole on credit already granted while no
        batch slot is free, and waits up to 48 ms in the frame buffer, so its
@@ -45,8 +45,7 @@ Findings on the architecture
      - critical
      - A begin frame needs a batch credit, granted only while a slot is
        free.
-     - top-level test queueing short batches behind a long one, measuring
-       each table latency
+     - top-level ``queued_latency`` (passes, every table latency measured)
    * - R4
      - The host writes the descriptor of a later batch while an earlier one
        is still in the frame buffer, so the earlier batch is bound to the
@@ -54,15 +53,15 @@ Findings on the architecture
      - critical
      - Four descriptor slots with valid bits, named by the begin frame and
        locked while in use.
-     - top-level SPI writes to every slot in flight, begin frame naming an
-       invalid slot
+     - top-level ``spi_busy_refused`` and ``slot_invalid`` (pass)
    * - R5
      - With two slots, a 1 MiB batch behind a 32 MiB batch holds the second
        slot for about 48 ms, and alternating batches reach 2.5 Gb/s.
      - critical
      - Four batch slots, each with its own staging bank, histogram bank and
        descriptor.
-     - full-length run of alternating 32 MiB and 1 MiB batches
+     - full-length ``alternate_32m_1m``, not yet run (listed miss: the SDRAM
+       device model cannot hold a 32 MiB batch)
    * - R6
      - A core reset cleared the status registers, so the host saw an idle
        card and waited for ever.
@@ -70,15 +69,15 @@ Findings on the architecture
      - The register file and status history reset only at power-on. A core
        reset records the lost batches as failed, sets a sticky cause and
        invalidates every slot.
-     - top-level core reset in mid-traffic followed by a begin frame
+     - top-level ``reset_core`` and ``board_reset`` (pass)
    * - R7
      - Two fixed row slots reach 65 M rows/s against 71.9 M, and two
        misaligned 4,096-byte rows overflow 1,024 words.
      - major
      - An 8 KiB ring of words a lane, at least four row entries, rows
        realigned to byte 0 as they enter.
-     - parser unit test and top-level test with full-rate 8-byte rows and
-       back-to-back misaligned 4,096-byte rows to one lane
+     - parser unit test; top-level ``rows8_full_rate`` and
+       ``lane0_rows4096`` (pass)
    * - R8
      - Pass one's count update and pass two's offset request for one
        partition meet in a shared pipeline, and a forward on the partition
@@ -86,8 +85,8 @@ Findings on the architecture
      - major
      - A counting pipeline and an offset pipeline a lane, each on one bank at
        a time, forwarding on bank and partition.
-     - histogram lane model, lane unit test, top-level test with both passes
-       on one partition in one lane
+     - histogram lane model (cut down), lane unit test, top-level
+       ``both_passes`` (pass)
    * - R9
      - At 512 partitions a 256 KiB batch needs 624 us of egress against
        456 us of ingress.
@@ -95,15 +94,16 @@ Findings on the architecture
      - Partial lines carry only their valid words. The smallest batch that
        sustains 4.6 Gb/s at 512 partitions is derived and listed as a known
        limit, because the requirements name no smallest batch.
-     - full-length run at that batch size
+     - full-length ``min_sustain_p512`` (passes at 4.726 Gb/s with batches
+       of 744,240 bytes)
    * - R10
      - Four parallel key products a lane need 200 MULT18 for 32-byte keys
        against 156 on the device.
      - major
      - One word-serial product unit a lane, 32 MULT18 now and after the
        string-key change.
-     - out-of-context timing of the lane, test of back-to-back minimum-length
-       rows for a 16-byte key
+     - lane hasher at 178.89 MHz out of context; top-level ``minlen_key16``
+       (passes)
 
 Findings of the second review
 -----------------------------
@@ -126,7 +126,8 @@ Findings of the second review
      - Each combiner lane has a queue of completed lines, so a slot is free
        as soon as its line completes. The queue depth is derived in the
        specification.
-     - combiner unit test and full-length run of the line-burst case
+     - combiner unit test (0.2 rows a clock a lane in the burst case);
+       full-length ``line_burst`` (passes, rate not measured)
    * - S2
      - A begin frame names a valid slot that an earlier batch still uses.
        The new batch counts into the old batch's running offsets, and the
@@ -134,7 +135,7 @@ Findings of the second review
      - critical
      - A begin frame that names a busy slot fails its own batch and leaves
        the slot, its staging buffer and its histogram bank untouched.
-     - top-level test with a begin frame naming a busy slot
+     - top-level ``slot_busy`` (passes)
    * - S3
      - The begin frame of N + 1 is corrupted while N's last frames are still
        in the frame buffer. A flag that crosses by synchronizer fails N,
@@ -143,7 +144,7 @@ Findings of the second review
      - The error travels through the frame buffer as an in-order marker
        that names the batch it hit. Between batches it names, and consumes,
        the next batch number.
-     - ingress unit test and top-level test with an error between batches
+     - ingress unit test; top-level ``ingress_crc_between`` (passes)
    * - S4
      - Four one-row batches at P = 512 end within 1 us. Four 13 us tables
        finish about 58 us after the last row.
@@ -151,8 +152,8 @@ Findings of the second review
      - Table entries are 10 bytes (a table of 512 partitions is 16 frames of
        67 link words, 7.1 us), and the batch limit lets at most two batches
        have begun without their table sent.
-     - top-level test of back-to-back short batches with the table latency
-       of each
+     - top-level ``short_tables`` (passes, each table 9.09 us after its
+       last row)
    * - S5
      - A staging bit error sends a row to another partition, and the last
        lane share of the output overruns its region into a completed batch's
@@ -161,8 +162,8 @@ Findings of the second review
      - Every lane share carries its end offset, a row that would pass it is
        dropped and fails the batch, and a clear sweep after pass two checks
        every running offset against its end.
-     - histogram lane unit test of overflow, top-level staging corruption
-       test
+     - histogram lane unit test of overflow; top-level ``staging_corrupt``
+       (passes)
    * - S6
      - An 8-byte write header pads every full write to 16 link words of 40
        bits, leaving 4.2% of egress for partial lines, tables, statuses and
@@ -170,4 +171,5 @@ Findings of the second review
      - major
      - The full-write header is 7 bytes, so a full write is exactly 15 link
        words.
-     - egress unit test, rates and budgets
+     - egress unit test; the framer was found to spend 16 clocks on a full
+       write (known issue)
