@@ -85,6 +85,9 @@ The figures below name the run record that holds them.
   and matched the model.
 - The four-state reset run in Icarus shows no unknown value on any output
   pin after reset (2,000 samples, `make tb-icarus-reset`).
+- Line coverage of the RTL by the top-level smoke set is 93.1% (1,300 of
+  1,396 lines, nothing excluded, commit 977e346, runs/coverage.md), against
+  the 90% that a release needs (`make coverage`, outside CI).
 
 ### Known issues
 
@@ -131,8 +134,12 @@ The figures below name the run record that holds them.
 - The smallest batch that sustains 4.6 Gb/s at 512 partitions is a known
   limit, because the requirements name no smallest batch. Batches of
   744,240 bytes sustained it in simulation; smaller ones were not tried.
-- Not yet run: line coverage, the smoke test on the synthesized netlist,
-  hold analysis (nextpnr 0.11 has none for this device), and bounds on the
-  routed delays of the clock crossings.
+- The smoke test on the synthesized netlist fails (runs/gate_smoke.md,
+  `make gate-smoke`): the installed simulation library declares the block
+  RAM as an empty box, so every RAM read in the netlist is undriven, and no
+  block RAM model of the project's own exists yet. Synthesis and simulation
+  mismatches beyond link training and the SPI port are therefore unchecked.
+- Not yet run: hold analysis (nextpnr 0.11 has none for this device), and
+  bounds on the routed delays of the clock crossings.
 - Unit tests were written by the engineers who wrote each unit. The
   top-level testbench was written from the specification alone.
