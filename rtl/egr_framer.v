@@ -449,8 +449,13 @@ module egr_framer (
     wire pack_out_last = pack_last && pack_words == 2'd1;
     wire pack_out_ready;
     wire pack_pop = pack_out_valid && pack_out_ready;
+    wire pack_frame_end = pack_pop && pack_out_last;
 
-    assign pack_take = stage_valid && !pack_last && (pack_pop ? pack_room_after_pop : pack_room);
+    // the next frame's first chunk may enter on the clock that pops the last word of this one. Both
+    // outcomes are formed from registers, so the late pop only selects.
+    wire take_after_pop = pack_room_after_pop && (!pack_last || pack_words == 2'd1);
+    wire take_without_pop = pack_room && !pack_last;
+    assign pack_take = stage_valid && (pack_pop ? take_after_pop : take_without_pop);
 
     // flags for every outcome of pop and take are formed from registers, and the late pop and take only select
     wire [1:0] words_pop = pack_words - 2'd1;
@@ -469,7 +474,7 @@ module egr_framer (
     wire [127:0] insert = insert_high ? {stage_data[87:0], 40'd0} : {24'd0, stage_data};
 
     always @(posedge clk) begin
-        if (pack_pop && pack_out_last) begin
+        if (pack_frame_end) begin
             pack_last <= 1'b0;
             pack_frame_prefix_set <= 1'b0;
         end
@@ -486,7 +491,7 @@ module egr_framer (
         if (pack_take) begin
             if (stage_last)
                 pack_last <= 1'b1;
-            if (!pack_frame_prefix_set) begin
+            if (!pack_frame_prefix_set || pack_frame_end) begin
                 pack_prefix <= stage_prefix;
                 pack_crc_first <= crc_step(crc_start(stage_prefix), 40'd0);
                 pack_frame_prefix_set <= 1'b1;
@@ -506,12 +511,15 @@ module egr_framer (
 
     // crc over the prefixed stream, then realign to the frame start
     reg crc_slot;
+    reg crc_hold;
     reg flush_pending;
     reg [39:0] previous;
     reg [2:0] frame_prefix;
     reg first_pending;
 
-    assign pack_out_ready = !crc_slot;
+    // a frame that ends on a word boundary leaves no flush word, so the next frame's first pop can
+    // share its crc slot
+    assign pack_out_ready = !crc_hold;
 
     wire [39:0] pack_word = pack_buffer[39:0];
     // the crc is kept as the carried state and the last word's own term, whose XOR is the crc, so
@@ -567,6 +575,8 @@ module egr_framer (
         out_last <= 1'b0;
         out_prefix <= frame_prefix;
 
+        crc_hold <= pack_frame_end && frame_prefix != 3'd4;
+
         if (crc_slot) begin
             crc_slot <= 1'b0;
             out_valid <= 1'b1;
@@ -574,7 +584,10 @@ module egr_framer (
             out_last <= frame_prefix == 3'd4;
             previous <= crc_bytes;
             flush_pending <= frame_prefix != 3'd4;
-        end else if (pack_pop) begin
+        end
+
+        // a pop in the crc slot is always the first of a frame, with no flush pending
+        if (pack_pop) begin
             crc_state <= pack_first ? pack_crc_first : crc_state_next;
             crc_data <= crc_data_next;
             previous <= pack_word;
@@ -602,11 +615,9 @@ module egr_framer (
             flush_pending <= 1'b0;
         end
 
-        // the first chunk of a frame is taken no earlier than the previous frame's crc slot,
-        // and the frame's first pop comes a clock later
-
         if (rst) begin
             crc_slot <= 1'b0;
+            crc_hold <= 1'b0;
             flush_pending <= 1'b0;
             first_pending <= 1'b0;
             out_valid <= 1'b0;

@@ -238,6 +238,7 @@ module egr_sender #(
     reg sending;
     reg [11:0] send_addr;
     reg [6:0] send_left;
+    reg send_last;
     reg [15:0] tx_seq;
     reg [15:0] tx_seq_next;
     reg prefetch_valid;
@@ -272,9 +273,14 @@ module egr_sender #(
     // a prefetched entry is used once, so its low bits name it within the 1000-frame window
     // the hit is a clock old, so it is trusted only when neither the prefetch nor tx_seq moved
     reg prefetch_hit;
+    reg prefetch_next_hit;
     reg prefetch_moved;
     wire start_frame = at_gap && !training && !train_pending && burst_left == 4'd0 && !replay_pending
                        && prefetch_hit && !prefetch_moved;
+    // the next frame follows on the clock after the last word when it is already prefetched. A reply
+    // that sets replay_pending on this clock takes effect after that frame, as if it came a clock later.
+    wire chain_frame = sending && send_last && !train_pending && !replay_pending
+                       && prefetch_next_hit && !prefetch_moved;
     wire [11:0] read_addr = start_frame ? prefetch_entry[11:0] : send_addr;
     wire read_enable = start_frame || sending;
     reg from_buffer_q;
@@ -300,6 +306,7 @@ module egr_sender #(
     reg [11:0] used_raw;
     reg used_wrapped;
     reg window_ok;
+    reg [15:0] window_end;
 
     always @(posedge clk) begin
         table_q <= frame_table[table_addr_q];
@@ -321,10 +328,11 @@ module egr_sender #(
     end
 
     always @(posedge clk) begin
-        if (start_frame)
+        if (start_frame || chain_frame)
             prefetch_valid <= 1'b0;
         prefetch_hit <= prefetch_valid && prefetch_seq[9:0] == tx_seq[9:0];
-        prefetch_moved <= start_frame || (lookup_done && !done_for_ack) || (sending && send_left == 7'd1)
+        prefetch_next_hit <= prefetch_valid && prefetch_seq[9:0] == tx_seq_next[9:0];
+        prefetch_moved <= start_frame || (lookup_done && !done_for_ack) || (sending && send_last)
                           || (!sending && !training && !train_pending && burst_left == 4'd0 && replay_pending)
                           || base_reply || rst;
 
@@ -364,7 +372,10 @@ module egr_sender #(
         used_wrapped <= write_addr < ack_addr;
         space_ok <= used_wrapped ? used_raw < BUFFER_WORDS + 12'd512 - BUFFER_MARGIN
                                  : used_raw < BUFFER_WORDS - BUFFER_MARGIN;
-        window_ok <= (build_seq - ack_seq) < TABLE_LIMIT;
+        // build_seq steps by one and ack_seq only advances, so the window is full exactly when
+        // build_seq reaches window_end. A window_end one clock old can only stop a frame early.
+        window_end <= ack_seq + TABLE_LIMIT;
+        window_ok <= build_seq != window_end;
         frame_allowed <= base_known && space_ok && window_ok;
 
         read_addr_q <= read_addr;
@@ -380,10 +391,18 @@ module egr_sender #(
         if (sending) begin
             send_addr <= next_addr(send_addr);
             send_left <= send_left - 7'd1;
-            if (send_left == 7'd1) begin
-                sending <= 1'b0;
+            send_last <= send_left == 7'd2;
+            if (send_last) begin
+                sending <= chain_frame;
                 tx_seq <= tx_seq_next;
                 tx_seq_next <= tx_seq_next + 16'd1;
+            end
+            if (chain_frame) begin
+                send_addr <= prefetch_entry[11:0];
+                send_left <= prefetch_entry[18:12];
+                send_last <= prefetch_entry[18:12] == 7'd1;
+                if (tx_seq_next - sent_high < 16'h8000)
+                    sent_high <= tx_seq_next + 16'd1;
             end
         end else if (training) begin
             generated_q <= training_word(train_index);
@@ -407,6 +426,7 @@ module egr_sender #(
             sending <= 1'b1;
             send_addr <= next_addr(prefetch_entry[11:0]);
             send_left <= prefetch_entry[18:12] - 7'd1;
+            send_last <= prefetch_entry[18:12] == 7'd2;
             if (tx_seq - sent_high < 16'h8000)
                 sent_high <= tx_seq_next;
         end

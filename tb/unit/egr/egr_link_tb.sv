@@ -11,8 +11,9 @@ module egr_link_tb;
 
     reg tx_eclk = 1'b0;
     reg core_clk = 1'b0;
+    integer core_half = 5556;
     always #1667 tx_eclk = ~tx_eclk;
-    always #5556 core_clk = ~core_clk;
+    always #(core_half) core_clk = ~core_clk;
 
     reg core_rst = 1'b1;
     reg tx_rst_request = 1'b0;
@@ -206,7 +207,7 @@ module egr_link_tb;
     // payload holds the bytes after the sequence number, and a table names its entry count in byte 4
     task automatic queue_message(input [7:0] frame_type, input [1:0] slot, input integer count);
         reg [63:0] word;
-        reg [7:0] payload [0:263];
+        reg [7:0] payload [0:1023];
         integer words;
         words = (count + 7) / 8;
         for (int i = 0; i < 8 * words; i++)
@@ -215,7 +216,7 @@ module egr_link_tb;
             payload[4] = (count - 5) / 10;
         expected_message_start.push_back(expected_fill);
         expected_message_length.push_back(3 + count);
-        message_queue.push_back({words == 0, frame_type, count[7:0], slot, 46'd0});
+        message_queue.push_back({words == 0, frame_type, count[7:0], slot, count[9:8], 44'd0});
         expected_bytes[expected_fill] = frame_type;
         expected_bytes[expected_fill + 1] = 8'h00;
         expected_bytes[expected_fill + 2] = 8'h00;
@@ -414,7 +415,14 @@ module egr_link_tb;
         pending_ack = 1'b1;
     endtask
 
+    // link rate probe: every received word is one tx_clk, and frame starts are noted by word index
+    integer words_received = 0;
+    bit probe_on = 1'b0;
+    integer probe_start [$];
+    integer probe_type [$];
+
     task automatic take_word(input [39:0] word);
+        words_received = words_received + 1;
         if (training_word(word))
             training_words = training_words + 1;
         else
@@ -443,6 +451,10 @@ module egr_link_tb;
                 end else if (training_word(word)) begin
                     receiver_state = RX_HUNT;
                 end else if (word[7:0] >= 8'hF1 && word[7:0] <= 8'hF4) begin
+                    if (probe_on) begin
+                        probe_start.push_back(words_received);
+                        probe_type.push_back(word[7:0]);
+                    end
                     frame_fill = 0;
                     frame_words_needed = 2;
                     receiver_state = RX_FRAME;
@@ -596,7 +608,31 @@ module egr_link_tb;
             batch_messages[s] = 0;
     endtask
 
+    // tx_clk cycles from the start of probed frame first to that of frame first + count
+    function automatic integer probe_span(input integer first, input integer count);
+        if (probe_start.size() <= first + count)
+            return -1;
+        return probe_start[first + count] - probe_start[first];
+    endfunction
+
+    function automatic bit probe_types(input integer first, input integer count, input integer frame_type);
+        if (probe_type.size() <= first + count)
+            return 1'b0;
+        for (int i = first; i <= first + count; i++)
+            if (probe_type[i] != frame_type)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic probe_begin();
+        probe_start.delete();
+        probe_type.delete();
+        probe_on = 1'b1;
+    endtask
+
     integer outstanding_peak;
+    integer span;
+    integer words_expected;
     integer delivered_before;
     integer failures_before;
     integer replays_before;
@@ -633,6 +669,50 @@ module egr_link_tb;
         wait (messages_delivered == messages_queued || lines_delivered == lines_queued);
         check(lines_delivered < lines_queued, "status frame overtakes queued lines");
         wait_drained(200000, "message priority");
+
+        // link rate with full writes back to back. core_clk is raised to 125 MHz here, because at
+        // 90 MHz one word a clock offers full lines at exactly the link rate and any core-side
+        // bubble would show as an idle word.
+        $display("%0t: link rate with full writes back to back", $time);
+        core_half = 4000;
+        probe_begin();
+        for (int i = 0; i < 260; i++)
+            queue_full_line(2'd0, 32'h100 + i);
+        queue_end(2'd0, 16'd2);
+        wait_drained(400000, "full writes back to back");
+        probe_on = 1'b0;
+        span = probe_span(40, 200);
+        check(probe_types(40, 200, 8'hF1), "probed frames are full writes");
+        $display("full writes: %0d tx_clk cycles for 200 frames, %0d.%02d a frame", span, span / 200,
+                 (span % 200) / 2);
+        check(span == 200 * 15, $sformatf("full writes at 15 tx_clk cycles a frame (%0d for 200)", span));
+
+        // partial writes of n words against 13 + 8n bytes in whole words, printed only. Short frames
+        // wait for the frame table lookup and the chunk generator, so not every n meets its count.
+        for (int n = 1; n <= 8; n++) begin
+            probe_begin();
+            for (int i = 0; i < 40; i++)
+                queue_partial_line(2'd0, 32'h200 + i, 6'd0, 6'(8 * n - 1));
+            wait_drained(400000, "partial writes back to back");
+            probe_on = 1'b0;
+            span = probe_span(10, 20);
+            words_expected = (13 + 8 * n + 4) / 5;
+            check(probe_types(10, 20, 8'hF2), "probed frames are partial writes");
+            $display("partial writes of %0d words: %0d tx_clk cycles for 20 frames against %0d (%0d words a frame)",
+                     n, span, 20 * words_expected, words_expected);
+        end
+
+        // table frames of 32 entries, 332 bytes or 67 words, once the sender has settled
+        probe_begin();
+        for (int i = 0; i < 32; i++)
+            queue_table(2'd1, 16'd3, 32);
+        wait_drained(400000, "table frames back to back");
+        probe_on = 1'b0;
+        span = probe_span(12, 16);
+        check(probe_types(12, 16, 8'hF3), "probed frames are table frames");
+        $display("table frames of 32 entries: %0d tx_clk cycles for 16 frames", span);
+        check(span == 16 * 67, $sformatf("table frames at 67 tx_clk cycles a frame (%0d for 16)", span));
+        core_half = 5556;
 
         // corrupted frames, lost frames and lost acknowledgements
         $display("%0t: corrupted frames, lost frames and lost acknowledgements", $time);

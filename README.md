@@ -98,13 +98,15 @@ The figures below name the run record that holds them.
   the parser input and the combiner output now leave from flops, but the
   estimate after placement stays near 57 MHz and no routed figure exists for
   the new RTL (runs/ooc_core.md).
-- The egress link reaches 184.98 MHz on tx_clk out of context against the
-  200 MHz target (runs/ooc_egr.md, seed 1).
-- The egress framer takes 16 tx_clk cycles for a full write of 15 link
-  words, because of its CRC slot, so full writes can carry 4.8 Gb/s rather
-  than the 5.12 Gb/s of the rates and budgets section. This leaves 4.2%
-  over the 4.6 Gb/s load and raises the smallest batch that sustains the
-  rate. It was found by reading the framer and has not been measured.
+- The egress link reaches 187.30 MHz on tx_clk out of context against the
+  200 MHz target (runs/ooc_egr.md, run 29, seed 1).
+- Egress frames now follow each other with no idle word: a full write
+  takes 15 tx_clk cycles and a 32-entry table frame 67, both checked by the
+  egress unit test. Partial writes of 1, 2 and 4 words still take 8, 8 and
+  9.3 cycles against 5, 6 and 9 words, limited by the sender's frame-table
+  lookup, which raises the fixed egress cost of a batch at 512 partitions
+  (by arithmetic, up to about 31,800 words and a smallest batch near
+  1.2 MB, not measured).
 - The card uses 206 of the device's 208 EBR (208 before the egress replay
   buffer moved into 8 EBR), mostly because each combiner lane queues 512
   completed lines (runs/ooc_cmb.md), which spreads every unit's block RAM

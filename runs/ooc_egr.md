@@ -125,3 +125,59 @@ A failure event still waits while a batch end is ripe, so a slot acknowledgement
 ## Not checked
 
 tx_clk misses 200 MHz in every run, so `make egr-ooc` still exits non-zero. Only seeds 1 and 2 were run. The placement noise seen between runs 11 and 13 (8 MHz) applies here too, so single-run differences of that size mean little. The primitives outside `egr_core` (ECLKSYNCB, CLKDIVF and the ODDRX2F gearboxes) are not timed here, and the whole-card placement was not rerun. The unit test does not fill the replay buffer by space, because the 1,000-frame window of 3-word status frames (3,000 words) stops the sender first, and neither test reaches the 128-word margin. The throughput cost of the longer lookup and prefetch steps on back-to-back short frames was not measured.
+
+## Link rate (runs 26 to 29)
+
+A full write is 15 link words, but the link carried one every 16 tx_clk cycles, so full writes were capped at 4.8 Gb/s. The rate check added to `egr_link_tb` counts the words that its receiver model deserializes from the ODDRX2F outputs between frame starts, over 200 full writes offered back to back with the message stream idle. core_clk runs at 125 MHz during the rate checks, because at 90 MHz a full line of 9 words arrives at exactly the link rate. On the committed framer and sender the check failed as expected:
+
+```
+full writes: 3200 tx_clk cycles for 200 frames, 16.00 a frame
+FAIL at 58609240: full writes at 15 tx_clk cycles a frame (3200 for 200)
+126 passed, 2 failed
+```
+
+Two places added one idle word a frame. In the framer the CRC slot stopped the packer, and the next frame's first chunk could enter only after the last pop, so its first pop (which leaves no word) came a clock after the slot. Frames whose prefixed stream ends on a word boundary (prefix 4, every full write) then lost a clock, while other frames hid it behind their flush word. In the sender a frame started only at a gap, a clock after the last word of the one before.
+
+The framer now takes the next frame's first chunk on the clock of the last pop and lets that frame's first pop share the CRC slot when no flush word is due (`crc_hold`). The sender chains the next frame on the clock after the last word when its prefetched entry matches `tx_seq_next` (`prefetch_next_hit`). The chain decision first set the tx_clk limit (run 26, `send_left` into the `tx_seq` enables), so `send_last` is now a register. The frame window check then led (run 27), so `window_ok` became an equality of `build_seq` against `window_end = ack_seq + 1000`, formed a clock earlier. This is exact because `build_seq` steps by one and `ack_seq` only advances. Run 28 was limited by the packer take, which now gets its qualifier for both pop outcomes from registers (run 29).
+
+| Run | Change | tx_clk default s1 / s2 (MHz) | tx_clk `-nowidelut` s1 (MHz) | core_clk s1 (MHz) |
+|---|---|---|---|---|
+| 25 | committed RTL, as recorded above | 184.98 / 183.45 | 158.48 | 190.11 |
+| 25 | committed framer and sender read from a copy under `build/` | 187.09 | | 219.68 |
+| 26 | CRC slot shared, frames chained in the sender | 182.55 | | 213.63 |
+| 27 | `send_last` registered | 184.81 | | 223.06 |
+| 28 | window check as an equality | 168.29 | | 204.67 |
+| 29 | packer take formed from registers (RTL as it stands) | 187.30 / 189.00 | 187.51 | 218.91 |
+
+Run 29 seed 1 is `make -f mk/egr.mk egr-ooc` in both flows, and seed 2 is the same yosys and nextpnr commands by hand on the RTL before one comment in `egr_sender.v` was reworded. The default flow stays the one `make egr-ooc` uses. On seed 1 it is 0.21 MHz behind `-nowidelut`, which is well inside the placement noise, and `-nowidelut` was not run on seed 2. The run 25 copy differs from run 25 only in the source path, and its 2 MHz gap is placement noise of the kind noted above. Run 29 worst path:
+
+```
+Info:   clk-to-q  0.40  0.40 Source sender.burst_left_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  2.14 Source sender.prefetch_hit_LUT4_C_D_LUT4_Z.F
+Info:      logic  0.18  3.76 Source sender.read_addr_LUT4_Z_7.F
+Info:      setup  0.29  5.34 Source sender.read_bank_q_TRELLIS_FF_Q_1.LSR
+Info: 1.58 ns logic, 3.76 ns routing
+```
+
+Run 29 uses 4,202 TRELLIS_COMB (3,258 LUT4 in yosys), 2,589 TRELLIS_FF, 10 DP16KD and no MULT18X18D.
+
+| Frame | Words | Before (tx_clk a frame) | After (tx_clk a frame) |
+|---|---|---|---|
+| full write, 200 frames | 15 | 16.00 | 15.00 |
+| table of 32 entries, 16 frames | 67 | 68.00 | 67.00 |
+| partial write of 1 word, 20 frames | 5 | 8.00 | 8.00 |
+| partial write of 2 words | 6 | 8.00 | 8.00 |
+| partial write of 3 words | 8 | 9.35 | 8.00 |
+| partial write of 4 words | 9 | 10.00 | 9.30 |
+| partial write of 5 words | 11 | 12.00 | 11.00 |
+| partial write of 6 words | 13 | 14.00 | 13.00 |
+| partial write of 7 words | 14 | 15.00 | 14.00 |
+| partial write of 8 words | 16 | 17.00 | 16.00 |
+
+The full write and table figures are checks. The partial write figures are printed only, because writes of 1, 2 and 4 words still miss their word counts. A short frame waits for its frame table lookup: the lookup for the next frame issues only after that frame is committed and the current one has started, a usable hit follows about seven clocks later, and the table port takes one lookup every four clocks, shared with the acknowledgement lookups. The chunk generator also spends about six clocks on a write of one word and seven on one of two words (select, prefix, prepare, two header chunks and the data), which was read from the RTL and not measured apart.
+
+A reply that sets `replay_pending` or `train_pending` on the clock of a chain decision now takes effect after the chained frame, as if it had arrived a clock later.
+
+`make -f mk/egr.mk egr-lint` is clean and `make -f mk/egr.mk egr-test` gives `128 passed, 0 failed` on run 29. The top-level testbench was built with the command of `mk/tb.mk` into `build/egr_rate/obj` and run with `python3 tests/top/run_tb.py --set smoke --only rows8_full_rate egress_replay mixed_stalls`, which gave `9 passed, 0 failed` (mixed_stalls 5, egress_replay 3, rows8_full_rate 1). That binary was built from the RTL of run 29 before one comment in `egr_sender.v` was reworded.
+
+tx_clk still misses 200 MHz, so `make egr-ooc` exits non-zero. Seed 2 was run only for run 29 in the default flow. The rate at the top level with full lines from the core at 90 MHz was not measured, and neither was the effect of the partial write shortfall on the smallest batch at full rate.
