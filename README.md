@@ -45,7 +45,9 @@ full-length cases.
 
 ## Status
 
-The figures below name the run record that holds them.
+The CI results below are from commit 11aeab2, run by `.ci/run` on a clean
+clone with an empty HOME (5 min 24 s). Every other figure names the run
+record or commit that holds it.
 
 ### Met
 
@@ -92,7 +94,11 @@ The figures below name the run record that holds them.
 ### Known issues
 
 - No clock meets timing in the whole-card place and route yet, and routing
-  of the whole card has not converged (see runs/pnr.md). The core assembly
+  of the whole card has not converged (runs/pnr.md: commit b71ca0a, seed 1
+  still had 67,495 arcs unrouted after 91 minutes of routing; estimates
+  after placement core_clk 52.57, sdram_clk 71.62, tx_clk 106.66 and rx_clk
+  164.77 MHz). The block RAM at 100% of the device is the likely cause of
+  the congestion. The core assembly
   reached 71.74 MHz out of context against 120 MHz after routing, with the
   row stream between the parser and the combiner combinational. That stream,
   the parser input and the combiner output now leave from flops, but the

@@ -6,9 +6,10 @@ The whole card at commit b71ca0a was synthesized with `synth_ecp5 -nowidelut`
 and placed and routed with `nextpnr-ecp5 --85k --package CABGA756 --speed 8
 --placer static` (router1) on seeds 1 and 2 side by side, with flow/clocks.py
 and the LPF. Placement took about 35 minutes a seed. Routing had not
-converged when the results below were taken: after 3,471 s of routing seed 1
-still had 95,208 arcs to route, down from about 182,000 after the first
-1,000 s, so no routed timing or hold figure exists yet. nextpnr 0.11 has no
+converged when the runs were stopped: after 5,474 s of routing seed 1 still
+had 67,495 arcs to route and seed 2 had 107,923 after 5,417 s, down from
+about 182,000 after the first 1,000 s, so no routed timing or hold figure
+exists yet. At the rate seen, seed 1 needed more than another hour. nextpnr 0.11 has no
 hold analysis for this device, so hold is unchecked in any case.
 
 | Resource | Used | Device | Share |
@@ -80,3 +81,15 @@ routing, because the row and line streams between units are combinational.
 The block RAM is 99% used, so every unit's RAMs are spread over every EBR row
 of the die and the wide combiner datapaths (512-bit lines, 539-bit queue
 words) cross it, which is the likely cause of the routing congestion.
+
+## Next steps
+
+The block RAM must come down from 100% of the device before the routing can
+converge in a reasonable time, most directly by narrowing the combiner's
+queue of completed lines (60 EBR) and relying on the pass-two lanes to catch
+up, and the remaining inter-unit combinational paths of the core (the end
+marker into the combiner merge, the merge's round-robin ready, and the scan
+unit's message stream into the batch manager) need register slices. The
+units should then be constrained to regions beside their banks (doc
+floorplan) so that the placer does not spread them over the whole die.
+
