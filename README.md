@@ -54,8 +54,8 @@ record or commit that holds it.
 - Pin plan: every port has a site and an I/O standard, checked against the
   Trellis database (`make pins-check`), and the check rejects each of ten
   planted faults (`make pins-selftest`).
-- Reference model: 100 pytest checks, including hash vectors worked out by
-  hand, and 24 generated cases (`make model-test`, `make cases`).
+- Reference model: 101 pytest checks, including hash vectors worked out by
+  hand, and 25 generated cases (`make model-test`, `make cases`).
 - Protocol models: the link model checks replay, credits and completion with
   liveness in 126 s and catches four planted faults (runs/murphi_link.md).
   The histogram lane model passes at a cut-down size and catches three
@@ -64,22 +64,23 @@ record or commit that holds it.
 - Out of context, every unit's core_clk logic meets 120 MHz on seed 1:
   histogram lane 140.63 MHz (runs/ooc_hst.md), parsers 127.08 and 131.20 MHz
   and the lane hasher 178.89 MHz (runs/ooc_prs.md), combiner lane 134.75 MHz,
-  merge 163.80 MHz and scan 122.97 MHz (runs/ooc_cmb.md), batch manager
-  128.97 MHz (bm-ooc), staging core side 144.78 MHz and sdram_clk
-  167.28 MHz (runs/ooc_sdr.md), ingress rx_clk 207.00 MHz and core side
-  153.87 MHz (runs/ooc_ing.md).
+  merge 163.80 MHz (runs/ooc_cmb.md), scan 148.65 MHz and batch manager
+  123.12 MHz (`make scn-ooc`, `make bm-ooc`, after the scan change), staging
+  core side 140.55 MHz and sdram_clk 167.28 MHz (`make sdr-ooc` after the
+  reset fix; runs/ooc_sdr.md has the earlier runs), ingress rx_clk
+  207.00 MHz and core side 153.87 MHz (runs/ooc_ing.md), egress core side
+  218.91 MHz (runs/ooc_egr.md, run 29).
 - The whole design synthesizes and packs for the LFE5U-85F CABGA756 with
   every port on its site (`make pack-check`).
 - Top-level smoke set: batches cross the card end to end through the real
-  pins and match the reference model in 19 of 20 tests, including ingress
+  pins and match the reference model in all 22 tests, including ingress
   CRC errors in and between batches, a lost ingress clock, an egress replay,
   invalid and busy slots, refused SPI writes, four back-to-back one-row
   batches at 512 partitions (each table within 9.09 us), full-rate 8-byte
   rows, misaligned 4,096-byte rows to one lane, minimum-length rows for a
   16-byte key, both passes on one partition, and resets of the rx, tx, SDRAM
-  and core domains alone in mid-traffic.
-- The smoke set also covers a board reset, an egress failure during a
-  table (R1) and corrupted staged data (S5); all 22 tests pass.
+  and core domains alone in mid-traffic, a board reset, an egress failure
+  during a table (R1) and corrupted staged data (S5).
 - Full-length runs (`make tb-full`, outside CI): four batches of 744,240
   bytes at 512 partitions, the smallest batch that the budget says
   sustains the rate, ran at 4.726 Gb/s of ingress payload with every table
@@ -134,9 +135,10 @@ record or commit that holds it.
   the sequence continuity after a reset, which only the egress unit test
   covers.
 - LUT estimates are exceeded in several units: ingress 2,850 against 2,600,
-  egress 3,601 against 3,000, combiner lane 2,710 against about 1,800, batch
-  manager about 4,300 against 2,600. The whole card packs into 56,963 LUT4
-  cells of 83,640.
+  egress 4,202 LUT cells against 3,000, combiner lane 2,710 against about
+  1,800, batch manager 5,892 LUT4 against 2,600 (the figures of each unit's
+  run record or OOC target). The whole card places in 53,738 of 83,640 LUT
+  cells (runs/pnr.md, commit b71ca0a).
 - The egress replay buffer holds 17.5 KiB (3,584 words of 40 bits) in 8 EBR,
   because exactly 16 KiB does not pack into 8 EBR at a power-of-two depth.
 - The smallest batch that sustains 4.6 Gb/s at 512 partitions is a known
@@ -149,5 +151,6 @@ record or commit that holds it.
   mismatches beyond link training and the SPI port are therefore unchecked.
 - Not yet run: hold analysis (nextpnr 0.11 has none for this device), and
   bounds on the routed delays of the clock crossings.
-- Unit tests were written by the engineers who wrote each unit. The
-  top-level testbench was written from the specification alone.
+- Each unit's tests were written with the unit, so they share its reading
+  of the specification. The top-level testbench was written from the
+  specification alone, without the RTL.
