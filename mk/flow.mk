@@ -21,16 +21,24 @@ pack-check: synth
 	$(FLOW_NEXTPNR) --json $(FLOW_JSON) --pack-only -l $(FLOW_OUT)/pack.log
 	grep -q "Info: Device utilisation" $(FLOW_OUT)/pack.log
 
-# one full place and route, outside ci
+# one full place and route, outside ci, placed and routed in two steps so that a
+# placement can be routed again
+FLOW_SEED_OUT = $(FLOW_OUT)/seed$(FLOW_SEED)
+
 pnr: synth
-	mkdir -p $(FLOW_OUT)/seed$(FLOW_SEED)
-	python3 scripts/stage.py $(FLOW_OUT)/seed$(FLOW_SEED)/pnr.stamp -i $(FLOW_JSON) -i constraints/irbid.lpf -i flow/clocks.py \
-		-o $(FLOW_OUT)/seed$(FLOW_SEED)/report.json -- \
-		$(FLOW_NEXTPNR) --json $(FLOW_JSON) --seed $(FLOW_SEED) --placer static \
-		--textcfg $(FLOW_OUT)/seed$(FLOW_SEED)/irbid_top.config \
-		--report $(FLOW_OUT)/seed$(FLOW_SEED)/report.json \
-		--placed-svg $(FLOW_OUT)/seed$(FLOW_SEED)/placed.svg \
-		-l $(FLOW_OUT)/seed$(FLOW_SEED)/nextpnr.log
+	mkdir -p $(FLOW_SEED_OUT)
+	python3 scripts/stage.py $(FLOW_SEED_OUT)/place.stamp -i $(FLOW_JSON) -i constraints/irbid.lpf -i flow/clocks.py -i flow/floorplan.py \
+		-o $(FLOW_SEED_OUT)/placed.json -- \
+		$(FLOW_NEXTPNR) --json $(FLOW_JSON) --seed $(FLOW_SEED) --placer static --pre-place flow/floorplan.py \
+		--no-route --write $(FLOW_SEED_OUT)/placed.json -l $(FLOW_SEED_OUT)/place.log
+	python3 scripts/stage.py $(FLOW_SEED_OUT)/route.stamp -i $(FLOW_SEED_OUT)/placed.json -i flow/clocks.py \
+		-o $(FLOW_SEED_OUT)/report.json -- \
+		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/irbid.lpf --pre-route flow/clocks.py \
+		--json $(FLOW_SEED_OUT)/placed.json --no-pack --no-place \
+		--report $(FLOW_SEED_OUT)/report.json --detailed-timing-report \
+		--write $(FLOW_SEED_OUT)/routed.json --textcfg $(FLOW_SEED_OUT)/irbid_top.config \
+		-l $(FLOW_SEED_OUT)/route.log
+	python3 scripts/placement_png.py $(FLOW_SEED_OUT)/routed.json $(FLOW_SEED_OUT)/placement.png
 
 pnr-seeds: synth
 	$(MAKE) -j4 $(addprefix pnr-seed-,$(FLOW_SEEDS))
