@@ -22,10 +22,40 @@ prs, hst, cmb, scn   middle of the die                    the lanes exchange wid
 bm                   middle of the die                    talks to every unit
 ===================  ===================================  =======================
 
-The flow does not constrain units to regions yet. In the placements made so
-far (runs/pnr.md) the placer put each link and each SDRAM channel beside its
-bank as intended, the pass-two parser towards the left, the histogram lanes
-towards the right and the combiner lanes across the middle. Because the card
-uses 207 of the 208 EBR, every unit's block RAM is spread over every EBR row,
-so the wide datapaths between the combiner lanes and their RAMs cross the
-die, which the region constraints cannot change without fewer EBR.
+Block RAM
+---------
+
+The card uses 206 of the 208 EBR. The EBR sites form four rows (Y = 22, 46,
+70 and 82) of 52 sites each. Left to the placer, the memories placed last
+take whatever sites remain, so that single combiner memories of 16 EBR were
+spread from one side of the die to the other, and the routing of their
+545-bit datapaths did not converge (runs/pnr.md). Every DP16KD is therefore
+bound to a site before placement by flow/floorplan.py, and the placer then
+places the logic around its memories.
+
+The script binds the memories of the links and of the SDRAM FIFOs first,
+each to the free sites nearest the mean position of its own pins, and the
+scan's memory near the top middle. The four core lanes then grow side by
+side, one site a lane in turn, the outer lanes first, each around an anchor
+at the middle of its quarter of the EBR columns. A lane's combiner memories
+are anchored low (Y = 76) and its histogram banks and pass-two ring high
+(Y = 34).
+
+======================  =====================================  ==========
+Memories                Anchor                                 EBR
+======================  =====================================  ==========
+ingress frame buffer    mean of the rx_data pins (left)        6
+egress sender           mean of the tx_data pins (right)       10
+staging channel k       mean of the sdram<k> pins              4 each
+scan entries            top middle                             2
+lane k combiner         quarter k of the columns, Y = 76       31 each
+lane k histogram        quarter k of the columns, Y = 34       8 each
+pass-two lane k ring    quarter k of the columns, Y = 34       4 each
+======================  =====================================  ==========
+
+The result is four column strips, one a lane, with the combiner memories in
+the lower rows and the histogram and ring memories in the upper rows, the
+ingress memories at the left end of the upper rows, the egress memories at
+the right end and the FIFOs of channels 2 and 3 at the lower corners. The
+script stops the flow if a memory matches no rule or a site is missing.
+Only the block RAM is bound. The logic is placed freely.

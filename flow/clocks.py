@@ -16,6 +16,11 @@ for name, cell in ctx.cells:
             else:
                 mhz = 300 if cell_type == "ECLKSYNCB" else 150
             ctx.addClock(net.name, mhz)
+            # a placed design read back already has its global buffers, whose output nets
+            # carry the clock and need the constraint themselves
+            for user in net.users:
+                if user.cell.type == "DCCA" and user.cell.ports["CLKO"].net is not None:
+                    ctx.addClock(user.cell.ports["CLKO"].net.name, mhz)
             found[(cell_type, port)].append(round(mhz))
 for key, frequencies in expected.items():
     if sorted(found[key]) != sorted(frequencies):
