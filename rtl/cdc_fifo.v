@@ -94,16 +94,19 @@ module cdc_fifo #(
     );
 
     // full is registered from the pointer after this cycle's push, so it
-    // can only overstate while the read pointer moves
+    // can only overstate while the read pointer moves. Both outcomes are
+    // compared ahead and the push picks one, because the push depends on the
+    // domain reset, which arrives late from across the die.
     reg  write_full;
     initial write_full = 1'b0;
     wire write_push = write_valid && write_ready;
     wire [DEPTH_LOG2:0] write_pointer_next = write_pointer + 1'b1;
-    wire [DEPTH_LOG2:0] write_gray_after = write_push ? write_pointer_next ^ (write_pointer_next >> 1)
-                                                      : write_pointer_gray;
+    wire [DEPTH_LOG2:0] write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
+    wire full_after_push = (write_gray_next ^ read_pointer_gray_w) == FULL_MASK;
+    wire full_after_hold = (write_pointer_gray ^ read_pointer_gray_w) == FULL_MASK;
 
     always @(posedge write_clk)
-        write_full <= !write_clear && (write_gray_after ^ read_pointer_gray_w) == FULL_MASK;
+        write_full <= !write_clear && (write_push ? full_after_push : full_after_hold);
 
     assign write_ready = !write_block && !write_full;
 
@@ -132,7 +135,7 @@ module cdc_fifo #(
             write_pointer_gray <= {(DEPTH_LOG2 + 1){1'b0}};
         end else if (write_push) begin
             write_pointer      <= write_pointer_next;
-            write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+            write_pointer_gray <= write_gray_next;
         end
 
     // read side

@@ -125,6 +125,9 @@ module sdr_stage #(
     wire [3:0]   stage_ready;
     wire [3:0]   stage_valid;
     wire [67:0]  stage_entry;
+    wire [3:0]   staged_ready;
+    wire         staged_valid;
+    wire [69:0]  staged_entry;
     wire [3:0]   command_ready;
     wire [3:0]   command_valid;
     wire [91:0]  command_data;
@@ -167,9 +170,9 @@ module sdr_stage #(
             cdc_fifo #(.WIDTH(68), .DEPTH_LOG2(9)) write_fifo (
                 .write_clk   (core_clk),
                 .write_rst   (core_rst),
-                .write_valid (stage_valid[n]),
-                .write_ready (stage_ready[n]),
-                .write_data  (stage_entry),
+                .write_valid (staged_valid && staged_entry[69:68] == n),
+                .write_ready (staged_ready[n]),
+                .write_data  (staged_entry[67:0]),
                 .write_level (),
                 .read_clk    (sdram_clk),
                 .read_rst    (sdram_rst),
@@ -254,6 +257,22 @@ module sdr_stage #(
             );
         end
     endgenerate
+
+    // The FIFOs' write sides sit beside their pins, so a skid holds the writer's entry and
+    // gives the writer a registered ready. It empties with the writer's own stage register.
+    wire skid_ready;
+    assign stage_ready = {4{skid_ready}};
+
+    egr_skid #(.WIDTH(70)) stage_skid (
+        .clk       (core_clk),
+        .rst       (core_rst || sdram_in_reset),
+        .in_valid  (stage_valid != 4'b0000),
+        .in_ready  (skid_ready),
+        .in_data   ({stage_valid[3] || stage_valid[2], stage_valid[3] || stage_valid[1], stage_entry}),
+        .out_valid (staged_valid),
+        .out_ready (staged_ready[staged_entry[69:68]]),
+        .out_data  (staged_entry)
+    );
 
     sdr_writer writer (
         .clk            (core_clk),
