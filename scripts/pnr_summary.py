@@ -33,7 +33,7 @@ def main():
         print(f"| {clock} | {entry['achieved']:.2f} | {entry['constraint']:.2f} | {met} |")
     print()
 
-    final = re.findall(r"^Info: Max frequency for clock.*$", log, re.M)
+    final = re.findall(r"^(?:Info|ERROR): Max frequency for clock.*$", log, re.M)
     if final:
         print("```")
         for line in final[-len(report["fmax"]):]:

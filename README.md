@@ -94,17 +94,15 @@ record or commit that holds it.
 
 ### Known issues
 
-- No clock meets timing in the whole-card place and route yet, and routing
-  of the whole card has not converged (runs/pnr.md: commit b71ca0a, seed 1
-  still had 67,495 arcs unrouted after 91 minutes of routing; estimates
-  after placement core_clk 52.57, sdram_clk 71.62, tx_clk 106.66 and rx_clk
-  164.77 MHz). The block RAM at 100% of the device is the likely cause of
-  the congestion. The core assembly
-  reached 71.74 MHz out of context against 120 MHz after routing, with the
-  row stream between the parser and the combiner combinational. That stream,
-  the parser input and the combiner output now leave from flops, but the
-  estimate after placement stays near 57 MHz and no routed figure exists for
-  the new RTL (runs/ooc_core.md).
+- The whole card places and routes completely on all four seeds with the
+  block RAM floorplan (runs/pnr.md, commit a0478f5, 12 to 13 minutes of
+  routing a seed), but only tx_clk meets its constraint. Best routed figures
+  of the four seeds: core_clk 64.65 MHz against 90, sdram_clk 121.07 against
+  125, rx_clk 146.76 against 150, tx_clk 162.97 against 150 (149.97 on
+  seed 4). The worst paths are mostly routing: the domain resets leave one
+  flip-flop each and cross the die, and the core path runs a ready chain
+  through four units. Hold is not analysed, because nextpnr 0.11 has none for
+  this device.
 - The egress link reaches 187.30 MHz on tx_clk out of context against the
   200 MHz target (runs/ooc_egr.md, run 29, seed 1).
 - Egress frames now follow each other with no idle word: a full write

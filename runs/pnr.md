@@ -1,5 +1,108 @@
 # Whole-card place and route
 
+## Third attempt, commit a0478f5: routed on every seed
+
+The whole card at commit a0478f5 was synthesized with `synth_ecp5 -nowidelut`
+and placed and routed on seeds 1 to 4 side by side by `make pnr-seeds`
+(`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static`, the LPF,
+flow/clocks.py and flow/floorplan.py, then router1 on the written placement).
+Every seed placed in about 10 minutes and routed completely in 12 to 13
+minutes, with no allow-fail or allow-unconstrained option. No clock other than
+tx_clk meets its constraint, so nextpnr ends each routing run with an error
+and `make pnr-seeds` fails, as it must.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | Routing (s) | Wire length after placement |
+|---|---|---|---|---|---|---|
+| 1 | 64.65 | 118.54 | 143.06 | 161.11 | 730 | 454,830 |
+| 2 | 60.06 | 119.80 | 138.60 | 162.97 | 698 | 455,542 |
+| 3 | 60.19 | 119.90 | 146.76 | 161.34 | 777 | 452,234 |
+| 4 | 62.66 | 121.07 | 136.11 | 149.97 | 730 | 454,940 |
+
+Frequencies are in MHz, with the constraint in the heading. The same four
+clocks are the only ones that carry logic. The edge clocks drive only the
+gearboxes, and sdram_capture_clk only the capture registers in the I/O
+tiles. Hold is not checked, because nextpnr 0.11 has no hold analysis for
+this device.
+
+Utilization on seed 1 (`scripts/pnr_summary.py` on the report):
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 54,793 | 83,640 | 66% |
+| TRELLIS_FF | 30,395 | 83,640 | 36% |
+| TRELLIS_RAMW | 315 | 10,455 | 3% |
+| DP16KD | 206 | 208 | 99% |
+| MULT18X18D | 32 | 156 | 21% |
+| EHXPLLL | 3 | 4 | 75% |
+| TRELLIS_IO | 241 | 365 | 66% |
+| IOLOGIC, SIOLOGIC | 123, 104 | 224, 141 | 55%, 74% |
+| CLKDIVF, ECLKSYNCB, DCCA | 2, 2, 5 | 4, 10, 56 | |
+
+```
+Info: Max frequency for clock  '$glbnet$egress.tx_clk': 161.11 MHz (PASS at 150.01 MHz)
+ERROR: Max frequency for clock      '$glbnet$sdram_clk': 118.54 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$ingress.rx_clk': 143.06 MHz (FAIL at 150.01 MHz)
+ERROR: Max frequency for clock       '$glbnet$core_clk': 64.65 MHz (FAIL at 90.00 MHz)
+```
+
+![placement, seed 1](pnr_a0478f5_seed1.png)
+
+The picture (scripts/placement_png.py on the routed design of seed 1) shows
+the combiner lanes (cyan) along the bottom rows around their memories, the
+histogram lanes (magenta) and the scan (yellow) in the upper rows, the
+pass-two parser (light green) and the pass-one parser (dark green) between
+them, the batch manager (grey) in the lower middle, ingress (red) at the left,
+egress (blue) at the upper right and the SDRAM channels (brown) along the top
+and at the lower corners.
+
+### What made the routing converge
+
+The two earlier attempts placed the block RAM freely. Because the card uses
+206 of the 208 EBR, the memories placed last took whatever sites remained,
+and at commit b71ca0a a single 16-EBR combiner memory spanned columns 6 to
+120 of the die. Router2's congestion map of that placement put the most
+overused wires on the combiner lanes' 512-bit paths (47,566 of 130,164
+overuse counts at its second iteration), then the pass-two lanes and the
+histogram lanes. flow/floorplan.py now binds every DP16KD before placement
+(doc floorplan), and the placer keeps each unit's logic around its memories.
+
+| Run | Commit | Block RAM | Wire length after placement | Router2 overused wires (iterations 2, 10) | Router1 |
+|---|---|---|---|---|---|
+| seed 2, no floorplan | 92ae1c3 | placed freely | 656,640 | not run | 94,005 arcs left after 948 s, stopped |
+| seed 1, earlier netlist | b71ca0a | placed freely | 613,109 | 54,932, not reached (stopped at 3: 39,160) | 61,859 arcs left after 5,981 s, stopped |
+| seed 1 | 894262f | floorplan | 454,830 | 41,832, 1,285 | complete in 677 s |
+| seed 1 | a0478f5 | floorplan | 454,830 | not run | complete in 730 s |
+
+Commit 894262f differs from a0478f5 only in flow/clocks.py. Its routing run
+read the placement back without the clock constraints on the global buffer
+nets, so it timed every clock against the default 12 MHz. Its frequencies
+are therefore not used, and a0478f5 constrains those nets as well.
+
+### Worst paths
+
+Seed 1, from the report:
+
+| Clock | Path | Delay (ns) | Routing (ns) |
+|---|---|---|---|
+| core_clk | core reset, staging FIFO write block, staging writer, batch manager, ingress frame buffer fetch, frame buffer RAM enable | 15.47 | 13.20 |
+| sdram_clk | SDRAM reset, read FIFO write block and push, full flag | 8.44 | 6.96 |
+| rx_clk | frame buffer read pointer code to binary, twelve LUTs in a chain | 6.99 | 4.61 |
+| tx_clk | egress CRC data to CRC state | 6.21 | 4.55 |
+
+On seeds 2 and 4 the core_clk path ends instead at the enable of a pass-two
+read FIFO's RAM, again starting at the core reset. Every worst path is mostly
+routing. The domain resets leave one flip-flop each and reach logic across the
+whole die in 3 to 4 ns, and the ready chain of the core path crosses four
+units. Commit 4d39281 cuts the three paths of the table (a skid between the
+staging writer and the FIFOs, the full flag computed ahead of the push, and
+the pointer conversion in two clocks).
+
+### Not checked
+
+Hold (no analysis in nextpnr 0.11), the routed delays of the clock crossings
+against their bounds, and the bitstream (ecppack was not run, because timing
+fails).
+
 ## Second attempt, commit b71ca0a
 
 The whole card at commit b71ca0a was synthesized with `synth_ecp5 -nowidelut`
@@ -72,24 +175,10 @@ Info: Max frequency for clock      '$glbnet$sdram_clk': 76.73 MHz (FAIL at 125.0
 Info: Max frequency for clock       '$glbnet$core_clk': 48.83 MHz (FAIL at 90.00 MHz)
 ```
 
-## Causes found so far
-
-The core assembly alone reaches 71.74 MHz out of context (make core-ooc),
-although every core unit meets 120 MHz alone. Its critical path runs from a
-pass-two lane's row queue into a combiner lane's word window, with 12.1 ns of
-routing, because the row and line streams between units are combinational.
-The block RAM is 99% used, so every unit's RAMs are spread over every EBR row
-of the die and the wide combiner datapaths (512-bit lines, 539-bit queue
-words) cross it, which is the likely cause of the routing congestion.
-
 ## Next steps
 
-The block RAM must come down from 100% of the device before the routing can
-converge in a reasonable time, most directly by narrowing the combiner's
-queue of completed lines (60 EBR) and relying on the pass-two lanes to catch
-up, and the remaining inter-unit combinational paths of the core (the end
-marker into the combiner merge, the merge's round-robin ready, and the scan
-unit's message stream into the batch manager) need register slices. The
-units should then be constrained to regions beside their banks (doc
-floorplan) so that the placer does not spread them over the whole die.
-
+The core clock misses its constraint by about a third, and most of each
+worst path is routing. The domain resets need copies near their users, the
+remaining ready chains between units need register slices, and the logic of
+each lane may need a region beside its memories. Each change is judged by a
+new run of all four seeds.
