@@ -76,6 +76,13 @@ module egr_core #(
         else
             tx_reset_sync <= {tx_reset_sync[0], 1'b0};
 
+    // copies for the sender and the framer, which sit at the pins
+    wire tx_rst_sender;
+    wire tx_rst_framer;
+
+    clk_reset_copy sender_reset (.clk(tx_clk), .set(tx_hold), .early(tx_reset_sync[0]), .rst(tx_rst_sender));
+    clk_reset_copy framer_reset (.clk(tx_clk), .set(tx_hold), .early(tx_reset_sync[0]), .rst(tx_rst_framer));
+
     // crossings
     wire fifo_line_valid;
     wire fifo_line_ready;
@@ -208,7 +215,7 @@ module egr_core #(
 
     egr_framer framer (
         .clk           (tx_clk),
-        .rst           (tx_rst),
+        .rst           (tx_rst_framer),
         .line_valid    (tx_line_valid),
         .line_ready    (tx_line_ready),
         .line_data     (tx_line_word[63:0]),
@@ -254,7 +261,7 @@ module egr_core #(
         .REPLAY_LIMIT   (REPLAY_LIMIT)
     ) sender (
         .clk             (tx_clk),
-        .rst             (tx_rst),
+        .rst             (tx_rst_sender),
         .word_valid      (word_valid),
         .word_data       (word_data),
         .word_first      (word_first),

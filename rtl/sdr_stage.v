@@ -159,6 +159,9 @@ module sdr_stage #(
             wire [9:0]  read_level_s;
             wire        marker_done_s;
             wire        core_in_reset_s;
+            wire        fifo_fetch_valid;
+            wire        fifo_fetch_ready;
+            wire [65:0] fifo_fetch_data;
 
             cdc_sync #(.WIDTH(1)) core_reset_sync (
                 .clk (sdram_clk),
@@ -206,10 +209,24 @@ module sdr_stage #(
                 .write_level (read_level_s),
                 .read_clk    (core_clk),
                 .read_rst    (core_rst),
-                .read_valid  (fetch_valid[n]),
-                .read_ready  (fetch_ready[n]),
-                .read_data   (fetch_data[66*n+65:66*n]),
+                .read_valid  (fifo_fetch_valid),
+                .read_ready  (fifo_fetch_ready),
+                .read_data   (fifo_fetch_data),
                 .read_level  ()
+            );
+
+            // The read FIFOs sit beside their pins and the reader in the middle, so each
+            // channel's read data is taken into a skid there, which the reader pops. The skid
+            // empties with the FIFO in a reset of either side.
+            egr_skid #(.WIDTH(66)) fetch_skid (
+                .clk       (core_clk),
+                .rst       (core_rst || sdram_in_reset),
+                .in_valid  (fifo_fetch_valid),
+                .in_ready  (fifo_fetch_ready),
+                .in_data   (fifo_fetch_data),
+                .out_valid (fetch_valid[n]),
+                .out_ready (fetch_ready[n]),
+                .out_data  (fetch_data[66*n+65:66*n])
             );
 
             cdc_pulse marker_pulse (
