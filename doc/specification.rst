@@ -679,9 +679,50 @@ pins        core_clk    SPI, reset                             two-flop synchron
                                                                oversampled
 pin         tx_clk      egress status pair                     two-flop synchronizer, ten
                                                                samples a bit
-tx PLL      core_clk    egress PLL lock, SDRAM domain reset    two-flop synchronizer, a rising
-sdram_clk                                                      edge fails batches as a reset
+tx PLL      core_clk    egress PLL lock                        two-flop synchronizer, a rising
+                                                               edge fails batches as a reset
+sdram_clk   core_clk    SDRAM domain reset                     two-flop synchronizer, a rising
+                                                               edge fails batches as a reset
+core_clk    rx_clk,     domain reset requests                  asserted asynchronously, released
+            tx_clk,                                            by two flops on the destination
+            sdram_clk                                          clock
+core PLL    core_clk    PLL lock                               asserts the domain reset
+                                                               asynchronously, three flops at
+                                                               power-on
+sdram PLL   sdram_clk   PLL lock                               asserts the domain reset
+                                                               asynchronously
+core_clk    rx_clk,     edge clock stop, divider and gearbox   sequenced on core_clk while the
+            tx_clk      resets                                 edge clock is stopped
+core_clk    tx_clk      retrain request                        toggle synchronizer
+tx_clk      core_clk    replay and retrain counts              Gray-coded counters, two-flop
+                                                               synchronizers
+rx_clk      core_clk    frame count and next batch number at   values held stable while the link
+                        training                               code crosses, two-flop
+                                                               synchronizers
+sdram_clk   core_clk    staging write done                     toggle synchronizer a channel
 ==========  ==========  =====================================  =================================
+
+In the routed design, every path that crosses between clocks must follow its
+row, and its routed arrival time is bounded as follows
+(scripts/cdc_delays.py, `make cdc-delays`).
+
+=================================  ============================================
+Crossing                           Bound on the routed design
+=================================  ============================================
+Gray pointers and counters,        maximum delay and skew across the bits below
+values held stable                 the shorter of the two clock periods, flop to
+                                   flop with no logic
+single-bit synchronizer inputs,    maximum delay below the destination period
+toggles, pins, reset assertions
+edge clock stop, divider and       flop to flop, maximum delay below the
+gearbox resets                     core_clk period
+FIFO memories, PLL locks           no bound, the pointer handshake and the reset
+                                   synchronizers cover them
+=================================  ============================================
+
+A synchronizer input may pass logic only if all of that logic has one source,
+and a reset assertion may pass logic only into the asynchronous set of a
+reset synchronizer.
 
 The architecture returned the acknowledged sequence number to the core as a
 Gray-coded counter. The core needs only to know when a whole batch is

@@ -73,6 +73,7 @@ module irbid_top #(
     wire core_rst;
     wire sdram_rst;
     wire tx_pll_locked;
+    wire tx_pll_lost;
     wire core_rst_request;
     wire sdram_rst_request;
     wire rx_rst_request;
@@ -135,7 +136,7 @@ module irbid_top #(
         .TIMER_CYCLES(EGR_TIMER_CYCLES), .RETRAIN_CYCLES(EGR_RETRAIN_CYCLES)
     ) egress (
         .tx_eclk(tx_eclk), .tx_clk_pin(tx_clk), .tx_data_pin(tx_data), .tx_status_pin(tx_status),
-        .core_clk(core_clk), .core_rst(core_rst), .tx_rst_request(tx_rst_request | board_rst | ~tx_pll_locked),
+        .core_clk(core_clk), .core_rst(core_rst), .tx_rst_request(tx_rst_request | board_rst | tx_pll_lost),
         .retrain_request(egr_retrain_request),
         .line_valid(line_valid), .line_ready(line_ready), .line_data(line_data),
         .line_first(line_first), .line_last(line_last),
@@ -204,7 +205,6 @@ module irbid_top #(
 
     // pll losses, seen in the core domain. clk_reset brings out no lock of the sdram pll, so the sdram domain
     // reset stands in for it. that reset also follows a requested one, which the manager has already acted on.
-    wire tx_pll_lost;
     wire sdram_pll_lost;
 
     cdc_sync #(.WIDTH(2)) pll_watch (

@@ -1,0 +1,13 @@
+CDC_DELAYS_OUT := build/cdc/delays
+
+.PHONY: cdc-delays cdc-delays-selftest
+
+# crossings of a routed design against the specification's crossing table,
+# outside ci because it needs make pnr first
+cdc-delays:
+	python3 scripts/cdc_delays.py $(FLOW_OUT)/seed$(FLOW_SEED)/routed.json $(FLOW_OUT)/seed$(FLOW_SEED)/report.json
+
+# the same check on planted copies of that routed design, each must fail
+cdc-delays-selftest:
+	python3 tests/cases/cdc/plant.py $(FLOW_OUT)/seed$(FLOW_SEED)/routed.json \
+		$(FLOW_OUT)/seed$(FLOW_SEED)/report.json $(CDC_DELAYS_OUT)/plants
