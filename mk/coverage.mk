@@ -7,8 +7,12 @@ GATE_OUT := build/gate
 GATE_LIB = $(shell yosys-config --datdir)
 GATE_TESTS ?= mixed_stalls rows8_full_rate
 GATE_WALL ?= 7200
+GATE_DP16KD ?= tb/gate/DP16KD.v
+GATE_BRAM_CASES := pdp36 deep71 replay18 replay9 replay4 replay1 read_old read_first write_through no_change \
+	reset_sync reset_async mixed collide falling bank52
+GATE_BRAM_NETLISTS = $(GATE_BRAM_CASES:%=$(GATE_OUT)/dp16kd/%.v)
 
-.PHONY: coverage coverage-build gate-netlist gate-build gate-smoke
+.PHONY: coverage coverage-build gate-netlist gate-cells gate-bram gate-build gate-smoke
 
 # line coverage of the smoke set, outside ci
 coverage-build:
@@ -35,15 +39,36 @@ $(GATE_OUT)/irbid_top.v: $(sort $(wildcard rtl/*.v)) mk/coverage.mk
 
 gate-netlist: $(GATE_OUT)/irbid_top.v
 
-# cells_sim.v lacks the multiplier and the i/o primitives, and its DP16KD is an empty blackbox whose outputs
-# would read as zero, so the build stops until tb/gate has a block ram model
-gate-build: gate-netlist
+# The installed cells_sim.v declares DP16KD as an empty blackbox, whose outputs would read as zero,
+# so the build reads a copy without it and tb/gate/DP16KD.v in its place.
+$(GATE_OUT)/cells_sim.v: tb/gate/drop_cell.py
 	@test -f $(GATE_LIB)/ecp5/cells_sim.v || { echo "yosys simulation models not found"; exit 1; }
-	@! grep -q '^  DP16KD ' $(GATE_OUT)/irbid_top.v || test -f tb/gate/DP16KD.v || \
-		{ echo "the netlist uses DP16KD, which has no simulation model (tb/gate/DP16KD.v is missing)"; exit 1; }
+	mkdir -p $(GATE_OUT)
+	python3 tb/gate/drop_cell.py $(GATE_LIB)/ecp5/cells_sim.v DP16KD $@
+
+gate-cells: $(GATE_OUT)/cells_sim.v
+
+# block ram model against small memories, each simulated as written and as synth_ecp5 maps it
+$(GATE_OUT)/dp16kd/%.v: tb/gate/dp16kd_cases.v mk/coverage.mk
+	mkdir -p $(GATE_OUT)/dp16kd
+	yosys -q -l $(GATE_OUT)/dp16kd/$*.log -p "read_verilog $<; synth_ecp5 -nowidelut -top bram_$*; \
+		rename bram_$* bram_$*_gate; write_verilog -noattr $@"
+
+gate-bram: $(GATE_BRAM_NETLISTS) $(GATE_OUT)/cells_sim.v
+	@test -f $(GATE_DP16KD) || { echo "$(GATE_DP16KD) is missing"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dp16kd_tb --x-assign fast \
+		--x-initial fast -O2 -j 15 -I$(GATE_LIB)/ecp5 -Mdir $(GATE_OUT)/dp16kd/obj -o dp16kd_tb \
+		tb/gate/dp16kd_tb.sv tb/gate/dp16kd_cases.v $(GATE_BRAM_NETLISTS) $(GATE_OUT)/cells_sim.v $(GATE_DP16KD)
+	set -o pipefail; $(GATE_OUT)/dp16kd/obj/dp16kd_tb | tee $(GATE_OUT)/dp16kd/result.log
+	@grep -qx "dp16kd_tb: PASS" $(GATE_OUT)/dp16kd/result.log
+
+# cells_sim.v lacks the multiplier and the i/o primitives, so tb/gate and tb/prim supply them. Every
+# DP16KD setting of the netlist must be one that gate-bram has tested.
+gate-build: gate-netlist gate-bram
+	python3 tb/gate/dp16kd_modes.py --design $(GATE_OUT)/irbid_top.v $(GATE_BRAM_NETLISTS)
 	mkdir -p $(GATE_OUT)/obj
 	$(TB_VERILATOR) -I$(GATE_LIB)/ecp5 -Mdir $(GATE_OUT)/obj -o tb_top $(TB_PEERS) $(GATE_OUT)/irbid_top.v \
-		$(GATE_LIB)/ecp5/cells_sim.v $(GATE_LIB)/simcells.v $(wildcard tb/gate/*.v) $(wildcard tb/prim/*.v) \
+		$(GATE_OUT)/cells_sim.v $(GATE_LIB)/simcells.v $(GATE_DP16KD) tb/gate/MULT18X18D.v $(wildcard tb/prim/*.v) \
 		tb/models/sdram_model.v
 
 gate-smoke: gate-build
