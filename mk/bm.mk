@@ -4,7 +4,7 @@ BM_OUT := build/bm
 BM_FREQ := 120
 BM_NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1
 
-CORE_RTL = rtl/core_top.v $(BM_RTL) $(sort $(wildcard rtl/prs_*.v rtl/hst_*.v rtl/scn_*.v rtl/cmb_*.v))
+CORE_RTL = rtl/core_top.v rtl/egr_skid.v $(BM_RTL) $(sort $(wildcard rtl/prs_*.v rtl/hst_*.v rtl/scn_*.v rtl/cmb_*.v))
 CORE_WAIVERS = $(wildcard tb/unit/prs/lint.vlt tb/unit/hst/lint.vlt tb/unit/scn/lint.vlt tb/unit/cmb/lint.vlt)
 
 .PHONY: bm-lint bm-test bm-test-icarus bm-mutants bm-ooc core-lint core-ooc

@@ -169,6 +169,10 @@ module core_top #(
     wire         table_ready;
     wire [63:0]  table_data;
     wire         table_last;
+    wire         scan_message_valid;
+    wire         scan_message_ready;
+    wire [63:0]  scan_message_data;
+    wire         scan_message_last;
 
     scn_unit #(.SCAN_LATENCY(SCAN_LATENCY)) scan (
         .clk(clk), .rst(rst),
@@ -181,8 +185,17 @@ module core_top #(
         .hst_read_data(scan_read_data),
         .hst_write(scan_write), .hst_write_bank(scan_write_bank),
         .hst_write_partition(scan_write_partition), .hst_write_data(scan_write_data),
-        .message_valid(table_valid), .message_ready(table_ready), .message_data(table_data),
-        .message_last(table_last)
+        .message_valid(scan_message_valid), .message_ready(scan_message_ready),
+        .message_data(scan_message_data), .message_last(scan_message_last)
+    );
+
+    // the manager's message arbitration decides late, so the table stream enters a skid
+    // and the scan's packing sees a registered ready
+    egr_skid #(.WIDTH(65)) table_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(scan_message_valid), .in_ready(scan_message_ready),
+        .in_data({scan_message_last, scan_message_data}),
+        .out_valid(table_valid), .out_ready(table_ready), .out_data({table_last, table_data})
     );
 
     // lanes

@@ -308,6 +308,28 @@ module sdr_stage #(
         .marker_done    (marker_done)
     );
 
+    // The pass-two input logic decides late whether it takes a word, so the reader's
+    // output passes a skid and the reader's own take sees a registered ready. The skid
+    // empties wherever the reader drops its output word.
+    wire        reader_valid;
+    wire        reader_ready;
+    wire [63:0] reader_data;
+    wire        reader_last;
+    wire        read_skid_valid;
+
+    egr_skid #(.WIDTH(65)) read_skid (
+        .clk       (core_clk),
+        .rst       (core_rst || sdram_in_reset || read_start),
+        .in_valid  (reader_valid),
+        .in_ready  (reader_ready),
+        .in_data   ({reader_last, reader_data}),
+        .out_valid (read_skid_valid),
+        .out_ready (read_ready),
+        .out_data  ({read_last, read_data})
+    );
+
+    assign read_valid = read_skid_valid && !core_rst;
+
     sdr_reader reader (
         .clk            (core_clk),
         .rst            (core_rst),
@@ -315,10 +337,10 @@ module sdr_stage #(
         .read_start     (read_start),
         .read_slot      (read_slot),
         .read_length    (read_length),
-        .read_valid     (read_valid),
-        .read_ready     (read_ready),
-        .read_data      (read_data),
-        .read_last      (read_last),
+        .read_valid     (reader_valid),
+        .read_ready     (reader_ready),
+        .read_data      (reader_data),
+        .read_last      (reader_last),
         .command_valid  (command_valid),
         .command_ready  (command_ready),
         .command_data   (command_data),
