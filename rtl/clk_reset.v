@@ -19,6 +19,8 @@ module clk_reset #(
     output wire board_rst,
     output wire core_rst,
     output wire sdram_rst,
+    output wire sdram_rst_set,
+    output wire sdram_rst_early,
     output wire tx_pll_locked
 );
 
@@ -184,6 +186,8 @@ module clk_reset #(
             sdram_sync <= {sdram_sync[1:0], 1'b0};
     end
     assign sdram_rst = sdram_sync[2];
+    assign sdram_rst_set = sdram_rst_async;
+    assign sdram_rst_early = sdram_sync[1];
 
 endmodule
 

@@ -72,6 +72,8 @@ module irbid_top #(
     wire board_rst;
     wire core_rst;
     wire sdram_rst;
+    wire sdram_rst_set;
+    wire sdram_rst_early;
     wire tx_pll_locked;
     wire tx_pll_lost;
     wire core_rst_request;
@@ -84,7 +86,7 @@ module irbid_top #(
         .core_clk(core_clk), .sdram_clk(sdram_clk), .sdram_capture_clk(sdram_capture_clk), .tx_eclk(tx_eclk),
         .core_rst_request(core_rst_request), .sdram_rst_request(sdram_rst_request),
         .power_on_rst(power_on_rst), .board_rst(board_rst), .core_rst(core_rst), .sdram_rst(sdram_rst),
-        .tx_pll_locked(tx_pll_locked)
+        .sdram_rst_set(sdram_rst_set), .sdram_rst_early(sdram_rst_early), .tx_pll_locked(tx_pll_locked)
     );
 
     // ingress link
@@ -182,7 +184,7 @@ module irbid_top #(
         .INIT_CYCLES(SDR_INIT_CYCLES)
     ) staging (
         .core_clk(core_clk), .core_rst(core_rst), .sdram_clk(sdram_clk), .sdram_rst(sdram_rst),
-        .sdram_capture_clk(sdram_capture_clk),
+        .sdram_rst_set(sdram_rst_set), .sdram_rst_early(sdram_rst_early), .sdram_capture_clk(sdram_capture_clk),
         .write_valid(stage_write_valid), .write_ready(stage_write_ready), .write_data(stage_write_data),
         .write_slot(stage_write_slot), .write_first(stage_write_first), .write_last(stage_write_last),
         .write_idle(stage_write_idle),

@@ -9,6 +9,8 @@ module sdr_stage #(
     input  wire                 core_rst,
     input  wire                 sdram_clk,
     input  wire                 sdram_rst,
+    input  wire                 sdram_rst_set,
+    input  wire                 sdram_rst_early,
     input  wire                 sdram_capture_clk,
 
     input  wire                 write_valid,
@@ -159,6 +161,15 @@ module sdr_stage #(
             wire [9:0]  read_level_s;
             wire        marker_done_s;
             wire        core_in_reset_s;
+            wire        channel_rst;
+
+            // each channel sits at its own corner and takes its own copy of the SDRAM reset
+            clk_reset_copy channel_reset (
+                .clk   (sdram_clk),
+                .set   (sdram_rst_set),
+                .early (sdram_rst_early),
+                .rst   (channel_rst)
+            );
             wire        fifo_fetch_valid;
             wire        fifo_fetch_ready;
             wire [65:0] fifo_fetch_data;
@@ -178,7 +189,7 @@ module sdr_stage #(
                 .write_data  (staged_entry[67:0]),
                 .write_level (),
                 .read_clk    (sdram_clk),
-                .read_rst    (sdram_rst),
+                .read_rst    (channel_rst),
                 .read_valid  (write_valid_s),
                 .read_ready  (write_ready_s),
                 .read_data   (write_entry_s),
@@ -193,7 +204,7 @@ module sdr_stage #(
                 .write_data  (command_data[23*n+22:23*n]),
                 .write_level (),
                 .read_clk    (sdram_clk),
-                .read_rst    (sdram_rst),
+                .read_rst    (channel_rst),
                 .read_valid  (command_valid_s),
                 .read_ready  (command_ready_s),
                 .read_data   (command_s),
@@ -202,7 +213,7 @@ module sdr_stage #(
 
             cdc_fifo #(.WIDTH(66), .DEPTH_LOG2(9)) read_fifo (
                 .write_clk   (sdram_clk),
-                .write_rst   (sdram_rst),
+                .write_rst   (channel_rst),
                 .write_valid (read_valid_s),
                 .write_ready (),
                 .write_data  (read_data_s),
@@ -231,7 +242,7 @@ module sdr_stage #(
 
             cdc_pulse marker_pulse (
                 .source_clk   (sdram_clk),
-                .source_rst   (sdram_rst),
+                .source_rst   (channel_rst),
                 .source_pulse (marker_done_s),
                 .dest_clk     (core_clk),
                 .dest_rst     (core_rst),
@@ -245,7 +256,7 @@ module sdr_stage #(
                 .FIFO_LOG2      (9)
             ) controller (
                 .clk            (sdram_clk),
-                .rst            (sdram_rst),
+                .rst            (channel_rst),
                 .capture_clk    (sdram_capture_clk),
                 .core_in_reset  (core_in_reset_s),
                 .write_valid    (write_valid_s),

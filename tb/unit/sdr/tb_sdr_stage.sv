@@ -44,6 +44,8 @@ module tb_sdr_stage;
     sdr_stage dut (
         .core_clk (core_clk), .core_rst (core_rst),
         .sdram_clk (sdram_clk), .sdram_rst (sdram_rst), .sdram_capture_clk (capture_clk),
+        // the channels' reset copies leave reset one sdram clock after sdram_rst here
+        .sdram_rst_set (sdram_rst), .sdram_rst_early (sdram_rst),
         .write_valid (write_valid), .write_ready (write_ready), .write_data (write_data),
         .write_slot (write_slot), .write_first (write_first), .write_last (write_last), .write_idle (write_idle),
         .read_start (read_start), .read_slot (read_slot), .read_length (read_length),
