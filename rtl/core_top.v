@@ -204,6 +204,11 @@ module core_top #(
     wire         flush_start;
     wire [3:0]   flush_done;
     wire [3:0]   lane_line_valid;
+    wire         merged_valid;
+    wire         merged_ready;
+    wire [63:0]  merged_data;
+    wire         merged_first;
+    wire         merged_last;
     wire [3:0]   lane_line_ready;
     wire [255:0] lane_line_data;
     wire [3:0]   lane_line_first;
@@ -251,9 +256,22 @@ module core_top #(
         .lane_valid(lane_line_valid), .lane_ready(lane_line_ready), .lane_data(lane_line_data),
         .lane_first(lane_line_first), .lane_last(lane_line_last),
         .end_valid(end_valid), .end_ready(end_ready), .end_slot(end_slot), .end_batch(end_batch),
-        .line_valid(line_valid), .line_ready(line_ready), .line_data(line_data),
-        .line_first(line_first), .line_last(line_last)
+        .line_valid(merged_valid), .line_ready(merged_ready), .line_data(merged_data),
+        .line_first(merged_first), .line_last(merged_last)
     );
+
+    // the egress line FIFO sits at its pins, so the merged stream enters a skid and the
+    // merge's arbitration sees a registered ready
+    wire line_skid_valid;
+
+    egr_skid #(.WIDTH(66)) line_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(merged_valid), .in_ready(merged_ready),
+        .in_data({merged_first, merged_last, merged_data}),
+        .out_valid(line_skid_valid), .out_ready(line_ready), .out_data({line_first, line_last, line_data})
+    );
+
+    assign line_valid = line_skid_valid && !rst;
 
     // batch manager
     bm_unit #(.DRAIN(DRAIN)) manager (
