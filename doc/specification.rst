@@ -628,6 +628,10 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released
 synchronously. At power-on every domain is held until its PLL has locked.
+Logic far from a reset synchronizer (each SDRAM channel, the egress sender
+and framer) takes its own copy of the synchronizer's last stage, set by the
+same source and loaded from the stage before, so every copy changes on the
+same edge as the original.
 The board reset pin resets every domain except the register file and the
 status history, which only power-on clears. The control register can reset
 each domain alone.

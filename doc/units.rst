@@ -198,6 +198,9 @@ Port                       Dir  Width  Meaning
 =========================  ===  =====  ==========================================
 core_clk, core_rst         in   1
 sdram_clk, sdram_rst       in   1
+sdram_rst_set              in   1      the SDRAM reset's asynchronous source
+sdram_rst_early            in   1      the SDRAM reset's stage before the last,
+                                       for the channels' own copies
 sdram_capture_clk          in   1      phase-shifted sdram_clk for read capture
 write_valid/ready          in,  1      batch bytes, 8 a word
                            out
