@@ -14,7 +14,7 @@ endif
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
 	--x-assign fast --x-initial fast -O2 -j 15
 
-.PHONY: tb-build tb-smoke tb-full tb-icarus-reset
+.PHONY: tb-build tb-smoke tb-full-build tb-full tb-icarus-reset
 
 tb-build:
 	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
@@ -25,8 +25,22 @@ tb-build:
 tb-smoke: tb-build
 	python3 tests/top/run_tb.py --set smoke --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 300
 
-tb-full: tb-build
-	python3 tests/top/run_tb.py --set full --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --misses tests/top/known_misses_full.txt --wall 36000
+# full-length build: its own objects, and an SDRAM store of rows 0 to 4,095
+# of every bank (48 MiB a device), which four 32 MiB staging buffers need,
+# and a line from each device every 5 ms of simulated time
+TB_FULL_OUT ?= build/tb-full
+TB_FULL_OBJ := $(TB_FULL_OUT)/obj
+TB_FULL_ONLY ?=
+
+tb-full-build:
+	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
+	@test -f tb/models/sdram_model.v -o "$(TB_DUT)" = standin || { echo "tb/models/sdram_model.v is missing"; exit 1; }
+	mkdir -p $(TB_FULL_OBJ)
+	$(TB_VERILATOR) -GSDRAM_STORE_LOG2=23 -GSDRAM_PROGRESS_US=5000 -Mdir $(TB_FULL_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
+
+tb-full: tb-full-build
+	python3 tests/top/run_tb.py --set full $(if $(TB_FULL_ONLY),--only $(TB_FULL_ONLY)) --binary $(TB_FULL_OBJ)/tb_top \
+		--out $(TB_FULL_OUT)/run --misses tests/top/known_misses_full.txt --wall 36000
 
 # four-state run: no control output is X or Z after reset
 tb-icarus-reset:

@@ -19,7 +19,8 @@ module sdram_model #(
     parameter integer INIT_REFRESHES = 8,
     parameter [12:0]  MODE    = 13'h032,   // CL3, sequential, BL8, burst writes
     parameter integer INDEX   = 0,
-    parameter integer STORE_LOG2 = 20
+    parameter integer STORE_LOG2 = 20,
+    parameter integer PROGRESS_US = 0
 ) (
     input  wire        clk,
     input  wire        cs_n,
@@ -34,11 +35,15 @@ module sdram_model #(
     localparam CL = 3;
     localparam BL = 8;
 
-    // direct-mapped store on bank, low row bits and column, where a read of a
-    // word whose slot holds another row returns unknown data
+    // direct-mapped store on bank, low row bits and column. Each slot keeps a
+    // written flag and the full row, so a read of a word never written, or of a
+    // slot that now holds another row, returns unknown data and is counted.
+    // STORE_LOG2 = 20 keeps rows 0 to 511 of each bank, 23 keeps rows 0 to
+    // 4,095, which is what four 8 MiB staging buffers need.
     logic [31:0] storage_data [0:(1 << STORE_LOG2) - 1];
-    logic [12:0] storage_row  [0:(1 << STORE_LOG2) - 1];
+    bit   [13:0] storage_tag  [0:(1 << STORE_LOG2) - 1];
     int unsigned evictions = 0;
+    int unsigned stale_reads = 0;
 
     function automatic int unsigned slot_of(input logic [23:0] address);
         slot_of = {address[23:22], address[8 + STORE_LOG2 - 11:9], address[8:0]};
@@ -47,16 +52,18 @@ module sdram_model #(
     task automatic store(input logic [23:0] address, input logic [31:0] value);
         int unsigned index;
         index = slot_of(address);
-        if (storage_row[index] !== 13'bx && storage_row[index] !== address[21:9])
+        if (storage_tag[index][13] && storage_tag[index][12:0] != address[21:9])
             evictions++;
         storage_data[index] = value;
-        storage_row[index] = address[21:9];
+        storage_tag[index] = {1'b1, address[21:9]};
     endtask
 
+    function automatic bit holds(input logic [23:0] address);
+        holds = storage_tag[slot_of(address)] == {1'b1, address[21:9]};
+    endfunction
+
     function automatic logic [31:0] fetch(input logic [23:0] address);
-        int unsigned index;
-        index = slot_of(address);
-        fetch = storage_row[index] === address[21:9] ? storage_data[index] : 32'bx;
+        fetch = holds(address) ? storage_data[slot_of(address)] : 32'bx;
     endfunction
 
     int unsigned errors   = 0;
@@ -225,6 +232,13 @@ module sdram_model #(
                     address = address_of(ba, bank_row[ba], {a[8:3], a[2:0] + n[2:0]});
                     launch[(cycle + CL - 1 + n) % 16] = 1;
                     launch_data[(cycle + CL - 1 + n) % 16] = fetch(address);
+                    if (!holds(address)) begin
+                        string reason;
+                        reason = evictions > 0 ? ", and the store has evicted rows" : "";
+                        stale_reads++;
+                        fail($sformatf("read of bank %0d row %0d column %0d, which holds no written data%s",
+                                       address[23:22], address[21:9], address[8:0], reason));
+                    end
                     if (corrupt_mask != 0 && address == corrupt_address) begin
                         corrupt_reads++;
                         corrupt_original = launch_data[(cycle + CL - 1 + n) % 16];
@@ -308,6 +322,16 @@ module sdram_model #(
             default: ;
         endcase
     end
+
+    // progress of long runs
+    initial
+        if (PROGRESS_US > 0)
+            forever begin
+                #(PROGRESS_US * 1000.0);
+                $display("sdram%0d at %0t ps: %0d write and %0d read bursts, %0d activates, %0d evictions, %0d errors",
+                         INDEX, $time, writes, reads, activates, evictions, errors);
+                $fflush;
+            end
 
     // contention with the controller
     always @(dq)

@@ -1,6 +1,9 @@
 `timescale 1ps/1ps
 
-module tb_top;
+module tb_top #(
+    parameter integer SDRAM_STORE_LOG2 = 20,
+    parameter integer SDRAM_PROGRESS_US = 0
+);
   import tb_pkg::*;
 
   // pins of irbid_top
@@ -52,16 +55,20 @@ module tb_top;
       .sdram3_cas_n(sdram_cas_n[3]), .sdram3_we_n(sdram_we_n[3]), .sdram3_ba(sdram_ba[3]),
       .sdram3_a(sdram_a[3]), .sdram3_dq(sdram3_dq));
 
-  sdram_board #(.INDEX(0)) sdram0 (.clk(sdram_clk[0]), .cs_n(sdram_cs_n[0]), .ras_n(sdram_ras_n[0]),
+  sdram_board #(.INDEX(0), .STORE_LOG2(SDRAM_STORE_LOG2), .PROGRESS_US(SDRAM_PROGRESS_US))
+      sdram0 (.clk(sdram_clk[0]), .cs_n(sdram_cs_n[0]), .ras_n(sdram_ras_n[0]),
       .cas_n(sdram_cas_n[0]), .we_n(sdram_we_n[0]), .ba(sdram_ba[0]), .a(sdram_a[0]), .dq(sdram0_dq),
       .dq_out(dut.sdram0_dq_out), .dq_oe(dut.sdram0_dq_oe));
-  sdram_board #(.INDEX(1)) sdram1 (.clk(sdram_clk[1]), .cs_n(sdram_cs_n[1]), .ras_n(sdram_ras_n[1]),
+  sdram_board #(.INDEX(1), .STORE_LOG2(SDRAM_STORE_LOG2), .PROGRESS_US(SDRAM_PROGRESS_US))
+      sdram1 (.clk(sdram_clk[1]), .cs_n(sdram_cs_n[1]), .ras_n(sdram_ras_n[1]),
       .cas_n(sdram_cas_n[1]), .we_n(sdram_we_n[1]), .ba(sdram_ba[1]), .a(sdram_a[1]), .dq(sdram1_dq),
       .dq_out(dut.sdram1_dq_out), .dq_oe(dut.sdram1_dq_oe));
-  sdram_board #(.INDEX(2)) sdram2 (.clk(sdram_clk[2]), .cs_n(sdram_cs_n[2]), .ras_n(sdram_ras_n[2]),
+  sdram_board #(.INDEX(2), .STORE_LOG2(SDRAM_STORE_LOG2), .PROGRESS_US(SDRAM_PROGRESS_US))
+      sdram2 (.clk(sdram_clk[2]), .cs_n(sdram_cs_n[2]), .ras_n(sdram_ras_n[2]),
       .cas_n(sdram_cas_n[2]), .we_n(sdram_we_n[2]), .ba(sdram_ba[2]), .a(sdram_a[2]), .dq(sdram2_dq),
       .dq_out(dut.sdram2_dq_out), .dq_oe(dut.sdram2_dq_oe));
-  sdram_board #(.INDEX(3)) sdram3 (.clk(sdram_clk[3]), .cs_n(sdram_cs_n[3]), .ras_n(sdram_ras_n[3]),
+  sdram_board #(.INDEX(3), .STORE_LOG2(SDRAM_STORE_LOG2), .PROGRESS_US(SDRAM_PROGRESS_US))
+      sdram3 (.clk(sdram_clk[3]), .cs_n(sdram_cs_n[3]), .ras_n(sdram_ras_n[3]),
       .cas_n(sdram_cas_n[3]), .we_n(sdram_we_n[3]), .ba(sdram_ba[3]), .a(sdram_a[3]), .dq(sdram3_dq),
       .dq_out(dut.sdram3_dq_out), .dq_oe(dut.sdram3_dq_oe));
 
@@ -1038,7 +1045,9 @@ endmodule
 // the SDRAM interface budget. Both DQ drivers are read through the hierarchy,
 // because the shared pin can't tell the card's drive from the returned data.
 module sdram_board #(
-    parameter integer INDEX = 0
+    parameter integer INDEX = 0,
+    parameter integer STORE_LOG2 = 20,
+    parameter integer PROGRESS_US = 0
 ) (
     input  wire        clk,
     input  wire        cs_n,
@@ -1088,7 +1097,7 @@ module sdram_board #(
   end
   assign dq = returned_oe && !dq_oe ? returned : 32'bz;
 
-  sdram_model #(.INDEX(INDEX)) device (
+  sdram_model #(.INDEX(INDEX), .STORE_LOG2(STORE_LOG2), .PROGRESS_US(PROGRESS_US)) device (
       .clk(device_clk), .cs_n(device_command[3]), .ras_n(device_command[2]), .cas_n(device_command[1]),
       .we_n(device_command[0]), .ba(device_ba), .a(device_a), .dq(device_dq));
 

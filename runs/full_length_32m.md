@@ -1,0 +1,172 @@
+# Full-length runs of 32 MiB batches
+
+The three 32 MiB tests of the full-length set (`batch_32m`, `rate_32m` and
+`alternate_32m_1m`) were listed misses, because the SDRAM device model of the
+top-level testbench could not hold a 32 MiB batch. With a larger store they
+run, and all three pass.
+
+## Cause
+
+`sdram_model` keeps a direct-mapped store of 2^STORE_LOG2 words a device,
+indexed by bank, the low row bits and the column, with the row kept beside
+each word. With STORE_LOG2 = 20 it holds rows 0 to 511 of every bank.
+Staging puts burst k of a batch in row (k / 4) / 64 of channel k mod 4, so a
+32 MiB batch (262,144 bursts a channel) fills rows 0 to 4,095 of its bank.
+Rows 512 and up overwrote rows 0 to 511 before pass two read them.
+
+The same testbench built with STORE_LOG2 = 20 shows it on `batch_32m`. The
+eviction count is (262,144 - 32,768) bursts x 8 words, and the first read of
+pass two finds row 0 gone. The run was stopped by its 2,400 s wall limit
+after 75 ms of simulated time, before the batch ended, so its verdict was
+not seen:
+
+```
+sdram3 at 15000000000 ps: 67639 write and 0 read bursts, 3053 activates, 278968 evictions, 0 errors
+sdram0 error at 57150742000 ps: read of bank 0 row 0 column 0, which holds no written data, and the store has evicted rows
+sdram0 at 75000000000 ps: 262144 write and 100526 read bursts, 15844 activates, 1835008 evictions, 804208 errors
+```
+
+## Fix
+
+* The store size is a parameter of `tb_top` (`SDRAM_STORE_LOG2`, default 20)
+  passed down to every device. `make tb-full-build` builds the full-length
+  testbench with 23 (rows 0 to 4,095 of every bank, 48 MiB a device) into its
+  own directory, `build/tb-full/obj` unless `TB_FULL_OUT` says otherwise.
+  `make tb-full` uses that build, and `TB_FULL_ONLY` picks tests of the
+  set by name. The CI build (`make tb-build`, `make tb-smoke`) is unchanged
+  and keeps 20.
+* Each store slot now holds a written flag with its row. A read of a word
+  that was never written, or whose slot holds another row, still returns
+  unknown data, and the device now also reports it as a model error with
+  bank, row and column. Before, such a read showed only through its effect on
+  the card (a staging CRC mismatch), because the two-state Verilator build
+  returns a plain value for unknown data.
+* With `SDRAM_PROGRESS_US` set (5,000 in the full-length build) every device
+  prints its burst, activate, eviction and error counts every 5 ms of
+  simulated time, so the progress of a long run can be read from its log.
+
+## Runs
+
+The testbench was built with `make tb-full-build TB_FULL_OUT=build/full32`
+and the three tests were run in parallel with
+
+```
+python3 tests/top/run_tb.py --set full --only batch_32m rate_32m alternate_32m_1m \
+    --binary build/full32/tb_top.bin --out build/full32/run \
+    --misses tests/top/known_misses_full.txt --wall 36000
+```
+
+which is what `make tb-full TB_FULL_ONLY="batch_32m rate_32m
+alternate_32m_1m"` runs, with the binary copied aside so that later builds
+could not change it. The RTL was that of commit 894262f. The three tests were
+then built and run again in the same way on commit 5268b4c
+(`TB_FULL_OUT=build/full32/head`), which changed the staging unit, the frame
+buffer, the egress core and the crossing FIFO.
+
+| Test | Commit | Result | Ingress payload rate | Table latency | Simulated | Wall | Speed |
+|---|---|---|---|---|---|---|---|
+| `batch_32m` | 894262f | pass | | 9.55 us | 110 ms | 3,615 s | 30.5 us/s |
+| `rate_32m` | 894262f | pass | 4.726 Gb/s | 9.55 us | 110 ms | 3,554 s | 31.0 us/s |
+| `alternate_32m_1m` | 894262f | pass, 4 batches | 4.726 Gb/s | 9.55, 9.66, 9.55, 9.62 us | 170 ms | 5,091 s | 33.5 us/s |
+| `batch_32m` | 5268b4c | pass | | 9.56 us | 110 ms | 2,445 s | 44.9 us/s |
+| `rate_32m` | 5268b4c | pass | 4.726 Gb/s | 9.56 us | 110 ms | 2,451 s | 44.8 us/s |
+| `alternate_32m_1m` | 5268b4c | pass, 4 batches | 4.726 Gb/s | 9.56, 9.62, 9.55, 9.68 us | 170 ms | 3,806 s | 44.7 us/s |
+
+Rate and latency are the testbench's own figures. The rate is the payload
+sent between the first and the last data word of the test, over that time,
+with the sender limited only by credits. Wall time and speed are Verilator's
+report, with three runs sharing a machine that other jobs also loaded. The
+runs allocated 395 to 396 MB (one 32 MiB batch) and 605 to 607 MB
+(alternating).
+
+From `rate_32m` on 894262f:
+
+```
+[109684380833] egress status: batch 0 (batch_32m.0) complete cause NONE
+[109703750000] ingress payload rate 4.726 Gb/s
+[109703750000] batch_32m.0: table latency 9.55 us
+PASS batch batch_32m.0 (batch 0, slot 0, 33554432 bytes, 526080 writes, 16 table frames)
+ingress: 65538 frames, 1 trainings, 0 bad status messages; egress: 526097 frames, 0 NAKs, 0 duplicates
+```
+
+From `alternate_32m_1m` on 894262f:
+
+```
+[109691154166] egress status: batch 0 (batch_32m.0) complete cause NONE
+[111456360833] egress status: batch 1 (mixed_1m.1) complete cause NONE
+[168309827500] egress status: batch 2 (batch_32m.2) complete cause NONE
+[170078394166] egress status: batch 3 (mixed_1m.3) complete cause NONE
+[170094900000] ingress payload rate 4.726 Gb/s
+PASS batch batch_32m.0 (batch 0, slot 0, 33554432 bytes, 526080 writes, 16 table frames)
+PASS batch mixed_1m.1 (batch 1, slot 1, 1075742 bytes, 18759 writes, 16 table frames)
+PASS batch batch_32m.2 (batch 2, slot 2, 33554432 bytes, 526080 writes, 16 table frames)
+PASS batch mixed_1m.3 (batch 3, slot 3, 1075742 bytes, 18759 writes, 16 table frames)
+4 passed, 0 failed
+```
+
+The alternating run covers finding R5. The 1 MiB batch and the second 32 MiB
+batch were staged while the first 32 MiB batch was in pass two. The device
+counters show the two streams side by side. The write count of every device
+grew by 23,075 to 23,078 bursts in each 5 ms from 5 ms to 115 ms (4.73 Gb/s
+over four channels), across every batch boundary, on both commits, so the
+ingress link never waited for a slot (894262f):
+
+```
+sdram3 at 60000000000 ps: 275330 write and 15451 read bursts, 13065 activates, 0 evictions, 0 errors
+sdram3 at 65000000000 ps: 298407 write and 40463 read bursts, 15190 activates, 0 evictions, 0 errors
+sdram3 at 115000000000 ps: 529176 write and 270548 read bursts, 35540 activates, 0 evictions, 0 errors
+sdram3 at 120000000000 ps: 541096 write and 292901 read bursts, 37010 activates, 0 evictions, 0 errors
+```
+
+Pass two read 25,000 bursts a channel in every 5 ms, which is 5.12 Gb/s,
+the rate of full writes on the egress link, so pass two of a 32 MiB batch of
+8-byte rows (from about 57.2 ms to 109.7 ms) is shorter than its pass one
+(56.8 ms). In every
+log of these runs each device ended with 0 evictions and 0 model errors, and
+no `sdramN error` line appears.
+
+## Check of the model's read check
+
+A copy of the RTL with one planted fault, the row of every read burst with
+bit 0 inverted (`current_row <= read_burst[18:6] ^ 13'd1` in
+`sdr_channel.v`), was run on the smoke test `mixed_stalls` with the old
+model and with the new one (STORE_LOG2 = 23).
+
+| Model | Model error lines | Batches |
+|---|---|---|
+| old (894262f) | none | 4 of 5 fail with `STAGING`, the empty batch passes |
+| new | 80 (20 a device, the print limit) | 4 of 5 fail with `STAGING`, the empty batch passes |
+
+```
+sdram3 error at 457182000 ps: read of bank 0 row 5 column 304, which holds no written data
+[1171950000] ERROR mixed_p7.0 (batch 0): status frame says 2 cause STAGING, expected complete cause NONE
+```
+
+## Other checks with the changed model
+
+Run with the final model, in separate output directories:
+
+| Check | Result |
+|---|---|
+| smoke set, STORE_LOG2 = 20 (as `make tb-smoke`, 8 jobs) | 80 passed, 0 failed, 193 s wall, no model error line in any of the 22 logs |
+| `make tb-icarus-reset` | 1 passed, 0 failed, 2,000 samples with no unknown output |
+| `make sdr-test` | 130,588 passed, 0 failed |
+| other full-length tests on 5268b4c | `line_burst` passes, `min_sustain_p512` passes at 4.726 Gb/s, `egress_ack_hold` still misses (57.48 us) |
+
+## Not checked
+
+* The top-level testbench does not read the devices' error counters, so a
+  model error (a timing violation or a stale read) is only a log line and
+  fails no test by itself. A stale read still fails its batch through the
+  staging CRC. The logs of these runs were searched for such lines by hand.
+* The 894262f runs used a build of the model that differed from the final
+  one in two ways that change no stored data and no check: an explicit
+  zeroing loop for the tag array (Verilator zeroes it at construction, as the
+  generated code shows, and the language zeroes `bit` variables) and a
+  message string that came out padded with blanks. Every other run here used
+  the final model.
+* The smoke set was not timed against the old model under the same machine
+  load, so its 193 s says nothing about a change in CI time. The model's
+  added work is one tag compare a read word.
+* Only seed 1, no ingress stalls, 8-byte rows and P = 512 were run at
+  32 MiB. The reference model's full invariant check is not run at this size.
