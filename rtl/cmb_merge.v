@@ -28,11 +28,7 @@ module cmb_merge (
     reg        locked;
     reg        held;
 
-    // The end marker's valid is decoded late in the manager, so it requests through a flop
-    // and is taken only while it is still valid. It then leaves one clock later, still after
-    // every line of its batch.
-    reg        end_request;
-    wire [4:0] request = {end_request, lane_valid};
+    wire [4:0] request = {end_valid, lane_valid};
 
     // round-robin: the lowest requester above the last owner, else the lowest of all
     wire [4:0] request_after = request & after;
@@ -40,7 +36,7 @@ module cmb_merge (
                                             : request & (~request + 5'd1);
 
     wire [4:0] chosen       = locked ? owner : pick;
-    wire       chosen_valid = (chosen & {end_request && end_valid, lane_valid}) != 5'd0;
+    wire       chosen_valid = (chosen & request) != 5'd0;
     wire       space        = !rst && (!held || line_ready);
     wire       take         = space && chosen_valid;
 
@@ -67,7 +63,6 @@ module cmb_merge (
     assign end_ready  = take && chosen[4];
 
     always @(posedge clk) begin
-        end_request <= !rst && end_valid && !(take && chosen[4]);
         if (rst) begin
             held   <= 1'b0;
             owner  <= 5'b10000;

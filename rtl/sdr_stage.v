@@ -173,9 +173,6 @@ module sdr_stage #(
             wire        fifo_fetch_valid;
             wire        fifo_fetch_ready;
             wire [65:0] fifo_fetch_data;
-            wire        fetch_far_valid;
-            wire        fetch_far_ready;
-            wire [65:0] fetch_far_data;
 
             cdc_sync #(.WIDTH(1)) core_reset_sync (
                 .clk (sdram_clk),
@@ -230,26 +227,14 @@ module sdr_stage #(
             );
 
             // The read FIFOs sit beside their pins and the reader in the middle, so each
-            // channel's read data passes two skids, the first free to sit near the FIFO and
-            // the second, which the reader pops, near the reader. Both empty with the FIFO in
-            // a reset of either side.
+            // channel's read data is taken into a skid there, which the reader pops. The skid
+            // empties with the FIFO in a reset of either side.
             egr_skid #(.WIDTH(66)) fetch_skid (
                 .clk       (core_clk),
                 .rst       (core_rst || sdram_in_reset),
                 .in_valid  (fifo_fetch_valid),
                 .in_ready  (fifo_fetch_ready),
                 .in_data   (fifo_fetch_data),
-                .out_valid (fetch_far_valid),
-                .out_ready (fetch_far_ready),
-                .out_data  (fetch_far_data)
-            );
-
-            egr_skid #(.WIDTH(66)) fetch_near_skid (
-                .clk       (core_clk),
-                .rst       (core_rst || sdram_in_reset),
-                .in_valid  (fetch_far_valid),
-                .in_ready  (fetch_far_ready),
-                .in_data   (fetch_far_data),
                 .out_valid (fetch_valid[n]),
                 .out_ready (fetch_ready[n]),
                 .out_data  (fetch_data[66*n+65:66*n])
