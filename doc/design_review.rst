@@ -60,8 +60,8 @@ Findings on the architecture
      - critical
      - Four batch slots, each with its own staging bank, histogram bank and
        descriptor.
-     - full-length ``alternate_32m_1m``, not yet run (listed miss: the SDRAM
-       device model cannot hold a 32 MiB batch)
+     - full-length ``alternate_32m_1m`` (passes at 4.726 Gb/s of ingress
+       payload, runs/full_length_32m.md)
    * - R6
      - A core reset cleared the status registers, so the host saw an idle
        card and waited for ever.

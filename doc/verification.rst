@@ -287,6 +287,15 @@ word then returns it with the mask's bits flipped, while the stored word
 stays intact. The device counts these reads in ``corrupt_reads`` and keeps
 the clean word in ``corrupt_original``.
 
+A device stores 2^STORE_LOG2 words, each with its row and a written flag.
+A read of a word never written, or since overwritten by another row,
+returns X and prints a model error that names bank, row and column. The
+errors are log lines only and fail no test by themselves, although such a
+read fails its batch through the staging CRC. The CI build keeps
+STORE_LOG2 = 20 (rows 0 to 511 of each bank). The full-length build
+(``make tb-full-build``) uses 23, which holds a 32 MiB batch a bank, and
+prints each device's counts every 5 ms.
+
 Checks
 ~~~~~~
 
@@ -359,7 +368,12 @@ Target                      Action
 ``make tb-build``           build ``build/tb/obj/tb_top`` from ``rtl/``,
                             ``tb/prim/`` and ``tb/models/sdram_model.v``
 ``make tb-smoke``           run the CI set
-``make tb-full``            run the full-length set
+``make tb-full-build``      build ``build/tb-full/obj/tb_top`` with the
+                            larger SDRAM store
+``make tb-full``            run the full-length set on that build
+                            (``TB_FULL_ONLY`` picks tests)
+``make gate-smoke``         run smoke tests on the synthesized netlist, with
+                            the block RAM model of ``tb/gate``
 ``make tb-icarus-reset``    run ``tb_reset`` in Icarus
 ``TB_DUT=standin``          build and run against the stand-ins instead
 ==========================  ===================================================
@@ -506,6 +520,5 @@ Not yet covered
   field, which derails the pass-two splitter, is not tested.
 * Whether a caught batch that got no status had really not been seen by the
   card cannot be told at the pins, so the reset tests accept either.
-* The cases ``mixed_1m`` and ``min_sustain_p512`` do not exist yet, so the two
-  full-set tests that use them fail.
+* The 32 MiB tests run with one seed, 8-byte rows and P = 512 only.
 * The interrupt pin is not checked.

@@ -45,9 +45,9 @@ full-length cases.
 
 ## Status
 
-The CI results below are from commit 11aeab2, run by `.ci/run` on a clean
-clone with an empty HOME (5 min 24 s). Every other figure names the run
-record or commit that holds it.
+The CI results below are from commit 8c0e4c9, run by `.ci/run` on a clean
+clone with an empty HOME. Every other figure names the run record or commit
+that holds it. The RTL of the last commit is that of commit 67d024a.
 
 ### Met
 
@@ -72,6 +72,17 @@ record or commit that holds it.
   218.91 MHz (runs/ooc_egr.md, run 29).
 - The whole design synthesizes and packs for the LFE5U-85F CABGA756 with
   every port on its site (`make pack-check`).
+- The whole card places and routes completely, from committed files and with
+  no allow-fail or allow-unconstrained option, on all four seeds in 7 to
+  8 minutes of routing a seed (`make pnr-seeds`, runs/pnr.md, commit
+  67d024a). The block RAM floorplan (flow/floorplan.py, doc/floorplan.rst)
+  made the routing converge. On seed 1 sdram_clk (129.25 MHz), rx_clk
+  (174.19 MHz) and tx_clk (157.95 MHz) meet their constraints. sdram_clk and
+  rx_clk meet theirs on all four seeds.
+- Every clock crossing is listed in the specification, and its routed delay
+  and bus skew meet their bounds on all four seeds of 67d024a
+  (`make cdc-delays`, runs/cdc_delays.md). The check catches eight planted
+  faults (`make cdc-delays-selftest`).
 - Top-level smoke set: batches cross the card end to end through the real
   pins and match the reference model in all 22 tests, including ingress
   CRC errors in and between batches, a lost ingress clock, an egress replay,
@@ -81,11 +92,17 @@ record or commit that holds it.
   16-byte key, both passes on one partition, and resets of the rx, tx, SDRAM
   and core domains alone in mid-traffic, a board reset, an egress failure
   during a table (R1) and corrupted staged data (S5).
-- Full-length runs (`make tb-full`, outside CI): four batches of 744,240
-  bytes at 512 partitions, the smallest batch that the budget says
-  sustains the rate, ran at 4.726 Gb/s of ingress payload with every table
-  within 28.69 us, and the line-burst case of 32,768 8-byte rows completed
-  and matched the model.
+- The smoke set passes on the synthesized netlist, all 22 tests and 80
+  checks, at commit 67d024a, with a block RAM simulation model of the
+  project's own (`make gate-smoke`, runs/gate_smoke.md).
+- Full-length runs (`make tb-full`, outside CI): a 32 MiB batch and
+  alternating 32 MiB and 1 MiB batches (R5) sustain 4.726 Gb/s of ingress
+  payload with every table within 9.68 us, and the ingress link never
+  waits for a batch slot (runs/full_length_32m.md, commits 894262f and
+  5268b4c). Four batches of 744,240 bytes at 512 partitions, the smallest
+  batch that the budget says sustains the rate, ran at 4.726 Gb/s (commit
+  5268b4c), and the line-burst case of 32,768 8-byte rows completed and
+  matched the model.
 - The four-state reset run in Icarus shows no unknown value on any output
   pin after reset (2,000 samples, `make tb-icarus-reset`).
 - Line coverage of the RTL by the top-level smoke set is 93.1% (1,300 of
@@ -94,35 +111,40 @@ record or commit that holds it.
 
 ### Known issues
 
-- The whole card places and routes completely on all four seeds with the
-  block RAM floorplan (runs/pnr.md, commit a0478f5, 12 to 13 minutes of
-  routing a seed), but only tx_clk meets its constraint. Best routed figures
-  of the four seeds: core_clk 64.65 MHz against 90, sdram_clk 121.07 against
-  125, rx_clk 146.76 against 150, tx_clk 162.97 against 150 (149.97 on
-  seed 4). The worst paths are mostly routing: the domain resets leave one
-  flip-flop each and cross the die, and the core path runs a ready chain
-  through four units. Hold is not analysed, because nextpnr 0.11 has none for
-  this device.
+- core_clk does not meet 90 MHz in the routed card: 84.45 MHz on seed 1 and
+  75.27 to 79.06 MHz on seeds 2 to 4 (runs/pnr.md, commit 67d024a), after
+  four rounds of path cuts that took it from 64.65 MHz. The worst paths are the
+  batch manager's slot state and end-marker logic feeding the combiner
+  merge, and the staging reader's tag compare into a read skid placed beside
+  its far FIFO. tx_clk misses 150 MHz on seed 3 (148.21 MHz). A further round
+  (commit 878e4cf) cut those two core paths but lost sdram_clk to a LUT chain
+  that synthesis built in a FIFO flag and was reverted. The release rule
+  that every clock meets timing on the committed seed and one other is not
+  met.
+- Hold is not analysed, because nextpnr 0.11 has no hold analysis for this
+  device, and the bitstream was not packed, because timing fails.
+- The netlist smoke test and the crossing check have not run on any commit
+  after 67d024a. The RTL has not changed since (commit 8c0e4c9 reverted
+  878e4cf).
 - The egress link reaches 187.30 MHz on tx_clk out of context against the
   200 MHz target (runs/ooc_egr.md, run 29, seed 1).
-- Egress frames now follow each other with no idle word: a full write
-  takes 15 tx_clk cycles and a 32-entry table frame 67, both checked by the
-  egress unit test. Partial writes of 1, 2 and 4 words still take 8, 8 and
-  9.3 cycles against 5, 6 and 9 words, limited by the sender's frame-table
+- Egress frames follow each other with no idle word: a full write takes
+  15 tx_clk cycles and a 32-entry table frame 67, both checked by the egress
+  unit test. Partial writes of 1, 2 and 4 words still take 8, 8 and 9.3
+  cycles against 5, 6 and 9 words, limited by the sender's frame-table
   lookup, which raises the fixed egress cost of a batch at 512 partitions
   (by arithmetic, up to about 31,800 words and a smallest batch near
   1.2 MB, not measured).
-- The card uses 206 of the device's 208 EBR (208 before the egress replay
-  buffer moved into 8 EBR), mostly because each combiner lane queues 512
-  completed lines (runs/ooc_cmb.md), which spreads every unit's block RAM
-  across the whole die.
-- Listed misses of the full-length set (tests/top/known_misses_full.txt):
+- The card uses 206 of the device's 208 EBR, mostly because each combiner
+  lane queues 512 completed lines (runs/ooc_cmb.md). The floorplan binds
+  every block RAM, so a memory that grows needs the floorplan changed.
+- Listed miss of the full-length set (tests/top/known_misses_full.txt):
   `egress_ack_hold`, where a receiver that holds its acknowledgements for
-  120 us delays the next batch's table to 59.09 us after its last row, over
-  the 50 us limit (the budget allows one 10 us acknowledgement wait), and the
-  three 32 MiB runs, because the SDRAM device model stores only rows 0 to
-  511 of each bank. The sustained rate of a 32 MiB batch and of alternating
-  32 MiB and 1 MiB batches (R5) is therefore not yet measured.
+  120 us delays the next batch's table to 57.48 us after its last row
+  (commit 5268b4c), over the 50 us limit (the budget allows one 10 us
+  acknowledgement wait).
+- The 32 MiB runs used one seed, 8-byte rows and P = 512 only. The SDRAM
+  model's read errors are log lines that fail no test by themselves.
 - The batch manager learns of a lost SDRAM PLL lock by watching the SDRAM
   domain reset, which a CONTROL reset of that domain also raises, so a batch
   entering a staged state within about three clocks of such a request can
@@ -135,20 +157,21 @@ record or commit that holds it.
 - LUT estimates are exceeded in several units: ingress 2,850 against 2,600,
   egress 4,202 LUT cells against 3,000, combiner lane 2,710 against about
   1,800, batch manager 5,892 LUT4 against 2,600 (the figures of each unit's
-  run record or OOC target). The whole card places in 53,738 of 83,640 LUT
-  cells (runs/pnr.md, commit b71ca0a).
+  run record or OOC target). The whole card places in 55,451 of 83,640 LUT
+  cells (runs/pnr.md, commit 67d024a).
 - The egress replay buffer holds 17.5 KiB (3,584 words of 40 bits) in 8 EBR,
   because exactly 16 KiB does not pack into 8 EBR at a power-of-two depth.
 - The smallest batch that sustains 4.6 Gb/s at 512 partitions is a known
   limit, because the requirements name no smallest batch. Batches of
   744,240 bytes sustained it in simulation; smaller ones were not tried.
-- The smoke test on the synthesized netlist fails (runs/gate_smoke.md,
-  `make gate-smoke`): the installed simulation library declares the block
-  RAM as an empty box, so every RAM read in the netlist is undriven, and no
-  block RAM model of the project's own exists yet. Synthesis and simulation
-  mismatches beyond link training and the SPI port are therefore unchecked.
-- Not yet run: hold analysis (nextpnr 0.11 has none for this device), and
-  bounds on the routed delays of the clock crossings.
+- The block RAM model behind the netlist smoke test follows the primitive's
+  port list and yosys's memory description, and has not been compared with
+  the vendor's model or with hardware (runs/gate_smoke.md lists its
+  assumptions). The netlist run is zero-delay and says nothing about timing.
+- Line coverage was last measured at commit 977e346.
+- The stand-in build of the top-level testbench (`TB_DUT=standin`) no longer
+  builds: its SDRAM stand-in lacks a parameter of the device model and the
+  testbench reads hierarchy that the stand-ins do not have.
 - Each unit's tests were written with the unit, so they share its reading
   of the specification. The top-level testbench was written from the
   specification alone, without the RTL.

@@ -1,5 +1,39 @@
 # Routed delays of the clock crossings
 
+Every clock crossing of the card is listed in the specification's crossing
+table, and every listed crossing meets its bound on all four routed seeds of
+commit 67d024a (`make cdc-delays FLOW_OUT=<the run's folder> FLOW_SEED=n`, n
+= 1 to 4, each exiting 0 with "pass, every crossing is listed and within its
+bound"). The same held on the four seeds of commit 2a7c6da. The table gives
+the largest routed arrival time of each row over the four seeds of 67d024a.
+
+| From | To | Content | Paths (seed 1) | Max over seeds (ns) | Worst skew (ns) | Bound (ns) | Result |
+|---|---|---|---|---|---|---|---|
+| rx_clk | core_clk | frames and link error markers | 31 (6 memory) | 1.557 | 0.848 | 6.667 | pass |
+| rx_clk | core_clk | link state, training state, clock activity | 5 | 1.383 | 0.532 | 6.667 | pass |
+| core_clk | rx_clk | retrain request, next batch number | 19 | 3.102 | 0.914 | 6.667 | pass |
+| core_clk | sdram_clk | staging writes, read requests | 245 (100 memory) | 4.649 | 0.843 | 8.000 | pass |
+| sdram_clk | core_clk | pass-two read data | 108 (8 memory) | 1.761 | 0.733 | 8.000 | pass |
+| core_clk | tx_clk | lines, messages | 159 (129 memory) | 1.603 | 0.649 | 6.667 | pass |
+| tx_clk | core_clk | slot acknowledged, egress failure, link state | 18 (4 memory) | 1.424 | 0.532 | 6.667 | pass |
+| pins | core_clk | SPI, reset | 6 | 2.979 | | 11.111 | pass |
+| pin | tx_clk | egress status pair | 1 | 1.731 | | 6.667 | pass |
+| tx PLL | core_clk | egress PLL lock | 1 | not timed | | | no bound |
+| sdram_clk | core_clk | SDRAM domain reset | 1 | 1.149 | | 11.111 | pass |
+| core_clk | rx_clk, tx_clk, sdram_clk | domain reset requests | 29 | 4.632 | | 6.667 | pass |
+| core PLL | core_clk | PLL lock | 4 | not timed | | | no bound |
+| sdram PLL | sdram_clk | PLL lock | 7 | not timed | | | no bound |
+| core_clk | rx_clk, tx_clk | edge clock stop, divider and gearbox resets | 23 | 3.724 | | 11.111 | pass |
+| core_clk | tx_clk | retrain request | 1 | 1.161 | | 6.667 | pass |
+| tx_clk | core_clk | replay and retrain counts | 32 | 1.404 | 0.685 | 6.667 | pass |
+| rx_clk | core_clk | frame count and next batch number at training | 32 | 1.343 | 0.631 | 6.667 | pass |
+| sdram_clk | core_clk | staging write done | 4 | 1.196 | | 11.111 | pass |
+
+The tightest margin is again a domain reset request, 4.632 ns against
+6.667 ns. The first runs, on commit a0478f5, are described below. They
+found the unlisted crossings and the unsynchronized egress PLL lock that
+commit b6fbe2e added to the table and fixed.
+
 ## Method
 
 `scripts/cdc_delays.py` reads the routed design that `nextpnr-ecp5 --write`
@@ -134,8 +168,8 @@ cdc_delays: error: unlisted crossing PLL lock tx_clk -> core_clk: 1 path(s) into
 
 ## Crossings missing from the table
 
-These crossings are in the RTL and synchronized, but the crossing table does
-not list them, so the check reports them as unlisted. The rows below are
+These crossings were in the RTL and synchronized, but the crossing table of
+a0478f5 did not list them, so the check reported them as unlisted. The rows below are
 worded so that the check's rules find them, and the second run above used
 exactly these rows. The last row of the committed table also needs to be
 split, because RST starts a new row at `sdram_clk` in its first column.
@@ -158,7 +192,8 @@ link's `tx_rst_request` includes `~tx_pll_locked`, and `egr_core.v` registers
 it once in `reset_source` together with `core_rst`, so the asynchronous PLL
 lock reaches a core_clk register through a LUT and drives the egress start
 sequence from that one flop. The synchronized `tx_pll_lost` from `pll_watch`
-would close it. The check keeps failing on it until the RTL changes.
+would close it. Commit b6fbe2e made that change and added these rows to the
+table.
 
 ## Planted faults
 
@@ -198,6 +233,5 @@ crossing message with the register's bit index, which the check prints as
   core reset register is named `staging.channel[0].core_reset_sync.d`). A
   renamed synchronizer shows up as an unlisted crossing or an empty rule, so
   the check fails rather than passing it.
-- The RTL of commit 4d39281 (frame buffer read pointer conversion, staging
-  skid) has not been routed here, so the check has not run on it. Its
-  crossing instance names are the same as in a0478f5.
+- The check has run on the routed designs of a0478f5, 894262f, 2a7c6da and
+  67d024a only.

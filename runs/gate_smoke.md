@@ -1,6 +1,19 @@
 # Smoke test on the synthesized netlist
 
-All 22 smoke tests pass on the synthesized netlist of commit 92ae1c3, 80 of 80 checks. The block RAMs are simulated by the project's own DP16KD model (tb/gate/DP16KD.v), which replaces the empty blackbox of the installed cells_sim.v. In the two tests that were also run on the RTL of the same commit, every timestamped line of the log is identical between RTL and netlist. The release rule that the smoke test passes on the synthesized netlist is met for this commit.
+All 22 smoke tests pass on the synthesized netlist of commit 67d024a, 80 of 80 checks, as they did first on commit 92ae1c3. The block RAMs are simulated by the project's own DP16KD model (tb/gate/DP16KD.v), which replaces the empty blackbox of the installed cells_sim.v. In the two tests that were also run on the RTL of 92ae1c3, every timestamped line of the log is identical between RTL and netlist. Commit 878e4cf, the last RTL change recorded in runs/pnr.md, changes only the combiner merge's end-marker request and adds a second read skid a channel, and its netlist was not simulated.
+
+## Run at commit 67d024a
+
+`make gate-smoke GATE_TESTS="<all 22 smoke tests>" GATE_WALL=3600` in a tree exported from commit 67d024a with `git archive`: synthesis, `make gate-bram`, the setting check and the Verilator build (870 s of Verilator), then the 22 tests in parallel in 512 s, every one passing.
+
+```
+mixed_stalls           ok    5 passed, 0 failed  232 s
+rows8_full_rate        ok    1 passed, 0 failed  153 s
+egress_failure         ok    5 passed, 0 failed  359 s
+80 passed, 0 failed
+```
+
+The rest of this record describes the first run, on commit 92ae1c3, in which the model was written and checked.
 
 ## Run
 

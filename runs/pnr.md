@@ -103,6 +103,50 @@ Hold (no analysis in nextpnr 0.11), the routed delays of the clock crossings
 against their bounds, and the bitstream (ecppack was not run, because timing
 fails).
 
+## Timing after the first complete route
+
+Each later commit cut the worst paths that the previous run reported, and
+each was placed and routed again from committed files by `make pnr-seeds`
+(4d39281 on seeds 1 and 2 only). Frequencies in MHz, the range over the
+seeds run, with the constraint in the heading.
+
+| Commit | Change | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|---|
+| a0478f5 | block RAM floorplan | 60.06 to 64.65 | 118.54 to 121.07 | 136.11 to 146.76 | 149.97 to 162.97 |
+| 4d39281 | staging writer skid, FIFO full flag ahead of the push, rx pointer conversion in two clocks | 61.28, 62.40 | 131.65, 125.83 | 171.17, 150.60 | 140.73, 150.44 |
+| 5268b4c | read data skids beside the reader, tx reset copies for the sender and framer | 69.63 to 75.83 | 119.30 to 132.47 | 153.61 to 161.45 | 156.67 to 164.55 |
+| 2a7c6da | egress start sequence takes the synchronized PLL lock (no timing aim) | 70.23 to 75.00 | 122.00 to 129.17 | 150.49 to 167.64 | 155.91 to 162.07 |
+| 3c6d410 | skids on the reader output and on the scan's table stream | 73.31 to 77.39 | 116.08 to 126.98 | 149.97 to 164.31 | 161.47 to 169.49 |
+| 67d024a | SDRAM reset copy a channel, skid between the merge and the egress line FIFO | 75.27 to 84.45 | 125.22 to 129.25 | 160.85 to 174.19 | 148.21 to 162.36 |
+| 878e4cf | end marker requests the merge through a flop, second read skid a channel (reverted) | 74.87 to 80.06 | 98.02 to 108.00 | 149.37 to 155.09 | 159.59 to 167.93 |
+
+On 67d024a seed 1 every clock except core_clk meets its constraint
+(core_clk 84.45, sdram_clk 129.25, rx_clk 174.19, tx_clk 157.95 MHz), and
+every seed routes in 7 to 8 minutes. Its worst core paths were the end
+marker's decode in the batch manager through the merge's arbitration
+(seeds 1 and 4, 11.84 and 12.65 ns) and the staging reader's tag compare
+into a read skid placed beside the far FIFO (seeds 2 and 3, 12.75 and
+13.29 ns). The worst sdram_clk paths now start at the channel's own reset
+copy, and the worst tx_clk path on seed 3 (148.21 MHz) runs from the reset
+of the egress event FIFO into its full flag.
+
+Commit 878e4cf cut both of those core paths, but it did not beat 67d024a.
+Its worst core paths moved inside the batch manager's slot state logic
+(12.49 to 13.36 ns), and sdram_clk fell to 98 to 108 MHz, because synthesis
+mapped an SDRAM read FIFO's full compare into a chain of eight LUTs behind a
+channel reset copy that the placer had put mid-die. ABC sizes every path
+by the deepest logic of the whole design, so logic that is shallow in LUTs
+but sits in a faster clock domain can be chained this way whenever the rest
+of the netlist changes. Commit 8c0e4c9 reverted 878e4cf, so the RTL of the
+last commit is that of 67d024a.
+
+![placement of 67d024a, seed 1](pnr_67d024a_seed1.png)
+
+The placement of 67d024a, seed 1, keeps the layout of the first routed
+placement. Its utilization: 55,451 TRELLIS_COMB, 31,472 TRELLIS_FF, 315
+TRELLIS_RAMW, 206 DP16KD, 32 MULT18X18D, 3 EHXPLLL and 241 TRELLIS_IO.
+Routing took 409 to 486 s a seed.
+
 ## Second attempt, commit b71ca0a
 
 The whole card at commit b71ca0a was synthesized with `synth_ecp5 -nowidelut`
@@ -177,8 +221,11 @@ Info: Max frequency for clock       '$glbnet$core_clk': 48.83 MHz (FAIL at 90.00
 
 ## Next steps
 
-The core clock misses its constraint by about a third, and most of each
-worst path is routing. The domain resets need copies near their users, the
-remaining ready chains between units need register slices, and the logic of
-each lane may need a region beside its memories. Each change is judged by a
-new run of all four seeds.
+core_clk reaches 84.45 MHz on the best seed and 75.27 MHz on the worst,
+against 90, and tx_clk fails on one seed of four. The remaining worst paths are the
+batch manager's own slot state and end-marker logic, which meets 123 MHz
+alone but is spread in the full card, and reset-driven paths into FIFO
+flags. Next are register stages inside the batch manager, copies of the core
+reset near its far users, a flop for the end marker that keeps its order
+behind the lines, and a synthesis flow that keeps the FIFO flag compares in
+shallow trees. Each change is judged by a new run of all four seeds.
