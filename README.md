@@ -105,9 +105,10 @@ that holds it. The RTL of the last commit is that of commit 67d024a.
   matched the model.
 - The four-state reset run in Icarus shows no unknown value on any output
   pin after reset (2,000 samples, `make tb-icarus-reset`).
-- Line coverage of the RTL by the top-level smoke set is 93.1% (1,300 of
-  1,396 lines, nothing excluded, commit 977e346, runs/coverage.md), against
-  the 90% that a release needs (`make coverage`, outside CI).
+- Line coverage of the RTL by the top-level smoke set is 94.7% (1,388 of
+  1,466 lines, nothing excluded, commit 416c7f0 with the RTL of 67d024a,
+  runs/coverage.md), against the 90% that a release needs (`make coverage`,
+  outside CI).
 
 ### Known issues
 
@@ -168,7 +169,6 @@ that holds it. The RTL of the last commit is that of commit 67d024a.
   port list and yosys's memory description, and has not been compared with
   the vendor's model or with hardware (runs/gate_smoke.md lists its
   assumptions). The netlist run is zero-delay and says nothing about timing.
-- Line coverage was last measured at commit 977e346.
 - The stand-in build of the top-level testbench (`TB_DUT=standin`) no longer
   builds: its SDRAM stand-in lacks a parameter of the device model and the
   testbench reads hierarchy that the stand-ins do not have.

@@ -1,8 +1,66 @@
 # Line coverage of the top-level testbench
 
-The top-level testbench covers 93.1% of the RTL's lines (1,300 of 1,396) over the smoke set, against the release limit of 90%, so the limit is met. No line was excluded.
+The top-level testbench covers 94.7% of the RTL's lines (1,388 of 1,466) over the smoke set at commit 416c7f0, whose RTL is that of 67d024a, against the release limit of 90%, so the limit is met. No line was excluded. The first measurement, at commit 977e346 (93.1%, 1,300 of 1,396 lines), is described below the new table.
 
-## Run
+## Run at commit 416c7f0
+
+`make coverage` in a tree exported from commit 416c7f0 with `git archive`: the build with `--coverage-line`, then the 22 smoke tests, 14 at a time, each in its own folder, merged by `scripts/coverage_report.py`. All 22 tests passed and were merged (`board_reset` included, which had reached its wall-clock limit in the first run), and the whole run took about 6 minutes.
+
+```
+rtl line coverage 94.7% (1388 of 1466 lines), limit 90.0%
+coverage check passed
+```
+
+| File | Lines | Hit | Line coverage | Branch coverage |
+|---|---|---|---|---|
+| bm_crc64.v | 30 | 21 | 70.0% | 100.0% |
+| bm_messages.v | 2 | 2 | 100.0% | 88.9% |
+| bm_registers.v | 85 | 78 | 91.8% | 96.3% |
+| bm_spi.v | 23 | 23 | 100.0% | 85.7% |
+| bm_unit.v | 144 | 117 | 81.2% | 92.9% |
+| cdc_fifo.v | 48 | 48 | 100.0% | 100.0% |
+| cdc_pulse.v | 5 | 5 | 100.0% | 100.0% |
+| cdc_sync.v | 3 | 3 | 100.0% | 100.0% |
+| clk_reset.v | 10 | 10 | 100.0% | 100.0% |
+| clk_reset_copy.v | 2 | 2 | 100.0% | 100.0% |
+| cmb_lane.v | 74 | 74 | 100.0% | 100.0% |
+| cmb_merge.v | 6 | 6 | 100.0% | 100.0% |
+| egr_core.v | 38 | 38 | 100.0% | 100.0% |
+| egr_framer.v | 158 | 142 | 89.9% | 96.8% |
+| egr_sender.v | 136 | 136 | 100.0% | 96.1% |
+| egr_skid.v | 3 | 3 | 100.0% | 100.0% |
+| egr_status_rx.v | 39 | 39 | 100.0% | 95.0% |
+| hst_bank.v | 5 | 5 | 100.0% | 100.0% |
+| hst_lane.v | 12 | 12 | 100.0% | 100.0% |
+| hst_pipe.v | 39 | 39 | 100.0% | 100.0% |
+| ing_core.v | 41 | 41 | 100.0% | 94.7% |
+| ing_frame_buffer.v | 45 | 45 | 100.0% | 96.9% |
+| ing_framer.v | 68 | 53 | 77.9% | 86.5% |
+| ing_status_tx.v | 32 | 32 | 100.0% | 100.0% |
+| ing_train.v | 117 | 116 | 99.1% | 91.9% |
+| prs_align.v | 29 | 29 | 100.0% | 100.0% |
+| prs_config.v | 15 | 15 | 100.0% | 100.0% |
+| prs_hash.v | 25 | 25 | 100.0% | 100.0% |
+| prs_key.v | 3 | 3 | 100.0% | 100.0% |
+| prs_lane2.v | 15 | 15 | 100.0% | 100.0% |
+| prs_pass1.v | 3 | 3 | 100.0% | 100.0% |
+| prs_pass2.v | 9 | 9 | 100.0% | 100.0% |
+| prs_ring.v | 2 | 2 | 100.0% | 100.0% |
+| prs_split.v | 31 | 31 | 100.0% | 97.7% |
+| scn_unit.v | 59 | 59 | 100.0% | 98.5% |
+| sdr_channel.v | 86 | 86 | 100.0% | 98.9% |
+| sdr_reader.v | 7 | 7 | 100.0% | 100.0% |
+| sdr_writer.v | 17 | 14 | 82.4% | 94.4% |
+| core_top.v | - | - | no procedural code | |
+| egr_link.v | - | - | no procedural code | |
+| ing_link.v | - | - | no procedural code | |
+| irbid_top.v | - | - | no procedural code | |
+| prs_lane1.v | - | - | no procedural code | |
+| sdr_stage.v | - | - | no procedural code | |
+
+## First run, commit 977e346
+
+### Run
 
 The RTL measured is commit 977e346, exported with `git archive` into a scratch tree, because other files in the working tree were being edited during the run. The testbench was built with the options of `make tb-build` plus `--coverage-line`, and every smoke test ran in its own folder, where the binary writes its `coverage.dat`. The runs were then merged and summarized by `scripts/coverage_report.py`. `make coverage COV_WALL=600` was then run on the same tree. It took 11 min 43 s, reusing the build, and gave the same figures file by file.
 
@@ -16,7 +74,7 @@ Nineteen tests passed and were merged. `board_reset` is a listed miss (tests/top
 
 Verilator counts a line when it lies in a procedural block that carries a line point. Continuous assignments and instantiations carry no points, so six files that hold only those have no lines in the count: `core_top.v`, `egr_link.v`, `ing_link.v`, `irbid_top.v`, `prs_lane1.v` and `sdr_stage.v`. The script checks that no file with an `always` or `initial` block is missing from the data. A line spanned by several points is covered only when every one of them was hit, and the instances of one module add up.
 
-## Result per file
+### Result per file
 
 | File | Lines | Hit | Line coverage | Branch coverage |
 |---|---|---|---|---|
@@ -61,7 +119,7 @@ Verilator counts a line when it lies in a procedural block that carries a line p
 
 Branch coverage comes from the same build and is given for information only. The limit applies to lines.
 
-## Lines not covered
+### Lines not covered
 
 Of the 96 lines missed, 42 lie in constant functions that build the CRC matrices of `bm_crc64.v` (`word_mask`), `ing_framer.v` (`crc_shift`, `crc_mask`) and `egr_framer.v` (`crc_step`, `crc_mask`). They run only while the design is elaborated, to set localparams, so no simulation can hit them. Without them the figure would be 96.0%, but they were kept in the count. The other 54 lines are listed below with the test that would reach them. None of those tests has been written.
 
@@ -84,7 +142,7 @@ Of the 96 lines missed, 42 lie in constant functions that build the CRC matrices
 
 The least covered units are the batch manager (bm_unit.v at 81.0%) and the egress framer. Their missed lines are failure paths that the smoke set does not provoke, chiefly staging corruption, egress failure and failures that arrive while a batch waits in a queue.
 
-## Checks of the script
+### Checks of the script
 
 `coverage_report.py` was run on bad inputs, and each run failed with exit status 1:
 
