@@ -95,14 +95,14 @@ that holds it. The RTL of the last commit is that of commit 67d024a.
 - The smoke set passes on the synthesized netlist, all 22 tests and 80
   checks, at commit 67d024a, with a block RAM simulation model of the
   project's own (`make gate-smoke`, runs/gate_smoke.md).
-- Full-length runs (`make tb-full`, outside CI): a 32 MiB batch and
-  alternating 32 MiB and 1 MiB batches (R5) sustain 4.726 Gb/s of ingress
-  payload with every table within 9.68 us, and the ingress link never
-  waits for a batch slot (runs/full_length_32m.md, commits 894262f and
-  5268b4c). Four batches of 744,240 bytes at 512 partitions, the smallest
-  batch that the budget says sustains the rate, ran at 4.726 Gb/s (commit
-  5268b4c), and the line-burst case of 32,768 8-byte rows completed and
-  matched the model.
+- Full-length runs (`make tb-full`, outside CI, runs/full_length_32m.md,
+  commit 416c7f0 with the RTL of 67d024a): a 32 MiB batch and alternating
+  32 MiB and 1 MiB batches (R5) sustain 4.726 Gb/s of ingress payload with
+  every table within 9.64 us, and the ingress link never waited for a batch
+  slot in the earlier runs that logged it (commits 894262f and 5268b4c).
+  Four batches of 744,240 bytes at 512 partitions, the smallest batch that
+  the budget says sustains the rate, ran at 4.726 Gb/s, and the line-burst
+  case of 32,768 8-byte rows completed and matched the model.
 - The four-state reset run in Icarus shows no unknown value on any output
   pin after reset (2,000 samples, `make tb-icarus-reset`).
 - Line coverage of the RTL by the top-level smoke set is 94.7% (1,388 of
@@ -141,8 +141,8 @@ that holds it. The RTL of the last commit is that of commit 67d024a.
   every block RAM, so a memory that grows needs the floorplan changed.
 - Listed miss of the full-length set (tests/top/known_misses_full.txt):
   `egress_ack_hold`, where a receiver that holds its acknowledgements for
-  120 us delays the next batch's table to 57.48 us after its last row
-  (commit 5268b4c), over the 50 us limit (the budget allows one 10 us
+  120 us delays the next batch's table to 57.53 us after its last row
+  (commit 416c7f0), over the 50 us limit (the budget allows one 10 us
   acknowledgement wait).
 - The 32 MiB runs used one seed, 8-byte rows and P = 512 only. The SDRAM
   model's read errors are log lines that fail no test by themselves.

@@ -5,6 +5,29 @@ The three 32 MiB tests of the full-length set (`batch_32m`, `rate_32m` and
 top-level testbench could not hold a 32 MiB batch. With a larger store they
 run, and all three pass.
 
+## Whole set at commit 416c7f0
+
+`make tb-full` in a tree exported from commit 416c7f0, whose RTL is that of
+67d024a, ran the whole full-length set in parallel in 3,836 s. Every test
+passed except the listed miss `egress_ack_hold`.
+
+| Test | Result | Ingress payload rate | Table latencies | Wall time |
+|---|---|---|---|---|
+| batch_32m | pass | | 9.57 us | 2,413 s |
+| rate_32m | pass | 4.726 Gb/s | 9.57 us | 2,489 s |
+| alternate_32m_1m | pass, 4 batches | 4.726 Gb/s | 9.57, 9.64, 9.57, 9.60 us | 3,836 s |
+| line_burst | pass | | 9.57 us | 55 s |
+| min_sustain_p512 | pass, 4 batches | 4.726 Gb/s | 9.49 to 9.51 us | 194 s |
+| egress_ack_hold | listed miss | | 9.53 us, then 57.53 us | 24 s |
+
+```
+alternate_32m_1m       ok    4 passed, 0 failed  3836 s
+egress_ack_hold        MISS  2 passed, 1 failed  24 s
+11 passed, 0 failed
+```
+
+The sections below describe the first runs, on commits 894262f and 5268b4c.
+
 ## Cause
 
 `sdram_model` keeps a direct-mapped store of 2^STORE_LOG2 words a device,
