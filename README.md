@@ -45,9 +45,10 @@ full-length cases.
 
 ## Status
 
-The CI results below are from commit 8c0e4c9, run by `.ci/run` on a clean
-clone with an empty HOME. Every other figure names the run record or commit
-that holds it. The RTL of the last commit is that of commit 67d024a.
+The CI results below are from commit 4183355, run by `.ci/run` on a clean
+clone with an empty HOME (3 min 36 s). Later commits change only this
+README. Every other figure names the run record or commit that holds it.
+The RTL of the last commit is that of commit 67d024a.
 
 ### Met
 
