@@ -29,7 +29,7 @@ Info: Max frequency for clock 'core_clk': 190.11 MHz (PASS at 120.00 MHz)
 | TRELLIS_DPR16X4 | 39 | 39 | 55 | 55 | |
 | MULT18X18D | 0 | 0 | 0 | 0 | 0 |
 
-The committed RTL measured 152.39 MHz and 12 DP16KD in this session, against the 150.35 MHz and 11 DP16KD recorded for run 13. The frame table entry is 19 bits, which no single block holds, so the count of 11 for run 13 looks misread. The default flow stays the one `make egr-ooc` uses. It is the better flow on seed 1 and on the worst of the two seeds (183.45 against 158.48 MHz), while `-nowidelut` gives the best single figure (187.41 MHz on seed 2).
+The committed RTL measured 152.39 MHz and 12 DP16KD in this run, against the 150.35 MHz and 11 DP16KD recorded for run 13. The frame table entry is 19 bits, which no single block holds, so the count of 11 for run 13 looks misread. The default flow stays the one `make egr-ooc` uses. It is the better flow on seed 1 and on the worst of the two seeds (183.45 against 158.48 MHz), while `-nowidelut` gives the best single figure (187.41 MHz on seed 2).
 
 ## Replay buffer
 
