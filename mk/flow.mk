@@ -8,10 +8,20 @@ FLOW_SEEDS := 1 2 3 4
 .PHONY: synth pack-check pnr pnr-seeds
 
 # whole design
+# FLOW_MAP=abc maps the LUTs with the classic abc pass in place of synth_ecp5's own abc9
+FLOW_MAP ?= abc9
+FLOW_SYNTH_abc9 := synth_ecp5 -nowidelut -top irbid_top -json $(FLOW_JSON)
+FLOW_SYNTH_abc := synth_ecp5 -nowidelut -top irbid_top -run begin:map_luts; \
+	check -latchonly -assert; techmap -map +/lattice/latches_map.v; abc -lut 4; clean; \
+	synth_ecp5 -nowidelut -top irbid_top -run map_cells: -json $(FLOW_JSON)
+ifeq ($(FLOW_SYNTH_$(FLOW_MAP)),)
+$(error FLOW_MAP must be abc9 or abc)
+endif
+
 $(FLOW_JSON): $(FLOW_RTL) mk/flow.mk
 	mkdir -p $(FLOW_OUT)
 	python3 scripts/stage.py $(FLOW_OUT)/synth.stamp $(addprefix -i ,$(FLOW_RTL)) -o $(FLOW_JSON) -- \
-		yosys -q -l $(FLOW_OUT)/synth.log -p "synth_ecp5 -nowidelut -top irbid_top -json $(FLOW_JSON)" $(FLOW_RTL)
+		yosys -q -l $(FLOW_OUT)/synth.log -p "$(FLOW_SYNTH_$(FLOW_MAP))" $(FLOW_RTL)
 
 synth: $(FLOW_JSON)
 	python3 scripts/check_top_ports.py $(FLOW_JSON) constraints/ports.txt
