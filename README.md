@@ -40,8 +40,9 @@ unit tests, the case generator check, the pin check and its planted faults,
 lint and unit tests of every unit, the top-level smoke set in Verilator,
 synthesis of the whole design packed for the device, and the planted-fault
 table. Outside CI, `make model` runs the Murphi models, `make pnr-seeds`
-places and routes four seeds side by side, and `make tb-full` runs the
-full-length cases.
+places and routes four seeds side by side, `make tb-full` runs the
+full-length cases, and `make core-boundaries` lists every combinational path
+that crosses a unit boundary (`make core-boundaries-selftest` plants them).
 
 ## Status
 
@@ -123,6 +124,9 @@ The RTL of the last commit is that of commit 67d024a.
   that synthesis built in a FIFO flag and was reverted. The release rule
   that every clock meets timing on the committed seed and one other is not
   met.
+- Streams between units are not all registered at the sender: at the RTL
+  of 67d024a, `make core-boundaries` finds 87 combinational crossings, none
+  waived, in the core and between the card's units (runs/boundaries.md).
 - Hold is not analysed, because nextpnr 0.11 has no hold analysis for this
   device, and the bitstream was not packed, because timing fails.
 - The netlist smoke test and the crossing check have not run on any commit
