@@ -5,7 +5,8 @@ The pins fix the edges of the floorplan. The ingress link sits at the upper
 left beside bank 7, the egress link at the upper right beside bank 2, SDRAM
 channels 0 and 1 along the top edge (banks 0 and 1), channel 2 at the lower
 left (bank 6) and channel 3 at the lower right (bank 3). The SPI port, the
-interrupt and the LEDs are on the bottom edge (bank 4).
+interrupt and the LEDs are on the bottom edge (bank 4). The core lanes fill
+the middle of the die between them.
 
 ===================  ===================================  =======================
 Unit                 Intended place                       Reason
@@ -22,40 +23,125 @@ prs, hst, cmb, scn   middle of the die                    the lanes exchange wid
 bm                   middle of the die                    talks to every unit
 ===================  ===================================  =======================
 
+Only the block RAM is bound before placement. The logic, the PLLs and the
+global clock buffers are placed by nextpnr (`--placer static`), which keeps
+each unit's logic around its memories. The I/O cells and the edge clock
+primitives follow from the pins.
+
 Block RAM
 ---------
 
-The card uses 206 of the 208 EBR. The EBR sites form four rows (Y = 22, 46,
-70 and 82) of 52 sites each. Left to the placer, the memories placed last
-take whatever sites remain, so that single combiner memories of 16 EBR were
-spread from one side of the die to the other, and the routing of their
-545-bit datapaths did not converge (runs/pnr.md). Every DP16KD is therefore
-bound to a site before placement by flow/floorplan.py, and the placer then
-places the logic around its memories.
+The card uses 206 of the 208 EBR. On the LFE5U-85F the EBR sites form four
+rows (Y = 22, 46, 70 and 82) of 52 sites each, from X = 4 to X = 120, as
+read from the device database by nextpnr. Left to the placer, the memories
+placed last take whatever sites remain, so single combiner memories of 16
+EBR were spread from one side of the die to the other, and the routing of
+their 545-bit datapaths did not converge. flow/floorplan.py therefore binds
+every DP16KD to a site before placement.
 
-The script binds the memories of the links and of the SDRAM FIFOs first,
-each to the free sites nearest the mean position of its own pins, and the
-scan's memory near the top middle. The four core lanes then grow side by
-side, one site a lane in turn, the outer lanes first, each around an anchor
-at the middle of its quarter of the EBR columns. A lane's combiner memories
-are anchored low (Y = 76) and its histogram banks and pass-two ring high
-(Y = 34).
+The script works in three steps.
 
-======================  =====================================  ==========
-Memories                Anchor                                 EBR
-======================  =====================================  ==========
-ingress frame buffer    mean of the rx_data pins (left)        6
-egress sender           mean of the tx_data pins (right)       10
-staging channel k       mean of the sdram<k> pins              4 each
-scan entries            top middle                             2
-lane k combiner         quarter k of the columns, Y = 76       31 each
-lane k histogram        quarter k of the columns, Y = 34       8 each
-pass-two lane k ring    quarter k of the columns, Y = 34       4 each
-======================  =====================================  ==========
+1. The memories of the links, of the four SDRAM channels and of the scan
+   are bound first, in that order. Each takes the free site nearest to its
+   anchor by Manhattan distance, ties going to the lower X and then the
+   lower Y. A link or channel is anchored at the mean position of its own
+   pins, and the scan at the middle column, Y = 30.
+2. Each of the four core lanes has an anchor column at the middle of its
+   quarter of the EBR columns (X = 18.5, 47.5, 76.5 and 105.5). A lane's
+   combiner memories are anchored at Y = 76, between the two lower rows, and
+   its histogram banks and pass-two ring at Y = 34, between the two upper
+   rows.
+3. The lanes take one site each in turn, in the order 0, 3, 1, 2, so the
+   outer lanes, whose edges the link and SDRAM memories already crowd, claim
+   their sites first. Within a lane the combiner memories go first, then the
+   histogram banks, then the ring.
 
-The result is four column strips, one a lane, with the combiner memories in
-the lower rows and the histogram and ring memories in the upper rows, the
-ingress memories at the left end of the upper rows, the egress memories at
-the right end and the FIFOs of channels 2 and 3 at the lower corners. The
-script stops the flow if a memory matches no rule or a site is missing.
-Only the block RAM is bound. The logic is placed freely.
+=========================  =====================================  =======  ==========
+Memories                   Anchor                                 EBR      Step
+=========================  =====================================  =======  ==========
+ingress frame buffer       mean of the rx_data pins (left)        6        1
+egress sender              mean of the tx_data pins (right)       10       1
+staging channel k          mean of the sdramk pins                4 each   1
+scan entries               middle column, Y = 30                  2        1
+lane k combiner            lane column, Y = 76                    31 each  2, 3
+(16 slot, 15 queue)
+lane k histogram           lane column, Y = 34                    8 each   2, 3
+pass-two lane k ring       lane column, Y = 34                    4 each   2, 3
+Total                                                             206
+=========================  =====================================  =======  ==========
+
+The counts are those of the synthesized card (`make synth` on the RTL of
+commit 67d024a), and the script matches memories by their hierarchy names.
+
+Binding the memories of the synthesized card with flow/floorplan.py, run as
+the pre-place script of nextpnr-ecp5 (the flow's command with the LPF and
+flow/clocks.py, on the netlist of `make synth` at the RTL of commit 67d024a)
+and stopped before placement, gives the sites below. Row Y = 22 is the top
+row of EBR.
+
+=====================  ===========  =====================================
+Memories               Columns (X)  Rows (Y) and EBR in each
+=====================  ===========  =====================================
+ingress                4 to 13      22: 1, 46: 5
+egress                 107 to 120   22: 7, 46: 3
+staging channel 0      28 to 35     22: 4
+staging channel 1      89 to 96     22: 4
+staging channel 2      4 to 8       70: 3, 82: 1
+staging channel 3      116 to 120   70: 3, 82: 1
+scan                   60 to 62     22: 2
+lane 0 combiner        6 to 33      46: 7, 70: 11, 82: 13
+lane 1 combiner        35 to 60     46: 7, 70: 12, 82: 12
+lane 2 combiner        62 to 89     46: 7, 70: 12, 82: 12
+lane 3 combiner        91 to 118    46: 7, 70: 11, 82: 13
+lane 0 histogram       10 to 26     22: 8
+lane 1 histogram       40 to 55     22: 8
+lane 2 histogram       69 to 84     22: 8
+lane 3 histogram       91 to 114    22: 4, 46: 4
+pass-two lane 0 ring   6 to 33      22: 2, 46: 2
+pass-two lane 1 ring   37 to 58     22: 2, 46: 2
+pass-two lane 2 ring   60 to 87     46: 4
+pass-two lane 3 ring   62 to 89     22: 2, 46: 2
+=====================  ===========  =====================================
+
+The two lower rows hold 104 sites, of which the FIFOs of channels 2 and 3
+take 8, so 96 of the 124 combiner memories fit there and the last 7 of each
+lane go to row 46. Each lane thus forms a column strip with its combiner in
+rows 46 to 82 and its histogram in row 22, the two free sites are in row 46
+(X = 35 and 58), and every memory lies within its own quarter of the columns
+except the pass-two ring of lane 3. The egress memories and lane 3's
+histogram crowd the right end of the upper rows, so that ring sits at X = 62
+to 89, in lane 2's quarter, 16 to 43 columns from its lane's anchor.
+
+The script stops the flow with an error when the device does not have 208
+EBR sites, when a link or channel has no placed pin to anchor on, when no
+free site is left, or when a memory matches no rule. A memory that grows or
+is renamed therefore needs its rule changed before the card places again.
+
+Result
+------
+
+The run record of the whole-card place and route holds the runs, the
+placement pictures and the commits they came from. Its figures for the
+floorplan's effect are these.
+
+=============  =======  =============  ===============  ===============================
+Run            Commit   Block RAM      Wire length      Router1
+                                       after placement
+=============  =======  =============  ===============  ===============================
+seed 2         92ae1c3  placed freely  656,640          94,005 arcs left after 948 s
+seed 1         b71ca0a  placed freely  613,109          61,859 arcs left after 5,981 s
+seed 1         a0478f5  floorplan      454,830          complete in 730 s
+seeds 1 to 4   67d024a  floorplan      not recorded     complete in 409 to 486 s
+=============  =======  =============  ===============  ===============================
+
+The placement picture of commit 67d024a, seed 1, in the same run record
+shows the combiner lanes in the lower half, the histogram lanes and the scan
+in the upper rows, the pass-two parser at the left and the pass-one parser
+at the right between them, the batch manager left of the middle, the
+ingress link along the left edge, the egress link at the upper right and the
+SDRAM channels along the top and at the lower corners.
+
+The floorplan made the routing converge, but it does not make core_clk meet
+90 MHz (75.27 to 84.45 MHz on the four seeds of 67d024a). The worst paths
+left run inside the batch manager and from the staging reader into a read
+skid beside its far FIFO, and both are listed as known issues in the README.

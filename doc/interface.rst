@@ -14,22 +14,43 @@ and MOSI are synchronized to core_clk by two flops and oversampled, so the
 port needs no clock of its own. A transaction starts when CS_N falls and
 ends when it rises.
 
-==========  ========================================================
-Transaction Bytes on MOSI
-==========  ========================================================
-write       0x02, register address, data bits 31:24, 23:16, 15:8, 7:0
-read        0x03, register address, one dummy byte, then four bytes
-            during which MISO shifts out data bits 31:24 to 7:0
-==========  ========================================================
+===========  ========================================================
+Transaction  Bytes on MOSI
+===========  ========================================================
+write        0x02, register address, data bits 31:24, 23:16, 15:8, 7:0
+read         0x03, register address, one dummy byte, then four bytes
+             during which MISO shifts out data bits 31:24 to 7:0
+===========  ========================================================
 
 A write takes effect when its last data bit has been received. A
 transaction that ends early, or has another command byte, changes nothing.
 Bytes after the sixth of a write, or the seventh of a read, are ignored.
 MISO is driven low outside the data bytes of a read. The register value of a
 read is captured on the last bit of the dummy byte. The card changes MISO
-within five core_clk cycles (56 ns) after a rising SCLK edge instead of on
-the falling edge, because the synchronizers delay its view of SCLK, so a bit
-is stable for about 40 ns before the rising edge that samples it.
+after a rising SCLK edge instead of on the falling edge, because the
+synchronizers delay its view of SCLK.
+
+The host must meet the timing below, which the interface timing budgets
+(SPI port) derive from the two-flop synchronizers on core_clk.
+
+=====================================================  ==============
+Parameter                                              Value
+=====================================================  ==============
+SCLK frequency                                         at most 10 MHz
+SCLK high time, low time                               at least 40 ns
+CS_N falling to the first rising SCLK edge             at least 12 ns
+Last rising SCLK edge to CS_N rising                   at least 26 ns
+CS_N high between transactions                         at least 23 ns
+MOSI held after each rising SCLK edge                  at least 26 ns
+MISO valid after a rising SCLK edge at the card        at most 69 ns
+MISO held after a rising SCLK edge at the card         at least 24 ns
+First rising SCLK edge after rst_n rises               at least 56 ns
+=====================================================  ==============
+
+A mode 0 master at 10 MHz that moves MOSI on the falling edge and keeps
+CS_N low for half a period around the data meets every line. The card
+answers only after the core PLL has locked at power-on and reads as zero
+until then.
 
 Registers
 ---------
@@ -150,19 +171,93 @@ Code   Name                    Meaning
 Requests that meet
 ------------------
 
-==============================================  ===============================================
-Case                                            Outcome
-==============================================  ===============================================
-SPI write to a slot in use                      refused, see descriptor slots
-Begin frame naming a busy slot                  the new batch fails with SLOT; the busy slot's
-                                                batch goes on unchanged
-SPI write to a slot on the clock that a begin   the begin frame takes the slot and the write
-frame takes it                                  is refused
-Begin frame with a batch number other than the  the batch fails with SLOT under its own
-next                                            number, and no number is consumed
-Two batches ending on one clock                 recorded in slot order, one interrupt
-Table and lines competing for egress            the table goes first, at frame boundaries
-Both passes on one partition in one lane        independent: each pipeline has its own bank
-Reset during a transfer                         the transfer is lost, both sides of the
-                                                crossing empty, and the batch fails
-==============================================  ===============================================
+The tables give the outcome wherever two requests can meet on one register,
+slot, stream or memory. Where a case cannot arise, the rule that prevents it
+is given instead.
+
+Register port and slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================================  =================================================
+Case                                             Outcome
+===============================================  =================================================
+SPI write to a slot in use                       refused (see descriptor slots)
+SPI write to a slot on the clock on which a      refused, also when the begin frame is itself
+begin frame naming it is decided, or on the      refused, because the register file sees the
+clock after                                      slot's state a clock late. A write that ends
+                                                 a clock earlier lands, and the begin frame is
+                                                 decided with it.
+Begin frame naming a busy slot                   the new batch fails with SLOT, and the busy
+                                                 slot's batch goes on unchanged
+Begin frame naming an invalid slot               the batch fails with SLOT
+Begin frame with a batch number other than the   the batch fails with SLOT under its own number,
+next                                             and no number is consumed
+Begin frame during the bank clear that follows   waits in the frame buffer until the four banks
+a core reset                                     of every lane are clear
+Register read while the register changes         all 32 bits as they stood on one core_clk
+                                                 cycle, the one after the last bit of the dummy
+                                                 byte, so a counter never reads torn. A later
+                                                 change shows in the next read.
+HISTORY read that ends early                     the entry stays
+History entry on the clock on which a read       dropped, and history overflow is set, because
+removes the sixteenth                            fullness is judged before the removal
+W1C write to IRQ_STATUS or RESET_CAUSE on the    the bit stays set
+clock on which an event sets the same bit
+Two batches ending on one clock                  recorded one a clock in slot order, lowest
+                                                 slot first. A refused begin frame or a consumed
+                                                 batch number that waits is recorded after them.
+CONTROL write with several bits set              every request acts on the same clock. A core
+                                                 reset restarts both links, so a retrain
+                                                 requested with it adds nothing.
+Ingress retrain requested while the ingress      training starts again, and INGRESS_RETRAINS
+link trains                                      counts the new start
+Egress retrain requested while the egress link   ignored
+trains
+SDRAM domain reset by CONTROL while a batch      the batch can fail with DOMAIN_RESET as well,
+begins                                           if it begins within about three clocks of the
+                                                 request, because the manager also acts on the
+                                                 synchronized SDRAM reset. It never completes
+                                                 wrongly.
+===============================================  =================================================
+
+Streams and memories
+~~~~~~~~~~~~~~~~~~~~
+
+===============================================  =================================================
+Case                                             Outcome
+===============================================  =================================================
+Messages and lines at the egress link            at every frame boundary a waiting message goes
+                                                 first, and a frame in progress finishes
+Table frames and status frames                   whole frames alternate while both wait, so a
+                                                 status frame can fall between two table frames
+                                                 of one table
+Tables of two batches                            never interleaved. Tables are queued in the
+                                                 order in which the batches' pass one ended,
+                                                 which is their begin order.
+A batch's table and its own lines                every table frame is queued before the batch's
+                                                 pass two starts
+Egress failure and the acknowledgement of one    taken in the order in which the events reach
+batch                                            the core: acknowledged first completes the
+                                                 batch, failure first fails it
+Staging writes and pass-two reads on one SDRAM   cannot meet. Each slot has its own bank, and a
+bank                                             slot is in pass one or in pass two, never both.
+Staging writes and pass-two reads on one         groups of up to four BL8 bursts alternate while
+channel                                          both wait. A refresh goes ahead of the next
+                                                 group once the burst in progress ends.
+Scan and pass-two offset requests on one         cannot meet. Pass two of a batch starts only
+histogram bank                                   after its scan has finished, and each bank has
+                                                 one user at a time. Should two users address
+                                                 one bank, the counting pipeline wins, then the
+                                                 offset pipeline, then the scan port.
+Scan of one bank while pass two uses another     independent, each bank is its own RAM
+Scan and clear sweep on the scan port            the scan takes the port on the next clock, and
+                                                 the clear resumes after the scan's last read.
+                                                 A clear does not start while a scan waits or a
+                                                 pass one is ending.
+Clear of a bank and counting into it             cannot meet. The slot stays busy until its bank
+                                                 is clear, and no begin frame can take it before.
+Both passes on one partition in one lane         independent, each pipeline has its own bank
+Two updates to one bank and partition in flight  forwarded, neither stalls
+Reset during a transfer                          the transfer is lost, both sides of the
+                                                 crossing empty, and the batch fails
+===============================================  =================================================

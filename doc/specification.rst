@@ -111,7 +111,7 @@ data      64     data: batch bytes. begin: slot in bits 1:0, batch number in
                  set when the declared length is 2^26 or more. link error: batch
                  number of the batch that was hit in bits 31:16, bit 8 set
                  when that batch was open, cause in bits 3:0.
-count    4      data: valid bytes, 1 to 8 (bytes 0 to count - 1). Every data
+count     4      data: valid bytes, 1 to 8 (bytes 0 to count - 1). Every data
                  word of a batch holds 8 bytes except its last.
 ========  =====  ==========================================================
 
@@ -284,9 +284,10 @@ TW3      0x55555555      1010
 
 Every lane thus repeats the 16-bit sequence 0000 1111 1100 1010, whose 16
 rotations all differ, so a lane that has found the run of four zeros followed
-by six ones knows both its bit slip and its word phase. Lane skew up to one
-and a half words (six bit times) is removed unambiguously, which covers the
-board's matched pairs with a wide margin.
+by six ones knows both its bit slip and its word phase. Training accepts the
+lanes when their arrivals spread over at most seven bit times, which covers
+the board's matched pairs with a wide margin (interface timing budgets,
+ingress LVDS inputs).
 
 The receiver trains all eight lanes at once, each with its own DELAYF. It
 steps each DELAYF through
@@ -607,7 +608,7 @@ Clocks
 Clock            Frequency  Source                              Logic
 ===============  =========  ==================================  ===========================
 ref_clk          100 MHz    oscillator on a PCLK pin of bank 6  PLL references only
-core_clk         90 MHz     PLL (VCO 720 MHz)                   parsers, histograms, scan,
+core_clk         90 MHz     PLL (VCO 630 MHz)                   parsers, histograms, scan,
                                                                 combiners, staging ports,
                                                                 batch manager, SPI,
                                                                 ingress status transmitter
@@ -621,7 +622,8 @@ rx_eclk, rx_clk  300, 150   forwarded ingress clock,            ingress link up 
 
 No VCO between 400 and 800 MHz divides to both 90 and 125 MHz, so the card
 uses three of the four PLLs. Every gearbox port on a divided clock is driven
-by that divided clock.
+by that divided clock. The PLL settings and phases, the reset synchronizers
+and their release order are given in the clock and reset plan.
 
 Resets
 ~~~~~~

@@ -1,0 +1,163 @@
+Clock and reset plan
+====================
+
+The card has four clock domains that carry logic (core_clk, sdram_clk, tx_clk
+and rx_clk) and two edge clocks that drive only the link gearboxes. Three of
+the four PLLs take the 100 MHz board oscillator. The ingress clock is the
+host's forwarded clock and passes no PLL. Clocks of different rows of the
+table below are asynchronous to each other, whatever their common source, and
+every path between them is one of the crossings of the specification (clocks,
+resets and crossings).
+
+Clocks
+------
+
+======================  =========  ===================================================  ==========================================
+Clock                   Frequency  Source and settings                                  Phase
+======================  =========  ===================================================  ==========================================
+ref_clk                 100 MHz    board oscillator on P5 (PCLKT6_1, bank 6),           reference of the three PLLs
+                                   LVCMOS33
+core_clk                90 MHz     core PLL CLKOP: CLKI_DIV 10 (PFD 10 MHz),            locked to ref_clk through CLKOP feedback,
+                                   CLKFB_DIV 9, CLKOP_DIV 7 (VCO 630 MHz)               not used by any path
+sdram_clk               125 MHz    SDRAM PLL CLKOP: CLKI_DIV 4 (PFD 25 MHz),            locked to ref_clk through CLKOP feedback
+                                   CLKFB_DIV 5, CLKOP_DIV 5 (VCO 625 MHz)
+sdram_capture_clk       125 MHz    SDRAM PLL CLKOS: CLKOS_DIV 5, CPHASE 3, FPHASE 2     lags sdram_clk by 1.25 VCO periods
+                                                                                        (2.0 ns, 90 degrees)
+SDRAM device clocks     125 MHz    ODDRX1F on each sdramk_clk pin, driven 0 then 1      sdram_clk inverted (180 degrees)
+tx_eclk                 300 MHz    tx PLL CLKOP: CLKI_DIV 1 (PFD 100 MHz),              edge clock of bank 2, through ECLKSYNCB
+                                   CLKFB_DIV 3, CLKOP_DIV 2 (VCO 600 MHz)
+tx_clk                  150 MHz    CLKDIVF of bank 2, DIV 2.0, from tx_eclk             started with tx_eclk stopped, so every
+                                                                                        ODDRX2F and the divider share one phase
+egress forwarded clock  300 MHz    ODDRX2F on tx_clk (K31) driven 0, 1, 0, 1            edge-aligned with the data at the pins
+rx_eclk                 300 MHz    host's forwarded clock on N6 (PCLKT7_1, bank 7),     set by the host, each data lane is
+                                   ECLKSYNCB of bank 7                                  delayed to it by its own DELAYF
+rx_clk                  150 MHz    CLKDIVF of bank 7, DIV 2.0, from rx_eclk             follows the host's clock
+======================  =========  ===================================================  ==========================================
+
+The PLL settings are those of the clock and reset module. The VCO lies between
+400 and 800 MHz in each PLL, and no VCO in that range divides to both 90 and
+125 MHz (their least common multiple is 2,250 MHz), so the card needs the
+three PLLs. flow/clocks.py constrains every PLL output, edge clock and divider
+output by its driving cell at the frequency above, and the constraint file
+constrains the two clock pins (ref_clk at 100 MHz, rx_clk at 300 MHz).
+sdram_capture_clk drives only the DQ input registers, and the capture phase is
+derived in the SDRAM interface budget. The SPI clock and the two status pairs
+are sampled as data on core_clk and tx_clk and are not clocks of the card.
+
+The jitter of every clock and its effect on the interfaces are derived in the
+interface timing budgets (board inputs).
+
+Resets
+------
+
+Every domain reset is asserted asynchronously and released on the clock of
+its own domain. A reset request from the CONTROL register is a pulse of one
+core_clk cycle, which each domain stretches to its own reset sequence.
+
+===================  =================================  ==================================  =========================================
+Reset                Sources                            Synchronizer                        Clears
+===================  =================================  ==================================  =========================================
+power_on_rst         core PLL not yet locked once       three flops on core_clk, set at     register file (descriptor slots, refused
+                     since configuration                configuration, released 3 edges     bits, RESET_CAUSE to bit 8, IRQ
+                                                        after the first lock                registers, counters), status history,
+                                                                                            batch numbers and in-flight marks of the
+                                                                                            slots, and it holds core_rst and
+                                                                                            sdram_rst
+board_rst            rst_n low                          three flops on core_clk, set        nothing itself, it requests the core,
+                                                        asynchronously by the pin           SDRAM, rx and tx resets and sets
+                                                                                            RESET_CAUSE bit 4
+core_rst             core PLL unlocked, board_rst,      three flops on core_clk, set        every core_clk register except those of
+                     CONTROL bit 7, power_on_rst        asynchronously                      power_on_rst and the link counters, the
+                                                                                            core side of every crossing, and it
+                                                                                            starts the rx and tx reset sequences
+sdram_rst            SDRAM PLL unlocked, board_rst,     three flops on sdram_clk, set       the four SDRAM controllers and the
+                     CONTROL bit 6, power_on_rst        asynchronously, with a copy of the  SDRAM side of the staging FIFOs, and the
+                                                        last stage at each channel          device is initialized again
+tx_rst               core_rst, board_rst, CONTROL bit   core_clk sequence of 16 clocks,     every tx_clk register (framer, sender,
+                     5, tx PLL unlocked (through two    then two flops on tx_clk, with      replay buffer, status receiver) and the
+                     flops on core_clk)                 copies for the sender and framer    tx side of the egress FIFOs
+rx_rst               core_rst, board_rst, CONTROL bit   core_clk sequence of about 14       every rx_clk register (training, framer,
+                     4                                  clocks, then two flops on rx_clk    write side of the frame buffer)
+===================  =================================  ==================================  =========================================
+
+The copies of a last synchronizer stage are set by the same source and loaded
+from the stage before, so each changes on the same edge as the original. They
+exist because the domain resets reach across the die, and synthesis would
+merge them if they did not sit in their own module.
+
+Each crossing FIFO resets both sides through its request and acknowledge
+handshake when either side is reset, and the two-flop synchronizers of levels
+and pulses carry no reset of their own (the toggle of a pulse crossing is
+never reset, so a reset of one side cannot make a false pulse). What a reset
+of one domain alone does to the batches is given in the specification
+(resets).
+
+Gearbox sequences
+~~~~~~~~~~~~~~~~~
+
+The edge clocks are stopped while the dividers and gearboxes leave reset, so
+that the divider and every IDDRX2F or ODDRX2F of a link start on the same
+edge. Both sequences run on core_clk, from the first clock after their reset
+source ends.
+
+=========  ==========================================  ==========================================
+Clocks     Egress (tx)                                 Ingress (rx)
+=========  ==========================================  ==========================================
+0-3        divider and ODDRX2F reset, tx_eclk runs     ECLKSYNCB stopped
+4-7        reset, tx_eclk stopped                      stopped, divider and IDDRX2F reset
+8-11       reset released, tx_eclk still stopped       rx_eclk restarted and reset released on
+                                                       the same clock
+12-15      tx_eclk restarted                           rx hold kept until the core has seen
+                                                       rx_rst (one clock, because it was set at
+                                                       clock 0), then released
+16 on      tx hold released, tx_rst falls two tx_clk   rx_rst falls two rx_clk edges after the
+           edges later                                 hold, and the frame buffer's read side is
+                                                       released about three core_clk cycles
+                                                       later
+=========  ==========================================  ==========================================
+
+The ingress sequence releases the divider reset and restarts the edge clock
+on the same core_clk edge, whereas the egress sequence releases the reset
+four clocks before the edge clock runs again. On the ingress side the order
+in which the two nets arrive therefore decides whether a gearbox sees edge
+clock edges while still in reset. Training absorbs an offset of whole bits
+between gearboxes, but the divider to gearbox phase on the ingress side rests
+on that race, and no simulation model or run checks it.
+
+The rx side leaves reset only while the host's clock runs. Without it the
+frame buffer's read side stays blocked, the ingress link reads as down and
+the status transmitter sends train requests.
+
+Release order
+~~~~~~~~~~~~~
+
+At power-on the domains leave reset in this order.
+
+1. Configuration ends with every synchronizer set.
+2. The core PLL locks, and power_on_rst falls three core_clk edges later.
+   board_rst has already fallen if rst_n is high.
+3. core_rst falls three core_clk edges after power_on_rst.
+4. sdram_rst falls three sdram_clk edges after power_on_rst, once the SDRAM
+   PLL has locked. Each controller then waits 25,100 sdram_clk cycles
+   (200.8 us) and initializes its device. The staging FIFOs stay blocked on
+   the core side until the SDRAM side has left reset.
+5. The tx sequence starts once core_rst has fallen and the tx PLL has locked,
+   and tx_rst falls about 18 core_clk cycles and two tx_clk edges later. The
+   egress link then trains with the host.
+6. The rx sequence starts once core_rst has fallen, and rx_rst falls once the
+   host's clock runs. The ingress link then trains.
+7. The batch manager clears the four histogram banks of every lane (512
+   entries each, at least 2,048 core_clk cycles or 23 us) and accepts no
+   begin frame until they are clear.
+
+A board reset follows steps 3 to 7 with the PLLs locked, and a CONTROL reset
+of one domain repeats that domain's own step. A reset of the core domain
+restarts both gearbox sequences and both link trainings. A PLL that loses
+lock holds its own domains in reset until it locks again. The batch manager
+sees the loss of the tx PLL as a tx reset and the loss of the SDRAM PLL as an
+SDRAM reset, and fails the batches concerned.
+
+The top-level testbench checks each reset alone in mid-traffic, the board
+reset, and an access in the first ref_clk cycle after the board reset ends
+(verification plan, top-level tests). The four-state run in Icarus checks
+that no output pin is unknown after reset.

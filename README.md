@@ -15,6 +15,9 @@ a frozen pinout.
 | doc/units.rst | ports between the units |
 | doc/pinout.rst | bank plan and pin tables (frozen) |
 | doc/sdram_budget.rst | SDRAM interface timing budget and efficiency |
+| doc/io_budget.rst | timing budgets of the LVDS links, SPI port, status pairs, reset pin and reference clock |
+| doc/clock_reset.rst | clocks, PLL settings and phases, resets, synchronizers and release order |
+| doc/floorplan.rst | block RAM floorplan and placement result |
 | doc/design_review.rst | review findings, fixes and covering tests |
 | doc/verification.rst | reference model, cases, top-level testbench and test plan |
 | runs/ | run records: out-of-context timing, protocol models, place and route |
