@@ -728,6 +728,12 @@ A synchronizer input may pass logic only if all of that logic has one source,
 and a reset assertion may pass logic only into the asynchronous set of a
 reset synchronizer.
 
+Within one clock and edge, every register-to-register path of the routed
+design must meet hold with the fast and with the slow delays of nextpnr's SDF
+and the register figures of the Trellis timing database, with no skew
+assumed within a global clock (scripts/hold_check.py, `make hold-check`).
+Hold at the I/O registers and gearboxes belongs to the interface budgets.
+
 The architecture returned the acknowledged sequence number to the core as a
 Gray-coded counter. The core needs only to know when a whole batch is
 acknowledged and when the link has failed, and these events must stay in

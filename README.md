@@ -38,9 +38,10 @@ a frozen pinout.
 `.ci/run` installs what the checks need and runs `make test`: the model's
 unit tests, the case generator check, the pin check and its planted faults,
 lint and unit tests of every unit, the top-level smoke set in Verilator,
-synthesis of the whole design packed for the device, and the planted-fault
-table. Outside CI, `make model` runs the Murphi models, `make pnr-seeds`
-places and routes four seeds side by side, and `make tb-full` runs the
+synthesis of the whole design packed for the device, the hold check on its
+planted cases, and the planted-fault table. Outside CI, `make model` runs the
+Murphi models, `make pnr-seeds` places and routes four seeds side by side,
+`make hold-seeds` checks hold on them, and `make tb-full` runs the
 full-length cases.
 
 ## Status
@@ -48,6 +49,8 @@ full-length cases.
 The CI results below are from commit 4183355, run by `.ci/run` on a clean
 clone with an empty HOME (3 min 36 s). Later commits change only this
 README. Every other figure names the run record or commit that holds it.
+`make hold-selftest` joined `make test` after that run and was run on its
+own (5.5 s).
 The RTL of the last commit is that of commit 67d024a.
 
 ### Met
@@ -84,6 +87,14 @@ The RTL of the last commit is that of commit 67d024a.
   and bus skew meet their bounds on all four seeds of 67d024a
   (`make cdc-delays`, runs/cdc_delays.md). The check catches eight planted
   faults (`make cdc-delays-selftest`).
+- Hold is met on every register-to-register path within one clock on all
+  four seeds of 67d024a, with no violation and a worst slack of 0.316 ns at
+  fast delays (`make hold-seeds`, run record "Hold analysis of the routed
+  card"). nextpnr 0.11.1 analyses hold, but it prints nothing when no path
+  fails and takes the delay between clocks that it relates with the wrong
+  sign, so the figures come from the project's own check over nextpnr's SDF
+  and the Trellis cell database. The check rejects the planted violation and
+  each planted input fault (`make hold-selftest`).
 - Top-level smoke set: batches cross the card end to end through the real
   pins and match the reference model in all 22 tests, including ingress
   CRC errors in and between batches, a lost ingress clock, an egress replay,
@@ -123,8 +134,11 @@ The RTL of the last commit is that of commit 67d024a.
   that synthesis built in a FIFO flag and was reverted. The release rule
   that every clock meets timing on the committed seed and one other is not
   met.
-- Hold is not analysed, because nextpnr 0.11 has no hold analysis for this
-  device, and the bitstream was not packed, because timing fails.
+- Hold is checked with no skew within a global clock, because neither
+  nextpnr nor the Trellis database models the primary clock network, and
+  hold at the I/O registers and gearboxes is left to the SDRAM interface
+  budget and the links' training.
+- The bitstream was not packed, because timing fails.
 - The netlist smoke test and the crossing check have not run on any commit
   after 67d024a. The RTL has not changed since (commit 8c0e4c9 reverted
   878e4cf).

@@ -222,8 +222,9 @@ crossing message with the register's bit index, which the check prints as
 
 - Clock tree delays are not in nextpnr's arrivals, so the skew between the
   clock pins of a bus's source or destination registers is not included.
-- Only maximum delays are bounded. Hold between unrelated clocks has no
-  meaning, and nextpnr 0.11 does no hold analysis for this device.
+- Only maximum delays are bounded, because hold between unrelated clocks has
+  no meaning. Hold within each clock is checked separately (run record "Hold
+  analysis of the routed card").
 - PLL lock paths are not timed (9 paths, untimed in the table).
 - Pin captures in I/O registers (the ingress data and SDRAM DQ, 144 ports)
   and output pads are interfaces with their own budgets. The 128 transfers

@@ -21,8 +21,7 @@ and `make pnr-seeds` fails, as it must.
 Frequencies are in MHz, with the constraint in the heading. The same four
 clocks are the only ones that carry logic. The edge clocks drive only the
 gearboxes, and sdram_capture_clk only the capture registers in the I/O
-tiles. Hold is not checked, because nextpnr 0.11 has no hold analysis for
-this device.
+tiles. Hold was not checked in these runs.
 
 Utilization on seed 1 (`scripts/pnr_summary.py` on the report):
 
@@ -99,7 +98,7 @@ the pointer conversion in two clocks).
 
 ### Not checked
 
-Hold (no analysis in nextpnr 0.11), the routed delays of the clock crossings
+Hold, the routed delays of the clock crossings
 against their bounds, and the bitstream (ecppack was not run, because timing
 fails).
 
@@ -122,7 +121,8 @@ seeds run, with the constraint in the heading.
 
 On 67d024a seed 1 every clock except core_clk meets its constraint
 (core_clk 84.45, sdram_clk 129.25, rx_clk 174.19, tx_clk 157.95 MHz), and
-every seed routes in 7 to 8 minutes. Its worst core paths were the end
+every seed routes in 7 to 8 minutes. Hold is met on all four seeds (run
+record "Hold analysis of the routed card"). Its worst core paths were the end
 marker's decode in the batch manager through the merge's arbitration
 (seeds 1 and 4, 11.84 and 12.65 ns) and the staging reader's tag compare
 into a read skid placed beside the far FIFO (seeds 2 and 3, 12.75 and
@@ -156,8 +156,7 @@ and the LPF. Placement took about 35 minutes a seed. Routing had not
 converged when the runs were stopped: after 5,474 s of routing seed 1 still
 had 67,495 arcs to route and seed 2 had 107,923 after 5,417 s, down from
 about 182,000 after the first 1,000 s, so no routed timing or hold figure
-exists yet. At the rate seen, seed 1 needed more than another hour. nextpnr 0.11 has no
-hold analysis for this device, so hold is unchecked in any case.
+exists yet. At the rate seen, seed 1 needed more than another hour.
 
 | Resource | Used | Device | Share |
 |---|---|---|---|
