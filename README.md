@@ -41,17 +41,20 @@ a frozen pinout.
 `.ci/run` installs what the checks need and runs `make test`: the model's
 unit tests, the case generator check, the pin check and its planted faults,
 lint and unit tests of every unit, the top-level smoke set in Verilator,
-synthesis of the whole design packed for the device, and the planted-fault
-table. Outside CI, `make model` runs the Murphi models, `make pnr-seeds`
-places and routes four seeds side by side, `make tb-full` runs the
-full-length cases, and `make core-boundaries` lists every combinational path
-that crosses a unit boundary (`make core-boundaries-selftest` plants them).
+synthesis of the whole design packed for the device, the hold check on its
+planted cases, and the planted-fault table. Outside CI, `make model` runs the
+Murphi models, `make pnr-seeds` places and routes four seeds side by side,
+`make hold-seeds` checks hold on them, `make tb-full` runs the full-length
+cases, and `make core-boundaries` lists every combinational path that
+crosses a unit boundary (`make core-boundaries-selftest` plants them).
 
 ## Status
 
 The CI results below are from commit 4183355, run by `.ci/run` on a clean
 clone with an empty HOME (3 min 36 s). Later commits change only this
 README. Every other figure names the run record or commit that holds it.
+`make hold-selftest` joined `make test` after that run and was run on its
+own (5.5 s).
 The RTL of the last commit is that of commit 67d024a.
 
 ### Met
@@ -88,6 +91,14 @@ The RTL of the last commit is that of commit 67d024a.
   and bus skew meet their bounds on all four seeds of 67d024a
   (`make cdc-delays`, runs/cdc_delays.md). The check catches eight planted
   faults (`make cdc-delays-selftest`).
+- Hold is met on every register-to-register path within one clock on all
+  four seeds of 67d024a, with no violation and a worst slack of 0.316 ns at
+  fast delays (`make hold-seeds`, run record "Hold analysis of the routed
+  card"). nextpnr 0.11.1 analyses hold, but it prints nothing when no path
+  fails and takes the delay between clocks that it relates with the wrong
+  sign, so the figures come from the project's own check over nextpnr's SDF
+  and the Trellis cell database. The check rejects the planted violation and
+  each planted input fault (`make hold-selftest`).
 - Top-level smoke set: batches cross the card end to end through the real
   pins and match the reference model in all 22 tests, including ingress
   CRC errors in and between batches, a lost ingress clock, an egress replay,
@@ -130,8 +141,11 @@ The RTL of the last commit is that of commit 67d024a.
 - Streams between units are not all registered at the sender: at the RTL
   of 67d024a, `make core-boundaries` finds 87 combinational crossings, none
   waived, in the core and between the card's units (runs/boundaries.md).
-- Hold is not analysed, because nextpnr 0.11 has no hold analysis for this
-  device, and the bitstream was not packed, because timing fails.
+- Hold is checked with no skew within a global clock, because neither
+  nextpnr nor the Trellis database models the primary clock network, and
+  hold at the I/O registers and gearboxes is left to the SDRAM interface
+  budget and the links' training.
+- The bitstream was not packed, because timing fails.
 - The netlist smoke test and the crossing check have not run on any commit
   after 67d024a. The RTL has not changed since (commit 8c0e4c9 reverted
   878e4cf).
