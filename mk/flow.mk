@@ -32,7 +32,8 @@ pack-check: synth
 	grep -q "Info: Device utilisation" $(FLOW_OUT)/pack.log
 
 # one full place and route, outside ci, placed and routed in two steps so that a
-# placement can be routed again
+# placement can be routed again. nextpnr writes its results before it fails on a missed clock,
+# so the bitstream is packed either way and the run fails afterwards on nextpnr's exit code.
 FLOW_SEED_OUT = $(FLOW_OUT)/seed$(FLOW_SEED)
 
 pnr: synth
@@ -41,14 +42,18 @@ pnr: synth
 		-o $(FLOW_SEED_OUT)/placed.json -- \
 		$(FLOW_NEXTPNR) --json $(FLOW_JSON) --seed $(FLOW_SEED) --placer static --pre-place flow/floorplan.py \
 		--no-route --write $(FLOW_SEED_OUT)/placed.json -l $(FLOW_SEED_OUT)/place.log
+	rm -f $(FLOW_SEED_OUT)/route.rc
 	python3 scripts/stage.py $(FLOW_SEED_OUT)/route.stamp -i $(FLOW_SEED_OUT)/placed.json -i flow/clocks.py \
 		-o $(FLOW_SEED_OUT)/report.json -- \
 		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/irbid.lpf --pre-route flow/clocks.py \
 		--json $(FLOW_SEED_OUT)/placed.json --no-pack --no-place \
 		--report $(FLOW_SEED_OUT)/report.json --detailed-timing-report \
 		--write $(FLOW_SEED_OUT)/routed.json --textcfg $(FLOW_SEED_OUT)/irbid_top.config \
-		-l $(FLOW_SEED_OUT)/route.log
+		-l $(FLOW_SEED_OUT)/route.log; echo $$? > $(FLOW_SEED_OUT)/route.rc
 	python3 scripts/placement_png.py $(FLOW_SEED_OUT)/routed.json $(FLOW_SEED_OUT)/placement.png
+	rm -f $(FLOW_SEED_OUT)/irbid_top.bit
+	ecppack --compress $(FLOW_SEED_OUT)/irbid_top.config $(FLOW_SEED_OUT)/irbid_top.bit
+	@test "$$(cat $(FLOW_SEED_OUT)/route.rc)" = 0 || { echo "pnr: nextpnr failed on seed $(FLOW_SEED), see $(FLOW_SEED_OUT)/route.log"; exit 1; }
 
 pnr-seeds: synth
 	$(MAKE) -j4 $(addprefix pnr-seed-,$(FLOW_SEEDS))

@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Run every full-size check of a release from a clean checkout and summarize them.
+
+Each check is a make target run with its own output folder and log. The summary fails on any
+missed target, any listed miss and any check that did not run to its end.
+"""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+SEEDS = [1, 2, 3, 4]
+COMMITTED_SEED = 1
+CLOCKS = {"core_clk": 90.0, "sdram_clk": 125.0, "rx_clk": 150.0, "tx_clk": 150.0}
+COVERAGE_LIMIT = 90.0
+
+
+def run_step(out, name, command):
+    log = os.path.join(out, "logs", name + ".log")
+    began = time.monotonic()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    seconds = time.monotonic() - began
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    print(f"release: {name} ended with exit code {result.returncode} after {seconds:.0f} s", flush=True)
+    return {"name": name, "rc": result.returncode, "seconds": seconds, "log": log, "text": text}
+
+
+def clock_name(net):
+    for clock in CLOCKS:
+        if net.endswith(clock):
+            return clock
+    return None
+
+
+def seed_result(flow, seed, steps):
+    folder = os.path.join(flow, f"seed{seed}")
+    result = {"seed": seed, "problems": [], "clocks": {}}
+    log = os.path.join(folder, "route.log")
+    if not os.path.isfile(log):
+        result["problems"].append("no route log")
+        return result
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    final = {}
+    for net, mhz, verdict, target in re.findall(
+            r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
+        clock = clock_name(net)
+        if clock:
+            final[clock] = (float(mhz), verdict)
+    for clock, target in CLOCKS.items():
+        if clock not in final:
+            result["problems"].append(f"{clock} not reported")
+            continue
+        mhz, verdict = final[clock]
+        result["clocks"][clock] = mhz
+        if verdict != "PASS" or mhz < target:
+            result["problems"].append(f"{clock} {mhz:.2f} MHz against {target:.0f}")
+    if not os.path.isfile(os.path.join(folder, "route.rc")):
+        result["problems"].append("routing did not end")
+    if not os.path.isfile(os.path.join(folder, "irbid_top.bit")):
+        result["problems"].append("no bitstream")
+    if not os.path.isfile(os.path.join(folder, "placement.png")):
+        result["problems"].append("no placement picture")
+    report = os.path.join(folder, "report.json")
+    if os.path.isfile(report):
+        with open(report) as handle:
+            use = json.load(handle).get("utilization", {})
+        result["utilization"] = {name: use[name]["used"] for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")
+                                 if name in use}
+    for check in ("hold", "crossings"):
+        step = steps.get(f"{check}_seed{seed}")
+        if step is None:
+            result["problems"].append(f"{check} check not run")
+        elif step["rc"] != 0:
+            result["problems"].append(f"{check} check failed (see {step['log']})")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="build/release")
+    parser.add_argument("--allow-dirty", action="store_true",
+                        help="run in a tree with uncommitted changes; the summary then says so and fails")
+    args = parser.parse_args()
+    out = os.path.abspath(args.out)
+    os.makedirs(os.path.join(out, "logs"), exist_ok=True)
+    flow = os.path.join(out, "flow")
+
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                           text=True).stdout.strip()
+    if not commit:
+        sys.exit("release: not a git checkout")
+    if dirty and not args.allow_dirty:
+        sys.exit("release: the checkout has uncommitted changes")
+
+    sys.path.insert(0, "tests/top")
+    import run_tb
+    smoke = " ".join(test[0] for test in run_tb.SMOKE)
+    if not smoke:
+        sys.exit("release: no smoke tests read from tests/top/run_tb.py")
+
+    steps = {}
+    make = ["make", "--no-print-directory"]
+    with ThreadPoolExecutor(max_workers=8) as pool:
+        # long runs first: the seeds, the full-length set and the protocol models
+        pnr = pool.submit(run_step, out, "pnr", make + ["-k", "pnr-seeds", f"FLOW_OUT={flow}"])
+        full = pool.submit(run_step, out, "full_length", make + ["tb-full", f"TB_FULL_OUT={out}/tb-full"])
+        model = pool.submit(run_step, out, "models", make + ["model"])
+        pins = pool.submit(run_step, out, "pins", make + ["pins-check"])
+        steps["pnr"] = pnr.result()
+
+        # after routing: per-seed checks, then the netlist and coverage runs
+        later = {}
+        for seed in SEEDS:
+            later[f"hold_seed{seed}"] = pool.submit(
+                run_step, out, f"hold_seed{seed}", make + ["hold-check", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
+            later[f"crossings_seed{seed}"] = pool.submit(
+                run_step, out, f"crossings_seed{seed}", make + ["cdc-delays", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
+        later["gate"] = pool.submit(run_step, out, "gate", make + ["gate-smoke", f"GATE_OUT={out}/gate", f"GATE_TESTS={smoke}"])
+        later["coverage"] = pool.submit(run_step, out, "coverage", make + ["coverage", f"COV_OUT={out}/coverage"])
+        later["reset_run"] = pool.submit(run_step, out, "reset_run", make + ["tb-icarus-reset", f"TB_OUT={out}/tb"])
+        for name, future in later.items():
+            steps[name] = future.result()
+        steps["full_length"] = full.result()
+        steps["models"] = model.result()
+        steps["pins"] = pins.result()
+
+    misses = []
+    lines = [f"release summary, commit {commit}" + (" with uncommitted changes" if dirty else "")]
+    if dirty:
+        misses.append("uncommitted changes in the checkout")
+
+    seeds = [seed_result(flow, seed, steps) for seed in SEEDS]
+    lines.append("")
+    lines.append("| Seed | " + " | ".join(f"{clock} ({target:.0f})" for clock, target in CLOCKS.items())
+                 + " | LUT | FF | EBR | Result |")
+    lines.append("|---" * (len(CLOCKS) + 5) + "|")
+    for seed in seeds:
+        clocks = " | ".join(f"{seed['clocks'][clock]:.2f}" if clock in seed["clocks"] else "-" for clock in CLOCKS)
+        use = seed.get("utilization", {})
+        verdict = "met" if not seed["problems"] else "; ".join(seed["problems"])
+        lines.append(f"| {seed['seed']} | {clocks} | {use.get('TRELLIS_COMB', '-')} | {use.get('TRELLIS_FF', '-')} "
+                     f"| {use.get('DP16KD', '-')} | {verdict} |")
+    met = [seed["seed"] for seed in seeds if not seed["problems"]]
+    if COMMITTED_SEED not in met:
+        misses.append(f"committed seed {COMMITTED_SEED} does not meet every clock, hold and crossing")
+    if not [seed for seed in met if seed != COMMITTED_SEED]:
+        misses.append("no other seed meets every clock, hold and crossing")
+
+    lines.append("")
+    full_text = steps["full_length"]["text"]
+    total = re.findall(r"^(\d+) passed, (\d+) failed$", full_text, re.M)
+    listed = re.findall(r"^(\S+)\s+MISS\b", full_text, re.M)
+    if steps["full_length"]["rc"] != 0 or not total or total[-1][1] != "0":
+        misses.append("full-length set failed or did not end")
+    if listed:
+        misses.append("full-length listed misses: " + ", ".join(listed))
+    lines.append("full-length set: " + (f"{total[-1][0]} passed, {total[-1][1]} failed" if total else "no result")
+                 + (", listed misses " + ", ".join(listed) if listed else ""))
+
+    gate_total = re.findall(r"^(\d+) passed, (\d+) failed$", steps["gate"]["text"], re.M)
+    if steps["gate"]["rc"] != 0 or not gate_total or gate_total[-1][1] != "0":
+        misses.append("netlist smoke set failed or did not end")
+    lines.append("netlist smoke set: " + (f"{gate_total[-1][0]} passed, {gate_total[-1][1]} failed"
+                                           if gate_total else "no result"))
+
+    coverage = re.findall(r"rtl line coverage ([\d.]+)%", steps["coverage"]["text"])
+    if steps["coverage"]["rc"] != 0 or not coverage or float(coverage[-1]) < COVERAGE_LIMIT:
+        misses.append("line coverage below 90% or not measured")
+    lines.append("line coverage: " + (coverage[-1] + "%" if coverage else "no result"))
+
+    for name, label in (("reset_run", "four-state reset run"), ("models", "protocol models"),
+                        ("pins", "pin check")):
+        verdict = "passed" if steps[name]["rc"] == 0 else f"FAILED (see {steps[name]['log']})"
+        if steps[name]["rc"] != 0:
+            misses.append(f"{label} failed")
+        lines.append(f"{label}: {verdict}")
+
+    lines.append("")
+    for miss in misses:
+        lines.append("miss: " + miss)
+    lines.append("release: " + ("PASS" if not misses else f"FAIL, {len(misses)} misses"))
+    text = "\n".join(lines) + "\n"
+    with open(os.path.join(out, "summary.md"), "w") as handle:
+        handle.write(text)
+    print(text, end="")
+    return 0 if not misses else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

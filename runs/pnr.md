@@ -1,5 +1,45 @@
 # Whole-card place and route
 
+## Closure attempts on the RTL of 67d024a
+
+Two of the three closure attempts change only the flow, so they were run on the
+RTL of 67d024a and compared with its four seeds. Frequencies in MHz, constraint
+in the heading, `!` where a clock misses.
+
+| Run | Change | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | LUT cells |
+|---|---|---|---|---|---|---|
+| 67d024a | baseline: abc9 mapping, block RAM floorplan | 84.45 ! 78.41 ! 75.27 ! 79.06 ! | 129.25 126.09 127.34 125.22 | 174.19 163.43 160.85 165.32 | 157.95 162.36 148.21 ! 151.86 | 55,451 |
+| synthesis | classic `abc -lut 4` in place of abc9 (`FLOW_MAP=abc`) | 73.68 ! 77.07 ! 76.20 ! 74.30 ! | 129.85 132.59 131.06 131.86 | 151.47 158.45 149.50 ! 141.00 ! | 171.85 164.99 161.11 156.47 | 53,779 |
+| placement | logic regions for egress, manager, merge and staging reader | 73.85 ! 78.49 ! 74.94 ! 82.09 ! | 127.16 100.21 ! 119.52 ! 113.79 ! | 165.56 164.91 163.29 173.76 | 139.68 ! 134.77 ! 156.05 154.80 | 55,451 |
+
+Seeds 1 to 4 in order in each cell. Both runs used `make pnr-seeds` on trees
+exported from commit 6159cff (the RTL of 67d024a), the second with the
+synthesized netlist of 67d024a.
+
+Synthesis. The yosys of this flow (0.69) always maps LUTs with abc9 inside
+`synth_ecp5`, so the comparison is against the classic `abc -lut 4` pass run
+in its place (`FLOW_MAP=abc` in mk/flow.mk). Classic abc used 1,672 fewer LUT
+cells and gained 1 to 7 MHz on sdram_clk and tx_clk, but lost 3 to 11 MHz on
+core_clk and failed rx_clk on two seeds. Its worst core paths are the batch
+manager's end-marker decode again, one or two LUT levels deeper (12.98 to
+13.57 ns), and its worst rx paths run through the framer's halt logic, so abc
+maps the deep control cones worse than abc9. abc9 stays the flow's mapping.
+With either mapper the depth of an unregistered FIFO flag follows the rest of
+the netlist.
+
+Placement. flow/floorplan.py constrained the logic of the egress link to
+tiles x 94 to 125, y 1 to 36 beside bank 2, the batch manager to x 40 to 72,
+y 46 to 72, the merge to x 60 to 96, y 58 to 76 and the staging reader and
+its skid to x 26 to 52, y 54 to 70. Wire length after placement rose from
+466,472 to 483,554 on seed 1, and every clock but rx_clk got worse. The
+egress box held 6,606 cells, and its worst tx path (seed 2, 7.42 ns) spends
+2.9 ns on two routes inside the framer's packing logic, which points at
+congestion in the box. On seed 2 an SDRAM channel's controller was pulled
+apart (2.3 and 2.7 ns routes inside channel 0's command logic). The regions
+were taken out of the flow again. The placer keeps each unit together by
+itself (doc floorplan) and what remains long are the paths between units,
+which only registers cut.
+
 ## Third attempt, commit a0478f5: routed on every seed
 
 The whole card at commit a0478f5 was synthesized with `synth_ecp5 -nowidelut`
