@@ -136,6 +136,9 @@ Line stream
 Combiner lanes emit lines as a header word followed by data words. The
 combiner merge joins the four lanes and the batch manager's end markers,
 frame by frame, into the one line stream that crosses to the egress link.
+An end marker enters the merge as a level rather than a stream word. The
+manager holds it until the merge acknowledges the take a clock later, and
+then withdraws it for at least a clock (Unit interfaces, Combiner).
 
 ===========  =============================================================
 Header bits  Meaning
@@ -633,7 +636,15 @@ synchronously. At power-on every domain is held until its PLL has locked.
 Logic far from a reset synchronizer (each SDRAM channel, the egress sender
 and framer) takes its own copy of the synchronizer's last stage, set by the
 same source and loaded from the stage before, so every copy changes on the
-same edge as the original.
+same edge as the original. In the core every unit (each parser, histogram
+lane and combiner lane, the scan unit, the merge, the batch manager and each
+skid between them) takes its own copy of the core reset, set and loaded by
+the core reset itself. The core's units are therefore asserted together with
+the core reset and released one clock after it, and one clock after the core
+sides of the links and the staging ports. Until then they accept no transfer
+from those ports. The SPI port is released with the core reset itself, so
+that an access that starts on the first clock after the reset keeps its first
+bit.
 The board reset pin resets every domain except the register file and the
 status history, which only power-on clears. The control register can reset
 each domain alone.
@@ -825,12 +836,16 @@ own table on the link                              7.1 us
 replay buffer full, waiting for one ACK            10.0 us
 =================================================  ==========
 
-The sum is 48.6 us against 50 us. The scan unit takes a scan on the clock after
-it is requested, even while a clear sweep runs. The clear pauses at the next
-partition and resumes after the scan's last read, so a clear never adds to
-this sum. The
-full frame buffer, the replay wait and the earlier table are not likely to
-meet, and the top-level testbench measures every batch's latency.
+The sum is 48.6 us against 50 us. The registers at the core's unit boundaries
+add at most five clocks (56 ns) between the last word at the pass-one parser
+and the first table word: the skid ahead of the parser, the registered done
+and writer idle flags at the batch manager and the register ahead of the scan
+unit. The 1.4 us left in the sum covers them. The scan unit takes a scan on
+the clock after it is requested, even while a clear sweep runs. The clear
+pauses at the next partition and resumes after the scan's last read, so a
+clear never adds to this sum. The full frame buffer, the replay wait and the
+earlier table are not likely to meet, and the top-level testbench measures
+every batch's latency.
 
 Retrain time
 ~~~~~~~~~~~~

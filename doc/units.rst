@@ -156,8 +156,21 @@ line_last            out  1      last word of the line
 
 ``cmb_merge`` joins four lane line streams and an end-marker input
 (end_valid, end_ready, end_slot, end_batch) into one line stream, a whole
-line at a time, round-robin. An end marker is taken only when the four
-lanes have no line in flight in the merge.
+line at a time, round-robin. The next owner is picked a clock ahead from the
+requesters of that clock and registered, and the output word is selected by
+the registered owner, so a line from an idle merge leaves one clock later
+than its request and back-to-back lines leave without a gap. lane_ready is
+the registered owner gated by the output register's space.
+
+The end marker is a level rather than a stream word. The batch manager holds
+end_valid, end_slot and end_batch until it sees end_ready, which the merge
+drives from a flip-flop for one clock on the clock after it takes the
+marker. end_valid must then be low for at least one clock before the next
+marker, and the merge takes no marker while end_valid stays high after a
+take. The manager raises end_valid only after every lane has reported
+flush_done, which a lane does only once its last line has been taken, and
+starts the next pass two only after end_ready, so the marker follows every
+line of its batch and precedes every line of the next.
 
 Scan (scn_unit)
 ---------------
@@ -291,7 +304,9 @@ histogram lane's own DRAIN.
 =============================  ====  ======  ============================================
 Port                           Dir   Width   Meaning
 =============================  ====  ======  ============================================
-clk, rst                       in    1       core_clk and the core reset
+clk, rst                       in    1       core_clk and the manager's copy of the
+                                             core reset
+spi_rst                        in    1       the core reset itself, for the SPI port
 power_on_rst                   in    1       from clk_reset, the only reset of the
                                              register file, the status history and
                                              the table of batches in flight
@@ -327,8 +342,8 @@ stage_write_idle
 stage_read_start,              out           one-clock pulse, slot and byte length
 stage_read_slot,
 stage_read_length
-stage_read_valid, _data,       in,           staged words; ready is an output
-_last                          out
+stage_read_valid, _data,       in,           staged words into a two-entry skid;
+_last                          out           ready is registered
 sdram_rst_request              out   1       one-clock pulse, CONTROL bit 6
 scan_start, clear_start        out   1       to scn_unit
 scan_bank, scan_partitions,    out           scn_unit's scan_bank, partitions,
@@ -345,8 +360,10 @@ cmb_region_base, cmb_slot      out   32, 2   region_base and slot of the four
                                              combiner lanes
 flush_start                    out   1       to all four combiner lanes
 flush_done                     in    4       lane 0 in bit 0
-end_valid/ready, end_slot,     out,          batch end marker into cmb_merge
-end_batch                      in
+end_valid, end_slot,           out           batch end marker into cmb_merge, held
+end_batch                                    until end_ready
+end_ready                      in    1       one-clock pulse from cmb_merge, a clock
+                                             after it takes the marker
 message_valid/ready,           out,          message stream to egr_link
 message_data, message_last     in
 event_valid, event_kind,       in            events from egr_link
@@ -360,6 +377,25 @@ core_rst_request               out   1       one-clock pulse, CONTROL bit 7, to
                                              clk_reset
 =============================  ====  ======  ============================================
 
+Every output of the manager towards the datapath comes from a flip-flop:
+the descriptors, bank selects, region base and slot, flush, scan and clear
+requests, both parser streams, the staging write stream, the read request,
+the read ready, the end marker, the message stream and the reset requests.
+The descriptors, the region base and end_batch are copies of the register
+file taken every clock from the slot of their engine, and they follow a
+change of slot by a clock. batch_ready and table_ready are decoded in the
+clock of their valid. Every status input from another unit
+(p1_done, p1_error, the counts of both passes, scan_busy, scan_done,
+clear_busy, clear_done, scan_check_failed, flush_done, stage_write_idle, the
+egress events, link states and counters, tx_pll_lost and sdram_pll_lost) is
+registered at the manager's input before any decision uses it.
+
+The parsers' error flags belong to the previous batch until the parser takes
+the first word of the next one, which may wait in the skid ahead of the
+parser. The manager therefore acts on p1_error or p2_error before the end of
+a pass only after three words of the pass have left it, and one clock later.
+A pass of fewer words is judged on its flags after done.
+
 The reset requests are single core_clk pulses. ``clk_reset`` takes
 ``core_rst_request`` and ``sdram_rst_request`` as asynchronous inputs, and
 the two links take ``rx_rst_request`` and ``tx_rst_request`` into their own
@@ -370,8 +406,9 @@ Pass one
 ~~~~~~~~
 
 The manager takes a begin frame only when the previous pass one has finished
-(parser done, staging CRC done and ``stage_write_idle`` high at least four
-clocks after the last staging write) and, after a reset, once all four banks
+(parser done, staging CRC done and ``stage_write_idle`` high at least six
+clocks after the last staging write has left the manager, which covers the
+write skid and the input register) and, after a reset, once all four banks
 have been cleared. It holds back one data word so that it can flag the last
 word when the end frame arrives, and sends the same words to the parser and
 the staging writer. An empty batch is sent to the parser as one word of count
@@ -426,3 +463,32 @@ line_first, line_last). The parameters SCAN_LATENCY (default 3) and DRAIN
 (default 3) are passed to ``scn_unit`` and ``bm_unit``. SCAN_LATENCY must
 equal the histogram lane's localparam of that name, and DRAIN must be at
 least the lane's DRAIN.
+
+The manager's outputs are registered again at the input of each unit that
+lies apart from it. The paths that still cross a unit boundary within a clock
+are the ready of each parser and of the staging writer into the skid beside
+it, lane_ready from the merge into the combiner lanes, and table_ready from
+the manager into the table skid.
+
+=================================  ==========================================
+Manager output                     At the consumer's input
+=================================  ==========================================
+p1 and p2 streams                  ``egr_skid`` beside each parser
+p1 and p2 descriptors              one flip-flop beside each parser
+count_bank, offset_bank            one flip-flop in each histogram lane
+cmb_region_base, cmb_slot,         one flip-flop in each combiner lane
+flush_start
+scan and clear requests, bank,     one flip-flop beside ``scn_unit``
+partitions, batch number, slot
+staging write stream               ``egr_skid`` towards ``sdr_stage``
+stage_read_start, _slot, _length   one flip-flop towards ``sdr_stage``
+end marker                         none, ``cmb_merge`` registers its pick
+=================================  ==========================================
+
+The scan unit's table stream and the merged line stream each pass an
+``egr_skid`` too. Every unit and every skid takes its own copy of the core reset
+through ``clk_reset_copy``, which is kept as a module of its own so that
+synthesis does not merge the copies. A copy is released a clock after the
+core reset. The manager's SPI port takes the core reset itself instead,
+because an SPI access may start on the first clock after a reset ends, and
+behind a copy its first SCLK edge would fall in reset.

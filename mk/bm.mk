@@ -1,10 +1,10 @@
 BM_RTL := rtl/bm_unit.v rtl/bm_spi.v rtl/bm_registers.v rtl/bm_messages.v rtl/bm_crc64.v
-BM_TB := tb/unit/bm/tb_bm_unit.sv tb/unit/bm/bm_standins.sv
+BM_TB := tb/unit/bm/tb_bm_unit.sv tb/unit/bm/bm_standins.sv rtl/egr_skid.v
 BM_OUT := build/bm
 BM_FREQ := 120
 BM_NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1
 
-CORE_RTL = rtl/core_top.v rtl/egr_skid.v $(BM_RTL) $(sort $(wildcard rtl/prs_*.v rtl/hst_*.v rtl/scn_*.v rtl/cmb_*.v))
+CORE_RTL = rtl/core_top.v rtl/egr_skid.v rtl/clk_reset_copy.v $(BM_RTL) $(sort $(wildcard rtl/prs_*.v rtl/hst_*.v rtl/scn_*.v rtl/cmb_*.v))
 CORE_WAIVERS = $(wildcard tb/unit/prs/lint.vlt tb/unit/hst/lint.vlt tb/unit/scn/lint.vlt tb/unit/cmb/lint.vlt)
 
 .PHONY: bm-lint bm-test bm-test-icarus bm-mutants bm-ooc core-lint core-ooc
@@ -31,8 +31,8 @@ bm-test-icarus:
 
 # each mutant is a copy of the RTL with one planted fault, and the testbench must fail on every one
 BM_MUTANTS := \
-	"s/if (begin_number == next_batch)$$/if (1'b0)/" \
-	"s/|| p2_byte_count != pass_bytes\[p2_slot\];/;/;s/p2_crc != pass_crc\[p2_slot\] ||//" \
+	"s/if (begin_current)$$/if (1'b0)/" \
+	"s/|| p2_byte_count_q != p2_expect_bytes;/;/;s/p2_crc != p2_expect_crc ||//" \
 	"s/table_limit <= resolved + 16'd2;/table_limit <= resolved + 16'd3;/" \
 	"s/slot_locked = slot_busy\[slot_index\] || slot_claim\[slot_index\]/slot_locked = 1'b0/"
 

@@ -89,10 +89,27 @@ module bm_registers (
         end
     endgenerate
 
-    wire       slot_access = address[7:3] >= 5'd2 && address[7:3] <= 5'd5;
-    wire [1:0] slot_index  = address[4:3] - 2'd2;
-    wire [2:0] slot_field  = address[2:0];
-    wire       slot_locked = slot_busy[slot_index] || slot_claim[slot_index];
+    // The address is set at bit 15 of a transaction and a write strobe comes at bit 47, so the
+    // address is decoded a clock after it is set, off the write path.
+    reg        slot_access;
+    reg  [1:0] slot_index;
+    reg  [2:0] slot_field;
+    reg        control_access;
+    reg        cause_access;
+    reg        irq_status_access;
+    reg        irq_enable_access;
+
+    always @(posedge clk) begin
+        slot_access       <= address[7:3] >= 5'd2 && address[7:3] <= 5'd5;
+        slot_index        <= address[4:3] - 2'd2;
+        slot_field        <= address[2:0];
+        control_access    <= address == ADDRESS_CONTROL;
+        cause_access      <= address == ADDRESS_RESET_CAUSE;
+        irq_status_access <= address == ADDRESS_IRQ_STATUS;
+        irq_enable_access <= address == ADDRESS_IRQ_ENABLE;
+    end
+
+    wire slot_locked = slot_busy[slot_index] || slot_claim[slot_index];
 
     // descriptor checks are registered for every slot and column count, so a write that sets valid only
     // selects one result. the registers cannot change within a clock of a write because SPI writes are
@@ -172,7 +189,7 @@ module bm_registers (
     end
 
     // control
-    wire control_write = write_strobe && address == ADDRESS_CONTROL;
+    wire control_write = write_strobe && control_access;
 
     always @(posedge clk) begin
         ing_retrain_request <= control_write && write_data[0];
@@ -185,7 +202,7 @@ module bm_registers (
 
     // reset cause
     reg [8:0] reset_cause;
-    wire cause_clear = write_strobe && address == ADDRESS_RESET_CAUSE;
+    wire cause_clear = write_strobe && cause_access;
 
     // the core and board resets count from their rising edge, so the tail of the power-on reset sets neither
     reg core_rst_last;
@@ -256,7 +273,7 @@ module bm_registers (
     reg [2:0] link_last;
 
     wire [2:0] link_now   = {ing_clock_lost, egr_link_up, ing_link_up};
-    wire       irq_clear  = write_strobe && address == ADDRESS_IRQ_STATUS;
+    wire       irq_clear  = write_strobe && irq_status_access;
     wire [3:0] irq_events = {link_now != link_last, report_valid && history_full,
                              report_valid && report_failed, report_valid && !report_failed};
 
@@ -268,7 +285,7 @@ module bm_registers (
             irq_n      <= 1'b1;
         end else begin
             irq_status <= (irq_clear ? irq_status & ~write_data[3:0] : irq_status) | irq_events;
-            if (write_strobe && address == ADDRESS_IRQ_ENABLE)
+            if (write_strobe && irq_enable_access)
                 irq_enable <= write_data[3:0];
             irq_n <= (irq_status & irq_enable) == 4'd0;
         end

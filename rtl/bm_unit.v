@@ -5,6 +5,7 @@ module bm_unit #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         spi_rst,
     input  wire         power_on_rst,
     input  wire         board_rst,
 
@@ -29,11 +30,11 @@ module bm_unit #(
     output wire         ing_retrain_request,
     output wire         rx_rst_request,
 
-    output wire [2:0]   p1_key_columns,
-    output wire [47:0]  p1_key_offset,
-    output wire [19:0]  p1_key_width,
-    output wire [9:0]   p1_partitions,
-    output wire         p1_in_valid,
+    output reg  [2:0]   p1_key_columns,
+    output reg  [47:0]  p1_key_offset,
+    output reg  [19:0]  p1_key_width,
+    output reg  [9:0]   p1_partitions,
+    output reg          p1_in_valid,
     input  wire         p1_in_ready,
     output wire [63:0]  p1_in_data,
     output wire [3:0]   p1_in_count,
@@ -44,10 +45,10 @@ module bm_unit #(
     input  wire [22:0]  p1_row_count,
     input  wire [25:0]  p1_byte_count,
 
-    output wire [2:0]   p2_key_columns,
-    output wire [47:0]  p2_key_offset,
-    output wire [19:0]  p2_key_width,
-    output wire [9:0]   p2_partitions,
+    output reg  [2:0]   p2_key_columns,
+    output reg  [47:0]  p2_key_offset,
+    output reg  [19:0]  p2_key_width,
+    output reg  [9:0]   p2_partitions,
     output reg          p2_in_valid,
     input  wire         p2_in_ready,
     output reg  [63:0]  p2_in_data,
@@ -62,7 +63,7 @@ module bm_unit #(
     output wire [1:0]   count_bank,
     output wire [1:0]   offset_bank,
 
-    output wire         stage_write_valid,
+    output reg          stage_write_valid,
     input  wire         stage_write_ready,
     output wire [63:0]  stage_write_data,
     output wire [1:0]   stage_write_slot,
@@ -71,7 +72,7 @@ module bm_unit #(
     input  wire         stage_write_idle,
     output reg          stage_read_start,
     output wire [1:0]   stage_read_slot,
-    output wire [25:0]  stage_read_length,
+    output reg  [25:0]  stage_read_length,
     input  wire         stage_read_valid,
     output reg          stage_read_ready,
     input  wire [63:0]  stage_read_data,
@@ -80,9 +81,9 @@ module bm_unit #(
 
     output reg          scan_start,
     output reg          clear_start,
-    output wire [1:0]   scan_bank,
-    output wire [9:0]   scan_partitions,
-    output wire [15:0]  scan_batch_number,
+    output reg  [1:0]   scan_bank,
+    output reg  [9:0]   scan_partitions,
+    output reg  [15:0]  scan_batch_number,
     output wire [1:0]   scan_slot,
     input  wire         scan_busy,
     input  wire         clear_busy,
@@ -95,14 +96,14 @@ module bm_unit #(
     input  wire [63:0]  table_data,
     input  wire         table_last,
 
-    output wire [31:0]  cmb_region_base,
+    output reg  [31:0]  cmb_region_base,
     output wire [1:0]   cmb_slot,
     output reg          flush_start,
     input  wire [3:0]   flush_done,
-    output wire         end_valid,
+    output reg          end_valid,
     input  wire         end_ready,
     output wire [1:0]   end_slot,
-    output wire [15:0]  end_batch,
+    output reg  [15:0]  end_batch,
 
     output wire         message_valid,
     input  wire         message_ready,
@@ -136,18 +137,30 @@ module bm_unit #(
     localparam [3:0] CAUSE_DOMAIN_RESET   = 4'd10;
     localparam [3:0] CAUSE_CORE_RESET     = 4'd11;
 
-    // slot states
-    localparam [3:0] S_FREE    = 4'd0;
-    localparam [3:0] S_PASS1   = 4'd1;
-    localparam [3:0] S_SCANQ   = 4'd2;
-    localparam [3:0] S_READY2  = 4'd3;
-    localparam [3:0] S_PASS2   = 4'd4;
-    localparam [3:0] S_CHECKQ  = 4'd5;
-    localparam [3:0] S_END     = 4'd6;
-    localparam [3:0] S_ACK     = 4'd7;
-    localparam [3:0] S_CLEARQ  = 4'd8;
-    localparam [3:0] S_REPORT  = 4'd9;
-    localparam [3:0] S_INITCLR = 4'd10;
+    // slot states, one-hot so that every state test is one bit
+    localparam B_FREE    = 0;
+    localparam B_PASS1   = 1;
+    localparam B_SCANQ   = 2;
+    localparam B_READY2  = 3;
+    localparam B_PASS2   = 4;
+    localparam B_CHECKQ  = 5;
+    localparam B_END     = 6;
+    localparam B_ACK     = 7;
+    localparam B_CLEARQ  = 8;
+    localparam B_REPORT  = 9;
+    localparam B_INITCLR = 10;
+
+    localparam [10:0] S_FREE    = 11'd1 << B_FREE;
+    localparam [10:0] S_PASS1   = 11'd1 << B_PASS1;
+    localparam [10:0] S_SCANQ   = 11'd1 << B_SCANQ;
+    localparam [10:0] S_READY2  = 11'd1 << B_READY2;
+    localparam [10:0] S_PASS2   = 11'd1 << B_PASS2;
+    localparam [10:0] S_CHECKQ  = 11'd1 << B_CHECKQ;
+    localparam [10:0] S_END     = 11'd1 << B_END;
+    localparam [10:0] S_ACK     = 11'd1 << B_ACK;
+    localparam [10:0] S_CLEARQ  = 11'd1 << B_CLEARQ;
+    localparam [10:0] S_REPORT  = 11'd1 << B_REPORT;
+    localparam [10:0] S_INITCLR = 11'd1 << B_INITCLR;
 
     // pass-one engine
     localparam [1:0] P1_IDLE   = 2'd0;
@@ -179,15 +192,72 @@ module bm_unit #(
     localparam [26:0] BATCH_MAX = 27'd1 << 25;
     localparam [5:0]  DRAIN_COUNT = DRAIN;
 
+    // inputs from the other units
+    reg         p1_done_q;
+    reg  [3:0]  p1_error_q;
+    reg  [22:0] p1_row_count_q;
+    reg         p2_done_q;
+    reg  [3:0]  p2_error_q;
+    reg  [22:0] p2_row_count_q;
+    reg  [25:0] p2_byte_count_q;
+    reg         stage_write_idle_q;
+    reg         scan_busy_q;
+    reg         clear_busy_q;
+    reg         scan_done_q;
+    reg         clear_done_q;
+    reg         scan_check_failed_q;
+    reg  [3:0]  flush_done_q;
+    reg         event_valid_q;
+    reg  [1:0]  event_kind_q;
+    reg  [1:0]  event_slot_q;
+    reg         ing_link_up_q;
+    reg         ing_clock_lost_q;
+    reg         egr_link_up_q;
+    reg  [15:0] ing_retrain_count_q;
+    reg  [15:0] ing_error_count_q;
+    reg  [15:0] egr_replay_count_q;
+    reg  [15:0] egr_retrain_count_q;
+    reg         tx_pll_lost_q;
+    reg         sdram_pll_lost_q;
+
+    always @(posedge clk) begin
+        p1_done_q           <= p1_done;
+        p1_error_q          <= p1_error;
+        p1_row_count_q      <= p1_row_count;
+        p2_done_q           <= p2_done;
+        p2_error_q          <= p2_error;
+        p2_row_count_q      <= p2_row_count;
+        p2_byte_count_q     <= p2_byte_count;
+        stage_write_idle_q  <= stage_write_idle;
+        scan_busy_q         <= scan_busy;
+        clear_busy_q        <= clear_busy;
+        scan_done_q         <= scan_done;
+        clear_done_q        <= clear_done;
+        scan_check_failed_q <= scan_check_failed;
+        flush_done_q        <= flush_done;
+        event_valid_q       <= event_valid;
+        event_kind_q        <= event_kind;
+        event_slot_q        <= event_slot;
+        ing_link_up_q       <= ing_link_up;
+        ing_clock_lost_q    <= ing_clock_lost;
+        egr_link_up_q       <= egr_link_up;
+        ing_retrain_count_q <= ing_retrain_count;
+        ing_error_count_q   <= ing_error_count;
+        egr_replay_count_q  <= egr_replay_count;
+        egr_retrain_count_q <= egr_retrain_count;
+        tx_pll_lost_q       <= tx_pll_lost;
+        sdram_pll_lost_q    <= sdram_pll_lost;
+    end
+
     // a pll that loses lock resets its domain without a request, and the manager acts on the rising edge
     reg  tx_lost_held;
     reg  sdram_lost_held;
     always @(posedge clk) begin
-        tx_lost_held    <= tx_pll_lost || rst;
-        sdram_lost_held <= sdram_pll_lost || rst;
+        tx_lost_held    <= tx_pll_lost_q || rst;
+        sdram_lost_held <= sdram_pll_lost_q || rst;
     end
-    wire tx_lost_edge    = tx_pll_lost && !tx_lost_held && !rst;
-    wire sdram_lost_edge = sdram_pll_lost && !sdram_lost_held && !rst;
+    wire tx_lost_edge    = tx_pll_lost_q && !tx_lost_held && !rst;
+    wire sdram_lost_edge = sdram_pll_lost_q && !sdram_lost_held && !rst;
     wire tx_reset;
     wire sdram_reset;
 
@@ -199,8 +269,10 @@ module bm_unit #(
     wire        spi_read_finish;
     wire [31:0] spi_read_data;
 
+    // The SPI port leaves reset with the core reset itself, a clock before the manager's own copy,
+    // so that an access that starts as the reset ends does not lose its first bit.
     bm_spi spi (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(spi_rst),
         .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
         .address(spi_address), .write_strobe(spi_write), .write_data(spi_write_data),
         .read_capture(spi_read_capture), .read_finish(spi_read_finish), .read_data(spi_read_data)
@@ -238,10 +310,10 @@ module bm_unit #(
         .slot_busy(slot_busy), .slot_claim(slot_claim), .slot_valid(slot_valid),
         .slot_columns(slot_columns), .slot_offset(slot_offset), .slot_width(slot_width),
         .slot_partitions(slot_partitions), .slot_base(slot_base),
-        .ing_link_up(ing_link_up), .ing_clock_lost(ing_clock_lost), .egr_link_up(egr_link_up),
+        .ing_link_up(ing_link_up_q), .ing_clock_lost(ing_clock_lost_q), .egr_link_up(egr_link_up_q),
         .next_batch(next_batch),
-        .ing_error_count(ing_error_count), .ing_retrain_count(ing_retrain_count),
-        .egr_replay_count(egr_replay_count), .egr_retrain_count(egr_retrain_count),
+        .ing_error_count(ing_error_count_q), .ing_retrain_count(ing_retrain_count_q),
+        .egr_replay_count(egr_replay_count_q), .egr_retrain_count(egr_retrain_count_q),
         .report_valid(report_valid), .report_failed(report_failed), .report_cause(report_cause),
         .report_slot(report_slot), .report_number(report_number),
         .ing_retrain_request(ing_retrain_request), .egr_retrain_request(egr_retrain_request),
@@ -267,7 +339,7 @@ module bm_unit #(
     );
 
     // slot table
-    reg [3:0]  state  [0:3];
+    reg [10:0] state  [0:3];
     reg [3:0]  cause  [0:3];
     reg [5:0]  drain  [0:3];
     reg [3:0]  failed;
@@ -283,12 +355,12 @@ module bm_unit #(
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : busy_bits
-            assign slot_active[g] = state[g] != S_FREE && state[g] != S_INITCLR;
+            assign slot_active[g] = !state[g][B_FREE] && !state[g][B_INITCLR];
         end
     endgenerate
 
     // failures from resets and the egress link
-    wire egress_failure = event_valid && event_kind == EVENT_FAILURE;
+    wire egress_failure = event_valid_q && event_kind_q == EVENT_FAILURE;
 
     reg [1:0]  p1_state;
     reg [1:0]  p1_slot;
@@ -309,13 +381,13 @@ module bm_unit #(
             if (!failed[s]) begin
                 if (rx_rst_request && p1_state == P1_OPEN && p1_slot == s[1:0])
                     fail_now[s] = 1'b1;
-                if (sdram_reset && (state[s] == S_PASS1 || state[s] == S_SCANQ
-                        || state[s] == S_READY2 || state[s] == S_PASS2))
+                if (sdram_reset && (state[s][B_PASS1] || state[s][B_SCANQ]
+                        || state[s][B_READY2] || state[s][B_PASS2]))
                     fail_now[s] = 1'b1;
                 if ((tx_reset || egress_failure)
-                        && ((state[s] == S_SCANQ && scan_active && scan_op_slot == s[1:0])
-                            || state[s] == S_READY2 || state[s] == S_PASS2 || state[s] == S_CHECKQ
-                            || state[s] == S_END || state[s] == S_ACK)) begin
+                        && ((state[s][B_SCANQ] && scan_active && scan_op_slot == s[1:0])
+                            || state[s][B_READY2] || state[s][B_PASS2] || state[s][B_CHECKQ]
+                            || state[s][B_END] || state[s][B_ACK])) begin
                     fail_now[s] = 1'b1;
                     if (!rx_rst_request && !sdram_reset && !tx_reset)
                         fail_cause_now[s] = CAUSE_EGRESS_FAILURE;
@@ -324,19 +396,25 @@ module bm_unit #(
         end
     end
 
-    // descriptor of each engine's slot
-    assign p1_key_columns = slot_columns[3*p1_slot +: 3];
-    assign p1_key_offset  = slot_offset[48*p1_slot +: 48];
-    assign p1_key_width   = slot_width[20*p1_slot +: 20];
-    assign p1_partitions  = slot_partitions[10*p1_slot +: 10];
-    assign p2_key_columns = slot_columns[3*p2_slot +: 3];
-    assign p2_key_offset  = slot_offset[48*p2_slot +: 48];
-    assign p2_key_width   = slot_width[20*p2_slot +: 20];
-    assign p2_partitions  = slot_partitions[10*p2_slot +: 10];
-    assign cmb_region_base = slot_base[32*p2_slot +: 32];
-    assign cmb_slot       = p2_slot;
-    assign count_bank     = p1_slot;
-    assign offset_bank    = p2_slot;
+    // descriptor of each engine's slot. It reaches the parser through two registers, and the first word
+    // of a pass through the output register and the parser's skid no earlier than a clock after the slot
+    // is chosen, so the descriptor is in place when the parser takes that word.
+    always @(posedge clk) begin
+        p1_key_columns  <= slot_columns[3*p1_slot +: 3];
+        p1_key_offset   <= slot_offset[48*p1_slot +: 48];
+        p1_key_width    <= slot_width[20*p1_slot +: 20];
+        p1_partitions   <= slot_partitions[10*p1_slot +: 10];
+        p2_key_columns  <= slot_columns[3*p2_slot +: 3];
+        p2_key_offset   <= slot_offset[48*p2_slot +: 48];
+        p2_key_width    <= slot_width[20*p2_slot +: 20];
+        p2_partitions   <= slot_partitions[10*p2_slot +: 10];
+        cmb_region_base <= slot_base[32*p2_slot +: 32];
+        end_batch       <= number[p2_slot];
+    end
+
+    assign cmb_slot    = p2_slot;
+    assign count_bank  = p1_slot;
+    assign offset_bank = p2_slot;
 
     // pass one: input word and the word held back
     wire in_data   = batch_kind == KIND_DATA;
@@ -347,58 +425,59 @@ module bm_unit #(
     reg         begin_take;
     reg  [1:0]  begin_slot;
     reg  [15:0] begin_number;
+    reg         begin_current;
     wire [15:0] marker_number = batch_data[31:16];
     wire        marker_open  = batch_data[8];
 
     reg        held_valid;
     reg [63:0] held_data;
     reg [3:0]  held_count;
-    reg        out_valid;
     reg [63:0] out_data;
     reg [3:0]  out_count;
     reg        out_first;
     reg        out_last;
-    reg        out_stage;
-    reg        sent_prs;
-    reg        sent_stage;
     reg        first_pending;
     reg [26:0] p1_bytes;
     reg        terminate_pending;
     reg [1:0]  term_reason;
     reg        end_mismatch;
-    reg        p1_first_taken;
+    reg [1:0]  p1_sent;
+    reg        p1_error_fresh;
     reg        p1_last_sent;
     reg        p1_done_seen;
     reg [2:0]  settle;
     reg        extra_valid;
 
-    assign p1_in_valid  = out_valid && !sent_prs;
-    assign p1_in_data   = out_data;
-    assign p1_in_count  = out_count;
-    assign p1_in_first  = out_first;
-    assign p1_in_last   = out_last;
-    assign stage_write_valid = out_valid && out_stage && !sent_stage;
+    // one output word, held for the parser and the staging writer, each with its own valid
+    assign p1_in_data        = out_data;
+    assign p1_in_count       = out_count;
+    assign p1_in_first       = out_first;
+    assign p1_in_last        = out_last;
     assign stage_write_data  = out_data;
     assign stage_write_slot  = p1_slot;
     assign stage_write_first = out_first;
     assign stage_write_last  = out_last;
 
+    wire out_valid  = p1_in_valid || stage_write_valid;
     wire prs_take   = p1_in_valid && p1_in_ready;
     wire stage_take = stage_write_valid && stage_write_ready;
-    wire out_clear  = out_valid && (sent_prs || prs_take) && (!out_stage || sent_stage || stage_take);
+    wire out_clear  = out_valid && (!p1_in_valid || prs_take) && (!stage_write_valid || stage_take);
     wire out_free   = !out_valid || out_clear;
 
     wire p1_crc_busy;
     wire [31:0] p1_crc;
 
-    wire init_done = state[0] != S_INITCLR && state[1] != S_INITCLR
-                     && state[2] != S_INITCLR && state[3] != S_INITCLR;
+    wire init_done = !state[0][B_INITCLR] && !state[1][B_INITCLR]
+                     && !state[2][B_INITCLR] && !state[3][B_INITCLR];
 
     wire [26:0] bytes_after = p1_bytes + {23'd0, batch_count};
     // every data word but the last holds 8 bytes, so only a word that arrives once 2^25 bytes are in can pass
     // the limit.
     wire        size_cut    = p1_bytes >= BATCH_MAX;
-    wire        prs1_bad    = p1_first_taken && (p1_error[0] || p1_error[1]);
+    // The parser's error flags belong to the previous batch until it takes this batch's first word,
+    // which can wait in the skid ahead of it. Two words fill that skid, so once three have left here
+    // the first has been taken, and the flags are trusted a clock later.
+    wire        prs1_bad    = p1_error_fresh && (p1_error_q[0] || p1_error_q[1]);
 
     // what the input word does this clock
     reg input_take;
@@ -441,13 +520,15 @@ module bm_unit #(
     always @(posedge clk) begin
         begin_take <= begin_capture;
         if (begin_capture) begin
-            begin_slot   <= batch_data[1:0];
-            begin_number <= batch_data[31:16];
+            // next_batch cannot move between the capture and the decision
+            begin_slot    <= batch_data[1:0];
+            begin_number  <= batch_data[31:16];
+            begin_current <= batch_data[31:16] == next_batch;
         end
     end
 
-    wire begin_ok = begin_take && begin_number == next_batch && slot_valid[begin_slot]
-                    && state[begin_slot] == S_FREE;
+    wire begin_ok = begin_take && begin_current && slot_valid[begin_slot]
+                    && state[begin_slot][B_FREE];
 
     always @(*) begin
         slot_claim = 4'd0;
@@ -462,18 +543,18 @@ module bm_unit #(
 
     // pass-one outcome, once its streams are finished
     wire p1_finished = p1_state == P1_FINISH && !terminate_pending && !out_valid && !p1_crc_busy
-                       && p1_done_seen && settle == 3'd0 && stage_write_idle;
+                       && p1_done_seen && settle == 3'd0 && stage_write_idle_q;
 
     reg [3:0] p1_outcome;
     always @(*) begin
-        if (p1_error[0])
+        if (p1_error_q[0])
             p1_outcome = CAUSE_ROW_LENGTH;
-        else if (p1_error[1])
+        else if (p1_error_q[1])
             p1_outcome = CAUSE_KEY_BEYOND_ROW;
         else case (term_reason)
             TERM_CUT: p1_outcome = CAUSE_BATCH_SIZE;
             TERM_END:
-                if (p1_error[2])
+                if (p1_error_q[2])
                     p1_outcome = CAUSE_ROW_LENGTH;
                 else if (end_mismatch)
                     p1_outcome = CAUSE_END_LENGTH;
@@ -500,12 +581,12 @@ module bm_unit #(
 
     // scan unit: a scan starts whenever none runs, and takes the scan port from a clear in progress. a clear
     // starts only while no scan runs or waits, which also keeps it off the bank of a batch that fails in its scan.
-    wire scan_free   = !scan_active && !scan_busy;
-    wire scan_waits  = scan_queued && state[scan_head] == S_SCANQ;
+    wire scan_free   = !scan_active && !scan_busy_q;
+    wire scan_waits  = scan_queued && state[scan_head][B_SCANQ];
     wire scan_go     = scan_free && scan_waits && drain[scan_head] == 6'd0;
-    wire scan_stale  = scan_free && scan_queued && state[scan_head] != S_SCANQ;
+    wire scan_stale  = scan_free && scan_queued && !state[scan_head][B_SCANQ];
     wire scan_soon   = scan_waits || (p1_state == P1_FINISH && !failed[p1_slot]);
-    wire clear_free  = scan_free && !clear_active && !clear_busy;
+    wire clear_free  = scan_free && !clear_active && !clear_busy_q;
 
     reg       clear_go;
     reg [1:0] clear_slot;
@@ -514,82 +595,153 @@ module bm_unit #(
         clear_go   = 1'b0;
         clear_slot = 2'd0;
         for (c = 3; c >= 0; c = c - 1)
-            if ((state[c] == S_CLEARQ || state[c] == S_CHECKQ || state[c] == S_INITCLR) && drain[c] == 6'd0) begin
+            if ((state[c][B_CLEARQ] || state[c][B_CHECKQ] || state[c][B_INITCLR]) && drain[c] == 6'd0) begin
                 clear_go   = clear_free && !scan_soon;
                 clear_slot = c[1:0];
             end
     end
 
-    assign scan_bank         = clear_start ? clear_op_slot : scan_op_slot;
-    assign scan_slot         = scan_op_slot;
-    assign scan_partitions   = slot_partitions[10*scan_op_slot +: 10];
-    assign scan_batch_number = number[scan_op_slot];
+    wire clear_fire = clear_go && !scan_go && !scan_stale;
+
+    always @(posedge clk) begin
+        scan_bank <= clear_fire ? clear_slot : scan_go ? scan_head : scan_op_slot;
+        if (scan_go) begin
+            scan_partitions   <= slot_partitions[10*scan_head +: 10];
+            scan_batch_number <= number[scan_head];
+        end
+    end
+
+    assign scan_slot = scan_op_slot;
 
     // pass two
     reg        p2_first_pending;
-    reg        p2_first_taken;
+    reg [1:0]  p2_sent;
+    reg        p2_error_fresh;
     reg        p2_last_sent;
     reg        p2_read_over;
     reg        p2_done_seen;
     reg        staging_lost;
     reg [3:0]  flush_seen;
-    wire [25:0] p2_length = pass_bytes[p2_slot];
-    wire        p2_empty  = p2_length == 26'd0;
-    wire [3:0]  p2_tail   = p2_length[2:0] == 3'd0 ? 4'd8 : {1'b0, p2_length[2:0]};
-    wire        prs2_bad  = p2_first_taken && p2_error != 4'd0;
+    reg [3:0]  pass_empty;
+    reg        p2_empty;
+    reg [3:0]  p2_tail;
+    reg [31:0] p2_expect_crc;
+    reg [22:0] p2_expect_rows;
+    reg [25:0] p2_expect_bytes;
 
-    assign stage_read_slot   = p2_slot;
-    assign stage_read_length = p2_length;
+    // the parser's flags are trusted as in pass one
+    wire prs2_bad = p2_error_fresh && p2_error_q != 4'd0;
 
-    always @(*) begin
-        p2_in_valid      = 1'b0;
-        p2_in_data       = stage_read_data;
-        p2_in_count      = 4'd8;
-        p2_in_first      = p2_first_pending;
-        p2_in_last       = 1'b1;
-        stage_read_ready = 1'b1;
-        if (p2_state == E_FEED && !failed[p2_slot] && !prs2_bad) begin
-            if (p2_empty) begin
-                p2_in_valid = !p2_last_sent;
-                p2_in_count = 4'd0;
-            end else begin
-                p2_in_valid      = stage_read_valid;
-                p2_in_count      = stage_read_last ? p2_tail : 4'd8;
-                p2_in_last       = stage_read_last;
-                stage_read_ready = p2_in_ready;
-            end
-        end else if (p2_state == E_ABORT) begin
-            p2_in_valid      = !p2_last_sent;
-            p2_in_data       = 64'd0;
-            p2_in_count      = p2_first_pending ? 4'd0 : 4'd8;
-            stage_read_ready = !p2_read_over;
+    assign stage_read_slot = p2_slot;
+
+    // staged words enter a skid, so the reader sees a registered ready
+    reg        read_head_valid;
+    reg [63:0] read_head_data;
+    reg        read_head_last;
+    reg        read_tail_valid;
+    reg [63:0] read_tail_data;
+    reg        read_tail_last;
+    reg        read_pop;
+
+    wire read_push      = stage_read_valid && stage_read_ready;
+    wire read_tail_next = read_head_valid && (read_tail_valid ? !read_pop : read_push && !read_pop);
+
+    always @(posedge clk) begin
+        if (read_pop || !read_head_valid) begin
+            read_head_data <= read_pop && read_tail_valid ? read_tail_data : stage_read_data;
+            read_head_last <= read_pop && read_tail_valid ? read_tail_last : stage_read_last;
         end
-        if (rst)
-            stage_read_ready = 1'b0;
+        if (read_pop || !read_tail_valid) begin
+            read_tail_data <= stage_read_data;
+            read_tail_last <= stage_read_last;
+        end
+        read_head_valid  <= read_push || (read_head_valid && (!read_pop || read_tail_valid));
+        read_tail_valid  <= read_tail_next;
+        stage_read_ready <= !read_tail_next;
+        if (rst) begin
+            read_head_valid  <= 1'b0;
+            read_tail_valid  <= 1'b0;
+            stage_read_ready <= 1'b0;
+        end
     end
 
+    // word for the parser, and what happens to the staged word at the head
+    reg        p2_source_valid;
+    reg [63:0] p2_source_data;
+    reg [3:0]  p2_source_count;
+    reg        p2_source_last;
+
+    wire p2_out_free = !p2_in_valid || p2_in_ready;
+
+    always @(*) begin
+        p2_source_valid = 1'b0;
+        p2_source_data  = read_head_data;
+        p2_source_count = 4'd8;
+        p2_source_last  = 1'b1;
+        read_pop        = read_head_valid;
+        if (p2_state == E_FEED && !failed[p2_slot] && !prs2_bad) begin
+            if (p2_empty) begin
+                p2_source_valid = !p2_last_sent;
+                p2_source_count = 4'd0;
+            end else begin
+                p2_source_valid = read_head_valid;
+                p2_source_count = read_head_last ? p2_tail : 4'd8;
+                p2_source_last  = read_head_last;
+                read_pop        = read_head_valid && p2_out_free;
+            end
+        end else if (p2_state == E_ABORT) begin
+            p2_source_valid = !p2_last_sent;
+            p2_source_data  = 64'd0;
+            p2_source_count = p2_first_pending ? 4'd0 : 4'd8;
+            read_pop        = read_head_valid && !p2_read_over;
+        end
+        if (rst)
+            read_pop = 1'b0;
+    end
+
+    wire p2_load = p2_source_valid && p2_out_free;
     wire p2_take = p2_in_valid && p2_in_ready;
+
+    always @(posedge clk)
+        if (p2_load) begin
+            p2_in_data  <= p2_source_data;
+            p2_in_count <= p2_source_count;
+            p2_in_first <= p2_first_pending;
+            p2_in_last  <= p2_source_last;
+        end
+
     wire p2_crc_busy;
     wire [31:0] p2_crc;
 
     bm_crc64 pass_two_crc (
         .clk(clk), .start(stage_read_start || (p2_state == E_IDLE)),
-        .word_valid(p2_take && p2_state == E_FEED && !p2_empty), .word_data(stage_read_data),
-        .word_count(p2_in_count), .busy(p2_crc_busy), .crc(p2_crc)
+        .word_valid(p2_load && p2_state == E_FEED && !p2_empty), .word_data(read_head_data),
+        .word_count(p2_source_count), .busy(p2_crc_busy), .crc(p2_crc)
     );
 
     // compared a clock late, behind a registered idle flag of the CRC
     reg p2_compare_bad;
     reg p2_crc_idle;
     always @(posedge clk) begin
-        p2_compare_bad <= p2_crc != pass_crc[p2_slot] || p2_row_count != pass_rows[p2_slot]
-                          || p2_byte_count != pass_bytes[p2_slot];
+        p2_compare_bad <= p2_crc != p2_expect_crc || p2_row_count_q != p2_expect_rows
+                          || p2_byte_count_q != p2_expect_bytes;
         p2_crc_idle    <= !p2_crc_busy && p2_state == E_FLUSH;
     end
 
-    assign end_valid = p2_state == E_END && state[p2_slot] == S_END && !failed[p2_slot];
-    assign end_slot  = p2_slot;
-    assign end_batch = number[p2_slot];
+    assign end_slot = p2_slot;
+
+    // a pass two starts when no table frame is between the scan unit and the message stream
+    wire p2_begin = p2_state == E_IDLE && pass_queued && state[pass_head][B_READY2] && !failed[pass_head]
+                    && !flush_queues && !scan_active && !table_valid && !table_open;
+
+    always @(posedge clk)
+        if (p2_begin) begin
+            stage_read_length <= pass_bytes[pass_head];
+            p2_tail           <= pass_bytes[pass_head][2:0] == 3'd0 ? 4'd8 : {1'b0, pass_bytes[pass_head][2:0]};
+            p2_expect_crc     <= pass_crc[pass_head];
+            p2_expect_rows    <= pass_rows[pass_head];
+            p2_expect_bytes   <= pass_bytes[pass_head];
+        end
 
     // reports, one a clock, in slot order
     reg       report_slot_go;
@@ -599,7 +751,7 @@ module bm_unit #(
         report_slot_go   = 1'b0;
         report_slot_pick = 2'd0;
         for (r = 3; r >= 0; r = r - 1)
-            if (state[r] == S_REPORT) begin
+            if (state[r][B_REPORT]) begin
                 report_slot_go   = 1'b1;
                 report_slot_pick = r[1:0];
             end
@@ -613,8 +765,8 @@ module bm_unit #(
     reg [15:0] resolved;
 
     wire report_extra_go = !report_slot_go && extra_valid;
-    wire scan_finished   = scan_active && scan_done;
-    wire clear_finished  = clear_active && clear_done;
+    wire scan_finished   = scan_active && scan_done_q;
+    wire clear_finished  = clear_active && clear_done_q;
 
     wire [1:0] retire_step  = {1'b0, report_slot_go} + {1'b0, report_extra_go && extra_consumed};
     wire [1:0] resolve_step = {1'b0, report_slot_go && !resolved_flag[report_slot_pick]}
@@ -666,12 +818,17 @@ module bm_unit #(
             p1_slot           <= 2'd0;
             p2_state          <= E_IDLE;
             p2_slot           <= 2'd0;
+            p2_sent           <= 2'd0;
+            p2_in_valid       <= 1'b0;
+            end_valid         <= 1'b0;
             scan_active       <= 1'b0;
             scan_op_slot      <= 2'd0;
             clear_active      <= 1'b0;
             clear_op_slot     <= 2'd0;
             held_valid        <= 1'b0;
-            out_valid         <= 1'b0;
+            p1_sent           <= 2'd0;
+            p1_in_valid       <= 1'b0;
+            stage_write_valid <= 1'b0;
             terminate_pending <= 1'b0;
             extra_valid       <= 1'b0;
             settle            <= 3'd0;
@@ -693,9 +850,9 @@ module bm_unit #(
             for (u = 0; u < 4; u = u + 1) begin
                 if (drain[u] != 6'd0)
                     drain[u] <= drain[u] - 6'd1;
-                if (failed[u] && (state[u] == S_SCANQ || state[u] == S_READY2))
+                if (failed[u] && (state[u][B_SCANQ] || state[u][B_READY2]))
                     state[u] <= S_CLEARQ;
-                if (failed[u] && (state[u] == S_END || state[u] == S_ACK))
+                if (failed[u] && (state[u][B_END] || state[u][B_ACK]))
                     state[u] <= S_REPORT;
             end
 
@@ -709,7 +866,7 @@ module bm_unit #(
 
             // begin frames and numbers consumed between batches
             if (begin_take) begin
-                if (begin_number == next_batch)
+                if (begin_current)
                     next_batch <= next_batch + 16'd1;
                 if (begin_ok) begin
                     state[begin_slot]         <= S_PASS1;
@@ -722,12 +879,12 @@ module bm_unit #(
                     p1_bytes            <= 27'd0;
                     term_reason         <= TERM_END;
                     end_mismatch        <= 1'b0;
-                    p1_first_taken      <= 1'b0;
+                    p1_sent             <= 2'd0;
                     p1_last_sent        <= 1'b0;
                     p1_done_seen        <= 1'b0;
                 end else begin
                     extra_valid    <= 1'b1;
-                    extra_consumed <= begin_number == next_batch;
+                    extra_consumed <= begin_current;
                     extra_cause    <= CAUSE_SLOT;
                     extra_slot     <= begin_slot;
                     extra_number   <= begin_number;
@@ -746,21 +903,23 @@ module bm_unit #(
 
             // pass one
             if (prs_take) begin
-                sent_prs <= 1'b1;
-                if (out_first)
-                    p1_first_taken <= 1'b1;
+                p1_in_valid <= 1'b0;
+                if (p1_sent != 2'd3)
+                    p1_sent <= p1_sent + 2'd1;
                 if (out_last)
                     p1_last_sent <= 1'b1;
             end
+            p1_error_fresh <= p1_sent == 2'd3 && !begin_ok;
+
+            // the writer's idle flag lags the last word by the skid, the writer's own stages and the
+            // input register, so it is trusted six clocks on
             if (stage_take) begin
-                sent_stage <= 1'b1;
+                stage_write_valid <= 1'b0;
                 if (out_last)
-                    settle <= 3'd4;
+                    settle <= 3'd6;
             end else if (settle != 3'd0)
                 settle <= settle - 3'd1;
-            if (out_clear)
-                out_valid <= 1'b0;
-            if (p1_done && p1_last_sent)
+            if (p1_done_q && p1_last_sent)
                 p1_done_seen <= 1'b1;
 
             if (data_accept) begin
@@ -769,14 +928,12 @@ module bm_unit #(
                 held_count <= batch_count;
                 p1_bytes   <= bytes_after;
                 if (held_valid) begin
-                    out_valid     <= 1'b1;
-                    out_data      <= held_data;
-                    out_count     <= held_count;
-                    out_first     <= first_pending;
-                    out_last      <= 1'b0;
-                    out_stage     <= 1'b1;
-                    sent_prs      <= 1'b0;
-                    sent_stage    <= 1'b0;
+                    p1_in_valid       <= 1'b1;
+                    stage_write_valid <= 1'b1;
+                    out_data          <= held_data;
+                    out_count         <= held_count;
+                    out_first         <= first_pending;
+                    out_last          <= 1'b0;
                     first_pending <= 1'b0;
                 end
             end
@@ -806,23 +963,19 @@ module bm_unit #(
                 terminate_pending <= 1'b0;
                 if (held_valid) begin
                     held_valid <= 1'b0;
-                    out_valid  <= 1'b1;
-                    out_data   <= held_data;
-                    out_count  <= held_count;
-                    out_first  <= first_pending;
-                    out_last   <= 1'b1;
-                    out_stage  <= 1'b1;
-                    sent_prs   <= 1'b0;
-                    sent_stage <= 1'b0;
+                    p1_in_valid       <= 1'b1;
+                    stage_write_valid <= 1'b1;
+                    out_data          <= held_data;
+                    out_count         <= held_count;
+                    out_first         <= first_pending;
+                    out_last          <= 1'b1;
                 end else begin
-                    out_valid  <= 1'b1;
-                    out_data   <= 64'd0;
-                    out_count  <= 4'd0;
-                    out_first  <= 1'b1;
-                    out_last   <= 1'b1;
-                    out_stage  <= 1'b0;
-                    sent_prs   <= 1'b0;
-                    sent_stage <= 1'b0;
+                    p1_in_valid       <= 1'b1;
+                    stage_write_valid <= 1'b0;
+                    out_data          <= 64'd0;
+                    out_count         <= 4'd0;
+                    out_first         <= 1'b1;
+                    out_last          <= 1'b1;
                 end
                 first_pending <= 1'b0;
             end
@@ -836,8 +989,9 @@ module bm_unit #(
                     cause[p1_slot]  <= p1_outcome;
                 end else begin
                     state[p1_slot]       <= S_SCANQ;
+                    pass_empty[p1_slot]  <= p1_bytes[25:0] == 26'd0;
                     pass_crc[p1_slot]    <= p1_crc;
-                    pass_rows[p1_slot]   <= p1_row_count;
+                    pass_rows[p1_slot]   <= p1_row_count_q;
                     pass_bytes[p1_slot]  <= p1_bytes[25:0];
                     scan_queue[scan_write[1:0]] <= p1_slot;
                     scan_write           <= scan_write + 3'd1;
@@ -861,7 +1015,7 @@ module bm_unit #(
             if (scan_finished) begin
                 scan_active                 <= 1'b0;
                 resolved_flag[scan_op_slot] <= 1'b1;
-                if (state[scan_op_slot] == S_SCANQ && !failed[scan_op_slot]) begin
+                if (state[scan_op_slot][B_SCANQ] && !failed[scan_op_slot]) begin
                     state[scan_op_slot]         <= S_READY2;
                     pass_queue[pass_write[1:0]] <= scan_op_slot;
                     pass_write                  <= pass_write + 3'd1;
@@ -870,59 +1024,64 @@ module bm_unit #(
 
             if (clear_finished) begin
                 clear_active <= 1'b0;
-                case (state[clear_op_slot])
-                    S_INITCLR:
-                        if (in_flight[clear_op_slot]) begin
-                            state[clear_op_slot]  <= S_REPORT;
-                            failed[clear_op_slot] <= 1'b1;
-                            cause[clear_op_slot]  <= CAUSE_CORE_RESET;
-                        end else
-                            state[clear_op_slot] <= S_FREE;
-                    S_CLEARQ:
+                if (state[clear_op_slot][B_INITCLR]) begin
+                    if (in_flight[clear_op_slot]) begin
+                        state[clear_op_slot]  <= S_REPORT;
+                        failed[clear_op_slot] <= 1'b1;
+                        cause[clear_op_slot]  <= CAUSE_CORE_RESET;
+                    end else
+                        state[clear_op_slot] <= S_FREE;
+                end
+                if (state[clear_op_slot][B_CLEARQ])
+                    state[clear_op_slot] <= S_REPORT;
+                if (state[clear_op_slot][B_CHECKQ]) begin
+                    if (failed[clear_op_slot])
                         state[clear_op_slot] <= S_REPORT;
-                    S_CHECKQ:
-                        if (failed[clear_op_slot])
-                            state[clear_op_slot] <= S_REPORT;
-                        else if (scan_check_failed) begin
-                            state[clear_op_slot]  <= S_REPORT;
-                            failed[clear_op_slot] <= 1'b1;
-                            cause[clear_op_slot]  <= CAUSE_REGION_BOUND;
-                        end else
-                            state[clear_op_slot] <= S_END;
-                    default: ;
-                endcase
+                    else if (scan_check_failed_q) begin
+                        state[clear_op_slot]  <= S_REPORT;
+                        failed[clear_op_slot] <= 1'b1;
+                        cause[clear_op_slot]  <= CAUSE_REGION_BOUND;
+                    end else
+                        state[clear_op_slot] <= S_END;
+                end
             end
 
             // pass two
             if (p2_take) begin
+                p2_in_valid <= 1'b0;
+                if (p2_sent != 2'd3)
+                    p2_sent <= p2_sent + 2'd1;
+            end
+            p2_error_fresh <= p2_sent == 2'd3 && p2_state != E_IDLE;
+            if (p2_load) begin
+                p2_in_valid      <= 1'b1;
                 p2_first_pending <= 1'b0;
-                p2_first_taken   <= 1'b1;
-                if (p2_in_last)
+                if (p2_source_last)
                     p2_last_sent <= 1'b1;
             end
-            if (stage_read_valid && stage_read_ready && stage_read_last && p2_state != E_IDLE)
+            if (read_pop && read_head_last && p2_state != E_IDLE)
                 p2_read_over <= 1'b1;
-            if (p2_done && p2_last_sent)
+            if (p2_done_q && p2_last_sent)
                 p2_done_seen <= 1'b1;
-            flush_seen <= flush_seen | flush_done;
+            flush_seen <= flush_seen | flush_done_q;
             if (sdram_reset)
                 staging_lost <= 1'b1;
 
             case (p2_state)
                 E_IDLE:
-                    if (pass_queued && (state[pass_head] != S_READY2 || failed[pass_head]))
+                    if (pass_queued && (!state[pass_head][B_READY2] || failed[pass_head]))
                         pass_read <= pass_read + 3'd1;
-                    else if (pass_queued && !flush_queues && !scan_active && !table_valid
-                             && !table_open) begin
+                    else if (p2_begin) begin
                         pass_read        <= pass_read + 3'd1;
                         state[pass_head] <= S_PASS2;
                         p2_slot          <= pass_head;
                         p2_state         <= E_FEED;
-                        stage_read_start <= pass_bytes[pass_head] != 26'd0;
+                        stage_read_start <= !pass_empty[pass_head];
+                        p2_empty         <= pass_empty[pass_head];
                         p2_first_pending <= 1'b1;
-                        p2_first_taken   <= 1'b0;
+                        p2_sent          <= 2'd0;
                         p2_last_sent     <= 1'b0;
-                        p2_read_over     <= pass_bytes[pass_head] == 26'd0;
+                        p2_read_over     <= pass_empty[pass_head];
                         p2_done_seen     <= 1'b0;
                         staging_lost     <= 1'b0;
                     end
@@ -931,9 +1090,9 @@ module bm_unit #(
                         p2_state <= E_ABORT;
                         if (!failed[p2_slot]) begin
                             failed[p2_slot] <= 1'b1;
-                            cause[p2_slot]  <= p2_error[3] ? CAUSE_REGION_BOUND : CAUSE_STAGING;
+                            cause[p2_slot]  <= p2_error_q[3] ? CAUSE_REGION_BOUND : CAUSE_STAGING;
                         end
-                    end else if (p2_take && p2_in_last)
+                    end else if (p2_load && p2_source_last)
                         p2_state <= E_WAIT;
                 E_ABORT:
                     if (p2_last_sent && (p2_read_over || staging_lost))
@@ -950,10 +1109,10 @@ module bm_unit #(
                         if (failed[p2_slot]) begin
                             state[p2_slot] <= S_CLEARQ;
                             p2_state       <= E_IDLE;
-                        end else if (p2_error != 4'd0 || p2_compare_bad) begin
+                        end else if (p2_error_q != 4'd0 || p2_compare_bad) begin
                             state[p2_slot]  <= S_CLEARQ;
                             failed[p2_slot] <= 1'b1;
-                            cause[p2_slot]  <= p2_error[3] ? CAUSE_REGION_BOUND : CAUSE_STAGING;
+                            cause[p2_slot]  <= p2_error_q[3] ? CAUSE_REGION_BOUND : CAUSE_STAGING;
                             p2_state        <= E_IDLE;
                         end else begin
                             state[p2_slot] <= S_CHECKQ;
@@ -961,12 +1120,12 @@ module bm_unit #(
                         end
                     end
                 E_CHECK:
-                    if (state[p2_slot] == S_END)
+                    if (state[p2_slot][B_END])
                         p2_state <= E_END;
-                    else if (state[p2_slot] != S_CHECKQ)
+                    else if (!state[p2_slot][B_CHECKQ])
                         p2_state <= E_IDLE;
                 E_END:
-                    if (state[p2_slot] != S_END)
+                    if (!state[p2_slot][B_END])
                         p2_state <= E_IDLE;
                     else if (failed[p2_slot]) begin
                         state[p2_slot] <= S_REPORT;
@@ -979,9 +1138,9 @@ module bm_unit #(
             endcase
 
             // egress acknowledgement completes a batch
-            if (event_valid && event_kind == EVENT_ACKNOWLEDGED && state[event_slot] == S_ACK
-                    && !failed[event_slot])
-                state[event_slot] <= S_REPORT;
+            if (event_valid_q && event_kind_q == EVENT_ACKNOWLEDGED && state[event_slot_q][B_ACK]
+                    && !failed[event_slot_q])
+                state[event_slot_q] <= S_REPORT;
 
             // failures from resets and the egress link
             for (u = 0; u < 4; u = u + 1)
@@ -993,6 +1152,11 @@ module bm_unit #(
                 scan_read <= scan_write;
             if (flush_queues)
                 pass_read <= pass_write;
+
+            // The marker falls on the clock that fails its batch, so the merge never takes the marker
+            // of a batch that has already failed.
+            end_valid <= p2_state == E_END && state[p2_slot][B_END] && !failed[p2_slot] && !fail_now[p2_slot]
+                         && !end_ready;
 
             // reports
             if (report_slot_go) begin
@@ -1013,7 +1177,7 @@ module bm_unit #(
         end
     end
 
-    wire unused_inputs = &{1'b0, scan_total_bytes, p1_byte_count, p1_error[3]};
+    wire unused_inputs = &{1'b0, scan_total_bytes, p1_byte_count, p1_error_q[3]};
 
 endmodule
 

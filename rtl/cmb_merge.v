@@ -11,7 +11,7 @@ module cmb_merge (
     input  wire [3:0]   lane_last,
 
     input  wire         end_valid,
-    output wire         end_ready,
+    output reg          end_ready,
     input  wire [1:0]   end_slot,
     input  wire [15:0]  end_batch,
 
@@ -27,61 +27,71 @@ module cmb_merge (
     reg  [4:0] after;
     reg        locked;
     reg        held;
+    reg        end_block;
 
-    wire [4:0] request = {end_valid, lane_valid};
+    // The end marker is a level held until end_ready, which comes a clock after the take, so
+    // the marker is blocked from the take until its valid has fallen.
+    wire [4:0] request = {end_valid && !end_block, lane_valid};
 
-    // round-robin: the lowest requester above the last owner, else the lowest of all
-    wire [4:0] request_after = request & after;
-    wire [4:0] pick = request_after != 5'd0 ? request_after & (~request_after + 5'd1)
-                                            : request & (~request + 5'd1);
+    wire       space         = !rst && (!held || line_ready);
+    wire [4:0] owner_request = owner & request;
+    wire       take          = space && owner_request != 5'd0;
+    wire       owner_last    = (owner & {1'b1, lane_last}) != 5'd0;
+    wire       waiting       = owner_request != 5'd0 && !take;
 
-    wire [4:0] chosen       = locked ? owner : pick;
-    wire       chosen_valid = (chosen & request) != 5'd0;
-    wire       space        = !rst && (!held || line_ready);
-    wire       take         = space && chosen_valid;
+    // next owner, round-robin: the lowest requester above the last owner, else the lowest of all.
+    // A requester stays valid until it is taken, so a pick made now is still valid on the next clock.
+    wire [4:0] after_next = take ? ~(owner | (owner - 5'd1)) : after;
+    wire [4:0] pool       = waiting ? 5'd0 : take ? request & ~owner : request;
+    wire [4:0] pool_after = pool & after_next;
+    wire [4:0] pick       = pool_after != 5'd0 ? pool_after & (~pool_after + 5'd1) : pool & (~pool + 5'd1);
+    wire       locked_next = take ? !owner_last : locked;
 
     wire [63:0] end_word = {4'd3, end_slot, 42'd0, end_batch};
 
-    reg  [63:0] chosen_data;
-    reg         chosen_first;
-    reg         chosen_last;
+    reg  [63:0] owner_data;
+    reg         owner_first;
+    reg         owner_end;
     integer l;
     always @(*) begin
-        chosen_data  = chosen[4] ? end_word : 64'd0;
-        chosen_first = chosen[4];
-        chosen_last  = chosen[4];
+        owner_data  = owner[4] ? end_word : 64'd0;
+        owner_first = owner[4];
+        owner_end   = owner[4];
         for (l = 0; l < 4; l = l + 1)
-            if (chosen[l]) begin
-                chosen_data  = chosen_data | lane_data[64*l +: 64];
-                chosen_first = chosen_first | lane_first[l];
-                chosen_last  = chosen_last | lane_last[l];
+            if (owner[l]) begin
+                owner_data  = owner_data | lane_data[64*l +: 64];
+                owner_first = owner_first | lane_first[l];
+                owner_end   = owner_end | lane_last[l];
             end
     end
 
     assign line_valid = held && !rst;
-    assign lane_ready = take ? chosen[3:0] : 4'b0000;
-    assign end_ready  = take && chosen[4];
+    assign lane_ready = take ? owner[3:0] : 4'b0000;
 
     always @(posedge clk) begin
         if (rst) begin
-            held   <= 1'b0;
-            owner  <= 5'b10000;
-            after  <= 5'b00000;
-            locked <= 1'b0;
+            held      <= 1'b0;
+            owner     <= 5'b00000;
+            after     <= 5'b00000;
+            locked    <= 1'b0;
+            end_block <= 1'b0;
+            end_ready <= 1'b0;
         end else begin
             if (line_ready)
                 held <= 1'b0;
-            if (take) begin
-                held   <= 1'b1;
-                owner  <= chosen;
-                after  <= ~(chosen | (chosen - 5'd1));
-                locked <= !chosen_last;
-            end
+            if (take)
+                held <= 1'b1;
+            after     <= after_next;
+            locked    <= locked_next;
+            if (!locked_next && pool != 5'd0)
+                owner <= pick;
+            end_ready <= take && owner[4];
+            end_block <= (end_block && end_valid) || (take && owner[4]);
         end
         if (take) begin
-            line_data  <= chosen_data;
-            line_first <= chosen_first;
-            line_last  <= chosen_last;
+            line_data  <= owner_data;
+            line_first <= owner_first;
+            line_last  <= owner_end;
         end
     end
 

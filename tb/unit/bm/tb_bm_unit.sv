@@ -33,6 +33,7 @@ module tb_bm_unit;
     always #5556 clk = !clk;
 
     logic rst = 1'b1;
+    wire  spi_rst = rst;
     logic power_on_rst = 1'b1;
     logic board_rst = 1'b0;
 
@@ -119,30 +120,85 @@ module tb_bm_unit;
 
     bm_unit #(.DRAIN(DRAIN)) dut (.*);
 
+    // the streams and controls pass a skid or a flop at each unit's input, as in core_top
+    wire        parser1_valid, parser1_ready, parser1_first, parser1_last;
+    wire [63:0] parser1_data;
+    wire [3:0]  parser1_count;
+    wire        parser2_valid, parser2_ready, parser2_first, parser2_last;
+    wire [63:0] parser2_data;
+    wire [3:0]  parser2_count;
+    wire        writer_valid, writer_ready, writer_first, writer_last;
+    wire [63:0] writer_data;
+    wire [1:0]  writer_slot;
+    logic       reader_start = 1'b0;
+    logic [1:0] reader_slot;
+    logic [25:0] reader_length;
+    logic       scan_unit_start = 1'b0, clear_unit_start = 1'b0;
+    logic [1:0] scan_unit_bank, scan_unit_slot;
+    logic [9:0] scan_unit_partitions;
+    logic [15:0] scan_unit_number;
+    logic       lanes_flush = 1'b0;
+
+    egr_skid #(.WIDTH(70)) pass_one_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(p1_in_valid), .in_ready(p1_in_ready), .in_data({p1_in_first, p1_in_last, p1_in_count, p1_in_data}),
+        .out_valid(parser1_valid), .out_ready(parser1_ready),
+        .out_data({parser1_first, parser1_last, parser1_count, parser1_data})
+    );
+
+    egr_skid #(.WIDTH(70)) pass_two_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(p2_in_valid), .in_ready(p2_in_ready), .in_data({p2_in_first, p2_in_last, p2_in_count, p2_in_data}),
+        .out_valid(parser2_valid), .out_ready(parser2_ready),
+        .out_data({parser2_first, parser2_last, parser2_count, parser2_data})
+    );
+
+    egr_skid #(.WIDTH(68)) write_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(stage_write_valid), .in_ready(stage_write_ready),
+        .in_data({stage_write_first, stage_write_last, stage_write_slot, stage_write_data}),
+        .out_valid(writer_valid), .out_ready(writer_ready),
+        .out_data({writer_first, writer_last, writer_slot, writer_data})
+    );
+
+    always @(posedge clk) begin
+        reader_start         <= stage_read_start && !rst;
+        reader_slot          <= stage_read_slot;
+        reader_length        <= stage_read_length;
+        scan_unit_start      <= scan_start && !rst;
+        clear_unit_start     <= clear_start && !rst;
+        scan_unit_bank       <= scan_bank;
+        scan_unit_slot       <= scan_slot;
+        scan_unit_partitions <= scan_partitions;
+        scan_unit_number     <= scan_batch_number;
+        lanes_flush          <= flush_start && !rst;
+    end
+
     bm_tb_parser pass_one (
-        .clk(clk), .in_valid(p1_in_valid), .in_ready(p1_in_ready), .in_data(p1_in_data),
-        .in_count(p1_in_count), .in_first(p1_in_first), .in_last(p1_in_last), .done(p1_done),
+        .clk(clk), .in_valid(parser1_valid), .in_ready(parser1_ready), .in_data(parser1_data),
+        .in_count(parser1_count), .in_first(parser1_first), .in_last(parser1_last), .done(p1_done),
         .error(p1_error), .row_count(p1_row_count), .byte_count(p1_byte_count)
     );
 
     bm_tb_parser pass_two (
-        .clk(clk), .in_valid(p2_in_valid), .in_ready(p2_in_ready), .in_data(p2_in_data),
-        .in_count(p2_in_count), .in_first(p2_in_first), .in_last(p2_in_last), .done(p2_done),
+        .clk(clk), .in_valid(parser2_valid), .in_ready(parser2_ready), .in_data(parser2_data),
+        .in_count(parser2_count), .in_first(parser2_first), .in_last(parser2_last), .done(p2_done),
         .error(p2_error), .row_count(p2_row_count), .byte_count(p2_byte_count)
     );
 
     bm_tb_stage stage (
-        .clk(clk), .write_valid(stage_write_valid), .write_ready(stage_write_ready),
-        .write_data(stage_write_data), .write_slot(stage_write_slot), .write_first(stage_write_first),
-        .write_last(stage_write_last), .write_idle(stage_write_idle),
-        .read_start(stage_read_start), .read_slot(stage_read_slot), .read_length(stage_read_length),
+        .clk(clk), .write_valid(writer_valid), .write_ready(writer_ready),
+        .write_data(writer_data), .write_slot(writer_slot), .write_first(writer_first),
+        .write_last(writer_last), .write_idle(stage_write_idle),
+        .read_start(reader_start), .read_slot(reader_slot), .read_length(reader_length),
         .read_valid(stage_read_valid), .read_ready(stage_read_ready), .read_data(stage_read_data),
         .read_last(stage_read_last)
     );
 
     bm_tb_scan scan (
-        .clk(clk), .rst(rst), .scan_start(scan_start), .clear_start(clear_start), .scan_bank(scan_bank),
-        .partitions(scan_partitions), .batch_number(scan_batch_number), .slot(scan_slot),
+        .clk(clk), .rst(rst), .scan_start(scan_unit_start), .clear_start(clear_unit_start),
+        .scan_bank(scan_unit_bank), .partitions(scan_unit_partitions), .batch_number(scan_unit_number),
+        .slot(scan_unit_slot),
         .scan_busy(scan_busy), .clear_busy(clear_busy), .scan_done(scan_done), .clear_done(clear_done),
         .check_failed(scan_check_failed),
         .message_valid(table_valid), .message_ready(table_ready), .message_data(table_data),
@@ -153,7 +209,7 @@ module tb_bm_unit;
     int flush_timer = 0;
     always @(posedge clk) begin
         flush_done <= 4'd0;
-        if (flush_start)
+        if (lanes_flush)
             flush_timer <= 12;
         else if (flush_timer > 0) begin
             flush_timer <= flush_timer - 1;
@@ -164,7 +220,8 @@ module tb_bm_unit;
         end
     end
 
-    // end markers and egress events
+    // end markers and egress events. The merge stand-in takes a marker at random, pulses end_ready
+    // on the next clock and takes no marker again until end_valid has fallen.
     bit auto_ack = 1'b1;
     int ends_seen = 0;
     logic [1:0] end_slots [0:63];
@@ -173,10 +230,15 @@ module tb_bm_unit;
     bit ack_request = 1'b0;
     logic [1:0] ack_request_slot;
     bit failure_request = 1'b0;
+    bit end_block = 1'b0;
 
     always @(posedge clk) begin
-        end_ready <= $urandom % 2;
-        if (end_valid && end_ready) begin
+        end_ready <= 1'b0;
+        if (!end_valid)
+            end_block <= 1'b0;
+        else if (!end_block && $urandom % 2) begin
+            end_ready <= 1'b1;
+            end_block <= 1'b1;
             end_slots[ends_seen] = end_slot;
             ends_seen++;
         end
@@ -256,7 +318,7 @@ module tb_bm_unit;
             pass_one_busy <= 1'b0;
             pass_two_busy <= 1'b0;
         end
-        if (p1_in_valid && p1_in_ready && p1_in_first) begin
+        if (parser1_valid && parser1_ready && parser1_first) begin
             pass_one_busy <= 1'b1;
             pass_one_bank <= count_bank;
         end
@@ -264,7 +326,7 @@ module tb_bm_unit;
             pass_one_busy <= 1'b0;
             last_count_done[count_bank] <= cycle;
         end
-        if (p2_in_valid && p2_in_ready && p2_in_first) begin
+        if (parser2_valid && parser2_ready && parser2_first) begin
             pass_two_busy <= 1'b1;
             pass_two_bank <= offset_bank;
         end
@@ -272,13 +334,14 @@ module tb_bm_unit;
             pass_two_busy <= 1'b0;
             last_offset_done[offset_bank] <= cycle;
         end
-        if ((scan_start || clear_start) && !rst) begin
-            if ((pass_one_busy && pass_one_bank == scan_bank) || (pass_two_busy && pass_two_bank == scan_bank)) begin
-                $display("ERROR %0t: scan port on bank %0d while a pipeline uses it", $time, scan_bank);
+        if ((scan_unit_start || clear_unit_start) && !rst) begin
+            if ((pass_one_busy && pass_one_bank == scan_unit_bank)
+                    || (pass_two_busy && pass_two_bank == scan_unit_bank)) begin
+                $display("ERROR %0t: scan port on bank %0d while a pipeline uses it", $time, scan_unit_bank);
                 bank_errors++;
             end
-            if (cycle - last_count_done[scan_bank] < DRAIN || cycle - last_offset_done[scan_bank] < DRAIN) begin
-                $display("ERROR %0t: bank %0d handed to the scan port without drain", $time, scan_bank);
+            if (cycle - last_count_done[scan_unit_bank] < DRAIN || cycle - last_offset_done[scan_unit_bank] < DRAIN) begin
+                $display("ERROR %0t: bank %0d handed to the scan port without drain", $time, scan_unit_bank);
                 bank_errors++;
             end
         end
@@ -481,18 +544,19 @@ module tb_bm_unit;
                   $sformatf("%s: pass-two word %0d", what, w));
     endtask
 
+    // slot states are one-hot, numbered here by their bit
     function automatic int slot_state(input int slot);
-        return dut.state[slot];
+        return $clog2(dut.state[slot]);
     endfunction
 
     task automatic wait_state(input int slot, input int wanted, input string what);
         int tries = 0;
-        while (dut.state[slot] != wanted && tries < 20000) begin
+        while (slot_state(slot) != wanted && tries < 20000) begin
             @(posedge clk);
             tries++;
         end
-        check(dut.state[slot] == wanted, $sformatf("%s: slot %0d in state %0d, expected %0d",
-                                                   what, slot, dut.state[slot], wanted));
+        check(slot_state(slot) == wanted, $sformatf("%s: slot %0d in state %0d, expected %0d",
+                                                    what, slot, slot_state(slot), wanted));
     endtask
 
     logic [31:0] value;
@@ -823,7 +887,7 @@ module tb_bm_unit;
         send_batch(1, 22, 3, 8);
         wait_state(1, 2, "batch 22 waits for its scan");
         start_cycle = cycle;
-        while (!scan_start && cycle - start_cycle < 1000)
+        while (!scan_unit_start && cycle - start_cycle < 1000)
             @(posedge clk);
         number = cycle - start_cycle;
         @(posedge clk);

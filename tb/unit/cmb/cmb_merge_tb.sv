@@ -76,12 +76,32 @@ module cmb_merge_tb;
     end
 
     always @(posedge clk)
-        check((lane_ready & ~lane_valid) == 0 && (!end_ready || end_valid), "ready without valid");
+        if (cycle > 0)
+            check((lane_ready & ~lane_valid) == 0 && (!end_ready || end_valid), "ready without valid");
 
+    // end markers: a level held until end_ready, which pulses once a clock after the take
     logic [63:0] end_expected [$];
-    always @(posedge clk)
-        if (end_valid && end_ready)
-            end_expected.push_back({4'd3, end_slot, 42'd0, end_batch});
+    int  end_hold = 0;
+
+    task automatic offer_end();
+        logic [1:0]  slot;
+        logic [15:0] number;
+        slot = 2'($urandom);
+        number = 16'($urandom);
+        end_expected.push_back({4'd3, slot, 42'd0, number});
+        end_slot <= slot;
+        end_batch <= number;
+        end_valid <= 1;
+        @(posedge clk);
+        while (!end_ready)
+            @(posedge clk);
+        repeat (end_hold) begin
+            @(posedge clk);
+            check(!end_ready, "end_ready twice for one marker");
+        end
+        end_valid <= 0;
+        @(posedge clk);
+    endtask
 
     // sink
     int  ready_percent = 100;
@@ -92,12 +112,13 @@ module cmb_merge_tb;
     int  ends_out;
     int  words_out;
     int  last_owner_order [$];
+    int  marker_order;
 
     always @(negedge clk)
         line_ready = $urandom % 100 < ready_percent;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst && cycle > 0) begin
             check(!line_valid, "line_valid during reset");
             check(lane_ready == 0 && !end_ready, "ready during reset");
         end else if (line_valid && line_ready) begin
@@ -107,6 +128,8 @@ module cmb_merge_tb;
                 if (line_data[31:16] == 16'd0) begin
                     check(end_expected.size() != 0 && line_data == end_expected[0] && line_last, "end marker");
                     void'(end_expected.pop_front());
+                    if (ends_out == 0)
+                        marker_order = lines_out[0] + lines_out[1] + lines_out[2] + lines_out[3];
                     ends_out++;
                 end else begin
                     int l, n;
@@ -156,6 +179,7 @@ module cmb_merge_tb;
         end
         owner = -1;
         ends_out = 0;
+        marker_order = -1;
         words_out = 0;
         last_owner_order.delete();
         line_limit = limit;
@@ -187,7 +211,8 @@ module cmb_merge_tb;
         @(posedge clk);
         check(words_out == 4 * (90 + 9 * 45 - 9 * 5), $sformatf("%0d words out", words_out));
         $display("busy lanes: %0d words in %0d clocks", words_out, cycle - begun);
-        check(cycle - begun <= words_out + 3, "bubble in the merged stream");
+        // the registered pick costs one clock at the start
+        check(cycle - begun <= words_out + 4, "bubble in the merged stream");
         for (int i = 0; i + 4 <= last_owner_order.size(); i += 4)
             check(last_owner_order[i] != last_owner_order[i+1] && last_owner_order[i] != last_owner_order[i+2]
                   && last_owner_order[i] != last_owner_order[i+3] && last_owner_order[i+1] != last_owner_order[i+2]
@@ -202,18 +227,42 @@ module cmb_merge_tb;
         ready_percent = 60;
         for (int k = 0; k < 30; k++) begin
             repeat ($urandom % 40) @(posedge clk);
-            end_slot <= 2'($urandom);
-            end_batch <= 16'($urandom);
-            end_valid <= 1;
-            @(posedge clk);
-            while (!end_ready)
-                @(posedge clk);
-            end_valid <= 0;
+            offer_end();
         end
         wait_lines(800);
         repeat (5) @(posedge clk);
         check(ends_out == 30, $sformatf("%0d end markers out", ends_out));
         finish_test("end markers between lines", errors_before);
+
+        // a marker whose valid falls late is still taken once
+        errors_before = errors;
+        restart(100);
+        end_hold = 3;
+        for (int k = 0; k < 20; k++) begin
+            repeat ($urandom % 20) @(posedge clk);
+            offer_end();
+        end
+        end_hold = 0;
+        wait_lines(400);
+        repeat (10) @(posedge clk);
+        check(ends_out == 20 && end_expected.size() == 0, $sformatf("%0d end markers out of 20", ends_out));
+        finish_test("end marker taken once while its valid stays high", errors_before);
+
+        // an end marker offered to an idle merge leaves first, and lines offered after it follow it
+        errors_before = errors;
+        restart(0);
+        repeat (5) @(posedge clk);
+        fork
+            offer_end();
+            begin
+                repeat (2) @(posedge clk);
+                line_limit = 8;
+            end
+        join
+        wait_lines(32);
+        repeat (5) @(posedge clk);
+        check(ends_out == 1 && marker_order == 0, $sformatf("marker left after %0d lines", marker_order));
+        finish_test("end marker ahead of later lines", errors_before);
 
         // reset in mid-line, then a lane line in the first cycle after reset
         errors_before = errors;
