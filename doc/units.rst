@@ -16,6 +16,15 @@ buffer. It carries the reset handshake: a reset of either side empties both
 sides, and each side stays blocked (write_ready low, read_valid low) until
 both sides have left reset and seen each other do so.
 
+Its room and fill flags are flip-flops. They are taken from the pointer
+difference of the previous clock and corrected by the transfers since, so a
+caller's valid or ready and the domain resets never reach a pointer compare.
+write_ready and read_valid are each one LUT from flip-flops. That LUT adds
+the side's own reset and the far side's request and block flags, which must
+act on the clock that they rise. A word is seen by the reader two read clocks
+later than with a combined empty flag, and the FIFO still fills to its full
+depth.
+
 ==============  ===  =====================  ===================================
 Port            Dir  Width                  Meaning
 ==============  ===  =====================  ===================================
@@ -154,6 +163,9 @@ line_first           out  1      header word
 line_last            out  1      last word of the line
 ===================  ===  =====  ===============================================
 
+row_ready is a flop. It closes on the clock after flush_start and keeps a
+margin of four completed lines in the queue, as the combined ready did.
+
 ``cmb_merge`` joins four lane line streams and an end-marker input
 (end_valid, end_ready, end_slot, end_batch) into one line stream, a whole
 line at a time, round-robin. The next owner is picked a clock ahead from the
@@ -203,6 +215,11 @@ message_data             out  64
 message_last             out  1
 =======================  ===  =====  ==============================================
 
+The hst_read outputs are flops, and SCAN_LATENCY counts from the clock on
+which the lanes see a read. The message stream leaves through a two-entry
+skid, and scan_done rises only after the last word of the table has left the
+unit.
+
 Staging (sdr_stage)
 -------------------
 
@@ -220,7 +237,8 @@ write_valid/ready          in,  1      batch bytes, 8 a word
 write_data                 in   64
 write_slot                 in   2      stable through a batch
 write_first, write_last    in   1      write_last flushes the padded last burst
-write_idle                 out  1      every write of the batch is in SDRAM
+write_idle                 out  1      every write of the batch is in SDRAM,
+                                       a flop one clock behind the writer
 read_start                 in   1      pulse
 read_slot                  in   2
 read_length                in   26     bytes
@@ -232,6 +250,16 @@ sdramN_*                   pins        per channel N: clk, cs_n, ras_n, cas_n,
                                        we_n, ba, a, dq (inout in the top;
                                        the unit exposes dq_out, dq_oe, dq_in)
 =========================  ===  =====  ==========================================
+
+The write stream enters through a two-entry skid and the read stream leaves
+through one, so write_ready and read_valid are flops gated only by core_rst.
+The reader sends its commands two clocks after read_start. It keeps a
+two-entry queue for each channel beside it and takes words from these queues
+only. A word is marked stale as it enters a queue if its read tag is not the
+current one, every queued word is marked stale at read_start, and stale words
+are dropped. A channel takes a read command only when the previous read has
+no burst picked or in flight, so a word of one read is never tagged as a word
+of the next.
 
 Ingress link (ing_link)
 -----------------------

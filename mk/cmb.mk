@@ -1,7 +1,7 @@
 CMB_OUT := build/cmb
 SCN_OUT := build/scn
 CMB_RTL := rtl/cmb_lane.v rtl/cmb_merge.v
-SCN_RTL := rtl/scn_unit.v
+SCN_RTL := rtl/scn_unit.v rtl/egr_skid.v
 CMB_IVERILOG := iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array
 CMB_LINT := verilator --lint-only -Wall
 CMB_PNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --placer static --seed 1

@@ -34,7 +34,7 @@ cdc-test:
 	done; wait
 	$(CDC_SUMMARY) $(CDC_OUT)/test/*.log
 
-SDR_RTL := rtl/sdr_stage.v rtl/sdr_writer.v rtl/sdr_reader.v rtl/sdr_channel.v rtl/egr_skid.v rtl/clk_reset_copy.v $(CDC_RTL)
+SDR_RTL := rtl/sdr_stage.v rtl/sdr_writer.v rtl/sdr_reader.v rtl/sdr_channel.v rtl/sdr_skid.v rtl/clk_reset_copy.v $(CDC_RTL)
 SDR_TB := tb/unit/sdr/tb_sdr_stage.sv tb/models/sdram_model.v tb/prim/ODDRX1F.v
 SDR_SEED ?= 1
 # empty or -nowidelut

@@ -20,7 +20,6 @@ module cdc_fifo #(
 );
 
     localparam DEPTH = 1 << DEPTH_LOG2;
-    localparam [DEPTH_LOG2:0] FULL_MASK = 3 << (DEPTH_LOG2 - 1);
 
     function [DEPTH_LOG2:0] gray_to_binary;
         input [DEPTH_LOG2:0] gray;
@@ -93,35 +92,45 @@ module cdc_fifo #(
         .q   (read_pointer_gray_w)
     );
 
-    // full is registered from the pointer after this cycle's push, so it
-    // can only overstate while the read pointer moves. Both outcomes are
-    // compared ahead and the push picks one, because the push depends on the
-    // domain reset, which arrives late from across the die.
-    reg  write_full;
-    initial write_full = 1'b0;
-    wire write_push = write_valid && write_ready;
-    wire [DEPTH_LOG2:0] write_pointer_next = write_pointer + 1'b1;
-    wire [DEPTH_LOG2:0] write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
-    wire full_after_push = (write_gray_next ^ read_pointer_gray_w) == FULL_MASK;
-    wire full_after_hold = (write_pointer_gray ^ read_pointer_gray_w) == FULL_MASK;
-
-    always @(posedge write_clk)
-        write_full <= !write_clear && (write_push ? full_after_push : full_after_hold);
-
-    assign write_ready = !write_block && !write_full;
-
-    // levels are registered to keep the pointer arithmetic off the callers'
-    // paths, and corrected for the last cycle's own transfer so that the
-    // write level stays an upper and the read level a lower bound
+    // Room and fill are kept in flops, taken from levels a clock old and
+    // corrected by the transfers since, so they see neither the caller's
+    // handshake nor the domain reset, which arrives late. A level never
+    // passes DEPTH outside a clear, which the block covers, so the flags test
+    // its top bits. The ports still gate with their own reset and the far
+    // side's request and block flags, which must act on the clock they rise.
     reg [DEPTH_LOG2:0] read_pointer_w;
     reg [DEPTH_LOG2:0] write_level_q;
     reg                write_push_q;
+    reg                write_room_1;
+    reg                write_room_2;
+    reg                write_room_3;
+    reg                write_open;
+    initial write_open = 1'b0;
+
+    assign write_ready = write_open && !write_rst && !read_request_w && !read_block_w;
+
+    wire write_push = write_valid && write_ready;
+    wire write_try  = write_valid && write_open;
+    wire [DEPTH_LOG2:0] write_pointer_next = write_pointer + 1'b1;
+    wire [DEPTH_LOG2:0] write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
+    wire [DEPTH_LOG2:0] write_used = write_pointer - read_pointer_w;
 
     always @(posedge write_clk) begin
         read_pointer_w <= gray_to_binary(read_pointer_gray_w);
-        write_level_q  <= write_pointer - read_pointer_w;
+        write_level_q  <= write_used;
         write_push_q   <= write_push;
+        write_room_1   <= !write_used[DEPTH_LOG2];
+        write_room_2   <= !write_used[DEPTH_LOG2] && !(&write_used[DEPTH_LOG2-1:0]);
+        write_room_3   <= !write_used[DEPTH_LOG2] && !(&write_used[DEPTH_LOG2-1:1]);
     end
+
+    // pushes since write_level_q was taken: last clock's and this clock's
+    always @(posedge write_clk)
+        case ({write_push_q, write_try})
+            2'b00:   write_open <= !write_block && write_room_1;
+            2'b11:   write_open <= !write_block && write_room_3;
+            default: write_open <= !write_block && write_room_2;
+        endcase
 
     assign write_level = write_level_q + {{DEPTH_LOG2{1'b0}}, write_push_q};
 
@@ -168,24 +177,38 @@ module cdc_fifo #(
     initial output_valid = 1'b0;
     reg [WIDTH-1:0] output_data;
 
-    wire read_empty = read_pointer_gray == write_pointer_gray_r;
+    reg [DEPTH_LOG2:0] write_pointer_r;
+    reg                read_fetch_q;
+    reg                read_words_1;
+    initial read_words_1 = 1'b0;
+    reg                read_words_2;
+    initial read_words_2 = 1'b0;
+    wire [DEPTH_LOG2:0] read_stored = write_pointer_r - read_pointer;
+
+    // words left after last clock's fetch, from counts a clock old
+    wire read_more  = read_fetch_q ? read_words_2 : read_words_1;
     wire read_move  = fetched_valid && (!output_valid || read_ready);
-    wire read_fetch = !read_block && !read_empty && (!fetched_valid || read_move);
+    wire read_fetch = read_more && !read_clear && (!fetched_valid || read_move);
     wire [DEPTH_LOG2:0] read_pointer_next = read_pointer + 1'b1;
+
+    always @(posedge read_clk) begin
+        write_pointer_r <= gray_to_binary(write_pointer_gray_r);
+        read_fetch_q    <= read_fetch;
+        read_words_1    <= !read_block && |read_stored;
+        read_words_2    <= !read_block && |read_stored[DEPTH_LOG2:1];
+    end
 
     // same as !read_block but one LUT shorter, because read_request and
     // write_ack_r never rise without read_block_q
     assign read_valid = output_valid && !read_rst && !write_request_r && !read_block_q;
     assign read_data  = output_data;
-    reg [DEPTH_LOG2:0] write_pointer_r;
+
     reg [DEPTH_LOG2:0] read_level_q;
     reg                read_pop_q;
 
     always @(posedge read_clk) begin
-        write_pointer_r <= gray_to_binary(write_pointer_gray_r);
-        read_level_q    <= write_pointer_r - read_pointer
-                           + {{DEPTH_LOG2{1'b0}}, fetched_valid} + {{DEPTH_LOG2{1'b0}}, output_valid};
-        read_pop_q      <= read_valid && read_ready;
+        read_level_q <= read_stored + {{DEPTH_LOG2{1'b0}}, fetched_valid} + {{DEPTH_LOG2{1'b0}}, output_valid};
+        read_pop_q   <= read_valid && read_ready;
     end
 
     assign read_level = read_level_q - {{DEPTH_LOG2{1'b0}}, read_pop_q};

@@ -61,9 +61,18 @@ module cmb_lane #(
     reg  [12:0] remaining;
     reg  [8:0]  partition;
 
-    wire        accept_rows = !rst && mode == MODE_RUN && !flush_pending && !flush_start && queue_room;
-    assign row_ready = accept_rows;
-    wire        row_take = row_valid && accept_rows;
+    // row_ready is a flop, so the flush request and the queue count stay off the parser's
+    // pop. It sees the count a clock earlier than a combined ready would, with the same
+    // margin of four lines.
+    reg         row_open;
+    initial row_open = 1'b0;
+
+    always @(posedge clk)
+        row_open <= !rst && mode == MODE_RUN && !flush_pending && !flush_start
+                    && queue_count + 10'd4 <= QUEUE_SIZE;
+
+    assign row_ready = row_open && !rst;
+    wire        row_take = row_valid && row_ready;
 
     wire [25:0] word_offset    = row_first ? row_offset : cursor;
     wire [12:0] word_left      = row_first ? row_length : remaining;

@@ -56,9 +56,23 @@ module scn_unit #(
     wire       clear_issue = clearing && !scan_issue && !clear_index[9];
     wire       issue       = scan_issue || clear_issue;
 
-    assign hst_read           = {4{issue}};
-    assign hst_read_bank      = scan_issue ? bank : clear_bank;
-    assign hst_read_partition = scan_issue ? issue_index[8:0] : clear_index[8:0];
+    // reads leave through flops, and SCAN_LATENCY counts from the clock that the lanes see them
+    reg        read_issued;
+    reg        read_clear;
+    reg  [1:0] read_bank;
+    reg  [8:0] read_partition;
+    initial read_issued = 1'b0;
+
+    always @(posedge clk) begin
+        read_issued    <= issue && !rst;
+        read_clear     <= !scan_issue;
+        read_bank      <= scan_issue ? bank : clear_bank;
+        read_partition <= scan_issue ? issue_index[8:0] : clear_index[8:0];
+    end
+
+    assign hst_read           = {4{read_issued}};
+    assign hst_read_bank      = read_bank;
+    assign hst_read_partition = read_partition;
 
     reg  [SCAN_LATENCY-1:0] pending_valid;
     reg  [SCAN_LATENCY-1:0] pending_clear;
@@ -69,9 +83,9 @@ module scn_unit #(
 
     integer stage;
     always @(posedge clk) begin
-        pending_valid[0] <= issue && !rst;
-        pending_clear[0] <= !scan_issue;
-        pending_partition[8:0] <= hst_read_partition;
+        pending_valid[0] <= read_issued && !rst;
+        pending_clear[0] <= read_clear;
+        pending_partition[8:0] <= read_partition;
         for (stage = 1; stage < SCAN_LATENCY; stage = stage + 1) begin
             pending_valid[stage] <= pending_valid[stage-1] && !rst;
             pending_clear[stage] <= pending_clear[stage-1];
@@ -170,14 +184,29 @@ module scn_unit #(
     wire [5:0]  next_entries    = entries_after > 10'd32 ? 6'd32 : entries_after[5:0];
     wire [9:0]  frame_payload   = 10'd5 + {frame_entries, 3'b000} + {2'b00, frame_entries, 1'b0};
 
-    assign message_valid = !rst && (pack_fill >= 5'd8 || (pack_closing && pack_fill != 5'd0));
-    assign message_last  = pack_closing && pack_fill <= 5'd8;
-    assign message_data  = pack[63:0];
-    wire        message_fire = message_valid && message_ready;
+    // words leave through a skid, so the packer sees a registered ready
+    wire        pack_valid = pack_fill >= 5'd8 || (pack_closing && pack_fill != 5'd0);
+    wire        pack_last  = pack_closing && pack_fill <= 5'd8;
+    wire        pack_ready;
+    wire        skid_valid;
+    wire        message_fire = pack_valid && pack_ready;
+
+    egr_skid #(.WIDTH(65)) message_skid (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (pack_valid),
+        .in_ready  (pack_ready),
+        .in_data   ({pack_last, pack[63:0]}),
+        .out_valid (skid_valid),
+        .out_ready (message_ready),
+        .out_data  ({message_last, message_data})
+    );
+
+    assign message_valid = skid_valid && !rst;
 
     wire [4:0]   fill_left = message_fire ? (pack_fill >= 5'd8 ? pack_fill - 5'd8 : 5'd0) : pack_fill;
     wire [135:0] pack_left = message_fire ? {64'd0, pack[135:64]} : pack;
-    wire         closing_left = pack_closing && !(message_fire && message_last);
+    wire         closing_left = pack_closing && !(message_fire && pack_last);
     wire         pack_open = fill_left <= 5'd7 && !closing_left;
 
     // the RAM output is too slow to feed the byte shift of the packer, so entries pass through a two-entry
@@ -343,7 +372,7 @@ module scn_unit #(
                         end
                     end
                 EMIT_END:
-                    if (!closing_left && fill_left == 5'd0) begin
+                    if (!pack_closing && pack_fill == 5'd0 && !skid_valid) begin
                         emit_state  <= EMIT_IDLE;
                         scanning    <= 1'b0;
                         scan_done   <= 1'b1;

@@ -136,6 +136,7 @@ module sdr_channel #(
 
     // streams
     reg [18:0] write_burst;
+    reg        write_burst_step;
     reg [18:0] read_burst;
     reg [18:0] read_left;
     reg        read_pending;
@@ -228,7 +229,13 @@ module sdr_channel #(
 
     assign write_ready = write_pop || marker_pop;
 
-    assign command_ready = state == RUN && !read_pending && !flushing && !rst;
+    // A read's data is tagged as it arrives, so the next read is taken only
+    // once the last one has no burst picked or in flight. The flag is a clock
+    // old, which is safe because no read burst starts without a command.
+    reg read_drained;
+    initial read_drained = 1'b0;
+
+    assign command_ready = state == RUN && !read_pending && read_drained && !flushing && !rst;
 
     wire stay = group_left != 0 && (last_write ? write_available : read_available);
     wire choose_write = stay ? last_write : (last_write ? !read_available : write_available);
@@ -268,17 +275,24 @@ module sdr_channel #(
         read_room       <= read_level_q + {{(FIFO_LOG2 - 4){1'b0}}, inflight} <= FIFO_DEPTH - 16;
         hit             <= bank_open[current_bank] && open_row[current_bank] == current_row;
         current_settled <= current_valid;
+        read_drained    <= !read_pending && !read_picked && !(current_valid && !current_write) && !exec_read
+                           && read_pipe == {(READ_LATENCY + 8){1'b0}} && inflight == 5'd0;
 
-        // check a guessed write burst once its first entry is at the head
+        // check a guessed write burst once its first entry is at the head. The
+        // count moves a clock later from a flop, to keep the FIFO's valid off
+        // the counter's enable, and no pick reads it before then.
+        write_burst_step <= 1'b0;
         if (current_valid && current_write && current_unverified && !write_busy && !exec_write) begin
             current_unverified <= 1'b0;
             if (write_valid && !write_entry[67] && !write_entry[66] && write_entry[65:64] == current_bank)
-                write_burst <= write_burst + 1'b1;
+                write_burst_step <= 1'b1;
             else begin
                 current_valid   <= 1'b0;
                 current_settled <= 1'b0;
             end
         end
+        if (write_burst_step)
+            write_burst <= write_burst + 1'b1;
 
         global_ok        <= global_wait <= 2;
         precharge_all_ok <= (!bank_open[0] || pre_wait[0] <= 2) && (!bank_open[1] || pre_wait[1] <= 2)
@@ -559,8 +573,6 @@ module sdr_channel #(
             state           <= INIT_WAIT;
             init_count      <= 15'd0;
             command_q       <= CMD_DESELECT;
-            bank_q          <= 2'b00;
-            address_q       <= 13'h0000;
             marker_pending  <= 1'b0;
             marker_pop      <= 1'b0;
             marker_done     <= 1'b0;
@@ -584,6 +596,7 @@ module sdr_channel #(
             read_pending    <= 1'b0;
             read_picked     <= 1'b0;
             write_burst     <= 19'd0;
+            write_burst_step <= 1'b0;
             inflight        <= 5'd0;
             read_pipe       <= {(READ_LATENCY + 8){1'b0}};
             read_half       <= 1'b0;

@@ -15,15 +15,11 @@ module sdr_reader (
 
     output reg  [3:0]   command_valid,
     input  wire [3:0]   command_ready,
-    output wire [91:0]  command_data,
+    output reg  [91:0]  command_data,
     input  wire [3:0]   fetch_valid,
     output wire [3:0]   fetch_ready,
     input  wire [263:0] fetch_data
 );
-
-    // an empty batch still yields one word, so that read_last is seen
-    wire [22:0] length_words = read_length == 26'd0 ? 23'd1 : read_length[25:3] + {22'd0, read_length[2:0] != 3'd0};
-    wire [20:0] length_bursts = length_words[22:2] + {20'd0, length_words[1:0] != 2'd0};
 
     // the tag is never reset, so entries of a read cut short by a core reset
     // carry an old tag and are dropped from every channel as they arrive
@@ -39,39 +35,96 @@ module sdr_reader (
     reg [1:0]  channel;
     reg [1:0]  beat;
     reg        output_valid;
+    reg [1:0]  starting;
     initial begin
         read_data    = 64'd0;
         read_last    = 1'b0;
         output_valid = 1'b0;
+        active       = 1'b0;
+        starting     = 2'b00;
     end
+
+    // A start computes words, bursts and the four commands a clock each. An
+    // empty batch still yields one word, so that read_last is seen.
+    wire [22:0] length_words = read_length == 26'd0 ? 23'd1 : read_length[25:3] + {22'd0, read_length[2:0] != 3'd0};
+    wire [20:0] length_bursts = words_left[22:2] + {20'd0, words_left[1:0] != 2'd0};
 
     // channel n takes burst b when b mod 4 = n
     wire [3:0] extra_burst = {1'b0, &bursts[1:0], bursts[1], |bursts[1:0]};
 
-    genvar n;
+    integer n;
+    always @(posedge clk)
+        for (n = 0; n < 4; n = n + 1)
+            command_data[23*n +: 23] <= {tag, slot, bursts[20:2] + {18'd0, extra_burst[n]}};
+
+    // Each channel has a two-entry queue beside the reader. The far skid at
+    // each FIFO sees its registered ready, and the tag compare is made as an
+    // entry comes in, so the take loop runs on local flops only.
+    reg  [255:0] head_data;
+    reg  [255:0] tail_data;
+    reg  [3:0]   head_valid;
+    reg  [3:0]   head_fresh;
+    reg  [3:0]   tail_valid;
+    reg  [3:0]   tail_fresh;
+    initial begin
+        head_valid = 4'b0000;
+        tail_valid = 4'b0000;
+    end
+
+    wire take = active && command_valid == 4'b0000 && head_valid[channel] && head_fresh[channel]
+                && (discard || !output_valid || read_ready);
+    wire [3:0] pop = head_valid & (~head_fresh | (take ? (4'b0001 << channel) : 4'b0000));
+
+    assign fetch_ready = ~tail_valid;
+    wire [3:0] push = fetch_valid & ~tail_valid;
+
+    genvar q;
     generate
-        for (n = 0; n < 4; n = n + 1) begin : command
-            wire [18:0] channel_bursts = bursts[20:2] + {18'd0, extra_burst[n]};
-            assign command_data[23*n+22:23*n] = {tag, slot, channel_bursts};
+        for (q = 0; q < 4; q = q + 1) begin : queue
+            wire [63:0] in_data  = fetch_data[66*q +: 64];
+            wire        in_fresh = fetch_data[66*q+64 +: 2] == tag;
+
+            always @(posedge clk) begin
+                // the tail is full only behind a full head, so the take steers the enable alone
+                if (pop[q] || !head_valid[q]) begin
+                    head_data[64*q +: 64] <= tail_valid[q] ? tail_data[64*q +: 64] : in_data;
+                    head_fresh[q]         <= tail_valid[q] ? tail_fresh[q] : in_fresh;
+                end
+                if (pop[q] || !tail_valid[q]) begin
+                    tail_data[64*q +: 64] <= in_data;
+                    tail_fresh[q]         <= in_fresh;
+                end
+                head_valid[q] <= push[q] || (head_valid[q] && (!pop[q] || tail_valid[q]));
+                tail_valid[q] <= head_valid[q] && (tail_valid[q] ? !pop[q] : push[q] && !pop[q]);
+
+                // every entry held when a read starts has an old tag
+                if (read_start) begin
+                    head_fresh[q] <= 1'b0;
+                    tail_fresh[q] <= 1'b0;
+                end
+
+                if (rst || sdram_in_reset) begin
+                    head_valid[q] <= 1'b0;
+                    tail_valid[q] <= 1'b0;
+                end
+            end
         end
     endgenerate
 
-    wire [3:0] stale;
-    generate
-        for (n = 0; n < 4; n = n + 1) begin : staleness
-            assign stale[n] = fetch_valid[n] && fetch_data[66*n+65:66*n+64] != tag;
-        end
-    endgenerate
+    reg [63:0] head_word;
+    always @(*)
+        case (channel)
+            2'd0:    head_word = head_data[63:0];
+            2'd1:    head_word = head_data[127:64];
+            2'd2:    head_word = head_data[191:128];
+            default: head_word = head_data[255:192];
+        endcase
 
-    wire [63:0] head = fetch_data[66*channel +: 64];
-    wire        head_valid = fetch_valid[channel] && !stale[channel] && active && command_valid == 4'b0000;
-    wire        take = head_valid && (discard || !output_valid || read_ready);
-
-    assign fetch_ready = stale | (take ? (4'b0001 << channel) : 4'b0000);
-    assign read_valid  = output_valid && !rst;
+    assign read_valid = output_valid && !rst;
 
     always @(posedge clk) begin
         command_valid <= command_valid & ~command_ready;
+        starting      <= {starting[0], 1'b0};
 
         if (read_ready)
             output_valid <= 1'b0;
@@ -85,31 +138,38 @@ module sdr_reader (
                 active <= 1'b0;
             if (!discard) begin
                 output_valid <= 1'b1;
-                read_data    <= head[63:0];
+                read_data    <= head_word;
                 read_last    <= words_left == 23'd1;
                 words_left   <= words_left - 1'b1;
                 discard      <= words_left == 23'd1;
             end
         end
 
-        if (read_start) begin
-            tag           <= tag + 1'b1;
-            slot          <= read_slot;
-            words_left    <= length_words;
-            discard       <= 1'b0;
-            bursts        <= length_bursts;
-            entries_left  <= {length_bursts, 2'b00};
-            channel       <= 2'd0;
-            beat          <= 2'd0;
+        if (starting[0])
+            bursts <= length_bursts;
+
+        if (starting[1]) begin
+            entries_left  <= {bursts, 2'b00};
             active        <= 1'b1;
-            output_valid  <= 1'b0;
             command_valid <= 4'b1111;
+        end
+
+        if (read_start) begin
+            tag          <= tag + 1'b1;
+            slot         <= read_slot;
+            words_left   <= length_words;
+            discard      <= 1'b0;
+            channel      <= 2'd0;
+            beat         <= 2'd0;
+            active       <= 1'b0;
+            output_valid <= 1'b0;
+            starting     <= 2'b01;
         end
 
         if (rst || sdram_in_reset) begin
             active        <= 1'b0;
             output_valid  <= 1'b0;
-            read_last     <= 1'b0;
+            starting      <= 2'b00;
             command_valid <= 4'b0000;
         end
     end

@@ -163,13 +163,24 @@ module sdr_stage #(
             wire        core_in_reset_s;
             wire        channel_rst;
 
-            // each channel sits at its own corner and takes its own copy of the SDRAM reset
+            wire        fifo_rst;
+
+            // each channel sits at its own corner and takes its own copy of the SDRAM reset,
+            // and a second one for the SDRAM sides of its FIFOs, whose ports the reset gates
             clk_reset_copy channel_reset (
                 .clk   (sdram_clk),
                 .set   (sdram_rst_set),
                 .early (sdram_rst_early),
                 .rst   (channel_rst)
             );
+
+            clk_reset_copy fifo_reset (
+                .clk   (sdram_clk),
+                .set   (sdram_rst_set),
+                .early (sdram_rst_early),
+                .rst   (fifo_rst)
+            );
+
             wire        fifo_fetch_valid;
             wire        fifo_fetch_ready;
             wire [65:0] fifo_fetch_data;
@@ -189,7 +200,7 @@ module sdr_stage #(
                 .write_data  (staged_entry[67:0]),
                 .write_level (),
                 .read_clk    (sdram_clk),
-                .read_rst    (channel_rst),
+                .read_rst    (fifo_rst),
                 .read_valid  (write_valid_s),
                 .read_ready  (write_ready_s),
                 .read_data   (write_entry_s),
@@ -204,7 +215,7 @@ module sdr_stage #(
                 .write_data  (command_data[23*n+22:23*n]),
                 .write_level (),
                 .read_clk    (sdram_clk),
-                .read_rst    (channel_rst),
+                .read_rst    (fifo_rst),
                 .read_valid  (command_valid_s),
                 .read_ready  (command_ready_s),
                 .read_data   (command_s),
@@ -213,7 +224,7 @@ module sdr_stage #(
 
             cdc_fifo #(.WIDTH(66), .DEPTH_LOG2(9)) read_fifo (
                 .write_clk   (sdram_clk),
-                .write_rst   (channel_rst),
+                .write_rst   (fifo_rst),
                 .write_valid (read_valid_s),
                 .write_ready (),
                 .write_data  (read_data_s),
@@ -226,10 +237,10 @@ module sdr_stage #(
                 .read_level  ()
             );
 
-            // The read FIFOs sit beside their pins and the reader in the middle, so each
-            // channel's read data is taken into a skid there, which the reader pops. The skid
-            // empties with the FIFO in a reset of either side.
-            egr_skid #(.WIDTH(66)) fetch_skid (
+            // The read FIFOs sit beside their pins and the reader in the middle. A skid beside
+            // each FIFO hands its words to the reader's own queue, so the long route runs from
+            // flop to flop both ways. The skid empties with the FIFO in a reset of either side.
+            sdr_skid #(.WIDTH(66)) fetch_skid (
                 .clk       (core_clk),
                 .rst       (core_rst || sdram_in_reset),
                 .in_valid  (fifo_fetch_valid),
@@ -291,7 +302,7 @@ module sdr_stage #(
     wire skid_ready;
     assign stage_ready = {4{skid_ready}};
 
-    egr_skid #(.WIDTH(70)) stage_skid (
+    sdr_skid #(.WIDTH(70)) stage_skid (
         .clk       (core_clk),
         .rst       (core_rst || sdram_in_reset),
         .in_valid  (stage_valid != 4'b0000),
@@ -302,17 +313,51 @@ module sdr_stage #(
         .out_data  (staged_entry)
     );
 
+    // The batch words enter through a skid, so the manager sees a registered ready and
+    // the writer's batch logic never reaches the manager's valid.
+    wire        writer_valid;
+    wire        writer_ready;
+    wire [63:0] writer_data;
+    wire [1:0]  writer_slot;
+    wire        writer_first;
+    wire        writer_last;
+    wire        writer_idle;
+    wire        input_ready;
+
+    sdr_skid #(.WIDTH(68)) write_skid (
+        .clk       (core_clk),
+        .rst       (core_rst),
+        .in_valid  (write_valid),
+        .in_ready  (input_ready),
+        .in_data   ({write_first, write_last, write_slot, write_data}),
+        .out_valid (writer_valid),
+        .out_ready (writer_ready),
+        .out_data  ({writer_first, writer_last, writer_slot, writer_data})
+    );
+
+    assign write_ready = input_ready && !core_rst;
+
+    // write_idle is a flop, a clock behind the writer, which the manager's wait of four
+    // clocks after the last write covers
+    reg write_idle_q;
+    initial write_idle_q = 1'b0;
+
+    always @(posedge core_clk)
+        write_idle_q <= writer_idle && !writer_valid;
+
+    assign write_idle = write_idle_q;
+
     sdr_writer writer (
         .clk            (core_clk),
         .rst            (core_rst),
         .sdram_in_reset (sdram_in_reset),
-        .write_valid    (write_valid),
-        .write_ready    (write_ready),
-        .write_data     (write_data),
-        .write_slot     (write_slot),
-        .write_first    (write_first),
-        .write_last     (write_last),
-        .write_idle     (write_idle),
+        .write_valid    (writer_valid),
+        .write_ready    (writer_ready),
+        .write_data     (writer_data),
+        .write_slot     (writer_slot),
+        .write_first    (writer_first),
+        .write_last     (writer_last),
+        .write_idle     (writer_idle),
         .stage_valid    (stage_valid),
         .stage_ready    (stage_ready),
         .stage_entry    (stage_entry),
@@ -328,7 +373,7 @@ module sdr_stage #(
     wire        reader_last;
     wire        read_skid_valid;
 
-    egr_skid #(.WIDTH(65)) read_skid (
+    sdr_skid #(.WIDTH(65)) read_skid (
         .clk       (core_clk),
         .rst       (core_rst || sdram_in_reset || read_start),
         .in_valid  (reader_valid),

@@ -520,6 +520,18 @@ module tb_sdr_stage;
             wait_idle("batch 65");
             read_batch(2, 65, 8000);
             read_batch(0, 63, 24000);
+
+            // a read started again while the last one has words queued at
+            // the reader, none of which may reach the new read
+            @(posedge core_clk);
+            read_start  <= 1'b1;
+            read_slot   <= 0;
+            read_length <= 24000;
+            @(posedge core_clk);
+            read_start <= 1'b0;
+            read_ready <= 1'b0;
+            repeat (400) @(posedge core_clk);
+            read_batch(3, 60, 4000);
         end
 
         repeat (100) @(posedge sdram_clk);

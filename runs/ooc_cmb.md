@@ -143,3 +143,31 @@ The row inputs of `cmb_lane` reach the slot RAM read address through one mux. Th
 combiner uses 31 EBR and about 2,700 LUT4 a lane, against an estimate of 16 EBR (without
 the queue) and 1,800 LUT4. Four lanes take 124 EBR, which brings the card's estimate of 148
 EBR to 208, every EBR of the device.
+
+## Registered ready and scan outputs
+
+The lane's row_ready combined the flush request and the queue room, so the
+batch manager's flush pulse reached the pass-two parser's pop in the same
+clock. row_ready is now a flop. It closes on the clock after flush_start,
+which the manager raises only after the last row has been accepted, and it
+keeps the margin of four completed lines. The scan unit now registers its
+histogram reads, counting SCAN_LATENCY from the clock that the lanes see a
+read, and its table words leave through a two-entry skid, so the packer sees
+a registered ready. scan_done waits until the skid is empty.
+
+Both columns are `make cmb-ooc scn-ooc` (seed 1) on the same machine, before
+on the RTL of commit 6159cff and after on this change. The merge did not
+change.
+
+| Unit | Fmax before (MHz) | Fmax after (MHz) | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| cmb_lane | 135.32 | 138.52 | 2,821 to 2,734 | 2,087 to 2,088 | 31 |
+| cmb_merge | 163.80 | 163.80 | | | 0 |
+| scn_unit (`-nowidelut`) | 148.65 | 159.82 | 1,491 to 1,569 | 748 to 893 | 2 |
+
+The lane's worst path is still the slot memory's read-modify-write (RAM
+output to RAM input, 7.22 ns, 4.26 ns of it the RAM). The scan's worst path
+moved from `pack_fill` into the packer (6.73 ns) to `frame_entries` into the
+packer (6.26 ns). In the unit tests the line rates are unchanged (0.2000 rows
+a clock a lane with the 512-line queue, 0.1788 with 320 lines), and a scan of
+512 partitions takes 697 clocks against 694. Only seed 1 was run.

@@ -75,3 +75,15 @@ path in both is the splitter's row walk (gap, length mux, length add), which is 
 recurrence by design. Out of context the descriptor and batch inputs are not constrained, so
 paths from other units into the parsers were not timed. The descriptor inputs must be stable from
 the clock in which in_first is presented, which the batch manager must guarantee.
+
+## Counts without a reset (not kept)
+
+The splitter's row and byte counts are cleared by the first word of every
+batch, so a later change took their reset away. `make prs-ooc` on that RTL
+gave prs_pass2 118.23 MHz at seed 1 (a miss), against 126.82 MHz for the
+RTL of commit 6159cff on the same machine with the same commands. The worst
+path ran from the splitter's `work_data` through the length decode and the
+next row start into the `error` flags (8.46 ns). The change was taken back,
+so the parser RTL is that of 6159cff. The parser outputs (done, error, the
+counts, the row and offset streams) were already flops, gated only by the
+reset where they are valid signals.

@@ -79,3 +79,69 @@ flag of the crossing FIFO. The log of this nextpnr version reports no hold
 analysis, so hold is unchecked. The crossings between the three clocks are
 reported only as maximum delays, and the capture-to-sdram_clk transfer
 depends on the capture phase, which the run cannot know.
+
+## Registered flags and streams
+
+The routed card at commit 67d024a had two staging paths near the limit. On
+core_clk the reader's tag compare chose the channel, took the word and popped
+a read skid that the placer had put beside its far FIFO (12.75 to 13.29 ns).
+On sdram_clk a channel's reset copy ran through the write FIFO's read_valid
+into the guessed-burst check and the 19-bit `write_burst` counter (7.7 to
+7.9 ns of 8 ns). A reverted trial had also seen synthesis build a read FIFO's
+full compare into eight LUTs. The unit was changed as follows:
+
+- `cdc_fifo` keeps its room and fill flags in flops, taken from the pointer
+  difference of the previous clock and corrected by the transfers since.
+  write_ready and read_valid are one LUT from flops.
+- The reader keeps a two-entry queue for each channel beside it and marks a
+  word stale as it enters the queue, so the take loop runs on local flops.
+  The skid beside each FIFO stays and sees the queue's registered ready. The
+  four read commands are registered and leave two clocks after read_start.
+- The batch words enter through a skid, so write_ready is a flop, and
+  write_idle is a flop.
+- A verified guessed burst moves `write_burst` a clock later from a flop.
+- The SDRAM sides of a channel's FIFOs take their own reset copy.
+- The address and bank pin registers lose their reset, because the command
+  register deselects the device through a reset.
+- A channel takes a read command only when the previous read has no burst
+  picked or in flight. Before, the last bursts of a read could still be on
+  their way when the next command arrived, and their words took the next
+  read's tag.
+- The skids of the unit are `sdr_skid`, whose head reloads from the tail
+  whenever the tail is full, so the pop reaches only the enables.
+
+Both runs below are `make sdr-ooc` (seed 1, default synthesis) on the same
+machine, the first on the RTL of commit 6159cff (that of 67d024a), the second
+on this change.
+
+```
+before
+Info: Max frequency for clock  'core_clk': 144.72 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock 'sdram_clk': 158.76 MHz (FAIL at 166.67 MHz)
+after
+Info: Max frequency for clock  'core_clk': 182.58 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'sdram_clk': 179.08 MHz (PASS at 166.67 MHz)
+```
+
+| Figure | Before | After | Target |
+|---|---|---|---|
+| core_clk (MHz) | 144.72 | 182.58 | 120 |
+| sdram_clk (MHz) | 158.76 | 179.08 | 166.67 |
+| Worst core_clk path | reader tag to a read skid's head, 6.91 ns | reader queue valid through the take to `read_last`, 5.48 ns | |
+| Worst sdram_clk path | read FIFO pointer increment, Gray code and full compare into `write_full`, 6.30 ns | write FIFO RAM output into `output_data`, 5.58 ns (4.26 ns of it the RAM) | |
+| TRELLIS_COMB | 5,343 | 6,008 | 6,000 |
+| TRELLIS_FF | 4,821 | 5,766 | |
+| DP16KD, TRELLIS_RAMW | 16, 40 | 16, 40 | 16 |
+
+The unit test (`make sdr-test`) passes with the bus efficiency unchanged
+(81.2% saturated, 71.8 and 72.0% at 90 MHz). It now also starts a read again
+while the previous read has words queued and checks that none of them reaches
+the new read. That case fails on the RTL of 6159cff with 500 wrong words,
+because of the tag hand-over described above, and it fails in the same way
+when the stale marking at read_start is taken out of the new reader.
+
+## Failed or unchecked after this change
+
+TRELLIS_COMB is 6,008, eight over the budget of 6,000, so `make sdr-ooc`
+fails its budget check. The second skid stage of each channel (about 260 LUTs)
+is the largest addition. Only seed 1 was run, and hold is not analysed.
