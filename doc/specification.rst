@@ -656,6 +656,13 @@ side sees a full or empty FIFO and accepts no transfer. No port accepts a
 transfer while the logic behind it is in reset, and the first transfer after
 a reset ends is accepted normally.
 
+The frame buffer has no handshake of its own, because the core side sequences
+the rx reset and holds its read side until it has seen the rx side leave
+reset. Its read pointer crosses in a code in which zero stands for a read side
+in reset, one Gray step below the first pointer, and the write side reads as
+full while it sees zero. The rx side therefore takes no frame until the core
+side has left reset.
+
 =======  ================================================================
 Domain   What a reset of this domain alone does
 =======  ================================================================
@@ -857,6 +864,11 @@ lanes trained together), the alignment and the check of 64 periods (under
 1 ms limit. The training state machine's constants give a worst case of
 39,602 rx_clk cycles (264 us) plus the status messages, about 271 us, and
 the ingress unit test measured 268 to 271 us with the production constants.
+The top-level testbench measures the time from the fault to the sender
+holding both credits again, and fails above 1 ms. On seed 1 it was 285.5 us
+for a 5 us clock stop and 279.6 us for one lane's delay stepped by one bit or
+by one word (``make tb-smoke``, tree of commit 6159cff with the frame buffer
+change).
 A retrain that has not finished restarts after 150,000 rx_clk cycles (1 ms).
 The DELAYF tap delay of about 25 ps is an assumed figure, and the sweep time
 does not depend on it.

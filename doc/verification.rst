@@ -208,6 +208,11 @@ File                Content
 ``egr_receiver.sv`` egress link receiver and egress status transmitter
 ``tb_top.sv``       the card, four ``sdram_model`` devices, the scenarios and
                     the checkers
+``tb_boundary.svh`` lost alignment, resets at the crossing boundary and the
+                    planted faults of the crossing checks (included by
+                    ``tb_top.sv``)
+``tb_crossings.sv`` crossing checks, bound into the card's modules (RTL build
+                    only)
 ``tb_reset.sv``     four-state reset check (Icarus)
 ``standin/``        an ``irbid_top`` with idle pins and an empty
                     ``sdram_model``, for building the testbench without the
@@ -247,8 +252,10 @@ each frame an idle gap of 1 to 24 words is inserted with a probability of
 20%. A batch that is in progress at a train request is abandoned, and so is
 every batch from the number reported in train done on. A test can mark a
 batch to be sent again after it is abandoned, and it then gets a new number.
-The sender can corrupt the CRC of one frame of a batch and can stop its
-clock for a given time. A test can also hold back every new begin frame,
+The sender can corrupt the CRC of one frame of a batch, can stop its
+clock for a given time, and can add one bit or one word (four bits) to the
+whole-bit delay of the lane that has the least, which keeps the spread
+between lanes within four bits. A test can also hold back every new begin frame,
 while the batch in progress goes on.
 
 Egress receiver
@@ -359,6 +366,115 @@ table frame or write that it has not acknowledged (nor begun to acknowledge)
 must fail with ``EGRESS_FAILURE``. Its status frame is expected once the
 link works again.
 
+Crossing checks
+~~~~~~~~~~~~~~~
+
+``tb_crossings.sv`` binds a checker into every ``cdc_fifo``, into the frame
+buffer, into every ``cdc_pulse`` and into ``irbid_top`` for the ports that
+the egress and ingress links gate with their own reset (``line``,
+``message``, ``event`` and ``batch``). Each failure is a run-level error,
+so it fails the test in which it fires. The RTL build of ``make tb-build``
+adds the file with the define ``TB_RTL_CHECKS``. The netlist build
+(``make gate-smoke``) leaves both out, because the checkers and the probes
+name RTL signals.
+
+=========================  ===================================================
+Check                      Fails when
+=========================  ===================================================
+own side                   a port takes a transfer on a clock at which its
+                           own side is in reset
+other side                 a port takes a transfer after the other side's
+                           reset has been sampled on one of that side's
+                           clocks and four clocks of the taking side have
+                           passed
+first word                 the first word that a FIFO delivers after a reset
+                           is not the probe word presented after it
+=========================  ===================================================
+
+The limit of four clocks covers the handshake, which needs one clock of the
+side in reset and two of the other, with one clock to spare for edges that
+fall together. A side whose clock is stopped has not been reset yet, so the
+limit starts at its first clock in reset. The frame buffer's write is a
+register of the framer, so a write on the clock at which an asynchronous
+reset is first sampled is dropped by the same edge and is not counted.
+
+The ``boundary_*`` tests run one batch, then apply one reset to an idle card
+and probe every FIFO crossing that the reset reaches. A probe presents a
+word at the write port from the first clock of the write side after that
+side's reset ends, and holds the read port ready from the first clock of the
+read side after its own reset ends. A side that the reset leaves running
+starts when the other side's reset ends. The read port's valid is forced low
+while the probe is out, so the unit behind it never sees the word. The
+frame buffer has a full flag instead of a ready, and its probe writes only
+on a clock after one with the flag clear, as the framer does. A probe fails
+the test when its word is not the first one delivered or when it has not
+crossed within 400 us of the reset. A second batch must then complete.
+
+========  ===============================================================
+Reset     Crossings probed
+========  ===============================================================
+rx        frame buffer
+tx        line, message and event FIFOs
+sdram     staging write, command and read FIFO of each channel
+core      all of the above, 16 FIFOs
+board     all of the above, 16 FIFOs
+========  ===============================================================
+
+Each check was shown to fail on a fault planted with ``+plant=NAME``, on
+the build of the RTL with the frame buffer change below (``tb_boundary.svh``
+holds the plants). Each plant forces one transfer at a crossing port during
+a reset, except ``fifo_stale_word``, which holds the line FIFO's read
+pointer through a tx reset, as a read side that missed the reset would.
+The runs used the case folders of a ``make tb-smoke`` run, for example::
+
+    build/tb/obj/tb_top +test=boundary_core +seed=1 +jobs=2 \
+        +job0=build/tb/run/smoke/boundary_core/job0 \
+        +job1=build/tb/run/smoke/boundary_core/job1 +plant=fifo_write_in_reset
+
+=========================  ==========  ===================================================
+Plant                      Test        Caught by
+=========================  ==========  ===================================================
+``fifo_write_in_reset``    core        own side, line FIFO write
+``fifo_read_in_reset``     core        own side, event FIFO read
+``fifo_write_far_reset``   board       own side, channel 0 command FIFO write
+``fifo_read_far_reset``    board       own side, channel 0 read FIFO read
+``fifo_stale_word``        tx          first word, line FIFO (and the batch after it)
+``frame_write_in_reset``   rx          own side, frame buffer write
+``frame_write_far_reset``  rx          other side, frame buffer write (11 clocks)
+``frame_read_in_reset``    rx          own side, frame buffer read
+``frame_read_far_reset``   rx          own side, frame buffer read
+``pulse_in_reset``         rx          own side, ingress retrain pulse
+``pulse_far_reset``        board       own side, channel 0 staging marker pulse
+``line_port_tx_reset``     tx          other side, egress line port (4 clocks)
+``batch_port_rx_reset``    rx          other side, ingress batch port (4 clocks)
+=========================  ==========  ===================================================
+
+The plants aimed at the other-side check of a ``cdc_fifo`` or a
+``cdc_pulse`` were caught by the own-side check instead, because the only
+reset that holds the far side long enough, the board reset, holds the near
+side too. That check of those two modules has not been seen to fire.
+
+Before this change the frame buffer's write side took writes while the core
+side was still held after an rx reset. ``boundary_rx``, ``boundary_core``
+and ``boundary_board`` failed with ``write taken 10 clocks into a read-side
+reset`` on the frame buffer (the probe word itself was kept and delivered
+intact). The read pointer now crosses with a code in which zero stands for a
+read side in reset, and the write side reads as full while it sees zero
+(see the specification, Resets).
+
+Gearbox clocks
+~~~~~~~~~~~~~~
+
+``make tb-gearbox-clocks``, a prerequisite of ``make tb-smoke``, reads
+``irbid_top``, ``ing_link`` and ``egr_link`` in yosys with every other module
+as a box, flattens them and checks that the SCLK port of every IDDRX2F (8)
+and ODDRX2F (11) is the CDIVX output of the CLKDIVF whose CLKI is the
+gearbox's ECLK, and that the ECLK comes from an ECLKSYNCB. Its self-test
+plants five faults in copies of the RTL (an SCLK on ``core_clk``, on the edge
+clock and on an inverted ``tx_clk``, the forwarded clock's gearbox on
+``core_clk``, and an ECLK taken from the pin) and fails unless each is
+caught. The check reads the RTL, not the synthesized netlist.
+
 Running
 ~~~~~~~
 
@@ -375,6 +491,7 @@ Target                      Action
 ``make gate-smoke``         run smoke tests on the synthesized netlist, with
                             the block RAM model of ``tb/gate``
 ``make tb-icarus-reset``    run ``tb_reset`` in Icarus
+``make tb-gearbox-clocks``  check the gearbox clocks and their planted faults
 ``TB_DUT=standin``          build and run against the stand-ins instead
 ==========================  ===================================================
 
@@ -395,6 +512,8 @@ Argument              Meaning
 ``+skew=N``           largest whole-bit lane delay
 ``+timeout_us=N``     simulated time limit
 ``+verbose``          log every SPI access and begin frame
+``+plant=NAME``       plant a fault for the crossing checks (``boundary_*``
+                      tests only)
 ====================  ========================================================
 
 A run ends with ``N passed, M failed``, one count a checked batch or directed
@@ -448,7 +567,14 @@ Test                      Covers                                             Pas
 ``ingress_crc_between``   a bad CRC on a begin frame                          the batch is sent again and completes, its
                                                                              first number never shows complete
 ``ingress_clock_stop``    the ingress clock stopped for 5 us inside a batch   that batch fails with ``LINK_ERROR``, the
-                                                                             link retrains, the others complete
+                                                                             link is up again within 1 ms of the stop,
+                                                                             the others complete
+``ingress_skew_bit``      one lane's delay stepped by one bit inside a        that batch fails with ``LINK_ERROR``,
+                          batch, the clock running on                         ``INGRESS_ERRORS`` grows, the link is up
+                                                                             again within 1 ms of the step, the others
+                                                                             complete
+``ingress_skew_word``     as ``ingress_skew_bit``, stepped by one word        as ``ingress_skew_bit``
+                          (four bits)
 ``egress_replay``         NAK of one frame after the first table (R1)         every batch completes, ``EGRESS_REPLAYS``
                                                                              grows
 ``slot_invalid``          begin frame naming an invalid slot (R4)             that batch fails with ``SLOT``, the others
@@ -484,6 +610,13 @@ Test                      Covers                                             Pas
                                                                              and complete, ``LINK`` bit 1 is clear during
                                                                              the break, ``EGRESS_RETRAINS`` grows, and a
                                                                              batch begun after the link returns completes
+``boundary_rx``           probes of the rx crossings after an rx reset of an  no crossing check fires, every probe word is
+                          idle card (R2)                                      the first delivered, the next batch
+                                                                             completes
+``boundary_tx``           as ``boundary_rx`` for a tx reset                   as ``boundary_rx``
+``boundary_sdram``        as ``boundary_rx`` for an SDRAM reset               as ``boundary_rx``
+``boundary_core``         as ``boundary_rx`` for a core reset                 as ``boundary_rx``
+``boundary_board``        as ``boundary_rx`` for ``rst_n``                    as ``boundary_rx``
 ``staging_corrupt``       pass two reads one key bit of a row in the second   that batch fails with ``STAGING`` or
                           half of a P = 7 batch flipped, so the row hashes    ``REGION_BOUND``, every write lies inside a
                           to another partition (S5)                           batch region, the corrupted word was read,
@@ -512,10 +645,18 @@ the test, over that time, with the sender limited only by credits.
 Not yet covered
 ~~~~~~~~~~~~~~~
 
-* An access in the first core cycle after a reset of one domain alone is not
-  aligned to that cycle, because the domain resets are not visible at the
-  pins. Only ``board_reset`` starts an access in the first ``ref_clk`` cycle
-  after ``rst_n`` rises.
+* The first-clock probes cover the FIFO crossings only. The two-flop
+  synchronizers and the pulse crossings carry levels and single events
+  into logic that gates them with its own reset, and they are covered by
+  the crossing checks and the mid-traffic reset tests, not by a probe.
+* The probes run on an idle card and force signals inside it. A transfer
+  that the card itself presents in the first clock after a reset, in the
+  middle of traffic, is not arranged.
+* A reset of the SDRAM domain through CONTROL lasts about three SDRAM
+  clocks, shorter than the limit of the other-side check, so that check
+  can fire for the SDRAM side only in a board reset.
+* The retrain time is measured at the sender, from the fault to the first
+  moment after a new training at which it holds both credits.
 * ``staging_corrupt`` flips one bit of one word. A corruption of a length
   field, which derails the pass-two splitter, is not tested.
 * Whether a caught batch that got no status had really not been seen by the

@@ -3,18 +3,28 @@ TB_DUT ?= rtl
 TB_PEERS := tb/top/tb_pkg.sv tb/top/tb_clocks.sv tb/top/spi_master.sv tb/top/ing_sender.sv \
 	tb/top/egr_receiver.sv tb/top/tb_top.sv
 
+TB_RTL := $(wildcard rtl/*.v) $(wildcard tb/prim/*.v) tb/models/sdram_model.v
+
+# the crossing checks bind into the card's modules, so only an RTL build takes them
 ifeq ($(TB_DUT),standin)
 TB_CARD := tb/top/standin/irbid_top.v tb/top/standin/sdram_model.v
 TB_OBJ := $(TB_OUT)/standin/obj
 else
-TB_CARD := $(wildcard rtl/*.v) $(wildcard tb/prim/*.v) tb/models/sdram_model.v
+TB_CARD := $(TB_RTL) +define+TB_RTL_CHECKS tb/top/tb_crossings.sv
 TB_OBJ := $(TB_OUT)/obj
 endif
 
+TB_BUILD_JOBS ?= 4
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
-	--x-assign fast --x-initial fast -O2 -j 15
+	--x-assign fast --x-initial fast -O2 -j $(TB_BUILD_JOBS) -Itb/top
 
-.PHONY: tb-build tb-smoke tb-full-build tb-full tb-icarus-reset
+.PHONY: tb-build tb-smoke tb-full-build tb-full tb-icarus-reset tb-gearbox-clocks
+
+# every gearbox port on a divided clock is driven by its link's CLKDIVF, and
+# the check catches each of its planted faults
+tb-gearbox-clocks:
+	python3 tests/top/gearbox_clocks.py --out $(TB_OUT)/gearbox
+	python3 tests/top/gearbox_clocks.py --selftest --out $(TB_OUT)/gearbox
 
 tb-build:
 	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
@@ -22,7 +32,7 @@ tb-build:
 	mkdir -p $(TB_OBJ)
 	$(TB_VERILATOR) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
 
-tb-smoke: tb-build
+tb-smoke: tb-build tb-gearbox-clocks
 	python3 tests/top/run_tb.py --set smoke --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 300
 
 # full-length build: its own objects, and an SDRAM store of rows 0 to 4,095
@@ -46,6 +56,6 @@ tb-full: tb-full-build
 tb-icarus-reset:
 	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
 	mkdir -p $(TB_OUT)/icarus
-	iverilog -g2012 -o $(TB_OUT)/icarus/tb_reset -s tb_reset tb/top/tb_reset.sv $(TB_CARD)
+	iverilog -g2012 -o $(TB_OUT)/icarus/tb_reset -s tb_reset tb/top/tb_reset.sv $(if $(filter standin,$(TB_DUT)),$(TB_CARD),$(TB_RTL))
 	vvp -n $(TB_OUT)/icarus/tb_reset | tee $(TB_OUT)/icarus/tb_reset.log
 	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_OUT)/icarus/tb_reset.log | tail -n 1 | grep -qx "1 passed, 0 failed"

@@ -17,12 +17,18 @@ module ing_frame_buffer (
 );
 
     // Pointers run from 512 to 3583, the middle of a 12-bit Gray sequence,
-    // so the wrap from 3583 to 512 is also a one-bit change. The code that
-    // crosses is XORed with the code of 512, so a pointer at reset crosses
-    // as zero and matches a synchronizer that was cleared.
+    // so the wrap from 3583 to 512 is also a one-bit change. The write
+    // pointer crosses XORed with the code of 512, so a pointer at reset
+    // crosses as zero and matches a synchronizer that was cleared. The read
+    // pointer crosses XORed with the code of 511 instead, so zero stands for
+    // a read side in reset and leaving reset is a one-bit change. The write
+    // side counts as full while it reads zero, so it takes no write before
+    // the read side has left reset.
     localparam [11:0] FIRST = 12'd512;
     localparam [11:0] LAST = 12'd3583;
-    localparam [11:0] CODE_OFFSET = 12'd768;
+    localparam [11:0] WRITE_OFFSET = 12'd768;
+    localparam [11:0] READ_OFFSET = 12'd256;
+    localparam [11:0] READ_IN_RESET = 12'd0;
 
     function [11:0] next_pointer;
         input [11:0] pointer;
@@ -36,7 +42,8 @@ module ing_frame_buffer (
 
     function [11:0] to_code;
         input [11:0] pointer;
-        to_code = pointer ^ (pointer >> 1) ^ CODE_OFFSET;
+        input [11:0] offset;
+        to_code = pointer ^ (pointer >> 1) ^ offset;
     endfunction
 
     function [11:0] from_code;
@@ -44,7 +51,7 @@ module ing_frame_buffer (
         reg [11:0] gray;
         integer i;
         begin
-            gray = code ^ CODE_OFFSET;
+            gray = code ^ WRITE_OFFSET;
             from_code[11] = gray[11];
             for (i = 10; i >= 0; i = i - 1)
                 from_code[i] = from_code[i + 1] ^ gray[i];
@@ -58,7 +65,7 @@ module ing_frame_buffer (
         reg [11:0] gray;
         integer i;
         begin
-            gray = code ^ CODE_OFFSET;
+            gray = code ^ READ_OFFSET;
             upper_from_code = gray;
             for (i = 10; i >= 6; i = i - 1)
                 upper_from_code[i] = upper_from_code[i + 1] ^ gray[i];
@@ -90,6 +97,7 @@ module ing_frame_buffer (
     reg level_one_short;
     reg level_two_short;
     reg write_last;
+    reg read_blocked;
 
     wire [11:0] read_code_sync;
 
@@ -116,7 +124,7 @@ module ing_frame_buffer (
         if (commit) begin
             committed <= tentative_next;
             committed_address <= tentative_address_next;
-            committed_code <= to_code(tentative_next);
+            committed_code <= to_code(tentative_next, WRITE_OFFSET);
         end
         read_upper <= upper_from_code(read_code_sync);
         read_seen <= lower_from_upper(read_upper);
@@ -124,6 +132,7 @@ module ing_frame_buffer (
         level_one_short <= used == 13'd1535 || used == 13'd6655;
         level_two_short <= used == 13'd1534 || used == 13'd6654;
         write_last <= write;
+        read_blocked <= read_code_sync == READ_IN_RESET;
 
         if (write_rst) begin
             tentative <= FIRST;
@@ -132,11 +141,12 @@ module ing_frame_buffer (
             committed_address <= 11'd0;
             committed_code <= 12'd0;
             read_seen <= FIRST;
-            read_upper <= upper_from_code(12'd0);
+            read_upper <= upper_from_code(READ_IN_RESET);
             level_full <= 1'b0;
             level_one_short <= 1'b0;
             level_two_short <= 1'b0;
             write_last <= 1'b0;
+            read_blocked <= 1'b1;
         end
     end
 
@@ -144,7 +154,7 @@ module ing_frame_buffer (
     // the one being done now are added. The read pointer lags, so the level
     // can only overstate. The differences above 6000 are the same levels
     // across the pointer wrap.
-    assign write_full = level_full || (level_one_short && (write_last || write)) ||
+    assign write_full = read_blocked || level_full || (level_one_short && (write_last || write)) ||
                         (level_two_short && write_last && write);
 
     // read side
@@ -180,7 +190,7 @@ module ing_frame_buffer (
     always @(posedge read_clk) begin
         write_seen <= from_code(committed_code_sync);
         fetched <= fetched_next;
-        read_code <= to_code(fetched_next);
+        read_code <= to_code(fetched_next, READ_OFFSET);
         if (fetch)
             fetch_address <= next_address(fetch_address);
         in_flight <= fetch;
@@ -208,7 +218,7 @@ module ing_frame_buffer (
         if (read_rst) begin
             fetched <= FIRST;
             fetch_address <= 11'd0;
-            read_code <= 12'd0;
+            read_code <= READ_IN_RESET;
             write_seen <= FIRST;
             in_flight <= 1'b0;
             out_valid <= 1'b0;

@@ -395,6 +395,17 @@ module ing_sender (
     note("ingress clock runs again");
   endtask
 
+  // The lane with the least whole-bit delay moves, so the spread between lanes
+  // stays within the four bits that configure() allows.
+  task automatic step_skew(int bits);
+    int lane = 0;
+    for (int j = 1; j < 8; j++)
+      if (skew_bits[j] < skew_bits[lane])
+        lane = j;
+    skew_bits[lane] += bits;
+    note($sformatf("ingress lane %0d skew steps by %0d bits to %0d bits", lane, bits, skew_bits[lane]));
+  endtask
+
   function automatic bit running();
     return state == S_RUN && frame_limit_valid && batch_limit_valid;
   endfunction

@@ -386,6 +386,8 @@ module tb_top #(
     check_errors += errors - errors_before;
   endfunction
 
+  `include "tb_boundary.svh"
+
   // status history, read over SPI
   task automatic read_history();
     logic [31:0] level;
@@ -615,6 +617,8 @@ module tb_top #(
 
   task automatic run_clock_stop();
     batch_job hit = jobs[1];
+    realtime fault;
+    int trainings_before;
     hit.expect_status = "FAILED";
     hit.expect_cause = "LINK_ERROR";
     submit_all();
@@ -622,7 +626,10 @@ module tb_top #(
     #(10.0 * US);
     if (hit.state != JOB_SENDING)
       fail($sformatf("%s was no longer being sent when the clock stopped", hit.name));
+    fault = $realtime;
+    trainings_before = ingress.trainings;
     ingress.stop_clock(5.0 * US);
+    measure_retrain("ingress_clock_stop", fault, trainings_before);
     wait_all();
     if (ingress.trainings < 2)
       fail("the ingress link did not retrain after the clock stop");
@@ -976,6 +983,7 @@ module tb_top #(
     int stall;
     int skew;
     int timeout_us;
+    bit extra;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "batches";
     if (!$value$plusargs("seed=%d", seed))
@@ -1010,6 +1018,8 @@ module tb_top #(
 
     power_up(test_name != "bringup");
     if (errors == 0)
+      run_extra_test(test_name, extra);
+    if (errors == 0 && !extra)
       case (test_name)
         "bringup":             check_directed("bringup", 0);
         "batches":             run_batches();

@@ -39,6 +39,13 @@ SMOKE = [
     ("board_reset", "board_reset", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("egress_failure", "egress_failure", ["odd_lengths_p7", "mixed_p512", "mixed_p7", "mixed_p1"], {}),
     ("staging_corrupt", "staging_corrupt", ["mixed_p512", "mixed_p7", "mixed_p1", "odd_lengths_p7"], {}),
+    ("ingress_skew_bit", "ingress_skew_bit", ["mixed_p7", "odd_lengths_p7", "mixed_p1"], {}),
+    ("ingress_skew_word", "ingress_skew_word", ["mixed_p7", "odd_lengths_p7", "mixed_p1"], {}),
+    ("boundary_rx", "boundary_rx", ["mixed_p7", "mixed_p1"], {}),
+    ("boundary_tx", "boundary_tx", ["mixed_p7", "mixed_p1"], {}),
+    ("boundary_sdram", "boundary_sdram", ["mixed_p7", "mixed_p1"], {}),
+    ("boundary_core", "boundary_core", ["mixed_p7", "mixed_p1"], {}),
+    ("boundary_board", "boundary_board", ["mixed_p7", "mixed_p1"], {}),
 ]
 
 FULL = [
