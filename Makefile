@@ -7,7 +7,7 @@ CI_CHECKS := model-test cases pins-check pins-selftest \
 	cdc-lint cmb-lint scn-lint hst-lint prs-lint egr-lint ing-lint sdr-lint \
 	cdc-test cmb-test scn-test hst-test prs-test egr-test ing-test sdr-test \
 	bm-lint core-lint bm-test \
-	tb-smoke tb-icarus-reset pack-check hold-selftest mutants
+	tb-smoke tb-icarus-reset pack-check hold-selftest core-boundaries core-boundaries-selftest mutants
 
 .PHONY: test model mutants
 test: $(CI_CHECKS)

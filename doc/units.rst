@@ -124,6 +124,8 @@ row_count            out  23     rows seen in the batch
 byte_count           out  26     bytes seen in the batch
 ===================  ===  =====  ===============================================
 
+in_ready is a flop, low in reset and on the first clock after it.
+
 ``prs_pass1`` adds count_valid (4), count_partition (36) and count_length
 (52), one update a lane at most every clock, with no back pressure.
 
@@ -171,8 +173,10 @@ margin of four completed lines in the queue, as the combined ready did.
 line at a time, round-robin. The next owner is picked a clock ahead from the
 requesters of that clock and registered, and the output word is selected by
 the registered owner, so a line from an idle merge leaves one clock later
-than its request and back-to-back lines leave without a gap. lane_ready is
-the registered owner gated by the output register's space.
+than its request and back-to-back lines leave without a gap. The output is a
+two-entry skid, and lane_ready is a flop per lane that holds the next owner
+while the skid will have room on the next clock. lane_ready can therefore be
+high while the lane's line_valid is low.
 
 The end marker is a level rather than a stream word. The batch manager holds
 end_valid, end_slot and end_batch until it sees end_ready, which the merge
@@ -252,7 +256,8 @@ sdramN_*                   pins        per channel N: clk, cs_n, ras_n, cas_n,
 =========================  ===  =====  ==========================================
 
 The write stream enters through a two-entry skid and the read stream leaves
-through one, so write_ready and read_valid are flops gated only by core_rst.
+through one, so write_ready and read_valid are flops. Both are reset
+asynchronously by core_rst, so neither needs a reset gate.
 The reader sends its commands two clocks after read_start. It keeps a
 two-entry queue for each channel beside it and takes words from these queues
 only. A word is marked stale as it enters a queue if its read tag is not the
@@ -411,8 +416,10 @@ requests, both parser streams, the staging write stream, the read request,
 the read ready, the end marker, the message stream and the reset requests.
 The descriptors, the region base and end_batch are copies of the register
 file taken every clock from the slot of their engine, and they follow a
-change of slot by a clock. batch_ready and table_ready are decoded in the
-clock of their valid. Every status input from another unit
+change of slot by a clock. batch_ready is decoded in the clock of its valid.
+The table stream enters a two-entry skid inside the manager, so table_ready
+is a flop, and a word held there counts as a table frame in flight. Every
+status input from another unit
 (p1_done, p1_error, the counts of both passes, scan_busy, scan_done,
 clear_busy, clear_done, scan_check_failed, flush_done, stage_write_idle, the
 egress events, link states and counters, tx_pll_lost and sdram_pll_lost) is
@@ -493,10 +500,9 @@ equal the histogram lane's localparam of that name, and DRAIN must be at
 least the lane's DRAIN.
 
 The manager's outputs are registered again at the input of each unit that
-lies apart from it. The paths that still cross a unit boundary within a clock
-are the ready of each parser and of the staging writer into the skid beside
-it, lane_ready from the merge into the combiner lanes, and table_ready from
-the manager into the table skid.
+lies apart from it. Within the core no path crosses a unit boundary within a
+clock. Between the core and the links, batch_ready and the reset requests
+still do, and the waivers of the crossing check give the reason for each.
 
 =================================  ==========================================
 Manager output                     At the consumer's input
@@ -514,9 +520,16 @@ end marker                         none, ``cmb_merge`` registers its pick
 =================================  ==========================================
 
 The scan unit's table stream and the merged line stream each pass an
-``egr_skid`` too. Every unit and every skid takes its own copy of the core reset
+``egr_skid`` too. A skid's in_ready is a flop of its own, taken from the next
+state of its second entry, so it is low in reset and on the first clock after
+it. Every unit and every skid takes its own copy of the core reset
 through ``clk_reset_copy``, which is kept as a module of its own so that
 synthesis does not merge the copies. A copy is released a clock after the
 core reset. The manager's SPI port takes the core reset itself instead,
 because an SPI access may start on the first clock after a reset ends, and
 behind a copy its first SCLK edge would fall in reset.
+
+A copy asserts asynchronously, so the flops that drive a unit's valid and
+ready outputs take it as an asynchronous reset and the rest of the unit
+takes it synchronously. Such a port drops on the edge that asserts the reset
+and needs no gate with the reset.

@@ -2,7 +2,10 @@
 
 module bm_messages (
     input  wire        clk,
+    // the table skid's flags reset asynchronously, the rest synchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  wire        rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire        tx_rst_request,
 
     input  wire        report_valid,
@@ -12,7 +15,7 @@ module bm_messages (
     input  wire [15:0] report_number,
 
     input  wire        table_valid,
-    output wire        table_ready,
+    output reg         table_ready,
     input  wire [63:0] table_data,
     input  wire        table_last,
 
@@ -45,6 +48,45 @@ module bm_messages (
     wire [63:0] status_payload = {24'd0, 6'd0, head[17:16], 4'd0, head[21:18],
                                   6'd0, head[22] ? 2'd2 : 2'd1, head[15:0]};
 
+    // The arbitration below decides late, so table words wait in a two-entry skid and
+    // table_ready is a flop. A word held here counts as a table frame in flight.
+    reg  [64:0] table_head;
+    reg  [64:0] table_tail;
+    reg         table_head_valid;
+    reg         table_tail_valid;
+    wire        table_pop;
+
+    initial begin
+        table_ready = 1'b0;
+        table_head_valid = 1'b0;
+        table_tail_valid = 1'b0;
+    end
+
+    wire table_push      = table_valid && table_ready;
+    wire table_tail_next = table_head_valid && (table_tail_valid ? !table_pop : table_push && !table_pop);
+
+    always @(posedge clk) begin
+        if (table_pop || !table_head_valid)
+            table_head <= table_pop && table_tail_valid ? table_tail : {table_last, table_data};
+        if (table_pop || !table_tail_valid)
+            table_tail <= {table_last, table_data};
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            table_head_valid <= 1'b0;
+            table_tail_valid <= 1'b0;
+            table_ready      <= 1'b0;
+        end else begin
+            table_head_valid <= table_push || (table_head_valid && (!table_pop || table_tail_valid));
+            table_tail_valid <= table_tail_next;
+            table_ready      <= !table_tail_next;
+        end
+
+    wire        held_valid = table_head_valid;
+    wire        held_last  = table_head[64];
+    wire [63:0] held_data  = table_head[63:0];
+
     // whole messages, alternating between the two sources
     reg  owner_table;
     reg  locked;
@@ -53,17 +95,17 @@ module bm_messages (
     reg  [4:0] hold;
 
     wire pick_table = locked ? owner_table :
-                      table_valid && (!status_valid || !owner_table);
-    wire source_valid = pick_table ? table_valid : status_valid;
-    wire source_last  = pick_table ? table_last : status_second;
-    wire [63:0] source_data = pick_table ? table_data :
+                      held_valid && (!status_valid || !owner_table);
+    wire source_valid = pick_table ? held_valid : status_valid;
+    wire source_last  = pick_table ? held_last : status_second;
+    wire [63:0] source_data = pick_table ? held_data :
                               status_second ? status_payload : status_header;
 
     wire space = !message_valid || message_ready;
     wire take  = !rst && source_valid && (dropping || (space && hold == 5'd0));
 
-    assign table_ready = take && pick_table;
-    assign table_open  = locked && owner_table;
+    assign table_pop  = take && pick_table;
+    assign table_open = locked && owner_table || table_head_valid;
 
     always @(posedge clk) begin
         if (rst) begin

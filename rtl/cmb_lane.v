@@ -4,7 +4,10 @@ module cmb_lane #(
     parameter QUEUE_LINES = 512
 ) (
     input  wire        clk,
+    // the port flops reset asynchronously, the rest synchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  wire        rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire [31:0] region_base,
     input  wire [1:0]  slot,
 
@@ -53,6 +56,10 @@ module cmb_lane #(
     reg         out_valid;
     reg         line_hold;
     reg         skid_valid;
+    initial begin
+        line_hold = 1'b0;
+        skid_valid = 1'b0;
+    end
     reg  [65:0] line_word;
     reg  [65:0] skid_word;
 
@@ -63,15 +70,18 @@ module cmb_lane #(
 
     // row_ready is a flop, so the flush request and the queue count stay off the parser's
     // pop. It sees the count a clock earlier than a combined ready would, with the same
-    // margin of four lines.
+    // margin of four lines. The port flops reset asynchronously, so they need no reset gate.
     reg         row_open;
     initial row_open = 1'b0;
 
-    always @(posedge clk)
-        row_open <= !rst && mode == MODE_RUN && !flush_pending && !flush_start
-                    && queue_count + 10'd4 <= QUEUE_SIZE;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            row_open <= 1'b0;
+        else
+            row_open <= mode == MODE_RUN && !flush_pending && !flush_start
+                        && queue_count + 10'd4 <= QUEUE_SIZE;
 
-    assign row_ready = row_open && !rst;
+    assign row_ready = row_open;
     wire        row_take = row_valid && row_ready;
 
     wire [25:0] word_offset    = row_first ? row_offset : cursor;
@@ -356,7 +366,7 @@ module cmb_lane #(
 
     assign queue_load = queue_read_valid && (!out_valid || (send_ready && send_last));
 
-    always @(posedge clk) begin
+    always @(posedge clk or posedge rst)
         if (rst) begin
             line_hold  <= 1'b0;
             skid_valid <= 1'b0;
@@ -366,13 +376,15 @@ module cmb_lane #(
         end else if (send_take) begin
             skid_valid <= 1'b1;
         end
+
+    always @(posedge clk) begin
         if (line_free)
             line_word <= skid_valid ? skid_word : {send_first, send_last, send_data};
         if (send_take)
             skid_word <= {send_first, send_last, send_data};
     end
 
-    assign line_valid = line_hold && !rst;
+    assign line_valid = line_hold;
     assign line_first = line_word[65];
     assign line_last  = line_word[64];
     assign line_data  = line_word[63:0];

@@ -379,16 +379,12 @@ module core_top #(
 
     // the egress line FIFO sits at its pins, so the merged stream enters a skid and the
     // merge's arbitration sees a registered ready
-    wire line_skid_valid;
-
     egr_skid #(.WIDTH(66)) line_skid (
         .clk(clk), .rst(rst_line_skid),
         .in_valid(merged_valid), .in_ready(merged_ready),
         .in_data({merged_first, merged_last, merged_data}),
-        .out_valid(line_skid_valid), .out_ready(line_ready), .out_data({line_first, line_last, line_data})
+        .out_valid(line_valid), .out_ready(line_ready), .out_data({line_first, line_last, line_data})
     );
-
-    assign line_valid = line_skid_valid && !rst_line_skid;
 
     // staging writes and read requests registered again towards the staging ports
     wire         write_valid;

@@ -1,5 +1,7 @@
 `default_nettype none
 
+// The flags reset asynchronously, so neither port shows a transfer from the moment rst rises and
+// no reset gate is needed outside. in_ready is a flop of its own, low until a clock after reset.
 module egr_skid #(
     parameter integer WIDTH = 64
 ) (
@@ -19,11 +21,19 @@ module egr_skid #(
     reg [WIDTH-1:0] tail;
     reg head_valid;
     reg tail_valid;
+    reg room;
 
-    wire push = in_valid && in_ready;
+    initial begin
+        head_valid = 1'b0;
+        tail_valid = 1'b0;
+        room = 1'b0;
+    end
+
+    wire push = in_valid && room;
     wire pop = out_valid && out_ready;
+    wire tail_next = head_valid && (tail_valid ? !pop : push && !pop);
 
-    assign in_ready = !tail_valid;
+    assign in_ready = room;
     assign out_valid = head_valid;
     assign out_data = head;
 
@@ -33,13 +43,18 @@ module egr_skid #(
             head <= pop && tail_valid ? tail : in_data;
         if (pop || !tail_valid)
             tail <= in_data;
-        head_valid <= push || (head_valid && (!pop || tail_valid));
-        tail_valid <= head_valid && (tail_valid ? !pop : push && !pop);
+    end
+
+    always @(posedge clk or posedge rst)
         if (rst) begin
             head_valid <= 1'b0;
             tail_valid <= 1'b0;
+            room       <= 1'b0;
+        end else begin
+            head_valid <= push || (head_valid && (!pop || tail_valid));
+            tail_valid <= tail_next;
+            room       <= !tail_next;
         end
-    end
 
 endmodule
 

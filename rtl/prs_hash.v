@@ -132,11 +132,16 @@ module prs_hash (
     reg [9:0]  scale;
     reg [27:0] scaled;
 
-    always @(posedge clk) begin
+    // done leaves the unit, so it drops as soon as rst rises
+    initial done = 1'b0;
+
+    always @(posedge clk or posedge rst)
         if (rst)
             done <= 1'b0;
         else
             done <= hash_valid;
+
+    always @(posedge clk) begin
         scale       <= partitions;
         scaled      <= hash[31:14] * scale;
         done_length <= hash_length;

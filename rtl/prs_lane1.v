@@ -54,8 +54,7 @@ module prs_lane1 (
     wire hash_busy;
     wire hash_done;
 
-    // held off through reset, so nothing moves in its first clock either
-    assign count_valid = hash_done && !rst;
+    assign count_valid = hash_done;
 
     prs_hash hasher (
         .clk(clk), .rst(rst),

@@ -107,17 +107,22 @@ module prs_lane2 (
     reg [3:0]  entry_read;
     reg [3:0]  rows;
     reg        request;
+    initial request = 1'b0;
 
-    // outputs are held off through reset, so nothing moves in its first clock either
-    assign offset_valid = request && !rst;
+    // the port flops reset asynchronously, so nothing moves in the first clock of a reset
+    assign offset_valid = request;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            request <= 1'b0;
+        else
+            request <= hash_done;
 
     always @(posedge clk) begin
         if (rst) begin
-            request      <= 1'b0;
             entry_write  <= 4'd0;
             result_write <= 4'd0;
         end else begin
-            request      <= hash_done;
             if (hash_done)
                 entry_write <= entry_write + 4'd1;
             if (offset_done)
@@ -213,6 +218,7 @@ module prs_lane2 (
 
     // the head row word is registered before it leaves the unit
     reg         row_hold;
+    initial row_hold = 1'b0;
     reg  [63:0] row_word;
     reg  [49:0] row_tag;
 
@@ -236,20 +242,22 @@ module prs_lane2 (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk or posedge rst)
         if (rst)
             row_hold <= 1'b0;
         else if (queue_pop)
             row_hold <= 1'b1;
         else if (row_ready)
             row_hold <= 1'b0;
+
+    always @(posedge clk) begin
         if (queue_pop) begin
             row_word <= queue_data[queue_head];
             row_tag  <= queue_tag[queue_head];
         end
     end
 
-    assign row_valid     = row_hold && !rst;
+    assign row_valid     = row_hold;
     assign row_data      = row_word;
     assign row_first     = row_tag[49];
     assign row_last      = row_tag[48];

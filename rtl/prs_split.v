@@ -59,13 +59,25 @@ module prs_split (
     wire hold_go   = hold_valid && work_free;
     wire hold_free = !hold_valid || hold_go;
 
-    // Input words pass a two-entry skid (entry and spare) ahead of the window, so in_ready
-    // is a flop and the sender's valid reaches nothing but these registers.
-    assign in_ready = !rst && !closed && !spare_valid;
+    // Input words pass a two-entry skid (entry and spare) ahead of the window, so the sender's
+    // valid reaches nothing but these registers. in_ready is a flop of its own, reset
+    // asynchronously so that it needs no reset gate, and taken from the next spare and closed flags.
+    reg        room;
+    initial room = 1'b0;
+
+    assign in_ready = room;
 
     wire take       = in_valid && in_ready;
     wire accept     = entry_valid && hold_free;
     wire entry_free = !entry_valid || hold_free;
+    wire spare_next = !entry_free && (take || spare_valid);
+    wire closed_next = take && in_last ? 1'b1 : reopen ? 1'b0 : closed;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            room <= 1'b0;
+        else
+            room <= !closed_next && !spare_next;
 
     assign busy        = entry_valid || spare_valid || hold_valid || work_valid || word_valid;
     assign batch_start = accept && entry_first;

@@ -4,7 +4,10 @@ module scn_unit #(
     parameter SCAN_LATENCY = 2
 ) (
     input  wire         clk,
+    // the port flops reset asynchronously, the rest synchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         rst,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  wire         scan_start,
     input  wire         clear_start,
@@ -188,7 +191,6 @@ module scn_unit #(
     wire        pack_valid = pack_fill >= 5'd8 || (pack_closing && pack_fill != 5'd0);
     wire        pack_last  = pack_closing && pack_fill <= 5'd8;
     wire        pack_ready;
-    wire        skid_valid;
     wire        message_fire = pack_valid && pack_ready;
 
     egr_skid #(.WIDTH(65)) message_skid (
@@ -197,12 +199,10 @@ module scn_unit #(
         .in_valid  (pack_valid),
         .in_ready  (pack_ready),
         .in_data   ({pack_last, pack[63:0]}),
-        .out_valid (skid_valid),
+        .out_valid (message_valid),
         .out_ready (message_ready),
         .out_data  ({message_last, message_data})
     );
-
-    assign message_valid = skid_valid && !rst;
 
     wire [4:0]   fill_left = message_fire ? (pack_fill >= 5'd8 ? pack_fill - 5'd8 : 5'd0) : pack_fill;
     wire [135:0] pack_left = message_fire ? {64'd0, pack[135:64]} : pack;
@@ -372,7 +372,7 @@ module scn_unit #(
                         end
                     end
                 EMIT_END:
-                    if (!pack_closing && pack_fill == 5'd0 && !skid_valid) begin
+                    if (!pack_closing && pack_fill == 5'd0 && !message_valid) begin
                         emit_state  <= EMIT_IDLE;
                         scanning    <= 1'b0;
                         scan_done   <= 1'b1;

@@ -1,12 +1,14 @@
 `default_nettype none
 
 // The head reloads from the tail whenever the tail is full, so the pop reaches only the
-// enables and a data bit takes one LUT.
+// enables and a data bit takes one LUT. The flags reset asynchronously with rst, so no port
+// needs a reset gate, and clear empties the skid on a clock edge. in_ready is a flop of its own.
 module sdr_skid #(
     parameter integer WIDTH = 64
 ) (
     input  wire             clk,
     input  wire             rst,
+    input  wire             clear,
 
     input  wire             in_valid,
     output wire             in_ready,
@@ -21,15 +23,18 @@ module sdr_skid #(
     reg [WIDTH-1:0] tail;
     reg head_valid;
     reg tail_valid;
+    reg room;
     initial begin
         head_valid = 1'b0;
         tail_valid = 1'b0;
+        room = 1'b0;
     end
 
-    wire push = in_valid && in_ready;
+    wire push = in_valid && room;
     wire pop = out_valid && out_ready;
+    wire tail_next = !clear && head_valid && (tail_valid ? !pop : push && !pop);
 
-    assign in_ready = !tail_valid;
+    assign in_ready = room;
     assign out_valid = head_valid;
     assign out_data = head;
 
@@ -38,13 +43,18 @@ module sdr_skid #(
             head <= tail_valid ? tail : in_data;
         if (pop || !tail_valid)
             tail <= in_data;
-        head_valid <= push || (head_valid && (!pop || tail_valid));
-        tail_valid <= head_valid && (tail_valid ? !pop : push && !pop);
+    end
+
+    always @(posedge clk or posedge rst)
         if (rst) begin
             head_valid <= 1'b0;
             tail_valid <= 1'b0;
+            room       <= 1'b0;
+        end else begin
+            head_valid <= !clear && (push || (head_valid && (!pop || tail_valid)));
+            tail_valid <= tail_next;
+            room       <= !tail_next;
         end
-    end
 
 endmodule
 

@@ -242,7 +242,8 @@ module sdr_stage #(
             // flop to flop both ways. The skid empties with the FIFO in a reset of either side.
             sdr_skid #(.WIDTH(66)) fetch_skid (
                 .clk       (core_clk),
-                .rst       (core_rst || sdram_in_reset),
+                .rst       (core_rst),
+                .clear     (sdram_in_reset),
                 .in_valid  (fifo_fetch_valid),
                 .in_ready  (fifo_fetch_ready),
                 .in_data   (fifo_fetch_data),
@@ -304,7 +305,8 @@ module sdr_stage #(
 
     sdr_skid #(.WIDTH(70)) stage_skid (
         .clk       (core_clk),
-        .rst       (core_rst || sdram_in_reset),
+        .rst       (core_rst),
+        .clear     (sdram_in_reset),
         .in_valid  (stage_valid != 4'b0000),
         .in_ready  (skid_ready),
         .in_data   ({stage_valid[3] || stage_valid[2], stage_valid[3] || stage_valid[1], stage_entry}),
@@ -322,20 +324,18 @@ module sdr_stage #(
     wire        writer_first;
     wire        writer_last;
     wire        writer_idle;
-    wire        input_ready;
 
     sdr_skid #(.WIDTH(68)) write_skid (
         .clk       (core_clk),
         .rst       (core_rst),
+        .clear     (1'b0),
         .in_valid  (write_valid),
-        .in_ready  (input_ready),
+        .in_ready  (write_ready),
         .in_data   ({write_first, write_last, write_slot, write_data}),
         .out_valid (writer_valid),
         .out_ready (writer_ready),
         .out_data  ({writer_first, writer_last, writer_slot, writer_data})
     );
-
-    assign write_ready = input_ready && !core_rst;
 
     // write_idle is a flop, a clock behind the writer, which the manager's wait of four
     // clocks after the last write covers
@@ -371,20 +371,18 @@ module sdr_stage #(
     wire        reader_ready;
     wire [63:0] reader_data;
     wire        reader_last;
-    wire        read_skid_valid;
 
     sdr_skid #(.WIDTH(65)) read_skid (
         .clk       (core_clk),
-        .rst       (core_rst || sdram_in_reset || read_start),
+        .rst       (core_rst),
+        .clear     (sdram_in_reset || read_start),
         .in_valid  (reader_valid),
         .in_ready  (reader_ready),
         .in_data   ({reader_last, reader_data}),
-        .out_valid (read_skid_valid),
+        .out_valid (read_valid),
         .out_ready (read_ready),
         .out_data  ({read_last, read_data})
     );
-
-    assign read_valid = read_skid_valid && !core_rst;
 
     sdr_reader reader (
         .clk            (core_clk),

@@ -77,7 +77,7 @@ module cmb_merge_tb;
 
     always @(posedge clk)
         if (cycle > 0)
-            check((lane_ready & ~lane_valid) == 0 && (!end_ready || end_valid), "ready without valid");
+            check(!end_ready || end_valid, "end_ready without end_valid");
 
     // end markers: a level held until end_ready, which pulses once a clock after the take
     logic [63:0] end_expected [$];

@@ -8,3 +8,5 @@ lint_off -rule UNUSEDSIGNAL -file "*egr_core.v" -match "*message_last*"
 // primitive models are behavioural
 lint_off -rule UNUSEDPARAM -file "*prim/*"
 lint_off -rule UNUSEDSIGNAL -file "*prim/*"
+// the skids' flags reset asynchronously from tx_rst, the FIFOs' tx sides synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/egr_core.v" -match "*tx_rst*"

@@ -129,6 +129,9 @@ module tb_prs_pass1;
                     check(count_valid == 4'd0, "no count update in reset");
                 end
                 rst <= 1'b0;
+                // in_ready is a flop that rises a clock after the reset ends
+                @(posedge clk);
+                #1;
                 was_reset = 1'b1;
                 return;
             end
@@ -159,6 +162,8 @@ module tb_prs_pass1;
         repeat (4) @(posedge clk);
         #1;
         rst <= 1'b0;
+        @(posedge clk);
+        #1;
 
         for (int k = 0; k < 4; k++) begin
             name = $sformatf("case%0d=%%s", k);

@@ -28,7 +28,7 @@ no line waives, on a line that waives nothing, on a line without a reason, and o
 that cannot be read, holds an unknown cell type or a combinational loop, lacks a named
 instance, or has a parent without units.
 
-## Crossings at this tree
+## Crossings at 6159cff
 
 Run: `make core-boundaries` on commit 6159cff (RTL of 67d024a) with the check added and
 the waiver file empty, Yosys 0.69. It failed as expected:
@@ -135,6 +135,83 @@ under "Open crossings" is found again. Of those, the scan unit's busy is now reg
 the table stream reaches the manager through `table_skid`, so it appears as the scan's
 `message_valid` into the skid and the manager's `table_ready` out of it.
 
+## Crossings registered or waived
+
+Two rounds of registering (commits 1903782 and 10c17ee) left 50 crossings. Most were one
+LUT in which a port flop was gated with its unit's reset copy, or the inverted tail flag
+that `egr_skid` and `sdr_skid` used as in_ready. The gate was there because the port flops
+reset synchronously, so they kept their value for the rest of the clock in which the copy
+rose. The copies assert asynchronously and release on a clock edge, so the port flops now
+take the copy as an asynchronous reset and drop at once, and the gate is gone. This covers
+the parsers' in_ready, count_valid, offset_valid and row_valid, the combiner lanes'
+row_ready and line_valid, the merge's line_valid, the scan unit's message_valid, the
+staging ports and the core's line_valid. Both skids now keep in_ready in a flop of its own,
+loaded with the complement of the next tail flag and reset to zero, so in_ready is low in
+reset and on the first clock after it.
+
+The deeper crossings were changed as follows:
+
+| Crossing | Levels at 10c17ee | Change |
+|---|---|---|
+| core.merge.lane_ready into the combiner lanes | 3, through from lane_valid, line_ready, end_valid | the merge output is a two-entry skid, and lane_ready is a flop per lane loaded with the next owner and the next room |
+| core.manager.table_ready into core.table_skid | 6, through from message_ready, table_valid | the table words enter a two-entry skid inside the manager's message block, and table_ready is its room flop |
+| skid in_ready into the manager's p1, p2 and staging ready inputs | 1 | in_ready is a flop, so the eight receiver levels stay inside the manager |
+| core.batch_ready into the ingress | 5, through from batch_data, batch_kind, batch_valid | waived, see below |
+
+Run: `make core-boundaries` on the working tree based on 10c17ee with this change, Yosys 0.69:
+
+```
+boundary: 42 units under 2 parents, 256 registered connections, 13 crossings, 15 through paths
+boundary: PASS
+```
+
+| Tree | Registered connections | Crossings | Waived | Through paths |
+|---|---|---|---|---|
+| 6159cff (RTL of 67d024a) | 180 | 87 | 0 | 63 |
+| 10c17ee | 219 | 50 | 0 | 39 |
+| 10c17ee with this change | 256 | 13 | 13 | 15 |
+
+No crossing is left between two units of the core. The 13 that remain are waived in
+`tests/boundary_waivers.txt` with a reason each:
+
+| Sender | Receiver | Levels | Reason in short |
+|---|---|---|---|
+| core.batch_ready | ingress.batch_ready | 5 / 5 | decoded from the word; a registered ready needs an input skid in the manager that would hold words past an rx reset |
+| clocks.board_rst, core.rx_rst_request | ingress.rx_rst_request | 0 + 1 / 7 | OR of two flops, which must act on the clock that the manager fails the batch |
+| clocks.board_rst, core.tx_rst_request, pll_watch.q | egress.tx_rst_request | 0 + 1 / 1 | OR of three flops into the egress reset source flop |
+| clocks.tx_pll_locked | pll_watch.d | 0 + 1 / 0 | inverter with one source ahead of a synchronizer |
+| clocks.sdram_rst_set | staging.sdram_rst_set | 1 / 0 | reset assertion into the asynchronous set of the channels' reset copies |
+| ingress.batch_valid | core.batch_valid | 1 / 8 | fixed in the link (gate in ing_core) |
+| ingress.link_up | core.ing_link_up | 2 / 0 | fixed in the link (decode in ing_core) |
+| egress.line_ready, egress.message_ready | core.line_ready, core.message_ready | 3 / 2, 3 / 6 | fixed in the link (tx_hold gate in egr_core after the FIFO's one-LUT ready) |
+| egress.event_valid | core.event_valid | 2 / 0 | fixed in the link (tx_hold gate in egr_core) |
+
+The five marked "fixed in the link" lie in the ingress and egress units, which this change
+does not touch. Their waivers must be removed as those units register their ports, or the
+check fails on a stale waiver.
+
+A planted fault was caught: with `row_ready = row_open && !rst` put back into a copy of
+`cmb_lane.v`, the check on that copy's netlist (same synthesis command, same waivers)
+failed with four unwaived crossings, `core.lane[0..3].combiner.row_ready -> core.pass_two.row_ready`, sender 1 level through from rst (exit status 1).
+
+On the same tree `make tb-smoke` passed all 22 tests and 80 checks, `make tb-icarus-reset`
+passed, and the unit tests of the parsers, combiner, scan unit, staging, egress and batch
+manager passed. The parser testbench now waits a clock after each reset before its first
+word, because in_ready rises a clock after the reset ends. The merge testbench no longer
+requires lane_ready to be low while lane_valid is low.
+
+| Out-of-context run, seed 1, 120 MHz | Before | After |
+|---|---|---|
+| batch manager (`make bm-ooc`) | 123.12 MHz | 137.01 MHz |
+| merge (`make cmb-ooc`, merge part) | 163.80 MHz | 149.50 MHz |
+| combiner lane (`make cmb-ooc`, lane part) | 138.52 MHz | 110.58 MHz, fails |
+
+The lane's figure before is from the lane of 10c17ee run with the same command and tools.
+The lane's worst path after the change runs from the slot RAM output through the merge
+decode into the slot RAM input, with 4.44 ns of routing, and passes none of the flops that
+the change touched, so the loss comes from a different placement. It is not resolved.
+The parser, scan, staging and egress out-of-context runs were not repeated.
+
 ## Self-test
 
 `make core-boundaries-selftest` synthesizes `tests/cases/boundary/plant.v` (a sender, a
@@ -163,6 +240,7 @@ and with through paths dropped it reported 9 passed, 1 failed (through).
 
 From an empty build folder `make core-boundaries` took 1 min 15 s, nearly all of it
 synthesis, and the check alone on a staged netlist 1.3 to 1.5 s. The self-test takes 4.7 s.
+On the tree with this change it took 1 min 18 s. Both targets are now part of `make test`.
 
 ## Not checked
 
@@ -173,4 +251,4 @@ that reach only the parent's outputs, are not connections between units here (a 
 of the core is checked one level up, as an output of `core`). The check knows nothing of
 clock domains, and a block RAM output counts as registered although the design does not use
 the output register. No registered DSP block and no LUT RAM is in the self-test netlist,
-and no fault was planted in the card's RTL.
+and one fault was planted in the card's RTL (the reset gate above).
