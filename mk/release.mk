@@ -6,4 +6,4 @@ RELEASE_OUT ?= build/release
 # checks and bitstreams, the netlist smoke set, line coverage, the full-length set, the four-state
 # reset run, the protocol models and the pin check
 release:
-	python3 scripts/release.py --out $(RELEASE_OUT)
+	python3 scripts/release.py --out $(RELEASE_OUT) --seeds $(FLOW_SEEDS) --committed-seed $(FLOW_SEED)

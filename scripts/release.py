@@ -13,22 +13,37 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-SEEDS = [1, 2, 3, 4]
-COMMITTED_SEED = 1
 CLOCKS = {"core_clk": 90.0, "sdram_clk": 125.0, "rx_clk": 150.0, "tx_clk": 150.0}
 COVERAGE_LIMIT = 90.0
 
 
 def run_step(out, name, command):
     log = os.path.join(out, "logs", name + ".log")
+    status = os.path.join(out, "logs", name + ".rc")
+    if os.path.exists(status):
+        os.remove(status)
     began = time.monotonic()
     with open(log, "w") as handle:
+        handle.write("$ " + " ".join(command) + "\n")
+        handle.flush()
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
-    seconds = time.monotonic() - began
+    with open(status, "w") as handle:
+        handle.write(f"{result.returncode}\n")
+    print(f"release: {name} ended with exit code {result.returncode} after {time.monotonic() - began:.0f} s",
+          flush=True)
+    return read_step(out, name)
+
+
+def read_step(out, name):
+    log = os.path.join(out, "logs", name + ".log")
+    status = os.path.join(out, "logs", name + ".rc")
+    if not os.path.isfile(log) or not os.path.isfile(status):
+        return {"name": name, "rc": None, "log": log, "text": ""}
+    with open(status) as handle:
+        rc = int(handle.read().strip())
     with open(log, errors="replace") as handle:
         text = handle.read()
-    print(f"release: {name} ended with exit code {result.returncode} after {seconds:.0f} s", flush=True)
-    return {"name": name, "rc": result.returncode, "seconds": seconds, "log": log, "text": text}
+    return {"name": name, "rc": rc, "log": log, "text": text}
 
 
 def clock_name(net):
@@ -75,19 +90,55 @@ def seed_result(flow, seed, steps):
                                  if name in use}
     for check in ("hold", "crossings"):
         step = steps.get(f"{check}_seed{seed}")
-        if step is None:
-            result["problems"].append(f"{check} check not run")
+        if step is None or step["rc"] == -1:
+            result["problems"].append(f"{check} check did not run")
         elif step["rc"] != 0:
             result["problems"].append(f"{check} check failed (see {step['log']})")
     return result
 
 
+def run_all(out, flow, seeds, smoke):
+    steps = {}
+    make = ["make", "--no-print-directory"]
+    with ThreadPoolExecutor(max_workers=8) as pool:
+        # long runs first: the seeds, the full-length set and the protocol models
+        pnr = pool.submit(run_step, out, "pnr", make + ["-k", "pnr-seeds", f"FLOW_OUT={flow}"])
+        full = pool.submit(run_step, out, "full_length", make + ["tb-full", f"TB_FULL_OUT={out}/tb-full"])
+        model = pool.submit(run_step, out, "models", make + ["model"])
+        pins = pool.submit(run_step, out, "pins", make + ["pins-check"])
+        steps["pnr"] = pnr.result()
+
+        # after routing: per-seed checks, then the netlist and coverage runs
+        later = {}
+        for seed in seeds:
+            later[f"hold_seed{seed}"] = pool.submit(
+                run_step, out, f"hold_seed{seed}", make + ["hold-check", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
+            later[f"crossings_seed{seed}"] = pool.submit(
+                run_step, out, f"crossings_seed{seed}", make + ["cdc-delays", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
+        later["gate"] = pool.submit(run_step, out, "gate", make + ["gate-smoke", f"GATE_OUT={out}/gate",
+                                                                    f"GATE_TESTS={smoke}"])
+        later["coverage"] = pool.submit(run_step, out, "coverage", make + ["coverage", f"COV_OUT={out}/coverage"])
+        later["reset_run"] = pool.submit(run_step, out, "reset_run", make + ["tb-icarus-reset", f"TB_OUT={out}/tb"])
+        for name, future in later.items():
+            steps[name] = future.result()
+        steps["full_length"] = full.result()
+        steps["models"] = model.result()
+        steps["pins"] = pins.result()
+    return steps
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/release")
+    parser.add_argument("--seeds", type=int, nargs="+", required=True)
+    parser.add_argument("--committed-seed", type=int, required=True)
+    parser.add_argument("--summarize-only", action="store_true",
+                        help="run nothing and summarize the logs of an earlier run in OUT")
     parser.add_argument("--allow-dirty", action="store_true",
                         help="run in a tree with uncommitted changes; the summary then says so and fails")
     args = parser.parse_args()
+    if args.committed_seed not in args.seeds:
+        sys.exit("release: the committed seed is not among the seeds")
     out = os.path.abspath(args.out)
     os.makedirs(os.path.join(out, "logs"), exist_ok=True)
     flow = os.path.join(out, "flow")
@@ -106,38 +157,23 @@ def main():
     if not smoke:
         sys.exit("release: no smoke tests read from tests/top/run_tb.py")
 
-    steps = {}
-    make = ["make", "--no-print-directory"]
-    with ThreadPoolExecutor(max_workers=8) as pool:
-        # long runs first: the seeds, the full-length set and the protocol models
-        pnr = pool.submit(run_step, out, "pnr", make + ["-k", "pnr-seeds", f"FLOW_OUT={flow}"])
-        full = pool.submit(run_step, out, "full_length", make + ["tb-full", f"TB_FULL_OUT={out}/tb-full"])
-        model = pool.submit(run_step, out, "models", make + ["model"])
-        pins = pool.submit(run_step, out, "pins", make + ["pins-check"])
-        steps["pnr"] = pnr.result()
-
-        # after routing: per-seed checks, then the netlist and coverage runs
-        later = {}
-        for seed in SEEDS:
-            later[f"hold_seed{seed}"] = pool.submit(
-                run_step, out, f"hold_seed{seed}", make + ["hold-check", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
-            later[f"crossings_seed{seed}"] = pool.submit(
-                run_step, out, f"crossings_seed{seed}", make + ["cdc-delays", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
-        later["gate"] = pool.submit(run_step, out, "gate", make + ["gate-smoke", f"GATE_OUT={out}/gate", f"GATE_TESTS={smoke}"])
-        later["coverage"] = pool.submit(run_step, out, "coverage", make + ["coverage", f"COV_OUT={out}/coverage"])
-        later["reset_run"] = pool.submit(run_step, out, "reset_run", make + ["tb-icarus-reset", f"TB_OUT={out}/tb"])
-        for name, future in later.items():
-            steps[name] = future.result()
-        steps["full_length"] = full.result()
-        steps["models"] = model.result()
-        steps["pins"] = pins.result()
+    names = ["pnr", "full_length", "models", "pins", "gate", "coverage", "reset_run"]
+    names += [f"{check}_seed{seed}" for seed in args.seeds for check in ("hold", "crossings")]
+    if args.summarize_only:
+        steps = {name: read_step(out, name) for name in names}
+    else:
+        steps = run_all(out, flow, args.seeds, smoke)
+    for name in names:
+        if steps[name]["rc"] is None:
+            steps[name]["rc"] = -1
+            steps[name]["text"] += "\nrelease: this check did not run\n"
 
     misses = []
     lines = [f"release summary, commit {commit}" + (" with uncommitted changes" if dirty else "")]
     if dirty:
         misses.append("uncommitted changes in the checkout")
 
-    seeds = [seed_result(flow, seed, steps) for seed in SEEDS]
+    seeds = [seed_result(flow, seed, steps) for seed in args.seeds]
     lines.append("")
     lines.append("| Seed | " + " | ".join(f"{clock} ({target:.0f})" for clock, target in CLOCKS.items())
                  + " | LUT | FF | EBR | Result |")
@@ -149,9 +185,9 @@ def main():
         lines.append(f"| {seed['seed']} | {clocks} | {use.get('TRELLIS_COMB', '-')} | {use.get('TRELLIS_FF', '-')} "
                      f"| {use.get('DP16KD', '-')} | {verdict} |")
     met = [seed["seed"] for seed in seeds if not seed["problems"]]
-    if COMMITTED_SEED not in met:
-        misses.append(f"committed seed {COMMITTED_SEED} does not meet every clock, hold and crossing")
-    if not [seed for seed in met if seed != COMMITTED_SEED]:
+    if args.committed_seed not in met:
+        misses.append(f"committed seed {args.committed_seed} does not meet every clock, hold and crossing")
+    if not [seed for seed in met if seed != args.committed_seed]:
         misses.append("no other seed meets every clock, hold and crossing")
 
     lines.append("")
@@ -179,6 +215,8 @@ def main():
     for name, label in (("reset_run", "four-state reset run"), ("models", "protocol models"),
                         ("pins", "pin check")):
         verdict = "passed" if steps[name]["rc"] == 0 else f"FAILED (see {steps[name]['log']})"
+        if steps[name]["rc"] == -1:
+            verdict = "did not run"
         if steps[name]["rc"] != 0:
             misses.append(f"{label} failed")
         lines.append(f"{label}: {verdict}")
