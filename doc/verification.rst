@@ -120,40 +120,49 @@ and ``partmodel.CAUSE_CODES`` holds the same mapping.
 Test cases
 ~~~~~~~~~~
 
-=====================  ======  =============================================
-Case                   KiB     Purpose
-=====================  ======  =============================================
-``rows8_p512``         64      8-byte rows at full rate, P = 512
-``rows4096_p64``       256     4,096-byte rows
-``odd_lengths_p7``     163     odd lengths, rows misaligned to the word
-``skew_p512``          32      every row in partition 300
-``mixed_p1``           45      P = 1, random lengths 8 to 300
-``mixed_p7``           45      random lengths 8 to 300, overlapping columns,
-                               region base 0xFFFF0000
-``mixed_p512``         65      random lengths 18 to 300, 16-byte key
-``key16_end4095``      128     16-byte key in four columns out of order,
-                               ending at byte 4,095 of 4,096-byte rows
-``minlen_key16``       36      18-byte rows under a 16-byte key
-``minlen_key9``        22      11-byte rows under a 9-byte key
-``lane0_rows4096``     64      lengths 4,096, 9, 8, 8 repeated, so lane 0
-                               gets misaligned 4,096-byte rows back to back
-``line_burst_p512``    256     row i in partition floor(i / 4) mod 512, every
-                               lane share whole lines, all writes full
-``empty_p7``           0       empty batch
-``bad_length_7``       1.4     length 7 after 37 rows
-``bad_length_4097``    1.3     length 4,097 after 37 rows
-``bad_length_0``       1.4     length 0 after 37 rows
-``truncated_row``      1.6     last row declares 100 bytes and has 40
-``key_beyond_row``     1.5     a 23-byte row under a key ending at byte 24,
-                               after a 24-byte row
-``end_length_long``    3.6     end frame declares 8 bytes more
-``end_length_short``   3.5     end frame declares 1 byte less
-``batch_32m``          32768   exactly 2^25 bytes of 8-byte rows
-``batch_32m_plus8``    32768   2^25 + 8 bytes (``BATCH_SIZE``)
-=====================  ======  =============================================
+======================  ======  =============================================
+Case                    KiB     Purpose
+======================  ======  =============================================
+``rows8_p512``          64      8-byte rows at full rate, P = 512
+``rows4096_p64``        256     4,096-byte rows
+``odd_lengths_p7``      163     odd lengths, rows misaligned to the word
+``skew_p512``           32      every row in partition 300
+``mixed_p1``            45      P = 1, random lengths 8 to 300
+``mixed_p7``            45      random lengths 8 to 300, overlapping columns,
+                                region base 0xFFFF0000
+``mixed_p512``          65      random lengths 18 to 300, 16-byte key
+``key16_end4095``       128     16-byte key in four columns out of order,
+                                ending at byte 4,095 of 4,096-byte rows
+``minlen_key16``        36      18-byte rows under a 16-byte key
+``minlen_key9``         22      11-byte rows under a 9-byte key
+``lane0_rows4096``      64      lengths 4,096, 9, 8, 8 repeated, so lane 0
+                                gets misaligned 4,096-byte rows back to back
+``line_burst_p512``     256     row i in partition floor(i / 4) mod 512, every
+                                lane share whole lines, all writes full
+``empty_p7``            0       empty batch
+``bad_length_7``        1.4     length 7 after 37 rows
+``bad_length_4097``     1.3     length 4,097 after 37 rows
+``bad_length_0``        1.4     length 0 after 37 rows
+``truncated_row``       1.6     last row declares 100 bytes and has 40
+``key_beyond_row``      1.5     a 23-byte row under a key ending at byte 24,
+                                after a 24-byte row
+``end_length_long``     3.6     end frame declares 8 bytes more
+``end_length_short``    3.5     end frame declares 1 byte less
+``batch_32m``           32768   exactly 2^25 bytes of 8-byte rows
+``batch_32m_plus8``     32768   2^25 + 8 bytes (``BATCH_SIZE``)
+``batch_32m_rows4096``  32768   2^25 bytes of 4,096-byte rows
+``batch_32m_mixed``     32768   2^25 bytes of random lengths 8 to 4,096
+``batch_32m_p1``        32768   2^25 bytes of 8-byte rows, P = 1
+``batch_32m_skew``      32768   2^25 bytes of 8-byte rows, seven in eight in
+                                partition 300
+======================  ======  =============================================
 
-The two 32 MiB cases are meant for full-length runs. Their expansion takes
-about 13 s each, and their ``batch.hex`` and ``image.hex`` are about 70 MB.
+The 32 MiB cases are meant for full-length runs. Their expansion takes up to
+about 15 s each, and their ``batch.hex`` and ``image.hex`` are about 70 MB.
+``batch_32m_mixed`` draws 16,428 rows and ends with one 864-byte fill row,
+so that it holds exactly 2^25 bytes. ``batch_32m_skew`` sends its rows in
+eight blocks, each of 458,752 rows in partition 300 followed by 65,536
+random rows.
 
 Unit tests
 ~~~~~~~~~~
@@ -197,27 +206,23 @@ The top-level testbench ``tb_top`` (``tb/top/``) drives only the pins of
 short testbench ``tb_reset`` runs in Icarus for the four-state reset check.
 Both use a timescale of 1 ps.
 
-==================  ==========================================================
-File                Content
-==================  ==========================================================
-``tb_pkg.sv``       CRC-32 and CRC-8, cause codes, the batch job class, the
-                    sender's queue and the host memory
-``tb_clocks.sv``    100 MHz reference oscillator and ``rst_n``
-``spi_master.sv``   register reads and writes at 10 MHz, mode 0
-``ing_sender.sv``   ingress link sender and ingress status receiver
-``egr_receiver.sv`` egress link receiver and egress status transmitter
-``tb_top.sv``       the card, four ``sdram_model`` devices, the scenarios and
-                    the checkers
-``tb_boundary.svh`` lost alignment, resets at the crossing boundary and the
-                    planted faults of the crossing checks (included by
-                    ``tb_top.sv``)
-``tb_crossings.sv`` crossing checks, bound into the card's modules (RTL build
-                    only)
-``tb_reset.sv``     four-state reset check (Icarus)
-``standin/``        an ``irbid_top`` with idle pins and an empty
-                    ``sdram_model``, for building the testbench without the
-                    card
-==================  ==========================================================
+====================  ==========================================================
+File                  Content
+====================  ==========================================================
+``tb_pkg.sv``         CRC-32 and CRC-8, cause codes, the batch job class, the
+                      sender's queue and the host memory
+``tb_clocks.sv``      100 MHz reference oscillator and ``rst_n``
+``spi_master.sv``     register reads and writes at 10 MHz, mode 0
+``ing_sender.sv``     ingress link sender and ingress status receiver
+``egr_receiver.sv``   egress link receiver and egress status transmitter
+``tb_top.sv``         the card, four ``sdram_model`` devices, the scenarios and
+                      the checkers
+``tb_boundary.svh``   lost alignment, resets at the crossing boundary and the
+                      planted faults of the crossing checks (included by
+                      ``tb_top.sv``)
+``tb_crossings.sv``   crossing checks, bound into the card's modules
+``tb_reset.sv``       four-state reset check (Icarus)
+====================  ==========================================================
 
 The primitive models are in ``tb/prim/``. ``EHXPLLL.v`` measures two CLKI
 periods, starts its outputs at VCO / CLKx_DIV with VCO = f(CLKI) CLKFB_DIV
@@ -296,12 +301,41 @@ the clean word in ``corrupt_original``.
 
 A device stores 2^STORE_LOG2 words, each with its row and a written flag.
 A read of a word never written, or since overwritten by another row,
-returns X and prints a model error that names bank, row and column. The
-errors are log lines only and fail no test by themselves, although such a
-read fails its batch through the staging CRC. The CI build keeps
-STORE_LOG2 = 20 (rows 0 to 511 of each bank). The full-length build
-(``make tb-full-build``) uses 23, which holds a 32 MiB batch a bank, and
-prints each device's counts every 5 ms.
+returns X and is a model error that names bank, row and column. The CI
+build keeps STORE_LOG2 = 20 (rows 0 to 511 of each bank). The full-length
+build (``make tb-full-build``) uses 23, which holds a 32 MiB batch a bank,
+and prints each device's counts every 5 ms.
+
+Every timing or command violation that a device detects, and every read of
+unwritten data, adds to its error count and prints a line (the first 20 a
+device). At the end of every run ``tb_top`` reads the four counts, and any
+error fails the run with a line ``FAIL sdram models``, whatever the batches'
+verdicts, because a device that was driven out of its timing would lose data
+on a board without showing it in simulation. ``tb_reset`` does not read the
+counts. It ends about 40 us after reset, before the controller's power-up
+wait of 200 us is over.
+
+The check was seen to fail on a planted fault. A copy of ``sdr_channel.v``
+that reloads its refresh counter with ``REFRESH_CYCLES + 99`` instead of
+``REFRESH_CYCLES - 1`` refreshes every 1,000 clocks (8.0 us) instead of
+every 900. Every batch of ``mixed_stalls`` and ``rows8_full_rate`` still
+completed and matched the model, and both tests failed on the model check
+alone (``make tb-build`` and ``python3 tests/top/run_tb.py --set smoke
+--only mixed_stalls rows8_full_rate`` in a copy of commit 6159cff with the
+check added)::
+
+    sdram0 error at 211806000 ps: no refresh for 7808.0 ns
+    FAIL sdram models: 61, 61, 61 and 61 errors, of which 0 reads of unwritten data
+    rows8_full_rate        FAIL  1 passed, 1 failed  25 s
+
+The same two tests pass on the unchanged RTL. A first attempt, ``T_RCD`` of
+``sdr_channel.v`` cut from 2 to 1 clock, also passed with no model error.
+The controller decides a command in one clock, issues it in the next and
+decides nothing in the clock after an issue, so an activate and the read or
+write that follows it are at least three clocks (24 ns) apart whatever
+``T_RCD`` says. A device with ``T_RCD`` raised to 25 ns in the model reports
+``tRCD violated by write`` on the unchanged RTL, which bounds that distance
+between the model's 18 ns and 25 ns.
 
 Checks
 ~~~~~~
@@ -329,6 +363,8 @@ table latency          the last table frame ends at most 50 us after the
                        last data word of the batch left the sender
 frame formats          padding bytes are zero, CRC and sequence numbers are
                        good apart from corruption the test asked for
+sdram models           no device counted a timing or command violation or a
+                       read of unwritten data during the run
 =====================  ======================================================
 
 The latency is measured from the sender's last data word plus nine bit times
@@ -492,7 +528,8 @@ Target                      Action
                             the block RAM model of ``tb/gate``
 ``make tb-icarus-reset``    run ``tb_reset`` in Icarus
 ``make tb-gearbox-clocks``  check the gearbox clocks and their planted faults
-``TB_DUT=standin``          build and run against the stand-ins instead
+``TB_BUILD_JOBS=N``         compile jobs of a testbench build (default 4)
+``TB_RUN_JOBS=N``           smoke tests run at once (default one a core)
 ==========================  ===================================================
 
 ``tests/top/run_tb.py`` expands each job's case with the reference model into
@@ -500,7 +537,13 @@ Target                      Action
 and prints one line a test and a total. The region base of job n is moved by
 n 2^21 lines (mod 2^32) so that no two batches of a test share host lines.
 A missing case, a model error, a missing result line, a non-zero exit or a
-wall-clock time-out counts as a failure. The binary takes:
+wall-clock time-out counts as a failure. Every smoke test runs with a
+simulated limit of 3 ms (6 ms for ``egress_failure``), about twice its
+longest normal run, so that a card that hangs fails in simulated time, with
+a full log, well before the wall-clock limit of 300 s. The longest runs were
+2.95 ms for ``egress_failure`` and 1.50 ms for ``spi_busy_refused``
+(``make tb-smoke`` on commit 6159cff with the changes to the testbench
+described here). The binary takes:
 
 ====================  ========================================================
 Argument              Meaning
@@ -637,10 +680,65 @@ Test                    Covers                                          Passes w
                         P = 512 (R9)
 ``egress_ack_hold``     ACKs held back for 120 us, so the card replays  every batch completes, ``EGRESS_REPLAYS``
                         on its 50 us timer                              grows
+``rate_32m_rows4096``   a 32 MiB batch of 4,096-byte rows, P = 512      as ``rate_32m``
+``rate_32m_mixed``      a 32 MiB batch of random lengths 8 to 4,096,    as ``rate_32m``
+                        P = 512
+``rate_32m_p1``         a 32 MiB batch of 8-byte rows, P = 1            as ``rate_32m``
+``rate_32m_skew``       a 32 MiB batch of 8-byte rows, P = 512, seven   as ``rate_32m``
+                        in eight in partition 300
 ======================  ==============================================  =============================================
 
 The rate is the payload sent between the first and the last data word of
-the test, over that time, with the sender limited only by credits.
+the test, over that time, with the sender limited only by credits. The
+tests of the ``rate`` scenario also report the egress rate, which passes or
+fails nothing. It is taken over every accepted egress frame, from the end of
+the first to the end of the last, in two figures: the bytes that the writes
+carry (payload), and the 40-bit words that every frame occupies on the
+pairs, headers, CRC and padding included, against 6.0 Gb/s. A full write
+takes 15 words, a partial write of n words (13 + 8n) / 5 rounded up, a
+table frame 3 + 2 words an entry and a status frame 3. The first frame is
+counted though the span starts at its end, so the figures are high by at
+most one frame. ``run_tb.py`` prints the rates and every table latency of a
+test under its result line.
+
+Planted faults in the smoke set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows 5 to 7 of the planted-fault table use ``make tb-smoke`` as their check.
+Each row copies the tree, plants its fault, builds the testbench again and
+runs the whole smoke set, and counts as caught only when the set reports a
+failed check. All three were caught (``TB_RUN_JOBS=4 python3
+scripts/mutants.py run --only 5 6 7 --work build/mutants2`` on commit
+6159cff with the changes to the testbench described here).
+
+===  ==========================================  ==============================  ====================
+Row  Fault                                       Failing tests                   Checks
+===  ==========================================  ==============================  ====================
+5    ``bm_unit`` takes the begin branch exactly  all 22                          0 passed, 93 failed
+     when its condition is false
+6    ``egr_sender`` takes an ACK or NAK with an  ``mixed_stalls``,               66 passed, 14 failed
+     even argument as link down                  ``ingress_crc_between``,
+                                                 ``egress_replay``,
+                                                 ``slot_busy``,
+                                                 ``spi_busy_refused``,
+                                                 ``queued_latency``,
+                                                 ``both_passes``, ``reset_rx``,
+                                                 ``staging_corrupt``
+7    ``ing_framer`` raises ``commit_end`` on     ``ingress_crc_in_batch``,       78 passed, 2 failed
+     ``commit_now`` or ``frame_end`` instead of  ``ingress_clock_stop``
+     both
+===  ==========================================  ==============================  ====================
+
+Under row 5 the sender gets no frame credit after its first 24 frames, so
+every test runs to its simulated limit. Before the smoke tests had that
+limit, each ran into the wall-clock limit of 300 s instead, with no log, and
+the smoke set of row 5 took 1,803 s against 659 s with it.
+
+A row of this kind costs a testbench build and a whole smoke run. The three
+rows together took 785 s, with three rows at once, four compile jobs a
+build (125 s a build) and four simulations a row, on a machine that other
+jobs also loaded. The unchanged smoke set took 178 s with four simulations
+on the same machine.
 
 Not yet covered
 ~~~~~~~~~~~~~~~
@@ -661,5 +759,5 @@ Not yet covered
   field, which derails the pass-two splitter, is not tested.
 * Whether a caught batch that got no status had really not been seen by the
   card cannot be told at the pins, so the reset tests accept either.
-* The 32 MiB tests run with one seed, 8-byte rows and P = 512 only.
+* The 32 MiB tests run with one seed and without ingress stalls.
 * The interrupt pin is not checked.

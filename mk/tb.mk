@@ -1,19 +1,14 @@
 TB_OUT := build/tb
-TB_DUT ?= rtl
 TB_PEERS := tb/top/tb_pkg.sv tb/top/tb_clocks.sv tb/top/spi_master.sv tb/top/ing_sender.sv \
 	tb/top/egr_receiver.sv tb/top/tb_top.sv
 
 TB_RTL := $(wildcard rtl/*.v) $(wildcard tb/prim/*.v) tb/models/sdram_model.v
 
-# the crossing checks bind into the card's modules, so only an RTL build takes them
-ifeq ($(TB_DUT),standin)
-TB_CARD := tb/top/standin/irbid_top.v tb/top/standin/sdram_model.v
-TB_OBJ := $(TB_OUT)/standin/obj
-else
+# the crossing checks bind into the card's modules
 TB_CARD := $(TB_RTL) +define+TB_RTL_CHECKS tb/top/tb_crossings.sv
 TB_OBJ := $(TB_OUT)/obj
-endif
 
+# compile jobs of one testbench build, kept low because planted-fault runs build several at once
 TB_BUILD_JOBS ?= 4
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
 	--x-assign fast --x-initial fast -O2 -j $(TB_BUILD_JOBS) -Itb/top
@@ -27,13 +22,17 @@ tb-gearbox-clocks:
 	python3 tests/top/gearbox_clocks.py --selftest --out $(TB_OUT)/gearbox
 
 tb-build:
-	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
-	@test -f tb/models/sdram_model.v -o "$(TB_DUT)" = standin || { echo "tb/models/sdram_model.v is missing"; exit 1; }
+	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
+	@test -f tb/models/sdram_model.v || { echo "tb/models/sdram_model.v is missing"; exit 1; }
 	mkdir -p $(TB_OBJ)
 	$(TB_VERILATOR) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
 
+# simulations at once, every core unless set
+TB_RUN_JOBS ?=
+
 tb-smoke: tb-build tb-gearbox-clocks
-	python3 tests/top/run_tb.py --set smoke --binary $(TB_OBJ)/tb_top --out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 300
+	python3 tests/top/run_tb.py --set smoke $(if $(TB_RUN_JOBS),--jobs $(TB_RUN_JOBS)) --binary $(TB_OBJ)/tb_top \
+		--out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 300
 
 # full-length build: its own objects, and an SDRAM store of rows 0 to 4,095
 # of every bank (48 MiB a device), which four 32 MiB staging buffers need,
@@ -43,8 +42,8 @@ TB_FULL_OBJ := $(TB_FULL_OUT)/obj
 TB_FULL_ONLY ?=
 
 tb-full-build:
-	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
-	@test -f tb/models/sdram_model.v -o "$(TB_DUT)" = standin || { echo "tb/models/sdram_model.v is missing"; exit 1; }
+	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
+	@test -f tb/models/sdram_model.v || { echo "tb/models/sdram_model.v is missing"; exit 1; }
 	mkdir -p $(TB_FULL_OBJ)
 	$(TB_VERILATOR) -GSDRAM_STORE_LOG2=23 -GSDRAM_PROGRESS_US=5000 -Mdir $(TB_FULL_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
 
@@ -54,8 +53,8 @@ tb-full: tb-full-build
 
 # four-state run: no control output is X or Z after reset
 tb-icarus-reset:
-	@test -f rtl/irbid_top.v -o "$(TB_DUT)" = standin || { echo "rtl/irbid_top.v is missing"; exit 1; }
+	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
 	mkdir -p $(TB_OUT)/icarus
-	iverilog -g2012 -o $(TB_OUT)/icarus/tb_reset -s tb_reset tb/top/tb_reset.sv $(if $(filter standin,$(TB_DUT)),$(TB_CARD),$(TB_RTL))
+	iverilog -g2012 -o $(TB_OUT)/icarus/tb_reset -s tb_reset tb/top/tb_reset.sv $(TB_RTL)
 	vvp -n $(TB_OUT)/icarus/tb_reset | tee $(TB_OUT)/icarus/tb_reset.log
 	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_OUT)/icarus/tb_reset.log | tail -n 1 | grep -qx "1 passed, 0 failed"

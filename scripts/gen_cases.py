@@ -6,7 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from partmodel import Case  # noqa: E402
+from partmodel import MAX_BATCH, MAX_ROW, Case  # noqa: E402
+from partmodel.case import recipe_lengths  # noqa: E402
 
 CASES = []
 
@@ -153,6 +154,41 @@ case("mixed_1m", "about 1 MiB of random lengths, the short batch of the alternat
 case("min_sustain_p512", "about 740 KB of random lengths at 512 partitions, the smallest batch at full rate",
      [[2, 6]], 512, 0,
      [recipe("min_sustain_p512", 4800, {"uniform": [8, 300]})])
+
+case("batch_32m_rows4096", "exactly 32 MiB of 4,096-byte rows",
+     [[2, 6]], 512, 0,
+     [recipe("batch_32m_rows4096", MAX_BATCH // MAX_ROW, {"fixed": MAX_ROW})])
+
+
+def filled_to_limit(seed, lengths):
+    # as many drawn rows as fit, then one or two fill rows that end the batch at exactly 32 MiB
+    drawn = recipe_lengths({"seed": seed, "rows": MAX_BATCH // 8, "length": lengths})
+    total = rows = 0
+    while total + drawn[rows] <= MAX_BATCH - 8:
+        total += drawn[rows]
+        rows += 1
+    left = MAX_BATCH - total
+    fill = [left] if left <= MAX_ROW else [left // 2, left - left // 2]
+    return [recipe(seed, rows, lengths), recipe(seed + "/fill", len(fill), {"cycle": fill})]
+
+
+case("batch_32m_mixed", "exactly 32 MiB of random lengths 8 to 4,096",
+     [[2, 6]], 512, 0,
+     filled_to_limit("batch_32m_mixed", {"uniform": [8, MAX_ROW]}))
+
+case("batch_32m_p1", "exactly 32 MiB of 8-byte rows, one partition",
+     [[2, 6]], 1, 0,
+     [recipe("batch_32m_p1", 1 << 22, {"fixed": 8})])
+
+# seven rows in eight go to partition 300 in long runs, the rest are random
+SKEW_BLOCK = (1 << 22) // 8
+case("batch_32m_skew", "exactly 32 MiB of 8-byte rows at 512 partitions, seven in eight to partition 300",
+     [[2, 6]], 512, 0,
+     [segment
+      for block in range(8)
+      for segment in (recipe("batch_32m_skew/%d/hot" % block, SKEW_BLOCK * 7 // 8, {"fixed": 8},
+                             {"rule": "fixed", "partition": 300}),
+                      recipe("batch_32m_skew/%d" % block, SKEW_BLOCK // 8, {"fixed": 8}))])
 
 case("batch_32m_plus8", "32 MiB and one more 8-byte row",
      [[2, 6]], 512, 0,

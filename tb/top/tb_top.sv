@@ -940,6 +940,56 @@ module tb_top #(
     check_directed("staging_corrupt", errors_before);
   endtask
 
+  // egress rate from the end of the first accepted frame to the end of the
+  // last, which counts the first frame's words without its time
+  localparam real EGRESS_PAIRS_GBPS = 6.0;
+  realtime egress_first_time;
+  realtime egress_last_time;
+
+  always @(egress.frames_accepted) begin
+    if (egress_first_time == 0)
+      egress_first_time = $realtime;
+    egress_last_time = $realtime;
+  end
+
+  // a frame of n bytes takes ceil(n / 5) words of 40 bits: 15 for a full write,
+  // (13 + 8 words) / 5 for a partial one, 3 + 2 entries for a table frame and
+  // 3 for a status frame
+  task automatic report_egress_rate();
+    longint payload_bits = 0;
+    longint frame_bits = 0;
+    longint frames = 0;
+    realtime span = egress_last_time - egress_first_time;
+    foreach (jobs[k]) begin
+      batch_job job = jobs[k];
+      foreach (job.got_writes[key]) begin
+        longint first = (key >> 6) & 63;
+        longint last = key & 63;
+        longint bytes = (key >> 44) == 1 ? 75 : 13 + 8 * (last / 8 - first / 8 + 1);
+        payload_bits += job.got_writes[key] * 8 * (last - first + 1);
+        frame_bits += job.got_writes[key] * 40 * ((bytes + 4) / 5);
+        frames += job.got_writes[key];
+      end
+      if (job.table_frames > 0) begin
+        frame_bits += 40 * (3 * job.table_frames + 2 * job.partitions);
+        frames += job.table_frames;
+      end
+      if (job.status_seen) begin
+        frame_bits += 40 * 3;
+        frames++;
+      end
+    end
+
+    if (frames != egress.frames_accepted || span <= 0) begin
+      fail($sformatf("egress rate: %0d frames attributed to batches, %0d accepted, over %0.1f us",
+                     frames, egress.frames_accepted, span / US));
+      return;
+    end
+    note($sformatf("egress payload rate %0.3f Gb/s, with headers %0.3f Gb/s of %0.1f Gb/s (%0.1f%%), %0d frames over %0.1f us",
+                   payload_bits / (span * 1.0e-3), frame_bits / (span * 1.0e-3), EGRESS_PAIRS_GBPS,
+                   100.0 * frame_bits / (span * 1.0e-3) / EGRESS_PAIRS_GBPS, frames, span / US));
+  endtask
+
   // watchdog
   initial begin : watchdog
     wait (timeout > 0);
@@ -954,11 +1004,26 @@ module tb_top #(
     end
   end
 
+  // sdram model errors fail the run, whatever became of the batches
+  function automatic void check_sdram_models();
+    int unsigned counts[4];
+    int unsigned stale[4];
+    counts = '{sdram0.device.errors, sdram1.device.errors, sdram2.device.errors, sdram3.device.errors};
+    stale = '{sdram0.device.stale_reads, sdram1.device.stale_reads, sdram2.device.stale_reads,
+              sdram3.device.stale_reads};
+    if (counts.sum() == 0)
+      return;
+    failed++;
+    $display("FAIL sdram models: %0d, %0d, %0d and %0d errors, of which %0d reads of unwritten data",
+             counts[0], counts[1], counts[2], counts[3], stale.sum());
+  endfunction
+
   function automatic void finish_run();
     int stray;
     finished = 1;
     foreach (jobs[k])
       check_job(jobs[k]);
+    check_sdram_models();
     stray = errors - check_errors;
     if (stray > 0) begin
       failed++;
@@ -1040,6 +1105,7 @@ module tb_top #(
         "staging_corrupt":     run_staging_corrupt();
         "rate": begin
           run_batches();
+          report_egress_rate();
           note($sformatf("ingress payload rate %0.3f Gb/s", ingress.payload_rate()));
           if (ingress.payload_rate() < 4.6)
             fail($sformatf("ingress payload rate %0.3f Gb/s below 4.6 Gb/s", ingress.payload_rate()));

@@ -13,6 +13,10 @@ CASES = os.path.join(ROOT, "tests", "cases")
 LINE_SPACE = 1 << 32
 BASE_STEP = 1 << 21
 
+# simulated limit of a smoke test, about twice the longest of them apart from egress_failure, so
+# that a card that hangs fails in simulated time and not at the wall-clock limit
+SMOKE_TIMEOUT_US = 3000
+
 # name, scenario, cases, settings
 SMOKE = [
     ("mixed_stalls", "batches", ["mixed_p7", "mixed_p1", "odd_lengths_p7", "empty_p7", "mixed_p512"], {}),
@@ -37,7 +41,8 @@ SMOKE = [
     ("reset_sdram", "reset_sdram", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("reset_core", "reset_core", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("board_reset", "board_reset", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
-    ("egress_failure", "egress_failure", ["odd_lengths_p7", "mixed_p512", "mixed_p7", "mixed_p1"], {}),
+    ("egress_failure", "egress_failure", ["odd_lengths_p7", "mixed_p512", "mixed_p7", "mixed_p1"],
+     {"timeout_us": 6000}),
     ("staging_corrupt", "staging_corrupt", ["mixed_p512", "mixed_p7", "mixed_p1", "odd_lengths_p7"], {}),
     ("ingress_skew_bit", "ingress_skew_bit", ["mixed_p7", "odd_lengths_p7", "mixed_p1"], {}),
     ("ingress_skew_word", "ingress_skew_word", ["mixed_p7", "odd_lengths_p7", "mixed_p1"], {}),
@@ -47,6 +52,8 @@ SMOKE = [
     ("boundary_core", "boundary_core", ["mixed_p7", "mixed_p1"], {}),
     ("boundary_board", "boundary_board", ["mixed_p7", "mixed_p1"], {}),
 ]
+SMOKE = [(name, scenario, cases, dict({"timeout_us": SMOKE_TIMEOUT_US}, **settings))
+         for name, scenario, cases, settings in SMOKE]
 
 FULL = [
     ("batch_32m", "batches", ["batch_32m"], {"stall": 0, "timeout_us": 200000}),
@@ -56,9 +63,16 @@ FULL = [
     ("line_burst", "batches", ["line_burst_p512"], {"stall": 0, "timeout_us": 20000}),
     ("min_sustain_p512", "rate", ["min_sustain_p512"] * 4, {"stall": 0, "timeout_us": 100000}),
     ("egress_ack_hold", "egress_ack_hold", ["mixed_p512", "mixed_p7"], {}),
+    ("rate_32m_rows4096", "rate", ["batch_32m_rows4096"], {"stall": 0, "timeout_us": 200000}),
+    ("rate_32m_mixed", "rate", ["batch_32m_mixed"], {"stall": 0, "timeout_us": 200000}),
+    ("rate_32m_p1", "rate", ["batch_32m_p1"], {"stall": 0, "timeout_us": 200000}),
+    ("rate_32m_skew", "rate", ["batch_32m_skew"], {"stall": 0, "timeout_us": 200000}),
 ]
 
 SETS = {"smoke": SMOKE, "full": FULL}
+
+# figures that a run prints beside its checks
+FIGURES = re.compile(r"^\[\d+\] (ingress payload rate .*|egress payload rate .*|\S+: table latency .*)$")
 
 
 def expand_job(test_dir, index, case_name, model_env):
@@ -110,7 +124,7 @@ def run_test(test, binary, out_root, seed, model_env, wall_limit):
         jobs = [expand_job(test_dir, k, case, model_env) for k, case in enumerate(cases)]
         check_regions([(base, length) for _, base, length in jobs])
     except (RuntimeError, OSError, ValueError, KeyError) as error:
-        return name, 0, 1, "cannot start: %s" % error, 0.0
+        return name, 0, 1, "cannot start: %s" % error, 0.0, []
     command = [binary, "+test=" + scenario, "+seed=%d" % seed, "+jobs=%d" % len(jobs)]
     command += ["+job%d=%s" % (k, job_dir) for k, (job_dir, _, _) in enumerate(jobs)]
     for key in ("stall", "timeout_us", "skew"):
@@ -122,9 +136,9 @@ def run_test(test, binary, out_root, seed, model_env, wall_limit):
         code = result.returncode
     except subprocess.TimeoutExpired:
         return name, 0, 1, "wall-clock time-out after %d s, see %s" % (wall_limit, log_path), \
-            time.monotonic() - began
+            time.monotonic() - began, []
     except OSError as error:
-        return name, 0, 1, "cannot run %s: %s" % (binary, error), 0.0
+        return name, 0, 1, "cannot run %s: %s" % (binary, error), 0.0, []
     elapsed = time.monotonic() - began
     with open(log_path, errors="replace") as log:
         lines = [line.rstrip("\n") for line in log]
@@ -134,13 +148,14 @@ def run_test(test, binary, out_root, seed, model_env, wall_limit):
         if match:
             counts = int(match.group(1)), int(match.group(2))
             break
+    figures = [match.group(1) for match in map(FIGURES.match, lines) if match]
     if counts is None:
-        return name, 0, 1, "no result line (exit %d), see %s" % (code, log_path), elapsed
+        return name, 0, 1, "no result line (exit %d), see %s" % (code, log_path), elapsed, figures
     passed, failed = counts
     if code != 0 and failed == 0:
         failed = 1
     detail = [line for line in lines if line.startswith(("FAIL", "PASS"))]
-    return name, passed, failed, "; ".join(detail) or "exit %d" % code, elapsed
+    return name, passed, failed, "; ".join(detail) or "exit %d" % code, elapsed, figures
 
 
 def main():
@@ -187,7 +202,7 @@ def main():
                    for test in tests]
         listed = []
         for future in futures:
-            name, passed, failed, detail, elapsed = future.result()
+            name, passed, failed, detail, elapsed, figures = future.result()
             verdict = "ok  " if failed == 0 else "FAIL"
             if name in misses and failed:
                 verdict = "MISS"
@@ -201,6 +216,8 @@ def main():
                 total_failed += failed
             print("%-22s %s  %d passed, %d failed  %.0f s  %s" % (
                 name, verdict, passed, failed, elapsed, detail))
+            for figure in figures:
+                print("    %s" % figure)
     print("wall time %.0f s" % (time.monotonic() - began))
     for name in listed:
         print("listed miss, still failing: %s (%s)" % (name, misses[name]))

@@ -118,7 +118,11 @@ The RTL of the last commit is that of commit 67d024a.
   slot in the earlier runs that logged it (commits 894262f and 5268b4c).
   Four batches of 744,240 bytes at 512 partitions, the smallest batch that
   the budget says sustains the rate, ran at 4.726 Gb/s, and the line-burst
-  case of 32,768 8-byte rows completed and matched the model.
+  case of 32,768 8-byte rows completed and matched the model. 32 MiB batches
+  of 4,096-byte rows, of random lengths, at one partition and with a skewed
+  key also ran at 4.726 Gb/s, with the egress pairs full in pass two
+  (5.11 to 5.12 Gb/s of payload) and every table within 9.57 us
+  (runs/full_length_32m.md, commit 6159cff with the tests added).
 - The four-state reset run in Icarus shows no unknown value on any output
   pin after reset (2,000 samples, `make tb-icarus-reset`).
 - Line coverage of the RTL by the top-level smoke set is 94.7% (1,388 of
@@ -166,8 +170,7 @@ The RTL of the last commit is that of commit 67d024a.
   120 us delays the next batch's table to 57.53 us after its last row
   (commit 416c7f0), over the 50 us limit (the budget allows one 10 us
   acknowledgement wait).
-- The 32 MiB runs used one seed, 8-byte rows and P = 512 only. The SDRAM
-  model's read errors are log lines that fail no test by themselves.
+- The 32 MiB runs used one seed and no ingress stalls.
 - The batch manager learns of a lost SDRAM PLL lock by watching the SDRAM
   domain reset, which a CONTROL reset of that domain also raises, so a batch
   entering a staged state within about three clocks of such a request can
@@ -191,9 +194,6 @@ The RTL of the last commit is that of commit 67d024a.
   port list and yosys's memory description, and has not been compared with
   the vendor's model or with hardware (runs/gate_smoke.md lists its
   assumptions). The netlist run is zero-delay and says nothing about timing.
-- The stand-in build of the top-level testbench (`TB_DUT=standin`) no longer
-  builds: its SDRAM stand-in lacks a parameter of the device model and the
-  testbench reads hierarchy that the stand-ins do not have.
 - Each unit's tests were written with the unit, so they share its reading
   of the specification. The top-level testbench was written from the
   specification alone, without the RTL.

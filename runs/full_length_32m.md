@@ -5,6 +5,68 @@ The three 32 MiB tests of the full-length set (`batch_32m`, `rate_32m` and
 top-level testbench could not hold a 32 MiB batch. With a larger store they
 run, and all three pass.
 
+## Row lengths and partitions
+
+The earlier 32 MiB runs used 8-byte rows at P = 512 only. Four cases of
+exactly 2^25 bytes were added, each run by its own test of the `rate`
+scenario: 4,096-byte rows, random lengths from 8 to 4,096 bytes, 8-byte rows
+at P = 1, and 8-byte rows at P = 512 with seven rows in eight in partition
+300. The one-partition and skewed cases use 8-byte rows because they send
+the most rows a second into one histogram entry.
+
+The `rate` scenario now also reports the egress rate over the accepted
+frames, as payload and as the 40-bit words that the frames occupy on the ten
+pairs, headers and CRC included. The SDRAM device models' error counts now
+fail a run, and every run below ended with 0 errors and 0 evictions in all
+four devices.
+
+The testbench was built with `make tb-full-build TB_FULL_OUT=build/tb-full`
+on commit 6159cff with the testbench, case and run script changes that added
+these tests (later edits to that tree changed only comments, the smoke-set
+settings, the stand-in build and documents), and the four tests ran at once
+with
+
+```
+make tb-full TB_FULL_OUT=build/tb-full \
+    TB_FULL_ONLY="rate_32m_rows4096 rate_32m_mixed rate_32m_p1 rate_32m_skew"
+```
+
+| Test | Result | Ingress payload | Egress payload | Egress with headers, of 6.0 Gb/s | Table latency | Wall |
+|---|---|---|---|---|---|---|
+| rate_32m_rows4096 | pass | 4.726 Gb/s | 5.119 Gb/s | 5.999 Gb/s (100.0%) | 9.57 us | 3,960 s |
+| rate_32m_mixed | pass | 4.726 Gb/s | 5.110 Gb/s | 5.997 Gb/s (100.0%) | 9.57 us | 3,861 s |
+| rate_32m_p1 | pass | 4.726 Gb/s | 5.119 Gb/s | 5.999 Gb/s (100.0%) | 1.58 us | 3,812 s |
+| rate_32m_skew | pass | 4.726 Gb/s | 5.112 Gb/s | 5.997 Gb/s (100.0%) | 9.57 us | 3,849 s |
+
+```
+rate_32m_rows4096      ok    1 passed, 0 failed  3960 s  PASS batch batch_32m_rows4096.0 (batch 0, slot 0, 33554432 bytes, 524288 writes, 16 table frames)
+    egress payload rate 5.119 Gb/s, with headers 5.999 Gb/s of 6.0 Gb/s (100.0%), 524305 frames over 52443.4 us
+    ingress payload rate 4.726 Gb/s
+    batch_32m_rows4096.0: table latency 9.57 us
+rate_32m_skew          ok    1 passed, 0 failed  3849 s  PASS batch batch_32m_skew.0 (batch 0, slot 0, 33554432 bytes, 526103 writes, 16 table frames)
+    egress payload rate 5.112 Gb/s, with headers 5.997 Gb/s of 6.0 Gb/s (100.0%), 526120 frames over 52506.9 us
+wall time 3960 s
+4 passed, 0 failed
+```
+
+Each run simulated 110 ms in 3,803 to 3,957 s of Verilator wall time
+(45.5 to 46.9 us/s) and allocated 395 to 398 MB, with the four runs sharing
+a machine that other jobs also loaded.
+
+Pass two keeps the egress pairs full. Over the 52.4 to 52.5 ms from the
+first table frame to the status frame, the frames fill 99.95 to 99.98% of
+the pairs and carry 5.11 to 5.12 Gb/s of payload, 8% more than the
+4.726 Gb/s at which the ingress link delivered the batch. Full writes set
+this figure (64 payload bytes in 15 words), so random lengths and the skewed
+key, with about 2,000 partial writes more, lower it by at most 0.2%. Row
+length, partition count and skew change neither rate, and the table latency
+is that of a 16-frame table at P = 512 and of a single frame at P = 1.
+
+Not run: ingress stalls, other seeds, and several batches in flight with
+these cases. The egress figures count every accepted frame, including the
+first, whose own time lies outside the span, so they are high by at most
+one frame (under 0.001%).
+
 ## Whole set at commit 416c7f0
 
 `make tb-full` in a tree exported from commit 416c7f0, whose RTL is that of
