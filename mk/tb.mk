@@ -27,11 +27,13 @@ tb-build:
 	mkdir -p $(TB_OBJ)
 	$(TB_VERILATOR) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
 
-# simulations at once, every core unless set
+# simulations at once, every core unless set; TB_STOP_ON_FAIL=1 starts no test after a failure
 TB_RUN_JOBS ?=
+TB_STOP_ON_FAIL ?=
 
 tb-smoke: tb-build tb-gearbox-clocks
-	python3 tests/top/run_tb.py --set smoke $(if $(TB_RUN_JOBS),--jobs $(TB_RUN_JOBS)) --binary $(TB_OBJ)/tb_top \
+	python3 tests/top/run_tb.py --set smoke $(if $(TB_RUN_JOBS),--jobs $(TB_RUN_JOBS)) $(if $(TB_STOP_ON_FAIL),--stop-on-fail) \
+		--binary $(TB_OBJ)/tb_top \
 		--out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 300
 
 # full-length build: its own objects, and an SDRAM store of rows 0 to 4,095

@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     parser.add_argument("--wall", type=int, default=900, help="wall-clock limit a test, seconds")
     parser.add_argument("--misses", help="file of listed misses: a test name and its reason a line")
+    parser.add_argument("--stop-on-fail", action="store_true",
+                        help="start no further test once one has failed (planted-fault runs)")
     args = parser.parse_args()
 
     # a listed miss still runs and is reported; it stops failing the set only while it fails
@@ -201,7 +203,11 @@ def main():
         futures = [pool.submit(run_test, test, args.binary, out_root, args.seed, model_env, args.wall)
                    for test in tests]
         listed = []
+        skipped = 0
         for future in futures:
+            if future.cancelled():
+                skipped += 1
+                continue
             name, passed, failed, detail, elapsed, figures = future.result()
             verdict = "ok  " if failed == 0 else "FAIL"
             if name in misses and failed:
@@ -218,7 +224,12 @@ def main():
                 name, verdict, passed, failed, elapsed, detail))
             for figure in figures:
                 print("    %s" % figure)
+            if args.stop_on_fail and total_failed:
+                for later in futures:
+                    later.cancel()
     print("wall time %.0f s" % (time.monotonic() - began))
+    if skipped:
+        print("stopped after a failure, %d tests not started" % skipped)
     for name in listed:
         print("listed miss, still failing: %s (%s)" % (name, misses[name]))
     print("%d passed, %d failed" % (total_passed, total_failed))
