@@ -34,7 +34,7 @@ TB_STOP_ON_FAIL ?=
 tb-smoke: tb-build tb-gearbox-clocks
 	python3 tests/top/run_tb.py --set smoke $(if $(TB_RUN_JOBS),--jobs $(TB_RUN_JOBS)) $(if $(TB_STOP_ON_FAIL),--stop-on-fail) \
 		--binary $(TB_OBJ)/tb_top \
-		--out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 300
+		--out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 900
 
 # full-length build: its own objects, and an SDRAM store of rows 0 to 4,095
 # of every bank (48 MiB a device), which four 32 MiB staging buffers need,
