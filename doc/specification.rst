@@ -465,7 +465,18 @@ Acknowledgement and replay
 Every frame is kept in the replay buffer until it is acknowledged, and
 a frame is sent only when it fits there. The replay buffer holds 3,584
 link words (17.5 KiB) in 8 EBR, the smallest depth of at least 16 KiB that 8
-EBR can hold, and the card keeps at most 1,000 frames outstanding. The host's receiver returns on the
+EBR can hold, and the card keeps at most 1,000 frames outstanding. A frame
+is started only while the unacknowledged words are below 3,456, which leaves
+128 words for the frames already in the framer. Line frames (full and
+partial writes, and the batch end markers that follow them) are started only
+while the unacknowledged words are below 2,304. The remaining 1,152 words
+are kept for table and status frames, enough for one table of 512
+partitions (1,072 words) and some status frames, so a table never waits for
+the acknowledgement of a line. Status frames use the reserve as well,
+because they share the message stream with the tables and a status frame
+held to the line share would hold the table behind it. The frame limit of
+1,000 needs no reserve, because 2,304 words hold at most 460 line frames.
+The host's receiver returns on the
 egress status pair ACK s, which acknowledges every frame up to s, and NAK s,
 which acknowledges every frame before s and asks for a replay from s. The
 receiver sends NAK on a bad CRC, an unknown type or a sequence number above
@@ -504,6 +515,11 @@ the core, which frees the slot and only then queues the completion status.
 Every batch end marker yields exactly one slot-acknowledged event, also for
 a batch that has failed meanwhile, and such a batch keeps its slot until the
 event arrives.
+A receiver that holds its acknowledgements stops the lines at their share
+of the replay buffer, while the next table goes out at once from the
+reserve. It can still wait behind a replay that is in progress, because a
+replay resends every frame in order. A second table that comes while the
+acknowledgements are still held waits for the first one's acknowledgement.
 The host therefore never sees a completion before every frame of the batch,
 its table included, is acknowledged, and never sees a slot as free before the
 card does.
@@ -800,11 +816,25 @@ Smallest batch at full rate
 A batch of B bytes takes 8B / 4.6 Gb/s at ingress and about (15B / 64 + C) /
 150 MHz at egress, where C is its fixed cost in link words. The card
 sustains 4.6 Gb/s only while the egress time is the shorter, that is for
-B >= 37.8 C. With C = 19,500 words at P = 512 the smallest batch is about
-740 KB. The exact figure depends on how rows fall into lane shares, and it is
-measured by a full-length run. Below it the card still produces correct
-output, more slowly, because ingress waits for batch credits. The
-requirements name no smallest batch, so this is listed as a known limit.
+B >= 37.8 C. C is at most about 19,500 words at P = 512, so every batch of
+740 KB or more sustains the rate whatever its row lengths.
+
+C is smaller when lane shares are short, because a share that starts and
+ends in one line needs a single partial write. For the rows of the
+full-length cases (random lengths of 8 to 300 bytes, P = 512) the reference
+model's writes give C = 8,683 words for 2,500 rows (382,033 bytes) and
+8,500 words for 2,400 rows (367,260 bytes). The full-length runs add about
+9 us a batch (some 1,350 words) that the link words do not account for, so
+C is about 10,000 words and the smallest batch about 378 KB. Measured over
+16 batches from the interval between the completions of batches 1 and 15,
+batches of 382,033 bytes sustain 4.603 Gb/s and batches of 367,260 bytes
+fall to 4.596 Gb/s (run record "Full-length runs of 32 MiB batches",
+section "Smallest batch at full rate").
+
+Below the smallest batch the card still produces correct output, more
+slowly, because ingress waits for batch credits once the four slots hold a
+backlog. The requirements name no smallest batch, so this is listed as a
+known limit.
 
 Frame buffer and replay buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -815,8 +845,10 @@ frame and batch credits, so a new frame credit limit leaves the card within
 place within about 10 us, during which it sends 5.9 KB at 4.73 Gb/s, against
 12 KiB of frame buffer. On the egress side an acknowledgement takes about
 10 us to return (a frame in flight, the receiver's acknowledgement interval
-of 2 us, the 3.3 us message and its synchronizer), which is 7.5 KB at
-6.0 Gb/s against the 17.5 KiB replay buffer.
+of 2 us, the 3.3 us message and its synchronizer), which is 7.5 KB
+(1,500 words) at 6.0 Gb/s. The lines' share of the replay buffer is 2,304
+words (11.25 KiB, 15.4 us of link time), so lines never wait for an
+acknowledgement on a link that acknowledges in time.
 
 Sequence numbers are 16 bits. The replay buffer holds at most 238 full
 writes (3,584 words / 15) or 1,194 of the shortest frames (12 bytes, padded
@@ -840,7 +872,8 @@ scan of 512 partitions                             5.8 us
 one earlier table queued ahead (batch limit)       7.1 us
 frame in progress and crossing                     0.3 us
 own table on the link                              7.1 us
-replay buffer full, waiting for one ACK            10.0 us
+reserve taken by the earlier table, waiting for    10.0 us
+one ACK
 =================================================  ==========
 
 The sum is 48.6 us against 50 us. The registers at the core's unit boundaries
@@ -853,6 +886,15 @@ pauses at the next partition and resumes after the scan's last read, so a
 clear never adds to this sum. The full frame buffer, the replay wait and the
 earlier table are not likely to meet, and the top-level testbench measures
 every batch's latency.
+
+Lines stop when the unacknowledged words reach 2,304, so a table waits for
+an acknowledgement only when an earlier table or status frame has taken the
+reserve. When the receiver holds its acknowledgements and the reserve is
+free, the table goes out at once. The worst case is then a replay from the
+timer that starts just ahead of the table. It resends at most the lines'
+share with the margin and a resync burst (2,441 words, 16.3 us), which
+takes the place of the earlier table and of the wait for an ACK, so the sum
+is 47.8 us.
 
 Retrain time
 ~~~~~~~~~~~~
@@ -893,6 +935,24 @@ exactly one slot-acknowledged event and a failed batch keeps its slot until
 then, an egress failure is reported once until an acknowledgement advances,
 NAK s acknowledges only the frames before s, and the window stays below the
 sequence space.
+
+In both configurations of the link model, line frames may take only the
+window less one place, and the other place is kept for table and status
+frames, as the replay buffer keeps its reserve. With one slot the next
+batch's table never meets the lines of the batch before it, so the first
+configuration never reaches a full line share with a table waiting. A
+second configuration therefore has two
+slots and three line frames a batch, which pass two sends one at a time
+while the next batch's table can be queued. It keeps the model within five
+minutes by leaving out the ingress link and its credits (batches begin at
+the core when a slot is free) and every egress failure (a retrain always
+ends). It checks that a table or status frame never waits while every
+outstanding frame is a line, with the same order, delivery and liveness
+properties as the first. A planted fault that lets lines take the whole
+window is caught: batch 0's table is acknowledged, its three lines fill the
+window, and batch 1's table waits. The model left two choices open, which
+this specification settles: status frames share the reserve with the
+tables, and a batch end marker waits on the line share like its lines.
 
 The histogram lane model steps one lane a clock at a time with the stages of
 the RTL's counting and offset pipelines, the scan port and the hand-over of

@@ -1,29 +1,41 @@
 MURPHI_LINK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MURPHI_LINK_BUILD := $(MURPHI_LINK_ROOT)/build/murphi/link
 MURPHI_LINK_MODEL := $(MURPHI_LINK_ROOT)/formal/murphi/link.m
-MURPHI_LINK_FLAGS := --deadlock-detection stuck
+MURPHI_LINK_FLAGS := --deadlock-detection stuck --threads 4
+
+# second configuration: two slots with batches begun at the core, three lines a batch, no egress failure
+MURPHI_LINK_TWO := -e 's/^  SLOTS: 1;/  SLOTS: 2;/' -e 's/^  LINES: 1;/  LINES: 3;/' -e 's/^  FRAMES: 6;/  FRAMES: 10;/' \
+	-e 's/^  DIRECT: 0;/  DIRECT: 1;/' -e 's/^  FAILURES: 1;/  FAILURES: 0;/'
 
 .PHONY: murphi-link murphi-link-planted
 
 # a run that stops early, for any reason, has no "No error found" line and fails
 murphi-link:
 	mkdir -p $(MURPHI_LINK_BUILD)
-	rumur $(MURPHI_LINK_FLAGS) --output $(MURPHI_LINK_BUILD)/link.c $(MURPHI_LINK_MODEL)
-	cc -O2 -mcx16 -o $(MURPHI_LINK_BUILD)/link $(MURPHI_LINK_BUILD)/link.c -lpthread
-	timeout 300 $(MURPHI_LINK_BUILD)/link >$(MURPHI_LINK_BUILD)/link.log 2>&1; status=$$?; \
-		grep -v "liveness constraints proved\|states explored" $(MURPHI_LINK_BUILD)/link.log | tail -20; \
-		test $$status -eq 0 && grep -q "No error found" $(MURPHI_LINK_BUILD)/link.log
+	sed $(MURPHI_LINK_TWO) $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/link_two.m
+	! cmp -s $(MURPHI_LINK_MODEL) $(MURPHI_LINK_BUILD)/link_two.m
+	set -e; for model in $(MURPHI_LINK_MODEL) $(MURPHI_LINK_BUILD)/link_two.m; do \
+		name=$$(basename $$model .m); \
+		rumur $(MURPHI_LINK_FLAGS) --output $(MURPHI_LINK_BUILD)/$$name.c $$model; \
+		cc -O2 -mcx16 -o $(MURPHI_LINK_BUILD)/$$name $(MURPHI_LINK_BUILD)/$$name.c -lpthread; \
+		status=0; timeout 300 $(MURPHI_LINK_BUILD)/$$name >$(MURPHI_LINK_BUILD)/$$name.log 2>&1 || status=$$?; \
+		echo "$$name:"; grep -v "liveness constraints proved\|states explored" $(MURPHI_LINK_BUILD)/$$name.log | tail -20; \
+		test $$status -eq 0 && grep -q "No error found" $(MURPHI_LINK_BUILD)/$$name.log; \
+	done
 
-# each planted fault must be caught with its own message
+# each planted fault must be caught with its own message, fault 5 in the second configuration
 murphi-link-planted:
 	mkdir -p $(MURPHI_LINK_BUILD)
 	set -e; for fault in 1:"acknowledged a frame that the host never received" \
 		2:"frame delivered twice or out of order" \
 		3:"slot acknowledged in a state that does not expect it" \
-		4:"NAK outside the window"; do \
+		4:"NAK outside the window" \
+		5:"a message never waits for the acknowledgement of line frames"; do \
 		number=$${fault%%:*}; message=$${fault#*:}; \
 		if [ $$number = 2 ]; then \
 			sed 's/^  SEND_WINDOW: WINDOW;/  SEND_WINDOW: SEQ_MOD;/' $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
+		elif [ $$number = 5 ]; then \
+			sed $(MURPHI_LINK_TWO) -e "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: 5;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
 		else \
 			sed "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: $$number;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
 		fi; \

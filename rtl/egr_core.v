@@ -194,6 +194,7 @@ module egr_core #(
 
     // tx_clk logic
     wire frame_allowed;
+    wire line_allowed;
     wire seq_load;
     wire [15:0] seq_base;
     wire [15:0] build_seq;
@@ -224,6 +225,7 @@ module egr_core #(
         .message_ready (tx_message_ready),
         .message_data  (tx_message_data),
         .frame_allowed (frame_allowed),
+        .line_allowed  (line_allowed),
         .seq_load      (seq_load),
         .seq_base      (seq_base),
         .build_seq     (build_seq),
@@ -268,6 +270,7 @@ module egr_core #(
         .word_last       (word_last),
         .build_seq       (build_seq),
         .frame_allowed   (frame_allowed),
+        .line_allowed    (line_allowed),
         .seq_load        (seq_load),
         .seq_base        (seq_base),
         .mark_valid      (mark_valid),

@@ -14,6 +14,7 @@ module egr_framer (
     input  wire [63:0] message_data,
 
     input  wire        frame_allowed,
+    input  wire        line_allowed,
     input  wire        seq_load,
     input  wire [15:0] seq_base,
     output reg  [15:0] build_seq,
@@ -173,7 +174,6 @@ module egr_framer (
     reg [5:0] gen_last_byte;
     reg [15:0] gen_seq;
     reg [2:0] gen_prefix;
-    reg [4:0] gen_header_bytes;
     reg [5:0] gen_words;
     reg [3:0] gen_last_count;
     reg [63:0] gen_last_mask;
@@ -211,13 +211,12 @@ module egr_framer (
     reg [1:0] residue_top;
     reg [2:0] residue_high;
     reg [2:0] residue_low;
-    reg [2:0] span;
     reg mark_room;
 
     wire select_message = gen_state == GEN_SELECT && frame_allowed && message_valid;
     // a word that is not a header at a frame boundary is dropped to regain framing
     wire select_line = gen_state == GEN_SELECT && !message_valid && line_valid
-                       && (!line_first || (frame_allowed && (line_kind != 4'd3 || mark_room)));
+                       && (!line_first || (line_allowed && (line_kind != 4'd3 || mark_room)));
     wire data_source_valid = gen_message ? message_valid : line_valid;
     wire [63:0] data_source = gen_message ? message_data : line_data;
 
@@ -230,9 +229,17 @@ module egr_framer (
     wire data_accept = gen_data && data_source_valid && chunk_ready;
     wire chunk_accept = chunk_valid && chunk_ready;
     wire [4:0] chunk_step = phase_step(gen_phase, chunk_count);
-    wire [127:0] header_message = {104'd0, gen_seq, gen_type} << {gen_prefix, 3'b000};
+    reg [2:0] line_prefix;
+    reg [4:0] line_header_bytes;
+    reg [2:0] message_prefix;
+    reg [4:0] message_header_bytes;
+    wire [2:0] prepare_prefix = gen_message ? message_prefix : line_prefix;
+    wire [4:0] prepare_header_bytes = gen_message ? message_header_bytes : line_header_bytes;
+    wire [5:0] prepare_words = gen_message ? message_words : line_words;
+    wire prepare_words_zero = gen_message && message_words == 6'd0;
+    wire [127:0] header_message = {104'd0, gen_seq, gen_type} << {message_prefix, 3'b000};
     wire [127:0] header_partial = {56'd0, 2'b00, gen_last_byte, 2'b00, gen_first_byte,
-                                   gen_address, gen_seq, TYPE_PARTIAL} << {gen_prefix, 3'b000};
+                                   gen_address, gen_seq, TYPE_PARTIAL} << {line_prefix, 3'b000};
     wire [127:0] header_full = {40'd0, gen_address, gen_seq, TYPE_FULL, 32'd0};
     wire [127:0] header = gen_message ? header_message : gen_full ? header_full : header_partial;
     wire next_last = gen_words == 6'd2;
@@ -260,7 +267,6 @@ module egr_framer (
                 residue_top <= message_bytes[9:8];
                 residue_high <= nibble_residue(message_bytes[7:4]);
                 residue_low <= nibble_residue(message_bytes[3:0]);
-                span <= line_last_word - line_first_word;
                 gen_address <= line_data[31:0];
                 gen_first_byte <= line_data[57:52];
                 gen_last_byte <= line_data[51:46];
@@ -271,13 +277,17 @@ module egr_framer (
                                      : ~({64{1'b1}} << {message_bytes[2:0], 3'b000});
                 line_words <= line_kind == 4'd1 ? 6'd8 : {2'd0, partial_words};
                 gen_full <= line_kind == 4'd1;
+                // a line header needs no residues, so its prefix is set here and the prefix step is skipped
+                line_prefix <= line_kind == 4'd1 ? 3'd4 : partial_prefix_of(line_last_word - line_first_word);
+                line_header_bytes <= line_kind == 4'd1 ? 5'd11
+                                     : {2'd0, partial_prefix_of(line_last_word - line_first_word)} + 5'd9;
                 if (select_message) begin
                     gen_message <= 1'b1;
                     gen_state <= GEN_PREFIX;
                 end else if (select_line && line_first) begin
                     gen_message <= 1'b0;
                     if (line_kind == 4'd1 || line_kind == 4'd2)
-                        gen_state <= GEN_PREFIX;
+                        gen_state <= GEN_PREPARE;
                     else begin
                         gen_state <= GEN_POP;
                         if (line_kind == 4'd3) begin
@@ -293,33 +303,29 @@ module egr_framer (
             GEN_POP:
                 gen_state <= GEN_SELECT;
             GEN_PREFIX: begin
-                if (gen_message) begin
-                    gen_prefix <= message_prefix_of(residue_top, residue_high, residue_low);
-                    gen_header_bytes <= {2'd0, message_prefix_of(residue_top, residue_high, residue_low)} + 5'd3;
-                end else if (gen_full) begin
-                    gen_prefix <= 3'd4;
-                    gen_header_bytes <= 5'd11;
-                end else begin
-                    gen_prefix <= partial_prefix_of(span);
-                    gen_header_bytes <= {2'd0, partial_prefix_of(span)} + 5'd9;
-                end
-                gen_words <= gen_message ? message_words : line_words;
-                gen_last_count <= gen_message ? message_last_count : 4'd8;
-                gen_last_mask <= gen_message ? message_last_mask : {64{1'b1}};
-                words_zero <= gen_message && message_words == 6'd0;
+                message_prefix <= message_prefix_of(residue_top, residue_high, residue_low);
+                message_header_bytes <= {2'd0, message_prefix_of(residue_top, residue_high, residue_low)} + 5'd3;
                 build_seq <= build_seq + 16'd1;
                 gen_state <= GEN_PREPARE;
             end
             GEN_PREPARE: begin
+                // a message counted its number in the prefix step
+                if (!gen_message)
+                    build_seq <= build_seq + 16'd1;
+                gen_prefix <= prepare_prefix;
                 head_word <= header[63:0];
                 head_high <= header[127:64];
-                head_more <= gen_header_bytes > 5'd8;
-                chunk_bytes <= gen_header_bytes > 5'd8 ? 4'd8 : gen_header_bytes[3:0];
-                head_high_count <= gen_header_bytes[3:0] - 4'd8;
-                head_last <= gen_header_bytes <= 5'd8 && words_zero;
-                data_last <= gen_words == 6'd1;
-                data_count <= gen_words == 6'd1 ? gen_last_count : 4'd8;
-                data_mask <= gen_words == 6'd1 ? gen_last_mask : {64{1'b1}};
+                head_more <= prepare_header_bytes > 5'd8;
+                chunk_bytes <= prepare_header_bytes > 5'd8 ? 4'd8 : prepare_header_bytes[3:0];
+                head_high_count <= prepare_header_bytes[3:0] - 4'd8;
+                head_last <= prepare_header_bytes <= 5'd8 && prepare_words_zero;
+                words_zero <= prepare_words_zero;
+                gen_words <= prepare_words;
+                gen_last_count <= gen_message ? message_last_count : 4'd8;
+                gen_last_mask <= gen_message ? message_last_mask : {64{1'b1}};
+                data_last <= prepare_words == 6'd1;
+                data_count <= prepare_words != 6'd1 ? 4'd8 : gen_message ? message_last_count : 4'd8;
+                data_mask <= prepare_words != 6'd1 || !gen_message ? {64{1'b1}} : message_last_mask;
                 gen_phase <= 3'd0;
                 gen_head <= 1'b1;
                 gen_state <= GEN_HEAD;
@@ -488,14 +494,17 @@ module egr_framer (
         pack_phase <= phase_next;
         {pack_out_valid, pack_room, pack_room_after_pop, pack_high, pack_high_after_pop} <= flags_next;
 
+        // the prefix follows the stage until a frame's first chunk is taken, so the late take
+        // steers only the flag
+        if (!pack_frame_prefix_set || pack_frame_end) begin
+            pack_prefix <= stage_prefix;
+            pack_crc_first <= crc_step(crc_start(stage_prefix), 40'd0);
+        end
         if (pack_take) begin
             if (stage_last)
                 pack_last <= 1'b1;
-            if (!pack_frame_prefix_set || pack_frame_end) begin
-                pack_prefix <= stage_prefix;
-                pack_crc_first <= crc_step(crc_start(stage_prefix), 40'd0);
+            if (!pack_frame_prefix_set || pack_frame_end)
                 pack_frame_prefix_set <= 1'b1;
-            end
         end
 
         if (rst) begin

@@ -14,6 +14,7 @@ module egr_sender #(
     input  wire        word_last,
     input  wire [15:0] build_seq,
     output reg         frame_allowed,
+    output reg         line_allowed,
     output reg         seq_load,
     output reg  [15:0] seq_base,
 
@@ -44,6 +45,9 @@ module egr_sender #(
     localparam [3:0] BURST_WORDS = 4'd9;
     localparam [11:0] BUFFER_WORDS = 12'd3584;
     localparam [11:0] BUFFER_MARGIN = 12'd128;
+    // kept for table and status frames, one table of 512 partitions (1,072 words) and a few status frames
+    localparam [11:0] MESSAGE_RESERVE = 12'd1152;
+    localparam [11:0] LINE_WORDS = BUFFER_WORDS - BUFFER_MARGIN - MESSAGE_RESERVE;
     localparam [15:0] TABLE_LIMIT = 16'd1000;
 
     localparam integer TIMER_BITS = $clog2(TIMER_CYCLES + 1);
@@ -242,45 +246,56 @@ module egr_sender #(
     reg [15:0] tx_seq;
     reg [15:0] tx_seq_next;
     reg prefetch_valid;
-    reg [15:0] prefetch_seq;
     reg [18:0] prefetch_entry;
-    reg lookup_issued;
-    reg issued_for_ack;
-    reg [15:0] issued_seq;
     reg [9:0] table_addr_q;
-    reg lookup_busy;
-    reg lookup_for_ack;
-    reg [15:0] lookup_seq;
     reg [17:0] table_q;
     reg table_top_q;
     reg from_buffer;
     reg [39:0] generated;
 
-    wire [15:0] fetch_seq = sending ? tx_seq_next : tx_seq;
-    wire fetch_needed = fetch_seq != committed_seq && !(prefetch_valid && prefetch_seq == fetch_seq);
-    reg lookup_done;
-    wire lookup_idle = !lookup_issued && !lookup_busy && !lookup_done;
-    // a lookup is decided on a fetch check one clock old. The frame it names stays committed and the
-    // answer carries its sequence number, so an outdated lookup costs only a table read.
-    reg fetch_wanted;
-    reg [15:0] fetch_seq_q;
-    wire tx_lookup = fetch_wanted && lookup_idle;
-    wire ack_stale = ack_seq != committed_seq;
-    wire ack_lookup = !tx_lookup && lookup_idle && ack_stale;
-    wire [9:0] table_addr = tx_lookup ? fetch_seq_q[9:0] : ack_seq[9:0];
+    // frame table lookups for the transmitter run ahead of it in sequence order, into a queue of
+    // four entries behind the prefetched one. One is issued at most every other clock, so each
+    // decision sees the pointer and count that the last one changed.
+    reg [15:0] fetch_seq;
+    reg fetch_ready;
+    reg fetch_blocked;
+    reg [2:0] claimed;
+    reg issued_tx;
+    reg busy_tx;
+    reg done_tx;
+    reg issued_ack;
+    reg busy_ack;
+    reg done_ack;
+    reg [15:0] issued_seq;
+    reg [15:0] lookup_seq;
+    reg [18:0] queue_entry [0:3];
+    reg [1:0] queue_write;
+    reg [1:0] queue_read;
+    reg [2:0] queue_count;
 
     wire at_gap = !sending;
-    // a prefetched entry is used once, so its low bits name it within the 1000-frame window
-    // the hit is a clock old, so it is trusted only when neither the prefetch nor tx_seq moved
-    reg prefetch_hit;
-    reg prefetch_next_hit;
-    reg prefetch_moved;
+    wire replay_start = at_gap && !training && !train_pending && burst_left == 4'd0 && replay_pending;
+    wire fetch_flush = replay_start || base_reply || rst;
+    wire tx_lookup = fetch_ready && !fetch_blocked;
+    wire ack_stale = ack_seq != committed_seq;
+    wire ack_lookup = !tx_lookup && ack_stale;
+    wire [9:0] table_addr = tx_lookup ? fetch_seq[9:0] : ack_seq[9:0];
+
+    // a frame is new when its number is sent_high, because frames go out in order and a replay starts
+    // below it. The compares are a clock old, so a start waits a clock after the last word of a frame
+    // that did not chain, and a chained frame is at least three words after the change.
+    reg start_is_new;
+    reg chain_is_new;
+    reg gap_settled;
+
+    // the prefetched entry is always the next frame to send
     wire start_frame = at_gap && !training && !train_pending && burst_left == 4'd0 && !replay_pending
-                       && prefetch_hit && !prefetch_moved;
+                       && prefetch_valid && gap_settled;
     // the next frame follows on the clock after the last word when it is already prefetched. A reply
     // that sets replay_pending on this clock takes effect after that frame, as if it came a clock later.
-    wire chain_frame = sending && send_last && !train_pending && !replay_pending
-                       && prefetch_next_hit && !prefetch_moved;
+    wire chain_frame = sending && send_last && !train_pending && !replay_pending && prefetch_valid;
+    // the entry is reloaded on the clock after it is used, which is in time for a chain after three words
+    wire prefetch_load = !prefetch_valid && queue_count != 3'd0;
     wire [11:0] read_addr = start_frame ? prefetch_entry[11:0] : send_addr;
     wire read_enable = start_frame || sending;
     reg from_buffer_q;
@@ -297,12 +312,11 @@ module egr_sender #(
     reg [1:0] read_bank_q;
     reg [1:0] read_bank;
     reg [1:0] read_bank_r;
-    reg done_for_ack;
-    reg [15:0] done_seq;
     reg done_match;
     reg [11:0] commit_addr_q;
     reg ack_stale_q;
     reg space_ok;
+    reg line_space_ok;
     reg [11:0] used_raw;
     reg used_wrapped;
     reg window_ok;
@@ -327,34 +341,48 @@ module egr_sender #(
         read_bank_r <= read_bank;
     end
 
+    always @(posedge clk)
+        if (done_tx)
+            queue_entry[queue_write] <= table_r;
+
     always @(posedge clk) begin
-        if (start_frame || chain_frame)
-            prefetch_valid <= 1'b0;
-        prefetch_hit <= prefetch_valid && prefetch_seq[9:0] == tx_seq[9:0];
-        prefetch_next_hit <= prefetch_valid && prefetch_seq[9:0] == tx_seq_next[9:0];
-        prefetch_moved <= start_frame || (lookup_done && !done_for_ack) || (sending && send_last)
-                          || (!sending && !training && !train_pending && burst_left == 4'd0 && replay_pending)
-                          || base_reply || rst;
-
         // the table address is registered ahead of the EBR and its output behind it, so a lookup
-        // answers three clocks later
+        // answers three clocks later. A flush drops the lookups in flight.
         table_addr_q <= table_addr;
-        lookup_issued <= tx_lookup || ack_lookup;
-        issued_for_ack <= !tx_lookup;
-        issued_seq <= tx_lookup ? fetch_seq_q : ack_seq;
-        fetch_wanted <= fetch_needed && !(lookup_done && !done_for_ack);
-        fetch_seq_q <= fetch_seq;
-        lookup_busy <= lookup_issued;
-        lookup_for_ack <= issued_for_ack;
+        issued_tx <= tx_lookup && !fetch_flush;
+        busy_tx <= issued_tx && !fetch_flush;
+        done_tx <= busy_tx && !fetch_flush;
+        issued_ack <= ack_lookup;
+        busy_ack <= issued_ack;
+        done_ack <= busy_ack;
+        issued_seq <= ack_seq;
         lookup_seq <= issued_seq;
-        lookup_done <= lookup_busy;
-        done_for_ack <= lookup_for_ack;
-        done_seq <= lookup_seq;
 
-        if (lookup_done && !done_for_ack) begin
+        fetch_blocked <= tx_lookup || fetch_flush;
+        fetch_ready <= fetch_seq != committed_seq && claimed != 3'd4;
+        if (tx_lookup)
+            fetch_seq <= fetch_seq + 16'd1;
+        claimed <= claimed + {2'd0, tx_lookup} - {2'd0, start_frame || chain_frame};
+
+        if (done_tx)
+            queue_write <= queue_write + 2'd1;
+        if (prefetch_load) begin
+            prefetch_entry <= queue_entry[queue_read];
+            queue_read <= queue_read + 2'd1;
+        end
+        queue_count <= queue_count + {2'd0, done_tx} - {2'd0, prefetch_load};
+        if (prefetch_load)
             prefetch_valid <= 1'b1;
-            prefetch_seq <= done_seq;
-            prefetch_entry <= table_r;
+        else if (start_frame || chain_frame)
+            prefetch_valid <= 1'b0;
+
+        if (fetch_flush) begin
+            fetch_seq <= base_reply ? reply_next_q : ack_seq;
+            claimed <= 3'd0;
+            queue_write <= 2'd0;
+            queue_read <= 2'd0;
+            queue_count <= 3'd0;
+            prefetch_valid <= 1'b0;
         end
 
         // start of frame ack_seq, which bounds the free space. Every input is a snapshot one clock
@@ -364,7 +392,7 @@ module egr_sender #(
         done_match <= lookup_seq == ack_seq;
         if (!ack_stale_q)
             ack_addr <= commit_addr_q;
-        else if (lookup_done && done_for_ack && done_match)
+        else if (done_ack && done_match)
             ack_addr <= table_r[11:0];
 
         // a difference that wrapped modulo 4,096 is 512 above the used space
@@ -372,11 +400,13 @@ module egr_sender #(
         used_wrapped <= write_addr < ack_addr;
         space_ok <= used_wrapped ? used_raw < BUFFER_WORDS + 12'd512 - BUFFER_MARGIN
                                  : used_raw < BUFFER_WORDS - BUFFER_MARGIN;
+        line_space_ok <= used_wrapped ? used_raw < LINE_WORDS + 12'd512 : used_raw < LINE_WORDS;
         // build_seq steps by one and ack_seq only advances, so the window is full exactly when
         // build_seq reaches window_end. A window_end one clock old can only stop a frame early.
         window_end <= ack_seq + TABLE_LIMIT;
         window_ok <= build_seq != window_end;
         frame_allowed <= base_known && space_ok && window_ok;
+        line_allowed <= base_known && line_space_ok && window_ok;
 
         read_addr_q <= read_addr;
         read_enable_q <= read_enable;
@@ -401,8 +431,8 @@ module egr_sender #(
                 send_addr <= prefetch_entry[11:0];
                 send_left <= prefetch_entry[18:12];
                 send_last <= prefetch_entry[18:12] == 7'd1;
-                if (tx_seq_next - sent_high < 16'h8000)
-                    sent_high <= tx_seq_next + 16'd1;
+                if (chain_is_new)
+                    sent_high <= sent_high + 16'd1;
             end
         end else if (training) begin
             generated_q <= training_word(train_index);
@@ -421,15 +451,18 @@ module egr_sender #(
             train_index <= 2'd0;
             tx_seq <= ack_seq;
             tx_seq_next <= ack_seq + 16'd1;
-            prefetch_valid <= 1'b0;
         end else if (start_frame) begin
             sending <= 1'b1;
             send_addr <= next_addr(prefetch_entry[11:0]);
             send_left <= prefetch_entry[18:12] - 7'd1;
             send_last <= prefetch_entry[18:12] == 7'd2;
-            if (tx_seq - sent_high < 16'h8000)
-                sent_high <= tx_seq_next;
+            if (start_is_new)
+                sent_high <= sent_high + 16'd1;
         end
+
+        start_is_new <= tx_seq == sent_high;
+        chain_is_new <= tx_seq_next == sent_high;
+        gap_settled <= !(sending && send_last && !chain_frame);
 
         replay_pulse <= 1'b0;
         retrain_pulse <= 1'b0;
@@ -520,17 +553,17 @@ module egr_sender #(
             tx_seq <= 16'd0;
             tx_seq_next <= 16'd1;
             sent_high <= 16'd0;
-            prefetch_valid <= 1'b0;
-            lookup_busy <= 1'b0;
-            lookup_issued <= 1'b0;
-            lookup_done <= 1'b0;
-            fetch_wanted <= 1'b0;
+            issued_ack <= 1'b0;
+            busy_ack <= 1'b0;
+            done_ack <= 1'b0;
             ack_addr <= 12'd0;
             commit_addr_q <= 12'd0;
             ack_stale_q <= 1'b0;
             space_ok <= 1'b0;
+            line_space_ok <= 1'b0;
             window_ok <= 1'b0;
             frame_allowed <= 1'b0;
+            line_allowed <= 1'b0;
             training <= 1'b1;
             train_index <= 2'd0;
             burst_left <= 4'd0;

@@ -151,9 +151,13 @@ case("mixed_1m", "about 1 MiB of random lengths, the short batch of the alternat
      [[2, 6]], 512, 0,
      [recipe("mixed_1m", 6900, {"uniform": [8, 300]})])
 
-case("min_sustain_p512", "about 740 KB of random lengths at 512 partitions, the smallest batch at full rate",
+case("min_sustain_p512", "about 380 KB of random lengths at 512 partitions, the smallest batch at full rate",
      [[2, 6]], 512, 0,
-     [recipe("min_sustain_p512", 4800, {"uniform": [8, 300]})])
+     [recipe("min_sustain_p512", 2500, {"uniform": [8, 300]})])
+
+case("below_sustain_p512", "100 rows fewer than min_sustain_p512, just below full rate",
+     [[2, 6]], 512, 0,
+     [recipe("min_sustain_p512", 2400, {"uniform": [8, 300]})])
 
 case("batch_32m_rows4096", "exactly 32 MiB of 4,096-byte rows",
      [[2, 6]], 512, 0,

@@ -8,14 +8,23 @@ const
   REPLAY_LIMIT: 2;
   CHANNEL: 2;
   UNTABLED_LIMIT: 2;
+  LINES: 1;
   FRAMES: 6;
   INGRESS_FRAMES: 6;
   EVENTS: 4;
+  LINE_QUEUE: BATCHES * (LINES + 1);
   -- planted faults: 1 NAK s also acknowledges s, 2 window as large as the sequence space,
   -- 3 a failed slot is freed before its stale end marker returns,
-  -- 4 the replay buffer is discarded at an egress failure
+  -- 4 the replay buffer is discarded at an egress failure,
+  -- 5 line frames may take the places kept for messages
   PLANTED_BUG: 0;
   SEND_WINDOW: WINDOW;
+  -- places of the window that only table and status frames may take
+  RESERVED: 1;
+  -- the second configuration: batches begin at the core without the ingress link, pass two
+  -- sends its lines one at a time, and a retrain never times out
+  DIRECT: 0;
+  FAILURES: 1;
 
 type
   seq_t: 0..SEQ_MOD - 1;
@@ -82,7 +91,7 @@ type
     value: limit_t;
   end;
 
-  slot_state_t: enum { FREE, PASS_ONE, AWAIT_ACK, FAILED_AWAIT_END };
+  slot_state_t: enum { FREE, PASS_ONE, PASS_TWO, AWAIT_ACK, FAILED_AWAIT_END };
   egress_state_t: enum { EGRESS_RUN, EGRESS_RETRAIN };
   receiver_state_t: enum { RX_RUN, RX_HUNT, RX_ALIGNED };
   host_status_t: enum { NO_STATUS, COMPLETE, FAILED };
@@ -104,12 +113,13 @@ var
   -- core
   slot_state: array [slot_t] of slot_state_t;
   slot_batch: array [slot_t] of batch_t;
+  slot_lines: array [slot_t] of 0..LINES;
   begun: batch_count_t;
   batch_done: array [batch_t] of boolean;
   message_queue: array [0..BATCHES * 2 - 1] of frame_t;
   message_count: 0..BATCHES * 2;
-  line_queue: array [0..BATCHES * 2 - 1] of line_t;
-  line_count: 0..BATCHES * 2;
+  line_queue: array [0..LINE_QUEUE - 1] of line_t;
+  line_count: 0..LINE_QUEUE;
   events: array [0..EVENTS - 1] of event_t;
   event_count: 0..EVENTS;
 
@@ -137,7 +147,7 @@ var
   expected: seq_t;
   delivered: ghost_count_t;
   got_table: array [batch_t] of boolean;
-  got_line: array [batch_t] of boolean;
+  got_line: array [batch_t] of 0..LINES;
   host_status: array [batch_t] of host_status_t;
 
   -- ghost bookkeeping
@@ -155,6 +165,26 @@ end;
 function seq_diff(a: seq_t; b: seq_t): seq_t;
 begin
   return (a + SEQ_MOD - b) % SEQ_MOD;
+end;
+
+function lines_outstanding(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for i: 0..SEQ_MOD - 1 do
+    if i < outstanding then
+      if replay[seq_add(ack_base, i)].kind = LINE then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function line_room(): boolean;
+begin
+  if PLANTED_BUG = 5 then
+    return outstanding < SEND_WINDOW;
+  endif;
+  return outstanding < SEND_WINDOW - RESERVED;
 end;
 
 function free_slots(): 0..SLOTS;
@@ -226,7 +256,7 @@ end;
 
 procedure push_line(kind: line_kind_t; batch: batch_t; slot: slot_t);
 begin
-  assert line_count < BATCHES * 2 "line queue overflow";
+  assert line_count < LINE_QUEUE "line queue overflow";
   line_queue[line_count].kind := kind;
   line_queue[line_count].batch := batch;
   line_queue[line_count].slot := slot;
@@ -235,10 +265,10 @@ end;
 
 procedure pop_line();
 begin
-  for i: 0..BATCHES * 2 - 2 do
+  for i: 0..LINE_QUEUE - 2 do
     line_queue[i] := line_queue[i + 1];
   endfor;
-  undefine line_queue[BATCHES * 2 - 1];
+  undefine line_queue[LINE_QUEUE - 1];
   line_count := line_count - 1;
 end;
 
@@ -370,13 +400,13 @@ begin
   case TABLE:
     got_table[frame.batch] := true;
   case LINE:
-    got_line[frame.batch] := true;
+    got_line[frame.batch] := got_line[frame.batch] + 1;
   case STATUS:
     assert host_status[frame.batch] = NO_STATUS "second status for one batch";
     if frame.failed then
       host_status[frame.batch] := FAILED;
     else
-      assert got_table[frame.batch] & got_line[frame.batch] "completion before every frame of the batch";
+      assert got_table[frame.batch] & got_line[frame.batch] = LINES "completion before every frame of the batch";
       host_status[frame.batch] := COMPLETE;
     endif;
   endswitch;
@@ -384,7 +414,8 @@ end;
 
 function finished(): boolean;
 begin
-  if host_batch != BATCHES | buffer_count != 0 | message_count != 0 | line_count != 0 then
+  if (DIRECT = 0 & host_batch != BATCHES) | begun != BATCHES | buffer_count != 0 | message_count != 0
+     | line_count != 0 then
     return false;
   endif;
   if event_count != 0 | outstanding != 0 | mark_count != 0 | egress_state != EGRESS_RUN then
@@ -414,11 +445,12 @@ begin
     slot_state[s] := FREE;
   endfor;
   undefine slot_batch;
+  undefine slot_lines;
   begun := 0;
   for b: batch_t do
     batch_done[b] := false;
     got_table[b] := false;
-    got_line[b] := false;
+    got_line[b] := 0;
     host_status[b] := NO_STATUS;
   endfor;
   undefine message_queue;
@@ -463,7 +495,7 @@ end;
 -- host sender, ingress
 
 rule "host sends a frame"
-  host_batch < BATCHES & host_sent < host_frame_limit
+  DIRECT = 0 & host_batch < BATCHES & host_sent < host_frame_limit
   & (host_phase != 0 | host_batch < host_batch_limit)
 ==>
 begin
@@ -488,7 +520,7 @@ end;
 
 ruleset is_batch: boolean do
   rule "card sends a credit message"
-    !credit.valid
+    DIRECT = 0 & !credit.valid
   ==>
   begin
     credit.valid := true;
@@ -561,7 +593,9 @@ begin
       endfor;
       assert found "end frame with no batch in pass one";
       push_message(TABLE, head.batch, false);
-      push_line(LINE_DATA, head.batch, slot);
+      for i: 1..LINES do
+        push_line(LINE_DATA, head.batch, slot);
+      endfor;
       push_line(LINE_END, head.batch, slot);
       slot_state[slot] := AWAIT_ACK;
     endswitch;
@@ -574,6 +608,43 @@ begin
   buffer_count := buffer_count - 1;
   consumed := consumed + 1;
 end;
+
+rule "a batch finishes pass one"
+  DIRECT = 1 & begun < BATCHES & free_slots() > 0
+==>
+var slot: slot_t;
+var found: boolean;
+begin
+  found := false;
+  for s: slot_t do
+    if !found & slot_state[s] = FREE then
+      slot := s;
+      found := true;
+    endif;
+  endfor;
+  slot_state[slot] := PASS_TWO;
+  slot_batch[slot] := begun;
+  slot_lines[slot] := LINES;
+  push_message(TABLE, begun, false);
+  begun := begun + 1;
+end;
+
+-- pass two takes the batches in order
+ruleset s: slot_t do
+  rule "pass two sends a line"
+    slot_state[s] = PASS_TWO
+    & forall t: slot_t do slot_state[t] = PASS_TWO -> slot_batch[t] >= slot_batch[s] endforall
+  ==>
+  begin
+    push_line(LINE_DATA, slot_batch[s], s);
+    slot_lines[s] := slot_lines[s] - 1;
+    if slot_lines[s] = 0 then
+      push_line(LINE_END, slot_batch[s], s);
+      slot_state[s] := AWAIT_ACK;
+      undefine slot_lines[s];
+    endif;
+  end;
+endruleset;
 
 rule "core takes an event"
   event_count > 0
@@ -647,7 +718,7 @@ end;
 
 rule "egress sends a line"
   egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
-  & message_count = 0 & line_count > 0 & outstanding < SEND_WINDOW
+  & message_count = 0 & line_count > 0 & line_room()
   & line_queue[0].kind = LINE_DATA
 ==>
 var frame: frame_t;
@@ -693,7 +764,7 @@ end;
 -- one failure report until an acknowledgement advances, and the 1 ms limit leaves the
 -- core ample time to drain the event crossing first
 rule "retrain time limit"
-  egress_state = EGRESS_RETRAIN & !failure_reported & event_count = 0
+  FAILURES = 1 & egress_state = EGRESS_RETRAIN & !failure_reported & event_count = 0
 ==>
 begin
   push_event(EGRESS_FAILURE, 0);
@@ -829,9 +900,12 @@ end;
 invariant "sender holds at most the window"
   outstanding <= SEND_WINDOW & resend <= outstanding;
 
+invariant "a message never waits for the acknowledgement of line frames"
+  (message_count > 0 & lines_outstanding() = outstanding) -> outstanding < SEND_WINDOW;
+
 invariant "no batch both complete and failed at the host"
   forall b: batch_t do
-    host_status[b] = COMPLETE -> (got_table[b] & got_line[b])
+    host_status[b] = COMPLETE -> (got_table[b] & got_line[b] = LINES)
   endforall;
 
 liveness "every batch can finish"
@@ -840,14 +914,22 @@ liveness "every batch can finish"
 cover "every batch complete at the host"
   forall b: batch_t do host_status[b] = COMPLETE endforall;
 
+-- the second configuration has no egress failure, so these two hold there trivially
 cover "a failed batch reported at the host"
-  exists b: batch_t do host_status[b] = FAILED endexists;
+  FAILURES = 0 | exists b: batch_t do host_status[b] = FAILED endexists;
 
 cover "a slot reused after a failure"
-  host_status[0] = FAILED & host_status[1] = COMPLETE;
+  FAILURES = 0 | (host_status[0] = FAILED & host_status[1] = COMPLETE);
 
 cover "sequence wrapped with frames outstanding"
   next_ghost > SEQ_MOD & outstanding = WINDOW;
+
+-- only the second configuration has two batches in flight on the egress link
+cover "a table sent while the lines hold their whole share"
+  DIRECT = 0 | exists i: 0..SEQ_MOD - 1 do
+    i < outstanding & replay[seq_add(ack_base, i)].kind = TABLE
+  endexists
+  & lines_outstanding() = SEND_WINDOW - RESERVED;
 
 cover "retrain"
   egress_state = EGRESS_RETRAIN & train_sent;

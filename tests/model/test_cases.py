@@ -16,7 +16,7 @@ FULL_SIZE = {"batch_32m": MAX_BATCH, "batch_32m_plus8": MAX_BATCH + 8, "batch_32
 
 def test_case_set():
     names = {os.path.basename(path)[:-5] for path in CASES}
-    assert len(names) == 29
+    assert len(names) == 30
     assert set(FULL_SIZE) <= names
 
 

@@ -687,8 +687,7 @@ module egr_link_tb;
                  (span % 200) / 2);
         check(span == 200 * 15, $sformatf("full writes at 15 tx_clk cycles a frame (%0d for 200)", span));
 
-        // partial writes of n words against 13 + 8n bytes in whole words, printed only. Short frames
-        // wait for the frame table lookup and the chunk generator, so not every n meets its count.
+        // partial writes of n words at 13 + 8n bytes in whole words
         for (int n = 1; n <= 8; n++) begin
             probe_begin();
             for (int i = 0; i < 40; i++)
@@ -700,6 +699,8 @@ module egr_link_tb;
             check(probe_types(10, 20, 8'hF2), "probed frames are partial writes");
             $display("partial writes of %0d words: %0d tx_clk cycles for 20 frames against %0d (%0d words a frame)",
                      n, span, 20 * words_expected, words_expected);
+            check(span == 20 * words_expected, $sformatf("partial writes of %0d words at %0d tx_clk cycles a frame (%0d for 20)",
+                                                        n, words_expected, span));
         end
 
         // table frames of 32 entries, 332 bytes or 67 words, once the sender has settled
@@ -754,6 +755,35 @@ module egr_link_tb;
         check(outstanding_peak >= 900, $sformatf("the window fills while acknowledgements are withheld (%0d)", outstanding_peak));
         block_acks = 1'b0;
         wait_drained(2000000, "window release");
+
+        // acknowledgements withheld: lines stop at their share of the replay buffer (2,304 words, at
+        // most 162 full writes with the margin), and a table of 16 frames still goes out
+        $display("%0t: acknowledgements withheld, lines stop at their share and a table still goes", $time);
+        block_acks = 1'b1;
+        delivered_before = lines_delivered;
+        for (int i = 0; i < 300; i++)
+            queue_full_line(2'd2, 32'h400 + i);
+        span = -1;
+        for (int i = 0; i < 2000 && span != lines_delivered; i++) begin
+            span = lines_delivered;
+            core_cycles(100);
+        end
+        outstanding_peak = lines_delivered - delivered_before;
+        check(outstanding_peak <= 162, $sformatf("lines held to their share while acknowledgements are withheld (%0d)",
+                                                 outstanding_peak));
+        check(outstanding_peak >= 130, $sformatf("lines fill their share (%0d)", outstanding_peak));
+        delivered_before = messages_delivered;
+        for (int i = 0; i < 16; i++)
+            queue_table(2'd3, 16'd4, 32);
+        for (int i = 0; i < 40000 && messages_delivered < delivered_before + 16; i++)
+            core_cycles(1);
+        check(messages_delivered == delivered_before + 16,
+              $sformatf("table frames delivered with acknowledgements withheld (%0d of 16)",
+                        messages_delivered - delivered_before));
+        $display("acknowledgements withheld: %0d full writes sent, then %0d of 16 table frames", outstanding_peak,
+                 messages_delivered - delivered_before);
+        block_acks = 1'b0;
+        wait_drained(2000000, "lines after the withheld acknowledgements");
 
         // replay limit, retrain and egress failure with a batch unacknowledged
         $display("%0t: replay limit, retrain and egress failure with a batch unacknowledged", $time);

@@ -89,6 +89,9 @@ egress_ack_hold        MISS  2 passed, 1 failed  24 s
 ```
 
 The sections below describe the first runs, on commits 894262f and 5268b4c.
+The last two sections describe the runs after the egress link kept a reserve
+of its replay buffer for tables and brought partial writes to their word
+counts.
 
 ## Cause
 
@@ -255,3 +258,102 @@ Run with the final model, in separate output directories:
   added work is one tag compare a read word.
 * Only seed 1, no ingress stalls, 8-byte rows and P = 512 were run at
   32 MiB. The reference model's full invariant check is not run at this size.
+
+## Acknowledgements held (`egress_ack_hold`)
+
+The receiver holds its acknowledgements for 120 us once the first batch's
+table has arrived. Before the change, the lines of that batch filled the
+replay buffer and the next batch's table waited for their acknowledgement
+until the hold ended. The replay buffer now keeps 1,152 words for table and
+status frames, and lines stop when the unacknowledged words reach 2,304, so
+the table goes out at once. The test passes and is no longer a listed miss.
+
+| Test | Tree | Result | Table latencies |
+|---|---|---|---|
+| `egress_ack_hold` | commit 416c7f0 | listed miss, 2 passed, 1 failed | 9.53 us, then 57.53 us |
+| `egress_ack_hold` | working tree based on 6159cff with this change | pass, 3 passed, 0 failed | 9.53 us, then 1.73 us |
+
+```
+[810500000] mixed_p512.0: table latency 9.53 us
+[810500000] mixed_p7.1: table latency 1.73 us
+ingress: 225 frames, 1 trainings, 0 bad status messages; egress: 2160 frames, 0 NAKs, 355 duplicates
+```
+
+The testbench was built with the command of `make tb-full-build`, with
+`-j 4` in place of `-j 15` and `TB_FULL_OUT=build/tb-full4`, and the test was
+run with the command of `make tb-full TB_FULL_ONLY=egress_ack_hold` on that
+binary (17 s).
+
+## Smallest batch at full rate
+
+The four batches of `min_sustain_p512` never reuse a slot, so the ingress
+link never waits and the test reports 4.726 Gb/s whatever the egress rate.
+The test now sends 16 batches. Even then the four slots absorb the backlog
+of a batch that is only slightly too short, and the testbench's ingress
+payload rate stays at 4.726 Gb/s, so the sustained rate was read from the
+egress: while the egress link is the slower side, batch k completes one
+egress batch time after batch k - 1. The rate below is the batch's payload
+over the mean interval between the completion statuses of batches 1 and 15.
+
+The reference model's writes of each batch give its link words (15 a full
+write, the word counts of the specification for partial writes, 16 table
+frames of 67 words and a status frame), and the first rate column is the
+batch's payload over those words at 150 MHz. The measured batch takes 8.4 to
+9.8 us more than its link words.
+
+| Rows | Bytes | Fixed cost C (words) | Rate of the link words | Completion interval | Sustained rate | Testbench ingress rate | Tree |
+|---|---|---|---|---|---|---|---|
+| 1,700 | 260,602 | 7,145 | 4.584 Gb/s | 463.8 us | 4.495 Gb/s | 4.726 Gb/s | run 32 |
+| 1,900 | 292,198 | 7,541 | 4.612 Gb/s | 515.2 us | 4.537 Gb/s | 4.726 Gb/s | run 32 |
+| 2,300 | 351,249 | 8,312 | 4.650 Gb/s | 614.0 us | 4.577 Gb/s | 4.726 Gb/s | run 32 |
+| 2,400 (`below_sustain_p512`) | 367,260 | 8,500 | 4.660 Gb/s | 639.3 us | 4.596 Gb/s | 4.726 Gb/s | final |
+| 2,500 (`min_sustain_p512`) | 382,033 | 8,683 | 4.667 Gb/s | 663.9 us | 4.603 Gb/s | 4.726 Gb/s | final |
+
+"Final" is the working tree based on commit 6159cff with this change (the
+RTL of run 35 in the egress run record), and "run 32" the same tree before
+the last three framer and sender changes, which alter no frame or order and
+can move a frame start by a clock. The two final runs gave the same figures
+on the RTL of runs 33 and 34. Every run passed all 16 batches against the model with table latencies of 9.49 to
+9.73 us, no NAK and no duplicate. The smallest batch that sustains 4.6 Gb/s
+is therefore 382,033 bytes (2,500 rows) for these rows, with 100-row steps,
+while the specification's bound for any row lengths stays about 740 KB. The
+arithmetic in the specification gives about 378 KB with the measured gap of
+about 9 us a batch.
+
+```
+python3 tests/top/run_tb.py --set full --only min_sustain_p512 --binary build/tb-full4/obj/tb_top \
+    --out build/tb-full4/run --misses tests/top/known_misses_full.txt --wall 36000
+python3 -c "import os, sys; sys.path.insert(0, 'tests/top'); import run_tb; \
+    print(run_tb.run_test(('below_sustain_p512', 'rate', ['below_sustain_p512'] * 16, \
+    {'stall': 0, 'timeout_us': 100000}), 'build/tb-full4/obj/tb_top', 'build/tb-full4/run/hand', 1, \
+    dict(os.environ, PYTHONPATH='model'), 36000))"
+```
+
+The first is `make tb-full TB_FULL_ONLY=min_sustain_p512` on that binary
+(257 s), and the second runs the below case the same way without adding it
+to the set, because its own rate check passes at this size (246 s). The runs of 1,700,
+1,900, 2,300 and 2,400 rows used copies of the case with only the row count
+changed, and the 2,400-row copy gave the same figures as
+`below_sustain_p512`.
+
+```
+[2328640833] egress status: batch 1 (min_sustain_p512.1) complete cause NONE
+[11623560833] egress status: batch 15 (min_sustain_p512.15) complete cause NONE
+[11654500000] ingress payload rate 4.726 Gb/s
+[2255907500] egress status: batch 1 (below_sustain_p512.1) complete cause NONE
+[11206194166] egress status: batch 15 (below_sustain_p512.15) complete cause NONE
+[11224500000] ingress payload rate 4.726 Gb/s
+```
+
+### Not checked
+
+* The testbench checks only the ingress payload rate, which cannot see an
+  egress shortfall that four slots absorb over 16 batches. The sustained
+  rates above were read from the logs by hand, and `min_sustain_p512` would
+  still pass with batches below the smallest batch.
+* The gap of about 9 us a batch beyond the link words was measured but not
+  traced to its source.
+* Only these row lengths (8 to 300 bytes at random), P = 512, seed 1 and
+  100-row steps were run. The margin at 2,500 rows is 0.003 Gb/s.
+* The other full-length tests (`batch_32m`, `rate_32m`,
+  `alternate_32m_1m`, `line_burst`) were not run again on this RTL.

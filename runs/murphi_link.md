@@ -1,6 +1,6 @@
 # Link protocol model
 
-The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it and `make murphi-link-planted` checks that four planted faults are caught.
+The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in two configurations and `make murphi-link-planted` checks that five planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last section describes the reserve.
 
 ## Run
 
@@ -57,3 +57,52 @@ Each counterexample has a directed test in `tb/unit/egr/egr_link_tb.sv`: a singl
 * With go-back-N the window W and the sequence space M must satisfy W <= M - 1 (fault 2 is W = M). The card limits itself to 1,000 frames outstanding against 65,536 numbers. The receiver takes a frame as ahead when (s - e) mod 2^16 < 2^15 and as old otherwise, and either answer is safe for every frame inside the window.
 * The batch limit is G = begun + min(free slots, 2 - slots in pass one), and the frame limit is F = frames consumed + frame buffer places. Both stay unchanged when the core consumes a begin frame, so a begin frame waiting in the frame buffer never earns a second credit.
 * Every replay, from a NAK or from the timer, starts with a resync burst, and the replay request that reaches the replay limit starts a retrain instead.
+
+## Reserve for table and status frames
+
+A receiver that held its acknowledgements for 120 us delayed the next batch's table to 57.53 us after its last row (full-length test `egress_ack_hold`, commit 416c7f0), because lines of the batch before had filled the replay buffer and the table waited for their acknowledgement. The fix keeps part of the replay buffer for table and status frames. The model was extended first: line frames may take only `SEND_WINDOW - RESERVED` places of the window, with `RESERVED = 1`, while table and status frames may take the whole window. A new invariant says that a table or status frame never waits while every outstanding frame is a line.
+
+With one slot the next table never meets the lines of the batch before it, and the new cover ("a table sent while the lines hold their whole share") was not hit. Two cut variants of the first configuration with two slots, one without the ingress data frames and one also without lost credit messages, each passed 20 million states in 93 s with three threads and were stopped. The second configuration is a `sed` of the model in `mk/murphi_link.mk`: two slots, three line frames a batch sent one at a time by pass two (`LINES`), batches that begin at the core when a slot is free with no ingress link or credits (`DIRECT`), and no egress failure (`FAILURES`, a retrain always ends). Sequence numbers, window, replay limit and link are as in the first.
+
+```
+make murphi-link
+make murphi-link-planted
+```
+
+Both were run on the working tree based on commit 6159cff with this change, with `--threads 4` on a shared machine.
+
+| Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| first (1 slot, ingress credits, failures) | 8,173,448 | 56,937,166 | 87 s | No error found, liveness proved |
+| second (2 slots, 3 lines a batch) | 996,083 | 5,061,936 | 10 s | No error found, liveness proved |
+
+A second run of both targets took 79 s and 8 s with the same counts. The first configuration explores fewer states than before (9,695,515), because lines now take at most two of the three places. Its covers: every batch complete at the host 50,736, a failed batch reported 5,166,985, a slot reused after a failure 101,472, a sequence wrap with the window full 982,944 and a retrain 595,790. The second configuration hits every batch complete 8,679 times, the wrap 119,630 times, a table sent while two lines hold their whole share 58,106 times and a retrain 63,921 times. Its two failure covers hold trivially, because it has no egress failure, and the first configuration's reserve cover holds trivially, because it cannot reach the case.
+
+| Fault | Configuration | Caught by | States |
+|---|---|---|---|
+| 1 | first | "acknowledged a frame that the host never received" | 118 |
+| 2 | first | "frame delivered twice or out of order" | 2,905,863 |
+| 3 | first | "slot acknowledged in a state that does not expect it" | 10,191 |
+| 4 | first | "NAK outside the window" | 894 |
+| 5: lines may take the whole window | second | "a message never waits for the acknowledgement of line frames" | 7,583 |
+
+The counterexample of fault 5: batch 0 passes pass one and its table is sent and acknowledged, its three lines are sent and fill the window, and batch 1 finishes pass one with its table queued. It is the directed test "acknowledgements withheld, lines stop at their share and a table still goes" in `tb/unit/egr/egr_link_tb.sv`: 300 full writes are queued with acknowledgements withheld, at most 162 may leave (2,304 words and the margin), and then a table of 16 frames of 32 entries must be delivered before the acknowledgements resume. On the RTL before the change that test gave
+
+```
+FAIL at 469992692: lines held to their share while acknowledgements are withheld (229)
+FAIL at 914472692: table frames delivered with acknowledgements withheld (0 of 16)
+```
+
+and after it `acknowledgements withheld: 144 full writes sent, then 16 of 16 table frames`.
+
+### Decisions
+
+* The reserve is 1,152 words of the 3,584-word buffer: one table of 512 partitions (16 frames of 67 words, 1,072 words) and 80 words for status frames. Lines are started only while the unacknowledged words, of every kind, are below 2,304, and every frame only while they are below 3,456, so both checks keep the 128-word margin for the frames already in the framer. The line share is 15.4 us of link time against an acknowledgement round trip of about 10 us.
+* Status frames use the reserve. They share the message stream with the tables, so a status frame held to the line share would hold the table behind it. With one slot the model cannot show this, and with two it has no status frame ahead of a table, so this rule was decided, not found.
+* A batch end marker waits on the line share, like the lines it closes.
+* The 1,000-frame window has no reserve of its own, because 2,304 words hold at most 460 line frames of 5 words.
+* A table can still wait behind a replay in progress, because go-back-N resends in order, and a second table that comes while the acknowledgements are held waits for the first one's acknowledgement.
+
+### Not covered
+
+The second configuration has no ingress link, credits or egress failure, and the first cannot reach a table waiting behind lines, so no run checks the reserve together with an egress failure. Both configurations count the replay buffer in frames, so the 128-word margin and the 1,152-word size are checked only by the unit test and by `egress_ack_hold`.

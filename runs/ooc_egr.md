@@ -181,3 +181,110 @@ A reply that sets `replay_pending` or `train_pending` on the clock of a chain de
 `make -f mk/egr.mk egr-lint` is clean and `make -f mk/egr.mk egr-test` gives `128 passed, 0 failed` on run 29. The top-level testbench was built with the command of `mk/tb.mk` into `build/egr_rate/obj` and run with `python3 tests/top/run_tb.py --set smoke --only rows8_full_rate egress_replay mixed_stalls`, which gave `9 passed, 0 failed` (mixed_stalls 5, egress_replay 3, rows8_full_rate 1). That binary was built from the RTL of run 29 before one comment in `egr_sender.v` was reworded.
 
 tx_clk still misses 200 MHz, so `make egr-ooc` exits non-zero. Seed 2 was run only for run 29 in the default flow. The rate at the top level with full lines from the core at 90 MHz was not measured, and neither was the effect of the partial write shortfall on the smallest batch at full rate.
+
+## Reserve, partial writes and tx_clk (runs 30 to 35)
+
+Six changes were timed with `make egr-ooc` on the working tree based on commit 6159cff, one after another. Run 30 added the reserve of the replay buffer for table and status frames (`line_allowed`, a second registered space check beside `frame_allowed`). Run 31 brought partial writes to their word counts. Run 32 moved the framer's `pack_prefix` and `pack_crc_first` off the late packer take. Run 33 took the 16-bit subtractions out of the `sent_high` enable. Run 34 moved the framer's `build_seq` count for a line frame from the choice to the prepare step, and run 35 took the frame start out of the prefetch queue's count, each after a place and route of the whole card (below). Seed 2 of runs 32 to 35 is the same nextpnr command by hand with `--seed 2` on the netlist of the run.
+
+| Run | Change | tx_clk (MHz) | core_clk (MHz) |
+|---|---|---|---|
+| 29 | RTL before these changes, as recorded above | 187.30 / 189.00 | 218.91 |
+| 30 | reserve for table and status frames | 177.18 | 228.41 |
+| 31 | partial writes at their word counts | 191.06 | 220.51 |
+| 32 | prefix and first crc state follow the stage until a take | 189.36 / 191.50 | 202.06 / 216.68 |
+| 33 | `sent_high` advanced on registered equalities | 190.80 / 187.06 | 216.22 / 216.08 |
+| 34 | a line frame's `build_seq` counted in the prepare step | 193.76 / 189.93 | 219.83 / 219.30 |
+| 35 | prefetched entry reloaded a clock after use (RTL as it stands) | 188.18 / 192.60 | 213.40 / 201.29 |
+
+Run 30 changed two registers and the framer's line select, and its 10 MHz drop against run 29 is within the placement noise noted above. Run 31's worst path ran from the packer's `pack_words` through `pack_out_last`, `pack_room` and `pack_take` into the clock enable of the 35 prefix and crc flops. Run 32 loads those flops every clock until a frame's first chunk is taken, so the take steers only the flag. On seed 1 of run 32 the worst path is then a block RAM read straight into its flop, with no logic, and on seed 2 the packer's pop and take into its next flags:
+
+```
+seed 1
+Info:   clk-to-q  4.26  4.26 Source sender.bank_small.0.0.DOB15
+Info:      setup  0.00  5.28 Source sender.small_r_TRELLIS_FF_Q_20.M
+Info: 4.26 ns logic, 1.02 ns routing
+seed 2
+Info:   clk-to-q  0.40  0.40 Source framer.pack_out_valid_TRELLIS_FF_Q.Q
+Info:      logic  0.18  2.99 Source framer.pack_take_LUT4_Z.F
+Info:      setup  0.00  5.22 Source framer.pack_room_after_pop_TRELLIS_FF_Q.M
+Info: 1.32 ns logic, 3.90 ns routing
+```
+
+The whole card's worst tx_clk path ran from the sender's `burst_left` through `send_last` and `base_reply` into the `tx_seq` carry and the `sent_high` enable. A frame is new exactly when its number equals `sent_high`, because frames go out in order and a replay starts below it, so run 33 advances `sent_high` by one on `tx_seq == sent_high` or `tx_seq_next == sent_high`, registered a clock ahead. A chained frame is at least three words after either value changed, and a start that follows a frame which did not chain waits one clock, which costs nothing while frames chain.
+
+```
+run 33, seed 1
+Info:   clk-to-q  4.26  4.26 Source sender.frame_table.0.0.DOB13
+Info:      setup  0.00  5.24 Source sender.table_r_TRELLIS_FF_Q_15.M
+Info: 4.26 ns logic, 0.98 ns routing
+run 33, seed 2
+Info:   clk-to-q  0.40  0.40 Source framer.message_prefix_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  5.35 Source framer.head_word_TRELLIS_FF_Q_25.M
+Info: 1.13 ns logic, 4.22 ns routing
+```
+
+The seed 2 path of run 33 is the header shift of the prepare step (five LUT levels), which selects between the line and the message prefix. In run 35 both seeds are limited by a block RAM read straight into its flop (`bank_small` on seed 1, 5.31 ns, and `frame_table` on seed 2, 5.19 ns). tx_clk still misses 200 MHz, so `make egr-ooc` exits non-zero, but it is at least 25% above the 150 MHz clock on both seeds. The block RAM read leaves 0.74 ns for routing at 200 MHz, so that path depends only on how close the flop is placed to the block, unless the block's own output register is used, which yosys does not map. Run 35 uses 4,227 TRELLIS_COMB (3,253 LUT4 in yosys), 2,583 TRELLIS_FF, 10 DP16KD and no MULT18X18D.
+
+The event FIFO's reset into its full flag, the other path of the whole card, lies in `cdc_fifo.v` and was not changed.
+
+### Whole card, seed 1
+
+`make pnr FLOW_SEED=1` places and routes the whole card with the committed floorplan. On the RTL of run 33 tx_clk failed:
+
+```
+ERROR: Max frequency for clock  '$glbnet$egress.tx_clk': 135.32 MHz (FAIL at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source egress.core.line_skid.head_TRELLIS_FF_Q_60.Q
+Info:      logic  0.18  3.42 Source egress.core.framer.select_line_LUT4_Z.F
+Info:      setup  0.00  7.39 Source egress.core.framer.build_seq_TRELLIS_FF_Q_12.CE
+Info: 1.65 ns logic, 5.74 ns routing
+```
+
+Run 31 had moved the `build_seq` count of a line frame into the choice, so the line header, the mark room and the choice itself drove the enable of all 16 bits, across the egress corner. Run 34 counts it in the prepare step, a clock later, as the prefix step did before, and the window check sees it no later than before. On the RTL of run 34 the card met tx_clk, and its worst path led from the frame start into the prefetch queue count:
+
+```
+Info: Max frequency for clock  '$glbnet$egress.tx_clk': 161.34 MHz (PASS at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source egress.core.sender.burst_left_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  4.57 Source egress.core.sender.prefetch_load_LUT4_Z.F
+Info:      setup  0.00  6.20 Source egress.core.sender.queue_count_TRELLIS_FF_Q_2.DI
+Info: 1.84 ns logic, 4.36 ns routing
+```
+
+Run 35 therefore reloads the prefetched entry only on the clock after it is used, from registers alone, which still leaves a chained frame of three words its entry in time. On its RTL the worst tx_clk path of the card is the header shift of the prepare step:
+
+```
+Info: Max frequency for clock  '$glbnet$egress.tx_clk': 163.35 MHz (PASS at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source egress.core.framer.line_prefix_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.12 Source egress.core.framer.head_word_TRELLIS_FF_Q_43.DI
+Info: 1.65 ns logic, 4.47 ns routing
+```
+
+| Clock (seed 1) | Commit 67d024a | RTL of run 33 | RTL of run 34 | RTL of run 35 | Constraint |
+|---|---|---|---|---|---|
+| tx_clk | 157.95 | 135.32 | 161.34 | 163.35 | 150 |
+| rx_clk | 174.19 | | 158.81 | 154.97 | 150 |
+| sdram_clk | 129.25 | | 134.37 | 120.02 | 125 |
+| core_clk | 84.45 | | 83.01 | 78.11 | 90 |
+
+The 67d024a column is from the record "Whole-card place and route". Only seed 1 was run here, each in 16 to 19 minutes, and the run 33 figures other than tx_clk were not kept. On the RTL of run 35 sdram_clk failed on seed 1, on a path from a staging channel's reset copy (6.86 ns of its 8.34 ns is routing), which the egress changes did not touch but which moved with the placement. The other three seeds were not run, so whether tx_clk and sdram_clk meet on the committed seed and one other is not known.
+
+### Partial writes
+
+A short frame waited for its frame table lookup and for the chunk generator. Two changes bring partial writes to their word counts:
+
+* The sender looks frame table entries up ahead of the transmitter, in sequence order, into a queue of four entries behind the prefetched one. A lookup is issued at most every other clock, so each decision is made from the fetch pointer and count that the last one left, and a replay start or a new sequence base flushes the queue and drops the lookups in flight. The prefetched entry is always the next frame, so a frame starts or chains on `prefetch_valid` alone, without the sequence compare. Acknowledgement lookups take every clock that the transmitter does not use.
+* The framer takes a line's prefix and header length at the choice, from the line header, and goes straight to the prepare step. Only messages, whose prefix needs the residues of the payload length, keep the prefix step. A line frame now costs two clocks before its chunks instead of three.
+
+The unit test now checks every partial write size. Before and after, from `make egr-test` (tx_clk cycles for 20 frames back to back):
+
+| Words | Link words a frame | Before | After |
+|---|---|---|---|
+| 1 | 5 | 160 | 100 |
+| 2 | 6 | 160 | 120 |
+| 3 | 8 | 160 | 160 |
+| 4 | 9 | 186 | 180 |
+| 5 | 11 | 220 | 220 |
+| 6 | 13 | 260 | 260 |
+| 7 | 14 | 280 | 280 |
+| 8 | 16 | 320 | 320 |
+
+The same testbench on a copy of the earlier framer, sender and core gave `137 passed, 5 failed`: writes of 1, 2 and 4 words and the two checks of the reserve. On the RTL of runs 32 to 35 `make egr-lint` is clean and `make egr-test` gives `142 passed, 0 failed`.
