@@ -1,5 +1,47 @@
 # Whole-card place and route
 
+## Structure attempt
+
+The third closure attempt changes the RTL: every stream between units is
+registered at its sender, and again at the receiver where the two lie apart,
+the batch manager's inputs and outputs come from flip-flops, FIFO flags that
+feed control are flip-flops, and each core unit has its own reset copy
+(doc units, runs/boundaries.md). Each round was placed and routed on four
+seeds by `make pnr-seeds` from a tree exported from its commit. Frequencies
+in MHz, seeds 1 to 4 in order, `!` where a clock misses.
+
+| Commit | Change | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | LUT cells, FF |
+|---|---|---|---|---|---|---|
+| 67d024a | before | 84.45 ! 78.41 ! 75.27 ! 79.06 ! | 129.25 126.09 127.34 125.22 | 174.19 163.43 160.85 165.32 | 157.95 162.36 148.21 ! 151.86 | 55,451, 31,472 |
+| 10c17ee | manager and merge registered at every port, one-hot slot states, a register at each consumer, reset copies; registered FIFO flags, reader queues, staging write skid, registered combiner ready and scan reads | 83.20 ! 89.17 ! 88.24 ! 92.71 | 140.45 140.83 136.20 137.42 | 148.59 ! 152.91 155.06 171.44 | 159.31 155.79 165.02 157.75 | 56,257, 34,053 |
+| 6d202d5 | port flops reset asynchronously by the unit's copy instead of a reset gate, skid ready from a flop, merge output skid, table skid in the manager | 78.06 ! 77.08 ! 67.02 ! 79.48 ! | 130.72 136.17 145.31 140.59 | 147.28 ! 151.01 150.76 163.96 | 162.55 168.69 169.66 171.56 | 56,414, 34,275 |
+
+At 10c17ee sdram_clk gained 8 to 14 MHz on every seed, since the channel
+logic no longer waits on FIFO flags built from Gray compares, and core_clk met
+90 MHz on seed 4 for the first time. Its worst core paths were then inside
+the batch manager (seeds 1, 3 and 4, 10.79 to 12.02 ns, from the manager's
+reset copy through the lost-domain holds, the message owner and `p2_begin`
+into the slot state, eight LUT levels) and in pass-two lane 3 (seed 2,
+11.21 ns, a carry-chain compare of the ring's fill into `head_done`, whose
+ring memories the floorplan puts in lane 2's quarter). The rx_clk miss on
+seed 1 is the ingress framer's header checks, nine LUT levels.
+
+6d202d5 removed every remaining reset gate and combinational ready at the
+core's ports (50 crossings to 13, each waived with its reason), but lost
+core_clk on every seed. The manager's `p2_begin` cone grew by the new table
+skid's owner logic (14.92 ns on seed 3), and the staging writer's burst
+decision now combines the four channels' write FIFO flags with the push
+(12.81 ns on seed 1, routes of 2.4, 2.3 and 4.1 ns between the channels).
+The next round pipelines both.
+
+The floorplan was also tried with the pass-two rings and histogram banks bound
+before the combiner memories, so that every ring sits in its own lane's
+quarter and the outer lanes' combiner queues spill toward the middle instead.
+On the netlist of 10c17ee it gave core_clk 76.28, 82.28, 82.10 and 84.35 MHz
+and failed sdram_clk on two seeds and tx_clk on one, so the binding order was
+kept. A combiner queue of 15 EBR spread over 54 columns costs more than a
+ring of 4 EBR placed one quarter away.
+
 ## Closure attempts on the RTL of 67d024a
 
 Two of the three closure attempts change only the flow, so they were run on the
