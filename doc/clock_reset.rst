@@ -76,7 +76,7 @@ sdram_rst            SDRAM PLL unlocked, board_rst,     three flops on sdram_clk
 tx_rst               core_rst, board_rst, CONTROL bit   core_clk sequence of 16 clocks,     every tx_clk register (framer, sender,
                      5, tx PLL unlocked (through two    then two flops on tx_clk, with      replay buffer, status receiver) and the
                      flops on core_clk)                 copies for the sender and framer    tx side of the egress FIFOs
-rx_rst               core_rst, board_rst, CONTROL bit   core_clk sequence of about 14       every rx_clk register (training, framer,
+rx_rst               core_rst, board_rst, CONTROL bit   core_clk sequence of about 18       every rx_clk register (training, framer,
                      4                                  clocks, then two flops on rx_clk    write side of the frame buffer)
 ===================  =================================  ==================================  =========================================
 
@@ -105,24 +105,26 @@ Clocks     Egress (tx)                                 Ingress (rx)
 =========  ==========================================  ==========================================
 0-3        divider and ODDRX2F reset, tx_eclk runs     ECLKSYNCB stopped
 4-7        reset, tx_eclk stopped                      stopped, divider and IDDRX2F reset
-8-11       reset released, tx_eclk still stopped       rx_eclk restarted and reset released on
-                                                       the same clock
-12-15      tx_eclk restarted                           rx hold kept until the core has seen
-                                                       rx_rst (one clock, because it was set at
+8-11       reset released, tx_eclk still stopped       reset released, rx_eclk still stopped
+12-15      tx_eclk restarted                           rx_eclk restarted
+16-17      tx hold released, tx_rst falls two tx_clk   rx hold kept until the core has seen
+           edges later                                 rx_rst (one clock, because it was set at
                                                        clock 0), then released
-16 on      tx hold released, tx_rst falls two tx_clk   rx_rst falls two rx_clk edges after the
-           edges later                                 hold, and the frame buffer's read side is
+18 on                                                  rx_rst falls two rx_clk edges after the
+                                                       hold, and the frame buffer's read side is
                                                        released about three core_clk cycles
                                                        later
 =========  ==========================================  ==========================================
 
-The ingress sequence releases the divider reset and restarts the edge clock
-on the same core_clk edge, whereas the egress sequence releases the reset
-four clocks before the edge clock runs again. On the ingress side the order
-in which the two nets arrive therefore decides whether a gearbox sees edge
-clock edges while still in reset. Training absorbs an offset of whole bits
-between gearboxes, but the divider to gearbox phase on the ingress side rests
-on that race, and no simulation model or run checks it.
+Both sequences release the divider and gearbox resets four core_clk cycles
+before the edge clock runs again. The two nets come from core_clk flops and
+their routed delays are bounded below one core_clk period (specification,
+crossings), so no routing order can let a gearbox see an edge clock edge in
+reset or leave reset on a running clock. The ingress unit test checks this at
+the primitive models on every restart (power-on, rx reset, core reset). It
+requires that no edge clock edge arrives while the divider is in reset and
+that the first edge comes at least two core_clk cycles after the reset is
+released.
 
 The rx side leaves reset only while the host's clock runs. Without it the
 frame buffer's read side stays blocked, the ingress link reads as down and

@@ -679,6 +679,13 @@ in reset, one Gray step below the first pointer, and the write side reads as
 full while it sees zero. The rx side therefore takes no frame until the core
 side has left reset.
 
+The block on the read side is set asynchronously by the core reset and by the
+rx reset request, and released on core_clk once the rx side has left reset.
+The flops that drive the link's batch_valid and link_up take it as an
+asynchronous reset, so the batch stream and link_up fall on the clock in
+which either reset rises and need no gate with it. link_up follows the
+synchronized link state one core_clk cycle later than the state itself.
+
 =======  ================================================================
 Domain   What a reset of this domain alone does
 =======  ================================================================

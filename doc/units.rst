@@ -291,6 +291,9 @@ error_count             out  16
 clock_lost              out  1
 ======================  ===  =====  ===========================================
 
+batch_valid and link_up leave the link from flops, which the read-side block
+of the frame buffer resets asynchronously (specification, resets).
+
 Egress link (egr_link)
 ----------------------
 

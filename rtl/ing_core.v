@@ -37,15 +37,18 @@ module ing_core #(
     localparam [3:0] CAUSE_REQUEST = 4'd6;
     localparam [15:0] FRAME_PLACES = 16'd24;
 
-    // reset sequence on core_clk: stop the edge clock, reset the divider,
-    // restart, then hold the rx domain until it has been seen in reset and
-    // keep the read side blocked until it has been seen leaving reset
+    // Reset sequence on core_clk. The divider and gearboxes leave reset while the
+    // edge clock is still stopped, and the edge clock restarts four clocks later,
+    // so they all start on the same edge. The rx domain is then held until the
+    // core has seen it in reset, and the read side stays blocked until the core
+    // has seen it leave reset.
     localparam [2:0] SEQ_STOP = 3'd0;
     localparam [2:0] SEQ_DIVIDE = 3'd1;
-    localparam [2:0] SEQ_START = 3'd2;
-    localparam [2:0] SEQ_HOLD = 3'd3;
-    localparam [2:0] SEQ_RELEASE = 3'd4;
-    localparam [2:0] SEQ_RUN = 3'd5;
+    localparam [2:0] SEQ_SETTLE = 3'd2;
+    localparam [2:0] SEQ_START = 3'd3;
+    localparam [2:0] SEQ_HOLD = 3'd4;
+    localparam [2:0] SEQ_RELEASE = 3'd5;
+    localparam [2:0] SEQ_RUN = 3'd6;
 
     reg [2:0] sequence_state;
     reg [1:0] sequence_count;
@@ -62,6 +65,9 @@ module ing_core #(
                 if (&sequence_count)
                     sequence_state <= SEQ_DIVIDE;
             SEQ_DIVIDE:
+                if (&sequence_count)
+                    sequence_state <= SEQ_SETTLE;
+            SEQ_SETTLE:
                 if (&sequence_count)
                     sequence_state <= SEQ_START;
             SEQ_START:
@@ -84,10 +90,19 @@ module ing_core #(
 
     always @(posedge core_clk) begin
         hold_rx <= core_rst || rx_rst_request || sequence_state <= SEQ_HOLD;
-        read_block <= core_rst || rx_rst_request || sequence_state != SEQ_RUN;
-        stop_q <= core_rst || rx_rst_request || sequence_state <= SEQ_DIVIDE;
+        stop_q <= core_rst || rx_rst_request || sequence_state <= SEQ_SETTLE;
         divider_reset_q <= sequence_state == SEQ_DIVIDE;
     end
+
+    // The read side is blocked at once by either reset, so the batch port and
+    // link_up, which take it as an asynchronous reset, drop on the clock that
+    // the reset or request rises.
+    wire read_block_source = core_rst || rx_rst_request;
+    always @(posedge core_clk or posedge read_block_source)
+        if (read_block_source)
+            read_block <= 1'b1;
+        else
+            read_block <= read_block_source || sequence_state != SEQ_RUN;
 
     assign eclk_stop = stop_q;
     assign divider_reset = divider_reset_q;
@@ -283,8 +298,7 @@ module ing_core #(
         .read_data  (read_data)
     );
 
-    // no transfer in the cycle a reset is requested
-    assign batch_valid = buffer_valid && !read_block && !rx_rst_request && !core_rst;
+    assign batch_valid = buffer_valid;
     assign batch_data = read_data[63:0];
     assign batch_count = read_data[67:64];
     assign batch_kind = read_data[69:68];
@@ -330,7 +344,13 @@ module ing_core #(
         .pin         (rx_status_pin)
     );
 
-    assign link_up = !read_block && !lost && state_code_core == 2'b11;
+    reg link_up_q;
+    always @(posedge core_clk or posedge read_block)
+        if (read_block)
+            link_up_q <= 1'b0;
+        else
+            link_up_q <= !lost && state_code_core == 2'b11;
+    assign link_up = link_up_q;
 
     // counters, cleared only at power-on
     wire start_core;

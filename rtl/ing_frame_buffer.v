@@ -204,14 +204,12 @@ module ing_frame_buffer (
                 end else begin
                     out_data <= memory_out;
                 end
-                out_valid <= 1'b1;
             end else begin
                 spare_data <= memory_out;
                 spare_valid <= 1'b1;
             end
         end else if (pop) begin
             out_data <= spare_data;
-            out_valid <= spare_valid;
             spare_valid <= 1'b0;
         end
 
@@ -221,9 +219,19 @@ module ing_frame_buffer (
             read_code <= READ_IN_RESET;
             write_seen <= FIRST;
             in_flight <= 1'b0;
-            out_valid <= 1'b0;
             spare_valid <= 1'b0;
         end
+    end
+
+    // the read reset rises with the core reset or the rx reset request, so the
+    // valid flop takes it asynchronously and no word is offered from that clock on
+    always @(posedge read_clk or posedge read_rst) begin
+        if (read_rst)
+            out_valid <= 1'b0;
+        else if (in_flight)
+            out_valid <= 1'b1;
+        else if (pop)
+            out_valid <= spare_valid;
     end
 
     assign read_valid = out_valid;

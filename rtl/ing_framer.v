@@ -71,7 +71,7 @@ module ing_framer (
     reg [31:0] current_shifted;
     reg is_idle;
     reg is_training;
-    reg header_ok;
+    reg header_bad;
     reg data_header;
     always @(posedge clk) begin
         current <= word;
@@ -79,9 +79,10 @@ module ing_framer (
         is_training <= word == 32'h00000000 || word == 32'hFFFFFFFF || word == 32'h33333333 ||
                        word == 32'h55555555;
         data_header <= word[23:20] == TYPE_DATA;
-        header_ok <= word[31:24] == 8'hFB && word[19:10] == 10'd0 && !word[9] &&
-                     (word[23:20] == TYPE_DATA ||
-                      ((word[23:20] == TYPE_BEGIN || word[23:20] == TYPE_END) && word[8:0] == 9'd7));
+        header_bad <= word != IDLE &&
+                      !(word[31:24] == 8'hFB && word[19:10] == 10'd0 && !word[9] &&
+                        (word[23:20] == TYPE_DATA ||
+                         ((word[23:20] == TYPE_BEGIN || word[23:20] == TYPE_END) && word[8:0] == 9'd7)));
     end
 
     localparam [1:0] HUNT = 2'd0;
@@ -106,6 +107,7 @@ module ing_framer (
     reg [15:0] open_number;
     reg [15:0] begin_number;
     reg short_seen;
+    reg short_if_commit;
     reg [15:0] marker_number;
     reg marker_open;
     reg [3:0] marker_cause;
@@ -130,7 +132,6 @@ module ing_framer (
     wire commit_now = active && checked && frame_good;
     wire commit_begin = commit_now && frame_begin;
     wire commit_end = commit_now && frame_end;
-    wire commit_short = commit_now && frame_short;
     wire open_after = commit_begin || (batch_open && !commit_end);
     wire [15:0] open_number_after = commit_begin ? begin_number : open_number;
     wire [15:0] begin_plus_one = begin_number + 16'd1;
@@ -138,36 +139,31 @@ module ing_framer (
     wire [15:0] next_plus_one = next_number + 16'd1;
     wire [15:0] next_number_after = commit_begin ? begin_plus_one : next_number;
     wire [15:0] next_after_plus_one = commit_begin ? begin_plus_two : next_plus_one;
-    wire short_after = commit_short || (short_seen && !commit_begin && !commit_end);
 
-    // faults act one clock after they are seen, and the frame logic runs on
-    // for that clock, which is harmless because its writes are rolled back
-    reg fault;
-    reg [3:0] fault_cause;
+    // Faults act one clock after they are seen, and the frame logic runs on
+    // for that clock, which is harmless because its writes are rolled back.
+    // A header that follows a CRC word is judged against the short-frame flag
+    // as it will be after that frame commits, taken at the CRC word, so the
+    // header check does not wait for the commit decision. A frame whose CRC
+    // fails is a CRC fault whatever its header follower.
+    wire short_before = checked ? short_if_commit : short_seen;
+    wire header_fault = state == HUNT && (header_bad || (data_header && short_before));
+    wire crc_fault = checked && !frame_good;
+    wire retrain_fault = link_up && retrain && !halted;
+    wire fault = retrain_fault || (active && (crc_fault || header_fault));
+
+    // the cause matters only on a fault, so it is decoded without the header check
+    wire [3:0] fault_cause = retrain_fault ? retrain_cause :
+                             crc_fault ? (overflow ? CAUSE_OVERFLOW : CAUSE_CRC) :
+                             is_training ? CAUSE_ALIGNMENT : CAUSE_FRAMING;
+
     reg failing;
     reg [3:0] failing_cause;
     reg failing_retrain;
-    always @* begin
-        fault = 1'b0;
-        fault_cause = CAUSE_FRAMING;
-        if (active && checked && !frame_good) begin
-            fault = 1'b1;
-            fault_cause = overflow ? CAUSE_OVERFLOW : CAUSE_CRC;
-        end else if (active && state == HUNT && !is_idle &&
-                     !(header_ok && !(data_header && short_after))) begin
-            fault = 1'b1;
-            fault_cause = is_training ? CAUSE_ALIGNMENT : CAUSE_FRAMING;
-        end
-        if (link_up && retrain && !halted) begin
-            fault = 1'b1;
-            fault_cause = retrain_cause;
-        end
-    end
-
     always @(posedge clk) begin
         failing <= fault && !failing;
         failing_cause <= fault_cause;
-        failing_retrain <= link_up && retrain && !halted;
+        failing_retrain <= retrain_fault;
         if (rst)
             failing <= 1'b0;
     end
@@ -188,7 +184,7 @@ module ing_framer (
             batch_open <= open_after;
             open_number <= open_number_after;
             next_number <= next_number_after;
-            short_seen <= short_after;
+            short_seen <= short_if_commit;
         end
 
         // The register rests at the initial value, so the header word takes
@@ -252,6 +248,7 @@ module ing_framer (
                     state <= HUNT;
                     checked <= 1'b1;
                     frame_good <= current == ~crc && !overflow;
+                    short_if_commit <= frame_short || (short_seen && !frame_begin && !frame_end);
                 end
             endcase
         end

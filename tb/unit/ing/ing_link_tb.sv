@@ -233,6 +233,7 @@ module ing_link_tb;
     reg [15:0] card_open_number = 16'd0;
     reg [15:0] card_next_number = 16'd0;
     reg card_halted = 1'b0;
+    reg card_short = 1'b0;
 
     task automatic expect_marker(input reg [3:0] cause);
         if (card_open) begin
@@ -242,6 +243,7 @@ module ing_link_tb;
             card_next_number = card_next_number + 16'd1;
         end
         card_open = 1'b0;
+        card_short = 1'b0;
         card_halted = 1'b1;
     endtask
 
@@ -272,7 +274,8 @@ module ing_link_tb;
     reg [1:0] batch_slot = 2'd0;
     integer batches_to_send = 0;
 
-    // faults: 1 corrupt the next data frame, 2 corrupt the next begin frame
+    // faults: 1 corrupt the next data frame, 2 corrupt the next begin frame,
+    // 3 make a data frame short that has another behind it
     integer inject = 0;
 
     reg [31:0] frame_words [0:131];
@@ -327,12 +330,17 @@ module ing_link_tb;
         end else if (frame_type == 1) begin
             push_expected(2'd1, 4'd0, {32'd0, sender_number, 14'd0, batch_slot});
             card_open = 1'b1;
+            card_short = 1'b0;
             card_open_number = sender_number;
             card_next_number = sender_number + 16'd1;
         end else if (frame_type == 3) begin
             push_expected(2'd2, 4'd0, {37'd0, batch_bytes >= 33554432, 26'(batch_bytes)});
             card_open = 1'b0;
+            card_short = 1'b0;
+        end else if (card_short) begin
+            expect_marker(4'd2);
         end else begin
+            card_short = length % 8 != 0;
             entries = (length + 7) / 8;
             for (i = 0; i < entries; i = i + 1) begin
                 count = (i == entries - 1) ? length - 8 * i : 8;
@@ -405,7 +413,12 @@ module ing_link_tb;
                     in_batch = 1'b0;
                     batch_index = batch_index + 1;
                 end else begin
-                    build_frame(2, batch_frames_left == 1 ? batch_last_bytes : 512);
+                    if (inject == 3 && batch_frames_left > 1) begin
+                        inject = 0;
+                        build_frame(2, 100);
+                    end else begin
+                        build_frame(2, batch_frames_left == 1 ? batch_last_bytes : 512);
+                    end
                     batch_frames_left = batch_frames_left - 1;
                 end
                 current_word = frame_words[0];
@@ -498,6 +511,30 @@ module ing_link_tb;
         level = (dut.core.buffer.tentative + 3072 - dut.core.buffer.read_seen) % 3072;
         if (level > peak_level)
             peak_level = level;
+    end
+
+    // gearbox restart order at the primitives: no edge clock edge in reset, and
+    // the first edge at least two core clocks after the reset is released
+    integer gearbox_restarts = 0;
+    integer gearbox_early = 0;
+    integer gearbox_edges_in_reset = 0;
+    realtime divider_released = 0;
+    reg restart_pending = 1'b0;
+
+    always @(negedge dut.divider_reset) begin
+        divider_released = $realtime;
+        restart_pending = 1'b1;
+    end
+
+    always @(posedge dut.rx_eclk) begin
+        if (dut.divider_reset === 1'b1)
+            gearbox_edges_in_reset = gearbox_edges_in_reset + 1;
+        if (restart_pending) begin
+            restart_pending = 1'b0;
+            gearbox_restarts = gearbox_restarts + 1;
+            if ($realtime - divider_released < 4 * CORE_HALF)
+                gearbox_early = gearbox_early + 1;
+        end
     end
 
     task automatic wait_link(input integer limit_us, output integer took_us);
@@ -629,7 +666,13 @@ module ing_link_tb;
         batches_to_send = 3;
         wait (in_batch && batch_frames_left == 4);
         @(negedge core_clk);
+        batch_ready = 1'b0;
+        wait (batch_valid === 1'b1);
+        @(negedge core_clk);
         rx_rst_request = 1'b1;
+        #1;
+        check(batch_valid === 1'b0, "no batch word offered in the clock of the rx reset request");
+        check(link_up === 1'b0, "link down in the clock of the rx reset request");
         @(posedge core_clk);
         #1;
         check_stream = 1'b0;
@@ -669,7 +712,12 @@ module ing_link_tb;
         batches_to_send = 3;
         wait (in_batch && batch_frames_left == 5);
         @(negedge core_clk);
+        batch_ready = 1'b0;
+        wait (batch_valid === 1'b1);
+        @(negedge core_clk);
         core_rst = 1'b1;
+        #1;
+        check(batch_valid === 1'b0, "no batch word offered in the clock of the core reset");
         @(posedge core_clk);
         #1;
         check(batch_valid === 1'b0, "no batch word offered in core reset");
@@ -679,6 +727,7 @@ module ing_link_tb;
         card_halted = 1'b1;
         repeat (4) @(negedge core_clk);
         core_rst = 1'b0;
+        batch_ready = 1'b1;
         valid_during_block = 1'b0;
         retrain_request = 1'b1;
         @(negedge core_clk);
@@ -723,6 +772,25 @@ module ing_link_tb;
         check(status_messages > 100, "status messages flowing");
         check(frame_limit_drops == 0, "frame credit limit never fell between trainings");
         check(error_count == 16'd3, "no further link errors");
+
+        // a data frame right behind a short one in the same batch
+        errors_before = error_count;
+        batch_data_frames = 4;
+        batch_last_bytes = 64;
+        batches_to_send = 2;
+        inject = 3;
+        wait (error_count != errors_before);
+        wait_link(1000, took);
+        wait_drained(600);
+        check(mismatches == 0 && expect_head == expect_tail, "data frame after a short one fails the open batch");
+        check(last_marker[8] == 1'b1 && last_marker[3:0] == 4'd2, "marker is open batch, cause framing");
+        check(error_count == errors_before + 1, "short frame rule counted as one link error");
+
+        $display("gearbox restarts %0d, early edges %0d, edges in reset %0d", gearbox_restarts,
+                 gearbox_early, gearbox_edges_in_reset);
+        check(gearbox_restarts >= 3, "gearbox restarted at power-on, rx reset and core reset");
+        check(gearbox_early == 0, "edge clock restarts after the divider and gearboxes leave reset");
+        check(gearbox_edges_in_reset == 0, "no edge clock edge while the divider is in reset");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -8,3 +8,5 @@ lint_off -rule BLKSEQ -file "*prim/*"
 lint_off -rule ZERODLY -file "*prim/*"
 lint_off -rule WIDTHTRUNC -file "*prim/*"
 lint_off -rule WIDTHEXPAND -file "*prim/*"
+// the port flops reset asynchronously from read_block, the rest of the read side synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/ing_core.v" -match "*read_block*"

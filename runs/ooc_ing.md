@@ -6,7 +6,7 @@ The run is `make -f mk/ing.mk ing-ooc`. It synthesizes with `synth_ecp5 -top ing
 
 ## Result
 
-The final run (seed 1, default wide LUTs) meets both clocks.
+Run 13 (seed 1, default wide LUTs) met both clocks. Run 14, the current RTL, is described further below.
 
 ```
 Info: Max frequency for clock 'core_clk': 153.87 MHz (PASS at 120.00 MHz)
@@ -46,6 +46,7 @@ Every run used seed 1 and the default wide LUTs. The figures are the final (rout
 | 11 | run length compared without the increment | 176.87 | 142.94 | 2,332 | lane offset scan mux into the compare |
 | 12 | scanned offset registered | 182.32 | 145.18 | 2,380 | CRC shift of the incoming word |
 | 13 | incoming word shifted with the same flat XOR | 207.00 | 153.87 | 2,320 | training timeout and phase counter |
+| 14 | header fault split from the commit, cause decoded without it, batch_valid and link_up from flops | 202.96 | 143.35 | 2,278 | training tap counter carry into the tap reset |
 
 Run 1 failed because the largest and smallest lane offsets were found by a chain of eight signed compares in one clock. The compare was made serial, one lane a clock, which costs seven clocks in a training of about 40,000.
 
@@ -53,10 +54,33 @@ Runs 2 to 8 moved decisions off the framer's fault path. The CRC check and the b
 
 Runs 9 to 13 shortened the CRC. Written as the bit-serial loop of the reflected algorithm, the 32-bit update mapped to five or six LUT levels. Written as one XOR per bit over a mask computed at elaboration (at most 17 register bits and one data bit), and with the register resting at all ones between frames so the feedback has no mux, it fits in the clock.
 
+## Header fault and registered ports (run 14)
+
+In the routed card at commit 10c17ee (seed 3) the worst rx_clk path was 6.45 ns of the 6.67 ns period with nine LUTs. It ran from link_up through the framer's halt and commit decision, the short-frame flag after that commit, the header check and the fault cause into `failing_cause`. A header that directly follows a CRC word had to wait for that frame's commit before the short-frame rule could be judged, and the cause decode repeated the whole fault condition.
+
+The short-frame flag that a frame would leave behind if it commits is now registered at its CRC word (`short_if_commit`). In the clock after the CRC word the header is judged against that flag, and otherwise against `short_seen`. A frame whose CRC fails raises a CRC fault in that clock anyway, so the header check never needs the commit result. The cause only matters when a fault is raised, so it is decoded from the retrain, CRC and training-word flags without the header check, and `header_bad` folds the idle test into the registered header classification. Framing and markers are unchanged, and the unit test now sends a data frame directly behind a short one in the same batch and expects a framing marker that names the open batch.
+
+batch_valid and link_up now leave the link from flops reset asynchronously by the read-side block, which the core reset and the rx reset request set asynchronously. The two ingress waivers of the crossing check are removed.
+
+Both trees were run with the same tools and command. The tree before is the RTL of 6d202d5, synthesized and placed by the commands of `make ing-ooc` in a scratch folder.
+
+| Seed | rx_clk before (MHz) | rx_clk after (MHz) | core_clk before (MHz) | core_clk after (MHz) |
+|---|---|---|---|---|
+| 1 | 202.96 | 202.96 | 155.50 | 143.35 |
+| 2 | 200.96 | 201.73 | 146.52 | 147.80 |
+
+After the change (`make -f mk/ing.mk ing-ooc ING_SEED=1` and `ING_SEED=2`) both clocks pass on both seeds with 2,278 LUT4, 262 CCU2C, 1,739 flip-flops and 6 DP16KD. The rx_clk critical path of seed 1 (4.93 ns) is the training tap counter's carry chain, two LUTs and a wide-LUT mux into the tap register's reset, and that of seed 2 (4.96 ns) is the framer's word count into `write_data`, five LUTs. In the default wide-LUT mapping of this run the framer's fault path was not the worst path before the change either, so the out-of-context run does not show the gain. The card is synthesized with `-nowidelut`, and the routed card was not run on this tree.
+
+```
+Info: Max frequency for clock 'core_clk': 143.35 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock   'rx_clk': 202.96 MHz (PASS at 200.00 MHz)
+```
+
 ## Not met or not checked
 
-- The LUT estimate is exceeded by 250 when carry halves are counted.
-- Seeds 1 and 2 were run on the final RTL. Seed 2 (`make -f mk/ing.mk ing-ooc ING_SEED=2`) gave rx_clk 205.97 MHz and core_clk 151.54 MHz. With 3% of margin at 200 MHz on rx_clk, other seeds may miss 200 MHz while still meeting the 150 MHz in use.
+- The LUT estimate is exceeded by 250 when carry halves are counted (run 13). Run 14 uses 2,278 LUT4 and 524 carry halves, 2,802 in all.
+- The routed card was not placed on the RTL of run 14, so the depth of its rx_clk paths under the card's `-nowidelut` synthesis is not measured. The framer's fault cause no longer depends on the commit decision, but the aim of about five LUT levels on every rx_clk path is not shown. The training state machine's timer and phase-length updates and the framer's `write_data` and `next_number` updates, which were not changed, are the deepest rx_clk logic left.
+- Before run 14, seeds 1 and 2 were run on the RTL of run 13. Seed 2 (`make -f mk/ing.mk ing-ooc ING_SEED=2`) gave rx_clk 205.97 MHz and core_clk 151.54 MHz. With 3% of margin at 200 MHz on rx_clk, other seeds may miss 200 MHz while still meeting the 150 MHz in use.
 - `-nowidelut` was tried twice (on the RTL of runs 5 and 9). In both the static placer did not converge (RAM overlap stuck at 33%, stopped after 4,000 to 4,500 iterations), so it has no figure and the default was kept.
 - Hold was not checked, and the cross-domain paths that nextpnr lists (core_clk to rx_clk through `hold_rx` into the rx reset chain, rx_clk to core_clk through the link state synchronizer) were not bounded.
 - The I/O primitives, the ECLK to SCLK transfer in IDDRX2F and the DELAYF controls are outside this run.
