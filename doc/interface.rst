@@ -231,7 +231,7 @@ Messages and lines at the egress link            at every frame boundary a waiti
 Table frames and status frames                   whole frames alternate while both wait, so a
                                                  status frame can fall between two table frames
                                                  of one table
-Table and lines competing for replay buffer     lines stop at their share of 2,304 words, and
+Table and lines competing for replay buffer      lines stop at their share of 2,304 words, and
 space                                            the table takes the rest, so it never waits
                                                  for the acknowledgement of a line
 Tables of two batches                            never interleaved. Tables are queued in the

@@ -447,8 +447,8 @@ Type    Frame          Header bytes after type and sequence number        Payloa
                                                                           first / 8
                                                                           to
                                                                           last / 8
-0xF3    table          batch number (2), first partition (2), entries    entries of
-                       (1)                                                10 bytes
+0xF3    table          batch number (2), first partition (2),             entries of
+                       entries (1)                                        10 bytes
 0xF4    status         batch number (2), status (1), cause (1), slot (1)  none
 ======  =============  =================================================  =========
 

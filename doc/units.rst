@@ -158,7 +158,7 @@ flush_start          in   1      pulse after the batch's last row has been
                                  accepted
 flush_done           out  1      pulse when every partial line has left and
                                  every slot is clear
-line_valid/ready     out, 1
+line_valid/ready     out  1
                      in
 line_data            out  64     line stream (header word, data words)
 line_first           out  1      header word
@@ -213,7 +213,7 @@ hst_read ...             out         scan_read, scan_read_bank and
 hst_read_data            in   208    four lanes' scan_read_data
 hst_write ...            out         scan_write (4), scan_write_bank,
                                      scan_write_partition, scan_write_data (208)
-message_valid/ready      out, 1      table frames on the message stream
+message_valid/ready      out  1      table frames on the message stream
                          in
 message_data             out  64
 message_last             out  1
@@ -246,11 +246,11 @@ write_idle                 out  1      every write of the batch is in SDRAM,
 read_start                 in   1      pulse
 read_slot                  in   2
 read_length                in   26     bytes
-read_valid/ready           out, 1
+read_valid/ready           out  1
                            in
 read_data                  out  64     staged words in order
 read_last                  out  1      last word of the batch
-sdramN_*                   pins        per channel N: clk, cs_n, ras_n, cas_n,
+sdramN_*                   io          per channel N: clk, cs_n, ras_n, cas_n,
                                        we_n, ba, a, dq (inout in the top;
                                        the unit exposes dq_out, dq_oe, dq_in)
 =========================  ===  =====  ==========================================
@@ -278,7 +278,7 @@ rx_status_pin           out  1      ingress status pair
 core_clk, core_rst      in   1
 rx_rst_request          in   1      reset of the rx domain alone
 retrain_request         in   1      pulse from the control register
-batch_valid/ready       out, 1      batch stream
+batch_valid/ready       out  1      batch stream
                         in
 batch_kind              out  2
 batch_data              out  64

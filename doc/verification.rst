@@ -601,68 +601,68 @@ otherwise, and the ingress clock drifts in every test.
 ========================  =================================================  =============================================
 Test                      Covers                                             Passes when
 ========================  =================================================  =============================================
-``mixed_stalls``          mixed lengths, P = 1, 7 and 512, an empty batch,    all five batches complete and match the model
+``mixed_stalls``          mixed lengths, P = 1, 7 and 512, an empty batch,   all five batches complete and match the model
                           a region base that wraps, stalls
-``pass_one_errors``       length 7, short end length, key beyond the row,     four fail with the model's cause, the last
-                          truncated last row, then a good batch               completes
-``ingress_crc_in_batch``  a bad CRC on the third frame of a batch             that batch fails with ``LINK_ERROR``, the
+``pass_one_errors``       length 7, short end length, key beyond the row,    four fail with the model's cause, the last
+                          truncated last row, then a good batch              completes
+``ingress_crc_in_batch``  a bad CRC on the third frame of a batch            that batch fails with ``LINK_ERROR``, the
                                                                              link retrains, the others complete
-``ingress_crc_between``   a bad CRC on a begin frame                          the batch is sent again and completes, its
+``ingress_crc_between``   a bad CRC on a begin frame                         the batch is sent again and completes, its
                                                                              first number never shows complete
-``ingress_clock_stop``    the ingress clock stopped for 5 us inside a batch   that batch fails with ``LINK_ERROR``, the
+``ingress_clock_stop``    the ingress clock stopped for 5 us inside a batch  that batch fails with ``LINK_ERROR``, the
                                                                              link is up again within 1 ms of the stop,
                                                                              the others complete
-``ingress_skew_bit``      one lane's delay stepped by one bit inside a        that batch fails with ``LINK_ERROR``,
-                          batch, the clock running on                         ``INGRESS_ERRORS`` grows, the link is up
+``ingress_skew_bit``      one lane's delay stepped by one bit inside a       that batch fails with ``LINK_ERROR``,
+                          batch, the clock running on                        ``INGRESS_ERRORS`` grows, the link is up
                                                                              again within 1 ms of the step, the others
                                                                              complete
-``ingress_skew_word``     as ``ingress_skew_bit``, stepped by one word        as ``ingress_skew_bit``
+``ingress_skew_word``     as ``ingress_skew_bit``, stepped by one word       as ``ingress_skew_bit``
                           (four bits)
-``egress_replay``         NAK of one frame after the first table (R1)         every batch completes, ``EGRESS_REPLAYS``
+``egress_replay``         NAK of one frame after the first table (R1)        every batch completes, ``EGRESS_REPLAYS``
                                                                              grows
-``slot_invalid``          begin frame naming an invalid slot (R4)             that batch fails with ``SLOT``, the others
+``slot_invalid``          begin frame naming an invalid slot (R4)            that batch fails with ``SLOT``, the others
                                                                              complete
-``slot_busy``             begin frame naming the slot of a batch in flight    the intruder fails with ``SLOT``, the first
+``slot_busy``             begin frame naming the slot of a batch in flight   the intruder fails with ``SLOT``, the first
                                                                              batch completes unchanged
-``spi_busy_refused``      SPI writes to every busy slot (R4)                  each write is refused, registers keep their
+``spi_busy_refused``      SPI writes to every busy slot (R4)                 each write is refused, registers keep their
                                                                              values, refused is set and
                                                                              ``WRITE_REFUSED`` grows by the writes made
-``queued_latency``        short batches queued behind a 256 KiB batch (R3)    every table within 50 us, no stalls
-``both_passes``           two batches with every row in partition 300, back   both complete, no stalls
+``queued_latency``        short batches queued behind a 256 KiB batch (R3)   every table within 50 us, no stalls
+``both_passes``           two batches with every row in partition 300, back  both complete, no stalls
                           to back, so both passes hit one partition (R8)
-``rows8_full_rate``       8-byte rows at full rate, P = 512 (R7)              completes, no stalls
-``lane0_rows4096``        misaligned 4,096-byte rows back to back in lane 0   completes, no stalls
+``rows8_full_rate``       8-byte rows at full rate, P = 512 (R7)             completes, no stalls
+``lane0_rows4096``        misaligned 4,096-byte rows back to back in lane 0  completes, no stalls
                           (R7)
-``minlen_key16``          18-byte rows under a 16-byte key (R10)              completes, no stalls
-``reset_rx``              rx domain reset in mid-traffic (R2)                 caught batches complete or fail with
+``minlen_key16``          18-byte rows under a 16-byte key (R10)             completes, no stalls
+``reset_rx``              rx domain reset in mid-traffic (R2)                caught batches complete or fail with
                                                                              ``DOMAIN_RESET``, the next batch completes
-``reset_tx``              tx domain reset in mid-traffic (R2)                 as ``reset_rx``
-``reset_sdram``           SDRAM domain reset in mid-traffic (R2)              as ``reset_rx``
-``reset_core``            core domain reset in mid-traffic, then a new        caught batches follow the reset rules of
-                          descriptor and a begin frame (R2, R6)               the checks, at least one is recorded with
+``reset_tx``              tx domain reset in mid-traffic (R2)                as ``reset_rx``
+``reset_sdram``           SDRAM domain reset in mid-traffic (R2)             as ``reset_rx``
+``reset_core``            core domain reset in mid-traffic, then a new       caught batches follow the reset rules of
+                          descriptor and a begin frame (R2, R6)              the checks, at least one is recorded with
                                                                              ``CORE_RESET``, ``RESET_CAUSE`` bit 0 is set,
                                                                              the next batch completes
-``board_reset``           ``rst_n`` as the second batch begins, with a third  the read returns the ID, ``RESET_CAUSE``
-                          queued, and an SPI read starting in the first       bits 0 and 4 are set, caught batches follow
-                          ``ref_clk`` cycle after release (R6)                the reset rules, the queued batch fails with
+``board_reset``           ``rst_n`` as the second batch begins, with a       the read returns the ID, ``RESET_CAUSE``
+                          third queued, and an SPI read starting in the      bits 0 and 4 are set, caught batches follow
+                          first ``ref_clk`` cycle after release (R6)         the reset rules, the queued batch fails with
                                                                              ``SLOT``, the next batch completes
-``egress_failure``        the receiver breaks the link on the first table     every batch with a frame unacknowledged at
-                          frame of a 512-partition batch while the batch      the break fails with ``EGRESS_FAILURE`` in
-                          ahead is in pass two, and reads as not aligned      the history and in a status frame after the
-                          for 1.8 ms, then comes back (R1)                    link returns, no batch reports both failed
+``egress_failure``        the receiver breaks the link on the first table    every batch with a frame unacknowledged at
+                          frame of a 512-partition batch while the batch     the break fails with ``EGRESS_FAILURE`` in
+                          ahead is in pass two, and reads as not aligned     the history and in a status frame after the
+                          for 1.8 ms, then comes back (R1)                   link returns, no batch reports both failed
                                                                              and complete, ``LINK`` bit 1 is clear during
                                                                              the break, ``EGRESS_RETRAINS`` grows, and a
                                                                              batch begun after the link returns completes
-``boundary_rx``           probes of the rx crossings after an rx reset of an  no crossing check fires, every probe word is
-                          idle card (R2)                                      the first delivered, the next batch
+``boundary_rx``           probes of the rx crossings after an rx reset of    no crossing check fires, every probe word is
+                          an idle card (R2)                                  the first delivered, the next batch
                                                                              completes
-``boundary_tx``           as ``boundary_rx`` for a tx reset                   as ``boundary_rx``
-``boundary_sdram``        as ``boundary_rx`` for an SDRAM reset               as ``boundary_rx``
-``boundary_core``         as ``boundary_rx`` for a core reset                 as ``boundary_rx``
-``boundary_board``        as ``boundary_rx`` for ``rst_n``                    as ``boundary_rx``
-``staging_corrupt``       pass two reads one key bit of a row in the second   that batch fails with ``STAGING`` or
-                          half of a P = 7 batch flipped, so the row hashes    ``REGION_BOUND``, every write lies inside a
-                          to another partition (S5)                           batch region, the corrupted word was read,
+``boundary_tx``           as ``boundary_rx`` for a tx reset                  as ``boundary_rx``
+``boundary_sdram``        as ``boundary_rx`` for an SDRAM reset              as ``boundary_rx``
+``boundary_core``         as ``boundary_rx`` for a core reset                as ``boundary_rx``
+``boundary_board``        as ``boundary_rx`` for ``rst_n``                   as ``boundary_rx``
+``staging_corrupt``       pass two reads one key bit of a row in the second  that batch fails with ``STAGING`` or
+                          half of a P = 7 batch flipped, so the row hashes   ``REGION_BOUND``, every write lies inside a
+                          to another partition (S5)                          batch region, the corrupted word was read,
                                                                              the other three batches complete
 ========================  =================================================  =============================================
 
