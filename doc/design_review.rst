@@ -173,3 +173,94 @@ Findings of the second review
        words.
      - egress unit test; the framer was found to spend 16 clocks on a full
        write (known issue)
+
+Findings on the replay-buffer reserve
+-------------------------------------
+
+Line frames may take 2,304 of the 3,584 words of the egress replay buffer,
+and the rest is kept for table and status frames. The cases below were worked
+against the specification and the link model, and the first two were then run
+on the tree of commit cdf4e99. The unit cases are variants of the egress unit
+testbench and the top-level case is the ``egress_ack_hold`` scenario of the
+full-length testbench with other jobs. Neither is in the tree yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The receiver holds its acknowledgements for 120 us while batch 0's
+       lines fill their share. The table of the next batch at 512
+       partitions goes out from the reserve. The table of the batch after
+       that finds under 67 words below the 3,456-word limit, so only its
+       first frame or two go out and the rest waits for the end of the
+       hold. The table latency budget counts this wait as one 10 us
+       acknowledgement, which a receiver that holds does not give.
+       Jobs mixed_p512, minlen_key9 and two one_row_p512 gave table
+       latencies of 9.63, 2.73, 10.44 and 112.21 us. In the unit test a
+       second table queued after the first had 2 of 16 frames out 100 us
+       later.
+     - major
+     - None in the replay buffer. A reserve for two tables (2,144 words
+       and the status frames) leaves lines 1,232 words, 8.2 us of link
+       time against the 10 us round trip, so full writes would drop to
+       about 4.2 Gb/s, and 206 of the 208 EBR are already used. The
+       specification must state the acknowledgement delay that the 50 us
+       limit needs (the earlier table acknowledged within about 11 us,
+       which is 50 us less the other 38.6 us of the budget), and the case
+       must be listed as a miss.
+     - full-length test of two tables of 512 partitions during one hold
+       (not yet built)
+   * - E2
+     - Status frames that are sent during a hold stay in the reserve.
+       With the lines stopped at 2,322 words, 43 unacknowledged status
+       frames (129 words) put the start of a table's last frame at
+       3,456 words, so the table waits for an acknowledgement. Nothing
+       bounds them. A failed batch frees its slot without an
+       acknowledgement, and the limit of 16 counts only status frames
+       still waiting. With 48 status frames the unit test delivered 15 of
+       16 table frames and held 3,471 words unacknowledged.
+     - minor
+     - Start a status frame from the reserve only while the
+       unacknowledged status frames hold fewer than 80 words. Others wait
+       in a status queue at the egress link, and a table frame may pass
+       them.
+     - egress unit test with status frames ahead of a table (not yet
+       built)
+   * - E3
+     - The link fails while a table waits for room and the failure status
+       of its batch is queued. Table and status frames alternate while
+       both wait, so the status can reach the host ahead of the rest of
+       the table once the link returns. The specification allows this
+       only for lines, while the host allocates regions from tables.
+     - minor
+     - The specification says that table frames of a failed batch can
+       follow its failure status and that the host ignores them.
+     - top-level ``egress_failure`` with the failure during a table wait
+       (not yet built)
+   * - held
+     - Worked and held: line throughput (at a 10 us round trip about
+       1,500 words are unacknowledged, a table included, against 2,304),
+       the 128-word margin (a frame is chosen only after the previous one
+       has been generated, so at most one frame of up to 67 words and the
+       words in the packer pass the check), sequence wrap with the window
+       split (under 500 line frames of 5 words, 16 table frames and the
+       status frames stay below 1,000), the reserve after a tx reset (the
+       buffer and its count empty) and after a retrain (both kept and
+       replayed), the failure path of R1 (a table waiting for room is a
+       queued frame, so its batch fails), a NAK or timer replay of a table
+       frame (a replay adds no words, and the 2,441-word timer replay
+       holds when no other table is outstanding), the smallest batch
+       (B >= 37.7 C, 736 KB at C = 19,500 words, 378 KB at C = 10,000)
+       and deadlock (a message that cannot start never blocks a line that
+       could, because lines stop 1,152 words earlier, and every wait ends
+       at an acknowledgement).
+     - none
+     - none
+     - egress unit test (142 passed), ``egress_ack_hold`` (passes, 9.63
+       and 1.81 us)
