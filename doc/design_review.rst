@@ -214,8 +214,7 @@ full-length testbench with other jobs. Neither is in the tree yet.
        limit needs (the earlier table acknowledged within about 11 us,
        which is 50 us less the other 38.6 us of the budget), and the case
        must be listed as a miss.
-     - full-length test of two tables of 512 partitions during one hold
-       (not yet built)
+     - full-length test ``egress_ack_hold_two_tables`` (listed miss)
    * - E2
      - Status frames that are sent during a hold stay in the reserve.
        With the lines stopped at 2,322 words, 43 unacknowledged status

@@ -519,10 +519,15 @@ A receiver that holds its acknowledgements stops the lines at their share
 of the replay buffer, while the next table goes out at once from the
 reserve. It can still wait behind a replay that is in progress, because a
 replay resends every frame in order. A second table that comes while the
-acknowledgements are still held waits for the first one's acknowledgement.
-The host therefore never sees a completion before every frame of the batch,
-its table included, is acknowledged, and never sees a slot as free before the
-card does.
+acknowledgements are still held waits for the first one's acknowledgement,
+so the 50 us table latency holds only while the host acknowledges an earlier
+table within about 11 us (50 us less the other 38.6 us of the table latency
+budget). The host therefore never sees a completion before every frame of
+the batch, its table included, is acknowledged, and never sees a slot as free
+before the card does. Table and status frames alternate while both wait, so
+after an egress failure the failure status of a batch can reach the host
+ahead of the rest of its table. The host ignores table frames of a batch
+that it has seen fail.
 
 Status pairs
 ------------

@@ -64,6 +64,8 @@ FULL = [
     ("min_sustain_p512", "rate", ["min_sustain_p512"] * 16, {"stall": 0, "timeout_us": 100000}),
     ("below_sustain_p512", "rate", ["below_sustain_p512"] * 16, {"stall": 0, "timeout_us": 100000}),
     ("egress_ack_hold", "egress_ack_hold", ["mixed_p512", "mixed_p7"], {}),
+    ("egress_ack_hold_two_tables", "egress_ack_hold",
+     ["mixed_p512", "minlen_key9", "one_row_p512", "one_row_p512"], {}),
     ("rate_32m_rows4096", "rate", ["batch_32m_rows4096"], {"stall": 0, "timeout_us": 200000}),
     ("rate_32m_mixed", "rate", ["batch_32m_mixed"], {"stall": 0, "timeout_us": 200000}),
     ("rate_32m_p1", "rate", ["batch_32m_p1"], {"stall": 0, "timeout_us": 200000}),
