@@ -182,11 +182,12 @@ Register port and slots
 Case                                             Outcome
 ===============================================  =================================================
 SPI write to a slot in use                       refused (see descriptor slots)
-SPI write to a slot on the clock on which a      refused, also when the begin frame is itself
-begin frame naming it is decided, or on the      refused, because the register file sees the
-clock after                                      slot's state a clock late. A write that ends
-                                                 a clock earlier lands, and the begin frame is
-                                                 decided with it.
+SPI write to a slot whose write strobe falls     refused, also when the begin frame is itself
+on the clock before the one on which a begin     refused. A slot write is applied a clock after
+frame naming it is decided, on that clock, or    its strobe, and the register file sees the
+on the clock after                               slot's state a clock late. A write whose strobe
+                                                 falls two clocks before the decision lands,
+                                                 and the begin frame is decided with it.
 Begin frame naming a busy slot                   the new batch fails with SLOT, and the busy
                                                  slot's batch goes on unchanged
 Begin frame naming an invalid slot               the batch fails with SLOT
@@ -195,9 +196,10 @@ next                                             and no number is consumed
 Begin frame during the bank clear that follows   waits in the frame buffer until the four banks
 a core reset                                     of every lane are clear
 Register read while the register changes         all 32 bits as they stood on one core_clk
-                                                 cycle, the one after the last bit of the dummy
-                                                 byte, so a counter never reads torn. A later
-                                                 change shows in the next read.
+                                                 cycle, the one before the clock on which the
+                                                 last bit of the dummy byte is taken, so a
+                                                 counter never reads torn. A later change shows
+                                                 in the next read.
 HISTORY read that ends early                     the entry stays
 History entry on the clock on which a read       dropped, and history overflow is set, because
 removes the sixteenth                            fullness is judged before the removal

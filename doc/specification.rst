@@ -889,11 +889,12 @@ one ACK
 =================================================  ==========
 
 The sum is 48.6 us against 50 us. The registers at the core's unit boundaries
-add at most five clocks (56 ns) between the last word at the pass-one parser
-and the first table word: the skid ahead of the parser, the registered done
-and writer idle flags at the batch manager and the register ahead of the scan
-unit. The 1.4 us left in the sum covers them. The scan unit takes a scan on
-the clock after it is requested, even while a clear sweep runs. The clear
+and in the batch manager add at most six clocks (67 ns) between the last word
+at the pass-one parser and the first table word: the skid ahead of the parser,
+the registered done and writer idle flags at the batch manager, the clock on
+which the manager ends pass one after seeing them, and the register ahead of
+the scan unit. The 1.4 us left in the sum covers them. The scan unit takes a
+scan on the clock after it is requested, even while a clear sweep runs. The clear
 pauses at the next partition and resumes after the scan's last read, so a
 clear never adds to this sum. The full frame buffer, the replay wait and the
 earlier table are not likely to meet, and the top-level testbench measures

@@ -438,7 +438,51 @@ The reset requests are single core_clk pulses. ``clk_reset`` takes
 ``core_rst_request`` and ``sdram_rst_request`` as asynchronous inputs, and
 the two links take ``rx_rst_request`` and ``tx_rst_request`` into their own
 reset handshakes. The manager fails the batches that each reset affects on
-the clock of the request.
+the clock of the request. A rising edge of ``tx_pll_lost`` or
+``sdram_pll_lost`` acts a clock after it is seen at the input register, and so
+does an egress failure event, because each is first decoded into a flop.
+
+Decision timing
+~~~~~~~~~~~~~~~
+
+The manager is spread over a large area of the card because it talks to
+every unit, so its internal paths get long routes and each decision must be
+only a few LUT levels deep. ``make bm-ooc`` counts the LUT levels ahead of
+every flip-flop of the synthesized manager and fails above six. Each domain
+that fails batches (rx, tx with the egress failure, and SDRAM) has one flop,
+set on the clock of the request, and the core reset reaches no decision
+except as a plain reset. The slot states are one-hot, and each state bit is
+set by the moves into it and cleared by the moves out of it. Every move is
+gated by the state that it leaves, so no move has priority over another. The
+following decisions are taken from terms that were registered a clock
+earlier.
+
+====================================  ===================================================
+Decision                              Timing
+====================================  ===================================================
+end of pass one                       a clock after the streams, the staging CRC and
+                                      the writer idle flag are seen finished
+start of pass two                     the head of the pass-two queue is judged a clock
+                                      ahead, and the start needs at least one clock in
+                                      which that head is ready
+end of pass two                       a clock after the flush and the CRC are seen
+                                      finished
+egress acknowledgement                a clock after the event's input register
+report                                a clock after the slot enters the report state
+link error marker between batches     the number is consumed a clock after the marker
+                                      is taken, and no frame is taken on that clock
+SPI write to a descriptor slot        applied a clock after the write strobe (see the
+                                      interface manual)
+register read                         the value passes two registers
+status message                        the status queue's fill flag is a clock late
+descriptor check                      two clocks after the descriptor registers change
+====================================  ===================================================
+
+The staging CRC of a full word is taken over two clocks (data terms first,
+then the state), so the CRC lags the last full word by a clock. A short last
+word still holds off the next word through ``busy``. Pass one waits six
+clocks for the writer idle flag and pass two for the flush, so neither reads
+the CRC early.
 
 Pass one
 ~~~~~~~~
@@ -479,11 +523,12 @@ Reports
 ~~~~~~~
 
 A batch that ends (complete or failed) is freed and reported on the same
-clock, one report a clock. Slots are reported in slot order, followed by
-begin frames that were refused and numbers consumed by a link error marker
-between batches. A report writes the status history, the interrupt status
-and the counters, and queues a status message. The status queue holds 16
-messages, and a report that finds it full sends no status frame. Status
+clock, a clock after it enters the report state, one report a clock. Slots
+are reported in slot order, followed by begin frames that were refused and
+numbers consumed by a link error marker between batches. A report writes the
+status history, the interrupt status and the counters, and queues a status
+message. The status queue holds 16 messages, and a report that finds it full
+sends no status frame. Status
 messages and table frames are joined a whole message at a time, taking turns
 when both wait. After ``tx_rst_request`` the manager drops the rest of the
 message in progress and sends nothing for 31 clocks, so that the egress

@@ -2,7 +2,10 @@ BM_RTL := rtl/bm_unit.v rtl/bm_spi.v rtl/bm_registers.v rtl/bm_messages.v rtl/bm
 BM_TB := tb/unit/bm/tb_bm_unit.sv tb/unit/bm/bm_standins.sv rtl/egr_skid.v
 BM_OUT := build/bm
 BM_FREQ := 120
-BM_NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1
+BM_SEED ?= 1
+BM_NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $(BM_SEED)
+# deepest LUT chain allowed ahead of any manager flip-flop, checked on the synthesized netlist
+BM_LUT_LEVELS := 6
 
 CORE_RTL = rtl/core_top.v rtl/egr_skid.v rtl/clk_reset_copy.v $(BM_RTL) $(sort $(wildcard rtl/prs_*.v rtl/hst_*.v rtl/scn_*.v rtl/cmb_*.v))
 CORE_WAIVERS = $(wildcard tb/unit/prs/lint.vlt tb/unit/hst/lint.vlt tb/unit/scn/lint.vlt tb/unit/cmb/lint.vlt)
@@ -34,7 +37,7 @@ BM_MUTANTS := \
 	"s/if (begin_current)$$/if (1'b0)/" \
 	"s/|| p2_byte_count_q != p2_expect_bytes;/;/;s/p2_crc != p2_expect_crc ||//" \
 	"s/table_limit <= resolved + 16'd2;/table_limit <= resolved + 16'd3;/" \
-	"s/slot_locked = slot_busy\[slot_index\] || slot_claim\[slot_index\]/slot_locked = 1'b0/"
+	"s/slot_locked = slot_locked_held || slot_claim_soon;/slot_locked = 1'b0;/"
 
 bm-mutants:
 	mkdir -p $(BM_OUT)/mutants
@@ -53,6 +56,9 @@ bm-mutants:
 bm-ooc:
 	mkdir -p $(BM_OUT)
 	yosys -q -l $(BM_OUT)/bm_unit_synth.log -p "read_verilog $(BM_RTL); synth_ecp5 -top bm_unit -json $(BM_OUT)/bm_unit.json"
+	python3 scripts/lut_levels.py $(BM_OUT)/bm_unit.json --top bm_unit --show 5 --max $(BM_LUT_LEVELS) \
+		>$(BM_OUT)/bm_unit_levels.txt || { cat $(BM_OUT)/bm_unit_levels.txt; exit 1; }
+	head -n 4 $(BM_OUT)/bm_unit_levels.txt
 	$(BM_NEXTPNR) --json $(BM_OUT)/bm_unit.json --freq $(BM_FREQ) \
 		--report $(BM_OUT)/bm_unit_report.json -l $(BM_OUT)/bm_unit_pnr.log
 	grep "Max frequency for clock" $(BM_OUT)/bm_unit_pnr.log

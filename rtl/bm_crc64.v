@@ -48,14 +48,37 @@ module bm_crc64 (
     reg [31:0] state;
     initial state = 32'hFFFFFFFF;
 
-    wire [95:0] word_input = {word_data, state};
+    // A full word is split over two clocks: its data part of the update is registered, and the state
+    // part is added on the next clock. The CRC therefore lags a full word by a clock, while busy only
+    // covers a short word.
+    reg        word_full;
+    reg [31:0] word_term;
     wire [31:0] word_next;
 
+    // The parity trees are cut into groups of four by kept nets, so synthesis maps each one as a
+    // balanced tree of LUT4s (three levels for 64 inputs) rather than a chain.
     genvar j;
+    genvar g;
     generate
         for (j = 0; j < 32; j = j + 1) begin : column
             localparam [95:0] MASK = word_mask(j);
-            assign word_next[j] = ^(word_input & MASK);
+            wire [63:0] data_bits  = word_data & MASK[95:32];
+            wire [31:0] state_bits = state & MASK[31:0];
+            (* keep *) wire [15:0] data_group;
+            (* keep *) wire [3:0]  data_half;
+            (* keep *) wire [7:0]  state_group;
+            for (g = 0; g < 16; g = g + 1) begin : data_parity
+                assign data_group[g] = ^data_bits[4*g +: 4];
+            end
+            for (g = 0; g < 4; g = g + 1) begin : data_merge
+                assign data_half[g] = ^data_group[4*g +: 4];
+            end
+            for (g = 0; g < 8; g = g + 1) begin : state_parity
+                assign state_group[g] = ^state_bits[4*g +: 4];
+            end
+            always @(posedge clk)
+                word_term[j] <= ^data_half;
+            assign word_next[j] = ^state_group ^ word_term[j];
         end
     endgenerate
 
@@ -63,25 +86,26 @@ module bm_crc64 (
     reg [55:0] tail_data;
     reg [2:0]  tail_count;
     initial tail_count = 3'd0;
+    initial word_full = 1'b0;
 
     assign busy = tail_count != 3'd0;
     assign crc  = ~state;
 
     always @(posedge clk) begin
+        word_full <= word_valid && word_count[3] && !start && !busy;
         if (start) begin
             state      <= 32'hFFFFFFFF;
             tail_count <= 3'd0;
-        end else if (busy) begin
+        end else if (word_full)
+            state <= word_next;
+        else if (busy) begin
             state      <= crc_bytes(state, {8'd0, tail_data}, 1);
             tail_data  <= tail_data >> 8;
             tail_count <= tail_count - 3'd1;
-        end else if (word_valid) begin
-            if (word_count[3])
-                state <= word_next;
-            else begin
-                tail_data  <= word_data[55:0];
-                tail_count <= word_count[2:0];
-            end
+        end
+        if (!start && !busy && word_valid && !word_count[3]) begin
+            tail_data  <= word_data[55:0];
+            tail_count <= word_count[2:0];
         end
     end
 

@@ -41,8 +41,12 @@ module bm_messages (
         if (queue_push)
             queue[queue_write[3:0]] <= {report_failed, report_cause, report_slot, report_number};
 
+    // The queue's fill flag is taken a clock late, and masked on the clock after a pop, which keeps
+    // the pointer compare out of the arbitration.
+    reg         status_ready;
+    reg         status_popped;
     wire [22:0] head = queue[queue_read[3:0]];
-    wire        status_valid = queue_level != 5'd0;
+    wire        status_valid = status_ready && !status_popped;
 
     wire [63:0] status_header  = {STATUS_FRAME, STATUS_BYTES, head[17:16], 46'd0};
     wire [63:0] status_payload = {24'd0, 6'd0, head[17:16], 4'd0, head[21:18],
@@ -93,6 +97,7 @@ module bm_messages (
     reg  status_second;
     reg  dropping;
     reg  [4:0] hold;
+    reg        hold_idle;
 
     wire pick_table = locked ? owner_table :
                       held_valid && (!status_valid || !owner_table);
@@ -102,7 +107,7 @@ module bm_messages (
                               status_second ? status_payload : status_header;
 
     wire space = !message_valid || message_ready;
-    wire take  = !rst && source_valid && (dropping || (space && hold == 5'd0));
+    wire take  = source_valid && (dropping || (space && hold_idle));
 
     assign table_pop  = take && pick_table;
     assign table_open = locked && owner_table || table_head_valid;
@@ -116,12 +121,18 @@ module bm_messages (
             status_second <= 1'b0;
             dropping      <= 1'b0;
             hold          <= 5'd0;
+            hold_idle     <= 1'b1;
+            status_ready  <= 1'b0;
+            status_popped <= 1'b0;
             message_valid <= 1'b0;
         end else begin
+            status_ready  <= queue_level != 5'd0;
+            status_popped <= take && !pick_table && status_second;
             if (queue_push)
                 queue_write <= queue_write + 5'd1;
             if (hold != 5'd0)
                 hold <= hold - 5'd1;
+            hold_idle <= hold <= 5'd1;
             if (message_valid && message_ready)
                 message_valid <= 1'b0;
 
@@ -145,6 +156,7 @@ module bm_messages (
             if (tx_rst_request) begin
                 message_valid <= 1'b0;
                 hold          <= 5'd31;
+                hold_idle     <= 1'b0;
                 dropping      <= take ? !source_last : locked;
             end
         end

@@ -15,6 +15,7 @@ module bm_registers (
 
     input  wire [3:0]   slot_busy,
     input  wire [3:0]   slot_claim,
+    input  wire [3:0]   slot_claim_next,
     output reg  [3:0]   slot_valid,
     output wire [11:0]  slot_columns,
     output wire [191:0] slot_offset,
@@ -43,6 +44,7 @@ module bm_registers (
     output reg          tx_rst_request,
     output reg          sdram_rst_request,
     output reg          core_rst_request,
+    output wire [2:0]   domain_request_next,
     input  wire         tx_lost,
     input  wire         sdram_lost,
 
@@ -109,43 +111,68 @@ module bm_registers (
         irq_enable_access <= address == ADDRESS_IRQ_ENABLE;
     end
 
-    wire slot_locked = slot_busy[slot_index] || slot_claim[slot_index];
+    // A slot write is applied a clock after its strobe, against a lock registered on the strobe's clock.
+    // The claim of a begin frame decided on the apply clock is registered too, from the frame's capture,
+    // so a write either lands before the decision or is refused.
+    reg        slot_write;
+    reg        slot_locked_held;
+    reg        slot_claim_soon;
+    reg        check_pass;
+    reg [31:0] slot_write_data;
 
-    // descriptor checks are registered for every slot and column count, so a write that sets valid only
-    // selects one result. the registers cannot change within a clock of a write because SPI writes are
-    // microseconds apart.
-    reg [15:0] check_next;
+    wire slot_strobe = write_strobe && slot_access && slot_field != 3'd7;
+    wire slot_locked = slot_locked_held || slot_claim_soon;
+
+    // Descriptor checks are registered for every slot and column count, so a write that sets valid only
+    // selects one result. They take two clocks, the column and sum terms first and the result on the
+    // next, which is safe because the registers cannot change within microseconds of a write.
+    reg [15:0] column_good;
+    reg [15:0] sum_good;
+    reg [3:0]  partitions_good;
     reg [15:0] check_ok;
-    reg [3:0]  column_ok;
-    reg [5:0]  width_sum;
-    reg [12:0] column_end;
+    wire [6:0] pair_low  [0:3];
+    wire [6:0] pair_high [0:3];
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : width_pairs
+            assign pair_low[p]  = {2'd0, column_width[4*p]} + {2'd0, column_width[4*p+1]};
+            assign pair_high[p] = {2'd0, column_width[4*p+2]} + {2'd0, column_width[4*p+3]};
+        end
+    endgenerate
+
     integer c;
     integer d;
-    always @(*) begin
-        column_ok  = 4'd0;
-        width_sum  = 6'd0;
-        column_end = 13'd0;
-        check_next = 16'd0;
+    always @(posedge clk) begin
+        for (c = 0; c < 16; c = c + 1)
+            column_good[c] <= column_width[c] != 5'd0 && column_offset[c] >= 12'd2
+                              && {1'b0, column_offset[c]} + {8'd0, column_width[c]} <= 13'd4096;
         for (d = 0; d < 4; d = d + 1) begin
-            width_sum = 6'd0;
-            for (c = 0; c < 4; c = c + 1) begin
-                column_end   = {1'b0, column_offset[4*d+c]} + {8'd0, column_width[4*d+c]};
-                column_ok[c] = column_width[4*d+c] != 5'd0 && column_offset[4*d+c] >= 12'd2
-                               && column_end <= 13'd4096;
-                width_sum    = width_sum + {1'b0, column_width[4*d+c]};
-                check_next[4*d+c] = partitions[d] >= 10'd1 && partitions[d] <= 10'd512 && width_sum <= 6'd16
-                                    && (column_ok | ~((4'd2 << c) - 4'd1)) == 4'hF;
-            end
+            partitions_good[d] <= partitions[d] >= 10'd1 && partitions[d] <= 10'd512;
+            sum_good[4*d]      <= column_width[4*d] <= 5'd16;
+            sum_good[4*d+1]    <= pair_low[d] <= 7'd16;
+            sum_good[4*d+2]    <= pair_low[d] + {2'd0, column_width[4*d+2]} <= 7'd16;
+            sum_good[4*d+3]    <= pair_low[d] + pair_high[d] <= 7'd16;
         end
+        for (c = 0; c < 16; c = c + 1)
+            check_ok[c] <= partitions_good[c / 4] && sum_good[c]
+                           && (column_good[4*(c/4) +: 4] | ~((4'd2 << (c % 4)) - 4'd1)) == 4'hF;
     end
 
-    always @(posedge clk)
-        check_ok <= check_next;
+    reg [15:0] column_select;
+    integer e;
+    always @(posedge clk) begin
+        for (e = 0; e < 16; e = e + 1)
+            column_select[e] <= slot_field >= 3'd1 && slot_field <= 3'd4
+                                && {slot_index, 2'd0} + {1'b0, slot_field} - 4'd1 == e[3:0];
+        slot_write       <= slot_strobe && !core_rst && !power_on_rst;
+        slot_locked_held <= slot_busy[slot_index] || slot_claim[slot_index];
+        slot_claim_soon  <= slot_claim_next[slot_index];
+        check_pass       <= check_ok[{slot_index, write_data[5:4]}];
+        slot_write_data  <= write_data;
+    end
 
-    wire check_pass = check_ok[{slot_index, write_data[5:4]}];
-
-    wire slot_write   = write_strobe && slot_access && slot_field != 3'd7;
-    wire write_refuse = slot_write && (slot_locked || (slot_field == 3'd0 && write_data[0] && !check_pass));
+    wire write_refuse = slot_write && (slot_locked || (slot_field == 3'd0 && slot_write_data[0] && !check_pass));
 
     integer k;
     always @(posedge clk) begin
@@ -171,18 +198,20 @@ module bm_registers (
                 slot_valid[slot_index] <= 1'b0;
                 case (slot_field)
                     3'd0: begin
-                        columns_minus1[slot_index] <= write_data[5:4];
-                        if (write_data[0]) begin
+                        columns_minus1[slot_index] <= slot_write_data[5:4];
+                        if (slot_write_data[0]) begin
                             slot_valid[slot_index] <= check_pass;
                             refused[slot_index]    <= !check_pass;
                         end
                     end
-                    3'd5: partitions[slot_index] <= write_data[9:0];
-                    3'd6: base[slot_index] <= write_data;
-                    default: begin
-                        column_offset[4*slot_index + slot_field - 1] <= write_data[27:16];
-                        column_width[4*slot_index + slot_field - 1]  <= write_data[4:0];
-                    end
+                    3'd5: partitions[slot_index] <= slot_write_data[9:0];
+                    3'd6: base[slot_index] <= slot_write_data;
+                    default:
+                        for (k = 0; k < 16; k = k + 1)
+                            if (column_select[k]) begin
+                                column_offset[k] <= slot_write_data[27:16];
+                                column_width[k]  <= slot_write_data[4:0];
+                            end
                 endcase
             end
         end
@@ -190,6 +219,9 @@ module bm_registers (
 
     // control
     wire control_write = write_strobe && control_access;
+
+    // the sdram, tx and rx requests of the next clock, for the manager's own registered copies
+    assign domain_request_next = control_write ? {write_data[6], write_data[5], write_data[4]} : 3'd0;
 
     always @(posedge clk) begin
         ing_retrain_request <= control_write && write_data[0];
@@ -240,6 +272,14 @@ module bm_registers (
     wire       history_push  = report_valid && !history_full;
     wire       history_pop   = read_finish && history_armed;
 
+    // the level as it was when the read value was taken, so that only an entry that was read is popped
+    reg  [4:0] history_level_taken;
+    reg  [4:0] history_level_seen;
+    always @(posedge clk) begin
+        history_level_taken <= history_level;
+        history_level_seen  <= history_level_taken;
+    end
+
     always @(posedge clk) begin
         if (history_push)
             history[history_write[3:0]] <= {report_failed, report_cause, report_slot, report_number};
@@ -254,7 +294,7 @@ module bm_registers (
             if (history_push)
                 history_write <= history_write + 5'd1;
             if (read_capture)
-                history_armed <= address == ADDRESS_HISTORY && history_level != 5'd0;
+                history_armed <= address == ADDRESS_HISTORY && history_level_seen != 5'd0;
             if (history_pop) begin
                 history_read  <= history_read + 5'd1;
                 history_armed <= 1'b0;
@@ -340,44 +380,54 @@ module bm_registers (
         end
     end
 
-    // read
+    // The read value passes two registers, the first holding the status and descriptor groups apart.
+    // The address is set eight SCLK edges before the read is captured, so both have settled by then.
     wire [1:0] read_slot = address[4:3] - 2'd2;
-    reg [31:0] read_value;
+    reg [31:0] status_value;
+    reg [31:0] descriptor_value;
 
     always @(*) begin
-        read_value = 32'd0;
+        status_value = 32'd0;
         case (address)
-            ADDRESS_ID:               read_value = ID_VALUE;
-            ADDRESS_LINK:             read_value = {next_batch, 4'd0, slot_busy, 5'd0, link_now};
-            ADDRESS_RESET_CAUSE:      read_value = {23'd0, reset_cause};
-            ADDRESS_IRQ_STATUS:       read_value = {28'd0, irq_status};
-            ADDRESS_IRQ_ENABLE:       read_value = {28'd0, irq_enable};
-            ADDRESS_HISTORY_LEVEL:    read_value = {27'd0, history_level};
-            ADDRESS_HISTORY:          read_value = history_value;
-            ADDRESS_INGRESS_ERRORS:   read_value = ingress_errors;
-            ADDRESS_INGRESS_RETRAINS: read_value = ingress_retrains;
-            ADDRESS_EGRESS_REPLAYS:   read_value = egress_replays;
-            ADDRESS_EGRESS_RETRAINS:  read_value = egress_retrains;
-            ADDRESS_COMPLETE:         read_value = batches_complete;
-            ADDRESS_FAILED:           read_value = batches_failed;
-            ADDRESS_REFUSED:          read_value = writes_refused;
-            default:
-                if (slot_access)
-                    case (address[2:0])
-                        3'd0: read_value = {26'd0, columns_minus1[read_slot], 1'b0, refused[read_slot],
-                                            slot_busy[read_slot], slot_valid[read_slot]};
-                        3'd1, 3'd2, 3'd3, 3'd4:
-                            read_value = {4'd0, column_offset[4*read_slot + address[2:0] - 1], 11'd0,
-                                          column_width[4*read_slot + address[2:0] - 1]};
-                        3'd5: read_value = {22'd0, partitions[read_slot]};
-                        3'd6: read_value = base[read_slot];
-                        default: ;
-                    endcase
+            ADDRESS_ID:               status_value = ID_VALUE;
+            ADDRESS_LINK:             status_value = {next_batch, 4'd0, slot_busy, 5'd0, link_now};
+            ADDRESS_RESET_CAUSE:      status_value = {23'd0, reset_cause};
+            ADDRESS_IRQ_STATUS:       status_value = {28'd0, irq_status};
+            ADDRESS_IRQ_ENABLE:       status_value = {28'd0, irq_enable};
+            ADDRESS_HISTORY_LEVEL:    status_value = {27'd0, history_level};
+            ADDRESS_HISTORY:          status_value = history_value;
+            ADDRESS_INGRESS_ERRORS:   status_value = ingress_errors;
+            ADDRESS_INGRESS_RETRAINS: status_value = ingress_retrains;
+            ADDRESS_EGRESS_REPLAYS:   status_value = egress_replays;
+            ADDRESS_EGRESS_RETRAINS:  status_value = egress_retrains;
+            ADDRESS_COMPLETE:         status_value = batches_complete;
+            ADDRESS_FAILED:           status_value = batches_failed;
+            ADDRESS_REFUSED:          status_value = writes_refused;
+            default: ;
         endcase
     end
 
-    always @(posedge clk)
-        read_data <= read_value;
+    always @(*) begin
+        descriptor_value = 32'd0;
+        case (address[2:0])
+            3'd0: descriptor_value = {26'd0, columns_minus1[read_slot], 1'b0, refused[read_slot],
+                                      slot_busy[read_slot], slot_valid[read_slot]};
+            3'd1, 3'd2, 3'd3, 3'd4:
+                descriptor_value = {4'd0, column_offset[4*read_slot + address[2:0] - 1], 11'd0,
+                                    column_width[4*read_slot + address[2:0] - 1]};
+            3'd5: descriptor_value = {22'd0, partitions[read_slot]};
+            3'd6: descriptor_value = base[read_slot];
+            default: ;
+        endcase
+    end
+
+    reg [31:0] status_held;
+    reg [31:0] descriptor_held;
+    always @(posedge clk) begin
+        status_held     <= status_value;
+        descriptor_held <= descriptor_value;
+        read_data       <= slot_access ? descriptor_held : status_held;
+    end
 
 endmodule
 

@@ -150,16 +150,6 @@ module bm_unit #(
     localparam B_REPORT  = 9;
     localparam B_INITCLR = 10;
 
-    localparam [10:0] S_FREE    = 11'd1 << B_FREE;
-    localparam [10:0] S_PASS1   = 11'd1 << B_PASS1;
-    localparam [10:0] S_SCANQ   = 11'd1 << B_SCANQ;
-    localparam [10:0] S_READY2  = 11'd1 << B_READY2;
-    localparam [10:0] S_PASS2   = 11'd1 << B_PASS2;
-    localparam [10:0] S_CHECKQ  = 11'd1 << B_CHECKQ;
-    localparam [10:0] S_END     = 11'd1 << B_END;
-    localparam [10:0] S_ACK     = 11'd1 << B_ACK;
-    localparam [10:0] S_CLEARQ  = 11'd1 << B_CLEARQ;
-    localparam [10:0] S_REPORT  = 11'd1 << B_REPORT;
     localparam [10:0] S_INITCLR = 11'd1 << B_INITCLR;
 
     // pass-one engine
@@ -198,6 +188,7 @@ module bm_unit #(
     reg  [22:0] p1_row_count_q;
     reg         p2_done_q;
     reg  [3:0]  p2_error_q;
+    reg         p2_error_any;
     reg  [22:0] p2_row_count_q;
     reg  [25:0] p2_byte_count_q;
     reg         stage_write_idle_q;
@@ -226,6 +217,7 @@ module bm_unit #(
         p1_row_count_q      <= p1_row_count;
         p2_done_q           <= p2_done;
         p2_error_q          <= p2_error;
+        p2_error_any        <= p2_error != 4'd0;
         p2_row_count_q      <= p2_row_count;
         p2_byte_count_q     <= p2_byte_count;
         stage_write_idle_q  <= stage_write_idle;
@@ -249,17 +241,37 @@ module bm_unit #(
         sdram_pll_lost_q    <= sdram_pll_lost;
     end
 
-    // a pll that loses lock resets its domain without a request, and the manager acts on the rising edge
+    // A pll that loses lock resets its domain without a request, and the manager acts on the rising edge.
+    // The edge is a flop of its own, so the core reset stays out of every decision that the edge enters.
     reg  tx_lost_held;
     reg  sdram_lost_held;
+    reg  tx_lost_edge;
+    reg  sdram_lost_edge;
+    wire tx_lost_rise    = tx_pll_lost_q && !tx_lost_held && !rst;
+    wire sdram_lost_rise = sdram_pll_lost_q && !sdram_lost_held && !rst;
     always @(posedge clk) begin
         tx_lost_held    <= tx_pll_lost_q || rst;
         sdram_lost_held <= sdram_pll_lost_q || rst;
+        tx_lost_edge    <= tx_lost_rise;
+        sdram_lost_edge <= sdram_lost_rise;
     end
-    wire tx_lost_edge    = tx_pll_lost_q && !tx_lost_held && !rst;
-    wire sdram_lost_edge = sdram_pll_lost_q && !sdram_lost_held && !rst;
-    wire tx_reset;
-    wire sdram_reset;
+
+    // Every domain that fails batches has one flop here, set on the clock of the request pulse or the
+    // lock-loss edge. The egress failure event joins the tx one, and its own flop picks the cause.
+    wire [2:0] domain_request_next;
+    reg        rx_reset;
+    reg        sdram_reset;
+    reg        tx_reset;
+    reg        tx_failure;
+    reg        egress_only;
+    wire       egress_event = event_valid_q && event_kind_q == EVENT_FAILURE;
+    always @(posedge clk) begin
+        rx_reset    <= domain_request_next[0];
+        tx_reset    <= domain_request_next[1] || tx_lost_rise;
+        sdram_reset <= domain_request_next[2] || sdram_lost_rise;
+        tx_failure  <= domain_request_next[1] || tx_lost_rise || egress_event;
+        egress_only <= egress_event && domain_request_next == 3'd0 && !tx_lost_rise && !sdram_lost_rise;
+    end
 
     // register port
     wire [7:0]  spi_address;
@@ -286,6 +298,7 @@ module bm_unit #(
     wire [127:0] slot_base;
     wire [3:0]   slot_active;
     reg  [3:0]   slot_claim;
+    wire [3:0]   slot_claim_next;
     reg  [3:0]   claim_held;
     reg  [3:0]   active_held;
 
@@ -307,7 +320,8 @@ module bm_unit #(
         .clk(clk), .power_on_rst(power_on_rst), .core_rst(rst), .board_rst(board_rst),
         .address(spi_address), .write_strobe(spi_write), .write_data(spi_write_data),
         .read_capture(spi_read_capture), .read_finish(spi_read_finish), .read_data(spi_read_data),
-        .slot_busy(slot_busy), .slot_claim(slot_claim), .slot_valid(slot_valid),
+        .slot_busy(slot_busy), .slot_claim(slot_claim), .slot_claim_next(slot_claim_next),
+        .slot_valid(slot_valid),
         .slot_columns(slot_columns), .slot_offset(slot_offset), .slot_width(slot_width),
         .slot_partitions(slot_partitions), .slot_base(slot_base),
         .ing_link_up(ing_link_up_q), .ing_clock_lost(ing_clock_lost_q), .egr_link_up(egr_link_up_q),
@@ -319,14 +333,12 @@ module bm_unit #(
         .ing_retrain_request(ing_retrain_request), .egr_retrain_request(egr_retrain_request),
         .rx_rst_request(rx_rst_request), .tx_rst_request(tx_rst_request),
         .sdram_rst_request(sdram_rst_request), .core_rst_request(core_rst_request),
+        .domain_request_next(domain_request_next),
         .tx_lost(tx_lost_edge), .sdram_lost(sdram_lost_edge),
         .irq_n(irq_n), .led(led)
     );
 
     wire table_open;
-
-    assign tx_reset    = tx_rst_request || tx_lost_edge;
-    assign sdram_reset = sdram_rst_request || sdram_lost_edge;
 
     bm_messages messages (
         .clk(clk), .rst(rst), .tx_rst_request(tx_reset),
@@ -359,8 +371,10 @@ module bm_unit #(
         end
     endgenerate
 
-    // failures from resets and the egress link
-    wire egress_failure = event_valid_q && event_kind_q == EVENT_FAILURE;
+    // acknowledgements, decoded into a flop for each slot
+    reg [3:0] ack_hit;
+    always @(posedge clk)
+        ack_hit <= event_valid_q && event_kind_q == EVENT_ACKNOWLEDGED ? 4'd1 << event_slot_q : 4'd0;
 
     reg [1:0]  p1_state;
     reg [1:0]  p1_slot;
@@ -371,30 +385,20 @@ module bm_unit #(
     reg        clear_active;
     reg [1:0]  clear_op_slot;
 
+    // failures from resets and the egress link
     reg [3:0] fail_now;
-    reg [3:0] fail_cause_now [0:3];
     integer s;
-    always @(*) begin
-        for (s = 0; s < 4; s = s + 1) begin
-            fail_now[s] = 1'b0;
-            fail_cause_now[s] = CAUSE_DOMAIN_RESET;
-            if (!failed[s]) begin
-                if (rx_rst_request && p1_state == P1_OPEN && p1_slot == s[1:0])
-                    fail_now[s] = 1'b1;
-                if (sdram_reset && (state[s][B_PASS1] || state[s][B_SCANQ]
-                        || state[s][B_READY2] || state[s][B_PASS2]))
-                    fail_now[s] = 1'b1;
-                if ((tx_reset || egress_failure)
-                        && ((state[s][B_SCANQ] && scan_active && scan_op_slot == s[1:0])
-                            || state[s][B_READY2] || state[s][B_PASS2] || state[s][B_CHECKQ]
-                            || state[s][B_END] || state[s][B_ACK])) begin
-                    fail_now[s] = 1'b1;
-                    if (!rx_rst_request && !sdram_reset && !tx_reset)
-                        fail_cause_now[s] = CAUSE_EGRESS_FAILURE;
-                end
-            end
-        end
-    end
+    always @(*)
+        for (s = 0; s < 4; s = s + 1)
+            fail_now[s] = !failed[s]
+                          && ((rx_reset && p1_state == P1_OPEN && p1_slot == s[1:0])
+                              || (sdram_reset && (state[s][B_PASS1] || state[s][B_SCANQ]
+                                                  || state[s][B_READY2] || state[s][B_PASS2]))
+                              || (tx_failure && ((state[s][B_SCANQ] && scan_active && scan_op_slot == s[1:0])
+                                                 || state[s][B_READY2] || state[s][B_PASS2] || state[s][B_CHECKQ]
+                                                 || state[s][B_END] || state[s][B_ACK])));
+
+    wire [3:0] fail_cause = egress_only ? CAUSE_EGRESS_FAILURE : CAUSE_DOMAIN_RESET;
 
     // descriptor of each engine's slot. It reaches the parser through two registers, and the first word
     // of a pass through the output register and the parser's skid no earlier than a clock after the slot
@@ -423,6 +427,9 @@ module bm_unit #(
     wire in_marker = batch_kind == KIND_MARKER;
 
     reg         begin_take;
+    reg         marker_take;
+    reg         marker_current;
+    reg  [15:0] marker_held;
     reg  [1:0]  begin_slot;
     reg  [15:0] begin_number;
     reg         begin_current;
@@ -491,7 +498,7 @@ module bm_unit #(
         data_cut      = 1'b0;
         begin_capture = 1'b0;
         consume_take  = 1'b0;
-        if (batch_valid && !rst && !begin_take) begin
+        if (batch_valid && !rst && !begin_take && !marker_take) begin
             if (p1_state == P1_OPEN && !failed[p1_slot] && !prs1_bad) begin
                 if (in_data && !p1_crc_busy && (!held_valid || out_free)) begin
                     input_take  = 1'b1;
@@ -504,7 +511,7 @@ module bm_unit #(
                     input_take = 1'b1;
                 else if (in_marker && !extra_valid) begin
                     input_take   = 1'b1;
-                    consume_take = marker_number == next_batch;
+                    consume_take = 1'b1;
                 end else if (in_begin && p1_state == P1_IDLE && init_done && !extra_valid) begin
                     input_take    = 1'b1;
                     begin_capture = 1'b1;
@@ -513,12 +520,24 @@ module bm_unit #(
         end
     end
 
-    assign batch_ready = input_take;
+    assign batch_ready     = input_take;
+    assign slot_claim_next = begin_capture ? 4'd1 << batch_data[1:0] : 4'd0;
+
+    // A marker between batches is taken at once and consumes its number on the next clock, when it is
+    // compared with a next_batch that cannot move in between.
+    always @(posedge clk) begin
+        marker_take <= consume_take;
+        if (consume_take) begin
+            marker_held    <= marker_number;
+            marker_current <= marker_number == next_batch;
+        end
+    end
 
     // a begin frame is decided on the clock after it is taken. its slot is locked against SPI writes from
     // that clock on, so a write either lands before the decision or is refused.
     always @(posedge clk) begin
         begin_take <= begin_capture;
+        slot_claim <= slot_claim_next;
         if (begin_capture) begin
             // next_batch cannot move between the capture and the decision
             begin_slot    <= batch_data[1:0];
@@ -530,20 +549,10 @@ module bm_unit #(
     wire begin_ok = begin_take && begin_current && slot_valid[begin_slot]
                     && state[begin_slot][B_FREE];
 
-    always @(*) begin
-        slot_claim = 4'd0;
-        if (begin_take)
-            slot_claim[begin_slot] = 1'b1;
-    end
-
     bm_crc64 pass_one_crc (
         .clk(clk), .start(begin_ok), .word_valid(data_accept), .word_data(batch_data),
         .word_count(batch_count), .busy(p1_crc_busy), .crc(p1_crc)
     );
-
-    // pass-one outcome, once its streams are finished
-    wire p1_finished = p1_state == P1_FINISH && !terminate_pending && !out_valid && !p1_crc_busy
-                       && p1_done_seen && settle == 3'd0 && stage_write_idle_q;
 
     reg [3:0] p1_outcome;
     always @(*) begin
@@ -564,6 +573,20 @@ module bm_unit #(
         endcase
     end
 
+    // Pass one ends a clock after its streams are seen finished. Nothing can restart them while the engine
+    // waits, and a failure in that clock still shows in the slot's failed flag.
+    wire p1_streams_done = p1_state == P1_FINISH && !terminate_pending && !out_valid && !p1_crc_busy
+                           && p1_done_seen && settle == 3'd0 && stage_write_idle_q;
+
+    reg       p1_finish_ready;
+    reg [3:0] p1_outcome_held;
+    always @(posedge clk) begin
+        p1_finish_ready <= p1_streams_done && !rst;
+        p1_outcome_held <= p1_outcome;
+    end
+
+    wire p1_finished = p1_finish_ready && p1_state == P1_FINISH;
+
     // scan queue and pass-two queue, both in begin order
     reg [1:0] scan_queue  [0:3];
     reg [2:0] scan_write;
@@ -577,7 +600,7 @@ module bm_unit #(
     wire       pass_queued = pass_write != pass_read;
     wire [1:0] pass_head   = pass_queue[pass_read[1:0]];
 
-    wire flush_queues = sdram_reset || tx_reset || egress_failure;
+    wire flush_queues = sdram_reset || tx_failure;
 
     // scan unit: a scan starts whenever none runs, and takes the scan port from a clear in progress. a clear
     // starts only while no scan runs or waits, which also keeps it off the bank of a batch that fails in its scan.
@@ -630,7 +653,7 @@ module bm_unit #(
     reg [25:0] p2_expect_bytes;
 
     // the parser's flags are trusted as in pass one
-    wire prs2_bad = p2_error_fresh && p2_error_q != 4'd0;
+    wire prs2_bad = p2_error_fresh && p2_error_any;
 
     assign stage_read_slot = p2_slot;
 
@@ -730,32 +753,48 @@ module bm_unit #(
 
     assign end_slot = p2_slot;
 
+    // The head of the pass-two queue is judged a clock ahead. A head that fails in between is caught by
+    // its failed flag, and a flush or a pop in between clears the judgement.
+    reg  [1:0] pass_head_held;
+    reg        pass_ready;
+    reg        pass_stale;
+    wire       pass_pop = p2_state == E_IDLE && pass_stale;
+    wire       pass_head_ok = state[pass_head][B_READY2] && !failed[pass_head];
+
     // a pass two starts when no table frame is between the scan unit and the message stream
-    wire p2_begin = p2_state == E_IDLE && pass_queued && state[pass_head][B_READY2] && !failed[pass_head]
-                    && !flush_queues && !scan_active && !table_valid && !table_open;
+    wire p2_begin = pass_ready && !failed[pass_head_held] && !flush_queues && !scan_active && !table_valid
+                    && !table_open;
 
-    always @(posedge clk)
-        if (p2_begin) begin
-            stage_read_length <= pass_bytes[pass_head];
-            p2_tail           <= pass_bytes[pass_head][2:0] == 3'd0 ? 4'd8 : {1'b0, pass_bytes[pass_head][2:0]};
-            p2_expect_crc     <= pass_crc[pass_head];
-            p2_expect_rows    <= pass_rows[pass_head];
-            p2_expect_bytes   <= pass_bytes[pass_head];
-        end
-
-    // reports, one a clock, in slot order
-    reg       report_slot_go;
-    reg [1:0] report_slot_pick;
-    integer r;
-    always @(*) begin
-        report_slot_go   = 1'b0;
-        report_slot_pick = 2'd0;
-        for (r = 3; r >= 0; r = r - 1)
-            if (state[r][B_REPORT]) begin
-                report_slot_go   = 1'b1;
-                report_slot_pick = r[1:0];
-            end
+    always @(posedge clk) begin
+        pass_head_held <= pass_head;
+        pass_ready     <= p2_state == E_IDLE && !p2_begin && pass_queued && pass_head_ok && !pass_pop
+                          && !flush_queues && !rst;
+        pass_stale     <= pass_queued && !pass_head_ok && !pass_pop && !flush_queues && !rst;
     end
+
+    always @(posedge clk) begin
+        stage_read_start <= p2_begin && !pass_empty[pass_head_held] && !rst;
+        if (p2_begin) begin
+            stage_read_length <= pass_bytes[pass_head_held];
+            p2_tail           <= pass_bytes[pass_head_held][2:0] == 3'd0 ? 4'd8
+                                 : {1'b0, pass_bytes[pass_head_held][2:0]};
+            p2_expect_crc     <= pass_crc[pass_head_held];
+            p2_expect_rows    <= pass_rows[pass_head_held];
+            p2_expect_bytes   <= pass_bytes[pass_head_held];
+        end
+    end
+
+    // Reports go one a clock in slot order, picked from the slots that were waiting a clock earlier. A slot
+    // only leaves the report state by its report, so the registered set is never stale.
+    reg  [3:0] report_wait;
+    wire [3:0] report_one = report_wait & ~(report_wait - 4'd1);
+    wire       report_slot_go = report_wait != 4'd0;
+    wire [1:0] report_slot_pick = report_wait[0] ? 2'd0 : report_wait[1] ? 2'd1 : report_wait[2] ? 2'd2 : 2'd3;
+
+    integer r;
+    always @(posedge clk)
+        for (r = 0; r < 4; r = r + 1)
+            report_wait[r] <= state[r][B_REPORT] && !report_one[r] && !rst;
 
     reg        extra_consumed;
     reg [3:0]  extra_cause;
@@ -781,6 +820,72 @@ module bm_unit #(
     wire [15:0] slot_margin  = slot_limit - limit_base;
     wire [15:0] table_margin = table_limit - limit_base;
 
+    // pass two ends a clock after the flush and the CRC are seen finished
+    reg  flush_ready;
+    always @(posedge clk)
+        flush_ready <= p2_state == E_FLUSH && flush_seen == 4'hF && p2_crc_idle && !p2_crc_busy && !flush_start
+                       && !rst;
+
+    wire flush_finished = flush_ready && p2_state == E_FLUSH;
+    wire p2_bad = p2_error_any || p2_compare_bad;
+
+    // Slot states. Every move below is gated by the state that it leaves, so each state bit is set by the
+    // moves into it and held unless a move leaves it, and no move has priority over another.
+    reg [3:0] move_begin, move_pass_one, move_scan_fail, move_scan_done, move_ready_fail, move_pass_two;
+    reg [3:0] move_flush, move_check, move_end_fail, move_end_ack, move_acked, move_cleared, move_report;
+    reg [3:0] move_init;
+    integer m;
+    always @(*)
+        for (m = 0; m < 4; m = m + 1) begin
+            move_begin[m]      = state[m][B_FREE] && begin_take && begin_current && begin_slot == m[1:0]
+                                 && slot_valid[m];
+            move_pass_one[m]   = state[m][B_PASS1] && p1_finished && p1_slot == m[1:0];
+            move_scan_fail[m]  = state[m][B_SCANQ] && failed[m];
+            move_scan_done[m]  = state[m][B_SCANQ] && !failed[m] && scan_finished && scan_op_slot == m[1:0];
+            move_ready_fail[m] = state[m][B_READY2] && failed[m];
+            move_pass_two[m]   = state[m][B_READY2] && p2_begin && pass_head_held == m[1:0];
+            move_flush[m]      = state[m][B_PASS2] && flush_finished && p2_slot == m[1:0];
+            move_check[m]      = state[m][B_CHECKQ] && clear_finished && clear_op_slot == m[1:0];
+            move_end_fail[m]   = state[m][B_END] && failed[m];
+            move_end_ack[m]    = state[m][B_END] && !failed[m] && p2_state == E_END && p2_slot == m[1:0] && end_ready;
+            move_acked[m]      = state[m][B_ACK] && (failed[m] || ack_hit[m]);
+            move_cleared[m]    = state[m][B_CLEARQ] && clear_finished && clear_op_slot == m[1:0];
+            move_report[m]     = report_one[m];
+            move_init[m]       = state[m][B_INITCLR] && clear_finished && clear_op_slot == m[1:0];
+        end
+
+    wire       p1_bad       = p1_outcome_held != CAUSE_NONE;
+    wire [3:0] check_bad    = failed | {4{scan_check_failed_q}};
+    wire [3:0] flush_bad    = failed | {4{p2_bad}};
+    wire [3:0] pass_one_bad = failed | {4{p1_bad}};
+
+    integer w;
+    always @(posedge clk)
+        for (w = 0; w < 4; w = w + 1)
+            if (rst)
+                state[w] <= S_INITCLR;
+            else begin
+                state[w][B_FREE]    <= move_report[w] || (move_init[w] && !in_flight[w])
+                                       || (state[w][B_FREE] && !move_begin[w]);
+                state[w][B_PASS1]   <= move_begin[w] || (state[w][B_PASS1] && !move_pass_one[w]);
+                state[w][B_SCANQ]   <= (move_pass_one[w] && !pass_one_bad[w])
+                                       || (state[w][B_SCANQ] && !move_scan_fail[w] && !move_scan_done[w]);
+                state[w][B_READY2]  <= move_scan_done[w]
+                                       || (state[w][B_READY2] && !move_ready_fail[w] && !move_pass_two[w]);
+                state[w][B_PASS2]   <= move_pass_two[w] || (state[w][B_PASS2] && !move_flush[w]);
+                state[w][B_CHECKQ]  <= (move_flush[w] && !flush_bad[w]) || (state[w][B_CHECKQ] && !move_check[w]);
+                state[w][B_END]     <= (move_check[w] && !check_bad[w])
+                                       || (state[w][B_END] && !move_end_fail[w] && !move_end_ack[w]);
+                state[w][B_ACK]     <= move_end_ack[w] || (state[w][B_ACK] && !move_acked[w]);
+                state[w][B_CLEARQ]  <= (move_pass_one[w] && pass_one_bad[w]) || move_scan_fail[w]
+                                       || move_ready_fail[w] || (move_flush[w] && flush_bad[w])
+                                       || (state[w][B_CLEARQ] && !move_cleared[w]);
+                state[w][B_REPORT]  <= (move_check[w] && check_bad[w]) || move_end_fail[w] || move_acked[w]
+                                       || move_cleared[w] || (move_init[w] && in_flight[w])
+                                       || (state[w][B_REPORT] && !move_report[w]);
+                state[w][B_INITCLR] <= state[w][B_INITCLR] && !move_init[w];
+            end
+
     // power-on only
     integer t;
     integer u;
@@ -804,14 +909,11 @@ module bm_unit #(
         report_valid     <= 1'b0;
         scan_start       <= 1'b0;
         clear_start      <= 1'b0;
-        stage_read_start <= 1'b0;
         flush_start      <= 1'b0;
 
         if (rst) begin
-            for (t = 0; t < 4; t = t + 1) begin
-                state[t] <= S_INITCLR;
+            for (t = 0; t < 4; t = t + 1)
                 drain[t] <= 6'd0;
-            end
             failed            <= 4'd0;
             resolved_flag     <= 4'd0;
             p1_state          <= P1_IDLE;
@@ -845,16 +947,9 @@ module bm_unit #(
             limit_base        <= 16'd0;
             staging_lost      <= 1'b0;
         end else begin
-            // a failed batch that still holds its bank goes to the clear queue, and one whose bank is clear
-            // is reported. this runs a clock after the failure to keep the failure logic off the state path.
-            for (u = 0; u < 4; u = u + 1) begin
+            for (u = 0; u < 4; u = u + 1)
                 if (drain[u] != 6'd0)
                     drain[u] <= drain[u] - 6'd1;
-                if (failed[u] && (state[u][B_SCANQ] || state[u][B_READY2]))
-                    state[u] <= S_CLEARQ;
-                if (failed[u] && (state[u][B_END] || state[u][B_ACK]))
-                    state[u] <= S_REPORT;
-            end
 
             retired  <= retired + {14'd0, retire_step};
             resolved <= resolved + {14'd0, resolve_step};
@@ -869,7 +964,6 @@ module bm_unit #(
                 if (begin_current)
                     next_batch <= next_batch + 16'd1;
                 if (begin_ok) begin
-                    state[begin_slot]         <= S_PASS1;
                     failed[begin_slot]        <= 1'b0;
                     cause[begin_slot]         <= CAUSE_NONE;
                     resolved_flag[begin_slot] <= 1'b0;
@@ -891,13 +985,13 @@ module bm_unit #(
                 end
             end
 
-            if (consume_take) begin
+            if (marker_take && marker_current) begin
                 next_batch     <= next_batch + 16'd1;
                 extra_valid    <= 1'b1;
                 extra_consumed <= 1'b1;
                 extra_cause    <= CAUSE_LINK_ERROR;
                 extra_slot     <= 2'd0;
-                extra_number   <= marker_number;
+                extra_number   <= marker_held;
             end
 
 
@@ -983,12 +1077,10 @@ module bm_unit #(
             if (p1_finished) begin
                 p1_state       <= P1_IDLE;
                 drain[p1_slot] <= DRAIN_COUNT;
-                if (p1_outcome != CAUSE_NONE) begin
-                    state[p1_slot]  <= S_CLEARQ;
+                if (p1_outcome_held != CAUSE_NONE) begin
                     failed[p1_slot] <= 1'b1;
-                    cause[p1_slot]  <= p1_outcome;
-                end else begin
-                    state[p1_slot]       <= S_SCANQ;
+                    cause[p1_slot]  <= p1_outcome_held;
+                end else if (!failed[p1_slot]) begin
                     pass_empty[p1_slot]  <= p1_bytes[25:0] == 26'd0;
                     pass_crc[p1_slot]    <= p1_crc;
                     pass_rows[p1_slot]   <= p1_row_count_q;
@@ -1016,7 +1108,6 @@ module bm_unit #(
                 scan_active                 <= 1'b0;
                 resolved_flag[scan_op_slot] <= 1'b1;
                 if (state[scan_op_slot][B_SCANQ] && !failed[scan_op_slot]) begin
-                    state[scan_op_slot]         <= S_READY2;
                     pass_queue[pass_write[1:0]] <= scan_op_slot;
                     pass_write                  <= pass_write + 3'd1;
                 end
@@ -1024,25 +1115,13 @@ module bm_unit #(
 
             if (clear_finished) begin
                 clear_active <= 1'b0;
-                if (state[clear_op_slot][B_INITCLR]) begin
-                    if (in_flight[clear_op_slot]) begin
-                        state[clear_op_slot]  <= S_REPORT;
-                        failed[clear_op_slot] <= 1'b1;
-                        cause[clear_op_slot]  <= CAUSE_CORE_RESET;
-                    end else
-                        state[clear_op_slot] <= S_FREE;
+                if (state[clear_op_slot][B_INITCLR] && in_flight[clear_op_slot]) begin
+                    failed[clear_op_slot] <= 1'b1;
+                    cause[clear_op_slot]  <= CAUSE_CORE_RESET;
                 end
-                if (state[clear_op_slot][B_CLEARQ])
-                    state[clear_op_slot] <= S_REPORT;
-                if (state[clear_op_slot][B_CHECKQ]) begin
-                    if (failed[clear_op_slot])
-                        state[clear_op_slot] <= S_REPORT;
-                    else if (scan_check_failed_q) begin
-                        state[clear_op_slot]  <= S_REPORT;
-                        failed[clear_op_slot] <= 1'b1;
-                        cause[clear_op_slot]  <= CAUSE_REGION_BOUND;
-                    end else
-                        state[clear_op_slot] <= S_END;
+                if (state[clear_op_slot][B_CHECKQ] && !failed[clear_op_slot] && scan_check_failed_q) begin
+                    failed[clear_op_slot] <= 1'b1;
+                    cause[clear_op_slot]  <= CAUSE_REGION_BOUND;
                 end
             end
 
@@ -1069,19 +1148,17 @@ module bm_unit #(
 
             case (p2_state)
                 E_IDLE:
-                    if (pass_queued && (!state[pass_head][B_READY2] || failed[pass_head]))
+                    if (pass_pop)
                         pass_read <= pass_read + 3'd1;
                     else if (p2_begin) begin
                         pass_read        <= pass_read + 3'd1;
-                        state[pass_head] <= S_PASS2;
-                        p2_slot          <= pass_head;
+                        p2_slot          <= pass_head_held;
                         p2_state         <= E_FEED;
-                        stage_read_start <= !pass_empty[pass_head];
-                        p2_empty         <= pass_empty[pass_head];
+                        p2_empty         <= pass_empty[pass_head_held];
                         p2_first_pending <= 1'b1;
                         p2_sent          <= 2'd0;
                         p2_last_sent     <= 1'b0;
-                        p2_read_over     <= pass_empty[pass_head];
+                        p2_read_over     <= pass_empty[pass_head_held];
                         p2_done_seen     <= 1'b0;
                         staging_lost     <= 1'b0;
                     end
@@ -1105,19 +1182,15 @@ module bm_unit #(
                         drain[p2_slot] <= DRAIN_COUNT;
                     end
                 E_FLUSH:
-                    if (flush_seen == 4'hF && p2_crc_idle && !p2_crc_busy && !flush_start) begin
-                        if (failed[p2_slot]) begin
-                            state[p2_slot] <= S_CLEARQ;
-                            p2_state       <= E_IDLE;
-                        end else if (p2_error_q != 4'd0 || p2_compare_bad) begin
-                            state[p2_slot]  <= S_CLEARQ;
+                    if (flush_finished) begin
+                        if (failed[p2_slot])
+                            p2_state <= E_IDLE;
+                        else if (p2_bad) begin
                             failed[p2_slot] <= 1'b1;
                             cause[p2_slot]  <= p2_error_q[3] ? CAUSE_REGION_BOUND : CAUSE_STAGING;
                             p2_state        <= E_IDLE;
-                        end else begin
-                            state[p2_slot] <= S_CHECKQ;
-                            p2_state       <= E_CHECK;
-                        end
+                        end else
+                            p2_state <= E_CHECK;
                     end
                 E_CHECK:
                     if (state[p2_slot][B_END])
@@ -1127,26 +1200,16 @@ module bm_unit #(
                 E_END:
                     if (!state[p2_slot][B_END])
                         p2_state <= E_IDLE;
-                    else if (failed[p2_slot]) begin
-                        state[p2_slot] <= S_REPORT;
-                        p2_state       <= E_IDLE;
-                    end else if (end_ready) begin
-                        state[p2_slot] <= S_ACK;
-                        p2_state       <= E_IDLE;
-                    end
+                    else if (failed[p2_slot] || end_ready)
+                        p2_state <= E_IDLE;
                 default: p2_state <= E_IDLE;
             endcase
-
-            // egress acknowledgement completes a batch
-            if (event_valid_q && event_kind_q == EVENT_ACKNOWLEDGED && state[event_slot_q][B_ACK]
-                    && !failed[event_slot_q])
-                state[event_slot_q] <= S_REPORT;
 
             // failures from resets and the egress link
             for (u = 0; u < 4; u = u + 1)
                 if (fail_now[u]) begin
                     failed[u] <= 1'b1;
-                    cause[u]  <= fail_cause_now[u];
+                    cause[u]  <= fail_cause;
                 end
             if (sdram_reset)
                 scan_read <= scan_write;
@@ -1160,7 +1223,6 @@ module bm_unit #(
 
             // reports
             if (report_slot_go) begin
-                state[report_slot_pick] <= S_FREE;
                 report_valid  <= 1'b1;
                 report_failed <= failed[report_slot_pick];
                 report_cause  <= cause[report_slot_pick];
@@ -1177,7 +1239,7 @@ module bm_unit #(
         end
     end
 
-    wire unused_inputs = &{1'b0, scan_total_bytes, p1_byte_count, p1_error_q[3]};
+    wire unused_inputs = &{1'b0, scan_total_bytes, p1_byte_count, p1_error_q[3], p2_error_q[2:0]};
 
 endmodule
 

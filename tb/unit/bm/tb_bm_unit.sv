@@ -221,7 +221,8 @@ module tb_bm_unit;
     end
 
     // end markers and egress events. The merge stand-in takes a marker at random, pulses end_ready
-    // on the next clock and takes no marker again until end_valid has fallen.
+    // on the next clock and takes no marker again until end_valid has fallen. An unknown end_valid
+    // before the first reset clock is no marker.
     bit auto_ack = 1'b1;
     int ends_seen = 0;
     logic [1:0] end_slots [0:63];
@@ -234,7 +235,7 @@ module tb_bm_unit;
 
     always @(posedge clk) begin
         end_ready <= 1'b0;
-        if (!end_valid)
+        if (end_valid !== 1'b1)
             end_block <= 1'b0;
         else if (!end_block && $urandom % 2) begin
             end_ready <= 1'b1;
@@ -631,6 +632,23 @@ module tb_bm_unit;
         expect_register(8'h18, 32'h7, 32'h0, "column write makes the slot invalid");
         spi_write(8'h18, 32'h00000011);
         expect_register(8'h18, 32'h7, 32'h1, "slot 1 valid again");
+
+        // all four columns of a slot, and a key whose widths come to 68 bytes
+        spi_write(8'h21, {4'd0, 12'd2, 11'd0, 5'd4});
+        spi_write(8'h22, {4'd0, 12'd10, 11'd0, 5'd4});
+        spi_write(8'h23, {4'd0, 12'd20, 11'd0, 5'd4});
+        spi_write(8'h24, {4'd0, 12'd30, 11'd0, 5'd4});
+        spi_write(8'h25, 32'd9);
+        spi_write(8'h20, 32'h00000031);
+        expect_register(8'h20, 32'h37, 32'h31, "four-column 16-byte key accepted");
+        expect_register(8'h23, 32'hFFFFFFFF, 32'h00140004, "slot 2 column 2");
+        expect_register(8'h24, 32'hFFFFFFFF, 32'h001E0004, "slot 2 column 3");
+        spi_write(8'h22, {4'd0, 12'd10, 11'd0, 5'd31});
+        spi_write(8'h23, {4'd0, 12'd50, 11'd0, 5'd31});
+        spi_write(8'h24, {4'd0, 12'd90, 11'd0, 5'd2});
+        spi_write(8'h20, 32'h00000031);
+        expect_register(8'h20, 32'h7, 32'h4, "68-byte key refused");
+        expect_register(8'h0E, 32'hFFFFFFFF, 32'd7, "WRITE_REFUSED counts seven refusals");
         write_slot(2, 1, 2, 4, 0, 0, 3, 32'h2000, 1'b1);
         write_slot(3, 1, 2, 4, 0, 0, 512, 32'h3000, 1'b1);
         expect_register(8'h28, 32'h7, 32'h1, "slot 3 valid");
@@ -680,11 +698,11 @@ module tb_bm_unit;
         auto_ack = 1'b0;
         send_batch(0, 3, 4, 8);
         wait_state(0, 7, "batch 3 waits for acknowledgement");
-        refused_before = 7;
+        refused_before = 8;
         spi_write(8'h11, {4'd0, 12'd30, 11'd0, 5'd2});
         expect_register(8'h10, 32'h7, 32'h7, "busy slot write refused, slot still valid and busy");
         expect_register(8'h11, 32'hFFFFFFFF, 32'h00020004, "busy slot column unchanged");
-        expect_register(8'h0E, 32'hFFFFFFFF, 32'd7, "WRITE_REFUSED counts the busy write");
+        expect_register(8'h0E, 32'hFFFFFFFF, 32'd8, "WRITE_REFUSED counts the busy write");
         send_batch(0, 4, 2, 8);
         wait_history(1, "busy slot");
         expect_history(4, 1'b1, CAUSE_SLOT, 0, "begin naming a busy slot");

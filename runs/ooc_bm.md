@@ -1,0 +1,106 @@
+# Batch manager, out of context
+
+After the unit boundaries were registered, the routed card reached 88.24 MHz for core_clk
+on seed 3 (commit 10c17ee), and its worst core path lay entirely inside the batch manager.
+It started at the manager's copy of the core reset, passed the PLL-loss edge logic, the
+message arbitration, the pass-two start and the pass-two engine's clock enables, and ended
+on the synchronous reset input of a slot state flop. Eight LUT levels took 1.44 ns of
+logic and 9.20 ns of routing, because the manager is spread over the card:
+
+```
+clk-to-q  0.40  core.manager_reset.rst_TRELLIS_FF_Q
+routing   1.52  core.rst_manager
+routing   2.98  core.manager.clear_done_q_LUT4_B_Z_LUT4_D_2_Z_LUT4_Z_D_LUT4_Z_2_B[3]
+logic     0.18  core.manager.p2_begin_LUT4_Z
+routing   0.68  core.manager.state[1]_TRELLIS_FF_Q_6_LSR
+setup     0.29  core.manager.state[1]_TRELLIS_FF_Q_6          11.33 ns
+```
+
+Out of context the manager met 137.01 MHz on seed 1, but 16 flip-flop inputs had eight
+LUT levels ahead of them and 571 had seven.
+
+## Cause and fix
+
+Most decisions were taken in one clock from terms that were themselves decoded from
+other decisions. The slot states had a dozen writers with dynamic indices, so synthesis
+built a priority chain and mapped parts of it onto the flops' LSR inputs. The PLL-loss
+edges and the egress failure carried the core reset into every failure and queue-flush
+term. The SPI write lock decoded the begin slot, the busy slot and the write address in
+the same clock as the descriptor write.
+
+The fix moves each decision onto terms registered a clock earlier, as listed in the unit
+manual (batch manager, decision timing). Each slot state bit is now set by the moves into
+it and cleared by the moves out of it, and every move is gated by the state that it
+leaves, so the state flops have the core reset as their only LSR. The rx, tx and SDRAM
+domains each have one flop that fails batches, set on the clock of the request. The
+staging CRC takes a full word over two clocks, with each parity tree cut into groups of
+four so that it maps as a balanced tree. The descriptor check and the register read each
+gained a register, which the SPI timing allows.
+
+Two faults were found and fixed on the way. A key whose column widths came to 64 bytes
+or more wrapped the 6-bit width sum and was accepted (widths 4, 31, 31 and 2 read as a
+4-byte key). The first version of the registered column select wrote the fourth column
+of a slot into the wrong register, which the smoke test `minlen_key16` caught. The unit
+testbench now writes all four columns and a 68-byte key. With the committed RTL the new
+checks fail three times (the 68-byte key is accepted), and with the column select fault
+planted they fail four times.
+
+`make bm-ooc` now counts the LUT levels ahead of every flip-flop of the synthesized
+manager (`scripts/lut_levels.py`) and fails above six. On the netlist of the committed RTL
+it exits with status 1 (`lut_levels: 8 levels, limit 6`), and on an unreadable netlist or
+a missing module with status 2.
+
+## Results
+
+Synthesis with `synth_ecp5`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static --freq 120 --seed N` (`make bm-ooc BM_SEED=N`), Yosys 0.69.
+Before is commit 6d202d5, after is that tree with this change.
+
+| Run | Before | After |
+|---|---|---|
+| seed 1, routed | 137.01 MHz | 157.98 MHz |
+| seed 2, routed | 130.70 MHz | 160.21 MHz |
+| seed 1, as placed | 105.42 MHz | 136.57 MHz |
+| LUT4 / FF | 4,604 / 2,678 | 4,831 / 2,948 |
+
+| LUT levels | 8 | 7 | 6 | 5 | 4 or fewer |
+|---|---|---|---|---|---|
+| flip-flop inputs before | 16 | 571 | 405 | 810 | 3,893 |
+| flip-flop inputs after | 0 | 0 | 2 | 799 | 5,204 |
+
+The two inputs with six levels are the registered ready flags of the two read skids,
+`stage_read_ready` and `table_ready`. Each depends on whether the head word leaves on
+the same clock, which for the staging reads includes the pass-two slot's failed flag.
+The worst routed path on seed 1 is the first of them:
+
+```
+clk-to-q  0.40  0.40 Source failed_TRELLIS_FF_Q_2.Q
+logic     0.18  3.94 Source p2_read_over_LUT4_B_Z_LUT4_C.F
+logic     0.18  5.71 Source read_tail_next_LUT4_Z.F
+logic     0.18  6.21 Source stage_read_ready_TRELLIS_FF_Q_DI_LUT4_Z.F
+setup     0.00  6.33 Source stage_read_ready_TRELLIS_FF_Q.DI
+1.78 ns logic, 4.55 ns routing
+```
+
+The deepest paths at five levels are the descriptor write enables, the table skid's data
+input, the parser output word's clock enable and the slot state bits.
+
+## Tests
+
+On the same tree `make bm-test` passed 269 of 269 checks, `make bm-test-icarus` 262 of 262,
+`make tb-smoke` 29 tests and 103 checks, and `make tb-icarus-reset` passed. `make core-lint`
+passed, and `make core-boundaries` passed with the same 13 waived crossings. Mutant 5 of
+the mutant table (`python3 scripts/mutants.py run --only 5`) was caught by `tb-smoke`. The
+fourth planted fault of `make bm-mutants`, which follows the lock to its new line, was caught
+with three failed checks when run alone. The merge stand-in of the unit testbench no longer
+takes an unknown `end_valid` before the first reset clock as a marker, which under Icarus
+had shifted its random takes.
+
+## Not run
+
+The routed card was not rerun with this change, so the effect on the 88.24 MHz path is
+not measured. The aim of no path over five LUT levels is missed at the two skid ready
+flags. The case of an SPI write whose strobe falls within a clock of a begin decision is
+not driven by any testbench at the new timing. The first three planted faults of
+`make bm-mutants` were not rerun to the end, because the first ran for over 14 minutes
+under Icarus and was stopped.
