@@ -153,7 +153,8 @@ def main():
 
     sys.path.insert(0, "tests/top")
     import run_tb
-    smoke = " ".join(test[0] for test in run_tb.SMOKE)
+    smoke = " ".join(test[0] for test in run_tb.SMOKE if test[0] not in run_tb.RTL_ONLY)
+    run_tb_rtl_only = run_tb.RTL_ONLY
     if not smoke:
         sys.exit("release: no smoke tests read from tests/top/run_tb.py")
 
@@ -204,7 +205,7 @@ def main():
     gate_total = re.findall(r"^(\d+) passed, (\d+) failed$", steps["gate"]["text"], re.M)
     if steps["gate"]["rc"] != 0 or not gate_total or gate_total[-1][1] != "0":
         misses.append("netlist smoke set failed or did not end")
-    lines.append("netlist smoke set: " + (f"{gate_total[-1][0]} passed, {gate_total[-1][1]} failed"
+    lines.append("netlist smoke set, without the RTL-only tests " + ", ".join(sorted(run_tb_rtl_only)) + ": " + (f"{gate_total[-1][0]} passed, {gate_total[-1][1]} failed"
                                            if gate_total else "no result"))
 
     coverage = re.findall(r"rtl line coverage ([\d.]+)%", steps["coverage"]["text"])

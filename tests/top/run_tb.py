@@ -72,6 +72,9 @@ FULL = [
     ("rate_32m_skew", "rate", ["batch_32m_skew"], {"stall": 0, "timeout_us": 200000}),
 ]
 
+# tests that force and probe the RTL's crossing signals, so they cannot run on a netlist
+RTL_ONLY = {"boundary_rx", "boundary_tx", "boundary_sdram", "boundary_core", "boundary_board"}
+
 SETS = {"smoke": SMOKE, "full": FULL}
 
 # figures that a run prints beside its checks
