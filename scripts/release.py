@@ -103,7 +103,7 @@ def run_all(out, flow, seeds, smoke):
     with ThreadPoolExecutor(max_workers=8) as pool:
         # long runs first: the seeds, the full-length set and the protocol models
         pnr = pool.submit(run_step, out, "pnr", make + ["-k", "pnr-seeds", f"FLOW_OUT={flow}"])
-        full = pool.submit(run_step, out, "full_length", make + ["tb-full", f"TB_FULL_OUT={out}/tb-full"])
+        full = pool.submit(run_step, out, "full_length", make + ["tb-full", f"TB_FULL_OUT={out}/tb-full", "TB_BUILD_JOBS=8"])
         model = pool.submit(run_step, out, "models", make + ["model"])
         pins = pool.submit(run_step, out, "pins", make + ["pins-check"])
         steps["pnr"] = pnr.result()
@@ -115,9 +115,9 @@ def run_all(out, flow, seeds, smoke):
                 run_step, out, f"hold_seed{seed}", make + ["hold-check", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
             later[f"crossings_seed{seed}"] = pool.submit(
                 run_step, out, f"crossings_seed{seed}", make + ["cdc-delays", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
-        later["gate"] = pool.submit(run_step, out, "gate", make + ["gate-smoke", f"GATE_OUT={out}/gate",
+        later["gate"] = pool.submit(run_step, out, "gate", make + ["gate-smoke", f"GATE_OUT={out}/gate", "TB_BUILD_JOBS=8",
                                                                     f"GATE_TESTS={smoke}"])
-        later["coverage"] = pool.submit(run_step, out, "coverage", make + ["coverage", f"COV_OUT={out}/coverage"])
+        later["coverage"] = pool.submit(run_step, out, "coverage", make + ["coverage", f"COV_OUT={out}/coverage", "TB_BUILD_JOBS=8"])
         later["reset_run"] = pool.submit(run_step, out, "reset_run", make + ["tb-icarus-reset", f"TB_OUT={out}/tb"])
         for name, future in later.items():
             steps[name] = future.result()
