@@ -258,7 +258,23 @@ sdramN_*                   io          per channel N: clk, cs_n, ras_n, cas_n,
 The write stream enters through a two-entry skid and the read stream leaves
 through one, so write_ready and read_valid are flops. Both are reset
 asynchronously by core_rst, so neither needs a reset gate.
-The reader sends its commands two clocks after read_start. It keeps a
+
+The writer deals each burst to its channel through two skids in series. The
+first (``writer_side[n].stage_skid``) belongs to the writer, and its
+registered ready is the only signal of the channel that the writer's choice
+uses. The second (``channel[n].push_skid``) belongs to the channel and takes
+the write FIFO's write_ready. Between the two, valid and ready each leave a
+flip-flop, so no clock combines the ready signals of two channels, and the
+long route between the middle of the die and a channel's pins runs from flop
+to flop in both directions. An entry reaches its FIFO two clocks after it
+leaves the writer's stage register. Both skids empty with that register when
+the SDRAM side is in reset and are held empty by core_rst. A channel's end
+marker follows its data through the same skids, so write_idle keeps its
+meaning.
+
+The reader sends its commands two clocks after read_start. Its command flags
+feed the channels' command FIFOs, so the take waits on a local copy of each
+flag, which clears a clock after its command is taken. It keeps a
 two-entry queue for each channel beside it and takes words from these queues
 only. A word is marked stale as it enters a queue if its read tag is not the
 current one, every queued word is marked stale at read_start, and stale words

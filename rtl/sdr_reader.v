@@ -36,12 +36,14 @@ module sdr_reader (
     reg [1:0]  beat;
     reg        output_valid;
     reg [1:0]  starting;
+    reg [3:0]  command_wait;
     initial begin
         read_data    = 64'd0;
         read_last    = 1'b0;
         output_valid = 1'b0;
         active       = 1'b0;
         starting     = 2'b00;
+        command_wait = 4'b0000;
     end
 
     // A start computes words, bursts and the four commands a clock each. An
@@ -71,7 +73,9 @@ module sdr_reader (
         tail_valid = 4'b0000;
     end
 
-    wire take = active && command_valid == 4'b0000 && head_valid[channel] && head_fresh[channel]
+    // The command flops sit beside their FIFOs, so the take waits on local copies, which
+    // drop a clock after their command is taken.
+    wire take = active && command_wait == 4'b0000 && head_valid[channel] && head_fresh[channel]
                 && (discard || !output_valid || read_ready);
     wire [3:0] pop = head_valid & (~head_fresh | (take ? (4'b0001 << channel) : 4'b0000));
 
@@ -124,6 +128,7 @@ module sdr_reader (
 
     always @(posedge clk) begin
         command_valid <= command_valid & ~command_ready;
+        command_wait  <= command_wait & command_valid;
         starting      <= {starting[0], 1'b0};
 
         if (read_ready)
@@ -152,6 +157,7 @@ module sdr_reader (
             entries_left  <= {bursts, 2'b00};
             active        <= 1'b1;
             command_valid <= 4'b1111;
+            command_wait  <= 4'b1111;
         end
 
         if (read_start) begin
@@ -171,6 +177,7 @@ module sdr_reader (
             output_valid  <= 1'b0;
             starting      <= 2'b00;
             command_valid <= 4'b0000;
+            command_wait  <= 4'b0000;
         end
     end
 

@@ -127,9 +127,9 @@ module sdr_stage #(
     wire [3:0]   stage_ready;
     wire [3:0]   stage_valid;
     wire [67:0]  stage_entry;
-    wire [3:0]   staged_ready;
-    wire         staged_valid;
-    wire [69:0]  staged_entry;
+    wire [3:0]   sent_valid;
+    wire [3:0]   sent_ready;
+    wire [271:0] sent_entry;
     wire [3:0]   command_ready;
     wire [3:0]   command_valid;
     wire [91:0]  command_data;
@@ -192,12 +192,29 @@ module sdr_stage #(
                 .q   (core_in_reset_s)
             );
 
+            // second write skid, beside the FIFO
+            wire        push_valid;
+            wire        push_ready;
+            wire [67:0] push_entry;
+
+            sdr_skid #(.WIDTH(68)) push_skid (
+                .clk       (core_clk),
+                .rst       (core_rst),
+                .clear     (sdram_in_reset),
+                .in_valid  (sent_valid[n]),
+                .in_ready  (sent_ready[n]),
+                .in_data   (sent_entry[68*n+67:68*n]),
+                .out_valid (push_valid),
+                .out_ready (push_ready),
+                .out_data  (push_entry)
+            );
+
             cdc_fifo #(.WIDTH(68), .DEPTH_LOG2(9)) write_fifo (
                 .write_clk   (core_clk),
                 .write_rst   (core_rst),
-                .write_valid (staged_valid && staged_entry[69:68] == n),
-                .write_ready (staged_ready[n]),
-                .write_data  (staged_entry[67:0]),
+                .write_valid (push_valid),
+                .write_ready (push_ready),
+                .write_data  (push_entry),
                 .write_level (),
                 .read_clk    (sdram_clk),
                 .read_rst    (fifo_rst),
@@ -298,22 +315,26 @@ module sdr_stage #(
         end
     endgenerate
 
-    // The FIFOs' write sides sit beside their pins, so a skid holds the writer's entry and
-    // gives the writer a registered ready. It empties with the writer's own stage register.
-    wire skid_ready;
-    assign stage_ready = {4{skid_ready}};
-
-    sdr_skid #(.WIDTH(70)) stage_skid (
-        .clk       (core_clk),
-        .rst       (core_rst),
-        .clear     (sdram_in_reset),
-        .in_valid  (stage_valid != 4'b0000),
-        .in_ready  (skid_ready),
-        .in_data   ({stage_valid[3] || stage_valid[2], stage_valid[3] || stage_valid[1], stage_entry}),
-        .out_valid (staged_valid),
-        .out_ready (staged_ready[staged_entry[69:68]]),
-        .out_data  (staged_entry)
-    );
+    // The write FIFOs sit beside their pins, far from the writer and from each other. Each
+    // channel has a skid beside the writer, whose registered ready is all the writer sees of
+    // that channel, and a second one beside its FIFO, so the route across the die runs from
+    // flop to flop both ways. Both empty with the writer's own stage register.
+    genvar m;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : writer_side
+            sdr_skid #(.WIDTH(68)) stage_skid (
+                .clk       (core_clk),
+                .rst       (core_rst),
+                .clear     (sdram_in_reset),
+                .in_valid  (stage_valid[m]),
+                .in_ready  (stage_ready[m]),
+                .in_data   (stage_entry),
+                .out_valid (sent_valid[m]),
+                .out_ready (sent_ready[m]),
+                .out_data  (sent_entry[68*m+67:68*m])
+            );
+        end
+    endgenerate
 
     // The batch words enter through a skid, so the manager sees a registered ready and
     // the writer's batch logic never reaches the manager's valid.

@@ -145,3 +145,73 @@ when the stale marking at read_start is taken out of the new reader.
 TRELLIS_COMB is 6,008, eight over the budget of 6,000, so `make sdr-ooc`
 fails its budget check. The second skid stage of each channel (about 260 LUTs)
 is the largest addition. Only seed 1 was run, and hold is not analysed.
+
+## Write skids for each channel
+
+The routed card (`make pnr`, seed 1, commit 6d202d5) missed core_clk at
+78 MHz against 90 MHz. Its
+worst core path (12.81 ns) left channel 1's `write_open`, passed LUTs placed
+at channels 2 and 3 (routes of 2.37 and 2.32 ns), reached channel 3's
+`write_push` (a 4.05 ns route) and came back into the writer's `advance` and
+the shared stage skid. The write FIFOs lie beside their pins, and the single
+stage skid in the middle popped on the ready of whichever FIFO its head
+entry was for, so one clock held the four channels' ready signals, the push
+and three long routes in series:
+
+```
+routing   2.37 staging.channel[2].write_fifo.write_open_LUT4_C_D[2]
+routing   2.32 staging.channel[3].write_fifo.write_open_LUT4_C_Z[3]
+routing   4.05 staging.channel[3].write_fifo.write_push
+```
+
+The shared skid is replaced by two `sdr_skid` stages for each channel. The
+writer's stage register feeds `writer_side[n].stage_skid`, whose registered
+ready is all the writer sees of channel n. That skid feeds
+`channel[n].push_skid`, which feeds the write FIFO. Valid and ready leave
+flops in both directions between the two, so a path between the middle and
+a channel has one long route and no ready of another channel. The reader's
+take waited on `command_valid`, whose four flops also drive the four command
+FIFOs and can be placed beside them. It now waits on local copies that clear
+a clock after their command is taken. The reader's queues already met the
+rule otherwise.
+
+Both runs below are `make sdr-ooc` (seed 1, default synthesis). The first is
+on the RTL of 6d202d5, unchanged at commit cdf4e99, the second on this change.
+
+```
+before
+Info: Max frequency for clock  'core_clk': 175.19 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'sdram_clk': 182.08 MHz (PASS at 166.67 MHz)
+after
+Info: Max frequency for clock  'core_clk': 179.92 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'sdram_clk': 185.32 MHz (PASS at 166.67 MHz)
+```
+
+| Figure | Before | After | Target |
+|---|---|---|---|
+| core_clk (MHz) | 175.19 | 179.92 | 120 |
+| sdram_clk (MHz) | 182.08 | 185.32 | 166.67 |
+| Worst core_clk path | channel 1 `write_open` through `write_push` and the stage skid's `tail_next` into its head enable, 4 LUT4 levels, 5.71 ns | reader `command_wait` through the take into a queue's `tail_fresh` enable, 3 LUT4 levels and a PFUMX, 5.56 ns | |
+| Worst sdram_clk path | write FIFO RAM output into `output_data` | the same | |
+| TRELLIS_COMB | 6,064 | 6,602 | 6,000 |
+| TRELLIS_FF | 5,773 | 6,746 | |
+| DP16KD, TRELLIS_RAMW | 16, 40 | 16, 40 | 16 |
+
+`make sdr-test` passes (131,629 checks) with the rates and bus efficiency
+unchanged: writes and reads at 5.76 Gb/s and 71.9 and 71.7% on the pins at
+90 MHz, 81.2% saturated. A `push_skid` that does not empty in an SDRAM reset
+fails the unit test (write_idle never rises after the reset, and batch 31
+reads back wrong words). The same fault in `writer_side[n].stage_skid` is
+not caught by the unit test. The SDRAM resets of the test last several core
+clocks, long enough for that skid to drain into the cleared `push_skid`, so
+the clear there matters only for a shorter reset, which was not tried.
+
+## Failed or unchecked after the write skids
+
+TRELLIS_COMB is 6,602, 602 over the estimate of 6,000, so `make sdr-ooc`
+fails its budget check. Eight 68-bit skids replace one of 70 bits, about
+540 LUTs and 970 flip-flops. The out-of-context run puts no FIFO beside its
+pins, so its figures say nothing about the long routes, and the card has not
+been placed and routed with this change. Nothing constrains the skids'
+placement, and a `writer_side` skid that the placer moves towards its channel
+brings part of the route back into the writer's choice. Only seed 1 was run.
