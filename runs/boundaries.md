@@ -170,6 +170,7 @@ boundary: PASS
 | 6159cff (RTL of 67d024a) | 180 | 87 | 0 | 63 |
 | 10c17ee | 219 | 50 | 0 | 39 |
 | 10c17ee with this change | 256 | 13 | 13 | 15 |
+| b2ec60a | 258 | 11 | 11 | 13 |
 
 No crossing is left between two units of the core. The 13 that remain are waived in
 `tests/boundary_waivers.txt` with a reason each:
@@ -181,14 +182,22 @@ No crossing is left between two units of the core. The 13 that remain are waived
 | clocks.board_rst, core.tx_rst_request, pll_watch.q | egress.tx_rst_request | 0 + 1 / 1 | OR of three flops into the egress reset source flop |
 | clocks.tx_pll_locked | pll_watch.d | 0 + 1 / 0 | inverter with one source ahead of a synchronizer |
 | clocks.sdram_rst_set | staging.sdram_rst_set | 1 / 0 | reset assertion into the asynchronous set of the channels' reset copies |
-| ingress.batch_valid | core.batch_valid | 1 / 8 | fixed in the link (gate in ing_core) |
-| ingress.link_up | core.ing_link_up | 2 / 0 | fixed in the link (decode in ing_core) |
-| egress.line_ready, egress.message_ready | core.line_ready, core.message_ready | 3 / 2, 3 / 6 | fixed in the link (tx_hold gate in egr_core after the FIFO's one-LUT ready) |
-| egress.event_valid | core.event_valid | 2 / 0 | fixed in the link (tx_hold gate in egr_core) |
+| ingress.batch_valid | core.batch_valid | 1 / 8 | gate in ing_core, registered since (see below) |
+| ingress.link_up | core.ing_link_up | 2 / 0 | decode in ing_core, registered since (see below) |
+| egress.line_ready, egress.message_ready | core.line_ready, core.message_ready | 3 / 2, 3 / 6 | the crossing FIFO's one-LUT ready (own reset, far side's request and block flags) and the tx_hold gate of egr_core |
+| egress.event_valid | core.event_valid | 2 / 0 | the event FIFO's one-LUT valid and the tx_hold gate |
 
-The five marked "fixed in the link" lie in the ingress and egress units, which this change
-does not touch. Their waivers must be removed as those units register their ports, or the
-check fails on a stale waiver.
+Commit 33cece4 registered the two ingress ports (a flop reset asynchronously by the
+frame buffer's read-side block) and removed their waivers. `make core-boundaries` on
+commit b2ec60a, the release candidate:
+
+```
+boundary: 42 units under 2 parents, 258 registered connections, 11 crossings, 13 through paths
+boundary: PASS
+```
+
+The three egress crossings stay waived. The crossing FIFO's ready and valid must fall on
+the clock that either side's reset or block flag rises, so they cannot leave a flop.
 
 A planted fault was caught: with `row_ready = row_open && !rst` put back into a copy of
 `cmb_lane.v`, the check on that copy's netlist (same synthesis command, same waivers)
