@@ -94,8 +94,8 @@ Findings on the architecture
      - Partial lines carry only their valid words. The smallest batch that
        sustains 4.6 Gb/s at 512 partitions is derived and listed as a known
        limit, because the requirements name no smallest batch.
-     - full-length ``min_sustain_p512`` (passes at 4.726 Gb/s with batches
-       of 744,240 bytes)
+     - full-length ``min_sustain_p512`` (382,033-byte batches sustain
+       4.603 Gb/s) and ``below_sustain_p512`` (367,260 bytes, 4.596 Gb/s)
    * - R10
      - Four parallel key products a lane need 200 MULT18 for 32-byte keys
        against 156 on the device.

@@ -676,8 +676,12 @@ Test                    Covers                                          Passes w
                                                                         ingress pins is at least 4.6 Gb/s
 ``alternate_32m_1m``    alternating 32 MiB and 1 MiB batches (R5)       all complete at 4.6 Gb/s or more
 ``line_burst``          every write a full line, P = 512                completes
-``min_sustain_p512``    the smallest batch that sustains the rate at    four batches complete at 4.6 Gb/s or more
-                        P = 512 (R9)
+``min_sustain_p512``    the smallest batch that sustains the rate at    sixteen batches complete, and the rate from
+                        P = 512 (R9), 382,033 bytes                     the completions of batches 1 to 15 is
+                                                                        reported
+``below_sustain_p512``  100 rows fewer than ``min_sustain_p512``        as ``min_sustain_p512``, at a lower rate
+two tables under one    ``egress_ack_hold_two_tables``: two tables of   listed miss: the second table waits for the
+hold                    512 partitions end while ACKs are held (E1)     end of the hold
 ``egress_ack_hold``     ACKs held back for 120 us, so the card replays  every batch completes, ``EGRESS_REPLAYS``
                         on its 50 us timer                              grows
 ``rate_32m_rows4096``   a 32 MiB batch of 4,096-byte rows, P = 512      as ``rate_32m``
