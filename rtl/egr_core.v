@@ -103,6 +103,12 @@ module egr_core #(
     wire message_fifo_ready;
     wire core_event_valid;
 
+    // the core reset reaches this corner of the die late, so the core side of the crossings
+    // takes its own copy, released a clock after the core reset like the core's units
+    wire core_side_rst;
+
+    clk_reset_copy core_side_reset (.clk(core_clk), .set(core_rst), .early(core_rst), .rst(core_side_rst));
+
     // tx_clk stops while the gearbox restarts, so the FIFOs cannot see the tx reset until it runs again
     assign line_ready = line_fifo_ready && !tx_hold;
     assign message_ready = message_fifo_ready && !tx_hold;
@@ -113,7 +119,7 @@ module egr_core #(
         .DEPTH_LOG2 (4)
     ) line_fifo (
         .write_clk   (core_clk),
-        .write_rst   (core_rst),
+        .write_rst   (core_side_rst),
         .write_valid (line_valid && !tx_hold),
         .write_ready (line_fifo_ready),
         .write_data  ({line_first, line_data}),
@@ -131,7 +137,7 @@ module egr_core #(
         .DEPTH_LOG2 (4)
     ) message_fifo (
         .write_clk   (core_clk),
-        .write_rst   (core_rst),
+        .write_rst   (core_side_rst),
         .write_valid (message_valid && !tx_hold),
         .write_ready (message_fifo_ready),
         .write_data  (message_data),
@@ -155,7 +161,7 @@ module egr_core #(
         .write_data  (tx_event),
         .write_level (),
         .read_clk    (core_clk),
-        .read_rst    (core_rst),
+        .read_rst    (core_side_rst),
         .read_valid  (core_event_valid),
         .read_ready  (1'b1),
         .read_data   (core_event),
@@ -250,7 +256,7 @@ module egr_core #(
 
     cdc_pulse retrain_crossing (
         .source_clk   (core_clk),
-        .source_rst   (core_rst),
+        .source_rst   (core_side_rst),
         .source_pulse (retrain_request),
         .dest_clk     (tx_clk),
         .dest_rst     (tx_rst),
