@@ -26,7 +26,7 @@ coverage: coverage-build
 	rm -rf $(COV_OUT)/run $(COV_OUT)/report
 	mkdir -p $(COV_OUT)/report
 	printf '%s\n' $(COV_TESTS) | xargs -P $(COV_JOBS) -I{} sh -c 'mkdir -p $(COV_OUT)/run/{} && cd $(COV_OUT)/run/{} && \
-		python3 $(CURDIR)/tests/top/run_tb.py --only {} --binary $(CURDIR)/$(COV_OUT)/obj/tb_top --out . \
+		python3 $(CURDIR)/tests/top/run_tb.py --only {} --binary $(abspath $(COV_OUT))/obj/tb_top --out . \
 		--jobs 1 --wall $(COV_WALL) > result.log 2>&1; true'
 	set -o pipefail; python3 scripts/coverage_report.py --rtl rtl --misses tests/top/known_misses.txt \
 		--out $(COV_OUT)/report $(addprefix $(COV_OUT)/run/,$(COV_TESTS)) | tee $(COV_OUT)/report/summary.txt
