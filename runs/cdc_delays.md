@@ -4,8 +4,10 @@ Every clock crossing of the card is listed in the specification's crossing
 table, and every listed crossing meets its bound on all four routed seeds of
 commit 67d024a (`make cdc-delays FLOW_OUT=<the run's folder> FLOW_SEED=n`, n
 = 1 to 4, each exiting 0 with "pass, every crossing is listed and within its
-bound"). The same held on the four seeds of commit 2a7c6da. The table gives
-the largest routed arrival time of each row over the four seeds of 67d024a.
+bound"). The same held on the four seeds of commit 2a7c6da, and on the four
+seeds of the release commit 58d4c39, where `make release` ran the check
+(886 crossing paths on seed 1, runs/release.md). The table gives the largest
+routed arrival time of each row over the four seeds of 67d024a.
 
 | From | To | Content | Paths (seed 1) | Max over seeds (ns) | Worst skew (ns) | Bound (ns) | Result |
 |---|---|---|---|---|---|---|---|
@@ -234,5 +236,5 @@ crossing message with the register's bit index, which the check prints as
   core reset register is named `staging.channel[0].core_reset_sync.d`). A
   renamed synchronizer shows up as an unlisted crossing or an empty rule, so
   the check fails rather than passing it.
-- The check has run on the routed designs of a0478f5, 894262f, 2a7c6da and
-  67d024a only.
+- The check has run on the routed designs of a0478f5, 894262f, 2a7c6da,
+  67d024a, 6d202d5 (seed 1) and 58d4c39 only.

@@ -41,6 +41,22 @@ These slacks hold only for zero skew within a global clock, which no
 available model gives (see below). The smallest slack, 0.316 ns, is what is
 left to cover that skew.
 
+## Release 1.0, commit 58d4c39
+
+`make release` ran `make hold-check` on the four routed seeds of commit 58d4c39
+(runs/release.md). Hold is met on every seed, with no violation and no hold
+line in nextpnr's route logs. Worst slack in ns, fast / slow delays:
+
+| Seed | core_clk | sdram_clk | rx_clk | tx_clk | Violations |
+|---|---|---|---|---|---|
+| 1 | 0.357 / 0.471 | 0.357 / 0.471 | 0.359 / 0.472 | 0.357 / 0.471 | 0 |
+| 2 | 0.316 / 0.391 | 0.357 / 0.471 | 0.357 / 0.471 | 0.357 / 0.471 | 0 |
+| 3 | 0.357 / 0.471 | 0.357 / 0.471 | 0.357 / 0.471 | 0.357 / 0.471 | 0 |
+| 4 | 0.357 / 0.471 | 0.357 / 0.471 | 0.357 / 0.471 | 0.357 / 0.471 | 0 |
+
+Each seed checked 63,510 core_clk, 6,291 sdram_clk, 2,584 rx_clk and 5,382
+tx_clk endpoints.
+
 ## What nextpnr does for hold
 
 nextpnr-ecp5 0.11.1 has a hold analysis. A failing path is listed after the
@@ -204,5 +220,5 @@ only slacks below -5 ns it printed
   throughout, with no derating, and what the database's minimum and maximum
   columns stand for physically has not been checked against the vendor's
   corners.
-- The check ran on the routed designs of 67d024a only. No place and route was
-  run for this record.
+- The check ran on the routed designs of 67d024a and of the release commit
+  58d4c39.

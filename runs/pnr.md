@@ -1,5 +1,65 @@
 # Whole-card place and route
 
+## Release 1.0, commit 58d4c39: every clock met on three seeds
+
+`make release` placed and routed commit 58d4c39 on four seeds from a clean
+clone (runs/release.md). core_clk meets 90 MHz on all four seeds, and every
+clock meets its constraint on seeds 1, 3 and 4. On seed 2 sdram_clk misses by
+0.54 MHz. Routing took 472 to 501 s a seed, and ecppack packed a bitstream of
+each seed.
+
+| Commit | Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|---|
+| b2ec60a | 1 | 82.26 ! | 136.13 | 161.21 | 173.82 |
+| b2ec60a | 2 | 85.31 ! | 141.50 | 163.19 | 150.31 |
+| b2ec60a | 3 | 86.47 ! | 128.87 | 167.93 | 157.33 |
+| b2ec60a | 4 | 84.32 ! | 130.12 | 174.34 | 162.10 |
+| 58d4c39 | 1 | 97.79 | 139.66 | 172.50 | 159.62 |
+| 58d4c39 | 2 | 92.81 | 124.46 ! | 163.56 | 164.69 |
+| 58d4c39 | 3 | 98.58 | 128.82 | 163.24 | 165.86 |
+| 58d4c39 | 4 | 95.71 | 129.03 | 173.88 | 157.06 |
+
+Commit b2ec60a added the pipelined batch manager, the registered ingress
+ports and the staging writer's skids a channel to 6d202d5. All four of its
+seeds then failed on one path: the core reset flop, which the placer put at
+the top left, reached the egress message FIFO's write ready at the top right
+through 4.7 to 5.3 ns of routing, and the ready passed five LUTs of the
+manager's message logic:
+
+```
+clk-to-q  0.40  staging.channel[0].core_reset_sync.d_TRELLIS_FF_Q
+routing   5.07  core_rst
+logic     0.18  egress.core.message_fifo.write_open_LUT4_C
+routing   1.89  core.manager.messages.dropping_LUT4_C_Z[1]
+setup     0.00  core.table_skid.tail_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q      12.16 ns
+```
+
+Commit 58d4c39 gives the core side of the egress crossings its own reset copy,
+as the core's units already had, and gained 8 to 15 MHz of core_clk on every
+seed. Its worst paths, with their share of routing:
+
+| Seed | Clock | Path | Delay (ns) |
+|---|---|---|---|
+| 1 | core_clk | pass-two lane 3 ring fill compare (carry chain) into `read_issue` and `head_done` | 10.23 |
+| 2 | core_clk | ingress frame buffer word kind into the manager's marker take and back into the buffer's fetch | 10.78 |
+| 2 | sdram_clk | channel 1 FIFO reset copy (4.29 ns route) into the controller's burst step | 8.03 |
+| 4 | tx_clk | egress sender | 6.37 |
+| 3 | rx_clk | ingress framer | 6.13 |
+
+Utilization on seed 1: 57,261 TRELLIS_COMB, 35,517 TRELLIS_FF, 313
+TRELLIS_RAMW, 206 of 208 DP16KD, 32 MULT18X18D, 3 EHXPLLL, 241 TRELLIS_IO.
+Hold is met on every seed with a worst slack of 0.316 ns (runs/hold.md), and
+every crossing is within its bound on every seed (runs/cdc_delays.md).
+
+![placement of 58d4c39, seed 1](pnr_58d4c39_seed1.png)
+
+The placement keeps the layout of the earlier runs: ingress (red) at the upper
+left, egress (blue) at the upper right, the histogram lanes (magenta) and the
+scan (yellow) in the upper rows, the pass-two parser (light green) and the
+pass-one parser (dark green) across the middle, the batch manager (grey) in
+the lower middle and at the left edge, the combiner lanes (cyan) along the
+bottom rows and the SDRAM channels (brown) at the top and the lower corners.
+
 ## Structure attempt
 
 The third closure attempt changes the RTL: every stream between units is
@@ -302,11 +362,7 @@ Info: Max frequency for clock       '$glbnet$core_clk': 48.83 MHz (FAIL at 90.00
 
 ## Next steps
 
-core_clk reaches 84.45 MHz on the best seed and 75.27 MHz on the worst,
-against 90, and tx_clk fails on one seed of four. The remaining worst paths are the
-batch manager's own slot state and end-marker logic, which meets 123 MHz
-alone but is spread in the full card, and reset-driven paths into FIFO
-flags. Next are register stages inside the batch manager, copies of the core
-reset near its far users, a flop for the end marker that keeps its order
-behind the lines, and a synthesis flow that keeps the FIFO flag compares in
-shallow trees. Each change is judged by a new run of all four seeds.
+The release meets every clock on seeds 1, 3 and 4. The margin left is
+smallest on sdram_clk, whose worst paths start at a channel's reset copy
+placed away from the controller (seed 2), and in the pass-two ring's fill
+compare and the ingress marker take on core_clk.
