@@ -132,16 +132,25 @@ seed 2         92ae1c3  placed freely  656,640          94,005 arcs left after 9
 seed 1         b71ca0a  placed freely  613,109          61,859 arcs left after 5,981 s
 seed 1         a0478f5  floorplan      454,830          complete in 730 s
 seeds 1 to 4   67d024a  floorplan      not recorded     complete in 409 to 486 s
+seeds 1 to 4   58d4c39  floorplan      not recorded     complete in 472 to 501 s
 =============  =======  =============  ===============  ===============================
 
-The placement picture of commit 67d024a, seed 1, in the same run record
-shows the combiner lanes in the lower half, the histogram lanes and the scan
-in the upper rows, the pass-two parser at the left and the pass-one parser
-at the right between them, the batch manager left of the middle, the
-ingress link along the left edge, the egress link at the upper right and the
-SDRAM channels along the top and at the lower corners.
+The placement of the release commit 58d4c39, seed 1, is the picture
+runs/pnr_58d4c39_seed1.png, described in the run record's section on release
+1.0. It shows the combiner lanes in the lower half, the histogram lanes and
+the scan in the upper rows, the pass-two parser at the left and the
+pass-one parser at the right between them, the batch manager in the lower
+middle and at the left edge, the ingress link along the left edge, the egress
+link at the upper right and the SDRAM channels along the top and at the lower
+corners.
 
-The floorplan made the routing converge, but it does not make core_clk meet
-90 MHz (75.27 to 84.45 MHz on the four seeds of 67d024a). The worst paths
-left run inside the batch manager and from the staging reader into a read
-skid beside its far FIFO, and both are listed as known issues in the README.
+With the registered unit boundaries of the release RTL, core_clk meets
+90 MHz on all four seeds of 58d4c39 (92.81 to 98.58 MHz), and every clock
+meets its constraint on seeds 1, 3 and 4.
+
+Two other floorplans were placed and routed and rejected. Logic regions for
+the egress link, the batch manager, the merge and the staging reader raised
+the wire length and lost core_clk, sdram_clk and tx_clk on the RTL of 67d024a,
+and binding the rings and histogram banks ahead of the combiner memories
+spread lane 3's combiner queue over 54 columns and lost core_clk on the
+netlist of 10c17ee. Both runs are in the run record.
