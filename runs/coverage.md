@@ -1,6 +1,23 @@
 # Line coverage of the top-level testbench
 
-The top-level testbench covers 94.7% of the RTL's lines (1,388 of 1,466) over the smoke set at commit 416c7f0, whose RTL is that of 67d024a, against the release limit of 90%, so the limit is met. No line was excluded. The first measurement, at commit 977e346 (93.1%, 1,300 of 1,396 lines), is described below the new table.
+The top-level testbench covers 96.1% of the RTL's lines (1,603 of 1,668) over the smoke set at the release commit 58d4c39, against the release limit of 90%, so the limit is met. At commit 416c7f0, whose RTL is that of 67d024a, it covered 94.7% (1,388 of 1,466). No line was excluded. The first measurement, at commit 977e346 (93.1%, 1,300 of 1,396 lines), is described below the new table.
+
+## Release 1.0, commit 58d4c39
+
+`make release` on a clean clone of commit 58d4c39 measured 96.1% of the RTL's
+lines (1,603 of 1,668, nothing excluded) over the 29 smoke tests, all of which
+passed. The release's own coverage step failed before any test ran, because
+mk/coverage.mk joined the make folder to an absolute output folder; `make
+coverage COV_OUT=build/release/coverage` then ran in the same clone and gave
+the figure (the target takes absolute folders since, runs/release.md).
+
+```
+rtl line coverage 96.1% (1603 of 1668 lines), limit 90.0%
+coverage check passed
+```
+
+The least covered files are the ingress framer (76.2%, 48 of 63 lines), the
+batch manager's staging CRC (72.7%) and the egress framer (89.5%).
 
 ## Run at commit 416c7f0
 

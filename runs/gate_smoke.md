@@ -1,6 +1,19 @@
 # Smoke test on the synthesized netlist
 
-All 22 smoke tests pass on the synthesized netlist of commit 67d024a, 80 of 80 checks, as they did first on commit 92ae1c3. The block RAMs are simulated by the project's own DP16KD model (tb/gate/DP16KD.v), which replaces the empty blackbox of the installed cells_sim.v. In the two tests that were also run on the RTL of 92ae1c3, every timestamped line of the log is identical between RTL and netlist. Commit 878e4cf, the last RTL change recorded in runs/pnr.md, changes only the combiner merge's end-marker request and adds a second read skid a channel, and its netlist was not simulated.
+The smoke set passes on the synthesized netlist of the release commit 58d4c39, every test that a netlist can run. All 22 smoke tests pass on the synthesized netlist of commit 67d024a, 80 of 80 checks, as they did first on commit 92ae1c3. The block RAMs are simulated by the project's own DP16KD model (tb/gate/DP16KD.v), which replaces the empty blackbox of the installed cells_sim.v. In the two tests that were also run on the RTL of 92ae1c3, every timestamped line of the log is identical between RTL and netlist. Commit 878e4cf, the last RTL change recorded in runs/pnr.md, changes only the combiner merge's end-marker request and adds a second read skid a channel, and its netlist was not simulated.
+
+## Release 1.0, commit 58d4c39
+
+`make release` ran `make gate-smoke` on a clean clone of commit 58d4c39 with
+every smoke test except the five boundary tests, which force and probe the
+RTL's crossing signals and so cannot run on a netlist. All 24 tests passed on
+the synthesized netlist, 88 checks, with the project's DP16KD model; the
+Verilator build took 909 s and the tests 555 s.
+
+```
+88 passed, 0 failed
+```
+
 
 ## Run at commit 67d024a
 
