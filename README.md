@@ -40,160 +40,193 @@ a frozen pinout.
 
 `.ci/run` installs what the checks need and runs `make test`: the model's
 unit tests, the case generator check, the pin check and its planted faults,
-lint and unit tests of every unit, the top-level smoke set in Verilator,
-synthesis of the whole design packed for the device, the hold check on its
-planted cases, and the planted-fault table. Outside CI, `make model` runs the
-Murphi models, `make pnr-seeds` places and routes four seeds side by side,
-`make hold-seeds` checks hold on them, `make tb-full` runs the full-length
-cases, and `make core-boundaries` lists every combinational path that
-crosses a unit boundary (`make core-boundaries-selftest` plants them).
+lint and unit tests of every unit, the top-level smoke set in Verilator with
+its crossing assertions and the gearbox clock check, synthesis of the whole
+design packed for the device, the unit-boundary check and its planted
+netlists, the hold check on its planted cases, and the planted-fault table.
+
+Outside CI, `make release` runs every full-size check from a clean checkout
+and ends with a summary that fails on any miss or any check that could not
+run: `make pnr-seeds` (four seeds placed and routed side by side, each packed
+into a bitstream), `make hold-check` and `make cdc-delays` on every seed, the
+smoke set on the synthesized netlist (`make gate-smoke`), line coverage
+(`make coverage`), the full-length set (`make tb-full`), the four-state reset
+run, the Murphi models (`make model`) and the pin check.
 
 ## Status
 
-The CI results below are from commit 4183355, run by `.ci/run` on a clean
-clone with an empty HOME (3 min 36 s). Later commits change only this
-README. Every other figure names the run record or commit that holds it.
-`make hold-selftest` joined `make test` after that run and was run on its
-own (5.5 s).
-The RTL of the last commit is that of commit 67d024a.
+Release 1.0 is commit 58d4c39. `make release` ran on a clean clone of that
+commit. Every step but the full-length set had ended when this README was
+written, and runs/release.md gives the summary of that moment and every
+test of the set that had ended. Later commits change no RTL.
+They fix the coverage target for an absolute output folder, and change
+documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
+`make test`) passed on a clean clone of commit d0401ab with an empty HOME in
+20 min 52 s, while the release run used the same machine.
 
 ### Met
 
-- Pin plan: every port has a site and an I/O standard, checked against the
-  Trellis database (`make pins-check`), and the check rejects each of ten
-  planted faults (`make pins-selftest`).
-- Reference model: 101 pytest checks, including hash vectors worked out by
-  hand, and 25 generated cases (`make model-test`, `make cases`).
-- Protocol models: the link model checks replay, credits and completion with
-  liveness in 126 s and catches four planted faults (runs/murphi_link.md).
-  The histogram lane model passes at a cut-down size and catches three
-  planted pipeline faults (runs/murphi_hst.md).
-- Every unit passes its own lint and unit tests in CI.
-- Out of context, every unit's core_clk logic meets 120 MHz on seed 1:
-  histogram lane 140.63 MHz (runs/ooc_hst.md), parsers 127.08 and 131.20 MHz
-  and the lane hasher 178.89 MHz (runs/ooc_prs.md), combiner lane 134.75 MHz,
-  merge 163.80 MHz (runs/ooc_cmb.md), scan 148.65 MHz and batch manager
-  123.12 MHz (`make scn-ooc`, `make bm-ooc`, after the scan change), staging
-  core side 140.55 MHz and sdram_clk 167.28 MHz (`make sdr-ooc` after the
-  reset fix; runs/ooc_sdr.md has the earlier runs), ingress rx_clk
-  207.00 MHz and core side 153.87 MHz (runs/ooc_ing.md), egress core side
-  218.91 MHz (runs/ooc_egr.md, run 29).
-- The whole design synthesizes and packs for the LFE5U-85F CABGA756 with
-  every port on its site (`make pack-check`).
-- The whole card places and routes completely, from committed files and with
-  no allow-fail or allow-unconstrained option, on all four seeds in 7 to
-  8 minutes of routing a seed (`make pnr-seeds`, runs/pnr.md, commit
-  67d024a). The block RAM floorplan (flow/floorplan.py, doc/floorplan.rst)
-  made the routing converge. On seed 1 sdram_clk (129.25 MHz), rx_clk
-  (174.19 MHz) and tx_clk (157.95 MHz) meet their constraints. sdram_clk and
-  rx_clk meet theirs on all four seeds.
-- Every clock crossing is listed in the specification, and its routed delay
-  and bus skew meet their bounds on all four seeds of 67d024a
-  (`make cdc-delays`, runs/cdc_delays.md). The check catches eight planted
-  faults (`make cdc-delays-selftest`).
+- Timing, release commit 58d4c39 (`make release`, runs/pnr.md): every clock
+  meets its constraint on the committed seed 1 and on seeds 3 and 4, with
+  no allow-fail or allow-unconstrained option. core_clk reaches 97.79, 92.81,
+  98.58 and 95.71 MHz on seeds 1 to 4 (90 MHz), sdram_clk 139.66, 124.46,
+  128.82 and 129.03 MHz (125), rx_clk 172.50, 163.56, 163.24 and 173.88 MHz
+  and tx_clk 159.62, 164.69, 165.86 and 157.06 MHz (150). Three closure
+  attempts are recorded in runs/pnr.md: classic abc mapping and logic
+  regions each lost core_clk and were dropped, and registering every unit
+  boundary took core_clk from 75.27 to 84.45 MHz (67d024a) to the figures
+  above.
 - Hold is met on every register-to-register path within one clock on all
-  four seeds of 67d024a, with no violation and a worst slack of 0.316 ns at
-  fast delays (`make hold-seeds`, run record "Hold analysis of the routed
-  card"). nextpnr 0.11.1 analyses hold, but it prints nothing when no path
-  fails and takes the delay between clocks that it relates with the wrong
-  sign, so the figures come from the project's own check over nextpnr's SDF
-  and the Trellis cell database. The check rejects the planted violation and
-  each planted input fault (`make hold-selftest`).
-- Top-level smoke set: batches cross the card end to end through the real
-  pins and match the reference model in all 22 tests, including ingress
-  CRC errors in and between batches, a lost ingress clock, an egress replay,
-  invalid and busy slots, refused SPI writes, four back-to-back one-row
-  batches at 512 partitions (each table within 9.09 us), full-rate 8-byte
-  rows, misaligned 4,096-byte rows to one lane, minimum-length rows for a
-  16-byte key, both passes on one partition, and resets of the rx, tx, SDRAM
-  and core domains alone in mid-traffic, a board reset, an egress failure
-  during a table (R1) and corrupted staged data (S5).
-- The smoke set passes on the synthesized netlist, all 22 tests and 80
-  checks, at commit 67d024a, with a block RAM simulation model of the
-  project's own (`make gate-smoke`, runs/gate_smoke.md).
-- Full-length runs (`make tb-full`, outside CI, runs/full_length_32m.md,
-  commit 416c7f0 with the RTL of 67d024a): a 32 MiB batch and alternating
-  32 MiB and 1 MiB batches (R5) sustain 4.726 Gb/s of ingress payload with
-  every table within 9.64 us, and the ingress link never waited for a batch
-  slot in the earlier runs that logged it (commits 894262f and 5268b4c).
-  Four batches of 744,240 bytes at 512 partitions, the smallest batch that
-  the budget says sustains the rate, ran at 4.726 Gb/s, and the line-burst
-  case of 32,768 8-byte rows completed and matched the model. 32 MiB batches
-  of 4,096-byte rows, of random lengths, at one partition and with a skewed
-  key also ran at 4.726 Gb/s, with the egress pairs full in pass two
-  (5.11 to 5.12 Gb/s of payload) and every table within 9.57 us
-  (runs/full_length_32m.md, commit 6159cff with the tests added).
+  four seeds of 58d4c39, worst slack 0.316 ns at fast delays, no violation
+  (runs/hold.md). nextpnr 0.11.1 does analyse hold, but prints nothing when no
+  path fails and takes the delay between related clocks with the wrong sign,
+  so the figures come from the project's own check over nextpnr's SDF and the
+  Trellis cell database, which rejects a planted violation and 12 planted
+  input faults (`make hold-selftest`, in CI).
+- ecppack packs a bitstream of every seed of 58d4c39. None is committed.
+- Utilization on seed 1 of 58d4c39: 57,261 TRELLIS_COMB and 35,517
+  TRELLIS_FF of 83,640, 206 of 208 DP16KD, 32 MULT18X18D, 3 EHXPLLL and 241
+  TRELLIS_IO.
+- Every clock crossing is listed in the specification and meets its routed
+  delay and skew bound on all four seeds of 58d4c39 (`make cdc-delays`,
+  runs/cdc_delays.md). The check catches eight planted faults.
+- Unit boundaries: at 58d4c39, `make core-boundaries` finds 258 registered
+  connections between units and 11 combinational crossings, each waived with
+  its reason in tests/boundary_waivers.txt (runs/boundaries.md, from 87 at
+  67d024a). The check fails on its ten planted netlists and runs in CI.
+- Pin plan: every port has a site and an I/O standard, checked against the
+  Trellis database (`make pins-check`), and the check rejects each of its
+  planted faults (`make pins-selftest`, 11 cases).
+- Reference model: 106 pytest checks, including hash vectors worked out by
+  hand, and 30 generated cases (`make model-test`, `make cases`).
+- Protocol models: the link model checks replay, credits, completion and the
+  replay buffer's reserve for tables in two configurations, with liveness
+  (8,173,448 and 996,083 states), and catches five planted faults
+  (runs/murphi_link.md). The histogram lane model passes at a cut-down size and
+  catches three planted pipeline faults (runs/murphi_hst.md).
+- Top-level smoke set, 29 tests and 103 checks, in CI: batches cross the card
+  end to end through the real pins and match the reference model, with
+  ingress CRC errors, a lost ingress clock, a lane's skew stepped by a bit and
+  by a word mid-batch (link up again 279.6 us after the step, 285.5 us after a
+  clock stop, against 1 ms), an egress replay, invalid and busy slots, refused
+  SPI writes, short tables at 512 partitions, full-rate 8-byte rows,
+  misaligned 4,096-byte rows, minimum-length rows, both passes on one
+  partition, resets of each domain and of the board in mid-traffic, a
+  transfer offered in the first clock after each reset ends at every FIFO
+  crossing, an egress failure during a table (R1) and corrupted staged data.
+  Assertions bound into every crossing port fail a test if a transfer is
+  taken while either side is in reset, and the SDRAM device models fail a
+  test on any read error or timing or command violation. Each was seen to
+  fail on a planted fault (doc verification).
+- Planted-fault table (`make mutants`, in CI): seven rows, among them one in
+  the batch manager, one in the egress sender and one in the ingress framer
+  whose check is the top-level smoke set, and each is caught.
+- The smoke set passes on the synthesized netlist of 58d4c39: all 24 tests
+  that a netlist can run, 88 checks, with a block RAM model of the project's
+  own (`make gate-smoke` in the release run, runs/gate_smoke.md). The five
+  boundary tests force and probe the RTL's crossing signals and run on the
+  RTL only.
+- Line coverage of the RTL by the smoke set is 96.1% (1,603 of 1,668 lines,
+  nothing excluded) at 58d4c39, against the 90% that a release needs
+  (runs/coverage.md).
+- Full-length set at 58d4c39 (`make tb-full` in the release run,
+  runs/release.md): 32 MiB batches of 8-byte rows, of 4,096-byte rows, of
+  mixed lengths, at one partition and with a skewed key all pass with
+  4.726 Gb/s of ingress payload, 5.110 to 5.119 Gb/s of egress payload and
+  5.994 to 5.999 of the 6.0 Gb/s of the egress pairs, and every table within
+  9.70 us. line_burst, egress_ack_hold (9.65 and 1.89 us) and 16 batches of
+  the smallest sustaining size pass. `alternate_32m_1m` (R5) was still
+  running when this README was written (115 of about 170 ms simulated, no
+  model error); it passed at 4.726 Gb/s at commit 416c7f0.
+- Partial writes of 1, 2 and 4 words take 5, 6 and 9 tx_clk cycles, as the
+  specification gives, checked by the egress unit test. The smallest batch
+  that sustains 4.6 Gb/s at 512 partitions is 382,033 bytes (4.603 Gb/s),
+  and 367,260 bytes falls to 4.596 Gb/s (runs/full_length_32m.md).
+- A table reaches the pins within 50 us of its batch's last row also while the
+  receiver holds its acknowledgements: line frames keep to 2,304 words of the
+  replay buffer, and `egress_ack_hold` passes (1.73 us).
 - The four-state reset run in Icarus shows no unknown value on any output
-  pin after reset (2,000 samples, `make tb-icarus-reset`).
-- Line coverage of the RTL by the top-level smoke set is 94.7% (1,388 of
-  1,466 lines, nothing excluded, commit 416c7f0 with the RTL of 67d024a,
-  runs/coverage.md), against the 90% that a release needs (`make coverage`,
-  outside CI).
+  pin after reset (`make tb-icarus-reset`, in CI and in the release run).
+- Interface budgets with their assumed figures marked: SDRAM
+  (doc/sdram_budget.rst), the LVDS links, the SPI port, both status pairs and
+  the board inputs (doc/io_budget.rst). The clock and reset plan is
+  doc/clock_reset.rst, the pin and bank plan doc/pinout.rst and the floorplan
+  doc/floorplan.rst.
 
 ### Known issues
 
-- core_clk does not meet 90 MHz in the routed card: 84.45 MHz on seed 1 and
-  75.27 to 79.06 MHz on seeds 2 to 4 (runs/pnr.md, commit 67d024a), after
-  four rounds of path cuts that took it from 64.65 MHz. The worst paths are the
-  batch manager's slot state and end-marker logic feeding the combiner
-  merge, and the staging reader's tag compare into a read skid placed beside
-  its far FIFO. tx_clk misses 150 MHz on seed 3 (148.21 MHz). A further round
-  (commit 878e4cf) cut those two core paths but lost sdram_clk to a LUT chain
-  that synthesis built in a FIFO flag and was reverted. The release rule
-  that every clock meets timing on the committed seed and one other is not
-  met.
-- Streams between units are not all registered at the sender: at the RTL
-  of 67d024a, `make core-boundaries` finds 87 combinational crossings, none
-  waived, in the core and between the card's units (runs/boundaries.md).
-- Hold is checked with no skew within a global clock, because neither
-  nextpnr nor the Trellis database models the primary clock network, and
-  hold at the I/O registers and gearboxes is left to the SDRAM interface
-  budget and the links' training.
-- The bitstream was not packed, because timing fails.
-- The netlist smoke test and the crossing check have not run on any commit
-  after 67d024a. The RTL has not changed since (commit 8c0e4c9 reverted
-  878e4cf).
-- The egress link reaches 187.30 MHz on tx_clk out of context against the
-  200 MHz target (runs/ooc_egr.md, run 29, seed 1).
-- Egress frames follow each other with no idle word: a full write takes
-  15 tx_clk cycles and a 32-entry table frame 67, both checked by the egress
-  unit test. Partial writes of 1, 2 and 4 words still take 8, 8 and 9.3
-  cycles against 5, 6 and 9 words, limited by the sender's frame-table
-  lookup, which raises the fixed egress cost of a batch at 512 partitions
-  (by arithmetic, up to about 31,800 words and a smallest batch near
-  1.2 MB, not measured).
-- The card uses 206 of the device's 208 EBR, mostly because each combiner
-  lane queues 512 completed lines (runs/ooc_cmb.md). The floorplan binds
-  every block RAM, so a memory that grows needs the floorplan changed.
-- Listed miss of the full-length set (tests/top/known_misses_full.txt):
-  `egress_ack_hold`, where a receiver that holds its acknowledgements for
-  120 us delays the next batch's table to 57.53 us after its last row
-  (commit 416c7f0), over the 50 us limit (the budget allows one 10 us
-  acknowledgement wait).
-- The 32 MiB runs used one seed and no ingress stalls.
-- The batch manager learns of a lost SDRAM PLL lock by watching the SDRAM
-  domain reset, which a CONTROL reset of that domain also raises, so a batch
-  entering a staged state within about three clocks of such a request can
-  fail with DOMAIN_RESET as well (never complete wrongly).
+- sdram_clk misses 125 MHz on seed 2 of the release (124.46 MHz). Its worst
+  path starts at a channel's reset copy placed 4.3 ns of routing away from
+  the controller. The release rule (committed seed and one other) is met.
+- The release summary (runs/release.md) was written while the full-length
+  step was still running, so it shows that step without a result and fails
+  on it. When it ends it will still fail on the listed miss
+  `egress_ack_hold_two_tables`, since the summary fails on any miss.
+- The full-length simulations run about three times slower than at 416c7f0,
+  about two hours for a 32 MiB batch, which the release run must allow for.
+- Design review of the replay buffer's reserve (doc/design_review.rst):
+  a second table that ends while the receiver still holds its
+  acknowledgements waits for the hold to end (E1, listed miss
+  `egress_ack_hold_two_tables`, 112.21 us in a review run). The
+  specification now states that the 50 us latency needs an earlier table to
+  be acknowledged within about 11 us. Status frames sent during a hold are
+  not bounded within the reserve, and 43 of them would hold back a table's
+  last frame (E2, not fixed, no test). A failed batch's status can reach the
+  host ahead of the rest of its table (E3, stated in the specification, no
+  test).
+- Hold is checked with no skew within a global clock and no on-chip
+  variation, since neither nextpnr nor the Trellis database models them. The
+  32 transfers from the ingress IDDRX2F outputs and the removal of
+  asynchronous resets are not checked, and hold at the I/O registers and
+  gearboxes is left to the interface budgets.
+- The interface budgets are arithmetic on marked figures. No pad timing was
+  analysed and nothing was measured on hardware. From the budgets: with
+  DELAYF taps shorter than 22.6 ps the trained point can sit up to 82 ps off
+  centre, training accepts an eye of 8 taps (200 ps), a lane 9 or more bits
+  away from lane 0 aliases by one training period, which training cannot see
+  and every frame's CRC would then fail, rst_n has no glitch filter, and the
+  PLL sites are left to the placer, so the tx PLL's place beside bank 2 is
+  not checked.
+- The crossing assertions' check of the far side has never been seen to
+  fire, because only a board reset holds the far side long enough and it
+  also holds the near side. A CONTROL reset of the SDRAM domain lasts about
+  three SDRAM clocks. The first-clock probes cover the 16 FIFO crossings on
+  an idle card, by forcing signals inside it, and not the synchronizers.
+- Out of context, the egress link reaches 188.18 and 192.60 MHz on tx_clk
+  against its 200 MHz aim (runs/ooc_egr.md), and the combiner lane 110.58 MHz
+  against 120 (runs/boundaries.md). Some ingress rx_clk paths (training timer,
+  framer write data) still have 6 to 8 LUT levels (runs/ooc_ing.md).
+- LUT estimates are exceeded: staging 6,602 LUT cells against 6,000 (the
+  staging out-of-context target fails its area check, runs/ooc_sdr.md),
+  egress 4,227 against 3,000, batch manager 4,831 LUT4 against 2,600. The
+  whole card places in 57,261 of 83,640 LUT cells.
+- The card uses 206 of the 208 EBR, and the floorplan binds every one, so a
+  memory that grows needs the floorplan changed. The egress replay buffer
+  holds 17.5 KiB, because exactly 16 KiB does not pack into 8 EBR.
+- The smallest batch at full rate is a known limit, because the requirements
+  name none. The rate test passes or fails nothing on rate, since four slots
+  absorb a backlog, and about 9 us of egress time a batch is measured but not
+  explained. The 32 MiB runs used one seed and no ingress stalls.
+- The egress event FIFO has no back pressure. With its flags now registered,
+  a burst of more than eight events could lose one; no test makes one.
+- The staging writer's skid beside the writer is emptied on an SDRAM reset,
+  but a test that removes that clearing still passes, because the reset lasts
+  long enough for the skid to drain.
+- The batch manager learns of a lost SDRAM PLL lock from the SDRAM domain
+  reset, which a CONTROL reset also raises, so a batch entering a staged
+  state within about three clocks of such a request can fail with
+  DOMAIN_RESET as well (never complete wrongly). The SPI port leaves reset
+  with the core reset itself rather than through a reset copy. The link
+  counters are never reset, and increments during a core reset are lost.
 - The histogram lane's Murphi model runs with two banks, one bank user at a
-  time, every row length 1 and entries mod 2, because the full lane did not
-  finish within five minutes (runs/murphi_hst.md). The link model leaves out
-  the sequence continuity after a reset, which only the egress unit test
-  covers.
-- LUT estimates are exceeded in several units: ingress 2,850 against 2,600,
-  egress 4,202 LUT cells against 3,000, combiner lane 2,710 against about
-  1,800, batch manager 5,892 LUT4 against 2,600 (the figures of each unit's
-  run record or OOC target). The whole card places in 55,451 of 83,640 LUT
-  cells (runs/pnr.md, commit 67d024a).
-- The egress replay buffer holds 17.5 KiB (3,584 words of 40 bits) in 8 EBR,
-  because exactly 16 KiB does not pack into 8 EBR at a power-of-two depth.
-- The smallest batch that sustains 4.6 Gb/s at 512 partitions is a known
-  limit, because the requirements name no smallest batch. Batches of
-  744,240 bytes sustained it in simulation; smaller ones were not tried.
-- The block RAM model behind the netlist smoke test follows the primitive's
-  port list and yosys's memory description, and has not been compared with
-  the vendor's model or with hardware (runs/gate_smoke.md lists its
-  assumptions). The netlist run is zero-delay and says nothing about timing.
+  time, every row length 1 and entries mod 2 (runs/murphi_hst.md). The link
+  model leaves out the sequence continuity after a reset, its second
+  configuration leaves out the ingress link, credits and egress failures,
+  and it takes a batch end marker without the line-share check that the RTL
+  applies.
+- The block RAM model behind the netlist smoke set has not been compared
+  with the vendor's model or with hardware (runs/gate_smoke.md). The netlist
+  run is zero-delay.
 - Each unit's tests were written with the unit, so they share its reading
   of the specification. The top-level testbench was written from the
   specification alone, without the RTL.

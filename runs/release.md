@@ -1,0 +1,108 @@
+# Release 1.0
+
+Release 1.0 is commit 58d4c39. Its full-size checks ran with `make release` in
+a fresh clone of that commit, whose build folder started empty, and
+`scripts/release.py` ran each check as a make target with its own log and
+exit code. The summary below is the script's own output.
+
+```
+release summary, commit 58d4c39b11d7f42d23d860884ae24a60371937a2
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | LUT | FF | EBR | Result |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 97.79 | 139.66 | 172.50 | 159.62 | 57261 | 35517 | 206 | met |
+| 2 | 92.81 | 124.46 | 163.56 | 164.69 | 57261 | 35517 | 206 | sdram_clk 124.46 MHz against 125 |
+| 3 | 98.58 | 128.82 | 163.24 | 165.86 | 57261 | 35517 | 206 | met |
+| 4 | 95.71 | 129.03 | 173.88 | 157.06 | 57261 | 35517 | 206 | met |
+
+full-length set: no result
+netlist smoke set, without the RTL-only tests boundary_board, boundary_core, boundary_rx, boundary_sdram, boundary_tx: 88 passed, 0 failed
+line coverage: 96.1%
+four-state reset run: passed
+protocol models: passed
+pin check: passed
+
+miss: full-length set failed or did not end
+release: FAIL, 1 misses
+```
+
+This summary was written with `scripts/release.py --summarize-only` while the
+full-length step was still running, so that step shows no result. At that
+time its last test, `alternate_32m_1m`, had simulated 115 of about 170 ms,
+with no model error, and every other test of the set had ended as the table
+below gives. When the step ends, the script's own summary adds its result.
+The set holds one listed miss, `egress_ack_hold_two_tables`, so the complete
+summary will still fail on it, as the release rule for listed misses
+requires.
+
+## Steps
+
+| Step | Make target | Exit code | Wall time | Result |
+|---|---|---|---|---|
+| pnr | `pnr-seeds` (with `-k`) | 2 | 1,174 s | four seeds routed and packed; nextpnr fails seed 2 on sdram_clk |
+| hold, seeds 1 to 4 | `hold-check` | 0 | 64 to 65 s | met, worst slack 0.316 ns |
+| crossings, seeds 1 to 4 | `cdc-delays` | 0 | 6 s | every crossing listed and within its bound |
+| gate | `gate-smoke` | 0 | 1,743 s | 24 tests, 88 checks passed |
+| coverage | `coverage` | 2, then 0 | 100 s | see below |
+| full length | `tb-full` | not ended | over 7,700 s | 12 of 13 tests ended, see below |
+| reset run | `tb-icarus-reset` | 0 | 10 s | no unknown output after reset |
+| models | `model` | 0 | 247 s | both Murphi models pass |
+| pins | `pins-check` | 0 | 0 s | every port on its site and standard |
+
+The coverage step failed before any test ran. mk/coverage.mk joined the make
+folder to its output folder, which the release script gives as an absolute
+path, so no test found the testbench binary. `make --no-print-directory
+coverage COV_OUT=build/release/coverage TB_BUILD_JOBS=8` then ran in the same
+clone, with its log and exit code kept beside the first ones, and measured
+96.1% (1,603 of 1,668 lines). The summary above was written again from the
+logs with `scripts/release.py --summarize-only`. The coverage target takes an
+absolute folder since the commit after 58d4c39.
+
+## Per seed
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | Hold, worst slack (ns) | Crossings | Bitstream |
+|---|---|---|---|---|---|---|---|
+| 1 | 97.79 | 139.66 | 172.50 | 159.62 | 0.357 | pass | packed |
+| 2 | 92.81 | 124.46 ! | 163.56 | 164.69 | 0.316 | pass | packed |
+| 3 | 98.58 | 128.82 | 163.24 | 165.86 | 0.357 | pass | packed |
+| 4 | 95.71 | 129.03 | 173.88 | 157.06 | 0.357 | pass | packed |
+
+Frequencies are in MHz, with the constraint in the heading. Seed 1 is the
+committed seed (FLOW_SEED in mk/flow.mk). runs/pnr.md has the worst paths and
+the placement picture, runs/hold.md the hold figures of every clock.
+
+## Full-length set
+
+Each test's run log in the release clone. Rates are the testbench's own
+figures over the whole run, and the egress rate counts payload, and payload
+with headers and CRC against the 6.0 Gb/s of the ten pairs.
+
+| Test | Result | Ingress payload | Egress payload, with headers | Largest table latency | Wall |
+|---|---|---|---|---|---|
+| batch_32m | pass | | | 9.70 us | 7,775 s |
+| rate_32m | pass | 4.726 Gb/s | 5.110, 5.994 Gb/s | 9.70 us | 7,727 s |
+| rate_32m_rows4096 | pass | 4.726 Gb/s | 5.119, 5.999 Gb/s | 9.70 us | 7,994 s |
+| rate_32m_mixed | pass | 4.726 Gb/s | 5.111, 5.999 Gb/s | 9.70 us | 7,865 s |
+| rate_32m_p1 | pass | 4.726 Gb/s | 5.119, 5.999 Gb/s | 1.68 us | 7,659 s |
+| rate_32m_skew | pass | 4.726 Gb/s | 5.114, 5.999 Gb/s | 9.70 us | 7,714 s |
+| line_burst | pass | | | 9.69 us | 146 s |
+| min_sustain_p512, 16 batches | pass | 4.726 Gb/s | 4.598, 5.911 Gb/s | 9.84 us | 889 s |
+| below_sustain_p512, 16 batches | pass | 4.726 Gb/s | 4.590, 5.909 Gb/s | 9.87 us | 855 s |
+| egress_ack_hold | pass | | | 9.65 us, then 1.89 us | 93 s |
+| egress_ack_hold_two_tables | listed miss | | | 112.21 us (fourth table) | the testbench stops on the miss |
+| alternate_32m_1m | still running | | | | |
+
+The simulations ran about three times slower than at commit 416c7f0 (about
+16 us of simulated time a second), so the 32 MiB tests took about two hours
+each. Every SDRAM device model ended with 0 errors and 0 evictions in the
+tests that ended. The egress rates of the two smallest-batch tests are over
+the whole run, tail included; the sustained rates of 4.603 and 4.596 Gb/s in
+runs/full_length_32m.md were taken between the completions of batches 1 and
+15 on an earlier tree.
+
+## Not checked
+
+The release checks nothing on hardware. Timing is nextpnr's, with its
+delay model, and hold excludes clock skew within a global clock, on-chip
+variation and the I/O registers, as runs/hold.md lists. The netlist run is
+zero-delay.
