@@ -18,7 +18,7 @@ GATE_BRAM_NETLISTS = $(GATE_BRAM_CASES:%=$(GATE_OUT)/dp16kd/%.v)
 coverage-build:
 	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
 	mkdir -p $(COV_OUT)/obj
-	$(TB_VERILATOR) --coverage-line -Mdir $(COV_OUT)/obj -o tb_top $(TB_PEERS) $(TB_CARD)
+	$(TB_VERILATOR) --coverage-line -Mdir $(COV_OUT)/obj -o tb_top $(TB_PEERS) $(TB_CARD_PROBES)
 
 # every test runs in its own folder, because the binary writes coverage.dat where it starts
 coverage: coverage-build

@@ -4,16 +4,18 @@ TB_PEERS := tb/top/tb_pkg.sv tb/top/tb_clocks.sv tb/top/spi_master.sv tb/top/ing
 
 TB_RTL := $(wildcard rtl/*.v) $(wildcard tb/prim/*.v) tb/models/sdram_model.v
 
-# the crossing checks bind into the card's modules
+# the crossing checks bind into the card's modules, and the boundary probes force nets inside it
 TB_CARD := $(TB_RTL) +define+TB_RTL_CHECKS tb/top/tb_crossings.sv
+TB_CARD_PROBES := $(TB_CARD) +define+TB_BOUNDARY_PROBES
 TB_OBJ := $(TB_OUT)/obj
+TB_PROBE_OBJ := $(TB_OUT)/obj_probes
 
 # compile jobs of one testbench build, kept low because planted-fault runs build several at once
 TB_BUILD_JOBS ?= 4
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
 	--x-assign fast --x-initial fast -O2 -j $(TB_BUILD_JOBS) -Itb/top
 
-.PHONY: tb-build tb-smoke tb-full-build tb-full tb-icarus-reset tb-gearbox-clocks
+.PHONY: tb-build tb-build-main tb-build-probes tb-smoke tb-full-build tb-full tb-icarus-reset tb-gearbox-clocks
 
 # every gearbox port on a divided clock is driven by its link's CLKDIVF, and
 # the check catches each of its planted faults
@@ -21,11 +23,19 @@ tb-gearbox-clocks:
 	python3 tests/top/gearbox_clocks.py --out $(TB_OUT)/gearbox
 	python3 tests/top/gearbox_clocks.py --selftest --out $(TB_OUT)/gearbox
 
-tb-build:
+tb-build: tb-build-main tb-build-probes
+
+tb-build-main:
 	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
 	@test -f tb/models/sdram_model.v || { echo "tb/models/sdram_model.v is missing"; exit 1; }
 	mkdir -p $(TB_OBJ)
 	$(TB_VERILATOR) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
+
+tb-build-probes:
+	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
+	@test -f tb/models/sdram_model.v || { echo "tb/models/sdram_model.v is missing"; exit 1; }
+	mkdir -p $(TB_PROBE_OBJ)
+	$(TB_VERILATOR) -Mdir $(TB_PROBE_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD_PROBES)
 
 # simulations at once, every core unless set; TB_STOP_ON_FAIL=1 starts no test after a failure
 TB_RUN_JOBS ?=
@@ -33,7 +43,7 @@ TB_STOP_ON_FAIL ?=
 
 tb-smoke: tb-build tb-gearbox-clocks
 	python3 tests/top/run_tb.py --set smoke $(if $(TB_RUN_JOBS),--jobs $(TB_RUN_JOBS)) $(if $(TB_STOP_ON_FAIL),--stop-on-fail) \
-		--binary $(TB_OBJ)/tb_top \
+		--binary $(TB_OBJ)/tb_top --probe-binary $(TB_PROBE_OBJ)/tb_top \
 		--out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 900
 
 # full-length build: its own objects, and an SDRAM store of rows 0 to 4,095

@@ -43,8 +43,10 @@
   endtask
 
   // Resets at the crossing boundary. These tests read and force the card's
-  // hierarchy, so they exist only in the RTL build.
-`ifdef TB_RTL_CHECKS
+  // hierarchy, so they exist only in the RTL build with probes. Forced nets
+  // slow the whole simulation by about 2.5 times, so the other tests run
+  // in a build without them.
+`ifdef TB_BOUNDARY_PROBES
   localparam realtime PROBE_LIMIT = 400.0 * US;
 
   int probes_started;
@@ -340,7 +342,7 @@
   task automatic run_extra_test(string name, output bit known);
     known = 1;
     case (name)
-`ifdef TB_RTL_CHECKS
+`ifdef TB_BOUNDARY_PROBES
       "boundary_rx", "boundary_tx", "boundary_sdram", "boundary_core", "boundary_board":
         run_boundary(name.substr(9, name.len() - 1));
 `endif

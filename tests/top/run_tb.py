@@ -72,7 +72,8 @@ FULL = [
     ("rate_32m_skew", "rate", ["batch_32m_skew"], {"stall": 0, "timeout_us": 200000}),
 ]
 
-# tests that force and probe the RTL's crossing signals, so they cannot run on a netlist
+# tests that force and probe the RTL's crossing signals, so they cannot run on a netlist, and
+# that run on the build with probes when one is given
 RTL_ONLY = {"boundary_rx", "boundary_tx", "boundary_sdram", "boundary_core", "boundary_board"}
 
 SETS = {"smoke": SMOKE, "full": FULL}
@@ -120,8 +121,9 @@ def check_regions(regions):
             raise RuntimeError("job regions overlap")
 
 
-def run_test(test, binary, out_root, seed, model_env, wall_limit):
+def run_test(test, binaries, out_root, seed, model_env, wall_limit):
     name, scenario, cases, settings = test
+    binary = binaries[name in RTL_ONLY]
     test_dir = os.path.join(out_root, name)
     os.makedirs(test_dir, exist_ok=True)
     log_path = os.path.join(test_dir, "run.log")
@@ -167,6 +169,7 @@ def run_test(test, binary, out_root, seed, model_env, wall_limit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", default=os.path.join(ROOT, "build", "tb", "obj", "tb_top"))
+    parser.add_argument("--probe-binary", help="build with the boundary probes, for their tests")
     parser.add_argument("--set", choices=sorted(SETS), default="smoke")
     parser.add_argument("--only", nargs="*", help="run only these tests of the set")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "tb", "run"))
@@ -196,17 +199,19 @@ def main():
             print("0 passed, 1 failed")
             return 1
         tests = [test for test in tests if test[0] in args.only]
-    if not os.access(args.binary, os.X_OK):
-        print("testbench binary %s is missing, run make tb-build" % args.binary)
-        print("0 passed, 1 failed")
-        return 1
+    binaries = (args.binary, args.probe_binary or args.binary)
+    for binary in set(binaries):
+        if not os.access(binary, os.X_OK):
+            print("testbench binary %s is missing, run make tb-build" % binary)
+            print("0 passed, 1 failed")
+            return 1
 
     model_env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
     out_root = os.path.join(args.out, args.set)
     total_passed = total_failed = 0
     began = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_test, test, args.binary, out_root, args.seed, model_env, args.wall)
+        futures = [pool.submit(run_test, test, binaries, out_root, args.seed, model_env, args.wall)
                    for test in tests]
         listed = []
         skipped = 0
