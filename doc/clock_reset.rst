@@ -63,9 +63,9 @@ power_on_rst         core PLL not yet locked once       three flops on core_clk,
                                                                                             batch numbers and in-flight marks of the
                                                                                             slots, and it holds core_rst and
                                                                                             sdram_rst
-board_rst            rst_n low                          three flops on core_clk, set        nothing itself, it requests the core,
-                                                        asynchronously by the pin           SDRAM, rx and tx resets and sets
-                                                                                            RESET_CAUSE bit 4
+board_rst            rst_n low for eight core_clk       two flops on core_clk and a count   nothing itself, it requests the core,
+                     samples in a row                   of eight low samples, released on   SDRAM, rx and tx resets and sets
+                                                        the third edge after rst_n rises    RESET_CAUSE bit 4
 core_rst             core PLL unlocked, board_rst,      three flops on core_clk, set        every core_clk register except those of
                      CONTROL bit 7, power_on_rst        asynchronously                      power_on_rst and the link counters, the
                                                                                             core side of every crossing, and it

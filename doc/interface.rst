@@ -45,12 +45,15 @@ MOSI held after each rising SCLK edge                  at least 26 ns
 MISO valid after a rising SCLK edge at the card        at most 69 ns
 MISO held after a rising SCLK edge at the card         at least 24 ns
 First rising SCLK edge after rst_n rises               at least 56 ns
+rst_n low time that resets the card                    at least 100 ns
+rst_n low time that the card ignores                   under 77 ns
 =====================================================  ==============
 
 A mode 0 master at 10 MHz that moves MOSI on the falling edge and keeps
 CS_N low for half a period around the data meets every line. The card
 answers only after the core PLL has locked at power-on and reads as zero
-until then.
+until then. A low pulse on rst_n between the two limits may or may not
+reset the card.
 
 Registers
 ---------

@@ -249,17 +249,17 @@ Board inputs
 Reset pin
 ~~~~~~~~~
 
-rst_n (AM28, LVCMOS33 with pull-up) sets a synchronizer of three flops on
-core_clk asynchronously and is released through them.
+rst_n (AM28, LVCMOS33 with pull-up) is sampled by two flops on core_clk,
+and the card resets when eight samples in a row read low.
 
-* Any low pulse that sets even one of the three flops causes a complete
-  reset of every domain, because a set flop shifts through to board_rst,
-  which sets the core reset synchronizer and starts the rx and tx
-  sequences. The shortest such pulse is the asynchronous set pulse width of
-  a fabric flop, under 1 ns (assumed device).
-* The card has no glitch filter. A glitch on rst_n that passes the input
-  buffer resets the card and fails every batch in flight, so the board must
-  drive rst_n with clean, monotonic edges. The pull-up alone (weak, assumed
+* A low pulse shorter than seven core_clk periods (77.8 ns) can't give eight
+  low samples and is ignored. A pulse of nine periods (100 ns) or more
+  always resets the card, since even with both of its edge samples
+  resolving high it leaves eight low samples. The board reset starts ten to
+  eleven core_clk edges after rst_n falls, at most 122 ns.
+* A low pulse between the two limits may or may not reset the card. A
+  reset that does start always runs its whole sequence, so the board must
+  still drive rst_n with monotonic edges. The pull-up alone (weak, assumed
   board) keeps an undriven pin high but gives no noise margin on a long
   trace.
 * After rst_n rises, board_rst falls within three core_clk edges (four if

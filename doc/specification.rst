@@ -667,8 +667,10 @@ from those ports. The SPI port is released with the core reset itself, so
 that an access that starts on the first clock after the reset keeps its first
 bit.
 The board reset pin resets every domain except the register file and the
-status history, which only power-on clears. The control register can reset
-each domain alone.
+status history, which only power-on clears. The pin must be low for eight
+core_clk samples in a row, so a low pulse under 77 ns is ignored and one of
+100 ns or more always resets the card (interface manual, SPI port). The
+control register can reset each domain alone.
 
 A reset of either side of a crossing resets both sides of that crossing
 through a request and acknowledge handshake, and each side stays blocked

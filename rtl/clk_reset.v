@@ -156,15 +156,25 @@ module clk_reset #(
     end
     assign power_on_rst = power_on_sync[2];
 
-    // board reset pin
-    reg [2:0] board_sync = 3'b111;
-    always @(posedge core_clk or negedge rst_n_pin) begin
-        if (!rst_n_pin)
-            board_sync <= 3'b111;
-        else
-            board_sync <= {board_sync[1:0], 1'b0};
+    // board reset pin, filtered
+    // A low level resets the card only after eight core_clk samples in a
+    // row, so a glitch shorter than seven periods (77 ns) is ignored. The
+    // release is not filtered and keeps its three edges.
+    reg [1:0] pin_sync = 2'b00;
+    reg [2:0] pin_run = 3'd0;
+    reg       board_hold = 1'b1;
+    always @(posedge core_clk) begin
+        pin_sync <= {pin_sync[0], rst_n_pin};
+        if (pin_sync[1]) begin
+            pin_run <= 3'd0;
+            board_hold <= 1'b0;
+        end else if (pin_run != 3'd7) begin
+            pin_run <= pin_run + 3'd1;
+        end else begin
+            board_hold <= 1'b1;
+        end
     end
-    assign board_rst = board_sync[2];
+    assign board_rst = board_hold;
 
     // domain resets, asserted asynchronously and released on their own clock
     wire core_rst_async = ~core_locked | board_rst | core_rst_request | power_on_rst;
