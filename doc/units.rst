@@ -268,9 +268,11 @@ flip-flop, so no clock combines the ready signals of two channels, and the
 long route between the middle of the die and a channel's pins runs from flop
 to flop in both directions. An entry reaches its FIFO two clocks after it
 leaves the writer's stage register. Both skids empty with that register when
-the SDRAM side is in reset and are held empty by core_rst. A channel's end
-marker follows its data through the same skids, so write_idle keeps its
-meaning.
+the SDRAM side is in reset and are held empty by core_rst. The core side can
+see a CONTROL reset of the SDRAM domain for only two clocks, too few for a
+full writer-side skid to drain into the cleared channel skid, so both must be
+cleared. A channel's end marker follows its data through the same skids, so
+write_idle keeps its meaning.
 
 The reader sends its commands two clocks after read_start. Its command flags
 feed the channels' command FIFOs, so the take waits on a local copy of each

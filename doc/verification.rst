@@ -488,7 +488,44 @@ Plant                      Test        Caught by
 The plants aimed at the other-side check of a ``cdc_fifo`` or a
 ``cdc_pulse`` were caught by the own-side check instead, because the only
 reset that holds the far side long enough, the board reset, holds the near
-side too. That check of those two modules has not been seen to fire.
+side too. In the top-level tests that check of those two modules never
+fires.
+
+``make cdc-checks`` (in CI) therefore runs the checks outside the card. Its
+Verilator testbench ``tb/unit/cdc/tb_crossing_checks.sv`` binds the same
+``tb_crossings.sv`` into one ``cdc_fifo`` (core_clk to sdram_clk, 16
+entries), one ``cdc_pulse`` (sdram_clk to core_clk) and the frame buffer
+(rx_clk to core_clk). ``tb/unit/cdc/tb_pkg_standin.sv`` stands in for
+``tb_pkg`` and keeps every failure that the checks report. The near side
+offers a transfer on every clock. Each side of the FIFO and the pulse
+source is reset alone until the check on the other side has counted 100
+clocks of that reset, and the frame buffer's read side is reset alone and
+in the sequence of an rx reset. No check may fire, and transfers must flow
+again after each reset. Each plant below must then fire the other-side
+check of its own crossing and no other check. The target also builds a copy
+of ``tb_crossings.sv`` whose limit of four clocks is raised to 2^30 and
+fails unless that copy misses every plant, so the self-test cannot pass
+without the check.
+
+=========================  ==================================================  ==============================
+Plant                      Fault                                               First report, reports
+=========================  ==================================================  ==============================
+``fifo_write_far_reset``   write_ready forced high for 10 core clocks, 20      write taken 19 clocks into a
+                           core clocks into a read-side reset                  read-side reset, 10
+``fifo_read_far_reset``    read_valid forced high for 10 sdram clocks, 20      read taken 16 clocks into a
+                           sdram clocks into a write-side reset                write-side reset, 10
+``pulse_far_reset``        the source toggle flipped 20 core clocks into a     pulse delivered 20 clocks into
+                           source reset                                        a source reset, 1
+``frame_write_far_reset``  read_blocked forced low for 10 rx clocks, 20 rx     write taken 18 clocks into a
+                           clocks into a read-side reset                       read-side reset, 11
+``frame_read_far_reset``   an rx reset without the read side's block, after    read taken 4 clocks into a
+                           50 core clocks without a read                       write-side reset, 96
+=========================  ==================================================  ==============================
+
+The figures are from ``make cdc-checks`` on the RTL of 58d4c39 (unchanged
+at 21f25a4) with the self-test described here, 29 checks passed, and the
+copy with the raised limit missed 5 of 5 plants. The target takes about
+8 s, most of it the two Verilator builds.
 
 Before this change the frame buffer's write side took writes while the core
 side was still held after an rx reset. ``boundary_rx``, ``boundary_core``

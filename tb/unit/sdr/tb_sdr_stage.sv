@@ -13,12 +13,29 @@ module tb_sdr_stage;
     int unsigned seed           = 1;
     int unsigned big_length     = 65531;
     bit          quick          = 0;
+    bit          control_reset  = 0;
 
     logic core_clk = 1'b0;
     logic sdram_clk = 1'b0;
     logic capture_clk = 1'b0;
     logic core_rst = 1'b1;
     logic sdram_rst = 1'b1;
+
+    // a CONTROL reset of the SDRAM domain as the clock and reset module makes
+    // it: a request of one core clock sets three flops on sdram_clk, which
+    // release three sdram clocks after the request ends
+    logic       sdram_request = 1'b0;
+    logic [2:0] sdram_sync = 3'b000;
+
+    always @(posedge sdram_clk or posedge sdram_request)
+        if (sdram_request)
+            sdram_sync <= 3'b111;
+        else
+            sdram_sync <= {sdram_sync[1:0], 1'b0};
+
+    wire stage_sdram_rst = sdram_rst || sdram_sync[2];
+    wire stage_sdram_set = sdram_rst || sdram_request;
+    wire stage_sdram_early = sdram_rst || sdram_sync[1];
 
     logic        write_valid = 1'b0;
     wire         write_ready;
@@ -43,9 +60,10 @@ module tb_sdr_stage;
 
     sdr_stage dut (
         .core_clk (core_clk), .core_rst (core_rst),
-        .sdram_clk (sdram_clk), .sdram_rst (sdram_rst), .sdram_capture_clk (capture_clk),
-        // the channels' reset copies leave reset one sdram clock after sdram_rst here
-        .sdram_rst_set (sdram_rst), .sdram_rst_early (sdram_rst),
+        .sdram_clk (sdram_clk), .sdram_rst (stage_sdram_rst), .sdram_capture_clk (capture_clk),
+        // the channels' reset copies leave reset one sdram clock after sdram_rst here, and
+        // with the last stage after a CONTROL request
+        .sdram_rst_set (stage_sdram_set), .sdram_rst_early (stage_sdram_early),
         .write_valid (write_valid), .write_ready (write_ready), .write_data (write_data),
         .write_slot (write_slot), .write_first (write_first), .write_last (write_last), .write_idle (write_idle),
         .read_start (read_start), .read_slot (read_slot), .read_length (read_length),
@@ -357,6 +375,83 @@ module tb_sdr_stage;
         write_valid <= 1'b0;
     endtask
 
+    time last_sdram_edge = 0;
+    always @(posedge sdram_clk)
+        last_sdram_edge = $time;
+
+    // The staging FIFOs fill before the first initialization, and the writer
+    // stalls on channel 0 with both entries of its writer-side skid full. A
+    // CONTROL reset that the core side sees for two clocks is too short for
+    // that skid to drain into the cleared skid beside the FIFO, so only its
+    // own clear drops the entries. Batch 71 then starts in the first core
+    // clock after the reset and must read back whole.
+    task automatic control_reset_run();
+        int unsigned words, word, stalled, in_reset_clocks;
+        bit fire;
+
+        // batch 70 until the writer stalls
+        word = 0;
+        stalled = 0;
+        while (stalled < 32) begin
+            write_valid <= 1'b1;
+            write_data  <= pattern(70, word);
+            write_slot  <= 0;
+            write_first <= word == 0;
+            write_last  <= 1'b0;
+            @(negedge core_clk);
+            fire = write_valid && write_ready;
+            @(posedge core_clk);
+            if (fire) begin
+                word++;
+                stalled = 0;
+            end else
+                stalled++;
+        end
+        write_valid <= 1'b0;
+        $display("control reset: batch 70 stalled after %0d words", word);
+
+        check(dut.writer_side[0].stage_skid.head_valid && dut.writer_side[0].stage_skid.tail_valid,
+              "channel 0's writer-side skid holds less than two entries before the reset");
+
+        // the third sdram edge after the request falls must come before the third core edge after it rises
+        while ($time - last_sdram_edge >= 4000)
+            @(posedge core_clk);
+        #100;
+        sdram_request = 1'b1;
+        @(posedge core_clk);
+        #100;
+        sdram_request = 1'b0;
+
+        wait (dut.sdram_in_reset);
+        in_reset_clocks = 0;
+        while (dut.sdram_in_reset) begin
+            @(posedge core_clk);
+            #1;
+            in_reset_clocks++;
+        end
+        check(in_reset_clocks == 2, $sformatf("the core side saw the SDRAM reset for %0d clocks, not 2", in_reset_clocks));
+        $display("control reset: sdram_rst seen for %0d core clocks", in_reset_clocks);
+
+        // batch 71 from the first clock after the reset
+        words = words_of(20000);
+        word = 0;
+        while (word < words) begin
+            write_valid <= 1'b1;
+            write_data  <= pattern(71, word);
+            write_slot  <= 1;
+            write_first <= word == 0;
+            write_last  <= word == words - 1;
+            @(negedge core_clk);
+            fire = write_valid && write_ready;
+            @(posedge core_clk);
+            if (fire)
+                word++;
+        end
+        write_valid <= 1'b0;
+        wait_idle("batch 71");
+        read_batch(1, 71, 20000);
+    endtask
+
     int unsigned model_errors;
     int unsigned short_lengths [13] = '{0, 1, 7, 8, 9, 31, 32, 33, 95, 127, 128, 129, 200};
 
@@ -391,6 +486,7 @@ module tb_sdr_stage;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("length=%d", big_length));
         quick = $test$plusargs("quick");
+        control_reset = $test$plusargs("control_reset");
         void'($urandom(seed));
 
         repeat (10) @(posedge sdram_clk);
@@ -398,140 +494,144 @@ module tb_sdr_stage;
         @(posedge core_clk);
         core_rst <= 1'b0;
 
-        // the controllers wait 200 us before the first command
-        write_batch(0, 1, big_length);
-        wait_idle("batch 1");
-        check(board[0].device.initialized && board[3].device.initialized, "initialization");
+        if (control_reset)
+            control_reset_run();
+        else begin
+            // the controllers wait 200 us before the first command
+            write_batch(0, 1, big_length);
+            wait_idle("batch 1");
+            check(board[0].device.initialized && board[3].device.initialized, "initialization");
 
-        concurrent(0, 1, 1, 2, big_length);
-        read_batch(1, 2, big_length);
+            concurrent(0, 1, 1, 2, big_length);
+            read_batch(1, 2, big_length);
 
-        // short and odd lengths, with stalls on both sides
-        write_chance = 60;
-        read_chance = 70;
-        for (int i = 0; i < 13; i++) begin
-            write_batch(2 + i % 2, 10 + i, short_lengths[i]);
-            wait_idle("short batch");
-            read_batch(2 + i % 2, 10 + i, short_lengths[i]);
-        end
+            // short and odd lengths, with stalls on both sides
+            write_chance = 60;
+            read_chance = 70;
+            for (int i = 0; i < 13; i++) begin
+                write_batch(2 + i % 2, 10 + i, short_lengths[i]);
+                wait_idle("short batch");
+                read_batch(2 + i % 2, 10 + i, short_lengths[i]);
+            end
 
-        if (!quick) begin
-            // a reset of the SDRAM side in mid-traffic, then a clean batch
-            write_chance = 100;
-            read_chance = 100;
-            fork
-                write_batch(3, 30, 20000);
-                begin
-                    repeat (300) @(posedge sdram_clk);
-                    #1234;
-                    sdram_rst = 1'b1;
-                    repeat (5) @(posedge sdram_clk);
-                    sdram_rst <= 1'b0;
-                end
-            join
-            wait_idle("after sdram reset");
-            write_batch(2, 31, 4000);
-            wait_idle("batch 31");
-            read_batch(2, 31, 4000);
+            if (!quick) begin
+                // a reset of the SDRAM side in mid-traffic, then a clean batch
+                write_chance = 100;
+                read_chance = 100;
+                fork
+                    write_batch(3, 30, 20000);
+                    begin
+                        repeat (300) @(posedge sdram_clk);
+                        #1234;
+                        sdram_rst = 1'b1;
+                        repeat (5) @(posedge sdram_clk);
+                        sdram_rst <= 1'b0;
+                    end
+                join
+                wait_idle("after sdram reset");
+                write_batch(2, 31, 4000);
+                wait_idle("batch 31");
+                read_batch(2, 31, 4000);
 
-            // a reset of the SDRAM side during a read, then a read in the first cycle after it
-            fork
-                begin
-                    @(posedge core_clk);
-                    read_start <= 1'b1;
-                    read_slot <= 2;
-                    read_length <= 4000;
-                    @(posedge core_clk);
-                    read_start <= 1'b0;
-                    read_ready <= 1'b1;
-                end
-                begin
-                    repeat (100) @(posedge sdram_clk);
-                    #777;
-                    sdram_rst = 1'b1;
-                    repeat (3) @(posedge sdram_clk);
-                    sdram_rst <= 1'b0;
-                end
-            join
-            repeat (200) @(posedge core_clk);
-            write_batch(1, 32, 3000);
-            wait_idle("batch 32");
-            read_batch(1, 32, 3000);
+                // a reset of the SDRAM side during a read, then a read in the first cycle after it
+                fork
+                    begin
+                        @(posedge core_clk);
+                        read_start <= 1'b1;
+                        read_slot <= 2;
+                        read_length <= 4000;
+                        @(posedge core_clk);
+                        read_start <= 1'b0;
+                        read_ready <= 1'b1;
+                    end
+                    begin
+                        repeat (100) @(posedge sdram_clk);
+                        #777;
+                        sdram_rst = 1'b1;
+                        repeat (3) @(posedge sdram_clk);
+                        sdram_rst <= 1'b0;
+                    end
+                join
+                repeat (200) @(posedge core_clk);
+                write_batch(1, 32, 3000);
+                wait_idle("batch 32");
+                read_batch(1, 32, 3000);
 
-            // a reset of the core side in mid-traffic with both streams running
-            fork
-                write_batch(0, 40, 20000);
-                begin
-                    @(posedge core_clk);
-                    read_start <= 1'b1;
-                    read_slot <= 1;
-                    read_length <= 3000;
-                    @(posedge core_clk);
-                    read_start <= 1'b0;
-                    read_ready <= 1'b1;
-                end
-                begin
-                    repeat (200) @(posedge core_clk);
-                    #2345;
-                    core_rst = 1'b1;
-                    @(posedge core_clk);
-                    core_rst <= 1'b0;
-                    // access in the first cycle after the reset
-                    write_valid <= 1'b1;
-                end
-            join
-            // the stream cut by the reset is closed by a new batch
-            write_batch(0, 41, 5000);
-            wait_idle("batch 41");
-            read_batch(0, 41, 5000);
-            read_batch(1, 32, 3000);
+                // a reset of the core side in mid-traffic with both streams running
+                fork
+                    write_batch(0, 40, 20000);
+                    begin
+                        @(posedge core_clk);
+                        read_start <= 1'b1;
+                        read_slot <= 1;
+                        read_length <= 3000;
+                        @(posedge core_clk);
+                        read_start <= 1'b0;
+                        read_ready <= 1'b1;
+                    end
+                    begin
+                        repeat (200) @(posedge core_clk);
+                        #2345;
+                        core_rst = 1'b1;
+                        @(posedge core_clk);
+                        core_rst <= 1'b0;
+                        // access in the first cycle after the reset
+                        write_valid <= 1'b1;
+                    end
+                join
+                // the stream cut by the reset is closed by a new batch
+                write_batch(0, 41, 5000);
+                wait_idle("batch 41");
+                read_batch(0, 41, 5000);
+                read_batch(1, 32, 3000);
 
-            // a core reset during a read of slot 0 and a write of slot 1,
-            // then a new batch in slot 0 from the first cycle after it; the
-            // cut read still has bursts queued where the new batch lands
-            write_batch(3, 60, 4000);
-            wait_idle("batch 60");
-            write_batch(0, 61, 24000);
-            wait_idle("batch 61");
-            fork
-                read_until_reset(0, 61, 24000);
-                write_until_reset(1, 62, 24000);
-                begin
-                    wait (read_words >= 600);
-                    core_reset(20);
-                    write_after_reset(0, 63, 24000);
-                end
-            join
-            check(read_words < 3000 && written_words < 3000, "the reset came after a stream ended");
-            wait_idle("batch 63");
-            read_batch(0, 63, 24000);
+                // a core reset during a read of slot 0 and a write of slot 1,
+                // then a new batch in slot 0 from the first cycle after it; the
+                // cut read still has bursts queued where the new batch lands
+                write_batch(3, 60, 4000);
+                wait_idle("batch 60");
+                write_batch(0, 61, 24000);
+                wait_idle("batch 61");
+                fork
+                    read_until_reset(0, 61, 24000);
+                    write_until_reset(1, 62, 24000);
+                    begin
+                        wait (read_words >= 600);
+                        core_reset(20);
+                        write_after_reset(0, 63, 24000);
+                    end
+                join
+                check(read_words < 3000 && written_words < 3000, "the reset came after a stream ended");
+                wait_idle("batch 63");
+                read_batch(0, 63, 24000);
 
-            // a core reset during a write of slot 2, then a read of slot 3
-            // in the first cycle after it
-            fork
-                write_until_reset(2, 64, 24000);
-                begin
-                    wait (written_words >= 1000);
-                    core_reset(3);
-                    read_after_reset(3, 60, 4000);
-                end
-            join
-            write_batch(2, 65, 8000);
-            wait_idle("batch 65");
-            read_batch(2, 65, 8000);
-            read_batch(0, 63, 24000);
+                // a core reset during a write of slot 2, then a read of slot 3
+                // in the first cycle after it
+                fork
+                    write_until_reset(2, 64, 24000);
+                    begin
+                        wait (written_words >= 1000);
+                        core_reset(3);
+                        read_after_reset(3, 60, 4000);
+                    end
+                join
+                write_batch(2, 65, 8000);
+                wait_idle("batch 65");
+                read_batch(2, 65, 8000);
+                read_batch(0, 63, 24000);
 
-            // a read started again while the last one has words queued at
-            // the reader, none of which may reach the new read
-            @(posedge core_clk);
-            read_start  <= 1'b1;
-            read_slot   <= 0;
-            read_length <= 24000;
-            @(posedge core_clk);
-            read_start <= 1'b0;
-            read_ready <= 1'b0;
-            repeat (400) @(posedge core_clk);
-            read_batch(3, 60, 4000);
+                // a read started again while the last one has words queued at
+                // the reader, none of which may reach the new read
+                @(posedge core_clk);
+                read_start  <= 1'b1;
+                read_slot   <= 0;
+                read_length <= 24000;
+                @(posedge core_clk);
+                read_start <= 1'b0;
+                read_ready <= 1'b0;
+                repeat (400) @(posedge core_clk);
+                read_batch(3, 60, 4000);
+            end
         end
 
         repeat (100) @(posedge sdram_clk);

@@ -40,7 +40,8 @@ a frozen pinout.
 
 `.ci/run` installs what the checks need and runs `make test`: the model's
 unit tests, the case generator check, the pin check and its planted faults,
-lint and unit tests of every unit, the top-level smoke set in Verilator with
+lint and unit tests of every unit, the self-test of the crossing checks and
+its planted faults, the top-level smoke set in Verilator with
 its crossing assertions and the gearbox clock check, synthesis of the whole
 design packed for the device, the unit-boundary check and its planted
 netlists, the hold check on its planted cases, and the planted-fault table.
@@ -187,11 +188,13 @@ documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
   and every frame's CRC would then fail, rst_n has no glitch filter, and the
   PLL sites are left to the placer, so the tx PLL's place beside bank 2 is
   not checked.
-- The crossing assertions' check of the far side has never been seen to
-  fire, because only a board reset holds the far side long enough and it
-  also holds the near side. A CONTROL reset of the SDRAM domain lasts about
-  three SDRAM clocks. The first-clock probes cover the 16 FIFO crossings on
-  an idle card, by forcing signals inside it, and not the synchronizers.
+- In the top-level tests the crossing assertions' check of the far side
+  never fires for a FIFO or pulse crossing, because only a board reset holds
+  the far side long enough and it also holds the near side. A CONTROL reset
+  of the SDRAM domain lasts about three SDRAM clocks. The check itself fires
+  on five plants in its own testbench outside the card (`make cdc-checks`,
+  in CI). The first-clock probes cover the 16 FIFO crossings on an idle
+  card, by forcing signals inside it, and not the synchronizers.
 - Out of context, the egress link reaches 188.18 and 192.60 MHz on tx_clk
   against its 200 MHz aim (runs/ooc_egr.md), and the combiner lane 110.58 MHz
   against 120 (runs/boundaries.md). Some ingress rx_clk paths (training timer,
@@ -209,9 +212,10 @@ documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
   explained. The 32 MiB runs used one seed and no ingress stalls.
 - The egress event FIFO has no back pressure. With its flags now registered,
   a burst of more than eight events could lose one; no test makes one.
-- The staging writer's skid beside the writer is emptied on an SDRAM reset,
-  but a test that removes that clearing still passes, because the reset lasts
-  long enough for the skid to drain.
+- The staging unit test applies a CONTROL reset of the SDRAM domain with a
+  full writer-side skid (`control_reset`, caught when that skid's clear is
+  removed by `make sdr-plant`) only to channel 0 and only before the first
+  initialization (runs/ooc_sdr.md).
 - The batch manager learns of a lost SDRAM PLL lock from the SDRAM domain
   reset, which a CONTROL reset also raises, so a batch entering a staged
   state within about three clocks of such a request can fail with

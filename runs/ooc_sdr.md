@@ -215,3 +215,66 @@ pins, so its figures say nothing about the long routes, and the card has not
 been placed and routed with this change. Nothing constrains the skids'
 placement, and a `writer_side` skid that the placer moves towards its channel
 brings part of the route back into the writer's choice. Only seed 1 was run.
+
+## Short SDRAM reset with a full writer-side skid
+
+The unit test did not catch a `writer_side[n].stage_skid` that keeps its
+entries through an SDRAM reset (write skids above). Its SDRAM resets hold
+`sdram_in_reset` for three or more core clocks, and in that time a skid that
+is not cleared drains into the `push_skid` beside its FIFO, which the same
+reset clears. A CONTROL reset is shorter. Its request lasts one core clock
+and the SDRAM reset falls on the third sdram_clk edge after the request, so
+the core side sees it for two or three clocks. With two, a skid that holds
+two entries when the reset arrives moves only one of them into the cleared
+`push_skid`, and the second one reaches the FIFO after the reset.
+
+The new `control_reset` run of `make sdr-test` makes that case. The
+testbench models the SDRAM reset synchronizer of the clock and reset module
+and drives the channels' reset copies from it as the card does. Before the
+controllers' first initialization the staging FIFOs fill, and the writer
+stalls on channel 0 with both entries of that channel's writer-side skid
+full, which the run checks. The request is placed so that the core side sees
+the reset for exactly two clocks, also checked. Batch 71 is offered from the
+first core clock after the reset and must read back whole. By the
+specification (resets), the staged data of the cut batch 70 is lost and no
+entry of it may reach the next batch.
+
+`make sdr-plant` removes the clear of the writer-side skids in a copy of
+`sdr_stage.v` in `build/sdr/plant/` and requires the `control_reset` run to
+fail on a word of batch 71. The planted log:
+
+```
+control reset: batch 70 stalled after 2069 words
+control reset: sdram_rst seen for 2 core clocks
+FAIL at 2452390620 ps: batch 71: write_idle never rose
+sdram0 error at 2452573000 ps: read of bank 1 row 0 column 0, which holds no written data
+FAIL at 2453112900 ps: batch 71 word 32: a9b39703f1dd672e, expected 8d1e0ea0ed943c1d
+4429 passed, 630 failed
+```
+
+The stale entry of batch 70 reached channel 0's FIFO ahead of batch 71. The
+first two channel 0 bursts of batch 71 were never written to slot 1 (read
+back unknown), every later channel 0 word reads back five entries late
+(word 32 returns word 3), and write_idle did not rise within the 200,000
+core clocks that the test waits. The real RTL passes.
+
+| Run | RTL of 58d4c39 | Writer-side skid not cleared |
+|---|---|---|
+| `full` (SDRAM resets of 5 and 3 sdram clocks) | 54,363 passed, 0 failed | 54,363 passed, 0 failed |
+| `control_reset` | 5,059 passed, 0 failed | 4,429 passed, 630 failed |
+
+Every run is on the RTL of 58d4c39, unchanged at 21f25a4, with this
+testbench. The first column is `make sdr-test` (136,688 checks in its four
+runs, 36.6 s). The second is `make sdr-plant` for `control_reset` and
+`vvp -n build/sdr/plant/tb_stage` on the binary that it builds for `full`.
+
+## Failed or unchecked after the short reset
+
+The run covers channel 0 only, because the writer stalls on the first full
+channel, and only a reset before the first initialization, when the FIFOs
+are full. After initialization a channel drains faster than the writer
+fills it, and a full writer-side skid at a reset would need a stalled FIFO,
+which the test does not arrange. The read-side skids are not planted. The
+failing of the cut batch belongs to the batch manager and is covered by the
+top-level `reset_sdram` test. `make sdr-plant` is not in CI, because the
+planted run waits out the write_idle limit and takes about 100 s.
