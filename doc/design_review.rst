@@ -228,9 +228,12 @@ full-length testbench with other jobs. Neither is in the tree yet.
      - Start a status frame from the reserve only while the
        unacknowledged status frames hold fewer than 80 words. Others wait
        in a status queue at the egress link, and a table frame may pass
-       them.
-     - egress unit test with status frames ahead of a table (not yet
-       built)
+       them. In the RTL at most 26 status frames (78 words) are
+       unacknowledged and the queue holds 32. A table can still wait
+       behind a full queue, which needs more than 58 status frames at
+       once (known limit).
+     - link model (status queue, planted fault 6); egress unit test with
+       status frames ahead of a table (not yet built)
    * - E3
      - The link fails while a table waits for room and the failure status
        of its batch is queued. Table and status frames alternate while

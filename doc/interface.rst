@@ -146,7 +146,9 @@ the slot it named, and a batch number consumed by a link error between
 batches with slot 0. After a core reset every batch that was in flight is
 recorded as failed with CORE_RESET and its old batch number, before any
 batch begun after the reset. Each entry is also sent as a status frame,
-unless 16 status frames are already waiting for the egress link.
+unless 16 status frames are already waiting in the manager's queue. That
+queue fills only while the egress link takes no messages, for example while
+its own status queue of 32 is full (specification, status frames).
 
 Cause codes
 ~~~~~~~~~~~
@@ -235,10 +237,19 @@ Messages and lines at the egress link            at every frame boundary a waiti
                                                  first, and a frame in progress finishes
 Table frames and status frames                   whole frames alternate while both wait, so a
                                                  status frame can fall between two table frames
-                                                 of one table
+                                                 of one table. While 26 status frames are
+                                                 unacknowledged, the next status frame waits in
+                                                 the egress link's status queue and table frames
+                                                 pass it.
 Table and lines competing for replay buffer      lines stop at their share of 2,304 words, and
 space                                            the table takes the rest, so it never waits
                                                  for the acknowledgement of a line
+Table and status frames competing for the        status frames hold at most 78 words of the
+reserve                                          reserve, so a table never waits for the
+                                                 acknowledgement of a status frame unless more
+                                                 than 58 status frames wait at once
+Status frames and lines                          a status frame that the status rule holds back
+                                                 does not hold the lines
 Tables of two batches                            never interleaved. Tables are queued in the
                                                  order in which the batches' pass one ended,
                                                  which is their begin order.

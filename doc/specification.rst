@@ -470,12 +470,11 @@ is started only while the unacknowledged words are below 3,456, which leaves
 128 words for the frames already in the framer. Line frames (full and
 partial writes, and the batch end markers that follow them) are started only
 while the unacknowledged words are below 2,304. The remaining 1,152 words
-are kept for table and status frames, enough for one table of 512
-partitions (1,072 words) and some status frames, so a table never waits for
-the acknowledgement of a line. Status frames use the reserve as well,
-because they share the message stream with the tables and a status frame
-held to the line share would hold the table behind it. The frame limit of
-1,000 needs no reserve, because 2,304 words hold at most 460 line frames.
+are kept for one table of 512 partitions (1,072 words) and 80 words of
+status frames, so a table never waits for the acknowledgement of a line or
+of a status frame (see status frames below). The frame limit of 1,000 needs
+no reserve, because 2,304 words hold at most 460 line frames, and the tables
+of four slots (64 frames) and 26 status frames come on top of them.
 The host's receiver returns on the
 egress status pair ACK s, which acknowledges every frame up to s, and NAK s,
 which acknowledges every frame before s and asks for a replay from s. The
@@ -503,12 +502,52 @@ numbers that never come, which the link model shows. Lines of a failed batch tha
 reach the host after its failure status, and the host treats a failed
 batch's region as undefined.
 
+Status frames
+~~~~~~~~~~~~~
+
+A status frame takes 3 link words. The card starts one only while fewer
+than 26 status frames are unacknowledged, so unacknowledged status frames
+never hold more than 78 words, within the 80 words that the reserve keeps
+for them. A status frame counts from the moment the egress link chooses it
+until it is acknowledged. The egress link takes every status message out of
+the message stream into a status queue of 32 frames, and a table frame
+passes the status frames that this rule holds back. Without the rule, status
+frames sent while the receiver holds its acknowledgements stay in the
+reserve, and 43 of them (129 words) hold back the last frame of a table.
+
+The reserve then always has room for a table. Lines stop once the
+unacknowledged words reach 2,304, but the line frame that passed its check
+last (15 words) and the words still in the framer when it was chosen (about
+11) can take them to about 2,330. With 78 words of status frames and the
+first 15 frames of a table of 512 partitions (1,005 words), the last table
+frame starts at about 3,413 words at most, below the 3,456 at which frames
+stop.
+
+A status frame waits in the queue only while 26 are unacknowledged, that is
+while the receiver holds its acknowledgements or the link retrains, and
+every batch report during that time adds one. A completion needs the
+acknowledgement of its batch's last frame, and an acknowledgement that is
+newer than the waiting status frames also acknowledges them, so such a time
+adds at most four completions, one for each slot. An egress failure or a
+domain reset fails at most the four batches in the slots. A batch that fails
+on its own data, and a refused begin frame, return their batch credit at
+once, so a sender whose batches keep failing adds two status frames for
+every batch credit message (one every 6.7 us) and has no fixed bound. When
+the queue is full, the next status message stays at the head of the
+message stream and holds the table frames behind it until a status frame is
+acknowledged, and the manager's own queue of 16 then fills and drops further
+status frames (interface manual, status history). This needs more than 58
+status frames at once (26 unacknowledged and 32 waiting), about 190 us of
+held acknowledgements while every batch fails, and is a known limit.
+
 Priority and completion
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At every frame boundary the card sends a message (table or status) ahead of
-any line. A batch's table is queued before its pass two starts, so every
-table frame of a batch is sent before its lines. When a batch end marker
+At every frame boundary the card sends a message ahead of any line: a table
+frame, or a status frame that the status rule allows. Lines go while the
+only waiting messages are status frames that the rule holds back. A batch's
+table is queued before its pass two starts, so every table frame of a batch
+is sent before its lines. When a batch end marker
 reaches the egress link, the card notes the sequence number of the last frame
 sent. When the acknowledgements pass it, the egress link reports the slot to
 the core, which frees the slot and only then queues the completion status.
@@ -524,10 +563,12 @@ so the 50 us table latency holds only while the host acknowledges an earlier
 table within about 11 us (50 us less the other 38.6 us of the table latency
 budget). The host therefore never sees a completion before every frame of
 the batch, its table included, is acknowledged, and never sees a slot as free
-before the card does. Table and status frames alternate while both wait, so
-after an egress failure the failure status of a batch can reach the host
-ahead of the rest of its table. The host ignores table frames of a batch
-that it has seen fail.
+before the card does. Table and status frames alternate while both wait and
+the status rule allows, and table frames pass the status frames that it
+holds back. Status frames therefore keep their order among themselves but
+not with the table frames, and after an egress failure the failure status of
+a batch can reach the host ahead of the rest of its table. The host ignores
+table frames of a batch that it has seen fail.
 
 Status pairs
 ------------
@@ -789,6 +830,19 @@ Gray-coded counter. The core needs only to know when a whole batch is
 acknowledged and when the link has failed, and these events must stay in
 order, so they cross in one small FIFO instead.
 
+The event FIFO holds eight events, and at most five are in it at once. The
+sender keeps at most four batch end marks, one acknowledgement can ripen all
+four, and they leave one every third tx_clk cycle at most, while the core
+takes an event on every core_clk cycle. An egress failure is reported once
+until an acknowledgement advances, and again only after another 1 ms retrain
+limit. The sender also holds an event until the FIFO takes it, and the next
+event waits for that, so a full FIFO stops the batch end marks and, behind
+them, the batch end markers of the line stream, and never loses an event.
+While tx_hold is high (a tx or core reset), event_valid is held low and the
+core side drains the FIFO into nothing. This loses no slot, because the
+batch manager fails every batch that waits for an event when it requests
+the reset.
+
 Rates and budgets
 -----------------
 
@@ -895,7 +949,9 @@ and in the batch manager add at most six clocks (67 ns) between the last word
 at the pass-one parser and the first table word: the skid ahead of the parser,
 the registered done and writer idle flags at the batch manager, the clock on
 which the manager ends pass one after seeing them, and the register ahead of
-the scan unit. The 1.4 us left in the sum covers them. The scan unit takes a
+the scan unit. Status frames alternate with table frames, so at most 16 of
+them (48 words, 0.32 us) fall between the frames of a table of 512
+partitions. The 1.4 us left in the sum covers both. The scan unit takes a
 scan on the clock after it is requested, even while a clear sweep runs. The clear
 pauses at the next partition and resumes after the scan's last read, so a
 clear never adds to this sum. The full frame buffer, the replay wait and the
@@ -953,8 +1009,9 @@ sequence space.
 
 In both configurations of the link model, line frames may take only the
 window less one place, and the other place is kept for table and status
-frames, as the replay buffer keeps its reserve. With one slot the next
-batch's table never meets the lines of the batch before it, so the first
+frames, as the replay buffer keeps its reserve. Status frames wait in their
+own queue, at most one of them is unacknowledged, and a table frame may pass
+them. With one slot the next batch's table never meets the lines of the batch before it, so the first
 configuration never reaches a full line share with a table waiting. A
 second configuration therefore has two
 slots and three line frames a batch, which pass two sends one at a time
@@ -968,6 +1025,11 @@ window is caught: batch 0's table is acknowledged, its three lines fill the
 window, and batch 1's table waits. The model left two choices open, which
 this specification settles: status frames share the reserve with the
 tables, and a batch end marker waits on the line share like its lines.
+A window of three places cannot hold a line share, a status share and a
+table apart, so the model checks the order, delivery and liveness of the
+status queue and its limit, and a planted fault that lifts the limit is
+caught with two status frames unacknowledged. The sizes of the reserve are
+derived above (status frames) and not checked by the model.
 
 The histogram lane model steps one lane a clock at a time with the stages of
 the RTL's counting and offset pipelines, the scan port and the hand-over of

@@ -1,6 +1,6 @@
 EGR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 EGR_BUILD := $(EGR_ROOT)/build/egr
-EGR_CORE_RTL := $(addprefix $(EGR_ROOT)/rtl/,egr_core.v egr_framer.v egr_sender.v egr_status_rx.v egr_skid.v clk_reset_copy.v \
+EGR_CORE_RTL := $(addprefix $(EGR_ROOT)/rtl/,egr_core.v egr_framer.v egr_sender.v egr_status_rx.v egr_skid.v egr_status_queue.v clk_reset_copy.v \
 	cdc_fifo.v cdc_sync.v cdc_pulse.v)
 EGR_RTL := $(EGR_ROOT)/rtl/egr_link.v $(EGR_CORE_RTL)
 EGR_PRIMS := $(addprefix $(EGR_ROOT)/tb/prim/,ODDRX2F.v ECLKSYNCB.v CLKDIVF.v)

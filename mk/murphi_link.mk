@@ -23,19 +23,22 @@ murphi-link:
 		test $$status -eq 0 && grep -q "No error found" $(MURPHI_LINK_BUILD)/$$name.log; \
 	done
 
-# each planted fault must be caught with its own message, fault 5 in the second configuration
+# each planted fault must be caught with its own message, faults 5 and 6 in the second configuration
+# fault 2 also lifts the status limit, without which two batches cannot fill a window of four
 murphi-link-planted:
 	mkdir -p $(MURPHI_LINK_BUILD)
 	set -e; for fault in 1:"acknowledged a frame that the host never received" \
 		2:"frame delivered twice or out of order" \
 		3:"slot acknowledged in a state that does not expect it" \
 		4:"NAK outside the window" \
-		5:"a message never waits for the acknowledgement of line frames"; do \
+		5:"a table frame never waits for the acknowledgement of line or status frames" \
+		6:"status frames never hold more than their places"; do \
 		number=$${fault%%:*}; message=$${fault#*:}; \
 		if [ $$number = 2 ]; then \
-			sed 's/^  SEND_WINDOW: WINDOW;/  SEND_WINDOW: SEQ_MOD;/' $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
-		elif [ $$number = 5 ]; then \
-			sed $(MURPHI_LINK_TWO) -e "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: 5;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
+			sed -e 's/^  SEND_WINDOW: WINDOW;/  SEND_WINDOW: SEQ_MOD;/' -e 's/^  STATUS_PLACES: 1;/  STATUS_PLACES: SEQ_MOD;/' \
+				$(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
+		elif [ $$number = 5 ] || [ $$number = 6 ]; then \
+			sed $(MURPHI_LINK_TWO) -e "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: $$number;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
 		else \
 			sed "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: $$number;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
 		fi; \

@@ -89,14 +89,21 @@ module egr_core #(
     wire [64:0] fifo_line_word;
     wire fifo_message_valid;
     wire fifo_message_ready;
-    wire [63:0] fifo_message_data;
+    wire [65:0] fifo_message_word;
     wire tx_line_valid;
     wire tx_line_ready;
     wire [64:0] tx_line_word;
+    wire split_message_valid;
+    wire split_message_ready;
+    wire [65:0] split_message_word;
+    wire merged_message_valid;
+    wire merged_message_ready;
+    wire [63:0] merged_message_data;
     wire tx_message_valid;
     wire tx_message_ready;
     wire [63:0] tx_message_data;
     wire tx_event_valid;
+    wire tx_event_ready;
     wire [3:0] tx_event;
     wire [3:0] core_event;
     wire line_fifo_ready;
@@ -113,6 +120,26 @@ module egr_core #(
     assign line_ready = line_fifo_ready && !tx_hold;
     assign message_ready = message_fifo_ready && !tx_hold;
     assign event_valid = core_event_valid && !tx_hold;
+
+    // status messages are flagged on every word, so the tx side can take them out of the stream
+    reg message_open;
+    reg message_status;
+    wire header_status = message_data[63:56] == 8'hF4;
+    wire word_status = message_open ? message_status : header_status;
+
+    initial message_open = 1'b0;
+
+    // The manager drops the rest of a message after a tx reset, so the next word is a header.
+    // tx_hold stays high while start_count is below 16, and no word is taken then.
+    always @(posedge core_clk) begin
+        if (core_side_rst || !start_count[4])
+            message_open <= 1'b0;
+        if (message_valid && message_ready) begin
+            message_open <= !message_last;
+            if (!message_open)
+                message_status <= header_status;
+        end
+    end
 
     cdc_fifo #(
         .WIDTH      (65),
@@ -133,23 +160,26 @@ module egr_core #(
     );
 
     cdc_fifo #(
-        .WIDTH      (64),
+        .WIDTH      (66),
         .DEPTH_LOG2 (4)
     ) message_fifo (
         .write_clk   (core_clk),
         .write_rst   (core_side_rst),
         .write_valid (message_valid && !tx_hold),
         .write_ready (message_fifo_ready),
-        .write_data  (message_data),
+        .write_data  ({word_status, message_last, message_data}),
         .write_level (),
         .read_clk    (tx_clk),
         .read_rst    (tx_rst),
         .read_valid  (fifo_message_valid),
         .read_ready  (fifo_message_ready),
-        .read_data   (fifo_message_data),
+        .read_data   (fifo_message_word),
         .read_level  ()
     );
 
+    // The sender holds an event until the FIFO takes it. The core reads every clock, and while
+    // tx_hold is high it drains the FIFO into nothing, which is safe because the manager fails
+    // every batch that waits for an event on the clock of the reset request.
     cdc_fifo #(
         .WIDTH      (4),
         .DEPTH_LOG2 (3)
@@ -157,7 +187,7 @@ module egr_core #(
         .write_clk   (tx_clk),
         .write_rst   (tx_rst),
         .write_valid (tx_event_valid),
-        .write_ready (),
+        .write_ready (tx_event_ready),
         .write_data  (tx_event),
         .write_level (),
         .read_clk    (core_clk),
@@ -183,13 +213,42 @@ module egr_core #(
     );
 
     egr_skid #(
-        .WIDTH (64)
+        .WIDTH (66)
     ) message_skid (
         .clk       (tx_clk),
         .rst       (tx_rst),
         .in_valid  (fifo_message_valid),
         .in_ready  (fifo_message_ready),
-        .in_data   (fifo_message_data),
+        .in_data   (fifo_message_word),
+        .out_valid (split_message_valid),
+        .out_ready (split_message_ready),
+        .out_data  (split_message_word)
+    );
+
+    wire status_allowed;
+    wire status_offered;
+
+    egr_status_queue status_queue (
+        .clk            (tx_clk),
+        .rst            (tx_rst),
+        .in_valid       (split_message_valid),
+        .in_ready       (split_message_ready),
+        .in_word        (split_message_word),
+        .out_valid      (merged_message_valid),
+        .out_ready      (merged_message_ready),
+        .out_data       (merged_message_data),
+        .status_allowed (status_allowed),
+        .status_offered (status_offered)
+    );
+
+    egr_skid #(
+        .WIDTH (64)
+    ) merged_skid (
+        .clk       (tx_clk),
+        .rst       (tx_rst),
+        .in_valid  (merged_message_valid),
+        .in_ready  (merged_message_ready),
+        .in_data   (merged_message_data),
         .out_valid (tx_message_valid),
         .out_ready (tx_message_ready),
         .out_data  (tx_message_data)
@@ -208,6 +267,8 @@ module egr_core #(
     wire [1:0] mark_slot;
     wire [15:0] mark_seq;
     wire mark_ready;
+    wire status_start;
+    wire [15:0] status_seq;
     wire word_valid;
     wire [39:0] word_data;
     wire word_first;
@@ -239,6 +300,8 @@ module egr_core #(
         .mark_slot     (mark_slot),
         .mark_seq      (mark_seq),
         .mark_ready    (mark_ready),
+        .status_start  (status_start),
+        .status_seq    (status_seq),
         .word_valid    (word_valid),
         .word_data     (word_data),
         .word_first    (word_first),
@@ -283,12 +346,17 @@ module egr_core #(
         .mark_slot       (mark_slot),
         .mark_seq        (mark_seq),
         .mark_ready      (mark_ready),
+        .status_offered  (status_offered),
+        .status_start    (status_start),
+        .status_seq      (status_seq),
+        .status_allowed  (status_allowed),
         .reply_valid     (reply_valid),
         .reply_type      (reply_type),
         .reply_argument  (reply_argument),
         .retrain_request (tx_retrain),
         .link_word       (link_word),
         .event_valid     (tx_event_valid),
+        .event_ready     (tx_event_ready),
         .event_kind      (tx_event[3:2]),
         .event_slot      (tx_event[1:0]),
         .link_up         (tx_link_up),

@@ -24,6 +24,9 @@ module egr_framer (
     output reg  [15:0] mark_seq,
     input  wire        mark_ready,
 
+    output reg         status_start,
+    output reg  [15:0] status_seq,
+
     output reg         word_valid,
     output reg  [39:0] word_data,
     output reg         word_first,
@@ -32,6 +35,7 @@ module egr_framer (
 
     localparam [7:0] TYPE_FULL = 8'hF1;
     localparam [7:0] TYPE_PARTIAL = 8'hF2;
+    localparam [7:0] TYPE_STATUS = 8'hF4;
 
     localparam [2:0] GEN_SELECT = 3'd0;
     localparam [2:0] GEN_PREFIX = 3'd1;
@@ -257,6 +261,8 @@ module egr_framer (
         mark_room <= mark_ready && !mark_valid;
         pop_message <= select_message;
         pop_line <= select_line;
+        status_start <= gen_state == GEN_PREFIX && gen_type == TYPE_STATUS;
+        status_seq <= gen_seq;
 
         if (chunk_accept)
             gen_phase <= chunk_step[2:0];
@@ -271,6 +277,9 @@ module egr_framer (
                 gen_first_byte <= line_data[57:52];
                 gen_last_byte <= line_data[51:46];
                 gen_seq <= build_seq;
+                // the mark fields load at every choice and count only with mark_valid
+                mark_slot <= line_data[59:58];
+                mark_seq <= build_seq - 16'd1;
                 message_words <= message_bytes[8:3] + {5'd0, message_bytes[2:0] != 3'd0};
                 message_last_count <= (message_bytes[2:0] == 3'd0) ? 4'd8 : {1'b0, message_bytes[2:0]};
                 message_last_mask <= (message_bytes[2:0] == 3'd0) ? {64{1'b1}}
@@ -290,11 +299,8 @@ module egr_framer (
                         gen_state <= GEN_PREPARE;
                     else begin
                         gen_state <= GEN_POP;
-                        if (line_kind == 4'd3) begin
+                        if (line_kind == 4'd3)
                             mark_valid <= 1'b1;
-                            mark_slot <= line_data[59:58];
-                            mark_seq <= build_seq - 16'd1;
-                        end
                     end
                 end else if (select_line) begin
                     gen_state <= GEN_POP;
@@ -365,6 +371,7 @@ module egr_framer (
             build_seq <= 16'd0;
             mark_valid <= 1'b0;
             mark_room <= 1'b0;
+            status_start <= 1'b0;
             pop_message <= 1'b0;
             pop_line <= 1'b0;
         end

@@ -23,6 +23,11 @@ module egr_sender #(
     input  wire [15:0] mark_seq,
     output wire        mark_ready,
 
+    input  wire        status_offered,
+    input  wire        status_start,
+    input  wire [15:0] status_seq,
+    output reg         status_allowed,
+
     input  wire        reply_valid,
     input  wire [7:0]  reply_type,
     input  wire [15:0] reply_argument,
@@ -30,6 +35,7 @@ module egr_sender #(
 
     output reg  [39:0] link_word,
     output reg         event_valid,
+    input  wire        event_ready,
     output reg  [1:0]  event_kind,
     output reg  [1:0]  event_slot,
     output reg         link_up,
@@ -45,8 +51,10 @@ module egr_sender #(
     localparam [3:0] BURST_WORDS = 4'd9;
     localparam [11:0] BUFFER_WORDS = 12'd3584;
     localparam [11:0] BUFFER_MARGIN = 12'd128;
-    // kept for table and status frames, one table of 512 partitions (1,072 words) and a few status frames
+    // kept for table and status frames, one table of 512 partitions (1,072 words) and 80 words of status frames
     localparam [11:0] MESSAGE_RESERVE = 12'd1152;
+    // 26 status frames of 3 words stay below the 80 words
+    localparam [5:0] STATUS_FRAMES = 6'd26;
     localparam [11:0] LINE_WORDS = BUFFER_WORDS - BUFFER_MARGIN - MESSAGE_RESERVE;
     localparam [15:0] TABLE_LIMIT = 16'd1000;
 
@@ -591,10 +599,11 @@ module egr_sender #(
     wire mark_push = mark_valid && mark_ready;
 
     // the head check takes two clocks, so it is trusted only after two clocks in which neither the
-    // queue nor ack_seq moved; a failure waits for it too, which keeps events in their old order
-    wire mark_done = mark_ripe && mark_settled;
+    // queue nor ack_seq moved; a failure waits for it too, which keeps events in their old order.
+    // An event is held until the event FIFO takes it, and the next one waits for that.
+    wire mark_done = mark_ripe && mark_settled && !event_valid;
 
-    assign failure_taken = failure_pending && mark_settled && !mark_ripe;
+    assign failure_taken = failure_pending && mark_settled && !mark_ripe && !event_valid;
     assign mark_ready = (mark_tail - mark_head) != 3'd4;
 
     always @(posedge clk)
@@ -609,7 +618,8 @@ module egr_sender #(
         mark_moved <= mark_push || mark_done || advance || base_reply;
         mark_settled <= !mark_moved && !(mark_push || mark_done || advance || base_reply);
 
-        event_valid <= 1'b0;
+        if (event_valid && event_ready)
+            event_valid <= 1'b0;
         if (mark_push)
             mark_tail <= mark_tail + 3'd1;
 
@@ -632,6 +642,54 @@ module egr_sender #(
             mark_moved <= 1'b1;
             mark_settled <= 1'b0;
             event_valid <= 1'b0;
+        end
+    end
+
+    // unacknowledged status frames, by sequence number
+    reg [15:0] status_seqs [0:31];
+    reg [5:0] status_head;
+    reg [5:0] status_tail;
+    reg [15:0] status_first;
+    reg status_present;
+    reg status_acked;
+    reg [1:0] status_settle;
+    reg [5:0] status_used;
+
+    // the head check takes two clocks after a pop, like the batch end check
+    wire status_pop = status_acked && status_settle == 2'd0;
+
+    always @(posedge clk)
+        if (status_start)
+            status_seqs[status_tail[4:0]] <= status_seq;
+
+    always @(posedge clk) begin
+        status_first <= status_seqs[status_head[4:0]];
+        status_present <= status_head != status_tail;
+        status_acked <= status_present && ack_last - status_first < 16'h8000;
+
+        if (status_start)
+            status_tail <= status_tail + 6'd1;
+        if (status_pop)
+            status_head <= status_head + 6'd1;
+        if (status_pop)
+            status_settle <= 2'd2;
+        else if (status_settle != 2'd0)
+            status_settle <= status_settle - 2'd1;
+
+        // A status counts from the clock on which the queue offers it to the framer until its
+        // acknowledgement. The queue decides its next message two clocks after an offer at the
+        // earliest, so the offer itself is counted here as well.
+        status_used <= status_used + {5'd0, status_offered} - {5'd0, status_pop};
+        status_allowed <= status_offered ? status_used < STATUS_FRAMES - 6'd1 : status_used < STATUS_FRAMES;
+
+        if (rst) begin
+            status_head <= 6'd0;
+            status_tail <= 6'd0;
+            status_present <= 1'b0;
+            status_acked <= 1'b0;
+            status_settle <= 2'd0;
+            status_used <= 6'd0;
+            status_allowed <= 1'b0;
         end
     end
 

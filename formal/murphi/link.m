@@ -16,11 +16,13 @@ const
   -- planted faults: 1 NAK s also acknowledges s, 2 window as large as the sequence space,
   -- 3 a failed slot is freed before its stale end marker returns,
   -- 4 the replay buffer is discarded at an egress failure,
-  -- 5 line frames may take the places kept for messages
+  -- 5 line frames may take the places kept for messages, 6 status frames ignore their limit
   PLANTED_BUG: 0;
   SEND_WINDOW: WINDOW;
-  -- places of the window that only table and status frames may take
+  -- places of the window that only table and status frames may take, and of those the places
+  -- that unacknowledged status frames may hold, so one is always left for a table frame
   RESERVED: 1;
+  STATUS_PLACES: 1;
   -- the second configuration: batches begin at the core without the ingress link, pass two
   -- sends its lines one at a time, and a retrain never times out
   DIRECT: 0;
@@ -179,6 +181,38 @@ begin
   return n;
 end;
 
+function kind_outstanding(kind: frame_kind_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for i: 0..SEQ_MOD - 1 do
+    if i < outstanding then
+      if replay[seq_add(ack_base, i)].kind = kind then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function status_room(): boolean;
+begin
+  if PLANTED_BUG = 6 then
+    return true;
+  endif;
+  return kind_outstanding(STATUS) < STATUS_PLACES;
+end;
+
+-- status frames wait in their own queue at the egress link, so a table frame may pass them,
+-- while a status frame never passes a table frame queued ahead of it
+function table_waiting(): boolean;
+begin
+  for i: 0..BATCHES * 2 - 1 do
+    if i < message_count then
+      if message_queue[i].kind = TABLE then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function line_room(): boolean;
 begin
   if PLANTED_BUG = 5 then
@@ -245,10 +279,10 @@ begin
   message_count := message_count + 1;
 end;
 
-procedure pop_message();
+procedure pop_message(index: 0..BATCHES * 2 - 1);
 begin
   for i: 0..BATCHES * 2 - 2 do
-    message_queue[i] := message_queue[i + 1];
+    if i >= index then message_queue[i] := message_queue[i + 1]; endif;
   endfor;
   undefine message_queue[BATCHES * 2 - 1];
   message_count := message_count - 1;
@@ -707,18 +741,40 @@ begin
   resend := resend - 1;
 end;
 
-rule "egress sends a message"
+rule "egress sends a table frame"
   egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
-  & message_count > 0 & outstanding < SEND_WINDOW
+  & table_waiting() & outstanding < SEND_WINDOW
+==>
+var found: boolean;
+var index: 0..BATCHES * 2 - 1;
+begin
+  found := false;
+  for i: 0..BATCHES * 2 - 1 do
+    if !found & i < message_count then
+      if message_queue[i].kind = TABLE then
+        index := i;
+        found := true;
+      endif;
+    endif;
+  endfor;
+  new_frame(message_queue[index]);
+  pop_message(index);
+end;
+
+rule "egress sends a status frame"
+  egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
+  & message_count > 0 & outstanding < SEND_WINDOW & status_room()
+  & message_queue[0].kind = STATUS
 ==>
 begin
   new_frame(message_queue[0]);
-  pop_message();
+  pop_message(0);
 end;
 
+-- a status frame held back by its limit lets lines go
 rule "egress sends a line"
   egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
-  & message_count = 0 & line_count > 0 & line_room()
+  & !table_waiting() & (message_count = 0 | !status_room()) & line_count > 0 & line_room()
   & line_queue[0].kind = LINE_DATA
 ==>
 var frame: frame_t;
@@ -900,8 +956,11 @@ end;
 invariant "sender holds at most the window"
   outstanding <= SEND_WINDOW & resend <= outstanding;
 
-invariant "a message never waits for the acknowledgement of line frames"
-  (message_count > 0 & lines_outstanding() = outstanding) -> outstanding < SEND_WINDOW;
+invariant "a table frame never waits for the acknowledgement of line or status frames"
+  (table_waiting() & kind_outstanding(TABLE) = 0) -> outstanding < SEND_WINDOW;
+
+invariant "status frames never hold more than their places"
+  kind_outstanding(STATUS) <= STATUS_PLACES;
 
 invariant "no batch both complete and failed at the host"
   forall b: batch_t do

@@ -1,10 +1,8 @@
 `verilator_config
-// the FIFO fill levels are not needed, and the event FIFO cannot fill because the core reads every clock
+// the FIFO fill levels are not needed
 lint_off -rule PINCONNECTEMPTY -file "*egr_core.v" -match "*_level*"
-lint_off -rule PINCONNECTEMPTY -file "*egr_core.v" -match "*write_ready*"
-// the line and message headers give every word count, so the last flags are not used
+// the line headers give every word count, so the line's last flag is not used
 lint_off -rule UNUSEDSIGNAL -file "*egr_core.v" -match "*line_last*"
-lint_off -rule UNUSEDSIGNAL -file "*egr_core.v" -match "*message_last*"
 // primitive models are behavioural
 lint_off -rule UNUSEDPARAM -file "*prim/*"
 lint_off -rule UNUSEDSIGNAL -file "*prim/*"

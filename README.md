@@ -170,9 +170,16 @@ documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
   acknowledgements waits for the hold to end (E1, listed miss
   `egress_ack_hold_two_tables`, 112.21 us in a review run). The
   specification now states that the 50 us latency needs an earlier table to
-  be acknowledged within about 11 us. Status frames sent during a hold are
-  not bounded within the reserve, and 43 of them would hold back a table's
-  last frame (E2, not fixed, no test). A failed batch's status can reach the
+  be acknowledged within about 11 us. Status frames now keep to 78 words of
+  the reserve and wait in a status queue of 32 that table frames pass (E2),
+  and the link model checks the queue and catches a sixth planted fault that
+  lifts its limit (runs/murphi_link.md, after the release). No unit test in
+  the tree covers this yet, and the unit test's check that 1,100 status
+  frames fill the 1,000-frame window while acknowledgements are withheld
+  now fails by design (26 frames go out). A table still waits behind a full
+  status queue, which takes more than 58 status frames at once, about
+  190 us of held acknowledgements with every batch failing as it begins
+  (specification, status frames). A failed batch's status can reach the
   host ahead of the rest of its table (E3, stated in the specification, no
   test).
 - Hold is checked with no skew within a global clock and no on-chip
@@ -210,8 +217,11 @@ documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
   name none. The rate test passes or fails nothing on rate, since four slots
   absorb a backlog, and about 9 us of egress time a batch is measured but not
   explained. The 32 MiB runs used one seed and no ingress stalls.
-- The egress event FIFO has no back pressure. With its flags now registered,
-  a burst of more than eight events could lose one; no test makes one.
+- The egress sender now holds an event until the event FIFO takes it, and
+  the specification bounds the events in flight at five of eight. No test
+  in the tree fills the FIFO (runs/ooc_egr.md, run 36, gives a forced run
+  outside it). Events left in it at a tx or core reset are drained and
+  discarded, and the manager fails their batches instead.
 - The staging unit test applies a CONTROL reset of the SDRAM domain with a
   full writer-side skid (`control_reset`, caught when that skid's clear is
   removed by `make sdr-plant`) only to channel 0 and only before the first

@@ -1,6 +1,6 @@
 # Link protocol model
 
-The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in two configurations and `make murphi-link-planted` checks that five planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last section describes the reserve.
+The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in two configurations and `make murphi-link-planted` checks that six planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last two sections describe the reserve and the status queue.
 
 ## Run
 
@@ -106,3 +106,36 @@ and after it `acknowledgements withheld: 144 full writes sent, then 16 of 16 tab
 ### Not covered
 
 The second configuration has no ingress link, credits or egress failure, and the first cannot reach a table waiting behind lines, so no run checks the reserve together with an egress failure. Both configurations count the replay buffer in frames, so the 128-word margin and the 1,152-word size are checked only by the unit test and by `egress_ack_hold`.
+
+## Status queue
+
+Status frames sent from the reserve while the receiver held its acknowledgements were not bounded, so 43 of them could hold back a table's last frame (design review, E2). The egress link now takes status messages out of the message stream into a queue of its own, starts a status frame only while fewer than 26 are unacknowledged, and lets table frames pass the ones that wait. The model was changed to match before the runs below: status frames wait in the message queue behind any table ahead of them but a table may pass them (`egress sends a table frame`), a status frame starts only while fewer than `STATUS_PLACES = 1` are unacknowledged (`egress sends a status frame`), and lines go while the only waiting messages are held status frames. The invariant on the reserve now reads "a table frame never waits for the acknowledgement of line or status frames", and a new one says that status frames never hold more than their places. Window and reserve are as before (three places, one of them kept for table and status frames).
+
+```
+make murphi-link
+make murphi-link-planted
+```
+
+Both were run on the working tree based on commit 21f25a4 with this change, with `--threads 4` on a shared machine.
+
+| Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| first (1 slot, ingress credits, failures) | 11,597,312 | 80,889,550 | 128 s | No error found, liveness proved |
+| second (2 slots, 3 lines a batch) | 1,027,582 | 5,217,701 | 10 s | No error found, liveness proved |
+
+The first configuration now has more states than before (8,173,448), because a table can pass a status frame. Its covers: every batch complete at the host 101,472, a failed batch reported 7,159,333, a slot reused after a failure 152,208, a sequence wrap with the window full 896,256 and a retrain 849,710. The second hits every batch complete 5,679 times, the wrap 119,630 times, a table sent while the lines hold their whole share 58,106 times and a retrain 66,092 times.
+
+| Fault | Configuration | Caught by | States |
+|---|---|---|---|
+| 1 | first | "acknowledged a frame that the host never received" | 118 |
+| 2, with the status limit lifted | first | "frame delivered twice or out of order" | 3,768,727 |
+| 3 | first | "slot acknowledged in a state that does not expect it" | 8,240 |
+| 4 | first | "NAK outside the window" | 504 |
+| 5 | second | "a table frame never waits for the acknowledgement of line or status frames" | 3,273 |
+| 6: status frames ignore their limit | second | "status frames never hold more than their places" | 189,534 |
+
+Fault 2 alone was not caught at first: with at most one status frame unacknowledged, two batches never fill a window of four, and the run ended after 13,881,259 states with no error. Its planted copy therefore also lifts the status limit. The counterexample of fault 6: both batches pass pass two, the acknowledgements pass both batch end markers, batch 0's completion status is sent, and batch 1's follows while the first is still unacknowledged.
+
+### Not covered
+
+A window of three places cannot keep a line share, a status share and a table apart, so the model checks the order, delivery and liveness of the status queue and its limit, but not the sizes of the reserve, which the specification derives (status frames). With two batches it never has a table waiting behind lines and status frames together. The counterexample of fault 6 has no directed unit test in the tree yet.

@@ -288,3 +288,52 @@ The unit test now checks every partial write size. Before and after, from `make 
 | 8 | 16 | 320 | 320 |
 
 The same testbench on a copy of the earlier framer, sender and core gave `137 passed, 5 failed`: writes of 1, 2 and 4 words and the two checks of the reserve. On the RTL of runs 32 to 35 `make egr-lint` is clean and `make egr-test` gives `142 passed, 0 failed`.
+
+## Status queue and event back pressure (run 36)
+
+The egress link now takes status messages out of the message stream into a status queue of 32 frames between two skids on tx_clk (`egr_status_queue`), and the sender starts a status frame only while fewer than 26 are unacknowledged, keeping their sequence numbers in a 32-entry distributed RAM. The message FIFO carries two more bits a word (status and last). The sender also holds an event until the event FIFO takes it. Before and after were both run as `make egr-ooc EGR_ROOT=<copy> EGR_BUILD=<folder>` from copies of `rtl/` at the same path depth under `build/`, before from commit 21f25a4 and after from the working tree. Seeds 2 to 5 are the same nextpnr command by hand on the netlist of each run.
+
+| Figure | Before (21f25a4) | After (run 36) |
+|---|---|---|
+| tx_clk seeds 1 to 5 (MHz) | 186.25, 187.51, 190.73, 180.83, 186.25 | 190.66, 182.22, 190.59, 179.73, 192.53 |
+| tx_clk mean, worst (MHz) | 186.31, 180.83 | 187.15, 179.73 |
+| core_clk seeds 1 to 5 (MHz) | 229.52, 254.19, 242.48, 235.35, 255.17 | 232.67, 228.99, 239.35, 239.98, 259.07 |
+| TRELLIS_COMB (seed 1) | 4,331 | 4,866 |
+| TRELLIS_FF | 2,635 | 2,855 |
+| TRELLIS_RAMW | 60 | 89 |
+| DP16KD | 10 | 10 |
+
+The before figures differ from run 35 (188.18 and 192.60 MHz) only in the source path that names the cells. The first version of the change reached 174.70, 191.86 and 172.41 MHz on seeds 1 to 3, limited on seeds 1 and 3 by the framer's batch end choice into the clock enable of the 18 mark flops (5 LUT levels, 4.4 ns of routing). The mark slot and sequence number now load at every choice and count only with `mark_valid`, after which seed 1 reached 180.86 MHz and was limited by the new status count, a subtraction of the sequence queue pointers added to the pending count and compared, three carry chains in series:
+
+```
+Info:   clk-to-q  0.40  0.40 Source sender.status_head_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  5.53 Source sender.status_allowed_TRELLIS_FF_Q.DI
+Info: 2.12 ns logic, 3.41 ns routing
+```
+
+Run 36 keeps one count of status frames offered and not yet acknowledged, which steps by one, and compares it with two constants. Its worst tx_clk path is a block RAM read straight into its flop on seeds 1, 3 and 5 (`sender.bank_small`, 4.26 ns clock-to-out), and the packer's pop and take on seeds 2 and 4, none of them in the new logic. Over five seeds tx_clk is unchanged within the placement noise noted above, and still misses 200 MHz, so `make egr-ooc` exits non-zero before and after. The unit grows by 535 TRELLIS_COMB (the second skid, the queue, its word select and the sequence number RAM), so the egress LUT estimate is exceeded further. No split was measured.
+
+`make egr-lint` is clean. `make egr-test` gave `142 passed, 0 failed` on the RTL of 21f25a4 (same testbench, built by hand from the copy) and gives `141 passed, 1 failed` on run 36. The failing check queues 1,100 status frames with acknowledgements withheld and expects at least 900 of them to go out, up to the 1,000-frame window. With the status limit 26 go out:
+
+```
+FAIL at 433989940: the window fills while acknowledgements are withheld (26)
+```
+
+The limit makes the 1,000-frame window unreachable by any traffic (at most 460 line frames, the tables of four slots and 26 status frames), so that check tests the behaviour that E2 removed. It was left as it is, and the unit testbench needs a test of the status queue in its place. A copy of the testbench under `build/` (not in the tree) with the E2 case added, 48 status frames and then a table of 16 frames queued while the lines hold their share and the acknowledgements are withheld, gave before and after:
+
+| Case | 21f25a4 | Run 36 |
+|---|---|---|
+| table frames delivered during the hold | 15 of 16 | 16 of 16 |
+| status frames delivered during the hold | 48 | 26 |
+| status frames delivered after the hold | 48 | 48 |
+
+In that copy the table frames that pass status frames also show as 38 order errors, because its receiver expects the messages in the order queued. The rate checks of the unit test are unchanged (full writes 15.00 tx_clk a frame, table frames 1,072 tx_clk for 16).
+
+On run 36 `make tb-smoke TB_BUILD_JOBS=4 TB_RUN_JOBS=4` gives `103 passed, 0 failed` over the 29 tests (470 s), `make tb-icarus-reset` passes, `make core-boundaries` passes with 259 registered connections and 11 crossings (one connection more than the 258 recorded for 58d4c39 in the boundary record, as the egress link now uses `message_last`), and `make pack-check` packs the card in 57,731 TRELLIS_COMB, 35,738 TRELLIS_FF, 342 TRELLIS_RAMW and 206 DP16KD. The whole card was not placed and routed, so its tx_clk figure on the committed seed is not known.
+
+No test in the tree fills the event FIFO. In a second copy of the unit testbench under `build/`, the FIFO's write_valid (and on run 36 the sender's event_ready) were forced low while three batches were sent and acknowledged, and released afterwards:
+
+| Case | 21f25a4 | Run 36 |
+|---|---|---|
+| slot events while the FIFO refuses | 0 | 0 |
+| slot events after the release | 0 of 3 (`every batch end acknowledged` fails) | 3 of 3 |
