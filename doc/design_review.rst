@@ -182,7 +182,9 @@ and the rest is kept for table and status frames. The cases below were worked
 against the specification and the link model, and the first two were then run
 on the tree of commit cdf4e99. The unit cases are variants of the egress unit
 testbench and the top-level case is the ``egress_ack_hold`` scenario of the
-full-length testbench with other jobs. Neither is in the tree yet.
+full-length testbench with other jobs. The unit case of E2 is now in the
+egress unit tests (verification manual, egress link under held
+acknowledgements).
 
 .. list-table::
    :header-rows: 1
@@ -229,11 +231,12 @@ full-length testbench with other jobs. Neither is in the tree yet.
        unacknowledged status frames hold fewer than 80 words. Others wait
        in a status queue at the egress link, and a table frame may pass
        them. In the RTL at most 26 status frames (78 words) are
-       unacknowledged and the queue holds 32. A table can still wait
-       behind a full queue, which needs more than 58 status frames at
+       unacknowledged and the queue holds 64. A table can still wait
+       behind a full queue, which needs more than 90 status frames at
        once (known limit).
-     - link model (status queue, planted fault 6); egress unit test with
-       status frames ahead of a table (not yet built)
+     - link model (status queue, planted fault 6); egress unit tests
+       ``status_reserve_48`` and ``status_reserve_64`` (verification
+       manual, egress link under held acknowledgements)
    * - E3
      - The link fails while a table waits for room and the failure status
        of its batch is queued. Table and status frames alternate while

@@ -148,7 +148,7 @@ recorded as failed with CORE_RESET and its old batch number, before any
 batch begun after the reset. Each entry is also sent as a status frame,
 unless 16 status frames are already waiting in the manager's queue. That
 queue fills only while the egress link takes no messages, for example while
-its own status queue of 32 is full (specification, status frames).
+its own status queue of 64 is full (specification, status frames).
 
 Cause codes
 ~~~~~~~~~~~
@@ -247,7 +247,7 @@ space                                            the table takes the rest, so it
 Table and status frames competing for the        status frames hold at most 78 words of the
 reserve                                          reserve, so a table never waits for the
                                                  acknowledgement of a status frame unless more
-                                                 than 58 status frames wait at once
+                                                 than 90 status frames wait at once
 Status frames and lines                          a status frame that the status rule holds back
                                                  does not hold the lines
 Tables of two batches                            never interleaved. Tables are queued in the

@@ -510,7 +510,7 @@ than 26 status frames are unacknowledged, so unacknowledged status frames
 never hold more than 78 words, within the 80 words that the reserve keeps
 for them. A status frame counts from the moment the egress link chooses it
 until it is acknowledged. The egress link takes every status message out of
-the message stream into a status queue of 32 frames, and a table frame
+the message stream into a status queue of 64 frames, and a table frame
 passes the status frames that this rule holds back. Without the rule, status
 frames sent while the receiver holds its acknowledgements stay in the
 reserve, and 43 of them (129 words) hold back the last frame of a table.
@@ -536,8 +536,8 @@ every batch credit message (one every 6.7 us) and has no fixed bound. When
 the queue is full, the next status message stays at the head of the
 message stream and holds the table frames behind it until a status frame is
 acknowledged, and the manager's own queue of 16 then fills and drops further
-status frames (interface manual, status history). This needs more than 58
-status frames at once (26 unacknowledged and 32 waiting), about 190 us of
+status frames (interface manual, status history). This needs more than 90
+status frames at once (26 unacknowledged and 64 waiting), about 300 us of
 held acknowledgements while every batch fails, and is a known limit.
 
 Priority and completion

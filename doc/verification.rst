@@ -802,3 +802,99 @@ Not yet covered
   card cannot be told at the pins, so the reset tests accept either.
 * The 32 MiB tests run with one seed and without ingress stalls.
 * The interrupt pin is not checked.
+
+Egress link under held acknowledgements
+---------------------------------------
+
+``make egr-test`` runs two egress unit testbenches. ``egr_link_tb`` runs its
+cases in one simulation. ``egr_hold_tb`` (``tb/unit/egr/egr_hold_tb.sv``) runs
+each of its tests from power-on in a simulation of its own
+(``+test=NAME``), with a receiver model that holds its acknowledgements on
+request. The target runs every test and fails if any of them fails, and each
+test prints a line ``NAME: PASS`` or ``NAME: FAIL``.
+
+The receiver counts the unacknowledged words as the card does. A frame
+counts at its padded length on the link from its arrival until an ACK that
+covers it has been sent. The card counts a frame only after it has left the
+framer, so each frame start is judged against the count without the frame
+before it. Lines, table frames and status frames are each compared in their
+own order, because a table frame may pass a waiting status frame.
+
+=====================  =============================================  ==============================================
+Test                   Case                                           Passes when
+=====================  =============================================  ==============================================
+``status_reserve_N``   ACKs held, 300 full writes queued, then N      all 16 table frames are sent during a 100 us
+                       status frames and a table of 512 partitions    hold, every line frame starts below 2,304
+                       (16 frames of 67 words)                        words, every frame below 3,456, every status
+                                                                      frame below 80 status words, at most 3,584
+                                                                      words and fewer than 83 status words are
+                                                                      unacknowledged, and after the hold every
+                                                                      frame arrives once, in order within its kind
+``event_burst_N``      ACKs held while N batches of one short line    one slot event for each end marker, in order,
+                       and an end marker each are queued, then one    none during the hold and no egress failure
+                       ACK covers every frame sent
+``event_reset``        an ACK covering one end marker, with a core    no event while the core side is blocked (from
+                       reset or a tx reset started at each clock      the clock after the link takes the reset
+                       from 30 clocks before to 4 clocks after the    request until it takes transfers again), no
+                       event would reach the core                     event for the marker after the reset, and one
+                                                                      event for the next batch
+=====================  =============================================  ==============================================
+
+The set runs ``status_reserve`` with 27, 48 and 64 status frames and
+``event_burst`` with 4 and 16 end markers. An event shown while core_rst is
+high goes to a core in reset and is not checked. The specification gives the
+fate of an event around a reset only through its rules for crossings, so the
+test accepts an event that reaches the core before the reset or one that the
+reset loses.
+
+On the tree of commit 21f25a4 with this testbench (``make egr-test``), the
+lines stop at 155 full writes (2,325 words) and the results are as follows.
+
+=======================  ======  ===========================================================
+Test                     Result  Figures
+=======================  ======  ===========================================================
+``status_reserve_27``    pass    16 of 16 table frames, peak 3,478 words, 81 status words
+``status_reserve_48``    fail    15 of 16 table frames, peak 3,474 words, 144 status words,
+                                 20 status frames started at 80 status words or more
+``status_reserve_64``    fail    15 of 16 table frames, peak 3,522 words, 192 status words,
+                                 36 status frames started at 80 status words or more
+``event_burst_4``        pass    4 slot events
+``event_burst_16``       pass    16 slot events, at most 2 on consecutive clocks
+``event_reset``          pass    event 69 core clocks after the ACK's check byte starts.
+                                 Core resets: 4 events ahead of the reset, 31 lost. tx
+                                 resets: 6 ahead, 29 lost
+=======================  ======  ===========================================================
+
+The two failures were design review E2. While the ACKs
+are held, the link sends a fifth batch's line and then nothing more, so it
+holds at most four unacknowledged end markers and an ACK never releases more
+than four slot events. The 8-deep event FIFO therefore never sees a
+burst of more than eight, although ``event_burst_16`` offers 16 markers. The
+specification does not state this limit of four.
+
+With the status rule and the status queue of 64 in the RTL (``make
+egr-test`` on the working tree after commit 41e1e66), every test passes.
+The lines stop at the same 155 full writes, and each ``status_reserve`` run
+sends all 16 table frames and 26 status frames during the hold, with 3,475
+words unacknowledged at the peak (frame starts up to 3,341) and 78 status
+words. ``egr_link_tb``, whose case of 1,100 status frames under a hold
+expected the 1,000-frame limit to fill, now checks that exactly 26 status
+frames go out, since no traffic can reach that limit any more.
+
+Each check was shown to fail on a fault planted with ``+plant=NAME``, which
+changes the events as the core side of the testbench sees them or the
+receiver's count, on the same build (for example
+``build/egr/hold/obj_dir/egr_hold_tb +test=event_burst_16
++plant=drop_event``).
+
+==================  =====================  ================================================================
+Plant               Test                   Caught by
+==================  =====================  ================================================================
+``drop_event``      ``event_burst_16``     slot order from the third event on, 15 failed checks
+``repeat_event``    ``event_burst_4``      slot order and the event count (5 of 4)
+``stale_event``     ``event_reset``        an event with no batch end queued after each reset, 71 failed
+``event_in_reset``  ``event_reset``        an event while the core side is blocked, once a reset (35)
+``double_count``    ``status_reserve_48``  line share, frame limit, status limit and replay buffer peak
+                                           (6,948 words)
+``status_order``    ``status_reserve_48``  the first two status frames differ from the order expected
+==================  =====================  ================================================================

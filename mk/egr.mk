@@ -13,14 +13,37 @@ egr-lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps --top-module egr_link \
 		$(EGR_ROOT)/tb/unit/egr/lint.vlt $(EGR_RTL) $(EGR_PRIMS)
 
-# shortened retrain limit, production replay timer, replay limit and buffer sizes
+EGR_BUILD_JOBS ?= 2
+EGR_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(EGR_BUILD_JOBS)
+
+# held acknowledgements: status frames ahead of a table in the reserve (design review E2), event
+# bursts, and an ACK that meets a reset
+EGR_HOLD_TB := $(EGR_ROOT)/tb/unit/egr/egr_hold_tb.sv
+EGR_HOLD_TESTS := status_reserve_27 status_reserve_48 status_reserve_64 event_burst_4 event_burst_16 event_reset
+
+# shortened retrain limit, production replay timer, replay limit and buffer sizes. Every test
+# runs, and the target fails if any of them fails.
 egr-test:
-	mkdir -p $(EGR_BUILD)/sim
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module egr_link_tb \
+	mkdir -p $(EGR_BUILD)/sim $(EGR_BUILD)/hold
+	$(EGR_VERILATOR) --top-module egr_link_tb \
 		--Mdir $(EGR_BUILD)/sim/obj_dir -o egr_link_tb $(EGR_TB) $(EGR_PRIMS) $(EGR_RTL) \
 		>$(EGR_BUILD)/sim/build.log 2>&1 || (cat $(EGR_BUILD)/sim/build.log; exit 1)
-	cd $(EGR_BUILD)/sim && timeout 600 obj_dir/egr_link_tb >egr_link_tb.log 2>&1; status=$$?; \
-		cat egr_link_tb.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' egr_link_tb.log
+	$(EGR_VERILATOR) --top-module egr_hold_tb \
+		--Mdir $(EGR_BUILD)/hold/obj_dir -o egr_hold_tb $(EGR_HOLD_TB) $(EGR_PRIMS) $(EGR_RTL) \
+		>$(EGR_BUILD)/hold/build.log 2>&1 || (cat $(EGR_BUILD)/hold/build.log; exit 1)
+	cd $(EGR_BUILD) || exit 1; failing=""; \
+		(cd sim && timeout 600 obj_dir/egr_link_tb >egr_link_tb.log 2>&1); status=$$?; cat sim/egr_link_tb.log; \
+		if test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' sim/egr_link_tb.log; \
+		then echo "egr_link_tb: PASS"; else echo "egr_link_tb: FAIL"; failing="egr_link_tb"; fi; \
+		for test in $(EGR_HOLD_TESTS); do \
+			timeout 300 hold/obj_dir/egr_hold_tb +test=$$test >hold/$$test.log 2>&1; status=$$?; \
+			cat hold/$$test.log; \
+			if test $$status -ne 0 || ! grep -q "^$$test: PASS" hold/$$test.log; then \
+				grep -q "^$$test: FAIL" hold/$$test.log || echo "$$test: FAIL (exit status $$status)"; \
+				failing="$$failing $$test"; fi; \
+		done; \
+		if test -n "$$failing"; then echo "egr-test failed:$$failing"; exit 1; fi; \
+		echo "egr-test: every test passed"
 
 # the I/O primitives need pins, so the logic behind them is timed alone as egr_core
 egr-ooc:

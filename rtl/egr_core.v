@@ -228,7 +228,9 @@ module egr_core #(
     wire status_allowed;
     wire status_offered;
 
-    egr_status_queue status_queue (
+    egr_status_queue #(
+        .DEPTH_LOG2 (6)
+    ) status_queue (
         .clk            (tx_clk),
         .rst            (tx_rst),
         .in_valid       (split_message_valid),

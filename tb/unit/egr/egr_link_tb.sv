@@ -743,8 +743,9 @@ module egr_link_tb;
         corrupt_rate = 0;
         wait_drained(200000, "replay of the nak'd frame");
 
-        // sequence window: acknowledgements withheld, the card stops at its frame limit
-        $display("%0t: sequence window: acknowledgements withheld, the card stops at its frame limit", $time);
+        // acknowledgements withheld: status frames stop at their 26 places of the reserve, far inside
+        // the frame limit, which no traffic can reach any more
+        $display("%0t: acknowledgements withheld, status frames stop at their limit", $time);
         block_acks = 1'b1;
         delivered_before = messages_delivered;
         for (int i = 0; i < 1100; i++)
@@ -752,7 +753,8 @@ module egr_link_tb;
         core_cycles(20000);
         outstanding_peak = messages_delivered - delivered_before;
         check(outstanding_peak <= 1000, "no more than 1000 frames unacknowledged");
-        check(outstanding_peak >= 900, $sformatf("the window fills while acknowledgements are withheld (%0d)", outstanding_peak));
+        check(outstanding_peak == 26, $sformatf("status frames stop at 26 while acknowledgements are withheld (%0d)",
+                                                outstanding_peak));
         block_acks = 1'b0;
         wait_drained(2000000, "window release");
 

@@ -1,0 +1,964 @@
+`timescale 1ps/1ps
+`default_nettype none
+
+module egr_hold_tb;
+
+    localparam integer TIMER_CYCLES = 7500;
+    localparam integer RETRAIN_CYCLES = 20000;
+    localparam integer BIT_PS = 66000;
+    localparam [39:0] IDLE_WORD = 40'hB4B4B4B4B4;
+    localparam [39:0] START_WORD = 40'hC3C3C3C3C3;
+
+    // replay buffer limits of the specification, in link words
+    localparam integer LINE_SHARE_WORDS = 2304;
+    localparam integer FRAME_LIMIT_WORDS = 3456;
+    localparam integer BUFFER_WORDS = 3584;
+    localparam integer STATUS_LIMIT_WORDS = 80;
+    localparam integer STATUS_WORDS = 3;
+
+    reg tx_eclk = 1'b0;
+    reg core_clk = 1'b0;
+    always #1667 tx_eclk = ~tx_eclk;
+    always #5556 core_clk = ~core_clk;
+
+    reg core_rst = 1'b1;
+    reg tx_rst_request = 1'b0;
+    reg tx_status_pin = 1'b1;
+
+    wire tx_clk_pin;
+    wire [9:0] tx_data_pin;
+    reg line_valid = 1'b0;
+    wire line_ready;
+    reg [63:0] line_data = 64'd0;
+    reg line_first = 1'b0;
+    reg line_last = 1'b0;
+    reg message_valid = 1'b0;
+    wire message_ready;
+    reg [63:0] message_data = 64'd0;
+    reg message_last = 1'b0;
+    wire event_valid;
+    wire [1:0] event_kind;
+    wire [1:0] event_slot;
+    wire link_up;
+    wire [15:0] replay_count;
+    wire [15:0] retrain_count;
+
+    egr_link #(
+        .TIMER_CYCLES   (TIMER_CYCLES),
+        .RETRAIN_CYCLES (RETRAIN_CYCLES)
+    ) dut (
+        .tx_eclk         (tx_eclk),
+        .tx_clk_pin      (tx_clk_pin),
+        .tx_data_pin     (tx_data_pin),
+        .tx_status_pin   (tx_status_pin),
+        .core_clk        (core_clk),
+        .core_rst        (core_rst),
+        .tx_rst_request  (tx_rst_request),
+        .retrain_request (1'b0),
+        .line_valid      (line_valid),
+        .line_ready      (line_ready),
+        .line_data       (line_data),
+        .line_first      (line_first),
+        .line_last       (line_last),
+        .message_valid   (message_valid),
+        .message_ready   (message_ready),
+        .message_data    (message_data),
+        .message_last    (message_last),
+        .event_valid     (event_valid),
+        .event_kind      (event_kind),
+        .event_slot      (event_slot),
+        .link_up         (link_up),
+        .replay_count    (replay_count),
+        .retrain_count   (retrain_count)
+    );
+
+    string test_name;
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic check(input bit condition, input string what);
+        if (condition) begin
+            passed = passed + 1;
+        end else begin
+            failed = failed + 1;
+            $display("FAIL at %0t: %s", $time, what);
+        end
+    endtask
+
+    reg [7:0] frame_bytes [0:511];
+
+    function automatic [31:0] crc32(input int count);
+        reg [31:0] c;
+        c = 32'hFFFFFFFF;
+        for (int i = 0; i < count; i++) begin
+            c = c ^ {24'd0, frame_bytes[i]};
+            for (int k = 0; k < 8; k++)
+                c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
+        end
+        return ~c;
+    endfunction
+
+    function automatic [7:0] crc8(input [7:0] type_byte, input [15:0] argument);
+        reg [7:0] c;
+        reg [23:0] bytes;
+        bytes = {argument, type_byte};
+        c = 8'd0;
+        for (int i = 0; i < 24; i++) begin
+            if (i % 8 == 0)
+                c = c ^ bytes[i +: 8];
+            c = c[7] ? {c[6:0], 1'b0} ^ 8'h07 : {c[6:0], 1'b0};
+        end
+        return c;
+    endfunction
+
+    // core-side streams and the frames they must become. Lines, tables and status frames are
+    // each kept in their own order, because a table frame may pass a waiting status frame.
+    localparam integer KIND_LINE = 0;
+    localparam integer KIND_TABLE = 1;
+    localparam integer KIND_STATUS = 2;
+
+    reg [65:0] line_queue [$];
+    reg [64:0] message_queue [$];
+    reg [7:0] expected_bytes [0:262143];
+    integer expected_fill = 0;
+    integer expected_lines [$];
+    integer expected_tables [$];
+    integer expected_statuses [$];
+    integer queued [3];
+    integer delivered [3];
+    integer end_slot [$];
+    integer end_lines [$];
+    integer slot_events = 0;
+    integer failure_events = 0;
+    integer content_errors = 0;
+
+    function automatic integer frame_kind(input [7:0] frame_type);
+        if (frame_type == 8'hF3)
+            return KIND_TABLE;
+        if (frame_type == 8'hF4)
+            return KIND_STATUS;
+        return KIND_LINE;
+    endfunction
+
+    // an expected frame is its start in expected_bytes times 1024 plus its length
+    task automatic expect_frame(input integer kind, input integer start, input integer length);
+        case (kind)
+            KIND_LINE: expected_lines.push_back(start * 1024 + length);
+            KIND_TABLE: expected_tables.push_back(start * 1024 + length);
+            default: expected_statuses.push_back(start * 1024 + length);
+        endcase
+    endtask
+
+    function automatic integer pending(input integer kind);
+        case (kind)
+            KIND_LINE: return expected_lines.size();
+            KIND_TABLE: return expected_tables.size();
+            default: return expected_statuses.size();
+        endcase
+    endfunction
+
+    function automatic integer next_frame(input integer kind);
+        case (kind)
+            KIND_LINE: return expected_lines.pop_front();
+            KIND_TABLE: return expected_tables.pop_front();
+            default: return expected_statuses.pop_front();
+        endcase
+    endfunction
+
+    function automatic integer next_expected();
+        if (expected_fill > 262143 - 512)
+            expected_fill = 0;
+        return expected_fill;
+    endfunction
+
+    task automatic queue_full_line(input [1:0] slot, input [31:0] address);
+        reg [63:0] word;
+        integer start;
+        start = next_expected();
+        expect_frame(KIND_LINE, start, 71);
+        line_queue.push_back({1'b1, 1'b0, 4'd1, slot, 26'd0, address});
+        expected_bytes[start] = 8'hF1;
+        for (int i = 0; i < 4; i++)
+            expected_bytes[start + 3 + i] = address[8 * i +: 8];
+        for (int w = 0; w < 8; w++) begin
+            word = {$urandom, $urandom};
+            line_queue.push_back({1'b0, w == 7, word});
+            for (int i = 0; i < 8; i++)
+                expected_bytes[start + 7 + 8 * w + i] = word[8 * i +: 8];
+        end
+        expected_fill = start + 71;
+        queued[KIND_LINE] = queued[KIND_LINE] + 1;
+    endtask
+
+    // one data word, the shortest line frame (5 link words)
+    task automatic queue_short_line(input [1:0] slot, input [31:0] address);
+        reg [63:0] word;
+        integer start;
+        start = next_expected();
+        expect_frame(KIND_LINE, start, 17);
+        line_queue.push_back({1'b1, 1'b0, 4'd2, slot, 6'd0, 6'd7, 14'd0, address});
+        expected_bytes[start] = 8'hF2;
+        for (int i = 0; i < 4; i++)
+            expected_bytes[start + 3 + i] = address[8 * i +: 8];
+        expected_bytes[start + 7] = 8'd0;
+        expected_bytes[start + 8] = 8'd7;
+        word = {$urandom, $urandom};
+        line_queue.push_back({1'b0, 1'b1, word});
+        for (int i = 0; i < 8; i++)
+            expected_bytes[start + 9 + i] = word[8 * i +: 8];
+        expected_fill = start + 17;
+        queued[KIND_LINE] = queued[KIND_LINE] + 1;
+    endtask
+
+    task automatic queue_end(input [1:0] slot, input [15:0] batch);
+        line_queue.push_back({1'b1, 1'b1, 4'd3, slot, 42'd0, batch});
+        end_slot.push_back(slot);
+        end_lines.push_back(queued[KIND_LINE]);
+    endtask
+
+    task automatic queue_message(input [7:0] frame_type, input [1:0] slot, input integer count,
+                                 input [15:0] batch);
+        reg [63:0] word;
+        reg [7:0] payload [0:1023];
+        integer words;
+        integer start;
+        integer kind;
+        words = (count + 7) / 8;
+        for (int i = 0; i < 8 * words; i++)
+            payload[i] = i < count ? $urandom : 8'h00;
+        payload[0] = batch[7:0];
+        payload[1] = batch[15:8];
+        if (frame_type == 8'hF3)
+            payload[4] = (count - 5) / 10;
+        else
+            payload[4] = {6'd0, slot};
+        kind = frame_kind(frame_type);
+        start = next_expected();
+        expect_frame(kind, start, 3 + count);
+        message_queue.push_back({words == 0, frame_type, count[7:0], slot, count[9:8], 44'd0});
+        expected_bytes[start] = frame_type;
+        for (int i = 0; i < count; i++)
+            expected_bytes[start + 3 + i] = payload[i];
+        for (int w = 0; w < words; w++) begin
+            for (int i = 0; i < 8; i++)
+                word[8 * i +: 8] = payload[8 * w + i];
+            message_queue.push_back({w == words - 1, word});
+        end
+        expected_fill = start + 3 + count;
+        queued[kind] = queued[kind] + 1;
+    endtask
+
+    // a table of 512 partitions, 16 frames of 32 entries (67 link words each)
+    task automatic queue_table_512(input [1:0] slot, input [15:0] batch);
+        for (int i = 0; i < 16; i++)
+            queue_message(8'hF3, slot, 5 + 10 * 32, batch);
+    endtask
+
+    // status frame, its batch number naming it
+    task automatic queue_status(input [1:0] slot, input [15:0] batch);
+        queue_message(8'hF4, slot, 5, batch);
+    endtask
+
+    task automatic forget_queued();
+        line_queue.delete();
+        message_queue.delete();
+        expected_lines.delete();
+        expected_tables.delete();
+        expected_statuses.delete();
+        for (int k = 0; k < 3; k++) begin
+            queued[k] = 0;
+            delivered[k] = 0;
+        end
+        end_slot.delete();
+        end_lines.delete();
+    endtask
+
+    // core-side drivers, one word a clock while the queues hold any
+    integer markers_taken = 0;
+
+    always @(posedge core_clk) begin
+        if (line_valid && line_ready) begin
+            if (line_first && line_data[63:60] == 4'd3)
+                markers_taken = markers_taken + 1;
+            void'(line_queue.pop_front());
+        end
+        if (message_valid && message_ready)
+            void'(message_queue.pop_front());
+    end
+
+    reg [65:0] line_head;
+    reg [64:0] message_head;
+
+    always @(negedge core_clk) begin
+        line_valid <= line_queue.size() != 0;
+        if (line_queue.size() != 0) begin
+            line_head = line_queue[0];
+            line_first <= line_head[65];
+            line_last <= line_head[64];
+            line_data <= line_head[63:0];
+        end
+        message_valid <= message_queue.size() != 0;
+        if (message_queue.size() != 0) begin
+            message_head = message_queue[0];
+            message_last <= message_head[64];
+            message_data <= message_head[63:0];
+        end
+    end
+
+    // core side held: from a reset of either side until the link takes transfers again. The
+    // request is registered before it blocks the ports, so an event shown on the clock on which
+    // the link first sees it still counts. An event shown while core_rst is high goes to a core
+    // in reset and is not counted.
+    bit core_side_held = 1'b1;
+    bit [1:0] tx_request_seen = 2'b00;
+    integer event_run = 0;
+    integer event_run_peak = 0;
+    integer events_in_reset = 0;
+    realtime last_event_time = 0;
+
+    // planted faults (+plant=NAME) show that each check can fail. drop_event loses the third slot
+    // event, repeat_event shows the first one twice, stale_event shows the last one before a
+    // reset again once the core side is free, and event_in_reset shows one on the second clock
+    // of the block. double_count counts every frame twice in the unacknowledged words, and
+    // status_order expects the first two status frames the other way round.
+    string plant = "";
+    integer plant_count = 0;
+    bit plant_pending = 1'b0;
+    reg [1:0] plant_slot = 2'd0;
+    bit seen_valid;
+    reg [1:0] seen_kind;
+    reg [1:0] seen_slot;
+    integer held_clocks = 0;
+
+    always @(posedge core_clk) begin
+        seen_valid = event_valid;
+        seen_kind = event_kind;
+        seen_slot = event_slot;
+        if (plant == "drop_event" && seen_valid && seen_kind == 2'd1) begin
+            plant_count = plant_count + 1;
+            if (plant_count == 3)
+                seen_valid = 1'b0;
+        end else if (plant == "repeat_event" && !seen_valid && plant_pending) begin
+            {seen_valid, seen_kind, seen_slot, plant_pending} = {1'b1, 2'd1, plant_slot, 1'b0};
+        end else if (plant == "repeat_event" && seen_valid && seen_kind == 2'd1 && plant_count == 0) begin
+            {plant_count, plant_pending, plant_slot} = {32'd1, 1'b1, seen_slot};
+        end else if (plant == "stale_event" && seen_valid && seen_kind == 2'd1 && !core_rst) begin
+            plant_slot = seen_slot;
+        end else if (plant == "stale_event" && !seen_valid && core_side_held && !core_rst && line_ready) begin
+            {seen_valid, seen_kind, seen_slot} = {1'b1, 2'd1, plant_slot};
+        end else if (plant == "event_in_reset" && !seen_valid && core_side_held && !core_rst && held_clocks == 1) begin
+            {seen_valid, seen_kind, seen_slot} = {1'b1, 2'd1, 2'd1};
+        end
+        held_clocks = core_side_held ? held_clocks + 1 : 0;
+
+        if (core_rst || tx_request_seen[1]) begin
+            if (!core_side_held) begin
+                end_slot.delete();
+                end_lines.delete();
+            end
+            core_side_held = 1'b1;
+        end else if (line_ready) begin
+            core_side_held = 1'b0;
+        end
+        tx_request_seen = {tx_request_seen[0], tx_rst_request};
+
+        event_run = seen_valid ? event_run + 1 : 0;
+        if (event_run > event_run_peak)
+            event_run_peak = event_run;
+
+        if (seen_valid && core_rst) begin
+            events_in_reset = events_in_reset + 1;
+        end else if (seen_valid) begin
+            last_event_time = $realtime;
+            if (core_side_held) begin
+                check(0, $sformatf("event (kind %0d, slot %0d) presented while the core side is in reset",
+                                   seen_kind, seen_slot));
+            end else if (seen_kind == 2'd1) begin
+                slot_events = slot_events + 1;
+                if (end_slot.size() == 0) begin
+                    check(0, $sformatf("slot %0d acknowledged with no batch end queued", seen_slot));
+                end else begin
+                    check(seen_slot == end_slot[0],
+                          $sformatf("slot %0d acknowledged, slot %0d expected next", seen_slot, end_slot[0]));
+                    check(delivered[KIND_LINE] >= end_lines[0], "slot acknowledged before its lines were delivered");
+                    void'(end_slot.pop_front());
+                    void'(end_lines.pop_front());
+                end
+            end else if (seen_kind == 2'd2) begin
+                failure_events = failure_events + 1;
+            end else begin
+                check(0, "unknown event kind");
+            end
+        end
+    end
+
+    // receiver model: status transmitter
+    bit block_acks = 1'b0;
+    bit pending_link = 1'b0;
+    bit pending_ack = 1'b0;
+    bit pending_nak = 1'b0;
+    bit sending = 1'b0;
+    reg [15:0] nak_value;
+    reg [15:0] ack_value;
+    event ack_check_byte;
+
+    task automatic send_byte(input [7:0] value);
+        tx_status_pin = 1'b0;
+        #(BIT_PS);
+        for (int i = 0; i < 8; i++) begin
+            tx_status_pin = value[i];
+            #(BIT_PS);
+        end
+        tx_status_pin = 1'b1;
+        #(BIT_PS);
+    endtask
+
+    task automatic send_message(input [7:0] type_byte, input [15:0] argument);
+        sending = 1'b1;
+        send_byte(8'hA5);
+        send_byte(type_byte);
+        send_byte(argument[7:0]);
+        send_byte(argument[15:8]);
+        if (type_byte == 8'h11)
+            -> ack_check_byte;
+        send_byte(crc8(type_byte, argument));
+        if (type_byte == 8'h11 || type_byte == 8'h12)
+            acknowledged(type_byte == 8'h11 ? argument : argument - 16'd1);
+        sending = 1'b0;
+        #(BIT_PS * 2);
+    endtask
+
+    initial begin
+        forever begin
+            #(BIT_PS);
+            if (pending_nak) begin
+                pending_nak = 1'b0;
+                send_message(8'h12, nak_value);
+            end else if (pending_link) begin
+                pending_link = 1'b0;
+                send_message(8'h13, 16'd1);
+            end else if (pending_ack) begin
+                pending_ack = 1'b0;
+                if (!block_acks)
+                    send_message(8'h11, ack_value);
+            end
+        end
+    end
+
+    // unacknowledged words as the card counts them: every frame the receiver took in order and
+    // has not acknowledged, at its padded length on the link
+    integer words_at_seq [0:65535];
+    bit status_at_seq [0:65535];
+    reg [15:0] oldest_unacked = 16'd0;
+    integer unacked_words = 0;
+    integer unacked_status_words = 0;
+    bit watch_reserve = 1'b0;
+    integer unacked_peak = 0;
+    integer status_peak = 0;
+    integer start_peak = 0;
+    integer status_start_peak = 0;
+
+    task automatic acknowledged(input [15:0] last);
+        while (16'(last + 16'd1 - oldest_unacked) != 16'd0 && 16'(last + 16'd1 - oldest_unacked) < 16'h8000
+               && oldest_unacked != expected_seq) begin
+            unacked_words = unacked_words - words_at_seq[oldest_unacked];
+            if (status_at_seq[oldest_unacked])
+                unacked_status_words = unacked_status_words - words_at_seq[oldest_unacked];
+            oldest_unacked = oldest_unacked + 16'd1;
+        end
+    endtask
+
+    // the card counts a frame only once it has left the framer, so when it chooses a frame its
+    // count can lack the one before.
+    integer frame_start_faults = 0;
+    integer line_start_faults = 0;
+    integer status_start_faults = 0;
+    integer previous_words = 0;
+    bit previous_status = 1'b0;
+    string first_frame_fault = "";
+    string first_line_fault = "";
+    string first_status_fault = "";
+
+    task automatic account(input [15:0] seq, input integer link_words, input bit status, input bit line);
+        integer words;
+        integer counted;
+        integer counted_status;
+        words = plant == "double_count" ? 2 * link_words : link_words;
+        counted = unacked_words - previous_words;
+        counted_status = unacked_status_words - (previous_status ? previous_words : 0);
+        if (watch_reserve) begin
+            if (counted > start_peak)
+                start_peak = counted;
+            if (counted >= FRAME_LIMIT_WORDS) begin
+                if (frame_start_faults == 0)
+                    first_frame_fault = $sformatf("frame %0d at %0d words", seq, counted);
+                frame_start_faults = frame_start_faults + 1;
+            end
+            if (line && counted >= LINE_SHARE_WORDS) begin
+                if (line_start_faults == 0)
+                    first_line_fault = $sformatf("frame %0d at %0d words", seq, counted);
+                line_start_faults = line_start_faults + 1;
+            end
+            if (status && counted_status > status_start_peak)
+                status_start_peak = counted_status;
+            if (status && counted_status >= STATUS_LIMIT_WORDS) begin
+                if (status_start_faults == 0)
+                    first_status_fault = $sformatf("frame %0d at %0d status words", seq, counted_status);
+                status_start_faults = status_start_faults + 1;
+            end
+        end
+        previous_words = words;
+        previous_status = status;
+        words_at_seq[seq] = words;
+        status_at_seq[seq] = status;
+        unacked_words = unacked_words + words;
+        if (status)
+            unacked_status_words = unacked_status_words + words;
+        if (watch_reserve) begin
+            if (unacked_words > unacked_peak)
+                unacked_peak = unacked_words;
+            if (unacked_status_words > status_peak)
+                status_peak = unacked_status_words;
+        end
+    endtask
+
+    // receiver model: deserializer on the forwarded clock
+    localparam integer RX_TRAIN = 0;
+    localparam integer RX_HUNT = 1;
+    localparam integer RX_RUN = 2;
+    localparam integer RX_FRAME = 3;
+
+    integer receiver_state = RX_TRAIN;
+    reg [9:0] lane_bits [0:3];
+    reg [15:0] lane0_history = 16'd0;
+    integer bit_phase = -1;
+
+    always @(tx_clk_pin) begin
+        #700;
+        lane0_history = {lane0_history[14:0], tx_data_pin[0]};
+        if (bit_phase >= 0) begin
+            lane_bits[bit_phase] = tx_data_pin;
+            bit_phase = (bit_phase + 1) % 4;
+            if (bit_phase == 0)
+                take_word(assemble());
+        end
+        if ((receiver_state == RX_TRAIN || receiver_state == RX_HUNT) && lane0_history == 16'h0FCA)
+            bit_phase = 0;
+    end
+
+    function automatic [39:0] assemble();
+        reg [39:0] word;
+        for (int lane = 0; lane < 10; lane++)
+            for (int k = 0; k < 4; k++)
+                word[4 * lane + k] = lane_bits[k][lane];
+        return word;
+    endfunction
+
+    // receiver model: framing and acknowledgement
+    integer training_words = 0;
+    reg [15:0] expected_seq = 16'd0;
+    integer frame_fill = 0;
+    integer frame_words_needed = 0;
+    integer frame_length = 0;
+    integer duplicates = 0;
+    bit reset_window = 1'b0;
+
+    function automatic bit training_word(input [39:0] word);
+        return word == 40'h0 || word == 40'hFFFFFFFFFF || word == 40'h3333333333 || word == 40'h5555555555;
+    endfunction
+
+    task automatic send_nak();
+        nak_value = expected_seq;
+        pending_nak = 1'b1;
+        receiver_state = RX_HUNT;
+    endtask
+
+    task automatic send_ack();
+        ack_value = expected_seq - 16'd1;
+        pending_ack = 1'b1;
+    endtask
+
+    task automatic take_word(input [39:0] word);
+        if (training_word(word))
+            training_words = training_words + 1;
+        else
+            training_words = 0;
+
+        if (training_words >= 16 && training_words % 1024 == 16) begin
+            if (receiver_state != RX_FRAME)
+                pending_link = 1'b1;
+            if (receiver_state != RX_TRAIN)
+                receiver_state = RX_HUNT;
+        end
+
+        case (receiver_state)
+            RX_TRAIN:
+                if (training_words >= 16)
+                    receiver_state = RX_HUNT;
+            RX_HUNT:
+                if (word == START_WORD) begin
+                    receiver_state = RX_RUN;
+                    send_ack();
+                end
+            RX_RUN:
+                if (word == IDLE_WORD) begin
+                end else if (training_word(word)) begin
+                    receiver_state = RX_HUNT;
+                end else if (word[7:0] >= 8'hF1 && word[7:0] <= 8'hF4) begin
+                    frame_fill = 0;
+                    frame_words_needed = 2;
+                    receiver_state = RX_FRAME;
+                    add_frame_word(word);
+                end else begin
+                    send_nak();
+                end
+            default:
+                add_frame_word(word);
+        endcase
+    endtask
+
+    task automatic add_frame_word(input [39:0] word);
+        for (int i = 0; i < 5; i++)
+            frame_bytes[frame_fill + i] = word[8 * i +: 8];
+        frame_fill = frame_fill + 5;
+        if (frame_fill == 10) begin
+            case (frame_bytes[0])
+                8'hF1: frame_length = 71;
+                8'hF2: frame_length = 9 + 8 * (frame_bytes[8][5:3] - frame_bytes[7][5:3] + 1);
+                8'hF3: frame_length = 8 + 10 * frame_bytes[7];
+                default: frame_length = 8;
+            endcase
+            frame_words_needed = (frame_length + 4 + 4) / 5;
+        end
+        if (frame_fill >= 10 && frame_fill == 5 * frame_words_needed)
+            end_frame();
+    endtask
+
+    task automatic end_frame();
+        reg [31:0] received_crc;
+        reg [15:0] seq;
+        reg [15:0] distance;
+        receiver_state = RX_RUN;
+        received_crc = {frame_bytes[frame_length + 3], frame_bytes[frame_length + 2],
+                        frame_bytes[frame_length + 1], frame_bytes[frame_length]};
+        if (received_crc != crc32(frame_length)) begin
+            if (!reset_window)
+                check(0, "crc error on an uncorrupted frame");
+            send_nak();
+            return;
+        end
+        seq = {frame_bytes[2], frame_bytes[1]};
+        distance = seq - expected_seq;
+        if (distance == 16'd0) begin
+            account(seq, frame_words_needed, frame_bytes[0] == 8'hF4, frame_bytes[0] == 8'hF1 || frame_bytes[0] == 8'hF2);
+            deliver();
+            expected_seq = expected_seq + 16'd1;
+            send_ack();
+        end else if (distance < 16'h8000) begin
+            send_nak();
+        end else begin
+            duplicates = duplicates + 1;
+            send_ack();
+        end
+    endtask
+
+    task automatic deliver();
+        integer kind;
+        integer start;
+        integer length;
+        bit same;
+        kind = frame_kind(frame_bytes[0]);
+        if (pending(kind) == 0) begin
+            check(0, $sformatf("frame of type %02x with none of its kind queued", frame_bytes[0]));
+            return;
+        end
+        start = next_frame(kind);
+        length = start % 1024;
+        start = start / 1024;
+        delivered[kind] = delivered[kind] + 1;
+        same = length == frame_length;
+        for (int i = 0; i < length && same; i++)
+            if (i != 1 && i != 2 && expected_bytes[start + i] != frame_bytes[i])
+                same = 1'b0;
+        if (!same) begin
+            content_errors = content_errors + 1;
+            check(0, $sformatf("frame of type %02x (batch %02x%02x) differs from the next one of its kind queued",
+                               frame_bytes[0], frame_bytes[4], frame_bytes[3]));
+        end
+    endtask
+
+    task automatic core_cycles(input integer count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    function automatic integer outstanding();
+        return expected_lines.size() + expected_tables.size() + expected_statuses.size() + end_slot.size();
+    endfunction
+
+    task automatic wait_drained(input integer limit, input string what);
+        integer waited;
+        waited = 0;
+        while (outstanding() != 0 && waited < limit) begin
+            core_cycles(100);
+            waited = waited + 100;
+        end
+        check(expected_lines.size() == 0, $sformatf("%s: every line delivered (%0d left)", what, expected_lines.size()));
+        check(expected_tables.size() == 0,
+              $sformatf("%s: every table frame delivered (%0d left)", what, expected_tables.size()));
+        check(expected_statuses.size() == 0,
+              $sformatf("%s: every status frame delivered (%0d left)", what, expected_statuses.size()));
+        check(end_slot.size() == 0, $sformatf("%s: every batch end acknowledged (%0d left)", what, end_slot.size()));
+    endtask
+
+    // no acknowledgement waiting or on its way, and the card has heard the last one
+    task automatic wait_acknowledged();
+        for (int i = 0; i < 2000 && (pending_ack || sending || unacked_words != 0); i++)
+            core_cycles(10);
+        core_cycles(100);
+        check(unacked_words == 0, $sformatf("every frame acknowledged before the test (%0d words left)", unacked_words));
+    endtask
+
+    task automatic release_acks();
+        block_acks = 1'b0;
+        ack_value = expected_seq - 16'd1;
+        pending_ack = 1'b1;
+    endtask
+
+    task automatic wait_link_up(input string what);
+        for (int i = 0; i < 2000 && link_up !== 1'b1; i++)
+            core_cycles(100);
+        check(link_up === 1'b1, {what, ": link up"});
+    endtask
+
+    // lines fill their share with acknowledgements held, then status frames are queued ahead of a
+    // table of 512 partitions
+    task automatic status_reserve(input integer statuses);
+        integer tables_before;
+        integer last;
+        integer tables_in_hold;
+        integer statuses_in_hold;
+        integer failures_before;
+        integer swap;
+
+        failures_before = failure_events;
+        wait_acknowledged();
+        block_acks = 1'b1;
+        watch_reserve = 1'b1;
+        for (int i = 0; i < 300; i++)
+            queue_full_line(2'd2, 32'h400 + i);
+        last = -1;
+        for (int i = 0; i < 2000 && last != delivered[KIND_LINE]; i++) begin
+            last = delivered[KIND_LINE];
+            core_cycles(200);
+        end
+        $display("lines stopped after %0d full writes, %0d words unacknowledged", delivered[KIND_LINE], unacked_words);
+        check(unacked_words >= LINE_SHARE_WORDS - 15,
+              $sformatf("lines fill their share of %0d words (%0d)", LINE_SHARE_WORDS, unacked_words));
+
+        tables_before = delivered[KIND_TABLE];
+        for (int i = 0; i < statuses; i++)
+            queue_status(2'(i), 16'h100 + 16'(i));
+        queue_table_512(2'd3, 16'h0200);
+        if (plant == "status_order") begin
+            swap = expected_statuses[0];
+            expected_statuses[0] = expected_statuses[1];
+            expected_statuses[1] = swap;
+        end
+
+        // hold for 100 us, within the eight timer replays that end in a link failure
+        core_cycles(9000);
+        tables_in_hold = delivered[KIND_TABLE] - tables_before;
+        statuses_in_hold = delivered[KIND_STATUS];
+        $display("hold: %0d of 16 table frames and %0d of %0d status frames sent, %0d words unacknowledged (peak %0d, frame starts up to %0d), status words %0d (peak %0d, status starts up to %0d)",
+                 tables_in_hold, statuses_in_hold, statuses, unacked_words, unacked_peak, start_peak,
+                 unacked_status_words, status_peak, status_start_peak);
+        check(tables_in_hold == 16, $sformatf("every table frame sent during the hold (%0d of 16)", tables_in_hold));
+        check(line_start_faults == 0,
+              $sformatf("every line frame started below %0d unacknowledged words (%0d not, first %s)",
+                        LINE_SHARE_WORDS, line_start_faults, first_line_fault));
+        check(frame_start_faults == 0,
+              $sformatf("every frame started below %0d unacknowledged words (%0d not, first %s)", FRAME_LIMIT_WORDS,
+                        frame_start_faults, first_frame_fault));
+        check(status_start_faults == 0,
+              $sformatf("every status frame started below %0d unacknowledged status words (%0d not, first %s)",
+                        STATUS_LIMIT_WORDS, status_start_faults, first_status_fault));
+        check(unacked_peak <= BUFFER_WORDS,
+              $sformatf("unacknowledged words within the replay buffer (peak %0d of %0d)", unacked_peak, BUFFER_WORDS));
+        check(status_peak < STATUS_LIMIT_WORDS + STATUS_WORDS,
+              $sformatf("status words outstanding below %0d plus one status frame (peak %0d)", STATUS_LIMIT_WORDS,
+                        status_peak));
+        check(failure_events == failures_before, "no egress failure during the hold");
+
+        watch_reserve = 1'b0;
+        release_acks();
+        wait_drained(200000, "after the hold");
+        check(delivered[KIND_STATUS] == statuses,
+              $sformatf("every status frame delivered once (%0d of %0d)", delivered[KIND_STATUS], statuses));
+        check(content_errors == 0, "lines, table frames and status frames each in order and intact");
+        check(failure_events == failures_before, "no egress failure after the hold");
+    endtask
+
+    // one acknowledgement covers the batch end markers of many batches
+    task automatic event_burst(input integer markers);
+        integer last;
+        integer events_before;
+
+        wait_acknowledged();
+        block_acks = 1'b1;
+        event_run_peak = 0;
+        events_before = slot_events;
+        for (int b = 0; b < markers; b++) begin
+            queue_short_line(2'(b), 32'h800 + b);
+            queue_end(2'(b), 16'(b));
+        end
+        last = -1;
+        for (int i = 0; i < 200 && last != delivered[KIND_LINE]; i++) begin
+            last = delivered[KIND_LINE];
+            core_cycles(500);
+        end
+        $display("hold: %0d of %0d batches sent, %0d end markers taken by the link, %0d slot events so far",
+                 delivered[KIND_LINE], markers, markers_taken, slot_events - events_before);
+        check(slot_events == events_before, "no slot acknowledged while acknowledgements are held");
+
+        release_acks();
+        wait_drained(200000, "event burst");
+        core_cycles(2000);
+        $display("slot events %0d of %0d, longest run on consecutive core clocks %0d, failures %0d",
+                 slot_events - events_before, markers, event_run_peak, failure_events);
+        check(slot_events - events_before == markers,
+              $sformatf("one slot event a batch end marker (%0d of %0d)", slot_events - events_before, markers));
+        check(failure_events == 0, "no egress failure in the burst");
+        check(content_errors == 0, "lines in order and intact");
+    endtask
+
+    // an ACK that covers a batch end marker arrives around a reset of the core or tx domain. The
+    // event may reach the core before the reset or be lost with the emptied crossing, but it never
+    // shows while the core side is held and never for a marker taken before the reset.
+    integer event_latency = 0;
+    integer events_ahead = 0;
+    integer events_lost = 0;
+
+    task automatic ack_around_reset(input bit tx_only, input integer offset, input bit do_reset);
+        integer events_before;
+        realtime check_byte_time;
+        string what;
+
+        what = do_reset ? $sformatf("%s reset %0d clocks after the ACK's check byte starts",
+                                    tx_only ? "tx" : "core", offset)
+                        : "ACK with no reset";
+        wait_link_up(what);
+        wait_acknowledged();
+        block_acks = 1'b1;
+        events_before = slot_events;
+        queue_short_line(2'd1, 32'hA00 + offset);
+        queue_end(2'd1, 16'h1000 + 16'(offset));
+        for (int i = 0; i < 200 && delivered[KIND_LINE] != queued[KIND_LINE]; i++)
+            core_cycles(50);
+        check(delivered[KIND_LINE] == queued[KIND_LINE], {what, ": line before the marker delivered"});
+        core_cycles(400);
+
+        release_acks();
+        @(ack_check_byte);
+        check_byte_time = $realtime;
+        if (!do_reset) begin
+            for (int i = 0; i < 2000 && slot_events == events_before; i++)
+                core_cycles(1);
+            event_latency = int'((last_event_time - check_byte_time) / 11112.0);
+            check(slot_events == events_before + 1, {what, ": slot event"});
+            $display("%s: slot event %0d core clocks after the check byte starts", what, event_latency);
+            return;
+        end
+
+        core_cycles(offset);
+        reset_window = 1'b1;
+        if (tx_only) begin
+            @(posedge core_clk) tx_rst_request <= 1'b1;
+            core_cycles(5);
+            @(posedge core_clk) tx_rst_request <= 1'b0;
+        end else begin
+            @(negedge core_clk) core_rst = 1'b1;
+            core_cycles(4);
+            @(negedge core_clk) core_rst = 1'b0;
+        end
+        for (int i = 0; i < 2000 && core_side_held; i++)
+            core_cycles(1);
+        check(!core_side_held, {what, ": link takes transfers again"});
+        wait_link_up(what);
+        if (slot_events != events_before)
+            events_ahead = events_ahead + 1;
+        else
+            events_lost = events_lost + 1;
+        forget_queued();
+
+        // next batch on another slot, which must be the only one acknowledged
+        events_before = slot_events;
+        queue_short_line(2'd2, 32'hB00 + offset);
+        queue_end(2'd2, 16'h2000 + 16'(offset));
+        wait_drained(200000, what);
+        core_cycles(1000);
+        reset_window = 1'b0;
+        check(slot_events == events_before + 1,
+              $sformatf("%s: one slot event for the batch after the reset (%0d)", what, slot_events - events_before));
+    endtask
+
+    // +test=status_reserve_N, event_burst_N or event_reset
+    function automatic bit named(input string prefix, output integer count);
+        if (test_name.len() <= prefix.len() || test_name.substr(0, prefix.len() - 1) != prefix)
+            return 1'b0;
+        count = test_name.substr(prefix.len(), test_name.len() - 1).atoi();
+        return count > 0;
+    endfunction
+
+    integer count;
+
+    initial begin
+        for (int k = 0; k < 3; k++) begin
+            queued[k] = 0;
+            delivered[k] = 0;
+        end
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "none";
+        void'($value$plusargs("plant=%s", plant));
+
+        core_cycles(20);
+        core_rst = 1'b0;
+        wait_link_up("power-on");
+
+        if (named("status_reserve_", count)) begin
+            status_reserve(count);
+        end else if (named("event_burst_", count)) begin
+            event_burst(count);
+        end else if (test_name == "event_reset") begin
+            ack_around_reset(1'b0, 0, 1'b0);
+            for (int tx_only = 0; tx_only < 2; tx_only++) begin
+                events_ahead = 0;
+                events_lost = 0;
+                for (int offset = event_latency > 30 ? event_latency - 30 : 0; offset <= event_latency + 4; offset++)
+                    ack_around_reset(tx_only, offset, 1'b1);
+                $display("%s reset %0d to %0d clocks after the ACK's check byte starts: event ahead of the reset %0d times, lost with the reset %0d times, %0d events shown to a core in reset",
+                         tx_only ? "tx" : "core", event_latency > 30 ? event_latency - 30 : 0, event_latency + 4,
+                         events_ahead, events_lost, events_in_reset);
+            end
+        end else begin
+            check(0, {"unknown test ", test_name});
+        end
+
+        $display("%s: %s (%0d passed, %0d failed)", test_name, failed == 0 && passed > 0 ? "PASS" : "FAIL",
+                 passed, failed);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0 || passed == 0)
+            $fatal(1, "egr_hold_tb %s failed", test_name);
+        $finish;
+    end
+
+    initial begin
+        #5000000000;
+        $display("FAIL: time limit");
+        $display("%s: FAIL (time limit)", test_name);
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "egr_hold_tb timed out");
+    end
+
+endmodule
+
+`default_nettype wire

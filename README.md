@@ -171,15 +171,16 @@ documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
   `egress_ack_hold_two_tables`, 112.21 us in a review run). The
   specification now states that the 50 us latency needs an earlier table to
   be acknowledged within about 11 us. Status frames now keep to 78 words of
-  the reserve and wait in a status queue of 32 that table frames pass (E2),
-  and the link model checks the queue and catches a sixth planted fault that
-  lifts its limit (runs/murphi_link.md, after the release). No unit test in
-  the tree covers this yet, and the unit test's check that 1,100 status
-  frames fill the 1,000-frame window while acknowledgements are withheld
-  now fails by design (26 frames go out). A table still waits behind a full
-  status queue, which takes more than 58 status frames at once, about
-  190 us of held acknowledgements with every batch failing as it begins
-  (specification, status frames). A failed batch's status can reach the
+  the reserve and wait in a status queue of 64 that table frames pass (E2).
+  The egress unit tests `status_reserve_48` and `status_reserve_64` send a
+  whole table past 48 and 64 waiting status frames (they failed with 15 of
+  16 table frames before the fix), and the link model catches a sixth
+  planted fault that lifts the limit (runs/murphi_link.md). A table still
+  waits behind a full status queue, which takes more than 90 status frames
+  at once, about 300 us of held acknowledgements with every batch failing
+  as it begins (specification, status frames). No traffic can now reach the
+  limit of 1,000 outstanding frames, so no test fills it. A failed batch's
+  status can reach the
   host ahead of the rest of its table (E3, stated in the specification, no
   test).
 - Hold is checked with no skew within a global clock and no on-chip
