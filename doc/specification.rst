@@ -553,7 +553,9 @@ sent. When the acknowledgements pass it, the egress link reports the slot to
 the core, which frees the slot and only then queues the completion status.
 Every batch end marker yields exactly one slot-acknowledged event, also for
 a batch that has failed meanwhile, and such a batch keeps its slot until the
-event arrives.
+event arrives, so a late event never completes the slot's next batch. Only
+a reset of the tx domain, which empties the replay buffer, frees such a
+slot without its event.
 A receiver that holds its acknowledgements stops the lines at their share
 of the replay buffer, while the next table goes out at once from the
 reserve. It can still wait behind a replay that is in progress, because a
@@ -741,8 +743,10 @@ rx       The frame buffer empties on both sides. The open pass-one batch
          fails, and the sender treats every batch numbered from the next
          batch number on that it had begun as failed. The link retrains.
 tx       The line and message FIFOs and the replay buffer empty. Every
-         batch with a frame queued or unacknowledged fails. The link
-         retrains.
+         batch with a frame queued or unacknowledged fails, and a batch
+         whose end marker the link had taken frees its slot at once,
+         because its slot-acknowledged event is lost with the buffer. The
+         link retrains.
 sdram    The staging FIFOs empty and the staged data is lost. Every batch
          in pass one, waiting for pass two or in pass two fails. The
          controllers initialize the SDRAM again.

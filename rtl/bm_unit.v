@@ -376,6 +376,12 @@ module bm_unit #(
     always @(posedge clk)
         ack_hit <= event_valid_q && event_kind_q == EVENT_ACKNOWLEDGED ? 4'd1 << event_slot_q : 4'd0;
 
+    // A failed batch whose end marker the link has taken keeps its slot until
+    // the marker's event, since a late event would otherwise complete the
+    // slot's next batch. Only a tx reset, which empties the replay buffer,
+    // loses the events still to come and frees such slots at once.
+    reg [3:0] ack_lost;
+
     reg [1:0]  p1_state;
     reg [1:0]  p1_slot;
     reg [2:0]  p2_state;
@@ -848,7 +854,7 @@ module bm_unit #(
             move_check[m]      = state[m][B_CHECKQ] && clear_finished && clear_op_slot == m[1:0];
             move_end_fail[m]   = state[m][B_END] && failed[m];
             move_end_ack[m]    = state[m][B_END] && !failed[m] && p2_state == E_END && p2_slot == m[1:0] && end_ready;
-            move_acked[m]      = state[m][B_ACK] && (failed[m] || ack_hit[m]);
+            move_acked[m]      = state[m][B_ACK] && ((failed[m] && ack_lost[m]) || ack_hit[m]);
             move_cleared[m]    = state[m][B_CLEARQ] && clear_finished && clear_op_slot == m[1:0];
             move_report[m]     = report_one[m];
             move_init[m]       = state[m][B_INITCLR] && clear_finished && clear_op_slot == m[1:0];
@@ -858,6 +864,12 @@ module bm_unit #(
     wire [3:0] check_bad    = failed | {4{scan_check_failed_q}};
     wire [3:0] flush_bad    = failed | {4{p2_bad}};
     wire [3:0] pass_one_bad = failed | {4{p1_bad}};
+
+    always @(posedge clk)
+        if (rst)
+            ack_lost <= 4'd0;
+        else
+            ack_lost <= {4{tx_reset}} | (ack_lost & ~move_end_ack);
 
     integer w;
     always @(posedge clk)

@@ -772,15 +772,17 @@ module tb_bm_unit;
         check(pass_two.word_total < 30 && pass_two.lasts[pass_two.word_total - 1],
               "pass-two stream cut short and terminated");
 
-        // egress failure
+        // egress failure: the batch fails and keeps its slot until its end marker's event
         auto_ack = 1'b0;
         send_batch(0, 14, 3, 8);
         wait_state(0, 7, "batch 14 waits for acknowledgement");
         @(negedge clk) failure_request = 1'b1;
+        repeat (2000) @(posedge clk);
+        check(slot_state(0) == 7, $sformatf("egress failure keeps slot 0 until the event (state %0d)", slot_state(0)));
+        wait_history(0, "egress failure before the event");
+        auto_ack = 1'b1;
         wait_history(1, "egress failure");
         expect_history(14, 1'b1, CAUSE_EGRESS_FAILURE, 0, "egress failure fails an unacknowledged batch");
-        auto_ack = 1'b1;
-        ack_sent = ends_seen;
 
         // domain resets from CONTROL
         send_begin(1, 15);
