@@ -72,7 +72,9 @@ core_rst             core PLL unlocked, board_rst,      three flops on core_clk,
                                                                                             starts the rx and tx reset sequences
 sdram_rst            SDRAM PLL unlocked, board_rst,     three flops on sdram_clk, set       the four SDRAM controllers and the
                      CONTROL bit 6, power_on_rst        asynchronously, with a copy of the  SDRAM side of the staging FIFOs, and the
-                                                        last stage at each channel          device is initialized again
+                                                        last stage at each channel, and     device is initialized again
+                                                        from it one for the controller and
+                                                        one for the FIFO sides
 tx_rst               core_rst, board_rst, CONTROL bit   core_clk sequence of 16 clocks,     every tx_clk register (framer, sender,
                      5, tx PLL unlocked (through two    then two flops on tx_clk, with      replay buffer, status receiver) and the
                      flops on core_clk)                 copies for the sender and framer    tx side of the egress FIFOs
@@ -84,6 +86,15 @@ The copies of a last synchronizer stage are set by the same source and loaded
 from the stage before, so each changes on the same edge as the original. They
 exist because the domain resets reach across the die, and synthesis would
 merge them if they did not sit in their own module.
+
+Copies that share their set and load nets are placed together beside their
+synchronizer, because a copy that moved towards its own loads would stretch
+two shared nets to shorten one. The four channel copies of sdram_rst
+therefore sit in the middle of the die, far from the controllers at its
+edges (run record "Whole-card place and route"). Each channel's controller
+and FIFO sides take a second copy, set and loaded by the channel's copy
+alone, which the placer puts at the edge of its loads. These are released
+one sdram_clk cycle after sdram_rst.
 
 Each crossing FIFO resets both sides through its request and acknowledge
 handshake when either side is reset, and the two-flop synchronizers of levels
@@ -140,9 +151,10 @@ At power-on the domains leave reset in this order.
    board_rst has already fallen if rst_n is high.
 3. core_rst falls three core_clk edges after power_on_rst.
 4. sdram_rst falls three sdram_clk edges after power_on_rst, once the SDRAM
-   PLL has locked. Each controller then waits 25,100 sdram_clk cycles
-   (200.8 us) and initializes its device. The staging FIFOs stay blocked on
-   the core side until the SDRAM side has left reset.
+   PLL has locked. Each controller leaves reset one sdram_clk edge later,
+   waits 25,100 sdram_clk cycles (200.8 us) and initializes its device. The
+   staging FIFOs stay blocked on the core side until the SDRAM side has left
+   reset.
 5. The tx sequence starts once core_rst has fallen and the tx PLL has locked,
    and tx_rst falls about 18 core_clk cycles and two tx_clk edges later. The
    egress link then trains with the host.

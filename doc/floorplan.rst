@@ -148,6 +148,14 @@ With the registered unit boundaries of the release RTL, core_clk meets
 90 MHz on all four seeds of 58d4c39 (92.81 to 98.58 MHz), and every clock
 meets its constraint on seeds 1, 3 and 4.
 
+Reset copies that share their set and load nets are placed together beside
+their synchronizer. At 58d4c39 the SDRAM channels' copies therefore sat in
+the middle of the die, and sdram_clk missed on seed 2. Each channel's
+controller and FIFO sides now take a copy loaded from the channel's copy
+alone, which the placer puts at the edge of its loads, and every clock meets
+its constraint on all four seeds (run record "Whole-card place and route",
+section "SDRAM reset copies beside the controllers").
+
 Two other floorplans were placed and routed and rejected. Logic regions for
 the egress link, the batch manager, the merge and the staging reader raised
 the wire length and lost core_clk, sdram_clk and tx_clk on the RTL of 67d024a,

@@ -700,7 +700,10 @@ synchronously. At power-on every domain is held until its PLL has locked.
 Logic far from a reset synchronizer (each SDRAM channel, the egress sender
 and framer) takes its own copy of the synchronizer's last stage, set by the
 same source and loaded from the stage before, so every copy changes on the
-same edge as the original. In the core every unit (each parser, histogram
+same edge as the original. Within each SDRAM channel the controller and the
+SDRAM sides of the FIFOs take one further copy each, set and loaded by the
+channel's copy, so they are asserted with the SDRAM reset and released one
+sdram_clk cycle after it. In the core every unit (each parser, histogram
 lane and combiner lane, the scan unit, the merge, the batch manager and each
 skid between them) takes its own copy of the core reset, set and loaded by
 the core reset itself. The core's units are therefore asserted together with

@@ -168,6 +168,7 @@ module sdr_channel #(
     reg [3:0]  marker_wait;
 
     reg [READ_LATENCY+7:0] read_pipe;
+    reg        read_beat;
     reg        read_half;
     reg [31:0] read_low;
 
@@ -349,10 +350,13 @@ module sdr_channel #(
             end
         end
 
-        // read data into 64-bit entries, low word first
+        // read data into 64-bit entries, low word first. read_beat is the OR of the pipe's
+        // beat window taken a clock early, so that the 98 capture enables leave a flop
+        // rather than an OR tree.
         read_pipe  <= {read_pipe[READ_LATENCY+6:0], 1'b0};
+        read_beat  <= |read_pipe[READ_LATENCY+6:READ_LATENCY-1];
         read_valid <= 1'b0;
-        if (|read_pipe[READ_LATENCY+7:READ_LATENCY]) begin
+        if (read_beat) begin
             read_half <= !read_half;
             if (read_half) begin
                 read_data  <= {read_tag, dq_in_q, read_low};
@@ -560,6 +564,7 @@ module sdr_channel #(
             read_picked     <= 1'b0;
             inflight        <= 5'd0;
             read_pipe       <= {(READ_LATENCY + 8){1'b0}};
+            read_beat       <= 1'b0;
             read_half       <= 1'b0;
             read_valid      <= 1'b0;
             if (write_busy && write_beat != 3'd7)
@@ -599,6 +604,7 @@ module sdr_channel #(
             write_burst_step <= 1'b0;
             inflight        <= 5'd0;
             read_pipe       <= {(READ_LATENCY + 8){1'b0}};
+            read_beat       <= 1'b0;
             read_half       <= 1'b0;
             read_valid      <= 1'b0;
             read_wait       <= 4'd0;

@@ -162,11 +162,14 @@ module sdr_stage #(
             wire        marker_done_s;
             wire        core_in_reset_s;
             wire        channel_rst;
-
+            wire        controller_rst;
             wire        fifo_rst;
 
-            // each channel sits at its own corner and takes its own copy of the SDRAM reset,
-            // and a second one for the SDRAM sides of its FIFOs, whose ports the reset gates
+            // A copy loaded from the domain synchronizer shares both of its inputs with the
+            // other channels' copies, so the placer keeps it beside the synchronizer in the
+            // middle of the die. The controller and the SDRAM sides of the FIFOs therefore take
+            // copies set and loaded by the channel's copy alone, which the placer puts beside
+            // their loads. They leave reset a clock after the channel's copy.
             clk_reset_copy channel_reset (
                 .clk   (sdram_clk),
                 .set   (sdram_rst_set),
@@ -174,10 +177,17 @@ module sdr_stage #(
                 .rst   (channel_rst)
             );
 
+            clk_reset_copy controller_reset (
+                .clk   (sdram_clk),
+                .set   (channel_rst),
+                .early (channel_rst),
+                .rst   (controller_rst)
+            );
+
             clk_reset_copy fifo_reset (
                 .clk   (sdram_clk),
-                .set   (sdram_rst_set),
-                .early (sdram_rst_early),
+                .set   (channel_rst),
+                .early (channel_rst),
                 .rst   (fifo_rst)
             );
 
@@ -271,7 +281,7 @@ module sdr_stage #(
 
             cdc_pulse marker_pulse (
                 .source_clk   (sdram_clk),
-                .source_rst   (channel_rst),
+                .source_rst   (controller_rst),
                 .source_pulse (marker_done_s),
                 .dest_clk     (core_clk),
                 .dest_rst     (core_rst),
@@ -285,7 +295,7 @@ module sdr_stage #(
                 .FIFO_LOG2      (9)
             ) controller (
                 .clk            (sdram_clk),
-                .rst            (channel_rst),
+                .rst            (controller_rst),
                 .capture_clk    (sdram_capture_clk),
                 .core_in_reset  (core_in_reset_s),
                 .write_valid    (write_valid_s),

@@ -61,8 +61,8 @@ module tb_sdr_stage;
     sdr_stage dut (
         .core_clk (core_clk), .core_rst (core_rst),
         .sdram_clk (sdram_clk), .sdram_rst (stage_sdram_rst), .sdram_capture_clk (capture_clk),
-        // the channels' reset copies leave reset one sdram clock after sdram_rst here, and
-        // with the last stage after a CONTROL request
+        // the channels' reset copies leave reset one sdram clock after sdram_rst here, the
+        // controllers and fifo sides two, and with the last stage after a CONTROL request
         .sdram_rst_set (stage_sdram_set), .sdram_rst_early (stage_sdram_early),
         .write_valid (write_valid), .write_ready (write_ready), .write_data (write_data),
         .write_slot (write_slot), .write_first (write_first), .write_last (write_last), .write_idle (write_idle),

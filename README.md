@@ -59,10 +59,12 @@ run, the Murphi models (`make model`) and the pin check.
 Release 1.0 is commit 58d4c39. `make release` ran on a clean clone of that
 commit. Every step but the full-length set had ended when this README was
 written, and runs/release.md gives the summary of that moment and every
-test of the set that had ended. Later commits change no RTL.
-They fix the coverage target for an absolute output folder, and change
-documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
-`make test`) passed on a clean clone of commit d0401ab with an empty HOME in
+test of the set that had ended. Later commits fix the coverage target for
+an absolute output folder, and change documents, run records and the wording
+of the boundary waivers. The only RTL change after the release gives each
+SDRAM channel's controller and FIFO sides their own reset copies and takes
+the read capture enable from a flop, to close sdram_clk on every seed. CI
+(`.ci/run`, `make test`) passed on a clean clone of commit d0401ab with an empty HOME in
 20 min 52 s, while the release run used the same machine.
 
 ### Met
@@ -77,6 +79,14 @@ documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
   regions each lost core_clk and were dropped, and registering every unit
   boundary took core_clk from 75.27 to 84.45 MHz (67d024a) to the figures
   above.
+- Timing after the release, working tree based on 21f25a4 (`make synth`
+  and `make pnr` on seeds 1 to 4, run record "Whole-card place and route",
+  section "SDRAM reset copies beside the controllers"): with the SDRAM
+  reset copies beside the controllers every clock meets its constraint on
+  all four seeds. sdram_clk reaches 159.87, 150.81, 151.24 and 156.69 MHz, core_clk
+  98.68, 97.85, 99.69 and 97.18 MHz, rx_clk 152.30, 165.67, 164.96 and
+  153.19 MHz and tx_clk 163.35, 162.18, 176.03 and 154.58 MHz on seeds 1 to
+  4. This tree has not been through `make release`.
 - Hold is met on every register-to-register path within one clock on all
   four seeds of 58d4c39, worst slack 0.316 ns at fast delays, no violation
   (runs/hold.md). nextpnr 0.11.1 does analyse hold, but prints nothing when no
@@ -156,9 +166,15 @@ documents, run records and the wording of the boundary waivers. CI (`.ci/run`,
 
 ### Known issues
 
-- sdram_clk misses 125 MHz on seed 2 of the release (124.46 MHz). Its worst
-  path starts at a channel's reset copy placed 4.3 ns of routing away from
-  the controller. The release rule (committed seed and one other) is met.
+- sdram_clk misses 125 MHz on seed 2 of the release commit 58d4c39
+  (124.46 MHz), on a path from a channel's reset copy that the placer kept
+  beside the SDRAM reset synchronizer, 4.3 ns of routing from the
+  controller. The release rule (committed seed and one other) is met. The
+  RTL after the release meets it on all four seeds (Met, above).
+- rx_clk has 1.5% to spare on seed 1 after the release (152.30 MHz). The
+  ingress RTL did not change, but abc9 now maps the framer's `write_data`
+  input in 8 LUT levels, against 6 at 58d4c39, and that path is the worst
+  rx_clk path on every seed (same section of the place and route record).
 - The release summary (runs/release.md) was written while the full-length
   step was still running, so it shows that step without a result and fails
   on it. When it ends it will still fail on the listed miss

@@ -278,3 +278,36 @@ which the test does not arrange. The read-side skids are not planted. The
 failing of the cut batch belongs to the batch manager and is covered by the
 top-level `reset_sdram` test. `make sdr-plant` is not in CI, because the
 planted run waits out the write_idle limit and takes about 100 s.
+
+## Reset copies beside the controllers
+
+The routed card lost sdram_clk on a channel's reset copy that the placer kept
+beside the SDRAM reset synchronizer in the middle of the die (run record
+"Whole-card place and route"). Each channel's controller and FIFO sides now
+take a copy of the channel's copy, and the controller's read capture takes
+its enable from a flop, `read_beat`, instead of an OR of eight `read_pipe`
+bits in front of 98 enables. Out of context the reset ports have no place,
+so these runs cannot show the copies' placement. They check that the unit
+still closes with margin.
+
+All three runs are `make sdr-ooc` (seed 1, default synthesis) on the same
+machine: the tree at 21f25a4 (the RTL of 58d4c39), the working tree with
+the reset copies alone, and the working tree with both changes.
+
+| Figure | 21f25a4 | Reset copies | Reset copies and `read_beat` | Target |
+|---|---|---|---|---|
+| core_clk (MHz) | 179.92 | 172.09 | 184.23 | 120 |
+| sdram_clk (MHz) | 185.32 | 168.46 | 185.29 | 166.67 |
+| Worst sdram_clk path | `read_pipe` through the beat OR and `read_half` into the `read_data` enable, 5.40 ns | the same path, 5.94 ns | `flushing` through `command_ready` and the take into the `read_left` enable, 5.40 ns | |
+| TRELLIS_COMB | 6,602 | 6,678 | 6,682 | 6,000 |
+| TRELLIS_FF | 6,746 | 6,750 | 6,754 | |
+| DP16KD, TRELLIS_RAMW | 16, 40 | 16, 40 | 16, 40 | 16 |
+
+The reset copies do not touch the beat path, so its 0.54 ns loss in the
+second run is placement. `make sdr-test` passes with both changes (131,629
+checks, the same as before). A `read_beat` taken one clock late fails it
+with 64,940 failed checks. Taking the clear of `read_beat` out of the core
+reset flush is not caught, and cannot be, because the flush lasts 16 clocks
+and clears `read_half` and `read_valid` after the beat, so that clear is
+redundant. TRELLIS_COMB stays over the estimate, so `make sdr-ooc` still
+fails its budget check.

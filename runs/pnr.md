@@ -1,5 +1,98 @@
 # Whole-card place and route
 
+## SDRAM reset copies beside the controllers
+
+At the release commit 58d4c39 the worst sdram_clk path of every seed starts at
+a reset copy of SDRAM channel 1, 7.16 to 8.03 ns against the 8 ns period. On
+seeds 1 to 3 the copy for the FIFO sides reaches the write FIFO's
+`read_valid` gate through 3.82 to 4.29 ns of routing and then passes five
+LUTs of the guessed-burst check into `current_settled`. On seed 4 the
+controller's copy reaches the `command_ready` LUT through 4.28 ns and passes
+three more LUTs into the enable of `read_left`. Seed 2:
+
+```
+clk-to-q  0.40  staging.channel[1].fifo_reset.rst_TRELLIS_FF_Q
+routing   4.29  staging.channel[1].fifo_rst
+logic     0.18  staging.channel[1].write_fifo.read_block_q_LUT4_D
+routing   0.36  staging.channel[1].controller.write_enough_LUT4_B_D[2]
+...
+setup     0.00  staging.channel[1].controller.current_settled_TRELLIS_FF_Q      8.03 ns
+```
+
+On every seed the placer put all eight channel copies within a few tiles of
+the SDRAM reset synchronizer, at X 53 to 68 and Y 72 to 84, while channels 0
+and 1 lie along the top edge (Y 2 to 24) and channels 2 and 3 in the lower
+corners. Each copy is set by `sdram_rst_set` and loaded from
+`sdram_rst_early`, and the synchronizer and the other copies share both
+nets, so a copy that moved towards its loads would lengthen two shared nets
+to shorten its own. The FIFO copy of each channel drives only eight pins
+(three flops and five LUTs) and stayed there as well, so more copies of the
+same kind would not have moved.
+
+Each channel now keeps its copy, and its controller (with the source side of
+its marker pulse) and the SDRAM sides of its FIFOs take a further copy each,
+set and loaded by the channel copy alone, as the core's units take theirs.
+The channel copy still sits beside the synchronizer, but its route now ends
+at two flops, and the placer puts the new copies at the edge of their loads.
+They are released one sdram_clk cycle after sdram_rst (specification, resets;
+clock and reset plan). The read capture of the controller also takes its
+enable from a flop, `read_beat`, set from the pipe's beat window a clock
+early, instead of an OR of eight pipe bits in front of 98 enables. That was
+the worst sdram_clk path out of context (run record "Out-of-context timing
+of sdr_stage", section "Reset copies beside the controllers").
+
+Worst routed delay from a reset copy to the flops it drives, over the four
+channels (the report's net timings list flop pins only):
+
+| Net | 58d4c39, seeds 1 to 4 (ns) | Working tree, seeds 1 to 4 (ns) |
+|---|---|---|
+| controller reset (69 flops) | 4.77, 5.13, 5.09, 5.20 | 2.34, 2.31, 2.52, 2.27 |
+| FIFO sides reset (3 flops) | 4.35, 4.94, 4.39, 4.75 | 2.23, 1.81, 1.83, 1.99 |
+| channel copy to the two new copies | | 3.71, 4.29, 3.96, 4.22 |
+
+The card was synthesized by `make synth` and placed and routed by
+`make pnr FLOW_SEED=n` for seeds 2 and 4 side by side and then for seeds 1
+and 3 (the commands of `make pnr-seeds`, two at a time because of the
+machine's load), on a working tree based on 21f25a4, whose RTL is that of
+58d4c39 apart from this change. Routing took 487 to 525 s a seed, and
+ecppack packed a bitstream of each. The 58d4c39 figures are those of the
+release run.
+
+| Seed | Tree | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|---|
+| 1 | 58d4c39 | 97.79 | 139.66 | 172.50 | 159.62 |
+| 1 | working tree | 98.68 | 159.87 | 152.30 | 163.35 |
+| 2 | 58d4c39 | 92.81 | 124.46 ! | 163.56 | 164.69 |
+| 2 | working tree | 97.85 | 150.81 | 165.67 | 162.18 |
+| 3 | 58d4c39 | 98.58 | 128.82 | 163.24 | 165.86 |
+| 3 | working tree | 99.69 | 151.24 | 164.96 | 176.03 |
+| 4 | 58d4c39 | 95.71 | 129.03 | 173.88 | 157.06 |
+| 4 | working tree | 97.18 | 156.69 | 153.19 | 154.58 |
+
+Frequencies in MHz, constraint in the heading, `!` where a clock misses.
+sdram_clk now meets 125 MHz on every seed with 20.6 to 27.9% to spare. Its
+worst paths lie inside a channel: the Gray-to-binary conversion of a FIFO's
+synchronized pointer, nine LUTs in a chain (seeds 2 and 3, 6.61 and 6.63 ns),
+the open-row RAM into `hit` (seed 4, 6.38 ns) and the issue flags into
+`current_valid` (seed 1, 6.26 ns). None of them starts at a reset copy.
+
+rx_clk lost about 20 MHz on seeds 1 and 4, although the ingress RTL did not
+change. Its worst path on every seed now runs from the framer's
+`words_left` or the trainer's `link_up` into the framer's `write_data`
+(6.06 to 6.57 ns). In the synthesized netlist that input has 8 LUT levels,
+against 6 at 58d4c39, so abc9 mapped the framer deeper once the rest of the
+netlist changed, as it did the read FIFO compare at 878e4cf. rx_clk still
+meets 150 MHz on every seed, with 1.5% to spare on seed 1. tx_clk moved by
+-2.5 to +10.2 MHz with the placement.
+
+Utilization on seed 1: 57,183 TRELLIS_COMB, 35,525 TRELLIS_FF, 313
+TRELLIS_RAMW, 206 of 208 DP16KD, 32 MULT18X18D, 3 EHXPLLL and 241
+TRELLIS_IO. `make cdc-delays FLOW_SEED=n` passes on all four seeds, and
+`make hold-seeds` finds no hold violation, worst slack 0.357 ns with fast
+delays on every seed over 77,787 endpoints (6,311 on sdram_clk). The tree has
+not been through `make release`, so the netlist smoke set, coverage and the
+full-length set were not run on it.
+
 ## Release 1.0, commit 58d4c39: every clock met on three seeds
 
 `make release` placed and routed commit 58d4c39 on four seeds from a clean
@@ -362,7 +455,8 @@ Info: Max frequency for clock       '$glbnet$core_clk': 48.83 MHz (FAIL at 90.00
 
 ## Next steps
 
-The release meets every clock on seeds 1, 3 and 4. The margin left is
-smallest on sdram_clk, whose worst paths start at a channel's reset copy
-placed away from the controller (seed 2), and in the pass-two ring's fill
-compare and the ingress marker take on core_clk.
+The release meets every clock on seeds 1, 3 and 4, and the SDRAM reset
+copies beside the controllers close sdram_clk on seed 2 as well. The margin
+left is now smallest on rx_clk, in the ingress framer's `write_data` input
+(8 LUT levels, 1.5% to spare on seed 1), and on core_clk in the pass-two
+ring's fill compare and the ingress marker take.
