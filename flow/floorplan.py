@@ -1,7 +1,7 @@
 # block ram floorplan, run before placement
 #
 # The card uses 206 of the 208 EBR. Left to the placer, the last memories fill whatever
-# sites remain, so one 545-bit combiner memory ends up spread over the whole die and its
+# sites remain, so one 15-EBR combiner memory ends up spread over the whole die and its
 # wide datapath congests the routing. Every DP16KD is therefore bound here, each unit's
 # memories packed around an anchor: the links and the SDRAM FIFOs beside their pins, and
 # each of the four core lanes in its own column strip (combiner low, histogram and
@@ -45,7 +45,7 @@ edge_rules = [
     (r"^core\.scan\.", (middle_x, 30)),
 ]
 lane_rules = [
-    (r"^core\.lane\[{lane}\]\.combiner\.slot_memory", 76),
+    (r"^core\.lane\[{lane}\]\.combiner\.slot_(state_)?memory", 76),
     (r"^core\.lane\[{lane}\]\.combiner\.queue_memory", 76),
     (r"^core\.lane\[{lane}\]\.histogram\.", 34),
     (r"^core\.pass_two\.lane\[{lane}\]\.", 34),

@@ -130,8 +130,13 @@ module cmb_lane #(
     end
 
     // slot memory
+    // The line state sits in a memory of its own, so that the read-modify-write of every bit
+    // stays within one EBR. In one 545-bit memory the state fields straddled two EBRs, which
+    // the placer could put far apart.
     (* no_rw_check *)
-    reg  [SLOT_WIDTH-1:0] slot_memory [0:511];
+    reg  [511:0]          slot_memory [0:511];
+    (* no_rw_check *)
+    reg  [32:0]           slot_state_memory [0:511];
     reg  [SLOT_WIDTH-1:0] slot_read;
     reg  [SLOT_WIDTH-1:0] last_write_data;
     reg                   slot_write;
@@ -143,11 +148,15 @@ module cmb_lane #(
     // no_rw_check keeps yosys from adding read-first logic around the RAM. No read that
     // meets a write on the same edge is ever used.
     always @(posedge clk)
-        if (slot_write)
-            slot_memory[slot_write_partition] <= slot_write_data;
+        if (slot_write) begin
+            slot_memory[slot_write_partition]       <= slot_write_data[511:0];
+            slot_state_memory[slot_write_partition] <= slot_write_data[544:512];
+        end
 
-    always @(posedge clk)
-        slot_read <= slot_memory[slot_read_partition];
+    always @(posedge clk) begin
+        slot_read[511:0]   <= slot_memory[slot_read_partition];
+        slot_read[544:512] <= slot_state_memory[slot_read_partition];
+    end
 
     // A write on the edge that captures the read address is not seen by that read, so the
     // most recent write is kept and used in place of the read data when the partition matches.

@@ -305,7 +305,7 @@ module cmb_lane_tb;
     endtask
 
     initial begin
-        int errors_before, clocks, words;
+        int errors_before, clocks, words, stalled;
         longint period_start;
         int seed;
         real rate;
@@ -378,6 +378,34 @@ module cmb_lane_tb;
             check(rate >= 0.1995, "line burst rate below 0.2 rows a clock a lane");
         flush_and_wait(clocks);
         finish_phase("line burst", errors_before);
+
+        // back-to-back line ends into a stopped sink, so that row_ready closes with every word
+        // in flight completing a line
+        errors_before = errors;
+        region_base = 32'h0040_0000;
+        slot = 2'd1;
+        clear_batch();
+        for (int p = 0; p < 512; p++)
+            open_share(p, p * 128);
+        for (int r = 0; r < 8192; r++)
+            add_row(r % 512, 8);
+        expect_writes();
+        sink_mode = 1;
+        sink_enable = 0;
+        source_gaps = 0;
+        stalled = 0;
+        fork
+            send_rows(0, row_count);
+            begin
+                while (stalled < 100) begin
+                    @(posedge clk);
+                    stalled = row_valid && !row_ready ? stalled + 1 : 0;
+                end
+                sink_enable = 1;
+            end
+        join
+        flush_and_wait(clocks);
+        finish_phase("queue full", errors_before);
 
         // flush of one partial line in every slot
         errors_before = errors;

@@ -67,6 +67,15 @@ the read capture enable from a flop, to close sdram_clk on every seed. CI
 (`.ci/run`, `make test`) passed on a clean clone of commit d0401ab with an empty HOME in
 20 min 52 s, while the release run used the same machine.
 
+After 21f25a4 the combiner lane keeps its line state in a block RAM of its
+own, and nothing else in the RTL changes. Out of context the lane of 58d4c39
+reached 110.58 MHz against its 120 MHz aim, and with this change it reaches
+137.19 to 141.92 MHz on seeds 1 to 4 (Write combiner and scan, out of
+context, section Slot state memory). With this change the whole card was
+placed and routed on seeds 1 and 2 only, and every clock met its constraint
+on both (Whole-card place and route, section Combiner slot state memory).
+The release checks were not repeated on it.
+
 ### Met
 
 - Timing, release commit 58d4c39 (`make release`, runs/pnr.md): every clock
@@ -220,9 +229,9 @@ the read capture enable from a flop, to close sdram_clk on every seed. CI
   in CI). The first-clock probes cover the 16 FIFO crossings on an idle
   card, by forcing signals inside it, and not the synchronizers.
 - Out of context, the egress link reaches 188.18 and 192.60 MHz on tx_clk
-  against its 200 MHz aim (runs/ooc_egr.md), and the combiner lane 110.58 MHz
-  against 120 (runs/boundaries.md). Some ingress rx_clk paths (training timer,
-  framer write data) still have 6 to 8 LUT levels (runs/ooc_ing.md).
+  against its 200 MHz aim (runs/ooc_egr.md). Some ingress rx_clk paths
+  (training timer, framer write data) still have 6 to 8 LUT levels
+  (runs/ooc_ing.md).
 - LUT estimates are exceeded: staging 6,602 LUT cells against 6,000 (the
   staging out-of-context target fails its area check, runs/ooc_sdr.md),
   egress 4,227 against 3,000, batch manager 4,831 LUT4 against 2,600. The

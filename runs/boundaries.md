@@ -218,7 +218,9 @@ requires lane_ready to be low while lane_valid is low.
 The lane's figure before is from the lane of 10c17ee run with the same command and tools.
 The lane's worst path after the change runs from the slot RAM output through the merge
 decode into the slot RAM input, with 4.44 ns of routing, and passes none of the flops that
-the change touched, so the loss comes from a different placement. It is not resolved.
+the change touched, so the loss comes from a different placement. The lane's line state
+has since moved into a memory of its own, which removes that path (Write combiner and scan,
+out of context, section Slot state memory).
 The parser, scan, staging and egress out-of-context runs were not repeated.
 
 ## Self-test

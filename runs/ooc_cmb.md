@@ -171,3 +171,83 @@ moved from `pack_fill` into the packer (6.73 ns) to `frame_entries` into the
 packer (6.26 ns). In the unit tests the line rates are unchanged (0.2000 rows
 a clock a lane with the 512-line queue, 0.1788 with 320 lines), and a scan of
 512 partitions takes 697 clocks against 694. Only seed 1 was run.
+
+## Slot state memory
+
+At the release commit 58d4c39 the lane missed its aim out of context. `make cmb-ooc` on
+the working tree based on 21f25a4 (RTL of 58d4c39) gave 110.58 MHz again, and the same
+netlist placed and routed with seeds 2 to 4 (the same nextpnr command with `--seed N`)
+gave 135.52, 134.77 and 142.80 MHz. The worst path of seed 1 passes only two LUTs:
+
+```
+clk-to-q  4.10  4.10 Source slot_memory.0.15.DOA4
+routing   2.38  6.48 Net slot_read[544] (22,46) -> (69,44)
+logic     0.18  6.66 Source merge_valid_LUT4_C_Z_LUT4_Z.F
+routing   1.26  7.92 Net merge_valid_LUT4_C_Z[4] (69,44) -> (87,44)
+logic     0.19  8.11 Source slot_write_data_PFUMX_Z_5_BLUT_LUT4_Z.OFX
+routing   0.80  8.91 Net slot_write_data[523] (87,44) -> (89,46)
+setup     0.13  9.04 Source slot_memory.0.14.DIB1
+4.60 ns logic, 4.44 ns routing
+```
+
+It is the slot read-modify-write. The occupied bit (bit 544) selects the line's first byte
+(bits 523:518), and yosys split the 545-bit record over 16 EBR by bit position, so bit 544
+lay in the sixteenth EBR and bits 523:518 in the fifteenth. With no floorplan the placer
+put those two EBR 67 columns apart, and the unregistered RAM output (4.10 ns) left too
+little for the route. The worst paths of seeds 2 and 3 join the same pair of EBR, placed
+closer (7.38 and 7.42 ns). On seed 4 the worst path is one byte bit that leaves and
+re-enters the same EBR (7.00 ns). No byte bit crosses from one EBR to another, so only the
+state fields depended on where two memories landed, as the run record of the unit
+boundaries had supposed.
+
+The 33 state bits now sit in `slot_state_memory` (512 x 33, one EBR), and the bytes in
+`slot_memory` (512 x 512, 15 EBR). The read and write addresses, the forwarding and the
+timing are those of the single memory, so nothing changes at the lane's ports and the lane
+still takes 16 EBR for its slots. The floorplan's combiner rule names both memories.
+
+| Seed | Before (MHz) | After (MHz) | Worst path after |
+|---|---|---|---|
+| 1 | 110.58 | 138.31 | slot_memory.0.0 DOA13 to DIA13, 7.23 ns |
+| 2 | 135.52 | 137.19 | slot_memory.0.0 DOB16 to DIB16, 7.29 ns |
+| 3 | 134.77 | 141.92 | slot_memory.0.0 DOA17 to DIA17, 7.05 ns |
+| 4 | 142.80 | 139.26 | slot_memory.0.0 DOB7 to DIB7, 7.18 ns |
+
+Before is the lane of 58d4c39 and after is this change, both on the working tree based on
+21f25a4 with Yosys 0.69 and nextpnr 0.11.1. The lane went from 2,729 to 2,805 TRELLIS_COMB,
+with 2,088 TRELLIS_FF and 31 DP16KD both times. The merge is unchanged at 149.50 MHz.
+Every worst path after the change is a byte bit from an EBR back into the same EBR, through
+the forwarding and merge selects (a PFUMX and a LUT), with 2.28 to 2.47 ns of routing. The
+read-modify-write still takes one clock from the RAM output back into the RAM, so about
+1 ns is left at 120 MHz.
+
+That read-modify-write was also cut in a second attempt. The RAM output was registered, a
+read was given the two writes that it misses (one as it is registered and one at the merge),
+and row_ready and the sweep took a margin of five lines instead of four, since five words
+can then be in flight. A line then left a clock later and flush_done came a clock later.
+That lane reached 160.80, 144.93, 154.04 and 160.44 MHz on seeds 1 to 4, but it took
+3,285 TRELLIS_COMB and 2,837 TRELLIS_FF, or about 2,200 LUT and 3,000 flip-flops more on
+the card. The whole card then missed rx_clk on seeds 1 and 2, tx_clk on seed 2 and core_clk
+on seed 1 (Whole-card place and route, section Combiner slot state memory), so the
+attempt was dropped.
+
+`make cmb-test` now has a queue-full phase. Two periods of the burst rows are sent back to
+back into a stopped sink, so that row_ready closes while every word in flight completes a
+line, and the sink starts once row_ready has been low for 100 clocks. It passes with the
+512-line and the 320-line queue. With the margin planted as three lines instead of four in a
+copy of the lane, it fails in both runs (`unexpected line 4195207 [0, 63]`, then a missing
+line), while the testbench without this phase passed that copy with 6 passed, 0 failed. The
+phase also caught the margin of four in the registered-output attempt, which needs five.
+
+On the same tree with the split, `make cmb-lint cmb-test` passed (19 passed, 0 failed, the
+lane's line burst at 0.2000 rows a clock with 512 lines and 0.1788 with 320), `make
+core-boundaries` passed with 258 registered connections, 11 crossings and 10 through paths,
+as on the unchanged tree, `make tb-smoke TB_BUILD_JOBS=4 TB_RUN_JOBS=4` passed all 29 tests
+and 103 checks, and `make mutants` row 4 (the lane's clear sweep) was still caught by
+`make cmb-test`.
+
+### Not checked
+
+The slot state split was run out of context on four seeds and the whole card on seeds 1 and
+2 only. The full-length set, the netlist smoke set, coverage and the four-state reset run
+were not repeated on this change. Hold and the clock crossings were checked on the two
+routed seeds (Whole-card place and route, section Combiner slot state memory).

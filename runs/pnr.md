@@ -153,6 +153,48 @@ pass-one parser (dark green) across the middle, the batch manager (grey) in
 the lower middle and at the left edge, the combiner lanes (cyan) along the
 bottom rows and the SDRAM channels (brown) at the top and the lower corners.
 
+## Combiner slot state memory
+
+At the release none of the four core_clk worst paths runs through a combiner lane. On seeds
+1, 3 and 4 the path runs from the pass-two lane's ring pointers through `read_issue` and
+`head_done` into `rows`, and on seed 2 from the ingress frame buffer through the manager's
+marker take back into the buffer's fetch. The combiner's out-of-context miss therefore did
+not limit the card.
+
+The working tree based on 21f25a4 keeps the combiner lane's line state in a block RAM of its
+own (Write combiner and scan, out of context, section Slot state memory). With the lane of
+58d4c39 that tree synthesizes to a netlist identical byte for byte with the release's, so the
+release runs serve as the figures before. `make synth` and then `make pnr FLOW_SEED=1` and
+`make pnr FLOW_SEED=2` placed and routed the tree with the change, and routing took 422 and
+447 s.
+
+| Tree | Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|---|
+| 58d4c39 (release) | 1 | 97.79 | 139.66 | 172.50 | 159.62 |
+| 58d4c39 (release) | 2 | 92.81 | 124.46 ! | 163.56 | 164.69 |
+| 21f25a4, slot state memory | 1 | 95.95 | 133.46 | 169.87 | 154.49 |
+| 21f25a4, slot state memory | 2 | 94.80 | 128.57 | 151.47 | 153.59 |
+| 21f25a4, registered slot output | 1 | 89.83 ! | 127.18 | 138.47 ! | 163.69 |
+| 21f25a4, registered slot output | 2 | 94.23 | 132.38 | 133.24 ! | 131.11 ! |
+
+Every clock meets its constraint on both seeds with the slot state memory, which uses 57,255
+TRELLIS_COMB, 35,517 TRELLIS_FF and 206 DP16KD against 57,261, 35,517 and 206 at the
+release. The core_clk worst paths are again in the pass-two ring, from `read_pointer` of
+lane 2 (10.42 ns, 8.41 ns of it routing) and from `result_write` of lane 3 (10.55 ns), and no
+clock's worst path passes a combiner lane. rx_clk on seed 2 keeps only 1.46 MHz of margin,
+on a path from the training state into `remaining` (6.60 ns). `make hold-check` and `make cdc-delays`
+pass on both seeds, with a worst hold slack of 0.357 ns on seed 1 and 0.316 ns on seed 2 at
+fast delays.
+
+The other attempt registered the slot RAM output and added about 2,200 TRELLIS_COMB and
+3,000 TRELLIS_FF (59,410 and 38,513). Its rx_clk worst paths run from the
+ingress `link_up` into the framer's write data with 5.2 and 5.5 ns of routing, seed 2's
+tx_clk path from an event FIFO reset flop into the line skid has 6.51 ns of routing, and
+seed 1's core_clk path from the egress `tx_hold` into the manager's `message_valid` has
+9.48 ns. None of these units had changed, and the attempt was dropped.
+
+Seeds 3 and 4 were not run on either tree, nor was any bitstream checked beyond ecppack.
+
 ## Structure attempt
 
 The third closure attempt changes the RTL: every stream between units is
