@@ -172,6 +172,8 @@ sees the loss of the tx PLL as a tx reset and the loss of the SDRAM PLL as an
 SDRAM reset, and fails the batches concerned.
 
 The top-level testbench checks each reset alone in mid-traffic, the board
-reset, and an access in the first ref_clk cycle after the board reset ends
-(verification plan, top-level tests). The four-state run in Icarus checks
-that no output pin is unknown after reset.
+reset, an access in the first ref_clk cycle after the board reset ends, and
+short rst_n pulses that the card must ignore (verification plan, top-level
+tests). The four-state run in Icarus checks that no output pin is unknown
+after reset, and that a 60 ns pulse on rst_n leaves board_rst low while a
+110 ns pulse raises it.

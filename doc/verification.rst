@@ -221,7 +221,8 @@ File                  Content
                       planted faults of the crossing checks (included by
                       ``tb_top.sv``)
 ``tb_crossings.sv``   crossing checks, bound into the card's modules
-``tb_reset.sv``       four-state reset check (Icarus)
+``tb_reset.sv``       four-state reset check and ``rst_n`` filter check
+                      (Icarus)
 ====================  ==========================================================
 
 The primitive models are in ``tb/prim/``. ``EHXPLLL.v`` measures two CLKI
@@ -312,7 +313,7 @@ device). At the end of every run ``tb_top`` reads the four counts, and any
 error fails the run with a line ``FAIL sdram models``, whatever the batches'
 verdicts, because a device that was driven out of its timing would lose data
 on a board without showing it in simulation. ``tb_reset`` does not read the
-counts. It ends about 40 us after reset, before the controller's power-up
+counts. It ends about 46 us after reset, before the controller's power-up
 wait of 200 us is over.
 
 The check was seen to fail on a planted fault. A copy of ``sdr_channel.v``
@@ -683,6 +684,14 @@ Test                      Covers                                             Pas
                           third queued, and an SPI read starting in the      bits 0 and 4 are set, caught batches follow
                           first ``ref_clk`` cycle after release (R6)         the reset rules, the queued batch fails with
                                                                              ``SLOT``, the next batch completes
+``board_glitch``          ``rst_n`` pulses of 8 to 76 ns at random phases    every batch completes and matches the model,
+                          every 2 to 8 us while three batches run, then one  at least 24 pulses fall while a batch is in
+                          of 100 ns on an idle card, with an SPI read whose  flight, ``RESET_CAUSE`` bits 0 and 4 stay
+                          first SCLK edge comes 56 ns after the release      clear and no link trains again, and after the
+                                                                             100 ns pulse the read returns the ID,
+                                                                             ``RESET_CAUSE`` bits 0 and 4 are set, every
+                                                                             slot is invalid, the ingress link trains
+                                                                             again and the next batch completes
 ``egress_failure``        the receiver breaks the link on the first table    every batch with a frame unacknowledged at
                           frame of a 512-partition batch while the batch     the break fails with ``EGRESS_FAILURE`` in
                           ahead is in pass two, and reads as not aligned     the history and in a status frame after the
@@ -781,8 +790,89 @@ build (125 s a build) and four simulations a row, on a machine that other
 jobs also loaded. The unchanged smoke set took 178 s with four simulations
 on the same machine.
 
+Reset pin filter
+~~~~~~~~~~~~~~~~
+
+The interface manual gives two limits for rst_n: a low pulse under 77 ns is
+ignored and one of 100 ns or more resets the card. ``board_glitch`` checks
+both at the pins. Its short pulses cycle through 8, 20, 33, 45, 56, 66, 70
+and 76 ns, each started at a phase to ref_clk drawn from the seed, and so at
+every phase to core_clk, which the core PLL locks to ref_clk. They follow
+each other at 2 to 8 us from the first descriptor write until the last of
+the three batches has its status, so many fall inside an SPI transaction.
+Beside the batch checks, the test reads ``RESET_CAUSE``,
+``INGRESS_RETRAINS`` and ``EGRESS_RETRAINS``, and requires that the sender
+neither trained nor received a train request and that the receiver neither
+lost nor found its alignment. The 100 ns pulse is then applied to the idle
+card at a drawn phase, and a read of ``ID`` starts 6 ns after rst_n rises,
+so its first rising SCLK edge meets the interface manual's 56 ns exactly.
+The pulses stop as soon as a link drops, and the 100 ns part is then
+skipped, so that a card that resets on a short pulse fails in about 0.5 ms
+of simulated time instead of at the limit.
+
+``tb_reset`` checks the same filter in four states after its output samples.
+It drives rst_n low for 60 ns and later for 110 ns, each 3 ns after a
+ref_clk edge, and counts the rising edges of ``board_rst`` and ``core_rst``
+of ``irbid_top`` in the 2 us after each pulse. The 60 ns pulse must leave
+both without an edge, the 110 ns pulse must raise the board reset once and
+the core reset, and both must be low 2 us after either pulse. The outputs
+are then sampled again for 2 us. The run prints one result for the outputs
+and one for the filter, and ``make tb-icarus-reset`` passes only on
+``2 passed, 0 failed``.
+
+On the unchanged RTL, seed 1 of ``board_glitch`` applied 154 short pulses,
+144 of them with a batch in flight and 61 inside an SPI transaction, and
+passed its 5 checks in 1.68 ms of simulated time and 43 s of wall time.
+The whole smoke set passed with 30 tests and 108 checks in 276 s
+(``make tb-smoke TB_BUILD_JOBS=4 TB_RUN_JOBS=4`` on commit 7d643c7 with the
+testbench changes described here). ``make tb-icarus-reset`` on the same tree
+passed with 2,400 output samples and no unknown value. It saw no edge of
+either reset after the 60 ns pulse and one of each after the 110 ns pulse::
+
+    [44068000] 60 ns low on rst_n: 0 rising edges of the board reset, 0 of the core reset
+    [46188000] 110 ns low on rst_n: 1 rising edges of the board reset, 1 of the core reset
+
+Both checks were seen to fail on faults planted in the run counter of the
+clock and reset module. Each plant was made in a copy of the same tree, and
+``make tb-build-main``, ``python3 tests/top/run_tb.py --only board_glitch``
+(seed 1) and ``make tb-icarus-reset`` were run on it.
+
+==============  ======================================  ======================================  ============================
+Plant           Fault                                   ``board_glitch``                        ``tb_reset``
+==============  ======================================  ======================================  ============================
+``count2``      two low samples reset the card          fails, 0 of 5 checks, in 11 s:          fails, the 60 ns pulse
+                                                        descriptor writes are lost,             raises both resets
+                                                        ``RESET_CAUSE`` reads 0x11, 25 train
+                                                        requests, egress link down 17 times
+``count7``      seven low samples                       fails, 0 of 5 checks, in 11 s:          passes, 60 ns gives at most
+                                                        ``RESET_CAUSE`` reads 0x11, 34 train    six samples
+                                                        requests, egress link down twice
+``no_restart``  the count is not cleared while rst_n    fails, 0 of 5 checks, in 11 s, as       fails, the 60 ns pulse
+                reads high, so low samples add up       ``count2``                              raises both resets
+``count10``     ten low samples                         fails, 4 of 5 checks: after the 100 ns  passes, the 110 ns pulse
+                                                        pulse ``RESET_CAUSE`` reads 0, slots    gives ten samples at its
+                                                        0 to 2 stay valid, no ingress training  phase
+``count20``     twenty low samples                      fails, 4 of 5 checks, as ``count10``    fails, the 110 ns pulse
+                                                                                                raises neither reset
+==============  ======================================  ======================================  ============================
+
+Under ``no_restart`` the count already stands at seven after the power-up
+reset, so the first low sample resets the card. Only the 70 and 76 ns
+pulses can give seven low samples, so they alone catch ``count7``, and only
+the 100 ns pulse catches ``count10``.
+
 Not yet covered
 ~~~~~~~~~~~~~~~
+
+* The simulated synchronizer never resolves a sample the wrong way, so a
+  100 ns pulse gives nine low samples. A count of nine would pass
+  ``board_glitch``, and the budget's allowance for two edge samples that
+  resolve high is not simulated. Pulses between 77 and 100 ns, whose
+  outcome the interface manual leaves open, are not applied.
+* The 100 ns pulse meets an idle card. A board reset in mid-traffic is
+  covered by ``board_reset`` with a long pulse.
+* ``board_glitch`` has not run on the synthesized netlist or in the
+  coverage run.
 
 * The first-clock probes cover the FIFO crossings only. The two-flop
   synchronizers and the pulse crossings carry levels and single events

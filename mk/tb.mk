@@ -63,10 +63,11 @@ tb-full: tb-full-build
 	python3 tests/top/run_tb.py --set full $(if $(TB_FULL_ONLY),--only $(TB_FULL_ONLY)) --binary $(TB_FULL_OBJ)/tb_top \
 		--out $(TB_FULL_OUT)/run --misses tests/top/known_misses_full.txt --wall 36000
 
-# four-state run: no control output is X or Z after reset
+# four-state run: no control output is X or Z after reset, and the rst_n
+# filter ignores a 60 ns pulse and resets on a 110 ns one
 tb-icarus-reset:
 	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
 	mkdir -p $(TB_OUT)/icarus
 	iverilog -g2012 -o $(TB_OUT)/icarus/tb_reset -s tb_reset tb/top/tb_reset.sv $(TB_RTL)
 	vvp -n $(TB_OUT)/icarus/tb_reset | tee $(TB_OUT)/icarus/tb_reset.log
-	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_OUT)/icarus/tb_reset.log | tail -n 1 | grep -qx "1 passed, 0 failed"
+	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_OUT)/icarus/tb_reset.log | tail -n 1 | grep -qx "2 passed, 0 failed"

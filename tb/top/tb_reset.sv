@@ -59,6 +59,49 @@ module tb_reset;
 
   integer bad;
   integer samples;
+  integer filter_errors;
+
+  // rst_n filter, seen on the board and core resets
+  integer board_rises = 0;
+  integer core_rises = 0;
+
+  always @(posedge dut.board_rst)
+    board_rises = board_rises + 1;
+
+  always @(posedge dut.core_rst)
+    core_rises = core_rises + 1;
+
+  task pulse_rst_n;
+    input real length;
+    input expect_reset;
+    integer board_before;
+    integer core_before;
+    begin
+      board_before = board_rises;
+      core_before = core_rises;
+      @(posedge ref_clk);
+      #3000;
+      rst_n = 1'b0;
+      #(length);
+      rst_n = 1'b1;
+      #2000000;
+      $display("[%0t] %0.0f ns low on rst_n: %0d rising edges of the board reset, %0d of the core reset",
+               $time, length / 1000.0, board_rises - board_before, core_rises - core_before);
+      if (expect_reset ? board_rises != board_before + 1 || core_rises == core_before
+                       : board_rises != board_before || core_rises != core_before) begin
+        if (expect_reset)
+          $display("[%0t] ERROR a %0.0f ns pulse did not reset the card", $time, length / 1000.0);
+        else
+          $display("[%0t] ERROR a %0.0f ns pulse was not ignored", $time, length / 1000.0);
+        filter_errors = filter_errors + 1;
+      end
+      if (dut.board_rst !== 1'b0 || dut.core_rst !== 1'b0) begin
+        $display("[%0t] ERROR board reset %b and core reset %b 2 us after a %0.0f ns pulse", $time,
+                 dut.board_rst, dut.core_rst, length / 1000.0);
+        filter_errors = filter_errors + 1;
+      end
+    end
+  endtask
 
   task check_outputs;
     begin
@@ -85,10 +128,20 @@ module tb_reset;
       #5000;
     end
     $display("%0d samples, %0d with an unknown output", samples, bad);
-    if (bad == 0)
-      $display("1 passed, 0 failed");
-    else
-      $display("0 passed, 1 failed");
+
+    // a 60 ns pulse is ignored and a 110 ns one resets the card, after which
+    // the outputs must be known again
+    filter_errors = 0;
+    pulse_rst_n(60000.0, 1'b0);
+    pulse_rst_n(110000.0, 1'b1);
+    repeat (400) begin
+      check_outputs;
+      #5000;
+    end
+    $display("%0d samples in all, %0d with an unknown output, %0d filter errors", samples, bad,
+             filter_errors);
+    $display("%0d passed, %0d failed", (bad == 0 ? 1 : 0) + (filter_errors == 0 ? 1 : 0),
+             (bad != 0 ? 1 : 0) + (filter_errors != 0 ? 1 : 0));
     $finish;
   end
 

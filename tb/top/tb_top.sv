@@ -79,6 +79,7 @@ module tb_top #(
   localparam bit [7:0] REG_RESET_CAUSE = 8'h03;
   localparam bit [7:0] REG_HISTORY_LEVEL = 8'h06;
   localparam bit [7:0] REG_HISTORY = 8'h07;
+  localparam bit [7:0] REG_INGRESS_RETRAINS = 8'h09;
   localparam bit [7:0] REG_EGRESS_REPLAYS = 8'h0A;
   localparam bit [7:0] REG_EGRESS_RETRAINS = 8'h0B;
   localparam bit [7:0] REG_WRITE_REFUSED = 8'h0E;
@@ -787,6 +788,183 @@ module tb_top #(
     check_directed("board_reset", errors_before);
   endtask
 
+  // glitches on rst_n
+  localparam int GLITCH_MINIMUM = 24;
+  localparam realtime GLITCH_LENGTHS[8] = '{8000.0, 20000.0, 33000.0, 45000.0, 56000.0, 66000.0,
+                                             70000.0, 76000.0};
+  localparam realtime BOARD_PULSE = 100000.0;
+
+  // first rising SCLK edge 56 ns after rst_n rises, the shortest the port allows
+  localparam realtime SPI_AFTER_PULSE = 6000.0;
+
+  bit [31:0] glitch_state;
+  bit glitching;
+  bit glitch_done;
+  int glitches;
+  int glitches_in_batch;
+  int glitches_in_spi;
+  int egress_drops;
+
+  always @(negedge egress.link_up)
+    egress_drops++;
+
+  function automatic int unsigned glitch_draw(int unsigned range);
+    glitch_state ^= glitch_state << 13;
+    glitch_state ^= glitch_state >> 17;
+    glitch_state ^= glitch_state << 5;
+    return glitch_state % range;
+  endfunction
+
+  function automatic bit batch_in_flight(int count);
+    for (int k = 0; k < count; k++)
+      if (jobs[k].state != JOB_WAITING && jobs[k].state != JOB_QUEUED && !job_final(jobs[k]))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit batches_final(int count);
+    for (int k = 0; k < count; k++)
+      if (!job_final(jobs[k]))
+        return 0;
+    return 1;
+  endfunction
+
+  // a pulse at a random phase to ref_clk
+  task automatic pulse_rst_n(realtime length);
+    @(posedge ref_clk);
+    #(1.0 * glitch_draw(10000));
+    clocks.hold_reset(length);
+  endtask
+
+  // short pulses every 2 to 8 us until glitching is cleared
+  task automatic glitch_loop(int count);
+    realtime length;
+    bit sending;
+    bit in_transaction;
+    while (glitching) begin
+      length = GLITCH_LENGTHS[glitches % $size(GLITCH_LENGTHS)];
+      sending = batch_in_flight(count);
+      in_transaction = spi.busy;
+      pulse_rst_n(length);
+      glitches++;
+      glitches_in_batch += int'(sending);
+      glitches_in_spi += int'(in_transaction);
+      #(2.0 * US + 1.0e3 * glitch_draw(6000));
+    end
+    glitch_done = 1;
+  endtask
+
+  // stop the history poller and wait for the SPI bus to stay free for 1 us,
+  // which no transaction can begin and end within
+  task automatic quiet_spi();
+    poll_history = 0;
+    do begin
+      wait (!spi.busy);
+      #(1.0 * US);
+    end while (spi.busy);
+  endtask
+
+  task automatic run_board_glitch();
+    int errors_before = errors;
+    int count = jobs.size() - 1;
+    batch_job last = jobs[count];
+    logic [31:0] value, valid_before, valid_after;
+    logic [31:0] ingress_retrains[2], egress_retrains[2];
+    int trainings_before, requests_before, alignments_before, drops_before;
+
+    glitch_state = 32'h2545_F491 ^ 32'(seed);
+    spi.write_reg(REG_RESET_CAUSE, 32'h0000_011F);
+    spi.read_reg(REG_RESET_CAUSE, value);
+    if (value[4:0] !== 5'd0)
+      fail($sformatf("RESET_CAUSE reads %08x after clearing it", value));
+    spi.read_reg(REG_INGRESS_RETRAINS, ingress_retrains[0]);
+    spi.read_reg(REG_EGRESS_RETRAINS, egress_retrains[0]);
+    trainings_before = ingress.trainings;
+    requests_before = ingress.train_requests;
+    alignments_before = egress.alignments;
+    drops_before = egress_drops;
+
+    // pulses from the first descriptor write until every batch has its status,
+    // or until a link drops, which only a reset would cause
+    glitching = 1;
+    fork
+      glitch_loop(count);
+    join_none
+    for (int k = 0; k < count; k++)
+      submit(jobs[k]);
+    while (!batches_final(count) && ingress.train_requests == requests_before
+           && egress_drops == drops_before)
+      #(5.0 * US);
+    glitching = 0;
+    wait (glitch_done);
+    note($sformatf("%0d rst_n pulses of 8 to 76 ns, %0d with a batch in flight, %0d in an SPI transaction",
+                   glitches, glitches_in_batch, glitches_in_spi));
+    if (glitches_in_batch < GLITCH_MINIMUM)
+      fail($sformatf("only %0d rst_n pulses with a batch in flight, %0d needed", glitches_in_batch,
+                     GLITCH_MINIMUM));
+
+    // nothing reset and no link retrained
+    spi.read_reg(REG_RESET_CAUSE, value);
+    if (value[4] !== 1'b0 || value[0] !== 1'b0)
+      fail($sformatf("RESET_CAUSE reads %08x after the short pulses", value));
+    spi.read_reg(REG_INGRESS_RETRAINS, ingress_retrains[1]);
+    spi.read_reg(REG_EGRESS_RETRAINS, egress_retrains[1]);
+    if (ingress_retrains[1] != ingress_retrains[0] || egress_retrains[1] != egress_retrains[0])
+      fail($sformatf("retrain counts moved during the short pulses: ingress %0d to %0d, egress %0d to %0d",
+                     ingress_retrains[0], ingress_retrains[1], egress_retrains[0], egress_retrains[1]));
+    if (ingress.trainings != trainings_before || ingress.train_requests != requests_before)
+      fail($sformatf("the ingress link trained %0d times and was asked %0d times during the short pulses",
+                     ingress.trainings - trainings_before, ingress.train_requests - requests_before));
+    if (egress.alignments != alignments_before || egress_drops != drops_before)
+      fail($sformatf("the egress link went down %0d times and aligned %0d times during the short pulses",
+                     egress_drops - drops_before, egress.alignments - alignments_before));
+
+    // a card that failed the short pulses is not taken further
+    if (errors != errors_before) begin
+      check_directed("board_glitch", errors_before);
+      return;
+    end
+
+    // a pulse of exactly 100 ns resets the card as a board reset does
+    valid_before = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      spi.read_reg(slot_reg(slot, 0), value);
+      valid_before[slot] = value[0];
+    end
+    if (valid_before[2:0] !== 3'b111)
+      fail($sformatf("slots 0 to 2 read valid %03b before the 100 ns pulse", valid_before[2:0]));
+    egress.allow_restart = 1;
+    trainings_before = ingress.trainings;
+    quiet_spi();
+    pulse_rst_n(BOARD_PULSE);
+    #(SPI_AFTER_PULSE);
+    spi.read_reg(REG_ID, value);
+    if (value !== 32'h4952_4250)
+      fail($sformatf("ID read right after the 100 ns pulse returns %08x", value));
+    spi.read_reg(REG_RESET_CAUSE, value);
+    if (value[4] !== 1'b1 || value[0] !== 1'b1)
+      fail($sformatf("RESET_CAUSE reads %08x after the 100 ns pulse", value));
+    valid_after = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      spi.read_reg(slot_reg(slot, 0), value);
+      valid_after[slot] = value[0];
+    end
+    if (valid_after[3:0] !== 4'b0000)
+      fail($sformatf("slots read valid %04b after the 100 ns pulse", valid_after[3:0]));
+    poll_history = 1;
+
+    // the links train again, then a new batch goes through
+    while (!(ingress.running() && egress.link_up))
+      #(5.0 * US);
+    if (ingress.trainings == trainings_before)
+      fail("the ingress link did not train again after the 100 ns pulse");
+    read_history();
+    last.slot = 0;
+    submit(last);
+    wait_all();
+    check_directed("board_glitch", errors_before);
+  endtask
+
   // the receiver reads as not aligned well past the 1 ms retrain limit
   localparam realtime BREAK_LENGTH = 1800.0 * US;
 
@@ -1101,6 +1279,7 @@ module tb_top #(
         "reset_sdram":         run_domain_reset(6, "DOMAIN_RESET");
         "reset_core":          run_domain_reset(7, "CORE_RESET");
         "board_reset":         run_board_reset();
+        "board_glitch":        run_board_glitch();
         "egress_failure":      run_egress_failure();
         "staging_corrupt":     run_staging_corrupt();
         "rate": begin

@@ -41,6 +41,7 @@ SMOKE = [
     ("reset_sdram", "reset_sdram", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("reset_core", "reset_core", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("board_reset", "board_reset", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
+    ("board_glitch", "board_glitch", ["mixed_p7", "odd_lengths_p7", "mixed_p1", "mixed_p7"], {}),
     ("egress_failure", "egress_failure", ["odd_lengths_p7", "mixed_p512", "mixed_p7", "mixed_p1"],
      {"timeout_us": 6000}),
     ("staging_corrupt", "staging_corrupt", ["mixed_p512", "mixed_p7", "mixed_p1", "odd_lengths_p7"], {}),
