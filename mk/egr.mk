@@ -14,7 +14,7 @@ egr-lint:
 		$(EGR_ROOT)/tb/unit/egr/lint.vlt $(EGR_RTL) $(EGR_PRIMS)
 
 EGR_BUILD_JOBS ?= 2
-EGR_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(EGR_BUILD_JOBS)
+EGR_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(EGR_BUILD_JOBS) -I$(EGR_ROOT)/tb/unit/egr
 
 # held acknowledgements: status frames ahead of a table in the reserve (design review E2), event
 # bursts, and an ACK that meets a reset

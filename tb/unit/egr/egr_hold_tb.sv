@@ -3,11 +3,7 @@
 
 module egr_hold_tb;
 
-    localparam integer TIMER_CYCLES = 7500;
-    localparam integer RETRAIN_CYCLES = 20000;
-    localparam integer BIT_PS = 66000;
-    localparam [39:0] IDLE_WORD = 40'hB4B4B4B4B4;
-    localparam [39:0] START_WORD = 40'hC3C3C3C3C3;
+    `include "egr_bench.svh"
 
     // replay buffer limits of the specification, in link words
     localparam integer LINE_SHARE_WORDS = 2304;
@@ -16,100 +12,7 @@ module egr_hold_tb;
     localparam integer STATUS_LIMIT_WORDS = 80;
     localparam integer STATUS_WORDS = 3;
 
-    reg tx_eclk = 1'b0;
-    reg core_clk = 1'b0;
-    always #1667 tx_eclk = ~tx_eclk;
-    always #5556 core_clk = ~core_clk;
-
-    reg core_rst = 1'b1;
-    reg tx_rst_request = 1'b0;
-    reg tx_status_pin = 1'b1;
-
-    wire tx_clk_pin;
-    wire [9:0] tx_data_pin;
-    reg line_valid = 1'b0;
-    wire line_ready;
-    reg [63:0] line_data = 64'd0;
-    reg line_first = 1'b0;
-    reg line_last = 1'b0;
-    reg message_valid = 1'b0;
-    wire message_ready;
-    reg [63:0] message_data = 64'd0;
-    reg message_last = 1'b0;
-    wire event_valid;
-    wire [1:0] event_kind;
-    wire [1:0] event_slot;
-    wire link_up;
-    wire [15:0] replay_count;
-    wire [15:0] retrain_count;
-
-    egr_link #(
-        .TIMER_CYCLES   (TIMER_CYCLES),
-        .RETRAIN_CYCLES (RETRAIN_CYCLES)
-    ) dut (
-        .tx_eclk         (tx_eclk),
-        .tx_clk_pin      (tx_clk_pin),
-        .tx_data_pin     (tx_data_pin),
-        .tx_status_pin   (tx_status_pin),
-        .core_clk        (core_clk),
-        .core_rst        (core_rst),
-        .tx_rst_request  (tx_rst_request),
-        .retrain_request (1'b0),
-        .line_valid      (line_valid),
-        .line_ready      (line_ready),
-        .line_data       (line_data),
-        .line_first      (line_first),
-        .line_last       (line_last),
-        .message_valid   (message_valid),
-        .message_ready   (message_ready),
-        .message_data    (message_data),
-        .message_last    (message_last),
-        .event_valid     (event_valid),
-        .event_kind      (event_kind),
-        .event_slot      (event_slot),
-        .link_up         (link_up),
-        .replay_count    (replay_count),
-        .retrain_count   (retrain_count)
-    );
-
     string test_name;
-    integer passed = 0;
-    integer failed = 0;
-
-    task automatic check(input bit condition, input string what);
-        if (condition) begin
-            passed = passed + 1;
-        end else begin
-            failed = failed + 1;
-            $display("FAIL at %0t: %s", $time, what);
-        end
-    endtask
-
-    reg [7:0] frame_bytes [0:511];
-
-    function automatic [31:0] crc32(input int count);
-        reg [31:0] c;
-        c = 32'hFFFFFFFF;
-        for (int i = 0; i < count; i++) begin
-            c = c ^ {24'd0, frame_bytes[i]};
-            for (int k = 0; k < 8; k++)
-                c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
-        end
-        return ~c;
-    endfunction
-
-    function automatic [7:0] crc8(input [7:0] type_byte, input [15:0] argument);
-        reg [7:0] c;
-        reg [23:0] bytes;
-        bytes = {argument, type_byte};
-        c = 8'd0;
-        for (int i = 0; i < 24; i++) begin
-            if (i % 8 == 0)
-                c = c ^ bytes[i +: 8];
-            c = c[7] ? {c[6:0], 1'b0} ^ 8'h07 : {c[6:0], 1'b0};
-        end
-        return c;
-    endfunction
 
     // core-side streams and the frames they must become. Lines, tables and status frames are
     // each kept in their own order, because a table frame may pass a waiting status frame.
@@ -117,8 +20,6 @@ module egr_hold_tb;
     localparam integer KIND_TABLE = 1;
     localparam integer KIND_STATUS = 2;
 
-    reg [65:0] line_queue [$];
-    reg [64:0] message_queue [$];
     reg [7:0] expected_bytes [0:262143];
     integer expected_fill = 0;
     integer expected_lines [$];
@@ -273,37 +174,12 @@ module egr_hold_tb;
         end_lines.delete();
     endtask
 
-    // core-side drivers, one word a clock while the queues hold any
+    // end markers taken by the link
     integer markers_taken = 0;
 
-    always @(posedge core_clk) begin
-        if (line_valid && line_ready) begin
-            if (line_first && line_data[63:60] == 4'd3)
-                markers_taken = markers_taken + 1;
-            void'(line_queue.pop_front());
-        end
-        if (message_valid && message_ready)
-            void'(message_queue.pop_front());
-    end
-
-    reg [65:0] line_head;
-    reg [64:0] message_head;
-
-    always @(negedge core_clk) begin
-        line_valid <= line_queue.size() != 0;
-        if (line_queue.size() != 0) begin
-            line_head = line_queue[0];
-            line_first <= line_head[65];
-            line_last <= line_head[64];
-            line_data <= line_head[63:0];
-        end
-        message_valid <= message_queue.size() != 0;
-        if (message_queue.size() != 0) begin
-            message_head = message_queue[0];
-            message_last <= message_head[64];
-            message_data <= message_head[63:0];
-        end
-    end
+    always @(posedge core_clk)
+        if (line_valid && line_ready && line_first && line_data[63:60] == 4'd3)
+            markers_taken = markers_taken + 1;
 
     // core side held: from a reset of either side until the link takes transfers again. The
     // request is registered before it blocks the ports, so an event shown on the clock on which
@@ -392,59 +268,6 @@ module egr_hold_tb;
         end
     end
 
-    // receiver model: status transmitter
-    bit block_acks = 1'b0;
-    bit pending_link = 1'b0;
-    bit pending_ack = 1'b0;
-    bit pending_nak = 1'b0;
-    bit sending = 1'b0;
-    reg [15:0] nak_value;
-    reg [15:0] ack_value;
-    event ack_check_byte;
-
-    task automatic send_byte(input [7:0] value);
-        tx_status_pin = 1'b0;
-        #(BIT_PS);
-        for (int i = 0; i < 8; i++) begin
-            tx_status_pin = value[i];
-            #(BIT_PS);
-        end
-        tx_status_pin = 1'b1;
-        #(BIT_PS);
-    endtask
-
-    task automatic send_message(input [7:0] type_byte, input [15:0] argument);
-        sending = 1'b1;
-        send_byte(8'hA5);
-        send_byte(type_byte);
-        send_byte(argument[7:0]);
-        send_byte(argument[15:8]);
-        if (type_byte == 8'h11)
-            -> ack_check_byte;
-        send_byte(crc8(type_byte, argument));
-        if (type_byte == 8'h11 || type_byte == 8'h12)
-            acknowledged(type_byte == 8'h11 ? argument : argument - 16'd1);
-        sending = 1'b0;
-        #(BIT_PS * 2);
-    endtask
-
-    initial begin
-        forever begin
-            #(BIT_PS);
-            if (pending_nak) begin
-                pending_nak = 1'b0;
-                send_message(8'h12, nak_value);
-            end else if (pending_link) begin
-                pending_link = 1'b0;
-                send_message(8'h13, 16'd1);
-            end else if (pending_ack) begin
-                pending_ack = 1'b0;
-                if (!block_acks)
-                    send_message(8'h11, ack_value);
-            end
-        end
-    end
-
     // unacknowledged words as the card counts them: every frame the receiver took in order and
     // has not acknowledged, at its padded length on the link
     integer words_at_seq [0:65535];
@@ -522,144 +345,10 @@ module egr_hold_tb;
         end
     endtask
 
-    // receiver model: deserializer on the forwarded clock
-    localparam integer RX_TRAIN = 0;
-    localparam integer RX_HUNT = 1;
-    localparam integer RX_RUN = 2;
-    localparam integer RX_FRAME = 3;
-
-    integer receiver_state = RX_TRAIN;
-    reg [9:0] lane_bits [0:3];
-    reg [15:0] lane0_history = 16'd0;
-    integer bit_phase = -1;
-
-    always @(tx_clk_pin) begin
-        #700;
-        lane0_history = {lane0_history[14:0], tx_data_pin[0]};
-        if (bit_phase >= 0) begin
-            lane_bits[bit_phase] = tx_data_pin;
-            bit_phase = (bit_phase + 1) % 4;
-            if (bit_phase == 0)
-                take_word(assemble());
-        end
-        if ((receiver_state == RX_TRAIN || receiver_state == RX_HUNT) && lane0_history == 16'h0FCA)
-            bit_phase = 0;
-    end
-
-    function automatic [39:0] assemble();
-        reg [39:0] word;
-        for (int lane = 0; lane < 10; lane++)
-            for (int k = 0; k < 4; k++)
-                word[4 * lane + k] = lane_bits[k][lane];
-        return word;
-    endfunction
-
-    // receiver model: framing and acknowledgement
-    integer training_words = 0;
-    reg [15:0] expected_seq = 16'd0;
-    integer frame_fill = 0;
-    integer frame_words_needed = 0;
-    integer frame_length = 0;
-    integer duplicates = 0;
-    bit reset_window = 1'b0;
-
-    function automatic bit training_word(input [39:0] word);
-        return word == 40'h0 || word == 40'hFFFFFFFFFF || word == 40'h3333333333 || word == 40'h5555555555;
-    endfunction
-
-    task automatic send_nak();
-        nak_value = expected_seq;
-        pending_nak = 1'b1;
-        receiver_state = RX_HUNT;
-    endtask
-
-    task automatic send_ack();
-        ack_value = expected_seq - 16'd1;
-        pending_ack = 1'b1;
-    endtask
-
-    task automatic take_word(input [39:0] word);
-        if (training_word(word))
-            training_words = training_words + 1;
-        else
-            training_words = 0;
-
-        if (training_words >= 16 && training_words % 1024 == 16) begin
-            if (receiver_state != RX_FRAME)
-                pending_link = 1'b1;
-            if (receiver_state != RX_TRAIN)
-                receiver_state = RX_HUNT;
-        end
-
-        case (receiver_state)
-            RX_TRAIN:
-                if (training_words >= 16)
-                    receiver_state = RX_HUNT;
-            RX_HUNT:
-                if (word == START_WORD) begin
-                    receiver_state = RX_RUN;
-                    send_ack();
-                end
-            RX_RUN:
-                if (word == IDLE_WORD) begin
-                end else if (training_word(word)) begin
-                    receiver_state = RX_HUNT;
-                end else if (word[7:0] >= 8'hF1 && word[7:0] <= 8'hF4) begin
-                    frame_fill = 0;
-                    frame_words_needed = 2;
-                    receiver_state = RX_FRAME;
-                    add_frame_word(word);
-                end else begin
-                    send_nak();
-                end
-            default:
-                add_frame_word(word);
-        endcase
-    endtask
-
-    task automatic add_frame_word(input [39:0] word);
-        for (int i = 0; i < 5; i++)
-            frame_bytes[frame_fill + i] = word[8 * i +: 8];
-        frame_fill = frame_fill + 5;
-        if (frame_fill == 10) begin
-            case (frame_bytes[0])
-                8'hF1: frame_length = 71;
-                8'hF2: frame_length = 9 + 8 * (frame_bytes[8][5:3] - frame_bytes[7][5:3] + 1);
-                8'hF3: frame_length = 8 + 10 * frame_bytes[7];
-                default: frame_length = 8;
-            endcase
-            frame_words_needed = (frame_length + 4 + 4) / 5;
-        end
-        if (frame_fill >= 10 && frame_fill == 5 * frame_words_needed)
-            end_frame();
-    endtask
-
-    task automatic end_frame();
-        reg [31:0] received_crc;
-        reg [15:0] seq;
-        reg [15:0] distance;
-        receiver_state = RX_RUN;
-        received_crc = {frame_bytes[frame_length + 3], frame_bytes[frame_length + 2],
-                        frame_bytes[frame_length + 1], frame_bytes[frame_length]};
-        if (received_crc != crc32(frame_length)) begin
-            if (!reset_window)
-                check(0, "crc error on an uncorrupted frame");
-            send_nak();
-            return;
-        end
-        seq = {frame_bytes[2], frame_bytes[1]};
-        distance = seq - expected_seq;
-        if (distance == 16'd0) begin
-            account(seq, frame_words_needed, frame_bytes[0] == 8'hF4, frame_bytes[0] == 8'hF1 || frame_bytes[0] == 8'hF2);
-            deliver();
-            expected_seq = expected_seq + 16'd1;
-            send_ack();
-        end else if (distance < 16'h8000) begin
-            send_nak();
-        end else begin
-            duplicates = duplicates + 1;
-            send_ack();
-        end
+    // receiver model hooks
+    task automatic status_sent(input [7:0] type_byte, input [15:0] argument);
+        if (type_byte == 8'h11 || type_byte == 8'h12)
+            acknowledged(type_byte == 8'h11 ? argument : argument - 16'd1);
     endtask
 
     task automatic deliver();
@@ -667,6 +356,8 @@ module egr_hold_tb;
         integer start;
         integer length;
         bit same;
+        account({frame_bytes[2], frame_bytes[1]}, frame_words_needed, frame_bytes[0] == 8'hF4,
+                frame_bytes[0] == 8'hF1 || frame_bytes[0] == 8'hF2);
         kind = frame_kind(frame_bytes[0]);
         if (pending(kind) == 0) begin
             check(0, $sformatf("frame of type %02x with none of its kind queued", frame_bytes[0]));
@@ -685,10 +376,6 @@ module egr_hold_tb;
             check(0, $sformatf("frame of type %02x (batch %02x%02x) differs from the next one of its kind queued",
                                frame_bytes[0], frame_bytes[4], frame_bytes[3]));
         end
-    endtask
-
-    task automatic core_cycles(input integer count);
-        repeat (count) @(posedge core_clk);
     endtask
 
     function automatic integer outstanding();
