@@ -37,13 +37,15 @@ tb-build-probes:
 	mkdir -p $(TB_PROBE_OBJ)
 	$(TB_VERILATOR) -Mdir $(TB_PROBE_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD_PROBES)
 
-# simulations at once, every core unless set; TB_STOP_ON_FAIL=1 starts no test after a failure
+# simulations at once, every core unless set; TB_STOP_ON_FAIL=1 starts no test after a failure;
+# TB_PROBES=0 leaves out the build with probes and its boundary tests (planted-fault runs)
 TB_RUN_JOBS ?=
 TB_STOP_ON_FAIL ?=
+TB_PROBES ?= 1
 
-tb-smoke: tb-build tb-gearbox-clocks
+tb-smoke: tb-build-main $(if $(filter 1,$(TB_PROBES)),tb-build-probes) tb-gearbox-clocks
 	python3 tests/top/run_tb.py --set smoke $(if $(TB_RUN_JOBS),--jobs $(TB_RUN_JOBS)) $(if $(TB_STOP_ON_FAIL),--stop-on-fail) \
-		--binary $(TB_OBJ)/tb_top --probe-binary $(TB_PROBE_OBJ)/tb_top \
+		--binary $(TB_OBJ)/tb_top $(if $(filter 1,$(TB_PROBES)),--probe-binary $(TB_PROBE_OBJ)/tb_top,--no-probes) \
 		--out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 900
 
 # full-length build: its own objects, and an SDRAM store of rows 0 to 4,095

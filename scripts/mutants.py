@@ -145,8 +145,9 @@ def run_one(row, work_root, files):
         handle.write(changed)
     log = os.path.join(work, "check.log")
     with open(log, "w") as handle:
-        # a smoke-set check need not run on once a test has caught the fault
-        result = subprocess.run(["make", "-C", work, row["check"], "TB_STOP_ON_FAIL=1"], stdout=handle,
+        # a smoke-set check need not run on once a test has caught the fault, nor build the probes
+        # of the five boundary tests
+        result = subprocess.run(["make", "-C", work, row["check"], "TB_STOP_ON_FAIL=1", "TB_PROBES=0"], stdout=handle,
                                 stderr=subprocess.STDOUT)
     logs = [log]
     for folder, _, names in os.walk(os.path.join(work, "build")):

@@ -171,6 +171,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", default=os.path.join(ROOT, "build", "tb", "obj", "tb_top"))
     parser.add_argument("--probe-binary", help="build with the boundary probes, for their tests")
+    parser.add_argument("--no-probes", action="store_true",
+                        help="leave out the tests that need the build with probes")
     parser.add_argument("--set", choices=sorted(SETS), default="smoke")
     parser.add_argument("--only", nargs="*", help="run only these tests of the set")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "tb", "run"))
@@ -200,6 +202,11 @@ def main():
             print("0 passed, 1 failed")
             return 1
         tests = [test for test in tests if test[0] in args.only]
+    if args.no_probes:
+        left_out = [test[0] for test in tests if test[0] in RTL_ONLY]
+        tests = [test for test in tests if test[0] not in RTL_ONLY]
+        if left_out:
+            print("not run, no build with probes: %s" % ", ".join(left_out))
     binaries = (args.binary, args.probe_binary or args.binary)
     for binary in set(binaries):
         if not os.access(binary, os.X_OK):
