@@ -628,6 +628,12 @@ result of some check if the card reads it otherwise.
   without the eight replays that a silent link needs. ``egress_failure``
   therefore requires ``EGRESS_RETRAINS`` to grow and only reports the change
   in ``EGRESS_REPLAYS``.
+* A batch that an egress failure catches while it waits for its
+  slot-acknowledged event ends when its slot is freed, so its history entry
+  and status frame come only after the event or a tx reset.
+* The specification does not say which cause such a batch reports when a tx
+  reset frees its slot. ``egress_failure_ack_reset`` accepts
+  ``DOMAIN_RESET`` and ``EGRESS_FAILURE``.
 
 Test plan
 ---------
@@ -699,6 +705,19 @@ Test                      Covers                                             Pas
                                                                              and complete, ``LINK`` bit 1 is clear during
                                                                              the break, ``EGRESS_RETRAINS`` grows, and a
                                                                              batch begun after the link returns completes
+slot held for its ACK     ``egress_failure_ack_wait``: ACKs held while a     1.1 ms into the break and after the refused
+                          one-row batch at P = 512 sends its table, its      begin frame the slot reads busy in
+                          write and its end marker, then the link broken     ``SLOT_CONTROL`` and ``LINK`` and the batch has
+                          as in ``egress_failure`` for about 1.15 ms, and a  no history entry, the begin frame fails with
+                          begin frame naming the held slot during the break  ``SLOT``, the batch fails with
+                                                                             ``EGRESS_FAILURE`` only after an ACK covering
+                                                                             its last frame was sent, and the next batch on
+                                                                             the slot completes
+slot freed by a tx reset  ``egress_failure_ack_reset``: as                   the slot reads busy before the reset and free
+                          ``egress_failure_ack_wait`` without the begin      within 100 us of it with the link still
+                          frame, and a tx reset through ``CONTROL`` while    broken, the batch fails with ``DOMAIN_RESET``
+                          the link is still broken                           or ``EGRESS_FAILURE``, and the next batch on
+                                                                             the slot completes
 ``boundary_rx``           probes of the rx crossings after an rx reset of    no crossing check fires, every probe word is
                           an idle card (R2)                                  the first delivered, the next batch
                                                                              completes
@@ -860,6 +879,55 @@ Under ``no_restart`` the count already stands at seven after the power-up
 reset, so the first low sample resets the card. Only the 70 and 76 ns
 pulses can give seven low samples, so they alone catch ``count7``, and only
 the 100 ns pulse catches ``count10``.
+=======
+Slot held for its acknowledgement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``egress_failure_ack_wait`` and ``egress_failure_ack_reset`` hold the
+receiver's ACKs from before their first batch begins, so its 16 table
+frames, its write and its end marker reach the link unacknowledged. The
+receiver breaks the link 5 us after the write has arrived and reads as not
+aligned until it is mended, so the card's retrain runs past its 1 ms limit.
+Nothing at the pins shows the moment of the egress failure, so the first
+check of the held slot comes 1.1 ms after the break. The status history is
+read by the testbench's poll every 20 us.
+
+A tx reset empties the message FIFO, and a status frame that waits there is
+lost while the history keeps its entry. ``egress_failure_ack_reset``
+therefore sends no begin frame into the held slot. A first version that did
+never received the refused batch's ``SLOT`` status frame and ran into its
+time limit.
+
+Both tests were seen to fail on the earlier rule. In a copy of the tree,
+``bm_unit`` let every failed batch leave the acknowledgement wait at once
+(``move_acked`` on ``failed[m] || ack_hit[m]`` in place of
+``(failed[m] && ack_lost[m]) || ack_hit[m]``). The figures are from ``make
+tb-build-main`` and ``python3 tests/top/run_tb.py --set smoke --only
+egress_failure_ack_wait egress_failure_ack_reset --jobs 2`` on the working
+tree based on commit 908de8f with these tests, unchanged and with the plant.
+
+============================  =========  =================  ===========================================
+Test                          RTL        Result             Failed checks
+============================  =========  =================  ===========================================
+``egress_failure_ack_wait``   unchanged  4 passed,          none, ends at 1.77 ms, 45 s
+                                         0 failed
+``egress_failure_ack_wait``   planted    2 passed,          slot free and history entry present 1.1 ms
+                                         2 failed           into the break, begin frame taken and its
+                                                            batch reported complete, failure status
+                                                            with frame 34 unacknowledged (acknowledged
+                                                            to 16)
+``egress_failure_ack_reset``  unchanged  3 passed,          none, ends at 1.76 ms, 45 s
+                                         0 failed
+``egress_failure_ack_reset``  planted    0 passed,          slot free and history entry present 1.1 ms
+                                         3 failed           into the break, the batch's status frame
+                                                            lost at the tx reset, time limit of 3 ms
+============================  =========  =================  ===========================================
+
+On the unchanged RTL the held batch's ``EGRESS_FAILURE`` status frame
+arrives 6.9 us after the link is mended. After the tx reset the slot reads
+free at the first read (5.8 us after the reset's write), and the batch
+reports ``EGRESS_FAILURE``. The receiver counted no duplicate frame after
+either mend, so these tests do not show the held frames being sent again.
 
 Not yet covered
 ~~~~~~~~~~~~~~~

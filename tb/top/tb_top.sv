@@ -1022,6 +1022,143 @@ module tb_top #(
     check_directed("egress_failure", errors_before);
   endtask
 
+  // a batch whose end marker the link has taken when an egress failure comes
+  // keeps its slot until the acknowledgement arrives, or until a tx reset
+  localparam realtime FAILURE_SETTLED = 1100.0 * US;
+  localparam realtime HISTORY_SETTLE = 50.0 * US;
+
+  function automatic int expected_write_count(batch_job job);
+    int count = 0;
+    foreach (job.expected_writes[key])
+      count += job.expected_writes[key];
+    return count;
+  endfunction
+
+  function automatic longint last_sequence(batch_job job);
+    return job.last_table_sequence > job.last_write_sequence ? job.last_table_sequence
+                                                              : job.last_write_sequence;
+  endfunction
+
+  // every frame of the batch at the receiver and none acknowledged, then the break
+  task automatic break_after_end(batch_job job, output realtime break_time);
+    realtime start;
+    egress.hold_acks = 1;
+    submit(job);
+    start = $realtime;
+    while (job.table_time == 0 || job.write_count < expected_write_count(job)) begin
+      #(1.0 * US);
+      if ($realtime - start > 300.0 * US) begin
+        fail($sformatf("%s: %0d of %0d writes after %0.0f us with ACKs held", job.name,
+                       job.write_count, expected_write_count(job), ($realtime - start) / US));
+        break;
+      end
+    end
+
+    // the end marker follows the last write into the link
+    #(5.0 * US);
+    if (job.status_seen || last_sequence(job) <= egress.acked_upto)
+      fail($sformatf("%s: batch acknowledged or reported before the break", job.name));
+    egress.break_link();
+    break_time = $realtime;
+  endtask
+
+  task automatic check_slot_held(batch_job job, string moment);
+    logic [31:0] control, link;
+    spi.read_reg(slot_reg(job.slot, 0), control);
+    spi.read_reg(REG_LINK, link);
+    note($sformatf("%s: slot %0d control %08x, LINK %08x %s", job.name, job.slot, control, link,
+                   moment));
+    if (control[1] !== 1'b1 || link[8 + job.slot] !== 1'b1)
+      fail($sformatf("%s: slot %0d reads free %s", job.name, job.slot, moment));
+    if (link[1] !== 1'b0)
+      fail($sformatf("LINK reads %08x with the egress link broken", link));
+    if (job.history_seen || job.status_seen)
+      fail($sformatf("%s (batch %0d): status reached the host %s", job.name, job.number, moment));
+  endtask
+
+  task automatic wait_history(batch_job job, realtime limit);
+    realtime start = $realtime;
+    while (!job.history_seen && $realtime - start < limit)
+      #(5.0 * US);
+    if (!job.history_seen)
+      fail($sformatf("%s (batch %0d): no history entry %0.0f us after it ended", job.name,
+                     job.number, limit / US));
+  endtask
+
+  task automatic run_egress_failure_ack_wait(bit tx_reset);
+    int errors_before = errors;
+    batch_job held = jobs[0];
+    batch_job intruder = jobs[1];
+    batch_job next = jobs[jobs.size() - 1];
+    realtime break_time, reset_time, mend_time;
+    int duplicates_before;
+    logic [31:0] control;
+
+    foreach (jobs[k])
+      jobs[k].slot = 2;
+    held.expect_status = "FAILED";
+    held.expect_cause = "EGRESS_FAILURE";
+    if (tx_reset) begin
+      held.expect_cause = "DOMAIN_RESET";
+      held.other_cause = "EGRESS_FAILURE";
+    end
+
+    break_after_end(held, break_time);
+    #(FAILURE_SETTLED);
+    check_slot_held(held, "after the egress failure");
+
+    // a tx reset empties the message FIFO, which would lose the intruder's
+    // status frame, so only the link's return is tried with one
+    if (!tx_reset) begin
+      intruder.expect_status = "FAILED";
+      intruder.expect_cause = "SLOT";
+      submit(intruder, 0);
+      wait_begun(intruder);
+      wait_history(intruder, HISTORY_SETTLE);
+      check_slot_held(held, "after the refused begin frame");
+    end
+
+    // a tx reset frees the slot while the link is still down, without the
+    // acknowledgement, whose event the reset loses
+    if (tx_reset) begin
+      egress.allow_restart = 1;
+      spi.write_reg(REG_CONTROL, 32'(1) << 5);
+      reset_time = $realtime;
+      forever begin
+        spi.read_reg(slot_reg(held.slot, 0), control);
+        if (!control[1] || $realtime - reset_time > 100.0 * US)
+          break;
+        #(5.0 * US);
+      end
+      if (control[1])
+        fail($sformatf("%s: slot %0d still busy 100 us after the tx reset", held.name, held.slot));
+      else
+        note($sformatf("%s: slot %0d free %0.1f us after the tx reset, link still broken",
+                       held.name, held.slot, ($realtime - reset_time) / US));
+      wait_history(held, HISTORY_SETTLE);
+      if (held.history_seen)
+        note($sformatf("%s: history gives cause %s", held.name, cause_name(held.history_cause)));
+    end
+
+    duplicates_before = egress.duplicates;
+    egress.hold_acks = 0;
+    egress.mend_link();
+    mend_time = $realtime;
+    wait_final(held);
+    if (!tx_reset)
+      wait_final(intruder);
+    note($sformatf("%s: status %0.1f us after the link was mended, %0d duplicate frames", held.name,
+                   (held.status_time - mend_time) / US, egress.duplicates - duplicates_before));
+    if (!tx_reset && held.status_seen && held.status_acked_upto < last_sequence(held))
+      fail($sformatf("%s: failure status arrived with frame %0d unacknowledged (acknowledged to %0d)",
+                     held.name, last_sequence(held), held.status_acked_upto));
+
+    // the slot's next batch completes on its own acknowledgement
+    submit(next);
+    wait_all();
+    check_directed(tx_reset ? "egress_failure_ack_reset" : "egress_failure_ack_wait", errors_before);
+  endtask
+
   // staging corruption: pass two reads one key bit of one row flipped
   function automatic int row_partition(batch_job job, longint start, longint flip_at,
                                        bit [7:0] flip_mask);
@@ -1281,6 +1418,8 @@ module tb_top #(
         "board_reset":         run_board_reset();
         "board_glitch":        run_board_glitch();
         "egress_failure":      run_egress_failure();
+        "egress_failure_ack_wait":  run_egress_failure_ack_wait(0);
+        "egress_failure_ack_reset": run_egress_failure_ack_wait(1);
         "staging_corrupt":     run_staging_corrupt();
         "rate": begin
           run_batches();

@@ -124,7 +124,8 @@ The release checks were not repeated on it.
   (8,173,448 and 996,083 states), and catches five planted faults
   (runs/murphi_link.md). The histogram lane model passes at a cut-down size and
   catches three planted pipeline faults (runs/murphi_hst.md).
-- Top-level smoke set, 29 tests and 103 checks, in CI: batches cross the card
+- Top-level smoke set, 31 tests and 110 checks, in CI (`make tb-smoke` on
+  the working tree based on 908de8f with the two held-slot tests): batches cross the card
   end to end through the real pins and match the reference model, with
   ingress CRC errors, a lost ingress clock, a lane's skew stepped by a bit and
   by a word mid-batch (link up again 279.6 us after the step, 285.5 us after a
@@ -133,7 +134,9 @@ The release checks were not repeated on it.
   misaligned 4,096-byte rows, minimum-length rows, both passes on one
   partition, resets of each domain and of the board in mid-traffic, a
   transfer offered in the first clock after each reset ends at every FIFO
-  crossing, an egress failure during a table (R1) and corrupted staged data.
+  crossing, an egress failure during a table (R1), an egress failure that
+  catches a batch waiting for its acknowledgement, whose slot stays taken
+  until the link returns or a tx reset, and corrupted staged data.
   Assertions bound into every crossing port fail a test if a transfer is
   taken while either side is in reset, and the SDRAM device models fail a
   test on any read error or timing or command violation. Each was seen to
