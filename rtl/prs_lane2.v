@@ -102,6 +102,7 @@ module prs_lane2 (
     reg [9:0]  entry_words [0:ROWS-1];
     reg [25:0] entry_offset [0:ROWS-1];
     reg        entry_overflow [0:ROWS-1];
+    reg        entry_single [0:ROWS-1];
     reg [3:0]  entry_write;
     reg [3:0]  result_write;
     reg [3:0]  entry_read;
@@ -135,6 +136,7 @@ module prs_lane2 (
             entry_partition[entry_write[2:0]] <= hash_partition;
             entry_length[entry_write[2:0]]    <= hash_length;
             entry_words[entry_write[2:0]]     <= hash_rounded[12:3];
+            entry_single[entry_write[2:0]]    <= hash_rounded[12:3] == 10'd1;
         end
         if (offset_done) begin
             entry_offset[result_write[2:0]]   <= offset_value;
@@ -155,53 +157,77 @@ module prs_lane2 (
     reg [25:0] fetch_offset;
     reg [2:0]  queue_count;
 
+    // Every flag behind read_issue and head_done is a flop loaded with its next value. Left as
+    // compares, the pointer sum shared a carry chain with the fill flags and ran into rows.
+    reg        head_ready;
+    reg        word_ready;
+    reg        room;
+    reg        last_left;
+    reg        retired;
+    reg [3:0]  entry_after;
+    reg [10:0] read_after;
+
     wire [8:0]  head_partition = entry_partition[entry_read[2:0]];
     wire [12:0] head_length    = entry_length[entry_read[2:0]];
     wire [25:0] head_offset    = entry_offset[entry_read[2:0]];
     wire        head_overflow  = entry_overflow[entry_read[2:0]];
-    wire        head_ready     = result_write != entry_read;
     wire [9:0]  head_words     = entry_words[entry_read[2:0]];
-    wire        word_ready     = write_pointer != read_pointer;
-    wire        room           = {1'b0, queue_count} + {3'b000, fetch_valid} <= 4'd2;
+    wire        head_single    = entry_single[entry_read[2:0]];
 
     assign read_issue = head_ready && word_ready && (head_overflow || room);
 
-    wire       head_done   = read_issue && (streaming ? words_left == 10'd1 : head_words == 10'd1);
-    wire       row_started = word_valid && word_start;
-    wire [3:0] rows_next   = rows + {3'b000, row_started} - {3'b000, head_done};
-    wire [10:0] used       = write_pointer - read_pointer;
+    wire        head_done   = read_issue && (streaming ? last_left : head_single);
+    wire        fetch_next  = read_issue && !head_overflow;
+    wire        row_started = word_valid && word_start;
+    wire [3:0]  rows_next   = rows + {3'b000, row_started} - {3'b000, retired};
+    wire [10:0] used        = write_pointer - read_pointer;
 
     always @(posedge clk) begin
         if (rst) begin
             write_pointer <= 11'd0;
             read_pointer  <= 11'd0;
+            read_after    <= 11'd1;
             entry_read    <= 4'd0;
+            entry_after   <= 4'd1;
             rows          <= 4'd0;
             streaming     <= 1'b0;
             fetch_valid   <= 1'b0;
             dropped       <= 1'b0;
             nearly_full   <= 1'b0;
             ring_tight    <= 1'b0;
+            word_ready    <= 1'b0;
+            head_ready    <= 1'b0;
+            retired       <= 1'b0;
         end else begin
             if (aligned_valid)
                 write_pointer <= write_pointer + 11'd1;
-            if (read_issue)
-                read_pointer <= read_pointer + 11'd1;
+            if (read_issue) begin
+                read_pointer <= read_after;
+                read_after   <= read_after + 11'd1;
+            end
+            word_ready  <= aligned_valid || (read_issue ? write_pointer != read_after : word_ready);
+            head_ready  <= offset_done || (head_done ? result_write != entry_after : head_ready);
+            // rows falls a clock after the retire, which only delays the nearly-full release
+            retired     <= head_done;
             rows        <= rows_next;
-            fetch_valid <= read_issue && !head_overflow;
+            fetch_valid <= fetch_next;
             dropped     <= head_done && head_overflow;
             // the flags lag the pointers by a clock, so the margins cover two more words and rows
             nearly_full <= rows >= 4'd5 || used >= 11'd1000;
             ring_tight  <= used >= 11'd1016;
             if (read_issue) begin
                 streaming <= !head_done;
-                if (head_done)
-                    entry_read <= entry_read + 4'd1;
+                if (head_done) begin
+                    entry_read  <= entry_after;
+                    entry_after <= entry_after + 4'd1;
+                end
             end
         end
 
-        if (read_issue)
+        if (read_issue) begin
             words_left <= (streaming ? words_left : head_words) - 10'd1;
+            last_left  <= (streaming ? words_left : head_words) == 10'd2;
+        end
 
         fetch_first     <= !streaming;
         fetch_last      <= head_done;
@@ -222,19 +248,23 @@ module prs_lane2 (
     reg  [63:0] row_word;
     reg  [49:0] row_tag;
 
-    wire queue_pop = queue_count != 3'd0 && (!row_hold || row_ready);
+    wire       queue_pop   = queue_count != 3'd0 && (!row_hold || row_ready);
+    wire [2:0] queue_after = queue_count + {2'b00, fetch_valid} - {2'b00, queue_pop};
 
+    // room for the word fetched next clock
     always @(posedge clk) begin
         if (rst) begin
             queue_head  <= 2'd0;
             queue_tail  <= 2'd0;
             queue_count <= 3'd0;
+            room        <= 1'b1;
         end else begin
             if (fetch_valid)
                 queue_tail <= queue_tail + 2'd1;
             if (queue_pop)
                 queue_head <= queue_head + 2'd1;
-            queue_count <= queue_count + {2'b00, fetch_valid} - {2'b00, queue_pop};
+            queue_count <= queue_after;
+            room        <= fetch_next ? queue_after <= 3'd1 : queue_after <= 3'd2;
         end
         if (fetch_valid) begin
             queue_data[queue_tail] <= ring_data;

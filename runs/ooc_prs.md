@@ -87,3 +87,112 @@ next row start into the `error` flags (8.46 ns). The change was taken back,
 so the parser RTL is that of 6159cff. The parser outputs (done, error, the
 counts, the row and offset streams) were already flops, gated only by the
 reset where they are valid signals.
+
+## Ring control from registered flags
+
+Commit 8a3a5e8, whose RTL is that of d5aaf3a, was placed and routed as the whole card on seeds 1
+to 4 (`make synth`, then `make pnr FLOW_SEED=n`). core_clk reached 92.37, 90.33, 92.35 and
+93.79 MHz against 90 MHz, and on seeds 1 and 2 the worst core_clk path ran through the
+pass-two ring control. Seed 2, lane 3:
+
+```
+clk-to-q  0.40  core.pass_two.lane[3].unit.read_pointer_TRELLIS_FF_Q_7
+logic     0.18  core.pass_two.lane[3].unit.ring_tight_TRELLIS_FF_Q_DI_CCU2C_COUT_A1_CCU2C_S0_CIN_...
+routing   2.60  core.pass_two.lane[3].unit.ring_tight_TRELLIS_FF_Q_DI_CCU2C_COUT_A1_CC
+logic     0.18  core.pass_two.lane[3].unit.read_issue_LUT4_Z
+routing   2.50  core.pass_two.lane[3].unit.head_done
+logic     0.18  core.pass_two.lane[3].unit.rows_next_LUT4_Z_1
+setup     0.00  core.pass_two.lane[3].unit.rows_TRELLIS_FF_Q                              11.07 ns
+```
+
+Synthesis shares the ring's fill subtraction (`write_pointer - read_pointer`, which feeds the
+registered nearly-full and hold flags) with the `write_pointer != read_pointer` test of
+`read_issue`, so the issue waited for five CCU2C. `read_issue` then took the head entry's
+result compare and the queue room sum, `head_done` compared the remaining word count with one,
+and `rows_next` subtracted `head_done`. Seed 1 had the same path from `entry_read` of lane 2
+(10.83 ns).
+
+The flags that `read_issue` and `head_done` use are now flops, each loaded with its next value
+from registered pointers and counts. The compare or sum behind a flag ends at that flag, and the
+clock's `read_issue` or `head_done` enters only its last LUT.
+
+| Flag | Next value |
+|---|---|
+| `word_ready` | a word is written, or the ring held a word and `read_issue` does not take the last one (`write_pointer != read_after`) |
+| `head_ready` | an offset arrives, or an entry had its offset and `head_done` does not retire the last one (`result_write != entry_after`) |
+| `room` | the queue count after this clock, plus the word fetched now, is at most two |
+| `last_left` | the word count that `read_issue` loads equals two |
+| `entry_single` | per entry, written with the entry, the row has one word |
+
+`read_after` and `entry_after` run one ahead of `read_pointer` and `entry_read`. The flags
+equal the old compares in every clock, so for the same input the lane issues and retires in
+the same clocks. The row count for the nearly-full flag and `busy` is decremented from a
+registered `head_done`, a clock later. The count is then one high for a clock, which can hold
+the nearly-full flag a clock longer. Since `fetch_valid` is set in that clock for every row
+that is not dropped, `busy` changes only after a dropped row, where it falls a clock later.
+
+### Checks
+
+`make prs-lint prs-test` passes (25 of 25 runs). The rates printed by the unit benches are the
+same clock for clock as on d5aaf3a, except two runs with a slow consumer, where the
+nearly-full flag can hold a clock longer: `rows8_p512` with
+`+shrink=1 +ready=50` takes 8,235 clocks instead of 8,234, and `odd_lengths_p7` with
+`+ready=30 +latency=2` records 23,943 stalls instead of 23,942. `make tb-smoke TB_BUILD_JOBS=4
+TB_RUN_JOBS=4` passes 115 of 115, `rows8_full_rate` and `lane0_rows4096` among them.
+`make core-boundaries` passes, and the four-state run `make tb-icarus-reset` passes 2 of 2.
+
+Five faults were planted in copies of `prs_lane2.v` and the pass-two bench was run on each
+with `tb/unit/prs/run_tests.py`:
+
+| Fault | Runs failed |
+|---|---|
+| `last_left` compares with three | 12 of 14 pass-two runs |
+| `word_ready` ignores the write | 14 of 14 |
+| `head_ready` set on every retire | 14 of 14 |
+| `room` always set | 3 (the three slow-consumer runs) |
+| `room` allows three slots instead of two | none |
+
+The last fault is not caught because the queue has four entries, so it only raises the
+queue's occupancy and loses no word. Nothing in the benches checks the room margin itself.
+
+### Out of context
+
+`make prs-ooc` on d5aaf3a and on the working tree based on d5aaf3a, seed 1:
+
+| Tree | prs_pass2 | TRELLIS_COMB | TRELLIS_FF | prs_pass1 | prs_hash |
+|---|---|---|---|---|---|
+| d5aaf3a | 119.99 MHz (FAIL) | 10,114 | 5,086 | 128.67 MHz | 180.47 MHz |
+| working tree based on d5aaf3a | 125.44 MHz | 10,152 | 5,194 | 128.67 MHz | 180.47 MHz |
+
+```
+prs_pass2: clock clk 125.44 MHz at a 120.00 MHz target
+```
+
+On both trees the worst pass-two path is the splitter's row walk (`gap` through the length
+mux and the length add into `error`, 7.97 ns after the change), not the ring. The gain of
+5.45 MHz therefore comes from a different placement of the splitter, and out of context this
+run does not measure the ring path. The margin of pass two over 120 MHz is 4.5%, and the run 5 figure of 131.20 MHz in the Result
+section is no longer reached by d5aaf3a.
+
+### Whole card
+
+`make synth`, then `make pnr FLOW_SEED=1` and `make pnr FLOW_SEED=2` at the same time, placed
+and routed the working tree based on d5aaf3a. Routing took 446 s and 404 s, and ecppack packed
+both.
+
+| Tree | Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|---|
+| 8a3a5e8 | 1 | 92.37 | 154.06 | 159.21 | 163.59 |
+| 8a3a5e8 | 2 | 90.33 | 158.10 | 172.09 | 162.52 |
+| working tree based on d5aaf3a | 1 | 99.12 | 159.08 | 167.03 | 157.46 |
+| working tree based on d5aaf3a | 2 | 94.98 | 146.01 | 165.23 | 152.70 |
+
+No core_clk worst path passes the ring on either seed. Seed 1 now ends in the staging reader
+(`command_wait` into `active`, 10.09 ns, 8.43 ns of it routing), and seed 2 runs from the
+egress `tx_hold` into the manager's `message_data` (10.53 ns, 8.59 ns of routing). The change
+adds 108 TRELLIS_FF and one TRELLIS_COMB on the card (35,864 and 57,983 against 35,756 and
+57,982), and DP16KD stays at 206. tx_clk on seed 2 keeps 2.69 MHz of margin, on the framer's
+`pack_out_valid` into `pack_room` (6.55 ns), a unit that did not change.
+
+Seeds 3 and 4 were not run on the working tree, nor were `make hold-check`, `make cdc-delays`
+or the gate-level smoke test, and no bitstream was checked beyond ecppack.
