@@ -219,13 +219,14 @@ module ing_core #(
     );
 
     reg [3:0] load_delay;
+    reg load_number;
     always @(posedge rx_clk) begin
         if (rx_rst)
             load_delay <= 4'd0;
         else if (load_delay != 4'd15)
             load_delay <= load_delay + 4'd1;
+        load_number <= load_delay == 4'd13 && !rx_rst;
     end
-    wire load_number = load_delay == 4'd14;
 
     // rx datapath
     wire framer_error;
@@ -234,6 +235,7 @@ module ing_core #(
     wire [1:0] state_code;
     wire link_up_rx;
     wire [31:0] word;
+    wire word_is_training;
     wire [15:0] next_number;
     wire [15:0] committed_frames;
     wire write;
@@ -257,13 +259,15 @@ module ing_core #(
         .start          (train_start),
         .state_code     (state_code),
         .link_up        (link_up_rx),
-        .word           (word)
+        .word           (word),
+        .word_is_training (word_is_training)
     );
 
     ing_framer framer (
         .clk              (rx_clk),
         .rst              (rx_rst),
         .word             (word),
+        .training         (word_is_training),
         .link_up          (link_up_rx),
         .retrain          (external_retrain),
         .retrain_cause    (external_cause),

@@ -58,27 +58,26 @@ module ing_frame_buffer (
         end
     endfunction
 
-    // the rx side converts in two steps, upper half first, because one chain of
-    // twelve XORs does not fit in an rx clock
-    function [11:0] upper_from_code;
+    // The rx side converts in two steps because one chain of twelve XORs does
+    // not fit in an rx clock. The first decodes each half on its own, and the
+    // second folds bit 6 into the lower half.
+    function [11:0] halves_from_code;
         input [11:0] code;
         reg [11:0] gray;
         integer i;
         begin
             gray = code ^ READ_OFFSET;
-            upper_from_code = gray;
-            for (i = 10; i >= 6; i = i - 1)
-                upper_from_code[i] = upper_from_code[i + 1] ^ gray[i];
+            for (i = 11; i >= 6; i = i - 1)
+                halves_from_code[i] = ^(gray >> i);
+            for (i = 5; i >= 0; i = i - 1)
+                halves_from_code[i] = ^(gray[5:0] >> i);
         end
     endfunction
 
-    function [11:0] lower_from_upper;
-        input [11:0] upper;
-        integer i;
+    function [11:0] binary_from_halves;
+        input [11:0] halves;
         begin
-            lower_from_upper = upper;
-            for (i = 5; i >= 0; i = i - 1)
-                lower_from_upper[i] = lower_from_upper[i + 1] ^ upper[i];
+            binary_from_halves = {halves[11:6], halves[5:0] ^ {6{halves[6]}}};
         end
     endfunction
 
@@ -92,7 +91,7 @@ module ing_frame_buffer (
     reg [10:0] committed_address;
     reg [11:0] committed_code;
     reg [11:0] read_seen;
-    reg [11:0] read_upper;
+    reg [11:0] read_halves;
     reg level_full;
     reg level_one_short;
     reg level_two_short;
@@ -126,8 +125,8 @@ module ing_frame_buffer (
             committed_address <= tentative_address_next;
             committed_code <= to_code(tentative_next, WRITE_OFFSET);
         end
-        read_upper <= upper_from_code(read_code_sync);
-        read_seen <= lower_from_upper(read_upper);
+        read_halves <= halves_from_code(read_code_sync);
+        read_seen <= binary_from_halves(read_halves);
         level_full <= used == 13'd1536 || used == 13'd6656;
         level_one_short <= used == 13'd1535 || used == 13'd6655;
         level_two_short <= used == 13'd1534 || used == 13'd6654;
@@ -141,7 +140,7 @@ module ing_frame_buffer (
             committed_address <= 11'd0;
             committed_code <= 12'd0;
             read_seen <= FIRST;
-            read_upper <= upper_from_code(READ_IN_RESET);
+            read_halves <= halves_from_code(READ_IN_RESET);
             level_full <= 1'b0;
             level_one_short <= 1'b0;
             level_two_short <= 1'b0;

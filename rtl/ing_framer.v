@@ -5,6 +5,7 @@ module ing_framer (
     input  wire        rst,
 
     input  wire [31:0] word,
+    input  wire        training,
     input  wire        link_up,
     input  wire        retrain,
     input  wire [3:0]  retrain_cause,
@@ -70,14 +71,11 @@ module ing_framer (
     reg [31:0] current;
     reg [31:0] current_shifted;
     reg is_idle;
-    reg is_training;
     reg header_bad;
     reg data_header;
     always @(posedge clk) begin
         current <= word;
         is_idle <= word == IDLE;
-        is_training <= word == 32'h00000000 || word == 32'hFFFFFFFF || word == 32'h33333333 ||
-                       word == 32'h55555555;
         data_header <= word[23:20] == TYPE_DATA;
         header_bad <= word != IDLE &&
                       !(word[31:24] == 8'hFB && word[19:10] == 10'd0 && !word[9] &&
@@ -92,10 +90,14 @@ module ing_framer (
     reg [1:0] state;
     reg halted;
     reg [31:0] crc;
-    reg [3:0] frame_type;
-    reg [2:0] last_byte;
+    reg [1:0] frame_kind;
+    reg frame_data;
+    reg [3:0] last_count;
     reg [6:0] words_left;
+    reg last_word;
     reg upper_half;
+    reg take_current;
+    reg take_upper;
     reg [31:0] lower;
     reg overflow;
     reg checked;
@@ -128,17 +130,17 @@ module ing_framer (
 
     // The CRC compare is registered, so a frame is committed in the clock
     // after its CRC word, together with the first word that follows it.
-    // The batch state below is the state after that commit.
+    // The batch state below is the state after that commit, and what a
+    // commit would leave is registered at the CRC word.
     wire commit_now = active && checked && frame_good;
-    wire commit_begin = commit_now && frame_begin;
-    wire commit_end = commit_now && frame_end;
-    wire open_after = commit_begin || (batch_open && !commit_end);
-    wire [15:0] open_number_after = commit_begin ? begin_number : open_number;
-    wire [15:0] begin_plus_one = begin_number + 16'd1;
-    wire [15:0] begin_plus_two = begin_number + 16'd2;
-    wire [15:0] next_plus_one = next_number + 16'd1;
-    wire [15:0] next_number_after = commit_begin ? begin_plus_one : next_number;
-    wire [15:0] next_after_plus_one = commit_begin ? begin_plus_two : next_plus_one;
+    reg [15:0] begin_plus_one;
+    reg [15:0] next_plus_one;
+    reg open_if_commit;
+    reg [15:0] open_number_if_commit;
+    reg [15:0] next_if_commit;
+    reg [15:0] marker_if_commit;
+    reg [15:0] next_on_fault_if_commit;
+    wire open_after = commit_now ? open_if_commit : batch_open;
 
     // Faults act one clock after they are seen, and the frame logic runs on
     // for that clock, which is harmless because its writes are rolled back.
@@ -155,7 +157,7 @@ module ing_framer (
     // the cause matters only on a fault, so it is decoded without the header check
     wire [3:0] fault_cause = retrain_fault ? retrain_cause :
                              crc_fault ? (overflow ? CAUSE_OVERFLOW : CAUSE_CRC) :
-                             is_training ? CAUSE_ALIGNMENT : CAUSE_FRAMING;
+                             training ? CAUSE_ALIGNMENT : CAUSE_FRAMING;
 
     reg failing;
     reg [3:0] failing_cause;
@@ -166,6 +168,27 @@ module ing_framer (
         failing_retrain <= retrain_fault;
         if (rst)
             failing <= 1'b0;
+    end
+
+    // The increments are registered. A begin frame's number is loaded two
+    // clocks before its CRC word, and next_number changes only on a commit,
+    // a fault or the load after reset, none of which is followed by a CRC
+    // word or a fault with no open batch in the next clock.
+    always @(posedge clk) begin
+        begin_plus_one <= begin_number + 16'd1;
+        next_plus_one <= next_number + 16'd1;
+    end
+
+    // The buffer samples write_data only with write, so the word is built
+    // every clock without an enable. A pending marker holds off every payload
+    // write, because the framer stays halted until the marker is written.
+    always @(posedge clk) begin
+        if (marker_pending)
+            write_data <= {1'b1, KIND_MARKER, 4'd0, 32'd0, marker_number, 7'd0, marker_open, 4'd0, marker_cause};
+        else
+            write_data <= {last_word, frame_kind, !frame_data ? 4'd0 : last_word ? last_count : 4'd8,
+                           take_upper ? current : 32'd0,
+                           take_current ? current : lower};
     end
 
     always @(posedge clk) begin
@@ -181,9 +204,9 @@ module ing_framer (
         if (commit_now && !failing) begin
             commit <= 1'b1;
             committed_frames <= committed_frames + 16'd1;
-            batch_open <= open_after;
-            open_number <= open_number_after;
-            next_number <= next_number_after;
+            batch_open <= open_if_commit;
+            open_number <= open_number_if_commit;
+            next_number <= next_if_commit;
             short_seen <= short_if_commit;
         end
 
@@ -200,13 +223,18 @@ module ing_framer (
                 HUNT: begin
                     if (!is_idle) begin
                         state <= PAYLOAD;
-                        frame_type <= current[23:20];
+                        frame_kind <= current[23:20] == TYPE_BEGIN ? KIND_BEGIN :
+                                      current[23:20] == TYPE_END ? KIND_END : KIND_DATA;
+                        frame_data <= data_header;
                         frame_begin <= current[23:20] == TYPE_BEGIN;
                         frame_end <= current[23:20] == TYPE_END;
                         frame_short <= data_header && current[2:0] != 3'd7;
-                        last_byte <= current[2:0];
+                        last_count <= {1'b0, current[2:0]} + 4'd1;
                         words_left <= current[8:2];
+                        last_word <= current[8:2] == 7'd0;
                         upper_half <= 1'b0;
+                        take_current <= current[23:20] != TYPE_BEGIN && current[23:20] != TYPE_END;
+                        take_upper <= 1'b0;
                         overflow <= 1'b0;
                     end
                 end
@@ -215,32 +243,19 @@ module ing_framer (
                 // frame fails at its end
                 PAYLOAD: begin
                     upper_half <= !upper_half;
-                    lower <= current;
+                    take_current <= frame_kind == KIND_DATA && upper_half;
+                    take_upper <= frame_kind == KIND_DATA && !upper_half;
+                    lower <= frame_kind == KIND_BEGIN ? {current[31:16], 14'd0, current[1:0]} :
+                             frame_kind == KIND_END ? {5'd0, |current[31:26], current[25:0]} : current;
                     if (!upper_half)
                         begin_number <= current[31:16];
-                    if (upper_half || words_left == 7'd0) begin
+                    if (upper_half || last_word) begin
                         write <= !write_full;
                         overflow <= overflow || write_full;
-                        write_data[70] <= words_left == 7'd0;
-                        write_data[67:64] <= frame_type != TYPE_DATA ? 4'd0 :
-                                             words_left == 7'd0 ? {1'b0, last_byte} + 4'd1 : 4'd8;
-                        case (frame_type)
-                            TYPE_BEGIN: begin
-                                write_data[69:68] <= KIND_BEGIN;
-                                write_data[63:0] <= {32'd0, lower[31:16], 14'd0, lower[1:0]};
-                            end
-                            TYPE_END: begin
-                                write_data[69:68] <= KIND_END;
-                                write_data[63:0] <= {37'd0, |lower[31:26], lower[25:0]};
-                            end
-                            default: begin
-                                write_data[69:68] <= KIND_DATA;
-                                write_data[63:0] <= upper_half ? {current, lower} : {32'd0, current};
-                            end
-                        endcase
                     end
                     words_left <= words_left - 7'd1;
-                    if (words_left == 7'd0)
+                    last_word <= words_left == 7'd1;
+                    if (last_word)
                         state <= CHECK;
                 end
 
@@ -249,6 +264,13 @@ module ing_framer (
                     checked <= 1'b1;
                     frame_good <= current == ~crc && !overflow;
                     short_if_commit <= frame_short || (short_seen && !frame_begin && !frame_end);
+                    open_if_commit <= frame_begin || (batch_open && !frame_end);
+                    open_number_if_commit <= frame_begin ? begin_number : open_number;
+                    next_if_commit <= frame_begin ? begin_plus_one : next_number;
+                    marker_if_commit <= frame_begin ? begin_number :
+                                        batch_open && !frame_end ? open_number : next_number;
+                    next_on_fault_if_commit <= frame_begin ? begin_plus_one :
+                                               batch_open && !frame_end ? next_number : next_plus_one;
                 end
             endcase
         end
@@ -264,12 +286,14 @@ module ing_framer (
             marker_open <= open_after;
             short_seen <= 1'b0;
             batch_open <= 1'b0;
-            if (open_after) begin
-                marker_number <= open_number_after;
-                next_number <= next_number_after;
+            if (commit_now) begin
+                marker_number <= marker_if_commit;
+                next_number <= next_on_fault_if_commit;
+            end else if (batch_open) begin
+                marker_number <= open_number;
             end else begin
-                marker_number <= next_number_after;
-                next_number <= next_after_plus_one;
+                marker_number <= next_number;
+                next_number <= next_plus_one;
             end
             if (commit_now) begin
                 commit <= 1'b1;
@@ -279,7 +303,6 @@ module ing_framer (
         end else if (marker_pending && !rollback && !write_full) begin
             write <= 1'b1;
             commit <= 1'b1;
-            write_data <= {1'b1, KIND_MARKER, 4'd0, 32'd0, marker_number, 7'd0, marker_open, 4'd0, marker_cause};
             committed_frames <= committed_frames + 16'd1;
             marker_pending <= 1'b0;
         end

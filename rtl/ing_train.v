@@ -20,7 +20,8 @@ module ing_train #(
     output reg         start,
     output reg  [1:0]  state_code,
     output reg         link_up,
-    output reg  [31:0] word
+    output reg  [31:0] word,
+    output reg         word_is_training
 );
 
     localparam [31:0] TW0 = 32'h00000000;
@@ -96,7 +97,6 @@ module ing_train #(
 
     // TW0 to TW3 give index 0 to 3
     reg [1:0] word_index;
-    reg word_is_training;
     reg word_is_idle;
     always @(posedge clk) begin
         word_is_training <= word == TW0 || word == TW1 || word == TW2 || word == TW3;

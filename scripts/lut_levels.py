@@ -25,6 +25,9 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--show", type=int, default=10, help="deepest endpoints to list")
     parser.add_argument("--max", type=int, help="fail when any endpoint is deeper")
+    parser.add_argument("--clock", help="only flip-flops clocked by this net")
+    parser.add_argument("--source", action="append", default=[],
+                        help="further cell type whose outputs start a path, such as an I/O register")
     args = parser.parse_args()
 
     try:
@@ -36,14 +39,22 @@ def main():
     if module is None:
         fail(f"no module {args.top} in {args.netlist}")
 
+    clock_bit = None
+    if args.clock is not None:
+        net = module.get("netnames", {}).get(args.clock)
+        if net is None or not isinstance(net["bits"][0], int):
+            fail(f"no clock net {args.clock} in {args.top}")
+        clock_bit = net["bits"][0]
+
     # driver of every net bit
+    sources = {"DP16KD", "MULT18X18D"} | set(args.source)
     driver = {}
     sinks = []
     for name, cell in module["cells"].items():
         kind = cell["type"]
         if kind == "$scopeinfo":
             continue
-        if kind not in LEVEL and kind not in ENDPOINT_PINS and kind not in ("DP16KD", "MULT18X18D"):
+        if kind not in LEVEL and kind not in ENDPOINT_PINS and kind not in sources:
             fail(f"cell {name} has unsupported type {kind}")
         directions = cell.get("port_directions")
         if directions is None:
@@ -53,7 +64,7 @@ def main():
                 for bit in bits:
                     if isinstance(bit, int):
                         driver[bit] = (name, port)
-        if kind in ENDPOINT_PINS:
+        if kind in ENDPOINT_PINS and (clock_bit is None or cell["connections"].get("CLK") == [clock_bit]):
             for port in ENDPOINT_PINS[kind]:
                 for bit in cell["connections"].get(port, []):
                     if isinstance(bit, int):

@@ -61,9 +61,11 @@ commit. Every step but the full-length set had ended when this README was
 written, and runs/release.md gives the summary of that moment and every
 test of the set that had ended. Later commits fix the coverage target for
 an absolute output folder, and change documents, run records and the wording
-of the boundary waivers. The only RTL change after the release gives each
+of the boundary waivers. The first RTL change after the release gives each
 SDRAM channel's controller and FIFO sides their own reset copies and takes
-the read capture enable from a flop, to close sdram_clk on every seed. CI
+the read capture enable from a flop, to close sdram_clk on every seed. The
+second takes the enable off the ingress framer's write data and registers
+its commit outcomes a clock early, to shorten rx_clk paths. CI
 (`.ci/run`, `make test`) passed on a clean clone of commit d0401ab with an empty HOME in
 20 min 52 s, while the release run used the same machine.
 
@@ -183,10 +185,15 @@ The release checks were not repeated on it.
   beside the SDRAM reset synchronizer, 4.3 ns of routing from the
   controller. The release rule (committed seed and one other) is met. The
   RTL after the release meets it on all four seeds (Met, above).
-- rx_clk has 1.5% to spare on seed 1 after the release (152.30 MHz). The
-  ingress RTL did not change, but abc9 now maps the framer's `write_data`
-  input in 8 LUT levels, against 6 at 58d4c39, and that path is the worst
-  rx_clk path on every seed (same section of the place and route record).
+- rx_clk had 1.5% to spare on seed 1 after the release (152.30 MHz), on the
+  framer's `write_data` input, which abc9 mapped in 8 LUT levels. The
+  framer now builds that word without an enable, and a working tree based on
+  908de8f reaches 161.84 and 163.21 MHz on seeds 1 and 4 (place and route
+  record, section "Ingress write data without an enable"). Its worst rx_clk
+  path is the training state machine's phase counter, with 9 LUT levels. On
+  that tree core_clk misses 90 MHz on seed 4 (85.49 MHz) inside pass-two
+  lane 3, whose RTL did not change, so the loss comes from the placement.
+  Seeds 2 and 3, hold and the crossing delays were not run on it.
 - The release summary (runs/release.md) was written while the full-length
   step was still running, so it shows that step without a result and fails
   on it. When it ends it will still fail on the listed miss
@@ -232,8 +239,9 @@ The release checks were not repeated on it.
   in CI). The first-clock probes cover the 16 FIFO crossings on an idle
   card, by forcing signals inside it, and not the synchronizers.
 - Out of context, the egress link reaches 188.18 and 192.60 MHz on tx_clk
-  against its 200 MHz aim (runs/ooc_egr.md). Some ingress rx_clk paths
-  (training timer, framer write data) still have 6 to 8 LUT levels
+  against its 200 MHz aim (runs/ooc_egr.md). The ingress link misses its 200 MHz aim
+  on rx_clk (197.67 MHz on seed 1), and the trainer's phase counter,
+  time-out timer and training-word flag keep 6 to 9 LUT levels
   (runs/ooc_ing.md).
 - LUT estimates are exceeded: staging 6,602 LUT cells against 6,000 (the
   staging out-of-context target fails its area check, runs/ooc_sdr.md),

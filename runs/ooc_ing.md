@@ -6,7 +6,7 @@ The run is `make -f mk/ing.mk ing-ooc`. It synthesizes with `synth_ecp5 -top ing
 
 ## Result
 
-Run 13 (seed 1, default wide LUTs) met both clocks. Run 14, the current RTL, is described further below.
+Run 13 (seed 1, default wide LUTs) met both clocks. Runs 14 to 17 are described further below, and run 17 is the current RTL.
 
 ```
 Info: Max frequency for clock 'core_clk': 153.87 MHz (PASS at 120.00 MHz)
@@ -47,6 +47,9 @@ Every run used seed 1 and the default wide LUTs. The figures are the final (rout
 | 12 | scanned offset registered | 182.32 | 145.18 | 2,380 | CRC shift of the incoming word |
 | 13 | incoming word shifted with the same flat XOR | 207.00 | 153.87 | 2,320 | training timeout and phase counter |
 | 14 | header fault split from the commit, cause decoded without it, batch_valid and link_up from flops | 202.96 | 143.35 | 2,278 | training tap counter carry into the tap reset |
+| 15 | write data rebuilt every clock from flags set a clock early, commit outcomes registered at the CRC word, training word flag per lane, read pointer decoded by halves | 214.87 | 143.18 | 2,257 | frame buffer level compare |
+| 16 | training phase length loaded in the first clock of a phase, restart and retry acted on a clock later | 194.89 ! | 146.54 | 2,243 | frame buffer level compare |
+| 17 | trainer of run 14 again, with its training-word flag brought out | 197.67 ! | 147.89 | 2,249 | buffer full flag into the marker write |
 
 Run 1 failed because the largest and smallest lane offsets were found by a chain of eight signed compares in one clock. The compare was made serial, one lane a clock, which costs seven clocks in a training of about 40,000.
 
@@ -76,10 +79,60 @@ Info: Max frequency for clock 'core_clk': 143.35 MHz (PASS at 120.00 MHz)
 Info: Max frequency for clock   'rx_clk': 202.96 MHz (PASS at 200.00 MHz)
 ```
 
+## Write data and commit outcomes (runs 15 to 17)
+
+In the routed card on the working tree based on 21f25a4 (the SDRAM reset copies), rx_clk fell to 152.30 and 153.19 MHz on seeds 1 and 4. The worst rx_clk path on all four seeds ran from the framer's `words_left` or the trainer's `link_up` into `write_data`, 6.06 to 6.57 ns with 8 LUT levels. `write_data` was loaded only in a payload write slot, so every one of its 71 bits held its value behind an enable built from `link_up`, `halted`, the frame state, `upper_half` and a 7-bit compare of `words_left` with zero. Its data came from a case on the 4-bit frame type, an adder on the last byte count, and a marker word that overrode it behind `failing`, `marker_pending`, `rollback` and `write_full`. abc9 mapped enable and data as one cone, and how deep it came out depended on the rest of the netlist. The framer's `next_number` and `marker_number` had 6 levels, because a commit decision (`link_up`, `halted`, `checked`, `frame_good`, the frame kind) selected between the outputs of two 16-bit adders.
+
+The buffer samples `write_data` only with `write`, so the word is now rebuilt in every clock without an enable. A pending marker selects the marker word, which never meets a payload write because the framer stays halted from the fault until its marker is written. Otherwise every field comes from a flag set a clock early: `last_word` for `words_left` reaching zero, the kind and data flags and the last-word byte count from the header, `take_current` and `take_upper` for the lane select, and `lower` holds the previous word already masked for a begin or end frame. Each bit of `write_data` is a function of at most five flops. `write` and `write_data` keep their timing. The only words that change are those of writes that a fault rolls back in the same clock, from a malformed begin or end header with one payload word.
+
+What a commit would leave behind (open flag, open number, next number, and the marker and next number if a fault hits the commit clock) is registered at the CRC word, one clock before the commit. `begin_number + 1` and `next_number + 1` are registered, which is safe because a begin number is loaded two clocks before its CRC word and `next_number` never changes in the clock before a CRC word or a fault with no open batch. The batch number load after an rx reset comes from a flop. The framer takes the training-word flag from the trainer, which already registered the same compare of `word`, in place of its own copy. The rx side of the frame buffer decodes each half of the synchronized read pointer alone in its first stage and folds bit 6 into the lower half in the second, in place of a chain of six XORs. No behaviour at the unit's ports changed, and no latency was added.
+
+Two changes to the trainer were tried and dropped. Run 15 registered the run-length compares, the end-of-sweep tap test, the sequence check and the time-out timer's clear a clock early, and built the training-word flag from nibble flags per lane. It reached 214.87 MHz out of context, but the card netlist (`make synth`) then had 9 LUT levels into the phase counter, against 7 for the RTL of 908de8f. Run 16 also loaded each phase length in the phase's first clock from a one-hot state and acted on a restart, time-out or failed sweep a clock later. Out of context it failed at 194.89 MHz on the frame buffer's level compare (5.13 ns, of which 3.2 ns routing, and logic that runs 15 to 17 share). In the routed card (`make -j2 pnr-seed-1 pnr-seed-4`) rx_clk fell to 141.34 and 136.35 MHz on seeds 1 and 4. The worst path on both started at the rx reset synchronizer, took 2.7 ns of routing to the training start and passed six LUTs of the one-hot next-state logic:
+
+```
+clk-to-q  0.40  ingress.core.rx_reset_sync.d_TRELLIS_FF_Q
+routing   2.70  ingress.core.train.retry_LUT4_C_Z_LUT4_C
+...
+setup     0.29  ingress.core.train.state_..._TRELLIS_FF                          7.08 ns (seed 1)
+```
+
+Run 17, the current RTL, keeps the trainer of 908de8f and only brings its training-word flag out as a port.
+
+LUT levels ahead of every rx_clk flip-flop input, counted by `scripts/lut_levels.py --clock` on two `-nowidelut` netlists: `ing_core` alone (`synth_ecp5 -nowidelut -top ing_core` on the files of `ING_CORE_RTL`) and the whole card (`make synth`, clock net `ingress.core.rx_clk`, with the I/O and clock primitives and `clk_reset_copy` passed as `--source`). The before figures are for the RTL of 908de8f. That fresh synthesis maps `write_data` in 7 levels, where the netlist of the place and route record had 8.
+
+The script gained `--clock` and `--source` for this count. On the `ing_core` netlist of 908de8f, `--clock rx_clk --max 5` exits with status 1 (`lut_levels: 6 levels, limit 5`), an unknown clock net exits with status 2, and so does the card netlist without `--source` (`cell clocks.core_pll has unsupported type EHXPLLL`).
+
+| Netlist | 908de8f, deepest | 908de8f, endpoints over 5 | Run 17, deepest | Run 17, endpoints over 5 |
+|---|---|---|---|---|
+| `ing_core` | 6 | 55 | 6 | 36 |
+| card | 7 | 98 | 9 | 33 |
+
+In both netlists of run 17 every framer and frame buffer input has at most 5 levels, where 908de8f had up to 7 (`write_data`), 6 (`next_number`) and 6 (`read_seen`). Every rx_clk input with more than 5 levels is now in the trainer: its phase counter (`remaining`, `last`, 6 to 9 levels), its time-out timer (6), a lane's best run (6, `ing_core` only) and its training-word flag (6, card only). The phase counter had 7 levels in the 908de8f card netlist from the same source, so its depth moves with the rest of the netlist. Its load is a priority mux of eleven arm sites and the restart, which is what runs 15 and 16 tried to cut.
+
+Out of context (`make -f mk/ing.mk ing-ooc`, seed 1):
+
+| Figure (seed 1) | 908de8f | Run 17 |
+|---|---|---|
+| rx_clk (MHz) | 202.96 | 197.67 ! |
+| core_clk (MHz) | 143.35 | 147.89 |
+| LUT4 / CCU2C / PFUMX | 2,278 / 262 / 349 | 2,249 / 262 / 320 |
+| Flip-flops | 1,739 | 1,840 |
+| DP16KD / MULT18X18D | 6 / 0 | 6 / 0 |
+
+```
+Info: Max frequency for clock 'core_clk': 147.89 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock   'rx_clk': 197.67 MHz (FAIL at 200.00 MHz)
+```
+
+The worst rx_clk path of run 17 (5.06 ns, five LUTs and 3.6 ns of routing) runs from the frame buffer's `read_blocked` through `write_full` into the framer's marker write and `committed_frames`. Neither end changed, and in 908de8f the worst path was the trainer's tap counter at 4.93 ns, so out of context the gain on the framer is lost in placement on seed 1.
+
+The 908de8f figures come from the same command with `ING_BUILD` pointed at a separate folder, before any change. The unit tests pass on run 17 (`make -f mk/ing.mk ing-lint ing-test ing-test-full`, 58 checks each), and the production-constant retrain times (271, 252, 269, 268 and 271 us) equal those of 908de8f.
+
 ## Not met or not checked
 
-- The LUT estimate is exceeded by 250 when carry halves are counted (run 13). Run 14 uses 2,278 LUT4 and 524 carry halves, 2,802 in all.
-- The routed card was not placed on the RTL of run 14, so the depth of its rx_clk paths under the card's `-nowidelut` synthesis is not measured. The framer's fault cause no longer depends on the commit decision, but the aim of about five LUT levels on every rx_clk path is not shown. The training state machine's timer and phase-length updates and the framer's `write_data` and `next_number` updates, which were not changed, are the deepest rx_clk logic left.
+- `make -f mk/ing.mk ing-ooc` fails on run 17, with rx_clk at 197.67 MHz on seed 1 against the 200 MHz aim, on the buffer's full flag into the framer's marker write (above). Only seed 1 was run on runs 15 to 17. The frame buffer's level compare (a 13-bit subtract and three LUTs) was the worst path of runs 15 and 16 and is the next candidate, for example by comparing `tentative` with copies of the read pointer offset by the level thresholds.
+- The trainer keeps 6 to 9 LUT levels into its phase counter, time-out timer and a lane's best run, and its training-word flag has 6 levels in the card netlist. The aim of at most 5 levels on every rx_clk path is met for the framer and the frame buffer only.
+- The LUT estimate is exceeded by 250 when carry halves are counted (run 13). Run 14 uses 2,278 LUT4 and 524 carry halves, 2,802 in all. Run 17 uses 2,249 LUT4 and 524 carry halves, 2,773 in all.
 - Before run 14, seeds 1 and 2 were run on the RTL of run 13. Seed 2 (`make -f mk/ing.mk ing-ooc ING_SEED=2`) gave rx_clk 205.97 MHz and core_clk 151.54 MHz. With 3% of margin at 200 MHz on rx_clk, other seeds may miss 200 MHz while still meeting the 150 MHz in use.
 - `-nowidelut` was tried twice (on the RTL of runs 5 and 9). In both the static placer did not converge (RAM overlap stuck at 33%, stopped after 4,000 to 4,500 iterations), so it has no figure and the default was kept.
 - Hold was not checked, and the cross-domain paths that nextpnr lists (core_clk to rx_clk through `hold_rx` into the rx reset chain, rx_clk to core_clk through the link state synchronizer) were not bounded.

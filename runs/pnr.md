@@ -1,5 +1,22 @@
 # Whole-card place and route
 
+## Ingress write data without an enable
+
+The ingress framer now builds `write_data` in every clock from flags set a clock early, and registers what a commit would leave at the CRC word (run record "Ingress link out-of-context timing", section "Write data and commit outcomes"). The card was synthesized by `make synth` and placed and routed by `make -j2 pnr-seed-1 pnr-seed-4` on a working tree based on 908de8f, whose RTL differs from 908de8f only in the ingress link. Seeds 2 and 3 were not run. The 908de8f figures are those of the working tree based on 21f25a4 in the next section, which has the same RTL.
+
+| Seed | Tree | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|---|
+| 1 | 908de8f RTL | 98.68 | 159.87 | 152.30 | 163.35 |
+| 1 | working tree | 92.81 | 148.06 | 161.84 | 157.28 |
+| 4 | 908de8f RTL | 97.18 | 156.69 | 153.19 | 154.58 |
+| 4 | working tree | 85.49 ! | 155.30 | 163.21 | 156.01 |
+
+Frequencies in MHz, constraint in the heading, `!` where a clock misses. rx_clk gained 9.5 and 10.0 MHz. Its worst path on both seeds now runs from the training state machine's state into its phase counter `remaining` (6.18 and 6.13 ns, nine logic steps with the carry), which has 9 LUT levels in this netlist. No framer or frame buffer path is the worst rx_clk path.
+
+core_clk misses 90 MHz on seed 4 (85.49 MHz), and lost 5.9 MHz on seed 1. The worst core_clk path on both seeds is inside pass-two lane 3, from `write_pointer` to `rows` (11.70 ns on seed 4, of which 9.68 ns routing). That RTL did not change, so the loss comes from the placement, which moved with the ingress netlist. Routing took 477 and 444 s, and ecppack packed a bitstream of each seed. Hold (`make hold-seeds`) and the crossing delays (`make cdc-delays`) were not run on this tree.
+
+An earlier version of the change (run 16 of the same record) also rebuilt the training state machine's phase counter and acted on a restart a clock later. On seeds 1 and 4 its rx_clk fell to 141.34 and 136.35 MHz on a path from the rx reset synchronizer (2.7 ns of routing) through six LUTs of the trainer's one-hot next-state logic, tx_clk missed on seed 1 (139.98 MHz) and core_clk on seed 4 (88.07 MHz). That trainer change was dropped.
+
 ## SDRAM reset copies beside the controllers
 
 At the release commit 58d4c39 the worst sdram_clk path of every seed starts at
