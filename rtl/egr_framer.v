@@ -154,15 +154,17 @@ module egr_framer (
         end
     endfunction
 
-    // packer flags for 5 words + phase bytes, in order out valid, room for a chunk of up to 8 bytes,
-    // room after a pop, and the upper insert place now and after a pop
+    // packer flags for whole words and a part word, full at 4 bytes, in order out valid, take now,
+    // take after a pop, and the upper insert place now and after a pop. A take needs room for up to
+    // 8 bytes and no frame end held, other than one that the pop sends.
     function [4:0] pack_flags;
         input [1:0] words;
-        input [2:0] phase;
+        input phase_full;
+        input last;
         begin
             pack_flags[4] = words != 2'd0;
-            pack_flags[3] = words == 2'd0 || (words == 2'd1 && phase <= 3'd3);
-            pack_flags[2] = words <= 2'd1 || (words == 2'd2 && phase <= 3'd3);
+            pack_flags[3] = (words == 2'd0 || (words == 2'd1 && !phase_full)) && !last;
+            pack_flags[2] = (words <= 2'd1 || (words == 2'd2 && !phase_full)) && (!last || words == 2'd1);
             pack_flags[1] = words == 2'd1;
             pack_flags[0] = words == 2'd2;
         end
@@ -388,7 +390,9 @@ module egr_framer (
     reg [1:0] queue_fill;
 
     wire stage_load;
-    wire queue_valid = queue_fill != 2'd0;
+    // a flag of its own, so the stage load is formed from flops alone
+    reg queue_valid;
+    wire [1:0] queue_fill_next = queue_fill + {1'b0, chunk_accept} - {1'b0, stage_load};
     wire [63:0] head_data = queue_data[queue_read];
     wire [2:0] head_phase = queue_phase[queue_read];
     wire [4:0] head_step = queue_step[queue_read];
@@ -407,9 +411,11 @@ module egr_framer (
         end
         if (stage_load)
             queue_read <= !queue_read;
-        queue_fill <= queue_fill + {1'b0, chunk_accept} - {1'b0, stage_load};
+        queue_fill <= queue_fill_next;
+        queue_valid <= queue_fill_next != 2'd0;
         if (rst) begin
             queue_fill <= 2'd0;
+            queue_valid <= 1'b0;
             queue_write <= 1'b0;
             queue_read <= 1'b0;
         end
@@ -422,7 +428,7 @@ module egr_framer (
     reg stage_last;
     reg [2:0] stage_prefix;
     reg [1:0] stage_carry;
-    reg [2:0] stage_phase;
+    reg stage_phase_full;
 
     wire pack_take;
     assign stage_load = queue_valid && (!stage_valid || pack_take);
@@ -433,7 +439,7 @@ module egr_framer (
             stage_last <= queue_last[queue_read];
             stage_prefix <= queue_prefix[queue_read];
             stage_carry <= head_step[4:3];
-            stage_phase <= head_step[2:0];
+            stage_phase_full <= head_step[2:0] == 3'd4;
         end
         if (stage_load)
             stage_valid <= 1'b1;
@@ -443,13 +449,13 @@ module egr_framer (
             stage_valid <= 1'b0;
     end
 
-    // byte packer, one frame at a time, holding pack_words whole words and pack_phase bytes
+    // byte packer, one frame at a time, holding pack_words whole words and a part word
     reg [127:0] pack_buffer;
     reg [1:0] pack_words;
-    reg [2:0] pack_phase;
+    reg pack_phase_full;
     reg pack_out_valid;
-    reg pack_room;
-    reg pack_room_after_pop;
+    reg pack_take_now;
+    reg pack_take_after_pop;
     reg pack_high;
     reg pack_high_after_pop;
     reg pack_last;
@@ -460,26 +466,26 @@ module egr_framer (
     reg pack_frame_prefix_set;
 
     wire pack_out_last = pack_last && pack_words == 2'd1;
-    wire pack_out_ready;
-    wire pack_pop = pack_out_valid && pack_out_ready;
+    // registered with the flags as out valid and no crc slot held
+    reg pack_pop;
     wire pack_frame_end = pack_pop && pack_out_last;
 
     // the next frame's first chunk may enter on the clock that pops the last word of this one. Both
-    // outcomes are formed from registers, so the late pop only selects.
-    wire take_after_pop = pack_room_after_pop && (!pack_last || pack_words == 2'd1);
-    wire take_without_pop = pack_room && !pack_last;
-    assign pack_take = stage_valid && (pack_pop ? take_after_pop : take_without_pop);
+    // take decisions are registered a clock ahead, so the take is one select by the pop.
+    assign pack_take = stage_valid && (pack_pop ? pack_take_after_pop : pack_take_now);
 
-    // flags for every outcome of pop and take are formed from registers, and the late pop and take only select
+    // flags for every outcome of pop and take are formed from registers, and the late pop and take
+    // only select. The held flags are the flag registers themselves.
+    wire pack_last_pop = pack_last && pack_words != 2'd1;
     wire [1:0] words_pop = pack_words - 2'd1;
     wire [1:0] words_take = pack_words + stage_carry;
     wire [1:0] words_both = pack_words - 2'd1 + stage_carry;
     wire [1:0] words_next = pack_pop ? (pack_take ? words_both : words_pop) : (pack_take ? words_take : pack_words);
-    wire [2:0] phase_next = pack_take ? stage_phase : pack_phase;
-    wire [4:0] flags_hold = pack_flags(pack_words, pack_phase);
-    wire [4:0] flags_pop = pack_flags(words_pop, pack_phase);
-    wire [4:0] flags_take = pack_flags(words_take, stage_phase);
-    wire [4:0] flags_both = pack_flags(words_both, stage_phase);
+    wire phase_full_next = pack_take ? stage_phase_full : pack_phase_full;
+    wire [4:0] flags_hold = {pack_out_valid, pack_take_now, pack_take_after_pop, pack_high, pack_high_after_pop};
+    wire [4:0] flags_pop = pack_flags(words_pop, pack_phase_full, pack_last_pop);
+    wire [4:0] flags_take = pack_flags(words_take, stage_phase_full, pack_last || stage_last);
+    wire [4:0] flags_both = pack_flags(words_both, stage_phase_full, pack_last_pop || stage_last);
     wire [4:0] flags_next = pack_pop ? (pack_take ? flags_both : flags_pop) : (pack_take ? flags_take : flags_hold);
 
     wire [127:0] buffer_shifted = pack_pop ? {40'd0, pack_buffer[127:40]} : pack_buffer;
@@ -498,8 +504,8 @@ module egr_framer (
         if (pack_pop || pack_take)
             pack_buffer <= buffer_shifted | (pack_take ? insert : 128'd0);
         pack_words <= words_next;
-        pack_phase <= phase_next;
-        {pack_out_valid, pack_room, pack_room_after_pop, pack_high, pack_high_after_pop} <= flags_next;
+        pack_phase_full <= phase_full_next;
+        {pack_out_valid, pack_take_now, pack_take_after_pop, pack_high, pack_high_after_pop} <= flags_next;
 
         // the prefix follows the stage until a frame's first chunk is taken, so the late take
         // steers only the flag
@@ -516,8 +522,8 @@ module egr_framer (
 
         if (rst) begin
             pack_words <= 2'd0;
-            pack_phase <= 3'd0;
-            {pack_out_valid, pack_room, pack_room_after_pop, pack_high, pack_high_after_pop} <= 5'b01100;
+            pack_phase_full <= 1'b0;
+            {pack_out_valid, pack_take_now, pack_take_after_pop, pack_high, pack_high_after_pop} <= 5'b01100;
             pack_last <= 1'b0;
             pack_first <= 1'b1;
             pack_frame_prefix_set <= 1'b0;
@@ -527,15 +533,10 @@ module egr_framer (
 
     // crc over the prefixed stream, then realign to the frame start
     reg crc_slot;
-    reg crc_hold;
     reg flush_pending;
     reg [39:0] previous;
     reg [2:0] frame_prefix;
     reg first_pending;
-
-    // a frame that ends on a word boundary leaves no flush word, so the next frame's first pop can
-    // share its crc slot
-    assign pack_out_ready = !crc_hold;
 
     wire [39:0] pack_word = pack_buffer[39:0];
     // the crc is kept as the carried state and the last word's own term, whose XOR is the crc, so
@@ -591,7 +592,9 @@ module egr_framer (
         out_last <= 1'b0;
         out_prefix <= frame_prefix;
 
-        crc_hold <= pack_frame_end && frame_prefix != 3'd4;
+        // a frame that ends on a word boundary leaves no flush word, so the next frame's first pop
+        // can share its crc slot
+        pack_pop <= flags_next[4] && !(pack_frame_end && frame_prefix != 3'd4);
 
         if (crc_slot) begin
             crc_slot <= 1'b0;
@@ -633,7 +636,7 @@ module egr_framer (
 
         if (rst) begin
             crc_slot <= 1'b0;
-            crc_hold <= 1'b0;
+            pack_pop <= 1'b0;
             flush_pending <= 1'b0;
             first_pending <= 1'b0;
             out_valid <= 1'b0;

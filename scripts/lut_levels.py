@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--clock", help="only flip-flops clocked by this net")
     parser.add_argument("--source", action="append", default=[],
                         help="further cell type whose outputs start a path, such as an I/O register")
+    parser.add_argument("--under", help="count only flip-flops whose cell name begins with this")
     args = parser.parse_args()
 
     try:
@@ -64,7 +65,8 @@ def main():
                 for bit in bits:
                     if isinstance(bit, int):
                         driver[bit] = (name, port)
-        if kind in ENDPOINT_PINS and (clock_bit is None or cell["connections"].get("CLK") == [clock_bit]):
+        if kind in ENDPOINT_PINS and (clock_bit is None or cell["connections"].get("CLK") == [clock_bit]) \
+                and (args.under is None or name.startswith(args.under)):
             for port in ENDPOINT_PINS[kind]:
                 for bit in cell["connections"].get(port, []):
                     if isinstance(bit, int):
@@ -120,7 +122,7 @@ def main():
     for name, port, bit in sinks:
         results.append((depth(bit, set()), name, port, bit))
     if not results:
-        fail("no flip-flop inputs found")
+        fail("no flip-flop inputs found" + (f" under {args.under}" if args.under else ""))
     results.sort(key=lambda item: -item[0])
 
     histogram = defaultdict(int)

@@ -337,3 +337,104 @@ No test in the tree fills the event FIFO. In a second copy of the unit testbench
 |---|---|---|
 | slot events while the FIFO refuses | 0 | 0 |
 | slot events after the release | 0 of 3 (`every batch end acknowledged` fails) | 3 of 3 |
+
+## Packer take and flags a clock ahead (runs 37 and 38)
+
+The whole card at commit 8a3a5e8, whose RTL, constraints and flow scripts are those of d5aaf3a, was placed and routed with `make pnr` on seeds 1 to 4. tx_clk reached 163.59, 162.52, 139.61 and 144.43 MHz against 150 MHz, so seeds 3 and 4 failed. On both the worst tx_clk path lay inside the framer's packer, eight LUT levels and 7.16 ns from `pack_out_valid` to `pack_room`:
+
+```
+seed 3
+    clk-to-q  0.40  egress.core.framer.pack_out_valid_TRELLIS_FF_Q
+    logic     0.18  egress.core.framer.pack_pop_LUT4_Z
+    logic     0.18  egress.core.framer.pack_last_LUT4_C
+    logic     0.18  egress.core.framer.pack_room_LUT4_A
+    logic     0.18  egress.core.framer.pack_take_LUT4_Z
+    (four flags_next LUTs)
+    setup     0.00  egress.core.framer.pack_room_TRELLIS_FF_Q
+1.84 ns logic, 5.33 ns routing
+```
+
+The pop was a LUT of `pack_out_valid` and `crc_hold`. The take was formed after it from `pack_last`, `pack_words` and both room flags, and the next flags were selected by the take, so the pop, the take and the flag select were in series on every clock.
+
+Run 37 takes the pop and both take decisions out of the clock that uses them:
+
+* `pack_room` and `pack_room_after_pop` are replaced by `pack_take_now` and `pack_take_after_pop`, which already include the frame end held in `pack_last`. The flag function is given the frame end after each of the four pop and take outcomes, which is formed from registers as well, so the take is one select by the pop.
+* `pack_pop` is a flop. It is loaded with the next out-valid flag unless a crc slot will be held (the condition that `crc_hold` registered before), so it equals `pack_out_valid && !crc_hold` on every clock, and `crc_hold` is gone.
+* The flags look at the byte phase only to see whether the part word holds 4 bytes, so the packer and the rotate stage keep that one bit instead of the 3-bit phase.
+* The held flags are the flag registers themselves.
+
+Run 37 raised tx_clk to 148.17 MHz on seed 3 and 153.21 MHz on seed 4. On seed 3 the worst tx_clk path was then the take into the load of the rotate stage, which reaches its 104 flops through the sync reset of the zero fill:
+
+```
+Info:   clk-to-q  0.40  0.40 Source egress.core.framer.stage_valid_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.31 Source egress.core.framer.pack_take_after_pop_LUT4_B.F
+Info:      logic  0.18  2.55 Source egress.core.framer.pack_take_LUT4_Z.F
+Info:      logic  0.18  3.81 Source egress.core.framer.stage_load_LUT4_Z.F
+Info:      logic  0.18  5.32 Source egress.core.framer.stage_data_TRELLIS_FF_Q_3_LSR_LUT4_Z.F
+Info:      setup  0.29  6.75 Source egress.core.framer.stage_data_TRELLIS_FF_Q_22.LSR
+Info: 1.40 ns logic, 5.35 ns routing
+```
+
+Run 38 therefore also keeps the chunk queue's not-empty state in a flop of its own, set from the next fill count, so the stage load is formed from flops alone and the sync reset of `stage_data` is three LUT levels deep instead of four.
+
+The framer's output is unchanged. `make egr-test` prints the same lines on d5aaf3a and on runs 37 and 38, apart from the simulator's wall time, including full writes at 15.00 tx_clk a frame, partial writes of 1, 2 and 4 words at 5, 6 and 9 link words, and table frames at 1,072 tx_clk for 16. A random co-simulation of the framer of d5aaf3a against each run (a testbench under `build/`, not in the tree, Icarus Verilog, 400,000 clocks a seed with random line headers, messages, back pressure and resets) found no difference in any output on three seeds, about 52,000 words and 1,900 frames a seed. With the stage's frame end left out of run 37's flags for a pop and a take on the same clock, it reported 1,266 mismatches on the first seed. A bounded equivalence check of the framers of d5aaf3a and run 37 with SymbiYosys was stopped after it had cleared 13 clocks from reset.
+
+### Results
+
+Out of context, `make egr-ooc` on d5aaf3a and on each run, with seeds 2 to 5 run by hand with the same nextpnr command on the netlist of the run:
+
+| Figure | d5aaf3a | Run 37 | Run 38 |
+|---|---|---|---|
+| tx_clk seeds 1 to 5 (MHz) | 186.71, 188.75, 179.73, 192.53, 188.93 | 191.06, 189.97, 185.46, 189.54, 180.38 | 192.42, 189.50, 176.87, 180.86, 191.42 |
+| tx_clk mean, worst (MHz) | 187.33, 179.73 | 187.28, 180.38 | 186.21, 176.87 |
+| core_clk seeds 1 to 5 (MHz) | 245.58, 236.85, 237.08, 210.88, 246.61 | 233.81, 244.14, 236.74, 256.41, 230.79 | 217.77, 245.34, 238.83, 263.78, 197.20 |
+| TRELLIS_COMB, TRELLIS_FF (seed 1) | 5,036, 2,858 | 5,016, 2,862 | 5,012, 2,863 |
+| DP16KD | 10 | 10 | 10 |
+
+Before, seed 1 was limited by the framer (`crc_hold` through the take into the sync reset of `stage_data`). On run 37 no seed is limited by the framer: the worst paths are block RAM reads of the sender on seeds 1 and 4, and paths in the sender and the status queue on the others. On run 38 the worst paths are block RAM reads of the sender on seeds 1 and 2, the status queue's `mode` on seeds 3 and 4 and the sender's `burst_left` on seed 5. Over five seeds tx_clk is unchanged within the placement noise noted above, and tx_clk still misses 200 MHz, so `make egr-ooc` exits non-zero on every run.
+
+Whole card, `make synth`, then `make pnr FLOW_SEED=3` and `make pnr FLOW_SEED=4` side by side, on the working tree based on d5aaf3a. The 8a3a5e8 column is the run described above.
+
+| Clock (MHz) | Seed 3, 8a3a5e8 | Seed 3, run 37 | Seed 3, run 38 | Seed 4, 8a3a5e8 | Seed 4, run 37 | Seed 4, run 38 | Constraint |
+|---|---|---|---|---|---|---|---|
+| tx_clk | 139.61 | 148.17 | 170.10 | 144.43 | 153.21 | 161.66 | 150 |
+| rx_clk | 166.44 | 176.34 | 171.32 | 177.87 | 180.60 | 168.66 | 150 |
+| sdram_clk | 150.74 | 157.31 | 152.32 | 156.13 | 153.09 | 160.77 | 125 |
+| core_clk | 92.35 | 84.64 | 90.70 | 93.79 | 94.30 | 88.45 | 90 |
+
+Each place and route took about 15 minutes. Run 38 met tx_clk on both seeds. Its worst tx_clk path on seed 3 runs in the sender (`retrain_timer` to `failure_pending`, 5.88 ns), and on seed 4 through the framer's byte phase table (`chunk_bytes` to `queue_step`, 6.19 ns). Seed 3 of run 38 met every clock. On seed 4 of run 38 and seed 3 of run 37 core_clk failed, on `core.pass_two.lane[3].unit.read_pointer` to `rows` in run 38 (11.31 ns, of which 9.47 ns is routing), whose RTL is unchanged. On 8a3a5e8 core_clk reached 90.33 to 93.79 MHz over four seeds, so its margin is small and moves with the synthesis and placement of the egress. The card uses 57,987 TRELLIS_COMB and 35,761 TRELLIS_FF on run 38 (seed 3), against 57,982 and 35,756 on 8a3a5e8.
+
+`make egr-lint` is clean on both runs. `make tb-smoke TB_BUILD_JOBS=4` gave `115 passed, 0 failed` over its 32 tests on both runs, and `make core-boundaries` passed on both.
+
+### LUT levels
+
+`scripts/lut_levels.py` now takes `--under`, which counts only the flops whose cell names begin with a prefix, and `--source` (added at the same time for the ingress), which lets a cell type such as the kept `clk_reset_copy` start a path instead of failing the run. On the whole-card netlist the framer's flops are counted with
+
+```
+python3 scripts/lut_levels.py build/flow/irbid_top.json --top irbid_top --under egress.core.framer. \
+    --source clk_reset_copy --source '$_TBUF_' --source ODDRX2F --source ODDRX1F --source IDDRX2F \
+    --source DELAYF --source EHXPLLL --source CLKDIVF --source ECLKSYNCB --show 40 --max 5
+```
+
+Every framer flop is on tx_clk. On the netlist of 8a3a5e8 the check fails with `lut_levels: 8 levels, limit 5` on `pack_room`, and it still fails on runs 37 and 38, with `lut_levels: 7 levels, limit 5`. Flops deeper than five levels, by register:
+
+| Register | 8a3a5e8 | Run 37 | Run 38 |
+|---|---|---|---|
+| `pack_room`, `pack_take_now` | 1 (8 levels) | 0 | 1 (6) |
+| `pack_room_after_pop`, `pack_take_after_pop` | 1 (7) | 1 (6) | 1 (6) |
+| `pack_high_after_pop`, `pack_high`, `pack_out_valid`, `pack_words` | 4 (7) | 0 | 0 |
+| `pack_buffer` | 128 (6) | 0 | 0 |
+| `pack_crc_first` | 3 (6) | 0 | 0 |
+| `crc_data` | 1 (6) | 0 | 0 |
+| `crc_state` | 10 (7) | 10 (7) | 10 (7) |
+| `head_word` | 23 (7) | 10 (7) | 17 (7) |
+| `head_high` | 0 | 1 (6) | 0 |
+| `gen_phase` | 2 (6) | 1 (6) | 2 (7) |
+| `queue_step` | 0 | 2 (6) | 6 (7) |
+| all framer flops | 173 | 25 | 37 |
+
+In the card the packer's take flags remain one level over the limit of five. The other deep endpoints are the crc update (a 64-input XOR behind the first-word select), the header shift of the prepare step and the byte phase table of the chunk generator, none of them in the packer's feedback. Synthesized alone (`yosys -p "read_verilog rtl/egr_framer.v; synth_ecp5 -nowidelut -top egr_framer -json <file>"`), the framer of each run passes `lut_levels.py --max 5`, its deepest endpoint being `message_prefix` at five levels, and the framer of d5aaf3a passed as well, with `pack_room` at five levels. The whole-card mapping is deeper and moves with unrelated changes. The unchanged rest of the card maps to 84 endpoints at ten levels and 509 at nine on run 37, and 66 and 366 on run 38, against 34 and 248 on 8a3a5e8, most of the growth being in the combiner lanes at nine levels, so the framer is checked on the whole-card netlist. Why abc9 maps the framer deeper in the card than alone was not examined.
+
+### Not checked
+
+Seeds 1 and 2 of the whole card were not run on runs 37 and 38, so whether every clock meets on the committed seed is not known, and core_clk failed on one of the two seeds of each run. The co-simulation and the bounded check are not part of the tree, and the bounded check covers only 13 clocks. The unit tests check the framer only at its outputs.
