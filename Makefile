@@ -14,7 +14,7 @@ test: $(CI_CHECKS)
 	@echo "make test: every CI check ran and passed"
 
 # protocol models, outside ci
-model: murphi-link murphi-hst
+model: release-tools murphi-link murphi-hst
 
 # planted faults, each must be caught by its check
 mutants:
