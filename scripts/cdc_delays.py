@@ -603,7 +603,7 @@ RULES = (
 
     # pins, PLL locks, resets
     + [Rule(HOST_PINS, "pins", "core_clk", "sync", r"core\.manager\.spi\.(sclk|cs|mosi)_sync", None),
-       Rule(HOST_PINS, "pins", "core_clk", "reset", r".*", None),
+       Rule(HOST_PINS, "pins", "core_clk", "sync", r"clocks\.pin_sync", None),
        Rule(STATUS_PIN, "pins", "tx_clk", "sync", r"egress\.core\.status_rx\.pin_sync\.stage0", None),
        Rule(TX_PLL, "PLL lock tx_clk", "core_clk", "sync", r"pll_watch\.stage0", None)]
     + [Rule(LOCKS[clock], "PLL lock " + clock, clock, "reset", r".*", None) for clock in LOCKS]

@@ -1,3 +1,41 @@
+# Release run of 2a2aed6
+
+`make release` ran on a clean clone of commit 2a2aed6, whose build folder
+started empty. The run was stopped while the full-length set was still
+running, so the script wrote no summary, and this is not a complete
+release. The figures below are read from the step logs and the route logs
+of that clone.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | Hold, worst slack (ns) | Bitstream |
+|---|---|---|---|---|---|---|
+| 1 | 94.12 | 146.93 | 169.00 | 157.51 | 0.357 | packed |
+| 2 | 104.52 | 158.50 | 166.86 | 170.04 | 0.357 | packed |
+| 3 | 101.77 | 147.65 | 153.49 | 163.88 | 0.357 | packed |
+| 4 | 101.13 | 158.13 | 163.83 | 156.84 | 0.357 | packed |
+
+Every clock met its constraint on all four seeds (pnr step, exit code 0
+after 1,576 s); block RAM use is 206 of 208.
+
+| Step | Exit code | Wall time | Result |
+|---|---|---|---|
+| pnr | 0 | 1,576 s | four seeds routed and packed, every clock met |
+| hold, seeds 1 to 4 | 0 | 68 to 72 s | met, worst slack 0.357 ns |
+| crossings, seeds 1 to 4 | 2 | 6 to 7 s | failed, see below |
+| gate | 0 | 2,008 s | 100 passed, 0 failed |
+| coverage | 0 | 563 s | 96.1% (1,650 of 1,717 lines) |
+| reset run | 0 | 10 s | passed |
+| models | 0 | 334 s | both Murphi models pass |
+| pins | 0 | 0 s | passed |
+| full length | none | stopped | did not end |
+
+The crossing check failed on every seed with two errors: an unlisted path
+from rst_n into `clocks.pin_sync`, and no path for the rule that expected
+rst_n at an asynchronous reset. The glitch filter of the reset pin had
+moved rst_n to a two-flop synchronizer, and the rule had not followed. With
+the rule made a synchronizer rule into `clocks.pin_sync`, scripts/cdc_delays.py
+passes on the routed designs of all four seeds of this run (SPI and reset
+pins: 4 paths, largest delay 1.941 ns on seed 1).
+
 # Release 1.0
 
 Release 1.0 is commit 58d4c39. Its full-size checks ran with `make release` in
@@ -30,7 +68,12 @@ This summary was written with `scripts/release.py --summarize-only` while the
 full-length step was still running, so that step shows no result. At that
 time its last test, `alternate_32m_1m`, had simulated 115 of about 170 ms,
 with no model error, and every other test of the set had ended as the table
-below gives. When the step ends, the script's own summary adds its result.
+below gives. The step never ended: the release clone's machine was replaced
+before `alternate_32m_1m` finished, so the complete summary of 58d4c39 was
+never written. The same test then ran alone on commit b170a49, whose RTL is
+that of 58d4c39 and whose testbench differs only in boundary probes built
+apart, and ended with 4 batches passed in 5,059 s on a loaded machine; that
+run's log was on the replaced machine and is not kept.
 The set holds one listed miss, `egress_ack_hold_two_tables`, so the complete
 summary will still fail on it, as the release rule for listed misses
 requires.
@@ -90,7 +133,7 @@ with headers and CRC against the 6.0 Gb/s of the ten pairs.
 | below_sustain_p512, 16 batches | pass | 4.726 Gb/s | 4.590, 5.909 Gb/s | 9.87 us | 855 s |
 | egress_ack_hold | pass | | | 9.65 us, then 1.89 us | 93 s |
 | egress_ack_hold_two_tables | listed miss | | | 112.21 us (fourth table) | the testbench stops on the miss |
-| alternate_32m_1m | still running | | | | |
+| alternate_32m_1m | not ended (passed alone on b170a49, see above) | | | | |
 
 The simulations ran about three times slower than at commit 416c7f0 (about
 16 us of simulated time a second), so the 32 MiB tests took about two hours
