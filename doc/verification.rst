@@ -775,10 +775,13 @@ Planted faults in the smoke set
 
 Rows 5 to 7 of the planted-fault table use ``make tb-smoke`` as their check.
 Each row copies the tree, plants its fault, builds the testbench again and
-runs the whole smoke set, and counts as caught only when the set reports a
-failed check. All three were caught (``TB_RUN_JOBS=4 python3
+runs the smoke set, and counts as caught only when the set reports a failed
+check. Rows 5 and 6 were caught by the whole set (``TB_RUN_JOBS=4 python3
 scripts/mutants.py run --only 5 6 7 --work build/mutants2`` on commit
-6159cff with the changes to the testbench described here).
+6159cff with the changes to the testbench described here). Row 7 was caught
+on commit 273d456 (``TB_RUN_JOBS=3 python3 scripts/mutants.py run --only 7``);
+the set stops at its first failures, so its row names the tests that had
+ended when it stopped, and 21 tests were not started.
 
 ===  ==========================================  ==============================  ====================
 Row  Fault                                       Failing tests                   Checks
@@ -793,10 +796,19 @@ Row  Fault                                       Failing tests                  
                                                  ``queued_latency``,
                                                  ``both_passes``, ``reset_rx``,
                                                  ``staging_corrupt``
-7    ``ing_framer`` raises ``commit_end`` on     ``ingress_crc_in_batch``,       78 passed, 2 failed
-     ``commit_now`` or ``frame_end`` instead of  ``ingress_clock_stop``
-     both
+7    ``ing_framer`` commits a frame on           ``ingress_crc_in_batch``,       18 passed, 7 failed
+     ``active || checked && frame_good``         ``ingress_crc_between``,        (6 tests ended)
+     instead of all three                        ``ingress_clock_stop``
 ===  ==========================================  ==============================  ====================
+
+Row 8 plants ``batch_open || !frame_end`` in the open flag that a committed
+frame leaves, so that a batch stays open after its END frame. The smoke set
+did not catch it when it was row 7's anchor (the mutant run reported
+0 passed, 1 failed: the smoke set passed with the fault), because
+no top-level test depends on that flag. The ingress unit test catches it
+(``make ing-test``, 51 passed, 7 failed, among them "marker between batches
+has no open batch" and "clock loss marker names the open batch"), so row 8
+names that test as its check.
 
 Under row 5 the sender gets no frame credit after its first 24 frames, so
 every test runs to its simulated limit. Before the smoke tests had that

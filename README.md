@@ -159,7 +159,7 @@ The release checks were not repeated on it.
   taken while either side is in reset, and the SDRAM device models fail a
   test on any read error or timing or command violation. Each was seen to
   fail on a planted fault (doc verification).
-- Planted-fault table (`make mutants`, in CI): seven rows, among them one in
+- Planted-fault table (`make mutants`, in CI): eight rows, among them one in
   the batch manager, one in the egress sender and one in the ingress framer
   whose check is the top-level smoke set, and each is caught.
 - The smoke set passes on the synthesized netlist of 58d4c39: all 24 tests
@@ -199,11 +199,11 @@ The release checks were not repeated on it.
 - The full-length set has not ended on any commit after 58d4c39; the release
   run of 2a2aed6 was stopped before it finished (runs/release.md).
 - The smoke set does not catch the planted fault `batch_open || !frame_end`
-  in the ingress framer's commit outcome for an open batch (`make mutants`,
-  run of mutant 7 with that anchor, 0 passed, 1 failed): no smoke test
-  depends on the open flag a committed END frame leaves. Mutant 7 now plants
-  its fault in the ingress framer's commit condition instead, and the
-  uncaught fault stays listed here until a test catches it.
+  in the ingress framer's open flag after a committed frame: no top-level
+  test depends on the open flag that a committed END frame leaves. The
+  ingress unit test catches it (row 8 of the planted-fault table, 51 passed,
+  7 failed on the tree of 273d456), and row 7 plants a fault in the commit
+  condition that the smoke set catches.
 
 - sdram_clk misses 125 MHz on seed 2 of the release commit 58d4c39
   (124.46 MHz), on a path from a channel's reset copy that the placer kept
