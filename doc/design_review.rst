@@ -235,8 +235,9 @@ acknowledgements).
        behind a full queue, which needs more than 90 status frames at
        once (known limit).
      - link model (status queue, planted fault 6); egress unit tests
-       ``status_reserve_48`` and ``status_reserve_64`` (verification
-       manual, egress link under held acknowledgements)
+       ``status_reserve_48``, ``status_reserve_64`` and, for the full
+       queue, ``status_queue_full_100`` (verification manual, egress link
+       under held acknowledgements)
    * - E3
      - The link fails while a table waits for room and the failure status
        of its batch is queued. Table and status frames alternate while

@@ -990,32 +990,49 @@ framer, so each frame start is judged against the count without the frame
 before it. Lines, table frames and status frames are each compared in their
 own order, because a table frame may pass a waiting status frame.
 
-=====================  =============================================  ==============================================
-Test                   Case                                           Passes when
-=====================  =============================================  ==============================================
-``status_reserve_N``   ACKs held, 300 full writes queued, then N      all 16 table frames are sent during a 100 us
-                       status frames and a table of 512 partitions    hold, every line frame starts below 2,304
-                       (16 frames of 67 words)                        words, every frame below 3,456, every status
-                                                                      frame below 80 status words, at most 3,584
-                                                                      words and fewer than 83 status words are
-                                                                      unacknowledged, and after the hold every
-                                                                      frame arrives once, in order within its kind
-``event_burst_N``      ACKs held while N batches of one short line    one slot event for each end marker, in order,
-                       and an end marker each are queued, then one    none during the hold and no egress failure
-                       ACK covers every frame sent
-``event_reset``        an ACK covering one end marker, with a core    no event while the core side is blocked (from
-                       reset or a tx reset started at each clock      the clock after the link takes the reset
-                       from 30 clocks before to 4 clocks after the    request until it takes transfers again), no
-                       event would reach the core                     event for the marker after the reset, and one
-                                                                      event for the next batch
-=====================  =============================================  ==============================================
+=========================  =============================================  ==============================================
+Test                       Case                                           Passes when
+=========================  =============================================  ==============================================
+``status_reserve_N``       ACKs held, 300 full writes queued, then N      all 16 table frames are sent during a 100 us
+                           status frames and a table of 512 partitions    hold, every line frame starts below 2,304
+                           (16 frames of 67 words)                        words, every frame below 3,456, every status
+                                                                          frame below 80 status words, at most 3,584
+                                                                          words and fewer than 83 status words are
+                                                                          unacknowledged, and after the hold every
+                                                                          frame arrives once, in order within its kind
+``status_queue_full_N``    as ``status_reserve_N`` with N above 90, so    exactly 26 status frames start during the
+                           that 26 status frames are unacknowledged, 64   100 us hold, at least 90 status messages are
+                           wait in the status queue and the next one      taken at the message port, no table frame is
+                           waits at the head of the message stream with   sent during the hold, the word limits of
+                           the table behind it                            ``status_reserve_N`` hold, and after the hold
+                                                                          the 300 lines, N status frames and 16 table
+                                                                          frames each arrive once, in order within
+                                                                          their kind, with no egress failure
+``event_burst_N``          ACKs held while N batches of one short line    one slot event for each end marker, in order,
+                           and an end marker each are queued, then one    none during the hold and no egress failure
+                           ACK covers every frame sent
+``event_reset``            an ACK covering one end marker, with a core    no event while the core side is blocked (from
+                           reset or a tx reset started at each clock      the clock after the link takes the reset
+                           from 30 clocks before to 4 clocks after the    request until it takes transfers again), no
+                           event would reach the core                     event for the marker after the reset, and one
+                                                                          event for the next batch
+=========================  =============================================  ==============================================
 
-The set runs ``status_reserve`` with 27, 48 and 64 status frames and
-``event_burst`` with 4 and 16 end markers. An event shown while core_rst is
-high goes to a core in reset and is not checked. The specification gives the
-fate of an event around a reset only through its rules for crossings, so the
-test accepts an event that reaches the core before the reset or one that the
-reset loses.
+The set runs ``status_reserve`` with 27, 48 and 64 status frames,
+``status_queue_full`` with 100 and ``event_burst`` with 4 and 16 end markers.
+An event shown while core_rst is high goes to a core in reset and is not
+checked. The specification gives the fate of an event around a reset only
+through its rules for crossings, so the test accepts an event that reaches
+the core before the reset or one that the reset loses.
+
+The expected figures of ``status_queue_full_N`` follow from the status rule
+and the status queue (specification, status frames). A status frame is
+started only while fewer than 26 are unacknowledged, so the hold sends 26
+(78 words), and the peak is the lines' words plus 78. The link takes the
+next 64 into its queue, so it must have taken at least 90 at its message
+port. The 91st then stays at the head of the message stream, and every table
+frame behind it waits for an acknowledgement. The test fails unless N is
+above 90.
 
 On the tree of commit 21f25a4 with this testbench (``make egr-test``), the
 lines stop at 155 full writes (2,325 words) and the results are as follows.
@@ -1051,20 +1068,73 @@ words. ``egr_link_tb``, whose case of 1,100 status frames under a hold
 expected the 1,000-frame limit to fill, now checks that exactly 26 status
 frames go out, since no traffic can reach that limit any more.
 
+``status_queue_full_100`` passes on the working tree after commit 1ff79dd
+with this test (``make egr-test``). The lines stop at the same 155 full
+writes. During the hold 26 of the 100 status frames and none of the 16 table
+frames go out, with 2,403 words unacknowledged at the peak (frame starts up
+to 2,397) and 78 status words. The link takes all 100 status messages and
+the header of the first table frame at its message port, so the status
+message that waits is held inside the link. After the hold every line,
+status frame and table frame arrives once and in order, and the test ends
+at 156 us of simulated time after 0.1 s. The boundary was run by hand on the
+same build (``hold/obj_dir/egr_hold_tb +test=status_queue_full_91`` and
+``_90`` in the build folder of ``make egr-test``). With 91 messages the
+figures are those of 100, with 91 messages taken. With 90 the queue is just full and
+nothing waits behind it, so all 16 table frames go out during the hold, as
+the specification allows, and the run fails the two checks that need more
+than 90 messages. With 26 frames started, the status queue thus holds
+exactly 64. The hold ends with one ACK that covers every frame, so the
+release of the waiting message by the acknowledgement of a single status
+frame is not tested.
+
+The test adds about 4 s to ``make egr-test`` (45.0 s against 40.7 s from an
+empty build folder on commit 1ff79dd), nearly all of it in the Verilator
+build, so ``status_reserve_N`` and ``status_queue_full_N`` share one task
+with a single call.
+
+The specification leaves four points of this case open, and the test takes
+the conservative reading of each.
+
+* How many message words the link takes at its port while a status message
+  waits is not stated, so the test asks for at least 90 status messages and
+  sets no upper bound.
+* That the waiting message holds the table frames behind it is read as no
+  table frame at all during the hold.
+* Whether lines may go while a status message waits at the head of the
+  stream with table frames behind it is not stated. In this test the lines
+  have already stopped at their share, so the question does not arise.
+* No time is given for the table to go once the hold ends. The test requires
+  every frame within its drain limit of 200,000 core clocks (2.2 ms).
+
 Each check was shown to fail on a fault planted with ``+plant=NAME``, which
-changes the events as the core side of the testbench sees them or the
-receiver's count, on the same build (for example
+changes the events as the core side of the testbench sees them, the
+receiver's count or the frames that it takes, the ACKs that it holds or the
+messages offered at the port, on the same build (for example
 ``build/egr/hold/obj_dir/egr_hold_tb +test=event_burst_16
 +plant=drop_event``).
 
-==================  =====================  ================================================================
-Plant               Test                   Caught by
-==================  =====================  ================================================================
-``drop_event``      ``event_burst_16``     slot order from the third event on, 15 failed checks
-``repeat_event``    ``event_burst_4``      slot order and the event count (5 of 4)
-``stale_event``     ``event_reset``        an event with no batch end queued after each reset, 71 failed
-``event_in_reset``  ``event_reset``        an event while the core side is blocked, once a reset (35)
-``double_count``    ``status_reserve_48``  line share, frame limit, status limit and replay buffer peak
-                                           (6,948 words)
-``status_order``    ``status_reserve_48``  the first two status frames differ from the order expected
-==================  =====================  ================================================================
+===================  =========================  ================================================================
+Plant                Test                       Caught by
+===================  =========================  ================================================================
+``drop_event``       ``event_burst_16``         slot order from the third event on, 15 failed checks
+``repeat_event``     ``event_burst_4``          slot order and the event count (5 of 4)
+``stale_event``      ``event_reset``            an event with no batch end queued after each reset, 71 failed
+``event_in_reset``   ``event_reset``            an event while the core side is blocked, once a reset (35)
+``double_count``     ``status_reserve_48``      line share, frame limit, status limit and replay buffer peak
+                                                (6,948 words)
+``status_order``     ``status_reserve_48``      the first two status frames differ from the order expected
+``ack_leak``         ``status_queue_full_100``  52 status frames and 16 of 16 table frames during the hold
+``hold_messages``    ``status_queue_full_100``  80 status messages taken at the message port
+``drop_status``      ``status_queue_full_100``  status frame delivery (99 of 100, 1 left) and order from the
+                                                30th status frame on, 73 failed checks
+``drop_table``       ``status_queue_full_100``  table frame delivery (15 of 16, 1 left) and order from the 10th
+                                                table frame on, 9 failed checks
+``double_count``     ``status_queue_full_100``  line share, frame limit, status limit and replay buffer peak
+                                                (4,806 words)
+===================  =========================  ================================================================
+
+``ack_leak`` lets one ACK out once 26 status frames have arrived. It covers
+every frame sent, so the queue drains into the freed places, the waiting
+message enters the queue and the table passes it. The check that more
+than 90 status messages were queued fails only with N of 90 or less
+(``+test=status_queue_full_90`` above).

@@ -11,6 +11,8 @@ module egr_hold_tb;
     localparam integer BUFFER_WORDS = 3584;
     localparam integer STATUS_LIMIT_WORDS = 80;
     localparam integer STATUS_WORDS = 3;
+    localparam integer STATUS_FRAMES = 26;
+    localparam integer STATUS_QUEUE = 64;
 
     string test_name;
 
@@ -181,6 +183,20 @@ module egr_hold_tb;
         if (line_valid && line_ready && line_first && line_data[63:60] == 4'd3)
             markers_taken = markers_taken + 1;
 
+    // status messages and table frames taken by the link at the message port
+    integer statuses_taken = 0;
+    integer tables_taken = 0;
+    bit message_header = 1'b1;
+
+    always @(posedge core_clk)
+        if (message_valid && message_ready) begin
+            if (message_header && message_data[63:56] == 8'hF4)
+                statuses_taken = statuses_taken + 1;
+            if (message_header && message_data[63:56] == 8'hF3)
+                tables_taken = tables_taken + 1;
+            message_header = message_last;
+        end
+
     // core side held: from a reset of either side until the link takes transfers again. The
     // request is registered before it blocks the ports, so an event shown on the clock on which
     // the link first sees it still counts. An event shown while core_rst is high goes to a core
@@ -195,8 +211,11 @@ module egr_hold_tb;
     // planted faults (+plant=NAME) show that each check can fail. drop_event loses the third slot
     // event, repeat_event shows the first one twice, stale_event shows the last one before a
     // reset again once the core side is free, and event_in_reset shows one on the second clock
-    // of the block. double_count counts every frame twice in the unacknowledged words, and
-    // status_order expects the first two status frames the other way round.
+    // of the block. double_count counts every frame twice in the unacknowledged words,
+    // status_order expects the first two status frames the other way round, drop_status and
+    // drop_table lose the 30th status frame and the 10th table frame that the receiver takes,
+    // ack_leak lets one ACK out once the hold has brought 26 status frames, and hold_messages keeps
+    // back every message after the 80th status message until the hold ends.
     string plant = "";
     integer plant_count = 0;
     bit plant_pending = 1'b0;
@@ -359,6 +378,11 @@ module egr_hold_tb;
         account({frame_bytes[2], frame_bytes[1]}, frame_words_needed, frame_bytes[0] == 8'hF4,
                 frame_bytes[0] == 8'hF1 || frame_bytes[0] == 8'hF2);
         kind = frame_kind(frame_bytes[0]);
+        if ((plant == "drop_status" && kind == KIND_STATUS) || (plant == "drop_table" && kind == KIND_TABLE)) begin
+            plant_count = plant_count + 1;
+            if (plant_count == (kind == KIND_STATUS ? 30 : 10))
+                return;
+        end
         if (pending(kind) == 0) begin
             check(0, $sformatf("frame of type %02x with none of its kind queued", frame_bytes[0]));
             return;
@@ -417,15 +441,18 @@ module egr_hold_tb;
         check(link_up === 1'b1, {what, ": link up"});
     endtask
 
-    // lines fill their share with acknowledgements held, then status frames are queued ahead of a
-    // table of 512 partitions
-    task automatic status_reserve(input integer statuses);
+    // Lines fill their share with acknowledgements held, then status frames are queued ahead of a
+    // table of 512 partitions. With more than 90 of them (status_queue_full_N) the first one that
+    // finds the status queue full waits at the head of the message stream with the table behind
+    // it, so the table goes out only after the hold.
+    task automatic status_reserve(input integer statuses, input bit queue_full);
         integer tables_before;
         integer last;
         integer tables_in_hold;
         integer statuses_in_hold;
         integer failures_before;
         integer swap;
+        reg [64:0] held_messages [$];
 
         failures_before = failure_events;
         wait_acknowledged();
@@ -451,6 +478,19 @@ module egr_hold_tb;
             expected_statuses[0] = expected_statuses[1];
             expected_statuses[1] = swap;
         end
+        if (plant == "hold_messages")
+            while (message_queue.size() > 160)
+                held_messages.push_front(message_queue.pop_back());
+
+        // a leaked ACK restarts the hold, which still ends within the eight timer replays
+        if (plant == "ack_leak") begin
+            for (int i = 0; i < 9000 && delivered[KIND_STATUS] < STATUS_FRAMES; i++)
+                core_cycles(1);
+            release_acks();
+            for (int i = 0; i < 1000 && !sending; i++)
+                core_cycles(1);
+            block_acks = 1'b1;
+        end
 
         // hold for 100 us, within the eight timer replays that end in a link failure
         core_cycles(9000);
@@ -459,7 +499,23 @@ module egr_hold_tb;
         $display("hold: %0d of 16 table frames and %0d of %0d status frames sent, %0d words unacknowledged (peak %0d, frame starts up to %0d), status words %0d (peak %0d, status starts up to %0d)",
                  tables_in_hold, statuses_in_hold, statuses, unacked_words, unacked_peak, start_peak,
                  unacked_status_words, status_peak, status_start_peak);
-        check(tables_in_hold == 16, $sformatf("every table frame sent during the hold (%0d of 16)", tables_in_hold));
+        if (queue_full) begin
+            $display("hold: %0d status messages and %0d table frames taken at the message port", statuses_taken,
+                     tables_taken);
+            check(queued[KIND_STATUS] == statuses && statuses > STATUS_FRAMES + STATUS_QUEUE,
+                  $sformatf("more than %0d status messages queued (%0d of %0d)", STATUS_FRAMES + STATUS_QUEUE,
+                            queued[KIND_STATUS], statuses));
+            check(statuses_in_hold == STATUS_FRAMES,
+                  $sformatf("%0d status frames started during the hold (%0d)", STATUS_FRAMES, statuses_in_hold));
+            check(tables_in_hold == 0,
+                  $sformatf("no table frame passes the status message at the head of the stream (%0d of 16 sent)",
+                            tables_in_hold));
+            check(statuses_taken >= STATUS_FRAMES + STATUS_QUEUE,
+                  $sformatf("at least %0d status messages taken by the link (%0d)", STATUS_FRAMES + STATUS_QUEUE,
+                            statuses_taken));
+        end else begin
+            check(tables_in_hold == 16, $sformatf("every table frame sent during the hold (%0d of 16)", tables_in_hold));
+        end
         check(line_start_faults == 0,
               $sformatf("every line frame started below %0d unacknowledged words (%0d not, first %s)",
                         LINE_SHARE_WORDS, line_start_faults, first_line_fault));
@@ -476,11 +532,16 @@ module egr_hold_tb;
                         status_peak));
         check(failure_events == failures_before, "no egress failure during the hold");
 
+        foreach (held_messages[i])
+            message_queue.push_back(held_messages[i]);
         watch_reserve = 1'b0;
         release_acks();
         wait_drained(200000, "after the hold");
         check(delivered[KIND_STATUS] == statuses,
               $sformatf("every status frame delivered once (%0d of %0d)", delivered[KIND_STATUS], statuses));
+        if (queue_full)
+            check(delivered[KIND_TABLE] - tables_before == 16,
+                  $sformatf("every table frame delivered once (%0d of 16)", delivered[KIND_TABLE] - tables_before));
         check(content_errors == 0, "lines, table frames and status frames each in order and intact");
         check(failure_events == failures_before, "no egress failure after the hold");
     endtask
@@ -588,7 +649,7 @@ module egr_hold_tb;
               $sformatf("%s: one slot event for the batch after the reset (%0d)", what, slot_events - events_before));
     endtask
 
-    // +test=status_reserve_N, event_burst_N or event_reset
+    // +test=status_reserve_N, status_queue_full_N, event_burst_N or event_reset
     function automatic bit named(input string prefix, output integer count);
         if (test_name.len() <= prefix.len() || test_name.substr(0, prefix.len() - 1) != prefix)
             return 1'b0;
@@ -597,6 +658,8 @@ module egr_hold_tb;
     endfunction
 
     integer count;
+    bit queue_full;
+    bit reserve;
 
     initial begin
         for (int k = 0; k < 3; k++) begin
@@ -611,8 +674,15 @@ module egr_hold_tb;
         core_rst = 1'b0;
         wait_link_up("power-on");
 
-        if (named("status_reserve_", count)) begin
-            status_reserve(count);
+        // A single call site keeps the build short, because Verilator inlines the task and unrolls
+        // its table frames at every call. The second name is tried only if the first fails,
+        // because Verilator evaluates both sides of || and an unmatched name overwrites count.
+        queue_full = named("status_queue_full_", count);
+        reserve = queue_full;
+        if (!queue_full)
+            reserve = named("status_reserve_", count);
+        if (reserve) begin
+            status_reserve(count, queue_full);
         end else if (named("event_burst_", count)) begin
             event_burst(count);
         end else if (test_name == "event_reset") begin

@@ -238,7 +238,11 @@ The release checks were not repeated on it.
   planted fault that lifts the limit (runs/murphi_link.md). A table still
   waits behind a full status queue, which takes more than 90 status frames
   at once, about 300 us of held acknowledgements with every batch failing
-  as it begins (specification, status frames). No traffic can now reach the
+  as it begins (specification, status frames). The egress unit test
+  `status_queue_full_100` shows this wait: during a 100 us hold 26 status
+  frames and no table frame go out, and after it every frame arrives once
+  and in order (`make egr-test` after 1ff79dd). The release of the waiting
+  message by an acknowledgement of a single status frame is not tested. No traffic can now reach the
   limit of 1,000 outstanding frames, so no test fills it. A failed batch's
   status can reach the
   host ahead of the rest of its table (E3, stated in the specification, no
