@@ -1,5 +1,57 @@
 # Whole-card place and route
 
+## Release 1.1 (273d456)
+
+`make release` placed and routed commit 273d456 on seeds 1 to 4 in a clean
+clone whose build folder started empty (`make pnr-seeds`, 1,131 s, exit
+code 0). The figures equal those of the release run of 2a2aed6 to the
+hundredth, since the RTL and the flow are the same and nextpnr gave the same
+result for each seed.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|
+| 1 | 94.12 | 146.93 | 169.00 | 157.51 |
+| 2 | 104.52 | 158.50 | 166.86 | 170.04 |
+| 3 | 101.77 | 147.65 | 153.49 | 163.88 |
+| 4 | 101.13 | 158.13 | 163.83 | 156.84 |
+
+Frequencies in MHz, constraint in the heading. Every clock meets its
+constraint on every seed. The worst path of each clock (scripts/pnr_summary.py
+on each seed's report and route log) is below. core_clk and rx_clk have the
+least margin, 4.6% on seed 1 and 2.3% on seed 3, and both paths are mostly
+routing.
+
+| Seed | Clock | Worst path | Delay (ns) | Routing (ns) |
+|---|---|---|---|---|
+| 1 | core_clk | ingress frame buffer `out_data` to `read_code` | 10.63 | 8.61 |
+| 2 | core_clk | pass-one splitter `gap` to `error` | 9.57 | 6.43 |
+| 3 | core_clk | staging reader `command_wait` to `head_fresh` | 9.83 | 8.17 |
+| 4 | core_clk | egress `tx_hold` to the manager's `message_data` | 9.89 | 8.13 |
+| 1, 3 | sdram_clk | channel 2 read FIFO `read_pointer_sync` to `read_pointer_w` | 6.81, 6.77 | 4.79, 4.76 |
+| 2 | sdram_clk | channel 2 controller `group_left` to `write_burst` | 6.31 | 4.83 |
+| 4 | sdram_clk | channel 2 controller `global_wait` to the `cas_n` output register | 6.32 | 4.75 |
+| 1, 3 | rx_clk | trainer `state` to its phase counter `remaining` | 5.92, 6.52 | 4.08, 4.68 |
+| 2 | rx_clk | trainer `word_index` to `timer` | 5.99 | 4.34 |
+| 4 | rx_clk | trainer `link_up` to the framer's `next_number` | 6.10 | 4.81 |
+| 1 | tx_clk | framer `crc_data` to `crc_state` | 6.35 | 4.51 |
+| 2, 4 | tx_clk | sender `burst_left` to `sent_high` | 5.88, 6.38 | 4.41, 4.72 |
+| 3 | tx_clk | framer `pack_words` to `pack_frame_prefix_set` | 6.10 | 4.81 |
+
+Utilization on seed 1: 57,966 TRELLIS_COMB and 35,970 TRELLIS_FF of 83,640,
+362 TRELLIS_RAMW, 206 of 208 DP16KD, 32 MULT18X18D, 3 EHXPLLL and 241
+TRELLIS_IO. ecppack packed a bitstream of every seed. Hold is met on every
+seed with a worst slack of 0.357 ns at fast delays (`make hold-check`), and
+every crossing is within its bound on every seed (`make cdc-delays`).
+
+![placement of 273d456, seed 1](pnr_273d456_seed1.png)
+
+The layout is that of the earlier runs: ingress (red) at the upper left,
+egress (blue) at the upper right, histogram lanes (magenta) and scan
+(yellow) in the upper rows, the parsers (light and dark green) across the
+middle, the batch manager (grey) in the lower middle, the combiner lanes
+(cyan) along the bottom rows and the SDRAM channels (brown) at the top and
+the lower corners.
+
 ## Ingress write data without an enable
 
 The ingress framer now builds `write_data` in every clock from flags set a clock early, and registers what a commit would leave at the CRC word (run record "Ingress link out-of-context timing", section "Write data and commit outcomes"). The card was synthesized by `make synth` and placed and routed by `make -j2 pnr-seed-1 pnr-seed-4` on a working tree based on 908de8f, whose RTL differs from 908de8f only in the ingress link. Seeds 2 and 3 were not run. The 908de8f figures are those of the working tree based on 21f25a4 in the next section, which has the same RTL.
