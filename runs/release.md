@@ -1,3 +1,72 @@
+# Release 1.1
+
+Release 1.1 is commit 273d456. `make release` ran on a fresh clone of that
+commit whose build folder started empty, and ended after about 97 minutes
+with exit code 2, because the summary fails on the listed miss of the
+full-length set. Every other check passed. The summary below is the
+script's own output (build/release/summary.md of that clone).
+
+```
+release summary, commit 273d4567c08af07f1dcf6a5aba342faf36c31d03
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | LUT | FF | EBR | Result |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 94.12 | 146.93 | 169.00 | 157.51 | 57966 | 35970 | 206 | met |
+| 2 | 104.52 | 158.50 | 166.86 | 170.04 | 57966 | 35970 | 206 | met |
+| 3 | 101.77 | 147.65 | 153.49 | 163.88 | 57966 | 35970 | 206 | met |
+| 4 | 101.13 | 158.13 | 163.83 | 156.84 | 57966 | 35970 | 206 | met |
+
+full-length set: 46 passed, 0 failed, listed misses egress_ack_hold_two_tables
+netlist smoke set, without the RTL-only tests boundary_board, boundary_core, boundary_rx, boundary_sdram, boundary_tx: 100 passed, 0 failed
+line coverage: 96.1%
+four-state reset run: passed
+protocol models: passed
+pin check: passed
+
+miss: full-length listed misses: egress_ack_hold_two_tables
+release: FAIL, 1 misses
+```
+
+| Step | Exit code | Wall time | Result |
+|---|---|---|---|
+| pnr | 0 | 1,131 s | four seeds routed and packed, every clock met |
+| hold, seeds 1 to 4 | 0 | 70 to 75 s | met, worst slack 0.357 ns fast and 0.471 ns slow on every clock, no violation |
+| crossings, seeds 1 to 4 | 0 | 6 to 7 s | 870 crossing paths, every crossing listed and within its bound |
+| gate | 0 | 2,143 s | 100 passed, 0 failed |
+| coverage | 0 | 556 s | 96.1% (1,650 of 1,717 lines) |
+| full length | 0 | 5,639 s | 46 passed, 0 failed, one listed miss |
+| reset run | 0 | 13 s | 2,400 samples, none with an unknown output |
+| models | 0 | 260 s | both Murphi models pass and catch their planted faults |
+| pins | 0 | 0 s | 46 ports, 241 port bits on 241 sites |
+
+The full-length set ran its twelve tests side by side in 5,462 s. Its
+results, as run_tb.py printed them:
+
+| Test | Result | Wall time | Figures |
+|---|---|---|---|
+| batch_32m | pass | 3,558 s | 33,554,432 bytes, 526,080 writes, 16 table frames |
+| rate_32m | pass | 3,638 s | ingress 4.726 Gb/s, egress payload 5.110 Gb/s, 5.994 of 6.0 Gb/s on the pairs, table 9.70 us |
+| rate_32m_rows4096 | pass | 3,611 s | egress payload 5.119 Gb/s, 5.999 Gb/s on the pairs, table 9.70 us |
+| rate_32m_mixed | pass | 3,602 s | egress payload 5.111 Gb/s, 5.999 Gb/s on the pairs, table 9.70 us |
+| rate_32m_p1 | pass | 3,578 s | egress payload 5.119 Gb/s, 5.999 Gb/s on the pairs, table 1.69 us |
+| rate_32m_skew | pass | 3,642 s | egress payload 5.114 Gb/s, 5.999 Gb/s on the pairs, table 9.70 us |
+| alternate_32m_1m | pass | 5,462 s | 4 batches, ingress 4.726 Gb/s, tables 9.70 to 9.88 us |
+| line_burst | pass | 57 s | table 9.69 us |
+| min_sustain_p512 | pass | 378 s | 16 batches of 382,033 bytes, tables 9.68 to 9.89 us |
+| below_sustain_p512 | pass | 364 s | 16 batches of 367,260 bytes, tables 9.64 to 9.81 us |
+| egress_ack_hold | pass | 39 s | tables 9.66 and 1.89 us |
+| egress_ack_hold_two_tables | listed miss | 42 s | tables 9.66, 2.73, 10.41 and 112.21 us |
+
+The listed miss is design review E1: a second table that ends while the
+receiver still holds its acknowledgements waits for the hold to end. The
+summary fails on it, as the release rule for listed misses requires, so
+release 1.1 is not a passing release by that rule. Every clock target,
+hold, the bitstreams and every other check are met.
+
+Later commits add a row to the planted-fault table and an egress unit test
+of the full status queue, and change documents and run records. None
+changes the RTL, the constraints or the flow.
+
 # Release run of 2a2aed6
 
 `make release` ran on a clean clone of commit 2a2aed6, whose build folder
