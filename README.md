@@ -56,82 +56,67 @@ run, the Murphi models (`make model`) and the pin check.
 
 ## Status
 
-Latest full-size run: `make release` on a clean clone of commit 2a2aed6
-(runs/release.md, section "Release run of 2a2aed6"). Every clock met its
-constraint on all four seeds, with no allow-fail or allow-unconstrained
-option: core_clk 94.12, 104.52, 101.77 and 101.13 MHz (90), sdram_clk
-146.93, 158.50, 147.65 and 158.13 MHz (125), rx_clk 169.00, 166.86, 153.49
-and 163.83 MHz and tx_clk 157.51, 170.04, 163.88 and 156.84 MHz (150) on
-seeds 1 to 4. Hold, the gate-level smoke set, line coverage, the four-state
-reset run, the protocol models and the pin check ended with exit code 0.
-The crossing check failed on every seed, because its rule still expected
-rst_n at an asynchronous reset after the glitch filter moved it to a
-two-flop synchronizer; with the rule corrected in the commit after 2a2aed6,
-the check passes on all four routed designs of that run. The full-length
-set did not end: the run was stopped before it finished, so this run is
-not a complete release, and release 1.1 is still to be made.
+Release 1.1 is commit 273d456. `make release` ran on a fresh clone of that
+commit whose build folder started empty, and every check ran to its end
+(runs/release.md, section "Release 1.1"). Its summary fails on one miss,
+the listed miss `egress_ack_hold_two_tables` of the full-length set (design
+review E1), which the release rule counts as a miss. Every other check
+passed: every clock met its constraint on all four seeds, hold is met, a
+bitstream packed for every seed, every crossing is within its bound, the
+netlist smoke set gave 100 passed and 0 failed, line coverage is 96.1%, the
+full-length set gave 46 passed and 0 failed beside its listed miss, and the four-state
+reset run, the protocol models and the pin check passed.
 
+Commits after 273d456 add row 8 of the planted-fault table and the egress
+unit test `status_queue_full_100`, and change documents and run records.
+None changes the RTL, the constraints or the flow. CI (`.ci/run`, `make
+test`) passed on a clean clone of ddf7ff3 with an empty HOME in 10 min
+39 s, with the smoke set at 32 tests, 115 passed and 0 failed, and eight
+planted faults caught. The figures in this README come from the release run
+of 273d456 unless a line names another run.
 
-Release 1.0 is commit 58d4c39. `make release` ran on a clean clone of that
-commit. Every step but the full-length set had ended when this README was
-written, and runs/release.md gives the summary of that moment and every
-test of the set that had ended. Later commits fix the coverage target for
-an absolute output folder, and change documents, run records and the wording
-of the boundary waivers. The first RTL change after the release gives each
-SDRAM channel's controller and FIFO sides their own reset copies and takes
-the read capture enable from a flop, to close sdram_clk on every seed. The
-second takes the enable off the ingress framer's write data and registers
-its commit outcomes a clock early, to shorten rx_clk paths. CI
-(`.ci/run`, `make test`) passed on a clean clone of commit d0401ab with an empty HOME in
-20 min 52 s, while the release run used the same machine.
-
-After 21f25a4 the combiner lane keeps its line state in a block RAM of its
-own, and nothing else in the RTL changes. Out of context the lane of 58d4c39
-reached 110.58 MHz against its 120 MHz aim, and with this change it reaches
-137.19 to 141.92 MHz on seeds 1 to 4 (Write combiner and scan, out of
-context, section Slot state memory). With this change the whole card was
-placed and routed on seeds 1 and 2 only, and every clock met its constraint
-on both (Whole-card place and route, section Combiner slot state memory).
-The release checks were not repeated on it.
+Release 1.0 was commit 58d4c39. Its full-length set never ended, and its
+sdram_clk missed 125 MHz on seed 2 (runs/release.md, section "Release
+1.0"). The RTL changes between the two releases give the SDRAM channels
+their own reset copies, rebuild the ingress framer's write word and commit
+outcomes, move the combiner lane's line state into a block RAM, register the
+pass-two lane's ring control and the egress framer's take flags, and add a
+glitch filter to the reset pin.
 
 ### Met
 
-- Timing, release commit 58d4c39 (`make release`, runs/pnr.md): every clock
-  meets its constraint on the committed seed 1 and on seeds 3 and 4, with
-  no allow-fail or allow-unconstrained option. core_clk reaches 97.79, 92.81,
-  98.58 and 95.71 MHz on seeds 1 to 4 (90 MHz), sdram_clk 139.66, 124.46,
-  128.82 and 129.03 MHz (125), rx_clk 172.50, 163.56, 163.24 and 173.88 MHz
-  and tx_clk 159.62, 164.69, 165.86 and 157.06 MHz (150). Three closure
-  attempts are recorded in runs/pnr.md: classic abc mapping and logic
-  regions each lost core_clk and were dropped, and registering every unit
-  boundary took core_clk from 75.27 to 84.45 MHz (67d024a) to the figures
-  above.
-- Timing after the release, working tree based on 21f25a4 (`make synth`
-  and `make pnr` on seeds 1 to 4, run record "Whole-card place and route",
-  section "SDRAM reset copies beside the controllers"): with the SDRAM
-  reset copies beside the controllers every clock meets its constraint on
-  all four seeds. sdram_clk reaches 159.87, 150.81, 151.24 and 156.69 MHz, core_clk
-  98.68, 97.85, 99.69 and 97.18 MHz, rx_clk 152.30, 165.67, 164.96 and
-  153.19 MHz and tx_clk 163.35, 162.18, 176.03 and 154.58 MHz on seeds 1 to
-  4. This tree has not been through `make release`.
+- Timing, release 1.1 (`make release` on 273d456, runs/pnr.md, section
+  "Release 1.1"): every clock meets its constraint on all four seeds, with
+  no allow-fail or allow-unconstrained option. core_clk reaches 94.12,
+  104.52, 101.77 and 101.13 MHz on seeds 1 to 4 (90 MHz), sdram_clk 146.93,
+  158.50, 147.65 and 158.13 MHz (125), rx_clk 169.00, 166.86, 153.49 and
+  163.83 MHz and tx_clk 157.51, 170.04, 163.88 and 156.84 MHz (150). The
+  three closure attempts that the place and route record gives took
+  core_clk from 75.27 to 84.45 MHz (67d024a) and then past 90 MHz: classic
+  abc mapping and logic regions each lost core_clk and were dropped, and
+  registering every unit boundary was kept.
 - Hold is met on every register-to-register path within one clock on all
-  four seeds of 58d4c39, worst slack 0.316 ns at fast delays, no violation
-  (runs/hold.md). nextpnr 0.11.1 does analyse hold, but prints nothing when no
-  path fails and takes the delay between related clocks with the wrong sign,
-  so the figures come from the project's own check over nextpnr's SDF and the
+  four seeds of 273d456, worst slack 0.357 ns at fast delays and 0.471 ns
+  at slow delays, no violation (`make hold-check` in the release run).
+  nextpnr 0.11.1 does analyse hold, but prints nothing when no path fails
+  and takes the delay between related clocks with the wrong sign, so the
+  figures come from the project's own check over nextpnr's SDF and the
   Trellis cell database, which rejects a planted violation and 12 planted
-  input faults (`make hold-selftest`, in CI).
-- ecppack packs a bitstream of every seed of 58d4c39. None is committed.
-- Utilization on seed 1 of 58d4c39: 57,261 TRELLIS_COMB and 35,517
+  input faults (`make hold-selftest`, in CI, runs/hold.md).
+- ecppack packs a bitstream of every seed of 273d456. None is committed.
+- Utilization on seed 1 of 273d456: 57,966 TRELLIS_COMB and 35,970
   TRELLIS_FF of 83,640, 206 of 208 DP16KD, 32 MULT18X18D, 3 EHXPLLL and 241
   TRELLIS_IO.
 - Every clock crossing is listed in the specification and meets its routed
-  delay and skew bound on all four seeds of 58d4c39 (`make cdc-delays`,
-  runs/cdc_delays.md). The check catches eight planted faults.
-- Unit boundaries: at 58d4c39, `make core-boundaries` finds 258 registered
-  connections between units and 11 combinational crossings, each waived with
-  its reason in tests/boundary_waivers.txt (runs/boundaries.md, from 87 at
-  67d024a). The check fails on its ten planted netlists and runs in CI.
+  delay and skew bound on all four seeds of 273d456, 870 crossing paths a
+  seed (`make cdc-delays` in the release run, runs/cdc_delays.md). The
+  check catches eight planted faults.
+- Unit boundaries: at ddf7ff3, whose RTL is that of 273d456, `make
+  core-boundaries` finds 259 registered connections between units and 11
+  combinational crossings, each waived with its reason in
+  tests/boundary_waivers.txt (runs/boundaries.md gives 258 and 11 at
+  58d4c39, from 87 at 67d024a). The check fails on its ten planted
+  netlists and runs in CI.
 - Pin plan: every port has a site and an I/O standard, checked against the
   Trellis database (`make pins-check`), and the check rejects each of its
   planted faults (`make pins-selftest`, 11 cases).
@@ -142,8 +127,8 @@ The release checks were not repeated on it.
   (8,173,448 and 996,083 states), and catches five planted faults
   (runs/murphi_link.md). The histogram lane model passes at a cut-down size and
   catches three planted pipeline faults (runs/murphi_hst.md).
-- Top-level smoke set, 31 tests and 110 checks, in CI (`make tb-smoke` on
-  the working tree based on 908de8f with the two held-slot tests): batches cross the card
+- Top-level smoke set, 32 tests and 115 checks, in CI (`make tb-smoke` in
+  the CI run of ddf7ff3): batches cross the card
   end to end through the real pins and match the reference model, with
   ingress CRC errors, a lost ingress clock, a lane's skew stepped by a bit and
   by a word mid-batch (link up again 279.6 us after the step, 285.5 us after a
@@ -162,30 +147,31 @@ The release checks were not repeated on it.
 - Planted-fault table (`make mutants`, in CI): eight rows, among them one in
   the batch manager, one in the egress sender and one in the ingress framer
   whose check is the top-level smoke set, and each is caught.
-- The smoke set passes on the synthesized netlist of 58d4c39: all 24 tests
-  that a netlist can run, 88 checks, with a block RAM model of the project's
-  own (`make gate-smoke` in the release run, runs/gate_smoke.md). The five
-  boundary tests force and probe the RTL's crossing signals and run on the
-  RTL only.
-- Line coverage of the RTL by the smoke set is 96.1% (1,603 of 1,668 lines,
-  nothing excluded) at 58d4c39, against the 90% that a release needs
-  (runs/coverage.md).
-- Full-length set at 58d4c39 (`make tb-full` in the release run,
+- The smoke set passes on the synthesized netlist of 273d456: all 27 tests
+  that a netlist can run, 100 checks, with a block RAM model of the
+  project's own (`make gate-smoke` in the release run, runs/gate_smoke.md).
+  The five boundary tests force and probe the RTL's crossing signals and run
+  on the RTL only.
+- Line coverage of the RTL by the smoke set is 96.1% (1,650 of 1,717 lines,
+  nothing excluded) at 273d456, against the 90% that a release needs
+  (`make coverage` in the release run).
+- Full-length set at 273d456 (`make tb-full` in the release run,
   runs/release.md): 32 MiB batches of 8-byte rows, of 4,096-byte rows, of
   mixed lengths, at one partition and with a skewed key all pass with
   4.726 Gb/s of ingress payload, 5.110 to 5.119 Gb/s of egress payload and
   5.994 to 5.999 of the 6.0 Gb/s of the egress pairs, and every table within
-  9.70 us. line_burst, egress_ack_hold (9.65 and 1.89 us) and 16 batches of
-  the smallest sustaining size pass. `alternate_32m_1m` (R5) was still
-  running when this README was written (115 of about 170 ms simulated, no
-  model error); it passed at 4.726 Gb/s at commit 416c7f0.
+  9.70 us. `alternate_32m_1m` (R5) passes at 4.726 Gb/s with tables within
+  9.88 us. line_burst, egress_ack_hold (tables 9.66 and 1.89 us) and 16
+  batches each of the smallest sustaining size and of a size below it pass.
+  The 32 MiB tests took about an hour each, side by side.
 - Partial writes of 1, 2 and 4 words take 5, 6 and 9 tx_clk cycles, as the
   specification gives, checked by the egress unit test. The smallest batch
   that sustains 4.6 Gb/s at 512 partitions is 382,033 bytes (4.603 Gb/s),
   and 367,260 bytes falls to 4.596 Gb/s (runs/full_length_32m.md).
 - A table reaches the pins within 50 us of its batch's last row also while the
   receiver holds its acknowledgements: line frames keep to 2,304 words of the
-  replay buffer, and `egress_ack_hold` passes (1.73 us).
+  replay buffer, and `egress_ack_hold` passes (9.66 and 1.89 us in the
+  release run of 273d456).
 - The four-state reset run in Icarus shows no unknown value on any output
   pin after reset (`make tb-icarus-reset`, in CI and in the release run).
 - Interface budgets with their assumed figures marked: SDRAM
@@ -196,39 +182,29 @@ The release checks were not repeated on it.
 
 ### Known issues
 
-- The full-length set has not ended on any commit after 58d4c39; the release
-  run of 2a2aed6 was stopped before it finished (runs/release.md).
+- Release 1.1 fails its own summary on the listed miss
+  `egress_ack_hold_two_tables` (design review E1, below). The release rule
+  counts a listed miss as a miss, so no passing release exists.
 - The smoke set does not catch the planted fault `batch_open || !frame_end`
   in the ingress framer's open flag after a committed frame: no top-level
   test depends on the open flag that a committed END frame leaves. The
   ingress unit test catches it (row 8 of the planted-fault table, 51 passed,
   7 failed on the tree of 273d456), and row 7 plants a fault in the commit
   condition that the smoke set catches.
-
-- sdram_clk misses 125 MHz on seed 2 of the release commit 58d4c39
-  (124.46 MHz), on a path from a channel's reset copy that the placer kept
-  beside the SDRAM reset synchronizer, 4.3 ns of routing from the
-  controller. The release rule (committed seed and one other) is met. The
-  RTL after the release meets it on all four seeds (Met, above).
-- rx_clk had 1.5% to spare on seed 1 after the release (152.30 MHz), on the
-  framer's `write_data` input, which abc9 mapped in 8 LUT levels. The
-  framer now builds that word without an enable, and a working tree based on
-  908de8f reaches 161.84 and 163.21 MHz on seeds 1 and 4 (place and route
-  record, section "Ingress write data without an enable"). Its worst rx_clk
-  path is the training state machine's phase counter, with 9 LUT levels. On
-  that tree core_clk misses 90 MHz on seed 4 (85.49 MHz) inside pass-two
-  lane 3, whose RTL did not change, so the loss comes from the placement.
-  Seeds 2 and 3, hold and the crossing delays were not run on it.
-- The release summary (runs/release.md) was written while the full-length
-  step was still running, so it shows that step without a result and fails
-  on it. When it ends it will still fail on the listed miss
-  `egress_ack_hold_two_tables`, since the summary fails on any miss.
-- The full-length simulations run about three times slower than at 416c7f0,
-  about two hours for a 32 MiB batch, which the release run must allow for.
+- The least timing margin in release 1.1 is rx_clk on seed 3 (153.49 MHz,
+  2.3%), on the training state machine's phase counter, and core_clk on
+  seed 1 (94.12 MHz, 4.6%), on a path with 8.61 ns of its 10.63 ns in
+  routing (place and route record, section "Release 1.1"). A change of
+  placement, from any RTL change, can take either below its constraint, as
+  it took core_clk to 85.49 MHz on seed 4 of a working tree based on
+  908de8f.
+- The 32 MiB full-length tests take about an hour each (3,558 to 3,642 s)
+  and `alternate_32m_1m` 5,462 s, side by side in the release run of
+  273d456. A release run takes about 97 minutes.
 - Design review of the replay buffer's reserve (doc/design_review.rst):
   a second table that ends while the receiver still holds its
   acknowledgements waits for the hold to end (E1, listed miss
-  `egress_ack_hold_two_tables`, 112.21 us in a review run). The
+  `egress_ack_hold_two_tables`, 112.21 us in the release run of 273d456). The
   specification now states that the 50 us latency needs an earlier table to
   be acknowledged within about 11 us. Status frames now keep to 78 words of
   the reserve and wait in a status queue of 64 that table frames pass (E2).
@@ -242,11 +218,10 @@ The release checks were not repeated on it.
   `status_queue_full_100` shows this wait: during a 100 us hold 26 status
   frames and no table frame go out, and after it every frame arrives once
   and in order (`make egr-test` after 1ff79dd). The release of the waiting
-  message by an acknowledgement of a single status frame is not tested. No traffic can now reach the
-  limit of 1,000 outstanding frames, so no test fills it. A failed batch's
-  status can reach the
-  host ahead of the rest of its table (E3, stated in the specification, no
-  test).
+  message by an acknowledgement of a single status frame is not tested. No
+  traffic can now reach the limit of 1,000 outstanding frames, so no test
+  fills it. A failed batch's status can reach the host ahead of the rest of
+  its table (E3, stated in the specification, no test).
 - Hold is checked with no skew within a global clock and no on-chip
   variation, since neither nextpnr nor the Trellis database models them. The
   32 transfers from the ingress IDDRX2F outputs and the removal of
@@ -257,7 +232,7 @@ The release checks were not repeated on it.
   DELAYF taps shorter than 22.6 ps the trained point can sit up to 82 ps off
   centre, training accepts an eye of 8 taps (200 ps), a lane 9 or more bits
   away from lane 0 aliases by one training period, which training cannot see
-  and every frame's CRC would then fail, rst_n has no glitch filter, and the
+  and every frame's CRC would then fail, and the
   PLL sites are left to the placer, so the tx PLL's place beside bank 2 is
   not checked.
 - In the top-level tests the crossing assertions' check of the far side
@@ -274,8 +249,9 @@ The release checks were not repeated on it.
   (runs/ooc_ing.md).
 - LUT estimates are exceeded: staging 6,602 LUT cells against 6,000 (the
   staging out-of-context target fails its area check, runs/ooc_sdr.md),
-  egress 4,227 against 3,000, batch manager 4,831 LUT4 against 2,600. The
-  whole card places in 57,261 of 83,640 LUT cells.
+  egress 4,227 against 3,000, batch manager 4,831 LUT4 against 2,600 (each
+  from its unit's out-of-context record). The whole card places in 57,966
+  of 83,640 LUT cells (release 1.1, seed 1).
 - The card uses 206 of the 208 EBR, and the floorplan binds every one, so a
   memory that grows needs the floorplan changed. The egress replay buffer
   holds 17.5 KiB, because exactly 16 KiB does not pack into 8 EBR.
