@@ -8,7 +8,7 @@ CI_CHECKS := model-test cases pins-check pins-selftest \
 	cdc-test cdc-checks cmb-test scn-test hst-test prs-test egr-test ing-test sdr-test \
 	bm-lint core-lint bm-test \
 	tb-smoke tb-icarus-reset pack-check hold-selftest core-boundaries core-boundaries-selftest \
-	parser-size-selftest frozen-ports frozen-ports-selftest mutants
+	parser-size-selftest frozen-ports frozen-ports-selftest reset-timing-selftest mutants
 
 .PHONY: test model mutants
 test: $(CI_CHECKS)

@@ -88,7 +88,7 @@ def seed_result(flow, seed, steps):
             use = json.load(handle).get("utilization", {})
         result["utilization"] = {name: use[name]["used"] for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")
                                  if name in use}
-    for check in ("hold", "crossings"):
+    for check in ("hold", "crossings", "reset"):
         step = steps.get(f"{check}_seed{seed}")
         if step is None or step["rc"] == -1:
             result["problems"].append(f"{check} check did not run")
@@ -109,6 +109,7 @@ def run_all(out, flow, seeds, smoke):
         steps["pnr"] = pnr.result()
 
         # after routing: per-seed checks, then the netlist and coverage runs
+        # the reset timing check reads the sdf that the hold check writes, so it runs after it
         later = {}
         for seed in seeds:
             later[f"hold_seed{seed}"] = pool.submit(
@@ -121,6 +122,13 @@ def run_all(out, flow, seeds, smoke):
         later["reset_run"] = pool.submit(run_step, out, "reset_run", make + ["tb-icarus-reset", f"TB_OUT={out}/tb"])
         for name, future in later.items():
             steps[name] = future.result()
+        resets = {seed: pool.submit(run_step, out, f"reset_seed{seed}",
+                                    make + ["reset-timing", f"FLOW_OUT={flow}", f"FLOW_SEED={seed}"])
+                  for seed in seeds}
+        steps["parser_size"] = pool.submit(run_step, out, "parser_size", make + ["parser-size"]).result()
+        steps["frozen_ports"] = pool.submit(run_step, out, "frozen_ports", make + ["frozen-ports"]).result()
+        for seed, future in resets.items():
+            steps[f"reset_seed{seed}"] = future.result()
         steps["full_length"] = full.result()
         steps["models"] = model.result()
         steps["pins"] = pins.result()
@@ -158,8 +166,8 @@ def main():
     if not smoke:
         sys.exit("release: no smoke tests read from tests/top/run_tb.py")
 
-    names = ["pnr", "full_length", "models", "pins", "gate", "coverage", "reset_run"]
-    names += [f"{check}_seed{seed}" for seed in args.seeds for check in ("hold", "crossings")]
+    names = ["pnr", "full_length", "models", "pins", "gate", "coverage", "reset_run", "parser_size", "frozen_ports"]
+    names += [f"{check}_seed{seed}" for seed in args.seeds for check in ("hold", "crossings", "reset")]
     if args.summarize_only:
         steps = {name: read_step(out, name) for name in names}
     else:
@@ -187,9 +195,9 @@ def main():
                      f"| {use.get('DP16KD', '-')} | {verdict} |")
     met = [seed["seed"] for seed in seeds if not seed["problems"]]
     if args.committed_seed not in met:
-        misses.append(f"committed seed {args.committed_seed} does not meet every clock, hold and crossing")
+        misses.append(f"committed seed {args.committed_seed} does not meet every clock, hold, crossing and reset check")
     if not [seed for seed in met if seed != args.committed_seed]:
-        misses.append("no other seed meets every clock, hold and crossing")
+        misses.append("no other seed meets every clock, hold, crossing and reset check")
 
     lines.append("")
     full_text = steps["full_length"]["text"]
@@ -214,13 +222,17 @@ def main():
     lines.append("line coverage: " + (coverage[-1] + "%" if coverage else "no result"))
 
     for name, label in (("reset_run", "four-state reset run"), ("models", "protocol models"),
-                        ("pins", "pin check")):
+                        ("pins", "pin check"), ("parser_size", "parser growth within a tenth"),
+                        ("frozen_ports", "port sites and I/O settings of release 1.1")):
         verdict = "passed" if steps[name]["rc"] == 0 else f"FAILED (see {steps[name]['log']})"
         if steps[name]["rc"] == -1:
             verdict = "did not run"
         if steps[name]["rc"] != 0:
             misses.append(f"{label} failed")
         lines.append(f"{label}: {verdict}")
+
+    growth = re.findall(r"^All parsers: .*$", steps["parser_size"]["text"], re.M)
+    lines.append("parser size: " + (growth[-1] if growth else "no result"))
 
     lines.append("")
     for miss in misses:
