@@ -92,8 +92,10 @@ Address     Name                  Access  Content
 0x0E        WRITE_REFUSED         RO      descriptor writes refused
 0x10+8s     SLOT_CONTROL (s)      RW      0 valid, 1 busy (RO), 2 refused (RO,
                                           last write to the slot refused),
-                                          5-4 key columns minus 1
-0x11+8s     SLOT_COLUMN0 (s)      RW      27-16 offset, 4-0 width
+                                          5-4 key columns minus 1, 11-8
+                                          refusal code (RO)
+0x11+8s     SLOT_COLUMN0 (s)      RW      31 string, 27-16 offset, 13-8 string
+                                          maximum, 4-0 width
 0x12+8s     SLOT_COLUMN1 (s)      RW      as column 0
 0x13+8s     SLOT_COLUMN2 (s)      RW      as column 0
 0x14+8s     SLOT_COLUMN3 (s)      RW      as column 0
@@ -124,16 +126,44 @@ Descriptor slots
 The host writes a descriptor into a slot's registers and then writes
 SLOT_CONTROL with bit 0 set. The card checks the descriptor against the
 rules of the specification (descriptor). If it passes, the slot becomes
-valid. If it fails, valid stays clear, refused is set and the write counts
-in WRITE_REFUSED. Writing bit 0 clear makes the slot invalid, and so does a
-write to any other register of the slot, until SLOT_CONTROL sets valid
-again. An accepted write clears refused.
+valid. If it fails, valid stays clear, refused is set, the refusal code
+names the first broken rule and the write counts in WRITE_REFUSED. Writing
+bit 0 clear makes the slot invalid, and so does a write to any other
+register of the slot, until SLOT_CONTROL sets valid again. An accepted write
+clears refused and the refusal code.
+
+SLOT_COLUMNk with bit 31 clear is a fixed column of the given offset and
+width, and its bits 13-8 are ignored. With bit 31 set it is a string column
+at the given offset with the maximum length in bits 13-8, and its width
+field is ignored. Every field reads back as written. A host written for
+release 1.1 writes zero to the bits that it did not name, so its columns are
+fixed and its descriptors are checked and hashed as before. Only the columns
+that SLOT_CONTROL bits 5-4 put in use are checked.
+
+=====  ==============  ==============================================================
+Code   Name            Rule broken
+=====  ==============  ==============================================================
+0      none            the last write to the slot was accepted
+1      SLOT_BUSY       the slot is busy (see below)
+2      KEY_WIDTH       a fixed column of width 0, or fixed widths over 16 bytes in all
+3      LENGTH_FIELD    a column at an offset below 2
+4      ROW_END         a column past byte 4,095: offset + width over 4,096, or for a
+                       string offset + 1 + maximum over 4,096
+5      PARTITIONS      P outside 1 to 512
+6      STRING_COUNT    more than one string column
+7      STRING_MAXIMUM  a string maximum outside 1 to 32
+8      OVERLAP         two columns that share a byte beside a string column, the
+                       string taken at offset to offset + maximum
+=====  ==============  ==============================================================
+
+When a descriptor breaks several rules, the lowest code is reported.
 
 A slot is busy from the begin frame that names it until its batch completes
 or fails and its histogram bank is clear. Every write to a busy slot's
-registers is refused: it changes nothing, sets refused, and counts in
-WRITE_REFUSED. A batch therefore always uses exactly the descriptor that was
-valid when its begin frame reached the core, and never a half-written one.
+registers is refused: it changes nothing, sets refused with refusal code 1,
+and counts in WRITE_REFUSED. A batch therefore always uses exactly the
+descriptor that was valid when its begin frame reached the core, and never a
+half-written one.
 
 Status history
 ~~~~~~~~~~~~~~
@@ -160,17 +190,23 @@ Code   Name                    Meaning
 1      LINK_ERROR              ingress framing or CRC error, lost clock or
                                alignment
 2      ROW_LENGTH              row length out of range or last row truncated
-3      KEY_BEYOND_ROW          a key column ends beyond its row
+3      KEY_BEYOND_ROW          a fixed key column ends beyond its row, or a
+                               string's length byte lies beyond it
 4      BATCH_SIZE              batch over 32 MiB
 5      END_LENGTH              end frame length differs from the bytes received
 6      SLOT                    begin frame names an invalid or busy slot, or a
                                batch number other than the next
-7      STAGING                 staging CRC, row or byte count mismatch
+7      STAGING                 staging CRC, row or byte count mismatch, or a
+                               row or string rule broken in pass two
 8      REGION_BOUND            offset overflow or running offset not equal to
                                end offset after pass two
 9      EGRESS_FAILURE          egress replay limit and failed retrain
 10     DOMAIN_RESET            reset of the rx, tx or SDRAM domain
 11     CORE_RESET              reset of the core domain
+12     STRING_LENGTH           a string longer than its column's maximum
+13     STRING_BEYOND_ROW       a string that runs past its row's end
+14     HASH_OVERRUN            a lane's hasher overran in either pass, which no
+                               legal batch causes (specification, errors)
 =====  ======================  ===============================================
 
 Requests that meet

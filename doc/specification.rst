@@ -40,32 +40,127 @@ Descriptor
 ~~~~~~~~~~
 
 A descriptor holds one to four key columns, a partition count P from 1 to 512
-and a region base. A key column is a byte offset from the row start and a
-width. The rules below are checked when the host sets the slot's valid bit,
-and a descriptor that breaks one is refused (see the interface manual).
+and a region base. A key column is fixed or a string. A fixed column is a
+byte offset from the row start and a width. A string column at offset o
+holds a length byte n at o and the n bytes of the string after it, and has a
+maximum length m from 1 to 32 in place of a width. Its full extent is
+therefore bytes o to o + m of the row, m + 1 bytes. The rules below are
+checked when the host sets the slot's valid bit, and a descriptor that
+breaks one is refused with the code of the first broken rule in the
+interface manual (descriptor slots).
 
-* Every width is at least 1 and the widths add up to K, at most 16 bytes.
+* Every fixed width is at least 1 and the fixed widths add up to K_f, at
+  most 16 bytes.
 * Every offset is at least 2, so no column covers the length field.
-* Every column ends inside a 4,096-byte row (offset + width <= 4,096).
+* Every column ends inside a 4,096-byte row (offset + width <= 4,096 for a
+  fixed column, o + 1 + m <= 4,096 for a string).
+* P is from 1 to 512.
+* At most one column is a string, and its m is from 1 to 32.
+* When a string column is present, no two columns share a byte, the string
+  being taken at its full extent.
 * The region base is given in 64-byte lines (32 bits), so it is 64-byte
   aligned and the host can place output anywhere in a 256 GiB space.
+
+Without a string column, fixed columns may overlap as in release 1.1. With
+a string column they may not, because the lane hashing rate relies on every
+key byte taking its own byte of the row. Three 5-byte columns on bytes 2 to
+6 beside a string at 7 would otherwise make 8-byte rows that carry four fixed
+key words.
 
 Key, hash and partition
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The key is the columns' bytes in descriptor order, zero-padded to 16 bytes,
-read as four little-endian 32-bit words w0 to w3. The hash is
+The fixed key is the fixed columns' bytes in descriptor order, zero-padded to
+16 bytes, read as four little-endian 32-bit words w0 to w3. A string column
+does not take a place in it. The string key is the length byte n followed by
+the n string bytes, zero-padded to 36 bytes and read as nine little-endian
+words w4 to w12, so n lies in bits 7:0 of w4. Without a string column w4 to
+w12 are zero. The hash is
 
-   h = (w0 M0 + w1 M1 + w2 M2 + w3 M3) mod 2^32
+   h = (w0 M0 + w1 M1 + ... + w12 M12) mod 2^32
 
-with M0 = 0x9E3779B1, M1 = 0x85EBCA77, M2 = 0xC2B2AE3D and M3 = 0x27D4EB2F.
-All four are odd, so each word's product is a bijection of that word. The
-partition is p = (h[31:14] P) >> 18, which lies in 0 to P - 1 for every P
-from 1 to 512 and uses the high bits of h, where the products mix best.
+with the constants below.
 
-A row that ends before one of its key columns (offset + width greater than
-the row length) is malformed and fails its batch, because the card and the
-host must never hash different bytes.
+=====  ==========  =====  ==========  =====  ==========
+Name   Value       Name   Value       Name   Value
+=====  ==========  =====  ==========  =====  ==========
+M0     0x9E3779B1  M5     0x629A292B  M10    0xDB0C2E0D
+M1     0x85EBCA77  M6     0x9159015B  M11    0x47B5481D
+M2     0xC2B2AE3D  M7     0x152FECD9  M12    0xAE5F9157
+M3     0x27D4EB2F  M8     0x67332667
+M4     0xCBBB9D5D  M9     0x8EB44A87
+=====  ==========  =====  ==========  =====  ==========
+
+M0 to M3 are those of release 1.1. M4 to M12 are the first 32 bits of the
+fractional parts of the square roots of the primes 23, 29, 31, 37, 41, 43,
+47, 53 and 59, that is floor(2^32 sqrt(p)) mod 2^32, with bit 0 then set.
+Setting bit 0 changes M5, M6, M7 and M12. Before it, M4 to M11 equal the high
+32 bits of the SHA-384 initial hash value (FIPS 180-4, Secure Hash
+Standard, section 5.3.4), which gives a published check. All thirteen are
+odd, so each word's product is a bijection of that word. The partition is
+p = (h[31:14] P) >> 18, which lies in 0 to P - 1 for every P from 1 to 512
+and uses the high bits of h, where the products mix best.
+
+A descriptor without a string column therefore hashes exactly as in release
+1.1, and host software written for it still agrees. An empty string (n = 0)
+adds nothing to h. The length byte is hashed, so strings that differ only in
+trailing zero bytes hash apart, and the bytes of the row after the string
+never enter the hash. The vectors below give every nonzero word. The first
+three use a string column at offset 2 with m = 32, and the second and third
+differ only in a trailing zero byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 34 10 8
+
+   * - Columns
+     - Row bytes (hex)
+     - Nonzero words
+     - h
+     - p at P = 1, 7, 512
+   * - string (2, 32)
+     - 08 00 00 5a 5a 5a 5a 5a
+     - none
+     - 0x00000000
+     - 0, 0, 0
+   * - string (2, 32)
+     - 08 00 03 61 62 63 ff ff
+     - w4 = 0x63626103
+     - 0xAE6D1517
+     - 0, 4, 348
+   * - string (2, 32)
+     - 09 00 04 61 62 63 00 ff ff
+     - w4 = 0x63626104
+     - 0x7A28B274
+     - 0, 3, 244
+   * - fixed (2, 4), string (6, 32)
+     - 27 00 01 00 00 00 20, then the 32 bytes 01 02 03 to 1f 20
+     - w0 = 0x00000001, w4 = 0x03020120, w5 = 0x07060504,
+       w6 = 0x0B0A0908, w7 = 0x0F0E0D0C, w8 = 0x13121110,
+       w9 = 0x17161514, w10 = 0x1B1A1918, w11 = 0x1F1E1D1C,
+       w12 = 0x00000020
+     - 0x21D86B41
+     - 0, 0, 67
+   * - string (2, 8), fixed (12, 2)
+     - 0e 00 02 41 42 5a 5a 5a 5a 5a 5a 5a 34 12
+     - w0 = 0x00001234, w4 = 0x00424102
+     - 0xD63901AE
+     - 0, 5, 428
+   * - fixed (2, 16), string (18, 32)
+     - 33 00, 16 bytes ff, 20, 32 bytes ff
+     - w0 to w3 = 0xFFFFFFFF, w4 = 0xFFFFFF20, w5 to w11 = 0xFFFFFFFF,
+       w12 = 0x000000FF
+     - 0x3C91383E
+     - 0, 1, 121
+
+A row is malformed and fails its batch, because the card and the host must
+never hash different bytes, when it ends before one of its fixed columns
+(offset + width greater than the row length) or before its string's length
+byte (o + 1 greater than the row length), when its n exceeds m, or when its
+string runs past its end (o + 1 + n greater than the row length). A key of K
+fixed bytes in columns that do not overlap thus needs rows of at least K + 2
+bytes, and with a string column a row of n string bytes has at least
+K_f + n + 3.
 
 Table
 ~~~~~
@@ -463,18 +558,21 @@ Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every frame is kept in the replay buffer until it is acknowledged, and
-a frame is sent only when it fits there. The replay buffer holds 3,584
-link words (17.5 KiB) in 8 EBR, the smallest depth of at least 16 KiB that 8
-EBR can hold, and the card keeps at most 1,000 frames outstanding. A frame
-is started only while the unacknowledged words are below 3,456, which leaves
-128 words for the frames already in the framer. Line frames (full and
-partial writes, and the batch end markers that follow them) are started only
-while the unacknowledged words are below 2,304. The remaining 1,152 words
-are kept for one table of 512 partitions (1,072 words) and 80 words of
-status frames, so a table never waits for the acknowledgement of a line or
-of a status frame (see status frames below). The frame limit of 1,000 needs
-no reserve, because 2,304 words hold at most 460 line frames, and the tables
-of four slots (64 frames) and 26 status frames come on top of them.
+a frame is sent only when it fits there. The replay buffer holds 7,168
+link words (35 KiB) in 16 EBR, and the card keeps at most 1,000 frames
+outstanding. A frame is started only while the unacknowledged words are
+below 7,040, which leaves 128 words for the frames already in the framer.
+Line frames (full and partial writes, and the batch end markers that follow
+them) are started only while the unacknowledged words of every kind are
+below 2,304, and status frames only while fewer than 26 are unacknowledged.
+The rest is kept for the tables of the four batch slots, 1,072 words each at
+512 partitions. A slot normally has at most one table queued or
+unacknowledged, because it is freed only after the acknowledgement of its
+batch end marker, which follows its table. A table therefore never waits for
+the acknowledgement of a line, a status frame or another table (see status
+frames below for the sizes). The frame limit of 1,000 needs no reserve,
+because 2,304 words hold at most 460 line frames, and the tables of four
+slots (64 frames) and 26 status frames come on top of them.
 The host's receiver returns on the
 egress status pair ACK s, which acknowledges every frame up to s, and NAK s,
 which acknowledges every frame before s and asks for a replay from s. The
@@ -484,15 +582,40 @@ with a sequence number below the one it expects and acknowledges again.
 
 On a NAK the card finishes the frame in progress, sends a resync burst (two
 periods of the training words and the start word 0xC3C3C3C3C3) and replays
-from s. Every replay, from a NAK or from the timer, starts with a resync
-burst. A frame with sequence number s is ahead of the expected number e when
-(s - e) mod 2^16 is below 2^15. Go-back-N needs the window to be smaller than
-the sequence space, and the card keeps at most 1,000 frames outstanding. The card also replays from the oldest unacknowledged frame when no
-acknowledgement has advanced for 50 us while frames are outstanding. Eight
-replays without an advance are a link failure, and so is link state 0 from
-the receiver, which starts the retrain at once. The card then retrains:
-it sends training words until the receiver reports its link up, then a
-resync burst, then replays. A retrain that fails to finish within 1 ms is an
+every frame from s (go-back-N). A frame with sequence number s is ahead of
+the expected number e when (s - e) mod 2^16 is below 2^15. Go-back-N needs
+the window to be smaller than the sequence space, and the card keeps at most
+1,000 frames outstanding.
+
+When no acknowledgement has advanced for 50 us while frames are
+outstanding, the card sends a probe: a resync burst, then only the oldest
+unacknowledged frame with its own sequence number. It then goes on with the
+frame that was due when the probe started, which is the first frame never
+sent unless a replay was in progress. The probe takes no new sequence number
+and no place in the replay buffer, and the timer restarts at the expiry. The
+probe's frame is chosen as its resync burst starts, at least nine link words
+before it is sent, so an acknowledgement that arrives during the burst does
+not move it. The receiver then discards the probe and acknowledges again, as
+it would if that acknowledgement had still been on its way. When the last
+outstanding frame is acknowledged just as the probe starts, the probe is the
+first frame never sent, and the card goes on after it. A NAK that arrives
+before the probe has been sent replaces it with a full replay, which starts
+with the same frame.
+
+The receiver treats the probe as any other frame. A probe below the
+expected number recovers a lost ACK, and a probe of the expected number is
+accepted. If later frames were lost, the next new frame is above the
+expected number and gives a NAK. The resync burst ahead of the probe ends
+the hunt that follows a NAK, so a lost NAK costs one timer period.
+
+Every probe and every NAK replay counts toward the limit of eight replays
+without an advance, and the request that reaches the limit starts a retrain
+instead. Link state 0 from the receiver starts the retrain at once. While
+the receiver holds its acknowledgements, its answers to the probes are held
+too, so a hold of more than about 400 us (eight timer periods) ends in a
+retrain. The card retrains: it sends training words until the receiver
+reports its link up, then a resync burst, then replays every unacknowledged
+frame from the oldest. A retrain that fails to finish within 1 ms is an
 egress failure. The card reports the failure to the core once (again only
 after an acknowledgement has advanced), and the core fails every batch with
 a frame queued or unacknowledged. The card keeps its replay buffer and its
@@ -634,13 +757,17 @@ Event                                        Effect
 Ingress framing or CRC error, lost clock     the batch named by the link error marker fails;
 or alignment                                 the link retrains; pass two goes on
 Row length out of range, a key column        the pass-one batch fails; the rest of its
-beyond the row, a truncated last row,        frames are discarded
-batch over 32 MiB, end length mismatch
+beyond the row, a string longer than its     frames are discarded
+maximum or past the row's end, a truncated
+last row, batch over 32 MiB, end length
+mismatch
 Begin frame naming an invalid slot, a slot   the new batch fails; the slot in use, its
 in use, or a batch number other than the     staging buffer and its histogram bank are left
 next                                         untouched
 Staging CRC, row or byte count mismatch in   the pass-two batch fails
-pass two
+pass two, or a row that breaks a row or
+string rule in pass two
+Hasher overrun in either pass                the batch of that pass fails
 Offset overflow in pass two                  the row is dropped and the pass-two batch fails
 Running offset not equal to end offset       the batch fails
 after pass two
@@ -655,11 +782,24 @@ Reset of the core domain or board reset      every batch in flight fails, every 
 
 When a batch breaks several rules, the cause reported is the one seen first
 in stream order, placed at the byte where it becomes visible: a bad row
-length or a key column beyond the row at the second byte of the row's length
-field, and BATCH_SIZE at byte 2^25, which wins a tie with a length field on
-the same byte. At the end frame a truncated last row is reported before an
-end length mismatch. Key columns may overlap. A line address that passes
-2^32 - 1 wraps.
+length or a key column beyond the row (a string's length byte included) at
+the second byte of the row's length field, a string longer than its maximum
+or past the row's end at the string's length byte, and BATCH_SIZE at byte
+2^25, which wins a tie with a length field or a string's length byte on the
+same byte. A string longer than its maximum is reported ahead of one past
+the row's end. At the end frame a truncated last row is reported before an
+end length mismatch, so a bad string in a truncated last row is reported
+when its length byte was received. A line address that passes 2^32 - 1
+wraps.
+
+Every row that pass two reads was checked in pass one, so a row that breaks
+a row or string rule in pass two comes from damaged staged data. Its lane
+hashes no more than m string bytes and none beyond the row, and the batch
+fails with the same cause as a staging CRC mismatch. A hasher overrun (a
+row's key reaching a lane's hasher before the hasher can take it) cannot
+occur for any legal batch at the rates that the lane hashing rate derives.
+It is therefore a design fault, but it fails its batch rather than passing a
+wrong partition, and the reference model never reports it.
 
 A failed batch is reported in the status history and by the interrupt, and by
 a status frame on the egress link where the link still works. A batch is
@@ -884,6 +1024,63 @@ rounded up to whole link words, against 15 n / 8 words for the same bytes in
 full writes, so a lane share costs at most about 9 words more than its bytes
 alone. At P = 512 this is about 2,048 x 9 + 1,072, some 19,500 words or
 130 us a batch.
+
+Lane hashing rate
+~~~~~~~~~~~~~~~~~
+
+Rows are dealt to lanes by index, so a lane's time for one row is the stream
+time of that row and the three that follow it, which go to the other lanes.
+The stream brings at most one word a clock in either pass, for example while
+the frame buffer or the staging reader drains, and 4.6 Gb/s (6.39 bytes a
+clock) on average. The hashing rate must hold at one word a clock.
+
+In release 1.1 a lane multiplies one key word a clock. A key of K fixed bytes
+in columns that do not overlap forces rows of at least K + 2 bytes, so four
+rows take at least (K + 2) / 2 clocks against ceil(K / 4) clocks of products,
+and one product a clock keeps up for every K up to 16. Overlapping columns
+already strain this bound. Four 4-byte columns on bytes 2 to 5 put a 16-byte
+key in 8-byte rows, whose four rows pass in exactly the four clocks that its
+four words take. A string column breaks the bound, because the three rows
+after a long-key row need only hold the fixed columns and the string's
+length byte. A row of a 4-byte fixed column and a 32-byte string (39 bytes,
+ten key words) followed by three 8-byte rows passes in 63 bytes, 7.9 clocks
+at one word a clock, so one product a clock falls behind.
+
+Each lane therefore multiplies two key words a clock, which takes a second
+low-half product, three more MULT18X18D a lane. Zero words add nothing and are
+skipped, so a row carries ceil(K_f / 4) fixed words and ceil((n + 1) / 4)
+string words. The figures below count the two groups in separate clocks, as
+a lane that takes them from its fixed gather and from its string queue does,
+so a row needs ceil(ceil(K_f / 4) / 2) + ceil(ceil((n + 1) / 4) / 2) clocks,
+at most 7. Each case is a row as short as its key allows, followed by three
+of the shortest rows of its descriptor, max(8, K_f + 3) bytes.
+
+=========================  ====  ==========  ======  ===========  ===========  ===========
+Long row                   Row   Four rows   Clocks  One word a   4.6 Gb/s     One product
+                                                     clock                     a clock
+=========================  ====  ==========  ======  ===========  ===========  ===========
+K_f = 1, n = 32 (worst)    36    60          6       7.50, 80%    9.39, 64%    133%, 106%
+K_f = 4, n = 32            39    63          6       7.88, 76%    9.86, 61%    127%, 101%
+K_f = 5, n = 32            40    64          6       8.00, 75%    10.02, 60%   138%, 110%
+K_f = 9, n = 32            44    80          7       10.00, 70%   12.52, 56%   120%, 96%
+K_f = 16, n = 32           51    108         7       13.50, 52%   16.90, 41%   96%, 77%
+K_f = 0, n = 5             8     32          1       4.00, 25%    5.01, 20%    50%, 40%
+=========================  ====  ==========  ======  ===========  ===========  ===========
+
+The one-word and 4.6 Gb/s columns give the four rows' time in clocks and the
+share of it that the row's clocks take. The last column gives the share that
+one product a clock would take. The worst row over every K_f from 0 to 16 and
+every n from 0 to 32 is one fixed byte and a 32-byte string, at 80% of its
+four-row window at one word a clock and 64% at 4.6 Gb/s. A row needs 7
+clocks only with 9 or more fixed bytes and a 32-byte string, and its
+descriptor then forces every row to at least 12 bytes, which lengthens the
+window. A descriptor without a string column needs at most 2 clocks a row,
+half of the four 8-byte rows of overlapping columns. Since each row's clocks
+fit in the stream time from its own start to the next row of its lane, a
+lane keeps up row by row. A key that ends late in its row can still meet the next row's
+key, so a lane holds the next row's string while it hashes the current one.
+Pass two reads rows at up to one word a clock and hashes them again at the
+same rate.
 
 Smallest batch at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

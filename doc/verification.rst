@@ -198,6 +198,103 @@ checks that the writes of ``batch_32m`` add up to 2^25 bytes. The full
 invariant check is not run at that size, because it takes too long in
 Python.
 
+String keys
+~~~~~~~~~~~
+
+The model takes string columns as the specification gives them (Formats,
+Errors). In a case file a string column is the object ``{"type": "string",
+"offset": o, "maximum": m}`` among the ``[offset, width]`` pairs, and
+``descriptor.txt`` gives it as the line ``o string m`` in its place. A recipe
+under a string column has a ``string`` rule of the forms of the length rule
+(``fixed``, ``cycle``, or ``uniform`` drawn from stream ``string``), and a
+recipe under a descriptor without one has none. Each row's n is written at
+its byte o, unless the row is too short to hold that byte. The length rule
+``{"fit": k}`` makes each row the shortest that holds its key,
+max(8, end of the last fixed column, o + 1 + n), plus k bytes. A targeted key
+keeps the string words as drawn and adds their products to the rest that w0
+is solved against. ``python3 -m partmodel hash --string HEX KEYHEX P...``
+hashes a key with a string. The model reports ``STRING_LENGTH`` and
+``STRING_BEYOND_ROW`` at the string's length byte, and never
+``HASH_OVERRUN``. A refused descriptor raises ``DescriptorError`` whose
+``refusal`` names the code of the interface manual (descriptor slots).
+
+The model's unit tests add:
+
+* the six hash vectors of the specification, typed in with all thirteen words
+  and products, through ``key_hash`` and through a one-row batch at P = 1, 7
+  and 512, and M4 to M12 recomputed from the square roots of the primes,
+* the release 1.1 hash for a descriptor without a string and for an empty
+  string, trailing zero bytes that hash apart, and bytes after the string
+  that do not enter the hash,
+* 7 accepted and 17 refused string descriptors, among them the three
+  overlapping 5-byte columns beside a string and three descriptors that
+  break several rules, and the refusal codes of the release 1.1 rules,
+* a string over its maximum, a string one byte past its row, a length byte
+  beyond the row and one that is the row's last byte, and the stream order of
+  string causes against a bad row length, a truncated last row, an end length
+  mismatch and byte 2^25,
+* recipes with ``string`` and ``fit`` rules and targeted string keys, checked
+  by the independent invariant check, which hashes strings with its own copy
+  of the constants,
+* that ``str_seq1_fixed`` and ``str_seq2_string`` differ only in their
+  string length bytes and that over 90% of their rows change partition,
+* the lane hashing rate figures of the specification, 80% and 64% for the
+  worst row,
+* planted faults: the string vectors fail on a hash that drops the last
+  string byte, on one that appends a zero byte and on a changed M12, and the
+  invariant check fails on a changed M11.
+
+======================  ======  =============================================
+Case                    KiB     Purpose
+======================  ======  =============================================
+``str_len0``            26      n = 0 beside a fixed column, hashes as
+                                without a string
+``str_len1``            26      n = 1, string alone
+``str_len3``            25      n = m = 3, length byte and string in w4
+``str_len4``            26      n = 4, the first string to reach w5
+``str_len31``           72      n = 31 at odd offset 9
+``str_len32``           95      n = 32, all nine string words
+``str_len32_end``       35      35-byte rows whose 32-byte string ends at
+                                the row's last byte
+``str_end_mixed``       46      n from 1 to 32, every string ending at its
+                                row's last byte
+``str_lenbyte_last``    7       length byte at offset 7, the last byte of
+                                every 8-byte row
+``str_rows8_p512``      64      8-byte rows with n from 0 to 5, P = 512
+``str_fixed_p512``      103     a string between two fixed columns
+``str_key16_p7``        34      string column first, 16 fixed bytes in three
+                                columns out of order, rows that fit the key
+``str_k1_p512``         126     a 39-byte row with a 4-byte fixed column and
+                                a 32-byte string, then three 8-byte rows
+``str_worst_p512``      120     the worst row of the lane hashing rate
+                                (36 bytes), then three 8-byte rows
+``str_seq1_fixed``      77      release 1.1 descriptor, run before
+                                ``str_seq2_string`` in the same slot
+``str_seq2_string``     77      the same rows with string length bytes,
+                                under a string descriptor
+``str_too_long``        1.6     n = 17 under m = 16 (``STRING_LENGTH``)
+``str_past_end``        2.0     a string ending at its row's last byte, then
+                                one a byte past it (``STRING_BEYOND_ROW``)
+``str_lenbyte_beyond``  1.6     a 10-byte row under a length byte at offset
+                                10 (``KEY_BEYOND_ROW``)
+``str_truncated_bad``   1.5     truncated last row whose n breaks m
+                                (``STRING_LENGTH`` ahead of the truncation)
+``str_32m_mixed``       32768   2^25 bytes, rows of 35 to 300 bytes, n from
+                                0 to 32, P = 512
+``str_32m_k1``          32768   2^25 bytes of the pattern of ``str_k1_p512``
+``str_32m_short``       32768   2^25 bytes of the shortest rows that hold n
+                                from 0 to 32, P = 512
+======================  ======  =============================================
+
+Every case is one batch. ``str_seq1_fixed`` and ``str_seq2_string`` form a
+pair that a test sends back to back through one slot, so the second batch
+finds the slot's descriptor rewritten with a string column. The 32 MiB string
+cases are stored as generator parameters like the other 32 MiB cases, each
+with one fill row of n = 0 that ends it at exactly 2^25 bytes, and their
+writes add up to 2^25 bytes. ``make model-full`` does not expand them yet.
+The top-level tests over the string cases come with the RTL of the string
+keys, and none of these cases has been run on the card.
+
 Top-level testbench
 -------------------
 

@@ -6,17 +6,29 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from partmodel import MAX_BATCH, MAX_ROW, Case  # noqa: E402
+from partmodel import MAX_BATCH, MAX_ROW, Case, Descriptor  # noqa: E402
 from partmodel.case import recipe_lengths  # noqa: E402
 
 CASES = []
 
 
-def recipe(seed, rows, length, key=None):
+def recipe(seed, rows, length, key=None, string=None):
     table = {"seed": seed, "rows": rows, "length": length}
     if key is not None:
         table["key"] = key
+    if string is not None:
+        table["string"] = string
     return {"recipe": table}
+
+
+def text(offset, maximum):
+    return {"type": "string", "offset": offset, "maximum": maximum}
+
+
+def string_row_hex(length, offset, n, declared=None, fill=0xA5):
+    row = bytearray.fromhex(row_hex(length, declared, fill))
+    row[offset] = n
+    return row.hex()
 
 
 def row_hex(length, declared=None, fill=0xA5):
@@ -164,16 +176,23 @@ case("batch_32m_rows4096", "exactly 32 MiB of 4,096-byte rows",
      [recipe("batch_32m_rows4096", MAX_BATCH // MAX_ROW, {"fixed": MAX_ROW})])
 
 
-def filled_to_limit(seed, lengths):
+def filled_to_limit(seed, lengths, columns=None, strings=None):
     # as many drawn rows as fit, then one or two fill rows that end the batch at exactly 32 MiB
-    drawn = recipe_lengths({"seed": seed, "rows": MAX_BATCH // 8, "length": lengths})
+    draw = {"seed": seed, "rows": MAX_BATCH // 8, "length": lengths}
+    descriptor = None
+    if strings is not None:
+        draw["string"] = strings
+        descriptor = Descriptor(columns, 1)
+    drawn = recipe_lengths(draw, descriptor)
     total = rows = 0
     while total + drawn[rows] <= MAX_BATCH - 8:
         total += drawn[rows]
         rows += 1
     left = MAX_BATCH - total
     fill = [left] if left <= MAX_ROW else [left // 2, left - left // 2]
-    return [recipe(seed, rows, lengths), recipe(seed + "/fill", len(fill), {"cycle": fill})]
+    empty = None if strings is None else {"fixed": 0}
+    return [recipe(seed, rows, lengths, string=strings),
+            recipe(seed + "/fill", len(fill), {"cycle": fill}, string=empty)]
 
 
 case("batch_32m_mixed", "exactly 32 MiB of random lengths 8 to 4,096",
@@ -198,6 +217,113 @@ case("batch_32m_plus8", "32 MiB and one more 8-byte row",
      [[2, 6]], 512, 0,
      [recipe("batch_32m_plus8", (1 << 22) + 1, {"fixed": 8})],
      expect="FAILED BATCH_SIZE")
+
+
+# string keys
+case("str_len0", "empty strings, which add nothing to the hash",
+     [[2, 4], text(6, 32)], 7, 0,
+     [recipe("str_len0", 600, {"uniform": [8, 80]}, string={"fixed": 0})])
+
+case("str_len1", "1-byte strings",
+     [text(2, 32)], 512, 0,
+     [recipe("str_len1", 600, {"uniform": [8, 80]}, string={"fixed": 1})])
+
+case("str_len3", "3-byte strings at their maximum, length byte and string in one word",
+     [text(2, 3)], 37, 0x100,
+     [recipe("str_len3", 600, {"uniform": [8, 80]}, string={"fixed": 3})])
+
+case("str_len4", "4-byte strings, the first to need a second string word",
+     [[2, 2], text(4, 4)], 512, 0,
+     [recipe("str_len4", 600, {"uniform": [9, 80]}, string={"fixed": 4})])
+
+case("str_len31", "31-byte strings at odd offset 9",
+     [text(9, 31)], 100, 0,
+     [recipe("str_len31", 600, {"uniform": [41, 200]}, string={"fixed": 31})])
+
+case("str_len32", "32-byte strings, all nine string words",
+     [text(2, 32)], 512, 0,
+     [recipe("str_len32", 600, {"uniform": [35, 300]}, string={"fixed": 32})])
+
+case("str_len32_end", "35-byte rows whose 32-byte string ends at the row's last byte",
+     [text(2, 32)], 512, 0,
+     [recipe("str_len32_end", 1024, {"fit": 0}, string={"fixed": 32})])
+
+case("str_end_mixed", "strings of 1 to 32 bytes, each ending at its row's last byte",
+     [[2, 4], text(6, 32)], 64, 0,
+     [recipe("str_end_mixed", 2000, {"fit": 0}, string={"uniform": [1, 32]})])
+
+case("str_lenbyte_last", "string length byte at offset 7, the last byte of every 8-byte row",
+     [text(7, 32)], 7, 0,
+     [recipe("str_lenbyte_last", 500, {"cycle": [8, 40, 8, 9, 8]}, string={"cycle": [0, 32, 0, 1, 0]})])
+
+case("str_rows8_p512", "8-byte rows with strings of 0 to 5 bytes at full rate, 512 partitions",
+     [text(2, 32)], 512, 0x1000,
+     [recipe("str_rows8_p512", 8192, {"fixed": 8}, string={"uniform": [0, 5]})])
+
+case("str_fixed_p512", "a string column between two fixed columns",
+     [[2, 4], text(6, 24), [31, 8]], 512, 0x2000,
+     [recipe("str_fixed_p512", 600, {"uniform": [39, 300]}, string={"uniform": [0, 24]})])
+
+case("str_key16_p7", "string column first, then 16 fixed bytes in three columns out of order",
+     [text(18, 32), [2, 8], [14, 4], [10, 4]], 7, 0xFFFFFF00,
+     [recipe("str_key16_p7", 1000, {"fit": 0}, string={"uniform": [0, 32]})])
+
+case("str_k1_p512", "a 39-byte row with a 32-byte string and three 8-byte rows, repeated",
+     [[2, 4], text(6, 32)], 512, 0,
+     [recipe("str_k1_p512", 8192, {"cycle": [39, 8, 8, 8]}, string={"cycle": [32, 0, 1, 0]})])
+
+case("str_worst_p512", "a 36-byte row with one fixed byte and a 32-byte string and three 8-byte rows, repeated",
+     [[2, 1], text(3, 32)], 512, 0,
+     [recipe("str_worst_p512", 8192, {"cycle": [36, 8, 8, 8]}, string={"cycle": [32, 4, 0, 3]})])
+
+# run back to back in one slot, the first-release descriptor first
+case("str_seq1_fixed", "first of a pair: first-release descriptor, followed by str_seq2_string",
+     [[2, 4]], 512, 0,
+     [recipe("str_seq", 1000, {"uniform": [39, 120]})])
+
+case("str_seq2_string", "second of a pair: the same rows but for their string length bytes, string descriptor",
+     [[2, 4], text(6, 32)], 512, 0,
+     [recipe("str_seq", 1000, {"uniform": [39, 120]}, string={"uniform": [0, 32]})])
+
+case("str_too_long", "a 17-byte string under a maximum of 16 after 37 good rows",
+     [text(2, 16)], 7, 0,
+     [recipe("str_too_long", 37, {"uniform": [19, 64]}, string={"uniform": [0, 16]}),
+      {"hex": [string_row_hex(40, 2, 17)]},
+      recipe("str_too_long/after", 5, {"fixed": 19}, string={"fixed": 16})],
+     expect="FAILED STRING_LENGTH")
+
+case("str_past_end", "an 18-byte string at offset 2 in a 20-byte row, one byte past its end",
+     [text(2, 32)], 7, 0,
+     [recipe("str_past_end", 37, {"uniform": [35, 64]}, string={"uniform": [0, 32]}),
+      {"hex": [string_row_hex(20, 2, 17), string_row_hex(20, 2, 18)]},
+      recipe("str_past_end/after", 5, {"fixed": 35}, string={"fixed": 32})],
+     expect="FAILED STRING_BEYOND_ROW")
+
+case("str_lenbyte_beyond", "a 10-byte row under a string length byte at offset 10",
+     [text(10, 8)], 7, 0,
+     [recipe("str_lenbyte_beyond", 37, {"uniform": [19, 64]}, string={"uniform": [0, 8]}),
+      {"hex": [string_row_hex(11, 10, 0), row_hex(10)]},
+      recipe("str_lenbyte_beyond/after", 5, {"fixed": 19}, string={"fixed": 8})],
+     expect="FAILED KEY_BEYOND_ROW")
+
+case("str_truncated_bad", "a truncated last row whose 20-byte string breaks its maximum of 16",
+     [text(2, 16)], 7, 0,
+     [recipe("str_truncated_bad", 37, {"uniform": [19, 64]}, string={"uniform": [0, 16]}),
+      {"hex": [string_row_hex(40, 2, 20, declared=100)]}],
+     expect="FAILED STRING_LENGTH")
+
+case("str_32m_mixed", "exactly 32 MiB of rows of 35 to 300 bytes with strings of 0 to 32 bytes, 512 partitions",
+     [text(2, 32)], 512, 0,
+     filled_to_limit("str_32m_mixed", {"uniform": [35, 300]}, [text(2, 32)], {"uniform": [0, 32]}))
+
+case("str_32m_k1", "exactly 32 MiB of the pattern of str_k1_p512",
+     [[2, 4], text(6, 32)], 512, 0,
+     filled_to_limit("str_32m_k1", {"cycle": [39, 8, 8, 8]}, [[2, 4], text(6, 32)],
+                     {"cycle": [32, 0, 1, 0]}))
+
+case("str_32m_short", "exactly 32 MiB of the shortest rows that hold strings of 0 to 32 bytes",
+     [text(2, 32)], 512, 0,
+     filled_to_limit("str_32m_short", {"fit": 0}, [text(2, 32)], {"uniform": [0, 32]}))
 
 
 def case_text(table):

@@ -26,7 +26,8 @@ def expand(args):
 
 def hash_command(args):
     key = bytes.fromhex(args.key)
-    h = key_hash(key)
+    string = None if args.string is None else bytes.fromhex(args.string)
+    h = key_hash(key, string)
     print("h %08x" % h)
     for partitions in args.partitions:
         if not 1 <= partitions <= MAX_PARTITIONS:
@@ -46,7 +47,8 @@ def main(argv=None):
     command.set_defaults(run=expand)
 
     command = commands.add_parser("hash", help="hash one key given in hex")
-    command.add_argument("key")
+    command.add_argument("key", help="fixed key bytes in descriptor order, may be empty")
+    command.add_argument("--string", help="string bytes without the length byte")
     command.add_argument("partitions", type=int, nargs="*", default=[512])
     command.set_defaults(run=hash_command)
 

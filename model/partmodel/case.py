@@ -3,7 +3,8 @@ import json
 import sys
 from array import array
 
-from .core import MASK32, MULTIPLIERS, Descriptor, DescriptorError
+from .core import (MASK32, MIN_ROW, MULTIPLIERS, STRING_BYTES, STRING_MULTIPLIERS, Descriptor,
+                   DescriptorError)
 
 
 class CaseError(ValueError):
@@ -42,24 +43,57 @@ def _count(where, value, low=0):
     return value
 
 
-def recipe_lengths(recipe):
+def _drawn(recipe, rule, what, label, low_limit, high_limit=None):
     count = _count("recipe rows", recipe["rows"])
-    rule = recipe["length"]
-    _check_keys("recipe length", rule, ("fixed", "cycle", "uniform"))
     if len(rule) != 1:
-        raise CaseError("recipe length needs exactly one of fixed, cycle, uniform")
+        raise CaseError("recipe %s needs exactly one of fixed, cycle, uniform" % what)
+
+    def value(where, number):
+        number = _count(where, number, low_limit)
+        if high_limit is not None and number > high_limit:
+            raise CaseError("%s must be at most %d" % (where, high_limit))
+        return number
+
     if "fixed" in rule:
-        return [_count("fixed length", rule["fixed"], 2)] * count
+        return [value("fixed " + what, rule["fixed"])] * count
     if "cycle" in rule:
-        cycle = [_count("cycle length", value, 2) for value in rule["cycle"]]
+        cycle = [value("cycle " + what, number) for number in rule["cycle"]]
         if not cycle:
-            raise CaseError("empty length cycle")
+            raise CaseError("empty %s cycle" % what)
         return [cycle[index % len(cycle)] for index in range(count)]
-    low, high = (_count("uniform bound", value, 2) for value in rule["uniform"])
+    low, high = (value("uniform bound", number) for number in rule["uniform"])
     if high < low:
         raise CaseError("uniform bounds out of order")
     span = high - low + 1
-    return [low + word % span for word in stream_words(recipe["seed"], "length", count)]
+    return [low + word % span for word in stream_words(recipe["seed"], label, count)]
+
+
+def recipe_strings(recipe):
+    rule = recipe.get("string")
+    if rule is None:
+        return None
+    _check_keys("recipe string", rule, ("fixed", "cycle", "uniform"))
+    return _drawn(recipe, rule, "string", "string", 0, 255)
+
+
+def recipe_lengths(recipe, descriptor=None):
+    rule = recipe["length"]
+    _check_keys("recipe length", rule, ("fixed", "cycle", "uniform", "fit"))
+    if "fit" not in rule:
+        return _drawn(recipe, rule, "length", "length", 2)
+
+    # each row as short as its key allows, plus the spare bytes given
+    if len(rule) != 1:
+        raise CaseError("recipe length needs exactly one of fixed, cycle, uniform, fit")
+    if descriptor is None:
+        raise CaseError("a fit length rule needs the descriptor")
+    spare = _count("fit spare bytes", rule["fit"])
+    shortest = max(MIN_ROW, descriptor.key_end)
+    strings = recipe_strings(recipe)
+    if strings is None:
+        return [shortest + spare] * _count("recipe rows", recipe["rows"])
+    offset = descriptor.string.offset
+    return [max(shortest, offset + 1 + n) + spare for n in strings]
 
 
 def _target(rule, index, partitions):
@@ -87,8 +121,13 @@ def _place_keys(data, starts, descriptor, recipe):
         high = -(-((p + 1) << 18) // partitions)
         h = ((low + draws[2 * index] % (high - low)) << 14) | (draws[2 * index + 1] & 0x3FFF)
 
-        # solve w0 so the key hashes to h, leaving w1..w3 as drawn
+        # solve w0 so the key hashes to h, leaving w1..w12 as drawn
         rest = 0
+        if descriptor.string is not None:
+            at = start + descriptor.string.offset
+            padded = bytes(data[at:at + 1 + data[at]]).ljust(STRING_BYTES, b"\0")
+            for word, multiplier in enumerate(STRING_MULTIPLIERS):
+                rest += int.from_bytes(padded[4 * word:4 * word + 4], "little") * multiplier
         for word in range(1, 4):
             chunk = high_offsets[4 * (word - 1):4 * word]
             value = 0
@@ -101,7 +140,7 @@ def _place_keys(data, starts, descriptor, recipe):
 
 
 def expand_recipe(recipe, descriptor):
-    _check_keys("recipe", recipe, ("seed", "rows", "length", "key"), ("seed", "rows", "length"))
+    _check_keys("recipe", recipe, ("seed", "rows", "length", "key", "string"), ("seed", "rows", "length"))
     if not isinstance(recipe["seed"], str) or not recipe["seed"].isascii():
         raise CaseError("recipe seed must be an ASCII string")
     rule = recipe.get("key", {"rule": "random"})
@@ -109,7 +148,10 @@ def expand_recipe(recipe, descriptor):
     if rule["rule"] not in ("random", "fixed", "sequence"):
         raise CaseError("unknown key rule %r" % rule["rule"])
 
-    lengths = recipe_lengths(recipe)
+    strings = recipe_strings(recipe)
+    if (strings is None) != (descriptor.string is None):
+        raise CaseError("a recipe has a string rule exactly when the descriptor has a string column")
+    lengths = recipe_lengths(recipe, descriptor)
     total = sum(lengths)
     data = bytearray(stream(recipe["seed"], "data", total))
     if not lengths:
@@ -129,6 +171,13 @@ def expand_recipe(recipe, descriptor):
             data[pos + 1] = (size >> 8) & 0xFF
             starts.append(pos)
             pos += size
+
+    # string length bytes, left as drawn in a row too short to hold one
+    if strings is not None:
+        offset = descriptor.string.offset
+        for start, size, n in zip(starts, lengths, strings):
+            if offset < size:
+                data[start + offset] = n
 
     if rule["rule"] != "random":
         if min(lengths) < descriptor.key_end:
@@ -162,7 +211,7 @@ class Case:
         total = 0
         for segment in self.segments:
             if "recipe" in segment:
-                total += sum(recipe_lengths(segment["recipe"]))
+                total += sum(recipe_lengths(segment["recipe"], self.descriptor))
             else:
                 total += sum(len(text) // 2 for text in segment["hex"])
         return total

@@ -1,7 +1,7 @@
 import os
 from array import array
 
-from .core import LANES
+from .core import LANES, StringColumn
 
 
 def words_hex(data):
@@ -15,8 +15,9 @@ def words_hex(data):
 
 
 def descriptor_text(descriptor):
-    lines = ["columns %d" % len(descriptor.columns)]
-    lines += ["%d %d" % column for column in descriptor.columns]
+    lines = ["columns %d" % len(descriptor.order)]
+    lines += ["%d string %d" % column if isinstance(column, StringColumn) else "%d %d" % column
+              for column in descriptor.order]
     lines.append("P %d" % descriptor.partitions)
     lines.append("base %d" % descriptor.base)
     return "\n".join(lines) + "\n"

@@ -1,12 +1,26 @@
-MULTIPLIERS = (0x9E3779B1, 0x85EBCA77, 0xC2B2AE3D, 0x27D4EB2F)
+MULTIPLIERS = (0x9E3779B1, 0x85EBCA77, 0xC2B2AE3D, 0x27D4EB2F,
+               0xCBBB9D5D, 0x629A292B, 0x9159015B, 0x152FECD9, 0x67332667,
+               0x8EB44A87, 0xDB0C2E0D, 0x47B5481D, 0xAE5F9157)
 
 
-def reference_hash(key):
+def reference_hash(key, string=None):
     key = bytes(key) + bytes(16 - len(key))
+    if string is not None:
+        assert len(string) <= 32
+        key += bytes([len(string)]) + bytes(string) + bytes(35 - len(string))
     total = 0
-    for word in range(4):
+    for word in range(len(key) // 4):
         total += int.from_bytes(key[4 * word:4 * word + 4], "little") * MULTIPLIERS[word]
     return total % 2**32
+
+
+def row_string(row, descriptor):
+    if descriptor.string is None:
+        return None
+    offset, maximum = descriptor.string
+    n = row[offset]
+    assert n <= maximum and offset + 1 + n <= len(row)
+    return row[offset + 1:offset + 1 + n]
 
 
 def reference_partition(h, partitions):
@@ -35,7 +49,7 @@ def check_complete(batch, descriptor, result, partition=reference_partition):
     for index, (pos, length) in enumerate(rows):
         row = batch[pos:pos + length]
         key = b"".join(row[offset:offset + width] for offset, width in descriptor.columns)
-        p = partition(reference_hash(key), partitions)
+        p = partition(reference_hash(key, row_string(row, descriptor)), partitions)
         assert 0 <= p < partitions
         shares[index % 4][p].append(bytes(row))
 

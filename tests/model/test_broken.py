@@ -4,6 +4,7 @@ import partmodel.core
 from checks import check_complete
 from partmodel import Descriptor, expand_recipe, key_hash, partition_of, run_batch
 from test_hash import check_vectors
+from test_strings import check_string_vectors
 
 
 def broken_partition(h, partitions):
@@ -95,3 +96,26 @@ def test_checker_catches_tampered_result(tamper):
     tamper(result)
     with pytest.raises(AssertionError):
         check_complete(batch, descriptor, result)
+
+
+def test_string_vectors_catch_broken_hash(monkeypatch):
+    check_string_vectors(key_hash)
+    with pytest.raises(AssertionError):
+        check_string_vectors(lambda key, string: key_hash(key, string[:-1]))
+    with pytest.raises(AssertionError):
+        check_string_vectors(lambda key, string: key_hash(key, string + b"\0"))
+    monkeypatch.setattr(partmodel.core, "STRING_MULTIPLIERS",
+                        partmodel.core.STRING_MULTIPLIERS[:8] + (0xAE5F9155,))
+    with pytest.raises(AssertionError):
+        check_string_vectors(key_hash)
+
+
+def test_checker_catches_broken_string_multiplier(monkeypatch):
+    monkeypatch.setattr(partmodel.core, "STRING_MULTIPLIERS",
+                        (0xCBBB9D5D, 0x629A292B, 0x9159015B, 0x152FECD9, 0x67332667, 0x8EB44A87,
+                         0xDB0C2E0D, 0x47B5481F, 0xAE5F9157))
+    descriptor = Descriptor([[2, 2], {"type": "string", "offset": 4, "maximum": 32}], 512)
+    recipe = {"seed": "broken", "rows": 300, "length": {"fit": 0}, "string": {"fixed": 30}}
+    batch = bytes(expand_recipe(recipe, descriptor))
+    with pytest.raises(AssertionError):
+        check_complete(batch, descriptor, run_batch(batch, descriptor))

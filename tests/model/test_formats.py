@@ -133,3 +133,24 @@ def test_expands_identically_twice(tmp_path):
     match, mismatch, errors = filecmp.cmpfiles(tmp_path / "one", tmp_path / "two", names,
                                                shallow=False)
     assert match == names and not mismatch and not errors
+
+
+def test_string_descriptor_text(tmp_path):
+    row = bytes.fromhex("0e000241425a5a5a5a5a5a5a3412")
+    write_case(tmp_path / "string.json", {
+        "descriptor": {"columns": [{"type": "string", "offset": 2, "maximum": 8}, [12, 2]],
+                       "partitions": 512, "base": 3},
+        "segments": [{"hex": [row.hex()]}]})
+    run = expand(tmp_path / "string.json", tmp_path / "out", "--rows")
+    assert run.returncode == 0, run.stderr
+    out = tmp_path / "out"
+    assert read(out, "descriptor.txt") == "columns 2\n2 string 8\n12 2\nP 512\nbase 3\n"
+    assert read(out, "rows.txt") == "0 14 0 428 d63901ae 0 0\n"
+
+
+def test_hash_command_with_string():
+    command = [sys.executable, "-m", "partmodel", "hash", "--string", "4142", "3412", "7", "512"]
+    environment = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
+    run = subprocess.run(command, env=environment, capture_output=True, text=True)
+    assert run.returncode == 0, run.stderr
+    assert run.stdout == "h d63901ae\nP 7 p 5\nP 512 p 428\n"
