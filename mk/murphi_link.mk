@@ -3,9 +3,10 @@ MURPHI_LINK_BUILD := $(MURPHI_LINK_ROOT)/build/murphi/link
 MURPHI_LINK_MODEL := $(MURPHI_LINK_ROOT)/formal/murphi/link.m
 MURPHI_LINK_FLAGS := --deadlock-detection stuck --threads 4
 
-# second configuration: two slots with batches begun at the core, three lines a batch, no egress failure
+# second configuration: two slots with batches begun at the core, three lines a batch, a line share
+# of two frames, no egress failure
 MURPHI_LINK_TWO := -e 's/^  SLOTS: 1;/  SLOTS: 2;/' -e 's/^  LINES: 1;/  LINES: 3;/' -e 's/^  FRAMES: 6;/  FRAMES: 10;/' \
-	-e 's/^  DIRECT: 0;/  DIRECT: 1;/' -e 's/^  FAILURES: 1;/  FAILURES: 0;/'
+	-e 's/^  LINE_PLACES: 1;/  LINE_PLACES: 2;/' -e 's/^  DIRECT: 0;/  DIRECT: 1;/' -e 's/^  FAILURES: 1;/  FAILURES: 0;/'
 
 .PHONY: murphi-link murphi-link-planted
 
@@ -23,8 +24,8 @@ murphi-link:
 		test $$status -eq 0 && grep -q "No error found" $(MURPHI_LINK_BUILD)/$$name.log; \
 	done
 
-# each planted fault must be caught with its own message, faults 5 and 6 in the second configuration
-# fault 2 also lifts the status limit, without which two batches cannot fill a window of four
+# each planted fault must be caught with its own message, faults 2 and 5 to 8 in the second configuration
+# two batches never have more than three frames outstanding, so fault 2 also shrinks the sequence space to three
 murphi-link-planted:
 	mkdir -p $(MURPHI_LINK_BUILD)
 	set -e; for fault in 1:"acknowledged a frame that the host never received" \
@@ -32,12 +33,14 @@ murphi-link-planted:
 		3:"slot acknowledged in a state that does not expect it" \
 		4:"NAK outside the window" \
 		5:"a table frame never waits for the acknowledgement of line or status frames" \
-		6:"status frames never hold more than their places"; do \
+		6:"status frames never hold more than their places" \
+		7:"the timer never resends more than the oldest frame ahead of a table" \
+		8:"every unacknowledged sequence number holds a frame that was sent"; do \
 		number=$${fault%%:*}; message=$${fault#*:}; \
 		if [ $$number = 2 ]; then \
-			sed -e 's/^  SEND_WINDOW: WINDOW;/  SEND_WINDOW: SEQ_MOD;/' -e 's/^  STATUS_PLACES: 1;/  STATUS_PLACES: SEQ_MOD;/' \
+			sed $(MURPHI_LINK_TWO) -e 's/^  SEQ_MOD: WINDOW + 1;/  SEQ_MOD: 3;/' -e 's/^  SEND_WINDOW: WINDOW;/  SEND_WINDOW: SEQ_MOD;/' \
 				$(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
-		elif [ $$number = 5 ] || [ $$number = 6 ]; then \
+		elif [ $$number -ge 5 ]; then \
 			sed $(MURPHI_LINK_TWO) -e "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: $$number;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
 		else \
 			sed "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: $$number;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \

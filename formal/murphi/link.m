@@ -1,9 +1,15 @@
 
 const
-  SEQ_MOD: 4;
-  WINDOW: 3;
   BATCHES: 2;
   SLOTS: 1;
+  -- places of the window: lines start only while fewer than LINE_PLACES frames of any kind are
+  -- unacknowledged, status frames only while fewer than STATUS_PLACES status frames are, and
+  -- every slot keeps TABLE_PLACES for its table, a table being one frame
+  LINE_PLACES: 1;
+  STATUS_PLACES: 1;
+  TABLE_PLACES: 1;
+  WINDOW: LINE_PLACES + STATUS_PLACES + SLOTS * TABLE_PLACES;
+  SEQ_MOD: WINDOW + 1;
   BUFFER_FRAMES: 2;
   REPLAY_LIMIT: 2;
   CHANNEL: 2;
@@ -16,13 +22,10 @@ const
   -- planted faults: 1 NAK s also acknowledges s, 2 window as large as the sequence space,
   -- 3 a failed slot is freed before its stale end marker returns,
   -- 4 the replay buffer is discarded at an egress failure,
-  -- 5 line frames may take the places kept for messages, 6 status frames ignore their limit
+  -- 5 line frames may take the places kept for messages, 6 status frames ignore their limit,
+  -- 7 the timer replays every unacknowledged frame, 8 a probe moves the next sequence number
   PLANTED_BUG: 0;
   SEND_WINDOW: WINDOW;
-  -- places of the window that only table and status frames may take, and of those the places
-  -- that unacknowledged status frames may hold, so one is always left for a table frame
-  RESERVED: 1;
-  STATUS_PLACES: 1;
   -- the second configuration: batches begin at the core without the ingress link, pass two
   -- sends its lines one at a time, and a retrain never times out
   DIRECT: 0;
@@ -134,6 +137,10 @@ var
   replay: array [seq_t] of frame_t;
   replays: 0..REPLAY_LIMIT;
   burst_due: boolean;
+  probe_due: boolean;
+  probe_seq: seq_t;
+  probe_frame: frame_t;
+  timer_replay: boolean;
   train_sent: boolean;
   failure_reported: boolean;
   marks: array [0..BATCHES - 1] of mark_t;
@@ -218,7 +225,7 @@ begin
   if PLANTED_BUG = 5 then
     return outstanding < SEND_WINDOW;
   endif;
-  return outstanding < SEND_WINDOW - RESERVED;
+  return outstanding < LINE_PLACES;
 end;
 
 function free_slots(): 0..SLOTS;
@@ -382,24 +389,40 @@ begin
   ack_base := seq_add(ack_base, d);
   outstanding := outstanding - d;
   if resend > outstanding then resend := outstanding; endif;
+  if resend = 0 then timer_replay := false; endif;
+  if outstanding = 0 & burst_due then probe_due := false; endif;
   if d > 0 then
     replays := 0;
     failure_reported := false;
   endif;
 end;
 
-procedure start_replay();
+-- a NAK replays every frame from the oldest, the timer resends only the oldest as a probe
+-- and leaves the send pointer where it was
+procedure start_replay(full: boolean);
 begin
   if replays + 1 >= REPLAY_LIMIT then
     egress_state := EGRESS_RETRAIN;
     train_sent := false;
     replays := 0;
     burst_due := false;
+    probe_due := false;
+    undefine probe_seq;
+    undefine probe_frame;
+    timer_replay := false;
+    resend := outstanding;
   else
     replays := replays + 1;
     burst_due := true;
+    if full then
+      probe_due := false;
+      undefine probe_seq;
+      undefine probe_frame;
+      resend := outstanding;
+    else
+      probe_due := true;
+    endif;
   endif;
-  resend := outstanding;
 end;
 
 procedure new_frame(frame: frame_t);
@@ -502,6 +525,10 @@ begin
   undefine replay;
   replays := 0;
   burst_due := false;
+  probe_due := false;
+  undefine probe_seq;
+  undefine probe_frame;
+  timer_replay := false;
   train_sent := false;
   failure_reported := false;
   undefine marks;
@@ -720,29 +747,59 @@ end;
 
 -- egress sender
 
+-- the probe's frame is chosen as its burst starts, so an acknowledgement during the burst
+-- does not move it, and with nothing outstanding the card goes on with new frames
 rule "egress sends a resync burst"
   egress_state = EGRESS_RUN & burst_due & channel_count < CHANNEL
 ==>
 begin
   push_item(ITEM_BURST);
   burst_due := false;
+  if probe_due then
+    if outstanding = 0 then
+      probe_due := false;
+    else
+      probe_seq := ack_base;
+      probe_frame := replay[ack_base];
+    endif;
+  endif;
+end;
+
+rule "egress sends a probe"
+  egress_state = EGRESS_RUN & !burst_due & probe_due & channel_count < CHANNEL
+==>
+begin
+  assert !isundefined(probe_frame.ghost) "resent a frame that was never sent";
+  channel[channel_count].what := ITEM_FRAME;
+  channel[channel_count].seq := probe_seq;
+  channel[channel_count].frame := probe_frame;
+  channel_count := channel_count + 1;
+  probe_due := false;
+  undefine probe_seq;
+  undefine probe_frame;
+  if PLANTED_BUG = 8 then
+    next_seq := seq_add(next_seq, 1);
+    outstanding := outstanding + 1;
+  endif;
 end;
 
 rule "egress replays a frame"
-  egress_state = EGRESS_RUN & !burst_due & resend > 0 & channel_count < CHANNEL
+  egress_state = EGRESS_RUN & !burst_due & !probe_due & resend > 0 & channel_count < CHANNEL
 ==>
 var seq: seq_t;
 begin
   seq := seq_add(ack_base, outstanding - resend);
+  assert !isundefined(replay[seq].ghost) "resent a frame that was never sent";
   channel[channel_count].what := ITEM_FRAME;
   channel[channel_count].seq := seq;
   channel[channel_count].frame := replay[seq];
   channel_count := channel_count + 1;
   resend := resend - 1;
+  if resend = 0 then timer_replay := false; endif;
 end;
 
 rule "egress sends a table frame"
-  egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
+  egress_state = EGRESS_RUN & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
   & table_waiting() & outstanding < SEND_WINDOW
 ==>
 var found: boolean;
@@ -762,7 +819,7 @@ begin
 end;
 
 rule "egress sends a status frame"
-  egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
+  egress_state = EGRESS_RUN & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
   & message_count > 0 & outstanding < SEND_WINDOW & status_room()
   & message_queue[0].kind = STATUS
 ==>
@@ -773,7 +830,7 @@ end;
 
 -- a status frame held back by its limit lets lines go
 rule "egress sends a line"
-  egress_state = EGRESS_RUN & !burst_due & resend = 0 & channel_count < CHANNEL
+  egress_state = EGRESS_RUN & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
   & !table_waiting() & (message_count = 0 | !status_room()) & line_count > 0 & line_room()
   & line_queue[0].kind = LINE_DATA
 ==>
@@ -802,11 +859,17 @@ begin
   pop_line();
 end;
 
+-- the burst and the probe leave long before the next expiry
 rule "replay timer expires"
-  egress_state = EGRESS_RUN & outstanding > 0
+  egress_state = EGRESS_RUN & outstanding > 0 & !burst_due & !probe_due
 ==>
 begin
-  start_replay();
+  if PLANTED_BUG = 7 then
+    start_replay(true);
+    timer_replay := egress_state = EGRESS_RUN;
+  else
+    start_replay(false);
+  endif;
 end;
 
 rule "egress sends training"
@@ -874,7 +937,8 @@ begin
     if d <= outstanding then
       advance(d);
       if egress_state = EGRESS_RUN then
-        start_replay();
+        timer_replay := false;
+        start_replay(true);
       endif;
     else
       error "NAK outside the window";
@@ -956,8 +1020,18 @@ end;
 invariant "sender holds at most the window"
   outstanding <= SEND_WINDOW & resend <= outstanding;
 
+invariant "every unacknowledged sequence number holds a frame that was sent"
+  forall i: 0..SEQ_MOD - 1 do
+    i < outstanding -> !isundefined(replay[seq_add(ack_base, i)].ghost)
+  endforall;
+
+-- line and status frames leave the places of every slot's table, queued or still to come
 invariant "a table frame never waits for the acknowledgement of line or status frames"
-  (table_waiting() & kind_outstanding(TABLE) = 0) -> outstanding < SEND_WINDOW;
+  outstanding - kind_outstanding(TABLE) <= LINE_PLACES + STATUS_PLACES
+  & (table_waiting() -> outstanding < SEND_WINDOW);
+
+invariant "the timer never resends more than the oldest frame ahead of a table"
+  table_waiting() -> (timer_replay -> resend <= 1);
 
 invariant "status frames never hold more than their places"
   kind_outstanding(STATUS) <= STATUS_PLACES;
@@ -981,14 +1055,26 @@ cover "a slot reused after a failure"
   FAILURES = 0 | (host_status[0] = FAILED & host_status[1] = COMPLETE);
 
 cover "sequence wrapped with frames outstanding"
-  next_ghost > SEQ_MOD & outstanding = WINDOW;
+  next_ghost > SEQ_MOD & outstanding > LINE_PLACES;
 
 -- only the second configuration has two batches in flight on the egress link
 cover "a table sent while the lines hold their whole share"
-  DIRECT = 0 | exists i: 0..SEQ_MOD - 1 do
-    i < outstanding & replay[seq_add(ack_base, i)].kind = TABLE
-  endexists
-  & lines_outstanding() = SEND_WINDOW - RESERVED;
+  DIRECT = 0 | (kind_outstanding(TABLE) > 0 & lines_outstanding() = LINE_PLACES);
+
+cover "two tables unacknowledged with the lines stopped by their share"
+  SLOTS = 1 | (kind_outstanding(TABLE) = 2 & lines_outstanding() > 0 & !line_room());
+
+cover "an acknowledgement held over two tables with the lines stopped"
+  SLOTS = 1 | (reply.valid & reply.kind = ACK & kind_outstanding(TABLE) = 2 & !line_room());
+
+cover "a probe due with a table waiting"
+  probe_due & table_waiting();
+
+cover "a probe of a frame acknowledged during its burst"
+  probe_due & !burst_due & ghost_acked[probe_frame.ghost];
+
+cover "a probe due with a replay in progress"
+  probe_due & resend > 0;
 
 cover "retrain"
   egress_state = EGRESS_RETRAIN & train_sent;

@@ -1,6 +1,6 @@
 # Link protocol model
 
-The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in two configurations and `make murphi-link-planted` checks that six planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last two sections describe the reserve and the status queue.
+The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in two configurations and `make murphi-link-planted` checks that eight planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last three sections describe the reserve, the status queue and the timer probe with a place for every slot's table.
 
 ## Run
 
@@ -139,3 +139,71 @@ Fault 2 alone was not caught at first: with at most one status frame unacknowled
 ### Not covered
 
 A window of three places cannot keep a line share, a status share and a table apart, so the model checks the order, delivery and liveness of the status queue and its limit, but not the sizes of the reserve, which the specification derives (status frames). With two batches it never has a table waiting behind lines and status frames together. The counterexample of fault 6 has no directed unit test in the tree yet.
+
+## Timer probe and four tables
+
+A timer replay resent every unacknowledged frame, earlier tables included, ahead of a new table, and a second table that ended during a held acknowledgement waited for the first one's acknowledgement (design review, E1 and K5). The change makes the timer send a probe (a resync burst and the oldest unacknowledged frame) and keeps a place in the replay buffer for the table of every slot. The model was changed first, in these ways:
+
+* The timer sets a probe due. The probe's frame, the oldest unacknowledged one, is copied when the resync burst is sent, so an acknowledgement that comes between the burst and the probe does not move it, and with nothing outstanding at the burst the probe is dropped. `egress sends a probe` then sends the copy with its own number, and the card goes on from its send pointer, with the rest of a replay in progress or with new frames. A probe counts toward the replay limit like a NAK replay, and the expiry that reaches the limit starts a retrain, which ends with a full replay as before. A NAK replaces a probe that has not gone yet.
+* The window is made of places as the replay buffer is made of words: `LINE_PLACES` (lines start only while fewer frames of any kind are unacknowledged), `STATUS_PLACES` (status frames start only while fewer status frames are unacknowledged) and `TABLE_PLACES` for every slot. The window is their sum and the sequence space one more, so `SEQ_MOD` and `WINDOW` are no longer set by hand. A table is one frame, so the places are counted in frames and not in words.
+* The reserve invariant keeps its message, "a table frame never waits for the acknowledgement of line or status frames", and now says two things: line and status frames never hold more than `LINE_PLACES + STATUS_PLACES`, so the places of every slot's table stay free whether its table is queued or still to come, and a waiting table always finds the window open.
+* Two new invariants: "the timer never resends more than the oldest frame ahead of a table" (a table waits behind at most one frame resent by the timer), and "every unacknowledged sequence number holds a frame that was sent". The probe and replay rules also assert "resent a frame that was never sent".
+* The timer expires only once the burst and the probe of the last expiry have gone, because they take well under 1 us of the 50 us period. This cut took the first configuration, with a line share of two frames, from 15,889,447 states and 224 s to 12,943,855 states and 197 s.
+
+The receiver is unchanged. It accepts the frame it expects, discards a frame below it and acknowledges again, and sends a NAK for a frame above it and then hunts for a resync burst. Its reply waits in the status pair until the card takes it, overwritten by each newer reply, and the card may take it at any later step or lose it. A held acknowledgement of any length, released later, is therefore a behaviour of the model, and the cover "an acknowledgement held over two tables with the lines stopped" shows it reached with both tables unacknowledged.
+
+| Configuration | Slots | Line places | Window | Sequence space | Other |
+|---|---|---|---|---|---|
+| first | 1 | 1 | 3 | 4 | ingress credits, egress failures, one line a batch |
+| second | 2 | 2 | 5 | 6 | batches begin at the core, three lines a batch, no egress failure |
+
+The second configuration is the smallest in which two tables of two slots are unacknowledged at once while the lines have stopped at their share. A line share of one frame, tried first, never reaches it, because lines count every kind of frame against their share and a table unacknowledged ahead of them already fills it (cover not hit, 640,084 states, before the timer cut). A line share of two frames in the first configuration as well gave 12,943,855 states in 197 s on a machine loaded with other runs, too close to the 300 s limit, so the first configuration keeps a line share of one frame and checks the probe with ingress credits and egress failures, while the second checks the reserve.
+
+```
+make murphi-link MURPHI_LINK_BUILD=/var/cache/irbid-part/model/main
+make murphi-link-planted MURPHI_LINK_BUILD=/var/cache/irbid-part/model/planted
+```
+
+Both were run on the working tree based on commit ccf21bd with this change, with `--threads 4`, at the same time, on a shared machine.
+
+| Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| first | 7,782,421 | 50,510,008 | 112 s (49 s to the end of the state search) | No error found, liveness proved |
+| second | 1,242,246 | 5,957,911 | 17 s | No error found, liveness proved |
+
+`make murphi-link` took 140 s in all. Covers of the first configuration: every batch complete 94,896, a failed batch reported 4,724,795, a slot reused after a failure 142,344, a sequence wrap with more frames outstanding than the line share 1,362,384, a probe due with a table waiting 33,708, a probe of a frame acknowledged during its burst 94,660, a probe due with a replay in progress 1,169,456 and a retrain 495,169. The second: every batch complete 5,247, wrap 88,297, a table sent while the lines hold their whole share 65,263, two tables unacknowledged with the lines stopped by their share 22,698, an acknowledgement held over two tables with the lines stopped 3,241, a probe due with a table waiting 29,621, a probe of a frame acknowledged during its burst 30,047, a probe due with a replay in progress 249,036 and a retrain 50,193. Covers that a configuration cannot reach are written to hold there trivially (failures in the second, the reserve covers in the first), and show every state as a hit.
+
+| Fault | Configuration | Caught by | States |
+|---|---|---|---|
+| 1 | first | "acknowledged a frame that the host never received" | 106 |
+| 2, sequence space of three | second | "frame delivered twice or out of order" | 16,892 |
+| 3 | first | "slot acknowledged in a state that does not expect it" | 17,475 |
+| 4 | first | "NAK outside the window" | 488 |
+| 5 | second | "a table frame never waits for the acknowledgement of line or status frames" | 31,830 |
+| 6 | second | "status frames never hold more than their places" | 214,244 |
+| 7: the timer replays every unacknowledged frame | second | "the timer never resends more than the oldest frame ahead of a table" | 255 |
+| 8: a probe moves the next sequence number | second | "every unacknowledged sequence number holds a frame that was sent" | 134 |
+
+`make murphi-link-planted` took 45 s. State counts of the planted runs differ from run to run by the order in which the four threads meet the error.
+
+### Counterexamples
+
+* Fault 7: batch 0 ends pass one, its table and first line are sent and stay unacknowledged, batch 1 ends pass one with its table queued, and the timer expires. A full replay resends batch 0's table and line ahead of batch 1's table. With one slot (first configuration) the fault is not caught, because only a status frame can be unacknowledged ahead of the next table and a replay of one frame is a probe.
+* Fault 8: batch 0's table is sent and stays unacknowledged (its reply held in one run, the frame lost in another), the timer expires, and the probe leaves a sequence number with no frame behind it. A first version of the model caught this only as a read of an undefined replay entry inside the status invariant, so the invariant on sent numbers was added.
+* Fault 2 now goes through the probe: with a window of three in a sequence space of three, batch 0's table and line and batch 1's table are outstanding, the receiver has taken all three and expects number 0 again, and the probe of the oldest frame (number 0) is accepted as new. Two batches never have more than three frames outstanding in either configuration, so the planted copy shrinks the sequence space to three instead of lifting the status limit.
+* Fault 5: both batches end pass one, batch 0's table is sent and acknowledged, batch 1's table is sent, and with the acknowledgements held four line frames go out (three of batch 0, one of batch 1) and fill the window of five, against two line places and one status place. The first form of the invariant (a waiting table finds the window open) did not catch this fault in the second configuration, because two batches of three lines never fill a window of five. That is why the invariant now bounds the line and status frames themselves.
+* A first planted copy of fault 2 in the second configuration was caught by the reserve invariant instead, because the invariant was written against the window and the copy shrinks the window. The invariant now names the line and status places.
+
+The unchanged model found no error. Faults 5, 7 and 8 need directed tests: a timer expiry just ahead of a new table with an earlier table and lines unacknowledged (only a resync burst and the oldest frame may go ahead of the table), a probe under a held acknowledgement (it carries the number of the oldest frame and the next new frame carries the next number), and lines and status frames under a held acknowledgement with two or more tables acknowledged (the line and status words never pass 2,304 with the margin plus 78).
+
+### Decisions
+
+* The probe leaves the send pointer where it was. A probe during a NAK replay is put between two replayed frames and the replay goes on. Both this and a probe that ends the replay are safe in the model's terms (a missing frame gives a NAK), and this one costs no second round trip.
+* The probe's frame is chosen as its resync burst starts (at least nine link words ahead of the probe), as the specification of the probe states. A first version of the model chose it when the probe was sent. Both passed, and the cover "a probe of a frame acknowledged during its burst" shows the case in which the receiver discards a probe that has already been acknowledged and acknowledges again. With nothing outstanding when the burst starts, no probe is sent and the card goes on with new frames.
+* A NAK that comes after an expiry and before the probe has gone replaces the probe, because the full replay starts with the same frame.
+* The expiry that reaches the replay limit starts a retrain and sends no probe, as the timer replay did.
+* The buffer reserve rule stays in the RTL's form: lines against all unacknowledged words, status frames against their own count, and frames against the total. A slot has at most one table queued or unacknowledged, because a slot is freed only after the acknowledgement of its batch end marker, which is sent after its table. The model relies on this and checks it through the reserve invariant. It has no batch that fails on its own data, so it does not contain the exception that the specification lists as a known limit (such a batch frees its slot before its table is acknowledged, and the slot's next table can then wait under a hold).
+
+### Not covered
+
+The model counts the replay buffer in frames and tables of one frame, so the word sizes (7,168, 7,040, 2,304, 4 x 1,072 and 78 words) and a table of 16 frames interleaved with status frames are checked only by the specification's arithmetic and by tests. The model has no time, so it cannot show that the probe brings a table within 50 us, that a hold of more than eight periods ends in a retrain, or that a lost NAK costs one timer period. For the same reason a probe sent without its resync burst is not a planted fault: a receiver that hunts ignores the probe, and the replay limit then starts a retrain that recovers every frame, which is slow but correct in an untimed model. The second configuration still has no ingress link, credits or egress failure, and has no status frame and line share full at once with a table waiting. Three and four tables are not modelled. With two batches neither configuration fills its window (at most three frames are outstanding), so the wrap cover now asks for more frames outstanding than the line share instead of a full window, and the bound of the window against the sequence space is shown only by planted fault 2 with a sequence space of three. The timer does not expire while a burst or probe of its last expiry is still due. The probe's frame is copied at the burst, so the model cannot show a new frame reusing the words of a frame that an acknowledgement frees during the burst, and the RTL must keep those words until the probe has been read.
