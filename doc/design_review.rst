@@ -101,7 +101,8 @@ Findings on the architecture
        against 156 on the device.
      - major
      - One word-serial product unit a lane, 32 MULT18 now and after the
-       string-key change.
+       string-key change. The string keys later needed a second product a
+       lane, 56 MULT18 in all (K1 of the findings on string keys).
      - lane hasher at 178.89 MHz out of context; top-level ``minlen_key16``
        (passes)
 
@@ -270,3 +271,230 @@ acknowledgements).
      - none
      - egress unit test (142 passed), ``egress_ack_hold`` (passes, 9.63
        and 1.81 us)
+
+Findings on string keys
+-----------------------
+
+The string-key change was worked by cases against the requirements and the
+specification (Descriptor; Key, hash and partition; Errors; Lane hashing
+rate), the interface manual (registers, descriptor slots, status history) and
+the unit interfaces (Parsers; Batch manager, pass one). The parser RTL of
+85f1db1, unchanged since release 1.1, was read only for what exists today.
+The hash constants and vectors were recomputed by a script of their own,
+apart from the reference model, and the SHA-384 initial value was checked by
+hashing with it. The rate table was recomputed for every K_f and n. A lane's
+key wait was searched over every sequence of three long rows of a lane (nine
+string lengths, five paddings, every start alignment) and at random over
+batches of 40 rows. The added datapath was synthesized out of context with
+``synth_ecp5 -nowidelut`` (yosys 0.69) as a minimal sketch that is not part
+of the tree. K1 to K5 are the findings on the plan, and T1 to T4 those on the
+specification of 85f1db1, whose fixes are now in the specification, the
+interface manual and the unit interfaces. The RTL of the string keys is not
+written, so no covering test below is built unless the row says that it
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Rows of a 4-byte fixed column and a 32-byte string (39 bytes, ten key
+       words) alternate with three 8-byte rows. Rows are dealt by index, so
+       lane 0 gets every long row, one in 63 bytes (7.9 clocks at one word a
+       clock). One product a clock falls about 74,000 clocks behind over a 32
+       MiB batch at 4.6 Gb/s, and today's hasher drops a key on overrun
+       without failing the batch.
+     - critical
+     - Each lane takes two key words a clock through a second low-half
+       product, three more MULT18X18D a lane and 56 in all. The worst row, one
+       fixed byte and a 32-byte string ahead of three 8-byte rows, takes 80%
+       of its four-row window at one word a clock and 64% at 4.6 Gb/s. A
+       hasher overrun fails its batch with HASH_OVERRUN (T3).
+     - model check of the rate figures (passes); top-level ``str_k1_p512`` and
+       ``str_worst_p512`` in both passes at one word a clock (not yet built);
+       full-length ``str_32m_k1`` (not yet built)
+   * - K2
+     - Three 5-byte columns on bytes 2 to 6 (K_f = 15) beside an empty string
+       at byte 7 make 8-byte rows of five key words (four fixed and a string
+       word), against the three that an 8-byte row can carry when no columns
+       overlap.
+     - major
+     - With a string column no two columns may share a byte, the string being
+       taken at its full extent (o to o + m), and such a descriptor is refused
+       with OVERLAP. Without a string column overlap stays legal as in release
+       1.1, and a row then needs at most 2 clocks.
+     - model tests of 17 refused string descriptors, these columns among them
+       (pass); top-level refusal over the register port (not yet built);
+       top-level ``str_rows8_p512`` (not yet built)
+   * - K3
+     - A 32-byte string at offset 2 passes a lane in five stream words, but
+       its nine hash words take longer, so up to 33 bytes are held while the
+       previous row is hashed. Eight rotators and eight 33-byte read
+       multiplexers come to about 2,300 LUT cells against a tenth of the
+       parsers.
+     - major
+     - Each lane has a string queue of 16 words of 64 bits in distributed RAM
+       beside its fixed gather, and holds the next row's string while it
+       hashes the current one. No lane has a rotator, and the growth limit is
+       in the specification (T2).
+     - ``make parser-size`` on the string RTL, limit 19,792 LUT cells (not
+       yet run); out-of-context run of one changed lane of each pass first
+       (not yet run)
+   * - K4
+     - At P = 512 a NAK of a table frame asks for partitions 160 to 191, but
+       the scan has overwritten their counts with lane offsets, and pass two
+       owns the bank once the table is queued.
+     - critical
+     - None. Tables are not rebuilt from the bank, because keeping the counts
+       would need a copy of the scan's entries for every slot (8 EBR) with 2
+       free.
+     - none needed
+   * - K5
+     - Acknowledgements are held and batch A's table (1,072 words) is
+       unacknowledged. A timer replay that starts just ahead of batch B's
+       table resends the lines' share, the status frames and a resync burst
+       (2,441 words) and A's table, 23.4 us in all, so B's table ends at 54.9
+       us, and at 62.1 and 69.2 us with two and three earlier tables. Release
+       1.1 fails the same way with one earlier table.
+     - critical
+     - A timer expiry sends a probe, a resync burst and only the oldest
+       unacknowledged frame, and a full replay runs only on a NAK
+       (Acknowledgement and replay). The tables of all four slots have their
+       own part of the replay buffer, so a table waits for no acknowledgement
+       under a hold, and the probe adds 0.5 us to the table latency (Table
+       latency). A NAK replay under a hold and a batch that fails under a hold
+       stay outside the budget as stated limits.
+     - top-level test of a timer expiry just ahead of a table with an earlier
+       table unacknowledged (not yet built)
+   * - T1
+     - Release 1.1 defines unnamed register bits as ignored on write, so a
+       host written for it may set them. Such a host writes SLOT_COLUMN0 =
+       0x80022004 for the fixed column (2, 4). Release 1.1 hashes the row 08
+       00 03 61 62 63 ff ff from w0 = 0x63626103 to h = 0xE8847E13 (p = 6 at P
+       = 7). The map of 85f1db1 reads a string column (2, 32) and gives h =
+       0xAE6D1517 (p = 4), so the card and the host's software disagree and
+       no error is raised. The same write with bits 13-8 clear (0x80020004) is
+       refused with STRING_MAXIMUM, and neither reads back as release 1.1
+       returned it (0x00020004).
+     - major
+     - The string column and its maximum are named in SLOT_STRING (s) at
+       0x17 + 8s, a register that release 1.1 did not have. Bits 3-0 mark the
+       string column, one bit a column, and bits 13-8 hold its maximum. It is
+       zero after power-on and under the same write and busy rules as the
+       other slot registers, and two columns marked in it are refused with
+       STRING_COUNT. SLOT_COLUMNk keeps exactly its release 1.1 fields, so a
+       host that never writes SLOT_STRING gets fixed columns whatever it
+       writes there, and reads back what release 1.1 returned. The model's
+       case files name columns, not register bits, and are unchanged.
+     - top-level register test: SLOT_COLUMN0 written with bits 31 and 13-8 set
+       and SLOT_STRING left alone, then ``str_seq1_fixed`` with its release
+       1.1 partitions (not yet built)
+   * - T2
+     - The growth limit, a tenth over the 17,993 LUT cells of both passes in
+       release 1.1 (1,799, so 19,792 in all), is kept with the baseline run
+       and ``make parser-size`` but is not in the specification. Out of
+       context, the second low-half product with its adders adds 94 LUT cells
+       and a 16 x 64 string queue in distributed RAM 96, so eight lanes take
+       1,520 before string checks, operand selection and queue control. A byte
+       rotator by o mod 8 adds 272 a lane (144 by o mod 4 alone), so a rotator
+       a lane comes to 3,696 (2,672). One rotator a pass cannot keep the rate:
+       under a string (2, 8), 11-byte rows with n = 8 need two aligned 64-bit
+       key words each, 1.45 a clock at one word a clock and 1.16 at 4.6 Gb/s.
+     - major
+     - The specification states the limit and the budget (Parser size). No
+       lane has a rotator. Each lane's aligner starts a row
+       (8 - o mod 8) mod 8 bytes into its first word, so the string leaves it
+       as aligned key word pairs, and the fixed byte map is built relative to
+       the same shift. In pass two the row keeps that shift in the ring and
+       the row stream, and the combiner's line rotation takes the difference.
+       String words are hashed as they arrive, so the queue stays within 16
+       words. One changed lane of each pass is measured out of context before
+       the rest, and a limit still missed is listed as a miss.
+     - ``make parser-size`` on the string RTL, limit 19,792 (not yet run);
+       out-of-context lanes of both passes and the combiner's change (not yet
+       run); top-level ``lane0_rows4096`` under a string descriptor (not yet
+       built)
+   * - T3
+     - No legal batch raises a hasher overrun, so no test reaches the path
+       that fails the batch, and the cause order gives HASH_OVERRUN no place.
+       An illegal pass-one row can still raise it, because only pass two
+       limits a string to m bytes. Under a string (2, 8) a 300-byte row with n
+       = 200 is STRING_LENGTH at its length byte, but a lane that queues its
+       201 key bytes (26 words) overruns a 16-word queue a few clocks later,
+       and either cause can be reported. The overrun flag of ``prs_hash``
+       clears only at reset and is unconnected in both passes.
+     - minor
+     - In both passes a lane takes at most min(n, m) string bytes of a row
+       and none past its end, so a row with n above m is STRING_LENGTH and
+       its bytes beyond m are never queued. HASH_OVERRUN ranks below every
+       other cause of its pass, so the pass runs to the batch's end and
+       reports it only when it has found no other cause. Each lane's overrun
+       flag clears at the first word of every batch of its pass and reaches
+       the manager as parser error bit 6. The reference model never reports
+       it.
+     - parser unit test that forces the hasher busy in each pass and expects
+       HASH_OVERRUN and no completion (not yet built); top-level case of n =
+       200 under m = 8 expecting STRING_LENGTH (not yet built)
+   * - T4
+     - The parser ports (Unit interfaces, Parsers) still carry the release 1.1
+       descriptor and a 4-bit error without string or overrun causes, and the
+       manager fails a cut batch with BATCH_SIZE unless the parser reports a
+       row length or key error. Under a string (2, 16), n = 20 in a length
+       byte at byte 2^25 - 1 must give STRING_LENGTH, but that rule gives
+       BATCH_SIZE. A sticky OR of error bits also loses stream order across
+       lanes. Under a string (2, 8), a 10-byte row with n = 8 breaks its end
+       at byte 2 (STRING_BEYOND_ROW), and the next row, 20 bytes in lane 1,
+       has n = 9 at byte 12 (STRING_LENGTH). Any ranking by bit that puts
+       STRING_LENGTH first, as within one row, reports the later cause.
+     - minor
+     - The parsers take the string column and its maximum (key_string,
+       string_maximum), and their 7-bit error adds STRING_LENGTH,
+       STRING_BEYOND_ROW and the hasher overrun as bits 4 to 6. Strings are
+       checked in the splitter's row walk, which stops at the first row that
+       breaks a rule, so at most one stream-order bit is set and it is the
+       first in stream order whichever lane the row went to. The manager fails
+       a cut batch with BATCH_SIZE unless the parser reports a row length, key
+       or string error.
+     - model test of string causes against byte 2^25 (passes); top-level
+       cases of a bad string at byte 2^25 - 1 and of the two rows above (not
+       yet built)
+   * - held
+     - Worked and held: M4 to M12 from the square roots of the primes 23 to 59
+       with bit 0 set (M5, M6, M7 and M12 change) and M4 to M11 against the
+       SHA-384 initial value; the six vectors, every word, h and p at P = 1, 7
+       and 512; a descriptor without a string hashes as in release 1.1, n = 0
+       adds nothing and trailing zeros hash apart; every row of the rate
+       table, and the worst row over K_f 0 to 16 and n 0 to 32 (K_f = 1, n =
+       32, 80.0% and 63.9%, where one product a clock would peak at 138% with
+       K_f = 5); no accepted descriptor with a string allows a row shorter
+       than K_f + n + 3; with the whole key taken at its last byte, at most
+       one row of a lane waits, for at most 3 clocks, and the fixed gather is
+       overwritten at least a clock after its row is taken (counted in stream
+       words, aligner latency left out); 8-byte rows need at most 2 product
+       clocks, against 4 for 16 overlapping bytes in release 1.1; refusals (a
+       string at offset 0 or 1 LENGTH_FIELD, m = 32 at o = 4,063 accepted and
+       at 4,064 ROW_END, m = 0 or 33 STRING_MAXIMUM, a string alone accepted,
+       a string's width field ignored, the lowest code first); string causes
+       at the length byte, their tie with BATCH_SIZE and the truncated last
+       row; pass-two rule breaks as STAGING; MULT18X18D, 4 a lane today (three
+       low-half products and the range reduction) and 7 with the second
+       product, 56 of 156; the queue in 16 TRELLIS_DPR16X4 needs no EBR, and
+       nothing needs a pin; the refusal and cause fields hold codes up to 8
+       and 14.
+     - none
+     - none
+     - ``make model-test`` (189 pass, with the vectors, M4 to M12 and the rate
+       figures)
+
+Not worked to the clock: the pass-two row entries behind a long string row.
+Rows of a lane leave in order, so the 8-byte rows that follow a 36-byte row
+in its lane wait behind its later hash and its five words, and the lane can
+hold about two rows more than in release 1.1, by an estimate that leaves the
+offset pipeline's latency out. Past five rows the lane stalls the splitter,
+which costs rate and never data, so the top-level string cases must measure
+the pass-two rate at one word a clock.

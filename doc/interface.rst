@@ -94,13 +94,14 @@ Address     Name                  Access  Content
                                           last write to the slot refused),
                                           5-4 key columns minus 1, 11-8
                                           refusal code (RO)
-0x11+8s     SLOT_COLUMN0 (s)      RW      31 string, 27-16 offset, 13-8 string
-                                          maximum, 4-0 width
+0x11+8s     SLOT_COLUMN0 (s)      RW      27-16 offset, 4-0 width
 0x12+8s     SLOT_COLUMN1 (s)      RW      as column 0
 0x13+8s     SLOT_COLUMN2 (s)      RW      as column 0
 0x14+8s     SLOT_COLUMN3 (s)      RW      as column 0
 0x15+8s     SLOT_PARTITIONS (s)   RW      9-0 P
 0x16+8s     SLOT_BASE (s)         RW      region base in 64-byte lines
+0x17+8s     SLOT_STRING (s)       RW      3-0 string column (one bit a column),
+                                          13-8 string maximum
 ==========  ====================  ======  =========================================
 
 Counters wrap and reset only at power-on. The status history, the counters,
@@ -132,13 +133,19 @@ bit 0 clear makes the slot invalid, and so does a write to any other
 register of the slot, until SLOT_CONTROL sets valid again. An accepted write
 clears refused and the refusal code.
 
-SLOT_COLUMNk with bit 31 clear is a fixed column of the given offset and
-width, and its bits 13-8 are ignored. With bit 31 set it is a string column
-at the given offset with the maximum length in bits 13-8, and its width
-field is ignored. Every field reads back as written. A host written for
-release 1.1 writes zero to the bits that it did not name, so its columns are
-fixed and its descriptors are checked and hashed as before. Only the columns
-that SLOT_CONTROL bits 5-4 put in use are checked.
+Column k is fixed unless bit k of SLOT_STRING is set. A fixed column has the
+offset and width of its SLOT_COLUMNk. A string column has the offset of its
+SLOT_COLUMNk, whose width field is then ignored, and the maximum length in
+SLOT_STRING bits 13-8. Every field reads back as written. Only the columns
+that SLOT_CONTROL bits 5-4 put in use are checked, and the SLOT_STRING bits
+of the other columns are ignored.
+
+SLOT_COLUMNk has exactly the fields of release 1.1. SLOT_STRING is a slot
+register that release 1.1 did not have, under the same write and busy rules
+as the other slot registers, and it is zero after power-on. A host written
+for release 1.1 never writes it, so all of that host's columns are fixed,
+whatever it writes to the unnamed bits of SLOT_COLUMNk, and its descriptors
+are checked and hashed as before.
 
 =====  ==============  ==============================================================
 Code   Name            Rule broken
@@ -150,7 +157,8 @@ Code   Name            Rule broken
 4      ROW_END         a column past byte 4,095: offset + width over 4,096, or for a
                        string offset + 1 + maximum over 4,096
 5      PARTITIONS      P outside 1 to 512
-6      STRING_COUNT    more than one string column
+6      STRING_COUNT    more than one string column (SLOT_STRING bits set for two or
+                       more columns in use)
 7      STRING_MAXIMUM  a string maximum outside 1 to 32
 8      OVERLAP         two columns that share a byte beside a string column, the
                        string taken at offset to offset + maximum
@@ -206,7 +214,8 @@ Code   Name                    Meaning
 12     STRING_LENGTH           a string longer than its column's maximum
 13     STRING_BEYOND_ROW       a string that runs past its row's end
 14     HASH_OVERRUN            a lane's hasher overran in either pass, which no
-                               legal batch causes (specification, errors)
+                               legal batch causes. It ranks below every other
+                               cause of its pass (specification, errors).
 =====  ======================  ===============================================
 
 Requests that meet

@@ -67,6 +67,12 @@ key byte taking its own byte of the row. Three 5-byte columns on bytes 2 to
 6 beside a string at 7 would otherwise make 8-byte rows that carry four fixed
 key words.
 
+The string column and its maximum are named in a slot register that
+release 1.1 did not have (interface manual, descriptor slots), and the
+column registers keep their release 1.1 fields. A host written for release
+1.1 never writes that register, so its columns are always fixed, whatever it
+writes to the unnamed bits of the column registers.
+
 Key, hash and partition
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -221,9 +227,11 @@ two.
 
 A pass-two lane passes each row to its combiner lane as words realigned to
 byte 0 of the row (word k holds row bytes 8k to 8k + 7), with row_first and
-row_last. The first word carries the partition, the row length and the
-offset at which the row lands. A row whose offset request reports an
-overflow is dropped and fails its batch.
+row_last. Under a string column at offset o the row starts
+s = (8 - o mod 8) mod 8 bytes into its first word instead (parser size), so
+word k holds row bytes 8k - s to 8k + 7 - s. The first word carries the
+partition, the row length and the offset at which the row lands. A row
+whose offset request reports an overflow is dropped and fails its batch.
 
 Line stream
 ~~~~~~~~~~~
@@ -792,14 +800,22 @@ end length mismatch, so a bad string in a truncated last row is reported
 when its length byte was received. A line address that passes 2^32 - 1
 wraps.
 
-Every row that pass two reads was checked in pass one, so a row that breaks
-a row or string rule in pass two comes from damaged staged data. Its lane
-hashes no more than m string bytes and none beyond the row, and the batch
-fails with the same cause as a staging CRC mismatch. A hasher overrun (a
-row's key reaching a lane's hasher before the hasher can take it) cannot
-occur for any legal batch at the rates that the lane hashing rate derives.
-It is therefore a design fault, but it fails its batch rather than passing a
-wrong partition, and the reference model never reports it.
+In both passes a lane takes at most min(n, m) string bytes of a row and none
+past the row's end. A row whose n is above m is therefore reported as
+STRING_LENGTH at its length byte, and its string bytes beyond m are never
+queued. Every row that pass two reads was checked in pass one, so a row that
+breaks a row or string rule in pass two comes from damaged staged data, and
+the batch fails with the same cause as a staging CRC mismatch.
+
+A hasher overrun (a row's key reaching a lane's hasher before the hasher can
+take it) cannot occur for any legal batch at the rates that the lane hashing
+rate derives, and because no row queues more than m string bytes, only a
+design fault can cause one. It fails its batch rather than passing a wrong
+partition. An overrun has no byte in the stream and ranks below every other
+cause of its pass. The pass goes on to the end of the batch, and the batch
+fails with HASH_OVERRUN only if the pass has found no other cause by then.
+Each lane's overrun flag clears at the first word of every batch of its
+pass. The reference model never reports it.
 
 A failed batch is reported in the status history and by the interrupt, and by
 a status frame on the egress link where the link still works. A batch is
@@ -1081,6 +1097,46 @@ lane keeps up row by row. A key that ends late in its row can still meet the nex
 key, so a lane holds the next row's string while it hashes the current one.
 Pass two reads rows at up to one word a clock and hashes them again at the
 same rate.
+
+Parser size
+~~~~~~~~~~~
+
+The parsers of both passes take 17,993 LUT cells in release 1.1, counted by
+``make parser-size`` at 273d456 (Parser size baseline, release 1.1). String
+keys may grow them by at most a tenth, so both passes together must come to
+at most 19,792 LUT cells by the same target. A figure above it is listed as
+a miss, and the limit stays.
+
+The growth of 1,799 LUT cells is shared by eight lanes. Out-of-context
+sketches of the added datapath (``synth_ecp5 -nowidelut``, yosys 0.69, not
+part of the tree) put the second low-half product with its adders at 94 LUT
+cells a lane and a string queue of 16 words of 64 bits in distributed RAM at
+96, or 1,520 for the eight lanes. That leaves about 279 for the string
+checks, the operand selection and masking, the queue control and the
+alignment. A 64-bit byte rotator by o mod 8 takes 272 LUT cells in the same
+sketches, and one by o mod 4 takes 144. Bit 2 of the alignment costs nothing
+when each 32-bit half of a queue word takes its own constant, but even the
+rotator by o mod 4 in every lane would add 1,152 and take the growth to
+about 2,672. A single rotator ahead of the lanes of a pass cannot keep the
+rate, because under a string (2, 8) 11-byte rows with n = 8 need two aligned
+64-bit key words each, 1.45 a clock at one word a clock.
+
+No lane therefore rotates its string. Each lane's aligner already shifts
+every row by its start position in the stream word. With a string column at
+offset o it starts the row s = (8 - o mod 8) mod 8 bytes into its first
+word, so that the string's length byte begins a word and the string leaves
+the aligner as the key word pairs (w4, w5), (w6, w7) and so on. The lane
+masks them past min(n, m) and hashes them as they arrive, which keeps the
+queue within its 16 words. The fixed key byte map is built once a pass
+relative to the same shift. Pass two keeps each row at that shift in its
+ring and passes it to its combiner that way (row streams). The combiner's
+line rotation, which already places every word at its offset, takes the
+difference s. Without a string column s is 0, as in release 1.1. A row of
+4,096 bytes can then take 513 ring words instead of 512, so the test of
+back-to-back 4,096-byte rows in one lane is also run under a string
+descriptor. One changed lane of each pass is measured out of context before
+the rest is written, and the combiner's change is measured with the
+combiner and reported beside the parser figure.
 
 Smallest batch at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

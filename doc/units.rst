@@ -108,6 +108,10 @@ clk, rst             in   1
 key_columns          in   3      1 to 4, stable from in_first to done
 key_offset           in   48     four 12-bit column offsets, column 0 low
 key_width            in   20     four 5-bit column widths
+key_string           in   4      the string column, one bit a column (SLOT_STRING
+                                 bits 3-0 of the columns in use), zero without
+                                 a string
+string_maximum       in   6      m, 1 to 32
 partitions           in   10     P, 1 to 512
 in_valid, in_ready   in,  1
                      out
@@ -117,14 +121,29 @@ in_count             in   4      valid bytes of the word, 0 only for an empty
 in_first, in_last    in   1      first and last word of the batch
 done                 out  1      pulse, after in_last, once every row has left
                                  the unit (pass one: its count update issued)
-error                out  4      sticky until in_first: 0 row length out of
-                                 range, 1 key column beyond the row, 2 last row
-                                 truncated, 3 (pass two only) offset overflow
+error                out  7      sticky until in_first: 0 row length out of
+                                 range, 1 key column or a string's length byte
+                                 beyond the row, 2 last row truncated, 3 (pass
+                                 two only) offset overflow, 4 string longer than
+                                 its maximum, 5 string past the row's end,
+                                 6 hasher overrun
 row_count            out  23     rows seen in the batch
 byte_count           out  26     bytes seen in the batch
 ===================  ===  =====  ===============================================
 
 in_ready is a flop, low in reset and on the first clock after it.
+
+Bits 0, 1, 2, 4 and 5 of error come from the splitter's row walk, which
+checks every row's length field and, under a string column, the string's
+length byte, in stream order. The walk stops at the first row that breaks a
+rule and sets one bit for it, so at most one of these bits is set, and it is
+the first cause in stream order whichever lane the row went to. Within a row
+the bits are ranked as the specification orders the causes (errors). A stream
+word holds at most one string length byte, because rows have at least 8
+bytes, so the walk reads one byte a clock at the string's offset from the
+row start. A lane takes at most min(n, m) string bytes of its row and none
+past the row's end. Bit 6 is the OR of the four lanes' overrun flags, which
+clear at in_first like the other bits.
 
 ``prs_pass1`` adds count_valid (4), count_partition (36) and count_length
 (52), one update a lane at most every clock, with no back pressure.
@@ -134,7 +153,8 @@ in_ready is a flop, low in reset and on the first clock after it.
 offset_overflow (4), and the row streams row_valid (4), row_ready (4),
 row_data (256), row_first (4), row_last (4), row_partition (36),
 row_length (52) and row_offset (104), where partition, length and offset are
-valid with row_first.
+valid with row_first. Under a string column each row starts s bytes into its
+first word (specification, row streams).
 
 Combiner
 --------
@@ -514,7 +534,10 @@ word when the end frame arrives, and sends the same words to the parser and
 the staging writer. An empty batch is sent to the parser as one word of count
 0 with both flags and is not staged. The word that would carry the batch past
 2^25 bytes is dropped, the word before it is sent as the last, and the batch
-fails with BATCH_SIZE unless the parser reports a row length or key error.
+fails with BATCH_SIZE unless the parser reports a row length, key or string
+error (error bit 0, 1, 4 or 5). The manager acts on error bit 6 of either
+parser only at the end of the pass, and fails the batch with HASH_OVERRUN
+only when no other cause of the pass is set by then.
 After a failure the rest of the batch's frames are dropped.
 
 A begin frame with the next batch number consumes that number whether or not
