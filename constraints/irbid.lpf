@@ -3,6 +3,9 @@ LOCATE COMP "ref_clk" SITE "P5";
 IOBUF PORT "ref_clk" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 FREQUENCY PORT "ref_clk" 100 MHZ;
 
+# the PLL, edge clock synchronizer and divider sites are BEL attributes in the
+# RTL, because nextpnr-ecp5 reads a LOCATE on them and then ignores it
+
 # ingress link, bank 7 at 2.5 V
 LOCATE COMP "rx_clk" SITE "N6";
 IOBUF PORT "rx_clk" IO_TYPE=LVDS DIFFRESISTOR=100;

@@ -47,6 +47,87 @@ are sampled as data on core_clk and tx_clk and are not clocks of the card.
 The jitter of every clock and its effect on the interfaces are derived in the
 interface timing budgets (board inputs).
 
+Clock sites
+~~~~~~~~~~~
+
+Every PLL, edge clock synchronizer and divider has a fixed site, given by a
+BEL attribute on its instance. The sites follow the dedicated clock wiring of
+the LFE5U-85F as the device database gives it (Trellis tile data, read through
+nextpnr's routing graph): which pins reach the reference input of each PLL,
+and which PLL outputs and pins reach the edge clocks of each bank.
+
+=========  =================  ========================  ==============================================
+Primitive  Instance           Site                      Reason
+=========  =================  ========================  ==============================================
+EHXPLLL    clocks.core_pll    EHXPLL_LL (X2/Y94)        the only PLL with a dedicated input from P5
+                                                        (PCLKT6_1), given to core_clk, whose period
+                                                        jitter counts directly against the logic
+                                                        timing margin of the core and enters no
+                                                        routed timing figure
+EHXPLLL    clocks.sdram_pll   EHXPLL_UL (X1/Y4)         the free site nearest P5, reached over general
+                                                        routing, and both outputs leave on the global
+                                                        network like those of any PLL
+EHXPLLL    clocks.tx_pll      EHXPLL_UR (X125/Y4)       CLKOP reaches the edge clocks of banks 2 and 3
+                                                        on a dedicated wire, which only EHXPLL_UR and
+                                                        EHXPLL_LR have, and UR is the corner of bank 2
+                                                        and of the egress logic
+ECLKSYNCB  ingress.eclk_sync  ECLKSYNC0_BK7 (X0/Y46)    first edge clock of bank 7, which holds the
+                                                        IDDRX2F, with N6 (PCLKT7_1) on a dedicated
+                                                        input
+CLKDIVF    ingress.divider    CLKDIV0 (X0/Y46)          the left divider, which takes the first edge
+                                                        clock of bank 6 or 7
+ECLKSYNCB  egress.eclk_sync   ECLKSYNC0_BK2 (X126/Y46)  first edge clock of bank 2, which holds the
+                                                        ODDRX2F, with the tx PLL's CLKOP on a
+                                                        dedicated input
+CLKDIVF    egress.divider     CLKDIV0 (X126/Y46)        the right divider, which takes the first edge
+                                                        clock of bank 2 or 3
+=========  =================  ========================  ==============================================
+
+nextpnr-ecp5 reads a LOCATE of the constraint file on any of these cells and
+then ignores it without a warning, so the constraint file cannot hold the
+sites. It honours the attribute of a PLL. It places each synchronizer and
+divider itself, on the first edge clock of the bank that holds the link's
+gearboxes, and overrides their attributes, so on these four the attribute is
+the expected site rather than a constraint. The pin check (`make pins-check`)
+reads the attributes from the RTL and rejects a primitive without a site, a
+site other than the one above and a site that breaks the wiring rule behind
+it. Given a placed or routed netlist (`--netlist`), it also rejects any site
+that differs from the attribute.
+
+These are the sites that nextpnr chose by itself for release 1.1, and with
+them bound the placement of seeds 1 and 2 is that of release 1.1 (95,018
+cells, none moved). Every clock met its constraint on both seeds, core_clk at
+93.82 and 104.11 MHz, sdram_clk at 149.84 and 160.18 MHz, rx_clk at 171.23
+and 168.44 MHz and tx_clk at 158.98 and 161.84 MHz (`make pnr` with the sites
+above on the RTL of ccf21bd). With the core and SDRAM PLLs exchanged, so that
+the SDRAM PLL took the dedicated input, the placement changed and tx_clk
+reached 137.46 MHz against 150 MHz on seed 1, on a path of seven LUT levels in
+the egress sender, while seed 2 met every clock (the same runs with the two
+PLL sites exchanged).
+
+ref_clk arrives on one pin, and P5 is a dedicated reference input of
+EHXPLL_LL alone, so the SDRAM and tx PLLs take ref_clk from the fabric.
+nextpnr routes it over general routing, through 17 pips (2.1 ns) up the left
+edge to EHXPLL_UL and 41 pips (7.4 ns) across the die to EHXPLL_UR, against
+5 pips (0.25 ns) of dedicated wiring from P5 to EHXPLL_LL (`make pnr
+FLOW_SEED=1` with the sites above on the RTL of ccf21bd, delays from
+nextpnr's model). The primary clock network is the other way. ref_clk reaches
+the clock multiplexers in the middle of the left edge on its PCLK wiring
+(Project Trellis documentation, global routing, mid muxes), and a global
+reaches the reference input of every PLL. nextpnr promotes a net to a global
+only for five or more clock loads and does not count PLL inputs, so this needs
+a DCCA instance on ref_clk in the RTL, and it takes one of the 16 primary
+clocks, of which five are in use. The insertion delay of either path costs
+nothing, because no timed path runs from ref_clk to a PLL output. The general
+routing passes the reference through many switches beside switching
+nets and can add jitter at the reference input, which nothing in the flow
+models. The interface budgets assume 50 ps p-p at the reference pin against a
+tolerance of 1,000 ps p-p for the SDRAM and tx PLLs (interface timing
+budgets, reference clock). What the routing adds at their outputs falls in the
+SDRAM budget's item for PLL phase error and jitter and in the egress item for
+tx_eclk jitter not common to clock and data, and both are assumed figures
+without a routing term.
+
 Resets
 ------
 
@@ -140,6 +221,52 @@ released.
 The rx side leaves reset only while the host's clock runs. Without it the
 frame buffer's read side stays blocked, the ingress link reads as down and
 the status transmitter sends train requests.
+
+Reset timing
+~~~~~~~~~~~~
+
+A register whose asynchronous reset is released by a register of its own
+clock must meet recovery and removal at its LSR input. The release must
+arrive a recovery time before the next edge and a removal time after the
+edge that launched it, both with the clock skew between the two registers.
+Every other register with an asynchronous reset must be a stage of one of
+the synchronizers in the table above. A first stage has a constant data
+input and drives only later stages. A later stage takes its data input
+straight from the stage before it, is set by the same sources, and must not
+be released later than that stage by more than the period less the
+recovery, the removal and the skew, so that it still sees the set value at
+the first edge after its own release.
+
+The transfers from the ingress IDDRX2F outputs into rx_clk registers must
+meet hold with the skew between rx_clk at the IOLOGIC and at the capture
+register.
+
+================================================  ========  ===============
+Figure                                            Value     Source
+================================================  ========  ===============
+Recovery time at the slice register LSR           0.287 ns  assumed device
+Removal time at the slice register LSR            0         assumed device
+IDDRX2F clock to output                           0.353 ns  timing database
+Clock skew between two fabric registers           0.300 ns  assumed device
+Clock skew from an IOLOGIC to a fabric register   0.500 ns  assumed device
+================================================  ========  ===============
+
+The recovery and removal times are the LSR setup and hold of the Trellis
+timing database, which gives no figure for the asynchronous mode. The
+skews are assumed because neither nextpnr nor the database models delay on
+the global clock network. nextpnr times LSR as a synchronous input, so its
+own analysis covers recovery and removal only as setup and hold with these
+figures and no skew, and never checks an asynchronous release.
+
+`make reset-timing` checks all of this on a routed seed. On the four routed
+seeds of release 1.1 (commit 273d456) recovery, removal and the gearbox
+hold are met after the assumed skew, with worst slacks of 3.365 ns
+(recovery, sdram_clk), 0.255 ns (removal, core_clk) and 0.038 ns (IDDRX2F
+hold), and the 16 asynchronously released registers are the stages of the
+four synchronizers (run record "Reset and gearbox transfer timing"). The
+gearbox transfers therefore allow at most 0.538 ns of skew. The divider and
+gearbox resets are released while their edge clock is stopped (Gearbox
+sequences) and are not part of this check.
 
 Release order
 ~~~~~~~~~~~~~

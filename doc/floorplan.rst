@@ -23,10 +23,12 @@ prs, hst, cmb, scn   middle of the die                    the lanes exchange wid
 bm                   middle of the die                    talks to every unit
 ===================  ===================================  =======================
 
-Only the block RAM is bound before placement. The logic, the PLLs and the
-global clock buffers are placed by nextpnr (`--placer static`), which keeps
-each unit's logic around its memories. The I/O cells and the edge clock
-primitives follow from the pins.
+The block RAM is bound before placement, and the PLLs are bound to the sites
+of the clock and reset plan (clock sites) by attributes in the RTL. The logic
+and the global clock buffers are placed by nextpnr (`--placer static`), which
+keeps each unit's logic around its memories. The I/O cells follow from the
+pins, and nextpnr puts each link's edge clock synchronizer and divider on the
+first edge clock of the bank that holds its gearboxes.
 
 Block RAM
 ---------

@@ -27,7 +27,11 @@ module clk_reset #(
     wire core_locked;
     wire sdram_locked;
 
+    // PLL sites are BEL attributes, because nextpnr-ecp5 takes an LPF LOCATE
+    // on a PLL without an error and then ignores it
+
     // core pll, vco 630 MHz
+    (* BEL = "X2/Y94/EHXPLL_LL" *)
     (* FREQUENCY_PIN_CLKI = "100" *)
     (* FREQUENCY_PIN_CLKOP = "90" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
@@ -66,6 +70,7 @@ module clk_reset #(
 
     // sdram pll, vco 625 MHz. CLKOS lags CLKOP by CPHASE and FPHASE / 8 vco periods beyond CLKOP's
     // own setting, here 1.25 periods (2.0 ns), the centre of the read window for a READ_LATENCY of 5.
+    (* BEL = "X1/Y4/EHXPLL_UL" *)
     (* FREQUENCY_PIN_CLKI = "100" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "125" *)
@@ -110,6 +115,7 @@ module clk_reset #(
     );
 
     // egress pll, vco 600 MHz
+    (* BEL = "X125/Y4/EHXPLL_UR" *)
     (* FREQUENCY_PIN_CLKI = "100" *)
     (* FREQUENCY_PIN_CLKOP = "300" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)

@@ -40,12 +40,17 @@ module egr_link #(
     wire divider_reset;
     wire [39:0] link_word;
 
+    // nextpnr-ecp5 picks both sites itself from the gearboxes' bank and
+    // overrides these attributes, so a placed netlist is checked against them
+    // (check_pins.py --netlist)
+    (* BEL = "X126/Y46/ECLKSYNC0_BK2" *)
     ECLKSYNCB eclk_sync (
         .ECLKI (tx_eclk),
         .STOP  (eclk_stop),
         .ECLKO (eclk)
     );
 
+    (* BEL = "X126/Y46/CLKDIV0" *)
     CLKDIVF #(
         .DIV ("2.0")
     ) divider (

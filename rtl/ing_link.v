@@ -36,12 +36,17 @@ module ing_link #(
     wire [7:0] delay_move;
     wire [31:0] lane_bits;
 
+    // nextpnr-ecp5 picks both sites itself from the gearboxes' bank and
+    // overrides these attributes, so a placed netlist is checked against them
+    // (check_pins.py --netlist)
+    (* BEL = "X0/Y46/ECLKSYNC0_BK7" *)
     ECLKSYNCB eclk_sync (
         .ECLKI (rx_clk_pin),
         .STOP  (eclk_stop),
         .ECLKO (rx_eclk)
     );
 
+    (* BEL = "X0/Y46/CLKDIV0" *)
     CLKDIVF #(
         .DIV ("2.0")
     ) divider (
