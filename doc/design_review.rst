@@ -217,7 +217,9 @@ acknowledgements).
        limit needs (the earlier table acknowledged within about 11 us,
        which is 50 us less the other 38.6 us of the budget), and the case
        must be listed as a miss.
-     - full-length test ``egress_ack_hold_two_tables`` (listed miss)
+     - full-length tests ``egress_ack_hold_two_tables``,
+       ``egress_ack_hold_three_tables`` and ``egress_ack_hold_four_tables``
+       (listed misses)
    * - E2
      - Status frames that are sent during a hold stay in the reserve.
        With the lines stopped at 2,322 words, 43 unacknowledged status
@@ -248,8 +250,8 @@ acknowledgements).
      - minor
      - The specification says that table frames of a failed batch can
        follow its failure status and that the host ignores them.
-     - top-level ``egress_failure`` with the failure during a table wait
-       (not yet built)
+     - top-level ``egress_failure_table_wait`` (passes, its failure status
+       frames came after every table frame of their batches)
    * - held
      - Worked and held: line throughput (at a 10 us round trip about
        1,500 words are unacknowledged, a table included, against 2,304),
@@ -369,8 +371,9 @@ passes.
        under a hold, and the probe adds 0.5 us to the table latency (Table
        latency). A NAK replay under a hold and a batch that fails under a hold
        stay outside the budget as stated limits.
-     - top-level test of a timer expiry just ahead of a table with an earlier
-       table unacknowledged (not yet built)
+     - full-length test ``egress_ack_hold_timer``, a timer expiry just ahead
+       of a table with an earlier table unacknowledged (listed miss on the
+       RTL of release 1.1, 81.64 us)
    * - T1
      - Release 1.1 defines unnamed register bits as ignored on write, so a
        host written for it may set them. Such a host writes SLOT_COLUMN0 =

@@ -376,6 +376,9 @@ number and is sent after 8 unacknowledged frames or 2 us after the last
 one. Link state is sent when it changes and every 20 us. The status
 transmitter runs 0.3% slow. A test can corrupt the next received frames or
 hold back every ACK for a time.
+The receiver counts the link words of the accepted frames that no ACK or NAK
+sent so far covers, and notes the start of every frame and every training
+word between frames, which begins a resync burst or a retrain.
 
 A test can also break the link, at once or on the first table frame of a
 given batch. The receiver then ignores every word, sends neither ACK nor
@@ -673,7 +676,8 @@ and prints one line a test and a total. The region base of job n is moved by
 n 2^21 lines (mod 2^32) so that no two batches of a test share host lines.
 A missing case, a model error, a missing result line, a non-zero exit or a
 wall-clock time-out counts as a failure. Every smoke test runs with a
-simulated limit of 3 ms (6 ms for ``egress_failure``), about twice its
+simulated limit of 3 ms (6 ms for ``egress_failure`` and
+``egress_failure_table_wait``), about twice its
 longest normal run, so that a card that hangs fails in simulated time, with
 a full log, well before the wall-clock limit of 300 s. The longest runs were
 2.95 ms for ``egress_failure`` and 1.50 ms for ``spi_busy_refused``
@@ -815,6 +819,13 @@ slot freed by a tx reset  ``egress_failure_ack_reset``: as                   the
                           frame, and a tx reset through ``CONTROL`` while    broken, the batch fails with ``DOMAIN_RESET``
                           the link is still broken                           or ``EGRESS_FAILURE``, and the next batch on
                                                                              the slot completes
+failure in a table wait   ``egress_failure_table_wait``: ACKs held from      every batch with a frame unacknowledged at
+                          before the first table as in the tables under      the break fails with ``EGRESS_FAILURE``, its
+                          held acknowledgements below, and the link broken   table frames may follow its status frame, no
+                          as in ``egress_failure`` 2 us after the first      batch reports both failed and complete,
+                          frame of a later table that waits behind the       ``LINK`` bit 1 is clear during the break,
+                          lines' share and an earlier table (E3)             ``EGRESS_RETRAINS`` grows, and a batch begun
+                                                                             after the link returns completes
 ``boundary_rx``           probes of the rx crossings after an rx reset of    no crossing check fires, every probe word is
                           an idle card (R2)                                  the first delivered, the next batch
                                                                              completes
@@ -844,6 +855,19 @@ Test                    Covers                                          Passes w
 ``below_sustain_p512``  100 rows fewer than ``min_sustain_p512``        as ``min_sustain_p512``, at a lower rate
 two tables under one    ``egress_ack_hold_two_tables``: two tables of   listed miss: the second table waits for the
 hold                    512 partitions end while ACKs are held (E1)     end of the hold
+three tables under one  ``egress_ack_hold_three_tables``: ACKs held     every table within 50 us, each table frame
+hold                    from before the first table, then two more      once and in partition order, every batch
+                        tables at P = 512 after the lines have filled   completes (listed miss: the third table waits
+                        their share (E1)                                for the end of the hold)
+four tables under one   ``egress_ack_hold_four_tables``: as             as ``egress_ack_hold_three_tables`` (listed
+hold                    ``egress_ack_hold_three_tables`` with three     miss: the third and fourth tables wait)
+                        more tables (E1)
+timer expiry ahead of   ``egress_ack_hold_timer``: as                   as ``egress_ack_hold_three_tables``, and at
+a table                 ``egress_ack_hold_three_tables``, the last      most one frame between the timer's resync
+                        batch sent so that the replay timer expires     burst and the last table (listed miss: the
+                        just before its table is queued (K5)            replay resends the lines and the earlier
+                                                                        tables ahead of it, and the table then waits
+                                                                        for the end of the hold)
 ``egress_ack_hold``     ACKs held back for 120 us, so the card replays  every batch completes, ``EGRESS_REPLAYS``
                         on its 50 us timer                              grows
 ``rate_32m_rows4096``   a 32 MiB batch of 4,096-byte rows, P = 512      as ``rate_32m``
@@ -988,7 +1012,7 @@ Under ``no_restart`` the count already stands at seven after the power-up
 reset, so the first low sample resets the card. Only the 70 and 76 ns
 pulses can give seven low samples, so they alone catch ``count7``, and only
 the 100 ns pulse catches ``count10``.
-=======
+
 Slot held for its acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1038,6 +1062,99 @@ free at the first read (5.8 us after the reset's write), and the batch
 reports ``EGRESS_FAILURE``. The receiver counted no duplicate frame after
 either mend, so these tests do not show the held frames being sent again.
 
+Tables under held acknowledgements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``egress_ack_hold_three_tables``, ``egress_ack_hold_four_tables`` and
+``egress_ack_hold_timer`` send ``mixed_p512`` and then two or three
+``one_row_p512`` batches, each in its own slot, and every descriptor is
+written first. The receiver holds its ACKs from the moment the last row of
+``mixed_p512`` has left the sender, so its table and the lines behind it stay
+unacknowledged. The other batches wait at the sender until the receiver holds
+2,304 unacknowledged words, the lines' share of the replay buffer, and then
+go back to back, so each of their tables has to go out from the reserve. The
+hold ends 120 us after it began.
+
+In ``egress_ack_hold_timer`` only the second batch goes at once. The third is
+held back until 1.6 us before the replay timer expires, which is 50 us after
+the first unacknowledged frame began at the pins, since no ACK arrives in
+between. Its last row then leaves about 1.4 us ahead of the expiry, and its
+first table frame would start about 1.7 us after the last row (the delay
+measured for the second batch's table), so the expiry falls about 0.3 us
+before it, where a probe of one table frame still delays the table.
+
+Beside the checks of every batch, these tests require that every table frame
+is accepted once, (P + 31) / 32 frames a table in partition order, that the
+lines filled their share within 50 us of the start of the hold, that every
+later batch's last row came during the hold and at least 50 us before its
+end, and that the receiver sent no NAK. ``egress_ack_hold_timer`` also
+requires the first training word after the timer started, the start of the
+replay's resync burst, to reach the pins after the third batch's last row and
+before its first table frame, with at most one frame starting between the
+two, because a timer expiry puts only a resync burst and one frame ahead of a
+table (specification, priority and completion). That rule is checked on its
+own because the testbench cannot fill the frame buffer ahead of the last row,
+and without it a replay of the whole buffer would still leave the table
+within 50 us.
+
+================================  ============  ==========================  ============================================================
+Test                              Result        Table latencies (us)        Figures
+================================  ============  ==========================  ============================================================
+``egress_ack_hold_three_tables``  listed miss   9.65, 9.30, 112.91          third table's first frame 9.25 us after its last row
+``egress_ack_hold_four_tables``   listed miss   9.66, 9.32, 112.91, 103.37  fourth batch's last row 36.67 us into the hold, its first
+                                                                            table frame 95.67 us after it
+``egress_ack_hold_timer``         listed miss   9.65, 9.34, 81.64           third batch's last row 1.44 us ahead of the expected expiry,
+                                                                            replay at the pins 1.47 us after it, 128 frames and 22.66 us
+                                                                            from the replay to the first table frame
+================================  ============  ==========================  ============================================================
+
+The figures come from ``make tb-full-build`` and the command of ``make
+tb-full`` for these three tests, ``egress_ack_hold`` and
+``egress_ack_hold_two_tables`` on a copy of commit ccf21bd (the RTL of
+release 1.1) with these tests. The last two still give 9.66 and 1.89 us,
+and 112.21 us for their listed miss. Each test takes about 30 s. In all three
+the lines stop 18.9 us into the hold with 2,318 words unacknowledged, the
+receiver holds 3,524 words at the peak, and ``EGRESS_REPLAYS`` counts two
+timer replays. The second table goes out from the reserve at once, its first
+frame 1.7 us after its last row. In the first two tests the third table
+follows it with two frames, which take the unacknowledged words to 3,524,
+and its other 14 frames wait for the end of the hold (design review E1). In ``egress_ack_hold_timer`` the replay
+at the expiry resends the unacknowledged lines and both earlier tables, 128
+frames and 22.66 us of link time ahead of the third table's first frame, and
+the rest of that table then waits for the end of the hold.
+
+``egress_failure_table_wait`` in the smoke set holds the ACKs in the same way
+with ``mixed_p512`` and two ``one_row_p512`` batches. The receiver breaks the
+link 2 us after the first frame of the third table has arrived, or 15 us
+after that batch's last row if none has, and keeps it broken for 1.8 ms as
+in ``egress_failure``. The break must find that table incomplete and a frame
+of its batch unacknowledged. Batches caught by the break follow the rules of
+``egress_failure`` (checks), and a batch begun after the link returns must
+complete. The receiver accepts a table frame or write of a batch after its
+failure status, because the host ignores table frames of a batch that it has
+seen fail (specification, priority and completion), and counts such table
+frames.
+
+In the smoke set on the same tree (``make tb-build`` and ``python3
+tests/top/run_tb.py --set smoke --jobs 4``, 33 tests, 120 passed and
+0 failed in 409 s) the test passes its 5 checks in 93 s. The break came
+11.39 us after the third batch's last row, with two of its table frames
+received and 3,524 words unacknowledged. All three batches fail with
+``EGRESS_FAILURE``, their status frames arriving 20.7, 26.5 and 126.4 us
+after the link is mended, and ``mixed_p7`` then completes. Every table frame
+of the failed batches arrived ahead of its batch's status frame, so the order
+that design review E3 allows, a failure status ahead of the rest of its
+table, did not occur in this run.
+
+The test was seen to fail on a fault planted in a copy of ``bm_unit.v`` of
+the same commit, which leaves the batch whose table the scan is still
+queuing out of the batches that an egress failure fails (the scan term of
+``tx_failure`` in ``fail_now`` removed). The third batch then reports
+complete in its status frame and history entry, and the test gives
+4 passed and 1 failed. ``egress_failure`` passes on the same build, so none
+of its batches is still in its scan at the egress failure (``make tb-build-main`` and
+``python3 tests/top/run_tb.py --set smoke --only NAME`` for each test).
+
 Not yet covered
 ~~~~~~~~~~~~~~~
 
@@ -1069,6 +1186,9 @@ Not yet covered
   card cannot be told at the pins, so the reset tests accept either.
 * The 32 MiB tests run with one seed and without ingress stalls.
 * The interrupt pin is not checked.
+* The frame buffer is never full ahead of a last row at the pins, because
+  pass one drains it faster than the sender fills it, so the 17.1 us of
+  the table latency budget for it is not exercised.
 
 Egress link under held acknowledgements
 ---------------------------------------
@@ -1105,6 +1225,14 @@ Test                       Case                                           Passes
                                                                           the 300 lines, N status frames and 16 table
                                                                           frames each arrive once, in order within
                                                                           their kind, with no egress failure
+``status_ack_one_N``       ACKs held while N status messages are queued   exactly 26 status frames start during the
+                           alone, so 26 status frames start and the rest  hold, the ACK leaves 25 unacknowledged,
+                           wait, then one ACK that covers exactly the     exactly one more starts within 8,000 core
+                           first status frame                             clocks (89 us, a timer replay included) and no
+                                                                          other, every status frame starts below 80
+                                                                          status words, and after the hold every status
+                                                                          frame arrives once and in order with no egress
+                                                                          failure
 ``event_burst_N``          ACKs held while N batches of one short line    one slot event for each end marker, in order,
                            and an end marker each are queued, then one    none during the hold and no egress failure
                            ACK covers every frame sent
@@ -1116,7 +1244,8 @@ Test                       Case                                           Passes
 =========================  =============================================  ==============================================
 
 The set runs ``status_reserve`` with 27, 48 and 64 status frames,
-``status_queue_full`` with 100 and ``event_burst`` with 4 and 16 end markers.
+``status_queue_full`` with 100, ``status_ack_one`` with 27 and 30, and
+``event_burst`` with 4 and 16 end markers.
 An event shown while core_rst is high goes to a core in reset and is not
 checked. The specification gives the fate of an event around a reset only
 through its rules for crossings, so the test accepts an event that reaches
@@ -1180,9 +1309,9 @@ figures are those of 100, with 91 messages taken. With 90 the queue is just full
 nothing waits behind it, so all 16 table frames go out during the hold, as
 the specification allows, and the run fails the two checks that need more
 than 90 messages. With 26 frames started, the status queue thus holds
-exactly 64. The hold ends with one ACK that covers every frame, so the
-release of the waiting message by the acknowledgement of a single status
-frame is not tested.
+exactly 64. The hold ends with one ACK that covers every frame, and
+``status_ack_one_N`` tests the release of a waiting message by the
+acknowledgement of a single status frame.
 
 The test adds about 4 s to ``make egr-test`` (45.0 s against 40.7 s from an
 empty build folder on commit 1ff79dd), nearly all of it in the Verilator
@@ -1235,3 +1364,38 @@ every frame sent, so the queue drains into the freed places, the waiting
 message enters the queue and the table passes it. The check that more
 than 90 status messages were queued fails only with N of 90 or less
 (``+test=status_queue_full_90`` above).
+
+``status_ack_one_N`` holds the ACKs and queues N status messages with
+nothing else. After 3,000 core clocks (33 us, inside the replay timer) the
+receiver sends one ACK whose argument is the sequence number of the first
+status frame, whatever its hold, so exactly one status frame is
+acknowledged. With 27 messages nothing waits behind the released one, so
+only ``status_ack_one_30`` can show a second start. Both pass on commit
+ccf21bd with this test (``make egr-test``, every test passes, 43.6 s from an
+empty build folder). In each, 26 status frames (78 words) start during the
+hold, the 27th starts 21 core clocks after the ACK's stop bit, no other
+starts in the next 7,979 clocks, during which the card makes one timer
+replay, and 78 status words are unacknowledged again.
+
+The two checks after the ACK (exactly one more status frame, 78 status
+words again) were seen to fail on faults planted in a copy of
+``egr_sender.v`` of the same commit, built with the Verilator command of
+``make egr-test`` and run with ``+test=NAME``. The second and third plants
+pass ``status_reserve_N`` (27, 48 and 64) and ``status_queue_full_100``.
+The other checks are those of ``status_queue_full_N``.
+
+==================================  ===========================  ===========================  ========================================
+Plant in ``egr_sender.v``           ``status_ack_one_27``        ``status_ack_one_30``        ``status_reserve_N``, ``status_queue_full_100``
+==================================  ===========================  ===========================  ========================================
+``status_used`` falls by two at     passes                       fails, 28 status frames and  27 passes, 48, 64 and 100 fail: the
+each pop                                                         81 status words after the    count wraps and status frames stop after
+                                                                 ACK                          the hold (35 of 48 delivered)
+``status_acked`` only once          fails, no status frame in    fails, as with 27            every one passes
+``ack_last`` passes the head frame  2,000 clocks, 75 status
+                                    words
+``status_allowed`` on               passes                       fails, 28 status frames and  every one passes
+``status_used < STATUS_FRAMES``                                  81 status words after the
+while a status frame is offered                                  ACK
+too
+==================================  ===========================  ===========================  ========================================
+

@@ -19,8 +19,8 @@ EGR_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 
 # held acknowledgements: status frames ahead of a table in the reserve (design review E2), a full
 # status queue holding the table back, event bursts, and an ACK that meets a reset
 EGR_HOLD_TB := $(EGR_ROOT)/tb/unit/egr/egr_hold_tb.sv
-EGR_HOLD_TESTS := status_reserve_27 status_reserve_48 status_reserve_64 status_queue_full_100 event_burst_4 \
-	event_burst_16 event_reset
+EGR_HOLD_TESTS := status_reserve_27 status_reserve_48 status_reserve_64 status_queue_full_100 status_ack_one_27 \
+	status_ack_one_30 event_burst_4 event_burst_16 event_reset
 
 # shortened retrain limit, production replay timer, replay limit and buffer sizes. Every test
 # runs, and the target fails if any of them fails.

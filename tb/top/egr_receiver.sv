@@ -52,6 +52,23 @@ module egr_receiver (
   int link_errors;
   realtime last_frame_time;
 
+  // accepted frames that no ACK or NAK sent so far covers, with their words on the link
+  longint held_numbers[$];
+  int held_sizes[$];
+  int held_words;
+  int held_peak;
+  realtime last_ack_time;
+
+  // start of every frame, and every training word between frames (a resync burst or a retrain
+  // beginning)
+  realtime frame_start_time;
+  realtime frame_start_times[$];
+  realtime resync_times[$];
+  int duplicate_tables;
+
+  // table frames of a batch must come in partition order
+  bit table_order;
+
   // bit capture
   bit [15:0] history[10];
   int bit_in_word;
@@ -144,8 +161,19 @@ module egr_receiver (
       job.got_bytes = new[job.partitions];
       job.got_offset = new[job.partitions];
     end
+    if (job.table_frames == 0)
+      job.first_table_time = frame_start_time;
     job.table_frames++;
     job.last_table_sequence = frame_number;
+    if (job.status_seen)
+      job.table_after_status++;
+    if (first != job.next_table_first) begin
+      job.table_order_errors++;
+      if (table_order)
+        note($sformatf("batch %0d table frame for partition %0d, %0d expected next", number, first,
+                       job.next_table_first));
+    end
+    job.next_table_first = first + entries;
     if (number == break_on_table) begin
       break_on_table = -1;
       break_link();
@@ -230,6 +258,8 @@ module egr_receiver (
     distance = seq16 - expected[15:0];
     if (distance >= 16'h8000) begin
       duplicates++;
+      if (frame[0] == 8'hF3)
+        duplicate_tables++;
       ack_pending = 1;
       frame.delete();
       return;
@@ -249,6 +279,11 @@ module egr_receiver (
     unacked++;
     frames_accepted++;
     last_accept_time = $realtime;
+    held_numbers.push_back(frame_number);
+    held_sizes.push_back((n + 4) / 5);
+    held_words += (n + 4) / 5;
+    if (held_words > held_peak)
+      held_peak = held_words;
     last_frame_time = $realtime;
     if (unacked >= 8)
       ack_pending = 1;
@@ -290,6 +325,7 @@ module egr_receiver (
       if (word == IDLE_WORD || word == START_WORD)
         return;
       if (is_training(word)) begin
+        resync_times.push_back($realtime);
         state = R_WAIT_START;
         return;
       end
@@ -298,6 +334,8 @@ module egr_receiver (
         hunt($sformatf("word %010x where a frame or idle word is due", word), 1);
         return;
       end
+      frame_start_time = $realtime;
+      frame_start_times.push_back($realtime);
     end
 
     for (int b = 0; b < 5; b++) begin
@@ -371,6 +409,14 @@ module egr_receiver (
     end
   endfunction
 
+  function automatic void release_held(longint upto);
+    while (held_numbers.size() != 0 && held_numbers[0] <= upto) begin
+      held_words -= held_sizes[0];
+      void'(held_numbers.pop_front());
+      void'(held_sizes.pop_front());
+    end
+  endfunction
+
   // acknowledgement timer
   initial begin : ack_timer
     forever begin
@@ -424,6 +470,7 @@ module egr_receiver (
         unacked = 0;
         ack_sending = value - 1;
         send_message(8'h12, 16'(value));
+        release_held(value - 1);
         if (value - 1 > acked_upto)
           acked_upto = value - 1;
       end else if (ack_pending && !hold_acks) begin
@@ -432,6 +479,8 @@ module egr_receiver (
         value = expected - 1;
         ack_sending = value;
         send_message(8'h11, 16'(value));
+        release_held(value);
+        last_ack_time = $realtime;
         acks_sent++;
         if (value > acked_upto)
           acked_upto = value;

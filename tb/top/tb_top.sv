@@ -322,6 +322,12 @@ module tb_top #(
                            job.table_rows[p], job.table_bytes[p], job.table_offset[p]));
         end
 
+      // table frames, each once and in partition order
+      if (egress.table_order && (job.table_frames != (job.partitions + 31) / 32
+                                 || job.table_order_errors != 0))
+        fail($sformatf("%s: %0d table frames accepted, %0d expected, %0d out of partition order",
+                       job.name, job.table_frames, (job.partitions + 31) / 32, job.table_order_errors));
+
       // set of writes
       foreach (job.expected_writes[key]) begin
         int got = job.got_writes.exists(key) ? job.got_writes[key] : 0;
@@ -659,6 +665,144 @@ module tb_top #(
     check_directed(hold ? "egress_ack_hold" : "egress_replay", errors_before);
   endtask
 
+  // the receiver holds its ACKs from the moment the first batch's last row has
+  // left the sender, and the other batches wait at the sender until the lines
+  // have filled their share, so every later table has to go out from the reserve
+  localparam realtime HOLD_LENGTH = 120.0 * US;
+  localparam realtime REPLAY_TIMER = 50.0 * US;
+  localparam int LINE_SHARE_WORDS = 2304;
+
+  realtime hold_start;
+  realtime timer_start;
+  int naks_before_hold;
+
+  task automatic hold_before_first_table(int count);
+    batch_job first = jobs[0];
+    ingress.hold_batches = 1;
+    for (int k = 0; k < count; k++)
+      submit(jobs[k]);
+    ingress.hold_batches = 0;
+    wait_begun(first);
+    ingress.hold_batches = 1;
+    while (first.last_row_time == 0)
+      #(0.1 * US);
+
+    egress.table_order = 1;
+    egress.hold_acks = 1;
+    hold_start = $realtime;
+    naks_before_hold = egress.naks_sent;
+    if (first.table_frames != 0 || egress.held_words != 0)
+      fail($sformatf("%s: %0d table frames and %0d words unacknowledged when the hold began", first.name,
+                     first.table_frames, egress.held_words));
+
+    // the replay timer runs from the first frame left unacknowledged
+    while (first.table_frames == 0 && $realtime - hold_start < REPLAY_TIMER)
+      #(0.1 * US);
+    timer_start = first.first_table_time > egress.last_ack_time ? first.first_table_time
+                                                                : egress.last_ack_time;
+    while (egress.held_words < LINE_SHARE_WORDS && $realtime - hold_start < REPLAY_TIMER)
+      #(0.1 * US);
+    note($sformatf("hold from %0.2f us after the last row of %s, its first table frame %0.2f us into the hold, %0d words unacknowledged %0.2f us into the hold",
+                   (hold_start - first.last_row_time) / US, first.name, (timer_start - hold_start) / US,
+                   egress.held_words, ($realtime - hold_start) / US));
+    if (egress.held_words < LINE_SHARE_WORDS)
+      fail($sformatf("lines did not fill their share of %0d words (%0d unacknowledged)", LINE_SHARE_WORDS,
+                     egress.held_words));
+  endtask
+
+  task automatic end_hold();
+    if ($realtime - hold_start < HOLD_LENGTH)
+      #(HOLD_LENGTH - ($realtime - hold_start));
+    egress.hold_acks = 0;
+  endtask
+
+  // every later batch's table is due while the ACKs are still held
+  task automatic report_hold(realtime hold_end);
+    logic [31:0] replays;
+    for (int k = 1; k < jobs.size(); k++) begin
+      batch_job job = jobs[k];
+      if (job.last_row_time <= hold_start || job.last_row_time + LATENCY_LIMIT > hold_end)
+        fail($sformatf("%s: last row %0.2f us into the hold of %0.0f us, so its table is not due under it",
+                       job.name, (job.last_row_time - hold_start) / US, (hold_end - hold_start) / US));
+      if (job.table_frames != 0)
+        note($sformatf("%s: last row %0.2f us into the hold, first table frame %0.2f us after it",
+                       job.name, (job.last_row_time - hold_start) / US,
+                       (job.first_table_time - job.last_row_time) / US));
+    end
+    if (egress.naks_sent != naks_before_hold)
+      fail($sformatf("the receiver sent %0d NAKs", egress.naks_sent - naks_before_hold));
+    spi.read_reg(REG_EGRESS_REPLAYS, replays);
+    note($sformatf("hold: peak %0d words unacknowledged, %0d duplicate frames of which %0d table frames, EGRESS_REPLAYS %0d",
+                   egress.held_peak, egress.duplicates, egress.duplicate_tables, replays));
+  endtask
+
+  task automatic run_egress_ack_hold_tables();
+    int errors_before = errors;
+    realtime hold_end;
+    hold_before_first_table(jobs.size());
+    ingress.hold_batches = 0;
+    end_hold();
+    hold_end = $realtime;
+    wait_all();
+    report_hold(hold_end);
+    check_directed("egress_ack_hold_tables", errors_before);
+  endtask
+
+  // the last batch's last row leaves TABLE_LEAD ahead of the timer expiry, and
+  // its first table frame would start about 1.7 us after the last row, so a
+  // probe of one table frame at the expiry still delays it
+  localparam realtime TABLE_LEAD = 1.6 * US;
+
+  task automatic run_egress_ack_hold_timer();
+    int errors_before = errors;
+    batch_job earlier = jobs[1];
+    batch_job last = jobs[2];
+    realtime expiry;
+    realtime replay_time = 0;
+    realtime hold_end;
+    int frames_ahead = 0;
+    hold_before_first_table(jobs.size());
+
+    // one batch at a time: the sender takes a begin frame within a word
+    ingress.hold_batches = 0;
+    while (earlier.state == JOB_QUEUED)
+      #(5000);
+    ingress.hold_batches = 1;
+    expiry = timer_start + REPLAY_TIMER;
+    if ($realtime > expiry - TABLE_LEAD)
+      fail($sformatf("%0.2f us past the time to send %s", ($realtime - expiry + TABLE_LEAD) / US, last.name));
+    else
+      #(expiry - TABLE_LEAD - $realtime);
+    ingress.hold_batches = 0;
+    while (last.last_row_time == 0)
+      #(0.01 * US);
+    if (earlier.table_time == 0 || earlier.table_time > expiry)
+      fail($sformatf("%s: table not complete by the timer expiry", earlier.name));
+    end_hold();
+    hold_end = $realtime;
+    wait_all();
+
+    foreach (egress.resync_times[k])
+      if (egress.resync_times[k] > timer_start && replay_time == 0)
+        replay_time = egress.resync_times[k];
+    foreach (egress.frame_start_times[k])
+      if (replay_time != 0 && egress.frame_start_times[k] >= replay_time
+          && egress.frame_start_times[k] < last.first_table_time)
+        frames_ahead++;
+    note($sformatf("%s: last row %0.2f us ahead of the expected expiry, replay at the pins %0.2f us after the last row, %0d frames between it and the first table frame, %0.2f us after the replay",
+                   last.name, (expiry - last.last_row_time) / US, (replay_time - last.last_row_time) / US,
+                   frames_ahead, (last.first_table_time - replay_time) / US));
+    if (replay_time == 0 || replay_time < last.last_row_time
+        || (last.first_table_time != 0 && last.first_table_time < replay_time))
+      fail($sformatf("%s: the timer replay did not fall between its last row and its first table frame",
+                     last.name));
+    else if (last.first_table_time == 0 || frames_ahead > 1)
+      fail($sformatf("%s: %0d frames between the timer's resync burst and the first table frame, one allowed",
+                     last.name, frames_ahead));
+    report_hold(hold_end);
+    check_directed("egress_ack_hold_timer", errors_before);
+  endtask
+
   // batches caught by a reset: unfinished ones may complete or fail with the
   // reset's cause, and after a core reset none may complete
   task automatic catch_batches(string cause, bit core, realtime reset_time, ref int caught[$]);
@@ -968,10 +1112,26 @@ module tb_top #(
   // the receiver reads as not aligned well past the 1 ms retrain limit
   localparam realtime BREAK_LENGTH = 1800.0 * US;
 
+  // a frame of the batch the receiver has seen but not acknowledged
+  // forces the failure, anything else may still complete
+  function automatic void catch_by_break(batch_job later, ref int caught[$]);
+    longint acked = egress.acked_upto > egress.ack_sending ? egress.acked_upto : egress.ack_sending;
+    foreach (jobs[k]) begin
+      batch_job job = jobs[k];
+      if (job == later || job_final(job) || job.state == JOB_WAITING)
+        continue;
+      job.either_outcome = 1;
+      job.alternate_cause = "EGRESS_FAILURE";
+      job.must_fail = job.last_table_sequence > acked || job.last_write_sequence > acked;
+      caught.push_back(k);
+      note($sformatf("%s (batch %0d) caught by the break%s", job.name, job.number,
+                     job.must_fail ? " with frames unacknowledged" : ""));
+    end
+  endfunction
+
   task automatic run_egress_failure();
     int errors_before = errors;
     logic [31:0] replays_before, replays_after, retrains_before, retrains_after, value;
-    longint acked;
     int caught[$];
     batch_job hit = jobs[1];
     batch_job later = jobs[jobs.size() - 1];
@@ -984,20 +1144,7 @@ module tb_top #(
     while (!egress.force_down)
       #(0.1 * US);
 
-    // a frame of the batch the receiver has seen but not acknowledged
-    // forces the failure, anything else may still complete
-    acked = egress.acked_upto > egress.ack_sending ? egress.acked_upto : egress.ack_sending;
-    foreach (jobs[k]) begin
-      batch_job job = jobs[k];
-      if (job == later || job_final(job) || job.state == JOB_WAITING)
-        continue;
-      job.either_outcome = 1;
-      job.alternate_cause = "EGRESS_FAILURE";
-      job.must_fail = job.last_table_sequence > acked || job.last_write_sequence > acked;
-      caught.push_back(k);
-      note($sformatf("%s (batch %0d) caught by the break%s", job.name, job.number,
-                     job.must_fail ? " with frames unacknowledged" : ""));
-    end
+    catch_by_break(later, caught);
     if (!hit.must_fail || hit.table_time != 0)
       fail($sformatf("the break did not fall inside the table of batch %0d", hit.number));
 
@@ -1020,6 +1167,59 @@ module tb_top #(
     if (retrains_after == retrains_before)
       fail($sformatf("EGRESS_RETRAINS stayed at %0d", retrains_after));
     check_directed("egress_failure", errors_before);
+  endtask
+
+  // the link breaks while a table waits behind the lines' share and an earlier
+  // table, and stays down past the retrain limit
+  task automatic run_egress_failure_table_wait();
+    int errors_before = errors;
+    logic [31:0] retrains_before, retrains_after, value;
+    int caught[$];
+    batch_job hit = jobs[jobs.size() - 2];
+    batch_job later = jobs[jobs.size() - 1];
+    int frames_before_break;
+    spi.read_reg(REG_EGRESS_RETRAINS, retrains_before);
+    hold_before_first_table(jobs.size() - 1);
+    ingress.hold_batches = 0;
+
+    // the break comes 2 us after the first frame of the table, or 15 us after
+    // its last row if no frame has come by then
+    while (hit.last_row_time == 0)
+      #(0.1 * US);
+    while (!(hit.table_frames != 0 && $realtime - hit.first_table_time > 2.0 * US)
+           && $realtime - hit.last_row_time < 15.0 * US)
+      #(0.1 * US);
+    frames_before_break = hit.table_frames;
+    egress.break_link();
+    note($sformatf("%s: break %0.2f us after its last row with %0d table frames received, %0d words unacknowledged",
+                   hit.name, ($realtime - hit.last_row_time) / US, frames_before_break, egress.held_words));
+    if (hit.table_time != 0)
+      fail($sformatf("%s: table complete before the break", hit.name));
+    catch_by_break(later, caught);
+    if (!hit.must_fail)
+      fail($sformatf("%s: no frame of the batch unacknowledged at the break", hit.name));
+
+    #(BREAK_LENGTH);
+    spi.read_reg(REG_LINK, value);
+    if (value[1] !== 1'b0)
+      fail($sformatf("LINK reads %08x with the egress link broken", value));
+    egress.hold_acks = 0;
+    egress.mend_link();
+    while (!egress.link_up)
+      #(5.0 * US);
+    foreach (caught[k])
+      wait_final(jobs[caught[k]]);
+    submit(later);
+    wait_all();
+
+    foreach (caught[k])
+      note($sformatf("%s: %0d of %0d table frames, %0d of them after its status frame",
+                     jobs[caught[k]].name, jobs[caught[k]].table_frames,
+                     (jobs[caught[k]].partitions + 31) / 32, jobs[caught[k]].table_after_status));
+    spi.read_reg(REG_EGRESS_RETRAINS, retrains_after);
+    if (retrains_after == retrains_before)
+      fail($sformatf("EGRESS_RETRAINS stayed at %0d", retrains_after));
+    check_directed("egress_failure_table_wait", errors_before);
   endtask
 
   // a batch whose end marker the link has taken when an egress failure comes
@@ -1411,6 +1611,8 @@ module tb_top #(
         "ingress_clock_stop":  run_clock_stop();
         "egress_replay":       run_egress_replay(0);
         "egress_ack_hold":     run_egress_replay(1);
+        "egress_ack_hold_tables": run_egress_ack_hold_tables();
+        "egress_ack_hold_timer": run_egress_ack_hold_timer();
         "reset_rx":            run_domain_reset(4, "DOMAIN_RESET");
         "reset_tx":            run_domain_reset(5, "DOMAIN_RESET");
         "reset_sdram":         run_domain_reset(6, "DOMAIN_RESET");
@@ -1418,6 +1620,7 @@ module tb_top #(
         "board_reset":         run_board_reset();
         "board_glitch":        run_board_glitch();
         "egress_failure":      run_egress_failure();
+        "egress_failure_table_wait": run_egress_failure_table_wait();
         "egress_failure_ack_wait":  run_egress_failure_ack_wait(0);
         "egress_failure_ack_reset": run_egress_failure_ack_wait(1);
         "staging_corrupt":     run_staging_corrupt();

@@ -13,8 +13,9 @@ CASES = os.path.join(ROOT, "tests", "cases")
 LINE_SPACE = 1 << 32
 BASE_STEP = 1 << 21
 
-# simulated limit of a smoke test, about twice the longest of them apart from egress_failure, so
-# that a card that hangs fails in simulated time and not at the wall-clock limit
+# simulated limit of a smoke test, about twice the longest of them apart from egress_failure and
+# egress_failure_table_wait, so that a card that hangs fails in simulated time and not at the
+# wall-clock limit
 SMOKE_TIMEOUT_US = 3000
 
 # name, scenario, cases, settings
@@ -47,6 +48,8 @@ SMOKE = [
     ("egress_failure_ack_wait", "egress_failure_ack_wait", ["one_row_p512", "one_row_p512", "mixed_p7"],
      {}),
     ("egress_failure_ack_reset", "egress_failure_ack_reset", ["one_row_p512", "mixed_p1"], {}),
+    ("egress_failure_table_wait", "egress_failure_table_wait",
+     ["mixed_p512", "one_row_p512", "one_row_p512", "mixed_p7"], {"timeout_us": 6000}),
     ("staging_corrupt", "staging_corrupt", ["mixed_p512", "mixed_p7", "mixed_p1", "odd_lengths_p7"], {}),
     ("ingress_skew_bit", "ingress_skew_bit", ["mixed_p7", "odd_lengths_p7", "mixed_p1"], {}),
     ("ingress_skew_word", "ingress_skew_word", ["mixed_p7", "odd_lengths_p7", "mixed_p1"], {}),
@@ -70,6 +73,9 @@ FULL = [
     ("egress_ack_hold", "egress_ack_hold", ["mixed_p512", "mixed_p7"], {}),
     ("egress_ack_hold_two_tables", "egress_ack_hold",
      ["mixed_p512", "minlen_key9", "one_row_p512", "one_row_p512"], {}),
+    ("egress_ack_hold_three_tables", "egress_ack_hold_tables", ["mixed_p512"] + ["one_row_p512"] * 2, {}),
+    ("egress_ack_hold_four_tables", "egress_ack_hold_tables", ["mixed_p512"] + ["one_row_p512"] * 3, {}),
+    ("egress_ack_hold_timer", "egress_ack_hold_timer", ["mixed_p512"] + ["one_row_p512"] * 2, {"stall": 0}),
     ("rate_32m_rows4096", "rate", ["batch_32m_rows4096"], {"stall": 0, "timeout_us": 200000}),
     ("rate_32m_mixed", "rate", ["batch_32m_mixed"], {"stall": 0, "timeout_us": 200000}),
     ("rate_32m_p1", "rate", ["batch_32m_p1"], {"stall": 0, "timeout_us": 200000}),

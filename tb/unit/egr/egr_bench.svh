@@ -146,9 +146,11 @@
     bit pending_nak = 1'b0;
     bit pending_link = 1'b0;
     bit pending_ack = 1'b0;
+    bit pending_exact_ack = 1'b0;
     bit sending = 1'b0;
     reg [15:0] nak_value;
     reg [15:0] ack_value;
+    reg [15:0] exact_ack_value;
     event ack_check_byte;
 
     task automatic send_byte(input [7:0] value);
@@ -187,12 +189,17 @@
                 pending_nak = 1'b0;
                 pending_ack = 1'b0;
                 pending_link = 1'b0;
+                pending_exact_ack = 1'b0;
             end else if (pending_nak) begin
                 pending_nak = 1'b0;
                 send_message(8'h12, nak_value);
             end else if (pending_link) begin
                 pending_link = 1'b0;
                 send_message(8'h13, 16'd1);
+            end else if (pending_exact_ack) begin
+                // sent whatever block_acks says, for a test that acknowledges a chosen frame
+                pending_exact_ack = 1'b0;
+                send_message(8'h11, exact_ack_value);
             end else if (pending_ack) begin
                 pending_ack = 1'b0;
                 if (!block_acks && !(ack_loss != 0 && $urandom % 100 < ack_loss))

@@ -649,7 +649,78 @@ module egr_hold_tb;
               $sformatf("%s: one slot event for the batch after the reset (%0d)", what, slot_events - events_before));
     endtask
 
-    // +test=status_reserve_N, status_queue_full_N, event_burst_N or event_reset
+    // With the ACKs held, N status messages are queued with nothing else. 26 status frames start
+    // and the rest wait in the status queue. An ACK that covers exactly the first status frame must
+    // let exactly one more start, and no more for 8,000 core clocks, which take in the timer replay
+    // that follows.
+    task automatic status_ack_one(input integer statuses);
+        reg [15:0] first_seq;
+        integer failures_before;
+        integer started;
+        integer ack_clock;
+        integer next_clock;
+        integer replays_before;
+
+        failures_before = failure_events;
+        wait_acknowledged();
+        block_acks = 1'b1;
+        watch_reserve = 1'b1;
+        first_seq = expected_seq;
+        for (int i = 0; i < statuses; i++)
+            queue_status(2'(i), 16'h300 + 16'(i));
+
+        // well inside the 50 us replay timer
+        core_cycles(3000);
+        $display("hold: %0d of %0d status frames sent, %0d status messages taken at the message port, %0d status words unacknowledged",
+                 delivered[KIND_STATUS], statuses, statuses_taken, unacked_status_words);
+        check(statuses > STATUS_FRAMES, $sformatf("more than %0d status messages queued (%0d)", STATUS_FRAMES, statuses));
+        check(delivered[KIND_STATUS] == STATUS_FRAMES,
+              $sformatf("%0d status frames started during the hold (%0d)", STATUS_FRAMES, delivered[KIND_STATUS]));
+        check(unacked_status_words == STATUS_FRAMES * STATUS_WORDS,
+              $sformatf("%0d status words unacknowledged (%0d)", STATUS_FRAMES * STATUS_WORDS, unacked_status_words));
+
+        // an ACK of the first status frame alone
+        exact_ack_value = first_seq;
+        pending_exact_ack = 1'b1;
+        @(ack_check_byte);
+        wait (!sending);
+        started = delivered[KIND_STATUS];
+        replays_before = replay_count;
+        check(unacked_status_words == (STATUS_FRAMES - 1) * STATUS_WORDS,
+              $sformatf("the ACK of frame %0d covers exactly one status frame (%0d status words left)", first_seq,
+                        unacked_status_words));
+        for (ack_clock = 0; ack_clock < 2000 && delivered[KIND_STATUS] == started; ack_clock++)
+            core_cycles(1);
+        for (next_clock = ack_clock; next_clock < 8000 && delivered[KIND_STATUS] == started + 1; next_clock++)
+            core_cycles(1);
+        if (delivered[KIND_STATUS] == started)
+            $display("after the ACK of one status frame: no status frame in %0d core clocks, status words %0d",
+                     ack_clock, unacked_status_words);
+        else
+            $display("after the ACK of one status frame: %0d status frames sent, the next %0d core clocks after the ACK, %0d more in the %0d clocks after it, status words %0d (peak %0d, status starts up to %0d), %0d timer replays",
+                     delivered[KIND_STATUS], ack_clock, delivered[KIND_STATUS] - started - 1, next_clock - ack_clock,
+                     unacked_status_words, status_peak, status_start_peak, replay_count - replays_before);
+        check(started == STATUS_FRAMES, $sformatf("no status frame before the ACK was sent (%0d)", started));
+        check(delivered[KIND_STATUS] == STATUS_FRAMES + 1,
+              $sformatf("exactly one more status frame within 8,000 core clocks of the ACK (%0d sent)",
+                        delivered[KIND_STATUS]));
+        check(unacked_status_words == STATUS_FRAMES * STATUS_WORDS,
+              $sformatf("%0d status words unacknowledged again (%0d)", STATUS_FRAMES * STATUS_WORDS, unacked_status_words));
+        check(status_start_faults == 0,
+              $sformatf("every status frame started below %0d unacknowledged status words (%0d not, first %s)",
+                        STATUS_LIMIT_WORDS, status_start_faults, first_status_fault));
+        check(failure_events == failures_before, "no egress failure during the hold");
+
+        watch_reserve = 1'b0;
+        release_acks();
+        wait_drained(200000, "after the hold");
+        check(delivered[KIND_STATUS] == statuses,
+              $sformatf("every status frame delivered once (%0d of %0d)", delivered[KIND_STATUS], statuses));
+        check(content_errors == 0, "status frames in order and intact");
+        check(failure_events == failures_before, "no egress failure after the hold");
+    endtask
+
+    // +test=status_reserve_N, status_queue_full_N, status_ack_one_N, event_burst_N or event_reset
     function automatic bit named(input string prefix, output integer count);
         if (test_name.len() <= prefix.len() || test_name.substr(0, prefix.len() - 1) != prefix)
             return 1'b0;
@@ -683,6 +754,8 @@ module egr_hold_tb;
             reserve = named("status_reserve_", count);
         if (reserve) begin
             status_reserve(count, queue_full);
+        end else if (named("status_ack_one_", count)) begin
+            status_ack_one(count);
         end else if (named("event_burst_", count)) begin
             event_burst(count);
         end else if (test_name == "event_reset") begin
