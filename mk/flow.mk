@@ -36,23 +36,28 @@ pack-check: synth
 # so the bitstream is packed either way and the run fails afterwards on nextpnr's exit code.
 FLOW_SEED_OUT = $(FLOW_OUT)/seed$(FLOW_SEED)
 
+# nextpnr's placement and routing move with its heap layout, which shifts with the length of its
+# file arguments and with the locale. Both steps therefore run inside the seed folder on fixed
+# file names, with the locale and the rest of the environment cleared.
+FLOW_SEED_NEXTPNR := env -i PATH="$$PATH" LC_ALL=C nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf irbid.lpf
+
 pnr: synth
 	mkdir -p $(FLOW_SEED_OUT)
+	cp constraints/irbid.lpf flow/clocks.py flow/floorplan.py $(FLOW_SEED_OUT)/
 	python3 scripts/stage.py $(FLOW_SEED_OUT)/place.stamp -i $(FLOW_JSON) -i constraints/irbid.lpf -i flow/clocks.py -i flow/floorplan.py \
-		-o $(FLOW_SEED_OUT)/placed.json -- \
-		$(FLOW_NEXTPNR) --json $(FLOW_JSON) --seed $(FLOW_SEED) --placer static --pre-place flow/floorplan.py \
-		--no-route --write $(FLOW_SEED_OUT)/placed.json -l $(FLOW_SEED_OUT)/place.log
+		-o $(FLOW_SEED_OUT)/placed.json -C $(FLOW_SEED_OUT) -- \
+		$(FLOW_SEED_NEXTPNR) --pre-pack clocks.py --json ../irbid_top.json --seed $(FLOW_SEED) --placer static \
+		--pre-place floorplan.py --no-route --write placed.json -l place.log
 	rm -f $(FLOW_SEED_OUT)/route.rc
-	python3 scripts/stage.py $(FLOW_SEED_OUT)/route.stamp -i $(FLOW_SEED_OUT)/placed.json -i flow/clocks.py \
-		-o $(FLOW_SEED_OUT)/report.json -- \
-		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/irbid.lpf --pre-route flow/clocks.py \
-		--json $(FLOW_SEED_OUT)/placed.json --no-pack --no-place \
-		--report $(FLOW_SEED_OUT)/report.json --detailed-timing-report \
-		--write $(FLOW_SEED_OUT)/routed.json --textcfg $(FLOW_SEED_OUT)/irbid_top.config \
-		-l $(FLOW_SEED_OUT)/route.log; echo $$? > $(FLOW_SEED_OUT)/route.rc
+	python3 scripts/stage.py $(FLOW_SEED_OUT)/route.stamp -i $(FLOW_SEED_OUT)/placed.json -i constraints/irbid.lpf -i flow/clocks.py \
+		-o $(FLOW_SEED_OUT)/report.json -C $(FLOW_SEED_OUT) -- \
+		$(FLOW_SEED_NEXTPNR) --pre-route clocks.py --json placed.json --no-pack --no-place \
+		--report report.json --detailed-timing-report --write routed.json --textcfg irbid_top.config \
+		-l route.log; echo $$? > $(FLOW_SEED_OUT)/route.rc
 	python3 scripts/placement_png.py $(FLOW_SEED_OUT)/routed.json $(FLOW_SEED_OUT)/placement.png
 	rm -f $(FLOW_SEED_OUT)/irbid_top.bit
 	ecppack --compress $(FLOW_SEED_OUT)/irbid_top.config $(FLOW_SEED_OUT)/irbid_top.bit
+	python3 scripts/check_pins.py constraints/irbid.lpf --netlist $(FLOW_SEED_OUT)/routed.json
 	@test "$$(cat $(FLOW_SEED_OUT)/route.rc)" = 0 || { echo "pnr: nextpnr failed on seed $(FLOW_SEED), see $(FLOW_SEED_OUT)/route.log"; exit 1; }
 
 pnr-seeds: synth

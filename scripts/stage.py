@@ -18,10 +18,11 @@ def digest(inputs, command):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage="stage.py STAMP [-i INPUT]... [-o OUTPUT]... -- COMMAND...")
+    parser = argparse.ArgumentParser(usage="stage.py STAMP [-i INPUT]... [-o OUTPUT]... [-C FOLDER] -- COMMAND...")
     parser.add_argument("stamp")
     parser.add_argument("--input", "-i", action="append", default=[])
     parser.add_argument("--output", "-o", action="append", default=[])
+    parser.add_argument("--directory", "-C", help="run the command in this folder")
     if "--" not in sys.argv:
         parser.error("no command after --")
     split = sys.argv.index("--")
@@ -43,7 +44,7 @@ def main():
 
     if os.path.isfile(args.stamp):
         os.remove(args.stamp)
-    result = subprocess.run(command)
+    result = subprocess.run(command, cwd=args.directory)
     if result.returncode != 0:
         sys.exit(result.returncode)
     missing = [path for path in args.output if not os.path.exists(path)]

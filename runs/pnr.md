@@ -52,6 +52,8 @@ middle, the batch manager (grey) in the lower middle, the combiner lanes
 (cyan) along the bottom rows and the SDRAM channels (brown) at the top and
 the lower corners.
 
+These figures came from nextpnr called with absolute paths under the release clone's folder, and its routing of a placement moved with the length of those paths and with the locale. `make pnr` in another folder routed the same placement of seed 1 to 93.82, 149.84, 171.23 and 158.98 MHz (core, sdram, rx, tx). With the flow change of the record "Reproducibility of the place and route result" on top of ccf21bd, seed 1 gives 95.52, 152.14, 160.93 and 168.10 MHz and the same bitstream from three clones in different folders. Seeds 2 to 4 were not rerun with that flow.
+
 ## Ingress write data without an enable
 
 The ingress framer now builds `write_data` in every clock from flags set a clock early, and registers what a commit would leave at the CRC word (run record "Ingress link out-of-context timing", section "Write data and commit outcomes"). The card was synthesized by `make synth` and placed and routed by `make -j2 pnr-seed-1 pnr-seed-4` on a working tree based on 908de8f, whose RTL differs from 908de8f only in the ingress link. Seeds 2 and 3 were not run. The 908de8f figures are those of the working tree based on 21f25a4 in the next section, which has the same RTL.
