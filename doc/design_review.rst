@@ -501,3 +501,231 @@ hold about two rows more than in release 1.1, by an estimate that leaves the
 offset pipeline's latency out. Past five rows the lane stalls the splitter,
 which costs rate and never data, so the top-level string cases must measure
 the pass-two rate at one word a clock.
+
+Findings on the timer probe and the four-table buffer
+-----------------------------------------------------
+
+The timer probe and the replay buffer for the tables of four slots were
+worked against the requirements, the specification (egress link and table
+latency), the link model with its runs and the RTL of the egress sender
+with the change. The figures are arithmetic on the specification's sizes: a
+full write of 15 link words, a table of 512 partitions in 16 frames of 67
+words (1,072 words, 7.1 us), a status frame of 3 words, a resync burst of 9
+words, link words at 150 MHz (6.67 ns), an acknowledgement round trip of
+about 10 us, a status message of 3.3 us and a timer of 50 us. Only L1 was
+run, as a variant of the egress hold testbench with one frame corrupted and
+its NAK dropped, on the working tree based on commit b636175 with the
+change. The rows of the table latency budget sum to 39.1 us with the probe. The
+registers add 0.07 us, and under a hold at most 26 status frames (0.52 us)
+can fall between the frames of the earlier table and the own one, so a
+table under a hold ends within 39.7 us of its batch's last row. A hold here
+keeps the receiver's ACKs and lets its NAKs go, as the receiver of the egress
+unit testbench does. The link model's receiver can hold a NAK as well, and
+the specification does not say which.
+
+The fix column gives what is now applied. The link model runs are in the
+run record "Link protocol model", section "Probe of the newest frame", and
+the egress unit tests named below run in ``make egr-test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The probe recovers one frame per timer period when no new frame
+       follows it. ACKs are held from t = 0 with nothing unacknowledged,
+       full writes run at full rate, and the 100th of them, s, arrives
+       with a bad CRC. Its NAK is lost on the status pair (or held, as the
+       link model's receiver may do), and the receiver hunts and discards
+       the rest. The tables of B, C and D, queued at 13 us, go out ahead of
+       the lines, which then stop at their share, so 36 full writes (540
+       words) and 48 table frames (3,216 words) follow s, all before the
+       first expiry. At 50 us the probe resends the oldest frame, which
+       lies below s. Its burst ends the hunt, the receiver discards it and
+       acknowledges s - 1 into the hold, and no new frame follows, because
+       the lines are stopped and no message waits. The hold ends at 120 us
+       and ACK s - 1 arrives, but 3,756 words are still unacknowledged and
+       the lines stay stopped. Each later expiry sends one frame, which the
+       receiver accepts, and the next comes 50 us after its
+       acknowledgement, about 57 us later. The lines reopen below 2,304
+       words, after 36 full writes and 14 table frames (50 probes), and the
+       NAK that the next line frame draws starts the full replay. The run
+       shows exactly this: no table frame reaches the host during the hold,
+       and the last of the 48 arrives 2,870.2 us after it. With up to 155
+       full writes behind s it takes about 10 ms. On an idle link the same
+       lost NAK lets the rest through one frame a period: 40 full writes
+       with the fifth corrupted drained after 2,051.3 us in the run, and
+       466 partial writes of 5 words would take about 27 ms. The full timer
+       replay of release 1.1 recovered both in one period. The
+       specification says that a lost NAK costs one timer period, which
+       holds only when a new frame follows the probe.
+     - major
+     - Applied. The probe is the last frame sent (sent_high - 1). Its
+       resync burst ends the receiver's hunt, and a receiver that misses a
+       frame sends the NAK again at once, so the full replay follows one
+       timer period and a NAK round trip after the error. No frame starts
+       in the framer from the probe's burst until the probe has been read,
+       so an acknowledgement during the burst cannot free the probe's words
+       for a new frame. The specification states that the receiver may hold
+       its ACKs but must send every NAK at once (acknowledgement and
+       replay).
+     - Egress unit tests in make egr-test: a NAK lost while
+       acknowledgements are held (the lost line delivered 54.4 us after the
+       hold started, all 48 table frames by 79.3 us, within the hold of 120
+       us) and a NAK lost on an idle link (40 full writes in 68.9 us). Both
+       fail with the oldest frame as the probe (no table frame in the hold,
+       2,051.3 us). Link model with the newest frame as the probe, planted
+       fault 9 (oldest frame) caught and faults 7 and 8 still caught (make
+       murphi-link, make murphi-link-planted).
+   * - L2
+     - The table latency budget leaves out a NAK replay, but one CRC error
+       under a hold already takes a table past 50 us. The budget comes to
+       39.7 us under a hold (above). A bad CRC on any frame from the start
+       of the earlier table to the last frame of the own table, the probe
+       included, gives NAK s, which the holding receiver sends at once.
+       It reaches the card about 10 us after frame s started (the
+       specification's round trip), and the card finishes the frame in
+       progress (67 words, 0.45 us) and sends a burst (0.06 us) before it
+       resends s. The own table therefore ends 10.5 us later, at 50.2 us.
+       Without a hold there is no probe, but status frames can alternate
+       with all 32 table frames (0.64 us, not the 16 frames and 0.32 us
+       that the specification counts), and the sum is 49.8 us. The
+       specification gives instead a replay of the lines' share, the
+       status frames and three earlier tables (37.5 us), which a NAK sent
+       at once cannot cause, because it acknowledges every frame before s.
+       That replay needs the held or lost NAK of L1. The specification then
+       says that the budget holds only without a link error, which eases
+       the 50 us requirement without listing it.
+     - major
+     - Applied in part. At the egress link a waiting table frame goes ahead
+       of waiting status frames, and the status queue waits 31 tx_clk
+       cycles after each table frame. A timer expiry waits for a gap with
+       no table frame due. The table latency was worked again: the message
+       stream sets a table's pace (42 words a frame, 7.47 us a table at 90
+       MHz), the last table frame is stored before it is sent (0.45 us),
+       and the batch manager still takes status reports and table frames in
+       turn into the message stream (at most 0.36 us). Without a link error
+       the sum is 40.3 us. With one frame error it is 50.8 us at the
+       assumed NAK round trip of 10 us, so the 50 us needs the NAK within
+       9.2 us of the start of the bad frame. The specification marks the
+       round trip as assumed and lists the case as a known limit.
+     - Egress unit tests in make egr-test: table frames go ahead of status
+       frames (no status frame between 32 table frames, four with the
+       previous alternation) and table frames at 90 MHz (1,120 tx_clk
+       cycles for 16). The top-level variant of egress_ack_hold_two_tables
+       with one table frame corrupted is not yet written.
+   * - L3
+     - A hold of more than about 360 us makes tables late, although the
+       specification says that the tables of all four slots go out however
+       long the hold. ACKs are held from the last advance at t = 0 with the
+       four slots busy. Probes go at about 50, 100 and so on to 350 us,
+       each discarded and acknowledged again into the hold, and the eighth
+       expiry, at 400 to 403 us because each period also waits for the
+       frame in progress, reaches the replay limit and starts a retrain.
+       A table that is due later than 400 - 39.7 = 360.3 us after the
+       advance can run into it. A batch whose last row comes at 380 us has
+       its table queued at about 404 us, while the card trains. The table
+       then waits for the receiver's training, which the specification
+       does not give for the egress link (the ingress retrain takes 230 to
+       285 us), and for a burst and the replay of every unacknowledged
+       frame, up to 2,330 + 78 + 3,216 words (37.6 us with the burst), so
+       it ends 24.4 + 37.6 + 7.1 = 69.1 us plus the training after its last
+       row. A host that keeps holding sees the link retrain every 400 us
+       plus the training, with the whole buffer resent each time. If its
+       link state report is held too, the retrain passes 1 ms and every
+       batch with a frame queued or unacknowledged fails.
+     - major
+     - Applied in the specification (acknowledgement and replay): the
+       eighth expiry starts a retrain about 400 us after the last advance,
+       a table whose batch's last row comes within about 360 us of it still
+       meets 50 us, and a longer hold is a link failure with a full replay,
+       listed as a known limit. The receiver is unchanged.
+     - Not yet written (a 450 us hold with a table queued at 370 us).
+       egress_ack_hold (120 us, no retrain) was not run on this RTL.
+   * - L4
+     - An egress retrain or a tx reset while a table is due is not in the
+       table latency budget. The receiver reports link state 0 as batch D's
+       table is queued, 24.4 us after its last row. The card trains until
+       the receiver reports its link up, then sends a burst and replays
+       every unacknowledged frame ahead of D's table. Without a hold these
+       are the frames of the last round trip (about 1,500 words, 10 us),
+       so the table ends 24.4 + 10 + 7.1 = 41.5 us plus the training after
+       its last row, and 69.1 us plus the training after a hold with three
+       tables unacknowledged (L3). A tx reset fails every batch with a
+       frame queued or unacknowledged, so the four tables in the buffer
+       need no replay, but the table of a batch that was in pass one at
+       the reset waits for the training and for the receiver's ACK to the
+       start word, a round trip, before any frame is built.
+     - minor
+     - Applied in the specification as a known limit (table latency): a
+       retrain without a hold takes a table to 42.3 us plus the receiver's
+       training, after a hold of more than 400 us to about 70 us plus the
+       training (a replay of up to 5,633 words), and a tx reset adds the
+       training and a round trip before the first frame.
+     - Not yet written (link state 0 during a table). reset_tx in the smoke
+       set does not report table latency.
+   * - L5
+     - A batch that fails in pass two before its batch end is queued frees
+       its slot at once with its table unacknowledged. With ACKs held, the
+       lines at 2,330 words, 78 status words and the tables of A, B, C and
+       D unacknowledged (6,696 words), A fails on a staging CRC mismatch.
+       Batch E begins in A's slot and ends pass one, and its table is the
+       fifth in the buffer. Frames start only below 7,040 words, so E's
+       first six frames start at 6,696, 6,763, 6,830, 6,897, 6,964 and
+       7,031 words and the seventh waits for the end of the hold, which is
+       how late E's table is. The buffer never overflows, because every
+       frame start is checked against 7,040 words and a frame that starts
+       at 7,039 ends by about 7,117. Further tables wait in the message
+       stream, and their number is bounded only by the pass-two failures
+       during the hold. The specification lists this as a known limit, and
+       the link model leaves it out. In this case only 51 free words lie
+       ahead of the write pointer, not the 472 of the specification's
+       argument for the probe's frame. The RTL still holds, because a new
+       frame starts at least nine clocks after the acknowledgement while
+       the probe is read from the eleventh clock of its burst, but no
+       check covers it.
+     - minor
+     - Listed in the specification as a known limit (priority and
+       completion) with these figures. The batch manager is unchanged, so a
+       failed batch still frees its slot with its table unacknowledged.
+     - Not yet written.
+   * - held
+     - Worked and held: the buffer (lines at most about 2,330 words, the
+       last starting below 2,304 with 15 words and about 11 in the framer,
+       status frames 78, four tables 4,288, in all 6,696 words, 344 below
+       7,040, the last table frame starting at 6,629, and a frame that
+       starts at 7,039 ending by about 7,117, below 7,168), the 16 EBR
+       (twelve 2K x 9 and two 1K x 18 blocks for bits 35:0, and two 8K x 2
+       blocks for bits 39:36, since 4K x 4 blocks reach only 4,096 words,
+       and 206 + 8 = 214 EBR against the device's 208, or 206 once the
+       eight EBR of the staging write FIFOs move to distributed RAM, whose
+       LUT cost was not worked), the frame window (at most 466 line, 64
+       table and 26 status frames, 556 of 1,000, and a frame table of
+       1,024 entries), sequence wrap (the probe is at most 1,000 below the
+       expected number, so (s - e) mod 2^16 is at least 64,536 and it is
+       taken as old, and the sender's window, batch end and status
+       compares and its 13-bit buffer addresses hold across the wrap), two,
+       three and four tables under one hold of up to 360 us without a link
+       error (every slot's table has its place, the batch limit counts a
+       table from the end of its scan, so at most one earlier table and one
+       probe are ahead, and each table ends within 39.7 us), the probe's
+       frame acknowledged during its burst (at least 472 words lie ahead of
+       the write pointer, at most 77 are written before the probe has gone,
+       and its frame table entry is copied by the fifth clock of the
+       burst), the line rate at a 10 us round trip (about 1,500 words of
+       any kind unacknowledged at full rate, 5.4 us of link time below
+       2,304, and at most 500 frames) and a retrain with four tables
+       unacknowledged (6,696 words replayed, the copies that the host
+       already holds discarded).
+     - none
+     - None. The probe's words are now kept by stopping new frames until
+       the probe has been read, not by the free words ahead of the write
+       pointer.
+     - Link model, both configurations (make murphi-link). The top-level
+       tests of two, three and four tables under one hold and of a probe
+       acknowledged during its burst were not run on this RTL.

@@ -62,8 +62,8 @@ The script works in three steps.
 Memories                   Anchor                                 EBR      Step
 =========================  =====================================  =======  ==========
 ingress frame buffer       mean of the rx_data pins (left)        6        1
-egress sender              mean of the tx_data pins (right)       10       1
-staging channel k          mean of the sdramk pins                4 each   1
+egress sender              mean of the tx_data pins (right)       18       1
+staging channel k          mean of the sdramk pins                2 each   1
 scan entries               middle column, Y = 30                  2        1
 lane k combiner            lane column, Y = 76                    31 each  2, 3
 (16 slot, 15 queue)
@@ -72,47 +72,51 @@ pass-two lane k ring       lane column, Y = 34                    4 each   2, 3
 Total                                                             206
 =========================  =====================================  =======  ==========
 
-The counts are those of the synthesized card (`make synth` on the RTL of
-commit 67d024a), and the script matches memories by their hierarchy names.
+The counts are those of the synthesized card (`make synth` on the tree
+based on commit ccf21bd with the replay buffer for four tables and the
+staging write FIFOs in distributed RAM), and the script matches memories by
+their hierarchy names. The staging channels keep only their read FIFOs in
+block RAM.
 
 Binding the memories of the synthesized card with flow/floorplan.py, run as
 the pre-place script of nextpnr-ecp5 (the flow's command with the LPF and
-flow/clocks.py, on the netlist of `make synth` at the RTL of commit 67d024a)
-and stopped before placement, gives the sites below. Row Y = 22 is the top
-row of EBR.
+flow/clocks.py, seed 1, on the same netlist) and stopped before placement,
+gives the sites below. Row Y = 22 is the top row of EBR.
 
 =====================  ===========  =====================================
 Memories               Columns (X)  Rows (Y) and EBR in each
 =====================  ===========  =====================================
 ingress                4 to 13      22: 1, 46: 5
-egress                 107 to 120   22: 7, 46: 3
-staging channel 0      28 to 35     22: 4
-staging channel 1      89 to 96     22: 4
-staging channel 2      4 to 8       70: 3, 82: 1
-staging channel 3      116 to 120   70: 3, 82: 1
+egress                 98 to 120    22: 11, 46: 7
+staging channel 0      31 to 33     22: 2
+staging channel 1      91 to 93     22: 2
+staging channel 2      4 to 6       70: 2
+staging channel 3      118 to 120   70: 2
 scan                   60 to 62     22: 2
-lane 0 combiner        6 to 33      46: 7, 70: 11, 82: 13
-lane 1 combiner        35 to 60     46: 7, 70: 12, 82: 12
+lane 0 combiner        4 to 33      46: 6, 70: 12, 82: 13
+lane 1 combiner        33 to 60     46: 6, 70: 12, 82: 13
 lane 2 combiner        62 to 89     46: 7, 70: 12, 82: 12
-lane 3 combiner        91 to 118    46: 7, 70: 11, 82: 13
+lane 3 combiner        91 to 120    46: 5, 70: 12, 82: 14
 lane 0 histogram       10 to 26     22: 8
-lane 1 histogram       40 to 55     22: 8
-lane 2 histogram       69 to 84     22: 8
-lane 3 histogram       91 to 114    22: 4, 46: 4
-pass-two lane 0 ring   6 to 33      22: 2, 46: 2
-pass-two lane 1 ring   37 to 58     22: 2, 46: 2
-pass-two lane 2 ring   60 to 87     46: 4
-pass-two lane 3 ring   62 to 89     22: 2, 46: 2
+lane 1 histogram       40 to 53     22: 7, 46: 1
+lane 2 histogram       69 to 84     22: 7, 46: 1
+lane 3 histogram       84 to 96     22: 4, 46: 4
+pass-two lane 0 ring   6 to 28      22: 3, 46: 1
+pass-two lane 1 ring   35 to 55     22: 3, 46: 1
+pass-two lane 2 ring   35 to 64     46: 4
+pass-two lane 3 ring   37 to 64     22: 2, 46: 2
 =====================  ===========  =====================================
 
-The two lower rows hold 104 sites, of which the FIFOs of channels 2 and 3
-take 8, so 96 of the 124 combiner memories fit there and the last 7 of each
-lane go to row 46. Each lane thus forms a column strip with its combiner in
-rows 46 to 82 and its histogram in row 22, the two free sites are in row 46
-(X = 35 and 58), and every memory lies within its own quarter of the columns
-except the pass-two ring of lane 3. The egress memories and lane 3's
-histogram crowd the right end of the upper rows, so that ring sits at X = 62
-to 89, in lane 2's quarter, 16 to 43 columns from its lane's anchor.
+The two lower rows hold 104 sites, of which the read FIFOs of channels 2
+and 3 take 4, so 100 of the 124 combiner memories fit there and 5 to 7 of
+each lane go to row 46. Each lane still forms a column strip with its
+combiner in rows 46 to 82 and its histogram in the upper rows, and the two
+free sites are in row 46 (X = 31 and 33). The 18 egress memories fill the
+right end of the upper rows from X = 98, so lane 3's histogram moves left to
+X = 84 to 96, and the pass-two rings of lanes 2 and 3, bound last, sit at
+X = 35 to 64. The ring of lane 2 is 12 to 42 columns from its lane's anchor
+and the ring of lane 3 42 to 69 columns, against 16 to 43 for the ring of
+lane 3 before. This binding has not been placed and routed.
 
 The script stops the flow with an error when the device does not have 208
 EBR sites, when a link or channel has no placed pin to anchor on, when no

@@ -161,17 +161,46 @@ about 10 clocks each time, 1.7% for both streams. The derived efficiency is
 which gives 4 x 4.0 x 0.83 = 13.3 Gb/s against the 9.2 Gb/s load and the
 11.2 Gb/s of the requirements.
 
+Each channel's staging write FIFO holds 32 entries of 64 bits (eight bursts)
+in distributed RAM, enough for what the core port delivers while the
+controller writes nothing. The writer deals whole bursts round-robin, so a
+channel receives at most one burst of four entries every 16 core clocks
+(177.8 ns). The longest time without a write is a read group with its
+turnarounds (8 + 24 + 12 = 44 clocks from WRITE to WRITE, 38 of them without
+a pop) with a refresh and a row change of each stream in the same gap, so
+38 + 20 + 10 + 10 = 78 clocks (624 ns), in which at most four bursts
+(16 entries) arrive. A write group that stops early leaves at most three
+entries, because it goes on while a whole burst waits. A full group of four
+bursts pops 16 entries while at most 8 arrive, so the fill does not build up
+from one group pair to the next. The core side still counts about two
+entries whose pops are on their way to it. The fill thus stays below
+3 + 16 + 2 = 21 entries. Distributed RAM comes in blocks of 16 words, so the
+FIFO takes 32 entries, with 11 spare. At 16 entries the long gap could
+refuse an entry and stop the core port, which feeds all four channels. The
+read FIFOs stay in block RAM, because the two EBR that each write FIFO gave
+up are enough for the egress replay buffer.
+
 =============================================  ===========  ===========  ==========
 Unit test run                                  Writes       Reads        Data on
                                                                          the pins
 =============================================  ===========  ===========  ==========
-Core at 90 MHz, both streams at the port rate  5.76 Gb/s    5.76 Gb/s    72.0%
-Core at 200 MHz, both streams saturated        9.92 Gb/s    6.48 Gb/s    81.3%
+Core at 90 MHz, both streams at the port rate  5.76 Gb/s    5.76 Gb/s    71.9%
+Core at 200 MHz, both streams saturated        8.75 Gb/s    6.48 Gb/s    81.2%
 =============================================  ===========  ===========  ==========
 
-The figures come from ``make sdr-test``. At 90 MHz each stream is limited by
+The figures come from ``make sdr-test`` on the RTL with the 32-entry staging
+FIFOs (tree based on commit ccf21bd). At 90 MHz each stream is limited by
 the 64-bit core port to 5.76 Gb/s, above the 4.6 Gb/s needed. The saturated
-run raises the core clock only to find the channels' own limit, and its 81.3%
+run raises the core clock only to find the channels' own limit, and its 81.2%
 is counted over the clocks during which both streams ran. Writes get the
 larger share because a write group is never cut short while the staging FIFO
 holds data, whereas reads are paced by the room in the read FIFO.
+
+A write is counted when the core port takes it. With the 512-entry staging
+FIFOs of commit ccf21bd the same test gave 9.92 Gb/s of writes and 81.2% on
+the pins in the saturated run, because those FIFOs still held 2,048 of the batch's
+16,384 words when the port had taken the last one (8.75 / (1 - 0.125) =
+10.0 Gb/s). The pins show the same use before and after. At 90 MHz a write
+FIFO filled to 10 entries at most and never refused an entry, which the
+test checks. A copy of the RTL with 8-entry write FIFOs fails that check
+(an entry refused on 202 clocks).

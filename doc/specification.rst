@@ -574,11 +574,12 @@ Line frames (full and partial writes, and the batch end markers that follow
 them) are started only while the unacknowledged words of every kind are
 below 2,304, and status frames only while fewer than 26 are unacknowledged.
 The rest is kept for the tables of the four batch slots, 1,072 words each at
-512 partitions. A slot normally has at most one table queued or
-unacknowledged, because it is freed only after the acknowledgement of its
-batch end marker, which follows its table. A table therefore never waits for
-the acknowledgement of a line, a status frame or another table (see status
-frames below for the sizes). The frame limit of 1,000 needs no reserve,
+512 partitions. A slot has at most one table queued or unacknowledged,
+because it is freed only after the acknowledgement of its batch end marker,
+which follows its table. A table therefore never waits for the
+acknowledgement of a line, a status frame or another table (status frames
+below give the sizes, and priority and completion the one exception, a
+batch that fails). The frame limit of 1,000 needs no reserve,
 because 2,304 words hold at most 460 line frames, and the tables of four
 slots (64 frames) and 26 status frames come on top of them.
 The host's receiver returns on the
@@ -596,67 +597,90 @@ the window to be smaller than the sequence space, and the card keeps at most
 1,000 frames outstanding.
 
 When no acknowledgement has advanced for 50 us while frames are
-outstanding, the card sends a probe: a resync burst, then only the oldest
-unacknowledged frame with its own sequence number. It then goes on with the
-frame that was due when the probe started, which is the first frame never
-sent unless a replay was in progress. The probe takes no new sequence number
-and no place in the replay buffer, and the timer restarts at the expiry. The
-probe's frame is chosen as its resync burst starts, at least nine link words
-before it is sent, so an acknowledgement that arrives during the burst does
-not move it. The receiver then discards the probe and acknowledges again, as
-it would if that acknowledgement had still been on its way. When the last
+outstanding, the card sends a probe: a resync burst, then only the last
+frame sent (the newest unacknowledged one) with its own sequence number. The
+expiry waits for a gap between frames at which no table frame is due, so a
+probe goes ahead of a table frame only when the two meet at the expiry (see
+table latency). A table frame is due from the moment it reaches the egress
+link until it starts on the link, unless it waits for room in the replay
+buffer, which only an acknowledgement can make. After the probe the card
+goes on with the frame that was due when the probe started, which is the
+first frame never sent unless a replay was in progress. The probe takes no
+new sequence number and no place in the replay buffer, and the timer
+restarts at the expiry. The probe's frame is chosen as
+its resync burst starts, at least nine link words before it is sent, so an
+acknowledgement that arrives during the burst does not move it, and the
+receiver then discards the probe and acknowledges again. Such an
+acknowledgement frees the probe's words, so the card starts no new frame
+from the start of the burst until the probe has been read. When the last
 outstanding frame is acknowledged just as the probe starts, the probe is the
 first frame never sent, and the card goes on after it. A NAK that arrives
-before the probe has been sent replaces it with a full replay, which starts
-with the same frame.
+before the probe has been sent replaces it with a full replay.
 
 The receiver treats the probe as any other frame. A probe below the
-expected number recovers a lost ACK, and a probe of the expected number is
-accepted. If later frames were lost, the next new frame is above the
-expected number and gives a NAK. The resync burst ahead of the probe ends
-the hunt that follows a NAK, so a lost NAK costs one timer period.
+expected number recovers a lost ACK, and a probe of the expected number,
+whose first copy was lost, is accepted. When an earlier frame is missing,
+after a lost NAK for example, the probe is above the expected number. Its
+resync burst ends the receiver's hunt, and the receiver sends the NAK again
+at once. A lost NAK therefore costs one timer period, a NAK round trip and
+the replay, also when no new frame follows the probe. A probe of the oldest
+frame would be accepted in that case, and each later expiry would recover
+only one more frame.
 
 Every probe and every NAK replay counts toward the limit of eight replays
 without an advance, and the request that reaches the limit starts a retrain
-instead. Link state 0 from the receiver starts the retrain at once. While
-the receiver holds its acknowledgements, its answers to the probes are held
-too, so a hold of more than about 400 us (eight timer periods) ends in a
-retrain. The card retrains: it sends training words until the receiver
-reports its link up, then a resync burst, then replays every unacknowledged
-frame from the oldest. A retrain that fails to finish within 1 ms is an
-egress failure. The card reports the failure to the core once (again only
-after an acknowledgement has advanced), and the core fails every batch with
-a frame queued or unacknowledged. The card keeps its replay buffer and its
-sequence numbers and keeps on retraining, and the held frames are replayed
-when the link returns. Discarding them would leave the receiver expecting
-numbers that never come, which the link model shows. Lines of a failed batch that are still queued may
-reach the host after its failure status, and the host treats a failed
-batch's region as undefined.
+instead. Link state 0 from the receiver starts the retrain at once. The
+receiver may hold its ACKs, but it must send every NAK at once. While it
+holds its ACKs, its answers to the probes are held too, so the eighth expiry
+starts a retrain about 400 us after the last advance (each period also
+waits for the frame in progress and for any table frame due). A table whose
+batch's last row comes within about 360 us of the last advance still reaches
+the pins within 50 us (table latency). A longer hold is taken as a link
+failure, and the retrain replays every unacknowledged frame (a known limit,
+see table latency). Keeping the link up through longer holds would need
+probes that do not count toward the limit while the receiver shows that it
+is alive, which changes the receiver. The card retrains: it sends training
+words until the receiver reports its link up, then a resync burst, then
+replays every unacknowledged frame from the oldest. A retrain that fails to
+finish within 1 ms is an egress failure. The card reports the failure to the
+core once (again only after an acknowledgement has advanced), and the core
+fails every batch with a frame queued or unacknowledged. The card keeps its
+replay buffer and its sequence numbers and keeps on retraining, and the held
+frames are replayed when the link returns. Discarding them would leave the
+receiver expecting numbers that never come, which the link model shows.
+Lines of a failed batch that are still queued may reach the host after its
+failure status, and the host treats a failed batch's region as undefined.
 
 Status frames
 ~~~~~~~~~~~~~
 
 A status frame takes 3 link words. The card starts one only while fewer
 than 26 status frames are unacknowledged, so unacknowledged status frames
-never hold more than 78 words, within the 80 words that the reserve keeps
-for them. A status frame counts from the moment the egress link chooses it
-until it is acknowledged. The egress link takes every status message out of
-the message stream into a status queue of 64 frames, and a table frame
-passes the status frames that this rule holds back. Without the rule, status
-frames sent while the receiver holds its acknowledgements stay in the
-reserve, and 43 of them (129 words) hold back the last frame of a table.
+never hold more than 78 words. A status frame counts from the moment the
+egress link chooses it until it is acknowledged. The egress link takes every
+status message out of the message stream into a status queue of 64 frames.
+A table frame that waits at the egress link always goes ahead of the status
+frames in the queue, and the queue starts no status frame for 31 tx_clk
+cycles after each table frame, so the next frame of a table, which follows
+within a few clocks, is not split from it. Without the status rule, status
+frames sent while the receiver holds its acknowledgements would stay in the
+replay buffer, and 163 of them (489 words) would hold back the last frame of
+the fourth table.
 
-The reserve then always has room for a table. Lines stop once the
-unacknowledged words reach 2,304, but the line frame that passed its check
-last (15 words) and the words still in the framer when it was chosen (about
-11) can take them to about 2,330. With 78 words of status frames and the
-first 15 frames of a table of 512 partitions (1,005 words), the last table
-frame starts at about 3,413 words at most, below the 3,456 at which frames
-stop.
+The replay buffer then always has room for the tables of the four slots.
+Lines stop once the unacknowledged words reach 2,304, but the line frame
+that passed its check last (15 words) and the words still in the framer when
+it was chosen (about 11) can take them to about 2,330. With 78 words of
+status frames, three tables of 512 partitions (3,216 words) and the first 15
+frames of the fourth (1,005 words), the last table frame starts at about
+6,629 words at most, below the 7,040 at which frames stop, and the four
+tables end at about 6,696 words.
 
-A status frame waits in the queue only while 26 are unacknowledged, that is
-while the receiver holds its acknowledgements or the link retrains, and
-every batch report during that time adds one. A completion needs the
+A status frame waits in the queue while table frames go out, at most two
+tables (about 15 us at the message stream's rate, see table latency). Beyond
+that it waits only while 26 are unacknowledged, that is while the receiver
+holds its acknowledgements or the link retrains, and every batch report
+during that time adds one. A completion needs the
 acknowledgement of its batch's last frame, and an acknowledgement that is
 newer than the waiting status frames also acknowledges them, so such a time
 adds at most four completions, one for each slot. An egress failure or a
@@ -675,8 +699,9 @@ Priority and completion
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At every frame boundary the card sends a message ahead of any line: a table
-frame, or a status frame that the status rule allows. Lines go while the
-only waiting messages are status frames that the rule holds back. A batch's
+frame, or, when none waits, a status frame that the status rule allows.
+Lines go while the only waiting messages are status frames that the rule
+holds back. A batch's
 table is queued before its pass two starts, so every table frame of a batch
 is sent before its lines. When a batch end marker
 reaches the egress link, the card notes the sequence number of the last frame
@@ -688,18 +713,34 @@ event arrives, so a late event never completes the slot's next batch. Only
 a reset of the tx domain, which empties the replay buffer, frees such a
 slot without its event.
 A receiver that holds its acknowledgements stops the lines at their share
-of the replay buffer, while the next table goes out at once from the
-reserve. It can still wait behind a replay that is in progress, because a
-replay resends every frame in order. A second table that comes while the
-acknowledgements are still held waits for the first one's acknowledgement,
-so the 50 us table latency holds only while the host acknowledges an earlier
-table within about 11 us (50 us less the other 38.6 us of the table latency
-budget). The host therefore never sees a completion before every frame of
-the batch, its table included, is acknowledged, and never sees a slot as free
-before the card does. Table and status frames alternate while both wait and
-the status rule allows, and table frames pass the status frames that it
-holds back. Status frames therefore keep their order among themselves but
-not with the table frames, and after an egress failure the failure status of
+of the replay buffer, while the tables of all four slots go out at once
+from the rest of it during the hold. A timer expiry waits while a table
+frame is due, so a probe can precede a table only when it started just as
+the table reached the egress link, and it has gone before the table's first
+frame is written (table latency). A table can still wait behind a NAK replay
+in progress, because go-back-N resends every frame in order, earlier tables
+included.
+
+A batch that fails after its table was queued frees its slot without
+waiting for that table's acknowledgement, so under a hold the slot's next
+table can find the replay buffer full and wait for an acknowledgement. With
+the lines at 2,330 words, 78 status words and the tables of the four slots
+unacknowledged (6,696 words), batch A fails on a staging CRC mismatch, and
+batch E begins in A's slot and ends pass one. E's table is then the fifth in
+the buffer. Its first six frames start at 6,696, 6,763, 6,830, 6,897, 6,964
+and 7,031 words, and the seventh waits for the end of the hold, which is how
+late E's table is. Further tables wait in the message stream, and their
+number is bounded only by the batches that fail in pass two during the hold.
+The buffer never overflows, because every frame start is checked against
+7,040 words and a frame that starts at 7,039 ends by about 7,117, and no
+frame starts while a probe is read. This needs a batch failure during a hold
+and is a known limit. The link model leaves it out.
+
+The host never sees a completion before every frame of the batch, its table
+included, is acknowledged, and never sees a slot as free before the card
+does. Table frames go ahead of status frames whenever both wait. Status
+frames therefore keep their order among themselves but not with the table
+frames, and after an egress failure the failure status of
 a batch can reach the host ahead of the rest of its table. The host ignores
 table frames of a batch that it has seen fail.
 
@@ -1178,8 +1219,8 @@ of 2 us, the 3.3 us message and its synchronizer), which is 7.5 KB
 words (11.25 KiB, 15.4 us of link time), so lines never wait for an
 acknowledgement on a link that acknowledges in time.
 
-Sequence numbers are 16 bits. The replay buffer holds at most 238 full
-writes (3,584 words / 15) or 1,194 of the shortest frames (12 bytes, padded
+Sequence numbers are 16 bits. The replay buffer holds at most 477 full
+writes (7,168 words / 15) or 2,389 of the shortest frames (12 bytes, padded
 to 3 words), and the card keeps at most 1,000 frames outstanding, so an
 acknowledgement can never be mistaken for one 2^15 frames older.
 
@@ -1197,35 +1238,84 @@ a full frame buffer ahead of it (12 KiB at         17.1 us
 5.76 Gb/s)
 pass-one pipeline and histogram drain              0.3 us
 scan of 512 partitions                             5.8 us
-one earlier table queued ahead (batch limit)       7.1 us
+one earlier table queued ahead (batch limit),      7.47 us
+672 words of the message stream
 frame in progress and crossing                     0.3 us
-own table on the link                              7.1 us
-reserve taken by the earlier table, waiting for    10.0 us
-one ACK
+timer probe begun as the table arrives, beyond     0.07 us
+the table frame's own build (11 words)
+status reports in the message stream (16, two      0.36 us
+words each)
+own table, 672 words of the message stream         7.47 us
+last table frame stored before it is sent          0.45 us
+(67 words)
+NAK round trip R after one frame error             10 us
+(assumed)
+frame in progress and resync burst ahead of        0.51 us
+the replay
 =================================================  ==========
 
-The sum is 48.6 us against 50 us. The registers at the core's unit boundaries
-and in the batch manager add at most six clocks (67 ns) between the last word
-at the pass-one parser and the first table word: the skid ahead of the parser,
-the registered done and writer idle flags at the batch manager, the clock on
-which the manager ends pass one after seeing them, and the register ahead of
-the scan unit. Status frames alternate with table frames, so at most 16 of
-them (48 words, 0.32 us) fall between the frames of a table of 512
-partitions. The 1.4 us left in the sum covers both. The scan unit takes a
-scan on the clock after it is requested, even while a clear sweep runs. The clear
-pauses at the next partition and resumes after the scan's last read, so a
-clear never adds to this sum. The full frame buffer, the replay wait and the
-earlier table are not likely to meet, and the top-level testbench measures
-every batch's latency.
+Without a frame error the sum is 40.22 us against 50 us. The registers at
+the core's unit boundaries and in the batch manager add at most six clocks
+(67 ns) between the last word at the pass-one parser and the first table
+word: the skid ahead of the parser, the registered done and writer idle
+flags at the batch manager, the clock on which the manager ends pass one
+after seeing them, and the register ahead of the scan unit. That gives
+40.3 us. The scan unit takes a scan on the clock after it is requested, even
+while a clear sweep runs. The clear pauses at the next partition and resumes
+after the scan's last read, so a clear never adds to this sum. The full
+frame buffer, the probe and the earlier table are not likely to meet, and
+the top-level testbench measures every batch's latency.
 
-Lines stop when the unacknowledged words reach 2,304, so a table waits for
-an acknowledgement only when an earlier table or status frame has taken the
-reserve. When the receiver holds its acknowledgements and the reserve is
-free, the table goes out at once. The worst case is then a replay from the
-timer that starts just ahead of the table. It resends at most the lines'
-share with the margin and a resync burst (2,441 words, 16.3 us), which
-takes the place of the earlier table and of the wait for an ACK, so the sum
-is 47.8 us.
+A table frame of 32 entries is 42 words of the message stream (a header word
+and 325 bytes), which the core sends at one word a clock. At 90 MHz that is
+467 ns against 447 ns for its 67 link words, so the stream sets the pace of
+a table (1,120 tx_clk cycles for 16 table frames at 90 MHz in the egress
+unit test). The sender starts a frame only once its last word is in the
+replay buffer, so the last table frame goes out after the stream has
+delivered it. Table frames go ahead of status frames at the egress link, so
+no status frame falls between the frames of a table whose frames follow
+within 31 tx_clk cycles. The batch manager still takes status reports and
+table frames in turn into the message stream, and each report takes two
+words there, so its queue of 16 reports adds at most 0.36 us. A timer expiry
+waits while a table frame is due, so a probe can only have begun just as the
+table's first frame reached the egress link. The burst and the probe's frame
+(at most 77 words) then end within 11 words of the time at which that table
+frame, whose 67 words must be written first, can start. At most one probe
+fits in the sum, because the timer runs for 50 us.
+
+Lines stop when the unacknowledged words reach 2,304, and the tables of all
+four slots have their own part of the replay buffer, so a table waits for no
+acknowledgement, also while the receiver holds them (the exception of a
+batch that fails under a hold is under priority and completion).
+
+A frame error adds a NAK replay. A bad CRC on any frame from the start of
+the earlier table to the last frame of the own table gives NAK s at once,
+also under a hold, and the card finishes the frame in progress (at most 67
+words, 0.45 us), sends a resync burst (0.06 us) and resends every frame from
+s. The table therefore ends R + 0.51 us later, where R is the time from the
+start of frame s to the arrival of the NAK. R is an assumed figure, since
+the host's receiver sets it. With R at 10 us, the acknowledgement round trip
+of the replay buffer's sizing, the table ends 50.8 us after its last row, so
+the 50 us is met with one frame error only if R is at most 9.2 us. The
+status pair alone takes about 7.1 us of that (the bad frame, up to 0.45 us,
+a message in progress, 3.3 us, and the NAK, 3.3 us), which leaves 2.1 us for
+the receiver's check and its reply. A table whose batch meets a frame error
+with a slower NAK, or a lost NAK (which adds a timer period), can therefore
+be late, and this is a known limit of the 50 us requirement.
+
+An egress retrain while a table is due delays it by the receiver's training,
+which this specification does not bound for the egress link, and by the
+replay of every unacknowledged frame ahead of it. The table reaches the
+egress link 24.4 us after its batch's last row. Without a hold the frames of
+one round trip go ahead of it (about 1,500 words, 10 us), so it ends about
+24.4 + 10 + 7.9 = 42.3 us plus the training after the last row. After a hold
+of more than about 400 us (acknowledgement and replay) up to 2,330 + 78 +
+3,216 words and the burst go ahead (5,633 words, 37.6 us), about 70 us plus
+the training. A tx reset fails every batch with a frame queued or
+unacknowledged, so the tables in the buffer need no replay, but the table of
+a batch that was in pass one at the reset waits for the training and for
+the receiver's ACK to the start word, a round trip, before any frame is
+built. These cases miss the 50 us and are known limits.
 
 Retrain time
 ~~~~~~~~~~~~

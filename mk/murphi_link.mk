@@ -24,23 +24,30 @@ murphi-link:
 		test $$status -eq 0 && grep -q "No error found" $(MURPHI_LINK_BUILD)/$$name.log; \
 	done
 
-# each planted fault must be caught with its own message, faults 2 and 5 to 8 in the second configuration
-# two batches never have more than three frames outstanding, so fault 2 also shrinks the sequence space to three
+# each planted fault must be caught with the message given for it, faults 2 and 5 to 9 in the second
+# configuration
+# two batches never have more than three frames outstanding, so fault 2 also shrinks the sequence space to three.
+# Fault 5 fills the window of five, which a receiver that takes a frame as ahead only within half the
+# sequence space misreads with six numbers, so its copy has twice the window.
 murphi-link-planted:
 	mkdir -p $(MURPHI_LINK_BUILD)
 	set -e; for fault in 1:"acknowledged a frame that the host never received" \
-		2:"frame delivered twice or out of order" \
+		2:"a probe that the receiver takes without a NAK leaves no earlier frame missing" \
 		3:"slot acknowledged in a state that does not expect it" \
 		4:"NAK outside the window" \
 		5:"a table frame never waits for the acknowledgement of line or status frames" \
 		6:"status frames never hold more than their places" \
-		7:"the timer never resends more than the oldest frame ahead of a table" \
-		8:"every unacknowledged sequence number holds a frame that was sent"; do \
+		7:"the timer never resends more than one frame ahead of a table" \
+		8:"every unacknowledged sequence number holds a frame that was sent" \
+		9:"a probe that the receiver takes without a NAK leaves no earlier frame missing"; do \
 		number=$${fault%%:*}; message=$${fault#*:}; \
 		if [ $$number = 2 ]; then \
 			sed $(MURPHI_LINK_TWO) -e 's/^  SEQ_MOD: WINDOW + 1;/  SEQ_MOD: 3;/' -e 's/^  SEND_WINDOW: WINDOW;/  SEND_WINDOW: SEQ_MOD;/' \
 				$(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
-		elif [ $$number -ge 5 ]; then \
+		elif [ $$number = 5 ]; then \
+			sed $(MURPHI_LINK_TWO) -e "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: $$number;/" -e 's/^  SEQ_MOD: WINDOW + 1;/  SEQ_MOD: 2 * WINDOW;/' \
+				$(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
+		elif [ $$number -ge 6 ]; then \
 			sed $(MURPHI_LINK_TWO) -e "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: $$number;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \
 		else \
 			sed "s/^  PLANTED_BUG: 0;/  PLANTED_BUG: $$number;/" $(MURPHI_LINK_MODEL) >$(MURPHI_LINK_BUILD)/planted$$number.m; \

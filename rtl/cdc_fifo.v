@@ -2,7 +2,11 @@
 
 module cdc_fifo #(
     parameter WIDTH      = 64,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    // the memory's ram_style for synthesis, which no simulator reads
+    /* verilator lint_off UNUSEDPARAM */
+    parameter RAM_STYLE  = "auto"
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire                  write_clk,
     input  wire                  write_rst,
@@ -31,7 +35,7 @@ module cdc_fifo #(
         end
     endfunction
 
-    reg [WIDTH-1:0] memory [0:DEPTH-1];
+    (* ram_style = RAM_STYLE *) reg [WIDTH-1:0] memory [0:DEPTH-1];
 
     reg [DEPTH_LOG2:0] write_pointer;
     initial write_pointer = {(DEPTH_LOG2 + 1){1'b0}};

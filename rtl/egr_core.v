@@ -227,6 +227,7 @@ module egr_core #(
 
     wire status_allowed;
     wire status_offered;
+    wire table_waiting;
 
     egr_status_queue #(
         .DEPTH_LOG2 (6)
@@ -240,7 +241,8 @@ module egr_core #(
         .out_ready      (merged_message_ready),
         .out_data       (merged_message_data),
         .status_allowed (status_allowed),
-        .status_offered (status_offered)
+        .status_offered (status_offered),
+        .table_waiting  (table_waiting)
     );
 
     egr_skid #(
@@ -270,6 +272,7 @@ module egr_core #(
     wire [15:0] mark_seq;
     wire mark_ready;
     wire status_start;
+    wire table_start;
     wire [15:0] status_seq;
     wire word_valid;
     wire [39:0] word_data;
@@ -303,6 +306,7 @@ module egr_core #(
         .mark_seq      (mark_seq),
         .mark_ready    (mark_ready),
         .status_start  (status_start),
+        .table_start   (table_start),
         .status_seq    (status_seq),
         .word_valid    (word_valid),
         .word_data     (word_data),
@@ -352,6 +356,8 @@ module egr_core #(
         .status_start    (status_start),
         .status_seq      (status_seq),
         .status_allowed  (status_allowed),
+        .table_waiting   (table_waiting),
+        .table_start     (table_start),
         .reply_valid     (reply_valid),
         .reply_type      (reply_type),
         .reply_argument  (reply_argument),

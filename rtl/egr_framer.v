@@ -25,6 +25,7 @@ module egr_framer (
     input  wire        mark_ready,
 
     output reg         status_start,
+    output reg         table_start,
     output reg  [15:0] status_seq,
 
     output reg         word_valid,
@@ -35,6 +36,7 @@ module egr_framer (
 
     localparam [7:0] TYPE_FULL = 8'hF1;
     localparam [7:0] TYPE_PARTIAL = 8'hF2;
+    localparam [7:0] TYPE_TABLE = 8'hF3;
     localparam [7:0] TYPE_STATUS = 8'hF4;
 
     localparam [2:0] GEN_SELECT = 3'd0;
@@ -264,7 +266,10 @@ module egr_framer (
         pop_message <= select_message;
         pop_line <= select_line;
         status_start <= gen_state == GEN_PREFIX && gen_type == TYPE_STATUS;
-        status_seq <= gen_seq;
+        table_start <= gen_state == GEN_PREFIX && gen_type == TYPE_TABLE;
+        // build_seq still equals gen_seq in the prefix step. Taking it from there leaves gen_seq
+        // with no load in the sender, so the placer keeps it beside the header logic.
+        status_seq <= build_seq;
 
         if (chunk_accept)
             gen_phase <= chunk_step[2:0];
@@ -374,6 +379,7 @@ module egr_framer (
             mark_valid <= 1'b0;
             mark_room <= 1'b0;
             status_start <= 1'b0;
+            table_start <= 1'b0;
             pop_message <= 1'b0;
             pop_line <= 1'b0;
         end

@@ -27,6 +27,8 @@ module egr_sender #(
     input  wire        status_start,
     input  wire [15:0] status_seq,
     output reg         status_allowed,
+    input  wire        table_waiting,
+    input  wire        table_start,
 
     input  wire        reply_valid,
     input  wire [7:0]  reply_type,
@@ -49,13 +51,12 @@ module egr_sender #(
     localparam [7:0] REPLY_NAK = 8'h12;
     localparam [7:0] REPLY_LINK = 8'h13;
     localparam [3:0] BURST_WORDS = 4'd9;
-    localparam [11:0] BUFFER_WORDS = 12'd3584;
-    localparam [11:0] BUFFER_MARGIN = 12'd128;
-    // kept for table and status frames, one table of 512 partitions (1,072 words) and 80 words of status frames
-    localparam [11:0] MESSAGE_RESERVE = 12'd1152;
-    // 26 status frames of 3 words stay below the 80 words
+    localparam [12:0] BUFFER_WORDS = 13'd7168;
+    localparam [12:0] BUFFER_MARGIN = 13'd128;
+    // lines start below 2,304 words, and the other 4,736 below the margin hold the tables of the
+    // four batch slots (4 x 1,072 words) and 26 status frames of 3 words
+    localparam [12:0] LINE_WORDS = 13'd2304;
     localparam [5:0] STATUS_FRAMES = 6'd26;
-    localparam [11:0] LINE_WORDS = BUFFER_WORDS - BUFFER_MARGIN - MESSAGE_RESERVE;
     localparam [15:0] TABLE_LIMIT = 16'd1000;
 
     localparam integer TIMER_BITS = $clog2(TIMER_CYCLES + 1);
@@ -75,81 +76,80 @@ module egr_sender #(
         end
     endfunction
 
-    function [11:0] next_addr;
-        input [11:0] address;
+    function [12:0] next_addr;
+        input [12:0] address;
         begin
-            next_addr = address == BUFFER_WORDS - 12'd1 ? 12'd0 : address + 12'd1;
+            next_addr = address == BUFFER_WORDS - 13'd1 ? 13'd0 : address + 13'd1;
         end
     endfunction
 
-    // replay buffer of 3,584 words in eight EBR: bits 35:0 in banks of 2,048, 1,024 and 512 words
-    // (2K x 9, 1K x 18 and 512 x 36 blocks), bits 39:36 in one 4K x 4 block. Every block is its own
-    // array, so none is cascaded in depth behind a mux.
+    // replay buffer of 7,168 words in 16 EBR: bits 35:0 in three banks of 2,048 words (2K x 9
+    // blocks) and one of 1,024 words (1K x 18 blocks), bits 39:36 in two 8K x 2 blocks. Every block
+    // is its own array, so none is cascaded in depth behind a mux.
     // no_rw_check drops the collision bypass in front of each block output. A word is read only
     // after its frame is committed, and a table entry only for a committed frame of the window, so
     // a read never meets a write to the same address.
-    (* no_rw_check *) reg [35:0] bank_small [0:511];
-    (* no_rw_check *) reg [3:0] buffer_top [0:4095];
 
-    // frame table, one 1K x 18 block and one block for the top bit of the length
+    // frame table, one 1K x 18 block and one 1K x 2 block for the top bits of the length
     (* no_rw_check *) reg [17:0] frame_table [0:1023];
-    (* no_rw_check *) reg frame_table_top [0:1023];
+    (* no_rw_check *) reg [1:0] frame_table_top [0:1023];
 
-    reg [11:0] write_addr;
-    reg [11:0] frame_start;
+    reg [12:0] write_addr;
+    reg [12:0] frame_start;
     reg [6:0] frame_length;
     reg [15:0] committed_seq;
-    reg [11:0] commit_addr;
+    reg [12:0] commit_addr;
 
-    wire [11:0] current_start = word_first ? write_addr : frame_start;
+    wire [12:0] current_start = word_first ? write_addr : frame_start;
     wire [6:0] current_length = word_first ? 7'd1 : frame_length + 7'd1;
 
-    reg [11:0] read_addr_q;
+    reg [12:0] read_addr_q;
     reg read_enable_q;
-    reg [35:0] large_q;
+    reg [107:0] large_q;
     reg [35:0] middle_q;
-    reg [35:0] small_q;
     reg [3:0] top_q;
 
+    genvar bank;
     genvar slice;
     generate
-        for (slice = 0; slice < 4; slice = slice + 1) begin : large_slice
-            (* no_rw_check *) reg [8:0] bank_large [0:2047];
+        for (bank = 0; bank < 3; bank = bank + 1) begin : large_bank
+            for (slice = 0; slice < 4; slice = slice + 1) begin : large_slice
+                (* no_rw_check *) reg [8:0] bank_large [0:2047];
 
-            always @(posedge clk) begin
-                if (word_valid && !write_addr[11])
-                    bank_large[write_addr[10:0]] <= word_data[9 * slice +: 9];
-                if (read_enable_q)
-                    large_q[9 * slice +: 9] <= bank_large[read_addr_q[10:0]];
+                always @(posedge clk) begin
+                    if (word_valid && write_addr[12:11] == bank)
+                        bank_large[write_addr[10:0]] <= word_data[9 * slice +: 9];
+                    if (read_enable_q)
+                        large_q[36 * bank + 9 * slice +: 9] <= bank_large[read_addr_q[10:0]];
+                end
             end
         end
         for (slice = 0; slice < 2; slice = slice + 1) begin : middle_slice
             (* no_rw_check *) reg [17:0] bank_middle [0:1023];
 
             always @(posedge clk) begin
-                if (word_valid && write_addr[11:10] == 2'b10)
+                if (word_valid && write_addr[12:11] == 2'b11)
                     bank_middle[write_addr[9:0]] <= word_data[18 * slice +: 18];
                 if (read_enable_q)
                     middle_q[18 * slice +: 18] <= bank_middle[read_addr_q[9:0]];
             end
         end
-    endgenerate
+        for (slice = 0; slice < 2; slice = slice + 1) begin : top_slice
+            (* no_rw_check *) reg [1:0] buffer_top [0:8191];
 
-    always @(posedge clk) begin
-        if (word_valid && write_addr[11:9] == 3'b110)
-            bank_small[write_addr[8:0]] <= word_data[35:0];
-        if (read_enable_q)
-            small_q <= bank_small[read_addr_q[8:0]];
-        if (word_valid)
-            buffer_top[write_addr] <= word_data[39:36];
-        if (read_enable_q)
-            top_q <= buffer_top[read_addr_q];
-    end
+            always @(posedge clk) begin
+                if (word_valid)
+                    buffer_top[write_addr] <= word_data[36 + 2 * slice +: 2];
+                if (read_enable_q)
+                    top_q[2 * slice +: 2] <= buffer_top[read_addr_q];
+            end
+        end
+    endgenerate
 
     always @(posedge clk)
         if (word_valid && word_last) begin
-            frame_table[committed_seq[9:0]] <= {current_length[5:0], current_start};
-            frame_table_top[committed_seq[9:0]] <= current_length[6];
+            frame_table[committed_seq[9:0]] <= {current_length[4:0], current_start};
+            frame_table_top[committed_seq[9:0]] <= current_length[6:5];
         end
 
     always @(posedge clk) begin
@@ -162,16 +162,16 @@ module egr_sender #(
         end
 
         if (rst) begin
-            write_addr <= 12'd0;
+            write_addr <= 13'd0;
             frame_length <= 7'd0;
-            commit_addr <= 12'd0;
+            commit_addr <= 13'd0;
         end
     end
 
     // acknowledgement state
     reg [15:0] ack_seq;
     reg [15:0] sent_high;
-    reg [11:0] ack_addr;
+    reg [12:0] ack_addr;
     reg [3:0] replays;
     reg [TIMER_BITS-1:0] replay_timer;
     reg [RETRAIN_BITS-1:0] retrain_timer;
@@ -183,6 +183,7 @@ module egr_sender #(
     reg training;
     reg train_pending;
     reg replay_pending;
+    reg replay_probe;
     reg [3:0] burst_left;
     reg [1:0] train_index;
 
@@ -232,6 +233,16 @@ module egr_sender #(
 
     reg timer_expired;
 
+    // A table frame is due from the clock on which it waits at the status queue until it has
+    // started on the link. One that waits for room in the buffer does not hold the timer, because
+    // only an acknowledgement can let it go.
+    reg table_unsent;
+    reg table_fresh;
+    reg table_passed;
+    reg [15:0] table_seq;
+    reg sending;
+    reg probe_allowed;
+
     wire ack_in_window = base_known && reply_ack_ok;
     wire nak_in_window = base_known && reply_nak_ok;
     wire base_reply = !base_known && !training && !train_pending && !replay_pending && burst_left == 4'd0
@@ -240,24 +251,25 @@ module egr_sender #(
     wire [15:0] advance_to = ack_in_window ? reply_next_q : reply_argument_q;
     wire link_report_up = reply_link_up;
     wire link_report_down = reply_link_down;
-    wire replay_request = !training && !train_pending
-                          && (nak_in_window || (timer_expired && (!window_zero || !base_known)));
+    // the timer waits for a gap with no table frame due, so a probe never goes ahead of a table.
+    // probe_allowed is a clock old, which lets a table frame that has just arrived meet a probe.
+    wire timer_request = timer_expired && ((!window_zero && !sending && probe_allowed) || !base_known);
+    wire replay_request = !training && !train_pending && (nak_in_window || timer_request);
     wire limit_reached = replays == REPLAY_LIMIT[3:0] - 4'd1;
     wire timer_clear = advance || (window_zero && base_known) || training || train_pending || replay_pending
                        || replay_request || base_reply;
 
     // transmitter
-    reg sending;
-    reg [11:0] send_addr;
+    reg [12:0] send_addr;
     reg [6:0] send_left;
     reg send_last;
     reg [15:0] tx_seq;
     reg [15:0] tx_seq_next;
     reg prefetch_valid;
-    reg [18:0] prefetch_entry;
+    reg [19:0] prefetch_entry;
     reg [9:0] table_addr_q;
     reg [17:0] table_q;
-    reg table_top_q;
+    reg [1:0] table_top_q;
     reg from_buffer;
     reg [39:0] generated;
 
@@ -266,6 +278,7 @@ module egr_sender #(
     // decision sees the pointer and count that the last one changed.
     reg [15:0] fetch_seq;
     reg fetch_ready;
+    reg probe_fetch;
     reg fetch_blocked;
     reg [2:0] claimed;
     reg issued_tx;
@@ -276,7 +289,7 @@ module egr_sender #(
     reg done_ack;
     reg [15:0] issued_seq;
     reg [15:0] lookup_seq;
-    reg [18:0] queue_entry [0:3];
+    reg [19:0] queue_entry [0:3];
     reg [1:0] queue_write;
     reg [1:0] queue_read;
     reg [2:0] queue_count;
@@ -295,6 +308,25 @@ module egr_sender #(
     reg start_is_new;
     reg chain_is_new;
     reg gap_settled;
+    // sent_high steps a clock after the start of a new frame, to keep the start logic off its
+    // enables. A frame that chains on the shortest frame reads the compare on that clock, so the
+    // step is taken into it there.
+    reg sent_new;
+
+    // A timer replay is a probe: the last frame sent (sent_high - 1), then the frame that was due at
+    // the gap (resume_seq), which is the first never sent unless a replay was in progress. When the
+    // last outstanding frame was acknowledged as the replay started, the probe is that due frame
+    // and the sequence goes on after it. The compare is registered, so the fetch and tx_seq_next
+    // take the jump from the third clock of the resync burst, before the probe is looked up.
+    // An acknowledgement during the burst can free the probe's words, so no frame starts in the
+    // framer until the probe has been read.
+    reg [15:0] resume_seq;
+    reg [15:0] sent_last;
+    reg probe_hold;
+    wire probe_newest = replay_probe && !window_zero;
+    reg probe_gap;
+    reg probe_fix;
+    reg probe_fix_q;
 
     // the prefetched entry is always the next frame to send
     wire start_frame = at_gap && !training && !train_pending && burst_left == 4'd0 && !replay_pending
@@ -304,7 +336,7 @@ module egr_sender #(
     wire chain_frame = sending && send_last && !train_pending && !replay_pending && prefetch_valid;
     // the entry is reloaded on the clock after it is used, which is in time for a chain after three words
     wire prefetch_load = !prefetch_valid && queue_count != 3'd0;
-    wire [11:0] read_addr = start_frame ? prefetch_entry[11:0] : send_addr;
+    wire [12:0] read_addr = start_frame ? prefetch_entry[12:0] : send_addr;
     wire read_enable = start_frame || sending;
     reg from_buffer_q;
     reg [39:0] generated_q;
@@ -312,20 +344,19 @@ module egr_sender #(
     reg [39:0] generated_r;
 
     // every EBR output goes straight into a fabric flop, because its clock-to-out leaves no room for logic
-    reg [18:0] table_r;
-    reg [35:0] large_r;
+    reg [19:0] table_r;
+    reg [107:0] large_r;
     reg [35:0] middle_r;
-    reg [35:0] small_r;
     reg [3:0] top_r;
     reg [1:0] read_bank_q;
     reg [1:0] read_bank;
     reg [1:0] read_bank_r;
     reg done_match;
-    reg [11:0] commit_addr_q;
+    reg [12:0] commit_addr_q;
     reg ack_stale_q;
     reg space_ok;
     reg line_space_ok;
-    reg [11:0] used_raw;
+    reg [12:0] used_raw;
     reg used_wrapped;
     reg window_ok;
     reg [15:0] window_end;
@@ -336,15 +367,15 @@ module egr_sender #(
         table_r <= {table_top_q, table_q};
         large_r <= large_q;
         middle_r <= middle_q;
-        small_r <= small_q;
         top_r <= top_q;
     end
 
     // the bank is chosen a clock after the block outputs are registered
-    wire [35:0] buffer_low = read_bank_r == 2'd0 ? large_r : read_bank_r == 2'd1 ? middle_r : small_r;
+    wire [35:0] buffer_low = read_bank_r[1] ? (read_bank_r[0] ? middle_r : large_r[107:72])
+                                            : (read_bank_r[0] ? large_r[71:36] : large_r[35:0]);
 
     always @(posedge clk) begin
-        read_bank_q <= !read_addr[11] ? 2'd0 : !read_addr[10] ? 2'd1 : 2'd2;
+        read_bank_q <= read_addr[12:11];
         read_bank <= read_bank_q;
         read_bank_r <= read_bank;
     end
@@ -369,7 +400,9 @@ module egr_sender #(
         fetch_blocked <= tx_lookup || fetch_flush;
         fetch_ready <= fetch_seq != committed_seq && claimed != 3'd4;
         if (tx_lookup)
-            fetch_seq <= fetch_seq + 16'd1;
+            fetch_seq <= probe_fetch && probe_gap ? resume_seq : fetch_seq + 16'd1;
+        if (tx_lookup)
+            probe_fetch <= 1'b0;
         claimed <= claimed + {2'd0, tx_lookup} - {2'd0, start_frame || chain_frame};
 
         if (done_tx)
@@ -385,7 +418,8 @@ module egr_sender #(
             prefetch_valid <= 1'b0;
 
         if (fetch_flush) begin
-            fetch_seq <= base_reply ? reply_next_q : ack_seq;
+            fetch_seq <= base_reply ? reply_next_q : replay_start && probe_newest ? sent_last : ack_seq;
+            probe_fetch <= replay_start && replay_probe && !rst;
             claimed <= 3'd0;
             queue_write <= 2'd0;
             queue_read <= 2'd0;
@@ -401,20 +435,20 @@ module egr_sender #(
         if (!ack_stale_q)
             ack_addr <= commit_addr_q;
         else if (done_ack && done_match)
-            ack_addr <= table_r[11:0];
+            ack_addr <= table_r[12:0];
 
-        // a difference that wrapped modulo 4,096 is 512 above the used space
+        // a difference that wrapped modulo 8,192 is 1,024 above the used space
         used_raw <= write_addr - ack_addr;
         used_wrapped <= write_addr < ack_addr;
-        space_ok <= used_wrapped ? used_raw < BUFFER_WORDS + 12'd512 - BUFFER_MARGIN
+        space_ok <= used_wrapped ? used_raw < BUFFER_WORDS + 13'd1024 - BUFFER_MARGIN
                                  : used_raw < BUFFER_WORDS - BUFFER_MARGIN;
-        line_space_ok <= used_wrapped ? used_raw < LINE_WORDS + 12'd512 : used_raw < LINE_WORDS;
+        line_space_ok <= used_wrapped ? used_raw < LINE_WORDS + 13'd1024 : used_raw < LINE_WORDS;
         // build_seq steps by one and ack_seq only advances, so the window is full exactly when
         // build_seq reaches window_end. A window_end one clock old can only stop a frame early.
         window_end <= ack_seq + TABLE_LIMIT;
         window_ok <= build_seq != window_end;
-        frame_allowed <= base_known && space_ok && window_ok;
-        line_allowed <= base_known && line_space_ok && window_ok;
+        frame_allowed <= base_known && space_ok && window_ok && !probe_hold;
+        line_allowed <= base_known && line_space_ok && window_ok && !probe_hold;
 
         read_addr_q <= read_addr;
         read_enable_q <= read_enable;
@@ -436,11 +470,9 @@ module egr_sender #(
                 tx_seq_next <= tx_seq_next + 16'd1;
             end
             if (chain_frame) begin
-                send_addr <= prefetch_entry[11:0];
-                send_left <= prefetch_entry[18:12];
-                send_last <= prefetch_entry[18:12] == 7'd1;
-                if (chain_is_new)
-                    sent_high <= sent_high + 16'd1;
+                send_addr <= prefetch_entry[12:0];
+                send_left <= prefetch_entry[19:13];
+                send_last <= prefetch_entry[19:13] == 7'd1;
             end
         end else if (training) begin
             generated_q <= training_word(train_index);
@@ -457,20 +489,46 @@ module egr_sender #(
             replay_pending <= 1'b0;
             burst_left <= BURST_WORDS;
             train_index <= 2'd0;
-            tx_seq <= ack_seq;
-            tx_seq_next <= ack_seq + 16'd1;
+            tx_seq <= probe_newest ? sent_last : ack_seq;
+            tx_seq_next <= probe_newest ? sent_high : ack_seq + 16'd1;
+            resume_seq <= tx_seq;
         end else if (start_frame) begin
             sending <= 1'b1;
-            send_addr <= next_addr(prefetch_entry[11:0]);
-            send_left <= prefetch_entry[18:12] - 7'd1;
-            send_last <= prefetch_entry[18:12] == 7'd2;
-            if (start_is_new)
-                sent_high <= sent_high + 16'd1;
+            send_addr <= next_addr(prefetch_entry[12:0]);
+            send_left <= prefetch_entry[19:13] - 7'd1;
+            send_last <= prefetch_entry[19:13] == 7'd2;
         end
 
+        sent_new <= (start_frame && start_is_new) || (chain_frame && chain_is_new);
+        if (sent_new)
+            sent_high <= sent_high + 16'd1;
+        // steps with sent_high, so the probe's number is ready at the gap after a 3-word frame
+        sent_last <= sent_new ? sent_high : sent_high - 16'd1;
         start_is_new <= tx_seq == sent_high;
-        chain_is_new <= tx_seq_next == sent_high;
+        chain_is_new <= sent_new || tx_seq_next == sent_high;
         gap_settled <= !(sending && send_last && !chain_frame);
+
+        // the first frame to end after a probe's burst is the probe
+        if (replay_start)
+            probe_hold <= probe_newest;
+        else if ((sending && send_last) || training || train_pending)
+            probe_hold <= 1'b0;
+
+        probe_allowed <= !table_unsent && !(table_waiting && frame_allowed) && !table_start;
+        table_fresh <= table_start;
+        table_passed <= sent_high - table_seq - 16'd1 < 16'h8000;
+        if (table_start) begin
+            table_unsent <= 1'b1;
+            table_seq <= status_seq;
+        end else if (table_passed && !table_fresh) begin
+            table_unsent <= 1'b0;
+        end
+
+        probe_gap <= resume_seq != tx_seq;
+        probe_fix <= replay_start && replay_probe && !rst;
+        probe_fix_q <= probe_fix;
+        if (probe_fix_q && probe_gap)
+            tx_seq_next <= resume_seq;
 
         replay_pulse <= 1'b0;
         retrain_pulse <= 1'b0;
@@ -516,6 +574,7 @@ module egr_sender #(
                 replays <= 4'd0;
             end else begin
                 replay_pending <= 1'b1;
+                replay_probe <= !nak_in_window;
                 replay_pulse <= 1'b1;
                 if (!advance)
                     replays <= replays + 4'd1;
@@ -531,6 +590,7 @@ module egr_sender #(
             if (link_report_up) begin
                 training <= 1'b0;
                 replay_pending <= 1'b1;
+                replay_probe <= 1'b0;
                 retrain_timer <= {RETRAIN_BITS{1'b0}};
             end else if (retrain_timer == RETRAIN_CYCLES[RETRAIN_BITS-1:0]) begin
                 retrain_timer <= {RETRAIN_BITS{1'b0}};
@@ -556,16 +616,20 @@ module egr_sender #(
             failure_reported <= 1'b0;
             train_pending <= 1'b0;
             replay_pending <= 1'b0;
+            replay_probe <= 1'b0;
+            probe_hold <= 1'b0;
+            table_unsent <= 1'b0;
             failure_pending <= 1'b0;
             sending <= 1'b0;
             tx_seq <= 16'd0;
             tx_seq_next <= 16'd1;
             sent_high <= 16'd0;
+            sent_new <= 1'b0;
             issued_ack <= 1'b0;
             busy_ack <= 1'b0;
             done_ack <= 1'b0;
-            ack_addr <= 12'd0;
-            commit_addr_q <= 12'd0;
+            ack_addr <= 13'd0;
+            commit_addr_q <= 13'd0;
             ack_stale_q <= 1'b0;
             space_ok <= 1'b0;
             line_space_ok <= 1'b0;

@@ -1,8 +1,8 @@
 `default_nettype none
 
 // Status messages leave the message stream here and wait in their own queue, so a table frame can
-// pass them while status frames hold their share of the replay buffer. Tables and status frames
-// take turns while both wait and status_allowed is high.
+// pass them while status frames hold their share of the replay buffer. A waiting table frame always
+// goes first.
 module egr_status_queue #(
     parameter integer DEPTH_LOG2 = 5
 ) (
@@ -18,7 +18,8 @@ module egr_status_queue #(
     output wire [63:0] out_data,
 
     input  wire        status_allowed,
-    output reg         status_offered
+    output reg         status_offered,
+    output reg         table_waiting
 );
 
     localparam integer DEPTH = 1 << DEPTH_LOG2;
@@ -27,6 +28,9 @@ module egr_status_queue #(
     localparam [DEPTH_LOG2:0] LEVEL_ONE = 1;
     localparam [7:0] STATUS_FRAME = 8'hF4;
     localparam [7:0] STATUS_BYTES = 8'd5;
+    // the next frame of a table reaches the queue a few clocks after the last one ends, so a
+    // status frame waits this long after every table frame to keep it from splitting a table
+    localparam [4:0] TABLE_GAP = 5'd31;
 
     localparam [1:0] MODE_IDLE = 2'd0;
     localparam [1:0] MODE_TABLE = 2'd1;
@@ -44,7 +48,7 @@ module egr_status_queue #(
     reg queue_filled;
 
     reg [1:0] mode;
-    reg last_status;
+    reg [4:0] table_gap;
 
     wire [DEPTH_LOG2:0] queue_level = queue_write - queue_read;
     wire [39:0] payload = queue[queue_read[DEPTH_LOG2-1:0]];
@@ -74,27 +78,29 @@ module egr_status_queue #(
         queue_filled <= capture || (release_payload ? queue_level > LEVEL_ONE : queue_level != 0);
 
         status_offered <= mode == MODE_HEADER && out_ready;
+        table_waiting <= mode == MODE_TABLE || (in_valid && !in_status) || table_gap != 5'd0;
+
+        if (table_gap != 5'd0)
+            table_gap <= table_gap - 5'd1;
 
         // the choice is made a clock ahead of the first word, at every message boundary
         case (mode)
             MODE_IDLE:
-                if (queue_filled && status_allowed && (!last_status || !(in_valid && !in_status)))
-                    mode <= MODE_HEADER;
-                else if (in_valid && !in_status)
+                if (in_valid && !in_status)
                     mode <= MODE_TABLE;
+                else if (queue_filled && status_allowed && table_gap == 5'd0)
+                    mode <= MODE_HEADER;
             MODE_TABLE:
                 if (in_valid && !in_status && out_ready && in_last) begin
                     mode <= MODE_IDLE;
-                    last_status <= 1'b0;
+                    table_gap <= TABLE_GAP;
                 end
             MODE_HEADER:
                 if (out_ready)
                     mode <= MODE_PAYLOAD;
             default:
-                if (out_ready) begin
+                if (out_ready)
                     mode <= MODE_IDLE;
-                    last_status <= 1'b1;
-                end
         endcase
 
         if (rst) begin
@@ -104,7 +110,8 @@ module egr_status_queue #(
             queue_filled <= 1'b0;
             status_offered <= 1'b0;
             mode <= MODE_IDLE;
-            last_status <= 1'b0;
+            table_gap <= 5'd0;
+            table_waiting <= 1'b0;
         end
     end
 

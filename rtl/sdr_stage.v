@@ -219,7 +219,11 @@ module sdr_stage #(
                 .out_data  (push_entry)
             );
 
-            cdc_fifo #(.WIDTH(68), .DEPTH_LOG2(9)) write_fifo (
+            // 32 entries in distributed RAM hold what the port delivers during the longest
+            // time without a write burst, a read group with a refresh and two row changes
+            wire [5:0] write_fill_s;
+
+            cdc_fifo #(.WIDTH(68), .DEPTH_LOG2(5), .RAM_STYLE("distributed")) write_fifo (
                 .write_clk   (core_clk),
                 .write_rst   (core_rst),
                 .write_valid (push_valid),
@@ -231,8 +235,10 @@ module sdr_stage #(
                 .read_valid  (write_valid_s),
                 .read_ready  (write_ready_s),
                 .read_data   (write_entry_s),
-                .read_level  (write_level_s)
+                .read_level  (write_fill_s)
             );
+
+            assign write_level_s = {4'd0, write_fill_s};
 
             cdc_fifo #(.WIDTH(23), .DEPTH_LOG2(2)) command_fifo (
                 .write_clk   (core_clk),

@@ -23,7 +23,8 @@ const
   -- 3 a failed slot is freed before its stale end marker returns,
   -- 4 the replay buffer is discarded at an egress failure,
   -- 5 line frames may take the places kept for messages, 6 status frames ignore their limit,
-  -- 7 the timer replays every unacknowledged frame, 8 a probe moves the next sequence number
+  -- 7 the timer replays every unacknowledged frame, 8 a probe moves the next sequence number,
+  -- 9 the probe is the oldest unacknowledged frame
   PLANTED_BUG: 0;
   SEND_WINDOW: WINDOW;
   -- the second configuration: batches begin at the core without the ingress link, pass two
@@ -51,10 +52,12 @@ type
   end;
 
   item_kind_t: enum { ITEM_FRAME, ITEM_BURST, ITEM_TRAIN };
+  -- a probe carries the count of new frames sent before it, for the receiver's check
   item_t: record
     what: item_kind_t;
     seq: seq_t;
     frame: frame_t;
+    sent_before: ghost_count_t;
   end;
 
   fault_t: enum { INTACT, CORRUPTED, LOST };
@@ -397,7 +400,7 @@ begin
   endif;
 end;
 
--- a NAK replays every frame from the oldest, the timer resends only the oldest as a probe
+-- a NAK replays every frame from the oldest, the timer resends only the newest as a probe
 -- and leaves the send pointer where it was
 procedure start_replay(full: boolean);
 begin
@@ -747,8 +750,8 @@ end;
 
 -- egress sender
 
--- the probe's frame is chosen as its burst starts, so an acknowledgement during the burst
--- does not move it, and with nothing outstanding the card goes on with new frames
+-- the probe's frame, the last one sent, is chosen as its burst starts, so an acknowledgement
+-- during the burst does not move it, and with nothing outstanding the card goes on with new frames
 rule "egress sends a resync burst"
   egress_state = EGRESS_RUN & burst_due & channel_count < CHANNEL
 ==>
@@ -758,9 +761,12 @@ begin
   if probe_due then
     if outstanding = 0 then
       probe_due := false;
-    else
+    elsif PLANTED_BUG = 9 then
       probe_seq := ack_base;
       probe_frame := replay[ack_base];
+    else
+      probe_seq := seq_add(next_seq, SEQ_MOD - 1);
+      probe_frame := replay[probe_seq];
     endif;
   endif;
 end;
@@ -773,6 +779,7 @@ begin
   channel[channel_count].what := ITEM_FRAME;
   channel[channel_count].seq := probe_seq;
   channel[channel_count].frame := probe_frame;
+  channel[channel_count].sent_before := next_ghost;
   channel_count := channel_count + 1;
   probe_due := false;
   undefine probe_seq;
@@ -859,9 +866,11 @@ begin
   pop_line();
 end;
 
--- the burst and the probe leave long before the next expiry
+-- the burst and the probe leave long before the next expiry, and the timer waits while a
+-- table frame can go
 rule "replay timer expires"
   egress_state = EGRESS_RUN & outstanding > 0 & !burst_due & !probe_due
+  & !(table_waiting() & outstanding < SEND_WINDOW)
 ==>
 begin
   if PLANTED_BUG = 7 then
@@ -995,6 +1004,10 @@ begin
         else
           send_reply(ACK, seq_add(expected, SEQ_MOD - 1));
         endif;
+        if !isundefined(head.sent_before) & fault = INTACT & rx_state = RX_RUN then
+          assert delivered >= head.sent_before
+            "a probe that the receiver takes without a NAK leaves no earlier frame missing";
+        endif;
       else
       endswitch;
     endswitch;
@@ -1030,7 +1043,7 @@ invariant "a table frame never waits for the acknowledgement of line or status f
   outstanding - kind_outstanding(TABLE) <= LINE_PLACES + STATUS_PLACES
   & (table_waiting() -> outstanding < SEND_WINDOW);
 
-invariant "the timer never resends more than the oldest frame ahead of a table"
+invariant "the timer never resends more than one frame ahead of a table"
   table_waiting() -> (timer_replay -> resend <= 1);
 
 invariant "status frames never hold more than their places"
@@ -1072,6 +1085,12 @@ cover "a probe due with a table waiting"
 
 cover "a probe of a frame acknowledged during its burst"
   probe_due & !burst_due & ghost_acked[probe_frame.ghost];
+
+cover "a probe on its way to a receiver that lost frames before it"
+  exists i: 0..CHANNEL - 1 do
+    i < channel_count & !isundefined(channel[i].sent_before)
+    & rx_state = RX_HUNT & channel[i].sent_before > delivered + 1
+  endexists;
 
 cover "a probe due with a replay in progress"
   probe_due & resend > 0;

@@ -7,8 +7,8 @@ module egr_hold_tb;
 
     // replay buffer limits of the specification, in link words
     localparam integer LINE_SHARE_WORDS = 2304;
-    localparam integer FRAME_LIMIT_WORDS = 3456;
-    localparam integer BUFFER_WORDS = 3584;
+    localparam integer FRAME_LIMIT_WORDS = 7040;
+    localparam integer BUFFER_WORDS = 7168;
     localparam integer STATUS_LIMIT_WORDS = 80;
     localparam integer STATUS_WORDS = 3;
     localparam integer STATUS_FRAMES = 26;

@@ -161,13 +161,21 @@ module egr_link_tb;
             end
         end
 
-    // receiver model hooks. Status messages need no accounting here.
+    // receiver model hooks
+    integer naks_on_wire = 0;
+
     task automatic status_sent(input [7:0] type_byte, input [15:0] argument);
+        if (type_byte == 8'h12)
+            naks_on_wire = naks_on_wire + 1;
     endtask
+
+    bit order_on = 1'b0;
+    reg [7:0] message_order [$];
 
     task automatic deliver();
         integer start;
         integer length;
+        integer index;
         bit same;
         same = 1'b1;
         if (frame_bytes[0] == 8'hF1 || frame_bytes[0] == 8'hF2) begin
@@ -179,13 +187,22 @@ module egr_link_tb;
             length = expected_line_length.pop_front();
             lines_delivered = lines_delivered + 1;
         end else begin
-            if (expected_message_start.size() == 0) begin
-                check(0, "message frame with no message queued");
+            // table frames pass waiting status frames, so each kind keeps its own order
+            index = -1;
+            foreach (expected_message_start[i])
+                if (index < 0 && expected_bytes[expected_message_start[i]] == frame_bytes[0])
+                    index = i;
+            if (index < 0) begin
+                check(0, $sformatf("message frame of type %02x with none queued", frame_bytes[0]));
                 return;
             end
-            start = expected_message_start.pop_front();
-            length = expected_message_length.pop_front();
+            start = expected_message_start[index];
+            length = expected_message_length[index];
+            expected_message_start.delete(index);
+            expected_message_length.delete(index);
             messages_delivered = messages_delivered + 1;
+            if (order_on)
+                message_order.push_back(frame_bytes[0]);
         end
         if (length != frame_length)
             same = 1'b0;
@@ -258,7 +275,51 @@ module egr_link_tb;
         probe_on = 1'b1;
     endtask
 
+    // the frame that ends count frames from now arrives with a bad crc, and the receiver's NAK for
+    // it is lost on the status pair while the receiver hunts
+    bit nak_dropped;
+    realtime corrupted_at;
+    integer corrupt_target;
+    integer corrupted_before;
+    integer naks_before;
+
+    task corrupt_and_lose_nak(input integer count);
+        corrupt_target = frames_seen + count;
+        corrupted_before = frames_corrupted;
+        naks_before = naks_sent;
+        nak_dropped = 1'b0;
+        fork
+            begin
+                wait (frames_seen == corrupt_target - 1);
+                corrupt_rate = 100;
+                wait (frames_corrupted > corrupted_before);
+                corrupt_rate = 0;
+                corrupted_at = $realtime;
+            end
+            begin
+                wait (naks_sent > naks_before);
+                if (pending_nak) begin
+                    pending_nak = 1'b0;
+                    nak_dropped = 1'b1;
+                end
+            end
+        join_none
+    endtask
+
+    task automatic wait_acknowledged();
+        for (int i = 0; i < 20000 && dut.core.sender.window_zero !== 1'b1; i++)
+            core_cycles(10);
+        check(dut.core.sender.window_zero === 1'b1, "every frame acknowledged");
+    endtask
+
     integer outstanding_peak;
+    realtime hold_start;
+    realtime lost_line_at;
+    realtime tables_done_at;
+    integer lines_before;
+    integer naks_wire_before;
+    integer tables_in_order;
+    integer status_between;
     integer span;
     integer words_expected;
     integer delivered_before;
@@ -343,6 +404,17 @@ module egr_link_tb;
         check(span == 16 * 67, $sformatf("table frames at 67 tx_clk cycles a frame (%0d for 16)", span));
         core_half = 5556;
 
+        // at 90 MHz a table frame is 42 words of the message stream (467 ns) against 67 link words
+        // (447 ns), so tables leave at the stream's rate of 70 tx_clk cycles a frame
+        probe_begin();
+        for (int i = 0; i < 32; i++)
+            queue_table(2'd1, 16'd3, 32);
+        wait_drained(400000, "table frames at 90 MHz");
+        probe_on = 1'b0;
+        span = probe_span(12, 16);
+        $display("table frames of 32 entries at 90 MHz: %0d tx_clk cycles for 16 frames", span);
+        check(span > 0 && span <= 16 * 70, $sformatf("table frames at the message stream's rate (%0d for 16)", span));
+
         // corrupted frames, lost frames and lost acknowledgements
         $display("%0t: corrupted frames, lost frames and lost acknowledgements", $time);
         corrupt_rate = 6;
@@ -414,6 +486,93 @@ module egr_link_tb;
                  messages_delivered - delivered_before);
         block_acks = 1'b0;
         wait_drained(2000000, "lines after the withheld acknowledgements");
+
+        // a waiting table frame goes ahead of waiting status frames: 26 status frames fill their places
+        // under held acknowledgements and four more wait, two tables of 16 frames follow, and the
+        // acknowledgements resume after the second frame, so the four can go while tables wait
+        $display("%0t: table frames go ahead of status frames", $time);
+        wait_acknowledged();
+        block_acks = 1'b1;
+        delivered_before = messages_delivered;
+        for (int i = 0; i < 30; i++)
+            queue_status(i % 4);
+        core_cycles(3000);
+        check(messages_delivered == delivered_before + 26, "26 status frames sent, four waiting");
+        message_order.delete();
+        order_on = 1'b1;
+        for (int t = 0; t < 2; t++)
+            for (int i = 0; i < 16; i++)
+                queue_table(2'(t), 16'd5 + t, 32);
+        wait (message_order.size() >= 2);
+        block_acks = 1'b0;
+        for (int i = 0; i < 40000 && message_order.size() < 36; i++)
+            core_cycles(1);
+        order_on = 1'b0;
+        tables_in_order = 0;
+        status_between = 0;
+        foreach (message_order[i]) begin
+            if (message_order[i] == 8'hF3)
+                tables_in_order = tables_in_order + 1;
+            else if (tables_in_order > 0 && tables_in_order < 32)
+                status_between = status_between + 1;
+        end
+        $display("table ahead of status: %0d messages delivered after the tables were queued, %0d status frames between the first and last table frame",
+                 message_order.size(), status_between);
+        check(message_order.size() == 36, "both tables and the four waiting status frames delivered");
+        check(status_between == 0, $sformatf("no status frame between two waiting table frames (%0d)", status_between));
+        wait_drained(2000000, "status frames after the table");
+
+        // a NAK lost under held acknowledgements: the 100th line is corrupted, the lines stop at their
+        // share and three tables follow them. The probe is the last table frame, which the receiver
+        // answers with the NAK again, so every table goes out during the hold.
+        $display("%0t: a NAK lost while acknowledgements are held", $time);
+        wait_acknowledged();
+        block_acks = 1'b1;
+        hold_start = $realtime;
+        lines_before = lines_delivered;
+        delivered_before = messages_delivered;
+        naks_wire_before = naks_on_wire;
+        corrupt_and_lose_nak(100);
+        for (int i = 0; i < 300; i++)
+            queue_full_line(2'd0, 32'h800 + i);
+        core_cycles(1200);
+        for (int t = 1; t <= 3; t++)
+            for (int i = 0; i < 16; i++)
+                queue_table(2'(t), 16'd30 + t, 32);
+        lost_line_at = 0;
+        tables_done_at = 0;
+        while ($realtime - hold_start < 120000000.0) begin
+            core_cycles(10);
+            if (lost_line_at == 0 && lines_delivered >= lines_before + 100)
+                lost_line_at = $realtime;
+            if (tables_done_at == 0 && messages_delivered >= delivered_before + 48)
+                tables_done_at = $realtime;
+        end
+        check(nak_dropped, "the NAK of the corrupted line lost");
+        $display("lost NAK under a hold: line corrupted %0.1f us after the hold started, delivered at %0.1f us, 48 table frames by %0.1f us, %0d of 48 in the hold of 120 us",
+                 (corrupted_at - hold_start) / 1e6, lost_line_at == 0 ? -1.0 : (lost_line_at - hold_start) / 1e6,
+                 tables_done_at == 0 ? -1.0 : (tables_done_at - hold_start) / 1e6, messages_delivered - delivered_before);
+        check(lost_line_at != 0 && lost_line_at - hold_start < 70000000.0,
+              "lost line delivered within one timer period and 20 us of the hold's start");
+        check(messages_delivered == delivered_before + 48, "every table frame delivered during the hold");
+        check(naks_on_wire > naks_wire_before, "the probe drew a NAK");
+        block_acks = 1'b0;
+        wait_drained(2000000, "lines after the lost NAK");
+
+        // a lost NAK on an idle link: 40 full writes, the fifth corrupted. The probe of the last one
+        // draws the NAK again and the full replay follows.
+        $display("%0t: a NAK lost on an idle link", $time);
+        wait_acknowledged();
+        hold_start = $realtime;
+        corrupt_and_lose_nak(5);
+        for (int i = 0; i < 40; i++)
+            queue_full_line(2'd0, 32'hA00 + i);
+        wait_drained(2000000, "lines after a lost NAK on an idle link");
+        check(nak_dropped, "the NAK of the fifth line lost");
+        $display("lost NAK on an idle link: 40 full writes delivered %0.1f us after the first was queued",
+                 ($realtime - hold_start) / 1e6);
+        check($realtime - hold_start < 80000000.0,
+              "lines delivered within one timer period, two round trips and the replay (80 us)");
 
         // replay limit, retrain and egress failure with a batch unacknowledged
         $display("%0t: replay limit, retrain and egress failure with a batch unacknowledged", $time);

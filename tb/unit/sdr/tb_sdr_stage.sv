@@ -260,6 +260,22 @@ module tb_sdr_stage;
                     bursts_at_pins[c]++;
         end
 
+    // clocks on which a staging write FIFO refused an entry, and the highest fill that the
+    // core side saw, while both streams ran
+    int unsigned push_stalls = 0;
+    int unsigned fill_peak = 0;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : fill_watch
+            always @(posedge core_clk)
+                if (counting) begin
+                    if (dut.channel[n].push_valid && !dut.channel[n].push_ready)
+                        push_stalls++;
+                    if (dut.channel[n].write_fifo.write_level > fill_peak)
+                        fill_peak = dut.channel[n].write_fifo.write_level;
+                end
+        end
+    endgenerate
+
     // streams cut by a core reset stop at the reset, and the words moved
     // until then are counted
     int unsigned written_words = 0;
@@ -461,6 +477,8 @@ module tb_sdr_stage;
         real write_rate, read_rate, efficiency;
         for (int c = 0; c < 4; c++) bursts_at_pins[c] = 0;
         cycles_counted = 0;
+        push_stalls = 0;
+        fill_peak = 0;
         fork
             write_batch(write_slot_, write_batch_, length);
             read_batch(read_slot_, read_batch_, length);
@@ -473,9 +491,13 @@ module tb_sdr_stage;
         efficiency = efficiency / (4.0 * cycles_counted);
         $display("concurrent: writes %0.2f Gb/s, reads %0.2f Gb/s, data on the SDRAM pins %0.1f%% of the %0d cycles with both running",
                  write_rate, read_rate, efficiency * 100.0, cycles_counted);
+        $display("concurrent: staging write FIFOs filled to %0d entries at most, %0d clocks with an entry refused",
+                 fill_peak, push_stalls);
+        // at the port rate a staging write FIFO never fills
         if (core_period == 11112) begin
             check(write_rate >= 4.6, "write rate under 4.6 Gb/s");
             check(read_rate >= 4.6, "read rate under 4.6 Gb/s");
+            check(push_stalls == 0, $sformatf("a staging write FIFO refused an entry on %0d clocks", push_stalls));
         end
         wait_idle("concurrent");
     endtask

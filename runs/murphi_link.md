@@ -1,6 +1,6 @@
 # Link protocol model
 
-The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in two configurations and `make murphi-link-planted` checks that eight planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last three sections describe the reserve, the status queue and the timer probe with a place for every slot's table.
+The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in two configurations and `make murphi-link-planted` checks that nine planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last four sections describe the reserve, the status queue, the timer probe with a place for every slot's table, and the probe of the newest frame.
 
 ## Run
 
@@ -207,3 +207,52 @@ The unchanged model found no error. Faults 5, 7 and 8 need directed tests: a tim
 ### Not covered
 
 The model counts the replay buffer in frames and tables of one frame, so the word sizes (7,168, 7,040, 2,304, 4 x 1,072 and 78 words) and a table of 16 frames interleaved with status frames are checked only by the specification's arithmetic and by tests. The model has no time, so it cannot show that the probe brings a table within 50 us, that a hold of more than eight periods ends in a retrain, or that a lost NAK costs one timer period. For the same reason a probe sent without its resync burst is not a planted fault: a receiver that hunts ignores the probe, and the replay limit then starts a retrain that recovers every frame, which is slow but correct in an untimed model. The second configuration still has no ingress link, credits or egress failure, and has no status frame and line share full at once with a table waiting. Three and four tables are not modelled. With two batches neither configuration fills its window (at most three frames are outstanding), so the wrap cover now asks for more frames outstanding than the line share instead of a full window, and the bound of the window against the sequence space is shown only by planted fault 2 with a sequence space of three. The timer does not expire while a burst or probe of its last expiry is still due. The probe's frame is copied at the burst, so the model cannot show a new frame reusing the words of a frame that an acknowledgement frees during the burst, and the RTL must keep those words until the probe has been read.
+
+## Probe of the newest frame
+
+The probe of the oldest unacknowledged frame recovered one frame a timer period when no new frame followed it (design review, finding L1). With acknowledgements held, full writes at full rate and the 100th of them corrupted with its NAK lost, the receiver hunted and discarded the rest, and the tables of three slots went out behind the lost frame. The probe's burst ended the hunt, but its frame lay below the lost one, so the receiver discarded it and acknowledged again into the hold, and no new frame followed. Every later expiry brought one frame: the last of the 48 table frames arrived 2,870.2 us after the hold ended, and 40 full writes on an idle link, the fifth corrupted and its NAK lost, took 2,051.3 us.
+
+The probe is now the newest outstanding frame, the last one sent. After a lost NAK it is above the expected number, so the receiver sends the NAK again at once and the full replay follows. After a lost ACK, and under a hold, it is below the expected number and is discarded and acknowledged again as before. The model was changed first:
+
+* The resync burst of a probe chooses `next_seq - 1` instead of `ack_base`.
+* A probe carries the count of new frames sent before it, and the receiver asserts "a probe that the receiver takes without a NAK leaves no earlier frame missing". An untimed model cannot count timer periods, but the rule is exactly what the period count needs: a receiver that is missing a frame answers the probe with a NAK.
+* The timer waits while a table frame waits and the window is open, as the RTL's timer waits while a table frame is due. A table that waits for room only an acknowledgement can make does not hold the timer, since the probe may be what draws that acknowledgement.
+* The invariant on the timer and tables now reads "the timer never resends more than one frame ahead of a table".
+* New cover "a probe on its way to a receiver that lost frames before it".
+* Planted fault 9 takes the oldest frame as the probe again.
+
+```
+make murphi-link MURPHI_LINK_BUILD=/var/cache/irbid-part/linkfix/murphi
+make murphi-link-planted MURPHI_LINK_BUILD=/var/cache/irbid-part/linkfix/murphi
+```
+
+Both were run on the working tree based on commit 26c04f0 with this change, with `--threads 4`, one after the other on a shared machine.
+
+| Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| first | 8,704,729 | 57,395,296 | 134 s | No error found, liveness proved |
+| second | 1,351,763 | 6,576,688 | 20 s | No error found, liveness proved |
+
+`make murphi-link` took 169 s in all. The first configuration explores 922,308 states more than with the oldest frame as the probe (7,782,421). The new cover was hit 34,992 times in the first configuration and 17,530 times in the second, and every other cover was hit or, as before, holds trivially in the configuration that cannot reach it.
+
+| Fault | Configuration | Caught by | States |
+|---|---|---|---|
+| 1 | first | "acknowledged a frame that the host never received" | 106 |
+| 2, sequence space of three | second | "a probe that the receiver takes without a NAK leaves no earlier frame missing" | 385 |
+| 3 | first | "slot acknowledged in a state that does not expect it" | 14,667 |
+| 4 | first | "NAK outside the window" | 1,049 |
+| 5, sequence space of twice the window | second | "a table frame never waits for the acknowledgement of line or status frames" | 30,948 |
+| 6 | second | "status frames never hold more than their places" | 223,405 |
+| 7 | second | "the timer never resends more than one frame ahead of a table" | 278 |
+| 8 | second | "every unacknowledged sequence number holds a frame that was sent" | 123 |
+| 9: the probe is the oldest frame | second | "a probe that the receiver takes without a NAK leaves no earlier frame missing" | 1,228 |
+
+`make murphi-link-planted` took 67 s. The unchanged model does not fail the new assertion.
+
+Counterexample of fault 9: the tables of both batches are sent, the timer expires, and the receiver takes batch 0's table, whose ACK waits on the status pair while the burst is sent and the probe's frame (batch 0's table, the oldest) is chosen. Batch 1's table arrives corrupted, and its NAK is overwritten by the ACK that the probe draws, because the receiver takes the probe as an old frame. Batch 1's table is then missing with no NAK on its way.
+
+Faults 2 and 5 are now caught differently. With a window as large as the sequence space (fault 2), a frame ahead of the expected number looks old, and the first error that the search meets is a probe taken as old while frames are missing, no longer a frame delivered twice. Fault 5 lets the lines fill the window of five, and in a sequence space of six the receiver's rule (ahead when (s - e) mod 6 is below 3) then takes a probe four frames ahead as old, so its planted copy has a sequence space of twice the window and is caught by the reserve invariant as before. The committed configurations never have more than three frames outstanding, so the receiver's rule is never misled there, and the card's window of 1,000 frames is far below 2^15.
+
+### Not covered
+
+The model has no time, so recovery within one timer period is shown by the egress unit tests (a lost NAK under a hold and on an idle link), not here. The probe's frame is copied at the burst, so the model cannot show the RTL's rule that no frame starts in the framer until the probe has been read. The status queue's wait of 31 tx_clk cycles after each table frame and the message stream's pace are not modelled.

@@ -438,3 +438,116 @@ In the card the packer's take flags remain one level over the limit of five. The
 ### Not checked
 
 Seeds 1 and 2 of the whole card were not run on runs 37 and 38, so whether every clock meets on the committed seed is not known, and core_clk failed on one of the two seeds of each run. The co-simulation and the bounded check are not part of the tree, and the bounded check covers only 13 clocks. The unit tests check the framer only at its outputs.
+
+## Replay buffer for four tables and timer probe (run 39)
+
+The replay buffer grows to 7,168 words (35 KiB) in 16 EBR, so that the tables of all four batch slots fit beside the lines' share, and a timer expiry now sends a probe, the oldest unacknowledged frame alone, instead of a full replay. Bits 35:0 sit in three banks of 2,048 words (four 2K x 9 blocks each) and one bank of 1,024 words (two 1K x 18 blocks). Bits 39:36 sit in two 8K x 2 blocks, of which 7,168 words are used. Two 4K x 4 blocks would hold the same bits, but a depth of 7,168 would then need a mux between their outputs, while each 8K x 2 block covers every address. Addresses are 13 bits and wrap at 7,168, and the bank follows from address bits 12:11. As before, each block output goes into a fabric flop and the bank is chosen a clock later, now by a 4:1 mux. The frame table entry grows to 20 bits (13-bit start, 7-bit length) in one 1K x 18 block and one block used as 1K x 2. The sender now has 18 EBR, 8 more than the 10 of the first release, which the staging write FIFOs gave up (run record "Out-of-context timing of sdr_stage", section "Staging write FIFOs in distributed RAM").
+
+The probe reuses the replay path. At the start of its resync burst the sender notes the frame that was due (`resume_seq`), and from the third clock of the burst the frame fetch and `tx_seq_next` jump from the probe to that frame, unless the probe is that frame itself because the last outstanding frame was acknowledged as the replay started.
+
+The first build (run 39a) lost tx_clk on the enables of the 16 `sent_high` flops, which were formed from the whole frame start decision. It was the worst path on seeds 1 to 3:
+
+```
+run 39a, seed 1
+clk-to-q  0.40  0.40 Source sender.replay_pending_TRELLIS_FF_Q.Q
+logic  0.18  1.60 Source sender.gap_settled_LUT4_B_C_LUT4_Z.F
+logic  0.18  2.63 Source sender.gap_settled_LUT4_B_C_LUT4_D.F
+logic  0.18  4.21 Source sender.start_is_new_LUT4_C.F
+logic  0.18  4.84 Source sender.start_is_new_LUT4_C_Z_LUT4_C.F
+setup  0.00  5.39 Source sender.sent_high_TRELLIS_FF_Q_2.CE
+1.12 ns logic, 4.28 ns routing
+```
+
+Run 39 takes the new-frame decision into one flop, `sent_new`, and steps `sent_high` on the next clock. A frame that chains on a 3-word frame reads `chain_is_new` on that clock, so the compare also takes `sent_new`. When a new frame has just started, the next frame is always the one after it, because the jump of a probe follows an old frame only. The worst paths of run 39 are block RAM reads of the sender into their output flops on seeds 1, 3 and 4, the framer's header on seed 2 and the status queue's read into the merged skid on seed 5:
+
+```
+run 39, seed 1
+clk-to-q  4.26  4.26 Source sender.frame_table.0.0.DOB8
+setup  0.00  5.11 Source sender.table_r_TRELLIS_FF_Q_16.M
+4.26 ns logic, 0.85 ns routing
+run 39, seed 2
+clk-to-q  0.40  0.40 Source framer.message_prefix_TRELLIS_FF_Q_2.Q
+(five LUT levels of the header select)
+setup  0.00  5.49 Source framer.head_word_TRELLIS_FF_Q_37.M
+1.31 ns logic, 4.18 ns routing
+```
+
+### Results
+
+`make -f mk/egr.mk egr-ooc` (seed 1) on commit ccf21bd and on each run, with seeds 2 to 5 run with the same nextpnr command on the netlist of each, all on the same machine. Run 39a was not placed with seed 5.
+
+| Figure | ccf21bd | Run 39a | Run 39 | Target |
+|---|---|---|---|---|
+| tx_clk seeds 1 to 5 (MHz) | 192.42, 189.50, 176.87, 180.86, 191.42 | 185.49, 177.94, 170.53, 194.82 | 195.50, 182.08, 188.79, 191.57, 192.57 | 200 |
+| tx_clk mean, worst (MHz) | 186.21, 176.87 | 182.20, 170.53 (four seeds) | 190.10, 182.08 | |
+| core_clk seed 1 (MHz) | 217.77 | 203.92 | 219.97 | 120 |
+| LUT4, PFUMX, L6MUX21 (yosys) | 3,590, 368, 10 | | 3,675, 370, 13 | |
+| TRELLIS_COMB, TRELLIS_FF (seed 1) | 5,012, 2,863 | 5,132, 2,928 | 5,127, 2,929 | |
+| DP16KD | 10 | 18 | 18 | 18 |
+| TRELLIS_RAMW | 109 | 109 | 109 | |
+
+The seeds of ccf21bd give exactly the figures recorded for run 38 above. tx_clk still misses 200 MHz on every seed, so `make egr-ooc` still exits non-zero, as it did before this change. Over five seeds run 39 is 3.9 MHz better on the mean and 5.2 MHz better on the worst seed than ccf21bd, which is within the placement noise noted above, so the larger buffer and the probe cost no tx_clk margin out of context. The unit's logic grows by 115 TRELLIS_COMB and 66 flops.
+
+`make egr-lint` is clean, and `make egr-test` passes on run 39 (`egr_link_tb` 142 passed, every held-acknowledgement test passed). The link test's summary line shows the probe at work: over the same traffic 29 duplicate frames reached the receiver, against 271 with the full timer replay of ccf21bd. A separate testbench under build/, not in the tree, checked the probe at the link: one old frame after each probe's resync burst under a hold and then the new frames, a lost last frame delivered by the probe, a full go-back-N replay on a NAK under a hold and after a retrain, and 208 trials in which the acknowledgement of the last frame reached the sender within six clocks of the expiry while new lines were queued around it. In 16 of them the probe started with nothing outstanding, and none sent a frame twice. A copy of the sender whose NAK also probed, one whose timer replayed in full and one that always took the jump each failed it.
+
+### Whole card
+
+`make synth` and `make pack-check` in a clone, on commit ccf21bd and on the working tree based on it with this change and the staging write FIFOs in distributed RAM (run record "Out-of-context timing of sdr_stage"). The card keeps 206 of the 208 EBR.
+
+| Figure | ccf21bd | This change |
+|---|---|---|
+| TRELLIS_COMB (packed) | 57,966 | 59,027 |
+| TRELLIS_FF (packed) | 35,970 | 36,116 |
+| DP16KD | 206 | 206 |
+| TRELLIS_RAMW | 362 | 498 |
+| LUT4 (yosys) | 46,484 | 46,819 |
+
+flow/floorplan.py still binds all 206 memories, with the two free sites in row 46 (the floorplan document, section "Block RAM", gives the sites).
+
+### Not checked
+
+The whole card was synthesized and packed but not placed and routed with this change, so tx_clk at 150 MHz in the card is not shown. The probe testbench is not part of the tree, and the tests of tables under held acknowledgements are not part of this run.
+
+## Newest-frame probe and table priority (run 40)
+
+The timer's probe is now the last frame sent (`sent_high - 1`) instead of the oldest unacknowledged one, no frame starts in the framer from the probe's resync burst until the probe has been read (`probe_hold` on `frame_allowed` and `line_allowed`), and the expiry waits for a gap at which no table frame is due. A table frame is due while it waits at the status queue with `frame_allowed` high, during the 31 tx_clk cycles that the queue keeps after each table frame, and from the framer's header step (`table_start`) until `sent_high` passes its number. The status queue sends a waiting table frame ahead of waiting status frames instead of taking turns.
+
+The first build (run 40a) formed the probe's number as `sent_high - 1` in front of the fetch and `tx_seq` muxes and gated the expiry with the status queue's flag directly. Seed 3 lost tx_clk on a carry chain from `ack_seq` through the probe muxes:
+
+```
+run 40a, seed 3
+clk-to-q  0.40  0.40 Source sender.ack_seq_TRELLIS_FF_Q_10.Q
+(16-bit carry chain, then four LUT levels)
+1.74 ns logic, 3.66 ns routing
+```
+
+Run 40b keeps the probe's number in a register (`sent_last`) that steps with `sent_high`, so it is ready at the gap after a 3-word frame. Its worst path on seed 3 ran from the status queue's `table_waiting` through the expiry into the replay timer's reset. Run 40 registers the gate (`probe_allowed`, a clock old, which lets a table frame that has just arrived meet a probe, as the table latency allows). Its worst paths are the sender's replay decision into the reset of `replay_timer` (seeds 1 and 5) and of `probe_fetch` (seed 3), the framer's packer (seed 2) and a frame table read (seed 4):
+
+```
+run 40, seed 1
+clk-to-q  0.40  0.40 Source sender.training_TRELLIS_FF_Q.Q
+setup  0.29  5.37 Source sender.replay_timer_TRELLIS_FF_Q_5.LSR
+1.53 ns logic, 3.85 ns routing
+```
+
+### Results
+
+`make egr-ooc EGR_BUILD=/var/cache/irbid-part/linkfix/egr` (seed 1) on the working tree based on commit a2d2db3 with each run's RTL, with seeds 2 to 5 run with the same nextpnr command on its netlist, on a shared machine. Seed 1 of the working tree before this change gave 195.50 MHz again, as in run 39.
+
+| Figure | Run 39 | Run 40a | Run 40b | Run 40 | Target |
+|---|---|---|---|---|---|
+| tx_clk seeds 1 to 5 (MHz) | 195.50, 182.08, 188.79, 191.57, 192.57 | 179.12, 183.49, 185.15, 183.12, 184.16 | 191.79, 188.57, 180.38, 184.06, 191.57 | 186.08, 187.76, 182.22, 189.72, 183.45 | 200 |
+| tx_clk mean, worst (MHz) | 190.10, 182.08 | 183.01, 179.12 | 187.27, 180.38 | 185.85, 182.22 | |
+| core_clk seed 1 (MHz) | 219.97 | 246.37 | 248.20 | 233.05 | 120 |
+| LUT4, PFUMX, L6MUX21 (yosys) | 3,675, 370, 13 | | 3,737, 362, 13 | 3,801, 399, 56 | |
+| TRELLIS_COMB, TRELLIS_FF (seed 1) | 5,127, 2,929 | 5,310, 2,955 | 5,239, 2,971 | 5,303, 2,972 | |
+| DP16KD | 18 | 18 | 18 | 18 | 18 |
+| TRELLIS_RAMW | 109 | 109 | 109 | 109 | |
+
+tx_clk misses 200 MHz on every seed, as on every run since ccf21bd, so `make egr-ooc` still exits non-zero. Run 40 is 4.3 MHz below run 39 on the mean and 0.1 MHz above it on the worst seed, which is within the spread of the seeds (14 MHz on ccf21bd), so the change shows no loss of tx_clk margin out of context that these five seeds can resolve. The unit grows by 176 TRELLIS_COMB and 43 flops. Yosys maps run 40 with 43 more L6MUX21 than run 40b, from the same logic apart from the registered gate.
+
+`make egr-lint` is clean. `make egr-test` on run 40: `egr_link_tb` 167 passed and 0 failed, and every held-acknowledgement test passes except `status_reserve_27`, whose check that every frame starts below 3,456 unacknowledged words still has the limit of the 3,584-word buffer. With table frames ahead of status frames the last of its 26 status frames starts at 3,469 words, inside the specification's 7,040. With that limit at 7,040 in a copy of the testbench the test passes.
+
+### Not checked
+
+The whole card was not synthesized, placed or routed with this change, so tx_clk at 150 MHz in the card is not shown.

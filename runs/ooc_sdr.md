@@ -311,3 +311,46 @@ reset flush is not caught, and cannot be, because the flush lasts 16 clocks
 and clears `read_half` and `read_valid` after the beat, so that clear is
 redundant. TRELLIS_COMB stays over the estimate, so `make sdr-ooc` still
 fails its budget check.
+
+## Staging write FIFOs in distributed RAM
+
+The egress replay buffer needs 8 more EBR for the tables of four batch slots, and 206 of the 208 were in use. Each channel's staging write FIFO (512 entries of 68 bits in two EBR) now holds 32 entries in distributed RAM, a depth derived in the SDRAM interface budget (section "Efficiency"). `cdc_fifo` has a new parameter, `RAM_STYLE`, which becomes the `ram_style` attribute of its memory. Its default `"auto"` leaves the choice to yosys as before, and the staging write FIFOs set `"distributed"`. The FIFO's read level is 6 bits wide and is widened with zeros to the controller's 10-bit write level, so `sdr_channel` is unchanged. The read FIFOs stay in block RAM.
+
+Synthesis maps each write FIFO to 34 TRELLIS_DPR16X4 (17 groups of four bits, two blocks of 16 words deep), and the unit drops from 16 to 8 DP16KD:
+
+```
+mapping memory sdr_stage.channel[0].command_fifo.memory via $__TRELLIS_DPR16X4_
+mapping memory sdr_stage.channel[0].read_fifo.memory via $__PDPW16KD_
+mapping memory sdr_stage.channel[0].write_fifo.memory via $__TRELLIS_DPR16X4_
+```
+
+Both columns are `make sdr-ooc` (seed 1) and the same nextpnr command with seed 2 on the netlist that it wrote, on commit ccf21bd and on the working tree based on it with this change, on the same machine.
+
+| Figure | ccf21bd | Write FIFOs in distributed RAM | Target |
+|---|---|---|---|
+| core_clk seeds 1, 2 (MHz) | 184.23, 182.95 | 182.05, 187.97 | 120 |
+| sdram_clk seeds 1, 2 (MHz) | 185.29, 180.90 | 197.90, 206.57 | 166.67 |
+| TRELLIS_COMB | 6,682 | 7,416 | 6,000 |
+| TRELLIS_FF | 6,754 | 6,834 | |
+| DP16KD, TRELLIS_RAMW | 16, 40 | 8, 176 | 16 |
+
+On ccf21bd the worst sdram_clk path of seed 2 was the write FIFO's block RAM read, which is gone:
+
+```
+ccf21bd, seed 2
+clk-to-q  4.26  4.26 Source channel[2].write_fifo.memory.0.1.DOB12
+setup  0.00  5.53 Source channel[2].write_fifo.output_data_TRELLIS_FF_Q_66.M
+4.26 ns logic, 1.26 ns routing
+this change, seed 1
+clk-to-q  0.40  0.40 Source channel[1].controller.exec_write_TRELLIS_FF_Q.Q
+logic  0.18  1.80 Source channel[1].controller.write_busy_LUT4_C.F
+logic  0.18  2.75 Source channel[1].controller.write_plenty_LUT4_B.F
+logic  0.18  3.27 Source channel[1].controller.read_slot_LUT4_C_1_Z_LUT4_Z.F
+logic  0.18  4.30 Source channel[1].controller.read_slot_LUT4_C_1_Z_LUT4_C.F
+setup  0.00  5.05 Source channel[1].controller.current_column_TRELLIS_FF_Q_3.CE
+1.12 ns logic, 3.94 ns routing
+```
+
+The worst core_clk path is a read FIFO's block RAM read into its output flop on both seeds (5.49 ns on seed 1). The asynchronous read of the distributed RAM into the FIFO's fetch register does not appear among the worst paths. Both clocks stay more than a third above their operating clocks. TRELLIS_COMB grows by 734, mostly the 136 RAM blocks and the read muxes, and stays over the estimate of 6,000, so `make sdr-ooc` still fails its budget check, as it did before.
+
+`make sdr-test` passes (136,690 checks in its four runs), and the efficiency figures of the SDRAM interface budget come from it. The test now also counts the clocks on which a staging write FIFO refuses an entry while both streams run, and fails at 90 MHz if there is one: the port-rate run filled a write FIFO to 10 entries at most with none refused. A copy of the RTL with 8-entry write FIFOs failed that check with an entry refused on 202 clocks.
