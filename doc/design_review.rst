@@ -178,8 +178,8 @@ Findings of the second review
 Findings on the replay-buffer reserve
 -------------------------------------
 
-Line frames may take 2,304 of the 3,584 words of the egress replay buffer,
-and the rest is kept for table and status frames. The cases below were worked
+In release 1.1, line frames could take 2,304 of the 3,584 words of the egress
+replay buffer, and the rest was kept for table and status frames. The cases below were worked
 against the specification and the link model, and the first two were then run
 on the tree of commit cdf4e99. The unit cases are variants of the egress unit
 testbench and the top-level case is the ``egress_ack_hold`` scenario of the
@@ -216,10 +216,14 @@ acknowledgements).
        specification must state the acknowledgement delay that the 50 us
        limit needs (the earlier table acknowledged within about 11 us,
        which is 50 us less the other 38.6 us of the budget), and the case
-       must be listed as a miss.
+       must be listed as a miss. Second attempt, now applied: table places
+       for all four slots in a 7,168-word buffer in 16 EBR and a timer
+       probe (findings on the timer probe and the four-table buffer).
      - full-length tests ``egress_ack_hold_two_tables``,
        ``egress_ack_hold_three_tables`` and ``egress_ack_hold_four_tables``
-       (listed misses)
+       (listed misses on the RTL of release 1.1). Since 5ff72dd they are
+       no longer listed misses and must pass, and they have not been run on
+       its RTL.
    * - E2
      - Status frames that are sent during a hold stay in the reserve.
        With the lines stopped at 2,322 words, 43 unacknowledged status
@@ -236,11 +240,15 @@ acknowledgements).
        them. In the RTL at most 26 status frames (78 words) are
        unacknowledged and the queue holds 64. A table can still wait
        behind a full queue, which needs more than 90 status frames at
-       once (known limit).
+       once (known limit). The same rule applies in the 7,168-word buffer,
+       where the 78 status words lie beside the lines' share and the places
+       of four tables (findings on the timer probe and the four-table
+       buffer).
      - link model (status queue, planted fault 6); egress unit tests
        ``status_reserve_48``, ``status_reserve_64`` and, for the full
        queue, ``status_queue_full_100`` (verification manual, egress link
-       under held acknowledgements)
+       under held acknowledgements). All three pass on the RTL of 5ff72dd
+       against its frame limit of 7,040 words (make egr-test).
    * - E3
      - The link fails while a table waits for room and the failure status
        of its batch is queued. Table and status frames alternate while
@@ -270,9 +278,14 @@ acknowledgements).
        could, because lines stop 1,152 words earlier, and every wait ends
        at an acknowledgement).
      - none
-     - none
+     - None. In the 7,168-word buffer lines stop 4,736 words below the
+       frame limit of 7,040 and the timer sends a probe instead of a
+       replay (held row of the findings on the timer probe and the
+       four-table buffer).
      - egress unit test (142 passed), ``egress_ack_hold`` (passes, 9.63
-       and 1.81 us)
+       and 1.81 us). On the RTL of 5ff72dd the egress unit test gives
+       167 passed and 0 failed (make egr-test), and ``egress_ack_hold``
+       has not been run on it.
 
 Findings on string keys
 -----------------------
@@ -370,10 +383,16 @@ passes.
        own part of the replay buffer, so a table waits for no acknowledgement
        under a hold, and the probe adds 0.5 us to the table latency (Table
        latency). A NAK replay under a hold and a batch that fails under a hold
-       stay outside the budget as stated limits.
+       stay outside the budget as stated limits. Now applied with the newest
+       outstanding frame as the probe and a table place for each slot in a
+       7,168-word buffer (findings on the timer probe and the four-table
+       buffer, L1).
      - full-length test ``egress_ack_hold_timer``, a timer expiry just ahead
        of a table with an earlier table unacknowledged (listed miss on the
-       RTL of release 1.1, 81.64 us)
+       RTL of release 1.1, 81.64 us). Since 5ff72dd it is no longer a listed
+       miss and must pass, and it has not been run on its RTL. The egress
+       unit tests of a lost NAK under a hold and on an idle link pass on
+       that RTL (make egr-test).
    * - T1
      - Release 1.1 defines unnamed register bits as ignored on write, so a
        host written for it may set them. Such a host writes SLOT_COLUMN0 =

@@ -1340,7 +1340,8 @@ Protocol models
 ---------------
 
 Two Murphi models were checked before the RTL that they describe, and `make
-model` runs both (run records in runs/).
+model` runs both (run records "Link protocol model" and "Histogram lane
+model (Murphi)").
 
 The link model covers the egress acknowledgement and replay protocol with
 the ingress frame and batch credits. It reduces sequence numbers to four
@@ -1357,29 +1358,45 @@ then, an egress failure is reported once until an acknowledgement advances,
 NAK s acknowledges only the frames before s, and the window stays below the
 sequence space.
 
-In both configurations of the link model, line frames may take only the
-window less one place, and the other place is kept for table and status
-frames, as the replay buffer keeps its reserve. Status frames wait in their
-own queue, at most one of them is unacknowledged, and a table frame may pass
-them. With one slot the next batch's table never meets the lines of the batch before it, so the first
+In both configurations of the link model, the window is made of places as
+the replay buffer is made of words. Line frames start only while fewer
+frames of any kind than the line places are unacknowledged, status frames
+only while their one place is free, and every slot keeps one place for its
+table, a table being one frame. Status frames wait in their own queue, and
+a table frame may pass them. With one slot the next batch's table never meets the lines of the batch before it, so the first
 configuration never reaches a full line share with a table waiting. A
 second configuration therefore has two
-slots and three line frames a batch, which pass two sends one at a time
+slots, a line share of two frames and three line frames a batch, which pass two sends one at a time
 while the next batch's table can be queued. It keeps the model within five
 minutes by leaving out the ingress link and its credits (batches begin at
 the core when a slot is free) and every egress failure (a retrain always
-ends). It checks that a table or status frame never waits while every
-outstanding frame is a line, with the same order, delivery and liveness
-properties as the first. A planted fault that lets lines take the whole
-window is caught: batch 0's table is acknowledged, its three lines fill the
-window, and batch 1's table waits. The model left two choices open, which
-this specification settles: status frames share the reserve with the
-tables, and a batch end marker waits on the line share like its lines.
-A window of three places cannot hold a line share, a status share and a
-table apart, so the model checks the order, delivery and liveness of the
-status queue and its limit, and a planted fault that lifts the limit is
-caught with two status frames unacknowledged. The sizes of the reserve are
-derived above (status frames) and not checked by the model.
+ends). It checks that line and status frames never take the place of a
+slot's table, queued or still to come, so a table frame never waits for
+their acknowledgement, with the same order, delivery and liveness
+properties as the first. A planted fault that lets line frames take the
+places kept for messages is caught when four line frames fill the window
+of five while the acknowledgements are held. The model left two choices open, which
+this specification settles: status frames have places of their own beside
+those of the tables, and a batch end marker waits on the line share like its
+lines. A planted fault that lifts the status limit is caught by the check
+that status frames never hold more than their places. The model counts
+places in frames, so the word sizes of the replay buffer are derived above
+(status frames) and not checked by it.
+
+The link model was extended for the timer probe before its RTL. An expiry
+sends a resync burst and the newest outstanding frame, chosen as the burst
+starts, and a NAK that comes before the probe has gone replaces it with a
+full replay. The model checks that the timer never resends more than one
+frame ahead of a table, that every unacknowledged sequence number holds a
+frame that was sent, and that a probe that the receiver takes without a NAK
+leaves no earlier frame missing, so a receiver that lost a frame answers
+the probe with a NAK.
+Nine planted faults are caught, among them a full timer replay ahead of a
+table, a probe that moves the next sequence number and the oldest frame as
+the probe. The model has at most two tables, and no time, so it leaves out
+three and four tables under one hold, the table latency, the retrain after
+a long hold and the time that a lost NAK costs. The egress unit tests
+measure a lost NAK under a hold and on an idle link.
 
 The histogram lane model steps one lane a clock at a time with the stages of
 the RTL's counting and offset pipelines, the scan port and the hand-over of

@@ -853,23 +853,21 @@ Test                    Covers                                          Passes w
                         P = 512 (R9), 382,033 bytes                     the completions of batches 1 to 15 is
                                                                         reported
 ``below_sustain_p512``  100 rows fewer than ``min_sustain_p512``        as ``min_sustain_p512``, at a lower rate
-two tables under one    ``egress_ack_hold_two_tables``: two tables of   listed miss: the second table waits for the
-hold                    512 partitions end while ACKs are held (E1)     end of the hold
+two tables under one    ``egress_ack_hold_two_tables``: two tables of   every batch completes with its table within
+hold                    512 partitions end while ACKs are held (E1)     50 us, ``EGRESS_REPLAYS`` grows
 three tables under one  ``egress_ack_hold_three_tables``: ACKs held     every table within 50 us, each table frame
 hold                    from before the first table, then two more      once and in partition order, every batch
-                        tables at P = 512 after the lines have filled   completes (listed miss: the third table waits
-                        their share (E1)                                for the end of the hold)
-four tables under one   ``egress_ack_hold_four_tables``: as             as ``egress_ack_hold_three_tables`` (listed
-hold                    ``egress_ack_hold_three_tables`` with three     miss: the third and fourth tables wait)
+                        tables at P = 512 after the lines have filled   completes
+                        their share (E1)
+four tables under one   ``egress_ack_hold_four_tables``: as             as ``egress_ack_hold_three_tables``
+hold                    ``egress_ack_hold_three_tables`` with three
                         more tables (E1)
 timer expiry ahead of   ``egress_ack_hold_timer``: as                   as ``egress_ack_hold_three_tables``, and at
 a table                 ``egress_ack_hold_three_tables``, the last      most one frame between the timer's resync
-                        batch sent so that the replay timer expires     burst and the last table (listed miss: the
-                        just before its table is queued (K5)            replay resends the lines and the earlier
-                                                                        tables ahead of it, and the table then waits
-                                                                        for the end of the hold)
-``egress_ack_hold``     ACKs held back for 120 us, so the card replays  every batch completes, ``EGRESS_REPLAYS``
-                        on its 50 us timer                              grows
+                        batch sent so that the replay timer expires     burst and the last table
+                        just before its table is queued (K5)
+``egress_ack_hold``     ACKs held back for 120 us, so the card probes   every batch completes, ``EGRESS_REPLAYS``
+                        at each expiry of its 50 us timer               grows
 ``rate_32m_rows4096``   a 32 MiB batch of 4,096-byte rows, P = 512      as ``rate_32m``
 ``rate_32m_mixed``      a 32 MiB batch of random lengths 8 to 4,096,    as ``rate_32m``
                         P = 512
@@ -1072,8 +1070,8 @@ written first. The receiver holds its ACKs from the moment the last row of
 ``mixed_p512`` has left the sender, so its table and the lines behind it stay
 unacknowledged. The other batches wait at the sender until the receiver holds
 2,304 unacknowledged words, the lines' share of the replay buffer, and then
-go back to back, so each of their tables has to go out from the reserve. The
-hold ends 120 us after it began.
+go back to back, so each of their tables has to go out from the places that
+the replay buffer keeps for tables. The hold ends 120 us after it began.
 
 In ``egress_ack_hold_timer`` only the second batch goes at once. The third is
 held back until 1.6 us before the replay timer expires, which is 50 us after
@@ -1089,13 +1087,16 @@ lines filled their share within 50 us of the start of the hold, that every
 later batch's last row came during the hold and at least 50 us before its
 end, and that the receiver sent no NAK. ``egress_ack_hold_timer`` also
 requires the first training word after the timer started, the start of the
-replay's resync burst, to reach the pins after the third batch's last row and
+probe's resync burst, to reach the pins after the third batch's last row and
 before its first table frame, with at most one frame starting between the
 two, because a timer expiry puts only a resync burst and one frame ahead of a
 table (specification, priority and completion). That rule is checked on its
 own because the testbench cannot fill the frame buffer ahead of the last row,
 and without it a replay of the whole buffer would still leave the table
 within 50 us.
+
+On the RTL of release 1.1 the three tests were listed misses, with the
+figures below.
 
 ================================  ============  ==========================  ============================================================
 Test                              Result        Table latencies (us)        Figures
@@ -1122,6 +1123,13 @@ and its other 14 frames wait for the end of the hold (design review E1). In ``eg
 at the expiry resends the unacknowledged lines and both earlier tables, 128
 frames and 22.66 us of link time ahead of the third table's first frame, and
 the rest of that table then waits for the end of the hold.
+
+Commit 5ff72dd keeps a place for the table of every slot in a replay buffer
+of 7,168 words and makes the timer send a probe, so these three tests and
+``egress_ack_hold_two_tables`` are no longer listed misses, and the full set
+fails if one of them fails. They have not been run on that RTL. The egress
+unit tests of the probe and of table priority (timer probe and table
+priority, below) pass on it.
 
 ``egress_failure_table_wait`` in the smoke set holds the ACKs in the same way
 with ``mixed_p512`` and two ``one_row_p512`` batches. The receiver breaks the
@@ -1212,8 +1220,8 @@ Test                       Case                                           Passes
 =========================  =============================================  ==============================================
 ``status_reserve_N``       ACKs held, 300 full writes queued, then N      all 16 table frames are sent during a 100 us
                            status frames and a table of 512 partitions    hold, every line frame starts below 2,304
-                           (16 frames of 67 words)                        words, every frame below 3,456, every status
-                                                                          frame below 80 status words, at most 3,584
+                           (16 frames of 67 words)                        words, every frame below 7,040, every status
+                                                                          frame below 80 status words, at most 7,168
                                                                           words and fewer than 83 status words are
                                                                           unacknowledged, and after the hold every
                                                                           frame arrives once, in order within its kind
@@ -1228,7 +1236,7 @@ Test                       Case                                           Passes
 ``status_ack_one_N``       ACKs held while N status messages are queued   exactly 26 status frames start during the
                            alone, so 26 status frames start and the rest  hold, the ACK leaves 25 unacknowledged,
                            wait, then one ACK that covers exactly the     exactly one more starts within 8,000 core
-                           first status frame                             clocks (89 us, a timer replay included) and no
+                           first status frame                             clocks (89 us, a timer probe included) and no
                                                                           other, every status frame starts below 80
                                                                           status words, and after the hold every status
                                                                           frame arrives once and in order with no egress
@@ -1375,7 +1383,10 @@ ccf21bd with this test (``make egr-test``, every test passes, 43.6 s from an
 empty build folder). In each, 26 status frames (78 words) start during the
 hold, the 27th starts 21 core clocks after the ACK's stop bit, no other
 starts in the next 7,979 clocks, during which the card makes one timer
-replay, and 78 status words are unacknowledged again.
+replay, and 78 status words are unacknowledged again. On the RTL of commit
+5ff72dd, where the timer sends a probe instead of a full replay, both give
+exactly the same figures (the run of ``make egr-test`` in timer probe and
+table priority, below).
 
 The two checks after the ACK (exactly one more status frame, 78 status
 words again) were seen to fail on faults planted in a copy of
@@ -1399,3 +1410,86 @@ while a status frame is offered                                  ACK
 too
 ==================================  ===========================  ===========================  ========================================
 
+Timer probe and table priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cases of ``egr_link_tb`` cover the timer probe and the priority of table
+frames over status frames. To lose a NAK, the receiver model corrupts one
+frame and then withdraws its NAK before the NAK reaches the status pair, so
+the card gets no NAK while the receiver hunts for a resync burst. All four
+cases run with the core clock at 90 MHz, after the link rate cases at
+125 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Case
+     - Drives
+     - Passes when
+     - Result on the RTL of 5ff72dd
+   * - table frames at 90 MHz
+     - 32 table frames of 32 entries (67 link words each) queued at once
+     - the 16 frames from the 13th on take at most 1,120 tx_clk cycles,
+       the message stream's 42 words a frame (70 cycles)
+     - 1,120 cycles for 16 frames
+   * - table frames ahead of status frames
+     - ACKs held, 30 status messages queued, so 26 status frames go and
+       four wait, then two tables of 16 frames, and the ACKs resumed once
+       two table frames have arrived
+     - exactly 26 status frames arrive before the tables are queued, then
+       the 32 table frames and the four waiting status frames, with no
+       status frame between the first and the last table frame
+     - 36 messages, no status frame between table frames
+   * - a NAK lost while ACKs are held
+     - ACKs held for 120 us, 300 full writes with the 100th corrupted and
+       its NAK lost, so the lines stop at their share, then three tables
+       of 16 frames
+     - the NAK was lost, the corrupted line arrives within 70 us of the
+       start of the hold (one timer period and 20 us), all 48 table
+       frames arrive during the hold, and the probe draws a NAK on the
+       status pair
+     - line corrupted 10.3 us into the hold and delivered at 54.4 us,
+       48 of 48 table frames by 79.3 us
+   * - a NAK lost on an idle link
+     - 40 full writes, the fifth corrupted and its NAK lost
+     - the NAK was lost and all 40 writes arrive within 80 us of the first
+       being queued (one timer period, two round trips and the replay)
+     - 68.9 us
+
+The results come from ``make egr-test`` with its own build folder in a clean
+clone of commit 5ff72dd, which took 63 s from an empty build folder. Every
+test passes. ``egr_link_tb`` gives 167 passed and 0 failed, with 26
+duplicate frames at the receiver over its 2,979 frames. The held
+acknowledgement tests give the figures of the runs recorded above, except
+that in ``status_reserve_27`` frames start at up to 3,469 unacknowledged
+words (3,341 before), because its last status frame now goes after the
+table frames. The limit is 7,040.
+
+The case at 90 MHz takes exactly the 1,120 cycles that its check allows,
+and that check has not been seen to fail. The results of the two lost NAK
+cases with the oldest frame as the probe, and of the status case with table
+and status frames taking turns, are given in the design review (findings on
+the timer probe and the four-table buffer, L1 and L2). They were not run
+again on this commit.
+
+SDRAM staging write FIFOs
+-------------------------
+
+Each channel's staging write FIFO holds 32 entries in distributed RAM (SDRAM
+interface budget, efficiency). The full run of ``make sdr-test``
+(``tb_sdr_stage`` at a 90 MHz core clock, core period 11,112 ps) counts,
+while the write and read streams both run, the core clocks on which a
+staging write FIFO refuses an entry and the highest fill that the core side
+sees. It fails if any entry is refused.
+
+The full run alone, built and run with the ``iverilog`` and ``vvp`` commands
+of ``make sdr-test`` in a clean clone of commit 5ff72dd, passes with 54,364
+checks in 38 s. The write FIFOs fill to 10 entries at most and refuse none,
+and writes and reads each run at 5.76 Gb/s with data on the SDRAM pins
+71.9% of the 11,377 cycles with both running. The same run on a copy of
+``sdr_stage.v`` with 8-entry write FIFOs (``DEPTH_LOG2`` of 3) fails that
+check alone (54,363 passed, 1 failed), with the FIFOs full at 8 entries and
+an entry refused on 202 clocks, while both rates stay at 5.76 Gb/s. The
+saturated, late capture and control reset runs of ``make sdr-test`` were
+not run on this commit.
