@@ -864,8 +864,8 @@ hold                    ``egress_ack_hold_three_tables`` with three
                         more tables (E1)
 timer expiry ahead of   ``egress_ack_hold_timer``: as                   as ``egress_ack_hold_three_tables``, and at
 a table                 ``egress_ack_hold_three_tables``, the last      most one frame between the timer's resync
-                        batch sent so that the replay timer expires     burst and the last table
-                        just before its table is queued (K5)
+                        batch sent so that the replay timer expires     burst and the last table, or the probe after
+                        just before its table is queued (K5)            the table's first frame
 ``egress_ack_hold``     ACKs held back for 120 us, so the card probes   every batch completes, ``EGRESS_REPLAYS``
                         at each expiry of its 50 us timer               grows
 ``rate_32m_rows4096``   a 32 MiB batch of 4,096-byte rows, P = 512      as ``rate_32m``
@@ -1086,14 +1086,17 @@ is accepted once, (P + 31) / 32 frames a table in partition order, that the
 lines filled their share within 50 us of the start of the hold, that every
 later batch's last row came during the hold and at least 50 us before its
 end, and that the receiver sent no NAK. ``egress_ack_hold_timer`` also
-requires the first training word after the timer started, the start of the
-probe's resync burst, to reach the pins after the third batch's last row and
-before its first table frame, with at most one frame starting between the
-two, because a timer expiry puts only a resync burst and one frame ahead of a
-table (specification, priority and completion). That rule is checked on its
-own because the testbench cannot fill the frame buffer ahead of the last row,
-and without it a replay of the whole buffer would still leave the table
-within 50 us.
+requires a probe after the third batch's last row, its resync burst being the
+first training word at the pins after the timer started. A probe that starts
+ahead of the table's first frame may have at most one frame between its
+burst and that frame, because a timer expiry puts only a resync burst and one
+frame ahead of a table, and a probe may also follow the table's first frame,
+because an expiry waits while a table frame is due (specification, priority
+and completion). That rule is checked on its own because the testbench cannot
+fill the frame buffer ahead of the last row, and without it a replay of the
+whole buffer would still leave the table within 50 us. On the RTL of release
+1.1 the check was that the replay fell between the last row and the first
+table frame.
 
 On the RTL of release 1.1 the three tests were listed misses, with the
 figures below.

@@ -181,6 +181,10 @@ module egr_framer (
     reg [5:0] gen_first_byte;
     reg [5:0] gen_last_byte;
     reg [15:0] gen_seq;
+    // a second count of build_seq for the headers. build_seq is placed beside the sender, which
+    // takes it for the window check, and the headers are built next to the line FIFO, so a
+    // header that took build_seq crossed the egress unit in one tx_clk cycle.
+    reg [15:0] header_seq;
     reg [2:0] gen_prefix;
     reg [5:0] gen_words;
     reg [3:0] gen_last_count;
@@ -267,8 +271,7 @@ module egr_framer (
         pop_line <= select_line;
         status_start <= gen_state == GEN_PREFIX && gen_type == TYPE_STATUS;
         table_start <= gen_state == GEN_PREFIX && gen_type == TYPE_TABLE;
-        // build_seq still equals gen_seq in the prefix step. Taking it from there leaves gen_seq
-        // with no load in the sender, so the placer keeps it beside the header logic.
+        // build_seq still equals gen_seq in the prefix step, and gen_seq stays out of the sender
         status_seq <= build_seq;
 
         if (chunk_accept)
@@ -283,7 +286,7 @@ module egr_framer (
                 gen_address <= line_data[31:0];
                 gen_first_byte <= line_data[57:52];
                 gen_last_byte <= line_data[51:46];
-                gen_seq <= build_seq;
+                gen_seq <= header_seq;
                 // the mark fields load at every choice and count only with mark_valid
                 mark_slot <= line_data[59:58];
                 mark_seq <= build_seq - 16'd1;
@@ -319,12 +322,15 @@ module egr_framer (
                 message_prefix <= message_prefix_of(residue_top, residue_high, residue_low);
                 message_header_bytes <= {2'd0, message_prefix_of(residue_top, residue_high, residue_low)} + 5'd3;
                 build_seq <= build_seq + 16'd1;
+                header_seq <= header_seq + 16'd1;
                 gen_state <= GEN_PREPARE;
             end
             GEN_PREPARE: begin
                 // a message counted its number in the prefix step
-                if (!gen_message)
+                if (!gen_message) begin
                     build_seq <= build_seq + 16'd1;
+                    header_seq <= header_seq + 16'd1;
+                end
                 gen_prefix <= prepare_prefix;
                 head_word <= header[63:0];
                 head_high <= header[127:64];
@@ -368,14 +374,17 @@ module egr_framer (
                 end
         endcase
 
-        if (seq_load)
+        if (seq_load) begin
             build_seq <= seq_base;
+            header_seq <= seq_base;
+        end
 
         if (rst) begin
             gen_state <= GEN_SELECT;
             gen_head <= 1'b0;
             gen_data <= 1'b0;
             build_seq <= 16'd0;
+            header_seq <= 16'd0;
             mark_valid <= 1'b0;
             mark_room <= 1'b0;
             status_start <= 1'b0;

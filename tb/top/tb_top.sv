@@ -792,13 +792,18 @@ module tb_top #(
     note($sformatf("%s: last row %0.2f us ahead of the expected expiry, replay at the pins %0.2f us after the last row, %0d frames between it and the first table frame, %0.2f us after the replay",
                    last.name, (expiry - last.last_row_time) / US, (replay_time - last.last_row_time) / US,
                    frames_ahead, (last.first_table_time - replay_time) / US));
-    if (replay_time == 0 || replay_time < last.last_row_time
-        || (last.first_table_time != 0 && last.first_table_time < replay_time))
-      fail($sformatf("%s: the timer replay did not fall between its last row and its first table frame",
-                     last.name));
-    else if (last.first_table_time == 0 || frames_ahead > 1)
+    // an expiry waits while a table frame is due, so the probe either starts ahead of the table
+    // with at most one frame, or follows it
+    if (replay_time == 0 || replay_time < last.last_row_time)
+      fail($sformatf("%s: no timer probe after its last row", last.name));
+    else if (last.first_table_time == 0)
+      fail($sformatf("%s: no table frame", last.name));
+    else if (last.first_table_time > replay_time && frames_ahead > 1)
       fail($sformatf("%s: %0d frames between the timer's resync burst and the first table frame, one allowed",
                      last.name, frames_ahead));
+    else if (last.first_table_time < replay_time)
+      note($sformatf("%s: the probe waited for the table and followed its first frame by %0.2f us",
+                     last.name, (replay_time - last.first_table_time) / US));
     report_hold(hold_end);
     check_directed("egress_ack_hold_timer", errors_before);
   endtask
