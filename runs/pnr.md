@@ -1,5 +1,33 @@
 # Whole-card place and route
 
+## Tables under held acknowledgements (7836f90)
+
+The replay buffer of 7,168 words (18 EBR for the egress sender), the 32-entry staging write FIFOs in distributed RAM, the timer probe and the table priority of 5ff72dd were placed and routed on four seeds with `make -k pnr-seeds` in a clone of 5ff72dd, with the flow of the record "Reproducibility of the place and route result" and the clock sites of the clock and reset plan. Every clock met on seeds 1 and 4, but tx_clk missed on seeds 2 and 3 (143.39 and 134.81 MHz). On every seed the worst tx_clk path ran from the framer's `gen_seq` to the header word, with 3.4 ns of its 7.4 ns in one net from Y = 16 to Y = 74:
+
+```
+routing  3.37  3.76 Net egress.core.framer.gen_seq[10] (123,16) -> (124,74)
+...
+setup  0.00  7.42 Source egress.core.framer.head_word_TRELLIS_FF_Q_53.DI
+1.48 ns logic, 5.94 ns routing
+```
+
+The sender's memories now fill the EBR rows at Y = 22 and 46 beside bank 2, so the sender sits at the top of the egress unit, while the framer's header logic sits beside the line FIFO, which the combiners feed from the bottom rows. `gen_seq` was loaded from `build_seq`, which the sender takes for its window check, and so was placed with the sender. Commit 7836f90 gives the framer its own count of `build_seq` for the headers, and the same four seeds were placed and routed again in a clone of e436e51 with that framer, whose RTL is that of 7836f90.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150), 5ff72dd | tx_clk (150), 7836f90 |
+|---|---|---|---|---|---|
+| 1 | 106.28 | 154.34 | 161.19 | 156.84 | 164.18 |
+| 2 | 104.23 | 146.82 | 160.41 | 143.39 (miss) | 157.51 |
+| 3 | 96.91 | 153.94 | 154.30 | 134.81 (miss) | 157.26 |
+| 4 | 101.86 | 159.01 | 160.75 | 155.11 | 155.06 |
+
+The first three columns are those of 7836f90. Every clock meets its constraint on every seed of 7836f90, with no allow-fail or allow-unconstrained option, and ecppack packed a bitstream of each. The least margins are core_clk on seed 3 (7.7%) and rx_clk on seed 3 (2.9%). The worst paths of seed 1 are the trainer's state register (rx_clk, 1.84 ns logic and 4.37 ns routing), the sender's `status_settle` (tx_clk, 1.84 and 4.25 ns), the SPI address register into the register file (core_clk, 2.02 and 7.39 ns) and channel 3's `exec_write` (sdram_clk, 1.39 and 5.08 ns).
+
+On every seed `make hold-check` passed (worst slack 0.316 ns at fast delays, seed 4), `make reset-timing` passed (worst removal slack 0.252 ns and worst IDDRX2F hold slack 0.099 ns, both seed 3, after the assumed skews), and `make cdc-delays` passed with 1,374 crossing paths a seed, against 870 in release 1.1, because the staging write FIFOs now read their distributed RAM across the crossing. The routed clock primitives sit on the sites of the clock and reset plan on every seed (`check_pins.py --netlist` in `make pnr`).
+
+Utilization, the same on every seed: 59,151 TRELLIS_COMB and 36,175 TRELLIS_FF of 83,640, 498 TRELLIS_RAMW, 206 of 208 DP16KD, 32 MULT18X18D and 3 EHXPLLL. Against release 1.1 (57,966 LUT cells) the change costs 1,185 LUT cells. Out of context the staging unit, whose four write FIFOs moved to distributed RAM, grew from 6,682 to 7,416 (record "Out-of-context timing of sdr_stage").
+
+![placement of 7836f90, seed 1](pnr_7836f90_seed1.png)
+
 ## Release 1.1 (273d456)
 
 `make release` placed and routed commit 273d456 on seeds 1 to 4 in a clean
