@@ -357,3 +357,20 @@ changed, and the 2,400-row copy gave the same figures as
   100-row steps were run. The margin at 2,500 rows is 0.003 Gb/s.
 * The other full-length tests (`batch_32m`, `rate_32m`,
   `alternate_32m_1m`, `line_burst`) were not run again on this RTL.
+
+## Whole set at 5ff72dd, tables under held acknowledgements
+
+`make tb-full TB_BUILD_JOBS=4` ran the whole full-length set on a clone of 5ff72dd, the commit that gives the replay buffer a table place for each of the four slots and makes the replay timer send a probe. The set has no listed miss any more. It took 5,992 s of wall time, with every test side by side on a loaded machine, and gave 63 passed and 1 failed.
+
+| Test | Result | Figures |
+|---|---|---|
+| `rate_32m`, `rate_32m_mixed`, `rate_32m_p1`, `rate_32m_rows4096`, `rate_32m_skew` | pass | ingress 4.726 Gb/s, egress payload 5.110 to 5.119 Gb/s, 5.994 to 5.999 of the 6.0 Gb/s of the pairs, tables within 9.70 us |
+| `alternate_32m_1m` | pass | ingress 4.726 Gb/s, egress payload 4.907 Gb/s, tables within 9.88 us |
+| `batch_32m`, `line_burst`, `min_sustain_p512`, `below_sustain_p512` | pass | tables within 9.83 us; `min_sustain_p512` egress payload 4.599 Gb/s |
+| `egress_ack_hold` | pass | tables 9.66 and 1.89 us |
+| `egress_ack_hold_two_tables` | pass | tables 9.66, 2.73, 10.41 and 11.90 us (112.21 us for the last in release 1.1) |
+| `egress_ack_hold_three_tables` | pass | 9.65, 9.30 and 16.86 us (112.91 us) |
+| `egress_ack_hold_four_tables` | pass | 9.66, 9.32, 16.88 and 9.29 us (112.91 and 103.37 us) |
+| `egress_ack_hold_timer` | fail | 9.65, 9.34 and 9.27 us (81.64 us) |
+
+The line rates are those of release 1.1, so the line share of 2,304 words still carries full rate with the acknowledgements of the testbench's receiver, which return over the egress status pair model. `egress_ack_hold_timer` met its table latency but failed its own check that the timer's resync burst fall between the third batch's last row and its first table frame: the expiry now waits while a table frame is due, so the probe came 7.63 us after the first table frame. The check was written before that rule. Commit 7836f90 lets the probe either start ahead of the table with at most one frame or follow the table's first frame, as the specification gives, and `make tb-full` with `TB_FULL_ONLY` set to the five held-acknowledgement tests on the RTL of 7836f90 gave 21 passed and 0 failed, with the same table latencies, and the note that the probe waited for the table. The 32 MiB tests were not run again on 7836f90, whose RTL differs from 5ff72dd only in the framer's own count of the header sequence number.
