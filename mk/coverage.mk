@@ -9,7 +9,7 @@ GATE_TESTS ?= mixed_stalls rows8_full_rate
 GATE_WALL ?= 7200
 GATE_DP16KD ?= tb/gate/DP16KD.v
 GATE_BRAM_CASES := pdp36 deep71 replay18 replay9 replay4 replay1 read_old read_first write_through no_change \
-	reset_sync reset_async mixed collide falling bank52
+	reset_sync reset_async mixed collide falling bank52 replay2 table2
 GATE_BRAM_NETLISTS = $(GATE_BRAM_CASES:%=$(GATE_OUT)/dp16kd/%.v)
 
 .PHONY: coverage coverage-build gate-netlist gate-cells gate-bram gate-build gate-smoke

@@ -122,7 +122,8 @@ endmodule
 // off a write address of the same edge, because no_rw_check leaves that read undefined.
 module bram_replay #(
     parameter WIDTH = 18,
-    parameter DEPTH_BITS = 10
+    parameter DEPTH_BITS = 10,
+    parameter ALWAYS_READ = 0
 ) (
     input  wire         clk_a,
     input  wire         clk_b,
@@ -141,7 +142,7 @@ module bram_replay #(
     always @(posedge clk_a) begin
         if (stimulus_a[54])
             memory[write_address] <= stimulus_a[14 +: WIDTH];
-        if (stimulus_a[64 + 55])
+        if (ALWAYS_READ || stimulus_a[64 + 55])
             read_data <= memory[read_address];
     end
 
@@ -378,6 +379,15 @@ endmodule
 
 module bram_replay1 (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);
     bram_replay #(.WIDTH(1), .DEPTH_BITS(14)) ram (.clk_a(clk_a), .clk_b(clk_b), .stimulus_a(stimulus_a), .stimulus_b(stimulus_b), .result(result));
+endmodule
+
+module bram_replay2 (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);
+    bram_replay #(.WIDTH(2), .DEPTH_BITS(13)) ram (.clk_a(clk_a), .clk_b(clk_b), .stimulus_a(stimulus_a), .stimulus_b(stimulus_b), .result(result));
+endmodule
+
+// the top bits of the replay frame table, read on every clock
+module bram_table2 (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);
+    bram_replay #(.WIDTH(2), .DEPTH_BITS(10), .ALWAYS_READ(1)) ram (.clk_a(clk_a), .clk_b(clk_b), .stimulus_a(stimulus_a), .stimulus_b(stimulus_b), .result(result));
 endmodule
 
 module bram_read_first (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);

@@ -2,10 +2,10 @@
 
 module dp16kd_tb;
 
-    localparam int CASES = 16;
+    localparam int CASES = 18;
     localparam string NAMES [CASES] = '{"pdp36", "deep71", "replay18", "replay9", "replay4", "replay1",
         "read_old", "read_first", "write_through", "no_change", "reset_sync", "reset_async", "mixed",
-        "collide", "falling", "bank52"};
+        "collide", "falling", "bank52", "replay2", "table2"};
     localparam int COLLIDE = 13;
 
     int unsigned cycles = 200000;
@@ -59,6 +59,10 @@ module dp16kd_tb;
     bram_falling_gate gate_falling (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[14]));
     bram_bank52 rtl_bank52 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(expected[15]));
     bram_bank52_gate gate_bank52 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[15]));
+    bram_replay2 rtl_replay2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(expected[16]));
+    bram_replay2_gate gate_replay2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[16]));
+    bram_table2 rtl_table2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(expected[17]));
+    bram_table2_gate gate_table2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[17]));
 
     // One port's fields: half of the addresses fall in the first 16, so words are read back soon
     // after they are written and single-clock ports often meet on one address.
