@@ -5,7 +5,7 @@ include $(sort $(wildcard mk/*.mk))
 
 CI_CHECKS := model-test cases pins-check pins-selftest \
 	cdc-lint cmb-lint scn-lint hst-lint prs-lint egr-lint ing-lint sdr-lint \
-	cdc-test cdc-checks cmb-test scn-test hst-test prs-test egr-test ing-test sdr-test \
+	cdc-test cdc-checks cmb-test scn-test hst-test prs-test prs-string-test egr-test ing-test sdr-test \
 	bm-lint core-lint bm-test \
 	tb-smoke tb-icarus-reset pack-check hold-selftest core-boundaries core-boundaries-selftest \
 	parser-size-selftest frozen-ports frozen-ports-selftest reset-timing-selftest mutants

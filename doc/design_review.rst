@@ -330,9 +330,11 @@ passes.
        fixed byte and a 32-byte string ahead of three 8-byte rows, takes 80%
        of its four-row window at one word a clock and 64% at 4.6 Gb/s. A
        hasher overrun fails its batch with HASH_OVERRUN (T3).
-     - model check of the rate figures (passes); top-level ``str_k1_p512`` and
-       ``str_worst_p512`` in both passes at one word a clock (not yet built);
-       full-length ``str_32m_k1`` (not yet built)
+     - model check of the rate figures (passes); parser unit tests
+       ``str_k1_p512`` and ``str_worst_p512`` in both passes at one word a
+       clock (``make prs-string-test``, pass, 0.507 and 0.533 rows a clock,
+       no overrun); top-level runs of both (not yet built); full-length
+       ``str_32m_k1`` (not yet built)
    * - K2
      - Three 5-byte columns on bytes 2 to 6 (K_f = 15) beside an empty string
        at byte 7 make 8-byte rows of five key words (four fixed and a string
@@ -357,9 +359,10 @@ passes.
        beside its fixed gather, and holds the next row's string while it
        hashes the current one. No lane has a rotator, and the growth limit is
        in the specification (T2).
-     - ``make parser-size`` on the string RTL, limit 19,792 LUT cells (not
-       yet run); out-of-context run of one changed lane of each pass first
-       (not yet run)
+     - out-of-context run of one changed lane of each pass first (record
+       "Parsers out of context", section "String keys": both
+       lanes met 120 MHz once the gather was rebuilt); ``make parser-size`` on
+       the string RTL, 19,684 LUT cells against the limit of 19,792
    * - K4
      - At P = 512 a NAK of a table frame asks for partitions 160 to 191, but
        the scan has overwritten their counts with lane offsets, and pass two
@@ -437,10 +440,10 @@ passes.
        String words are hashed as they arrive, so the queue stays within 16
        words. One changed lane of each pass is measured out of context before
        the rest, and a limit still missed is listed as a miss.
-     - ``make parser-size`` on the string RTL, limit 19,792 (not yet run);
-       out-of-context lanes of both passes and the combiner's change (not yet
-       run); top-level ``lane0_rows4096`` under a string descriptor (not yet
-       built)
+     - ``make parser-size`` on the string RTL, 19,684 LUT cells (limit
+       19,792); out-of-context passes at 120 MHz (123.00 and 123.84 MHz) and
+       the combiner lane (136.18 MHz, same record); top-level
+       ``lane0_rows4096`` under a string descriptor (not yet built)
    * - T3
      - No legal batch raises a hasher overrun, so no test reaches the path
        that fails the batch, and the cause order gives HASH_OVERRUN no place.
@@ -459,9 +462,11 @@ passes.
        flag clears at the first word of every batch of its pass and reaches
        the manager as parser error bit 6. The reference model never reports
        it.
-     - parser unit test that forces the hasher busy in each pass and expects
-       HASH_OVERRUN and no completion (not yet built); top-level case of n =
-       200 under m = 8 expecting STRING_LENGTH (not yet built)
+     - parser unit tests that hold lane 0's hasher for 8 and 64 clocks in
+       each pass and expect error bit 6 alone, cleared at the next batch
+       (``make prs-string-test``, pass); parser unit test of n = 200 under m
+       = 8 expecting STRING_LENGTH (pass); top-level cases of both (not yet
+       built)
    * - T4
      - The parser ports (Unit interfaces, Parsers) still carry the release 1.1
        descriptor and a 4-bit error without string or overrun causes, and the
@@ -482,9 +487,10 @@ passes.
        first in stream order whichever lane the row went to. The manager fails
        a cut batch with BATCH_SIZE unless the parser reports a row length, key
        or string error.
-     - model test of string causes against byte 2^25 (passes); top-level
-       cases of a bad string at byte 2^25 - 1 and of the two rows above (not
-       yet built)
+     - model test of string causes against byte 2^25 (passes); parser unit
+       test of the two rows above (``make prs-string-test``, pass);
+       top-level cases of a bad string at byte 2^25 - 1 and of the two rows
+       (not yet built)
    * - held
      - Worked and held: M4 to M12 from the square roots of the primes 23 to 59
        with bit 0 set (M5, M6, M7 and M12 change) and M4 to M11 against the
@@ -517,9 +523,11 @@ Not worked to the clock: the pass-two row entries behind a long string row.
 Rows of a lane leave in order, so the 8-byte rows that follow a 36-byte row
 in its lane wait behind its later hash and its five words, and the lane can
 hold about two rows more than in release 1.1, by an estimate that leaves the
-offset pipeline's latency out. Past five rows the lane stalls the splitter,
-which costs rate and never data, so the top-level string cases must measure
-the pass-two rate at one word a clock.
+offset pipeline's latency out. The RTL now lets a pass-two lane hold seven
+rows before it stalls the splitter, against five, because at five the unit
+test of ``str_rows8_p512`` took 9,958 clocks for 8,192 words and at seven it
+takes 8,234. A stall costs rate and never data, so the top-level string cases
+must still measure the pass-two rate at one word a clock.
 
 Findings on the timer probe and the four-table buffer
 -----------------------------------------------------

@@ -154,7 +154,8 @@ offset_overflow (4), and the row streams row_valid (4), row_ready (4),
 row_data (256), row_first (4), row_last (4), row_partition (36),
 row_length (52) and row_offset (104), where partition, length and offset are
 valid with row_first. Under a string column each row starts s bytes into its
-first word (specification, row streams).
+first word (specification, row streams), and row_lead (3) gives s for the
+batch in the pass, stable while its rows leave, for the combiners.
 
 Combiner
 --------
@@ -174,6 +175,8 @@ row_first, row_last  in   1
 row_partition        in   9      with row_first
 row_length           in   13     with row_first
 row_offset           in   26     with row_first
+row_lead             in   3      s, the byte of the first row word that holds
+                                 row byte 0, stable through a batch
 flush_start          in   1      pulse after the batch's last row has been
                                  accepted
 flush_done           out  1      pulse when every partial line has left and
@@ -513,7 +516,11 @@ SPI write to a descriptor slot        applied a clock after the write strobe (se
                                       interface manual)
 register read                         the value passes two registers
 status message                        the status queue's fill flag is a clock late
-descriptor check                      two clocks after the descriptor registers change
+descriptor check                      on the slot that the SPI address names, five
+                                      clocks after the address or a descriptor register
+                                      changes, for every column count at once. The
+                                      address is set 32 SCLK edges ahead of the write
+                                      strobe that sets valid.
 ====================================  ===================================================
 
 The staging CRC of a full word is taken over two clocks (data terms first,

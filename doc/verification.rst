@@ -292,8 +292,10 @@ finds the slot's descriptor rewritten with a string column. The 32 MiB string
 cases are stored as generator parameters like the other 32 MiB cases, each
 with one fill row of n = 0 that ends it at exactly 2^25 bytes, and their
 writes add up to 2^25 bytes. ``make model-full`` does not expand them yet.
-The top-level tests over the string cases come with the RTL of the string
-keys, and none of these cases has been run on the card.
+The parser unit tests run the string cases below 32 MiB through both
+passes (parser unit tests with string keys). The top-level testbench cannot
+yet write SLOT_STRING, so none of these cases has been run on the whole
+card.
 
 Top-level testbench
 -------------------
@@ -1496,3 +1498,238 @@ check alone (54,363 passed, 1 failed), with the FIFOs full at 8 entries and
 an entry refused on 202 clocks, while both rates stay at 5.76 Gb/s. The
 saturated, late capture and control reset runs of ``make sdr-test`` were
 not run on this commit.
+
+Parser unit tests with string keys
+----------------------------------
+
+``make prs-string-test`` runs the parser unit tests of string keys beside
+``make prs-test``, and CI runs both. It expands the string cases
+up to ``str_worst_p512`` (``PRS_STRING_CASES``, the 32 MiB cases left out)
+with the reference model into ``build/prs-string/cases/``, builds the Icarus
+testbenches ``tb_prs_string1`` (``prs_pass1``) and ``tb_prs_string2``
+(``prs_pass2``) and runs ``tb/unit/prs/run_tests.py --set string``. Each run
+is one simulation that sends its batches in order, and the target fails if
+any run fails, times out or prints no result line. A batch is either a
+case directory or a batch that the testbench builds itself, named with a
+leading ``@``. The testbenches drive the ports of the unit interfaces
+(Parsers), key_string and string_maximum included.
+
+Before the first batch each testbench hashes the six vectors of the
+specification with its own copy of the thirteen constants and stops unless
+it gets their h and p. It then hashes every row of every case again and
+stops if the model's hash or partition differs. The checks of every batch
+are these.
+
+* Pass one: the count updates of each lane in order, with the partition
+  and length of every row dealt to it, and no other update.
+* Pass two: offset requests answered by a model of the offset pipeline in
+  request order (latency 4 clocks unless the run says otherwise), with the
+  lane starts of the model's table, and every row on its lane's row stream
+  with its partition, length and offset, row_first and row_last, and its
+  bytes at the shift s of the row streams (word k holds row bytes 8k - s to
+  8k + 7 - s).
+* Both: exactly one done pulse, in_ready high again after it, row_count
+  equal to the rows dealt, byte_count equal to the batch length, and the
+  error port equal to the bit due 20 clocks after done.
+* Error timing: from the third clock after the first word of a batch is
+  taken until the batch is checked, no error bit of the row walk (0, 1, 2,
+  4 and 5) may be set before the word that holds its cause's byte has been
+  taken, and no bit other than the one due may be set at all. Bit 6 may be
+  set only in a batch whose hasher is held. A bit left from the batch
+  before must therefore clear within two clocks of the first word.
+* Rate, in runs marked so, with no idle input clocks and row_ready always
+  high: the words of the batch are taken in at most their number of clocks
+  plus 24, which leaves room for the descriptor decode at the start of a
+  batch (16 clocks in release 1.1) and none for a lane that falls behind.
+  Each batch prints its rows a clock beside rows / words, the rate at one
+  word a clock that the lane hashing rate requires.
+
+The bit due and the byte of its cause follow from the model's cause and the
+place of the first row that the model did not take: ``KEY_BEYOND_ROW`` is
+bit 1 at the second byte of that row's length field, ``STRING_LENGTH`` and
+``STRING_BEYOND_ROW`` are bits 4 and 5 at the string's length byte, and
+``ROW_LENGTH`` is bit 0 at the second byte of the length field, or bit 2
+at the last byte of the batch for a truncated last row.
+
+The testbenches take the following points as stated here.
+
+* A row whose string breaks a rule has started before its length byte
+  arrives, so the walk may deal it or not. If it is dealt, its length and
+  bytes are checked and its partition and offset are not. No row after it
+  may be dealt. A truncated last row may also be dealt, and then its
+  partition is checked as well.
+* The width field of a string column is driven with 31, a value that no
+  width has, because the interface manual ignores it (descriptor slots).
+  string_maximum keeps its last value under a descriptor without a string
+  column, and it is 0 from reset, as SLOT_STRING is after power-on, so the
+  first ``str_seq1_fixed`` of its run meets string_maximum = 0.
+* The table of a failed batch is not known, so the offset model never
+  reports an overflow in it.
+* The hasher of lane 0 is held by forcing ``dut.lane[0].unit.hasher.take``
+  low for ``+hold_clocks`` clocks after word ``+hold_after`` of the first
+  batch. That batch must still end with done and report bit 6, with bit 3
+  allowed in pass two because the rows behind a lost key can run past their
+  region, and its rows are not checked. The next batch is checked in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Run (both passes unless stated)
+     - Covers
+     - Passes when
+   * - ``str_len0``, ``str_len1``, ``str_len3``, ``str_len4``
+     - n = 0, 1, 3 and 4, the string alone and beside a fixed
+       column
+     - every batch as above
+   * - ``str_len31``, ``str_len32``, ``str_fixed_p512``
+     - an odd offset, all nine string words, a string between fixed
+       columns
+     - every batch as above
+   * - ``str_rows8_p512``
+     - 8-byte rows with n from 0 to 5 (K2)
+     - as above, at full rate
+   * - ``str_len32_end``, ``str_end_mixed``, ``str_key16_p7``,
+       ``str_lenbyte_last``
+     - back-to-back rows of the shortest length for their key, a
+       length byte that ends its row
+     - as above, at full rate
+   * - ``str_k1_p512``
+     - the pattern of K1, a 39-byte row and three 8-byte rows
+     - as above, at full rate
+   * - ``str_worst_p512``
+     - the worst row of the lane hashing rate and three 8-byte rows
+     - as above, at full rate
+   * - ``str_too_long``, ``str_past_end``, ``str_lenbyte_beyond``,
+       ``str_truncated_bad``, ``str_len1``
+     - the four malformed string cases, then a good batch
+     - each with its bit at its byte, then a clean batch
+   * - ``@order`` to ``@truncated``, then ``str_len3``
+     - the built-in malformed batches below
+     - each with its bit at its byte, then a clean batch
+   * - ``@vector1p1`` to ``@vector6p512``
+     - the six hash vectors at P = 1, 7 and 512, one row a batch
+     - each row in the partition that the specification gives
+   * - ``str_seq1_fixed``, ``str_seq2_string``, ``str_seq1_fixed``
+     - a release 1.1 descriptor, the same rows under a string
+       column, then the first again
+     - all three batches as above, nothing carried from one
+       descriptor to the next
+   * - ``str_rows8_p512`` held 8 clocks after word 200, then
+       ``str_len3``
+     - a hasher overrun (T3)
+     - the held batch ends with bit 6, which clears at the next
+       first word, and the next batch is clean
+   * - ``str_k1_p512`` held 64 clocks after word 200, then
+       ``str_len3``
+     - an overrun that loses many keys
+     - as above
+   * - ``str_k1_p512``, ``str_too_long``, ``str_len4``
+     - 30% idle input clocks
+     - every batch as above
+   * - ``str_len32`` reset after 100 words, then ``str_k1_p512``
+     - a reset in mid-batch
+     - in_ready low in reset, then the next batch as above
+   * - ``str_len31``, ``str_end_mixed`` (pass two)
+     - row_ready 50%, offset latency 9
+     - every batch as above
+   * - ``str_worst_p512``, ``str_truncated_bad``,
+       ``str_lenbyte_last`` (pass two)
+     - 20% idle input clocks, row_ready 70%, offset latency 2
+     - every batch as above
+
+The malformed built-in batches use a string column (2, 8) at P = 7 and
+rows drawn from a fixed seed. The outcome of each was confirmed with the
+model by printing the batch with ``+dump``, expanding it as a case of one
+hex segment and loading the result as a case directory, which gave the same
+cause, the same rows ahead of the failing one and no hash difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Batch
+     - Content
+     - Bit due
+   * - ``@vectorNpP``
+     - row N of the hash vectors (specification, key, hash and
+       partition) at P = 1, 7 or 512
+     - none, and the row in the partition given there
+   * - ``@order``
+     - 9 rows, then a 10-byte row with n = 8 (past its end) and a
+       20-byte row with n = 9 (over m) in the next lane (T4)
+     - 5, at the first bad row's length byte
+   * - ``@both``
+     - 21 rows, then a 10-byte row with n = 9, over m and past its
+       end
+     - 4
+   * - ``@length``
+     - 14 rows, then a length field of 4,200 with n = 200
+     - 0, at the length field
+   * - ``@long``
+     - 20 rows, then a 300-byte row with n = 200 (T3), then 5 rows
+     - 4, and no overrun
+   * - ``@fixed_beyond``
+     - 17 rows under a further fixed column (12, 4), then a 14-byte
+       row whose string fits
+     - 1
+   * - ``@truncated``
+     - 10 rows, then a last row that declares 40 bytes and holds
+       20, with a whole string
+     - 2, at the last byte
+
+The release 1.1 parsers (commit 26c04f0) do not build with these
+testbenches, because they lack key_string and string_maximum, have a 4-bit
+error port and have no ``hasher.take`` to hold. With the string-key parser
+RTL on the working tree after commit 0b8aa28, all 30 runs pass (``make
+prs-string-test PRS_STRING_JOBS=3``, 2 min 36 s). Both passes give the same
+rates.
+
+====================  ====  =====  ======  ==========  ==============
+Case                  Rows  Words  Clocks  Rows a      At one word
+                                           clock       a clock
+====================  ====  =====  ======  ==========  ==============
+``str_rows8_p512``    8192  8192   8209    0.998       1.000
+``str_k1_p512``       8192  16128  16145   0.507       0.508
+``str_worst_p512``    8192  15360  15377   0.533       0.533
+``str_len32_end``     1024  4480   4497    0.228       0.229
+``str_end_mixed``     2000  5910   5927    0.337       0.338
+``str_key16_p7``      1000  4375   4392    0.228       0.229
+``str_lenbyte_last``  500   913    930     0.538       0.548
+====================  ====  =====  ======  ==========  ==============
+
+Each of these batches stalls its input for the 16 clocks of the descriptor
+decode and never again, and no hasher overruns. Every malformed batch
+raises its bit 4 to 6 clocks after the word that holds its cause's byte is
+taken. Under both holds the held batch ends with done, with bit 6 alone in
+pass one and bits 6 and 3 in pass two, where rows behind the lost keys ask
+for offsets past their regions, and the next batch is clean.
+
+Two faults planted in copies of that RTL were caught. The first ran
+through the target with ``PRS_PASS1`` and ``PRS_PASS2`` pointed at the copy,
+and the second through ``tb_prs_string1`` alone on the malformed batches.
+Neither is in the tree.
+
+=================================================  ================================================
+Plant                                              Caught by
+=================================================  ================================================
+string length byte queued as zero (``prs_key``)    all 30 runs, for example ``@vector2p7`` in
+                                                   partition 2 instead of 4 and ``@vector2p512``
+                                                   in 150 instead of 348
+the bits of ``STRING_LENGTH`` and                  ``str_too_long``, ``str_past_end``,
+``STRING_BEYOND_ROW`` swapped in the row walk      ``str_truncated_bad``, ``@order``, ``@both`` and
+(``prs_split``)                                    ``@long`` (pass one, 12 failed checks)
+=================================================  ================================================
+
+Not covered by these tests:
+
+* The 32 MiB string cases, because a unit testbench holds at most 512 KiB,
+  and the ties of a string cause with ``BATCH_SIZE`` at byte 2^25, which
+  the batch manager decides.
+* The internal limits of pass two (row entries and ring words), which the
+  release 1.1 bench reads by internal name, and the combiner's part of the
+  shift s.
+* The 4.6 Gb/s average input rate with its idle clocks, apart from the
+  runs with 20% and 30% idle clocks, which check data and not rate.
+* The hold depends on the internal name ``hasher.take`` and forces lane 0
+  only.

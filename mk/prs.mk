@@ -25,28 +25,57 @@ prs-test: prs-cases
 	iverilog -g2012 -Wall -Wno-timescale -o $(PRS_BUILD)/tb_pass2.vvp -I tb/unit/prs tb/unit/prs/tb_prs_pass2.sv $(PRS_PASS2)
 	python3 tb/unit/prs/run_tests.py --build $(PRS_BUILD)
 
-# out of context at a third above core_clk, the hasher alone and both passes
-prs-ooc:
+# out of context at a third above core_clk: the hasher, one lane of each pass and both passes
+PRS_OOC_UNITS := prs_hash prs_lane1 prs_lane2 prs_pass1 prs_pass2
+PRS_OOC_FILES_prs_hash := rtl/prs_hash.v
+PRS_OOC_FILES_prs_lane1 := rtl/prs_align.v rtl/prs_key.v rtl/prs_hash.v rtl/prs_lane1.v
+PRS_OOC_FILES_prs_lane2 := rtl/prs_align.v rtl/prs_key.v rtl/prs_hash.v rtl/prs_ring.v rtl/prs_lane2.v
+PRS_OOC_FILES_prs_pass1 := $(PRS_PASS1)
+PRS_OOC_FILES_prs_pass2 := $(PRS_PASS2)
+# MULT18X18D and EBR expected: a lane has six for its two products and one for the range
+# reduction, and a pass-two lane four EBR for its ring
+PRS_OOC_CELLS_prs_hash := --mult 7 --ebr 0
+PRS_OOC_CELLS_prs_lane1 := --mult 7 --ebr 0
+PRS_OOC_CELLS_prs_lane2 := --mult 7 --ebr 4
+PRS_OOC_CELLS_prs_pass1 := --mult 28 --ebr 0
+PRS_OOC_CELLS_prs_pass2 := --mult 28 --ebr 16
+
+.PHONY: $(addprefix prs-ooc-,$(PRS_OOC_UNITS))
+
+prs-ooc: $(addprefix prs-ooc-,$(PRS_OOC_UNITS))
+
+$(addprefix prs-ooc-,$(PRS_OOC_UNITS)): prs-ooc-%:
 	mkdir -p $(PRS_BUILD)/ooc
-	yosys -q -l $(PRS_BUILD)/ooc/prs_hash.yosys.log \
-		-p "read_verilog rtl/prs_hash.v; synth_ecp5 -top prs_hash -json $(PRS_BUILD)/ooc/prs_hash.json"
-	yosys -q -l $(PRS_BUILD)/ooc/prs_pass1.yosys.log \
-		-p "read_verilog $(PRS_PASS1); synth_ecp5 -top prs_pass1 -json $(PRS_BUILD)/ooc/prs_pass1.json"
-	yosys -q -l $(PRS_BUILD)/ooc/prs_pass2.yosys.log \
-		-p "read_verilog $(PRS_PASS2); synth_ecp5 -top prs_pass2 -json $(PRS_BUILD)/ooc/prs_pass2.json"
-	for unit in prs_hash prs_pass1 prs_pass2; do \
-		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-			--json $(PRS_BUILD)/ooc/$$unit.json --freq $(PRS_TARGET_MHZ) --placer static \
-			--report $(PRS_BUILD)/ooc/$${unit}_report.json --seed 1 \
-			-l $(PRS_BUILD)/ooc/$$unit.nextpnr.log --quiet || \
-			{ grep "Max frequency" $(PRS_BUILD)/ooc/$$unit.nextpnr.log | tail -1; exit 1; }; \
+	yosys -q -l $(PRS_BUILD)/ooc/$*.yosys.log \
+		-p "read_verilog $(PRS_OOC_FILES_$*); synth_ecp5 -top $* -json $(PRS_BUILD)/ooc/$*.json"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+		--json $(PRS_BUILD)/ooc/$*.json --freq $(PRS_TARGET_MHZ) --placer static \
+		--report $(PRS_BUILD)/ooc/$*_report.json --seed 1 \
+		-l $(PRS_BUILD)/ooc/$*.nextpnr.log --quiet || \
+		{ grep "Max frequency" $(PRS_BUILD)/ooc/$*.nextpnr.log | tail -1; exit 1; }
+	python3 tb/unit/prs/ooc_check.py $* --target $(PRS_TARGET_MHZ) $(PRS_OOC_CELLS_$*) \
+		--yosys-log $(PRS_BUILD)/ooc/$*.yosys.log --nextpnr-log $(PRS_BUILD)/ooc/$*.nextpnr.log \
+		--report $(PRS_BUILD)/ooc/$*_report.json
+
+# string keys, kept apart from prs-test
+PRS_STRING_BUILD := build/prs-string
+PRS_STRING_CASES := str_len0 str_len1 str_len3 str_len4 str_len31 str_len32 str_len32_end \
+	str_end_mixed str_lenbyte_last str_rows8_p512 str_fixed_p512 str_key16_p7 str_k1_p512 \
+	str_worst_p512 str_seq1_fixed str_seq2_string str_too_long str_past_end str_lenbyte_beyond \
+	str_truncated_bad
+PRS_STRING_JOBS ?= 8
+
+.PHONY: prs-string-test
+
+prs-string-test:
+	mkdir -p $(PRS_STRING_BUILD)/cases
+	for name in $(PRS_STRING_CASES); do \
+		PYTHONPATH=model python3 -m partmodel expand tests/cases/$$name.json \
+			$(PRS_STRING_BUILD)/cases/$$name --rows >/dev/null || exit 1; \
 	done
-	python3 tb/unit/prs/ooc_check.py prs_hash --target $(PRS_TARGET_MHZ) --mult 4 --ebr 0 \
-		--yosys-log $(PRS_BUILD)/ooc/prs_hash.yosys.log --nextpnr-log $(PRS_BUILD)/ooc/prs_hash.nextpnr.log \
-		--report $(PRS_BUILD)/ooc/prs_hash_report.json
-	python3 tb/unit/prs/ooc_check.py prs_pass1 --target $(PRS_TARGET_MHZ) --mult 16 --ebr 0 \
-		--yosys-log $(PRS_BUILD)/ooc/prs_pass1.yosys.log --nextpnr-log $(PRS_BUILD)/ooc/prs_pass1.nextpnr.log \
-		--report $(PRS_BUILD)/ooc/prs_pass1_report.json
-	python3 tb/unit/prs/ooc_check.py prs_pass2 --target $(PRS_TARGET_MHZ) --mult 16 --ebr 16 \
-		--yosys-log $(PRS_BUILD)/ooc/prs_pass2.yosys.log --nextpnr-log $(PRS_BUILD)/ooc/prs_pass2.nextpnr.log \
-		--report $(PRS_BUILD)/ooc/prs_pass2_report.json
+	iverilog -g2012 -Wall -Wno-timescale -o $(PRS_STRING_BUILD)/tb_string1.vvp -I tb/unit/prs \
+		tb/unit/prs/tb_prs_string1.sv $(PRS_PASS1)
+	iverilog -g2012 -Wall -Wno-timescale -o $(PRS_STRING_BUILD)/tb_string2.vvp -I tb/unit/prs \
+		tb/unit/prs/tb_prs_string2.sv $(PRS_PASS2)
+	python3 tb/unit/prs/run_tests.py --set string --build $(PRS_STRING_BUILD) \
+		--cases $(PRS_STRING_BUILD)/cases --jobs $(PRS_STRING_JOBS) --timeout 600

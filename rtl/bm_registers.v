@@ -20,6 +20,8 @@ module bm_registers (
     output wire [11:0]  slot_columns,
     output wire [191:0] slot_offset,
     output wire [79:0]  slot_width,
+    output wire [15:0]  slot_string,
+    output wire [23:0]  slot_maximum,
     output wire [39:0]  slot_partitions,
     output wire [127:0] slot_base,
 
@@ -76,7 +78,10 @@ module bm_registers (
     reg [4:0]  column_width   [0:15];
     reg [9:0]  partitions     [0:3];
     reg [31:0] base           [0:3];
+    reg [3:0]  string_column  [0:3];
+    reg [5:0]  string_maximum [0:3];
     reg [3:0]  refused;
+    reg [3:0]  refusal        [0:3];
 
     genvar s;
     generate
@@ -88,6 +93,9 @@ module bm_registers (
                                                  column_width[4*s+1], column_width[4*s]};
             assign slot_partitions[10*s +: 10] = partitions[s];
             assign slot_base[32*s +: 32]      = base[s];
+            // the string bits of columns out of use are ignored
+            assign slot_string[4*s +: 4]      = string_column[s] & ~(4'b1110 << columns_minus1[s]);
+            assign slot_maximum[6*s +: 6]     = string_maximum[s];
         end
     endgenerate
 
@@ -117,47 +125,146 @@ module bm_registers (
     reg        slot_write;
     reg        slot_locked_held;
     reg        slot_claim_soon;
-    reg        check_pass;
+    reg [3:0]  check_result;
     reg [31:0] slot_write_data;
 
-    wire slot_strobe = write_strobe && slot_access && slot_field != 3'd7;
+    wire slot_strobe = write_strobe && slot_access;
     wire slot_locked = slot_locked_held || slot_claim_soon;
 
-    // Descriptor checks are registered for every slot and column count, so a write that sets valid only
-    // selects one result. They take two clocks, the column and sum terms first and the result on the
-    // next, which is safe because the registers cannot change within microseconds of a write.
-    reg [15:0] column_good;
-    reg [15:0] sum_good;
-    reg [3:0]  partitions_good;
-    reg [15:0] check_ok;
-    wire [6:0] pair_low  [0:3];
-    wire [6:0] pair_high [0:3];
+    // A write that sets valid takes the refusal code of its slot and column count from registered
+    // checks. They run on the slot that the address names, which is set 32 SCLK edges ahead of the
+    // write strobe, and take five clocks from there. Every column count is checked, because the
+    // count comes with the write itself.
+    localparam [3:0] REFUSE_NONE      = 4'd0;
+    localparam [3:0] REFUSE_BUSY      = 4'd1;
+    localparam [3:0] REFUSE_WIDTH     = 4'd2;
+    localparam [3:0] REFUSE_FIELD     = 4'd3;
+    localparam [3:0] REFUSE_ROW_END   = 4'd4;
+    localparam [3:0] REFUSE_PARTITION = 4'd5;
+    localparam [3:0] REFUSE_COUNT     = 4'd6;
+    localparam [3:0] REFUSE_MAXIMUM   = 4'd7;
+    localparam [3:0] REFUSE_OVERLAP   = 4'd8;
+
+    reg  [11:0] check_offset [0:3];
+    reg  [4:0]  check_width  [0:3];
+    reg  [3:0]  check_string;
+    reg  [5:0]  check_maximum;
+    reg  [9:0]  check_partitions;
+
+    integer c;
+    always @(posedge clk) begin
+        for (c = 0; c < 4; c = c + 1) begin
+            check_offset[c] <= column_offset[4*slot_index + c];
+            check_width[c]  <= column_width[4*slot_index + c];
+        end
+        check_string     <= string_column[slot_index];
+        check_maximum    <= string_maximum[slot_index];
+        check_partitions <= partitions[slot_index];
+    end
+
+    // column terms, a string column taken at its full extent and with no fixed width
+    reg  [3:0]  width_bad;
+    reg  [3:0]  offset_low;
+    reg  [12:0] column_end [0:3];
+    reg  [11:0] column_start [0:3];
+    reg  [3:0]  sum_good;
+    reg         partitions_bad;
+    reg         maximum_bad;
+    reg  [3:0]  string_used;
+    wire [4:0]  fixed_width [0:3];
 
     genvar p;
     generate
-        for (p = 0; p < 4; p = p + 1) begin : width_pairs
-            assign pair_low[p]  = {2'd0, column_width[4*p]} + {2'd0, column_width[4*p+1]};
-            assign pair_high[p] = {2'd0, column_width[4*p+2]} + {2'd0, column_width[4*p+3]};
+        for (p = 0; p < 4; p = p + 1) begin : fixed_widths
+            assign fixed_width[p] = check_string[p] ? 5'd0 : check_width[p];
         end
     endgenerate
 
-    integer c;
+    wire [6:0] width_low  = {2'd0, fixed_width[0]} + {2'd0, fixed_width[1]};
+    wire [6:0] width_high = {2'd0, fixed_width[2]} + {2'd0, fixed_width[3]};
+
     integer d;
     always @(posedge clk) begin
-        for (c = 0; c < 16; c = c + 1)
-            column_good[c] <= column_width[c] != 5'd0 && column_offset[c] >= 12'd2
-                              && {1'b0, column_offset[c]} + {8'd0, column_width[c]} <= 13'd4096;
         for (d = 0; d < 4; d = d + 1) begin
-            partitions_good[d] <= partitions[d] >= 10'd1 && partitions[d] <= 10'd512;
-            sum_good[4*d]      <= column_width[4*d] <= 5'd16;
-            sum_good[4*d+1]    <= pair_low[d] <= 7'd16;
-            sum_good[4*d+2]    <= pair_low[d] + {2'd0, column_width[4*d+2]} <= 7'd16;
-            sum_good[4*d+3]    <= pair_low[d] + pair_high[d] <= 7'd16;
+            width_bad[d]    <= !check_string[d] && check_width[d] == 5'd0;
+            offset_low[d]   <= check_offset[d] < 12'd2;
+            column_start[d] <= check_offset[d];
+            column_end[d]   <= {1'b0, check_offset[d]}
+                               + (check_string[d] ? {7'd0, check_maximum} + 13'd1 : {8'd0, check_width[d]});
         end
-        for (c = 0; c < 16; c = c + 1)
-            check_ok[c] <= partitions_good[c / 4] && sum_good[c]
-                           && (column_good[4*(c/4) +: 4] | ~((4'd2 << (c % 4)) - 4'd1)) == 4'hF;
+        partitions_bad <= check_partitions == 10'd0 || check_partitions > 10'd512;
+        maximum_bad    <= check_maximum == 6'd0 || check_maximum > 6'd32;
+        string_used    <= check_string;
+        sum_good[0]    <= fixed_width[0] <= 5'd16;
+        sum_good[1]    <= width_low <= 7'd16;
+        sum_good[2]    <= width_low + {2'd0, fixed_width[2]} <= 7'd16;
+        sum_good[3]    <= width_low + width_high <= 7'd16;
     end
+
+    // Two columns share a byte when each starts before the other ends. Pair bits run (0,1), (0,2),
+    // (0,3), (1,2), (1,3), (2,3), and a pair counts once its higher column is in use.
+    reg [5:0] pair_overlap;
+    reg [3:0] end_past;
+    reg [3:0] terms_width;
+    reg [3:0] terms_field;
+    reg [3:0] terms_string;
+    reg [3:0] terms_count;
+    reg       terms_partitions;
+    reg       terms_maximum;
+
+    function automatic overlap(input [11:0] start_a, input [12:0] end_a, input [11:0] start_b,
+                               input [12:0] end_b);
+        overlap = {1'b0, start_a} < end_b && {1'b0, start_b} < end_a;
+    endfunction
+
+    function automatic [3:0] first_columns(input [3:0] flags, input [1:0] count_minus1);
+        first_columns = flags & ~(4'b1110 << count_minus1);
+    endfunction
+
+    integer n;
+    always @(posedge clk) begin
+        pair_overlap <= {overlap(column_start[2], column_end[2], column_start[3], column_end[3]),
+                         overlap(column_start[1], column_end[1], column_start[3], column_end[3]),
+                         overlap(column_start[1], column_end[1], column_start[2], column_end[2]),
+                         overlap(column_start[0], column_end[0], column_start[3], column_end[3]),
+                         overlap(column_start[0], column_end[0], column_start[2], column_end[2]),
+                         overlap(column_start[0], column_end[0], column_start[1], column_end[1])};
+        for (n = 0; n < 4; n = n + 1) begin
+            end_past[n]     <= column_end[n] > 13'd4096;
+            terms_width[n]  <= !sum_good[n] || first_columns(width_bad, n[1:0]) != 4'd0;
+            terms_field[n]  <= first_columns(offset_low, n[1:0]) != 4'd0;
+            terms_string[n] <= first_columns(string_used, n[1:0]) != 4'd0;
+            terms_count[n]  <= (first_columns(string_used, n[1:0])
+                                & (first_columns(string_used, n[1:0]) - 4'd1)) != 4'd0;
+        end
+        terms_partitions <= partitions_bad;
+        terms_maximum    <= maximum_bad;
+    end
+
+    // pairs in use for one to four columns
+    localparam [23:0] PAIRS_USED = {6'b111111, 6'b001011, 6'b000001, 6'b000000};
+
+    reg [3:0] check_code [0:3];
+
+    integer u;
+    always @(posedge clk)
+        for (u = 0; u < 4; u = u + 1)
+            if (terms_width[u])
+                check_code[u] <= REFUSE_WIDTH;
+            else if (terms_field[u])
+                check_code[u] <= REFUSE_FIELD;
+            else if (first_columns(end_past, u[1:0]) != 4'd0)
+                check_code[u] <= REFUSE_ROW_END;
+            else if (terms_partitions)
+                check_code[u] <= REFUSE_PARTITION;
+            else if (terms_count[u])
+                check_code[u] <= REFUSE_COUNT;
+            else if (terms_string[u] && terms_maximum)
+                check_code[u] <= REFUSE_MAXIMUM;
+            else if (terms_string[u] && (pair_overlap & PAIRS_USED[6*u +: 6]) != 6'd0)
+                check_code[u] <= REFUSE_OVERLAP;
+            else
+                check_code[u] <= REFUSE_NONE;
 
     reg [15:0] column_select;
     integer e;
@@ -168,10 +275,11 @@ module bm_registers (
         slot_write       <= slot_strobe && !core_rst && !power_on_rst;
         slot_locked_held <= slot_busy[slot_index] || slot_claim[slot_index];
         slot_claim_soon  <= slot_claim_next[slot_index];
-        check_pass       <= check_ok[{slot_index, write_data[5:4]}];
+        check_result     <= check_code[write_data[5:4]];
         slot_write_data  <= write_data;
     end
 
+    wire check_pass   = check_result == REFUSE_NONE;
     wire write_refuse = slot_write && (slot_locked || (slot_field == 3'd0 && slot_write_data[0] && !check_pass));
 
     integer k;
@@ -183,6 +291,9 @@ module bm_registers (
                 columns_minus1[k] <= 2'd0;
                 partitions[k]     <= 10'd0;
                 base[k]           <= 32'd0;
+                string_column[k]  <= 4'd0;
+                string_maximum[k] <= 6'd0;
+                refusal[k]        <= REFUSE_NONE;
             end
             for (k = 0; k < 16; k = k + 1) begin
                 column_offset[k] <= 12'd0;
@@ -191,10 +302,12 @@ module bm_registers (
         end else if (core_rst) begin
             slot_valid <= 4'd0;
         end else if (slot_write) begin
-            if (slot_locked)
+            if (slot_locked) begin
                 refused[slot_index] <= 1'b1;
-            else begin
+                refusal[slot_index] <= REFUSE_BUSY;
+            end else begin
                 refused[slot_index]    <= 1'b0;
+                refusal[slot_index]    <= REFUSE_NONE;
                 slot_valid[slot_index] <= 1'b0;
                 case (slot_field)
                     3'd0: begin
@@ -202,10 +315,15 @@ module bm_registers (
                         if (slot_write_data[0]) begin
                             slot_valid[slot_index] <= check_pass;
                             refused[slot_index]    <= !check_pass;
+                            refusal[slot_index]    <= check_result;
                         end
                     end
                     3'd5: partitions[slot_index] <= slot_write_data[9:0];
                     3'd6: base[slot_index] <= slot_write_data;
+                    3'd7: begin
+                        string_column[slot_index]  <= slot_write_data[3:0];
+                        string_maximum[slot_index] <= slot_write_data[13:8];
+                    end
                     default:
                         for (k = 0; k < 16; k = k + 1)
                             if (column_select[k]) begin
@@ -410,14 +528,14 @@ module bm_registers (
     always @(*) begin
         descriptor_value = 32'd0;
         case (address[2:0])
-            3'd0: descriptor_value = {26'd0, columns_minus1[read_slot], 1'b0, refused[read_slot],
-                                      slot_busy[read_slot], slot_valid[read_slot]};
+            3'd0: descriptor_value = {20'd0, refusal[read_slot], 2'd0, columns_minus1[read_slot], 1'b0,
+                                      refused[read_slot], slot_busy[read_slot], slot_valid[read_slot]};
             3'd1, 3'd2, 3'd3, 3'd4:
                 descriptor_value = {4'd0, column_offset[4*read_slot + address[2:0] - 1], 11'd0,
                                     column_width[4*read_slot + address[2:0] - 1]};
             3'd5: descriptor_value = {22'd0, partitions[read_slot]};
             3'd6: descriptor_value = base[read_slot];
-            default: ;
+            default: descriptor_value = {18'd0, string_maximum[read_slot], 4'd0, string_column[read_slot]};
         endcase
     end
 

@@ -33,6 +33,8 @@ module bm_unit #(
     output reg  [2:0]   p1_key_columns,
     output reg  [47:0]  p1_key_offset,
     output reg  [19:0]  p1_key_width,
+    output reg  [3:0]   p1_key_string,
+    output reg  [5:0]   p1_string_maximum,
     output reg  [9:0]   p1_partitions,
     output reg          p1_in_valid,
     input  wire         p1_in_ready,
@@ -41,13 +43,15 @@ module bm_unit #(
     output wire         p1_in_first,
     output wire         p1_in_last,
     input  wire         p1_done,
-    input  wire [3:0]   p1_error,
+    input  wire [6:0]   p1_error,
     input  wire [22:0]  p1_row_count,
     input  wire [25:0]  p1_byte_count,
 
     output reg  [2:0]   p2_key_columns,
     output reg  [47:0]  p2_key_offset,
     output reg  [19:0]  p2_key_width,
+    output reg  [3:0]   p2_key_string,
+    output reg  [5:0]   p2_string_maximum,
     output reg  [9:0]   p2_partitions,
     output reg          p2_in_valid,
     input  wire         p2_in_ready,
@@ -56,7 +60,7 @@ module bm_unit #(
     output reg          p2_in_first,
     output reg          p2_in_last,
     input  wire         p2_done,
-    input  wire [3:0]   p2_error,
+    input  wire [6:0]   p2_error,
     input  wire [22:0]  p2_row_count,
     input  wire [25:0]  p2_byte_count,
 
@@ -136,6 +140,9 @@ module bm_unit #(
     localparam [3:0] CAUSE_EGRESS_FAILURE = 4'd9;
     localparam [3:0] CAUSE_DOMAIN_RESET   = 4'd10;
     localparam [3:0] CAUSE_CORE_RESET     = 4'd11;
+    localparam [3:0] CAUSE_STRING_LENGTH  = 4'd12;
+    localparam [3:0] CAUSE_STRING_BEYOND  = 4'd13;
+    localparam [3:0] CAUSE_HASH_OVERRUN   = 4'd14;
 
     // slot states, one-hot so that every state test is one bit
     localparam B_FREE    = 0;
@@ -184,10 +191,10 @@ module bm_unit #(
 
     // inputs from the other units
     reg         p1_done_q;
-    reg  [3:0]  p1_error_q;
+    reg  [6:0]  p1_error_q;
     reg  [22:0] p1_row_count_q;
     reg         p2_done_q;
-    reg  [3:0]  p2_error_q;
+    reg  [6:0]  p2_error_q;
     reg         p2_error_any;
     reg  [22:0] p2_row_count_q;
     reg  [25:0] p2_byte_count_q;
@@ -217,7 +224,7 @@ module bm_unit #(
         p1_row_count_q      <= p1_row_count;
         p2_done_q           <= p2_done;
         p2_error_q          <= p2_error;
-        p2_error_any        <= p2_error != 4'd0;
+        p2_error_any        <= p2_error[5:0] != 6'd0;
         p2_row_count_q      <= p2_row_count;
         p2_byte_count_q     <= p2_byte_count;
         stage_write_idle_q  <= stage_write_idle;
@@ -294,6 +301,8 @@ module bm_unit #(
     wire [11:0]  slot_columns;
     wire [191:0] slot_offset;
     wire [79:0]  slot_width;
+    wire [15:0]  slot_string;
+    wire [23:0]  slot_maximum;
     wire [39:0]  slot_partitions;
     wire [127:0] slot_base;
     wire [3:0]   slot_active;
@@ -323,6 +332,7 @@ module bm_unit #(
         .slot_busy(slot_busy), .slot_claim(slot_claim), .slot_claim_next(slot_claim_next),
         .slot_valid(slot_valid),
         .slot_columns(slot_columns), .slot_offset(slot_offset), .slot_width(slot_width),
+        .slot_string(slot_string), .slot_maximum(slot_maximum),
         .slot_partitions(slot_partitions), .slot_base(slot_base),
         .ing_link_up(ing_link_up_q), .ing_clock_lost(ing_clock_lost_q), .egr_link_up(egr_link_up_q),
         .next_batch(next_batch),
@@ -413,10 +423,14 @@ module bm_unit #(
         p1_key_columns  <= slot_columns[3*p1_slot +: 3];
         p1_key_offset   <= slot_offset[48*p1_slot +: 48];
         p1_key_width    <= slot_width[20*p1_slot +: 20];
+        p1_key_string   <= slot_string[4*p1_slot +: 4];
+        p1_string_maximum <= slot_maximum[6*p1_slot +: 6];
         p1_partitions   <= slot_partitions[10*p1_slot +: 10];
         p2_key_columns  <= slot_columns[3*p2_slot +: 3];
         p2_key_offset   <= slot_offset[48*p2_slot +: 48];
         p2_key_width    <= slot_width[20*p2_slot +: 20];
+        p2_key_string   <= slot_string[4*p2_slot +: 4];
+        p2_string_maximum <= slot_maximum[6*p2_slot +: 6];
         p2_partitions   <= slot_partitions[10*p2_slot +: 10];
         cmb_region_base <= slot_base[32*p2_slot +: 32];
         end_batch       <= number[p2_slot];
@@ -490,7 +504,7 @@ module bm_unit #(
     // The parser's error flags belong to the previous batch until it takes this batch's first word,
     // which can wait in the skid ahead of it. Two words fill that skid, so once three have left here
     // the first has been taken, and the flags are trusted a clock later.
-    wire        prs1_bad    = p1_error_fresh && (p1_error_q[0] || p1_error_q[1]);
+    wire        prs1_bad    = p1_error_fresh && (p1_error_q[0] || p1_error_q[1] || p1_error_q[4] || p1_error_q[5]);
 
     // what the input word does this clock
     reg input_take;
@@ -560,12 +574,18 @@ module bm_unit #(
         .word_count(batch_count), .busy(p1_crc_busy), .crc(p1_crc)
     );
 
+    // The parser's walk reports at most one of its row and string causes, the first in stream order.
+    // A hasher overrun has no place in the stream and counts only when nothing else failed the pass.
     reg [3:0] p1_outcome;
     always @(*) begin
         if (p1_error_q[0])
             p1_outcome = CAUSE_ROW_LENGTH;
         else if (p1_error_q[1])
             p1_outcome = CAUSE_KEY_BEYOND_ROW;
+        else if (p1_error_q[4])
+            p1_outcome = CAUSE_STRING_LENGTH;
+        else if (p1_error_q[5])
+            p1_outcome = CAUSE_STRING_BEYOND;
         else case (term_reason)
             TERM_CUT: p1_outcome = CAUSE_BATCH_SIZE;
             TERM_END:
@@ -573,8 +593,10 @@ module bm_unit #(
                     p1_outcome = CAUSE_ROW_LENGTH;
                 else if (end_mismatch)
                     p1_outcome = CAUSE_END_LENGTH;
+                else if (failed[p1_slot])
+                    p1_outcome = cause[p1_slot];
                 else
-                    p1_outcome = failed[p1_slot] ? cause[p1_slot] : CAUSE_NONE;
+                    p1_outcome = p1_error_q[6] ? CAUSE_HASH_OVERRUN : CAUSE_NONE;
             default: p1_outcome = failed[p1_slot] ? cause[p1_slot] : CAUSE_LINK_ERROR;
         endcase
     end
@@ -833,7 +855,8 @@ module bm_unit #(
                        && !rst;
 
     wire flush_finished = flush_ready && p2_state == E_FLUSH;
-    wire p2_bad = p2_error_any || p2_compare_bad;
+    // a hasher overrun fails pass two only at its end, and only when nothing else did
+    wire p2_bad = p2_error_any || p2_compare_bad || p2_error_q[6];
 
     // Slot states. Every move below is gated by the state that it leaves, so each state bit is set by the
     // moves into it and held unless a move leaves it, and no move has priority over another.
@@ -1199,7 +1222,9 @@ module bm_unit #(
                             p2_state <= E_IDLE;
                         else if (p2_bad) begin
                             failed[p2_slot] <= 1'b1;
-                            cause[p2_slot]  <= p2_error_q[3] ? CAUSE_REGION_BOUND : CAUSE_STAGING;
+                            cause[p2_slot]  <= p2_error_q[3] ? CAUSE_REGION_BOUND
+                                               : (p2_error_any || p2_compare_bad) ? CAUSE_STAGING
+                                               : CAUSE_HASH_OVERRUN;
                             p2_state        <= E_IDLE;
                         end else
                             p2_state <= E_CHECK;
@@ -1251,7 +1276,7 @@ module bm_unit #(
         end
     end
 
-    wire unused_inputs = &{1'b0, scan_total_bytes, p1_byte_count, p1_error_q[3], p2_error_q[2:0]};
+    wire unused_inputs = &{1'b0, scan_total_bytes, p1_byte_count, p1_error_q[3], p2_error_q[5:4], p2_error_q[2:0]};
 
 endmodule
 

@@ -19,6 +19,7 @@ module cmb_lane #(
     input  wire [8:0]  row_partition,
     input  wire [12:0] row_length,
     input  wire [25:0] row_offset,
+    input  wire [2:0]  row_lead,
 
     input  wire        flush_start,
     output reg         flush_done,
@@ -84,11 +85,15 @@ module cmb_lane #(
     assign row_ready = row_open;
     wire        row_take = row_valid && row_ready;
 
+    // A row starts row_lead bytes into its first word, which therefore holds 8 - row_lead of
+    // its bytes and is rotated as if it began row_lead bytes ahead of the row's offset.
     wire [25:0] word_offset    = row_first ? row_offset : cursor;
     wire [12:0] word_left      = row_first ? row_length : remaining;
     wire [8:0]  word_partition = row_first ? row_partition : partition;
-    wire [3:0]  word_bytes     = row_last ? word_left[3:0] : 4'd8;
-    wire [5:0]  word_shift     = {word_offset[2:0], 3'b000};
+    wire [3:0]  word_step      = row_first ? 4'd8 - {1'b0, row_lead} : 4'd8;
+    wire [3:0]  word_bytes     = row_last ? word_left[3:0] : word_step;
+    wire [2:0]  word_turn      = row_first ? row_offset[2:0] - row_lead : cursor[2:0];
+    wire [5:0]  word_shift     = {word_turn, 3'b000};
     wire [63:0] word_rotated   = (row_data << word_shift) | (row_data >> (7'd64 - {1'b0, word_shift}));
     wire [7:0]  word_mask      = 8'hff >> (4'd8 - word_bytes);
     wire [70:0] word_window    = {63'd0, word_mask} << word_offset[5:0];
@@ -97,8 +102,8 @@ module cmb_lane #(
 
     always @(posedge clk) begin
         if (row_take) begin
-            cursor    <= word_offset + 26'd8;
-            remaining <= word_left - 13'd8;
+            cursor    <= word_offset + {22'd0, word_step};
+            remaining <= word_left - {9'd0, word_step};
             partition <= word_partition;
         end
     end

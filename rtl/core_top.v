@@ -100,6 +100,8 @@ module core_top #(
     wire [2:0]   p1_key_columns;
     wire [47:0]  p1_key_offset;
     wire [19:0]  p1_key_width;
+    wire [3:0]   p1_key_string;
+    wire [5:0]   p1_string_maximum;
     wire [9:0]   p1_partitions;
     wire         p1_in_valid;
     wire         p1_in_ready;
@@ -108,7 +110,7 @@ module core_top #(
     wire         p1_in_first;
     wire         p1_in_last;
     wire         p1_done;
-    wire [3:0]   p1_error;
+    wire [6:0]   p1_error;
     wire [22:0]  p1_row_count;
     wire [25:0]  p1_byte_count;
     wire [3:0]   count_valid;
@@ -120,6 +122,8 @@ module core_top #(
     reg  [2:0]   pass_one_key_columns;
     reg  [47:0]  pass_one_key_offset;
     reg  [19:0]  pass_one_key_width;
+    reg  [3:0]   pass_one_key_string;
+    reg  [5:0]   pass_one_string_maximum;
     reg  [9:0]   pass_one_partitions;
     wire         pass_one_valid;
     wire         pass_one_ready;
@@ -132,6 +136,8 @@ module core_top #(
         pass_one_key_columns <= p1_key_columns;
         pass_one_key_offset  <= p1_key_offset;
         pass_one_key_width   <= p1_key_width;
+        pass_one_key_string  <= p1_key_string;
+        pass_one_string_maximum <= p1_string_maximum;
         pass_one_partitions  <= p1_partitions;
     end
 
@@ -146,7 +152,8 @@ module core_top #(
     prs_pass1 pass_one (
         .clk(clk), .rst(rst_pass_one),
         .key_columns(pass_one_key_columns), .key_offset(pass_one_key_offset),
-        .key_width(pass_one_key_width), .partitions(pass_one_partitions),
+        .key_width(pass_one_key_width), .key_string(pass_one_key_string),
+        .string_maximum(pass_one_string_maximum), .partitions(pass_one_partitions),
         .in_valid(pass_one_valid), .in_ready(pass_one_ready), .in_data(pass_one_data),
         .in_count(pass_one_count), .in_first(pass_one_first), .in_last(pass_one_last),
         .done(p1_done), .error(p1_error), .row_count(p1_row_count), .byte_count(p1_byte_count),
@@ -157,6 +164,8 @@ module core_top #(
     wire [2:0]   p2_key_columns;
     wire [47:0]  p2_key_offset;
     wire [19:0]  p2_key_width;
+    wire [3:0]   p2_key_string;
+    wire [5:0]   p2_string_maximum;
     wire [9:0]   p2_partitions;
     wire         p2_in_valid;
     wire         p2_in_ready;
@@ -165,7 +174,7 @@ module core_top #(
     wire         p2_in_first;
     wire         p2_in_last;
     wire         p2_done;
-    wire [3:0]   p2_error;
+    wire [6:0]   p2_error;
     wire [22:0]  p2_row_count;
     wire [25:0]  p2_byte_count;
     wire [3:0]   offset_valid;
@@ -183,10 +192,13 @@ module core_top #(
     wire [35:0]  row_partition;
     wire [51:0]  row_length;
     wire [103:0] row_offset;
+    wire [2:0]   row_lead;
 
     reg  [2:0]   pass_two_key_columns;
     reg  [47:0]  pass_two_key_offset;
     reg  [19:0]  pass_two_key_width;
+    reg  [3:0]   pass_two_key_string;
+    reg  [5:0]   pass_two_string_maximum;
     reg  [9:0]   pass_two_partitions;
     wire         pass_two_valid;
     wire         pass_two_ready;
@@ -199,6 +211,8 @@ module core_top #(
         pass_two_key_columns <= p2_key_columns;
         pass_two_key_offset  <= p2_key_offset;
         pass_two_key_width   <= p2_key_width;
+        pass_two_key_string  <= p2_key_string;
+        pass_two_string_maximum <= p2_string_maximum;
         pass_two_partitions  <= p2_partitions;
     end
 
@@ -213,7 +227,8 @@ module core_top #(
     prs_pass2 pass_two (
         .clk(clk), .rst(rst_pass_two),
         .key_columns(pass_two_key_columns), .key_offset(pass_two_key_offset),
-        .key_width(pass_two_key_width), .partitions(pass_two_partitions),
+        .key_width(pass_two_key_width), .key_string(pass_two_key_string),
+        .string_maximum(pass_two_string_maximum), .partitions(pass_two_partitions),
         .in_valid(pass_two_valid), .in_ready(pass_two_ready), .in_data(pass_two_data),
         .in_count(pass_two_count), .in_first(pass_two_first), .in_last(pass_two_last),
         .done(p2_done), .error(p2_error), .row_count(p2_row_count), .byte_count(p2_byte_count),
@@ -221,7 +236,7 @@ module core_top #(
         .offset_done(offset_done), .offset_value(offset_value), .offset_overflow(offset_overflow),
         .row_valid(row_valid), .row_ready(row_ready), .row_data(row_data), .row_first(row_first),
         .row_last(row_last), .row_partition(row_partition), .row_length(row_length),
-        .row_offset(row_offset)
+        .row_offset(row_offset), .row_lead(row_lead)
     );
 
     // scan
@@ -319,11 +334,12 @@ module core_top #(
             clk_reset_copy histogram_reset (.clk(clk), .set(rst), .early(rst), .rst(rst_histogram));
             clk_reset_copy combiner_reset  (.clk(clk), .set(rst), .early(rst), .rst(rst_combiner));
 
-            // bank selects, base and flush registered again at each lane
+            // bank selects, base, row lead and flush registered again at each lane
             reg  [1:0]  lane_count_bank;
             reg  [1:0]  lane_offset_bank;
             reg  [31:0] lane_region_base;
             reg  [1:0]  lane_slot;
+            reg  [2:0]  lane_row_lead;
             reg         lane_flush_start;
 
             always @(posedge clk) begin
@@ -331,6 +347,7 @@ module core_top #(
                 lane_offset_bank <= offset_bank;
                 lane_region_base <= region_base;
                 lane_slot        <= cmb_slot;
+                lane_row_lead    <= row_lead;
                 lane_flush_start <= flush_start;
             end
 
@@ -354,7 +371,7 @@ module core_top #(
                 .row_valid(row_valid[l]), .row_ready(row_ready[l]), .row_data(row_data[64*l +: 64]),
                 .row_first(row_first[l]), .row_last(row_last[l]),
                 .row_partition(row_partition[9*l +: 9]), .row_length(row_length[13*l +: 13]),
-                .row_offset(row_offset[26*l +: 26]),
+                .row_offset(row_offset[26*l +: 26]), .row_lead(lane_row_lead),
                 .flush_start(lane_flush_start), .flush_done(flush_done[l]),
                 .line_valid(lane_line_valid[l]), .line_ready(lane_line_ready[l]),
                 .line_data(lane_line_data[64*l +: 64]), .line_first(lane_line_first[l]),
@@ -430,11 +447,13 @@ module core_top #(
         .ing_retrain_count(ing_retrain_count), .ing_error_count(ing_error_count),
         .ing_retrain_request(ing_retrain_request), .rx_rst_request(rx_rst_request),
         .p1_key_columns(p1_key_columns), .p1_key_offset(p1_key_offset), .p1_key_width(p1_key_width),
+        .p1_key_string(p1_key_string), .p1_string_maximum(p1_string_maximum),
         .p1_partitions(p1_partitions),
         .p1_in_valid(p1_in_valid), .p1_in_ready(p1_in_ready), .p1_in_data(p1_in_data),
         .p1_in_count(p1_in_count), .p1_in_first(p1_in_first), .p1_in_last(p1_in_last),
         .p1_done(p1_done), .p1_error(p1_error), .p1_row_count(p1_row_count), .p1_byte_count(p1_byte_count),
         .p2_key_columns(p2_key_columns), .p2_key_offset(p2_key_offset), .p2_key_width(p2_key_width),
+        .p2_key_string(p2_key_string), .p2_string_maximum(p2_string_maximum),
         .p2_partitions(p2_partitions),
         .p2_in_valid(p2_in_valid), .p2_in_ready(p2_in_ready), .p2_in_data(p2_in_data),
         .p2_in_count(p2_in_count), .p2_in_first(p2_in_first), .p2_in_last(p2_in_last),

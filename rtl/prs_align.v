@@ -6,43 +6,75 @@ module prs_align (
     input  wire        word_valid,
     input  wire [63:0] word_data,
     input  wire        word_start,
-    input  wire [2:0]  word_pos,
+    input  wire [2:0]  word_shift,
+    input  wire        word_early,
+    input  wire [9:0]  word_span,
+    input  wire [9:0]  word_final,
     input  wire [12:0] word_length,
     input  wire        word_end,
     input  wire        hold,
+    input  wire [9:0]  mark,
     output reg         out_valid,
-    output reg  [8:0]  out_index,
+    output reg  [9:0]  out_index,
     output reg  [63:0] out_data,
     output reg         out_first,
     output reg         out_last,
     output reg  [12:0] out_length,
+    output reg         out_mark,
     output wire        busy
 );
+
+    // The stream words are registered on entry, so the rotation amount for each word can be
+    // chosen a clock ahead and taken from a flop. Rows of a lane start at least four words apart.
+    reg        in_valid;
+    reg [63:0] in_data;
+    reg        in_start;
+    reg [2:0]  in_shift;
+    reg        in_early;
+    reg [9:0]  in_span;
+    reg [9:0]  in_final;
+    reg [12:0] in_length;
+    reg        in_end;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_valid <= 1'b0;
+            in_start <= 1'b0;
+        end else begin
+            in_valid <= word_valid;
+            in_start <= word_valid && word_start;
+        end
+        in_data   <= word_data;
+        in_shift  <= word_shift;
+        in_early  <= word_early;
+        in_span   <= word_span;
+        in_final  <= word_final;
+        in_length <= word_length;
+        in_end    <= word_end;
+    end
 
     reg        active;
     reg        flush;
     reg [2:0]  shift;
+    reg [2:0]  select;
     reg [12:0] length;
     reg [9:0]  left;
-    reg [8:0]  index;
-    reg [8:0]  final_index;
+    reg [9:0]  index;
+    reg [9:0]  final_index;
     reg [63:0] previous;
 
-    wire [13:0] span_bytes = {11'b0, word_pos} + {1'b0, word_length} + 14'd7;
-    wire [9:0]  span       = span_bytes[12:3];
-    wire [12:0] size_last  = word_length - 13'd1;
-
-    // bytes shift..7 of the previous word, then bytes 0..shift-1 of this one
-    wire [127:0] pair    = {word_data, previous};
-    wire [127:0] spare   = {64'b0, previous};
-    wire [63:0]  joined  = (shift == 3'd0) ? word_data : pair[{1'b0, shift, 3'b000} +: 64];
-    wire [63:0]  drained = (shift == 3'd0) ? 64'd0 : spare[{1'b0, shift, 3'b000} +: 64];
-
-    wire start_emit = word_valid && word_start && word_pos == 3'd0;
+    // A row starts at the lead byte of its first word, so an output word starts word_shift bytes
+    // into a stream word, and the first one in the previous stream word when word_early is set.
+    wire start_emit = in_start && in_early;
     wire flush_emit = flush && !hold;
-    wire next_emit  = word_valid && active && !word_start;
+    wire next_emit  = in_valid && active && !in_start;
 
-    assign busy = active || flush;
+    // a flushed word takes zero bytes past the row's end
+    wire [63:0]  incoming = flush_emit ? 64'd0 : in_data;
+    wire [127:0] pair     = {incoming, previous};
+    wire [63:0]  joined   = (select == 3'd0) ? incoming : pair[{1'b0, select, 3'b000} +: 64];
+
+    assign busy = in_valid || active || flush;
 
     // A row still open at the end of the batch is padded with zero bytes to its length, so
     // every row dealt to a lane completes and the lanes drain.
@@ -55,48 +87,54 @@ module prs_align (
             out_valid <= start_emit || next_emit || flush_emit;
             if (flush_emit && index == final_index)
                 flush <= 1'b0;
-            if (word_valid && word_start) begin
-                active <= span != 10'd1 && !word_end;
-                flush  <= span != 10'd1 && word_end;
+            if (in_start) begin
+                active <= in_span != 10'd1 && !in_end;
+                flush  <= (in_span != 10'd1) ? in_end : in_final != 10'd0;
             end else if (next_emit && left == 10'd1) begin
                 active <= 1'b0;
                 flush  <= index != final_index;
-            end else if (next_emit && word_end) begin
+            end else if (next_emit && in_end) begin
                 active <= 1'b0;
                 flush  <= 1'b1;
             end
         end
 
-        if (word_valid && word_start) begin
-            shift       <= word_pos;
-            length      <= word_length;
-            left        <= span - 10'd1;
-            index       <= (word_pos == 3'd0) ? 9'd1 : 9'd0;
-            final_index <= size_last[11:3];
+        if (in_start) begin
+            shift       <= in_shift;
+            length      <= in_length;
+            left        <= in_span - 10'd1;
+            index       <= {9'd0, in_early};
+            final_index <= in_final;
         end else if (next_emit || flush_emit) begin
             left  <= left - 10'd1;
-            index <= index + 9'd1;
+            index <= index + 10'd1;
         end
+
+        // the rotation for the next clock's word, from the row that starts with it
+        if (word_valid && word_start)
+            select <= word_shift;
+        else if (in_start)
+            select <= in_shift;
+        else
+            select <= shift;
 
         if (flush_emit)
             previous <= 64'd0;
-        else if (word_valid)
-            previous <= word_data;
+        else if (in_valid)
+            previous <= in_data;
 
-        out_first  <= start_emit || (!(word_valid && word_start) && index == 9'd0);
-        out_length <= (word_valid && word_start) ? word_length : length;
+        // out_mark flags the word at index mark, so that the lane needs no compare behind the flop
+        out_first  <= start_emit || (!in_start && index == 10'd0);
+        out_length <= in_start ? in_length : length;
+        out_data   <= joined;
         if (start_emit) begin
-            out_index <= 9'd0;
-            out_data  <= word_data;
-            out_last  <= word_length[12:3] == 10'd1 && word_length[2:0] == 3'd0;
-        end else if (flush_emit) begin
-            out_index <= index;
-            out_data  <= drained;
-            out_last  <= index == final_index;
+            out_index <= 10'd0;
+            out_last  <= in_final == 10'd0;
+            out_mark  <= mark == 10'd0;
         end else begin
             out_index <= index;
-            out_data  <= joined;
             out_last  <= index == final_index;
+            out_mark  <= index == mark;
         end
     end
 

@@ -3,17 +3,25 @@
 module prs_lane2 (
     input  wire         clk,
     input  wire         rst,
+    input  wire         clear,
     input  wire         word_valid,
     input  wire [63:0]  word_data,
     input  wire         word_start,
-    input  wire [2:0]   word_pos,
+    input  wire [2:0]   word_shift,
+    input  wire         word_early,
+    input  wire [9:0]   word_span,
+    input  wire [9:0]   word_final,
     input  wire [12:0]  word_length,
     input  wire         word_end,
-    input  wire [143:0] byte_word,
-    input  wire [47:0]  byte_lane,
+    input  wire [2:0]   lead,
+    input  wire [159:0] byte_word,
+    input  wire [127:0] byte_pick,
     input  wire [15:0]  byte_valid,
-    input  wire [8:0]   last_word,
+    input  wire [9:0]   last_word,
     input  wire [2:0]   key_words,
+    input  wire         string_on,
+    input  wire [9:0]   string_word,
+    input  wire [5:0]   string_maximum,
     input  wire [9:0]   partitions,
     output wire         offset_valid,
     output reg  [8:0]   offset_partition,
@@ -42,19 +50,23 @@ module prs_lane2 (
     reg  [10:0] read_pointer;
     reg         ring_tight;
     wire        aligned_valid;
-    wire [8:0]  aligned_index;
+    wire [9:0]  aligned_index;
     wire [63:0] aligned_data;
     wire        aligned_first;
     wire        aligned_last;
     wire [12:0] aligned_length;
+    wire        aligned_mark;
     wire        align_busy;
 
     prs_align align (
         .clk(clk), .rst(rst),
         .word_valid(word_valid), .word_data(word_data), .word_start(word_start),
-        .word_pos(word_pos), .word_length(word_length), .word_end(word_end), .hold(ring_tight),
+        .word_shift(word_shift), .word_early(word_early), .word_span(word_span),
+        .word_final(word_final), .word_length(word_length), .word_end(word_end), .hold(ring_tight),
+        .mark(string_word),
         .out_valid(aligned_valid), .out_index(aligned_index), .out_data(aligned_data),
         .out_first(aligned_first), .out_last(aligned_last), .out_length(aligned_length),
+        .out_mark(aligned_mark),
         .busy(align_busy)
     );
 
@@ -71,25 +83,39 @@ module prs_lane2 (
     wire         key_valid;
     wire [127:0] key;
     wire [12:0]  key_length;
+    wire         key_write;
+    wire         string_valid;
+    wire [63:0]  string_data;
+    wire         string_last;
+    wire [2:0]   string_top;
 
     prs_key gather (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst), .clear(clear),
         .in_valid(aligned_valid), .in_index(aligned_index), .in_data(aligned_data),
-        .in_length(aligned_length),
-        .byte_word(byte_word), .byte_lane(byte_lane), .byte_valid(byte_valid),
+        .in_last(aligned_last), .in_mark(aligned_mark), .in_length(aligned_length),
+        .byte_word(byte_word), .byte_pick(byte_pick), .byte_valid(byte_valid),
         .last_word(last_word),
-        .key_valid(key_valid), .key(key), .key_length(key_length)
+        .string_on(string_on), .string_maximum(string_maximum),
+        .key_valid(key_valid), .key(key), .key_length(key_length), .key_write(key_write),
+        .string_valid(string_valid), .string_data(string_data), .string_last(string_last),
+        .string_top(string_top)
     );
 
+    // a row at lead takes lead more bytes of ring words
     wire        hash_done;
     wire [8:0]  hash_partition;
     wire [12:0] hash_length;
     wire        hash_busy;
-    wire [12:0] hash_rounded = hash_length + 13'd7;
+    wire [3:0]  round_up     = {1'b0, lead} + 4'd7;
+    wire [12:0] hash_rounded = hash_length + {9'b0, round_up};
 
-    prs_hash hasher (
-        .clk(clk), .rst(rst),
+    // a pass-two lane holds at most seven rows, so as many keys can wait
+    prs_hash #(.WAIT_BITS(3)) hasher (
+        .clk(clk), .rst(rst), .clear(clear),
         .load(key_valid), .key(key), .key_words(key_words), .length(key_length),
+        .key_write(key_write),
+        .string_on(string_on), .string_valid(string_valid), .string_data(string_data),
+        .string_last(string_last), .string_top(string_top),
         .partitions(partitions),
         .done(hash_done), .partition(hash_partition), .done_length(hash_length),
         .busy(hash_busy), .overrun(overrun)
@@ -212,8 +238,10 @@ module prs_lane2 (
             rows        <= rows_next;
             fetch_valid <= fetch_next;
             dropped     <= head_done && head_overflow;
-            // the flags lag the pointers by a clock, so the margins cover two more words and rows
-            nearly_full <= rows >= 4'd5 || used >= 11'd1000;
+            // The flags lag the pointers by a clock, so the word margin covers two more words. A
+            // lane's rows start at least four words apart, so no row starts in the two clocks
+            // that the row flag takes to stop the splitter, and rows never passes seven.
+            nearly_full <= rows >= 4'd7 || used >= 11'd1000;
             ring_tight  <= used >= 11'd1016;
             if (read_issue) begin
                 streaming <= !head_done;
@@ -298,7 +326,7 @@ module prs_lane2 (
     assign busy = rows != 4'd0 || fetch_valid || queue_count != 3'd0 || row_hold || align_busy
                   || hash_busy || request;
 
-    wire unused_flags = aligned_first || aligned_last;
+    wire unused_flags = aligned_first;
 
 endmodule
 

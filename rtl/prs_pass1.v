@@ -6,6 +6,8 @@ module prs_pass1 (
     input  wire [2:0]  key_columns,
     input  wire [47:0] key_offset,
     input  wire [19:0] key_width,
+    input  wire [3:0]  key_string,
+    input  wire [5:0]  string_maximum,
     input  wire [9:0]  partitions,
     input  wire        in_valid,
     output wire        in_ready,
@@ -14,7 +16,7 @@ module prs_pass1 (
     input  wire        in_first,
     input  wire        in_last,
     output reg         done,
-    output wire [3:0]  error,
+    output wire [6:0]  error,
     output wire [22:0] row_count,
     output wire [25:0] byte_count,
     output wire [3:0]  count_valid,
@@ -22,47 +24,64 @@ module prs_pass1 (
     output wire [51:0] count_length
 );
 
-    wire [143:0] byte_word;
-    wire [47:0]  byte_lane;
+    wire [159:0] byte_word;
+    wire [127:0] byte_pick;
     wire [15:0]  byte_valid;
     wire [12:0]  key_end;
-    wire [8:0]   last_word;
+    wire [9:0]   last_word;
     wire [2:0]   key_words;
+    wire         string_on;
+    wire [11:0]  string_offset;
+    wire [9:0]   string_word;
+    wire [5:0]   string_maximum_q;
+    wire [2:0]   lead;
     wire [9:0]   partitions_q;
 
     wire batch_start;
 
+    // gathers and overrun flags clear as the first word of a batch is taken
+    wire batch_clear = in_valid && in_ready && in_first;
+
     prs_config descriptor (
         .clk(clk), .start(batch_start),
         .key_columns(key_columns), .key_offset(key_offset), .key_width(key_width),
-        .partitions(partitions),
-        .byte_word(byte_word), .byte_lane(byte_lane), .byte_valid(byte_valid),
+        .key_string(key_string), .string_maximum(string_maximum), .partitions(partitions),
+        .byte_word(byte_word), .byte_pick(byte_pick), .byte_valid(byte_valid),
         .key_end(key_end), .last_word(last_word), .key_words(key_words),
-        .partitions_q(partitions_q)
+        .string_on(string_on), .string_offset(string_offset), .string_word(string_word),
+        .string_maximum_q(string_maximum_q), .lead(lead), .partitions_q(partitions_q)
     );
 
     wire        word_valid;
     wire [63:0] word_data;
     wire        word_start;
     wire [1:0]  word_lane;
-    wire [2:0]  word_pos;
+    wire [2:0]  word_shift;
+    wire        word_early;
+    wire [9:0]  word_span;
+    wire [9:0]  word_final;
     wire [12:0] word_length;
     wire        word_end;
     wire        split_busy;
-    wire [2:0]  split_error;
+    wire [4:0]  split_error;
 
     prs_split splitter (
         .clk(clk), .rst(rst),
         .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_count(in_count),
         .in_first(in_first), .in_last(in_last),
-        .stall(1'b0), .reopen(done), .key_end(key_end),
+        .stall(1'b0), .reopen(done), .key_end(key_end), .lead(lead),
+        .string_on(string_on), .string_offset(string_offset),
+        .string_maximum(string_maximum_q),
         .word_valid(word_valid), .word_data(word_data), .word_start(word_start),
-        .word_lane(word_lane), .word_pos(word_pos), .word_length(word_length),
+        .word_lane(word_lane), .word_shift(word_shift), .word_early(word_early),
+        .word_span(word_span), .word_final(word_final), .word_length(word_length),
         .word_end(word_end), .busy(split_busy), .batch_start(batch_start),
         .error(split_error), .row_count(row_count), .byte_count(byte_count)
     );
 
-    assign error = {1'b0, split_error};
+    reg overran;
+
+    assign error = {overran, split_error[4:3], 1'b0, split_error[2:0]};
 
     // lanes
     wire [3:0] lane_busy;
@@ -72,12 +91,15 @@ module prs_pass1 (
     generate
         for (l = 0; l < 4; l = l + 1) begin : lane
             prs_lane1 unit (
-                .clk(clk), .rst(rst),
+                .clk(clk), .rst(rst), .clear(batch_clear),
                 .word_valid(word_valid), .word_data(word_data),
                 .word_start(word_start && word_lane == l),
-                .word_pos(word_pos), .word_length(word_length), .word_end(word_end),
-                .byte_word(byte_word), .byte_lane(byte_lane), .byte_valid(byte_valid),
-                .last_word(last_word), .key_words(key_words), .partitions(partitions_q),
+                .word_shift(word_shift), .word_early(word_early), .word_span(word_span),
+                .word_final(word_final), .word_length(word_length), .word_end(word_end),
+                .byte_word(byte_word), .byte_pick(byte_pick), .byte_valid(byte_valid),
+                .last_word(last_word), .key_words(key_words),
+                .string_on(string_on), .string_word(string_word),
+                .string_maximum(string_maximum_q), .partitions(partitions_q),
                 .count_valid(count_valid[l]),
                 .count_partition(count_partition[9*l +: 9]),
                 .count_length(count_length[13*l +: 13]),
@@ -85,6 +107,12 @@ module prs_pass1 (
             );
         end
     endgenerate
+
+    always @(posedge clk)
+        if (rst)
+            overran <= 1'b0;
+        else
+            overran <= |lane_overrun;
 
     // done once the last word has passed and every lane has issued its update
     reg ending;
@@ -103,8 +131,6 @@ module prs_pass1 (
             end
         end
     end
-
-    wire unused_overrun = |lane_overrun;
 
 endmodule
 

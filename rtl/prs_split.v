@@ -12,16 +12,23 @@ module prs_split (
     input  wire        stall,
     input  wire        reopen,
     input  wire [12:0] key_end,
+    input  wire [2:0]  lead,
+    input  wire        string_on,
+    input  wire [11:0] string_offset,
+    input  wire [5:0]  string_maximum,
     output reg         word_valid,
     output reg  [63:0] word_data,
     output reg         word_start,
     output reg  [1:0]  word_lane,
-    output reg  [2:0]  word_pos,
+    output reg  [2:0]  word_shift,
+    output reg         word_early,
+    output reg  [9:0]  word_span,
+    output reg  [9:0]  word_final,
     output reg  [12:0] word_length,
     output reg         word_end,
     output wire        busy,
     output wire        batch_start,
-    output reg  [2:0]  error,
+    output reg  [4:0]  error,
     output reg  [22:0] row_count,
     output reg  [25:0] byte_count
 );
@@ -174,15 +181,112 @@ module prs_split (
     wire        field_cut  = work_last && ({1'b0, position} == work_count - 4'd1);
     wire        length_bad = bad_at[position];
     wire        key_cut    = short_at[position];
-    wire [12:0] next_start = row_here ? {10'b0, position} + length[12:0] : gap;
+    wire [12:0] row_end    = {10'b0, position} + length[12:0];
+    wire [12:0] next_start = row_here ? row_end : gap;
+    wire [12:0] span_bytes = row_end + 13'd7;
+    wire [12:0] final_byte = length[12:0] + {10'b0, lead} - 13'd1;
     wire        end_cut    = work_last && (field_cut || next_start != {9'b0, work_count});
     wire        row_good   = row_here && !field_cut && !length_bad && !key_cut;
-    wire        go_on      = !stopped;
+
+    // string length bytes
+    // At most one length byte lies in a word, because rows have at least 8 bytes. The byte of an
+    // open row is read a word ahead from hold_data and checked in the word that holds it, ahead
+    // of any row that starts later in that word. The byte of a row that starts in its own word is
+    // checked a clock later, in time for the next row start at least a word later. Both compare
+    // the string's end with gap, the distance to the row's end.
+    reg         string_wait;
+    reg         string_soon;
+    reg  [9:0]  string_words;
+    reg  [2:0]  string_pos;
+    reg  [8:0]  words_less;
+    reg         near_here;
+    reg         near_long;
+    reg  [8:0]  near_end;
+    reg         check_new;
+    reg         check_last;
+    reg         check_long;
+    reg         check_big;
+    reg  [8:0]  check_less;
+    reg         end_found;
+
+    wire [3:0] string_lane  = {1'b0, position} + {1'b0, string_offset[2:0]};
+    wire [8:0] offset_words = string_offset[11:3];
+    wire       string_row   = string_on && row_here;
+    wire       string_new   = string_row && offset_words == 9'd0 && !string_lane[3]
+                              && {1'b0, string_lane[2:0]} < work_count;
+
+    // an open row's byte in the next word, or that of a row starting here
+    wire       far_next   = string_soon;
+    wire       row_next   = (offset_words == 9'd1 && !string_lane[3])
+                            || (offset_words == 9'd0 && string_lane[3]);
+    wire       row_far    = !row_next && (offset_words != 9'd0 || string_lane[3]);
+    wire       row_soon   = (offset_words == 9'd2 && !string_lane[3])
+                            || (offset_words == 9'd1 && string_lane[3]);
+    wire [2:0] near_pos   = far_next ? string_pos : string_lane[2:0];
+    wire [7:0] near_byte  = hold_data[{near_pos, 3'b000} +: 8];
+    wire       near_valid = {1'b0, near_pos} < hold_count;
+
+    wire [7:0] new_byte = work_data[{string_lane[2:0], 3'b000} +: 8];
+    wire [8:0] new_end  = {6'd0, string_lane[2:0]} + {1'b0, new_byte} + 9'd1;
+
+    // the ends are below 512, so only the low bits of gap take a compare
+    wire gap_short = gap[12:9] == 4'd0;
+    wire old_fault = !stopped && near_here && (near_long || (gap_short && near_end > gap[8:0]));
+    wire new_fault = check_new && word_start
+                     && (check_long || (check_big && gap_short && check_less > gap[8:0]));
+
+    wire go_on = !stopped && !old_fault && !new_fault;
 
     wire [2:0] found;
     assign found[0] = go_on && row_here && !field_cut && length_bad;
     assign found[1] = go_on && row_here && !field_cut && !length_bad && key_cut;
     assign found[2] = go_on && !found[0] && !found[1] && end_cut;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            string_wait <= 1'b0;
+            string_soon <= 1'b0;
+            near_here   <= 1'b0;
+            check_new   <= 1'b0;
+            check_last  <= 1'b0;
+            end_found   <= 1'b0;
+        end else begin
+            // string_soon is set when the open row's byte lies a word after the next
+            if (work_go && work_last) begin
+                string_wait <= 1'b0;
+                string_soon <= 1'b0;
+                near_here   <= 1'b0;
+            end else if (work_go) begin
+                string_wait <= string_row ? row_far : string_wait && !string_soon;
+                string_soon <= string_row ? row_soon : string_wait && string_words == 10'd2;
+                near_here   <= (string_row ? row_next : far_next) && near_valid;
+            end
+            check_new  <= work_go && string_new;
+            check_last <= work_go && work_last;
+            // a truncated last row is reported after a string byte of that word
+            end_found  <= work_go && found[2];
+        end
+
+        words_less <= offset_words - 9'd1;
+        if (work_go) begin
+            string_words <= string_row ? {1'b0, string_lane[3] ? offset_words : words_less}
+                                       : string_words - 10'd1;
+            if (string_row)
+                string_pos <= string_lane[2:0];
+            near_long <= near_byte > {2'b00, string_maximum};
+            near_end  <= {6'd0, near_pos} + {1'b0, near_byte} + 9'd1;
+        end
+        check_long <= new_byte > {2'b00, string_maximum};
+        check_big  <= new_end > 9'd8;
+        check_less <= new_end - 9'd8;
+    end
+
+    // a string longer than its maximum ranks ahead of one past its row's end
+    wire [4:0] first_found = new_fault ? {!check_long, check_long, 3'b000}
+                           : end_found ? 5'b00100
+                           : (work_go && old_fault) ? {!near_long, near_long, 3'b000}
+                           : work_go ? {3'b000, found[1:0]}
+                           : 5'b00000;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -200,7 +304,9 @@ module prs_split (
                 stopped <= 1'b0;
             end else if (work_go) begin
                 gap     <= next_start - 13'd8;
-                stopped <= stopped || found != 3'b000;
+                stopped <= stopped || found != 3'b000 || old_fault || new_fault;
+            end else if (new_fault && !check_last) begin
+                stopped <= 1'b1;
             end
 
             // rows are dealt in turn, and the count moves after the row is issued to keep
@@ -212,15 +318,21 @@ module prs_split (
         end
 
         word_data   <= work_data;
-        word_pos    <= position;
         word_length <= length[12:0];
+
+        // The aligners' row arithmetic is done once here. A row takes span stream words, and its
+        // word with index final holds its last byte once it starts lead bytes into its first word.
+        word_shift  <= position - lead;
+        word_early  <= position <= lead;
+        word_span   <= span_bytes[12:3];
+        word_final  <= final_byte[12:3];
         word_end    <= work_go && work_last;
     end
 
     // counts and errors, cleared by the first word of a batch
     always @(posedge clk) begin
         if (rst) begin
-            error      <= 3'b000;
+            error      <= 5'b00000;
             row_count  <= 23'd0;
             byte_count <= 26'd0;
         end else begin
@@ -237,11 +349,11 @@ module prs_split (
                 row_count <= row_count + 23'd1;
 
             // cleared as the sender hands over the first word, so a stale error never meets
-            // the new batch while that word waits in the skid
+            // the new batch while that word waits in the skid. Only the first cause is kept.
             if (take && in_first)
-                error <= 3'b000;
-            else if (work_go)
-                error <= error | found;
+                error <= 5'b00000;
+            else if (error == 5'b00000)
+                error <= first_found;
         end
     end
 

@@ -63,15 +63,19 @@ module tb_bm_unit;
     wire [2:0]  p1_key_columns, p2_key_columns;
     wire [47:0] p1_key_offset, p2_key_offset;
     wire [19:0] p1_key_width, p2_key_width;
+    wire [3:0]  p1_key_string, p2_key_string;
+    wire [5:0]  p1_string_maximum, p2_string_maximum;
     wire [9:0]  p1_partitions, p2_partitions;
     wire        p1_in_valid, p1_in_ready, p1_in_first, p1_in_last, p1_done;
     wire [63:0] p1_in_data;
-    wire [3:0]  p1_in_count, p1_error;
+    wire [3:0]  p1_in_count;
+    wire [6:0]  p1_error;
     wire [22:0] p1_row_count;
     wire [25:0] p1_byte_count;
     wire        p2_in_valid, p2_in_ready, p2_in_first, p2_in_last, p2_done;
     wire [63:0] p2_in_data;
-    wire [3:0]  p2_in_count, p2_error;
+    wire [3:0]  p2_in_count;
+    wire [6:0]  p2_error;
     wire [22:0] p2_row_count;
     wire [25:0] p2_byte_count;
     wire [1:0]  count_bank, offset_bank;
@@ -177,14 +181,18 @@ module tb_bm_unit;
     bm_tb_parser pass_one (
         .clk(clk), .in_valid(parser1_valid), .in_ready(parser1_ready), .in_data(parser1_data),
         .in_count(parser1_count), .in_first(parser1_first), .in_last(parser1_last), .done(p1_done),
-        .error(p1_error), .row_count(p1_row_count), .byte_count(p1_byte_count)
+        .error(p1_error[3:0]), .row_count(p1_row_count), .byte_count(p1_byte_count)
     );
+
+    assign p1_error[6:4] = 3'd0;
 
     bm_tb_parser pass_two (
         .clk(clk), .in_valid(parser2_valid), .in_ready(parser2_ready), .in_data(parser2_data),
         .in_count(parser2_count), .in_first(parser2_first), .in_last(parser2_last), .done(p2_done),
-        .error(p2_error), .row_count(p2_row_count), .byte_count(p2_byte_count)
+        .error(p2_error[3:0]), .row_count(p2_row_count), .byte_count(p2_byte_count)
     );
+
+    assign p2_error[6:4] = 3'd0;
 
     bm_tb_stage stage (
         .clk(clk), .write_valid(writer_valid), .write_ready(writer_ready),

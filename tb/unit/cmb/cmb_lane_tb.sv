@@ -24,6 +24,7 @@ module cmb_lane_tb;
     logic [8:0]  row_partition = 0;
     logic [12:0] row_length = 0;
     logic [25:0] row_offset = 0;
+    logic [2:0]  row_lead = 3'd0;
     logic        flush_start = 0;
     logic        flush_done;
     logic        line_valid;

@@ -37,6 +37,33 @@ RUNS = [
     ("pass2", ["mixed_p7", "rows8_p512", "empty_p7"], ["+reset_after=100"]),
 ]
 
+# string keys: case directories under --cases, or batches built in the bench (@name)
+VECTORS = ["@vector%dp%d" % (number, size) for number in range(1, 7) for size in (1, 7, 512)]
+BUILT_IN = ["@order", "@both", "@length", "@long", "@fixed_beyond", "@truncated", "str_len3"]
+STRING_ERRORS = ["str_too_long", "str_past_end", "str_lenbyte_beyond", "str_truncated_bad", "str_len1"]
+STRING_RUNS = []
+for bench in ("string1", "string2"):
+    STRING_RUNS += [
+        (bench, ["str_len0", "str_len1", "str_len3", "str_len4"], []),
+        (bench, ["str_len31", "str_len32", "str_fixed_p512"], []),
+        (bench, ["str_rows8_p512"], ["+rate"]),
+        (bench, ["str_len32_end", "str_end_mixed", "str_key16_p7", "str_lenbyte_last"], ["+rate"]),
+        (bench, ["str_k1_p512"], ["+rate"]),
+        (bench, ["str_worst_p512"], ["+rate"]),
+        (bench, STRING_ERRORS, []),
+        (bench, BUILT_IN, []),
+        (bench, VECTORS, []),
+        (bench, ["str_seq1_fixed", "str_seq2_string", "str_seq1_fixed"], []),
+        (bench, ["str_rows8_p512", "str_len3"], ["+hold_after=200", "+hold_clocks=8"]),
+        (bench, ["str_k1_p512", "str_len3"], ["+hold_after=200", "+hold_clocks=64"]),
+        (bench, ["str_k1_p512", "str_too_long", "str_len4"], ["+gap=30"]),
+        (bench, ["str_len32", "str_k1_p512"], ["+reset_after=100"]),
+    ]
+STRING_RUNS += [
+    ("string2", ["str_len31", "str_end_mixed"], ["+ready=50", "+latency=9"]),
+    ("string2", ["str_worst_p512", "str_truncated_bad", "str_lenbyte_last"], ["+gap=20", "+ready=70", "+latency=2"]),
+]
+
 RESULT = re.compile(r"^(\d+) passed, (\d+) failed$")
 RATE = re.compile(r"^rate: ")
 
@@ -46,13 +73,20 @@ def main():
     parser.add_argument("--build", default="build/prs")
     parser.add_argument("--timeout", type=int, default=120)
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--set", choices=("release", "string"), default="release")
+    parser.add_argument("--cases", default=CASES)
     args = parser.parse_args()
+    runs = STRING_RUNS if args.set == "string" else RUNS
+    prefix = "string" if args.set == "string" else "run"
+
+    def case_path(name):
+        return name if name.startswith("@") else os.path.join(args.cases, name)
 
     def simulate(number):
-        bench, cases, extra = RUNS[number]
+        bench, cases, extra = runs[number]
         image = os.path.join(args.build, "tb_%s.vvp" % bench)
         command = ["vvp", "-n", image]
-        command += ["+case%d=%s" % (k, os.path.join(CASES, name)) for k, name in enumerate(cases)]
+        command += ["+case%d=%s" % (k, case_path(name)) for k, name in enumerate(cases)]
         command += extra
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -61,13 +95,15 @@ def main():
             return "time-out after %d s\n" % args.timeout, -1
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(simulate, range(len(RUNS))))
+        outcomes = list(pool.map(simulate, range(len(runs))))
 
     passed = failed = 0
     for number, (output, status) in enumerate(outcomes):
-        bench, cases, extra = RUNS[number]
+        bench, cases, extra = runs[number]
         label = " ".join([bench] + cases + extra)
-        log = os.path.join(args.build, "run%02d.log" % number)
+        if len(label) > 100:
+            label = label[:97] + "..."
+        log = os.path.join(args.build, "%s%02d.log" % (prefix, number))
         with open(log, "w") as handle:
             handle.write(output)
 
@@ -88,7 +124,7 @@ def main():
         passed += 1
 
     print("%d passed, %d failed" % (passed, failed))
-    return 0 if failed == 0 and passed == len(RUNS) else 1
+    return 0 if failed == 0 and passed == len(runs) else 1
 
 
 if __name__ == "__main__":

@@ -17,7 +17,7 @@ module tb_prs_pass2;
     logic         in_first = 1'b0;
     logic         in_last = 1'b0;
     wire          done;
-    wire  [3:0]   error;
+    wire  [6:0]   error;
     wire  [22:0]  row_count;
     wire  [25:0]  byte_count;
     wire  [3:0]   offset_valid;
@@ -40,7 +40,7 @@ module tb_prs_pass2;
     prs_pass2 dut (
         .clk(clk), .rst(rst),
         .key_columns(key_columns), .key_offset(key_offset), .key_width(key_width),
-        .partitions(partitions),
+        .key_string(4'd0), .string_maximum(6'd0), .partitions(partitions),
         .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_count(in_count),
         .in_first(in_first), .in_last(in_last),
         .done(done), .error(error), .row_count(row_count), .byte_count(byte_count),
@@ -49,7 +49,7 @@ module tb_prs_pass2;
         .offset_overflow(offset_overflow),
         .row_valid(row_valid), .row_ready(row_ready), .row_data(row_data),
         .row_first(row_first), .row_last(row_last), .row_partition(row_partition),
-        .row_length(row_length), .row_offset(row_offset)
+        .row_length(row_length), .row_offset(row_offset), .row_lead()
     );
 
     int cycle = 0;

@@ -196,3 +196,180 @@ adds 108 TRELLIS_FF and one TRELLIS_COMB on the card (35,864 and 57,983 against 
 
 Seeds 3 and 4 were not run on the working tree, nor were `make hold-check`, `make cdc-delays`
 or the gate-level smoke test, and no bitstream was checked beyond ecppack.
+
+## String keys
+
+The second release hashes an optional string column of up to 32 bytes. Each lane multiplies two
+key words a clock through a second low-half product (seven MULT18X18D a lane, 56 in all), and its
+aligner starts every row at the lead s = (8 - o mod 8) mod 8 of the string at offset o, so the
+length byte begins an aligned word and the string leaves the aligner as ready key word pairs.
+A lane writes at most min(n, m) of them, and none past its row's last word, into a 16-entry queue
+in distributed RAM (17 TRELLIS_DPR16X4), and issues a row's fixed pairs from its gather and then
+its string pairs from the queue. The splitter checks every string length byte in its row walk.
+`make -f mk/prs.mk prs-ooc` now places one lane of each pass as well, each unit as a target of
+its own (`prs-ooc-prs_lane1` and so on), and expects 7 MULT18X18D a lane and 28 a pass.
+
+All runs below are seed 1 on working trees based on 26c04f0.
+
+### Early lane run
+
+Before the passes were placed, one lane of each pass was placed and routed with
+`make -f mk/prs.mk prs-ooc-prs_lane1 prs-ooc-prs_lane2`. The release 1.1 lanes went
+through the same commands from the RTL of 26c04f0. The LUT cells are counted by
+`scripts/unit_size.py` after `synth_ecp5 -nowidelut` with the lane kept as a hierarchy under a
+wrapper that only passes its ports, the method of the units netlist of the parser size baseline.
+
+| Lane | RTL | Fmax | TRELLIS_COMB | FF | MULT18 | EBR | LUT cells |
+|---|---|---|---|---|---|---|---:|
+| pass one | 26c04f0 | 175.50 MHz | 1,714 | 687 | 4 | 0 | 1,709 |
+| pass one | first string lane | 153.70 MHz | 1,962 | 893 | 7 | 0 | 1,887 (+178) |
+| pass two | 26c04f0 | 161.68 MHz | 2,286 | 1,112 | 4 | 4 | 2,286 |
+| pass two | first string lane | 159.62 MHz | 2,558 | 1,318 | 7 | 4 | 2,484 (+198) |
+
+The first lane RTL did not fit, which was seen before it was placed. Counted with
+`synth_ecp5 -nowidelut` and `stat` (LUT4, two a CCU2C and six a TRELLIS_DPR16X4, without carry
+feed cells), a pass-one lane grew by 282 cells, a pass-two lane by 284 and the descriptor by
+454, so both passes would have grown by about 3,500 against the 1,799 allowed. The queue
+(102 cells), the adders of the second product and the pair sum (about 70) and the wider constant
+table (32) are the cost of the structure and stay. The rest was recovered from the release 1.1
+logic:
+
+- The fixed gather took 1,067 LUT4 a lane, 128 byte multiplexers of 8:1 and a 128-bit mask for
+  the zero padding. The byte map now holds a one-hot pick for each key byte, and each key bit is
+  an AND-OR of the eight lanes (640 against 768 LUT4 for the 16 bytes, synthesized alone). Key
+  bytes past the fixed key are never written and are cleared when the first word of a batch is
+  taken, so the mask is gone.
+- The aligner's flush word, a second rotation that padded with zeros, shares the main rotation
+  with the incoming word forced to zero (457 to 404 LUT4).
+- The descriptor wrote its byte map at an index that synthesis turned into wide write
+  multiplexers. Written by one block for each key byte, it takes 249 LUT4 against 396 in release
+  1.1, string fields included.
+
+With these changes the early run gave the table above. Both lanes met 120 MHz, and in the same
+count eight lanes, two splitters (741 to 946 cells) and two descriptors (500 to 378) grew by 1,670
+cells, within the 1,799.
+
+### Closure of both passes at 120 MHz
+
+The whole change then missed 120 MHz in both passes. Each run below is
+`make -f mk/prs.mk -j2 prs-ooc-prs_pass1 prs-ooc-prs_pass2`.
+
+| Run | Change | prs_pass1 | prs_pass2 | Worst path |
+|---|---|---|---|---|
+| 1 | whole change as first written | 107.38 MHz | 105.75 MHz | aligner index through the string word compare into the queue count sum |
+| 2 | aligner flags the string's word, queue sums precomputed | 107.31 MHz | 107.79 MHz | splitter lane decode into the rotation select; descriptor string skip ahead of the offset sum |
+| 3 | aligner input register, lead from the ports, skip at the column step | 106.06 MHz | 102.76 MHz | splitter open row's byte check into `go_on` |
+| 4 | open row's byte read a word ahead | 115.96 MHz | 114.08 MHz | hasher take through the queue read into the constant and operand selects |
+| 5 | constant and operand chosen from the phase | 115.42 MHz | 120.38 MHz | splitter word count compare into the byte select; key word count into the operand reset |
+| 6 | splitter `string_soon` flag, hasher `has_fixed` flop | 125.64 MHz | 122.34 MHz | splitter row walk; descriptor key end probe |
+| 7 | key end probe registered | 126.50 MHz | 122.64 MHz | splitter row walk; splitter new row's string end |
+| 8 | span, last word, shift and early flag of a row computed once in the splitter | 123.03 MHz | 129.87 MHz | splitter row walk (gap, length, row end into `stopped`) |
+
+Run 1 wrote the string queue straight from the aligner's output register, which saves a clock
+of latency, but the queue's write strobe then came from a 10-bit compare of the aligner index,
+shared across the four lanes, and fed the count adder. The aligner now raises `out_mark` on the
+word at the string's index from a compare ahead of its flop.
+
+In run 2 the aligner chose its rotation from the splitter's lane decode, because a row whose
+first output word begins in the previous stream word (a start position below the lead) emits it on
+its start clock. The aligner now registers the stream words on entry and loads the rotation for
+the next clock into a flop, so the rotation select comes from a flop as in release 1.1. The
+descriptor's skip of the string column moved to the column step, and `ahead` (position plus lead)
+became a register.
+
+The splitter's check of an open row's length byte must stop a row that starts later in the same
+word. In run 3 it ran from the word count through the byte select and the string compares into
+`go_on`. The byte is now read from `hold_data` a word ahead (`near_byte`), its length compare and
+string end are registered, and in the word that holds it only the end is compared with `gap`, the
+distance to the row's end. The byte of a row that starts in its own word is checked a clock later
+against `gap` as well, in time for the next row start. Runs 5 to 7 moved the remaining selects onto
+flops. Run 8 was a size change (below), and the worst path of pass one is again the row walk, a
+one-clock recurrence by design, as in release 1.1.
+
+### Parser size
+
+The first `make -j2 parser-size` of the whole change, before closure, gave 19,463 LUT cells for
+both passes. On run 7 it gave 19,797, 5 over the limit of 19,792. The timing changes had added
+416 cells in the units netlist, 240 of them in the two splitters. In run 8 the row arithmetic that
+each aligner repeated (span of stream words, index of the last word under the lead, shift and
+early flag) is computed once in the splitter and passed with word_start, which removes two 13-bit
+adders from each of the eight lanes, and the passes came to 19,682 LUT cells. The final RTL,
+with the overrun drain below, gives:
+
+```
+All parsers: 19,684 LUT cells against 17,993 in the baseline, growth +1691 (+9.4%), at most 19,792 allowed.
+```
+
+The breakdown is in the parser size record (String keys).
+
+### Overrun
+
+A unit bench that holds one lane's `take` low for 64 clocks showed that a lane did not drain
+after an overrun: keys waiting beyond the two-bit count were lost, and a queue that had dropped
+a row's last string word left the issue waiting for it. After an overrun the hasher now ends
+every row at its first pair and leaves the queue alone, so each key still gives one hash, and
+the queue, the phase and the count start afresh at the first word of the next batch. A pass-two
+lane holds at most seven rows, so its count is three bits wide and loses no key. A pass-one lane
+keeps two bits, because the histogram bank of a failed batch is cleared and only the drain
+matters there. This change and a rewrite of the descriptor's lead select, which a bench that never
+changes its string inputs left unknown in simulation, added 2 LUT cells to the passes.
+
+### Result
+
+`make -f mk/prs.mk -j2 prs-ooc` on the final RTL, seed 1. The release 1.1 figures are those of the
+ring control run above for the hasher and the passes, and of the early run for the lanes.
+
+| Unit | Fmax | TRELLIS_COMB | LUT4 | FF | EBR | MULT18 | Release 1.1 |
+|---|---|---|---|---|---|---|---|
+| prs_hash | 152.39 MHz | 540 | 264 | 564 | 0 | 7 | 180.47 MHz, 4 MULT18 |
+| prs_lane1 | 139.30 MHz | 1,953 | 1,623 | 1,001 | 0 | 7 | 175.50 MHz, 1,714 |
+| prs_lane2 | 159.74 MHz | 2,517 | 1,807 | 1,427 | 4 | 7 | 161.68 MHz, 2,286 |
+| prs_pass1 | 123.00 MHz | 8,882 | 6,904 | 4,658 | 0 | 28 | 128.67 MHz |
+| prs_pass2 | 123.84 MHz | 11,079 | 7,581 | 6,368 | 16 | 28 | 125.44 MHz, 10,152 |
+
+```
+prs_pass1: clock clk 123.00 MHz at a 120.00 MHz target
+prs_pass2: clock clk 123.84 MHz at a 120.00 MHz target
+```
+
+The margins over 120 MHz are 2.5% and 3.2%, against 7% and 4.5% in release 1.1, and the worst
+path of pass one is the row walk. Only seed 1 was run, and paths from other units into the parsers
+are not timed out of context.
+
+### Combiner
+
+The combiner lane takes the lead as `row_lead` and rotates a row's first word as if the row began
+that many bytes ahead of its offset, with 8 - lead bytes in it. `cmb_lane` alone was placed and
+routed with the commands of `make -f mk/cmb.mk cmb-ooc` (seed 1, 120 MHz), from 26c04f0 and from
+the final RTL:
+
+| RTL | Fmax | TRELLIS_COMB | FF | EBR |
+|---|---|---|---|---|
+| 26c04f0 | 138.31 MHz | 2,805 | 2,088 | 31 |
+| string keys | 136.18 MHz | 2,707 | 2,088 | 31 |
+
+`make -f mk/cmb.mk cmb-test` passes (19 of 19) with the lead tied to zero, and a copy of its lane
+bench that sends rows at each lead from 0 to 7 (not part of the tree) passes its 7 checks at every
+lead.
+
+### Pass-two row limit
+
+A pass-two lane stopped the splitter at five rows of its eight entries. Under a string at offset 2
+an 8-byte row takes two ring words and its hash comes about three clocks later, so a copy of the
+pass-two unit bench that drives string descriptors (not part of the tree) ran the model's case
+`str_rows8_p512` in 9,958 clocks for 8,192 words, and 12,118 with an offset latency of 9. A lane's
+rows start at least four words apart, so no row starts in the two clocks that the flag takes to
+stop the splitter, and the limit is now seven rows. The same runs then take 8,234 and 8,239 clocks,
+and the bench's check that no lane holds more than eight rows passes. The release 1.1 unit runs
+(`make -f mk/prs.mk prs-test`) take from one clock fewer to two clocks more than on 26c04f0 (the
+aligner's input register and the pair sum add latency), and the run of `odd_lengths_p7` with
+`+ready=30 +latency=2` records 22,467 stalls instead of 23,943.
+
+### Checks and what was not run
+
+On the final RTL `make -f mk/prs.mk prs-lint prs-test` passes (25 of 25 runs), and
+`make -f mk/prs.mk prs-string-test`, the string unit benches, passes 30 of 30, the forced overruns
+of both passes among them. The copied benches above also ran every string case of tests/cases that
+fits them in both passes and 240 random batches with planted string faults in pass one, whose
+causes, dealt rows and partitions matched the model. The whole card was not placed and routed with
+the change, and no full-length run was made.

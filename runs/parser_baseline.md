@@ -205,3 +205,49 @@ message.
 - Logic that the second release adds outside `prs_pass1` and `prs_pass2` (in `core_top`,
   for example) is not counted as parser logic.
 - Neither self-test is part of `make test`.
+
+## String keys
+
+The string-key change was measured with the same target, script and tools as the baseline
+(`make -j2 parser-size`, yosys 0.69, on a working tree based on 26c04f0 with its own build
+folder). The limit holds:
+
+```
+All parsers: 19,684 LUT cells against 17,993 in the baseline, growth +1691 (+9.4%), at most 19,792 allowed.
+```
+
+| Hierarchy | Release 1.1 | String keys | Growth |
+|---|---:|---:|---:|
+| pass one (`core.pass_one`) | 7,848 | 8,722 | +874 |
+| pass two (`core.pass_two`) | 10,145 | 10,962 | +817 |
+| both passes | 17,993 | 19,684 | +1,691 (+9.4%) |
+| whole card | 58,110 | 59,864 | +1,754 |
+
+Both passes hold 56 MULT18X18D, seven a lane (three for each low-half product and one for the
+range reduction) against 32, because each lane multiplies two key words a clock to keep up with a
+long string row and three short rows in its four-row window. EBR stays at 16 in the parsers and
+206 on the card. FF grow from 8,684 to 11,026 in the passes netlist, mostly in the aligners'
+input registers, the string queue's pointers and the second product's pipeline.
+
+The units netlist shows where the growth lies. Its figures carry the cost of the kept boundaries
+as before.
+
+| Hierarchy | Release 1.1 | String keys | Growth |
+|---|---:|---:|---:|
+| descriptor, each pass | 500 | 374 | -126 |
+| splitter, each pass | 745 | 1,104 | +359 |
+| pass-one lane | 1,718 | 1,849 | +131 |
+| pass-two lane | 2,286 | 2,425 | +139 |
+| all parsers | 18,526 | 20,076 | +1,550 |
+
+A lane adds its string queue (17 TRELLIS_DPR16X4, 102 LUT cells), the second low-half product
+with the pair sum and the wider constant table, the string capture and the issue control. It
+gives back most of the cost of its fixed gather, whose key bytes now take their lane through a
+one-hot pick and need no padding mask, and the row arithmetic that the splitter now computes once
+a pass. The splitter adds the string length byte checks in its row walk and that arithmetic, and
+the descriptor's byte map is written per key byte, which makes it smaller than in release 1.1.
+
+Logic added outside `prs_pass1` and `prs_pass2` is not counted as parser logic: the descriptor
+check of the string rules in the register file, the new cause codes in the manager and the lead
+taken by the combiners (`make synth` then `make pack-check` on the same tree, 59,812 TRELLIS_COMB
+against 57,966 for release 1.1, 38,614 TRELLIS_FF, 56 MULT18X18D and 206 DP16KD).
