@@ -1,5 +1,31 @@
 # Whole-card place and route
 
+## String keys (360b17f)
+
+The string-key RTL was placed and routed on four seeds with `make -k pnr-seeds` in a clone of a working commit whose RTL is that of 360b17f (the same RTL on 0b8aa28). core_clk, sdram_clk and rx_clk meet on every seed, but tx_clk misses on all four.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|
+| 1 | 96.00 | 161.50 | 172.44 | 136.99 (miss) |
+| 2 | 101.44 | 146.82 | 176.12 | 139.18 (miss) |
+| 3 | 98.76 | 166.39 | 164.55 | 140.73 (miss) |
+| 4 | 96.70 | 152.91 | 168.27 | 149.63 (miss) |
+
+The worst tx_clk paths are now control paths of the egress sender, each of seven LUT levels with about 5.7 ns of routing because the sender's logic is spread from Y = 8 to Y = 47 around its memories:
+
+```
+clk-to-q  0.40  0.40 Source egress.core.sender.burst_left_TRELLIS_FF_Q_1.Q
+routing   2.08  6.50 Net egress.core.sender.reply_ack_moves_LUT4_D_Z_LUT4_D_Z_LUT4_C_Z[2] (109,11) -> (109,45)
+setup     0.00  7.30 Source egress.core.sender.mark_settled_TRELLIS_FF_Q.DI
+1.48 ns logic, 5.82 ns routing
+```
+
+Seeds 2 and 3 end on the same kind of path, from `retrain_timer` to `failure_pending` (7.18 and 7.11 ns), and seed 4 on the framer's `build_seq` enable from the sender's `seq_load` (6.68 ns, of which 6.11 ns routing). None of these paths changed with the string keys; the parsers' 1,777 more LUT cells and 24 more MULT18X18D moved the placement around the egress unit. Routing took about 800 s a seed against about 450 s for 7836f90. Hold, reset timing and the crossings were not checked on these seeds, and no fix has been tried yet. A register stage in the sender's `mark_settled` and `failure_pending` terms and in the `seq_load` enable is the next step, once the unit tests and the link model show each extra clock harmless.
+
+Utilization on seed 1: 60,928 TRELLIS_COMB and 38,819 TRELLIS_FF of 83,640, 634 TRELLIS_RAMW, 206 of 208 DP16KD and 56 MULT18X18D.
+
+![placement of 360b17f, seed 1](pnr_360b17f_seed1.png)
+
 ## Tables under held acknowledgements (7836f90)
 
 The replay buffer of 7,168 words (18 EBR for the egress sender), the 32-entry staging write FIFOs in distributed RAM, the timer probe and the table priority of 5ff72dd were placed and routed on four seeds with `make -k pnr-seeds` in a clone of 5ff72dd, with the flow of the record "Reproducibility of the place and route result" and the clock sites of the clock and reset plan. Every clock met on seeds 1 and 4, but tx_clk missed on seeds 2 and 3 (143.39 and 134.81 MHz). On every seed the worst tx_clk path ran from the framer's `gen_seq` to the header word, with 3.4 ns of its 7.4 ns in one net from Y = 16 to Y = 74:
