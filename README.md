@@ -44,46 +44,103 @@ lint and unit tests of every unit, the self-test of the crossing checks and
 its planted faults, the top-level smoke set in Verilator with
 its crossing assertions and the gearbox clock check, synthesis of the whole
 design packed for the device, the unit-boundary check and its planted
-netlists, the hold check on its planted cases, and the planted-fault table.
+netlists, the hold check on its planted cases, the self-tests of the
+parser size count, the frozen-port check and the reset timing check, the
+frozen-port check itself, and the planted-fault table.
 
 Outside CI, `make release` runs every full-size check from a clean checkout
 and ends with a summary that fails on any miss or any check that could not
 run: `make pnr-seeds` (four seeds placed and routed side by side, each packed
-into a bitstream), `make hold-check` and `make cdc-delays` on every seed, the
+into a bitstream, with the routed clock primitive sites checked), `make
+hold-check`, `make reset-timing` and `make cdc-delays` on every seed, the
 smoke set on the synthesized netlist (`make gate-smoke`), line coverage
 (`make coverage`), the full-length set (`make tb-full`), the four-state reset
-run, the Murphi models (`make model`) and the pin check.
+run, the Murphi models (`make model`), the pin check, the parsers' growth
+against release 1.1 (`make parser-size`) and the port sites against release
+1.1 (`make frozen-ports`).
 
 ## Status
 
-Release 1.1 is commit 273d456. `make release` ran on a fresh clone of that
-commit whose build folder started empty, and every check ran to its end
-(runs/release.md, section "Release 1.1"). Its summary fails on one miss,
-the listed miss `egress_ack_hold_two_tables` of the full-length set (design
-review E1), which the release rule counts as a miss. Every other check
-passed: every clock met its constraint on all four seeds, hold is met, a
-bitstream packed for every seed, every crossing is within its bound, the
-netlist smoke set gave 100 passed and 0 failed, line coverage is 96.1%, the
-full-length set gave 46 passed and 0 failed beside its listed miss, and the four-state
-reset run, the protocol models and the pin check passed.
+Release 1.1 is commit 273d456, and it is still the last release run.
+`make release` ran on a fresh clone of it (runs/release.md, section "Release
+1.1"), and its summary failed only on the listed miss
+`egress_ack_hold_two_tables` (design review E1). Every clock met on all four
+seeds, hold was met, every crossing was within its bound, the netlist smoke
+set passed, line coverage was 96.1% and the full-length set passed beside
+that miss.
 
-Commits after 273d456 add row 8 of the planted-fault table and the egress
-unit test `status_queue_full_100`, and change documents and run records.
-None changes the RTL, the constraints or the flow. CI (`.ci/run`, `make
-test`) passed on a clean clone of ddf7ff3 with an empty HOME in 10 min
-39 s, with the smoke set at 32 tests, 115 passed and 0 failed, and eight
-planted faults caught. The figures in this README come from the release run
-of 273d456 unless a line names another run.
+Since then the RTL has changed, and no release run has been made on it:
 
-Release 1.0 was commit 58d4c39. Its full-length set never ended, and its
-sdram_clk missed 125 MHz on seed 2 (runs/release.md, section "Release
-1.0"). The RTL changes between the two releases give the SDRAM channels
-their own reset copies, rebuild the ingress framer's write word and commit
-outcomes, move the combiner lane's line state into a block RAM, register the
-pass-two lane's ring control and the egress framer's take flags, and add a
-glitch filter to the reset pin.
+- Tables under held acknowledgements (5ff72dd, 7836f90). The egress replay
+  buffer holds 7,168 words in 16 EBR with a place for the table of each of
+  the four batch slots, the staging write FIFOs moved to 32-entry
+  distributed RAM to free the EBR, the replay timer sends a resync burst and
+  the newest outstanding frame (a probe) instead of replaying every frame,
+  and table frames go ahead of waiting status frames. The link model was
+  extended first (nine planted faults caught), and a review by cases changed
+  the probe from the oldest to the newest frame (design review L1 to L5).
+  E1 and K5 are met: the held-acknowledgement tests pass with every table
+  within 16.88 us, and the full-length set has no listed miss.
+- The three PLLs, both edge clock synchronizers and both dividers are bound
+  to the sites of the clock and reset plan, and the pin check and `make
+  pnr` reject any other site (69a75e6, a2d2db3).
+- Place and route builds the same bitstream from any folder (a2d2db3, run
+  record "Reproducibility of the place and route result"). The release 1.1
+  figures came from the earlier command line and are not re-created by the
+  current flow.
+- Recovery and removal of the asynchronous resets and hold on the 32
+  IDDRX2F transfers are checked on the routed design (`make reset-timing`,
+  0781aec).
+- String keys of up to 32 bytes: the specification, the interface manual,
+  the reference model with 23 generated cases, and the design review of the
+  change (85f1db1, 26c04f0), and the RTL of the parsers, hashers,
+  descriptor check and batch manager (360b17f). Both passes take 19,684 LUT
+  cells against the limit of 19,792 (`make parser-size`), the card uses 56
+  MULT18X18D and adds no EBR or pin, and the parser unit tests of string
+  keys pass in CI. The card with string keys misses tx_clk on all four
+  seeds (below), so HEAD does not close timing. The last RTL that meets
+  every clock on every seed is that of 7836f90.
+
+The figures below name their run and commit. Where none is named they come
+from the release run of 273d456.
 
 ### Met
+
+- Timing at 7836f90 (`make -k pnr-seeds`, runs/pnr.md, section "Tables
+  under held acknowledgements (7836f90)"): every clock meets its constraint
+  on all four seeds, with no allow-fail or allow-unconstrained option.
+  core_clk reaches 106.28, 104.23, 96.91 and 101.86 MHz on seeds 1 to 4,
+  sdram_clk 154.34, 146.82, 153.94 and 159.01, rx_clk 161.19, 160.41, 154.30
+  and 160.75, and tx_clk 164.18, 157.51, 157.26 and 155.06. On every seed
+  hold (worst 0.316 ns), reset recovery and removal and the IDDRX2F
+  transfers (`make reset-timing`, worst removal 0.252 ns and IDDRX2F hold
+  0.099 ns after the assumed skews) and the crossings (1,374 paths) pass,
+  the clock primitives sit on their planned sites, and a bitstream packs.
+  Utilization: 59,151 TRELLIS_COMB, 36,175 TRELLIS_FF, 206 of 208 DP16KD,
+  32 MULT18X18D.
+- Full-length set at 5ff72dd (`make tb-full`, runs/full_length_32m.md,
+  section "Whole set at 5ff72dd"): every 32 MiB rate test at 4.726 Gb/s of
+  ingress payload and 5.110 to 5.119 Gb/s of egress payload,
+  `alternate_32m_1m` at 4.726 and 4.907 Gb/s, tables within 9.88 us. Under
+  held acknowledgements two, three and four tables reach the pins within
+  16.88 us of their last rows, and every table frame arrives once and in
+  order. The timer test failed there on a check that predated the probe's
+  wait for a table, and the five held-acknowledgement tests then passed on
+  the RTL of 7836f90 (21 passed).
+- On 0b8aa28, whose RTL is that of 7836f90, the smoke set passes on the
+  synthesized netlist (`make gate-smoke`, all 28 tests that a netlist can
+  run, 105 checks, after a049e06 taught the block RAM model the two new
+  2-bit settings), line coverage by the smoke set is 96.1% (1,667 of 1,734
+  lines, `make coverage`), and the protocol models pass
+  (`make model` on 0b8aa28: the link model in 132 s and 18 s with nine
+  planted faults caught, the histogram lane model with three).
+- Parser size baseline of release 1.1 (runs/parser_baseline.md): both
+  passes take 17,993 LUT cells at 273d456, so the string keys may take them
+  to 19,792 (`make parser-size`). The port sites and I/O settings are
+  checked against 273d456 by `make frozen-ports`, in CI.
+
+The items below are those of release 1.1 (273d456) unless they name
+another run.
 
 - Timing, release 1.1 (`make release` on 273d456, runs/pnr.md, section
   "Release 1.1"): every clock meets its constraint on all four seeds, with
@@ -119,16 +176,20 @@ glitch filter to the reset pin.
   netlists and runs in CI.
 - Pin plan: every port has a site and an I/O standard, checked against the
   Trellis database (`make pins-check`), and the check rejects each of its
-  planted faults (`make pins-selftest`, 11 cases).
-- Reference model: 106 pytest checks, including hash vectors worked out by
-  hand, and 30 generated cases (`make model-test`, `make cases`).
+  planted faults (`make pins-selftest`, 20 cases since 69a75e6, clock
+  primitive sites included).
+- Reference model: 189 pytest checks, including hash vectors worked out by
+  hand for fixed and string keys, and 53 generated cases, 23 of them with
+  string keys (`make model-test`, `make cases`, since 85f1db1). Every case
+  of release 1.1 expands byte for byte as before.
 - Protocol models: the link model checks replay, credits, completion and the
-  replay buffer's reserve for tables in two configurations, with liveness
-  (8,173,448 and 996,083 states), and catches five planted faults
-  (runs/murphi_link.md). The histogram lane model passes at a cut-down size and
+  replay buffer's table places for every slot and the timer probe in two
+  configurations, with liveness (8,704,729 and 1,351,763 states since
+  5ff72dd), and catches nine planted faults (runs/murphi_link.md). The histogram lane model passes at a cut-down size and
   catches three planted pipeline faults (runs/murphi_hst.md).
-- Top-level smoke set, 32 tests and 115 checks, in CI (`make tb-smoke` in
-  the CI run of ddf7ff3): batches cross the card
+- Top-level smoke set, 33 tests and 120 checks, in CI (`make tb-smoke` on
+  the RTL of 7836f90; 32 tests and 115 checks in the CI run of ddf7ff3):
+  batches cross the card
   end to end through the real pins and match the reference model, with
   ingress CRC errors, a lost ingress clock, a lane's skew stepped by a bit and
   by a word mid-batch (link up again 279.6 us after the step, 285.5 us after a
@@ -139,7 +200,9 @@ glitch filter to the reset pin.
   transfer offered in the first clock after each reset ends at every FIFO
   crossing, an egress failure during a table (R1), an egress failure that
   catches a batch waiting for its acknowledgement, whose slot stays taken
-  until the link returns or a tx reset, and corrupted staged data.
+  until the link returns or a tx reset, an egress failure while a table
+  waits and its batch's failure status is queued (E3, since cb4059b), and
+  corrupted staged data.
   Assertions bound into every crossing port fail a test if a transfer is
   taken while either side is in reset, and the SDRAM device models fail a
   test on any read error or timing or command violation. Each was seen to
@@ -169,9 +232,9 @@ glitch filter to the reset pin.
   that sustains 4.6 Gb/s at 512 partitions is 382,033 bytes (4.603 Gb/s),
   and 367,260 bytes falls to 4.596 Gb/s (runs/full_length_32m.md).
 - A table reaches the pins within 50 us of its batch's last row also while the
-  receiver holds its acknowledgements: line frames keep to 2,304 words of the
-  replay buffer, and `egress_ack_hold` passes (9.66 and 1.89 us in the
-  release run of 273d456).
+  receiver holds its acknowledgements, for the tables of all four slots
+  (full-length set at 5ff72dd above). The table latency budget is 40.3 us on
+  an error-free link (specification, table latency).
 - The four-state reset run in Icarus shows no unknown value on any output
   pin after reset (`make tb-icarus-reset`, in CI and in the release run).
 - Interface budgets with their assumed figures marked: SDRAM
@@ -182,9 +245,45 @@ glitch filter to the reset pin.
 
 ### Known issues
 
-- Release 1.1 fails its own summary on the listed miss
-  `egress_ack_hold_two_tables` (design review E1, below). The release rule
-  counts a listed miss as a miss, so no passing release exists.
+- The RTL of 360b17f (string keys) misses tx_clk on all four seeds, 136.99,
+  139.18, 140.73 and 149.63 MHz against 150, while core_clk (96.00 to
+  101.44), sdram_clk and rx_clk meet (runs/pnr.md, section "String keys
+  (360b17f)"). The worst paths are egress sender control terms
+  (`mark_settled`, `failure_pending`) and the framer's `seq_load` enable,
+  which the string change did not touch but whose placement moved. Hold,
+  reset timing and the crossings were not checked on those seeds.
+- String keys are built in the parsers but not yet tested on the whole
+  card: the top-level testbench cannot write SLOT_STRING, so no top-level
+  string test, no refused string descriptor over the register port and no
+  full-length string run (`str_32m_mixed`, `str_32m_k1`, `str_32m_short`)
+  exists, and no planted-fault row lies in the string gather. The parser
+  unit tests deal a row that breaks a string rule and a truncated last row
+  without checking their partitions, a reading the specification does not
+  settle, and force the hasher busy through an internal name of lane 0. The
+  string testbenches repeat much of the release 1.1 parser testbenches
+  rather than sharing it. `make model-full` does not expand the 32 MiB
+  string cases. A pass-two lane now stalls the splitter at seven rows
+  instead of five, and a 4,096-byte row at a string's shift can take 513
+  ring words, which is not measured.
+- No passing release exists. Release 1.1 failed its own summary on the
+  listed miss `egress_ack_hold_two_tables` (E1), which the RTL of 5ff72dd
+  fixes, but `make release` has not been run since. The figures of the
+  egress change come from separate runs on 7836f90, 5ff72dd and 0b8aa28,
+  and the string-key RTL of 360b17f has had none of the release checks but
+  place and route.
+- A table misses 50 us when an egress frame error falls just ahead of it:
+  the NAK replay puts the frames after the bad one ahead of the table, which
+  ends 50.8 us after its batch's last row with a NAK round trip of 10 us
+  (specification, table latency; design review L2). The budget meets 50 us
+  only if the NAK returns within 9.2 us of the start of the bad frame. A
+  retrain or a tx reset while a table is due (L4), a hold longer than about
+  360 us, which the eighth expiry turns into a retrain (L3), and a batch that
+  fails in pass two under a hold, which frees its slot while its table is
+  unacknowledged so that the next table of that slot can wait for the hold
+  to end (L5), are also outside the 50 us, each stated in the
+  specification. No test covers L3, L4 or L5, and none makes an
+  acknowledgement arrive during a probe's resync burst, so the guard on the
+  probe frame's buffer words has no test.
 - The smoke set does not catch the planted fault `batch_open || !frame_end`
   in the ingress framer's open flag after a committed frame: no top-level
   test depends on the open flag that a committed END frame leaves. The
@@ -201,40 +300,35 @@ glitch filter to the reset pin.
 - The 32 MiB full-length tests take about an hour each (3,558 to 3,642 s)
   and `alternate_32m_1m` 5,462 s, side by side in the release run of
   273d456. A release run takes about 97 minutes.
-- Design review of the replay buffer's reserve (doc/design_review.rst):
-  a second table that ends while the receiver still holds its
-  acknowledgements waits for the hold to end (E1, listed miss
-  `egress_ack_hold_two_tables`, 112.21 us in the release run of 273d456). The
-  specification now states that the 50 us latency needs an earlier table to
-  be acknowledged within about 11 us. Status frames now keep to 78 words of
-  the reserve and wait in a status queue of 64 that table frames pass (E2).
-  The egress unit tests `status_reserve_48` and `status_reserve_64` send a
-  whole table past 48 and 64 waiting status frames (they failed with 15 of
-  16 table frames before the fix), and the link model catches a sixth
-  planted fault that lifts the limit (runs/murphi_link.md). A table still
-  waits behind a full status queue, which takes more than 90 status frames
-  at once, about 300 us of held acknowledgements with every batch failing
-  as it begins (specification, status frames). The egress unit test
-  `status_queue_full_100` shows this wait: during a 100 us hold 26 status
-  frames and no table frame go out, and after it every frame arrives once
-  and in order (`make egr-test` after 1ff79dd). The release of the waiting
-  message by an acknowledgement of a single status frame is not tested. No
-  traffic can now reach the limit of 1,000 outstanding frames, so no test
-  fills it. A failed batch's status can reach the host ahead of the rest of
-  its table (E3, stated in the specification, no test).
+- Status frames keep to 78 words of the replay buffer and wait in a status
+  queue of 64 that table frames pass (E2). A table still waits behind a full
+  status queue, which takes more than 90 status frames at once, about 300
+  us of held acknowledgements with every batch failing as it begins
+  (specification, status frames; egress unit test `status_queue_full_100`).
+  The release of a waiting status frame by the acknowledgement of a single
+  status frame is tested by `status_ack_one_27` and `_30` (since cb4059b).
+  No traffic can reach the limit of 1,000 outstanding frames, so no test
+  fills it. A failed batch's status may reach the host ahead of the rest of
+  its table (E3, stated in the specification); in `egress_failure_table_wait`
+  every table frame came first, so that order is allowed but not seen.
 - Hold is checked with no skew within a global clock and no on-chip
-  variation, since neither nextpnr nor the Trellis database models them. The
-  32 transfers from the ingress IDDRX2F outputs and the removal of
-  asynchronous resets are not checked, and hold at the I/O registers and
-  gearboxes is left to the interface budgets.
+  variation, since neither nextpnr nor the Trellis database models them.
+  The reset timing check (`make reset-timing`, runs/reset_timing.md)
+  assumes 0.300 ns of skew between fabric registers and 0.500 ns from a
+  gearbox, takes recovery and removal from the database's synchronous LSR
+  figures, and leaves the IDDRX2F transfers 0.099 ns of hold slack on seed 3
+  of 7836f90, so a gearbox skew above about 0.6 ns would break them. Hold at
+  the I/O registers and the gearbox resets released under a stopped edge
+  clock are left to the interface budgets and the gearbox sequences.
 - The interface budgets are arithmetic on marked figures. No pad timing was
   analysed and nothing was measured on hardware. From the budgets: with
   DELAYF taps shorter than 22.6 ps the trained point can sit up to 82 ps off
   centre, training accepts an eye of 8 taps (200 ps), a lane 9 or more bits
   away from lane 0 aliases by one training period, which training cannot see
-  and every frame's CRC would then fail, and the
-  PLL sites are left to the placer, so the tx PLL's place beside bank 2 is
-  not checked.
+  and every frame's CRC would then fail. Only the core PLL takes ref_clk on
+  its dedicated input. The SDRAM and tx PLLs take it over general routing
+  (about 2 and 7 ns), and the jitter that adds is in no budget's figure
+  (clock and reset plan, clock sites).
 - In the top-level tests the crossing assertions' check of the far side
   never fires for a FIFO or pulse crossing, because only a board reset holds
   the far side long enough and it also holds the near side. A CONTROL reset
@@ -242,19 +336,30 @@ glitch filter to the reset pin.
   on five plants in its own testbench outside the card (`make cdc-checks`,
   in CI). The first-clock probes cover the 16 FIFO crossings on an idle
   card, by forcing signals inside it, and not the synchronizers.
-- Out of context, the egress link reaches 188.18 and 192.60 MHz on tx_clk
-  against its 200 MHz aim (runs/ooc_egr.md). The ingress link misses its 200 MHz aim
+- Out of context, the egress link reaches 182.22 to 189.72 MHz on tx_clk
+  over five seeds of the RTL of 5ff72dd against its 200 MHz aim
+  (runs/ooc_egr.md). In the whole card its header path crossed the unit
+  until 7836f90 gave the framer its own sequence count, and tx_clk keeps
+  3.4% to 9.5% margin on the seeds of 7836f90. The ingress link misses its 200 MHz aim
   on rx_clk (197.67 MHz on seed 1), and the trainer's phase counter,
   time-out timer and training-word flag keep 6 to 9 LUT levels
   (runs/ooc_ing.md).
-- LUT estimates are exceeded: staging 6,602 LUT cells against 6,000 (the
-  staging out-of-context target fails its area check, runs/ooc_sdr.md),
-  egress 4,227 against 3,000, batch manager 4,831 LUT4 against 2,600 (each
-  from its unit's out-of-context record). The whole card places in 57,966
-  of 83,640 LUT cells (release 1.1, seed 1).
+- LUT estimates are exceeded: staging 7,416 LUT cells against 6,000 since
+  its write FIFOs moved to distributed RAM (6,602 before; the staging
+  out-of-context target fails its area check, runs/ooc_sdr.md), egress
+  4,227 against 3,000 in release 1.1, batch manager 4,831 LUT4 against 2,600
+  (each from its unit's out-of-context record). The whole card places in
+  59,151 of 83,640 LUT cells (7836f90, seed 1). The egress sender uses 18
+  EBR against the estimate of 10, and staging 8 against 16.
 - The card uses 206 of the 208 EBR, and the floorplan binds every one, so a
-  memory that grows needs the floorplan changed. The egress replay buffer
-  holds 17.5 KiB, because exactly 16 KiB does not pack into 8 EBR.
+  memory that grows needs the floorplan changed. The staging write FIFOs
+  hold 32 entries, derived in the SDRAM interface budget for a worst case of
+  21 that no test reaches (the unit test peaks at 10).
+- Place and route is reproducible from the commit on this machine's tool
+  builds (three clones in different folders gave one bitstream). A
+  differently built nextpnr, other libraries or another CPU were not tried,
+  and the out-of-context flows, the pin check's place and route and the
+  self-tests still call nextpnr from wherever they run.
 - The smallest batch at full rate is a known limit, because the requirements
   name none. The rate test passes or fails nothing on rate, since four slots
   absorb a backlog, and about 9 us of egress time a batch is measured but not
