@@ -185,6 +185,10 @@ module egr_framer (
     // takes it for the window check, and the headers are built next to the line FIFO, so a
     // header that took build_seq crossed the egress unit in one tx_clk cycle.
     reg [15:0] header_seq;
+    // the sender's seq_load, registered here, so that the load enable of build_seq starts from a
+    // flop beside the framer's state; the sender lets the first frame go a clock later to match
+    reg seq_load_q;
+    reg [15:0] seq_base_q;
     reg [2:0] gen_prefix;
     reg [5:0] gen_words;
     reg [3:0] gen_last_count;
@@ -374,9 +378,11 @@ module egr_framer (
                 end
         endcase
 
-        if (seq_load) begin
-            build_seq <= seq_base;
-            header_seq <= seq_base;
+        seq_load_q <= seq_load;
+        seq_base_q <= seq_base;
+        if (seq_load_q) begin
+            build_seq <= seq_base_q;
+            header_seq <= seq_base_q;
         end
 
         if (rst) begin
@@ -385,6 +391,7 @@ module egr_framer (
             gen_data <= 1'b0;
             build_seq <= 16'd0;
             header_seq <= 16'd0;
+            seq_load_q <= 1'b0;
             mark_valid <= 1'b0;
             mark_room <= 1'b0;
             status_start <= 1'b0;

@@ -176,8 +176,14 @@ module egr_sender #(
     reg [TIMER_BITS-1:0] replay_timer;
     reg [RETRAIN_BITS-1:0] retrain_timer;
     reg failure_reported;
+    // the retrain expiry sets failure_pending a clock late, from a flag beside the timer, because
+    // failure_pending sits with the batch end marks across the sender's memories
+    reg failure_due;
     reg failure_pending;
     reg base_known;
+    // frame_allowed rises a clock after base_known, so the framer's registered copy of seq_load has
+    // set build_seq before the first frame is chosen
+    reg base_known_q;
     wire failure_taken;
 
     reg training;
@@ -185,6 +191,8 @@ module egr_sender #(
     reg replay_pending;
     reg replay_probe;
     reg [3:0] burst_left;
+    // burst_left == 0, kept as a flop because the frame start and reply decisions take it
+    reg burst_idle;
     reg [1:0] train_index;
 
     // replies are registered twice, first with their distances and then with their checks, which
@@ -245,7 +253,7 @@ module egr_sender #(
 
     wire ack_in_window = base_known && reply_ack_ok;
     wire nak_in_window = base_known && reply_nak_ok;
-    wire base_reply = !base_known && !training && !train_pending && !replay_pending && burst_left == 4'd0
+    wire base_reply = !base_known && !training && !train_pending && !replay_pending && burst_idle
                       && reply_ack;
     wire advance = (ack_in_window && reply_ack_moves) || (nak_in_window && reply_nak_moves);
     wire [15:0] advance_to = ack_in_window ? reply_next_q : reply_argument_q;
@@ -295,7 +303,7 @@ module egr_sender #(
     reg [2:0] queue_count;
 
     wire at_gap = !sending;
-    wire replay_start = at_gap && !training && !train_pending && burst_left == 4'd0 && replay_pending;
+    wire replay_start = at_gap && !training && !train_pending && burst_idle && replay_pending;
     wire fetch_flush = replay_start || base_reply || rst;
     wire tx_lookup = fetch_ready && !fetch_blocked;
     wire ack_stale = ack_seq != committed_seq;
@@ -329,7 +337,7 @@ module egr_sender #(
     reg probe_fix_q;
 
     // the prefetched entry is always the next frame to send
-    wire start_frame = at_gap && !training && !train_pending && burst_left == 4'd0 && !replay_pending
+    wire start_frame = at_gap && !training && !train_pending && burst_idle && !replay_pending
                        && prefetch_valid && gap_settled;
     // the next frame follows on the clock after the last word when it is already prefetched. A reply
     // that sets replay_pending on this clock takes effect after that frame, as if it came a clock later.
@@ -447,8 +455,9 @@ module egr_sender #(
         // build_seq reaches window_end. A window_end one clock old can only stop a frame early.
         window_end <= ack_seq + TABLE_LIMIT;
         window_ok <= build_seq != window_end;
-        frame_allowed <= base_known && space_ok && window_ok && !probe_hold;
-        line_allowed <= base_known && line_space_ok && window_ok && !probe_hold;
+        base_known_q <= base_known;
+        frame_allowed <= base_known_q && space_ok && window_ok && !probe_hold;
+        line_allowed <= base_known_q && line_space_ok && window_ok && !probe_hold;
 
         read_addr_q <= read_addr;
         read_enable_q <= read_enable;
@@ -485,9 +494,11 @@ module egr_sender #(
             generated_q <= burst_left == 4'd1 ? START_WORD : training_word(train_index);
             train_index <= train_index + 2'd1;
             burst_left <= burst_left - 4'd1;
+            burst_idle <= burst_left == 4'd1;
         end else if (replay_pending) begin
             replay_pending <= 1'b0;
             burst_left <= BURST_WORDS;
+            burst_idle <= 1'b0;
             train_index <= 2'd0;
             tx_seq <= probe_newest ? sent_last : ack_seq;
             tx_seq_next <= probe_newest ? sent_high : ack_seq + 16'd1;
@@ -549,8 +560,11 @@ module egr_sender #(
             committed_seq <= reply_next_q;
         end
 
+        failure_due <= 1'b0;
         if (failure_taken)
             failure_pending <= 1'b0;
+        if (failure_due)
+            failure_pending <= 1'b1;
 
         if (advance) begin
             ack_seq <= advance_to;
@@ -597,7 +611,7 @@ module egr_sender #(
                 retrain_pulse <= 1'b1;
                 if (!failure_reported) begin
                     failure_reported <= 1'b1;
-                    failure_pending <= 1'b1;
+                    failure_due <= 1'b1;
                 end
             end else begin
                 retrain_timer <= retrain_timer + 1'b1;
@@ -606,6 +620,7 @@ module egr_sender #(
 
         if (rst) begin
             base_known <= 1'b0;
+            base_known_q <= 1'b0;
             seq_load <= 1'b0;
             committed_seq <= 16'd0;
             ack_seq <= 16'd0;
@@ -614,6 +629,7 @@ module egr_sender #(
             timer_expired <= 1'b0;
             retrain_timer <= {RETRAIN_BITS{1'b0}};
             failure_reported <= 1'b0;
+            failure_due <= 1'b0;
             train_pending <= 1'b0;
             replay_pending <= 1'b0;
             replay_probe <= 1'b0;
@@ -639,6 +655,7 @@ module egr_sender #(
             training <= 1'b1;
             train_index <= 2'd0;
             burst_left <= 4'd0;
+            burst_idle <= 1'b1;
             from_buffer <= 1'b0;
             from_buffer_q <= 1'b0;
             from_buffer_r <= 1'b0;
@@ -648,6 +665,12 @@ module egr_sender #(
 
     always @(posedge clk)
         link_up <= !training && !train_pending && !rst;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && burst_idle !== (burst_left == 4'd0))
+            $error("egr_sender: burst_idle %b with burst_left %0d", burst_idle, burst_left);
+`endif
 
     // batch end marks
     reg [17:0] marks [0:3];
@@ -659,6 +682,11 @@ module egr_sender #(
     reg mark_ripe;
     reg mark_moved;
     reg mark_settled;
+    // an acknowledgement that moved ack_seq, a clock late, because the marks sit across the sender's
+    // memories from the reply logic. ack_seq only grows after the base is known, so a head check
+    // on an older ack_seq can only find a mark unripe; a failure waits for the same clock, which
+    // keeps events in their old order.
+    reg ack_moved;
 
     wire mark_push = mark_valid && mark_ready;
 
@@ -679,8 +707,9 @@ module egr_sender #(
         mark_present <= mark_head != mark_tail;
         ack_last <= ack_seq - 16'd1;
         mark_ripe <= mark_present && ack_last - mark_first[15:0] < 16'h8000;
-        mark_moved <= mark_push || mark_done || advance || base_reply;
-        mark_settled <= !mark_moved && !(mark_push || mark_done || advance || base_reply);
+        ack_moved <= advance || base_reply;
+        mark_moved <= mark_push || mark_done || ack_moved;
+        mark_settled <= !mark_moved && !(mark_push || mark_done || ack_moved);
 
         if (event_valid && event_ready)
             event_valid <= 1'b0;
@@ -705,6 +734,7 @@ module egr_sender #(
             mark_ripe <= 1'b0;
             mark_moved <= 1'b1;
             mark_settled <= 1'b0;
+            ack_moved <= 1'b0;
             event_valid <= 1'b0;
         end
     end
