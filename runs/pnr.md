@@ -1,5 +1,38 @@
 # Whole-card place and route
 
+## String keys with registered egress control (d3be9fb)
+
+Commit d3be9fb registers the four terms that ended the missing tx_clk paths of 360b17f: the batch end marks take the acknowledgement step (`advance || base_reply`) from a flop a clock late, the retrain expiry sets `failure_pending` through a flop `failure_due`, `burst_left == 0` is kept as the flop `burst_idle` (with a simulation assertion that it equals the compare, seen failing on a planted wrong update), and the framer registers `seq_load` and `seq_base` while the sender lets the first frame go a clock after `base_known` to match. The marks and the failure both move a clock later, so events keep their old order. The RTL was placed and routed on four seeds with `make -k pnr-seeds` in a clone of 3788397 with the two egress files of d3be9fb, whose RTL is that of d3be9fb. Every clock meets on every seed, with no allow-fail or allow-unconstrained option, ecppack packed a bitstream of each, and the routed clock primitives sit on their planned sites (`check_pins.py --netlist`).
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|
+| 1 | 96.19 | 154.27 | 173.61 | 164.64 |
+| 2 | 92.63 | 150.90 | 158.18 | 158.73 |
+| 3 | 95.74 | 149.30 | 174.22 | 151.49 |
+| 4 | 92.67 | 161.47 | 175.50 | 164.85 |
+
+The least margins are tx_clk on seed 3 (1.0%) and core_clk on seeds 2 and 4 (2.9% and 3.0%). The worst paths (scripts/pnr_summary.py):
+
+| Seed | Clock | Worst path | Delay (ns) | Routing (ns) |
+|---|---|---|---|---|
+| 1 | tx_clk | sender `ack_seq` to `tx_seq_next` | 6.07 | 3.49 |
+| 2 | tx_clk | sender `retrain_timer` to `failure_due` | 6.30 | 4.72 |
+| 3 | tx_clk | framer `seq_load_q` to the `build_seq` enable | 6.60 | 6.03 |
+| 4 | tx_clk | sender reset to `timer_expired` | 6.07 | 4.84 |
+| 1 | core_clk | lane 0 `lane_row_lead` to lane 3 combiner `merge_high` | 10.40 | 8.56 |
+| 2 | core_clk | lane 0 `lane_row_lead` to lane 3 combiner `merge_high` | 10.80 | 8.96 |
+| 4 | core_clk | ingress frame buffer `out_data` to its memory | 10.79 | 8.88 |
+
+The seed 3 tx_clk path is one net of 6.03 ns from the framer's registered `seq_load` beside its state machine to `build_seq`, which sits beside the sender's window check. Both core_clk paths are routing across the lanes.
+
+On every seed `make hold-check` passed (worst slack 0.357 ns fast and 0.471 ns slow on every clock), `make reset-timing` passed (139 reset registers, 16 synchronizer stages, 32 IDDRX2F transfers; worst removal slack 0.255 ns fast on seed 1 and worst IDDRX2F hold slack 0.057 ns fast on seed 2, after the assumed skews of its record), and `make cdc-delays` passed with 1,374 crossing paths a seed.
+
+Utilization, the same on every seed: 60,915 TRELLIS_COMB and 38,840 TRELLIS_FF of 83,640, 634 TRELLIS_RAMW, 206 of 208 DP16KD, 56 MULT18X18D and 3 EHXPLLL.
+
+Out of context (`make egr-ooc`, seed 1, tx_clk aimed at 200 MHz) the egress unit of d3be9fb reaches 183.28 MHz, within the 8 MHz placement noise that the record "Egress link out of context" found between runs, around its earlier 184.98 MHz, so the unit alone neither gained nor lost; the gain is in the whole-card placement, where the four terms no longer cross the sender's memories inside one clock.
+
+![placement of d3be9fb, seed 1](pnr_d3be9fb_seed1.png)
+
 ## String keys (360b17f)
 
 The string-key RTL was placed and routed on four seeds with `make -k pnr-seeds` in a clone of a working commit whose RTL is that of 360b17f (the same RTL on 0b8aa28). core_clk, sdram_clk and rx_clk meet on every seed, but tx_clk misses on all four.
