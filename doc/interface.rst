@@ -218,6 +218,210 @@ Code   Name                    Meaning
                                cause of its pass (specification, errors).
 =====  ======================  ===============================================
 
+Describing a key and computing its partition
+--------------------------------------------
+
+The host computes the partition of each row in software, and its result
+must agree with the card's bit for bit. The rules are those of the
+specification (descriptor, key, hash and partition, errors), and the steps
+below apply them for fixed keys and string keys alike.
+
+Writing a descriptor
+~~~~~~~~~~~~~~~~~~~~
+
+A descriptor is written into a slot s whose SLOT_CONTROL bit 1 (busy) is
+clear, one SPI write a register, in this order:
+
+1. SLOT_COLUMNk (0x11 + 8s + k) for each column k in use. A fixed column
+   gives its offset and width. A string column gives its offset, and its
+   width field is ignored.
+2. SLOT_PARTITIONS (0x15 + 8s) and SLOT_BASE (0x16 + 8s).
+3. SLOT_STRING (0x17 + 8s) with the bit of the string column and the
+   maximum m, or zero for a descriptor without a string.
+4. SLOT_CONTROL (0x10 + 8s) with bit 0 set and bits 5-4 the number of
+   columns minus 1.
+5. A read of SLOT_CONTROL. Bit 0 set shows the slot valid. Bit 2 set shows
+   the descriptor refused, with the refusal code in bits 11-8.
+
+No begin frame may name the slot until step 5 shows it valid.
+
+The order of steps 1 to 3 is free, because each of those writes leaves the
+slot invalid and only the write of step 4 checks the descriptor. SLOT_STRING
+keeps its value through a core reset, until it is written again or the card
+powers up. A host that writes a descriptor without a string column must
+therefore write SLOT_STRING as zero whenever the slot may have held a string
+descriptor since power-on.
+
+The example below describes rows with a string of at most 8 bytes at offset
+2 as column 0 and a 2-byte fixed column at offset 12 as column 1, with 7
+partitions and the region base at line 0x4000, in slot 0.
+
+=======  ===============  ==========  =======================================
+Address  Register         Value       Fields
+=======  ===============  ==========  =======================================
+0x11     SLOT_COLUMN0     0x00020000  offset 2, width ignored
+0x12     SLOT_COLUMN1     0x000C0002  offset 12, width 2
+0x15     SLOT_PARTITIONS  0x00000007  P = 7
+0x16     SLOT_BASE        0x00004000  region base in 64-byte lines
+0x17     SLOT_STRING      0x00000801  column 0 a string, maximum 8
+0x10     SLOT_CONTROL     0x00000011  two columns, valid
+0x10     SLOT_CONTROL     0x00000011  read back: valid, not refused
+=======  ===============  ==========  =======================================
+
+On MOSI the SLOT_STRING write is the six bytes 02 17 00 00 08 01. Had
+column 1 been placed at offset 10, inside the string's extent of bytes 2 to
+10, the read would have returned 0x00000814 (refused, code 8, OVERLAP).
+
+A host written for release 1.1 never writes SLOT_STRING, so all of its
+columns are fixed. Its writes, the checks applied to them and the hash of
+its rows are those of release 1.1, and the refusal code in SLOT_CONTROL bits
+11-8, which reads as zero on an accepted write, can be ignored. It can
+meet cause code 14 in a history entry only through a fault of the card, and
+takes it as any other failed batch. The one condition is that SLOT_STRING of
+its slots is zero, which holds from power-on until software written for the
+string keys sets it.
+
+Refused descriptors
+~~~~~~~~~~~~~~~~~~~
+
+A refused write leaves the slot invalid, and a begin frame that names the
+slot fails its batch with SLOT. The table gives the usual cause of each
+refusal code in a host program and the change that clears it. Only the
+lowest code is reported, so a descriptor with several faults shows them one
+at a time.
+
+=====  ==============  ==============================================================
+Code   Name            Usual cause and change
+=====  ==============  ==============================================================
+1      SLOT_BUSY       The slot's batch has not yet ended. Wait for its history entry
+                       and for busy to clear, then write every register of the
+                       descriptor again, because each refused write changed nothing.
+2      KEY_WIDTH       A column meant as the string has no bit in SLOT_STRING, so its
+                       width field (often 0) is taken as a fixed width. Otherwise the
+                       fixed widths add up to more than 16 bytes, to which the string
+                       does not count.
+3      LENGTH_FIELD    A column at offset 0 or 1. Key columns start at byte 2.
+4      ROW_END         A string with o + 1 + m over 4,096. Lower m or the offset.
+5      PARTITIONS      P of 0 or over 512.
+6      STRING_COUNT    SLOT_STRING marks two or more columns in use. A descriptor can
+                       have one string column.
+7      STRING_MAXIMUM  SLOT_STRING bits 13-8 left at 0 or set above 32.
+8      OVERLAP         A column lies inside the string's extent, bytes o to o + m, or
+                       two fixed columns overlap, which release 1.1 allowed. Move the
+                       columns apart or lower m.
+=====  ==============  ==============================================================
+
+Computing a row's partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The card hashes thirteen 32-bit words. The fixed columns give w0 to w3
+exactly as in release 1.1, and the string column, when there is one, gives
+w4 to w12 from its length byte and its bytes. A descriptor without a string
+column leaves w4 to w12 zero, so its hash is that of release 1.1. M0 to M12
+are the constants of the specification (key, hash and partition), of which
+M0 to M3 are those of release 1.1.
+
+The steps below take the descriptor as written to the registers, with
+offset[k], width[k] and is_string[k] for the C columns in use, the string
+maximum m and the partition count P, and one row of L bytes, row[0] to
+row[L - 1], whose first two bytes are its length field. The row must first
+pass the checks under malformed rows below, and the card never publishes a
+partition for one that does not.
+
+::
+
+   1. key = empty list of bytes
+      for k = 0 to C - 1, in column order:
+          if not is_string[k]:
+              append row[offset[k]], ..., row[offset[k] + width[k] - 1] to key
+      append zero bytes to key until it holds 16 bytes
+
+   2. text = empty list of bytes
+      if some column s is a string:
+          n = row[offset[s]]
+          append row[offset[s]], ..., row[offset[s] + n] to text
+      append zero bytes to text until it holds 36 bytes
+
+   3. bytes = key followed by text                            (52 bytes)
+      for i = 0 to 12:
+          w[i] = bytes[4i] + 2^8 bytes[4i + 1] + 2^16 bytes[4i + 2]
+                 + 2^24 bytes[4i + 3]
+
+   4. h = 0
+      for i = 0 to 12:
+          h = (h + w[i] M[i]) mod 2^32
+
+   5. p = ((h >> 14) P) >> 18
+
+The string column takes no place among the fixed bytes, wherever it lies
+in the column order. Its length byte n is the first byte of w4, so n lies in
+bits 7:0 of w4, and the string's bytes follow it. Row bytes after the
+string never enter the hash, even inside the column's extent. In C, w, M and
+h are uint32_t, so the products and the sum wrap modulo 2^32 by themselves,
+and each byte is cast to uint32_t before it is shifted into a word, to avoid
+a shift into the sign bit of an int. Python keeps h modulo 2^32 with
+``& 0xFFFFFFFF``. h >> 14 is below 2^18 and P at most 512, so step 5 stays
+within 27 bits.
+
+The row below is the specification's vector for this descriptor (key, hash
+and partition), 14 bytes with a 2-byte string "AB"::
+
+   0e 00 02 41 42 5a 5a 5a 5a 5a 5a 5a 34 12
+
+==========================  =================================================
+Step                        Value
+==========================  =================================================
+fixed key, bytes 12 to 13   34 12, so w0 = 0x00001234 and w1 to w3 are zero
+string key, bytes 2 to 4    02 41 42, so w4 = 0x00424102 and w5 to w12 are
+                            zero
+w0 M0 mod 2^32              0x09D329F4
+w4 M4 mod 2^32              0xCC65D7BA
+h                           0xD63901AE
+h >> 14                     219,364
+(h >> 14) P at P = 7        1,535,548
+p at P = 7                  5 (428 at P = 512)
+==========================  =================================================
+
+Bytes 5 to 11 (5a) lie inside the string column but after the string, and
+do not change h. The reference model gives the same h and p with
+``PYTHONPATH=model python3 -m partmodel hash --string 4142 3412 7 512`` at
+commit 3788397, and the specification's other vectors cover a 32-byte
+string, an empty string and trailing zero bytes.
+
+Malformed rows
+~~~~~~~~~~~~~~
+
+The card fails a batch at its first malformed row, because the card and the
+host must never hash different bytes. The batch fails in pass one, the rest
+of its frames are discarded, no table is published, and the failure is
+reported in the status history, by IRQ_STATUS bit 1 and by a status frame.
+The batch's region is undefined. The slot stays valid, so the batch can be
+sent again, corrected, under the next batch number (LINK bits 16-31). A
+host avoids every cause below by checking each row before it is sent:
+
+=====  ==================  ==================================================
+Code   Name                Row that causes it
+=====  ==================  ==================================================
+2      ROW_LENGTH          L outside 8 to 4,096, or a last row cut short by
+                           the end of the batch
+3      KEY_BEYOND_ROW      a fixed column with offset + width over L, or the
+                           string's length byte beyond the row (o + 1 over L)
+12     STRING_LENGTH       n over the column's maximum m, even if the row
+                           holds the string
+13     STRING_BEYOND_ROW   o + 1 + n over L
+14     HASH_OVERRUN        no row. A lane's hasher fell behind in either
+                           pass, which no legal batch causes, so the card is
+                           at fault.
+=====  ==================  ==================================================
+
+A legal row under a string column is therefore at least max(8, e + 1,
+o + 1 + n) bytes long, e being the last byte of any fixed column. When a
+batch holds several malformed rows, the first in stream order is reported,
+and within one string a length over m ranks ahead of a string past the row's
+end (specification, errors). A row or string rule broken in pass two comes
+from damaged staged data and fails its batch with STAGING, not with the codes
+above.
+
 Requests that meet
 ------------------
 

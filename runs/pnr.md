@@ -25,7 +25,7 @@ The least margins are tx_clk on seed 3 (1.0%) and core_clk on seeds 2 and 4 (2.9
 
 The seed 3 tx_clk path is one net of 6.03 ns from the framer's registered `seq_load` beside its state machine to `build_seq`, which sits beside the sender's window check. Both core_clk paths are routing across the lanes.
 
-On every seed `make hold-check` passed (worst slack 0.357 ns fast and 0.471 ns slow on every clock), `make reset-timing` passed (139 reset registers, 16 synchronizer stages, 32 IDDRX2F transfers; worst removal slack 0.255 ns fast on seed 1 and worst IDDRX2F hold slack 0.057 ns fast on seed 2, after the assumed skews of its record), and `make cdc-delays` passed with 1,374 crossing paths a seed.
+On every seed `make hold-check` passed (worst slack 0.357 ns fast and 0.471 ns slow on every clock), `make reset-timing` passed (139 reset registers, 16 synchronizer stages, 32 IDDRX2F transfers; worst removal slack 0.255 ns fast on seed 1 and worst IDDRX2F hold slack 0.057 ns fast on seed 2, after the assumed skews of the record "Reset and gearbox transfer timing"), and `make cdc-delays` passed with 1,374 crossing paths a seed.
 
 Utilization, the same on every seed: 60,915 TRELLIS_COMB and 38,840 TRELLIS_FF of 83,640, 634 TRELLIS_RAMW, 206 of 208 DP16KD, 56 MULT18X18D and 3 EHXPLLL.
 
