@@ -75,8 +75,9 @@ File                Content
                     byte 0 in bits 7:0, last word padded with zero bytes
 ``batch.len``       bytes in the batch
 ``end.len``         length declared by the end frame
-``descriptor.txt``  ``columns N``, then N lines ``offset width`` in key order,
-                    then ``P n`` and ``base n``
+``descriptor.txt``  ``columns N``, then N lines ``offset width`` in key order
+                    (``offset string maximum`` for a string column), then
+                    ``P n`` and ``base n``
 ``expect.txt``      ``COMPLETE`` or ``FAILED CAUSE``. A complete batch adds P
                     lines ``p rows bytes offset``, then 4P lines
                     ``lane p start``, lane-major. A failed batch has no more
@@ -193,8 +194,9 @@ The checks are shown to catch faults. The tests feed them a wrong partition
 function, a wrong multiplier and seven kinds of tampered result, and each
 must raise. ``make cases`` regenerates the case files into ``build/model/``
 and fails if any committed case file differs, is missing or is extra.
-``make model-full`` expands the two 32 MiB cases, checks their outcome and
-checks that the writes of ``batch_32m`` add up to 2^25 bytes. The full
+``make model-full`` expands ``batch_32m``, ``batch_32m_plus8`` and the three
+32 MiB string cases, checks their outcome and checks that the writes of each
+one that completes add up to 2^25 bytes. The full
 invariant check is not run at that size, because it takes too long in
 Python.
 
@@ -291,11 +293,11 @@ pair that a test sends back to back through one slot, so the second batch
 finds the slot's descriptor rewritten with a string column. The 32 MiB string
 cases are stored as generator parameters like the other 32 MiB cases, each
 with one fill row of n = 0 that ends it at exactly 2^25 bytes, and their
-writes add up to 2^25 bytes. ``make model-full`` does not expand them yet.
+writes add up to 2^25 bytes, which ``make model-full`` checks.
 The parser unit tests run the string cases below 32 MiB through both
-passes (parser unit tests with string keys). The top-level testbench cannot
-yet write SLOT_STRING, so none of these cases has been run on the whole
-card.
+passes (parser unit tests with string keys). The top-level testbench runs
+every string case on the whole card, the 32 MiB ones in the full set (test
+plan).
 
 Top-level testbench
 -------------------
@@ -408,6 +410,18 @@ returns X and is a model error that names bank, row and column. The CI
 build keeps STORE_LOG2 = 20 (rows 0 to 511 of each bank). The full-length
 build (``make tb-full-build``) uses 23, which holds a 32 MiB batch a bank,
 and prints each device's counts every 5 ms.
+
+A gap of more than T_REFI (7.8 us) between refreshes is an error, unless
+the controller initializes the device again after it: a precharge of every
+bank, INIT_REFRESHES (8) refreshes and a mode register set, with no other
+command between, which is what the controller issues when it leaves a
+reset. No controller can refresh while it is held in reset, and the card
+drops every staged batch at an SDRAM or board reset, so no data written
+before such a gap is expected back. The model holds a gap open until the
+sequence decides it, and fails it on any other command or when it has
+lasted 1 ms. A gap that ends in an initialization is printed as a note with
+its length. The model does not forget the words stored before the gap, so a
+read of them after a reset is not flagged as unwritten.
 
 Every timing or command violation that a device detects, and every read of
 unwritten data, adds to its error count and prints a line (the first 20 a
@@ -698,10 +712,23 @@ Argument              Meaning
 ``+verbose``          log every SPI access and begin frame
 ``+plant=NAME``       plant a fault for the crossing checks (``boundary_*``
                       tests only)
+``+slot=N``           every job in slot N, each waiting for the one before
+``+release_host``     a slot whose SLOT_STRING was never written gets its fixed
+                      descriptor as a release 1.1 host writes it: SLOT_STRING
+                      left alone and bits 31 and 13-8 of the column registers
+                      set
+``+refused=N``        refused descriptors, given as ``+refused0=DIR`` and so on
+                      (``descriptor_refused`` only)
 ====================  ========================================================
 
 A run ends with ``N passed, M failed``, one count a checked batch or directed
 test and one for errors outside them, and exits non-zero on any failure.
+
+A test can also list descriptors that the card must refuse, in the format of
+the case files. ``run_tb.py`` builds each with the model's ``Descriptor``,
+fails the test if the model accepts one, and writes ``descriptor.txt`` and
+``refusal.txt`` (the code and name of the interface manual, descriptor
+slots) into ``refusedN/`` beside the jobs.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,6 +764,14 @@ result of some check if the card reads it otherwise.
 * The specification does not say which cause such a batch reports when a tx
   reset frees its slot. ``egress_failure_ack_reset`` accepts
   ``DOMAIN_RESET`` and ``EGRESS_FAILURE``.
+* Every descriptor write sets SLOT_STRING, zero without a string column,
+  before SLOT_CONTROL, apart from the release 1.1 host of ``+release_host``.
+  The width field of a string column's SLOT_COLUMNk is written as 31, which
+  no fixed width can have, because the interface manual ignores it.
+* After SLOT_CONTROL is written with bit 0 set, an accepted descriptor reads
+  back with bits 2:0 equal to 001 and a refusal code of 0, and a refused one
+  with bits 2:0 equal to 100 and the model's code in bits 11-8. A written
+  SLOT_STRING reads back as written.
 
 Test plan
 ---------
@@ -781,6 +816,31 @@ Test                      Covers                                             Pas
 ``lane0_rows4096``        misaligned 4,096-byte rows back to back in lane 0  completes, no stalls
                           (R7)
 ``minlen_key16``          18-byte rows under a 16-byte key (R10)             completes, no stalls
+``string_cases``          n = 0 beside a fixed column, n = 1, 3 and 4,       every batch completes and matches the model
+                          n = 31 at offset 9, a length byte that ends its    through both passes
+                          8-byte row, stalls
+``string_long``           n = 32 in all nine string words, strings that end  as ``string_cases``
+                          at their row's last byte, a string between two
+                          fixed columns, a string first with 16 fixed bytes
+                          after it
+``string_errors``         n over m, a string a byte past its row, a length   four fail with the model's cause
+                          byte beyond its row, a truncated last row whose n  (``STRING_LENGTH``, ``STRING_BEYOND_ROW``,
+                          breaks m, then a good batch                        ``KEY_BEYOND_ROW``, ``STRING_LENGTH``), the
+                                                                             last completes
+``string_refused``        descriptors that the model refuses, written to     each reads valid clear, refused set and the
+                          idle slots: three 5-byte columns on bytes 2 to 6   model's code (8, 6, 4 and 7) in SLOT_CONTROL,
+                          beside a string (K2), two string columns, a        ``WRITE_REFUSED`` grows by four, the next
+                          string past byte 4,095 and m = 0, then a string    descriptors are accepted with code 0, and
+                          batch and a release 1.1 batch with overlapping     both batches complete
+                          columns in two of those slots
+``string_full_rate``      ``str_worst_p512``, ``str_rows8_p512`` and         all three complete, and the ingress payload
+                          ``str_k1_p512`` back to back in the ``rate``       rate is at least 4.6 Gb/s. The egress rate is
+                          scenario without stalls (K1, K2)                   reported.
+``string_after_fixed``    ``str_seq1_fixed``, ``str_seq2_string`` and        all three complete with the model's tables,
+                          ``str_seq1_fixed`` through slot 2, the first       the first with its release 1.1 partitions,
+                          written as a release 1.1 host writes it, with      and column 0 reads back without the unnamed
+                          SLOT_STRING left at zero and bits 31 and 13-8 of   bits
+                          its column register set (T1)
 ``reset_rx``              rx domain reset in mid-traffic (R2)                caught batches complete or fail with
                                                                              ``DOMAIN_RESET``, the next batch completes
 ``reset_tx``              tx domain reset in mid-traffic (R2)                as ``reset_rx``
@@ -841,6 +901,26 @@ failure in a table wait   ``egress_failure_table_wait``: ACKs held from      eve
                                                                              the other three batches complete
 ========================  =================================================  =============================================
 
+The six string tests pass in ``make tb-smoke`` on the tree of commit 3788397
+with them (``TB_RUN_JOBS=6``, 145 passed and 1 failed, 326 s for the
+simulations), where they add 220 s of simulation, and the smoke set gives
+the same counts on the tree of commit c499ecd with them (``run_tb.py --set
+smoke --jobs 7``, 271 s). The failure was
+``boundary_board``, on an SDRAM model error (``no refresh for 7808.0 ns`` on
+every device as the board reset releases). Each descriptor now also writes
+SLOT_STRING, which moves that reset by about 5 us against the refresh
+schedule. The same error came with the testbench of commit 3788397 when the
+first batch of that test is ``empty_p7`` instead of ``mixed_p7``, so a board
+reset of 3 us can leave the devices without a refresh for more than 7.8 us,
+depending on where it falls. No controller can refresh while it is held in
+reset, and the card drops every staged batch at an SDRAM or board reset, so
+the device model now takes such a gap as legal when the controller
+initializes the device again after it (see SDRAM devices). With that model
+``boundary_board``, ``board_reset``, ``board_glitch``, ``reset_sdram``,
+``mixed_stalls`` and ``rows8_full_rate`` pass on the tree of commit c499ecd
+with the string tests, and each device of ``boundary_board`` notes a gap of
+10.2 us before its initialization.
+
 The full set runs with ``make tb-full``, outside CI.
 
 ======================  ==============================================  =============================================
@@ -876,6 +956,13 @@ a table                 ``egress_ack_hold_three_tables``, the last      most one
 ``rate_32m_p1``         a 32 MiB batch of 8-byte rows, P = 1            as ``rate_32m``
 ``rate_32m_skew``       a 32 MiB batch of 8-byte rows, P = 512, seven   as ``rate_32m``
                         in eight in partition 300
+``str_32m_mixed``       a 32 MiB batch of rows of 35 to 300 bytes with  as ``rate_32m``
+                        n from 0 to 32 under a string at offset 2,
+                        P = 512
+``str_32m_k1``          32 MiB of the pattern of ``str_k1_p512`` (K1),  as ``rate_32m``
+                        P = 512
+``str_32m_short``       32 MiB of the shortest rows that hold n from 0  as ``rate_32m``
+                        to 32, P = 512
 ======================  ==============================================  =============================================
 
 The rate is the payload sent between the first and the last data word of
@@ -891,10 +978,32 @@ counted though the span starts at its end, so the figures are high by at
 most one frame. ``run_tb.py`` prints the rates and every table latency of a
 test under its result line.
 
+In ``string_full_rate`` full rate is the ingress check of the ``rate``
+scenario. Without stalls the sender waits only for credits, so a lane that
+fell behind in pass one would fill the frame buffer and take the payload
+rate at the pins below 4.6 Gb/s. The test gave 4.725 Gb/s, the link's own
+rate. Pass two is seen only in the egress rate, which checks nothing: 3.275
+Gb/s of payload and 5.198 Gb/s, 86.6% of the pairs, over the three batches
+(``make tb-smoke`` on the tree of commit 3788397 with the string tests). The
+pass-two rate at one word a clock is therefore measured by the parser unit
+tests alone.
+
+``str_32m_k1`` passes (``make tb-full TB_FULL_ONLY=str_32m_k1`` on the tree of
+commit 3788397 with the string tests, 3,949 s): 4.726 Gb/s of ingress
+payload, 5.108 Gb/s of egress payload and 5.995 Gb/s, 99.9% of the pairs,
+and its table 9.70 us after its last row. Its pass two read the staged batch
+at 5.12 Gb/s between 60 and 75 ms of simulated time (the SDRAM devices'
+progress lines), the rate of full writes on the egress link.
+``str_32m_short`` passes with the same figures (``python3
+tests/top/run_tb.py --set full --only str_32m_short`` on that build, 3,574 s).
+``str_32m_mixed`` was started on that build as well and had not finished
+when these figures were written.
+
 Planted faults in the smoke set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rows 5 to 7 of the planted-fault table use ``make tb-smoke`` as their check.
+Rows 5 to 7 and 9 of the planted-fault table use ``make tb-smoke`` as their
+check.
 Each row copies the tree, plants its fault, builds the testbench again and
 runs the smoke set, and counts as caught only when the set reports a failed
 check. Rows 5 and 6 were caught by the whole set (``TB_RUN_JOBS=4 python3
@@ -920,7 +1029,27 @@ Row  Fault                                       Failing tests                  
 7    ``ing_framer`` commits a frame on           ``ingress_crc_in_batch``,       18 passed, 7 failed
      ``active || checked && frame_good``         ``ingress_crc_between``,        (6 tests ended)
      instead of all three                        ``ingress_clock_stop``
+9    ``prs_key`` starts a string on              ``mixed_stalls``,               2 passed, 26 failed
+     ``string_on || in_valid && in_mark``        ``pass_one_errors``,            (7 tests ended)
+     instead of all three                        ``ingress_crc_in_batch``,
+                                                 ``ingress_crc_between``,
+                                                 ``ingress_clock_stop``,
+                                                 ``egress_replay``,
+                                                 ``slot_invalid``
 ===  ==========================================  ==============================  ====================
+
+Row 9 lies in the string words of the key gather. It was drawn with
+``python3 scripts/mutants.py draw --file rtl/prs_key.v --check tb-smoke
+--seed 5``, after seeds 1 to 4, tried on a scratch copy of the table, had
+drawn lines of the fixed gather. It was caught on the tree of commit
+3788397 with the string tests (``TB_RUN_JOBS=6 TB_BUILD_JOBS=3 python3
+scripts/mutants.py run --only 9``, 714 s). The lanes then queue string words
+where none are due and their hashers overrun, so every well-formed batch
+fails with ``HASH_OVERRUN``, also without a string column, and the
+first-release tests fail before a string test starts. The six string tests, run apart on the
+same build, fail as well (5 passed, 20 failed). Only the four malformed
+batches of ``string_errors``, whose causes rank above the overrun, and the
+refusals pass.
 
 Row 8 plants ``batch_open || !frame_end`` in the open flag that a committed
 frame leaves, so that a batch stays open after its END frame. The smoke set

@@ -22,13 +22,18 @@ cases:
 		cmp $$file $(MODEL_ROOT)/tests/cases/$${file##*/} || exit 1; \
 	done
 
+MODEL_FULL_COMPLETE := batch_32m str_32m_mixed str_32m_k1 str_32m_short
+
 model-full:
 	mkdir -p $(MODEL_BUILD)/full
-	cd $(MODEL_ROOT) && for name in batch_32m batch_32m_plus8; do \
+	cd $(MODEL_ROOT) && for name in $(MODEL_FULL_COMPLETE) batch_32m_plus8; do \
 		PYTHONPATH=$(MODEL_ROOT)/model $(MODEL_PYTHON) -m partmodel expand tests/cases/$$name.json \
 			$(MODEL_BUILD)/full/$$name || exit 1; \
 	done
-	grep -qx COMPLETE $(MODEL_BUILD)/full/batch_32m/expect.txt
-	awk '$$1 == "FULL" { total += 64; next } $$1 == "PARTIAL" { total += $$4 - $$3 + 1; next } \
-		{ exit 1 } END { if (total != 33554432) exit 1 }' $(MODEL_BUILD)/full/batch_32m/writes.txt
+	for name in $(MODEL_FULL_COMPLETE); do \
+		grep -qx COMPLETE $(MODEL_BUILD)/full/$$name/expect.txt || { echo "$$name did not complete"; exit 1; }; \
+		awk '$$1 == "FULL" { total += 64; next } $$1 == "PARTIAL" { total += $$4 - $$3 + 1; next } \
+			{ exit 1 } END { if (total != 33554432) exit 1 }' $(MODEL_BUILD)/full/$$name/writes.txt \
+			|| { echo "$$name: writes do not add up to 2^25 bytes"; exit 1; }; \
+	done
 	grep -qx 'FAILED BATCH_SIZE' $(MODEL_BUILD)/full/batch_32m_plus8/expect.txt

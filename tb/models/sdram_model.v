@@ -95,6 +95,19 @@ module sdram_model #(
     longint      last_read_cycle [0:3];
     realtime     last_refresh = -1.0e9;
     realtime     refresh_due_from = -1.0e9;
+    // A gap over T_REFI is an error unless the controller initializes the device again after
+    // it (a precharge of every bank, INIT_REFRESHES refreshes and a mode register set, with no
+    // other command between), which is what it does when it leaves a reset: the card drops every
+    // staged batch at an SDRAM or board reset, so nothing held before the gap is read after it.
+    // Such a gap is held open until the sequence decides it, and fails at once on any other
+    // command, or when it has lasted GAP_LIMIT.
+    localparam real GAP_LIMIT = 1.0e6;  // ns
+    bit          gap_open = 0;
+    bit          gap_precharged = 0;
+    realtime     gap_from = 0.0;
+    realtime     gap_to = 0.0;
+    int unsigned gap_refreshes = 0;
+    int unsigned reinitialized = 0;
     longint      last_mode_cycle = -100;
     longint      last_read_command = -100;
     longint      last_write_command = -100;
@@ -182,9 +195,36 @@ module sdram_model #(
             fail("command pins unknown");
         command = (^({cs_n, ras_n, cas_n, we_n}) === 1'bx) ? 4'b1111 : {cs_n, ras_n, cas_n, we_n};
 
-        if (initialized && now - refresh_due_from > T_REFI) begin
-            fail($sformatf("no refresh for %0.1f ns", now - refresh_due_from));
+        if (initialized && !gap_open && now - refresh_due_from > T_REFI) begin
+            gap_open = 1;
+            gap_from = refresh_due_from;
+            gap_precharged = 0;
+            gap_refreshes = 0;
+        end
+        if (gap_open && now - gap_from > GAP_LIMIT) begin
+            fail($sformatf("no refresh for %0.1f ns", now - gap_from));
+            gap_open = 0;
             refresh_due_from = now;
+        end
+
+        if (!cs_n && command != 4'b0111 && gap_open) begin
+            // only a precharge of every bank, then refreshes, then a mode register set end the gap
+            if (command[2:0] == 3'b010 && a[10] && !gap_precharged && gap_refreshes == 0)
+                gap_precharged = 1;
+            else if (command[2:0] == 3'b001 && gap_precharged) begin
+                if (gap_refreshes == 0)
+                    gap_to = now;
+                gap_refreshes++;
+            end
+            else if (command[2:0] == 3'b000 && gap_precharged && gap_refreshes >= INIT_REFRESHES) begin
+                reinitialized++;
+                $display("sdram%0d note at %0t ps: no refresh for %0.1f ns before the device was initialized again",
+                         INDEX, $time, gap_to - gap_from);
+                gap_open = 0;
+            end else begin
+                fail($sformatf("no refresh for %0.1f ns", (gap_refreshes != 0 ? gap_to : now) - gap_from));
+                gap_open = 0;
+            end
         end
 
         if (!cs_n && command != 4'b0111) begin

@@ -90,6 +90,25 @@ module tb_top #(
     return 8'(8'h10 + 8 * slot + index);
   endfunction
 
+  // causes 12 to 14 of the interface manual, which tb_pkg does not name
+  function automatic int cause_number(string name);
+    case (name)
+      "STRING_LENGTH":     return 12;
+      "STRING_BEYOND_ROW": return 13;
+      "HASH_OVERRUN":      return 14;
+      default:             return cause_code(name);
+    endcase
+  endfunction
+
+  function automatic string cause_text(int code);
+    case (code)
+      12:      return "STRING_LENGTH";
+      13:      return "STRING_BEYOND_ROW";
+      14:      return "HASH_OVERRUN";
+      default: return cause_name(code);
+    endcase
+  endfunction
+
   string test_name;
   int seed;
   int passed;
@@ -115,6 +134,37 @@ module tb_top #(
     return 1;
   endfunction
 
+  // string column of each descriptor, by job id: SLOT_STRING bits 3-0 and 13-8
+  bit [3:0] string_columns[int];
+  int string_maximum[int];
+
+  // descriptor.txt: columns N, then a line a column, "offset width" or
+  // "offset string maximum", then P and base
+  function automatic bit parse_descriptor(batch_job job, string lines[$]);
+    int offset, value;
+    string_columns[job.id] = 4'd0;
+    string_maximum[job.id] = 0;
+    if ($sscanf(lines[0], "columns %d", job.columns) != 1 || job.columns < 1 || job.columns > 4
+        || lines.size() < job.columns + 3)
+      return 0;
+    for (int k = 0; k < job.columns; k++)
+      if ($sscanf(lines[1 + k], "%d string %d", offset, value) == 2) begin
+        if (string_columns[job.id] != 0 && value != string_maximum[job.id])
+          return 0;
+        job.column_offset[k] = offset;
+        job.column_width[k] = 0;
+        string_columns[job.id][k] = 1'b1;
+        string_maximum[job.id] = value;
+      end else if ($sscanf(lines[1 + k], "%d %d", offset, value) == 2) begin
+        job.column_offset[k] = offset;
+        job.column_width[k] = value;
+      end else
+        return 0;
+    if ($sscanf(lines[1 + job.columns], "P %d", job.partitions) != 1)
+      return 0;
+    return $sscanf(lines[2 + job.columns], "base %d", job.base) == 1;
+  endfunction
+
   function automatic batch_job load_job(int id, string dir);
     batch_job job = new(id);
     string lines[$];
@@ -136,11 +186,10 @@ module tb_top #(
       fail($sformatf("job %0d: %s/descriptor.txt is missing", id, dir));
       return null;
     end
-    void'($sscanf(lines[0], "columns %d", job.columns));
-    for (int k = 0; k < job.columns; k++)
-      void'($sscanf(lines[1 + k], "%d %d", job.column_offset[k], job.column_width[k]));
-    void'($sscanf(lines[1 + job.columns], "P %d", job.partitions));
-    void'($sscanf(lines[2 + job.columns], "base %d", job.base));
+    if (!parse_descriptor(job, lines)) begin
+      fail($sformatf("job %0d: %s/descriptor.txt has a line that does not parse", id, dir));
+      return null;
+    end
 
     if (!read_lines({dir, "/expect.txt"}, lines) || lines.size() == 0) begin
       fail($sformatf("job %0d: %s/expect.txt is missing", id, dir));
@@ -257,14 +306,14 @@ module tb_top #(
   function automatic void check_job(batch_job job);
     int errors_before = errors;
     bit expect_complete = job.expect_status == "COMPLETE";
-    int expect_cause = cause_code(job.expect_cause);
+    int expect_cause = cause_number(job.expect_cause);
     realtime latency;
     string verdict;
     bit unseen = job.either_outcome && job.counted_lost && !job.status_seen && !job.history_seen;
 
     if (job.either_outcome && (job.must_fail || (job.status_seen && job.status_value == 2))) begin
       expect_complete = 0;
-      expect_cause = cause_code(job.alternate_cause);
+      expect_cause = cause_number(job.alternate_cause);
     end else if (job.either_outcome && job.status_seen && job.status_value == 1 && job.have_expect
                  && job.table_rows.size() != 0) begin
       expect_complete = 1;
@@ -273,8 +322,8 @@ module tb_top #(
         fail($sformatf("%s (batch %0d): reported complete after the reset", job.name, job.number));
     end
     if (!expect_complete && job.other_cause != "" && job.status_seen
-        && job.status_cause == cause_code(job.other_cause))
-      expect_cause = cause_code(job.other_cause);
+        && job.status_cause == cause_number(job.other_cause))
+      expect_cause = cause_number(job.other_cause);
 
     if (unseen) begin
       expect_complete = 0;
@@ -284,8 +333,8 @@ module tb_top #(
     else begin
       if (job.status_value != (expect_complete ? 1 : 2) || job.status_cause != expect_cause)
         fail($sformatf("%s (batch %0d): status frame says %0d cause %s, expected %s cause %s",
-                       job.name, job.number, job.status_value, cause_name(job.status_cause),
-                       expect_complete ? "complete" : "failed", cause_name(expect_cause)));
+                       job.name, job.number, job.status_value, cause_text(job.status_cause),
+                       expect_complete ? "complete" : "failed", cause_text(expect_cause)));
       if (job.status_slot != job.slot)
         fail($sformatf("%s: status frame names slot %0d, batch used slot %0d", job.name,
                        job.status_slot, job.slot));
@@ -298,8 +347,8 @@ module tb_top #(
       if (job.history_failed != !expect_complete || job.history_cause != expect_cause)
         fail($sformatf("%s (batch %0d): history says %s cause %s, expected %s cause %s", job.name,
                        job.number, job.history_failed ? "failed" : "complete",
-                       cause_name(job.history_cause), expect_complete ? "complete" : "failed",
-                       cause_name(expect_cause)));
+                       cause_text(job.history_cause), expect_complete ? "complete" : "failed",
+                       cause_text(expect_cause)));
       if (job.history_count > 1)
         fail($sformatf("%s: %0d history entries", job.name, job.history_count));
     end
@@ -412,7 +461,7 @@ module tb_top #(
         if (by_number.exists(number) && entry[30] == 1'b0)
           fail($sformatf("abandoned batch %0d recorded as complete", number));
         note($sformatf("history: batch %0d %s cause %s (no current job)", number,
-                       entry[30] ? "failed" : "complete", cause_name(entry[27:24])));
+                       entry[30] ? "failed" : "complete", cause_text(entry[27:24])));
         continue;
       end
       begin
@@ -470,19 +519,61 @@ module tb_top #(
     end
   endtask
 
-  task automatic write_descriptor(batch_job job);
+  // a host written for release 1.1 never writes SLOT_STRING and may set the
+  // unnamed bits of the column registers, so under +release_host a slot whose
+  // SLOT_STRING is still at its power-on zero gets a fixed descriptor that way
+  bit release_host;
+  bit [3:0] string_written;
+
+  task automatic write_descriptor(batch_job job, int refusal = 0);
     logic [31:0] value;
-    for (int k = 0; k < 4; k++)
-      spi.write_reg(slot_reg(job.slot, 1 + k),
-                    k < job.columns ? {4'd0, 12'(job.column_offset[k]), 11'd0, 5'(job.column_width[k])}
-                                    : 32'd0);
+    bit [31:0] column[4];
+    bit [3:0] strings = string_columns[job.id];
+    bit [31:0] string_reg = {18'd0, 6'(string_maximum[job.id]), 4'd0, strings};
+    bit legacy = release_host && strings == 4'd0 && !string_written[job.slot];
+
+    // a string column's width field is ignored, so it gets 31, which no width has
+    for (int k = 0; k < 4; k++) begin
+      column[k] = 32'd0;
+      if (k < job.columns)
+        column[k] = {4'd0, 12'(job.column_offset[k]), 11'd0,
+                     strings[k] ? 5'd31 : 5'(job.column_width[k])};
+      if (legacy)
+        column[k] |= 32'h8000_3F00;
+      spi.write_reg(slot_reg(job.slot, 1 + k), column[k]);
+    end
     spi.write_reg(slot_reg(job.slot, 5), 32'(job.partitions));
     spi.write_reg(slot_reg(job.slot, 6), job.base[31:0]);
+    if (!legacy) begin
+      spi.write_reg(slot_reg(job.slot, 7), string_reg);
+      string_written[job.slot] = 1'b1;
+    end
     spi.write_reg(slot_reg(job.slot, 0), {26'd0, 2'(job.columns - 1), 4'b0001});
+
     spi.read_reg(slot_reg(job.slot, 0), value);
-    if (value[2:0] !== 3'b001)
+    if (refusal == 0 && (value[2:0] !== 3'b001 || value[11:8] !== 4'd0))
       fail($sformatf("%s: slot %0d control reads %08x after the descriptor write", job.name,
                      job.slot, value));
+    if (refusal != 0 && (value[2:0] !== 3'b100 || value[11:8] !== 4'(refusal)))
+      fail($sformatf("%s: slot %0d control reads %08x, expected refused with code %0d", job.name,
+                     job.slot, value, refusal));
+    else if (refusal != 0)
+      note($sformatf("%s: slot %0d control reads %08x", job.name, job.slot, value));
+    if (legacy) begin
+      spi.read_reg(slot_reg(job.slot, 1), value);
+      if (value !== (column[0] & 32'h0FFF_001F))
+        fail($sformatf("%s: slot %0d column 0 reads %08x after a write of %08x", job.name, job.slot,
+                       value, column[0]));
+      else
+        note($sformatf("%s: slot %0d written as a release 1.1 host, column 0 %08x reads %08x",
+                       job.name, job.slot, column[0], value));
+    end
+    if (strings != 4'd0) begin
+      spi.read_reg(slot_reg(job.slot, 7), value);
+      if (value !== string_reg)
+        fail($sformatf("%s: slot %0d SLOT_STRING reads %08x after a write of %08x", job.name,
+                       job.slot, value, string_reg));
+    end
   endtask
 
   task automatic submit(batch_job job, bit write = 1);
@@ -532,6 +623,52 @@ module tb_top #(
   task automatic run_batches();
     submit_all();
     wait_all();
+  endtask
+
+  // descriptors that the model refuses, each written to an idle slot ahead of
+  // the batches, whose own descriptors must then be accepted in those slots
+  batch_job refused[$];
+  int refusal_code[int];
+
+  function automatic batch_job load_refused(int id, string dir);
+    batch_job job = new(id);
+    string lines[$];
+    string rule;
+    int code;
+    job.dir = dir;
+    job.name = dir.substr(dir.len() > 40 ? dir.len() - 40 : 0, dir.len() - 1);
+    if (!read_lines({dir, "/descriptor.txt"}, lines) || lines.size() < 3 || !parse_descriptor(job, lines)) begin
+      fail($sformatf("%s/descriptor.txt is missing or does not parse", dir));
+      return null;
+    end
+    if (!read_lines({dir, "/refusal.txt"}, lines) || lines.size() == 0
+        || $sscanf(lines[0], "%d %s", code, rule) != 2 || code < 1 || code > 15) begin
+      fail($sformatf("%s/refusal.txt is missing or does not parse", dir));
+      return null;
+    end
+    job.name = {"refused ", rule};
+    refusal_code[id] = code;
+    return job;
+  endfunction
+
+  task automatic run_refused();
+    int errors_before = errors;
+    logic [31:0] count_before, count_after;
+    if (refused.size() == 0)
+      fail("no refused descriptor given");
+    spi.read_reg(REG_WRITE_REFUSED, count_before);
+    foreach (refused[k]) begin
+      refused[k].slot = k % 4;
+      write_descriptor(refused[k], refusal_code[refused[k].id]);
+    end
+    spi.read_reg(REG_WRITE_REFUSED, count_after);
+    if (count_after - count_before != refused.size())
+      fail($sformatf("WRITE_REFUSED went from %0d to %0d after %0d refused descriptors", count_before,
+                     count_after, refused.size()));
+    else
+      note($sformatf("%0d descriptors refused with the model's codes", refused.size()));
+    check_directed("descriptor_refused", errors_before);
+    run_batches();
   endtask
 
   task automatic run_slot_invalid();
@@ -848,7 +985,7 @@ module tb_top #(
     int recorded = 0;
     foreach (caught[k])
       if (jobs[caught[k]].history_seen && jobs[caught[k]].history_failed
-          && jobs[caught[k]].history_cause == cause_code("CORE_RESET"))
+          && jobs[caught[k]].history_cause == cause_number("CORE_RESET"))
         recorded++;
     if (recorded == 0)
       fail("no batch in flight was recorded as failed with CORE_RESET");
@@ -1342,7 +1479,7 @@ module tb_top #(
                        held.name, held.slot, ($realtime - reset_time) / US));
       wait_history(held, HISTORY_SETTLE);
       if (held.history_seen)
-        note($sformatf("%s: history gives cause %s", held.name, cause_name(held.history_cause)));
+        note($sformatf("%s: history gives cause %s", held.name, cause_text(held.history_cause)));
     end
 
     duplicates_before = egress.duplicates;
@@ -1398,6 +1535,11 @@ module tb_top #(
     bit [31:0] word_mask, stored;
     int unsigned reads;
     logic [31:0] original;
+
+    if (string_columns[hit.id] != 4'd0) begin
+      fail($sformatf("%s: staging_corrupt needs a descriptor without a string column", hit.name));
+      return;
+    end
 
     // first row in the second half of the batch with a key bit that moves it
     while (start + 2 <= hit.length && target < 0) begin
@@ -1568,6 +1710,7 @@ module tb_top #(
     int stall;
     int skew;
     int timeout_us;
+    int slot;
     bit extra;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "batches";
@@ -1597,6 +1740,22 @@ module tb_top #(
         jobs.push_back(job);
       end
     end
+    if ($value$plusargs("slot=%d", slot))
+      foreach (jobs[k])
+        jobs[k].slot = slot;
+    release_host = $test$plusargs("release_host");
+    if (!$value$plusargs("refused=%d", count))
+      count = 0;
+    for (int k = 0; k < count; k++) begin
+      batch_job job;
+      if (!$value$plusargs($sformatf("refused%0d=%%s", k), dir)) begin
+        fail($sformatf("refused descriptor %0d has no +refused%0d= argument", k, k));
+        continue;
+      end
+      job = load_refused(1000 + k, dir);
+      if (job != null)
+        refused.push_back(job);
+    end
     note($sformatf("test %s, seed %0d, %0d jobs", test_name, seed, jobs.size()));
     if (errors != 0)
       finish_run();
@@ -1608,6 +1767,7 @@ module tb_top #(
       case (test_name)
         "bringup":             check_directed("bringup", 0);
         "batches":             run_batches();
+        "descriptor_refused":  run_refused();
         "slot_invalid":        run_slot_invalid();
         "slot_busy":           run_slot_busy();
         "spi_busy_refused":    run_spi_busy_refused();

@@ -9,6 +9,10 @@ import sys
 import time
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from partmodel.core import REFUSAL_CODES, Descriptor, DescriptorError
+
 CASES = os.path.join(ROOT, "tests", "cases")
 LINE_SPACE = 1 << 32
 BASE_STEP = 1 << 21
@@ -17,6 +21,17 @@ BASE_STEP = 1 << 21
 # egress_failure_table_wait, so that a card that hangs fails in simulated time and not at the
 # wall-clock limit
 SMOKE_TIMEOUT_US = 3000
+
+# descriptors written only to be refused, each with the code that the model gives: three 5-byte
+# columns on bytes 2 to 6 beside a string (K2), two string columns, a string past byte 4,095 and
+# a string maximum of 0
+STRING_K2 = {"columns": [[2, 5], [2, 5], [2, 5], {"type": "string", "offset": 7, "maximum": 1}],
+             "partitions": 512}
+STRING_SECOND = {"columns": [{"type": "string", "offset": 2, "maximum": 8},
+                             {"type": "string", "offset": 20, "maximum": 8}], "partitions": 7}
+STRING_ROW_END = {"columns": [[2, 4], {"type": "string", "offset": 4064, "maximum": 32}],
+                  "partitions": 64}
+STRING_MAXIMUM_ZERO = {"columns": [{"type": "string", "offset": 2, "maximum": 0}], "partitions": 7}
 
 # name, scenario, cases, settings
 SMOKE = [
@@ -37,6 +52,17 @@ SMOKE = [
     ("rows8_full_rate", "batches", ["rows8_p512"], {"stall": 0}),
     ("lane0_rows4096", "batches", ["lane0_rows4096"], {"stall": 0}),
     ("minlen_key16", "batches", ["minlen_key16"], {"stall": 0}),
+    ("string_cases", "batches",
+     ["str_len0", "str_len1", "str_len3", "str_len4", "str_len31", "str_lenbyte_last"], {}),
+    ("string_long", "batches",
+     ["str_len32", "str_len32_end", "str_end_mixed", "str_fixed_p512", "str_key16_p7"], {}),
+    ("string_errors", "batches",
+     ["str_too_long", "str_past_end", "str_lenbyte_beyond", "str_truncated_bad", "str_len3"], {}),
+    ("string_refused", "descriptor_refused", ["str_len4", "mixed_p7"],
+     {"refused": [STRING_K2, STRING_SECOND, STRING_ROW_END, STRING_MAXIMUM_ZERO]}),
+    ("string_full_rate", "rate", ["str_worst_p512", "str_rows8_p512", "str_k1_p512"], {"stall": 0}),
+    ("string_after_fixed", "batches", ["str_seq1_fixed", "str_seq2_string", "str_seq1_fixed"],
+     {"slot": 2, "release_host": 1}),
     ("reset_rx", "reset_rx", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("reset_tx", "reset_tx", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("reset_sdram", "reset_sdram", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
@@ -80,6 +106,9 @@ FULL = [
     ("rate_32m_mixed", "rate", ["batch_32m_mixed"], {"stall": 0, "timeout_us": 200000}),
     ("rate_32m_p1", "rate", ["batch_32m_p1"], {"stall": 0, "timeout_us": 200000}),
     ("rate_32m_skew", "rate", ["batch_32m_skew"], {"stall": 0, "timeout_us": 200000}),
+    ("str_32m_mixed", "rate", ["str_32m_mixed"], {"stall": 0, "timeout_us": 200000}),
+    ("str_32m_k1", "rate", ["str_32m_k1"], {"stall": 0, "timeout_us": 200000}),
+    ("str_32m_short", "rate", ["str_32m_short"], {"stall": 0, "timeout_us": 200000}),
 ]
 
 # tests that force and probe the RTL's crossing signals, so they cannot run on a netlist, and
@@ -117,6 +146,33 @@ def expand_job(test_dir, index, case_name, model_env):
     return job_dir, table["descriptor"]["base"], length
 
 
+def column_text(column):
+    if isinstance(column, dict):
+        return "%d string %d" % (column["offset"], column["maximum"])
+    return "%d %d" % tuple(column)
+
+
+def refused_job(test_dir, index, table):
+    # the model must refuse the descriptor, and its code is the one the card must give
+    try:
+        Descriptor(table["columns"], table["partitions"], table.get("base", 0))
+    except DescriptorError as error:
+        if error.refusal is None:
+            raise RuntimeError("model rejects refused descriptor %d without a code: %s" % (index, error))
+        refusal = error.refusal
+    else:
+        raise RuntimeError("model accepts refused descriptor %d" % index)
+    job_dir = os.path.join(test_dir, "refused%d" % index)
+    os.makedirs(job_dir, exist_ok=True)
+    lines = ["columns %d" % len(table["columns"])] + [column_text(c) for c in table["columns"]]
+    lines += ["P %d" % table["partitions"], "base %d" % table.get("base", 0)]
+    with open(os.path.join(job_dir, "descriptor.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(job_dir, "refusal.txt"), "w") as handle:
+        handle.write("%d %s\n" % (REFUSAL_CODES[refusal], refusal))
+    return job_dir
+
+
 def check_regions(regions):
     spans = []
     for base, length in regions:
@@ -141,13 +197,18 @@ def run_test(test, binaries, out_root, seed, model_env, wall_limit):
     try:
         jobs = [expand_job(test_dir, k, case, model_env) for k, case in enumerate(cases)]
         check_regions([(base, length) for _, base, length in jobs])
+        refused = [refused_job(test_dir, k, table) for k, table in enumerate(settings.get("refused", []))]
     except (RuntimeError, OSError, ValueError, KeyError) as error:
         return name, 0, 1, "cannot start: %s" % error, 0.0, []
     command = [binary, "+test=" + scenario, "+seed=%d" % seed, "+jobs=%d" % len(jobs)]
     command += ["+job%d=%s" % (k, job_dir) for k, (job_dir, _, _) in enumerate(jobs)]
-    for key in ("stall", "timeout_us", "skew"):
+    for key in ("stall", "timeout_us", "skew", "slot"):
         if key in settings:
             command.append("+%s=%d" % (key, settings[key]))
+    if settings.get("release_host"):
+        command.append("+release_host")
+    command += ["+refused=%d" % len(refused)] if refused else []
+    command += ["+refused%d=%s" % (k, job_dir) for k, job_dir in enumerate(refused)]
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
