@@ -333,8 +333,10 @@ passes.
      - model check of the rate figures (passes); parser unit tests
        ``str_k1_p512`` and ``str_worst_p512`` in both passes at one word a
        clock (``make prs-string-test``, pass, 0.507 and 0.533 rows a clock,
-       no overrun); top-level runs of both (not yet built); full-length
-       ``str_32m_k1`` (not yet built)
+       no overrun); top-level ``string_full_rate`` with both and
+       ``str_rows8_p512`` without stalls (pass, 4.725 Gb/s of ingress
+       payload); full-length ``str_32m_k1`` (pass, 4.726 Gb/s of ingress
+       payload, 5.108 Gb/s of egress payload, table 9.70 us)
    * - K2
      - Three 5-byte columns on bytes 2 to 6 (K_f = 15) beside an empty string
        at byte 7 make 8-byte rows of five key words (four fixed and a string
@@ -346,8 +348,9 @@ passes.
        with OVERLAP. Without a string column overlap stays legal as in release
        1.1, and a row then needs at most 2 clocks.
      - model tests of 17 refused string descriptors, these columns among them
-       (pass); top-level refusal over the register port (not yet built);
-       top-level ``str_rows8_p512`` (not yet built)
+       (pass); top-level refusal over the register port
+       (``string_refused``, code 8, pass); top-level ``str_rows8_p512``
+       (``string_full_rate``, pass)
    * - K3
      - A 32-byte string at offset 2 passes a lane in five stream words, but
        its nine hash words take longer, so up to 33 bytes are held while the
@@ -418,7 +421,7 @@ passes.
        case files name columns, not register bits, and are unchanged.
      - top-level register test: SLOT_COLUMN0 written with bits 31 and 13-8 set
        and SLOT_STRING left alone, then ``str_seq1_fixed`` with its release
-       1.1 partitions (not yet built)
+       1.1 partitions (``string_after_fixed``, pass)
    * - T2
      - The growth limit, a tenth over the 17,993 LUT cells of both passes in
        release 1.1 (1,799, so 19,792 in all), is kept with the baseline run
@@ -443,7 +446,8 @@ passes.
      - ``make parser-size`` on the string RTL, 19,684 LUT cells (limit
        19,792); out-of-context passes at 120 MHz (123.00 and 123.84 MHz) and
        the combiner lane (136.18 MHz, same record); top-level
-       ``lane0_rows4096`` under a string descriptor (not yet built)
+       ``lane0_rows4096`` under a string descriptor (``str_lane0_rows4096``,
+       pass)
    * - T3
      - No legal batch raises a hasher overrun, so no test reaches the path
        that fails the batch, and the cause order gives HASH_OVERRUN no place.
@@ -465,8 +469,10 @@ passes.
      - parser unit tests that hold lane 0's hasher for 8 and 64 clocks in
        each pass and expect error bit 6 alone, cleared at the next batch
        (``make prs-string-test``, pass); parser unit test of n = 200 under m
-       = 8 expecting STRING_LENGTH (pass); top-level cases of both (not yet
-       built)
+       = 8 expecting STRING_LENGTH (pass); top-level cases of both (the hold
+       in pass one, ``hash_overrun``, pass with HASH_OVERRUN; in pass two,
+       ``hash_overrun_pass2``, pass with REGION_BOUND; n = 200 under m = 8
+       not yet built)
    * - T4
      - The parser ports (Unit interfaces, Parsers) still carry the release 1.1
        descriptor and a 4-bit error without string or overrun causes, and the
@@ -489,8 +495,9 @@ passes.
        or string error.
      - model test of string causes against byte 2^25 (passes); parser unit
        test of the two rows above (``make prs-string-test``, pass);
-       top-level cases of a bad string at byte 2^25 - 1 and of the two rows
-       (not yet built)
+       top-level cases of a bad string at byte 2^25 - 1
+       (``str_32m_last_byte``, pass) and of the two rows
+       (``string_order``, pass)
    * - held
      - Worked and held: M4 to M12 from the square roots of the primes 23 to 59
        with bit 0 set (M5, M6, M7 and M12 change) and M4 to M11 against the

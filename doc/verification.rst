@@ -281,11 +281,22 @@ Case                    KiB     Purpose
                                 10 (``KEY_BEYOND_ROW``)
 ``str_truncated_bad``   1.5     truncated last row whose n breaks m
                                 (``STRING_LENGTH`` ahead of the truncation)
+``str_order_lanes``     1.5     a 10-byte row with n = 8 past its end in
+                                lane 0, then a 20-byte row with n = 9 over
+                                m = 8 in lane 1 (``STRING_BEYOND_ROW``, the
+                                first in stream order)
+``str_lane0_rows4096``  64      the lengths of ``lane0_rows4096`` under a
+                                fixed byte at 2 and a string at offset 3
+                                with m = 32, so every row has a shift of 5
 ``str_32m_mixed``       32768   2^25 bytes, rows of 35 to 300 bytes, n from
                                 0 to 32, P = 512
 ``str_32m_k1``          32768   2^25 bytes of the pattern of ``str_k1_p512``
 ``str_32m_short``       32768   2^25 bytes of the shortest rows that hold n
                                 from 0 to 32, P = 512
+``str_32m_last_byte``   32768   2^25 bytes whose last byte is the length
+                                byte of a truncated last row, n = 20 under
+                                m = 16 (``STRING_LENGTH`` ahead of the
+                                truncation)
 ======================  ======  =============================================
 
 Every case is one batch. ``str_seq1_fixed`` and ``str_seq2_string`` form a
@@ -422,6 +433,11 @@ sequence decides it, and fails it on any other command or when it has
 lasted 1 ms. A gap that ends in an initialization is printed as a note with
 its length. The model does not forget the words stored before the gap, so a
 read of them after a reset is not flagged as unwritten.
+The planted fault below (a refresh every 8.0 us) still fails both of its
+tests with this rule, on the tree of commit 2267c7f: each gap ends in a
+precharge and one refresh, and the next command is not a refresh, so the
+device prints ``no refresh for 8000.0 ns`` and the tests fail on the model
+check alone.
 
 Every timing or command violation that a device detects, and every read of
 unwritten data, adds to its error count and prints a line (the first 20 a
@@ -841,6 +857,20 @@ Test                      Covers                                             Pas
                           written as a release 1.1 host writes it, with      and column 0 reads back without the unnamed
                           SLOT_STRING left at zero and bits 31 and 13-8 of   bits
                           its column register set (T1)
+``string_order``          ``str_order_lanes``, a string past its row's end   the first fails with ``STRING_BEYOND_ROW``,
+                          in lane 0 and one over m in lane 1 (T4), then a    the first cause in stream order, and the
+                          good batch                                         last completes
+``str_lane0_rows4096``    4,096-byte rows back to back in lane 0 under a     completes, no stalls
+                          string at offset 3, so each row has a shift of 5
+                          (T2)
+``hash_overrun``          lane 0's hasher of pass one held off for 64        the held batch fails with ``HASH_OVERRUN``
+                          clocks after 200 words of ``str_k1_p512``, then    and lane 0's overrun flag is set after the
+                          ``str_len3`` (T3). Build with probes only.         hold, and the next batch completes
+``hash_overrun_pass2``    as ``hash_overrun``, with the hasher of pass two   as ``hash_overrun``, where ``REGION_BOUND``
+                          held                                               is accepted in place of ``HASH_OVERRUN``
+                                                                             because a row behind a lost key can ask for
+                                                                             an offset past its region, which ranks
+                                                                             above the overrun
 ``reset_rx``              rx domain reset in mid-traffic (R2)                caught batches complete or fail with
                                                                              ``DOMAIN_RESET``, the next batch completes
 ``reset_tx``              tx domain reset in mid-traffic (R2)                as ``reset_rx``
@@ -921,6 +951,24 @@ initializes the device again after it (see SDRAM devices). With that model
 with the string tests, and each device of ``boundary_board`` notes a gap of
 10.2 us before its initialization.
 
+``string_order``, ``str_lane0_rows4096``, ``hash_overrun`` and
+``hash_overrun_pass2`` pass on the working tree after commit 2267c7f with
+them (``make tb-build-main`` and ``make tb-build-probes`` into a build
+folder of their own, then ``run_tb.py --set smoke --only`` with the two
+binaries). They took 16, 18, 51 and 60 s for 538, 600, 689 and 844 us of
+simulated time, four at once. In ``string_order`` the card reports ``STRING_BEYOND_ROW``
+for the row in lane 0, and the same run with ``FAILED STRING_LENGTH``
+written into the first job's ``expect.txt`` fails on its status frame and
+its history entry. The two overrun tests force
+``dut.core.pass_one.lane[0].unit.hasher.take`` (``pass_two`` in the
+second) low, so they run only on the build with probes and are RTL-only
+like the ``boundary_*`` tests. The hold in pass one fails its batch with
+``HASH_OVERRUN``. The hold in pass two fails it with ``REGION_BOUND``,
+because rows behind the lost keys ask for offsets past their regions, so
+the manager's choice of ``HASH_OVERRUN`` at the end of pass two is not
+reached at the top level. The check that lane 0's overrun flag is set
+after the hold has not been seen to fail.
+
 The full set runs with ``make tb-full``, outside CI.
 
 ======================  ==============================================  =============================================
@@ -963,6 +1011,9 @@ a table                 ``egress_ack_hold_three_tables``, the last      most one
                         P = 512
 ``str_32m_short``       32 MiB of the shortest rows that hold n from 0  as ``rate_32m``
                         to 32, P = 512
+``str_32m_last_byte``   a 32 MiB batch whose last byte is the length    the first fails with ``STRING_LENGTH``, the
+                        byte of a truncated row with n over m (T4),     second completes
+                        then ``str_len3``
 ======================  ==============================================  =============================================
 
 The rate is the payload sent between the first and the last data word of
@@ -998,6 +1049,12 @@ progress lines), the rate of full writes on the egress link.
 tests/top/run_tb.py --set full --only str_32m_short`` on that build, 3,574 s).
 ``str_32m_mixed`` was started on that build as well and had not finished
 when these figures were written.
+
+``str_32m_last_byte`` passes on the full-length build of the working tree
+after commit 2267c7f with it (``make tb-full-build`` into a build folder of
+its own, then ``run_tb.py --set full --only str_32m_last_byte``, 2,110 s
+for 57 ms of simulated time). The 32 MiB batch fails with
+``STRING_LENGTH`` and ``str_len3`` behind it completes.
 
 Planted faults in the smoke set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -26,7 +26,7 @@ MODEL_FULL_COMPLETE := batch_32m str_32m_mixed str_32m_k1 str_32m_short
 
 model-full:
 	mkdir -p $(MODEL_BUILD)/full
-	cd $(MODEL_ROOT) && for name in $(MODEL_FULL_COMPLETE) batch_32m_plus8; do \
+	cd $(MODEL_ROOT) && for name in $(MODEL_FULL_COMPLETE) batch_32m_plus8 str_32m_last_byte; do \
 		PYTHONPATH=$(MODEL_ROOT)/model $(MODEL_PYTHON) -m partmodel expand tests/cases/$$name.json \
 			$(MODEL_BUILD)/full/$$name || exit 1; \
 	done
@@ -37,3 +37,4 @@ model-full:
 			|| { echo "$$name: writes do not add up to 2^25 bytes"; exit 1; }; \
 	done
 	grep -qx 'FAILED BATCH_SIZE' $(MODEL_BUILD)/full/batch_32m_plus8/expect.txt
+	grep -qx 'FAILED STRING_LENGTH' $(MODEL_BUILD)/full/str_32m_last_byte/expect.txt

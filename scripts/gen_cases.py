@@ -97,6 +97,11 @@ case("lane0_rows4096", "misaligned 4,096-byte rows back to back in lane 0",
      [[2, 6]], 16, 0,
      [recipe("lane0_rows4096", 64, {"cycle": [4096, 9, 8, 8]})])
 
+case("str_lane0_rows4096", "lane0_rows4096 under a string at offset 3, so every row starts 5 bytes into its word",
+     [[2, 1], text(3, 32)], 16, 0,
+     [recipe("str_lane0_rows4096", 64, {"cycle": [4096, 9, 8, 8]},
+             string={"cycle": [32, 5, 4, 0, 17, 0, 3, 4]})])
+
 case("line_burst_p512", "row i in partition floor(i/4) mod 512, every write a full line",
      [[2, 4]], 512, 0x10000,
      [recipe("line_burst_p512", 32768, {"fixed": 8}, {"rule": "sequence", "divisor": 4})])
@@ -176,8 +181,8 @@ case("batch_32m_rows4096", "exactly 32 MiB of 4,096-byte rows",
      [recipe("batch_32m_rows4096", MAX_BATCH // MAX_ROW, {"fixed": MAX_ROW})])
 
 
-def filled_to_limit(seed, lengths, columns=None, strings=None):
-    # as many drawn rows as fit, then one or two fill rows that end the batch at exactly 32 MiB
+def filled_to_limit(seed, lengths, columns=None, strings=None, limit=MAX_BATCH):
+    # as many drawn rows as fit, then one or two fill rows that end the batch at exactly limit
     draw = {"seed": seed, "rows": MAX_BATCH // 8, "length": lengths}
     descriptor = None
     if strings is not None:
@@ -185,10 +190,10 @@ def filled_to_limit(seed, lengths, columns=None, strings=None):
         descriptor = Descriptor(columns, 1)
     drawn = recipe_lengths(draw, descriptor)
     total = rows = 0
-    while total + drawn[rows] <= MAX_BATCH - 8:
+    while total + drawn[rows] <= limit - 8:
         total += drawn[rows]
         rows += 1
-    left = MAX_BATCH - total
+    left = limit - total
     fill = [left] if left <= MAX_ROW else [left // 2, left - left // 2]
     empty = None if strings is None else {"fixed": 0}
     return [recipe(seed, rows, lengths, string=strings),
@@ -312,6 +317,13 @@ case("str_truncated_bad", "a truncated last row whose 20-byte string breaks its 
       {"hex": [string_row_hex(40, 2, 20, declared=100)]}],
      expect="FAILED STRING_LENGTH")
 
+case("str_order_lanes", "a 10-byte row with n = 8 past its end in lane 0, then a 20-byte row with n = 9 over m in lane 1",
+     [text(2, 8)], 7, 0,
+     [recipe("str_order_lanes", 36, {"uniform": [11, 64]}, string={"uniform": [0, 8]}),
+      {"hex": [string_row_hex(10, 2, 8), string_row_hex(20, 2, 9)]},
+      recipe("str_order_lanes/after", 6, {"fixed": 11}, string={"fixed": 8})],
+     expect="FAILED STRING_BEYOND_ROW")
+
 case("str_32m_mixed", "exactly 32 MiB of rows of 35 to 300 bytes with strings of 0 to 32 bytes, 512 partitions",
      [text(2, 32)], 512, 0,
      filled_to_limit("str_32m_mixed", {"uniform": [35, 300]}, [text(2, 32)], {"uniform": [0, 32]}))
@@ -324,6 +336,14 @@ case("str_32m_k1", "exactly 32 MiB of the pattern of str_k1_p512",
 case("str_32m_short", "exactly 32 MiB of the shortest rows that hold strings of 0 to 32 bytes",
      [text(2, 32)], 512, 0,
      filled_to_limit("str_32m_short", {"fit": 0}, [text(2, 32)], {"uniform": [0, 32]}))
+
+# the last row stops after its length byte, which is byte 2^25 - 1 and breaks m
+case("str_32m_last_byte", "a 32 MiB batch whose last byte is a string length byte of 20 under a maximum of 16",
+     [text(2, 16)], 512, 0,
+     filled_to_limit("str_32m_last_byte", {"uniform": [19, 300]}, [text(2, 16)], {"uniform": [0, 16]},
+                     MAX_BATCH - 3)
+     + [{"hex": [string_row_hex(40, 2, 20)[:6]]}],
+     expect="FAILED STRING_LENGTH")
 
 
 def case_text(table):

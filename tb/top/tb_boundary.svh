@@ -337,6 +337,57 @@
     check_directed({"boundary_", domain}, errors_before);
   endtask
 
+  // Hasher overrun. No legal batch raises one, so lane 0's hasher in one pass
+  // is held off for HOLD_CLOCKS core clocks after HOLD_AFTER words of the
+  // first batch have entered that pass, as the parser unit tests do.
+  localparam int HOLD_AFTER = 200;
+  localparam int HOLD_CLOCKS = 64;
+
+  `define HOLD_HASHER(PASS) \
+    begin \
+      int words = 0; \
+      while (words < HOLD_AFTER) begin \
+        @(posedge dut.core.PASS.clk); \
+        if (dut.core.PASS.in_valid && dut.core.PASS.in_ready) \
+          words++; \
+      end \
+      force dut.core.PASS.lane[0].unit.hasher.take = 1'b0; \
+      repeat (HOLD_CLOCKS) @(posedge dut.core.PASS.clk); \
+      #1; \
+      release dut.core.PASS.lane[0].unit.hasher.take; \
+    end
+
+  task automatic run_hash_overrun(int pass);
+    int errors_before = errors;
+    batch_job held = jobs[0];
+    bit overrun_seen = 0;
+    held.expect_status = "FAILED";
+    held.expect_cause = "HASH_OVERRUN";
+
+    // in pass two the rows behind a lost key ask for offsets past their
+    // regions, and an offset overflow ranks above the overrun
+    if (pass == 2)
+      held.other_cause = "REGION_BOUND";
+
+    fork
+      submit_all();
+    join_none
+    if (pass == 1)
+      `HOLD_HASHER(pass_one)
+    else
+      `HOLD_HASHER(pass_two)
+    note($sformatf("%s: lane 0 hasher of pass %0d held for %0d clocks after word %0d", held.name, pass,
+                   HOLD_CLOCKS, HOLD_AFTER));
+    overrun_seen = pass == 1 ? dut.core.pass_one.lane[0].unit.hasher.overrun
+                             : dut.core.pass_two.lane[0].unit.hasher.overrun;
+    if (!overrun_seen)
+      fail($sformatf("%s: lane 0 reports no overrun after the hold", held.name));
+    wait_all();
+    if (held.status_seen)
+      note($sformatf("%s: status frame gives cause %s", held.name, cause_text(held.status_cause)));
+    check_directed(pass == 1 ? "hash_overrun" : "hash_overrun_pass2", errors_before);
+  endtask
+
 `endif
 
   task automatic run_extra_test(string name, output bit known);
@@ -345,6 +396,8 @@
 `ifdef TB_BOUNDARY_PROBES
       "boundary_rx", "boundary_tx", "boundary_sdram", "boundary_core", "boundary_board":
         run_boundary(name.substr(9, name.len() - 1));
+      "hash_overrun":       run_hash_overrun(1);
+      "hash_overrun_pass2": run_hash_overrun(2);
 `endif
       "ingress_skew_bit":  run_alignment_loss(1);
       "ingress_skew_word": run_alignment_loss(4);

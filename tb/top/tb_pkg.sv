@@ -19,6 +19,9 @@ package tb_pkg;
       "EGRESS_FAILURE": return 9;
       "DOMAIN_RESET":   return 10;
       "CORE_RESET":     return 11;
+      "STRING_LENGTH":  return 12;
+      "STRING_BEYOND_ROW": return 13;
+      "HASH_OVERRUN":   return 14;
       default:          return -1;
     endcase
   endfunction
@@ -37,6 +40,9 @@ package tb_pkg;
       9:  return "EGRESS_FAILURE";
       10: return "DOMAIN_RESET";
       11: return "CORE_RESET";
+      12: return "STRING_LENGTH";
+      13: return "STRING_BEYOND_ROW";
+      14: return "HASH_OVERRUN";
       default: return $sformatf("CAUSE_%0d", code);
     endcase
   endfunction

@@ -12,13 +12,14 @@ from partmodel import MAX_BATCH, load_case, run_batch
 CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.json")))
 FULL_SIZE = {"batch_32m": MAX_BATCH, "batch_32m_plus8": MAX_BATCH + 8, "batch_32m_rows4096": MAX_BATCH,
              "batch_32m_mixed": MAX_BATCH, "batch_32m_p1": MAX_BATCH, "batch_32m_skew": MAX_BATCH,
-             "str_32m_mixed": MAX_BATCH, "str_32m_k1": MAX_BATCH, "str_32m_short": MAX_BATCH}
+             "str_32m_mixed": MAX_BATCH, "str_32m_k1": MAX_BATCH, "str_32m_short": MAX_BATCH,
+             "str_32m_last_byte": MAX_BATCH}
 
 
 def test_case_set():
     names = {os.path.basename(path)[:-5] for path in CASES}
-    assert len(names) == 53
-    assert len([name for name in names if name.startswith("str_")]) == 23
+    assert len(names) == 56
+    assert len([name for name in names if name.startswith("str_")]) == 26
     assert set(FULL_SIZE) <= names
 
 

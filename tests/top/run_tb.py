@@ -63,6 +63,10 @@ SMOKE = [
     ("string_full_rate", "rate", ["str_worst_p512", "str_rows8_p512", "str_k1_p512"], {"stall": 0}),
     ("string_after_fixed", "batches", ["str_seq1_fixed", "str_seq2_string", "str_seq1_fixed"],
      {"slot": 2, "release_host": 1}),
+    ("string_order", "batches", ["str_order_lanes", "str_len3"], {}),
+    ("str_lane0_rows4096", "batches", ["str_lane0_rows4096"], {"stall": 0}),
+    ("hash_overrun", "hash_overrun", ["str_k1_p512", "str_len3"], {}),
+    ("hash_overrun_pass2", "hash_overrun_pass2", ["str_k1_p512", "str_len3"], {}),
     ("reset_rx", "reset_rx", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("reset_tx", "reset_tx", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
     ("reset_sdram", "reset_sdram", ["mixed_p512", "odd_lengths_p7", "mixed_p7", "mixed_p1"], {}),
@@ -109,11 +113,15 @@ FULL = [
     ("str_32m_mixed", "rate", ["str_32m_mixed"], {"stall": 0, "timeout_us": 200000}),
     ("str_32m_k1", "rate", ["str_32m_k1"], {"stall": 0, "timeout_us": 200000}),
     ("str_32m_short", "rate", ["str_32m_short"], {"stall": 0, "timeout_us": 200000}),
+    ("str_32m_last_byte", "batches", ["str_32m_last_byte", "str_len3"], {"stall": 0, "timeout_us": 200000}),
 ]
 
 # tests that force and probe the RTL's crossing signals, so they cannot run on a netlist, and
 # that run on the build with probes when one is given
 RTL_ONLY = {"boundary_rx", "boundary_tx", "boundary_sdram", "boundary_core", "boundary_board"}
+
+# tests that hold a lane's hasher by force
+RTL_ONLY |= {"hash_overrun", "hash_overrun_pass2"}
 
 SETS = {"smoke": SMOKE, "full": FULL}
 
