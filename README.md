@@ -61,216 +61,203 @@ against release 1.1 (`make parser-size`) and the port sites against release
 
 ## Status
 
-Release 1.1 is commit 273d456, and it is still the last release run.
-`make release` ran on a fresh clone of it (runs/release.md, section "Release
-1.1"), and its summary failed only on the listed miss
-`egress_ack_hold_two_tables` (design review E1). Every clock met on all four
-seeds, hold was met, every crossing was within its bound, the netlist smoke
-set passed, line coverage was 96.1% and the full-length set passed beside
-that miss.
+Release 2.0 is commit 2267c7f, whose RTL is that of d3be9fb. `make release`
+ran on a fresh clone of it whose build folder started empty (runs/release.md,
+section "Release 2.0"), and its summary passed every check: every clock met
+on all four seeds, hold, reset timing and every crossing were met, the
+netlist smoke set, line coverage, the full-length set, the four-state reset
+run, the protocol models and the pin check passed, the parsers grew by 9.4%
+against the tenth allowed, and the ports are those of release 1.1. The
+commits after 2267c7f add tests and documents and change no RTL.
 
-Since then the RTL has changed, and no release run has been made on it:
+Release 2.0 adds string keys and the tables under held acknowledgements to
+release 1.1 (273d456), on the same pins:
 
-- Tables under held acknowledgements (5ff72dd, 7836f90). The egress replay
-  buffer holds 7,168 words in 16 EBR with a place for the table of each of
-  the four batch slots, the staging write FIFOs moved to 32-entry
-  distributed RAM to free the EBR, the replay timer sends a resync burst and
-  the newest outstanding frame (a probe) instead of replaying every frame,
-  and table frames go ahead of waiting status frames. The link model was
-  extended first (nine planted faults caught), and a review by cases changed
-  the probe from the oldest to the newest frame (design review L1 to L5).
-  E1 and K5 are met: the held-acknowledgement tests pass with every table
-  within 16.88 us, and the full-length set has no listed miss.
+- String keys of up to 32 bytes: one string column a descriptor, named in
+  the new register SLOT_STRING, a length byte in the row followed by the
+  string, hashed as nine more hash words after the fixed columns, which hash
+  exactly as in release 1.1 (specification, key, hash and partition;
+  interface manual, describing a key and computing its partition). Each
+  lane queues its string words in distributed RAM and multiplies two key
+  words a clock. The parsers and hashers of both passes take 19,684 LUT
+  cells against 17,993 in release 1.1 (+9.4%, limit 19,792, `make
+  parser-size`), the card uses 56 MULT18X18D (32 in release 1.1; three more
+  a lane for the second key word a clock, K1) and adds no EBR or pin.
+- Tables under held acknowledgements (5ff72dd, 7836f90): the replay buffer
+  holds 7,168 words with a table place for each of the four slots, the
+  replay timer sends a probe of the newest outstanding frame, and table
+  frames go ahead of waiting status frames (design review E1, K5, L1 to L5).
 - The three PLLs, both edge clock synchronizers and both dividers are bound
-  to the sites of the clock and reset plan, and the pin check and `make
-  pnr` reject any other site (69a75e6, a2d2db3).
-- Place and route builds the same bitstream from any folder (a2d2db3, run
-  record "Reproducibility of the place and route result"). The release 1.1
-  figures came from the earlier command line and are not re-created by the
-  current flow.
-- Recovery and removal of the asynchronous resets and hold on the 32
-  IDDRX2F transfers are checked on the routed design (`make reset-timing`,
-  0781aec).
-- String keys of up to 32 bytes: the specification, the interface manual,
-  the reference model with 23 generated cases, and the design review of the
-  change (85f1db1, 26c04f0), and the RTL of the parsers, hashers,
-  descriptor check and batch manager (360b17f). Both passes take 19,684 LUT
-  cells against the limit of 19,792 (`make parser-size`), the card uses 56
-  MULT18X18D and adds no EBR or pin, and the parser unit tests of string
-  keys pass in CI. The card with string keys misses tx_clk on all four
-  seeds (below), so HEAD does not close timing. The last RTL that meets
-  every clock on every seed is that of 7836f90.
+  to planned sites (69a75e6), place and route builds the same bitstream from
+  any folder (a2d2db3), and reset recovery, removal and the IDDRX2F
+  transfers are checked on the routed design (0781aec).
+- The egress sender and framer register four control terms (d3be9fb), which
+  tx_clk needed once the string keys moved the placement.
 
 The figures below name their run and commit. Where none is named they come
-from the release run of 273d456.
+from the release run of 2267c7f.
+
+### String keys for host software
+
+One key column can be a string of up to 32 bytes, a length byte followed by
+the string. Host software written for release 1.1 needs no change, because
+it never writes SLOT_STRING and its descriptors are checked and hashed as
+before, as long as no string-key software has written SLOT_STRING of its
+slot since power-on. Software that uses string keys follows the interface
+manual, section "Describing a key and computing its partition", for the
+register writes, the refusal codes, the steps that compute a row's partition
+as the card does and the rows that fail a batch. One key is checked against
+the reference model with `PYTHONPATH=model python3 -m partmodel hash
+--string HEX KEYHEX P...`.
 
 ### Met
 
-- Timing at 7836f90 (`make -k pnr-seeds`, runs/pnr.md, section "Tables
-  under held acknowledgements (7836f90)"): every clock meets its constraint
-  on all four seeds, with no allow-fail or allow-unconstrained option.
-  core_clk reaches 106.28, 104.23, 96.91 and 101.86 MHz on seeds 1 to 4,
-  sdram_clk 154.34, 146.82, 153.94 and 159.01, rx_clk 161.19, 160.41, 154.30
-  and 160.75, and tx_clk 164.18, 157.51, 157.26 and 155.06. On every seed
-  hold (worst 0.316 ns), reset recovery and removal and the IDDRX2F
-  transfers (`make reset-timing`, worst removal 0.252 ns and IDDRX2F hold
-  0.099 ns after the assumed skews) and the crossings (1,374 paths) pass,
-  the clock primitives sit on their planned sites, and a bitstream packs.
-  Utilization: 59,151 TRELLIS_COMB, 36,175 TRELLIS_FF, 206 of 208 DP16KD,
-  32 MULT18X18D.
-- Full-length set at 5ff72dd (`make tb-full`, runs/full_length_32m.md,
-  section "Whole set at 5ff72dd"): every 32 MiB rate test at 4.726 Gb/s of
-  ingress payload and 5.110 to 5.119 Gb/s of egress payload,
-  `alternate_32m_1m` at 4.726 and 4.907 Gb/s, tables within 9.88 us. Under
-  held acknowledgements two, three and four tables reach the pins within
-  16.88 us of their last rows, and every table frame arrives once and in
-  order. The timer test failed there on a check that predated the probe's
-  wait for a table, and the five held-acknowledgement tests then passed on
-  the RTL of 7836f90 (21 passed).
-- On 0b8aa28, whose RTL is that of 7836f90, the smoke set passes on the
-  synthesized netlist (`make gate-smoke`, all 28 tests that a netlist can
-  run, 105 checks, after a049e06 taught the block RAM model the two new
-  2-bit settings), line coverage by the smoke set is 96.1% (1,667 of 1,734
-  lines, `make coverage`), and the protocol models pass
-  (`make model` on 0b8aa28: the link model in 132 s and 18 s with nine
-  planted faults caught, the histogram lane model with three).
-- Parser size baseline of release 1.1 (runs/parser_baseline.md): both
-  passes take 17,993 LUT cells at 273d456, so the string keys may take them
-  to 19,792 (`make parser-size`). The port sites and I/O settings are
-  checked against 273d456 by `make frozen-ports`, in CI.
-
-The items below are those of release 1.1 (273d456) unless they name
-another run.
-
-- Timing, release 1.1 (`make release` on 273d456, runs/pnr.md, section
-  "Release 1.1"): every clock meets its constraint on all four seeds, with
-  no allow-fail or allow-unconstrained option. core_clk reaches 94.12,
-  104.52, 101.77 and 101.13 MHz on seeds 1 to 4 (90 MHz), sdram_clk 146.93,
-  158.50, 147.65 and 158.13 MHz (125), rx_clk 169.00, 166.86, 153.49 and
-  163.83 MHz and tx_clk 157.51, 170.04, 163.88 and 156.84 MHz (150). The
-  three closure attempts that the place and route record gives took
-  core_clk from 75.27 to 84.45 MHz (67d024a) and then past 90 MHz: classic
-  abc mapping and logic regions each lost core_clk and were dropped, and
-  registering every unit boundary was kept.
+- Timing, release 2.0 (`make release` on 2267c7f, runs/pnr.md, section
+  "String keys with registered egress control (d3be9fb)", and
+  runs/release.md): every clock meets its constraint on all four seeds, with
+  no allow-fail or allow-unconstrained option, on the pins of release 1.1
+  (`make frozen-ports`: 46 ports, 241 sites and 241 I/O settings unchanged
+  against 273d456). core_clk reaches 96.19, 92.63, 95.74 and 92.67 MHz on
+  seeds 1 to 4 (90 MHz), sdram_clk 154.27, 150.90, 149.30 and 161.47 MHz
+  (125), rx_clk 173.61, 158.18, 174.22 and 175.50 MHz and tx_clk 164.64,
+  158.73, 151.49 and 164.85 MHz (150). The same four seeds gave the same
+  figures in a separate clone of the same RTL before the release run.
 - Hold is met on every register-to-register path within one clock on all
-  four seeds of 273d456, worst slack 0.357 ns at fast delays and 0.471 ns
-  at slow delays, no violation (`make hold-check` in the release run).
-  nextpnr 0.11.1 does analyse hold, but prints nothing when no path fails
-  and takes the delay between related clocks with the wrong sign, so the
-  figures come from the project's own check over nextpnr's SDF and the
-  Trellis cell database, which rejects a planted violation and 12 planted
-  input faults (`make hold-selftest`, in CI, runs/hold.md).
-- ecppack packs a bitstream of every seed of 273d456. None is committed.
-- Utilization on seed 1 of 273d456: 57,966 TRELLIS_COMB and 35,970
-  TRELLIS_FF of 83,640, 206 of 208 DP16KD, 32 MULT18X18D, 3 EHXPLLL and 241
-  TRELLIS_IO.
+  four seeds, worst slack 0.357 ns at fast delays and 0.471 ns at slow
+  delays (`make hold-check`). nextpnr 0.11.1 prints nothing for hold when no
+  path fails and takes the delay between related clocks with the wrong sign,
+  so the figures come from the project's own check over nextpnr's SDF and
+  the Trellis cell database, which rejects a planted violation and 12
+  planted input faults (`make hold-selftest`, in CI, runs/hold.md).
+- Reset recovery and removal at 139 reset registers, 16 synchronizer stages
+  and hold on the 32 IDDRX2F transfers pass on every seed (`make
+  reset-timing`; worst removal slack 0.255 ns on seed 1 and IDDRX2F hold
+  slack 0.057 ns on seed 2, both at fast delays after the assumed skews).
 - Every clock crossing is listed in the specification and meets its routed
-  delay and skew bound on all four seeds of 273d456, 870 crossing paths a
-  seed (`make cdc-delays` in the release run, runs/cdc_delays.md). The
-  check catches eight planted faults.
-- Unit boundaries: at ddf7ff3, whose RTL is that of 273d456, `make
-  core-boundaries` finds 259 registered connections between units and 11
-  combinational crossings, each waived with its reason in
-  tests/boundary_waivers.txt (runs/boundaries.md gives 258 and 11 at
-  58d4c39, from 87 at 67d024a). The check fails on its ten planted
-  netlists and runs in CI.
-- Pin plan: every port has a site and an I/O standard, checked against the
-  Trellis database (`make pins-check`), and the check rejects each of its
-  planted faults (`make pins-selftest`, 20 cases since 69a75e6, clock
-  primitive sites included).
-- Reference model: 189 pytest checks, including hash vectors worked out by
-  hand for fixed and string keys, and 53 generated cases, 23 of them with
-  string keys (`make model-test`, `make cases`, since 85f1db1). Every case
-  of release 1.1 expands byte for byte as before.
-- Protocol models: the link model checks replay, credits, completion and the
-  replay buffer's table places for every slot and the timer probe in two
-  configurations, with liveness (8,704,729 and 1,351,763 states since
-  5ff72dd), and catches nine planted faults (runs/murphi_link.md). The histogram lane model passes at a cut-down size and
-  catches three planted pipeline faults (runs/murphi_hst.md).
-- Top-level smoke set, 33 tests and 120 checks, in CI (`make tb-smoke` on
-  the RTL of 7836f90; 32 tests and 115 checks in the CI run of ddf7ff3):
-  batches cross the card
-  end to end through the real pins and match the reference model, with
-  ingress CRC errors, a lost ingress clock, a lane's skew stepped by a bit and
-  by a word mid-batch (link up again 279.6 us after the step, 285.5 us after a
-  clock stop, against 1 ms), an egress replay, invalid and busy slots, refused
-  SPI writes, short tables at 512 partitions, full-rate 8-byte rows,
-  misaligned 4,096-byte rows, minimum-length rows, both passes on one
-  partition, resets of each domain and of the board in mid-traffic, a
-  transfer offered in the first clock after each reset ends at every FIFO
-  crossing, an egress failure during a table (R1), an egress failure that
-  catches a batch waiting for its acknowledgement, whose slot stays taken
-  until the link returns or a tx reset, an egress failure while a table
-  waits and its batch's failure status is queued (E3, since cb4059b), and
-  corrupted staged data.
-  Assertions bound into every crossing port fail a test if a transfer is
-  taken while either side is in reset, and the SDRAM device models fail a
-  test on any read error or timing or command violation. Each was seen to
-  fail on a planted fault (doc verification).
-- Planted-fault table (`make mutants`, in CI): eight rows, among them one in
-  the batch manager, one in the egress sender and one in the ingress framer
-  whose check is the top-level smoke set, and each is caught.
-- The smoke set passes on the synthesized netlist of 273d456: all 27 tests
-  that a netlist can run, 100 checks, with a block RAM model of the
-  project's own (`make gate-smoke` in the release run, runs/gate_smoke.md).
-  The five boundary tests force and probe the RTL's crossing signals and run
-  on the RTL only.
-- Line coverage of the RTL by the smoke set is 96.1% (1,650 of 1,717 lines,
-  nothing excluded) at 273d456, against the 90% that a release needs
-  (`make coverage` in the release run).
-- Full-length set at 273d456 (`make tb-full` in the release run,
-  runs/release.md): 32 MiB batches of 8-byte rows, of 4,096-byte rows, of
-  mixed lengths, at one partition and with a skewed key all pass with
-  4.726 Gb/s of ingress payload, 5.110 to 5.119 Gb/s of egress payload and
-  5.994 to 5.999 of the 6.0 Gb/s of the egress pairs, and every table within
-  9.70 us. `alternate_32m_1m` (R5) passes at 4.726 Gb/s with tables within
-  9.88 us. line_burst, egress_ack_hold (tables 9.66 and 1.89 us) and 16
-  batches each of the smallest sustaining size and of a size below it pass.
-  The 32 MiB tests took about an hour each, side by side.
-- Partial writes of 1, 2 and 4 words take 5, 6 and 9 tx_clk cycles, as the
-  specification gives, checked by the egress unit test. The smallest batch
-  that sustains 4.6 Gb/s at 512 partitions is 382,033 bytes (4.603 Gb/s),
-  and 367,260 bytes falls to 4.596 Gb/s (runs/full_length_32m.md).
-- A table reaches the pins within 50 us of its batch's last row also while the
-  receiver holds its acknowledgements, for the tables of all four slots
-  (full-length set at 5ff72dd above). The table latency budget is 40.3 us on
-  an error-free link (specification, table latency).
-- The four-state reset run in Icarus shows no unknown value on any output
-  pin after reset (`make tb-icarus-reset`, in CI and in the release run).
+  delay and skew bound on all four seeds, 1,374 crossing paths a seed
+  (`make cdc-delays`, runs/cdc_delays.md). The check catches eight planted
+  faults.
+- ecppack packs a bitstream of every seed, and the routed clock primitives
+  sit on the sites of the clock and reset plan (`make pnr`). None is
+  committed.
+- Utilization on every seed: 60,915 TRELLIS_COMB and 38,840 TRELLIS_FF of
+  83,640, 634 TRELLIS_RAMW, 206 of 208 DP16KD, 56 MULT18X18D, 3 EHXPLLL and
+  241 TRELLIS_IO.
+- Parser growth: both passes take 19,684 LUT cells against the 17,993 of
+  release 1.1 at 273d456, +1,691 (+9.4%) against a limit of +10% (19,792),
+  by the same count script (`make parser-size`, runs/parser_baseline.md).
+  MULT18X18D go from 32 to 56, three more in each of the eight lanes for
+  the second key word a clock (design review K1), and no EBR or pin is
+  added.
+- The smoke set passes on the synthesized netlist: all 34 tests that a
+  netlist can run, 130 checks (`make gate-smoke`, runs/gate_smoke.md gives
+  the method). The boundary and hasher overrun tests force and probe RTL
+  signals and run on the RTL only.
+- Line coverage of the RTL by the smoke set is 96.5% (1,813 of 1,878 lines,
+  nothing excluded), against the 90% that a release needs (`make coverage`).
+- Full-length set (`make tb-full`): 18 tests, 67 checks, all passing with no
+  listed miss. Every 32 MiB rate test gives 4.726 Gb/s of ingress payload
+  and 5.108 to 5.119 Gb/s of egress payload with its table within 9.70 us:
+  8-byte, 4,096-byte and mixed rows, one partition, a skewed key, and the
+  string keys of mixed lengths 0 to 32 at 512 partitions (`str_32m_mixed`,
+  5.111 Gb/s), of the K1 pattern (`str_32m_k1`, 5.108 Gb/s) and of the
+  shortest rows a string key allows (`str_32m_short`, 5.108 Gb/s).
+  `alternate_32m_1m` gives 4.726 and 4.907 Gb/s with tables within 9.73 us.
+  Under held acknowledgements two, three and four tables reach the pins
+  within 16.87 us of their last rows. A string length byte at byte 2^25 - 1
+  fails its batch with STRING_LENGTH and the next batch completes
+  (`str_32m_last_byte`, added in d3d98fe and run apart on its tree, 2,110 s).
+  The 32 MiB tests took 5,345 to 5,634 s each and `alternate_32m_1m` 7,392
+  s, side by side with the netlist and coverage runs.
+- Protocol models pass and catch their planted faults (`make model`: the
+  link model with nine, the histogram lane model with three;
+  runs/murphi_link.md, runs/murphi_hst.md). The pin check passes (`make
+  pins-check`: 46 ports, 241 port bits on 241 sites, 7 clock primitive
+  sites), and the four-state reset run shows no unknown output in 2,400
+  samples (`make tb-icarus-reset`).
+- Top-level smoke set in CI, 43 tests and 154 checks (the CI run of
+  d3d98fe): batches cross the card end to end through the real pins and
+  match the reference model. Beside the tests of release 1.1 (ingress CRC
+  errors, a lost ingress clock, lane skew steps, an egress replay, invalid
+  and busy slots, refused SPI writes, short tables, full-rate 8-byte rows,
+  misaligned 4,096-byte rows, minimum-length rows, resets of each domain and
+  of the board in mid-traffic, first-clock transfers at every FIFO
+  crossing, egress failures during a table, while a batch waits for its
+  acknowledgement and while a table waits, corrupted staged data), the
+  string tests cover every string case of the model in both passes, the
+  malformed strings with their causes and a good batch after them, four
+  refused descriptors with the K2 overlap among them, the K1 pattern and the
+  shortest string rows without stalls at 4.725 Gb/s of ingress payload, a
+  release 1.1 descriptor written as a release 1.1 host writes it ahead of a
+  string descriptor, two malformed strings in two lanes reported in stream
+  order, 4,096-byte rows at a string's shift in lane 0, and a held hasher in
+  either pass. Assertions bound into every crossing port and the SDRAM
+  device models fail a test on any violation, each seen failing on a
+  planted fault (verification plan).
+- Planted-fault table (`make mutants`, in CI): nine rows, among them one in
+  the string words of the key gather whose check is the smoke set, and
+  each is caught.
+- Reference model: 192 pytest checks, including hash vectors worked out by
+  hand for fixed and string keys, and 56 generated cases, 26 of them with
+  string keys (`make model-test`, `make cases`). Every case of release 1.1
+  expands byte for byte as before. A script that follows the interface
+  manual's partition steps literally matched the model on every row of the
+  23 string cases of c499ecd (4,091,552 rows); the script is not in the
+  tree.
+- Parser unit tests of string keys, 30 runs, pass in CI (`make
+  prs-string-test`), and every unit's tests pass (`make test`).
+- A table reaches the pins within 50 us of its batch's last row, also while
+  the receiver holds its acknowledgements, for the tables of all four slots
+  (full-length set above). The table latency budget is 40.3 us on an
+  error-free link (specification, table latency).
 - Interface budgets with their assumed figures marked: SDRAM
   (doc/sdram_budget.rst), the LVDS links, the SPI port, both status pairs and
   the board inputs (doc/io_budget.rst). The clock and reset plan is
   doc/clock_reset.rst, the pin and bank plan doc/pinout.rst and the floorplan
   doc/floorplan.rst.
+- Unit boundaries at ddf7ff3 (RTL of 273d456): `make core-boundaries` finds
+  259 registered connections between units and 11 combinational crossings,
+  each waived with its reason, and fails on its ten planted netlists (in
+  CI, runs/boundaries.md). Place and route is reproducible from the commit
+  on this machine (runs/reproducibility.md).
 
 ### Known issues
 
-- The RTL of 360b17f (string keys) misses tx_clk on all four seeds, 136.99,
-  139.18, 140.73 and 149.63 MHz against 150, while core_clk (96.00 to
-  101.44), sdram_clk and rx_clk meet (runs/pnr.md, section "String keys
-  (360b17f)"). The worst paths are egress sender control terms
-  (`mark_settled`, `failure_pending`) and the framer's `seq_load` enable,
-  which the string change did not touch but whose placement moved. Hold,
-  reset timing and the crossings were not checked on those seeds.
-- String keys are built in the parsers but not yet tested on the whole
-  card: the top-level testbench cannot write SLOT_STRING, so no top-level
-  string test, no refused string descriptor over the register port and no
-  full-length string run (`str_32m_mixed`, `str_32m_k1`, `str_32m_short`)
-  exists, and no planted-fault row lies in the string gather. The parser
-  unit tests deal a row that breaks a string rule and a truncated last row
-  without checking their partitions, a reading the specification does not
-  settle, and force the hasher busy through an internal name of lane 0. The
-  string testbenches repeat much of the release 1.1 parser testbenches
-  rather than sharing it. `make model-full` does not expand the 32 MiB
-  string cases. A pass-two lane now stalls the splitter at seven rows
-  instead of five, and a 4,096-byte row at a string's shift can take 513
-  ring words, which is not measured.
-- No passing release exists. Release 1.1 failed its own summary on the
-  listed miss `egress_ack_hold_two_tables` (E1), which the RTL of 5ff72dd
-  fixes, but `make release` has not been run since. The figures of the
-  egress change come from separate runs on 7836f90, 5ff72dd and 0b8aa28,
-  and the string-key RTL of 360b17f has had none of the release checks but
-  place and route.
+- The least timing margins in release 2.0 are tx_clk on seed 3 (151.49
+  MHz, 1.0%), on one net of 6.03 ns from the framer's registered `seq_load`
+  to the `build_seq` enable beside the sender, and core_clk on seeds 2 and 4
+  (92.63 and 92.67 MHz, 2.9% and 3.0%), on paths with 8.6 to 9.0 ns of
+  routing across the lanes (place and route record, section "String keys
+  with registered egress control (d3be9fb)"). The RTL of 360b17f missed
+  tx_clk on all four seeds (136.99 to 149.63 MHz) before d3be9fb registered
+  four egress control terms, so a change of placement from any RTL change
+  can take tx_clk or core_clk below its constraint.
+- String key tests: the parser unit tests deal a row that breaks a string
+  rule and a truncated last row without checking their partitions, a
+  reading the specification does not settle, and force the hasher busy
+  through an internal name of lane 0, as the top-level tests `hash_overrun`
+  and `hash_overrun_pass2` do. The string testbenches repeat much of the
+  release 1.1 parser testbenches rather than sharing it. In the smoke set
+  the full rate of pass two with string keys is only reported, as an egress
+  figure (3.275 Gb/s of payload in `string_full_rate`), and checked by the
+  parser unit tests alone; the 32 MiB string tests show it at the egress
+  limit. A hasher held in pass two fails its batch with REGION_BOUND, which
+  ranks above HASH_OVERRUN, so the manager's pass-two overrun branch is
+  reached in unit tests only, and the top-level check that lane 0's overrun
+  flag was set has not been seen to fail. The top-level case of n = 200
+  under m = 8 (design review T3) is not built. A pass-two lane now stalls
+  the splitter at seven rows instead of five.
+- SLOT_STRING keeps its value through a core reset and clears only at
+  power-on, so a host written for release 1.1 gets fixed columns only while
+  no string-key software has written SLOT_STRING of its slot since power-on
+  (interface manual, writing a descriptor).
+- The SDRAM device model of the testbench takes a gap of more than 7.8 us
+  between refreshes as legal when the controller initializes the device
+  again after it, which it does when it leaves a reset (boundary_board gives
+  10.2 us). The model does not forget the words stored before such a gap.
+  No controller can refresh while held in reset, and a reset drops every
+  staged batch, but a real device's behaviour over such a gap was not
+  checked (verification plan, SDRAM devices).
 - A table misses 50 us when an egress frame error falls just ahead of it:
   the NAK replay puts the frames after the bad one ahead of the table, which
   ends 50.8 us after its batch's last row with a NAK round trip of 10 us
@@ -290,16 +277,13 @@ another run.
   ingress unit test catches it (row 8 of the planted-fault table, 51 passed,
   7 failed on the tree of 273d456), and row 7 plants a fault in the commit
   condition that the smoke set catches.
-- The least timing margin in release 1.1 is rx_clk on seed 3 (153.49 MHz,
-  2.3%), on the training state machine's phase counter, and core_clk on
-  seed 1 (94.12 MHz, 4.6%), on a path with 8.61 ns of its 10.63 ns in
-  routing (place and route record, section "Release 1.1"). A change of
-  placement, from any RTL change, can take either below its constraint, as
-  it took core_clk to 85.49 MHz on seed 4 of a working tree based on
-  908de8f.
-- The 32 MiB full-length tests take about an hour each (3,558 to 3,642 s)
-  and `alternate_32m_1m` 5,462 s, side by side in the release run of
-  273d456. A release run takes about 97 minutes.
+- The 32 MiB full-length tests take about 90 minutes each (5,345 to 5,634
+  s) and `alternate_32m_1m` 7,392 s, side by side in the release run of
+  2267c7f, which took about 137 minutes in all. CI (`.ci/run` on a clean
+  clone of d3d98fe with an empty HOME) passed in about 41 minutes while the
+  release run shared the machine, against the 20 minutes that it aims at,
+  because the smoke set grew by ten string tests and each of the four
+  planted-fault rows checked by the smoke set builds the testbench again.
 - Status frames keep to 78 words of the replay buffer and wait in a status
   queue of 64 that table frames pass (E2). A table still waits behind a full
   status queue, which takes more than 90 status frames at once, about 300
@@ -316,9 +300,9 @@ another run.
   The reset timing check (`make reset-timing`, runs/reset_timing.md)
   assumes 0.300 ns of skew between fabric registers and 0.500 ns from a
   gearbox, takes recovery and removal from the database's synchronous LSR
-  figures, and leaves the IDDRX2F transfers 0.099 ns of hold slack on seed 3
-  of 7836f90, so a gearbox skew above about 0.6 ns would break them. Hold at
-  the I/O registers and the gearbox resets released under a stopped edge
+  figures, and leaves the IDDRX2F transfers 0.057 ns of hold slack on seed 2
+  of release 2.0, so a gearbox skew above about 0.55 ns would break them.
+  Hold at the I/O registers and the gearbox resets released under a stopped edge
   clock are left to the interface budgets and the gearbox sequences.
 - The interface budgets are arithmetic on marked figures. No pad timing was
   analysed and nothing was measured on hardware. From the budgets: with
@@ -338,9 +322,9 @@ another run.
   card, by forcing signals inside it, and not the synchronizers.
 - Out of context, the egress link reaches 182.22 to 189.72 MHz on tx_clk
   over five seeds of the RTL of 5ff72dd against its 200 MHz aim
-  (runs/ooc_egr.md). In the whole card its header path crossed the unit
-  until 7836f90 gave the framer its own sequence count, and tx_clk keeps
-  3.4% to 9.5% margin on the seeds of 7836f90. The ingress link misses its 200 MHz aim
+  (runs/ooc_egr.md), and 183.28 MHz on seed 1 of d3be9fb. In the whole card
+  its control paths cross the sender's memories, and tx_clk keeps 1.0% to
+  9.9% margin on the seeds of release 2.0. The ingress link misses its 200 MHz aim
   on rx_clk (197.67 MHz on seed 1), and the trainer's phase counter,
   time-out timer and training-word flag keep 6 to 9 LUT levels
   (runs/ooc_ing.md).
@@ -349,7 +333,7 @@ another run.
   out-of-context target fails its area check, runs/ooc_sdr.md), egress
   4,227 against 3,000 in release 1.1, batch manager 4,831 LUT4 against 2,600
   (each from its unit's out-of-context record). The whole card places in
-  59,151 of 83,640 LUT cells (7836f90, seed 1). The egress sender uses 18
+  60,915 of 83,640 LUT cells (release 2.0). The egress sender uses 18
   EBR against the estimate of 10, and staging 8 against 16.
 - The card uses 206 of the 208 EBR, and the floorplan binds every one, so a
   memory that grows needs the floorplan changed. The staging write FIFOs
@@ -361,7 +345,10 @@ another run.
   and the out-of-context flows, the pin check's place and route and the
   self-tests still call nextpnr from wherever they run.
 - The smallest batch at full rate is a known limit, because the requirements
-  name none. The rate test passes or fails nothing on rate, since four slots
+  name none. In the release run of 2267c7f, 16 batches of 382,033 bytes at
+  512 partitions gave 4.599 Gb/s of egress payload against 4.603 Gb/s on the
+  RTL of the search (runs/full_length_32m.md), so the smallest sustaining
+  size now lies above it, and was not searched again. The rate test passes or fails nothing on rate, since four slots
   absorb a backlog, and about 9 us of egress time a batch is measured but not
   explained. The 32 MiB runs used one seed and no ingress stalls.
 - The egress sender now holds an event until the event FIFO takes it, and

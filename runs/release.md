@@ -1,3 +1,92 @@
+# Release 2.0
+
+Release 2.0 is commit 2267c7f, whose RTL is that of d3be9fb. `make release`
+ran on a fresh clone of that commit whose build folder started empty, and
+ended after about 137 minutes with exit code 0. Every check passed. The
+summary below is the script's own output (build/release/summary.md of that
+clone).
+
+```
+release summary, commit 2267c7fe79890fed9b202119f5dfcdf67654d71c
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | LUT | FF | EBR | Result |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 96.19 | 154.27 | 173.61 | 164.64 | 60915 | 38840 | 206 | met |
+| 2 | 92.63 | 150.90 | 158.18 | 158.73 | 60915 | 38840 | 206 | met |
+| 3 | 95.74 | 149.30 | 174.22 | 151.49 | 60915 | 38840 | 206 | met |
+| 4 | 92.67 | 161.47 | 175.50 | 164.85 | 60915 | 38840 | 206 | met |
+
+full-length set: 67 passed, 0 failed
+netlist smoke set, without the RTL-only tests boundary_board, boundary_core, boundary_rx, boundary_sdram, boundary_tx: 130 passed, 0 failed
+line coverage: 96.5%
+four-state reset run: passed
+protocol models: passed
+pin check: passed
+parser growth within a tenth: passed
+port sites and I/O settings of release 1.1: passed
+parser size: All parsers: 19,684 LUT cells against 17,993 in the baseline, growth +1691 (+9.4%), at most 19,792 allowed.
+
+release: PASS
+```
+
+| Step | Exit code | Wall time | Result |
+|---|---|---|---|
+| pnr | 0 | 2,163 s | four seeds routed and packed, every clock met, clock primitives on their planned sites |
+| hold, seeds 1 to 4 | 0 | 93 to 106 s | met, worst slack 0.357 ns fast and 0.471 ns slow on every clock, no violation |
+| reset timing, seeds 1 to 4 | 0 | 17 to 18 s | met at 139 reset registers, 16 synchronizer stages and 32 IDDRX2F transfers; worst removal slack 0.255 ns (seed 1), worst IDDRX2F hold slack 0.057 ns (seed 2), fast delays, after the assumed skews |
+| crossings, seeds 1 to 4 | 0 | 8 to 10 s | 1,374 crossing paths, every crossing listed and within its bound |
+| gate | 0 | 4,308 s | 34 tests, 130 passed, 0 failed (51 minutes of it the netlist build) |
+| coverage | 0 | 1,438 s | 96.5% (1,813 of 1,878 lines) |
+| full length | 0 | 7,995 s | 18 tests, 67 passed, 0 failed, no listed miss |
+| reset run | 0 | 26 s | 2,400 samples, none with an unknown output |
+| models | 0 | 295 s | both Murphi models pass and catch their planted faults |
+| pins | 0 | 0 s | 46 ports, 241 port bits on 241 sites, 7 clock primitive sites |
+| parser size | 0 | 455 s | 19,684 LUT cells against 17,993 at 273d456 (+9.4%), limit 19,792 |
+| frozen ports | 0 | 0 s | 46 ports, 241 sites and 241 IOBUF settings unchanged against 273d456 |
+
+The seed figures equal those of a separate clone of 3788397 with the egress
+files of d3be9fb (place and route record, section "String keys with
+registered egress control (d3be9fb)"), to the hundredth.
+
+The full-length set ran its eighteen tests side by side, with the netlist
+and coverage runs beside them on the same machine. Its results, as run_tb.py
+printed them:
+
+| Test | Result | Wall time | Figures |
+|---|---|---|---|
+| batch_32m | pass | 5,542 s | 33,554,432 bytes, 526,080 writes, 16 table frames, table 9.70 us |
+| rate_32m | pass | 5,345 s | ingress 4.726 Gb/s, egress payload 5.110 Gb/s, 5.994 of 6.0 Gb/s on the pairs, table 9.70 us |
+| rate_32m_rows4096 | pass | 5,508 s | ingress 4.726 Gb/s, egress payload 5.119 Gb/s, table 9.70 us |
+| rate_32m_mixed | pass | 5,634 s | ingress 4.726 Gb/s, egress payload 5.111 Gb/s, table 9.70 us |
+| rate_32m_p1 | pass | 5,489 s | ingress 4.726 Gb/s, egress payload 5.119 Gb/s, table 1.70 us |
+| rate_32m_skew | pass | 5,349 s | ingress 4.726 Gb/s, egress payload 5.114 Gb/s, table 9.70 us |
+| str_32m_mixed | pass | 5,514 s | string keys of n = 0 to 32 at P = 512: ingress 4.726 Gb/s, egress payload 5.111 Gb/s, table 9.70 us |
+| str_32m_k1 | pass | 5,521 s | the K1 pattern: ingress 4.726 Gb/s, egress payload 5.108 Gb/s, table 9.70 us |
+| str_32m_short | pass | 5,482 s | the shortest string rows: ingress 4.726 Gb/s, egress payload 5.108 Gb/s, table 9.70 us |
+| alternate_32m_1m | pass | 7,392 s | 4 batches, ingress 4.726 Gb/s, egress payload 4.907 Gb/s, tables 9.70 to 9.73 us |
+| line_burst | pass | 77 s | table 9.69 us |
+| min_sustain_p512 | pass | 641 s | 16 batches of 382,033 bytes, ingress 4.726 Gb/s, egress payload 4.599 Gb/s, tables 9.68 to 9.74 us |
+| below_sustain_p512 | pass | 586 s | 16 batches of 367,260 bytes, ingress 4.726 Gb/s, egress payload 4.590 Gb/s, tables 9.65 to 9.70 us |
+| egress_ack_hold | pass | 46 s | tables 9.65 and 1.87 us |
+| egress_ack_hold_two_tables | pass | 47 s | tables 9.65, 2.84, 10.31 and 10.53 us |
+| egress_ack_hold_three_tables | pass | 51 s | tables 9.66, 9.32 and 16.87 us |
+| egress_ack_hold_four_tables | pass | 56 s | tables 9.66, 9.32, 9.27 and 16.87 us |
+| egress_ack_hold_timer | pass | 48 s | tables 9.66, 9.34 and 9.26 us |
+
+Every table in the set reached the pins within 16.87 us of its batch's last
+row, against 50 us. The string tests give the same ingress rate as the
+fixed-key tests, the link's own rate, and their pass two reads the staged
+batch at the egress limit. `min_sustain_p512` gives 4.599 Gb/s of egress
+payload, against 4.603 Gb/s in the record "Full-length runs of 32 MiB
+batches" on the RTL of its time, so 382,033 bytes at 512 partitions no
+longer sustains 4.6 Gb/s on the egress pairs; the rate scenario passes or
+fails nothing on rate, and the smallest sustaining size was not searched
+again.
+
+The full-length test `str_32m_last_byte` (a string length byte at byte
+2^25 - 1, STRING_LENGTH) was added after this commit, in d3d98fe, and ran
+apart on the tree that became d3d98fe: pass, 2,110 s.
+
 # Release 1.1
 
 Release 1.1 is commit 273d456. `make release` ran on a fresh clone of that
