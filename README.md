@@ -280,8 +280,9 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 - The 32 MiB full-length tests take about 90 minutes each (5,345 to 5,634
   s) and `alternate_32m_1m` 7,392 s, side by side in the release run of
   2267c7f, which took about 137 minutes in all. CI (`.ci/run` on a clean
-  clone of d3d98fe with an empty HOME) passed in about 41 minutes while the
-  release run shared the machine, against the 20 minutes that it aims at,
+  clone with an empty HOME) passed in about 41 minutes on d3d98fe while the
+  release run shared the machine, and in about 24 minutes on 591e3e9 alone,
+  against the 20 minutes that it aims at,
   because the smoke set grew by ten string tests and each of the four
   planted-fault rows checked by the smoke set builds the testbench again.
 - Status frames keep to 78 words of the replay buffer and wait in a status
