@@ -119,14 +119,89 @@ only for five or more clock loads and does not count PLL inputs, so this needs
 a DCCA instance on ref_clk in the RTL, and it takes one of the 16 primary
 clocks, of which five are in use. The insertion delay of either path costs
 nothing, because no timed path runs from ref_clk to a PLL output. The general
-routing passes the reference through many switches beside switching
-nets and can add jitter at the reference input, which nothing in the flow
-models. The interface budgets assume 50 ps p-p at the reference pin against a
-tolerance of 1,000 ps p-p for the SDRAM and tx PLLs (interface timing
-budgets, reference clock). What the routing adds at their outputs falls in the
-SDRAM budget's item for PLL phase error and jitter and in the egress item for
-tx_eclk jitter not common to clock and data, and both are assumed figures
-without a routing term.
+routing passes the reference through many switches beside switching nets
+and adds jitter at the reference input, which nothing in the flow models. It
+is derived below and charged in every budget that it enters.
+
+Reference jitter from general routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed net ref_clk$TRELLIS_IO_IN drives the three CLKI inputs and nothing
+else, and passes no LUT. The delays below are nextpnr's maximum pip delays at
+speed 8, summed from the pad to each CLKI along the routing of the release run
+of 2267c7f (`make release`, routed netlists of seeds 1 to 4). On five timed
+nets of seed 1 the same sum lies within 0.02 ns of the routing delay that
+nextpnr reports for them. The script that sums them is not in the tree.
+
+==========  ================  ================  ================  ================  ==============
+PLL         Seed 1            Seed 2            Seed 3            Seed 4            Added jitter J
+==========  ================  ================  ================  ================  ==============
+core        0.25 ns, 5 pips   0.25 ns, 5 pips   0.25 ns, 5 pips   0.25 ns, 5 pips   not charged
+SDRAM       2.36 ns, 18 pips  1.94 ns, 16 pips  2.30 ns, 18 pips  2.31 ns, 18 pips  118 ps p-p
+tx          8.44 ns, 45 pips  6.92 ns, 39 pips  7.81 ns, 44 pips  8.12 ns, 45 pips  422 ps p-p
+==========  ================  ================  ================  ================  ==============
+
+The route is a chain of buffered routing multiplexers, whose delay moves with
+the core supply. The budgets assume a sensitivity of 0.1% of delay per mV
+near 1.1 V and 50 mV p-p of noise on VCC from the card's own switching, so
+the delay of the route varies by 5% p-p. Coupling from nets beside the route
+is taken to lie within the same figure. The reference thus gains 50 ps p-p
+for every ns of routed delay (assumed device), which on the worst seed is
+J = 118 ps at the SDRAM PLL and 422 ps at the tx PLL on seed 1. The vendor
+does not characterize clocks on general routing (Lattice knowledge base, "Why
+must I use a Primary Clock Input for a clock instead of a general purpose
+pin?"), so the figure can only be confirmed on a board. The 0.25 ns of
+dedicated wiring to the core PLL is covered by that PLL's own jitter, as
+before.
+
+A PLL passes phase modulation of its reference below its loop bandwidth to
+every output, unchanged in time units, and attenuates it above. The budgets
+take a loop bandwidth of at most 5 MHz with 3 dB of peaking (assumed device,
+since no figure for it was checked), a transfer of at most
+1.4 x min(1, 5 MHz / f).
+Every synchronous path that the added jitter enters is launched and captured
+by edges of one PLL, so only the movement of those two edges against each
+other counts. For edges a time D apart it is at most
+
+   1.4 x 2 pi x 5 MHz x D x J = 0.044 J for each ns of D,
+
+and never more than 2.8 J. Wander within the bandwidth moves both edges
+alike and faster jitter is filtered, which is why the charge grows with D.
+Charged in full as a phase error (1.4 J, 590 ps at the tx PLL) the jitter
+would exceed the egress eye, but no interface compares a PLL edge with an
+ideal clock. The status receiver, which samples a signal of another clock
+over a whole byte, takes the largest charge (2.8 J).
+
+The interface charges are in the SDRAM interface budget (outputs and read
+capture) and in the interface timing budgets (egress outputs, status pairs
+and reference clock). A register-to-register path within sdram_clk or tx_clk
+has D = T, and the routed figures of nextpnr include no clock jitter, so the
+charge, with J of seed 1 on every seed, comes off the slack of release 2.0
+(place and route record, section "String keys with registered egress control
+(d3be9fb)").
+
+=========  ====  ====================  =======  ========  =========
+Clock      Seed  Routed figure, slack  D        Charge    Remaining
+=========  ====  ====================  =======  ========  =========
+sdram_clk  3     149.30 MHz, 1.302 ns  8.0 ns   0.041 ns  1.261 ns
+tx_clk     1     164.64 MHz, 0.593 ns  6.67 ns  0.124 ns  0.469 ns
+tx_clk     2     158.73 MHz, 0.367 ns  6.67 ns  0.124 ns  0.243 ns
+tx_clk     3     151.49 MHz, 0.066 ns  6.67 ns  0.124 ns  -0.058 ns
+tx_clk     4     164.85 MHz, 0.601 ns  6.67 ns  0.124 ns  0.477 ns
+=========  ====  ====================  =======  ========  =========
+
+sdram_clk keeps more than 1.2 ns on every seed. tx_clk does not close on seed
+3 with the added jitter and would need 152.84 MHz in nextpnr's figure to
+cover it. The PLL's own period jitter is charged against no sdram_clk or
+tx_clk path either, and at the 0.3 ns p-p that the budgets assume for
+core_clk it would alone exceed the slack of tx_clk on seed 3. A DCCA on
+ref_clk, as described above, would bring the reference to both PLLs on the
+primary clock network and remove the routing term.
+
+The crossings are bounded against whole periods of their clocks. Their least
+margin in the release run of 2267c7f is 1.847 ns (domain reset requests on
+seed 3, `make cdc-delays`), far more than the 0.124 ns that the jitter can
+take from a tx_clk period.
 
 Resets
 ------
