@@ -36,7 +36,14 @@ Board trace, clock and each signal                     0.5 ns      assumed
 Trace mismatch within a channel                        0.1 ns      assumed
 PLL phase error and jitter of sdram_capture_clk        0.3 ns      assumed
 Skew of sdram_capture_clk across the 32 DQ pads        0.3 ns      assumed
+Reference jitter J added by general routing            118 ps p-p  assumed
 =====================================================  ==========  =======
+
+The SDRAM PLL takes ref_clk over 2.36 ns of general routing, and the clock and
+reset plan (reference jitter from general routing) derives J from it. Its
+charge on a path is 0.044 J for each ns between the launching and capturing
+PLL edges, because the PLL passes only slow wander, which moves both edges
+alike.
 
 Outputs to the device
 ---------------------
@@ -45,23 +52,28 @@ An output launched on the sdram_clk edge at 0 is sampled by the device at
 T/2 plus the clock path delay. Because the clock and the output leave through
 the same kind of pad, only their skew and the trace mismatch are charged.
 
-=========================  =====================================  ======
-Path                       Margin                                 ns
-=========================  =====================================  ======
-Command, address: setup    T/2 - 0.5 - 0.1 - tIS                  1.9
-Command, address: hold     T/2 - 0.5 - 0.1 - tIH                  2.6
-Write DQ: setup            T/2 - (0.5 + 1.5) - 0.1 - tIS          0.4
-Write DQ: hold             T/2 + 0.5 - 0.5 - 0.1 - tIH            3.1
-=========================  =====================================  ======
+=========================  =====================================  ======  ===============
+Path                       Margin                                 ns      With reference
+                                                                          jitter, ns
+=========================  =====================================  ======  ===============
+Command, address: setup    T/2 - 0.5 - 0.1 - tIS                  1.9     1.88
+Command, address: hold     T/2 - 0.5 - 0.1 - tIH                  2.6     2.58
+Write DQ: setup            T/2 - (0.5 + 1.5) - 0.1 - tIS          0.4     0.38
+Write DQ: hold             T/2 + 0.5 - 0.5 - 0.1 - tIH            3.1     3.08
+=========================  =====================================  ======  ===============
 
-Write DQ and its output enable come from fabric registers, because an ECP5
-I/O logic block takes a single clock and the DQ input register of the same pad
+The device samples each output on the edge that the falling sdram_clk edge
+T/2 after the launch makes, so the reference jitter costs
+0.044 x 4.0 x 118 ps = 21 ps on every output path, and all four still close.
+
+Write DQ and its output enable come from fabric registers, because an ECP5 I/O
+logic block takes a single clock and the DQ input register of the same pad
 runs on sdram_capture_clk (nextpnr-ecp5 reports "IOLOGIC ... has conflicting
 clocks" for the combination). The write setup margin of 0.4 ns is therefore
-the weakest output figure, and it depends on the placer keeping the 32 DQ and
-the output-enable registers next to their pads. Yosys also merges identical
-flops, so each channel has a single output-enable register that fans out to
-its 32 pads.
+the weakest output figure (0.38 ns with the reference jitter), and it depends
+on the placer keeping the 32 DQ and the output-enable registers next to their
+pads. Yosys also merges identical flops, so each channel has a single
+output-enable register that fans out to its 32 pads.
 
 A write may follow a read only when the device has released the bus. The last
 read word is driven until tHZ after the device edge of cycle CL + 7, and the
@@ -110,19 +122,25 @@ Trace mismatch, clock and DQ                                -0.2
 Input register setup and hold                               -1.0
 PLL phase error and jitter                                  -0.3
 Capture clock skew across the pads                          -0.3
-Remaining capture margin                                    1.3
+Reference jitter from general routing, D <= 16.5 ns         -0.09
+Remaining capture margin                                    1.21
 ==========================================================  ======
 
-The margin of 1.3 ns (plus or minus 0.65 ns around the tuned phase) agrees
-with the window of about 1.6 ns that the architecture expected. With the
-typical delays above, the centre of the window for a READ issued on edge k
-lies 2.0 ns after sdram_clk edge k + 4, which sets the capture phase. The
-captured word is taken into sdram_clk on edge k + 5, so READ_LATENCY is 5.
+The device edge that launches word 0 of a READ issued on edge k comes from the
+falling sdram_clk edge at k + 2.5, and the word is captured at the capture
+phase after edge k + 4. The two PLL edges are therefore D = 1.5 T plus the
+phase apart, at most 16.5 ns for the phases that the latency below allows, and
+the reference jitter costs 0.044 x 16.5 x 118 ps = 86 ps. The margin was 1.3
+ns without it. The margin of 1.21 ns (plus or minus 0.6 ns around the tuned
+phase) agrees with the window of about 1.6 ns that the architecture expected.
+With the typical delays above, the centre of the window for a READ issued on
+edge k lies 2.0 ns after sdram_clk edge k + 4, which sets the capture phase.
+The captured word is taken into sdram_clk on edge k + 5, so READ_LATENCY is 5.
 The transfer from the capture register to sdram_clk then has T - 2.0 = 6.0 ns
-and needs less than 2 ns in the out-of-context run. The phase must lie between
-0 and about 4.5 ns after the sdram_clk edge for this latency. A board whose
-window centre falls later needs a falling-edge transfer stage, which the RTL
-does not have.
+and needs less than 2 ns in the out-of-context run, and the reference jitter
+takes at most 0.04 ns of it. The phase must lie between 0 and about 4.5 ns
+after the sdram_clk edge for this latency. A board whose window centre falls
+later needs a falling-edge transfer stage, which the RTL does not have.
 
 The unit test reproduces the window with its own board delays (4.0 ns on the
 clock path and 1.5 ns on the DQ return), for which the centre is 1.45 ns
