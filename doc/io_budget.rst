@@ -141,19 +141,27 @@ Data to clock skew at the pins within bank 2   -400    data sheet
 (plus or minus 200 ps)
 tx_eclk jitter not common to clock and data    -50     assumed device
 at the receiver
+Reference jitter from general routing, not     -62     assumed device
+common to clock and data (D <= 2 UI)
 Board ISI, crosstalk and drift of the pair     -150    assumed board
 mismatch after the receiver's training
 Host receiver aperture and delay step          -300    assumed host
 Host receiver drift after its training         -200    assumed host
-Remaining eye                                  400
+Remaining eye                                  338
 =============================================  ======  ==============
 
-About 200 ps remains on each side of the receiver's sampling point. The
-clock and the data come from the same edge clock through identical gearboxes,
-so PLL jitter moves both alike, and only the part that the receiver's clock
-path does not follow is charged. A board whose pairs differ by more than the
-receiver can delay, or a receiver whose aperture and drift together exceed
-900 ps, breaks this budget. An error shows as a NAK and a replay, and a persistent one as
+About 170 ps remains on each side of the receiver's sampling point. The clock
+and the data come from the same edge clock through identical gearboxes, so PLL
+jitter moves both alike, and only the part that the receiver's clock path does
+not follow is charged. The tx PLL takes ref_clk over 8.44 ns of general
+routing, which adds J = 422 ps p-p at its reference (clock and reset plan,
+reference jitter from general routing). The receiver compares each bit with a
+clock edge that left the card D earlier or later, within the delay that its
+training can set between clock and lane, taken as at most two UI (3.33 ns,
+assumed host). The charge is 0.044 x 3.33 x 422 ps = 62 ps, and the eye was
+400 ps without it. A board whose pairs differ by more than the receiver can
+delay, or a receiver whose aperture and drift together exceed 838 ps, breaks
+this budget. An error shows as a NAK and a replay, and a persistent one as
 eight replays without an advance and a retrain (specification, egress link).
 
 SPI port
@@ -235,12 +243,14 @@ Sender fast (d = 2)        6 + 90 <= 100 r - 1               r >= 0.970, 3.0% fa
 =========================  ================================  ==========================
 
 The receiver therefore tolerates 3.0% between the host's status clock and
-tx_clk, and the 2% of the specification (status pairs) holds with 1% to
-spare. Two oscillators of 50 ppm each (assumed board) use 0.01%. The
-top-level testbench runs the egress status transmitter 0.3% slow. An edge
-that takes longer than one sample (6.67 ns) to cross the receiver's
-threshold, or a sender more than 3% off, breaks the budget, and a corrupted
-message is discarded by its CRC, which only delays credit or
+tx_clk, and the 2% of the specification (status pairs) holds with 1% to spare.
+Two oscillators of 50 ppm each (assumed board) use 0.01%. The top-level
+testbench runs the egress status transmitter 0.3% slow. The reference jitter
+of the tx PLL moves tx_clk by at most 2.8 J = 1.18 ns over a byte (clock and
+reset plan, reference jitter from general routing), which leaves 5.49 ns of
+the guard sample. An edge that takes longer than one sample (6.67 ns) to cross
+the receiver's threshold, or a sender more than 3% off, breaks the budget, and
+a corrupted message is discarded by its CRC, which only delays credit or
 acknowledgement.
 
 Board inputs
@@ -271,35 +281,49 @@ and the card resets when eight samples in a row read low.
 Reference clock
 ~~~~~~~~~~~~~~~
 
-ref_clk (P5, PCLKT6_1, LVCMOS33) feeds the three PLLs. The PLLs accept
-inputs from 8 to 400 MHz (data sheet), and 100 MHz is well inside.
+ref_clk (P5, PCLKT6_1, LVCMOS33) feeds the three PLLs, the core PLL on its
+dedicated input and the SDRAM and tx PLLs over general routing (clock and
+reset plan, reference jitter from general routing). The PLLs accept inputs
+from 8 to 400 MHz (data sheet), and 100 MHz is well inside.
 
-==============  =====  =================  ==================================  =============
-PLL             PFD    Input jitter       Source of the tolerance             Margin at
-                       tolerated                                              50 ps p-p
-==============  =====  =================  ==================================  =============
-core            10     2,000 ps p-p       data sheet (0.02 UI of the PFD      40 times
-                MHz                       period below a 20 MHz PFD)
-SDRAM           25     1,000 ps p-p       data sheet                          20 times
-                MHz
-tx              100    1,000 ps p-p       data sheet                          20 times
-                MHz
-==============  =====  =================  ==================================  =============
+The oscillator is assumed to have at most 50 ps p-p period jitter and plus or
+minus 50 ppm of frequency error (assumed board). The frequency error scales
+every card clock alike and uses 0.01% of the 3% status pair tolerance and of
+the 8% between the 7.2 us refresh interval and the device's 7.8 us. The
+ingress clock is the host's own, and the frame buffer and credits absorb any
+rate difference between the links.
 
-The oscillator is assumed to have at most 50 ps p-p period jitter and
-plus or minus 50 ppm of frequency error (assumed board). The frequency error
-scales every card clock alike and uses 0.01% of the 3% status pair
-tolerance and of the 8% between the 7.2 us refresh interval and the
-device's 7.8 us. The ingress clock is the host's own, and the frame buffer
-and credits absorb any rate difference between the links.
+A routed delay that varies by J p-p can lengthen or shorten one period by up
+to 2 J, so twice the added jitter of the clock and reset plan is counted at
+the SDRAM and tx PLLs.
+
+=====  =====  ===================  =================  ==================================  ==========
+PLL    PFD    Period jitter at     Input jitter       Source of the tolerance             Margin
+              CLKI                 tolerated
+=====  =====  ===================  =================  ==================================  ==========
+core   10     50 ps p-p            2,000 ps p-p       data sheet (0.02 UI of the PFD      40 times
+       MHz                                            period below a 20 MHz PFD)
+SDRAM  25     50 + 2 x 118 =       1,000 ps p-p       data sheet                          3.5 times
+       MHz    286 ps p-p
+tx     100    50 + 2 x 422 =       1,000 ps p-p       data sheet                          1.1 times
+       MHz    894 ps p-p
+=====  =====  ===================  =================  ==================================  ==========
+
+Without the routing term the SDRAM and tx PLLs had 20 times their input jitter
+in hand. The tx PLL now keeps 106 ps, and a route about 1.1 ns longer than
+that of seed 1 would use it up. A PLL that loses lock holds its domains in
+reset, and the batch manager fails the batches concerned (clock and reset
+plan, release order).
 
 The PLL output jitter is charged where it matters: 0.3 ns for
 sdram_capture_clk in the SDRAM budget, the part not common to clock and data
 on the egress link above, and about 0.3 ns p-p on core_clk (assumed device),
-2.7% of its period, which the routed timing figures of nextpnr do not
-include. A PLL takes up to several milliseconds to lock (data sheet), and
+2.7% of its period, which the routed timing figures of nextpnr do not include.
+The jitter that general routing adds at the SDRAM and tx PLLs is charged in
+each budget above and against the sdram_clk and tx_clk logic in the clock and
+reset plan. A PLL takes up to several milliseconds to lock (data sheet), and
 the card answers on SPI only after the core PLL has locked and the core reset
 has ended. Until then MISO is low, so a host reads the ID register until it
-returns 0x49524250. A reference clock that stops unlocks all three PLLs,
-which holds every card domain in reset until the clock returns, with the
-register file kept.
+returns 0x49524250. A reference clock that stops unlocks all three PLLs, which
+holds every card domain in reset until the clock returns, with the register
+file kept.

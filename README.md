@@ -232,6 +232,16 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   tx_clk on all four seeds (136.99 to 149.63 MHz) before d3be9fb registered
   four egress control terms, so a change of placement from any RTL change
   can take tx_clk or core_clk below its constraint.
+- tx_clk on seed 3 of release 2.0 does not cover the jitter that general
+  routing adds to the tx PLL's reference. Its 0.066 ns of slack (151.49 MHz)
+  is less than the 0.124 ns that the assumed 422 ps p-p can take from one
+  tx_clk period, which leaves -0.058 ns, so it needs 152.84 MHz in nextpnr's
+  figure. Seeds 1, 2 and 4 keep 0.469, 0.243 and 0.477 ns, and sdram_clk keeps
+  1.261 ns or more. nextpnr includes no clock jitter. The PLL's own period
+  jitter is charged against no sdram_clk or tx_clk path either, and at the
+  0.3 ns p-p that the budgets assume for core_clk it would alone exceed the
+  seed 3 slack (clock and reset plan, reference jitter from general
+  routing).
 - String key tests: the parser unit tests deal a row that breaks a string
   rule and a truncated last row without checking their partitions, a
   reading the specification does not settle, and force the hasher busy
@@ -312,8 +322,13 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   away from lane 0 aliases by one training period, which training cannot see
   and every frame's CRC would then fail. Only the core PLL takes ref_clk on
   its dedicated input. The SDRAM and tx PLLs take it over general routing
-  (about 2 and 7 ns), and the jitter that adds is in no budget's figure
-  (clock and reset plan, clock sites).
+  (2.36 and 8.44 ns on seed 1 of release 2.0), assumed to add 50 ps p-p for
+  each ns (118 and 422 ps p-p). With it the interface budgets still close:
+  SDRAM write setup 0.38 ns (0.4 before), read capture 1.21 ns (1.3), egress
+  eye 338 ps (400), status receiver 5.49 ns of its guard sample, and input
+  jitter of 286 and 894 ps p-p against the 1,000 ps that the SDRAM and tx
+  PLLs tolerate (clock and reset plan, reference jitter from general
+  routing).
 - In the top-level tests the crossing assertions' check of the far side
   never fires for a FIFO or pulse crossing, because only a board reset holds
   the far side long enough and it also holds the near side. A CONTROL reset
