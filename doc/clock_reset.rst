@@ -146,8 +146,8 @@ the core supply. The budgets assume a sensitivity of 0.1% of delay per mV
 near 1.1 V and 50 mV p-p of noise on VCC from the card's own switching, so
 the delay of the route varies by 5% p-p. Coupling from nets beside the route
 is taken to lie within the same figure. The reference thus gains 50 ps p-p
-for every ns of routed delay (assumed device), which on the worst seed is
-J = 118 ps at the SDRAM PLL and 422 ps at the tx PLL on seed 1. The vendor
+for every ns of routed delay (assumed device), which on seed 1, the worst, is
+J = 118 ps at the SDRAM PLL and 422 ps at the tx PLL. The vendor
 does not characterize clocks on general routing (Lattice knowledge base, "Why
 must I use a Primary Clock Input for a clock instead of a general purpose
 pin?"), so the figure can only be confirmed on a board. The 0.25 ns of
