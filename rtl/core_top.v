@@ -32,6 +32,14 @@ module core_top #(
     input  wire [15:0]  ing_error_count,
     output wire         ing_retrain_request,
     output wire         rx_rst_request,
+    // training record, read by the register port
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire         train_valid,
+    input  wire [7:0]   train_count,
+    input  wire [55:0]  train_taps,
+    input  wire [63:0]  train_eyes,
+    input  wire [31:0]  train_offsets,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire         stage_write_valid,
     input  wire         stage_write_ready,

@@ -30,7 +30,13 @@ module ing_core #(
     output wire        link_up,
     output reg  [15:0] retrain_count,
     output reg  [15:0] error_count,
-    output wire        clock_lost
+    output wire        clock_lost,
+
+    output reg         train_valid,
+    output reg  [7:0]  train_count,
+    output reg  [55:0] train_taps,
+    output reg  [63:0] train_eyes,
+    output reg  [31:0] train_offsets
 );
 
     localparam [3:0] CAUSE_CLOCK_LOST = 4'd5;
@@ -236,6 +242,10 @@ module ing_core #(
     wire link_up_rx;
     wire [31:0] word;
     wire word_is_training;
+    wire [55:0] record_taps;
+    wire [63:0] record_eyes;
+    wire [31:0] record_offsets;
+    wire [7:0] record_count;
     wire [15:0] next_number;
     wire [15:0] committed_frames;
     wire write;
@@ -260,7 +270,11 @@ module ing_core #(
         .state_code     (state_code),
         .link_up        (link_up_rx),
         .word           (word),
-        .word_is_training (word_is_training)
+        .word_is_training (word_is_training),
+        .record_taps    (record_taps),
+        .record_eyes    (record_eyes),
+        .record_offsets (record_offsets),
+        .record_count   (record_count)
     );
 
     ing_framer framer (
@@ -355,6 +369,33 @@ module ing_core #(
         else
             link_up_q <= !lost && state_code_core == 2'b11;
     assign link_up = link_up_q;
+
+    // Training record into core_clk. The rx record changes only during a
+    // training, thousands of rx clocks after link_up falls, so it is loaded
+    // whole on the first core clock that sees link_up high. Nothing here takes
+    // a reset, so no reset can load part of the record.
+    wire record_ready;
+    cdc_sync #(.WIDTH(1)) record_sync (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (link_up_rx),
+        .q   (record_ready)
+    );
+
+    initial begin
+        train_valid = 1'b0;
+        train_count = 8'd0;
+        train_taps = 56'd0;
+        train_eyes = 64'd0;
+        train_offsets = 32'd0;
+    end
+
+    always @(posedge core_clk) begin
+        train_valid <= record_ready;
+        if (record_ready && !train_valid)
+            {train_count, train_taps, train_eyes, train_offsets} <=
+                {record_count, record_taps, record_eyes, record_offsets};
+    end
 
     // counters, cleared only at power-on
     wire start_core;

@@ -25,7 +25,13 @@ module ing_link #(
     output wire        link_up,
     output wire [15:0] retrain_count,
     output wire [15:0] error_count,
-    output wire        clock_lost
+    output wire        clock_lost,
+
+    output wire        train_valid,
+    output wire [7:0]  train_count,
+    output wire [55:0] train_taps,
+    output wire [63:0] train_eyes,
+    output wire [31:0] train_offsets
 );
 
     wire rx_eclk;
@@ -113,7 +119,12 @@ module ing_link #(
         .link_up         (link_up),
         .retrain_count   (retrain_count),
         .error_count     (error_count),
-        .clock_lost      (clock_lost)
+        .clock_lost      (clock_lost),
+        .train_valid     (train_valid),
+        .train_count     (train_count),
+        .train_taps      (train_taps),
+        .train_eyes      (train_eyes),
+        .train_offsets   (train_offsets)
     );
 
 endmodule

@@ -21,7 +21,12 @@ module ing_train #(
     output reg  [1:0]  state_code,
     output reg         link_up,
     output reg  [31:0] word,
-    output reg         word_is_training
+    output reg         word_is_training,
+
+    output reg  [55:0] record_taps,
+    output reg  [63:0] record_eyes,
+    output reg  [31:0] record_offsets,
+    output reg  [7:0]  record_count
 );
 
     localparam [31:0] TW0 = 32'h00000000;
@@ -147,6 +152,17 @@ module ing_train #(
         end
     endgenerate
 
+    // Run against best run, a clock old. Both change only in the step state,
+    // and every step follows at least a settle and a dwell, so the flag is
+    // current whenever the step state reads it.
+    reg [7:0] longer;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : run_compare
+            always @(posedge clk)
+                longer[g] <= run_length[g] >= best_length[g];
+        end
+    endgenerate
+
     wire fail = restart || (!link_up && timed_out);
 
     // phase lengths count down to a registered last flag
@@ -223,7 +239,7 @@ module ing_train #(
                         run_length[lane] <= run_length[lane] + 8'd1;
                         if (run_length[lane] == 8'd0)
                             run_start[lane] <= tap;
-                        if (run_length[lane] >= best_length[lane]) begin
+                        if (longer[lane]) begin
                             best_length[lane] <= run_length[lane] + 8'd1;
                             best_start[lane] <= run_length[lane] == 8'd0 ? tap : run_start[lane];
                         end
@@ -392,6 +408,42 @@ module ing_train #(
             start <= 1'b0;
         end
     end
+
+    // Training record. It is rewritten with the same result on every clock of
+    // ready and done while the link is down, so that a reset that lands on the
+    // write enable can only load the value already held. It is never reset.
+    reg settled;
+    reg link_up_last;
+    reg [7:0] trainings;
+    initial begin
+        record_taps = 56'd0;
+        record_eyes = 64'd0;
+        record_offsets = 32'd0;
+        record_count = 8'd0;
+        trainings = 8'd0;
+    end
+
+    always @(posedge clk) begin
+        settled <= state == S_READY || state == S_DONE;
+        link_up_last <= link_up;
+
+        if (settled && !link_up)
+            record_count <= trainings + 8'd1;
+
+        if (link_up && !link_up_last)
+            trainings <= record_count;
+    end
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : record_lane
+            always @(posedge clk)
+                if (settled && !link_up) begin
+                    record_taps[7 * g +: 7] <= target[g];
+                    record_eyes[8 * g +: 8] <= best_length[g];
+                    record_offsets[4 * g +: 4] <= relative[g];
+                end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst)

@@ -46,6 +46,11 @@ module ing_link_tb;
     wire [15:0] retrain_count;
     wire [15:0] error_count;
     wire clock_lost;
+    wire train_valid;
+    wire [7:0] train_count;
+    wire [55:0] train_taps;
+    wire [63:0] train_eyes;
+    wire [31:0] train_offsets;
 
     reg forwarded_clock = 1'b0;
     reg [7:0] lane_level = 8'd0;
@@ -73,7 +78,12 @@ module ing_link_tb;
         .link_up         (link_up),
         .retrain_count   (retrain_count),
         .error_count     (error_count),
-        .clock_lost      (clock_lost)
+        .clock_lost      (clock_lost),
+        .train_valid     (train_valid),
+        .train_count     (train_count),
+        .train_taps      (train_taps),
+        .train_eyes      (train_eyes),
+        .train_offsets   (train_offsets)
     );
 
     // board skew: whole bits up to one word plus a fraction of a bit
@@ -556,10 +566,161 @@ module ing_link_tb;
         end
     endtask
 
+    // Training record against the board. The tap must be the one the DELAYF
+    // holds, the eye width that of the sampling model, the tap near the middle
+    // of the stable run it sits in, and the offset the whole bits between the
+    // lane and lane 0. The sender's bit time drifts by up to 16 ps while the
+    // model takes the bit time of the moment, which moves the eye edges of a
+    // lane delayed by seven bits by up to 112 ps (4.5 taps), hence 8 taps.
+    localparam integer TAP_PS = 25;
+    localparam integer CLOCK_PIN_PS = 200;
+    localparam integer WINDOW_PS = 60;
+    localparam integer EYE_TOLERANCE = 8;
+    localparam integer TAP_TOLERANCE = 4;
+
+    function automatic bit tap_unstable(input integer lane, input integer tap, input integer bit_ps);
+        integer phase;
+        phase = (skew[lane] + TAP_PS * tap - CLOCK_PIN_PS) % bit_ps;
+        if (phase < 0)
+            phase = phase + bit_ps;
+        return phase <= WINDOW_PS || phase > bit_ps - WINDOW_PS;
+    endfunction
+
+    wire [31:0] delayf_tap [0:7];
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : tap_probe
+            assign delayf_tap[g] = dut.pair[g].delay.tap;
+        end
+    endgenerate
+
+    integer record_checks = 0;
+
+    task automatic check_record(input string when);
+        integer lane, tap, run, best, low, high, tap_set, eye, offset, expected_offset, bit_ps;
+        integer delay_lane, delay_zero;
+        bit lane_good;
+        bit_ps = half_period;
+        delay_zero = skew[0] + TAP_PS * train_taps[6:0];
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            tap_set = train_taps[7 * lane +: 7];
+            eye = train_eyes[8 * lane +: 8];
+            offset = $signed(train_offsets[4 * lane +: 4]);
+
+            best = 0;
+            run = 0;
+            for (tap = 0; tap < 128; tap = tap + 1) begin
+                run = tap_unstable(lane, tap, bit_ps) ? 0 : run + 1;
+                if (run > best)
+                    best = run;
+            end
+            low = tap_set;
+            while (low > 0 && !tap_unstable(lane, low - 1, bit_ps))
+                low = low - 1;
+            high = tap_set;
+            while (high < 127 && !tap_unstable(lane, high + 1, bit_ps))
+                high = high + 1;
+
+            delay_lane = skew[lane] + TAP_PS * tap_set;
+            expected_offset = (delay_lane - delay_zero + (delay_lane >= delay_zero ? bit_ps / 2 : -bit_ps / 2))
+                              / bit_ps;
+
+            lane_good = tap_set == delayf_tap[lane]
+                        && eye >= best - EYE_TOLERANCE && eye <= best + EYE_TOLERANCE
+                        && !tap_unstable(lane, tap_set, bit_ps)
+                        && high - low + 1 >= best - EYE_TOLERANCE
+                        && 2 * tap_set >= low + high - 2 * TAP_TOLERANCE
+                        && 2 * tap_set <= low + high + 2 * TAP_TOLERANCE
+                        && offset == expected_offset;
+            if (!lane_good || record_checks == 0)
+                $display("%s lane %0d: tap %0d (DELAYF %0d, run %0d to %0d), eye %0d (model %0d), offset %0d (board %0d)",
+                         when, lane, tap_set, delayf_tap[lane], low, high, eye, best, offset,
+                         expected_offset);
+            check(lane_good, $sformatf("%s: lane %0d record matches the board", when, lane));
+        end
+        record_checks = record_checks + 1;
+    endtask
+
+    // crossing of the record: it changes in rx_clk only while the link is down,
+    // no sooner than RECORD_QUIET rx clocks after link_up fell and with the
+    // valid synchronizer empty; the core copy is loaded only from a record
+    // that has stood for a core clock, and never changes while train_valid is high
+    localparam integer RECORD_QUIET = 7;
+
+    wire [159:0] record_rx = {dut.core.train.record_count, dut.core.train.record_taps,
+                              dut.core.train.record_eyes, dut.core.train.record_offsets};
+    wire [159:0] record_core = {train_count, train_taps, train_eyes, train_offsets};
+    reg [159:0] record_rx_last = 160'd0;
+    reg [159:0] record_core_last = 160'd0;
+    reg train_valid_last = 1'b0;
+    reg link_up_rx_last = 1'b0;
+    integer rx_clocks_down = 0;
+    integer record_writes = 0;
+    integer record_quiet_least = -1;
+    integer record_faults = 0;
+    integer held_clocks = 0;
+    integer held_faults = 0;
+    integer copies = 0;
+    integer copy_faults = 0;
+    integer count_faults = 0;
+    integer valid_rises = 0;
+    realtime record_changed = 0;
+
+    // the step state reads the run compare a clock old, which must equal the live compare
+    integer step_clocks = 0;
+    integer step_faults = 0;
+    integer step_lane;
+    always @(posedge dut.rx_clk) begin
+        if (dut.core.train.state == 5'd3) begin
+            step_clocks = step_clocks + 1;
+            for (step_lane = 0; step_lane < 8; step_lane = step_lane + 1)
+                if (dut.core.train.longer[step_lane]
+                    !== (dut.core.train.run_length[step_lane] >= dut.core.train.best_length[step_lane]))
+                    step_faults = step_faults + 1;
+        end
+    end
+
+    always @(posedge dut.rx_clk) begin
+        if (record_rx !== record_rx_last) begin
+            record_writes = record_writes + 1;
+            record_changed = $realtime;
+            if (record_quiet_least < 0 || rx_clocks_down < record_quiet_least)
+                record_quiet_least = rx_clocks_down;
+            if (link_up_rx_last !== 1'b0 || rx_clocks_down < RECORD_QUIET
+                || dut.core.record_sync.stage0 !== 1'b0 || dut.core.record_sync.stage1 !== 1'b0) begin
+                record_faults = record_faults + 1;
+                $display("FAIL %0t: record changed %0d rx clocks after link_up fell", $time, rx_clocks_down);
+            end
+        end
+        record_rx_last = record_rx;
+        rx_clocks_down = dut.core.train.link_up === 1'b1 ? 0 : rx_clocks_down + 1;
+        link_up_rx_last = dut.core.train.link_up;
+    end
+
+    always @(posedge core_clk) begin
+        if (dut.core.record_ready === 1'b1 && train_valid === 1'b0) begin
+            copies = copies + 1;
+            if ($realtime - record_changed < 2 * CORE_HALF)
+                copy_faults = copy_faults + 1;
+        end
+        if (train_valid_last === 1'b1 && train_valid === 1'b1) begin
+            held_clocks = held_clocks + 1;
+            if (record_core !== record_core_last)
+                held_faults = held_faults + 1;
+        end
+        if (train_valid === 1'b1 && train_valid_last !== 1'b1) begin
+            if (valid_rises > 0 && train_count !== 8'(record_core_last[159:152] + 8'd1))
+                count_faults = count_faults + 1;
+            valid_rises = valid_rises + 1;
+        end
+        record_core_last = record_core;
+        train_valid_last = train_valid;
+    end
+
     integer took;
     integer retrains_before;
     integer errors_before;
     integer head_before;
+    integer count_before;
     reg valid_during_block;
 
     initial begin
@@ -574,6 +735,9 @@ module ing_link_tb;
         check(took < 1000, "cold training within 1 ms");
         check(retrain_count == 16'd1, "one training start counted");
         check(clock_lost === 1'b0, "no clock loss at start");
+        wait (train_valid === 1'b1);
+        check(train_count == 8'd1, "training count 1 after the first training");
+        check_record("cold training");
 
         // batches through to the batch stream
         batch_data_frames = 3;
@@ -785,6 +949,50 @@ module ing_link_tb;
         check(mismatches == 0 && expect_head == expect_tail, "data frame after a short one fails the open batch");
         check(last_marker[8] == 1'b1 && last_marker[3:0] == 4'd2, "marker is open batch, cause framing");
         check(error_count == errors_before + 1, "short frame rule counted as one link error");
+
+        // retrain onto other skews, then again onto the same ones
+        check_stream = 1'b0;
+        wait (train_valid === 1'b1);
+        check_record("before the skew change");
+        count_before = train_count;
+        skew[0] = 1100;
+        skew[1] = 1667 + 300;
+        skew[2] = 3333 + 1600;
+        skew[3] = 5000 + 800;
+        skew[4] = 400;
+        skew[5] = 1667 + 1250;
+        skew[6] = 6667 + 200;
+        skew[7] = 3333 + 50;
+        @(negedge core_clk);
+        retrain_request = 1'b1;
+        @(negedge core_clk);
+        retrain_request = 1'b0;
+        wait (train_valid === 1'b0);
+        check(train_count == 8'(count_before), "record held while the link retrains");
+        wait_link(1000, took);
+        wait (train_valid === 1'b1);
+        check(train_count == 8'(count_before + 1), "training count steps on a retrain");
+        check_record("after the skew change");
+        @(negedge core_clk);
+        retrain_request = 1'b1;
+        @(negedge core_clk);
+        retrain_request = 1'b0;
+        wait (train_valid === 1'b0);
+        wait_link(1000, took);
+        wait (train_valid === 1'b1);
+        check(train_count == 8'(count_before + 2), "training count steps on a second retrain");
+        check_record("second retrain");
+        #(20000000);
+        check(train_count == 8'(count_before + 2), "record unchanged while the link stays up");
+
+        $display("record: %0d rx writes, least %0d rx clocks after link_up fell, %0d copies, %0d core clocks held",
+                 record_writes, record_quiet_least, copies, held_clocks);
+        check(record_faults == 0, "record changes only while the link is down and the valid flag is clear");
+        check(record_quiet_least >= RECORD_QUIET, "record changes at least 7 rx clocks after link_up falls");
+        check(copy_faults == 0 && copies == valid_rises && copies >= 3, "core copy taken once a training from a settled record");
+        check(held_faults == 0 && held_clocks > 0, "record never changes while train_valid is high");
+        check(count_faults == 0, "training count steps by one at every training");
+        check(step_faults == 0 && step_clocks > 0, "run compare current at every sweep step");
 
         $display("gearbox restarts %0d, early edges %0d, edges in reset %0d", gearbox_restarts,
                  gearbox_early, gearbox_edges_in_reset);
