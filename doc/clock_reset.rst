@@ -304,3 +304,86 @@ short rst_n pulses that the card must ignore (verification plan, top-level
 tests). The four-state run in Icarus checks that no output pin is unknown
 after reset, and that a 60 ns pulse on rst_n leaves board_rst low while a
 110 ns pulse raises it.
+
+Crossings
+---------
+
+The crossings of the card are listed and bounded in the specification
+(clocks, resets and crossings). The crossing below is bounded by the rules of
+this section, and the routed-delay check (`make cdc-delays`) reads this table
+together with the specification's.
+
+==========  ==========  =====================================  =================================
+From        To          Content                                Method
+==========  ==========  =====================================  =================================
+rx_clk      core_clk    training record (tap, eye width and    record held in rx_clk, link_up
+                        bit offset of each lane, training      through two flops, record copied
+                        count)                                 once a training
+==========  ==========  =====================================  =================================
+
+Training record
+~~~~~~~~~~~~~~~
+
+The trainer writes the record in rx_clk on every clock of its ready and done
+states while link_up is low, with the same values each time, and never resets
+it. link_up goes through a two-flop synchronizer (record_sync) to core_clk.
+On the first core_clk edge at which the synchronizer output is high and
+train_valid is low, the ingress unit loads the whole record into its core_clk
+outputs, and train_valid rises on the same edge. train_valid falls one clock
+after the synchronizer output falls. The outputs therefore change only on a
+clock at which train_valid was low, and core_clk logic that copies them while
+train_valid is high reads one training. Nothing on the core side takes a
+reset.
+
+The copy into core_clk is safe if the record is stable at every core_clk
+edge at which the synchronizer output can be high.
+
+* Falling. Let link_up fall at time t. It reaches the first synchronizer
+  flop within one core_clk period (11.111 ns, routed bound below). That flop
+  may go metastable on the next edge and is low after the one after it, so
+  the output is low after a third edge, and the last edge that can load the
+  record is no later than t + 4 x 11.111 ns = t + 44.4 ns. The record must
+  not change before then, which is 7 rx_clk periods (46.7 ns at 150 MHz). The
+  trainer writes the record only in its ready and done states, which every
+  training reaches after its start wait of 4,096 rx_clk cycles and its tap
+  sweep, so the record changes at least 4,096 rx_clk cycles (27.3 us) after
+  link_up falls.
+* Rising. The record is last written on or before the rx_clk edge at which
+  link_up rises. The load takes place at least two core_clk edges (22.2 ns)
+  later, and the record bits arrive within 6.667 ns of their edge (routed
+  bound below).
+
+======================================  ======================================
+Path                                    Bound on the routed design
+======================================  ======================================
+link_up into record_sync                synchronizer input, maximum delay below
+                                        one core_clk period (11.111 ns)
+record into the core_clk outputs        value held stable, flop to flop,
+                                        maximum delay and skew below one rx_clk
+                                        period (6.667 ns)
+======================================  ======================================
+
+Resets and retrains meet the same rule.
+
+* Retrain. Every training starts in the start wait with link_up low, so a
+  retrain is the falling case above.
+* rx reset. The trainer drops link_up on the first rx_clk edge of the reset.
+  The write enable of the record is a flop of the ready and done states and
+  link_up, so a reset that lands while it is high can only load the value
+  that the record already holds, and the record keeps the last training.
+* Core reset. It starts the rx reset sequence, which stops rx_eclk before
+  the rx reset and restarts it with the reset held, so link_up falls on the
+  first rx_clk edge after the restart, as for an rx reset. Until then the
+  record cannot change, because rx_clk is stopped. The core side takes no
+  reset, so a core reset can neither clear nor tear the copy, and
+  train_valid may stay high through it.
+* Loss of the ingress clock. No rx_clk edge changes the record, and
+  train_valid stays high with the last training until the clock returns and
+  the link retrains.
+
+The ingress unit test checks these rules on every training, in mid-traffic
+rx and core resets and in retrains: the record changes in rx_clk only while
+link_up is low and the synchronizer is empty, at least 7 rx_clk cycles after
+link_up falls, each load takes a record that has stood for a core_clk
+period, and the outputs never change while train_valid is high
+(``make ing-test``).

@@ -403,6 +403,28 @@ run. It then finds the bit slip and word phase, aligns the lanes, and checks
 64 periods of the sequence on all lanes at once before it reports training
 done.
 
+Every training that brings the link up leaves a record of its result for
+each lane, with a count of such trainings.
+
+======================  ======  ================================================
+Field                   Bits    Content
+======================  ======  ================================================
+train_taps (lane l)     7       DELAYF tap set by the training, 0 to 127
+train_eyes (lane l)     8       longest stable run of taps, 0 to 128
+train_offsets (lane l)  4       arrival of the lane's bits relative to lane 0,
+                                in bit times, two's complement
+train_count             8       trainings that brought the link up, modulo 256
+======================  ======  ================================================
+
+The record is written in rx_clk while the link is down, between the check of
+the 64 periods and the first idle word, and it is never reset, so it holds the
+last such training through resets and retrains and is zero before the first.
+A training that fails after its check leaves no record and is not counted.
+The record reaches the core as one held record with a valid flag (train_valid)
+that is high while the core copy holds a whole training. The copy changes
+only on a clock at which train_valid was low. The crossing and its bound are
+given in the clock and reset plan (crossings, training record).
+
 Retrain sequence
 ~~~~~~~~~~~~~~~~
 

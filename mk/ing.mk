@@ -45,7 +45,8 @@ ing-ooc:
 	printf 'ctx.addClock("rx_clk", 200)\nctx.addClock("core_clk", 120)\n' >$(ING_BUILD)/ooc/clocks.py
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(ING_BUILD)/ooc/ing_core.json \
 		--pre-pack $(ING_BUILD)/ooc/clocks.py --placer static --seed $(ING_SEED) \
-		--report $(ING_BUILD)/ooc/ing_core_report.json -l $(ING_BUILD)/ooc/nextpnr.log
+		--report $(ING_BUILD)/ooc/ing_core_report.json --detailed-timing-report \
+		--write $(ING_BUILD)/ooc/ing_core_routed.json -l $(ING_BUILD)/ooc/nextpnr.log
 	grep -E "Max frequency for clock +'rx_clk'" $(ING_BUILD)/ooc/nextpnr.log | tail -1 | grep PASS
 	grep -E "Max frequency for clock +'core_clk'" $(ING_BUILD)/ooc/nextpnr.log | tail -1 | grep PASS
 	grep -E "DP16KD: +6/" $(ING_BUILD)/ooc/nextpnr.log

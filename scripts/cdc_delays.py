@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock crossings of a routed design, matched to the specification's crossing table and bounded."""
+"""Clock crossings of a routed design, matched to the crossing tables and bounded."""
 import argparse
 import collections
 import json
@@ -10,6 +10,7 @@ import sys
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPEC_DEFAULT = os.path.join(REPOSITORY, "doc", "specification.rst")
+PLAN_DEFAULT = os.path.join(REPOSITORY, "doc", "clock_reset.rst")
 
 
 class CheckError(Exception):
@@ -18,24 +19,24 @@ class CheckError(Exception):
 
 # specification tables
 
-def section_lines(text, title, underline):
+def section_lines(text, title, underline, document="specification"):
     lines = text.splitlines()
     for index in range(len(lines) - 1):
         if lines[index].strip() == title and re.fullmatch(re.escape(underline) + "{3,}", lines[index + 1].strip()):
             return lines[index + 2:]
-    raise CheckError(f"specification: no section '{title}'")
+    raise CheckError(f"{document}: no section '{title}'")
 
 
-def simple_table(lines, title):
+def simple_table(lines, title, document="specification"):
     """First RST simple table in lines, as rows of column texts."""
     borders = [index for index, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line.strip())]
     if len(borders) < 3:
-        raise CheckError(f"specification: no table in section '{title}'")
+        raise CheckError(f"{document}: no table in section '{title}'")
     top, head, bottom = borders[:3]
     spans = [match.span() for match in re.finditer(r"=+", lines[top])]
     indent = len(lines[top]) - len(lines[top].lstrip())
     if indent:
-        raise CheckError(f"specification: table in '{title}' is indented")
+        raise CheckError(f"{document}: table in '{title}' is indented")
 
     def cells(line):
         out = []
@@ -51,7 +52,7 @@ def simple_table(lines, title):
             continue
         for number, (start, _) in enumerate(spans[1:], 1):
             if len(line) > start and line[start - 1] != " ":
-                raise CheckError(f"specification: table in '{title}' has text across a column gap: {line.strip()}")
+                raise CheckError(f"{document}: table in '{title}' has text across a column gap: {line.strip()}")
         values = cells(line)
         # a line continues the row above unless its first two columns are
         # both filled, which also reads a From cell wrapped onto two lines
@@ -62,12 +63,23 @@ def simple_table(lines, title):
     return header, rows
 
 
-def read_spec(path):
+def read_text(path, document):
     try:
         with open(path, encoding="utf-8") as handle:
-            text = handle.read()
+            return handle.read()
     except OSError as error:
-        raise CheckError(f"specification: cannot read {path}: {error}")
+        raise CheckError(f"{document}: cannot read {path}: {error}")
+
+
+def crossing_rows(text, underline, document):
+    header, rows = simple_table(section_lines(text, "Crossings", underline, document), "Crossings", document)
+    if header != ["From", "To", "Content", "Method"]:
+        raise CheckError(f"{document}: Crossings table header is {header}")
+    return [dict(zip(("source", "dest", "content", "method"), row)) for row in rows]
+
+
+def read_spec(path, plan_path):
+    text = read_text(path, "specification")
 
     header, rows = simple_table(section_lines(text, "Clocks", "~"), "Clocks")
     if header[:2] != ["Clock", "Frequency"]:
@@ -81,10 +93,9 @@ def read_spec(path):
         periods = {name: 1000.0 / float(number) for name, number in zip(names, numbers)}
         families.append({"names": names, "periods": periods, "source": row[2]})
 
-    header, rows = simple_table(section_lines(text, "Crossings", "~"), "Crossings")
-    if header != ["From", "To", "Content", "Method"]:
-        raise CheckError(f"specification: Crossings table header is {header}")
-    crossings = [dict(zip(("source", "dest", "content", "method"), row)) for row in rows]
+    # the clock and reset plan lists the crossings that its own sections bound
+    crossings = crossing_rows(text, "~", "specification")
+    crossings += crossing_rows(read_text(plan_path, "clock and reset plan"), "-", "clock and reset plan")
     return families, crossings
 
 
@@ -100,19 +111,30 @@ PLL_CLOCKS = {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3", "CLKINTFB"}
 
 
 class Netlist:
-    def __init__(self, design, path):
+    def __init__(self, design, path, unit=None):
         modules = design.get("modules") if isinstance(design, dict) else None
         if not isinstance(modules, dict) or len(modules) != 1:
             raise CheckError(f"{path}: expected one top module")
         top = next(iter(modules.values()))
         if "cells" not in top or "netnames" not in top:
             raise CheckError(f"{path}: top module has no cells or netnames")
-        self.cells = top["cells"]
+        # an out-of-context unit is named as in the card, and its clocks enter on ports
+        self.prefix = unit + "." if unit else ""
+        self.cells = {self.prefix + name: cell for name, cell in top["cells"].items()}
+        self.input_ports = {}
+        if unit:
+            for name, port in top.get("ports", {}).items():
+                if port.get("direction") == "input":
+                    for bit in port.get("bits", []):
+                        if not isinstance(bit, str):
+                            self.input_ports[bit] = name
         self.driver = {}
         self.users = collections.defaultdict(list)
         for name, cell in self.cells.items():
             directions = cell.get("port_directions", {})
             for port, bits in cell.get("connections", {}).items():
+                if not bits:
+                    continue
                 if len(bits) != 1:
                     raise CheckError(f"{path}: port {port} of {name} has {len(bits)} bits")
                 bit = bits[0]
@@ -171,6 +193,8 @@ class Clocks:
             self.traced.add(bit)
             names.extend(short_name(name) for name in self.netlist.names.get(bit, []))
             driver = self.netlist.driver.get(bit)
+            if driver is None and bit in self.netlist.input_ports:
+                return ("port", self.netlist.input_ports[bit]), names
             if driver is None:
                 raise CheckError(f"clock net {self.netlist.names.get(bit)} has no driver")
             cell, port = driver
@@ -452,6 +476,9 @@ def find_paths(netlist, families):
             if current in memo:
                 continue
             driver = netlist.driver.get(current)
+            if driver is None and current in netlist.input_ports:
+                memo[current] = {}
+                continue
             if driver is None:
                 raise CheckError(f"net {netlist.names.get(current)} into {name}.{port} has no driver")
             cell, out_port = driver
@@ -531,6 +558,7 @@ FRAMES = ("rx_clk", "core_clk", "frames")
 RX_STATE = ("rx_clk", "core_clk", "link state")
 RX_VALUES = ("rx_clk", "core_clk", "frame count")
 RX_REQUESTS = ("core_clk", "rx_clk", "retrain request")
+TRAIN_RECORD = ("rx_clk", "core_clk", "training record")
 STAGING = ("core_clk", "sdram_clk", "staging writes")
 STAGING_DONE = ("sdram_clk", "core_clk", "write done")
 READ_DATA = ("sdram_clk", "core_clk", "pass-two read data")
@@ -580,7 +608,11 @@ RULES = (
      Rule(RX_REQUESTS, "core_clk", "rx_clk", "sync", r"ingress\.core\.lost_sync\.stage0", None),
      Rule(RX_REQUESTS, "rx_clk", "core_clk", "sync", r"ingress\.core\.lost_ack_sync\.stage0", None),
      Rule(RX_REQUESTS, "core_clk", "rx_clk", "held", r"ingress\.core\.next_batch_sync\.stage0",
-          r"core\.manager\.next_batch")]
+          r"core\.manager\.next_batch"),
+     Rule(TRAIN_RECORD, "rx_clk", "core_clk", "sync", r"ingress\.core\.record_sync\.stage0",
+          r"ingress\.core\.train\.link_up"),
+     Rule(TRAIN_RECORD, "rx_clk", "core_clk", "held", r"ingress\.core\.train_(count|taps|eyes|offsets)",
+          r"ingress\.core\.train\.record_(count|taps|eyes|offsets)")]
 
     # staging and read FIFOs a channel, with the reset levels of both sides
     + fifo_rules(STAGING, "core_clk", "sdram_clk", CHANNEL.format("write_fifo"))
@@ -673,7 +705,7 @@ def read_report(report, netlist, clock_names):
     domains = {}
     for entry in timings:
         try:
-            driver = entry["driver"]
+            driver = netlist.prefix + entry["driver"]
             launch_event = entry["event"]
             endpoints = entry["endpoints"]
         except (KeyError, TypeError):
@@ -685,7 +717,7 @@ def read_report(report, netlist, clock_names):
                 domains[event] = event_domain(event, netlist, clock_names)
         for endpoint in endpoints:
             try:
-                cell, port, delay = endpoint["cell"], endpoint["port"], endpoint["delay"]
+                cell, port, delay = netlist.prefix + endpoint["cell"], endpoint["port"], endpoint["delay"]
                 low, high = (float(delay[0]), float(delay[1])) if isinstance(delay, list) else (float(delay),) * 2
             except (KeyError, TypeError, ValueError, IndexError):
                 raise CheckError(f"report: cannot read endpoint {str(endpoint)[:120]} of {entry.get('net')}")
@@ -707,9 +739,9 @@ def period(families, name):
     return None
 
 
-def check(routed_path, report_path, spec_path, listing):
+def check(routed_path, report_path, spec_path, plan_path, listing, unit=None):
     errors = []
-    families, crossings = read_spec(spec_path)
+    families, crossings = read_spec(spec_path, plan_path)
     try:
         with open(routed_path) as handle:
             design = json.load(handle)
@@ -721,7 +753,7 @@ def check(routed_path, report_path, spec_path, listing):
     except (OSError, ValueError) as error:
         raise CheckError(f"cannot read report {report_path}: {error}")
 
-    netlist = Netlist(design, routed_path)
+    netlist = Netlist(design, routed_path, unit)
     paths, outputs, clocks, clock_names = find_paths(netlist, families)
     index = read_report(report, netlist, clock_names)
 
@@ -736,6 +768,12 @@ def check(routed_path, report_path, spec_path, listing):
         return found[0] if len(found) == 1 else None
 
     rule_rows = [find_row(rule.row) for rule in RULES]
+
+    # out of context, only the rules and rows that name the unit's own cells
+    def in_scope(rule):
+        inside = re.escape(unit + ".") if unit else ""
+        return rule.dest.startswith(inside) and (rule.source is None or rule.source.startswith(inside))
+    in_unit = {rule_rows[number] for number, rule in enumerate(RULES) if in_scope(rule)}
     for number, row in enumerate(crossings):
         if number not in rule_rows:
             errors.append(f"crossing table row '{row['source']} -> {row['dest']}: {row['content']}' has no rule "
@@ -770,7 +808,7 @@ def check(routed_path, report_path, spec_path, listing):
                       f" ({sample.end_kind}, {sample.depth} LUT levels){wanted}")
 
     for number, rule in enumerate(RULES):
-        if rule_rows[number] is not None and not assigned[number]:
+        if rule_rows[number] is not None and in_scope(rule) and not assigned[number]:
             errors.append(f"no path found for the rule {rule.kind} {rule.source_domain} -> {rule.dest_domain} "
                           f"into {rule.dest} (row '{crossings[rule_rows[number]]['content']}')")
 
@@ -880,7 +918,7 @@ def check(routed_path, report_path, spec_path, listing):
 
     # every listed row must have paths
     for number, row in enumerate(crossings):
-        if number in rule_rows and (number not in rows or not rows[number]["paths"]):
+        if number in rule_rows and number in in_unit and (number not in rows or not rows[number]["paths"]):
             errors.append(f"crossing table row '{row['source']} -> {row['dest']}: {row['content']}' has no path "
                           "in the routed design")
 
@@ -902,6 +940,9 @@ def check(routed_path, report_path, spec_path, listing):
     print("|---|---|---|---|---|---|---|---|")
     for number, row in enumerate(crossings):
         summary = rows.get(number)
+        if (summary is None or not summary["paths"]) and number not in in_unit:
+            print(f"| {row['source']} | {row['dest']} | {row['content']} | 0 | | | | not in {unit} |")
+            continue
         if summary is None:
             print(f"| {row['source']} | {row['dest']} | {row['content']} | 0 | | | | FAIL |")
             continue
@@ -976,10 +1017,14 @@ def main():
     parser.add_argument("routed", help="routed design written by nextpnr --write")
     parser.add_argument("report", help="nextpnr --report output with --detailed-timing-report")
     parser.add_argument("--spec", default=SPEC_DEFAULT, help="specification with the Clocks and Crossings tables")
+    parser.add_argument("--plan", default=PLAN_DEFAULT, help="clock and reset plan with its Crossings table")
+    parser.add_argument("--unit", help="instance path of an out-of-context unit (ingress.core); rows "
+                        "without a rule in the unit are not checked, and input ports other than clocks start nothing")
     parser.add_argument("--list", action="store_true", help="print every crossing path and its delay")
     arguments = parser.parse_args()
     try:
-        errors = check(arguments.routed, arguments.report, arguments.spec, arguments.list)
+        errors = check(arguments.routed, arguments.report, arguments.spec, arguments.plan, arguments.list,
+                       arguments.unit)
     except CheckError as error:
         print(f"cdc_delays: error: {error}", file=sys.stderr)
         return 1

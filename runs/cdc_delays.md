@@ -220,6 +220,47 @@ The harness itself failed once: its first version expected the unlisted
 crossing message with the register's bit index, which the check prints as
 `[*]`, and it reported `MISSED: unlisted crossing` with exit 1.
 
+## Training record crossing
+
+The training record crosses from rx_clk to core_clk as a record held in rx_clk and a two-flop synchronizer of the trainer's `link_up` (`record_sync`), and the ingress unit loads the record into its core_clk outputs once a training. Its row is in the crossing table of the clock and reset plan (section Crossings), with the bound derived there. The check reads that table beside the specification's (`--plan`, default doc/clock_reset.rst) and has two rules for the row: the synchronizer input (`ingress.core.record_sync.stage0` from `ingress.core.train.link_up`) and the record as a value held stable (`ingress.core.train_count`, `train_taps`, `train_eyes` and `train_offsets` from the trainer's `record_*`), both under the existing kinds and bounds.
+
+On this branch the register port does not read the record yet, so the card netlist drops it and `make cdc-delays` on a routed card must fail on the two rules with "no path found". The crossing was therefore checked on the ingress unit placed and routed out of context (`make -f mk/ing.mk ing-ooc`, which now also writes the routed design and the detailed net timings) with the new option `--unit ingress.core`. It names the unit's cells as in the card, takes the unit's clock ports as clock roots, starts no path at its other input ports, and checks only the rules and rows whose cells lie inside the unit.
+
+```
+make ing-ooc cdc-delays-ing
+```
+
+On the seed 1 run of a54707e it passes with 234 crossing paths. The rows of the unit are these, and the others print "not in ingress.core".
+
+| From | To | Content | Paths | Max (ns) | Skew (ns) | Bound (ns) | Result |
+|---|---|---|---|---|---|---|---|
+| rx_clk | core_clk | frames and link error markers | 31 (6 memory) | 1.124 | 0.337 | 6.667 | pass |
+| rx_clk | core_clk | link state, training state, clock activity | 5 | 1.165 | 0.068 | 6.667 | pass |
+| core_clk | rx_clk | retrain request, next batch number | 3 | 1.008 | | 6.667 | pass |
+| core_clk | rx_clk, tx_clk, sdram_clk | domain reset requests | 2 | 1.248 | | 6.667 | pass |
+| rx_clk | core_clk | frame count and next batch number at training | 32 | 1.224 | 0.423 | 6.667 | pass |
+| rx_clk | core_clk | training record | 161 | 1.374 | 0.676 | 6.667 | pass |
+
+```
+| ingress.core.train_count <- ingress.core.train.record_count | value held stable | 8 | 0.967 | 0.269 | 6.667 | pass |
+| ingress.core.train_eyes <- ingress.core.train.record_eyes | value held stable | 64 | 1.257 | 0.559 | 6.667 | pass |
+| ingress.core.train_offsets <- ingress.core.train.record_offsets | value held stable | 32 | 1.163 | 0.465 | 6.667 | pass |
+| ingress.core.train_taps <- ingress.core.train.record_taps | value held stable | 56 | 1.374 | 0.676 | 6.667 | pass |
+synchronizer input: rx_clk -> core_clk ingress.core.train.link_up_TRELLIS_FF_Q.Q -> ingress.core.record_sync.stage0_TRELLIS_FF_Q.M 1.105..1.171 ns
+```
+
+Every record bit goes flop to flop into the M input of its core_clk flop. The out-of-context netlist has cell ports with no connection, which the check had rejected ("has 0 bits") and now skips.
+
+Five planted inputs were run by hand on the same netlist, each in build/ and not committed, and the check failed on each with exit 1. The planted files were then deleted and the unplanted run passed again.
+
+| Plant | Message |
+|---|---|
+| the plan's row renamed "training output" | crossing table row 'rx_clk -> core_clk: training output (...)' has no rule in this check, and unlisted crossing rx_clk -> core_clk: 64 path(s) into ingress.core.train_eyes (no row 'rx_clk -> core_clk: training record' in the crossing table), one for each of the five ends |
+| the plan's Crossings section removed | clock and reset plan: no section 'Crossings' |
+| one train_eyes bit at 7.0 to 7.1 ns in the report | bound exceeded: value held stable ingress.core.train_eyes <- ingress.core.train.record_eyes: max 7.100 ns, skew 6.402 ns against 6.667 ns |
+| `record_sync` renamed in the netlist and report | unlisted crossing rx_clk -> core_clk: 1 path(s) into ingress.core.record_synchronizer.stage0, and no path found for the rule sync rx_clk -> core_clk into ingress\.core\.record_sync\.stage0 |
+| the row's text shortened so that the next column starts inside it | clock and reset plan: table in 'Crossings' has text across a column gap |
+
 ## Not checked
 
 - Clock tree delays are not in nextpnr's arrivals, so the skew between the
@@ -238,3 +279,8 @@ crossing message with the register's bit index, which the check prints as
   the check fails rather than passing it.
 - The check has run on the routed designs of a0478f5, 894262f, 2a7c6da,
   67d024a, 6d202d5 (seed 1) and 58d4c39 only.
+- The training record crossing has been checked out of context only, on
+  seed 1 of the ingress unit. In the card it has no path until the register
+  port reads the record, and `make cdc-delays` fails on its two rules until
+  then. Out of context, the paths from other units into the ingress unit's
+  input ports are not seen, which the whole-card run covers.

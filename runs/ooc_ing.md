@@ -128,7 +128,37 @@ The worst rx_clk path of run 17 (5.06 ns, five LUTs and 3.6 ns of routing) runs 
 
 The 908de8f figures come from the same command with `ING_BUILD` pointed at a separate folder, before any change. The unit tests pass on run 17 (`make -f mk/ing.mk ing-lint ing-test ing-test-full`, 58 checks each), and the production-constant retrain times (271, 252, 269, 268 and 271 us) equal those of 908de8f.
 
+## Training record (run 18)
+
+The trainer now keeps a record of each lane's tap, eye width and offset with a training count (168 rx_clk flops with one enable), and the unit copies it into core_clk (160 flops loaded on one edge, a two-flop synchronizer and `train_valid`). Every new term ends in a flop, and the record's enable is a flop of the ready and done states gated by `link_up`, one LUT ahead of the 168 enables. The first build with the record also put the record's `best_length` loads beside the eye tracker's compare of `run_length` with `best_length`, and that compare into the enables of `best_length` and `best_start` (six LUTs and a carry chain, 5.11 to 5.25 ns) became the worst rx_clk path on seeds 2, 3 and 4. Both operands change only in the step state, which every sweep enters after at least a settle and a dwell, so the compare is now registered (`longer`) and read a clock old. The unit test asserts at every step clock that the registered flag equals the live compare (`make ing-test`, "run compare current at every sweep step").
+
+All eight runs used the same command (`make -f mk/ing.mk ing-ooc`, `ING_SEED` = 1 to 4, the seeds other than 1 by the same nextpnr command in a scratch folder). The before figures are the RTL of f4a4d49, synthesized and placed by the same commands in a scratch folder. Seed 1 before reproduces run 17.
+
+| Seed | rx_clk f4a4d49 (MHz) | rx_clk a54707e (MHz) | core_clk f4a4d49 (MHz) | core_clk a54707e (MHz) |
+|---|---|---|---|---|
+| 1 | 197.67 ! | 213.45 | 147.89 | 140.79 |
+| 2 | 208.51 | 224.52 | 150.01 | 155.33 |
+| 3 | 196.93 ! | 201.01 | 150.26 | 153.68 |
+| 4 | 209.51 | 195.16 ! | 147.12 | 152.16 |
+
+| Figure (seed 1) | f4a4d49 | a54707e |
+|---|---|---|
+| LUT4 / CCU2C / PFUMX / L6MUX21 | 2,249 / 262 / 320 / 6 | 2,262 / 269 / 356 / 15 |
+| Flip-flops | 1,840 | 2,181 |
+| DP16KD / MULT18X18D | 6 / 0 | 6 / 0 |
+
+```
+Info: Max frequency for clock 'core_clk': 140.79 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock   'rx_clk': 213.45 MHz (PASS at 200.00 MHz)
+```
+
+rx_clk meets 200 MHz on seeds 1 to 3 and misses on seed 4 (195.16 MHz), where the worst path is the framer's `halted` through `is_idle` and `checked` into the enable of `overflow` (5.12 ns, five LUTs, 4.0 ns of routing). The RTL of f4a4d49 missed on seeds 1 and 3, on the buffer's full flag into the framer's marker write and on the framer's commit into `next_number`. Neither end of these paths changed, and the worst path moves between the framer, the frame buffer and the trainer from seed to seed, so the aim is met on three seeds of four, as it was on two of four before. The record's crossing passed the routed-delay check on the seed 1 netlist (runs/cdc_delays.md, "Training record crossing").
+
+Two builds in between are not the figures above. Both wrote the record from a loop variable that the trainer's main process also uses, which yosys reported as 32 conflicting drivers of `lane`. The first, without the registered compare, gave rx_clk 207.21, 195.81, 190.51 and 190.99 MHz on seeds 1 to 4, and the second, with it, 188.18, 197.43, 214.96 and 208.29 MHz. The record is now written from a generate loop, and synthesis reports no conflicting driver.
+
 ## Not met or not checked
+
+- On a54707e, `make -f mk/ing.mk ing-ooc` passes on seed 1, and rx_clk misses 200 MHz on seed 4 (195.16 MHz) on a framer path that the record does not touch. LUT4 and carry halves come to 2,800 against the estimate of 2,600.
 
 - `make -f mk/ing.mk ing-ooc` fails on run 17, with rx_clk at 197.67 MHz on seed 1 against the 200 MHz aim, on the buffer's full flag into the framer's marker write (above). Only seed 1 was run on runs 15 to 17. The frame buffer's level compare (a 13-bit subtract and three LUTs) was the worst path of runs 15 and 16 and is the next candidate, for example by comparing `tentative` with copies of the read pointer offset by the level thresholds.
 - The trainer keeps 6 to 9 LUT levels into its phase counter, time-out timer and a lane's best run, and its training-word flag has 6 levels in the card netlist. The aim of at most 5 levels on every rx_clk path is met for the framer and the frame buffer only.
