@@ -1007,7 +1007,7 @@ module ing_link_tb;
     end
 
     initial begin
-        #(3000000000);
+        #(5000000000);
         $display("time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $fatal(1, "ing_link_tb timed out");

@@ -154,6 +154,8 @@ Info: Max frequency for clock   'rx_clk': 213.45 MHz (PASS at 200.00 MHz)
 
 rx_clk meets 200 MHz on seeds 1 to 3 and misses on seed 4 (195.16 MHz), where the worst path is the framer's `halted` through `is_idle` and `checked` into the enable of `overflow` (5.12 ns, five LUTs, 4.0 ns of routing). The RTL of f4a4d49 missed on seeds 1 and 3, on the buffer's full flag into the framer's marker write and on the framer's commit into `next_number`. Neither end of these paths changed, and the worst path moves between the framer, the frame buffer and the trainer from seed to seed, so the aim is met on three seeds of four, as it was on two of four before. The record's crossing passed the routed-delay check on the seed 1 netlist (runs/cdc_delays.md, "Training record crossing").
 
+The unit tests pass on a54707e (`make -f mk/ing.mk ing-lint ing-test ing-test-full`, 101 checks each). With the production constants the retrain times (271, 252, 269, 268 and 271 us) equal those of run 17, so the registered compare left the sweep unchanged, and the record changed no sooner than 39,603 rx clocks after `link_up` fell (7,091 with the shortened constants of `ing-test`).
+
 Two builds in between are not the figures above. Both wrote the record from a loop variable that the trainer's main process also uses, which yosys reported as 32 conflicting drivers of `lane`. The first, without the registered compare, gave rx_clk 207.21, 195.81, 190.51 and 190.99 MHz on seeds 1 to 4, and the second, with it, 188.18, 197.43, 214.96 and 208.29 MHz. The record is now written from a generate loop, and synthesis reports no conflicting driver.
 
 ## Not met or not checked
