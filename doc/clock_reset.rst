@@ -367,16 +367,19 @@ Resets and retrains meet the same rule.
 
 * Retrain. Every training starts in the start wait with link_up low, so a
   retrain is the falling case above.
-* rx reset. The trainer drops link_up on the first rx_clk edge of the reset.
-  The write enable of the record is a flop of the ready and done states and
-  link_up, so a reset that lands while it is high can only load the value
-  that the record already holds, and the record keeps the last training.
-* Core reset. It starts the rx reset sequence, which stops rx_eclk before
-  the rx reset and restarts it with the reset held, so link_up falls on the
-  first rx_clk edge after the restart, as for an rx reset. Until then the
-  record cannot change, because rx_clk is stopped. The core side takes no
-  reset, so a core reset can neither clear nor tear the copy, and
-  train_valid may stay high through it.
+* rx reset. The trainer drops link_up on the first rx_clk edge that sees
+  the reset. The record's write enable comes from flops (the ready and done
+  states a clock earlier, and link_up). On every edge at which a reset can
+  disturb them, the record's inputs already equal the record, so a reset
+  that lands on the enable can only load the value that the record holds,
+  and the record keeps the last training.
+* Core reset. It sets the rx reset at once and starts the rx reset
+  sequence, which stops rx_eclk and restarts it with the reset held.
+  link_up falls on the first rx_clk edge that sees the reset, before the
+  clock stops or after it restarts, as for an rx reset, and without rx_clk
+  edges the record cannot change. The core side takes no reset, so a core
+  reset can neither clear nor tear the copy, and train_valid may stay high
+  through it.
 * Loss of the ingress clock. No rx_clk edge changes the record, and
   train_valid stays high with the last training until the clock returns and
   the link retrains.
@@ -386,4 +389,4 @@ rx and core resets and in retrains: the record changes in rx_clk only while
 link_up is low and the synchronizer is empty, at least 7 rx_clk cycles after
 link_up falls, each load takes a record that has stood for a core_clk
 period, and the outputs never change while train_valid is high
-(``make ing-test``).
+(`make ing-test`).

@@ -411,8 +411,9 @@ Field                   Bits    Content
 ======================  ======  ================================================
 train_taps (lane l)     7       DELAYF tap set by the training, 0 to 127
 train_eyes (lane l)     8       longest stable run of taps, 0 to 128
-train_offsets (lane l)  4       arrival of the lane's bits relative to lane 0,
-                                in bit times, two's complement
+train_offsets (lane l)  4       arrival of the lane's bits after lane 0, in
+                                bit times, two's complement (negative when
+                                the lane arrives first)
 train_count             8       trainings that brought the link up, modulo 256
 ======================  ======  ================================================
 
