@@ -224,7 +224,7 @@ crossing message with the register's bit index, which the check prints as
 
 The training record crosses from rx_clk to core_clk as a record held in rx_clk and a two-flop synchronizer of the trainer's `link_up` (`record_sync`), and the ingress unit loads the record into its core_clk outputs once a training. Its row is in the crossing table of the clock and reset plan (section Crossings), with the bound derived there. The check reads that table beside the specification's (`--plan`, default doc/clock_reset.rst) and has two rules for the row: the synchronizer input (`ingress.core.record_sync.stage0` from `ingress.core.train.link_up`) and the record as a value held stable (`ingress.core.train_count`, `train_taps`, `train_eyes` and `train_offsets` from the trainer's `record_*`), both under the existing kinds and bounds.
 
-On this branch the register port does not read the record yet, so the card netlist drops it and `make cdc-delays` on a routed card must fail on the two rules with "no path found". The crossing was therefore checked on the ingress unit placed and routed out of context (`make -f mk/ing.mk ing-ooc`, which now also writes the routed design and the detailed net timings) with the new option `--unit ingress.core`. It names the unit's cells as in the card, takes the unit's clock ports as clock roots, starts no path at its other input ports, and checks only the rules and rows whose cells lie inside the unit.
+At 3e79c5d the register port does not read the record yet (its core_top inputs are unconnected), so the card netlist drops it and `make cdc-delays` on a routed card must fail on the two rules with "no path found". The crossing was therefore checked on the ingress unit placed and routed out of context (`make -f mk/ing.mk ing-ooc`, which now also writes the routed design and the detailed net timings) with the new option `--unit ingress.core`. It names the unit's cells as in the card, takes the unit's clock ports as clock roots, starts no path at its other input ports, and checks only the rules and rows whose cells lie inside the unit.
 
 ```
 make ing-ooc cdc-delays-ing
@@ -247,6 +247,15 @@ On the seed 1 run of a54707e it passes with 234 crossing paths. The rows of the 
 | ingress.core.train_offsets <- ingress.core.train.record_offsets | value held stable | 32 | 1.163 | 0.465 | 6.667 | pass |
 | ingress.core.train_taps <- ingress.core.train.record_taps | value held stable | 56 | 1.374 | 0.676 | 6.667 | pass |
 synchronizer input: rx_clk -> core_clk ingress.core.train.link_up_TRELLIS_FF_Q.Q -> ingress.core.record_sync.stage0_TRELLIS_FF_Q.M 1.105..1.171 ns
+```
+
+The card of 3e79c5d was placed and routed on seed 1 (`make pnr FLOW_SEED=1`) and checked with `make cdc-delays FLOW_SEED=1`. As expected it fails with three errors, all on the training record: no path for its synchronizer rule, none for its held-value rule, and its row has no path. The other 1,374 crossing paths, as many as in the release 2.0 run, are listed and within their bounds. The same routed seed met every clock (rx_clk 172.59 MHz, core_clk 94.61, sdram_clk 152.98, tx_clk 151.68), hold (`make hold-check`, worst slack 0.357 ns) and reset timing (`make reset-timing`, worst removal slack 0.252 ns), with 60,926 TRELLIS_COMB and 38,848 TRELLIS_FF, 8 flip-flops and 11 LUT cells more than release 2.0, since the record itself is dropped.
+
+```
+| rx_clk | core_clk | training record (tap, eye width and bit offset of each lane, training count) | 0 |  |  |  | FAIL |
+cdc_delays: error: no path found for the rule sync rx_clk -> core_clk into ingress\.core\.record_sync\.stage0 (row 'training record (...)')
+cdc_delays: error: no path found for the rule held rx_clk -> core_clk into ingress\.core\.train_(count|taps|eyes|offsets) (row 'training record (...)')
+cdc_delays: error: crossing table row 'rx_clk -> core_clk: training record (...)' has no path in the routed design
 ```
 
 Every record bit goes flop to flop into the M input of its core_clk flop. The out-of-context netlist has cell ports with no connection, which the check had rejected ("has 0 bits") and now skips.
