@@ -48,5 +48,5 @@ ing-ooc:
 		--report $(ING_BUILD)/ooc/ing_core_report.json -l $(ING_BUILD)/ooc/nextpnr.log
 	grep -E "Max frequency for clock +'rx_clk'" $(ING_BUILD)/ooc/nextpnr.log | tail -1 | grep PASS
 	grep -E "Max frequency for clock +'core_clk'" $(ING_BUILD)/ooc/nextpnr.log | tail -1 | grep PASS
-	grep -E "DP16KD: +6/" $(ING_BUILD)/ooc/nextpnr.log
+	grep -E "DP16KD: +4/" $(ING_BUILD)/ooc/nextpnr.log
 	grep -E "MULT18X18D: +0/" $(ING_BUILD)/ooc/nextpnr.log

@@ -35,7 +35,7 @@ module ing_core #(
 
     localparam [3:0] CAUSE_CLOCK_LOST = 4'd5;
     localparam [3:0] CAUSE_REQUEST = 4'd6;
-    localparam [15:0] FRAME_PLACES = 16'd24;
+    localparam [15:0] FRAME_PLACES = 16'd16;
 
     // Reset sequence on core_clk. The divider and gearboxes leave reset while the
     // edge clock is still stopped, and the edge clock restarts four clocks later,

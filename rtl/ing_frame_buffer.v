@@ -16,28 +16,23 @@ module ing_frame_buffer (
     output wire [70:0] read_data
 );
 
-    // Pointers run from 512 to 3583, the middle of a 12-bit Gray sequence,
-    // so the wrap from 3583 to 512 is also a one-bit change. The write
-    // pointer crosses XORed with the code of 512, so a pointer at reset
-    // crosses as zero and matches a synchronizer that was cleared. The read
-    // pointer crosses XORed with the code of 511 instead, so zero stands for
-    // a read side in reset and leaving reset is a one-bit change. The write
-    // side counts as full while it reads zero, so it takes no write before
-    // the read side has left reset.
-    localparam [11:0] FIRST = 12'd512;
-    localparam [11:0] LAST = 12'd3583;
-    localparam [11:0] WRITE_OFFSET = 12'd768;
-    localparam [11:0] READ_OFFSET = 12'd256;
+    // Pointers run from 1024 to 3071, the middle of a 12-bit Gray sequence,
+    // so the wrap from 3071 to 1024 is also a one-bit change, and bits 9:0
+    // are the address. The write pointer crosses XORed with the code of
+    // 1024, so a pointer at reset crosses as zero and matches a synchronizer
+    // that was cleared. The read pointer crosses XORed with the code of 1023
+    // instead, so zero stands for a read side in reset and leaving reset is
+    // a one-bit change. The write side counts as full while it reads zero,
+    // so it takes no write before the read side has left reset.
+    localparam [11:0] FIRST = 12'd1024;
+    localparam [11:0] LAST = 12'd3071;
+    localparam [11:0] WRITE_OFFSET = 12'd1536;
+    localparam [11:0] READ_OFFSET = 12'd512;
     localparam [11:0] READ_IN_RESET = 12'd0;
 
     function [11:0] next_pointer;
         input [11:0] pointer;
         next_pointer = pointer == LAST ? FIRST : pointer + 12'd1;
-    endfunction
-
-    function [10:0] next_address;
-        input [10:0] address;
-        next_address = address == 11'd1535 ? 11'd0 : address + 11'd1;
     endfunction
 
     function [11:0] to_code;
@@ -81,14 +76,12 @@ module ing_frame_buffer (
         end
     endfunction
 
-    reg [70:0] memory [0:1535];
+    reg [70:0] memory [0:1023];
     reg [11:0] read_code;
 
     // write side
     reg [11:0] tentative;
-    reg [10:0] tentative_address;
     reg [11:0] committed;
-    reg [10:0] committed_address;
     reg [11:0] committed_code;
     reg [11:0] read_seen;
     reg [11:0] read_halves;
@@ -108,36 +101,30 @@ module ing_frame_buffer (
     );
 
     wire [11:0] tentative_next = rollback ? committed : write ? next_pointer(tentative) : tentative;
-    wire [10:0] tentative_address_next = rollback ? committed_address :
-                                         write ? next_address(tentative_address) : tentative_address;
     wire [12:0] used = {1'b0, tentative} - {1'b0, read_seen};
 
     always @(posedge write_clk) begin
         if (write)
-            memory[tentative_address] <= write_data;
+            memory[tentative[9:0]] <= write_data;
     end
 
     always @(posedge write_clk) begin
         tentative <= tentative_next;
-        tentative_address <= tentative_address_next;
         if (commit) begin
             committed <= tentative_next;
-            committed_address <= tentative_address_next;
             committed_code <= to_code(tentative_next, WRITE_OFFSET);
         end
         read_halves <= halves_from_code(read_code_sync);
         read_seen <= binary_from_halves(read_halves);
-        level_full <= used == 13'd1536 || used == 13'd6656;
-        level_one_short <= used == 13'd1535 || used == 13'd6655;
-        level_two_short <= used == 13'd1534 || used == 13'd6654;
+        level_full <= used == 13'd1024 || used == 13'd7168;
+        level_one_short <= used == 13'd1023 || used == 13'd7167;
+        level_two_short <= used == 13'd1022 || used == 13'd7166;
         write_last <= write;
         read_blocked <= read_code_sync == READ_IN_RESET;
 
         if (write_rst) begin
             tentative <= FIRST;
-            tentative_address <= 11'd0;
             committed <= FIRST;
-            committed_address <= 11'd0;
             committed_code <= 12'd0;
             read_seen <= FIRST;
             read_halves <= halves_from_code(READ_IN_RESET);
@@ -151,21 +138,21 @@ module ing_frame_buffer (
 
     // The level flags are a clock old, so the write that was done then and
     // the one being done now are added. The read pointer lags, so the level
-    // can only overstate. The differences above 6000 are the same levels
-    // across the pointer wrap.
+    // can only overstate. Across the pointer wrap the 13-bit difference is
+    // the level plus 6144.
     assign write_full = read_blocked || level_full || (level_one_short && (write_last || write)) ||
                         (level_two_short && write_last && write);
 
     // read side
     reg [11:0] fetched;
-    reg [10:0] fetch_address;
     reg [11:0] write_seen;
     reg [70:0] memory_out;
     reg in_flight;
+    reg [1:0] stored;
     reg out_valid;
     reg [70:0] out_data;
-    reg spare_valid;
-    reg [70:0] spare_data;
+    reg [70:0] next_data;
+    reg [70:0] last_data;
 
     wire [11:0] committed_code_sync;
 
@@ -176,49 +163,46 @@ module ing_frame_buffer (
         .q   (committed_code_sync)
     );
 
+    // The fetch is decided from flops alone, so read_ready reaches only the
+    // output queue and never the RAM or the read pointer. The queue holds
+    // three words, one more than a fetch that waited for the pop would need,
+    // so it still takes a word every clock.
     wire pop = out_valid && read_ready;
-    wire [1:0] held = {1'b0, out_valid} + {1'b0, spare_valid} + {1'b0, in_flight};
-    wire fetch = fetched != write_seen && held - {1'b0, pop} < 2'd2;
+    wire room = {1'b0, stored} + {2'b0, in_flight} < 3'd3;
+    wire fetch = room && fetched != write_seen;
     wire [11:0] fetched_next = fetch ? next_pointer(fetched) : fetched;
+    wire [1:0] place = stored - {1'b0, pop};
 
-    always @(posedge read_clk) begin
-        if (fetch)
-            memory_out <= memory[fetch_address];
-    end
+    // the address comes straight from the pointer and the RAM reads every
+    // clock, a word is kept only when in_flight follows its fetch
+    always @(posedge read_clk)
+        memory_out <= memory[fetched[9:0]];
 
     always @(posedge read_clk) begin
         write_seen <= from_code(committed_code_sync);
         fetched <= fetched_next;
         read_code <= to_code(fetched_next, READ_OFFSET);
-        if (fetch)
-            fetch_address <= next_address(fetch_address);
         in_flight <= fetch;
+        stored <= place + {1'b0, in_flight};
 
-        // two-word output queue
-        if (in_flight) begin
-            if (!out_valid || pop) begin
-                if (spare_valid) begin
-                    out_data <= spare_data;
-                    spare_data <= memory_out;
-                end else begin
-                    out_data <= memory_out;
-                end
-            end else begin
-                spare_data <= memory_out;
-                spare_valid <= 1'b1;
-            end
-        end else if (pop) begin
-            out_data <= spare_data;
-            spare_valid <= 1'b0;
+        // three-word output queue
+        if (pop) begin
+            out_data <= next_data;
+            next_data <= last_data;
         end
+        if (in_flight)
+            case (place)
+                2'd0: out_data <= memory_out;
+                2'd1: next_data <= memory_out;
+                default: last_data <= memory_out;
+            endcase
 
         if (read_rst) begin
             fetched <= FIRST;
-            fetch_address <= 11'd0;
             read_code <= READ_IN_RESET;
             write_seen <= FIRST;
             in_flight <= 1'b0;
-            spare_valid <= 1'b0;
+            stored <= 2'd0;
         end
     end
 
@@ -227,10 +211,8 @@ module ing_frame_buffer (
     always @(posedge read_clk or posedge read_rst) begin
         if (read_rst)
             out_valid <= 1'b0;
-        else if (in_flight)
-            out_valid <= 1'b1;
-        else if (pop)
-            out_valid <= spare_valid;
+        else
+            out_valid <= place != 2'd0 || in_flight;
     end
 
     assign read_valid = out_valid;

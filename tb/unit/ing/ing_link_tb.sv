@@ -508,9 +508,21 @@ module ing_link_tb;
     integer peak_level = 0;
     integer level;
     always @(posedge dut.rx_clk) begin
-        level = (dut.core.buffer.tentative + 3072 - dut.core.buffer.read_seen) % 3072;
+        level = (dut.core.buffer.tentative + 2048 - dut.core.buffer.read_seen) % 2048;
         if (level > peak_level)
             peak_level = level;
+    end
+
+    // longest run of batch words taken on consecutive core clocks
+    integer run_length = 0;
+    integer longest_run = 0;
+    always @(posedge core_clk) begin
+        if (batch_valid && batch_ready)
+            run_length = run_length + 1;
+        else
+            run_length = 0;
+        if (run_length > longest_run)
+            longest_run = run_length;
     end
 
     // gearbox restart order at the primitives: no edge clock edge in reset, and
@@ -591,13 +603,17 @@ module ing_link_tb;
         batches_to_send = 1;
         #(60000000);
         check(frames_refused > 0, "sender held back by frame credit");
-        check(peak_level <= 1536, "buffer never above 1,536 entries");
-        // a begin frame and 23 full data frames, less the two entries that
+        check(peak_level <= 1024, "buffer never above 1,024 entries");
+        // a begin frame and 15 full data frames, less the three entries that
         // wait in the read side's output queue
-        check(peak_level >= 1 + 23 * 64 - 2, "buffer filled to its credit limit");
+        check(peak_level >= 1 + 15 * 64 - 3, "buffer filled to its credit limit");
         $display("peak buffer level %0d entries", peak_level);
+        longest_run = 0;
         batch_ready = 1'b1;
         wait_drained(600);
+        // the full buffer drains at one word a core clock
+        check(longest_run >= 900, "full buffer read at one word a clock");
+        $display("longest run of words on consecutive clocks %0d", longest_run);
         check(mismatches == 0 && expect_head == expect_tail, "credit-limited batch delivered whole");
         check(error_count == 16'd0, "no overflow or link error under credit");
         check(frame_limit_drops == 0, "frame credit limit never fell between trainings");
@@ -758,7 +774,7 @@ module ing_link_tb;
         wait (error_count != errors_before);
         expect_marker(4'd4);
         ignore_credit = 1'b0;
-        check(peak_level == 1536, "overrun stops at 1,536 entries");
+        check(peak_level == 1024, "overrun stops at 1,024 entries");
         #(5000000);
         batch_ready = 1'b1;
         wait_link(1000, took);
