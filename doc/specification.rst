@@ -455,13 +455,21 @@ Frame buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The frame buffer is a store-and-forward asynchronous FIFO from rx_clk to
-core_clk of 1,536 entries, each a 64-bit word with its kind and byte count,
-so it holds 12 KiB of payload. A frame is written at a tentative pointer and
-committed only when its CRC checks, so the core never sees a bad frame. A
-frame that fails is rolled back and replaced by a link error marker.
+core_clk of 1,024 entries, each a 64-bit word with its kind and byte count,
+so it holds 8 KiB of payload in four DP16KD of 1K x 18. A frame is written
+at a tentative pointer and committed only when its CRC checks, so the core
+never sees a bad frame. A frame that fails is rolled back and replaced by a
+link error marker.
+
+The read side decides each fetch from its own registers, reads the RAM in
+every clock at its read pointer and keeps a word only in the clock after a
+fetch. Three words wait in an output queue, one more than a fetch that
+followed the consumer's ready in the same clock would need, so the core
+still reads one word a clock and its ready reaches only the queue.
 
 A frame credit allows one frame of any type. A full data frame takes 64
-entries, so the buffer holds 24 frames and the card grants 24 frame credits.
+entries, so the buffer holds 16 frames and the card grants 16 frame credits.
+The size follows from the credit loop (see rates and budgets).
 The card sends a frame credit limit F, the number of frames received since
 the last training plus the free frame places, counted mod 2^16. The sender
 may send a frame while the number of frames it has sent since training is
@@ -1205,16 +1213,94 @@ slowly, because ingress waits for batch credits once the four slots hold a
 backlog. The requirements name no smallest batch, so this is listed as a
 known limit.
 
-Frame buffer and replay buffer
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Frame credit loop
+~~~~~~~~~~~~~~~~~
 
-A status message takes 3.3 us and the ingress status transmitter alternates
-frame and batch credits, so a new frame credit limit leaves the card within
-6.7 us and arrives 3.3 us later. The sender therefore sees a freed frame
-place within about 10 us, during which it sends 5.9 KB at 4.73 Gb/s, against
-12 KiB of frame buffer. On the egress side an acknowledgement takes about
-10 us to return (a frame in flight, the receiver's acknowledgement interval
-of 2 us, the 3.3 us message and its synchronizer), which is 7.5 KB
+A frame place returns to the sender only after the core has read the
+frame's last entry and the next frame credit message has carried the new
+limit F. A status message is five bytes of ten bits at six core_clk cycles a
+bit (300 cycles, 3.33 us). The transmitter picks each message's argument as
+the message starts and alternates frame and batch credits, so a frame credit
+message starts every 600 cycles. For a full data frame the loop is the
+following.
+
+===========================================================  ==========
+Step                                                         Time
+===========================================================  ==========
+the frame on the link, 130 words at 150 MHz                  0.87 us
+deserializer, CRC check and commit, write pointer            0.1 us
+synchronizer and the first fetch (about five rx_clk and
+six core_clk cycles)
+the core's 64 reads at 90 MHz                                0.71 us
+wait for the next frame credit message, at most              6.67 us
+the message                                                  3.33 us
+Total                                                        11.68 us
+===========================================================  ==========
+
+At the link's 4.73 Gb/s of payload the loop holds 6.9 KB. N places carry at
+most N x 4,096 bits a loop, so 13 places carry 4.56 Gb/s and 14 carry
+4.91 Gb/s, and 14 are the least that carry 4.6 Gb/s. The buffer has 16
+places, which carry 5.61 Gb/s, so the link sets the rate while every loop
+stays within the time of 16 frames.
+
+Inside a batch the sender never waits for credit while a loop lasts at most
+16 x 0.867 = 13.87 us, which leaves 2.19 us for stalls of pass one. A loop
+of 16 x 0.890 = 14.25 us (2.57 us of stalls) still averages 4.6 Gb/s. At a
+batch boundary the end frame and the next begin frame take two places for 8
+link words, so the loop that holds them carries 14 data frames in 12.19 us
+of link time, and only 0.51 us is left.
+
+Pass one takes a word in every clock inside a batch. The SDRAM interface
+budget keeps a staging write FIFO below 21 of its 32 entries, so staging
+never refuses a word, the batch CRC waits only on a last word of fewer than
+8 bytes, and the pass-one splitter waits only for the 17 clocks of the
+descriptor decode after a batch's first word. The skids ahead of the
+splitter take the first words of that time, and reads stopped for at most
+16 clocks (0.18 us) at a data word in the top-level tests below, which fits
+the 2.19 us.
+
+The begin frame of the next batch is taken only once pass one of the batch
+before has finished. That waits for the parser to drain and for every
+staging channel to write the batch's last bursts and end marker to its
+SDRAM. From the SDRAM interface budget a channel then holds at most 21
+entries, three pad entries and the marker, six bursts in all. In the worst
+case the channel has just begun its longest time without a write (78 SDRAM
+clocks), writes four bursts 10 clocks apart (30), serves a read group with
+both turnarounds before the fifth (44), writes the sixth (10) and its data
+(8), changes row once (10) and holds the marker for 11 clocks, 191 SDRAM
+clocks or 1.53 us. The marker's crossing, the writer's idle flag, the end of
+pass one and the begin decision add about 9 core_clk cycles (0.1 us), and
+the first-word wait 0.18 us, so reads can stop for up to about 1.81 us at a
+batch boundary. This does not fit the 0.51 us, so the link can idle for up
+to 1.30 us once a batch. Over the 640 us that the smallest batch at full
+rate (378 KB) takes at 4.73 Gb/s that is 0.20%, well within the 2.7% of
+ingress margin.
+
+The waits were measured at the frame buffer's read port on the RTL of
+commit 355832b (seed 1) with a watcher bound into the ingress link, which
+is not part of the tree. In ``rate_4m_mixed`` reads stopped for at most 37 clocks at a
+begin frame and 16 clocks at a data word, and for 178 clocks in all over
+537,880 words. Over the smoke tests ``mixed_stalls``, ``queued_latency``,
+``short_tables``, ``both_passes``, ``rows8_full_rate``, ``lane0_rows4096``,
+``ingress_crc_in_batch`` and ``string_full_rate`` the longest wait at a begin
+frame was 46 clocks (0.51 us, in ``queued_latency`` and
+``string_full_rate``), and at a data word 16 clocks. No test came near the
+derived 1.81 us, which needs the staging FIFOs' worst fill to meet the
+SDRAM's longest gap at a batch's end.
+
+The top-level testbench measures the ingress payload rate of every rate
+test. With 16 places and its status round trip of 10 us, four batches of
+1,075,742 bytes back to back without sender stalls (``rate_4m_mixed`` of the
+full set, seed 1, on the RTL of commit 355832b) ran at 4.726 Gb/s, the
+link's own rate, across three batch boundaries. The 32 MiB rate tests have
+not been run with 16 places.
+
+Replay buffer
+~~~~~~~~~~~~~
+
+An egress acknowledgement takes about 10 us to return (a frame in flight,
+the receiver's acknowledgement interval of 2 us, the 3.3 us message and its
+synchronizer), which is 7.5 KB
 (1,500 words) at 6.0 Gb/s. The lines' share of the replay buffer is 2,304
 words (11.25 KiB, 15.4 us of link time), so lines never wait for an
 acknowledgement on a link that acknowledges in time.
@@ -1234,9 +1320,12 @@ batch's last row at the ingress pins.
 Step                                               Worst case
 =================================================  ==========
 last data frame stored and checked                 0.9 us
-a full frame buffer ahead of it (12 KiB at         17.1 us
-5.76 Gb/s)
-pass-one pipeline and histogram drain              0.3 us
+a full frame buffer ahead of it, 15 places         10.67 us
+(7.5 KiB at 5.76 Gb/s)
+the earlier batch's end among them, a batch        0.39 us
+boundary (1.81 us) less the reads of two frames
+end of pass one, parser drain and the last         1.6 us
+staging bursts and markers written
 scan of 512 partitions                             5.8 us
 one earlier table queued ahead (batch limit),      7.47 us
 672 words of the message stream
@@ -1254,13 +1343,19 @@ frame in progress and resync burst ahead of        0.51 us
 the replay
 =================================================  ==========
 
-Without a frame error the sum is 40.22 us against 50 us. The registers at
-the core's unit boundaries and in the batch manager add at most six clocks
-(67 ns) between the last word at the pass-one parser and the first table
-word: the skid ahead of the parser, the registered done and writer idle
-flags at the batch manager, the clock on which the manager ends pass one
-after seeing them, and the register ahead of the scan unit. That gives
-40.3 us. The scan unit takes a scan on the clock after it is requested, even
+Without a frame error the sum is 35.48 us against 50 us. The last frame
+takes one of the 16 frame places, so at most 15 full frames wait ahead of
+it. The batch limit lets at most one earlier batch have begun without its
+table, so at most one batch boundary lies among them, and its end and begin
+frames need no reads. The end of pass one waits for the staging writer's
+idle flag, so it holds the SDRAM part of the batch boundary wait of the
+frame credit loop (1.53 us) and the crossing and decision behind it. The
+registers at the core's unit boundaries and in the batch manager add at
+most six clocks (67 ns) between the last word at the pass-one parser and
+the first table word: the skid ahead of the parser, the registered done and
+writer idle flags at the batch manager, the clock on which the manager ends
+pass one after seeing them, and the register ahead of the scan unit. That
+gives 35.55 us. The scan unit takes a scan on the clock after it is requested, even
 while a clear sweep runs. The clear pauses at the next partition and resumes
 after the scan's last read, so a clear never adds to this sum. The full
 frame buffer, the probe and the earlier table are not likely to meet, and
@@ -1295,10 +1390,10 @@ words, 0.45 us), sends a resync burst (0.06 us) and resends every frame from
 s. The table therefore ends R + 0.51 us later, where R is the time from the
 start of frame s to the arrival of the NAK. R is an assumed figure, since
 the host's receiver sets it. With R at 10 us, the acknowledgement round trip
-of the replay buffer's sizing, the table ends 50.8 us after its last row, so
-the 50 us is met with one frame error only if R is at most 9.2 us. The
+of the replay buffer's sizing, the table ends 46.1 us after its last row, so
+the 50 us is met with one frame error while R is at most 13.9 us. The
 status pair alone takes about 7.1 us of that (the bad frame, up to 0.45 us,
-a message in progress, 3.3 us, and the NAK, 3.3 us), which leaves 2.1 us for
+a message in progress, 3.3 us, and the NAK, 3.3 us), which leaves 6.8 us for
 the receiver's check and its reply. A table whose batch meets a frame error
 with a slower NAK, or a lost NAK (which adds a timer period), can therefore
 be late, and this is a known limit of the 50 us requirement.
@@ -1306,11 +1401,11 @@ be late, and this is a known limit of the 50 us requirement.
 An egress retrain while a table is due delays it by the receiver's training,
 which this specification does not bound for the egress link, and by the
 replay of every unacknowledged frame ahead of it. The table reaches the
-egress link 24.4 us after its batch's last row. Without a hold the frames of
+egress link 19.7 us after its batch's last row. Without a hold the frames of
 one round trip go ahead of it (about 1,500 words, 10 us), so it ends about
-24.4 + 10 + 7.9 = 42.3 us plus the training after the last row. After a hold
+19.7 + 10 + 7.9 = 37.6 us plus the training after the last row. After a hold
 of more than about 400 us (acknowledgement and replay) up to 2,330 + 78 +
-3,216 words and the burst go ahead (5,633 words, 37.6 us), about 70 us plus
+3,216 words and the burst go ahead (5,633 words, 37.6 us), about 65 us plus
 the training. A tx reset fails every batch with a frame queued or
 unacknowledged, so the tables in the buffer need no replay, but the table of
 a batch that was in pass one at the reset waits for the training and for

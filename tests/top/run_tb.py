@@ -98,6 +98,7 @@ FULL = [
     ("alternate_32m_1m", "rate", ["batch_32m", "mixed_1m", "batch_32m", "mixed_1m"],
      {"stall": 0, "timeout_us": 600000}),
     ("line_burst", "batches", ["line_burst_p512"], {"stall": 0, "timeout_us": 20000}),
+    ("rate_4m_mixed", "rate", ["mixed_1m"] * 4, {"stall": 0, "timeout_us": 20000}),
     ("min_sustain_p512", "rate", ["min_sustain_p512"] * 16, {"stall": 0, "timeout_us": 100000}),
     ("below_sustain_p512", "rate", ["below_sustain_p512"] * 16, {"stall": 0, "timeout_us": 100000}),
     ("egress_ack_hold", "egress_ack_hold", ["mixed_p512", "mixed_p7"], {}),
