@@ -2,7 +2,7 @@
 
 The ingress link was placed and routed on its own to check that its logic closes with a third of margin on both of its clocks: rx_clk at 200 MHz (150 MHz in use) and core_clk at 120 MHz (90 MHz in use). The run times `ing_core`, which holds everything behind the I/O primitives. The DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF in `ing_link` must sit at the pins and on the edge clock tree, so they cannot be placed out of context, and rx_clk enters `ing_core` as a port.
 
-The run is `make -f mk/ing.mk ing-ooc`. It synthesizes with `synth_ecp5 -top ing_core`, constrains the two clocks with a pre-pack script (`ctx.addClock("rx_clk", 200)`, `ctx.addClock("core_clk", 120)`) and runs `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1`. The target fails unless the final Fmax line of each clock says PASS, six DP16KD are used and no MULT18X18D.
+The run is `make -f mk/ing.mk ing-ooc`. It synthesizes with `synth_ecp5 -top ing_core`, constrains the two clocks with a pre-pack script (`ctx.addClock("rx_clk", 200)`, `ctx.addClock("core_clk", 120)`) and runs `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1`. The target fails unless the final Fmax line of each clock says PASS, four DP16KD are used (six before commit 355832b) and no MULT18X18D.
 
 ## Result
 
@@ -128,9 +128,39 @@ The worst rx_clk path of run 17 (5.06 ns, five LUTs and 3.6 ns of routing) runs 
 
 The 908de8f figures come from the same command with `ING_BUILD` pointed at a separate folder, before any change. The unit tests pass on run 17 (`make -f mk/ing.mk ing-lint ing-test ing-test-full`, 58 checks each), and the production-constant retrain times (271, 252, 269, 268 and 271 us) equal those of 908de8f.
 
+## Frame buffer of 1,024 entries (run 18)
+
+Commit 355832b cuts the frame buffer from 1,536 to 1,024 entries (16 frame places), as the credit loop allows (specification, frame credit loop), and rebuilds its read side. In the routed card of release 2.0 the worst core_clk path of seed 4 ran from the buffer's `out_data` through the batch manager's ready and back into the fetch and the RAM (10.79 ns, 8.88 ns of it routing, place and route record, section "String keys with registered egress control (d3be9fb)"). The fetch had to see `read_ready` in the same clock, because the two-word output queue kept one word a clock only by refilling on the pop.
+
+The fetch is now decided from flops alone: the two pointers, the count of queued words and the word in flight. The RAM is read in every clock at bits 9:0 of the read pointer, and a word is kept only in the clock after its fetch, so the RAM's address comes straight from a flop and its enable is tied high. A third word in the output queue keeps the rate at one word a clock. `read_ready` now reaches only the queue's registers and `out_valid`. The block RAM output still passes one LUT and a PFUMX into the queue. Its output register was not used, because synthesis does not map it and an instance would need a DP16KD model in every simulation build of the card.
+
+yosys maps the memory to four 1K x 18 blocks (`mapping memory ing_core.buffer.memory via $__DP16KD_` in the log, cells `buffer.memory.0.0` to `0.3` with `DATA_WIDTH_A` and `DATA_WIDTH_B` of 18 and `REGMODE_B` NOREG in the JSON netlist), and nextpnr reports `DP16KD: 4/ 208`.
+
+Both trees were run with the same tools and the same commands. The tree before is the RTL of f4a4d49 (run 17), synthesized and placed by the commands of `make ing-ooc` in a scratch folder, and its seed 1 gave the figures of run 17 again.
+
+| Seed | rx_clk before (MHz) | rx_clk after (MHz) | core_clk before (MHz) | core_clk after (MHz) |
+|---|---|---|---|---|
+| 1 | 197.67 ! | 214.96 | 147.89 | 164.18 |
+| 2 | 208.51 | 213.68 | 150.01 | 160.15 |
+
+```
+Info: Max frequency for clock 'core_clk': 164.18 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock   'rx_clk': 214.96 MHz (PASS at 200.00 MHz)
+```
+
+| Figure (seed 1) | Run 17 | Run 18 |
+|---|---|---|
+| LUT4 / CCU2C / PFUMX | 2,249 / 262 / 320 | 2,338 / 253 / 427 |
+| Flip-flops | 1,840 | 1,877 |
+| DP16KD / MULT18X18D | 6 / 0 | 4 / 0 |
+
+The worst core_clk path on both seeds is now the block RAM read into the output queue (`buffer.memory.0.0` to `next_data`, 6.09 and 6.24 ns, of which 4.26 ns is the RAM's clock to output). The worst rx_clk paths are in the trainer, the training-word flag on seed 1 (4.65 ns) and a lane's best run length into its best start on seed 2 (4.68 ns). The frame buffer's level compare and full flag, the worst paths of runs 15 to 17, no longer lead on these two seeds. The change costs 89 LUT4 and 107 PFUMX more in all, and 37 more flip-flops.
+
+`make -f mk/ing.mk ing-ooc ING_SEED=1` and `ING_SEED=2` pass. The unit test passes in Icarus and Verilator (59 checks), including a new check that a full buffer drains one word a clock. That check failed with a longest run of two words on a copy of the buffer that fetched only below two queued words, and the copy was then deleted. The whole card was not placed and routed on this RTL, so the seed 4 path above is not yet re-measured in the card, and hold was not checked.
+
 ## Not met or not checked
 
-- `make -f mk/ing.mk ing-ooc` fails on run 17, with rx_clk at 197.67 MHz on seed 1 against the 200 MHz aim, on the buffer's full flag into the framer's marker write (above). Only seed 1 was run on runs 15 to 17. The frame buffer's level compare (a 13-bit subtract and three LUTs) was the worst path of runs 15 and 16 and is the next candidate, for example by comparing `tentative` with copies of the read pointer offset by the level thresholds.
+- `make -f mk/ing.mk ing-ooc` failed on run 17, with rx_clk at 197.67 MHz on seed 1 against the 200 MHz aim, on the buffer's full flag into the framer's marker write (above). Run 18 passes on seeds 1 and 2, with at least 6.8% over the rx_clk aim and 33.5% over the core_clk aim, and seeds 3 and 4 were not run.
 - The trainer keeps 6 to 9 LUT levels into its phase counter, time-out timer and a lane's best run, and its training-word flag has 6 levels in the card netlist. The aim of at most 5 levels on every rx_clk path is met for the framer and the frame buffer only.
 - The LUT estimate is exceeded by 250 when carry halves are counted (run 13). Run 14 uses 2,278 LUT4 and 524 carry halves, 2,802 in all. Run 17 uses 2,249 LUT4 and 524 carry halves, 2,773 in all.
 - Before run 14, seeds 1 and 2 were run on the RTL of run 13. Seed 2 (`make -f mk/ing.mk ing-ooc ING_SEED=2`) gave rx_clk 205.97 MHz and core_clk 151.54 MHz. With 3% of margin at 200 MHz on rx_clk, other seeds may miss 200 MHz while still meeting the 150 MHz in use.
