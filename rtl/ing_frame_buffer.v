@@ -173,8 +173,9 @@ module ing_frame_buffer (
     wire [11:0] fetched_next = fetch ? next_pointer(fetched) : fetched;
     wire [1:0] place = stored - {1'b0, pop};
 
-    // the address comes straight from the pointer and the RAM reads every
-    // clock, a word is kept only when in_flight follows its fetch
+    // The RAM reads in every clock, also at an entry that the write side may
+    // be writing, but a word is kept only in the clock after its fetch, and a
+    // fetch reaches only committed entries.
     always @(posedge read_clk)
         memory_out <= memory[fetched[9:0]];
 
