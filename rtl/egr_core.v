@@ -266,6 +266,8 @@ module egr_core #(
     wire line_allowed;
     wire seq_load;
     wire [15:0] seq_base;
+    wire build_load;
+    wire [15:0] build_base;
     wire [15:0] build_seq;
     wire mark_valid;
     wire [1:0] mark_slot;
@@ -300,6 +302,8 @@ module egr_core #(
         .line_allowed  (line_allowed),
         .seq_load      (seq_load),
         .seq_base      (seq_base),
+        .build_load    (build_load),
+        .build_base    (build_base),
         .build_seq     (build_seq),
         .mark_valid    (mark_valid),
         .mark_slot     (mark_slot),
@@ -348,6 +352,8 @@ module egr_core #(
         .line_allowed    (line_allowed),
         .seq_load        (seq_load),
         .seq_base        (seq_base),
+        .build_load      (build_load),
+        .build_base      (build_base),
         .mark_valid      (mark_valid),
         .mark_slot       (mark_slot),
         .mark_seq        (mark_seq),

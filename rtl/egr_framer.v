@@ -17,6 +17,8 @@ module egr_framer (
     input  wire        line_allowed,
     input  wire        seq_load,
     input  wire [15:0] seq_base,
+    input  wire        build_load,
+    input  wire [15:0] build_base,
     output reg  [15:0] build_seq,
 
     output reg         mark_valid,
@@ -185,8 +187,8 @@ module egr_framer (
     // takes it for the window check, and the headers are built next to the line FIFO, so a
     // header that took build_seq crossed the egress unit in one tx_clk cycle.
     reg [15:0] header_seq;
-    // the sender's seq_load, registered here, so that the load enable of build_seq starts from a
-    // flop beside the framer's state; the sender lets the first frame go a clock later to match
+    // the sender's seq_load, registered here for header_seq. build_seq loads from the sender's
+    // own registered copy (build_load), which is placed beside it, on the same clock.
     reg seq_load_q;
     reg [15:0] seq_base_q;
     reg [2:0] gen_prefix;
@@ -378,12 +380,10 @@ module egr_framer (
                 end
         endcase
 
-        seq_load_q <= seq_load;
-        seq_base_q <= seq_base;
-        if (seq_load_q) begin
-            build_seq <= seq_base_q;
+        if (build_load)
+            build_seq <= build_base;
+        if (seq_load_q)
             header_seq <= seq_base_q;
-        end
 
         if (rst) begin
             gen_state <= GEN_SELECT;
@@ -391,7 +391,6 @@ module egr_framer (
             gen_data <= 1'b0;
             build_seq <= 16'd0;
             header_seq <= 16'd0;
-            seq_load_q <= 1'b0;
             mark_valid <= 1'b0;
             mark_room <= 1'b0;
             status_start <= 1'b0;
@@ -400,6 +399,19 @@ module egr_framer (
             pop_line <= 1'b0;
         end
     end
+
+    (* keep *)
+    always @(posedge clk) begin
+        seq_load_q <= seq_load && !rst;
+        seq_base_q <= seq_base;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && (build_load !== seq_load_q || (seq_load_q && build_base !== seq_base_q)))
+            $error("egr_framer: build_load %b, seq_load_q %b, build_base %h, seq_base_q %h",
+                   build_load, seq_load_q, build_base, seq_base_q);
+`endif
 
     // two-entry chunk queue on pointers, so a write never waits for the packer's decision
     reg [63:0] queue_data [0:1];

@@ -17,6 +17,8 @@ module egr_sender #(
     output reg         line_allowed,
     output reg         seq_load,
     output reg  [15:0] seq_base,
+    output reg         build_load,
+    output reg  [15:0] build_base,
 
     input  wire        mark_valid,
     input  wire [1:0]  mark_slot,
@@ -181,8 +183,8 @@ module egr_sender #(
     reg failure_due;
     reg failure_pending;
     reg base_known;
-    // frame_allowed rises a clock after base_known, so the framer's registered copy of seq_load has
-    // set build_seq before the first frame is chosen
+    // frame_allowed rises a clock after base_known, so the registered copies of seq_load have set
+    // build_seq and header_seq before the first frame is chosen
     reg base_known_q;
     wire failure_taken;
 
@@ -665,6 +667,14 @@ module egr_sender #(
 
     always @(posedge clk)
         link_up <= !training && !train_pending && !rst;
+
+    // seq_load and seq_base a clock late for build_seq, which is placed beside the window check.
+    // The framer registers its own copy for header_seq, and both are kept, or synthesis merges them.
+    (* keep *)
+    always @(posedge clk) begin
+        build_load <= seq_load && !rst;
+        build_base <= seq_base;
+    end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
