@@ -136,14 +136,16 @@ module DP16KD #(
     localparam READ_FIRST_B = WRITEMODE_B == "READBEFOREWRITE";
     localparam THROUGH_A = WRITEMODE_A == "WRITETHROUGH";
     localparam THROUGH_B = WRITEMODE_B == "WRITETHROUGH";
+    localparam OUTREG_A = REGMODE_A == "OUTREG";
+    localparam OUTREG_B = REGMODE_B == "OUTREG";
 
     // parameter checks
     initial begin
         if (!(width_legal(DATA_WIDTH_A) && width_legal(DATA_WIDTH_B)) &&
             !(DATA_WIDTH_A == 36 && (width_legal(DATA_WIDTH_B) || DATA_WIDTH_B == 36)))
             $fatal(1, "DP16KD model %m: DATA_WIDTH_A %0d with DATA_WIDTH_B %0d is not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $fatal(1, "DP16KD model %m: the output register (REGMODE OUTREG) is not modelled");
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "DP16KD model %m: REGMODE must be NOREG or OUTREG");
         if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
             $fatal(1, "DP16KD model %m: RESETMODE must be SYNC or ASYNC");
         if (ASYNC_RESET_RELEASE != "ASYNC" && (ASYNC_RESET || ASYNC_RESET_RELEASE != "SYNC"))
@@ -483,14 +485,35 @@ module DP16KD #(
     wire [35:0] mask_b = (36'd1 << DATA_WIDTH_B) - 36'd1;
     wire [17:0] spoil_a = collided_a || spoiled_a == loaded_a ? mask_a : 18'd0;
     wire [35:0] spoil_b = collided_b || spoiled_b == loaded_b ? mask_b : 36'd0;
-    wire [35:0] data_out_b = latch_b ^ spoil_b;
-    wire [17:0] data_out_a = WIDE_READ ? data_out_b[17:0] : latch_a ^ spoil_a;
+    wire [35:0] read_b = latch_b ^ spoil_b;
+    wire [17:0] read_a = latch_a ^ spoil_a;
+
+    // output registers (REGMODE OUTREG), loaded from the read latch while OCE is high and cleared
+    // by the port's reset
+    reg [17:0] register_a;
+    reg [35:0] register_b;
+    initial begin
+        register_a = 18'd0;
+        register_b = 36'd0;
+    end
+
+    always @(posedge clock_a or posedge async_reset_a)
+        if (async_reset_a || sync_reset_a)
+            register_a <= 18'd0;
+        else if (OCEA)
+            register_a <= read_a;
+
+    always @(posedge clock_b or posedge async_reset_b)
+        if (async_reset_b || sync_reset_b)
+            register_b <= 36'd0;
+        else if (OCEB)
+            register_b <= read_b;
+
+    wire [35:0] data_out_b = OUTREG_B ? register_b : read_b;
+    wire [17:0] data_out_a = WIDE_READ ? data_out_b[17:0] : OUTREG_A ? register_a : read_a;
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = data_out_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE_READ ? data_out_b[35:18] : data_out_b[17:0];
-
-    // the output enables act only on the output register, which REGMODE NOREG bypasses
-    wire unused = &{1'b0, OCEA, OCEB};
 
 endmodule
 
