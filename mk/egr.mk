@@ -1,9 +1,9 @@
 EGR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 EGR_BUILD := $(EGR_ROOT)/build/egr
-EGR_CORE_RTL := $(addprefix $(EGR_ROOT)/rtl/,egr_core.v egr_framer.v egr_sender.v egr_status_rx.v egr_skid.v egr_status_queue.v clk_reset_copy.v \
-	cdc_fifo.v cdc_sync.v cdc_pulse.v)
+EGR_CORE_RTL := $(addprefix $(EGR_ROOT)/rtl/,egr_core.v egr_framer.v egr_sender.v egr_block_ram.v egr_status_rx.v egr_skid.v \
+	egr_status_queue.v clk_reset_copy.v cdc_fifo.v cdc_sync.v cdc_pulse.v)
 EGR_RTL := $(EGR_ROOT)/rtl/egr_link.v $(EGR_CORE_RTL)
-EGR_PRIMS := $(addprefix $(EGR_ROOT)/tb/prim/,ODDRX2F.v ECLKSYNCB.v CLKDIVF.v)
+EGR_PRIMS := $(addprefix $(EGR_ROOT)/tb/prim/,ODDRX2F.v ECLKSYNCB.v CLKDIVF.v) $(EGR_ROOT)/tb/gate/DP16KD.v
 EGR_TB := $(EGR_ROOT)/tb/unit/egr/egr_link_tb.sv
 EGR_OOC_FLAGS ?=
 

@@ -2,7 +2,7 @@ TB_OUT := build/tb
 TB_PEERS := tb/top/tb_pkg.sv tb/top/tb_clocks.sv tb/top/spi_master.sv tb/top/ing_sender.sv \
 	tb/top/egr_receiver.sv tb/top/tb_top.sv
 
-TB_RTL := $(wildcard rtl/*.v) $(wildcard tb/prim/*.v) tb/models/sdram_model.v
+TB_RTL := $(wildcard rtl/*.v) $(wildcard tb/prim/*.v) tb/gate/DP16KD.v tb/models/sdram_model.v
 
 # the crossing checks bind into the card's modules, and the boundary probes force nets inside it
 TB_CARD := $(TB_RTL) +define+TB_RTL_CHECKS tb/top/tb_crossings.sv

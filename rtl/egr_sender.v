@@ -87,14 +87,9 @@ module egr_sender #(
 
     // replay buffer of 7,168 words in 16 EBR: bits 35:0 in three banks of 2,048 words (2K x 9
     // blocks) and one of 1,024 words (1K x 18 blocks), bits 39:36 in two 8K x 2 blocks. Every block
-    // is its own array, so none is cascaded in depth behind a mux.
-    // no_rw_check drops the collision bypass in front of each block output. A word is read only
-    // after its frame is committed, and a table entry only for a committed frame of the window, so
-    // a read never meets a write to the same address.
-
-    // frame table, one 1K x 18 block and one 1K x 2 block for the top bits of the length
-    (* no_rw_check *) reg [17:0] frame_table [0:1023];
-    (* no_rw_check *) reg [1:0] frame_table_top [0:1023];
+    // is its own instance, read through its output register, so none is cascaded in depth behind a
+    // mux. A word is read only after its frame is committed, and a table entry only for a committed
+    // frame of the window, so a read never meets a write to the same address.
 
     reg [12:0] write_addr;
     reg [12:0] frame_start;
@@ -107,52 +102,49 @@ module egr_sender #(
 
     reg [12:0] read_addr_q;
     reg read_enable_q;
-    reg [107:0] large_q;
-    reg [35:0] middle_q;
-    reg [3:0] top_q;
+    wire [107:0] large_r;
+    wire [35:0] middle_r;
+    wire [3:0] top_r;
 
     genvar bank;
     genvar slice;
     generate
         for (bank = 0; bank < 3; bank = bank + 1) begin : large_bank
             for (slice = 0; slice < 4; slice = slice + 1) begin : large_slice
-                (* no_rw_check *) reg [8:0] bank_large [0:2047];
-
-                always @(posedge clk) begin
-                    if (word_valid && write_addr[12:11] == bank)
-                        bank_large[write_addr[10:0]] <= word_data[9 * slice +: 9];
-                    if (read_enable_q)
-                        large_q[36 * bank + 9 * slice +: 9] <= bank_large[read_addr_q[10:0]];
-                end
+                egr_block_ram #(.WIDTH(9), .ADDRESS_BITS(11)) ram (
+                    .clk           (clk),
+                    .write_enable  (word_valid && write_addr[12:11] == bank),
+                    .write_address (write_addr[10:0]),
+                    .write_data    (word_data[9 * slice +: 9]),
+                    .read_enable   (read_enable_q),
+                    .read_address  (read_addr_q[10:0]),
+                    .read_data     (large_r[36 * bank + 9 * slice +: 9])
+                );
             end
         end
         for (slice = 0; slice < 2; slice = slice + 1) begin : middle_slice
-            (* no_rw_check *) reg [17:0] bank_middle [0:1023];
-
-            always @(posedge clk) begin
-                if (word_valid && write_addr[12:11] == 2'b11)
-                    bank_middle[write_addr[9:0]] <= word_data[18 * slice +: 18];
-                if (read_enable_q)
-                    middle_q[18 * slice +: 18] <= bank_middle[read_addr_q[9:0]];
-            end
+            egr_block_ram #(.WIDTH(18), .ADDRESS_BITS(10)) ram (
+                .clk           (clk),
+                .write_enable  (word_valid && write_addr[12:11] == 2'b11),
+                .write_address (write_addr[9:0]),
+                .write_data    (word_data[18 * slice +: 18]),
+                .read_enable   (read_enable_q),
+                .read_address  (read_addr_q[9:0]),
+                .read_data     (middle_r[18 * slice +: 18])
+            );
         end
         for (slice = 0; slice < 2; slice = slice + 1) begin : top_slice
-            (* no_rw_check *) reg [1:0] buffer_top [0:8191];
-
-            always @(posedge clk) begin
-                if (word_valid)
-                    buffer_top[write_addr] <= word_data[36 + 2 * slice +: 2];
-                if (read_enable_q)
-                    top_q[2 * slice +: 2] <= buffer_top[read_addr_q];
-            end
+            egr_block_ram #(.WIDTH(2), .ADDRESS_BITS(13)) ram (
+                .clk           (clk),
+                .write_enable  (word_valid),
+                .write_address (write_addr),
+                .write_data    (word_data[36 + 2 * slice +: 2]),
+                .read_enable   (read_enable_q),
+                .read_address  (read_addr_q),
+                .read_data     (top_r[2 * slice +: 2])
+            );
         end
     endgenerate
-
-    always @(posedge clk)
-        if (word_valid && word_last) begin
-            frame_table[committed_seq[9:0]] <= {current_length[4:0], current_start};
-            frame_table_top[committed_seq[9:0]] <= current_length[6:5];
-        end
 
     always @(posedge clk) begin
         if (word_valid) begin
@@ -278,8 +270,6 @@ module egr_sender #(
     reg prefetch_valid;
     reg [19:0] prefetch_entry;
     reg [9:0] table_addr_q;
-    reg [17:0] table_q;
-    reg [1:0] table_top_q;
     reg from_buffer;
     reg [39:0] generated;
 
@@ -353,11 +343,7 @@ module egr_sender #(
     reg from_buffer_r;
     reg [39:0] generated_r;
 
-    // every EBR output goes straight into a fabric flop, because its clock-to-out leaves no room for logic
-    reg [19:0] table_r;
-    reg [107:0] large_r;
-    reg [35:0] middle_r;
-    reg [3:0] top_r;
+    wire [19:0] table_r;
     reg [1:0] read_bank_q;
     reg [1:0] read_bank;
     reg [1:0] read_bank_r;
@@ -371,14 +357,26 @@ module egr_sender #(
     reg window_ok;
     reg [15:0] window_end;
 
-    always @(posedge clk) begin
-        table_q <= frame_table[table_addr_q];
-        table_top_q <= frame_table_top[table_addr_q];
-        table_r <= {table_top_q, table_q};
-        large_r <= large_q;
-        middle_r <= middle_q;
-        top_r <= top_q;
-    end
+    // frame table, one 1K x 18 block and one 1K x 2 block for the top bits of the length
+    egr_block_ram #(.WIDTH(18), .ADDRESS_BITS(10)) frame_table (
+        .clk           (clk),
+        .write_enable  (word_valid && word_last),
+        .write_address (committed_seq[9:0]),
+        .write_data    ({current_length[4:0], current_start}),
+        .read_enable   (1'b1),
+        .read_address  (table_addr_q),
+        .read_data     (table_r[17:0])
+    );
+
+    egr_block_ram #(.WIDTH(2), .ADDRESS_BITS(10)) frame_table_top (
+        .clk           (clk),
+        .write_enable  (word_valid && word_last),
+        .write_address (committed_seq[9:0]),
+        .write_data    (current_length[6:5]),
+        .read_enable   (1'b1),
+        .read_address  (table_addr_q),
+        .read_data     (table_r[19:18])
+    );
 
     // the bank is chosen a clock after the block outputs are registered
     wire [35:0] buffer_low = read_bank_r[1] ? (read_bank_r[0] ? middle_r : large_r[107:72])
