@@ -46,15 +46,29 @@ egr-test:
 		if test -n "$$failing"; then echo "egr-test failed:$$failing"; exit 1; fi; \
 		echo "egr-test: every test passed"
 
-# the I/O primitives need pins, so the logic behind them is timed alone as egr_core
-egr-ooc:
-	mkdir -p $(EGR_BUILD)/ooc
-	yosys -q -l $(EGR_BUILD)/ooc/yosys.log \
-		-p "read_verilog $(EGR_CORE_RTL); synth_ecp5 -top egr_core $(EGR_OOC_FLAGS) -json $(EGR_BUILD)/ooc/egr_core.json"
-	printf 'ctx.addClock("tx_clk", 200)\nctx.addClock("core_clk", 120)\n' >$(EGR_BUILD)/ooc/clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(EGR_BUILD)/ooc/egr_core.json \
-		--pre-pack $(EGR_BUILD)/ooc/clocks.py --placer static --seed 1 \
-		--report $(EGR_BUILD)/ooc/egr_core_report.json -l $(EGR_BUILD)/ooc/nextpnr.log
-	grep -E "Max frequency for clock +'tx_clk'.*PASS" $(EGR_BUILD)/ooc/nextpnr.log
-	grep -E "Max frequency for clock +'core_clk'.*PASS" $(EGR_BUILD)/ooc/nextpnr.log
-	grep -Eq "DP16KD" $(EGR_BUILD)/ooc/yosys.log
+# the I/O primitives need pins, so the logic behind them is timed alone as egr_core. egr-ooc places
+# and routes seed EGR_OOC_SEED, and egr-ooc-seeds seeds 1 to 5 side by side.
+EGR_OOC := $(EGR_BUILD)/ooc
+EGR_OOC_SEED ?= 1
+EGR_OOC_SEEDS := 1 2 3 4 5
+
+.PHONY: egr-ooc-synth egr-ooc-seeds
+
+egr-ooc-synth:
+	mkdir -p $(EGR_OOC)
+	yosys -q -l $(EGR_OOC)/yosys.log \
+		-p "read_verilog $(EGR_CORE_RTL); synth_ecp5 -top egr_core $(EGR_OOC_FLAGS) -json $(EGR_OOC)/egr_core.json"
+	grep -Eq "DP16KD" $(EGR_OOC)/yosys.log
+	printf 'ctx.addClock("tx_clk", 200)\nctx.addClock("core_clk", 120)\n' >$(EGR_OOC)/clocks.py
+
+egr-ooc: egr-ooc-seed-$(EGR_OOC_SEED)
+
+egr-ooc-seeds: $(addprefix egr-ooc-seed-,$(EGR_OOC_SEEDS))
+
+egr-ooc-seed-%: egr-ooc-synth
+	mkdir -p $(EGR_OOC)/seed$*
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(EGR_OOC)/egr_core.json \
+		--pre-pack $(EGR_OOC)/clocks.py --placer static --seed $* \
+		--report $(EGR_OOC)/seed$*/egr_core_report.json -l $(EGR_OOC)/seed$*/nextpnr.log
+	grep -E "Max frequency for clock +'tx_clk'.*PASS" $(EGR_OOC)/seed$*/nextpnr.log
+	grep -E "Max frequency for clock +'core_clk'.*PASS" $(EGR_OOC)/seed$*/nextpnr.log
