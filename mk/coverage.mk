@@ -9,7 +9,7 @@ GATE_TESTS ?= mixed_stalls rows8_full_rate
 GATE_WALL ?= 7200
 GATE_DP16KD ?= tb/gate/DP16KD.v
 GATE_BRAM_CASES := pdp36 deep71 replay18 replay9 replay4 replay1 read_old read_first write_through no_change \
-	reset_sync reset_async mixed collide falling bank52 replay2 table2
+	reset_sync reset_async mixed collide falling bank52 replay2 table2 outreg9 outreg18 outreg2
 GATE_BRAM_NETLISTS = $(GATE_BRAM_CASES:%=$(GATE_OUT)/dp16kd/%.v)
 
 .PHONY: coverage coverage-build gate-netlist gate-cells gate-bram gate-build gate-smoke
@@ -48,10 +48,11 @@ $(GATE_OUT)/cells_sim.v: tb/gate/drop_cell.py
 
 gate-cells: $(GATE_OUT)/cells_sim.v
 
-# block ram model against small memories, each simulated as written and as synth_ecp5 maps it
-$(GATE_OUT)/dp16kd/%.v: tb/gate/dp16kd_cases.v mk/coverage.mk
+# block ram model against small memories, each simulated as written and as synth_ecp5 maps it. The
+# outreg cases map to the egress unit's instantiated block.
+$(GATE_OUT)/dp16kd/%.v: tb/gate/dp16kd_cases.v rtl/egr_block_ram.v mk/coverage.mk
 	mkdir -p $(GATE_OUT)/dp16kd
-	yosys -q -l $(GATE_OUT)/dp16kd/$*.log -p "read_verilog $<; synth_ecp5 -nowidelut -top bram_$*; \
+	yosys -q -l $(GATE_OUT)/dp16kd/$*.log -p "read_verilog $< rtl/egr_block_ram.v; synth_ecp5 -nowidelut -top bram_$*; \
 		rename bram_$* bram_$*_gate; write_verilog -noattr $@"
 
 gate-bram: $(GATE_BRAM_NETLISTS) $(GATE_OUT)/cells_sim.v

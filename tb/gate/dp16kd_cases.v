@@ -364,6 +364,55 @@ module bram_collide (
 
 endmodule
 
+// one write port and one read port through the block's output register, which synthesis never
+// maps, so the mapped case is the egress unit's own instance and the case as written is its
+// behaviour: a read latch and an output register loaded on every clock
+module bram_outreg #(
+    parameter WIDTH = 9,
+    parameter DEPTH_BITS = 11
+) (
+    input  wire         clk_a,
+    input  wire         clk_b,
+    input  wire [127:0] stimulus_a,
+    input  wire [127:0] stimulus_b,
+    output wire [71:0]  result
+);
+
+    wire [DEPTH_BITS-1:0] write_address = stimulus_a[DEPTH_BITS-1:0];
+    wire [DEPTH_BITS-1:0] wanted = stimulus_a[64 +: DEPTH_BITS];
+    wire [DEPTH_BITS-1:0] read_address = stimulus_a[54] && wanted == write_address ? ~wanted : wanted;
+    wire [WIDTH-1:0] read_data;
+
+`ifdef SYNTHESIS
+    egr_block_ram #(.WIDTH(WIDTH), .ADDRESS_BITS(DEPTH_BITS)) ram (
+        .clk           (clk_a),
+        .write_enable  (stimulus_a[54]),
+        .write_address (write_address),
+        .write_data    (stimulus_a[14 +: WIDTH]),
+        .read_enable   (stimulus_a[64 + 55]),
+        .read_address  (read_address),
+        .read_data     (read_data)
+    );
+`else
+    reg [WIDTH-1:0] memory [0:(1 << DEPTH_BITS) - 1];
+    reg [WIDTH-1:0] read_latch = {WIDTH{1'b0}};
+    reg [WIDTH-1:0] read_held = {WIDTH{1'b0}};
+
+    always @(posedge clk_a) begin
+        if (stimulus_a[54])
+            memory[write_address] <= stimulus_a[14 +: WIDTH];
+        if (stimulus_a[64 + 55])
+            read_latch <= memory[read_address];
+        read_held <= read_latch;
+    end
+
+    assign read_data = read_held;
+`endif
+
+    assign result = {{(72 - WIDTH){1'b0}}, read_data};
+
+endmodule
+
 // fixed parameter sets, one top module each
 module bram_replay18 (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);
     bram_replay #(.WIDTH(18), .DEPTH_BITS(10)) ram (.clk_a(clk_a), .clk_b(clk_b), .stimulus_a(stimulus_a), .stimulus_b(stimulus_b), .result(result));
@@ -388,6 +437,18 @@ endmodule
 // the top bits of the replay frame table, read on every clock
 module bram_table2 (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);
     bram_replay #(.WIDTH(2), .DEPTH_BITS(10), .ALWAYS_READ(1)) ram (.clk_a(clk_a), .clk_b(clk_b), .stimulus_a(stimulus_a), .stimulus_b(stimulus_b), .result(result));
+endmodule
+
+module bram_outreg9 (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);
+    bram_outreg #(.WIDTH(9), .DEPTH_BITS(11)) ram (.clk_a(clk_a), .clk_b(clk_b), .stimulus_a(stimulus_a), .stimulus_b(stimulus_b), .result(result));
+endmodule
+
+module bram_outreg18 (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);
+    bram_outreg #(.WIDTH(18), .DEPTH_BITS(10)) ram (.clk_a(clk_a), .clk_b(clk_b), .stimulus_a(stimulus_a), .stimulus_b(stimulus_b), .result(result));
+endmodule
+
+module bram_outreg2 (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);
+    bram_outreg #(.WIDTH(2), .DEPTH_BITS(13)) ram (.clk_a(clk_a), .clk_b(clk_b), .stimulus_a(stimulus_a), .stimulus_b(stimulus_b), .result(result));
 endmodule
 
 module bram_read_first (input wire clk_a, input wire clk_b, input wire [127:0] stimulus_a, input wire [127:0] stimulus_b, output wire [71:0] result);

@@ -2,10 +2,10 @@
 
 module dp16kd_tb;
 
-    localparam int CASES = 18;
+    localparam int CASES = 21;
     localparam string NAMES [CASES] = '{"pdp36", "deep71", "replay18", "replay9", "replay4", "replay1",
         "read_old", "read_first", "write_through", "no_change", "reset_sync", "reset_async", "mixed",
-        "collide", "falling", "bank52", "replay2", "table2"};
+        "collide", "falling", "bank52", "replay2", "table2", "outreg9", "outreg18", "outreg2"};
     localparam int COLLIDE = 13;
 
     int unsigned cycles = 200000;
@@ -63,6 +63,12 @@ module dp16kd_tb;
     bram_replay2_gate gate_replay2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[16]));
     bram_table2 rtl_table2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(expected[17]));
     bram_table2_gate gate_table2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[17]));
+    bram_outreg9 rtl_outreg9 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(expected[18]));
+    bram_outreg9_gate gate_outreg9 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[18]));
+    bram_outreg18 rtl_outreg18 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(expected[19]));
+    bram_outreg18_gate gate_outreg18 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[19]));
+    bram_outreg2 rtl_outreg2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(expected[20]));
+    bram_outreg2_gate gate_outreg2 (.clk_a, .clk_b, .stimulus_a, .stimulus_b, .result(actual[20]));
 
     // One port's fields: half of the addresses fall in the first 16, so words are read back soon
     // after they are written and single-clock ports often meet on one address.
