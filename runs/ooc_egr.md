@@ -551,3 +551,50 @@ tx_clk misses 200 MHz on every seed, as on every run since ccf21bd, so `make egr
 ### Not checked
 
 The whole card was not synthesized, placed or routed with this change, so tx_clk at 150 MHz in the card is not shown.
+
+## Sequence load copy and block RAM output registers (run 41)
+
+In release 2.0 the least tx_clk margin of the whole card is seed 3 (151.49 MHz), on one net of 6.03 ns from the framer's `seq_load_q` to the load enable of `build_seq` (place and route record, section "String keys with registered egress control (d3be9fb)"). The flop loaded both `header_seq`, which sits beside the framer's state, and `build_seq`, which sits beside the sender's window check, so the placer could put it beside only one of them. Run 41a (ae09a85) gives the sender its own registered copy of `seq_load` and `seq_base` (`build_load`, `build_base`), which loads only `build_seq`, while the framer's copy loads only `header_seq`. Both copies are taken on the same clock as before, so no event moves. Yosys merged the two base copies, which have the same input, so both always blocks carry `keep`, and the sender has 17 more flops. An assertion in the framer compares the two copies on every clock outside reset. A copy of the sender whose `build_base` was one higher made `egr_link_tb` and every held-acknowledgement test fail on it.
+
+Out of context the worst tx_clk paths of seeds 2 and 5 were block RAM reads into fabric flops. A DP16KD read without its output register has a clock-to-out of 4.26 ns in nextpnr's model, and synthesis never maps the output register. Each of the 18 blocks (replay buffer and frame table) already fed a fabric flop with no logic between, loaded on every clock, so run 41 (48f38a4) instantiates every block as `egr_block_ram`, a DP16KD read through its output register (REGMODE_B OUTREG), in place of that flop. The read data still arrives two clocks after the registered address, so no pipeline stage moved and 168 fabric flops went away. One 2K x 9 block read through a LUT into a flop, placed alone, shows the difference:
+
+```
+REGMODE_B OUTREG
+Info:   clk-to-q  0.72  0.72 Source ram.block.DOB5
+REGMODE_B NOREG
+Info:   clk-to-q  4.26  4.26 Source ram.block.DOB8
+```
+
+The project's DP16KD model in tb/gate now has the output register, and `make egr-test` and the top-level testbench read it. Three new cases of `make gate-bram` (`outreg9`, `outreg18`, `outreg2`) compare the synthesized `egr_block_ram` with a read latch and output register as written, and `tb/gate/dp16kd_modes.py` finds the 18 egress blocks in 5 settings, every one tested, on a netlist of `egr_link`.
+
+### Results
+
+`make -k -j5 egr-ooc-seeds` on 78de6c2 (run 41, the RTL of 48f38a4), and the same yosys and nextpnr commands for seeds 1 to 5 side by side on copies of the RTL of f4a4d49 (the RTL of d3be9fb) and ae09a85. Seed 1 of f4a4d49 gave the 183.28 MHz recorded for d3be9fb.
+
+| Figure | f4a4d49 | Run 41a (ae09a85) | Run 41 (48f38a4) | Target |
+|---|---|---|---|---|
+| tx_clk seeds 1 to 5 (MHz) | 183.28, 194.33, 184.20, 182.55, 186.46 | 180.80, 175.59, 183.22, 171.73, 176.58 | 184.84, 182.22, 196.31, 193.12, 192.57 | 200 |
+| tx_clk mean, worst (MHz) | 186.16, 182.55 | 177.58, 171.73 | 189.81, 182.22 | |
+| core_clk seeds 1 to 5 (MHz) | 260.62, 239.23, 227.38, 261.71, 226.60 | 242.07, 231.59, 235.96, 245.70, 252.40 | 252.08, 239.64, 237.93, 250.06, 248.57 | 120 |
+| LUT4, PFUMX, L6MUX21 (yosys) | 3,760, 353, 12 | 3,763, 356, 12 | 3,760, 355, 13 | |
+| TRELLIS_COMB, TRELLIS_FF (nextpnr) | 5,282, 3,009 | 5,285, 3,026 | 5,282, 2,858 | |
+| DP16KD | 18 | 18 | 18 | 18 |
+| TRELLIS_RAMW | 109 | 109 | 109 | |
+
+tx_clk still misses 200 MHz on every seed, so `make egr-ooc` still exits non-zero. Run 41 is 3.7 MHz above f4a4d49 on the mean and 0.3 MHz below it on the worst seed, and its best seed reaches 196.31 MHz. No block RAM path is the worst path on any seed of run 41. Run 41a was 8.6 MHz below f4a4d49 on the mean and 10.8 MHz on the worst seed, on paths that it does not touch (`ack_seq` to `tx_seq_next`, the status queue into the message skid). That is more than the 8 MHz that this record has taken as placement noise, and only the whole card shows whether the copy helps where it was aimed.
+
+| Seed | Worst tx_clk path, f4a4d49 | ns | Worst tx_clk path, run 41 | ns (routing) |
+|---|---|---|---|---|
+| 1 | sender `training` to `sending` | 5.46 | status queue read (distributed RAM) to the merged skid's head | 5.41 (4.10) |
+| 2 | replay buffer block to `large_r` | 5.15 | framer `queue_fill` to the merged skid's `tail_next` | 5.49 (4.19) |
+| 3 | sender `train_pending` to `sending` | 5.43 | framer `pack_take_now` to the `stage_data` reset | 5.09 (3.87) |
+| 4 | sender `ack_seq` to `tx_seq_next` | 5.48 | sender `ack_seq` to `tx_seq_next` (16-bit carry chain) | 5.18 (3.22) |
+| 5 | frame table block to `table_r` | 5.36 | sender `ack_seq` to `tx_seq_next` (16-bit carry chain) | 5.19 (3.34) |
+
+The 200 MHz aim is now limited by fabric control paths of 5.09 to 5.49 ns, of which 3.2 to 4.2 ns is routing: the skid buffers between the status queue, the framer and the merged stream, the packer's take into the rotate stage (the path of run 25), and the compare of `ack_seq` that steps `tx_seq_next`. None of them starts at a block RAM.
+
+`make egr-lint` is clean and `make egr-test` passes on ae09a85 and 48f38a4 (`egr_link_tb` 167 passed and 0 failed, every held-acknowledgement test passed). A copy of both egress testbenches under build/, not in the tree, wrote every change of the `egr_link` ports (tx_data_pin, tx_clk_pin, both ready outputs, the event outputs, link_up and both counts) to a file. For `egr_link_tb` and the nine held-acknowledgement tests the files of f4a4d49, ae09a85 and 48f38a4 are identical (2,328,689 lines for `egr_link_tb`). With REGMODE_B NOREG in a copy of `egr_block_ram`, which reads a clock early, `egr_link_tb` failed ("clean traffic: every line delivered") and so did every held-acknowledgement test.
+
+### Not checked
+
+The `-nowidelut` flow was not run out of context. The model's output register follows the primitive's documented function (loaded from the read latch while OCE is high, cleared by the port's reset). The installed cells_sim.v declares DP16KD as an empty blackbox, so the model could not be compared with another simulation of the primitive, and the reset and OCE of the output register are not exercised because the egress ties them.
