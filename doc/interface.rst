@@ -23,7 +23,9 @@ read         0x03, register address, one dummy byte, then four bytes
 ===========  ========================================================
 
 A write takes effect when its last data bit has been received. A
-transaction that ends early, or has another command byte, changes nothing.
+transaction that ends early, or has another command byte, changes nothing,
+except that a read of 0x30 refreshes the training record copy once its
+address byte is in (training record).
 Bytes after the sixth of a write, or the seventh of a read, are ignored.
 MISO is driven low outside the data bytes of a read. The register value of a
 read is captured on the last bit of the dummy byte. The card changes MISO
@@ -58,9 +60,9 @@ reset the card.
 Registers
 ---------
 
-Registers are 32 bits. Bits not named read as zero and ignore writes. RO is
-read-only, RW read-write, W1C write one to clear, and W1S write one to start
-(reads as zero).
+Registers are 32 bits. Bits and addresses not named read as zero and ignore
+writes. RO is read-only, RW read-write, W1C write one to clear, and W1S write
+one to start (reads as zero).
 
 ==========  ====================  ======  =========================================
 Address     Name                  Access  Content
@@ -90,10 +92,15 @@ Address     Name                  Access  Content
 0x0C        BATCHES_COMPLETE      RO
 0x0D        BATCHES_FAILED        RO
 0x0E        WRITE_REFUSED         RO      descriptor writes refused
+0x0F        VERSION               RO      31-24 major, 23-16 minor, 15-0
+                                          feature bits (0 string keys),
+                                          0x02010001 (see identification)
 0x10+8s     SLOT_CONTROL (s)      RW      0 valid, 1 busy (RO), 2 refused (RO,
                                           last write to the slot refused),
-                                          5-4 key columns minus 1, 11-8
-                                          refusal code (RO)
+                                          3 string column (RO, the valid
+                                          descriptor has one), 5-4 key
+                                          columns minus 1, 11-8 refusal
+                                          code (RO)
 0x11+8s     SLOT_COLUMN0 (s)      RW      27-16 offset, 4-0 width
 0x12+8s     SLOT_COLUMN1 (s)      RW      as column 0
 0x13+8s     SLOT_COLUMN2 (s)      RW      as column 0
@@ -102,6 +109,10 @@ Address     Name                  Access  Content
 0x16+8s     SLOT_BASE (s)         RW      region base in 64-byte lines
 0x17+8s     SLOT_STRING (s)       RW      3-0 string column (one bit a column),
                                           13-8 string maximum
+0x30+l      TRAIN_LANE (l)        RO      ingress lane l = 0 to 7: 6-0 trained
+                                          delay tap, 15-8 eye width in taps,
+                                          19-16 bit offset from lane 0, 31-24
+                                          training count (see training record)
 ==========  ====================  ======  =========================================
 
 Counters wrap and reset only at power-on. The status history, the counters,
@@ -133,19 +144,24 @@ bit 0 clear makes the slot invalid, and so does a write to any other
 register of the slot, until SLOT_CONTROL sets valid again. An accepted write
 clears refused and the refusal code.
 
-Column k is fixed unless bit k of SLOT_STRING is set. A fixed column has the
-offset and width of its SLOT_COLUMNk. A string column has the offset of its
-SLOT_COLUMNk, whose width field is then ignored, and the maximum length in
-SLOT_STRING bits 13-8. Every field reads back as written. Only the columns
-that SLOT_CONTROL bits 5-4 put in use are checked, and the SLOT_STRING bits
-of the other columns are ignored.
+Column k is a string column when bit k of SLOT_STRING is set and the
+validating write takes SLOT_STRING under the string column scope below.
+Every other column is fixed. A fixed column has the offset and width of its
+SLOT_COLUMNk. A string column has the offset of its SLOT_COLUMNk, whose
+width field is then ignored, and the maximum length in SLOT_STRING bits
+13-8. Every field reads back as written. Only the columns that SLOT_CONTROL
+bits 5-4 put in use are checked, and the SLOT_STRING bits of the other
+columns are ignored. SLOT_CONTROL bit 3 is set while the slot is valid and
+its descriptor has a string column, and it is clear while the slot is
+invalid.
 
 SLOT_COLUMNk has exactly the fields of release 1.1. SLOT_STRING is a slot
 register that release 1.1 did not have, under the same write and busy rules
-as the other slot registers, and it is zero after power-on. A host written
-for release 1.1 never writes it, so all of that host's columns are fixed,
-whatever it writes to the unnamed bits of SLOT_COLUMNk, and its descriptors
-are checked and hashed as before.
+as the other slot registers. It is zero after power-on and keeps its value
+through a core reset. A host written for release 1.1 never writes it, so its
+columns are fixed, whatever it writes to the unnamed bits of SLOT_COLUMNk,
+and its descriptors are checked and hashed as before, except in the case
+given under string column scope.
 
 =====  ==============  ==============================================================
 Code   Name            Rule broken
@@ -172,6 +188,111 @@ registers is refused: it changes nothing, sets refused with refusal code 1,
 and counts in WRITE_REFUSED. A batch therefore always uses exactly the
 descriptor that was valid when its begin frame reached the core, and never a
 half-written one.
+
+String column scope
+~~~~~~~~~~~~~~~~~~~
+
+SLOT_STRING keeps what string-key software wrote until power-on, so a
+validation takes it only while the slot is being described with a string
+column. Each slot has two conditions of its own:
+
+* string written: SLOT_STRING has been written since the slot's last
+  accepted validation.
+* string held: the slot's last accepted validation gave it a string column,
+  and no slot register other than SLOT_CONTROL has been written since.
+
+A SLOT_CONTROL write with bit 0 set takes SLOT_STRING while either condition
+holds. Otherwise it takes every column as fixed, as if SLOT_STRING were
+zero. The table gives how each write of the slot changes the conditions.
+Both are cleared only by the power-on reset, which also clears SLOT_STRING.
+
+=========================================  ==============  =================
+Event                                      String written  String held
+=========================================  ==============  =================
+SLOT_STRING write                          set             cleared
+SLOT_COLUMNk, SLOT_PARTITIONS or           unchanged       cleared
+SLOT_BASE write
+SLOT_CONTROL write with bit 0 clear        unchanged       unchanged
+SLOT_CONTROL write with bit 0 set,         cleared         set if a string
+accepted                                                   column is in use,
+                                                           else cleared
+SLOT_CONTROL write with bit 0 set,         unchanged       unchanged
+refused with codes 2 to 8
+Any write refused with code 1 (busy)       unchanged       unchanged
+Core reset                                 unchanged       unchanged
+Power-on reset                             cleared         cleared
+=========================================  ==============  =================
+
+Only an accepted validation consumes a SLOT_STRING write, and a slot write
+is never split between the registers and the conditions: a write that is
+lost to a core reset starting on its apply clock changes neither. Every
+request that can meet a slot has the outcome below.
+
+===============================================  =================================================
+Case                                             Outcome
+===============================================  =================================================
+Validation refused with codes 2 to 8, then       string written stays set through the refusal and
+columns corrected one register at a time and     the column writes, so the retry takes the string.
+SLOT_CONTROL written again                       In the example under writing a descriptor, column
+                                                 1 at offset 10 reads 0x00000814, and after
+                                                 SLOT_COLUMN1 is written with offset 12 the same
+                                                 SLOT_CONTROL write reads 0x00000019.
+Core reset between the SLOT_STRING write and     string written survives the reset, so the
+the SLOT_CONTROL write                           validation after it takes the string. A write
+                                                 sent while the core is in reset is ignored with
+                                                 the rest of the transaction and must be sent
+                                                 again.
+SLOT_CONTROL alone (a bare re-validation)        the core reset clears valid and keeps string
+after a core reset                               held, so the slot becomes valid again with its
+                                                 string column
+Bare re-validation after SLOT_CONTROL cleared    takes the string, because a SLOT_CONTROL write
+valid                                            changes neither condition
+Any slot write while the slot is busy            refused with code 1. Neither the registers nor
+                                                 the conditions change.
+Validation with bits 5-4 leaving the string      accepted with fixed columns, which clears both
+column out of use                                conditions. A later validation that takes the
+                                                 column back into use takes it as fixed (refused
+                                                 with KEY_WIDTH if its width field is 0) unless
+                                                 SLOT_STRING is written again.
+Column rewritten after an accepted string        string held is cleared by the column write and
+validation, SLOT_STRING not written again        string written by the validation, so every
+                                                 column is fixed
+SLOT_STRING written by string-key software       the next validation takes the string, whichever
+that no accepted validation followed             host writes it. A release 1.1 host that reuses
+                                                 such a slot gets a string column it does not
+                                                 know of.
+===============================================  =================================================
+
+The last case is the one that still reaches a release 1.1 host, and so does
+a bare re-validation of a string descriptor that it did not write. String-key
+software that leaves a slot to other software must therefore end with an
+accepted validation of that slot (a fixed descriptor will do) after its
+last SLOT_STRING write.
+
+=============  =============  ==================================================
+Host release   Card release   Outcome
+=============  =============  ==================================================
+1.1            1.1            every column fixed
+1.1            2.0            every column fixed while SLOT_STRING of the slot
+                              is zero. After string-key software has set it,
+                              every descriptor of the slot takes the string.
+1.1            2.1            every column fixed, except in the two cases above
+2.0            1.1            a string column is taken as fixed. It is refused
+                              with KEY_WIDTH if its width field is 0, and
+                              otherwise accepted with a wrong key. The host
+                              cannot see this.
+2.0            2.0            as written by the host
+2.0            2.1            as on release 2.0 for a host that writes
+                              SLOT_STRING for each descriptor, as its steps
+                              require. A descriptor whose columns are
+                              rewritten without SLOT_STRING gets fixed
+                              columns.
+2.1            1.1            identified as release 1.1, fixed columns only
+2.1            2.0            identified as release 2.0. SLOT_CONTROL bit 3
+                              reads zero.
+2.1            2.1            as written, and SLOT_CONTROL bit 3 confirms the
+                              string column
+=============  =============  ==================================================
 
 Status history
 ~~~~~~~~~~~~~~
@@ -218,6 +339,68 @@ Code   Name                    Meaning
                                cause of its pass (specification, errors).
 =====  ======================  ===============================================
 
+Training record
+~~~~~~~~~~~~~~~
+
+After every training the ingress link holds a record of its eight lanes
+(specification, training). TRAIN_LANE(l) at 0x30 + l gives lane l.
+
+=====  ================================================================
+Bits   Field
+=====  ================================================================
+6-0    delay tap set by the training
+15-8   eye width, the longest stable run of taps (0 to 128)
+19-16  bit offset from lane 0, two's complement
+31-24  training count modulo 256, the same in all eight registers
+=====  ================================================================
+
+The eight registers are read from a core_clk copy of the record, so they
+always come from one training. A read of 0x30 refreshes the copy when its
+address byte has been received, provided the link holds a record. It does
+not while the link trains, and the copy then keeps the previous training,
+which its count shows. A read of 0x30 that ends after its address byte still
+refreshes the copy. A host reads 0x30 first and then 0x31 to 0x37 as it
+needs, and a retrain between its reads shows as a new count at its next read
+of 0x30. The copy reads zero from power-on until the first refresh after a
+training, and a core reset leaves it as it is.
+
+Identification
+--------------
+
+A host must identify the card before it writes a slot register, because a
+string descriptor written to a release 1.1 card is refused or accepted with
+fixed columns only. VERSION gives the release and its features, and reads
+zero on releases 1.1 and 2.0, which did not name its address.
+
+=======  ==========  =====================================
+Release  VERSION     String keys
+=======  ==========  =====================================
+1.1      0x00000000  no
+2.0      0x00000000  yes
+2.1      0x02010001  yes (bit 0)
+=======  ==========  =====================================
+
+The host takes these steps:
+
+1. Read ID (0x00) until it reads 0x49524250. The port reads zero while the
+   core is in reset, so VERSION means nothing before ID has read its value.
+2. Read VERSION (0x0F). If it is not zero, bits 31-24 and 23-16 give the
+   major and minor release, and bit 0 set shows string keys.
+3. If VERSION is zero, choose a slot s whose SLOT_CONTROL bit 1 (busy) is
+   clear, with no batch in flight and none sent until the steps end. Read
+   SLOT_STRING (0x17 + 8s) and keep its value, write 0x00000100 to it and
+   read it back. Release 1.1 ignores the write and reads zero. Release 2.0
+   reads 0x00000100.
+4. Write the kept value to SLOT_STRING of slot s again. On release 2.0 the
+   two writes left slot s invalid, so its SLOT_CONTROL is written with bit 0
+   set again before a begin frame names it. Release 1.1 ignores the writes
+   and the slot keeps its state.
+
+A write refused because the slot became busy during step 3 would read back
+the kept value. This is why no batch may be in flight. A host that cannot
+ensure it checks that SLOT_CONTROL of slot s shows no refusal code 1 after
+step 3, and repeats the step if it does.
+
 Describing a key and computing its partition
 --------------------------------------------
 
@@ -241,16 +424,20 @@ clear, one SPI write a register, in this order:
 4. SLOT_CONTROL (0x10 + 8s) with bit 0 set and bits 5-4 the number of
    columns minus 1.
 5. A read of SLOT_CONTROL. Bit 0 set shows the slot valid. Bit 2 set shows
-   the descriptor refused, with the refusal code in bits 11-8.
+   the descriptor refused, with the refusal code in bits 11-8. On release
+   2.1 bit 3 shows whether the valid descriptor has a string column, and
+   the host checks it against the descriptor that it meant.
 
 No begin frame may name the slot until step 5 shows it valid.
 
 The order of steps 1 to 3 is free, because each of those writes leaves the
-slot invalid and only the write of step 4 checks the descriptor. SLOT_STRING
-keeps its value through a core reset, until it is written again or the card
-powers up. A host that writes a descriptor without a string column must
-therefore write SLOT_STRING as zero whenever the slot may have held a string
-descriptor since power-on.
+slot invalid and only the write of step 4 checks the descriptor. Step 3 is
+written for every descriptor, also one without a string column, and on
+every release that has string keys. On release 2.0 SLOT_STRING applies to
+every validation until it is written again, and on release 2.1 a validation
+takes it only after it has been written (string column scope). After a
+refusal, the host corrects the registers named by the refusal code and
+repeats steps 4 and 5. It need not write SLOT_STRING again.
 
 The example below describes rows with a string of at most 8 bytes at offset
 2 as column 0 and a 2-byte fixed column at offset 12 as column 1, with 7
@@ -265,21 +452,23 @@ Address  Register         Value       Fields
 0x16     SLOT_BASE        0x00004000  region base in 64-byte lines
 0x17     SLOT_STRING      0x00000801  column 0 a string, maximum 8
 0x10     SLOT_CONTROL     0x00000011  two columns, valid
-0x10     SLOT_CONTROL     0x00000011  read back: valid, not refused
+0x10     SLOT_CONTROL     0x00000019  read back: valid, string column, not
+                                      refused (0x00000011 on release 2.0)
 =======  ===============  ==========  =======================================
 
 On MOSI the SLOT_STRING write is the six bytes 02 17 00 00 08 01. Had
 column 1 been placed at offset 10, inside the string's extent of bytes 2 to
-10, the read would have returned 0x00000814 (refused, code 8, OVERLAP).
+10, the read would have returned 0x00000814 (refused, code 8, OVERLAP). A
+write of SLOT_COLUMN1 with 0x000C0002 and the same SLOT_CONTROL write then
+give 0x00000019 on release 2.1 and 0x00000011 on release 2.0.
 
 A host written for release 1.1 never writes SLOT_STRING, so all of its
 columns are fixed. Its writes, the checks applied to them and the hash of
-its rows are those of release 1.1, and the refusal code in SLOT_CONTROL bits
-11-8, which reads as zero on an accepted write, can be ignored. It can
-meet cause code 14 in a history entry only through a fault of the card, and
-takes it as any other failed batch. The one condition is that SLOT_STRING of
-its slots is zero, which holds from power-on until software written for the
-string keys sets it.
+its rows are those of release 1.1, and SLOT_CONTROL bits 11-8 and bit 3,
+which read as zero on an accepted write of fixed columns, can be ignored. It
+can meet cause code 14 in a history entry only through a fault of the card,
+and takes it as any other failed batch. On release 2.1 the one exception is
+a slot left by string-key software as string column scope describes.
 
 Refused descriptors
 ~~~~~~~~~~~~~~~~~~~
@@ -296,10 +485,11 @@ Code   Name            Usual cause and change
 1      SLOT_BUSY       The slot's batch has not yet ended. Wait for its history entry
                        and for busy to clear, then write every register of the
                        descriptor again, because each refused write changed nothing.
-2      KEY_WIDTH       A column meant as the string has no bit in SLOT_STRING, so its
-                       width field (often 0) is taken as a fixed width. Otherwise the
-                       fixed widths add up to more than 16 bytes, to which the string
-                       does not count.
+2      KEY_WIDTH       A column meant as the string has no bit in SLOT_STRING, or on
+                       release 2.1 SLOT_STRING was not written since the slot's last
+                       accepted validation, so its width field (often 0) is taken as
+                       a fixed width. Otherwise the fixed widths add up to more than
+                       16 bytes, to which the string does not count.
 3      LENGTH_FIELD    A column at offset 0 or 1. Key columns start at byte 2.
 4      ROW_END         A string with o + 1 + m over 4,096. Lower m or the offset.
 5      PARTITIONS      P of 0 or over 512.
@@ -436,6 +626,7 @@ Register port and slots
 Case                                             Outcome
 ===============================================  =================================================
 SPI write to a slot in use                       refused (see descriptor slots)
+Slot writes and validations of one slot          as in string column scope
 SPI write to a slot whose write strobe falls     refused, also when the begin frame is itself
 on the clock before the one on which a begin     refused. A slot write is applied a clock after
 frame naming it is decided, on that clock, or    its strobe, and the register file sees the
@@ -455,6 +646,9 @@ Register read while the register changes         all 32 bits as they stood on on
                                                  counter never reads torn. A later change shows
                                                  in the next read.
 HISTORY read that ends early                     the entry stays
+Read of 0x30 while the ingress link trains       the copy is not refreshed, and the read returns
+                                                 the previous training with its count
+Read of 0x30 that ends after its address byte    the copy is refreshed as by a whole read
 History entry on the clock on which a read       dropped, and history overflow is set, because
 removes the sixteenth                            fullness is judged before the removal
 W1C write to IRQ_STATUS or RESET_CAUSE on the    the bit stays set

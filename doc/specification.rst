@@ -70,8 +70,20 @@ key words.
 The string column and its maximum are named in a slot register that
 release 1.1 did not have (interface manual, descriptor slots), and the
 column registers keep their release 1.1 fields. A host written for release
-1.1 never writes that register, so its columns are always fixed, whatever it
+1.1 never writes that register, so its columns are fixed, whatever it
 writes to the unnamed bits of the column registers.
+
+That register keeps its value until power-on, so a validation takes it only
+while the slot is being described with a string column: when it has been
+written since the slot's last accepted validation, or when that validation
+had a string column and no other descriptor register of the slot has been
+written since. Only an accepted validation consumes a write of it, so a
+refused descriptor corrected column by column keeps its string, and both
+conditions survive a core reset. The interface manual (string column scope)
+gives the conditions, every write's effect on them and the outcome of each
+case. A release 1.1 host meets a string column only in a slot whose string
+register string-key software wrote and no accepted validation followed, or
+in a string descriptor that it validates again without writing it.
 
 Key, hash and partition
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,6 +365,28 @@ acknowledge               the egress link reports every frame of the batch
 A batch that fails in any state stops, has its failure status queued, and has
 its bank cleared before its slot becomes free. The slot's descriptor stays
 valid after the batch ends.
+
+Register port
+-------------
+
+The SPI register port is in the core domain, and its registers are listed
+in the interface manual (registers). A host identifies the card by VERSION,
+which release 2.1 reads as 0x02010001 (release 2, minor 1, string keys).
+Releases 1.1 and 2.0 read it as zero, because their unnamed addresses read
+zero, and a host tells them apart by writing the string register of an idle
+slot, which release 1.1 ignores (interface manual, identification). The
+port reads zero during a core reset, so VERSION is taken only after ID has
+read its value.
+
+The ingress link keeps a training record of each lane's delay tap, eye
+width and bit offset with a training count. It is written in rx_clk only
+while the link is down and reaches the core as a held record with a
+synchronized valid flag (crossings). The record takes eight registers, so a
+read of the first one copies it whole into a core_clk copy, from which all
+eight are read. The copy is taken on one core_clk edge after the read's
+address byte has been received, and only if the valid flag is high on that
+edge, so the record must not change while the flag can still be seen high
+there. The copy is cleared at power-on only.
 
 Ingress link
 ------------
