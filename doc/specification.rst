@@ -383,10 +383,11 @@ width and bit offset with a training count. It is written in rx_clk only
 while the link is down and reaches the core as a held record with a
 synchronized valid flag (crossings). The record takes eight registers, so a
 read of the first one copies it whole into a core_clk copy, from which all
-eight are read. The copy is taken on one core_clk edge after the read's
-address byte has been received, and only if the valid flag is high on that
-edge, so the record must not change while the flag can still be seen high
-there. The copy is cleared at power-on only.
+eight are read. The batch manager registers the valid flag and the record
+together at its input, and takes the copy from one such sample, two clocks
+after the read's address byte has been received, only if the sampled flag is
+high. The record must therefore not change on any edge on which the flag can
+still be sampled high. The copy is cleared at power-on only.
 
 Ingress link
 ------------

@@ -37,7 +37,9 @@ BM_MUTANTS := \
 	"s/if (begin_current)$$/if (1'b0)/" \
 	"s/|| p2_byte_count_q != p2_expect_bytes;/;/;s/p2_crc != p2_expect_crc ||//" \
 	"s/table_limit <= resolved + 16'd2;/table_limit <= resolved + 16'd3;/" \
-	"s/slot_locked = slot_locked_held || slot_claim_soon;/slot_locked = 1'b0;/"
+	"s/slot_locked = slot_locked_held || slot_claim_soon;/slot_locked = 1'b0;/" \
+	"s/if (check_pass) begin/if (1'b1) begin/" \
+	"s/else if (train_copy \&\& train_valid \&\& !core_rst)/else if (train_copy \&\& !core_rst)/"
 
 bm-mutants:
 	mkdir -p $(BM_OUT)/mutants

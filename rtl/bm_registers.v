@@ -7,6 +7,7 @@ module bm_registers (
     input  wire         board_rst,
 
     input  wire [7:0]   address,
+    input  wire         read_start,
     input  wire         write_strobe,
     input  wire [31:0]  write_data,
     input  wire         read_capture,
@@ -34,6 +35,12 @@ module bm_registers (
     input  wire [15:0]  egr_replay_count,
     input  wire [15:0]  egr_retrain_count,
 
+    input  wire         train_valid,
+    input  wire [7:0]   train_count,
+    input  wire [55:0]  train_taps,
+    input  wire [63:0]  train_eyes,
+    input  wire [31:0]  train_offsets,
+
     input  wire         report_valid,
     input  wire         report_failed,
     input  wire [3:0]   report_cause,
@@ -54,7 +61,8 @@ module bm_registers (
     output reg  [3:0]   led
 );
 
-    localparam [31:0] ID_VALUE = 32'h49524250;
+    localparam [31:0] ID_VALUE      = 32'h49524250;
+    localparam [31:0] VERSION_VALUE = 32'h02010001;
 
     localparam [7:0] ADDRESS_ID               = 8'h00;
     localparam [7:0] ADDRESS_CONTROL          = 8'h01;
@@ -71,6 +79,8 @@ module bm_registers (
     localparam [7:0] ADDRESS_COMPLETE         = 8'h0C;
     localparam [7:0] ADDRESS_FAILED           = 8'h0D;
     localparam [7:0] ADDRESS_REFUSED          = 8'h0E;
+    localparam [7:0] ADDRESS_VERSION          = 8'h0F;
+    localparam [7:0] ADDRESS_TRAIN            = 8'h30;
 
     // descriptor slots
     reg [1:0]  columns_minus1 [0:3];
@@ -83,6 +93,10 @@ module bm_registers (
     reg [3:0]  refused;
     reg [3:0]  refusal        [0:3];
 
+    // string column scope, cleared only at power-on
+    reg [3:0]  string_written;
+    reg [3:0]  string_held;
+
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : slot_out
@@ -93,8 +107,9 @@ module bm_registers (
                                                  column_width[4*s+1], column_width[4*s]};
             assign slot_partitions[10*s +: 10] = partitions[s];
             assign slot_base[32*s +: 32]      = base[s];
-            // the string bits of columns out of use are ignored
-            assign slot_string[4*s +: 4]      = string_column[s] & ~(4'b1110 << columns_minus1[s]);
+            // the string bits of columns out of use are ignored, and all of them unless the last validation took them
+            assign slot_string[4*s +: 4]      = string_held[s] ? string_column[s] & ~(4'b1110 << columns_minus1[s])
+                                                               : 4'd0;
             assign slot_maximum[6*s +: 6]     = string_maximum[s];
         end
     endgenerate
@@ -126,6 +141,7 @@ module bm_registers (
     reg        slot_locked_held;
     reg        slot_claim_soon;
     reg [3:0]  check_result;
+    reg        check_string_used;
     reg [31:0] slot_write_data;
 
     wire slot_strobe = write_strobe && slot_access;
@@ -157,7 +173,8 @@ module bm_registers (
             check_offset[c] <= column_offset[4*slot_index + c];
             check_width[c]  <= column_width[4*slot_index + c];
         end
-        check_string     <= string_column[slot_index];
+        check_string     <= string_written[slot_index] || string_held[slot_index] ? string_column[slot_index]
+                                                                                 : 4'd0;
         check_maximum    <= string_maximum[slot_index];
         check_partitions <= partitions[slot_index];
     end
@@ -276,6 +293,7 @@ module bm_registers (
         slot_locked_held <= slot_busy[slot_index] || slot_claim[slot_index];
         slot_claim_soon  <= slot_claim_next[slot_index];
         check_result     <= check_code[write_data[5:4]];
+        check_string_used <= terms_string[write_data[5:4]];
         slot_write_data  <= write_data;
     end
 
@@ -285,8 +303,10 @@ module bm_registers (
     integer k;
     always @(posedge clk) begin
         if (power_on_rst) begin
-            slot_valid <= 4'd0;
-            refused    <= 4'd0;
+            slot_valid     <= 4'd0;
+            refused        <= 4'd0;
+            string_written <= 4'd0;
+            string_held    <= 4'd0;
             for (k = 0; k < 4; k = k + 1) begin
                 columns_minus1[k] <= 2'd0;
                 partitions[k]     <= 10'd0;
@@ -309,6 +329,8 @@ module bm_registers (
                 refused[slot_index]    <= 1'b0;
                 refusal[slot_index]    <= REFUSE_NONE;
                 slot_valid[slot_index] <= 1'b0;
+                if (slot_field != 3'd0)
+                    string_held[slot_index] <= 1'b0;
                 case (slot_field)
                     3'd0: begin
                         columns_minus1[slot_index] <= slot_write_data[5:4];
@@ -316,6 +338,10 @@ module bm_registers (
                             slot_valid[slot_index] <= check_pass;
                             refused[slot_index]    <= !check_pass;
                             refusal[slot_index]    <= check_result;
+                            if (check_pass) begin
+                                string_written[slot_index] <= 1'b0;
+                                string_held[slot_index]    <= check_string_used;
+                            end
                         end
                     end
                     3'd5: partitions[slot_index] <= slot_write_data[9:0];
@@ -323,6 +349,7 @@ module bm_registers (
                     3'd7: begin
                         string_column[slot_index]  <= slot_write_data[3:0];
                         string_maximum[slot_index] <= slot_write_data[13:8];
+                        string_written[slot_index] <= 1'b1;
                     end
                     default:
                         for (k = 0; k < 16; k = k + 1)
@@ -498,6 +525,31 @@ module bm_registers (
         end
     end
 
+    // training record copy
+    reg         train_copy;
+    reg  [7:0]  train_count_copy;
+    reg  [55:0] train_taps_copy;
+    reg  [63:0] train_eyes_copy;
+    reg  [31:0] train_offsets_copy;
+    reg  [31:0] train_word;
+
+    always @(posedge clk) begin
+        train_copy <= read_start && address == ADDRESS_TRAIN;
+        if (power_on_rst) begin
+            train_count_copy   <= 8'd0;
+            train_taps_copy    <= 56'd0;
+            train_eyes_copy    <= 64'd0;
+            train_offsets_copy <= 32'd0;
+        end else if (train_copy && train_valid && !core_rst) begin
+            train_count_copy   <= train_count;
+            train_taps_copy    <= train_taps;
+            train_eyes_copy    <= train_eyes;
+            train_offsets_copy <= train_offsets;
+        end
+        train_word <= {train_count_copy, 4'd0, train_offsets_copy[4*address[2:0] +: 4],
+                       train_eyes_copy[8*address[2:0] +: 8], 1'b0, train_taps_copy[7*address[2:0] +: 7]};
+    end
+
     // The read value passes two registers, the first holding the status and descriptor groups apart.
     // The address is set eight SCLK edges before the read is captured, so both have settled by then.
     wire [1:0] read_slot = address[4:3] - 2'd2;
@@ -521,15 +573,19 @@ module bm_registers (
             ADDRESS_COMPLETE:         status_value = batches_complete;
             ADDRESS_FAILED:           status_value = batches_failed;
             ADDRESS_REFUSED:          status_value = writes_refused;
-            default: ;
+            ADDRESS_VERSION:          status_value = VERSION_VALUE;
+            default:
+                if (address[7:3] == ADDRESS_TRAIN[7:3])
+                    status_value = train_word;
         endcase
     end
 
     always @(*) begin
         descriptor_value = 32'd0;
         case (address[2:0])
-            3'd0: descriptor_value = {20'd0, refusal[read_slot], 2'd0, columns_minus1[read_slot], 1'b0,
-                                      refused[read_slot], slot_busy[read_slot], slot_valid[read_slot]};
+            3'd0: descriptor_value = {20'd0, refusal[read_slot], 2'd0, columns_minus1[read_slot],
+                                      slot_valid[read_slot] && string_held[read_slot], refused[read_slot],
+                                      slot_busy[read_slot], slot_valid[read_slot]};
             3'd1, 3'd2, 3'd3, 3'd4:
                 descriptor_value = {4'd0, column_offset[4*read_slot + address[2:0] - 1], 11'd0,
                                     column_width[4*read_slot + address[2:0] - 1]};

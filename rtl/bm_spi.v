@@ -10,6 +10,7 @@ module bm_spi (
     output reg         spi_miso,
 
     output reg  [7:0]  address,
+    output reg         read_start,
     output reg         write_strobe,
     output reg  [31:0] write_data,
     output reg         read_capture,
@@ -47,6 +48,7 @@ module bm_spi (
 
     always @(posedge clk) begin
         write_strobe <= 1'b0;
+        read_start   <= 1'b0;
         read_capture <= 1'b0;
         read_finish  <= 1'b0;
         if (rst || !selected) begin
@@ -61,7 +63,10 @@ module bm_spi (
 
             case (bit_index)
                 6'd7:  command <= shifted[7:0];
-                6'd15: address <= shifted[7:0];
+                6'd15: begin
+                    address    <= shifted[7:0];
+                    read_start <= command == COMMAND_READ;
+                end
                 6'd23:
                     if (command == COMMAND_READ)
                         read_capture <= 1'b1;

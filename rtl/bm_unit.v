@@ -29,6 +29,11 @@ module bm_unit #(
     input  wire [15:0]  ing_error_count,
     output wire         ing_retrain_request,
     output wire         rx_rst_request,
+    input  wire         train_valid,
+    input  wire [7:0]   train_count,
+    input  wire [55:0]  train_taps,
+    input  wire [63:0]  train_eyes,
+    input  wire [31:0]  train_offsets,
 
     output reg  [2:0]   p1_key_columns,
     output reg  [47:0]  p1_key_offset,
@@ -217,6 +222,11 @@ module bm_unit #(
     reg  [15:0] egr_retrain_count_q;
     reg         tx_pll_lost_q;
     reg         sdram_pll_lost_q;
+    reg         train_valid_q;
+    reg  [7:0]  train_count_q;
+    reg  [55:0] train_taps_q;
+    reg  [63:0] train_eyes_q;
+    reg  [31:0] train_offsets_q;
 
     always @(posedge clk) begin
         p1_done_q           <= p1_done;
@@ -246,6 +256,11 @@ module bm_unit #(
         egr_retrain_count_q <= egr_retrain_count;
         tx_pll_lost_q       <= tx_pll_lost;
         sdram_pll_lost_q    <= sdram_pll_lost;
+        train_valid_q       <= train_valid;
+        train_count_q       <= train_count;
+        train_taps_q        <= train_taps;
+        train_eyes_q        <= train_eyes;
+        train_offsets_q     <= train_offsets;
     end
 
     // A pll that loses lock resets its domain without a request, and the manager acts on the rising edge.
@@ -282,6 +297,7 @@ module bm_unit #(
 
     // register port
     wire [7:0]  spi_address;
+    wire        spi_read_start;
     wire        spi_write;
     wire [31:0] spi_write_data;
     wire        spi_read_capture;
@@ -293,7 +309,8 @@ module bm_unit #(
     bm_spi spi (
         .clk(clk), .rst(spi_rst),
         .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
-        .address(spi_address), .write_strobe(spi_write), .write_data(spi_write_data),
+        .address(spi_address), .read_start(spi_read_start), .write_strobe(spi_write),
+        .write_data(spi_write_data),
         .read_capture(spi_read_capture), .read_finish(spi_read_finish), .read_data(spi_read_data)
     );
 
@@ -327,7 +344,8 @@ module bm_unit #(
 
     bm_registers registers (
         .clk(clk), .power_on_rst(power_on_rst), .core_rst(rst), .board_rst(board_rst),
-        .address(spi_address), .write_strobe(spi_write), .write_data(spi_write_data),
+        .address(spi_address), .read_start(spi_read_start), .write_strobe(spi_write),
+        .write_data(spi_write_data),
         .read_capture(spi_read_capture), .read_finish(spi_read_finish), .read_data(spi_read_data),
         .slot_busy(slot_busy), .slot_claim(slot_claim), .slot_claim_next(slot_claim_next),
         .slot_valid(slot_valid),
@@ -338,6 +356,8 @@ module bm_unit #(
         .next_batch(next_batch),
         .ing_error_count(ing_error_count_q), .ing_retrain_count(ing_retrain_count_q),
         .egr_replay_count(egr_replay_count_q), .egr_retrain_count(egr_retrain_count_q),
+        .train_valid(train_valid_q), .train_count(train_count_q), .train_taps(train_taps_q),
+        .train_eyes(train_eyes_q), .train_offsets(train_offsets_q),
         .report_valid(report_valid), .report_failed(report_failed), .report_cause(report_cause),
         .report_slot(report_slot), .report_number(report_number),
         .ing_retrain_request(ing_retrain_request), .egr_retrain_request(egr_retrain_request),

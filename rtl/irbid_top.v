@@ -102,6 +102,11 @@ module irbid_top #(
     wire [15:0] ing_error_count;
     wire        ing_clock_lost;
     wire        ing_retrain_request;
+    wire        train_valid;
+    wire [7:0]  train_count;
+    wire [55:0] train_taps;
+    wire [63:0] train_eyes;
+    wire [31:0] train_offsets;
 
     ing_link #(
         .WAIT_CYCLES(ING_WAIT_CYCLES), .DWELL_CYCLES(ING_DWELL_CYCLES), .TIMEOUT_CYCLES(ING_TIMEOUT_CYCLES)
@@ -224,6 +229,8 @@ module irbid_top #(
         .ing_link_up(ing_link_up), .ing_clock_lost(ing_clock_lost),
         .ing_retrain_count(ing_retrain_count), .ing_error_count(ing_error_count),
         .ing_retrain_request(ing_retrain_request), .rx_rst_request(rx_rst_request),
+        .train_valid(train_valid), .train_count(train_count), .train_taps(train_taps),
+        .train_eyes(train_eyes), .train_offsets(train_offsets),
         .stage_write_valid(stage_write_valid), .stage_write_ready(stage_write_ready),
         .stage_write_data(stage_write_data), .stage_write_slot(stage_write_slot),
         .stage_write_first(stage_write_first), .stage_write_last(stage_write_last),

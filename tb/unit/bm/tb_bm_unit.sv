@@ -59,6 +59,11 @@ module tb_bm_unit;
     logic [15:0] ing_error_count = 16'd0;
     wire         ing_retrain_request;
     wire         rx_rst_request;
+    logic        train_valid = 1'b0;
+    logic [7:0]  train_count = 8'd0;
+    logic [55:0] train_taps = 56'd0;
+    logic [63:0] train_eyes = 64'd0;
+    logic [31:0] train_offsets = 32'd0;
 
     wire [2:0]  p1_key_columns, p2_key_columns;
     wire [47:0] p1_key_offset, p2_key_offset;
@@ -164,6 +169,16 @@ module tb_bm_unit;
         .out_valid(writer_valid), .out_ready(writer_ready),
         .out_data({writer_first, writer_last, writer_slot, writer_data})
     );
+
+    // key string bits as each pass takes its first word
+    logic [3:0] p1_string_taken = 4'hF;
+    logic [3:0] p2_string_taken = 4'hF;
+    always @(posedge clk) begin
+        if (parser1_valid && parser1_ready && parser1_first)
+            p1_string_taken <= p1_key_string;
+        if (parser2_valid && parser2_ready && parser2_first)
+            p2_string_taken <= p2_key_string;
+    end
 
     always @(posedge clk) begin
         reader_start         <= stage_read_start && !rst;
@@ -427,6 +442,17 @@ module tb_bm_unit;
         #200000;
     endtask
 
+    task automatic spi_read_abort(input logic [7:0] address);
+        logic [7:0] ignored;
+        spi_cs_n = 1'b0;
+        #50000;
+        spi_byte(8'h03, ignored);
+        spi_byte(address, ignored);
+        #50000;
+        spi_cs_n = 1'b1;
+        #200000;
+    endtask
+
     task automatic expect_register(input logic [7:0] address, input logic [31:0] mask,
                                    input logic [31:0] value, input string what);
         logic [31:0] read;
@@ -551,6 +577,59 @@ module tb_bm_unit;
             check(pass_two.words[w] === sent_words[w] && pass_two.counts[w] == pass_one.counts[w]
                   && pass_two.firsts[w] == (w == 0) && pass_two.lasts[w] == (w == sent_total - 1),
                   $sformatf("%s: pass-two word %0d", what, w));
+    endtask
+
+    // string column scope: SLOT_CONTROL under a mask, and the string bits that the parsers get
+    task automatic expect_scope(input int slot, input logic [31:0] control, input logic [3:0] string_bits,
+                                input string what);
+        expect_register(8'h10 + 8'(8 * slot), 32'h00000FFF, control, what);
+        check(dut.slot_string[4 * slot +: 4] === string_bits,
+              $sformatf("%s: slot %0d string bits %b, expected %b", what, slot,
+                        dut.slot_string[4 * slot +: 4], string_bits));
+    endtask
+
+    task automatic batch_on_slot(input int slot, input logic [3:0] string_bits, input string what);
+        int batch_number;
+        batch_number = next_batch;
+        send_batch(slot, batch_number, 4, 8);
+        wait_history(1, what);
+        expect_history(batch_number, 1'b0, CAUSE_NONE, slot, $sformatf("%s completes", what));
+        check(p1_string_taken == string_bits && p2_string_taken == string_bits,
+              $sformatf("%s: passes take string bits %b and %b, expected %b", what, p1_string_taken,
+                        p2_string_taken, string_bits));
+    endtask
+
+    task automatic core_reset_pulse();
+        @(negedge clk) rst = 1'b1;
+        wait_cycles(5);
+        @(negedge clk) rst = 1'b0;
+        wait_cycles(300);
+    endtask
+
+    // A new training record is set with train_valid low around the change, as the ingress link does.
+    task automatic set_training(input int count);
+        @(negedge clk) train_valid = 1'b0;
+        wait_cycles(4);
+        train_count = 8'(count);
+        for (int l = 0; l < 8; l++) begin
+            train_taps[7 * l +: 7]    = 7'(count + 9 * l);
+            train_eyes[8 * l +: 8]    = 8'(l == 7 ? 128 : (count + 13 * l) % 100);
+            train_offsets[4 * l +: 4] = 4'(l - 3);
+        end
+        wait_cycles(2);
+        @(negedge clk) train_valid = 1'b1;
+        wait_cycles(4);
+    endtask
+
+    function automatic logic [31:0] training_word(input int count, input int lane);
+        return {8'(count), 4'd0, 4'(lane - 3), 8'(lane == 7 ? 128 : (count + 13 * lane) % 100), 1'b0,
+                7'(count + 9 * lane)};
+    endfunction
+
+    task automatic expect_training(input int count, input int first_lane, input string what);
+        for (int l = first_lane; l < 8; l++)
+            expect_register(8'h30 + 8'(l), 32'hFFFFFFFF, training_word(count, l),
+                            $sformatf("%s, lane %0d", what, l));
     endtask
 
     // slot states are one-hot, numbered here by their bit
@@ -996,6 +1075,140 @@ module tb_bm_unit;
             wait_history(1, "end length of 2^26 + 2^25");
             expect_history(31, 1'b1, CAUSE_END_LENGTH, 0, "2^25 bytes against a declared 2^26 + 2^25 fails");
         end
+
+        // identification
+        expect_register(8'h0F, 32'hFFFFFFFF, 32'h02010001, "VERSION");
+        spi_write(8'h0F, 32'h0);
+        expect_register(8'h0F, 32'hFFFFFFFF, 32'h02010001, "VERSION ignores writes");
+        expect_register(8'h38, 32'hFFFFFFFF, 32'h0, "address past the training registers reads zero");
+
+        // String column scope on slot 1, with the interface manual's example descriptor. A refused
+        // validation keeps the SLOT_STRING write for the retry after a column is corrected.
+        spi_write(8'h19, 32'h00020000);
+        spi_write(8'h1A, 32'h000A0002);
+        spi_write(8'h1D, 32'd7);
+        spi_write(8'h1E, 32'h4000);
+        spi_write(8'h1F, 32'h00000801);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000814, 4'b0000, "overlapping string descriptor refused with OVERLAP");
+        spi_write(8'h1A, 32'h000C0002);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "retry after the refusal keeps the string");
+        batch_on_slot(1, 4'b0001, "string batch");
+
+        // SLOT_CONTROL with valid clear changes neither condition
+        spi_write(8'h18, 32'h00000010);
+        expect_scope(1, 32'h00000010, 4'b0001, "invalidating write clears valid and bit 3");
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "bare re-validation after an invalidating write keeps the string");
+
+        // a column rewritten without SLOT_STRING gives fixed columns
+        spi_write(8'h1A, 32'h000C0002);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000214, 4'b0000, "column rewrite without SLOT_STRING takes width 0 as fixed");
+        spi_write(8'h19, 32'h00020004);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000011, 4'b0000, "a nonzero width field is then accepted as a fixed column");
+        batch_on_slot(1, 4'b0000, "fixed batch");
+        spi_write(8'h1F, 32'h00000801);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "SLOT_STRING written again gives the string");
+
+        // core reset between SLOT_STRING and SLOT_CONTROL, and a write sent during the reset
+        spi_write(8'h1A, 32'h000C0002);
+        spi_write(8'h1F, 32'h00000801);
+        @(negedge clk) rst = 1'b1;
+        spi_write(8'h18, 32'h00000011);
+        @(negedge clk) rst = 1'b0;
+        wait_cycles(300);
+        expect_scope(1, 32'h00000010, 4'b0000, "write during the core reset ignored");
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "SLOT_STRING written before a core reset still counts");
+
+        // bare re-validation after a core reset
+        core_reset_pulse();
+        expect_scope(1, 32'h00000010, 4'b0001, "core reset clears valid and bit 3");
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "bare re-validation after a core reset keeps the string");
+        write_slot(0, 1, 2, 4, 0, 0, 9, 0, 1'b1);
+        expect_scope(0, 32'h00000001, 4'b0000, "fixed slot 0 after the core reset");
+
+        // writes to a busy slot change neither the registers nor the conditions
+        auto_ack = 1'b0;
+        number = next_batch;
+        send_batch(1, number, 3, 8);
+        wait_state(1, 7, "string batch waits for acknowledgement");
+        spi_write(8'h1F, 32'h00000000);
+        spi_write(8'h1A, 32'h000C0002);
+        expect_scope(1, 32'h0000011F, 4'b0001, "busy slot refuses SLOT_STRING and column writes");
+        expect_register(8'h1F, 32'hFFFFFFFF, 32'h00000801, "busy slot keeps SLOT_STRING");
+        auto_ack = 1'b1;
+        wait_history(1, "busy string slot");
+        expect_history(number, 1'b0, CAUSE_NONE, 1, "batch on the busy string slot completes");
+        check(p1_string_taken == 4'b0001 && p2_string_taken == 4'b0001, "busy slot's batch took the string");
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "bare re-validation after the refused writes keeps the string");
+
+        // a validation that leaves the string column out of use clears both conditions
+        spi_write(8'h19, 32'h000C0002);
+        spi_write(8'h1A, 32'h00020000);
+        spi_write(8'h1F, 32'h00000802);
+        spi_write(8'h18, 32'h00000001);
+        expect_scope(1, 32'h00000001, 4'b0000, "string column out of use gives one fixed column");
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000214, 4'b0000, "column 1 back in use is fixed, width 0");
+        spi_write(8'h1F, 32'h00000802);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0010, "column 1 a string after SLOT_STRING is written");
+
+        // a release 1.1 host after string software: fixed after an accepted validation, string after a
+        // SLOT_STRING write that no accepted validation followed
+        spi_write(8'h19, 32'h00020004);
+        spi_write(8'h1A, 32'h000C0002);
+        spi_write(8'h1D, 32'd7);
+        spi_write(8'h1E, 32'h4000);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000011, 4'b0000, "release 1.1 host after an accepted string validation");
+        expect_register(8'h1F, 32'hFFFFFFFF, 32'h00000802, "SLOT_STRING still reads back as written");
+        spi_write(8'h1F, 32'h00000801);
+        spi_write(8'h19, 32'h00020004);
+        spi_write(8'h1A, 32'h000C0002);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "release 1.1 host after an unconsumed SLOT_STRING write");
+        spi_write(8'h1F, 32'h00000000);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000011, 4'b0000, "SLOT_STRING written as zero gives fixed columns");
+
+        // identification probe: SLOT_STRING reads back what is written
+        spi_write(8'h1F, 32'h00000100);
+        expect_register(8'h1F, 32'hFFFFFFFF, 32'h00000100, "SLOT_STRING probe reads back");
+        spi_write(8'h1F, 32'h00000000);
+        expect_register(8'h18, 32'h00000FFF, 32'h00000010, "probe leaves the slot invalid");
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000011, 4'b0000, "slot validated again after the probe");
+
+        // training record copy
+        for (int l = 0; l < 8; l++)
+            expect_register(8'h30 + 8'(l), 32'hFFFFFFFF, 32'h0, "copy zero before the first training");
+        set_training(5);
+        expect_register(8'h31, 32'hFFFFFFFF, 32'h0, "lane 1 not refreshed before a read of 0x30");
+        expect_training(5, 0, "first training");
+        set_training(6);
+        expect_register(8'h31, 32'hFFFFFFFF, training_word(5, 1), "copy held across a retrain");
+        @(negedge clk) train_valid = 1'b0;
+        expect_register(8'h30, 32'hFFFFFFFF, training_word(5, 0), "no refresh while the link trains");
+        expect_register(8'h37, 32'hFFFFFFFF, training_word(5, 7), "lane 7 after a refused refresh");
+        @(negedge clk) train_valid = 1'b1;
+        expect_training(6, 0, "second training");
+        set_training(7);
+        spi_write(8'h30, 32'hFFFFFFFF);
+        expect_register(8'h31, 32'hFFFFFFFF, training_word(6, 1), "a write to 0x30 does not refresh");
+        spi_read_abort(8'h30);
+        expect_training(7, 1, "read of 0x30 cut after its address byte refreshes");
+        core_reset_pulse();
+        expect_training(7, 1, "copy kept over a core reset");
+        write_slot(0, 1, 2, 4, 0, 0, 9, 0, 1'b1);
+        spi_write(8'h18, 32'h00000011);
 
         check(scan.errors == 0, "scan unit never started while busy");
         check(bank_errors == 0, "banks handed over only after the drain");
