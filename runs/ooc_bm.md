@@ -104,3 +104,58 @@ flags. The case of an SPI write whose strobe falls within a clock of a begin dec
 not driven by any testbench at the new timing. The first three planted faults of
 `make bm-mutants` were not rerun to the end, because the first ran for over 14 minutes
 under Icarus and was stopped.
+
+## Release 2.1 register port (586b323)
+
+The register port gained VERSION, two string scope flags a slot, SLOT_CONTROL bit 3
+and the training record. The record and its valid flag are registered at the
+manager's input (161 flip-flops), copied into a 160-bit copy on a read of 0x30, and
+the lane word for 0x30 to 0x37 is selected into a register of its own ahead of the
+read multiplexer. The scope flags add one term to the first stage of the descriptor
+check and one to the string bits that the parsers get.
+
+Before is 28b8e08 (the RTL of release 2.0), after is 586b323, with the flow and
+settings of the results above.
+
+| Run | Before | After |
+|---|---|---|
+| seed 1, routed | 154.13 MHz | 153.63 MHz |
+| seed 2, routed | 150.24 MHz | 147.73 MHz |
+| seed 1, as placed | 127.80 MHz | 132.29 MHz |
+| seed 2, as placed | 119.39 MHz | 120.28 MHz |
+| LUT4 / FF | 5,267 / 3,231 | 5,353 / 3,590 |
+
+| LUT levels | 7 | 6 | 5 | 4 or fewer |
+|---|---|---|---|---|
+| flip-flop inputs before | 0 | 38 | 422 | 5,936 |
+| flip-flop inputs after | 1 | 220 | 1,076 | 5,772 |
+
+`make bm-ooc` fails on 586b323, because the level check finds one input at seven
+levels (`lut_levels: 7 levels, limit 6`) and stops before place and route. The
+routed figures of the after column come from the target's nextpnr command run by
+hand on the netlist that the target wrote. The input is `stage_read_ready`, one of
+the two read skid flags that were already at six, and the added logic is not on it:
+
+```
+7 levels to stage_read_ready_TRELLIS_FF_Q.DI
+    TRELLIS_FF       p2_slot_TRELLIS_FF_Q_1
+    LUT4             end_ready_LUT4_A_Z_LUT4_A_C_LUT4_Z
+    LUT4             p2_error_fresh_LUT4_D_Z_PFUMX_Z_ALUT_LUT4_Z
+    PFUMX            p2_error_fresh_LUT4_D_Z_PFUMX_Z
+    LUT4             p2_in_ready_LUT4_C_1_Z_LUT4_Z
+    LUT4             p2_read_over_LUT4_C_Z_LUT4_Z
+    LUT4             pass_stale_LUT4_B_Z_LUT4_Z
+    LUT4             read_tail_next_LUT4_Z
+    LUT4             stage_read_ready_TRELLIS_FF_Q_DI_LUT4_Z
+```
+
+The same chain is the worst routed path on seed 2 (1.60 ns logic, 5.17 ns routing,
+ending on the read head's clock enable). Synthesis maps the pass-two pop term
+differently once the netlist around it changes. Removing the redundant reset term
+from the pop gave seven levels again. A fix needs the pop term shortened, for example
+by a registered copy of `failed[p2_slot]` kept beside every writer of `failed`, or a
+three-entry read skid whose ready depends on its occupancy only. Neither was made, so
+the check stays failed and is listed in the README.
+
+The whole card was not placed and routed with this change, so its effect on core_clk
+(92.63 MHz least margin on release 2.0) is not measured.
