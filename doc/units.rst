@@ -402,6 +402,9 @@ ing_retrain_count,             in    16      from ing_link
 ing_error_count
 ing_retrain_request            out   1       pulse, CONTROL bit 0
 rx_rst_request                 out   1       one-clock pulse, CONTROL bit 4
+train_valid, train_count,      in            training record from ing_link, 1, 8,
+train_taps, train_eyes,                      56, 64 and 32 bits (interface manual,
+train_offsets                                training record)
 p1_key_columns ...             out           descriptor of the pass-one slot
 p1_partitions
 p1_in_valid ... p1_in_last     out           pass-one row stream (in_ready is an input)
@@ -419,7 +422,7 @@ stage_write_idle
 stage_read_start,              out           one-clock pulse, slot and byte length
 stage_read_slot,
 stage_read_length
-stage_read_valid, _data,       in,           staged words into a two-entry skid;
+stage_read_valid, _data,       in,           staged words into a three-entry queue;
 _last                          out           ready is registered
 sdram_rst_request              out   1       one-clock pulse, CONTROL bit 6
 scan_start, clear_start        out   1       to scn_unit
@@ -467,7 +470,10 @@ status input from another unit
 (p1_done, p1_error, the counts of both passes, scan_busy, scan_done,
 clear_busy, clear_done, scan_check_failed, flush_done, stage_write_idle, the
 egress events, link states and counters, tx_pll_lost and sdram_pll_lost) is
-registered at the manager's input before any decision uses it.
+registered at the manager's input before any decision uses it, and so is the
+training record with its valid flag, in one stage. The staged words enter a
+queue of three entries whose ready is set from the entries held and the word
+taken on the same clock, so the parser's pop never reaches the ready flop.
 
 The parsers' error flags belong to the previous batch until the parser takes
 the first word of the next one, which may wait in the skid ahead of the

@@ -705,34 +705,53 @@ module bm_unit #(
 
     assign stage_read_slot = p2_slot;
 
-    // staged words enter a skid, so the reader sees a registered ready
+    // Staged words enter a three-entry queue whose ready counts only the entries and the word taken on
+    // this clock, so the parser's pop stays off the registered ready and one word a clock still passes.
     reg        read_head_valid;
     reg [63:0] read_head_data;
     reg        read_head_last;
+    reg        read_middle_valid;
+    reg [63:0] read_middle_data;
+    reg        read_middle_last;
     reg        read_tail_valid;
     reg [63:0] read_tail_data;
     reg        read_tail_last;
     reg        read_pop;
 
-    wire read_push      = stage_read_valid && stage_read_ready;
-    wire read_tail_next = read_head_valid && (read_tail_valid ? !read_pop : read_push && !read_pop);
+    wire read_push = stage_read_valid && stage_read_ready;
 
     always @(posedge clk) begin
         if (read_pop || !read_head_valid) begin
-            read_head_data <= read_pop && read_tail_valid ? read_tail_data : stage_read_data;
-            read_head_last <= read_pop && read_tail_valid ? read_tail_last : stage_read_last;
+            read_head_data <= read_pop ? (read_middle_valid ? read_middle_data : stage_read_data)
+                                       : stage_read_data;
+            read_head_last <= read_pop ? (read_middle_valid ? read_middle_last : stage_read_last)
+                                       : stage_read_last;
+        end
+        if (read_pop || !read_middle_valid) begin
+            read_middle_data <= read_pop && read_tail_valid ? read_tail_data : stage_read_data;
+            read_middle_last <= read_pop && read_tail_valid ? read_tail_last : stage_read_last;
         end
         if (read_pop || !read_tail_valid) begin
             read_tail_data <= stage_read_data;
             read_tail_last <= stage_read_last;
         end
-        read_head_valid  <= read_push || (read_head_valid && (!read_pop || read_tail_valid));
-        read_tail_valid  <= read_tail_next;
-        stage_read_ready <= !read_tail_next;
+
+        // entries stay contiguous from the head
+        if (read_pop) begin
+            read_head_valid   <= read_middle_valid || read_push;
+            read_middle_valid <= read_tail_valid || (read_middle_valid && read_push);
+            read_tail_valid   <= read_tail_valid && read_push;
+        end else begin
+            read_head_valid   <= read_head_valid || read_push;
+            read_middle_valid <= read_middle_valid || (read_head_valid && read_push);
+            read_tail_valid   <= read_tail_valid || (read_middle_valid && read_push);
+        end
+        stage_read_ready <= !read_tail_valid && !(read_middle_valid && read_push);
         if (rst) begin
-            read_head_valid  <= 1'b0;
-            read_tail_valid  <= 1'b0;
-            stage_read_ready <= 1'b0;
+            read_head_valid   <= 1'b0;
+            read_middle_valid <= 1'b0;
+            read_tail_valid   <= 1'b0;
+            stage_read_ready  <= 1'b0;
         end
     end
 

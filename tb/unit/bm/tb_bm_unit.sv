@@ -371,6 +371,17 @@ module tb_bm_unit;
         end
     end
 
+    // clocks of the first and last pass-two word
+    int p2_first_cycle = 0;
+    int p2_last_cycle = 0;
+    always @(posedge clk)
+        if (parser2_valid && parser2_ready) begin
+            if (parser2_first)
+                p2_first_cycle <= cycle;
+            if (parser2_last)
+                p2_last_cycle <= cycle;
+        end
+
     // request pulses
     int rx_resets = 0, tx_resets = 0, sdram_resets = 0, core_resets = 0;
     always @(posedge clk) begin
@@ -961,6 +972,7 @@ module tb_bm_unit;
 
         // one word a clock while the parser and the staging writer never stall
         pass_one.stall_random = 1'b0;
+        pass_two.stall_random = 1'b0;
         stage.stall_random = 1'b0;
         send_begin(0, 18);
         start_cycle = cycle;
@@ -968,10 +980,14 @@ module tb_bm_unit;
         send_end(3200);
         $display("full rate: 400 words and the end frame in %0d clocks", cycle - start_cycle);
         check(cycle - start_cycle <= 405, $sformatf("400 words and the end frame took %0d clocks", cycle - start_cycle));
-        pass_one.stall_random = 1'b1;
-        stage.stall_random = 1'b1;
         wait_history(1, "full rate");
         expect_history(18, 1'b0, CAUSE_NONE, 0, "full-rate batch completes");
+        $display("full rate: 400 pass-two words in %0d clocks", p2_last_cycle - p2_first_cycle + 1);
+        check(p2_last_cycle - p2_first_cycle + 1 <= 405,
+              $sformatf("400 pass-two words took %0d clocks", p2_last_cycle - p2_first_cycle + 1));
+        pass_one.stall_random = 1'b1;
+        pass_two.stall_random = 1'b1;
+        stage.stall_random = 1'b1;
 
         // end length: bit 26 declares 2^26 bytes or more, whatever bits 25:0 hold
         write_slot(1, 1, 2, 4, 0, 0, 5, 32'h1000, 1'b1);

@@ -367,13 +367,12 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   DOMAIN_RESET as well (never complete wrongly). The SPI port leaves reset
   with the core reset itself rather than through a reset copy. The link
   counters are never reset, and increments during a core reset are lost.
-- The batch manager out of context fails its LUT level check on 586b323
-  (one flip-flop input at seven levels against six, the pass-two read
-  skid's ready flag, which the register port change did not touch), so
-  `make bm-ooc` stops before place and route (runs/ooc_bm.md). The training
-  record inputs of core_top are wired in irbid_top to nets that the ingress
-  link does not drive yet, so TRAIN_LANE reads zero on the card until it
-  does.
+- Out of context the batch manager of release 2.1 routes at 133.42 to
+  146.95 MHz over seeds 1 to 3, against 147.73 to 153.63 MHz before its
+  pass-two read queue, and the whole card has not been routed with the
+  register port change (runs/ooc_bm.md). The training record inputs of
+  core_top are wired in irbid_top to nets that the ingress link does not
+  drive yet, so TRAIN_LANE reads zero on the card until it does.
 - The histogram lane's Murphi model runs with two banks, one bank user at a
   time, every row length 1 and entries mod 2 (runs/murphi_hst.md). The link
   model leaves out the sequence continuity after a reset, its second

@@ -151,11 +151,37 @@ the two read skid flags that were already at six, and the added logic is not on 
 
 The same chain is the worst routed path on seed 2 (1.60 ns logic, 5.17 ns routing,
 ending on the read head's clock enable). Synthesis maps the pass-two pop term
-differently once the netlist around it changes. Removing the redundant reset term
-from the pop gave seven levels again. A fix needs the pop term shortened, for example
-by a registered copy of `failed[p2_slot]` kept beside every writer of `failed`, or a
-three-entry read skid whose ready depends on its occupancy only. Neither was made, so
-the check stays failed and is listed in the README.
+differently once the netlist around it changes, and removing the redundant reset term
+from the pop gave seven levels again.
 
-The whole card was not placed and routed with this change, so its effect on core_clk
-(92.63 MHz least margin on release 2.0) is not measured.
+## Pass-two read queue (after 586b323)
+
+The two-entry read skid registered its ready from the next state of its tail, so the
+parser's pop, which depends on the pass-two slot's failed flag, the parser's ready and
+the engine state, lay on the ready flag. The skid is now a queue of three entries whose
+ready is set from the entries held and the word taken on the same clock only, so at most
+three words can be in it and one word a clock still passes with the queue holding one.
+The pop now drives only the entries' enables and valid flags. The unit testbench gained
+a check that 400 staged words reach the parser in at most 405 clocks with no stalls
+(400 clocks on both versions). With ready taken from two entries instead, the same
+400 words took 599 clocks and the check failed, after which that edit was removed.
+
+`make bm-ooc` passes its level check again, with three inputs at six levels, all inside
+the staging CRC trees (`pass_one_crc`, `pass_two_crc`). Routed, the queue costs some
+frequency on every seed tried, although no worst path passes through it. Seed 1 ends in
+the descriptor check's width sum (2.30 ns logic, 4.55 ns routing), seeds 2 and 3 in
+pass-one decisions with 5.5 to 6.2 ns of routing. Seed 3 was placed and routed by hand
+with the target's nextpnr command on each version's netlist.
+
+| Run | 28b8e08 | 586b323 | queue |
+|---|---|---|---|
+| seed 1, routed | 154.13 MHz | 153.63 MHz | 145.92 MHz |
+| seed 2, routed | 150.24 MHz | 147.73 MHz | 133.42 MHz |
+| seed 3, routed | not run | 153.59 MHz | 146.95 MHz |
+| LUT4 / FF | 5,267 / 3,231 | 5,353 / 3,590 | 5,421 / 3,656 |
+| deepest LUT level (inputs) | 6 (38) | 7 (1) | 6 (3) |
+
+The whole card was not placed and routed with either change, so their effect on
+core_clk (92.63 MHz least margin on release 2.0) is not measured. Out of context every
+seed still meets the target's 120 MHz with at least 11% margin, against 23% on 586b323
+and 25% on 28b8e08.
