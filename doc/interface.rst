@@ -204,7 +204,8 @@ column. Each slot has two conditions of its own:
 A SLOT_CONTROL write with bit 0 set takes SLOT_STRING while either condition
 holds. Otherwise it takes every column as fixed, as if SLOT_STRING were
 zero. The table gives how each write of the slot changes the conditions.
-Both are cleared only by the power-on reset, which also clears SLOT_STRING.
+The power-on reset is the only reset that clears them, as it is for
+SLOT_STRING.
 
 =========================================  ==============  =================
 Event                                      String written  String held
