@@ -32,14 +32,11 @@ module core_top #(
     input  wire [15:0]  ing_error_count,
     output wire         ing_retrain_request,
     output wire         rx_rst_request,
-    // training record, read by the register port
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         train_valid,
     input  wire [7:0]   train_count,
     input  wire [55:0]  train_taps,
     input  wire [63:0]  train_eyes,
     input  wire [31:0]  train_offsets,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire         stage_write_valid,
     input  wire         stage_write_ready,
@@ -454,6 +451,8 @@ module core_top #(
         .ing_link_up(ing_link_up), .ing_clock_lost(ing_clock_lost),
         .ing_retrain_count(ing_retrain_count), .ing_error_count(ing_error_count),
         .ing_retrain_request(ing_retrain_request), .rx_rst_request(rx_rst_request),
+        .train_valid(train_valid), .train_count(train_count), .train_taps(train_taps),
+        .train_eyes(train_eyes), .train_offsets(train_offsets),
         .p1_key_columns(p1_key_columns), .p1_key_offset(p1_key_offset), .p1_key_width(p1_key_width),
         .p1_key_string(p1_key_string), .p1_string_maximum(p1_string_maximum),
         .p1_partitions(p1_partitions),
