@@ -185,3 +185,14 @@ The whole card was not placed and routed with either change, so their effect on
 core_clk (92.63 MHz least margin on release 2.0) is not measured. Out of context every
 seed still meets the target's 120 MHz with at least 11% margin, against 23% on 586b323
 and 25% on 28b8e08.
+
+## Tests of the register port and the queue
+
+On 5935d25 `make bm-test` passed 377 checks and `make bm-test-icarus` 370, with the
+case table of the string column scope, the training record copy and VERSION among them.
+`make tb-smoke` passed 43 tests with 154 checks on the RTL of 586b323 and again on that
+of 5935d25, with the same rates and table latencies in every test, and
+`make tb-icarus-reset` passed (2,400 samples, none unknown). `make bm-lint core-lint`,
+`make model-test` (229 tests) and `make cases` passed. The two rows that 586b323 added
+to `make bm-mutants` were run alone and caught (8 and 2 failed checks). The first four
+rows were not rerun.
