@@ -329,7 +329,8 @@ module bm_registers (
                 refused[slot_index]    <= 1'b0;
                 refusal[slot_index]    <= REFUSE_NONE;
                 slot_valid[slot_index] <= 1'b0;
-                if (slot_field != 3'd0)
+                // a new base or partition count keeps the string, so a release 2.0 host can move its slot
+                if (slot_field != 3'd0 && slot_field != 3'd5 && slot_field != 3'd6)
                     string_held[slot_index] <= 1'b0;
                 case (slot_field)
                     3'd0: begin

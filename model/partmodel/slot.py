@@ -50,7 +50,7 @@ class Slot:
         self.refusal = 0
         self.valid = False
         self.descriptor = None
-        if field != CONTROL:
+        if field not in (CONTROL, PARTITIONS, BASE):
             self.string_held = False
 
         if field == CONTROL:

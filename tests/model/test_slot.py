@@ -63,6 +63,27 @@ def test_column_rewrite_without_string_is_fixed():
     assert slot.read(7) == 0x00000801
 
 
+@pytest.mark.parametrize("field, value", [(6, 0x5000), (5, 3)])
+def test_new_base_or_partitions_keeps_string(field, value):
+    slot = Slot()
+    example(slot)
+    slot.write(field, value)
+    assert slot.read(0) == 0x00000010
+    slot.write(0, 0x00000011)
+    assert slot.read(0) == 0x00000019
+    assert slot.descriptor.string == StringColumn(2, 8)
+
+
+def test_new_base_then_column_rewrite_is_fixed():
+    slot = Slot()
+    example(slot)
+    slot.write(6, 0x5000)
+    slot.write(1, 0x00020008)
+    slot.write(0, 0x00000011)
+    assert slot.read(0) == 0x00000011
+    assert slot.descriptor.string is None
+
+
 def test_core_reset_between_string_and_control():
     slot = Slot()
     example(slot)
@@ -165,8 +186,8 @@ def test_power_on_clears_both():
 @pytest.mark.parametrize("event, written, held", [
     (lambda slot: slot.write(7, 0x801), True, False),
     (lambda slot: slot.write(2, 0x000C0002), None, False),
-    (lambda slot: slot.write(5, 7), None, False),
-    (lambda slot: slot.write(6, 0x4000), None, False),
+    (lambda slot: slot.write(5, 7), None, None),
+    (lambda slot: slot.write(6, 0x4000), None, None),
     (lambda slot: slot.write(0, 0x10), None, None),
     (lambda slot: slot.core_reset(), None, None),
 ])

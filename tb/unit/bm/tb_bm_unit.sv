@@ -1118,6 +1118,19 @@ module tb_bm_unit;
         spi_write(8'h18, 32'h00000011);
         expect_scope(1, 32'h00000019, 4'b0001, "bare re-validation after an invalidating write keeps the string");
 
+        // a new base or partition count keeps the string, as a release 2.0 host moving its slot expects
+        spi_write(8'h1E, 32'h5000);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "new SLOT_BASE keeps the string");
+        spi_write(8'h1D, 32'd3);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "new SLOT_PARTITIONS keeps the string");
+        spi_write(8'h1D, 32'd7);
+        spi_write(8'h1E, 32'h4000);
+        spi_write(8'h18, 32'h00000011);
+        expect_scope(1, 32'h00000019, 4'b0001, "both moved back, string kept");
+        batch_on_slot(1, 4'b0001, "string batch after the slot is moved");
+
         // a column rewritten without SLOT_STRING gives fixed columns
         spi_write(8'h1A, 32'h000C0002);
         spi_write(8'h18, 32'h00000011);
