@@ -36,7 +36,6 @@ module bm_registers (
     input  wire [15:0]  egr_retrain_count,
 
     input  wire         train_valid,
-    input  wire [7:0]   train_count,
     input  wire [55:0]  train_taps,
     input  wire [63:0]  train_eyes,
     input  wire [31:0]  train_offsets,
@@ -534,6 +533,24 @@ module bm_registers (
     reg  [31:0] train_offsets_copy;
     reg  [31:0] train_word;
 
+    // Trainings are counted here, from the rising edges of the synchronized valid flag, because the
+    // ingress link's own count restarts with every rx or core reset.
+    reg         train_valid_last;
+    reg  [7:0]  train_count;
+
+    wire        train_rise       = train_valid && !train_valid_last;
+    wire [7:0]  train_count_next = train_count + {7'd0, train_rise};
+
+    always @(posedge clk) begin
+        if (power_on_rst) begin
+            train_valid_last <= 1'b0;
+            train_count      <= 8'd0;
+        end else begin
+            train_valid_last <= train_valid;
+            train_count      <= train_count_next;
+        end
+    end
+
     always @(posedge clk) begin
         train_copy <= read_start && address == ADDRESS_TRAIN;
         if (power_on_rst) begin
@@ -542,7 +559,7 @@ module bm_registers (
             train_eyes_copy    <= 64'd0;
             train_offsets_copy <= 32'd0;
         end else if (train_copy && train_valid && !core_rst) begin
-            train_count_copy   <= train_count;
+            train_count_copy   <= train_count_next;
             train_taps_copy    <= train_taps;
             train_eyes_copy    <= train_eyes;
             train_offsets_copy <= train_offsets;

@@ -30,7 +30,10 @@ module bm_unit #(
     output wire         ing_retrain_request,
     output wire         rx_rst_request,
     input  wire         train_valid,
+    // the register shows the manager's own count, which no reset but power-on clears
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]   train_count,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [55:0]  train_taps,
     input  wire [63:0]  train_eyes,
     input  wire [31:0]  train_offsets,
@@ -223,7 +226,6 @@ module bm_unit #(
     reg         tx_pll_lost_q;
     reg         sdram_pll_lost_q;
     reg         train_valid_q;
-    reg  [7:0]  train_count_q;
     reg  [55:0] train_taps_q;
     reg  [63:0] train_eyes_q;
     reg  [31:0] train_offsets_q;
@@ -257,7 +259,6 @@ module bm_unit #(
         tx_pll_lost_q       <= tx_pll_lost;
         sdram_pll_lost_q    <= sdram_pll_lost;
         train_valid_q       <= train_valid;
-        train_count_q       <= train_count;
         train_taps_q        <= train_taps;
         train_eyes_q        <= train_eyes;
         train_offsets_q     <= train_offsets;
@@ -356,7 +357,7 @@ module bm_unit #(
         .next_batch(next_batch),
         .ing_error_count(ing_error_count_q), .ing_retrain_count(ing_retrain_count_q),
         .egr_replay_count(egr_replay_count_q), .egr_retrain_count(egr_retrain_count_q),
-        .train_valid(train_valid_q), .train_count(train_count_q), .train_taps(train_taps_q),
+        .train_valid(train_valid_q), .train_taps(train_taps_q),
         .train_eyes(train_eyes_q), .train_offsets(train_offsets_q),
         .report_valid(report_valid), .report_failed(report_failed), .report_cause(report_cause),
         .report_slot(report_slot), .report_number(report_number),

@@ -618,6 +618,7 @@ module tb_bm_unit;
     endtask
 
     // A new training record is set with train_valid low around the change, as the ingress link does.
+    // The link's own count input gets the record number, which the register must not show.
     task automatic set_training(input int count);
         @(negedge clk) train_valid = 1'b0;
         wait_cycles(4);
@@ -632,14 +633,14 @@ module tb_bm_unit;
         wait_cycles(4);
     endtask
 
-    function automatic logic [31:0] training_word(input int count, input int lane);
-        return {8'(count), 4'd0, 4'(lane - 3), 8'(lane == 7 ? 128 : (count + 13 * lane) % 100), 1'b0,
+    function automatic logic [31:0] training_word(input int trainings, input int count, input int lane);
+        return {8'(trainings), 4'd0, 4'(lane - 3), 8'(lane == 7 ? 128 : (count + 13 * lane) % 100), 1'b0,
                 7'(count + 9 * lane)};
     endfunction
 
-    task automatic expect_training(input int count, input int first_lane, input string what);
+    task automatic expect_training(input int trainings, input int count, input int first_lane, input string what);
         for (int l = first_lane; l < 8; l++)
-            expect_register(8'h30 + 8'(l), 32'hFFFFFFFF, training_word(count, l),
+            expect_register(8'h30 + 8'(l), 32'hFFFFFFFF, training_word(trainings, count, l),
                             $sformatf("%s, lane %0d", what, l));
     endtask
 
@@ -1221,21 +1222,32 @@ module tb_bm_unit;
             expect_register(8'h30 + 8'(l), 32'hFFFFFFFF, 32'h0, "copy zero before the first training");
         set_training(5);
         expect_register(8'h31, 32'hFFFFFFFF, 32'h0, "lane 1 not refreshed before a read of 0x30");
-        expect_training(5, 0, "first training");
+        expect_training(1, 5, 0, "first training");
         set_training(6);
-        expect_register(8'h31, 32'hFFFFFFFF, training_word(5, 1), "copy held across a retrain");
+        expect_register(8'h31, 32'hFFFFFFFF, training_word(1, 5, 1), "copy held across a retrain");
         @(negedge clk) train_valid = 1'b0;
-        expect_register(8'h30, 32'hFFFFFFFF, training_word(5, 0), "no refresh while the link trains");
-        expect_register(8'h37, 32'hFFFFFFFF, training_word(5, 7), "lane 7 after a refused refresh");
+        expect_register(8'h30, 32'hFFFFFFFF, training_word(1, 5, 0), "no refresh while the link trains");
+        expect_register(8'h37, 32'hFFFFFFFF, training_word(1, 5, 7), "lane 7 after a refused refresh");
         @(negedge clk) train_valid = 1'b1;
-        expect_training(6, 0, "second training");
+        expect_training(3, 6, 0, "valid flag falling and rising again counts a training");
         set_training(7);
         spi_write(8'h30, 32'hFFFFFFFF);
-        expect_register(8'h31, 32'hFFFFFFFF, training_word(6, 1), "a write to 0x30 does not refresh");
+        expect_register(8'h31, 32'hFFFFFFFF, training_word(3, 6, 1), "a write to 0x30 does not refresh");
         spi_read_abort(8'h30);
-        expect_training(7, 1, "read of 0x30 cut after its address byte refreshes");
+        expect_training(4, 7, 1, "read of 0x30 cut after its address byte refreshes");
         core_reset_pulse();
-        expect_training(7, 1, "copy kept over a core reset");
+        expect_training(4, 7, 1, "copy kept over a core reset");
+
+        // the count survives a core reset, with the link's own count restarting and the record
+        // falling during the reset
+        @(negedge clk) rst = 1'b1;
+        set_training(1);
+        @(negedge clk) rst = 1'b0;
+        wait_cycles(300);
+        expect_training(5, 1, 0, "count kept through a core reset");
+        set_training(1);
+        expect_training(6, 1, 0, "retrain after the reset shows a new count");
+        check(dut.registers.train_count == 8'd6, "six trainings counted");
         write_slot(0, 1, 2, 4, 0, 0, 9, 0, 1'b1);
         spi_write(8'h18, 32'h00000011);
 
