@@ -185,9 +185,12 @@ When a descriptor breaks several rules, the lowest code is reported.
 A slot is busy from the begin frame that names it until its batch completes
 or fails and its histogram bank is clear. Every write to a busy slot's
 registers is refused: it changes nothing, sets refused with refusal code 1,
-and counts in WRITE_REFUSED. A batch therefore always uses exactly the
-descriptor that was valid when its begin frame reached the core, and never a
-half-written one.
+and counts in WRITE_REFUSED. The batch that made the slot busy therefore
+uses exactly the descriptor that was valid when its begin frame reached the
+core. Refused shows only the last write, so a descriptor whose first writes
+were refused and whose later writes landed after busy cleared can read
+valid with old registers. The host finds this by WRITE_REFUSED (writing a
+descriptor, step 6).
 
 String column scope
 ~~~~~~~~~~~~~~~~~~~
@@ -199,7 +202,8 @@ column. Each slot has two conditions of its own:
 * string written: SLOT_STRING has been written since the slot's last
   accepted validation.
 * string held: the slot's last accepted validation gave it a string column,
-  and no slot register other than SLOT_CONTROL has been written since.
+  and neither SLOT_STRING nor a SLOT_COLUMNk of the slot has been written
+  since.
 
 A SLOT_CONTROL write with bit 0 set takes SLOT_STRING while either condition
 holds. Otherwise it takes every column as fixed, as if SLOT_STRING were
@@ -211,8 +215,8 @@ SLOT_STRING.
 Event                                      String written  String held
 =========================================  ==============  =================
 SLOT_STRING write                          set             cleared
-SLOT_COLUMNk, SLOT_PARTITIONS or           unchanged       cleared
-SLOT_BASE write
+SLOT_COLUMNk write                         unchanged       cleared
+SLOT_PARTITIONS or SLOT_BASE write         unchanged       unchanged
 SLOT_CONTROL write with bit 0 clear        unchanged       unchanged
 SLOT_CONTROL write with bit 0 set,         cleared         set if a string
 accepted                                                   column is in use,
@@ -223,6 +227,13 @@ Any write refused with code 1 (busy)       unchanged       unchanged
 Core reset                                 unchanged       unchanged
 Power-on reset                             cleared         cleared
 =========================================  ==============  =================
+
+A new partition count or region base leaves string held as it is, because
+release 2.0 hosts move a string slot to a new region, or change its P, by
+writing SLOT_BASE or SLOT_PARTITIONS alone and validating again. A host that
+takes over a slot writes its own columns, which clear string held, so
+clearing it on SLOT_BASE and SLOT_PARTITIONS would protect no release 1.1
+host.
 
 Only an accepted validation consumes a SLOT_STRING write, and a slot write
 is never split between the registers and the conditions: a write that is
@@ -248,6 +259,15 @@ after a core reset                               held, so the slot becomes valid
                                                  string column
 Bare re-validation after SLOT_CONTROL cleared    takes the string, because a SLOT_CONTROL write
 valid                                            changes neither condition
+SLOT_BASE or SLOT_PARTITIONS written after an    takes the string, because neither write changes
+accepted string validation, then SLOT_CONTROL    a condition. In the example under writing a
+                                                 descriptor, SLOT_BASE = 0x00005000 and the same
+                                                 SLOT_CONTROL write read 0x00000019.
+Core reset while one column of a descriptor is   the column write is ignored and its register
+written                                          keeps the old value. The validation after the
+                                                 reset can be accepted with that old column, so
+                                                 the host finds the loss only through RESET_CAUSE
+                                                 bit 0 (writing a descriptor).
 Any slot write while the slot is busy            refused with code 1. Neither the registers nor
                                                  the conditions change.
 Validation with bits 5-4 leaving the string      accepted with fixed columns, which clears both
@@ -265,7 +285,8 @@ that no accepted validation followed             host writes it. A release 1.1 h
 ===============================================  =================================================
 
 The last case is the one that still reaches a release 1.1 host, and so does
-a bare re-validation of a string descriptor that it did not write. String-key
+a re-validation of a string descriptor that it did not write, bare or after
+a new SLOT_BASE or SLOT_PARTITIONS. String-key
 software that leaves a slot to other software must therefore end with an
 accepted validation of that slot (a fixed descriptor will do) after its
 last SLOT_STRING write.
@@ -279,16 +300,21 @@ Host release   Card release   Outcome
                               every descriptor of the slot takes the string.
 1.1            2.1            every column fixed, except in the two cases above
 2.0            1.1            a string column is taken as fixed. It is refused
-                              with KEY_WIDTH if its width field is 0, and
-                              otherwise accepted with a wrong key. The host
-                              cannot see this.
+                              if its width field is 0, and otherwise accepted
+                              with a wrong key, which the host cannot see.
+                              Release 1.1 has no refusal code, so a refusal
+                              shows only SLOT_CONTROL bit 2, and bits 11-8
+                              read zero.
 2.0            2.0            as written by the host
 2.0            2.1            as on release 2.0 for a host that writes
                               SLOT_STRING for each descriptor, as its steps
-                              require. A descriptor whose columns are
-                              rewritten without SLOT_STRING gets fixed
-                              columns.
-2.1            1.1            identified as release 1.1, fixed columns only
+                              require, and for a host that gives a string
+                              descriptor a new SLOT_BASE or SLOT_PARTITIONS
+                              alone. A descriptor whose columns are rewritten
+                              without SLOT_STRING gets fixed columns.
+2.1            1.1            identified as release 1.1, fixed columns only.
+                              A refusal shows only bit 2, with bits 11-8
+                              reading zero.
 2.1            2.0            identified as release 2.0. SLOT_CONTROL bit 3
                               reads zero.
 2.1            2.1            as written, and SLOT_CONTROL bit 3 confirms the
@@ -365,6 +391,10 @@ needs, and a retrain between its reads shows as a new count at its next read
 of 0x30. The copy reads zero from power-on until the first refresh after a
 training, and a core reset leaves it as it is.
 
+The count is kept by the register port, which adds one each time the link
+comes up with a new record. Only the power-on reset clears it, so a
+training after an rx or core reset still shows a new count.
+
 Identification
 --------------
 
@@ -385,17 +415,38 @@ The host takes these steps:
 
 1. Read ID (0x00) until it reads 0x49524250. The port reads zero while the
    core is in reset, so VERSION means nothing before ID has read its value.
-2. Read VERSION (0x0F). If it is not zero, bits 31-24 and 23-16 give the
-   major and minor release, and bit 0 set shows string keys.
-3. If VERSION is zero, choose a slot s whose SLOT_CONTROL bit 1 (busy) is
+   Then write 0x00000001 to RESET_CAUSE to clear bit 0.
+2. Read VERSION (0x0F), then ID and RESET_CAUSE. If ID does not read its
+   value or RESET_CAUSE bit 0 is set, a core reset fell within the steps,
+   and the host starts again from step 1. If VERSION is not zero, bits
+   31-24 and 23-16 give the major and minor release, bit 0 set shows
+   string keys, and the steps end.
+3. VERSION is zero. Choose a slot s whose SLOT_CONTROL bit 1 (busy) is
    clear, with no batch in flight and none sent until the steps end. Read
-   SLOT_STRING (0x17 + 8s) and keep its value, write 0x00000100 to it and
-   read it back. Release 1.1 ignores the write and reads zero. Release 2.0
-   reads 0x00000100.
+   SLOT_CONTROL (0x10 + 8s) and SLOT_STRING (0x17 + 8s), keep both values,
+   and check ID and RESET_CAUSE as in step 2. Then write 0x00000100 to
+   SLOT_STRING and read it back. Release 1.1 ignores the write and reads
+   zero. Release 2.0 reads 0x00000100.
 4. Write the kept value to SLOT_STRING of slot s again. On release 2.0 the
-   two writes left slot s invalid, so its SLOT_CONTROL is written with bit 0
-   set again before a begin frame names it. Release 1.1 ignores the writes
-   and the slot keeps its state.
+   two writes left slot s invalid. If the kept SLOT_CONTROL had bit 0 set,
+   write it back to SLOT_CONTROL, which validates the slot with the same
+   bits 5-4. Otherwise leave the slot invalid for its owner. Release 1.1
+   ignores the writes and the slot keeps its state.
+5. Read ID and RESET_CAUSE once more. If ID does not read its value or
+   RESET_CAUSE bit 0 is set, a core reset fell within steps 3 and 4. The
+   kept values are still good, because step 3 checked them. Write the kept
+   SLOT_STRING back, write SLOT_CONTROL with the kept bits 5-4 and bit 0
+   clear (the reset left every slot invalid), and repeat this step. Then
+   start again from step 1, because the read-back may have been taken
+   during the reset.
+
+A core reset can begin after ID has read its value. VERSION then reads zero
+on a release 2.1 card, and step 3 would turn a kept SLOT_STRING into a live
+string column for another host's slot. The check in step 2 ends the steps
+before step 3 in that case. The check misses only a second core reset that
+starts after its ID read and covers its RESET_CAUSE read, which then reads
+zero and hides the first. RESET_CAUSE bit 0 is cleared by the steps, so
+other software that reads it to find core resets must not run beside them.
 
 A write refused because the slot became busy during step 3 would read back
 the kept value. This is why no batch may be in flight. A host that cannot
@@ -414,7 +465,9 @@ Writing a descriptor
 ~~~~~~~~~~~~~~~~~~~~
 
 A descriptor is written into a slot s whose SLOT_CONTROL bit 1 (busy) is
-clear, one SPI write a register, in this order:
+clear, one SPI write a register. Before step 1 the host writes 0x00000001 to
+RESET_CAUSE, which clears bit 0, and reads WRITE_REFUSED (0x0E). The steps
+are:
 
 1. SLOT_COLUMNk (0x11 + 8s + k) for each column k in use. A fixed column
    gives its offset and width. A string column gives its offset, and its
@@ -425,11 +478,24 @@ clear, one SPI write a register, in this order:
 4. SLOT_CONTROL (0x10 + 8s) with bit 0 set and bits 5-4 the number of
    columns minus 1.
 5. A read of SLOT_CONTROL. Bit 0 set shows the slot valid. Bit 2 set shows
-   the descriptor refused, with the refusal code in bits 11-8. On release
-   2.1 bit 3 shows whether the valid descriptor has a string column, and
-   the host checks it against the descriptor that it meant.
+   the descriptor refused, with the refusal code in bits 11-8. A read with
+   neither bit set shows a validation lost to a core reset, or one that a
+   core reset undid, and the host starts again with the RESET_CAUSE write.
+   On release 2.1
+   bit 3 shows whether the valid descriptor has a string column.
+6. Reads of ID, RESET_CAUSE and WRITE_REFUSED. If ID does not read its
+   value or RESET_CAUSE bit 0 is set, a core reset fell within the steps
+   and may have dropped a write, and the host starts again with the
+   RESET_CAUSE write. If WRITE_REFUSED has grown by more than the
+   refusals that step 5 showed, an earlier write was refused, for example
+   because the slot was still busy, and the host starts again once busy is
+   clear. Refusals on other slots count as well and cost only a repeat.
 
-No begin frame may name the slot until step 5 shows it valid.
+No begin frame may name the slot until steps 5 and 6 show it valid with no
+write lost. On release 2.1 bit 3 can disagree with the descriptor that the
+host meant only after a rewrite that left out step 3, because the slot then
+keeps or drops its string by the string column scope. The host then writes
+SLOT_STRING (step 3) and repeats from step 4.
 
 The order of steps 1 to 3 is free, because each of those writes leaves the
 slot invalid and only the write of step 4 checks the descriptor. Step 3 is
@@ -438,7 +504,7 @@ every release that has string keys. On release 2.0 SLOT_STRING applies to
 every validation until it is written again, and on release 2.1 a validation
 takes it only after it has been written (string column scope). After a
 refusal, the host corrects the registers named by the refusal code and
-repeats steps 4 and 5. It need not write SLOT_STRING again.
+repeats steps 4 to 6. It need not write SLOT_STRING again.
 
 The example below describes rows with a string of at most 8 bytes at offset
 2 as column 0 and a 2-byte fixed column at offset 12 as column 1, with 7
@@ -487,9 +553,9 @@ Code   Name            Usual cause and change
                        and for busy to clear, then write every register of the
                        descriptor again, because each refused write changed nothing.
 2      KEY_WIDTH       A column meant as the string has no bit in SLOT_STRING, or on
-                       release 2.1 SLOT_STRING was not written since the slot's last
-                       accepted validation, so its width field (often 0) is taken as
-                       a fixed width. Otherwise the fixed widths add up to more than
+                       release 2.1 a SLOT_COLUMNk was written and SLOT_STRING was not
+                       written since the slot's last accepted validation, so its
+                       width field (often 0) is taken as a fixed width. Otherwise the fixed widths add up to more than
                        16 bytes, to which the string does not count.
 3      LENGTH_FIELD    A column at offset 0 or 1. Key columns start at byte 2.
 4      ROW_END         A string with o + 1 + m over 4,096. Lower m or the offset.
