@@ -76,14 +76,28 @@ writes to the unnamed bits of the column registers.
 That register keeps its value until power-on, so a validation takes it only
 while the slot is being described with a string column: when it has been
 written since the slot's last accepted validation, or when that validation
-had a string column and no other descriptor register of the slot has been
-written since. Only an accepted validation consumes a write of it, so a
-refused descriptor corrected column by column keeps its string, and both
-conditions survive a core reset. The interface manual (string column scope)
-gives the conditions, every write's effect on them and the outcome of each
-case. A release 1.1 host meets a string column only in a slot whose string
+had a string column and neither the string register nor a column register
+of the slot has been written since. Only an accepted validation consumes a
+write of it, so a refused descriptor corrected column by column keeps its
+string, and both conditions survive a core reset. The interface manual
+(string column scope) gives the conditions, every write's effect on them
+and the outcome of each case.
+
+The architecture's rule also ended the second condition at a write of the
+partition count or the region base. That rule is changed here, because a
+release 2.0 host moves a string slot to a new region, or changes its P, by
+writing that one register and validating again, and under the rule the
+slot then took its string column as fixed, refused with KEY_WIDTH or
+accepted with a wrong key. A host that takes over a slot writes its own
+columns, which end the condition, so ending it on the partition count or
+base protected no release 1.1 host.
+
+A release 1.1 host meets a string column only in a slot whose string
 register string-key software wrote and no accepted validation followed, or
-in a string descriptor that it validates again without writing it.
+in a string descriptor that it validates again without writing its
+columns. A release 2.1 host's identification adds no third case, because
+it checks RESET_CAUSE before it writes the string register of a card whose
+VERSION read zero (interface manual, identification).
 
 Key, hash and partition
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,15 +393,22 @@ port reads zero during a core reset, so VERSION is taken only after ID has
 read its value.
 
 The ingress link keeps a training record of each lane's delay tap, eye
-width and bit offset with a training count. It is written in rx_clk only
-while the link is down and reaches the core as a held record with a
-synchronized valid flag (crossings). The record takes eight registers, so a
-read of the first one copies it whole into a core_clk copy, from which all
-eight are read. The batch manager registers the valid flag and the record
-together at its input, and takes the copy from one such sample, two clocks
-after the read's address byte has been received, only if the sampled flag is
-high. The record must therefore not change on any edge on which the flag can
-still be sampled high. The copy is cleared at power-on only.
+width and bit offset. It is written in rx_clk only while the link is down
+and reaches the core as a held record with a synchronized valid flag
+(crossings). The record takes eight registers, so a read of the first one
+copies it whole into a core_clk copy, from which all eight are read. The
+batch manager registers the valid flag and the record together at its
+input, and takes the copy from one such sample, two clocks after the read's
+address byte has been received, only if the sampled flag is high. The record
+must therefore not change on any edge on which the flag can still be sampled
+high. The copy is cleared at power-on only.
+
+The training count in the registers is the manager's own. It counts the
+rising edges of the registered valid flag in core_clk and is cleared only at
+power-on, and the copy takes it on the same clock as the record, the edge
+that raised the flag included. The flag falls before the record can change,
+so each new record counts once. The ingress link keeps a training count of
+its own, which the registers do not show.
 
 Ingress link
 ------------
@@ -1033,6 +1054,9 @@ tx_clk      core_clk    replay and retrain counts              Gray-coded counte
 rx_clk      core_clk    frame count and next batch number at   values held stable while the link
                         training                               code crosses, two-flop
                                                                synchronizers
+rx_clk      core_clk    training record (tap, eye width and    record held in rx_clk, link_up
+                        bit offset of each lane, training      through two flops, record copied
+                        count)                                 once a training
 sdram_clk   core_clk    staging write done                     toggle synchronizer a channel
 ==========  ==========  =====================================  =================================
 
