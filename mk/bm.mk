@@ -39,7 +39,9 @@ BM_MUTANTS := \
 	"s/table_limit <= resolved + 16'd2;/table_limit <= resolved + 16'd3;/" \
 	"s/slot_locked = slot_locked_held || slot_claim_soon;/slot_locked = 1'b0;/" \
 	"s/if (check_pass) begin/if (1'b1) begin/" \
-	"s/else if (train_copy \&\& train_valid \&\& !core_rst)/else if (train_copy \&\& !core_rst)/"
+	"s/else if (train_copy \&\& train_valid \&\& !core_rst)/else if (train_copy \&\& !core_rst)/" \
+	"s/slot_field != 3'd0 \&\& slot_field != 3'd5 \&\& slot_field != 3'd6)/slot_field != 3'd0)/" \
+	"s/train_count      <= train_count_next;/train_count      <= core_rst ? 8'd0 : train_count_next;/"
 
 bm-mutants:
 	mkdir -p $(BM_OUT)/mutants
