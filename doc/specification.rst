@@ -95,9 +95,10 @@ base protected no release 1.1 host.
 A release 1.1 host meets a string column only in a slot whose string
 register string-key software wrote and no accepted validation followed, or
 in a string descriptor that it validates again without writing its
-columns. A release 2.1 host's identification adds no third case, because
-it checks RESET_CAUSE before it writes the string register of a card whose
-VERSION read zero (interface manual, identification).
+columns. A release 2.1 host's identification adds a third case only when
+two core resets fall within its steps, because it checks RESET_CAUSE before
+it writes the string register of a card whose VERSION read zero (interface
+manual, identification).
 
 Key, hash and partition
 ~~~~~~~~~~~~~~~~~~~~~~~
