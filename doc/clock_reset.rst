@@ -384,17 +384,9 @@ Crossings
 ---------
 
 The crossings of the card are listed and bounded in the specification
-(clocks, resets and crossings). The crossing below is bounded by the rules of
-this section, and the routed-delay check (`make cdc-delays`) reads this table
-together with the specification's.
-
-==========  ==========  =====================================  =================================
-From        To          Content                                Method
-==========  ==========  =====================================  =================================
-rx_clk      core_clk    training record (tap, eye width and    record held in rx_clk, link_up
-                        bit offset of each lane, training      through two flops, record copied
-                        count)                                 once a training
-==========  ==========  =====================================  =================================
+(clocks, resets and crossings), and the routed-delay check (`make
+cdc-delays`) reads its table. The training record's crossing is bounded by
+the rules below.
 
 Training record
 ~~~~~~~~~~~~~~~

@@ -10,7 +10,6 @@ import sys
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPEC_DEFAULT = os.path.join(REPOSITORY, "doc", "specification.rst")
-PLAN_DEFAULT = os.path.join(REPOSITORY, "doc", "clock_reset.rst")
 
 
 class CheckError(Exception):
@@ -78,7 +77,7 @@ def crossing_rows(text, underline, document):
     return [dict(zip(("source", "dest", "content", "method"), row)) for row in rows]
 
 
-def read_spec(path, plan_path):
+def read_spec(path):
     text = read_text(path, "specification")
 
     header, rows = simple_table(section_lines(text, "Clocks", "~"), "Clocks")
@@ -93,9 +92,7 @@ def read_spec(path, plan_path):
         periods = {name: 1000.0 / float(number) for name, number in zip(names, numbers)}
         families.append({"names": names, "periods": periods, "source": row[2]})
 
-    # the clock and reset plan lists the crossings that its own sections bound
     crossings = crossing_rows(text, "~", "specification")
-    crossings += crossing_rows(read_text(plan_path, "clock and reset plan"), "-", "clock and reset plan")
     return families, crossings
 
 
@@ -739,9 +736,9 @@ def period(families, name):
     return None
 
 
-def check(routed_path, report_path, spec_path, plan_path, listing, unit=None):
+def check(routed_path, report_path, spec_path, listing, unit=None):
     errors = []
-    families, crossings = read_spec(spec_path, plan_path)
+    families, crossings = read_spec(spec_path)
     try:
         with open(routed_path) as handle:
             design = json.load(handle)
@@ -1017,13 +1014,12 @@ def main():
     parser.add_argument("routed", help="routed design written by nextpnr --write")
     parser.add_argument("report", help="nextpnr --report output with --detailed-timing-report")
     parser.add_argument("--spec", default=SPEC_DEFAULT, help="specification with the Clocks and Crossings tables")
-    parser.add_argument("--plan", default=PLAN_DEFAULT, help="clock and reset plan with its Crossings table")
     parser.add_argument("--unit", help="instance path of an out-of-context unit (ingress.core); rows "
                         "without a rule in the unit are not checked, and input ports other than clocks start nothing")
     parser.add_argument("--list", action="store_true", help="print every crossing path and its delay")
     arguments = parser.parse_args()
     try:
-        errors = check(arguments.routed, arguments.report, arguments.spec, arguments.plan, arguments.list,
+        errors = check(arguments.routed, arguments.report, arguments.spec, arguments.list,
                        arguments.unit)
     except CheckError as error:
         print(f"cdc_delays: error: {error}", file=sys.stderr)
