@@ -595,6 +595,29 @@ The 200 MHz aim is now limited by fabric control paths of 5.09 to 5.49 ns, of wh
 
 `make egr-lint` is clean and `make egr-test` passes on ae09a85 and 48f38a4 (`egr_link_tb` 167 passed and 0 failed, every held-acknowledgement test passed). A copy of both egress testbenches under build/, not in the tree, wrote every change of the `egr_link` ports (tx_data_pin, tx_clk_pin, both ready outputs, the event outputs, link_up and both counts) to a file. For `egr_link_tb` and the nine held-acknowledgement tests the files of f4a4d49, ae09a85 and 48f38a4 are identical (2,328,689 lines for `egr_link_tb`). With REGMODE_B NOREG in a copy of `egr_block_ram`, which reads a clock early, `egr_link_tb` failed ("clean traffic: every line delivered") and so did every held-acknowledgement test.
 
+### Whole card
+
+`make -k pnr-seeds` on a5202fa (the RTL of 48f38a4, both changes) placed and routed the four seeds, and ecppack packed each. tx_clk meets on every seed, and the `seq_load` path of release 2.0 is no longer among the worst. rx_clk misses on seed 2, and core_clk's least margin falls below release 2.0's. Release 2.0 (d3be9fb, place and route record) is given beside it.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | tx_clk, release 2.0 |
+|---|---|---|---|---|---|
+| 1 | 95.30 | 153.78 | 155.98 | 156.96 | 164.64 |
+| 2 | 92.98 | 153.75 | 138.20 (miss) | 158.48 | 158.73 |
+| 3 | 91.67 | 153.09 | 160.54 | 160.82 | 151.49 |
+| 4 | 96.63 | 145.82 | 157.70 | 158.58 | 164.85 |
+
+The least tx_clk margin over the four seeds rose from 151.49 to 156.96 MHz, and seed 3, whose worst path was the `seq_load` net, went from 151.49 to 160.82 MHz. Its worst tx_clk path is now the sender's `train_pending` into `fetch_seq` (6.22 ns, 4.56 ns routing), and the other seeds end in the sender's retrain and fetch control and in the framer's packer (6.31 to 6.37 ns). core_clk's least margin is 91.67 MHz on seed 3 against 92.63 MHz in release 2.0, on the lane-to-combiner routing that limits it there (10.91 ns, 8.57 ns routing). rx_clk on seed 2 fails on the ingress framer, whose RTL did not change:
+
+```
+Info:   clk-to-q  0.40  0.40 Source ingress.core.framer.write_TRELLIS_FF_Q.Q
+Info:    routing  1.31  1.70 Net ingress.core.write (3,40) -> (3,59)
+Info:    routing  1.31  4.14 Net ingress.core.buffer.level_full_LUT4_C_Z_LUT4_D_Z[3] (3,56) -> (3,37)
+Info:    routing  2.10  6.94 Net ingress.core.framer.commit_TRELLIS_FF_Q_DI[2] (2,37) -> (2,73)
+Info: 1.29 ns logic, 5.94 ns routing
+```
+
+The path crosses the left edge between Y = 37 and Y = 73 three times with four LUT levels. No ingress RTL changed, so the miss comes from a placement that the egress change moved. The card uses 60,958 TRELLIS_COMB and 38,689 TRELLIS_FF (60,915 and 38,840 in release 2.0), 634 TRELLIS_RAMW and 206 of 208 DP16KD on every seed.
+
 ### Not checked
 
-The `-nowidelut` flow was not run out of context. The model's output register follows the primitive's documented function (loaded from the read latch while OCE is high, cleared by the port's reset). The installed cells_sim.v declares DP16KD as an empty blackbox, so the model could not be compared with another simulation of the primitive, and the reset and OCE of the output register are not exercised because the egress ties them.
+Hold, reset timing and the crossing delays were not checked on the whole-card seeds, and the rx_clk miss of seed 2 is not fixed. The `-nowidelut` flow was not run out of context. The model's output register follows the primitive's documented function (loaded from the read latch while OCE is high, cleared by the port's reset). The installed cells_sim.v declares DP16KD as an empty blackbox, so the model could not be compared with another simulation of the primitive, and the reset and OCE of the output register are not exercised because the egress ties them.
