@@ -595,7 +595,7 @@ The 200 MHz aim is now limited by fabric control paths of 5.09 to 5.49 ns, of wh
 
 `make egr-lint` is clean and `make egr-test` passes on ae09a85 and 48f38a4 (`egr_link_tb` 167 passed and 0 failed, every held-acknowledgement test passed). A copy of both egress testbenches under build/, not in the tree, wrote every change of the `egr_link` ports (tx_data_pin, tx_clk_pin, both ready outputs, the event outputs, link_up and both counts) to a file. For `egr_link_tb` and the nine held-acknowledgement tests the files of f4a4d49, ae09a85 and 48f38a4 are identical (2,328,689 lines for `egr_link_tb`). With REGMODE_B NOREG in a copy of `egr_block_ram`, which reads a clock early, `egr_link_tb` failed ("clean traffic: every line delivered") and so did every held-acknowledgement test.
 
-On a5202fa the top-level smoke set passed in two runs of `tests/top/run_tb.py` with one and two jobs, 36 tests with 133 checks on the main build and the 7 tests that need the probe build with 21 checks, and `make tb-icarus-reset` passed (2 passed, 0 failed). `gate-bram`, with its Verilator build run by hand at two jobs in place of the target's fifteen, gave `dp16kd_tb: 685631 compares over 200000 cycles, 0 mismatches outside collide`, the new cases with 146,925, 147,543 and 108,324 result changes. The whole-card gate netlist and `make gate-smoke` were not run.
+With the RTL of 48f38a4 the top-level smoke set passed in two runs of `tests/top/run_tb.py` with one and two jobs, 36 tests with 133 checks on the main build and the 7 tests that need the probe build with 21 checks, and `make tb-icarus-reset` passed (2 passed, 0 failed). `gate-bram`, with its Verilator build run by hand at two jobs in place of the target's fifteen, gave `dp16kd_tb: 685631 compares over 200000 cycles, 0 mismatches outside collide`, the new cases with 146,925, 147,543 and 108,324 result changes. The whole-card gate netlist and `make gate-smoke` were not run.
 
 ### Whole card
 
