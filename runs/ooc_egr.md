@@ -620,6 +620,17 @@ Info: 1.29 ns logic, 5.94 ns routing
 
 The path crosses the left edge between Y = 37 and Y = 73 three times with four LUT levels. No ingress RTL changed, so the miss comes from a placement that the egress change moved. The card uses 60,958 TRELLIS_COMB and 38,689 TRELLIS_FF (60,915 and 38,840 in release 2.0), 634 TRELLIS_RAMW and 206 of 208 DP16KD on every seed.
 
+Seeds 2 and 3 were also placed and routed on an export of ae09a85, the sequence load copy alone, with the same make targets. Every clock meets on both.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|
+| 2 | 94.99 | 158.58 | 164.23 | 153.33 |
+| 3 | 94.63 | 142.63 | 172.32 | 154.06 |
+
+On ae09a85 the worst tx_clk path of seed 3 is the sender's `train_pending` into `fetch_seq` (6.49 ns, 4.84 ns routing), and of seed 2 the sender's `replay_pulse` into the counter `tx_replays` (6.52 ns, 6.13 ns routing in one net). So the copy alone removes the `seq_load` path and keeps every clock on these two seeds, and the rx_clk miss of seed 2 appears only with the block RAM change, which removes 168 flops and renames the block cells, so the whole card is placed differently. Seeds 1 and 4 of ae09a85 were not run.
+
+`make hold-check`, `make reset-timing` and `make cdc-delays` pass on all four seeds of a5202fa, seed 2 included: hold slack at least 0.316 ns fast and 0.391 ns slow on every clock, 139 reset registers with the least removal slack 0.411 ns fast (core_clk, seed 4) and the least tx_clk recovery slack 3.220 ns slow (seed 4), and 1,374 crossing paths a seed, each listed and within its bound.
+
 ### Not checked
 
-Hold, reset timing and the crossing delays were not checked on the whole-card seeds, and the rx_clk miss of seed 2 is not fixed. The `-nowidelut` flow was not run out of context. The model's output register follows the primitive's documented function (loaded from the read latch while OCE is high, cleared by the port's reset). The installed cells_sim.v declares DP16KD as an empty blackbox, so the model could not be compared with another simulation of the primitive, and the reset and OCE of the output register are not exercised because the egress ties them.
+The rx_clk miss of seed 2 is not fixed, and core_clk's least margin stays below release 2.0's. The `-nowidelut` flow was not run out of context. The model's output register follows the primitive's documented function (loaded from the read latch while OCE is high, cleared by the port's reset). The installed cells_sim.v declares DP16KD as an empty blackbox, so the model could not be compared with another simulation of the primitive, and the reset and OCE of the output register are not exercised because the egress ties them.
