@@ -595,6 +595,42 @@ The 200 MHz aim is now limited by fabric control paths of 5.09 to 5.49 ns, of wh
 
 `make egr-lint` is clean and `make egr-test` passes on ae09a85 and 48f38a4 (`egr_link_tb` 167 passed and 0 failed, every held-acknowledgement test passed). A copy of both egress testbenches under build/, not in the tree, wrote every change of the `egr_link` ports (tx_data_pin, tx_clk_pin, both ready outputs, the event outputs, link_up and both counts) to a file. For `egr_link_tb` and the nine held-acknowledgement tests the files of f4a4d49, ae09a85 and 48f38a4 are identical (2,328,689 lines for `egr_link_tb`). With REGMODE_B NOREG in a copy of `egr_block_ram`, which reads a clock early, `egr_link_tb` failed ("clean traffic: every line delivered") and so did every held-acknowledgement test.
 
+With the RTL of 48f38a4 the top-level smoke set passed in two runs of `tests/top/run_tb.py` with one and two jobs, 36 tests with 133 checks on the main build and the 7 tests that need the probe build with 21 checks, and `make tb-icarus-reset` passed (2 passed, 0 failed). `gate-bram`, with its Verilator build run by hand at two jobs in place of the target's fifteen, gave `dp16kd_tb: 685631 compares over 200000 cycles, 0 mismatches outside collide`, the new cases with 146,925, 147,543 and 108,324 result changes. The whole-card gate netlist and `make gate-smoke` were not run.
+
+### Whole card
+
+`make -k pnr-seeds` on a5202fa (the RTL of 48f38a4, both changes) placed and routed the four seeds, and ecppack packed each. tx_clk meets on every seed, and the `seq_load` path of release 2.0 is no longer among the worst. rx_clk misses on seed 2, and core_clk's least margin falls below release 2.0's. Release 2.0 (d3be9fb, place and route record) is given beside it.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | tx_clk, release 2.0 |
+|---|---|---|---|---|---|
+| 1 | 95.30 | 153.78 | 155.98 | 156.96 | 164.64 |
+| 2 | 92.98 | 153.75 | 138.20 (miss) | 158.48 | 158.73 |
+| 3 | 91.67 | 153.09 | 160.54 | 160.82 | 151.49 |
+| 4 | 96.63 | 145.82 | 157.70 | 158.58 | 164.85 |
+
+The least tx_clk margin over the four seeds rose from 151.49 to 156.96 MHz, and seed 3, whose worst path was the `seq_load` net, went from 151.49 to 160.82 MHz. Its worst tx_clk path is now the sender's `train_pending` into `fetch_seq` (6.22 ns, 4.56 ns routing), and the other seeds end in the sender's retrain and fetch control and in the framer's packer (6.31 to 6.37 ns). core_clk's least margin is 91.67 MHz on seed 3 against 92.63 MHz in release 2.0, on the lane-to-combiner routing that limits it there (10.91 ns, 8.57 ns routing). rx_clk on seed 2 fails on the ingress framer, whose RTL did not change:
+
+```
+Info:   clk-to-q  0.40  0.40 Source ingress.core.framer.write_TRELLIS_FF_Q.Q
+Info:    routing  1.31  1.70 Net ingress.core.write (3,40) -> (3,59)
+Info:    routing  1.31  4.14 Net ingress.core.buffer.level_full_LUT4_C_Z_LUT4_D_Z[3] (3,56) -> (3,37)
+Info:    routing  2.10  6.94 Net ingress.core.framer.commit_TRELLIS_FF_Q_DI[2] (2,37) -> (2,73)
+Info: 1.29 ns logic, 5.94 ns routing
+```
+
+The path crosses the left edge between Y = 37 and Y = 73 three times with four LUT levels. No ingress RTL changed, so the miss comes from a placement that the egress change moved. The card uses 60,958 TRELLIS_COMB and 38,689 TRELLIS_FF (60,915 and 38,840 in release 2.0), 634 TRELLIS_RAMW and 206 of 208 DP16KD on every seed.
+
+Seeds 2 and 3 were also placed and routed on an export of ae09a85, the sequence load copy alone, with the same make targets. Every clock meets on both.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|
+| 2 | 94.99 | 158.58 | 164.23 | 153.33 |
+| 3 | 94.63 | 142.63 | 172.32 | 154.06 |
+
+On ae09a85 the worst tx_clk path of seed 3 is the sender's `train_pending` into `fetch_seq` (6.49 ns, 4.84 ns routing), and of seed 2 the sender's `replay_pulse` into the counter `tx_replays` (6.52 ns, 6.13 ns routing in one net). So the copy alone removes the `seq_load` path and keeps every clock on these two seeds, and the rx_clk miss of seed 2 appears only with the block RAM change, which removes 168 flops and renames the block cells, so the whole card is placed differently. Seeds 1 and 4 of ae09a85 were not run.
+
+`make hold-check`, `make reset-timing` and `make cdc-delays` pass on all four seeds of a5202fa, seed 2 included: hold slack at least 0.316 ns fast and 0.391 ns slow on every clock, 139 reset registers with the least removal slack 0.411 ns fast (core_clk, seed 4) and the least tx_clk recovery slack 3.220 ns slow (seed 4), and 1,374 crossing paths a seed, each listed and within its bound.
+
 ### Not checked
 
-The `-nowidelut` flow was not run out of context. The model's output register follows the primitive's documented function (loaded from the read latch while OCE is high, cleared by the port's reset). The installed cells_sim.v declares DP16KD as an empty blackbox, so the model could not be compared with another simulation of the primitive, and the reset and OCE of the output register are not exercised because the egress ties them.
+The rx_clk miss of seed 2 is not fixed, and core_clk's least margin stays below release 2.0's. The `-nowidelut` flow was not run out of context. The model's output register follows the primitive's documented function (loaded from the read latch while OCE is high, cleared by the port's reset). The installed cells_sim.v declares DP16KD as an empty blackbox, so the model could not be compared with another simulation of the primitive, and the reset and OCE of the output register are not exercised because the egress ties them.
