@@ -1,6 +1,6 @@
 ING_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ING_BUILD := $(ING_ROOT)/build/ing
-ING_CORE_RTL := $(addprefix $(ING_ROOT)/rtl/,ing_core.v ing_train.v ing_framer.v ing_frame_buffer.v \
+ING_CORE_RTL := $(addprefix $(ING_ROOT)/rtl/,ing_core.v ing_train.v ing_framer.v ing_frame_buffer.v sdr_skid.v \
 	ing_status_tx.v cdc_sync.v cdc_pulse.v)
 ING_RTL := $(ING_ROOT)/rtl/ing_link.v $(ING_CORE_RTL)
 ING_PRIMS := $(addprefix $(ING_ROOT)/tb/prim/,ECLKSYNCB.v CLKDIVF.v DELAYF.v IDDRX2F.v)

@@ -298,8 +298,10 @@ module ing_core #(
         .write_full       (write_full)
     );
 
+    wire [70:0] buffer_data;
     wire [70:0] read_data;
     wire buffer_valid;
+    wire buffer_room;
 
     ing_frame_buffer buffer (
         .write_clk  (rx_clk),
@@ -312,11 +314,25 @@ module ing_core #(
         .read_clk   (core_clk),
         .read_rst   (read_block),
         .read_valid (buffer_valid),
-        .read_ready (batch_ready && batch_valid),
-        .read_data  (read_data)
+        .read_ready (buffer_room),
+        .read_data  (buffer_data)
     );
 
-    assign batch_valid = buffer_valid;
+    // The buffer sits by the rx pins and the batch manager in the middle of
+    // the die, so a skid with a registered ready lets either side of the
+    // crossing be placed apart without one path running the distance twice.
+    sdr_skid #(.WIDTH(71)) batch_skid (
+        .clk       (core_clk),
+        .rst       (read_block),
+        .clear     (1'b0),
+        .in_valid  (buffer_valid),
+        .in_ready  (buffer_room),
+        .in_data   (buffer_data),
+        .out_valid (batch_valid),
+        .out_ready (batch_ready),
+        .out_data  (read_data)
+    );
+
     assign batch_data = read_data[63:0];
     assign batch_count = read_data[67:64];
     assign batch_kind = read_data[69:68];

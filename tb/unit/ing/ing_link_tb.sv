@@ -769,8 +769,8 @@ module ing_link_tb;
         check(frames_refused > 0, "sender held back by frame credit");
         check(peak_level <= 1024, "buffer never above 1,024 entries");
         // a begin frame and 15 full data frames, less the three entries that
-        // wait in the read side's output queue
-        check(peak_level >= 1 + 15 * 64 - 3, "buffer filled to its credit limit");
+        // wait in the read side's output queue and the two in the batch skid
+        check(peak_level >= 1 + 15 * 64 - 5, "buffer filled to its credit limit");
         $display("peak buffer level %0d entries", peak_level);
         longest_run = 0;
         batch_ready = 1'b1;
