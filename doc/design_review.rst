@@ -763,3 +763,173 @@ the egress unit tests named below run in ``make egr-test``.
      - Link model, both configurations (make murphi-link). The top-level
        tests of two, three and four tables under one hold and of a probe
        acknowledged during its burst were not run on this RTL.
+
+Findings on the release 2.1 plan
+--------------------------------
+
+The plan for release 2.1 (identification, the scope of the string column,
+the ingress training results, the table latency under one frame error and
+closure on the same pins) was worked by cases against the requirements and
+the specification and interface manual of release 2.0. V1 to V5 are the
+findings on the plan. The register text that followed them was then worked
+again, register write by register write, through every host release on
+every card release, core resets between and during writes, a retrain
+between reads and a busy slot, and the cases W1 to W8 were shown. W1 to W5
+were also run through the reference model, which gave the same register
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The manual's string example is refused with OVERLAP (0x814), and the
+       host moves column 1 and writes SLOT_CONTROL again. If the refused
+       write consumed SLOT_STRING, the retry takes column 0 as fixed and is
+       refused with KEY_WIDTH, or accepted with a wrong key when the ignored
+       width field is not zero. A core reset between SLOT_STRING and
+       SLOT_CONTROL, or a bare re-validation after a core reset, fails the
+       same way.
+     - critical
+     - Only an accepted validation consumes a SLOT_STRING write, a bare
+       re-validation of a string descriptor keeps its string, and both
+       conditions are cleared only at power-on (specification, descriptor;
+       interface manual, string column scope).
+     - TOPTESTS_V1
+   * - V2
+     - Twelve frame places carry 4.24 Gb/s and thirteen 4.59 Gb/s, because
+       a place returns only after the core has read the frame's last entry,
+       so the credit loop also holds the frame's 130 link words (0.87 us),
+       the receive pipeline and synchronizer (0.1 us) and 64 core reads
+       (0.71 us) beside the status round trip.
+     - major
+     - The frame buffer holds 1,024 entries (16 places, 4 EBR), and the
+       specification derives the loop (11.68 us a frame, 14 places the
+       least for 4.6 Gb/s), the stall allowance (2.19 us within a batch,
+       0.51 us at a batch boundary, where the derived wait for staging of
+       up to 1.81 us can idle the link for up to 1.30 us once a batch) and
+       the table latency again (35.55 us without a link error, 46.1 us
+       with one frame error at a 10 us NAK round trip).
+     - Ingress unit tests (``make ing-test``, the buffer filled to its
+       credit limit and drained at one word a clock); full-length
+       ``rate_4m_mixed`` (4.726 Gb/s of ingress payload on 355832b);
+       RATE32_V2; ONEERR_V2
+   * - V3
+     - VERSION reads zero on a release 2.0 card, as on release 1.1, so a
+       host that trusts bit 0 takes string keys as missing, and one that
+       assumes them misplaces every row on a release 1.1 card. The port also
+       reads zero while the core is in reset.
+     - major
+     - Zero means release 1.1 or 2.0, told apart by a SLOT_STRING write and
+       read-back on an idle slot, and VERSION is trusted only after ID reads
+       its value (interface manual, identification).
+     - TOPTESTS_V3
+   * - V4
+     - A host reads TRAIN_LANE of lanes 0 to 3, a CRC error retrains the
+       link, and it reads lanes 4 to 7 from the new training with nothing
+       to show the mix.
+     - minor
+     - A read of 0x30 copies the whole record into a core_clk copy that
+       serves 0x30 to 0x37, and every register carries the training count
+       (interface manual, training record).
+     - Ingress unit tests (the record against the delay model, the count on
+       every training, the record held while the link is up); batch
+       manager unit tests (the copy and the count); TOPTESTS_V4
+   * - V5
+     - Out of context the egress link's worst paths are block RAM reads
+       into a flop, whose 4.26 ns clock-to-out leaves 0.74 ns of a 200 MHz
+       period, and no register outside the RAM closes them. The worst core
+       path of seed 4 of release 2.0 is the frame buffer's read data.
+     - minor
+     - The 18 egress blocks are read through their output registers, and
+       the frame buffer's read side and its path to the batch manager are
+       rebuilt. The 200 MHz aim stays listed with its figure where it is
+       not met.
+     - Egress out of context, run 41 (tx_clk 182.22 to 196.31 MHz on seeds
+       1 to 5, 200 MHz not met); ingress out of context, runs 18 and 19;
+       PNR_V5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A release 2.0 host moves a string slot to a new region (SLOT_BASE,
+       then SLOT_CONTROL). With string held cleared by any slot register,
+       every column is then fixed, and the slot is refused with KEY_WIDTH
+       (0x214) or accepted with the wrong key when the ignored width field
+       is not zero. Clearing on SLOT_BASE or SLOT_PARTITIONS protects no
+       release 1.1 host, which writes its own columns.
+     - critical
+     - String held is cleared only by a SLOT_STRING or SLOT_COLUMNk write.
+       This departs from the plan's rule, which cleared it on any other
+       slot register, and the specification gives the reason.
+     - Batch manager unit test (a string slot's base and P moved and
+       validated, then a batch), seen failing on the plan's rule; reference
+       model tests of a new base and a new P
+   * - W2
+     - A core reset during one column write loses that write, and the
+       validation after the reset is accepted with the old column.
+     - major
+     - The host's steps clear RESET_CAUSE bit 0 and note WRITE_REFUSED
+       before the first write, and check ID, RESET_CAUSE and WRITE_REFUSED
+       after the read that ends the descriptor (interface manual, writing a
+       descriptor).
+     - Documentation. No test runs the host's steps against a reset.
+   * - W3
+     - A core reset after ID has read its value makes VERSION read zero on
+       a release 2.1 card, and the read-back step then turns a leftover
+       SLOT_STRING into a live string column on a slot of a release 1.1
+       host.
+     - major
+     - Identification is bracketed by RESET_CAUSE bit 0 and starts again
+       when it is set. Two core resets within the steps, one covering the
+       RESET_CAUSE read, are still missed, as the specification states.
+     - Documentation
+   * - W4
+     - The read-back step of identification wrote SLOT_CONTROL with only bit
+       0, which cut a two-column descriptor to one column and validated a
+       slot that was invalid before.
+     - major
+     - SLOT_CONTROL is read before the probe and written back only if it was
+       valid.
+     - Documentation
+   * - W5
+     - A descriptor written as a busy slot frees has its early writes
+       refused with code 1 and the later ones accepted, and the last read
+       shows an accepted validation with the old column.
+     - minor
+     - The host compares WRITE_REFUSED across the descriptor write.
+     - Documentation
+   * - W6
+     - An rx or core reset restarted the training count, so the next
+       training could repeat the count that the host had read.
+     - minor
+     - The register port counts the records that reach it in a register
+       cleared only at power-on, and TRAIN_LANE shows that count.
+     - Batch manager unit tests (a flag that falls and rises, a core reset
+       and a retrain after it), seen failing with the count cleared by a
+       core reset
+   * - W7
+     - The host and card table said that a release 1.1 card refuses a string
+       column with KEY_WIDTH, but release 1.1 has no refusal code.
+     - minor
+     - On release 1.1 a refusal shows only SLOT_CONTROL bit 2.
+     - Documentation
+   * - W8
+     - The training record's crossing was bounded in the clock and reset plan
+       but missing from the specification's list of crossings.
+     - minor
+     - The row is in the specification's crossing table, which the
+       routed-delay check reads.
+     - ``make cdc-delays`` on a routed card (PNR_V5)
