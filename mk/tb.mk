@@ -23,19 +23,25 @@ tb-gearbox-clocks:
 	python3 tests/top/gearbox_clocks.py --out $(TB_OUT)/gearbox
 	python3 tests/top/gearbox_clocks.py --selftest --out $(TB_OUT)/gearbox
 
+# Verilator inlines every task of tb_top into the coroutine of its initial block, a C++ file of
+# about 9 MB that g++ takes ten minutes to compile at -Os and under one at -O0. The smoke builds
+# compile any file above 4 MB as a slow file (-O0), which left the smoke tests' logs and run
+# times unchanged. The full-length, coverage and netlist builds keep -Os throughout.
+TB_SMOKE_MAKEFLAGS := -MAKEFLAGS "-f $(CURDIR)/mk/verilator/large.mk"
+
 tb-build: tb-build-main tb-build-probes
 
 tb-build-main:
 	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
 	@test -f tb/models/sdram_model.v || { echo "tb/models/sdram_model.v is missing"; exit 1; }
 	mkdir -p $(TB_OBJ)
-	$(TB_VERILATOR) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
+	$(TB_VERILATOR) $(TB_SMOKE_MAKEFLAGS) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
 
 tb-build-probes:
 	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
 	@test -f tb/models/sdram_model.v || { echo "tb/models/sdram_model.v is missing"; exit 1; }
 	mkdir -p $(TB_PROBE_OBJ)
-	$(TB_VERILATOR) -Mdir $(TB_PROBE_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD_PROBES)
+	$(TB_VERILATOR) $(TB_SMOKE_MAKEFLAGS) -Mdir $(TB_PROBE_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD_PROBES)
 
 # simulations at once, every core unless set; TB_STOP_ON_FAIL=1 starts no test after a failure;
 # TB_PROBES=0 leaves out the build with probes and its boundary tests (planted-fault runs)
