@@ -10,7 +10,7 @@ TB_CARD_PROBES := $(TB_CARD) +define+TB_BOUNDARY_PROBES
 TB_OBJ := $(TB_OUT)/obj
 TB_PROBE_OBJ := $(TB_OUT)/obj_probes
 
-# compile jobs of one testbench build, kept low because planted-fault runs build several at once
+# compile jobs of one testbench build, kept low because CI builds three at once
 TB_BUILD_JOBS ?= 4
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
 	--x-assign fast --x-initial fast -O2 -j $(TB_BUILD_JOBS) -Itb/top
@@ -31,11 +31,14 @@ TB_SMOKE_MAKEFLAGS := -MAKEFLAGS "-f $(CURDIR)/mk/verilator/large.mk"
 
 tb-build: tb-build-main tb-build-probes
 
+# planted-fault runs put the package that picks their fault ahead of the design
+TB_PLANTS ?=
+
 tb-build-main:
 	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
 	@test -f tb/models/sdram_model.v || { echo "tb/models/sdram_model.v is missing"; exit 1; }
 	mkdir -p $(TB_OBJ)
-	$(TB_VERILATOR) $(TB_SMOKE_MAKEFLAGS) -Mdir $(TB_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD)
+	$(TB_VERILATOR) $(TB_SMOKE_MAKEFLAGS) -Mdir $(TB_OBJ) -o tb_top $(TB_PLANTS) $(TB_PEERS) $(TB_CARD)
 
 tb-build-probes:
 	@test -f rtl/irbid_top.v || { echo "rtl/irbid_top.v is missing"; exit 1; }
@@ -44,15 +47,18 @@ tb-build-probes:
 	$(TB_VERILATOR) $(TB_SMOKE_MAKEFLAGS) -Mdir $(TB_PROBE_OBJ) -o tb_top $(TB_PEERS) $(TB_CARD_PROBES)
 
 # simulations at once, every core unless set; TB_STOP_ON_FAIL=1 starts no test after a failure;
-# TB_PROBES=0 leaves out the build with probes and its boundary tests (planted-fault runs)
+# TB_PROBES=0 leaves out the build with probes and its boundary tests; TB_SMOKE_BUILD=0 runs
+# the binaries already built; TB_PLUSARGS go to every test (planted-fault runs)
 TB_RUN_JOBS ?=
 TB_STOP_ON_FAIL ?=
 TB_PROBES ?= 1
+TB_SMOKE_BUILD ?= 1
+TB_PLUSARGS ?=
 
-tb-smoke: tb-build-main $(if $(filter 1,$(TB_PROBES)),tb-build-probes) tb-gearbox-clocks
+tb-smoke: $(if $(filter 1,$(TB_SMOKE_BUILD)),tb-build-main $(if $(filter 1,$(TB_PROBES)),tb-build-probes)) tb-gearbox-clocks
 	python3 tests/top/run_tb.py --set smoke $(if $(TB_RUN_JOBS),--jobs $(TB_RUN_JOBS)) $(if $(TB_STOP_ON_FAIL),--stop-on-fail) \
 		--binary $(TB_OBJ)/tb_top $(if $(filter 1,$(TB_PROBES)),--probe-binary $(TB_PROBE_OBJ)/tb_top,--no-probes) \
-		--out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 900
+		$(addprefix --plusarg=,$(TB_PLUSARGS)) --out $(TB_OUT)/run --misses tests/top/known_misses.txt --wall 900
 
 # full-length build: its own objects, and an SDRAM store of rows 0 to 4,095
 # of every bank (48 MiB a device), which four 32 MiB staging buffers need,

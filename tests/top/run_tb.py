@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
@@ -129,6 +130,15 @@ SETS = {"smoke": SMOKE, "full": FULL}
 FIGURES = re.compile(r"^\[\d+\] (ingress payload rate .*|egress payload rate .*|\S+: table latency .*)$")
 
 
+# set once a test has failed in a run that stops at a failure, which then ends the tests still
+# running, since the set has already failed
+STOP = threading.Event()
+
+
+class Stopped(Exception):
+    pass
+
+
 def expand_job(test_dir, index, case_name, model_env):
     source = os.path.join(CASES, case_name + ".json")
     if not os.path.exists(source):
@@ -195,7 +205,7 @@ def check_regions(regions):
             raise RuntimeError("job regions overlap")
 
 
-def run_test(test, binaries, out_root, seed, model_env, wall_limit):
+def run_test(test, binaries, out_root, seed, model_env, wall_limit, plusargs=()):
     name, scenario, cases, settings = test
     binary = binaries[name in RTL_ONLY]
     test_dir = os.path.join(out_root, name)
@@ -217,15 +227,27 @@ def run_test(test, binaries, out_root, seed, model_env, wall_limit):
         command.append("+release_host")
     command += ["+refused=%d" % len(refused)] if refused else []
     command += ["+refused%d=%s" % (k, job_dir) for k, job_dir in enumerate(refused)]
+    command += list(plusargs)
+    if STOP.is_set():
+        raise Stopped(name)
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
-        code = result.returncode
-    except subprocess.TimeoutExpired:
-        return name, 0, 1, "wall-clock time-out after %d s, see %s" % (wall_limit, log_path), \
-            time.monotonic() - began, []
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
     except OSError as error:
         return name, 0, 1, "cannot run %s: %s" % (binary, error), 0.0, []
+    started = time.monotonic()
+    code = None
+    while code is None:
+        try:
+            code = process.wait(timeout=1)
+        except subprocess.TimeoutExpired:
+            if STOP.is_set() or time.monotonic() - started > wall_limit:
+                process.kill()
+                process.wait()
+                if STOP.is_set():
+                    raise Stopped(name)
+                return name, 0, 1, "wall-clock time-out after %d s, see %s" % (wall_limit, log_path), \
+                    time.monotonic() - began, []
     elapsed = time.monotonic() - began
     with open(log_path, errors="replace") as log:
         lines = [line.rstrip("\n") for line in log]
@@ -258,6 +280,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     parser.add_argument("--wall", type=int, default=900, help="wall-clock limit a test, seconds")
     parser.add_argument("--misses", help="file of listed misses: a test name and its reason a line")
+    parser.add_argument("--plusarg", action="append", default=[], help="plusarg given to every test")
     parser.add_argument("--stop-on-fail", action="store_true",
                         help="start no further test once one has failed (planted-fault runs)")
     args = parser.parse_args()
@@ -297,15 +320,33 @@ def main():
     total_passed = total_failed = 0
     began = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_test, test, binaries, out_root, args.seed, model_env, args.wall)
+        futures = [pool.submit(run_test, test, binaries, out_root, args.seed, model_env, args.wall, args.plusarg)
                    for test in tests]
+
+        # a failure stops the set as soon as it ends, not when its turn to be printed comes
+        def stop_after_failure(future):
+            if future.cancelled() or future.exception() is not None:
+                return
+            if future.result()[2] and future.result()[0] not in misses:
+                STOP.set()
+                for later in futures:
+                    later.cancel()
+        if args.stop_on_fail:
+            for future in futures:
+                future.add_done_callback(stop_after_failure)
+
         listed = []
         skipped = 0
+        stopped = []
         for future in futures:
-            if future.cancelled():
+            try:
+                name, passed, failed, detail, elapsed, figures = future.result()
+            except concurrent.futures.CancelledError:
                 skipped += 1
                 continue
-            name, passed, failed, detail, elapsed, figures = future.result()
+            except Stopped as test:
+                stopped.append(str(test))
+                continue
             verdict = "ok  " if failed == 0 else "FAIL"
             if name in misses and failed:
                 verdict = "MISS"
@@ -322,11 +363,14 @@ def main():
             for figure in figures:
                 print("    %s" % figure)
             if args.stop_on_fail and total_failed:
+                STOP.set()
                 for later in futures:
                     later.cancel()
     print("wall time %.0f s" % (time.monotonic() - began))
-    if skipped:
+    if skipped or stopped:
         print("stopped after a failure, %d tests not started" % skipped)
+    if stopped:
+        print("ended unfinished after a failure: %s" % ", ".join(stopped))
     for name in listed:
         print("listed miss, still failing: %s (%s)" % (name, misses[name]))
     print("%d passed, %d failed" % (total_passed, total_failed))
