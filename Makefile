@@ -3,12 +3,14 @@ SHELL := /bin/bash
 
 include $(sort $(wildcard mk/*.mk))
 
-CI_CHECKS := model-test cases pins-check pins-selftest \
+# make -j starts them in this order, the longest first
+CI_CHECKS := tb-smoke mutants core-boundaries pack-check \
+	model-test cases pins-check pins-selftest \
 	cdc-lint cmb-lint scn-lint hst-lint prs-lint egr-lint ing-lint sdr-lint \
 	cdc-test cdc-checks cmb-test scn-test hst-test prs-test prs-string-test egr-test ing-test sdr-test \
 	bm-lint core-lint bm-test \
-	tb-smoke tb-icarus-reset pack-check hold-selftest core-boundaries core-boundaries-selftest \
-	parser-size-selftest frozen-ports frozen-ports-selftest reset-timing-selftest mutants
+	tb-icarus-reset hold-selftest core-boundaries-selftest \
+	parser-size-selftest frozen-ports frozen-ports-selftest reset-timing-selftest
 
 .PHONY: test model mutants
 test: $(CI_CHECKS)
