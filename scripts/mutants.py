@@ -207,6 +207,7 @@ package plant_select;
     int value;
     if ($value$plusargs("plant=%d", value)) begin
       $display("plant: row %0d", value);
+      $fflush();
       return value;
     end
     return 0;
