@@ -20,10 +20,11 @@ prs-cases:
 			$(PRS_BUILD)/cases/$$name --rows >/dev/null || exit 1; \
 	done
 
+# runs share the machine with the smoke set in make test, so each gets the string runs' limit
 prs-test: prs-cases
 	iverilog -g2012 -Wall -Wno-timescale -o $(PRS_BUILD)/tb_pass1.vvp -I tb/unit/prs tb/unit/prs/tb_prs_pass1.sv $(PRS_PASS1)
 	iverilog -g2012 -Wall -Wno-timescale -o $(PRS_BUILD)/tb_pass2.vvp -I tb/unit/prs tb/unit/prs/tb_prs_pass2.sv $(PRS_PASS2)
-	python3 tb/unit/prs/run_tests.py --build $(PRS_BUILD)
+	python3 tb/unit/prs/run_tests.py --build $(PRS_BUILD) --timeout 600
 
 # out of context at a third above core_clk: the hasher, one lane of each pass and both passes
 PRS_OOC_UNITS := prs_hash prs_lane1 prs_lane2 prs_pass1 prs_pass2

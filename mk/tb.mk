@@ -25,8 +25,8 @@ tb-gearbox-clocks:
 
 # Verilator inlines every task of tb_top into the coroutine of its initial block, a C++ file of
 # about 9 MB that g++ takes ten minutes to compile at -Os and under one at -O0. The smoke builds
-# compile any file above 4 MB as a slow file (-O0), which left the smoke tests' logs and run
-# times unchanged. The full-length, coverage and netlist builds keep -Os throughout.
+# compile any file above 4 MB as a slow file (-O0), which left the smoke tests' logs unchanged.
+# The full-length, coverage and netlist builds keep -Os throughout.
 TB_SMOKE_MAKEFLAGS := -MAKEFLAGS "-f $(CURDIR)/mk/verilator/large.mk"
 
 tb-build: tb-build-main tb-build-probes
