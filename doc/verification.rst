@@ -1060,10 +1060,27 @@ Planted faults in the smoke set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows 5 to 7 and 9 of the planted-fault table use ``make tb-smoke`` as their
-check.
-Each row copies the tree, plants its fault, builds the testbench again and
-runs the smoke set, and counts as caught only when the set reports a failed
-check. Rows 5 and 6 were caught by the whole set (``TB_RUN_JOBS=4 python3
+check, and share one testbench build. ``scripts/mutants.py`` copies the tree
+once and rewrites each row's line in the copy so that the line chooses
+between the row's fault and its original text by the row number, which the
+package ``plant_select`` of the copy reads from ``+plant=N``. Row 7's line,
+for example, becomes
+
+.. code-block:: verilog
+
+   wire commit_now = (plant_select::row == 7 ? (active || checked && frame_good) : (active && checked && frame_good));
+
+The operator is applied to the whole line as before, and only the ``if``
+condition or the right-hand side that it changed is put in the choice. A
+line that has neither, or whose change falls outside it, is built in a copy
+of its own as before. The copy is built once (``make tb-build-main`` with
+the package ahead of the design), and each row then runs ``make tb-smoke``
+on that build with ``+plant=N`` given to every test, so that each run plants
+exactly its own row's fault. A row counts as caught only when the set
+reports a failed check, and also fails when no test log shows its plant
+selected. Each row runs four tests at once without the build with probes,
+and its set stops at the first failed test, ending the tests still running.
+Before the build was shared, rows 5 and 6 were caught by the whole set (``TB_RUN_JOBS=4 python3
 scripts/mutants.py run --only 5 6 7 --work build/mutants2`` on commit
 6159cff with the changes to the testbench described here). Row 7 was caught
 on commit 273d456 (``TB_RUN_JOBS=3 python3 scripts/mutants.py run --only 7``);
@@ -1122,11 +1139,58 @@ every test runs to its simulated limit. Before the smoke tests had that
 limit, each ran into the wall-clock limit of 300 s instead, with no log, and
 the smoke set of row 5 took 1,803 s against 659 s with it.
 
-A row of this kind costs a testbench build and a whole smoke run. The three
-rows together took 785 s, with three rows at once, four compile jobs a
-build (125 s a build) and four simulations a row, on a machine that other
-jobs also loaded. The unchanged smoke set took 178 s with four simulations
-on the same machine.
+CI time
+~~~~~~~
+
+Verilator inlines every task of ``tb_top`` into the coroutine of its
+initial block, one C++ file of about 9 MB. At -Os each testbench build
+took 613 to 915 s, most of it in g++ over that file, and CI made five
+builds: the smoke set's two and one for each planted row.
+The smoke builds now compile any generated file above 4 MB at -O0
+(``mk/verilator/large.mk``), which takes that file in 48 s. The 38 smoke
+tests that ended in the run of f4a4d49 below gave the same logs as in that
+of 5a131d1, apart from Verilator's closing lines with the wall time, and three tests run side by side on the two builds took 80 to
+90 s each on both. The planted rows share one build, so CI makes three
+builds, all started at once, and ``make test`` starts the smoke set, the
+planted-fault table and both whole-design syntheses ahead of the other
+checks.
+
+The runs below are ``.ci/run`` on a clean clone with an empty HOME, on a
+machine whose 15 cores other runs also used (place and route, full-length
+and smoke sets), at the one-minute load averages given. The run of
+f4a4d49 was stopped after 32 minutes, and that of 5a131d1 failed on the
+parser unit tests, whose runs then had a limit of 120 s each.
+
+=============================  ======================  ======================  ======================
+Stage                          f4a4d49                 5a131d1                 b75aa91
+=============================  ======================  ======================  ======================
+smoke and probe builds         613 s, 621 s            517 s, 632 s            445 s, 586 s
+planted-row builds             636 s and 915 s (rows   635 s, shared           228 s, shared
+                               5, 6), rows 7 and 9
+                               unfinished
+planted rows 5, 6, 7, 9        unfinished              559, 441, 571, 168 s    445, 335, 468, 157 s
+``make mutants``               unfinished              1,213 s                 702 s
+smoke set after its builds     38 of 43 tests ended    652 s                   517 s
+whole-design synthesis         374 s                   1,472 s                 1,183 s
+unit-boundary synthesis        206 s                   733 s                   566 s
+whole run                      stopped at 32 min       1,475 s, failed         1,201 s, passed
+load average                   12 to 77                23 to 70                22 to 47
+=============================  ======================  ======================  ======================
+
+Every check of b75aa91 passed and every planted row was caught, in 1,201 s
+at a load average of 22 to 47, one second over the 20-minute aim. Its critical
+path was the whole-design synthesis of ``make pack-check`` (1,183 s), a
+single yosys process that took 374 s in the less loaded run of f4a4d49,
+and the smoke set ended at about 1,110 s. No run was made on an idle
+machine. Each planted row ran four tests at once and ended with the
+first of them to fail (under row 5 every test runs to its simulated
+limit).
+
+A plant neutralized in a scratch clone of 45694da (both branches of row
+7's choice given the original text in ``scripts/mutants.py``) gave
+``mutant 7: FAIL: tb-smoke passed with and_to_or in rtl/ing_framer.v``,
+with 36 tests and 133 checks passing, and ``python3 scripts/mutants.py
+run --only 7`` exited with 1 (575 s).
 
 Reset pin filter
 ~~~~~~~~~~~~~~~~

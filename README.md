@@ -280,11 +280,14 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 - The 32 MiB full-length tests take about 90 minutes each (5,345 to 5,634
   s) and `alternate_32m_1m` 7,392 s, side by side in the release run of
   2267c7f, which took about 137 minutes in all. CI (`.ci/run` on a clean
-  clone with an empty HOME) passed in about 41 minutes on d3d98fe while the
-  release run shared the machine, and in about 24 minutes on 591e3e9 alone,
-  against the 20 minutes that it aims at,
-  because the smoke set grew by ten string tests and each of the four
-  planted-fault rows checked by the smoke set builds the testbench again.
+  clone with an empty HOME) took about 24 minutes on 591e3e9 alone, against
+  the 20 minutes that it aims at, mostly in five testbench builds of about
+  ten minutes each. The smoke builds now compile the testbench's 9 MB
+  coroutine at -O0 and the planted rows of the smoke set share one build
+  (verification plan, CI time). On b75aa91 CI passed in 1,201 s, one
+  second over the aim, while other runs loaded the machine (load average
+  22 to 47), with the whole-design synthesis for the pack check (1,183 s)
+  as its longest step. No time on an idle machine has been taken since.
 - Status frames keep to 78 words of the replay buffer and wait in a status
   queue of 64 that table frames pass (E2). A table still waits behind a full
   status queue, which takes more than 90 status frames at once, about 300
