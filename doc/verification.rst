@@ -1181,8 +1181,11 @@ Every check of b75aa91 passed and every planted row was caught, in 1,201 s
 at a load average of 22 to 47, one second over the 20-minute aim. Its critical
 path was the whole-design synthesis of ``make pack-check`` (1,183 s), a
 single yosys process that took 374 s in the less loaded run of f4a4d49,
-and the smoke set ended at about 1,110 s. No run was made on an idle
-machine. Each planted row ran four tests at once and ended with the
+and the smoke set ended at about 1,110 s. A further run on 2789f40, whose
+changes after b75aa91 are in documents only, passed in 695 s at a load
+average of 10 to 52 (builds 182, 262 and 191 s, smoke set 365 s,
+``make mutants`` 518 s, whole-design synthesis 679 s). No run was made on
+an idle machine. Each planted row ran four tests at once and ended with the
 first of them to fail (under row 5 every test runs to its simulated
 limit).
 

@@ -287,7 +287,8 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   (verification plan, CI time). On b75aa91 CI passed in 1,201 s, one
   second over the aim, while other runs loaded the machine (load average
   22 to 47), with the whole-design synthesis for the pack check (1,183 s)
-  as its longest step. No time on an idle machine has been taken since.
+  as its longest step, and on 2789f40 in 695 s (load average 10 to 52).
+  No time on an idle machine has been taken since.
 - Status frames keep to 78 words of the replay buffer and wait in a status
   queue of 64 that table frames pass (E2). A table still waits behind a full
   status queue, which takes more than 90 status frames at once, about 300
