@@ -110,6 +110,10 @@ case("one_row_p512", "a single 64-byte row at 512 partitions, for back-to-back s
      [[2, 6]], 512, 0,
      [recipe("one_row_p512", 1, {"fixed": 64})])
 
+case("skew4k_p512", "4 KiB of 8-byte rows in partition 300, 64 full writes and a table of 512 partitions",
+     [[2, 4]], 512, 0x40,
+     [recipe("skew4k_p512", 512, {"fixed": 8}, {"rule": "fixed", "partition": 300})])
+
 case("empty_p7", "empty batch",
      [[2, 4]], 7, 0,
      [])
@@ -296,6 +300,19 @@ case("str_too_long", "a 17-byte string under a maximum of 16 after 37 good rows"
       {"hex": [string_row_hex(40, 2, 17)]},
       recipe("str_too_long/after", 5, {"fixed": 19}, string={"fixed": 16})],
      expect="FAILED STRING_LENGTH")
+
+# the 37th row goes to lane 0, whose string queue holds 16 words, fewer than the 26 that n = 200 would fill
+def row300_segments(n):
+    return [recipe("str_n200_m8", 36, {"uniform": [11, 64]}, string={"uniform": [0, 8]}),
+            {"hex": [string_row_hex(300, 2, n)]},
+            recipe("str_n200_m8/after", 5, {"fixed": 11}, string={"fixed": 8})]
+
+
+case("str_n200_m8", "a 300-byte row with n = 200 under a maximum of 8 after 36 good rows",
+     [text(2, 8)], 7, 0, row300_segments(200), expect="FAILED STRING_LENGTH")
+
+case("str_n8_row300", "str_n200_m8 with n = 8 in its 300-byte row, which completes",
+     [text(2, 8)], 7, 0, row300_segments(8))
 
 case("str_past_end", "an 18-byte string at offset 2 in a 20-byte row, one byte past its end",
      [text(2, 32)], 7, 0,
