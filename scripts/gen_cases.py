@@ -59,6 +59,10 @@ case("rows4096_p64", "4,096-byte rows",
      [[2, 4], [1000, 8]], 64, 0,
      [recipe("rows4096_p64", 64, {"fixed": 4096})])
 
+case("rows4096_p64_64k", "16 rows of 4,096 bytes at 64 partitions, 1,024 full writes",
+     [[2, 4], [1000, 8]], 64, 0,
+     [recipe("rows4096_p64_64k", 16, {"fixed": 4096})])
+
 case("odd_lengths_p7", "odd row lengths, rows misaligned to the 64-bit word",
      [[3, 5]], 7, 0x20000,
      [recipe("odd_lengths_p7", 400,

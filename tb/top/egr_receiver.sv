@@ -69,6 +69,23 @@ module egr_receiver (
   // table frames of a batch must come in partition order
   bit table_order;
 
+  // one table frame refused as if its CRC were bad, and the NAK held until
+  // nak_delay after that frame began, to give the NAK round trip a set length
+  int nak_table_batch = -1;
+  int nak_table_first;
+  realtime nak_delay;
+  realtime nak_not_before;
+  realtime nak_frame_time;
+  realtime nak_end_time;
+
+  // unacknowledged words at each frame start, less the frame before it, which
+  // the card may not count yet
+  int start_held[$];
+
+  // one ACK sent at this time, held or not
+  realtime ack_at;
+  realtime ack_at_end;
+
   // bit capture
   bit [15:0] history[10];
   int bit_in_word;
@@ -273,6 +290,15 @@ module egr_receiver (
       hunt($sformatf("frame %0d corrupted on command", seq16), 1);
       return;
     end
+    if (frame[0] == 8'hF3 && nak_table_batch >= 0 && int'(bytes_le(3, 2)) == nak_table_batch
+        && int'(bytes_le(5, 2)) == nak_table_first) begin
+      nak_table_batch = -1;
+      nak_frame_time = frame_start_time;
+      nak_not_before = frame_start_time + nak_delay;
+      link_errors++;
+      hunt($sformatf("table frame %0d of batch %0d corrupted on command", seq16, bytes_le(3, 2)), 1);
+      return;
+    end
 
     frame_number = expected;
     expected++;
@@ -336,6 +362,7 @@ module egr_receiver (
       end
       frame_start_time = $realtime;
       frame_start_times.push_back($realtime);
+      start_held.push_back(held_words - (held_sizes.size() != 0 ? held_sizes[held_sizes.size() - 1] : 0));
     end
 
     for (int b = 0; b < 5; b++) begin
@@ -449,6 +476,7 @@ module egr_receiver (
   initial begin : status_transmitter
     realtime last_state_time;
     bit reported;
+    bit timed;
     longint value;
     tx_status = 1'b1;
     last_state_time = 0;
@@ -463,6 +491,8 @@ module egr_receiver (
           send_message(8'h13, 16'd0);
         end else
           #(50000);
+      end else if (nak_pending && $realtime < nak_not_before) begin
+        #(50000);
       end else if (nak_pending) begin
         nak_pending = 0;
         value = nak_value;
@@ -470,25 +500,33 @@ module egr_receiver (
         unacked = 0;
         ack_sending = value - 1;
         send_message(8'h12, 16'(value));
+        nak_end_time = $realtime;
         release_held(value - 1);
         if (value - 1 > acked_upto)
           acked_upto = value - 1;
-      end else if (ack_pending && !hold_acks) begin
+      end else if ((ack_pending && !hold_acks) || (ack_at != 0 && $realtime >= ack_at)) begin
+        timed = ack_at != 0 && $realtime >= ack_at;
+        ack_at = 0;
         ack_pending = 0;
         unacked = 0;
         value = expected - 1;
         ack_sending = value;
         send_message(8'h11, 16'(value));
+        if (timed)
+          ack_at_end = $realtime;
         release_held(value);
         last_ack_time = $realtime;
         acks_sent++;
         if (value > acked_upto)
           acked_upto = value;
-      end else if (reported != link_up || $realtime - last_state_time > 20.0e6) begin
+      end else if ((reported != link_up || $realtime - last_state_time > 20.0e6)
+                   && !(ack_at != 0 && ack_at - $realtime < 4.0e6)) begin
         reported = link_up;
         last_state_time = $realtime;
         send_message(8'h13, {15'd0, link_up});
-      end else
+      end else if (ack_at > $realtime && ack_at - $realtime < 50000)
+        #(ack_at - $realtime);
+      else
         #(50000);
     end
   end

@@ -1652,6 +1652,8 @@ module tb_top #(
                    100.0 * frame_bits / (span * 1.0e-3) / EGRESS_PAIRS_GBPS, frames, span / US));
   endtask
 
+  `include "tb_limits.svh"
+
   // watchdog
   initial begin : watchdog
     wait (timeout > 0);
@@ -1763,6 +1765,8 @@ module tb_top #(
     power_up(test_name != "bringup");
     if (errors == 0)
       run_extra_test(test_name, extra);
+    if (errors == 0 && !extra)
+      run_limits_test(test_name, extra);
     if (errors == 0 && !extra)
       case (test_name)
         "bringup":             check_directed("bringup", 0);

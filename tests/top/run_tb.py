@@ -88,6 +88,11 @@ SMOKE = [
     ("boundary_sdram", "boundary_sdram", ["mixed_p7", "mixed_p1"], {}),
     ("boundary_core", "boundary_core", ["mixed_p7", "mixed_p1"], {}),
     ("boundary_board", "boundary_board", ["mixed_p7", "mixed_p1"], {}),
+    ("egress_link_down_table", "link_down_table", ["mixed_p512", "one_row_p512", "mixed_p7"], {}),
+    ("egress_hold_slot_reuse", "hold_slot_reuse", ["skew4k_p512"] + ["one_row_p512"] * 5, {}),
+    ("egress_probe_ack_burst", "probe_ack_burst", ["rows4096_p64_64k"], {}),
+    ("string_n200", "string_n200", ["str_n200_m8", "str_n8_row300", "str_len3"], {}),
+    ("hash_overrun_pass2_port", "hash_overrun_port", ["str_k1_p512", "str_len3"], {}),
 ]
 SMOKE = [(name, scenario, cases, dict({"timeout_us": SMOKE_TIMEOUT_US}, **settings))
          for name, scenario, cases, settings in SMOKE]
@@ -114,6 +119,11 @@ FULL = [
     ("str_32m_k1", "rate", ["str_32m_k1"], {"stall": 0, "timeout_us": 200000}),
     ("str_32m_short", "rate", ["str_32m_short"], {"stall": 0, "timeout_us": 200000}),
     ("str_32m_last_byte", "batches", ["str_32m_last_byte", "str_len3"], {"stall": 0, "timeout_us": 200000}),
+    ("egress_ack_hold_two_tables_nak", "table_nak_hold",
+     ["mixed_p512", "minlen_key9", "one_row_p512", "one_row_p512"], {}),
+    ("egress_two_tables_nak", "table_nak", ["mixed_p512", "minlen_key9", "one_row_p512", "one_row_p512"], {}),
+    ("egress_ack_hold_retrain", "hold_retrain", ["mixed_p512"] + ["one_row_p512"] * 3, {}),
+    ("egress_ack_hold_retrain_due", "hold_retrain_due", ["mixed_p512"] + ["one_row_p512"] * 3, {}),
 ]
 
 # tests that force and probe the RTL's crossing signals, so they cannot run on a netlist, and
@@ -122,6 +132,9 @@ RTL_ONLY = {"boundary_rx", "boundary_tx", "boundary_sdram", "boundary_core", "bo
 
 # tests that hold a lane's hasher by force
 RTL_ONLY |= {"hash_overrun", "hash_overrun_pass2"}
+
+# tests that watch the egress sender or the parsers' overrun flags
+RTL_ONLY |= {"egress_probe_ack_burst", "string_n200", "hash_overrun_pass2_port"}
 
 SETS = {"smoke": SMOKE, "full": FULL}
 
