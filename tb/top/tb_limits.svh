@@ -302,6 +302,7 @@
       next_probe += REPLAY_TIMER;
     #(next_probe - RELEASE_LEAD - $realtime);
     ingress.hold_batches = 0;
+    egress.ack_at = next_probe + BURST_AIM - STATUS_MESSAGE_BITS * egress.status_bit_ps;
 
     // the last table stops at the limit and waits for the end of the hold
     while (last.table_frames == 0 && $realtime < next_probe)
@@ -315,10 +316,9 @@
         changed = $realtime;
       end
     end
-    frames_before_end = last.table_frames;
-    egress.ack_at = next_probe + BURST_AIM - STATUS_MESSAGE_BITS * egress.status_bit_ps;
     while (egress.ack_at != 0)
       #(0.01 * US);
+    frames_before_end = last.table_frames;
     #(STATUS_MESSAGE_BITS * egress.status_bit_ps);
     egress.hold_acks = 0;
     hold_end = $realtime;
@@ -373,6 +373,7 @@
   int free_at_burst_ack[$];
   bit [15:0] card_ack_seq;
   bit card_probe_hold;
+  realtime card_timer_zero;
 
   always @(posedge dut.egress.core.sender.clk)
     if (watch_probe_acks) begin
@@ -389,15 +390,18 @@
       end
       if (dut.egress.core.sender.probe_hold && !card_probe_hold)
         card_probe_times.push_back($realtime);
+      if (dut.egress.core.sender.replay_timer == 0)
+        card_timer_zero = $realtime;
       card_ack_seq = dut.egress.core.sender.ack_seq;
       card_probe_hold = dut.egress.core.sender.probe_hold;
     end
 
-  // The timer restarts when the card takes an ACK, so with ACKs held its
-  // next probe comes a fixed time after the last one taken. The first
-  // attempt lands an ACK 2 us after the probe to measure that time and the
-  // delay from the ACK's last bit at the pins to the sender, and the others
-  // aim at the burst and at the probe's own words.
+  // The replay timer stays clear while nothing is outstanding, so after an
+  // ACK that acknowledges every frame it starts with the next frame, and
+  // with ACKs held the probe follows a fixed time later. The first attempt
+  // lands an ACK 2 us after the probe to measure that time and the delay
+  // from the ACK's last bit at the pins to the sender, and the others aim at
+  // the burst and at the probe's own words.
   localparam realtime PROBE_AIMS[4] = '{0.015 * US, 0.035 * US, 0.15 * US, 0.35 * US};
   localparam realtime FIRST_AIM = 2.0 * US;
 
@@ -432,9 +436,11 @@
     end
 
     for (int attempt = 0; attempt <= $size(PROBE_AIMS); attempt++) begin
+      while (dut.egress.core.sender.replay_timer == 0)
+        #(0.01 * US);
       acks_before = card_ack_times.size();
       probes_before = card_probe_times.size();
-      taken = card_ack_times[card_ack_times.size() - 1];
+      taken = card_timer_zero;
       aim = attempt == 0 ? FIRST_AIM : PROBE_AIMS[attempt - 1];
       egress.ack_at = taken + REPLAY_TIMER + lead + aim - take - message;
       if (egress.ack_at <= $realtime) begin
