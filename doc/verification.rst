@@ -929,6 +929,33 @@ failure in a table wait   ``egress_failure_table_wait``: ACKs held from      eve
                           half of a P = 7 batch flipped, so the row hashes   ``REGION_BOUND``, every write lies inside a
                           to another partition (S5)                          batch region, the corrupted word was read,
                                                                              the other three batches complete
+link state 0 at a table   ``egress_link_down_table``: the receiver reports   every batch completes, each table frame
+                          link state 0 as the first table frame of a one-    arrives once and in partition order,
+                          row batch at P = 512 arrives, while the batch      ``EGRESS_RETRAINS`` grows, no NAK is sent,
+                          ahead is in pass two, and aligns again 10 us       and every table is within 50 us
+                          later (L4)
+failure under a hold      ``egress_hold_slot_reuse``: ACKs held from the     the two fail with ``STAGING``, the others
+                          first batch's release, its 64 full writes and      complete, no frame starts at 7,040 or more
+                          table, three one-row tables at P = 512, two more   unacknowledged words less the frame before
+                          one-row batches in slot 3 that fail at the first   it, at most 7,168 words are unacknowledged,
+                          word of pass two on a flipped length bit, and the  the last table has frames left when the hold
+                          last batch of slot 3 sent 12 us ahead of a probe,  ends, the ACK's last bit reaches the pins
+                          whose burst the ACK that ends the hold meets (L5)  within 0.5 us after the probe's first
+                                                                             training word, no NAK and no retrain
+ACK in a probe's burst    ``egress_probe_ack_burst``: ACKs held in pass two  the sender takes at least one ACK within a
+                          of 1,024 full writes, and five ACKs each timed to  probe's resync burst, no NAK is sent, the
+                          reach the egress sender at a point of a probe, 2   batch completes
+                          us after its start, then 15, 35, 150 and 350 ns
+                          (L1). Build with probes only.
+``string_n200``           n = 200 under m = 8 in the 37th row, which lane 0  the first fails with ``STRING_LENGTH``, the
+                          takes, then the same batch with n = 8, whose       second with ``STAGING`` or ``REGION_BOUND``,
+                          length byte pass two reads back as 200, then       the flipped byte was read, no lane sets its
+                          ``str_len3`` (T3). Build with probes only.         overrun flag and error bit 6 of pass two
+                                                                             stays clear, the last batch completes
+overrun at the port       ``hash_overrun_pass2_port``: as                    lane 0's flag is set after the hold, error
+                          ``hash_overrun_pass2``, with the overrun followed  bit 6 of pass two reaches the manager, both
+                          to the batch manager's port (T3). Build with       are clear once the next batch has passed, and
+                          probes only.                                       the batches pass as in ``hash_overrun_pass2``
 ========================  =================================================  =============================================
 
 The six string tests pass in ``make tb-smoke`` on the tree of commit 3788397
@@ -967,7 +994,7 @@ like the ``boundary_*`` tests. The hold in pass one fails its batch with
 because rows behind the lost keys ask for offsets past their regions, so
 the manager's choice of ``HASH_OVERRUN`` at the end of pass two is not
 reached at the top level. The check that lane 0's overrun flag is set
-after the hold has not been seen to fail.
+after the hold fails on a planted fault (limits of the table latency, below).
 
 The full set runs with ``make tb-full``, outside CI.
 
@@ -1014,6 +1041,19 @@ a table                 ``egress_ack_hold_three_tables``, the last      most one
 ``str_32m_last_byte``   a 32 MiB batch whose last byte is the length    the first fails with ``STRING_LENGTH``, the
                         byte of a truncated row with n over m (T4),     second completes
                         then ``str_len3``
+one frame error under   ``egress_ack_hold_two_tables_nak``: as          every table within 50 us, each table frame
+a hold                  ``egress_ack_hold_two_tables``, with the last   once and in partition order, exactly one
+                        frame of the last table refused and its NAK     NAK, ``EGRESS_REPLAYS`` grows, the refused
+                        ending 10 us after that frame began (L2)        frame and its NAK fall inside the hold
+one frame error         ``egress_two_tables_nak``: the same without a   as above, without the hold
+                        hold (L2)
+hold past the retrain   ``egress_ack_hold_retrain``: as                 every table within 50 us, each table frame
+                        ``egress_ack_hold_three_tables`` with three     once and in partition order, exactly one
+                        later batches and a hold of 450 us, the last    retrain during the hold, no NAK
+                        batch's last row 368 us into the hold (L3)
+table at the retrain    ``egress_ack_hold_retrain_due``: as above, the  as above, and the retrain's training words
+                        last row 0.8 us ahead of the eighth expiry      reach the pins ahead of the last table's
+                        (L3)                                            first frame
 ======================  ==============================================  =============================================
 
 The rate is the payload sent between the first and the last data word of
@@ -1107,6 +1147,10 @@ first-release tests fail before a string test starts. The six string tests, run 
 same build, fail as well (5 passed, 20 failed). Only the four malformed
 batches of ``string_errors``, whose causes rank above the overrun, and the
 refusals pass.
+
+Row 10 lies in the egress sender's replay timer (``!=`` for ``==`` in the
+expiry compare). It was drawn with ``python3 scripts/mutants.py draw --file
+rtl/egr_sender.v --check tb-smoke --seed 2101`` and has not been run.
 
 Row 8 plants ``batch_open || !frame_end`` in the open flag that a committed
 frame leaves, so that a batch stays open after its END frame. The smoke set
@@ -1354,6 +1398,153 @@ complete in its status frame and history entry, and the test gives
 of its batches is still in its scan at the egress failure (``make tb-build-main`` and
 ``python3 tests/top/run_tb.py --set smoke --only NAME`` for each test).
 
+Limits of the table latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests drive the cases of the table latency budget that the
+specification lists as known limits (design review L2 to L5) and the probe
+guard of design review L1. The receiver can refuse one table frame as if its
+CRC had failed and hold that NAK until a set time after the frame began, so
+that the NAK round trip R of the budget is modelled, send one ACK at a set
+time whether it holds its ACKs or not, and note the unacknowledged words at
+every frame start, less the frame before it, which the card may not count
+yet. A retrain or a link state 0 is seen at the pins as training words
+between frames.
+
+All figures below come from seed 1 on the tree of commit 83286da (``make
+tb-build-main tb-build-probes``, then ``run_tb.py --set smoke`` or ``--set
+full`` with ``--only`` and the two binaries, four tests at once on a machine
+that other jobs loaded).
+The whole smoke set with the five new tests then passed on the same tree
+(``make tb-smoke TB_RUN_JOBS=4``, 48 tests, 174 passed and 0 failed, 559 s),
+the new tests taking 22 to 51 s each.
+
+==================================  =====  ======  ==========================================================
+Test                                Set    Result  Figures
+==================================  =====  ======  ==========================================================
+``egress_ack_hold_two_tables_nak``  full   pass    last table 20.48 us after its last row, NAK ending 10.04 us
+                                                    after the refused frame began, replay at the pins 0.12 us
+                                                    after the NAK
+``egress_two_tables_nak``           full   pass    20.49 us, NAK 10.02 us after the frame, replay 0.14 us after
+                                                    it
+``egress_ack_hold_retrain``         full   pass    last row 367.96 us into the hold, table 9.27 us after it,
+                                                    training at the pins 402.14 us into the hold
+``egress_ack_hold_retrain_due``     full   pass    last row 401.29 us into the hold, first table frame 31.02 us
+                                                    and table 38.16 us after it
+``egress_link_down_table``          smoke  pass    link state 0 from 10.12 us after the last row, table 33.67
+                                                    us after it
+``egress_hold_slot_reuse``          smoke  pass    highest frame start 6,929 words, peak 7,063 words, 11 of 16
+                                                    frames of the last table in the hold, its table 15.05 us
+                                                    after its last row
+``egress_probe_ack_burst``          smoke  pass    ACKs taken 13 and 33 ns into a probe's burst with 4,843 free
+                                                    words, one more while the probe was read
+``string_n200``                     smoke  pass    ``STRING_LENGTH`` in pass one, ``STAGING`` in pass two, no
+                                                    overrun flag on any clock
+``hash_overrun_pass2_port``         smoke  pass    error bit 6 at the manager for 16,514 core clocks, cause
+                                                    ``REGION_BOUND``
+==================================  =====  ======  ==========================================================
+
+One frame error (L2). The last frame of the last table is refused 9.88 us
+after its batch's last row, and its NAK ends 10.0 us after that frame began.
+The replay starts at the pins 0.12 us after the NAK, and the table ends 0.44
+us later, 20.5 us after its batch's last row, with or without held ACKs. The
+budget gives 50.8 us, but its largest term, a full frame buffer ahead of the
+last row (17.1 us), cannot be made at the pins, because pass one drains the
+frame buffer faster than the sender fills it, and no earlier table or status
+report met this table. Both tests therefore pass and are not listed misses.
+They show the NAK round trip and the replay added to the table, not the
+budget's sum.
+
+Hold past the retrain (L3). ACKs are held from the first batch's last row
+for 450 us, and the eighth expiry starts a retrain whose training words
+reach the pins 402.14 us into the hold. A last row 367.96 us into the hold
+puts the first table frame 1.66 us after it, and the table ends 9.27 us
+after the row, well ahead of the retrain, so the 370 us case of the design
+review does not reach the 50 us limit here. A last row 401.29 us into the
+hold, 0.85 us ahead of the training, makes the table meet the retrain. Its
+first frame arrives 31.02 us after the row, behind the training and the
+replay of every unacknowledged frame (152 of them discarded as duplicates),
+and the table ends 38.16 us after the row. The budget's 69.1 us plus the
+training is not reached, because no frame buffer backlog precedes the last
+row and the testbench's receiver keeps its alignment in a retrain, so the
+card trains only until the receiver's next link state report, which comes
+every 20 us. Both tests pass with exactly one retrain each and are not
+listed misses.
+
+Link state 0 as a table arrives (L4). The receiver breaks the link as the
+first table frame of a one-row batch arrives, 10.12 us after its last row,
+reports link state 0, and takes the link back 10 us later. It is aligned
+again 10.20 us after the break, and the table ends 33.67 us after its last
+row. The replay started at the frame that the receiver expected, so no frame
+came twice.
+
+Failure under a hold (L5). ACKs are held from the release of
+``skew4k_p512``, whose 64 full writes and table leave 2,032 words
+unacknowledged 24.00 us into the hold. Three one-row tables at P = 512
+follow, and the fourth batch fails with ``STAGING`` at the first word of its
+pass two, which reads bit 15 of its length set, with 5,251 words
+unacknowledged. The next batch of slot 3 fails the same way with 6,326 words
+unacknowledged, and the last is sent 12 us ahead of the probe expected
+309.15 us into the hold. Its table stops after 11 of its 16 frames. No frame
+starts at more than 6,929 words less the frame before it, at most 7,063
+words are unacknowledged, and no NAK or retrain comes. The ACK that ends the
+hold reaches the pins 7 ns after the probe's first training word, and the
+last table ends 15.05 us after its last row, because the hold ends with that
+probe.
+
+A single failure does not bring the next table of its slot to the limit.
+Lines start only while the unacknowledged words of every kind are below
+2,304, and a batch's table goes ahead of its lines, so that table counts
+toward the lines' share. The specification's example, lines at 2,330 words
+beside four unacknowledged tables and 78 status words (6,696 words), needs
+lines of that size ahead of all four tables. The rule allows that only for a
+batch whose own table was acknowledged before the hold, and that batch then
+holds one of the four slots, stalled in pass two. The test therefore needs
+two failures in a row to put the last table at the limit.
+
+ACK during a probe's burst (L1). ACKs are held in pass two of
+``rows4096_p64_64k``, and the test watches the egress sender. The replay
+timer stays clear while nothing is outstanding, so after an ACK that
+acknowledges every frame it starts with the next frame, and the probe
+follows 50 us and 13 ns later. The first ACK lands 1.89 us after a probe and
+shows 7 ns from its last bit at the pins to the sender. The next four reach
+the sender 13, 33, 153 and 353 ns after the probe starts. The first two fall
+inside the nine-word resync burst, each with 4,843 free words ahead of the
+write pointer, and one more while the probe is read. The batch completes and
+no NAK is sent.
+
+The check was not seen to fail. With the guard on the probe frame's buffer
+words removed in a copy of the tree of commit 83286da (``&& !probe_hold``
+deleted from the ``frame_allowed`` and ``line_allowed`` terms of
+``egr_sender.v``, ``make tb-build-probes`` in the copy), this test and
+``egress_hold_slot_reuse`` both passed on that build (2 passed and 7
+passed). The probe is the newest frame sent, so its words lie just behind
+the write pointer, and a frame started during the burst is written into the
+free words ahead of it, 4,843 here and about 105 at the end of the hold in
+``egress_hold_slot_reuse``. Reaching the probe's words would need the whole
+free space written first, so no top-level case seen so far depends on the
+guard.
+
+String length in both passes (T3). ``str_n200_m8`` fails with
+``STRING_LENGTH`` in pass one. In ``str_n8_row300`` the 300-byte row in lane
+0 has n = 8, and pass two reads its length byte back as 200 (byte 1,221,
+channel 2), so that batch fails with ``STAGING`` and ``str_len3`` completes.
+No lane's overrun flag and no error bit 6 of pass two was set on any core
+clock of the test, so a lane takes at most m string bytes of such a row in
+both passes.
+
+Overrun at the port (T3). The held batch fails with ``REGION_BOUND``, as in
+``hash_overrun_pass2``. Error bit 6 of pass two was set at the batch
+manager's port on 16,514 core clocks before the held batch's status, and it
+and lane 0's flag were clear after the next batch. With the hasher's flag
+planted never to set (``overrun <= 1'b0`` in place of ``overrun <= 1'b1`` in
+``prs_hash.v``) in a copy of the tree whose overrun tests are those of
+commit ebb6591, ``hash_overrun_pass2`` and ``hash_overrun_pass2_port`` both
+failed at the check of lane 0's flag after the hold (``lane 0 reports no
+overrun after the hold``), and each then ran to the 3 ms limit because the
+held batch never ended (0 passed and 3 failed each, ``make tb-build-probes``
+in the copy). The plant was made only in that copy.
+
 Not yet covered
 ~~~~~~~~~~~~~~~
 
@@ -1388,6 +1579,12 @@ Not yet covered
 * The frame buffer is never full ahead of a last row at the pins, because
   pass one drains it faster than the sender fills it, so the 17.1 us of
   the table latency budget for it is not exercised.
+* The receiver keeps its alignment through an egress retrain, so the card
+  trains only until the receiver's next link state report. The egress
+  training time in ``egress_ack_hold_retrain_due`` and
+  ``egress_link_down_table`` is the testbench's, not a host's.
+* No test fails when the guard that stops new frames until a probe has been
+  read is removed (limits of the table latency).
 
 Egress link under held acknowledgements
 ---------------------------------------
