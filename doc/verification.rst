@@ -1150,7 +1150,12 @@ refusals pass.
 
 Row 10 lies in the egress sender's replay timer (``!=`` for ``==`` in the
 expiry compare). It was drawn with ``python3 scripts/mutants.py draw --file
-rtl/egr_sender.v --check tb-smoke --seed 2101`` and has not been run.
+rtl/egr_sender.v --check tb-smoke --seed 2101`` and committed before its
+run. It was caught on commit fe670d4 (``TB_RUN_JOBS=4 TB_BUILD_JOBS=4
+python3 scripts/mutants.py run --only 10``, 660 s): the timer expires on
+every clock but one, and every test that had ended when the set stopped
+failed its batches with no write received, 0 passed and 6 failed in the
+first of them.
 
 Row 8 plants ``batch_open || !frame_end`` in the open flag that a committed
 frame leaves, so that a batch stays open after its END frame. The smoke set
