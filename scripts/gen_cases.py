@@ -345,6 +345,16 @@ case("str_32m_last_byte", "a 32 MiB batch whose last byte is a string length byt
      + [{"hex": [string_row_hex(40, 2, 20)[:6]]}],
      expect="FAILED STRING_LENGTH")
 
+# the interface manual's string example and a release 1.1 descriptor on the same bytes, for the
+# string column scope tests
+case("scope_string_p7", "string of at most 8 bytes at offset 2 and 2 fixed bytes at offset 12",
+     [text(2, 8), [12, 2]], 7, 0x4000,
+     [recipe("scope_string_p7", 300, {"uniform": [14, 90]}, string={"uniform": [0, 8]})])
+
+case("scope_fixed_p7", "4 fixed bytes at offset 2 and 2 at offset 12, mostly broken as a string of at most 8",
+     [[2, 4], [12, 2]], 7, 0x4000,
+     [recipe("scope_fixed_p7", 300, {"uniform": [14, 90]})])
+
 
 def case_text(table):
     lines = []

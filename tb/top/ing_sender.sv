@@ -23,6 +23,12 @@ module ing_sender (
   int lane_order[8];
   bit clock_stopped;
 
+  // Each edge of a lane lands at a uniform random point of its jitter span,
+  // drawn from a generator of its own so that the traffic draws stay as they were.
+  realtime jitter_ps[8];
+  bit jitter_on;
+  bit [31:0] jitter_state = 32'h2F6B_1D93;
+
   // traffic settings
   int stall_percent = 20;
   int stall_max = 24;
@@ -70,9 +76,16 @@ module ing_sender (
     for (int j = 0; j < 8; j++) begin
       skew_bits[j] = (skew_limit_bits > 0) ? int'(next_random() % (skew_limit_bits + 1)) : 0;
       skew_ps[j] = 100.0 + (next_random() % 1400);
-      lane_order[j] = j;
     end
-    // events in the bit loop are issued in increasing sub-bit skew
+    sort_lanes();
+    for (int j = 0; j < 8; j++)
+      note($sformatf("ingress lane %0d skew %0d bits + %0.0f ps", j, skew_bits[j], skew_ps[j]));
+  endtask
+
+  // events in the bit loop are issued in increasing sub-bit skew
+  function automatic void sort_lanes();
+    for (int j = 0; j < 8; j++)
+      lane_order[j] = j;
     for (int a = 0; a < 8; a++)
       for (int b = a + 1; b < 8; b++)
         if (skew_ps[lane_order[b]] < skew_ps[lane_order[a]]) begin
@@ -80,9 +93,32 @@ module ing_sender (
           lane_order[a] = lane_order[b];
           lane_order[b] = t;
         end
+  endfunction
+
+  // A lane's edges must all fall inside their own bit, or the bit loop would
+  // run late, so delay and jitter together stay below the unit interval.
+  function automatic void set_lane(int lane, int bits, realtime delay, realtime jitter);
+    if (bits < 0 || bits > 8 || delay < 0.0 || jitter < 0.0 || delay + jitter > BIT_PS - 60.0) begin
+      fail($sformatf("ingress lane %0d cannot take %0d bits + %0.0f ps with %0.0f ps jitter", lane, bits,
+                     delay, jitter));
+      return;
+    end
+    skew_bits[lane] = bits;
+    skew_ps[lane] = delay;
+    jitter_ps[lane] = jitter;
+    jitter_on = 0;
     for (int j = 0; j < 8; j++)
-      note($sformatf("ingress lane %0d skew %0d bits + %0.0f ps", j, skew_bits[j], skew_ps[j]));
-  endtask
+      jitter_on |= jitter_ps[j] > 0.0;
+    sort_lanes();
+    note($sformatf("ingress lane %0d set to %0d bits + %0.0f ps, jitter %0.0f ps", lane, bits, delay, jitter));
+  endfunction
+
+  function automatic realtime jitter_draw(realtime span);
+    jitter_state ^= jitter_state << 13;
+    jitter_state ^= jitter_state >> 17;
+    jitter_state ^= jitter_state << 5;
+    return span * (jitter_state % 4096) / 4096.0;
+  endfunction
 
   function automatic real current_ppm();
     real position = $realtime / drift_period + drift_phase;
@@ -353,6 +389,9 @@ module ing_sender (
     realtime elapsed;
     longint index;
     bit [31:0] word;
+    realtime due[8];
+    int order[8];
+    int swap;
     rx_clk = 1'b0;
     rx_data = 8'd0;
     index = 0;
@@ -372,11 +411,25 @@ module ing_sender (
       end
       rx_clk = (index % 2) == 0;
       elapsed = 0.0;
+      for (int j = 0; j < 8; j++) begin
+        due[j] = skew_ps[j];
+        order[j] = lane_order[j];
+      end
+      if (jitter_on) begin
+        for (int j = 0; j < 8; j++)
+          due[j] += jitter_draw(jitter_ps[j]);
+        for (int a = 1; a < 8; a++)
+          for (int b = a; b > 0 && due[order[b]] < due[order[b - 1]]; b--) begin
+            swap = order[b];
+            order[b] = order[b - 1];
+            order[b - 1] = swap;
+          end
+      end
       for (int e = 0; e < 8; e++) begin
-        automatic int j = lane_order[e];
-        if (skew_ps[j] > elapsed) begin
-          #(skew_ps[j] - elapsed);
-          elapsed = skew_ps[j];
+        automatic int j = order[e];
+        if (due[j] > elapsed) begin
+          #(due[j] - elapsed);
+          elapsed = due[j];
         end
         rx_data[j] = lane_history[j][(index - skew_bits[j] + 16) % 16];
       end
@@ -405,6 +458,10 @@ module ing_sender (
     skew_bits[lane] += bits;
     note($sformatf("ingress lane %0d skew steps by %0d bits to %0d bits", lane, bits, skew_bits[lane]));
   endtask
+
+  function automatic bit training();
+    return state == S_TRAIN;
+  endfunction
 
   function automatic bit running();
     return state == S_RUN && frame_limit_valid && batch_limit_valid;

@@ -82,16 +82,24 @@ module spi_master (
   endtask
 
   // a transaction cut short after the address byte
-  task automatic aborted_write(input bit [7:0] address);
+  task automatic aborted(input bit [7:0] command, input bit [7:0] address);
     logic [7:0] ignored;
     acquire();
     cs_n = 1'b0;
-    shift_byte(8'h02, ignored);
+    shift_byte(command, ignored);
     shift_byte(address, ignored);
     #(half);
     cs_n = 1'b1;
     #(gap);
     release_bus();
+  endtask
+
+  task automatic aborted_write(input bit [7:0] address);
+    aborted(8'h02, address);
+  endtask
+
+  task automatic aborted_read(input bit [7:0] address);
+    aborted(8'h03, address);
   endtask
 
 endmodule

@@ -443,6 +443,7 @@ module tb_top #(
   endfunction
 
   `include "tb_boundary.svh"
+  `include "tb_release21.svh"
 
   // status history, read over SPI
   task automatic read_history();
@@ -1760,9 +1761,12 @@ module tb_top #(
     if (errors != 0)
       finish_run();
 
+    release21_before_power_up(test_name);
     power_up(test_name != "bringup");
     if (errors == 0)
       run_extra_test(test_name, extra);
+    if (errors == 0 && !extra)
+      run_release21_test(test_name, extra);
     if (errors == 0 && !extra)
       case (test_name)
         "bringup":             check_directed("bringup", 0);

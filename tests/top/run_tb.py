@@ -88,6 +88,12 @@ SMOKE = [
     ("boundary_sdram", "boundary_sdram", ["mixed_p7", "mixed_p1"], {}),
     ("boundary_core", "boundary_core", ["mixed_p7", "mixed_p1"], {}),
     ("boundary_board", "boundary_board", ["mixed_p7", "mixed_p1"], {}),
+    ("identify", "identify", ["mixed_p7", "scope_string_p7"], {}),
+    ("string_scope", "string_scope", ["scope_string_p7", "scope_string_p7", "scope_fixed_p7"], {}),
+    ("string_scope_reset", "string_scope_reset",
+     ["scope_string_p7", "scope_string_p7", "scope_fixed_p7", "scope_string_p7", "scope_fixed_p7"], {}),
+    ("train_record", "train_record", ["mixed_p7"], {}),
+    ("train_shadow", "train_shadow", ["mixed_p7", "mixed_p1"], {}),
 ]
 SMOKE = [(name, scenario, cases, dict({"timeout_us": SMOKE_TIMEOUT_US}, **settings))
          for name, scenario, cases, settings in SMOKE]
