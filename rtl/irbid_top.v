@@ -118,7 +118,9 @@ module irbid_top #(
         .batch_data(batch_data), .batch_count(batch_count),
         .batch_limit(batch_limit), .next_batch(next_batch),
         .link_up(ing_link_up), .retrain_count(ing_retrain_count), .error_count(ing_error_count),
-        .clock_lost(ing_clock_lost)
+        .clock_lost(ing_clock_lost),
+        .train_valid(train_valid), .train_count(train_count), .train_taps(train_taps),
+        .train_eyes(train_eyes), .train_offsets(train_offsets)
     );
 
     // egress link
