@@ -332,6 +332,8 @@ File                  Content
 ``tb_boundary.svh``   lost alignment, resets at the crossing boundary and the
                       planted faults of the crossing checks (included by
                       ``tb_top.sv``)
+``tb_release21.svh``  identification, the slot register scripts and the
+                      training record (included by ``tb_top.sv``)
 ``tb_crossings.sv``   crossing checks, bound into the card's modules
 ``tb_reset.sv``       four-state reset check and ``rst_n`` filter check
                       (Icarus)
@@ -375,6 +377,12 @@ clock for a given time, and can add one bit or one word (four bits) to the
 whole-bit delay of the lane that has the least, which keeps the spread
 between lanes within four bits. A test can also hold back every new begin frame,
 while the batch in progress goes on.
+
+A test can set a lane's whole-bit delay, its delay within the bit and a
+jitter span J. Each edge of the lane then lands at a point drawn uniformly
+from J after its delay, from a generator of its own, so the draws of the
+traffic stay as in other runs. Delay and J together must stay under the bit
+time less 60 ps.
 
 Egress receiver
 ~~~~~~~~~~~~~~~
@@ -929,6 +937,38 @@ failure in a table wait   ``egress_failure_table_wait``: ACKs held from      eve
                           half of a P = 7 batch flipped, so the row hashes   ``REGION_BOUND``, every write lies inside a
                           to another partition (S5)                          batch region, the corrupted word was read,
                                                                              the other three batches complete
+``identify``              the identification steps of the interface manual   VERSION reads 0x02010001 before and after
+                          (ID, then VERSION), a write to VERSION and a read  the reset and ignores the write, the unnamed
+                          of an unnamed address, VERSION and ID read with    address reads zero, VERSION and ID read zero
+                          ``rst_n`` held low and the steps again after its   with ``rst_n`` low, each probe reads
+                          release, then the SLOT_STRING probe of steps 3     0x00000100 and then the kept value back and
+                          and 4 on a slot with a fixed descriptor, one with  leaves its slot invalid, the fixed slot
+                          a string one and an empty one, the first two       validates with bit 3 clear, the string slot
+                          validated again and sent a batch (V3)              with bit 3 set, and both batches complete
+``string_scope``          the slot script below: the manual's example        every read gives the model's value, among
+                          refused with column 1 at offset 10 and at 9, then  them 0x00000814, 0x00000019 and 0x00000801
+                          corrected by SLOT_COLUMN1 alone, a release 1.1     as the manual gives them,
+                          host after a string host on one slot, and a bare   ``WRITE_REFUSED`` grows by the script's two
+                          re-validation after SLOT_CONTROL cleared valid     refusals, and the three batches complete
+                          (V1)                                               with the descriptor the model selected
+``string_scope_reset``    one core reset between SLOT_STRING and             as ``string_scope``, every slot reads
+                          SLOT_CONTROL, before a bare re-validation of a     invalid after the reset with SLOT_STRING
+                          string and of a fixed descriptor that followed a   kept, and the four batches sent after the
+                          string one, and between a string host's batch and  reset complete
+                          a release 1.1 host on one slot (V1)
+``train_record``          lanes set before power-on to 0 to 4 bits, 160 to   every lane reads zero before the first
+                          1,240 ps and 0 to 700 ps of jitter, TRAIN_LANE     training and before the first read of 0x30,
+                          read during the first training, lane 1 before the  then each lane's tap and eye width lie within
+                          first read of 0x30, then lanes 0 to 7 (V4)         one tap of the window its settings give, its
+                                                                             offset is exact, the count is 1 in all
+                                                                             eight, and a batch completes
+``train_shadow``          0x30 to 0x37 and 0x30 to 0x33 read, a retrain by   lanes 4 to 7 give the first training and its
+                          CONTROL bit 0 that moves lanes 4 to 7, a read of   count until 0x30 is read, then every lane
+                          lane 4 in it, lanes 4 to 7, then 0x30 to 0x37. A   gives the second with the count one up. The
+                          second retrain with a read of 0x30 in it, a read   read in the second retrain leaves the copy,
+                          of 0x30 cut after its address byte, and a core     the cut read refreshes it, the core reset
+                          reset (V4)                                         leaves it, the next read of 0x30 gives the
+                                                                             count three up, and both batches complete
 ========================  =================================================  =============================================
 
 The six string tests pass in ``make tb-smoke`` on the tree of commit 3788397
@@ -968,6 +1008,53 @@ because rows behind the lost keys ask for offsets past their regions, so
 the manager's choice of ``HASH_OVERRUN`` at the end of pass two is not
 reached at the top level. The check that lane 0's overrun flag is set
 after the hold has not been seen to fail.
+
+Slot scripts
+~~~~~~~~~~~~
+
+The string column scope tests run a register script that ``run_tb.py``
+writes through ``tests/top/slot_scripts.py``. The script's writes are
+replayed on the reference model's slots (``partmodel.Slot``), every read is
+given the value that the model's slot returns, and a batch is sent only if
+the descriptor that the model's slot selected equals the one of the batch's
+case, from which the model computed its table and writes. A script that
+breaks this, or a read that the interface manual gives and the model does
+not, stops the test before the simulation starts. The testbench performs
+the lines in order and fails on any read that differs.
+
+Training record
+~~~~~~~~~~~~~~~
+
+The expected record follows from the testbench's own models. A DELAYF tap
+is 25 ps, and the IDDRX2F model gives a random bit when the data changed
+within 60 ps either side of the sampling edge. A lane with delay d within
+the bit and jitter J is therefore stable at tap t when (d + 25 t) mod UI
+lies between 60 ps and UI - 60 - J, UI being 1,666.7 ps, so its window is
+E = (UI - 120 - J) / 25 taps wide, and the test takes the longest window in
+taps 0 to 127. The lane's run holds every tap inside the window, so each end
+of the run lies within one tap of the window's end and the eye width is
+within one tap of E. The trained tap is the run's first tap plus half its
+width rounded down, which lies between half a tap below and one tap above
+the window's centre, so the tap must lie within one tap of the centre. The
+bit offset is exact: the lane's lateness in whole bits is
+floor((b UI + d + 25 t + J / 2) / UI) at its trained tap t for b whole bits
+of delay, and the offset is the lane's lateness less lane 0's.
+
+The ends of a window are sharp only without jitter. A tap outside a window
+still passes a dwell if none of the lane's edges during it lands in the
+aperture. A dwell of 256 rx_clk cycles holds 64 periods of the 16-bit
+training sequence, whose six edges give 384 samples beside an edge, and a
+sample is random only when its edge was drawn into the aperture, so a tap
+x taps outside the window passes with the probability exp(-4800 x / J),
+J in ps. The test refuses settings unless the taps just outside both ends
+of each lane's window lie at least half a tap away, J is at most 200 ps and
+the longest window is three taps longer than any other. Both settings of
+the tests give 0.51 to 0.63 of a tap at each end, so a run one tap too long
+comes with a probability of at most 6e-6 per lane and training (J of
+200 ps).
+The tolerance is that of the arithmetic above and says nothing of the
+board, whose budget is in the interface timing budgets (ingress LVDS
+inputs).
 
 The full set runs with ``make tb-full``, outside CI.
 

@@ -415,9 +415,12 @@ module ing_sender (
         due[j] = skew_ps[j];
         order[j] = lane_order[j];
       end
+      // Whole picoseconds only: two edges less than 0.5 ps apart would be
+      // split by a #0, after which Verilator may wake the lane's readers only
+      // at the next event, so the edge would arrive late.
       if (jitter_on) begin
         for (int j = 0; j < 8; j++)
-          due[j] += jitter_draw(jitter_ps[j]);
+          due[j] += $floor(jitter_draw(jitter_ps[j]));
         for (int a = 1; a < 8; a++)
           for (int b = a; b > 0 && due[order[b]] < due[order[b - 1]]; b--) begin
             swap = order[b];

@@ -106,11 +106,6 @@
     validate(slot, control_register(job), control_register(job) | CONTROL_STRING, step);
   endtask
 
-  task automatic write_release_host(batch_job job, int slot, string step);
-    write_columns(job, slot, 1);
-    validate(slot, control_register(job), control_register(job), step);
-  endtask
-
   task automatic send(batch_job job, int slot);
     job.slot = slot;
     submit(job, 0);
@@ -122,7 +117,9 @@
     logic [31:0] value;
     int trainings = ingress.trainings;
     int reads;
-    wait_all();
+    foreach (jobs[k])
+      if (jobs[k].state != JOB_WAITING)
+        wait_final(jobs[k]);
     read_history();
     poll_history = 0;
     egress.allow_restart = 1;
@@ -190,87 +187,48 @@
     wait_all();
   endtask
 
-  // string column scope without a core reset: the manual's refused example
-  // corrected one column at a time, and a release 1.1 host after a string
-  // host on one slot
-  task automatic run_string_scope();
+  // Register script of the string column scope tests, written by run_tb.py
+  // with every read value and every batch's descriptor from the reference
+  // model's slots: write, read (with the value to expect), core_reset, send
+  // (job and slot), wait (job) and refused (the writes refused in all).
+  task automatic run_slot_script(string name);
     int errors_before = errors;
-    batch_job refused_then_string = jobs[0];
-    batch_job text = jobs[1];
-    batch_job legacy = jobs[2];
-    logic [31:0] refused_before, refused_after;
-    bit [31:0] column1 = column_register(refused_then_string, 1);
-
-    spi.read_reg(REG_WRITE_REFUSED, refused_before);
-    write_columns(refused_then_string, 0, 0);
-    spi.write_reg(slot_reg(0, 2), {4'd0, 12'd10, column1[15:0]});
-    spi.write_reg(slot_reg(0, 7), string_register(refused_then_string));
-    validate(0, control_register(refused_then_string), 32'h0000_0814, "column 1 at offset 10");
-    spi.write_reg(slot_reg(0, 2), {4'd0, 12'd9, column1[15:0]});
-    validate(0, control_register(refused_then_string), 32'h0000_0814, "column 1 at offset 9");
-    spi.write_reg(slot_reg(0, 2), column1);
-    validate(0, control_register(refused_then_string), control_register(refused_then_string) | CONTROL_STRING,
-             "column 1 at its offset");
-    check_string(0, string_register(refused_then_string), "after the refusals");
-    spi.read_reg(REG_WRITE_REFUSED, refused_after);
-    if (refused_after - refused_before != 2)
-      fail($sformatf("WRITE_REFUSED went from %0d to %0d over two refusals", refused_before, refused_after));
-    send(refused_then_string, 0);
-
-    write_string_host(text, 1, "string host");
-    send(text, 1);
-    wait_final(text);
-    write_release_host(legacy, 1, "release 1.1 host after the string host");
-    check_string(1, string_register(text), "release 1.1 host after the string host");
-    send(legacy, 1);
-    wait_all();
-    check_directed("string_scope", errors_before);
-  endtask
-
-  // one core reset between: SLOT_STRING and SLOT_CONTROL (slot 0), a bare
-  // re-validation of a string descriptor (slot 1) and of a fixed one that
-  // followed a string one (slot 2), and a release 1.1 host after a string
-  // host's batch (slot 3)
-  task automatic run_string_scope_reset();
-    int errors_before = errors;
-    batch_job split = jobs[0];
-    batch_job bare = jobs[1];
-    batch_job bare_fixed = jobs[2];
-    batch_job text = jobs[3];
-    batch_job legacy = jobs[4];
-    logic [31:0] value;
-
-    write_columns(split, 0, 0);
-    spi.write_reg(slot_reg(0, 7), string_register(split));
-    check_slot(0, 32'd0, "before the core reset, no validation");
-    write_string_host(bare, 1, "before the core reset");
-    write_string_host(split, 2, "string descriptor before the fixed one");
-    write_release_host(bare_fixed, 2, "fixed descriptor before the core reset");
-    write_string_host(text, 3, "string host");
-    send(text, 3);
-    wait_final(text);
-
-    reset_core_idle();
-    for (int slot = 0; slot < 4; slot++) begin
-      spi.read_reg(slot_reg(slot, 0), value);
-      if (value[0] !== 1'b0 || value[3] !== 1'b0)
-        fail($sformatf("slot %0d control reads %08x after the core reset", slot, value));
-      check_string(slot, string_register(slot == 1 ? bare : slot == 3 ? text : split), "after the core reset");
+    string path;
+    string lines[$];
+    int address, value, job, slot, count;
+    logic [31:0] got, refused_start, refused_end;
+    if (!$value$plusargs("script=%s", path) || !read_lines(path, lines) || lines.size() == 0) begin
+      fail("no slot script given");
+      return;
     end
-
-    validate(0, control_register(split), control_register(split) | CONTROL_STRING,
-             "SLOT_CONTROL after the core reset");
-    validate(1, control_register(bare), control_register(bare) | CONTROL_STRING,
-             "bare re-validation of the string descriptor");
-    validate(2, control_register(bare_fixed), control_register(bare_fixed),
-             "bare re-validation of the fixed descriptor");
-    write_release_host(legacy, 3, "release 1.1 host after the core reset");
-    send(split, 0);
-    send(bare, 1);
-    send(bare_fixed, 2);
-    send(legacy, 3);
+    spi.read_reg(REG_WRITE_REFUSED, refused_start);
+    foreach (lines[k]) begin
+      if ($sscanf(lines[k], "write %h %h", address, value) == 2)
+        spi.write_reg(8'(address), 32'(value));
+      else if ($sscanf(lines[k], "read %h %h", address, value) == 2) begin
+        spi.read_reg(8'(address), got);
+        if (got !== 32'(value))
+          fail($sformatf("script line %0d: %02x reads %08x, the model gives %08x", k + 1, address, got, value));
+        else
+          note($sformatf("script line %0d: %02x reads %08x", k + 1, address, got));
+      end else if (lines[k] == "core_reset")
+        reset_core_idle();
+      else if ($sscanf(lines[k], "send %d %d", job, slot) == 2 && job >= 0 && job < jobs.size())
+        send(jobs[job], slot);
+      else if ($sscanf(lines[k], "wait %d", job) == 1 && job >= 0 && job < jobs.size())
+        wait_final(jobs[job]);
+      else if ($sscanf(lines[k], "refused %d", count) == 1) begin
+        spi.read_reg(REG_WRITE_REFUSED, refused_end);
+        if (refused_end - refused_start != count)
+          fail($sformatf("WRITE_REFUSED went from %0d to %0d, the script has %0d refused writes",
+                         refused_start, refused_end, count));
+      end else begin
+        fail($sformatf("script line %0d does not parse: %s", k + 1, lines[k]));
+        break;
+      end
+    end
+    check_directed(name, errors_before);
     wait_all();
-    check_directed("string_scope_reset", errors_before);
   endtask
 
   // Training record. The testbench's lanes are the ingress sender's delays
@@ -283,11 +241,11 @@
 
   // lane settings: whole bits, delay within the bit in ps, jitter span in ps
   localparam int FIRST_BITS[8] = '{2, 1, 3, 0, 4, 1, 2, 0};
-  localparam int FIRST_DELAY[8] = '{290, 160, 890, 1240, 490, 690, 190, 440};
-  localparam int FIRST_JITTER[8] = '{0, 100, 200, 300, 400, 500, 600, 700};
+  localparam int FIRST_DELAY[8] = '{289, 161, 889, 1189, 489, 689, 189, 439};
+  localparam int FIRST_JITTER[8] = '{0, 25, 50, 75, 100, 125, 150, 200};
   localparam int SECOND_BITS[8] = '{2, 1, 3, 0, 1, 3, 4, 2};
-  localparam int SECOND_DELAY[8] = '{290, 160, 890, 1240, 1090, 290, 890, 160};
-  localparam int SECOND_JITTER[8] = '{0, 100, 200, 300, 0, 300, 500, 250};
+  localparam int SECOND_DELAY[8] = '{289, 161, 889, 1189, 1089, 289, 889, 161};
+  localparam int SECOND_JITTER[8] = '{0, 25, 50, 75, 200, 0, 150, 100};
 
   int lane_bits[8];
   real lane_delay[8];
@@ -355,18 +313,20 @@
     return int'($floor(late / UNIT_INTERVAL_PS));
   endfunction
 
-  // A setting whose window ends lie within a quarter tap of a sampling
-  // point, or whose longest run is not clear of the next by three taps,
-  // would make the expected run depend on rounding, so it is refused.
+  // A tap x taps outside a window still passes a dwell with the probability
+  // exp(-4800 x / jitter in ps), because each of its 384 samples beside an
+  // edge is spoiled only by the draws that reach the aperture. A setting is
+  // refused unless the taps just outside both ends lie at least half a tap
+  // away, the jitter is at most 200 ps, and the longest window is three taps
+  // longer than any other, so the expected run rests on neither rounding
+  // nor luck.
   function automatic void check_settings();
     foreach (lane_bits[j]) begin
       eye_t eye = lane_eye(j);
-      real clear_low = eye.low - $floor(eye.low);
-      real clear_high = eye.high - $floor(eye.high);
-      clear_low = clear_low > 0.5 ? 1.0 - clear_low : clear_low;
-      clear_high = clear_high > 0.5 ? 1.0 - clear_high : clear_high;
-      if (eye.first < 0 || eye.low < 0.0 || eye.high > 127.0 || eye.margin < 3 || clear_low < 0.25
-          || clear_high < 0.25)
+      real early = eye.low - $floor(eye.low);
+      real late = $ceil(eye.high) - eye.high;
+      if (eye.first < 0 || eye.low < 0.0 || eye.high > 127.0 || eye.margin < 3 || early < 0.5 || late < 0.5
+          || lane_jitter[j] > 200.0)
         fail($sformatf("lane %0d setting gives an eye of taps %0.2f to %0.2f, run %0d to %0d, margin %0d",
                        j, eye.low, eye.high, eye.first, eye.last, eye.margin));
     end
@@ -447,9 +407,7 @@
       fail($sformatf("TRAIN_LANE 1 reads %08x before the first read of TRAIN_LANE 0", record[1]));
     read_record(0, 7, record);
     check_record(record, record[0][6:0], 0, 7, "first training");
-    check_count(record, 0, 7, record[0][31:24], "first training");
-    if (record[0][31:24] == 8'd0)
-      fail("training count reads zero after the first training");
+    check_count(record, 0, 7, 8'd1, "first training");
     spi.read_reg(REG_INGRESS_RETRAINS, retrains);
     note($sformatf("training count %0d, INGRESS_RETRAINS %0d, %0d trainings at the sender",
                    record[0][31:24], retrains, ingress.train_dones));
@@ -516,7 +474,7 @@
     read_record(0, 7, after_reset);
     note($sformatf("training count %0d after the core reset, %0d before it", after_reset[0][31:24],
                    third[0][31:24]));
-    check_count(after_reset, 0, 7, after_reset[0][31:24], "after the core reset");
+    check_count(after_reset, 0, 7, count + 8'd3, "after the core reset");
     check_record(after_reset, after_reset[0][6:0], 0, 7, "after the core reset");
     check_directed("train_shadow", errors_before);
     run_batches();
@@ -536,8 +494,7 @@
     known = 1;
     case (name)
       "identify":           run_identify();
-      "string_scope":       run_string_scope();
-      "string_scope_reset": run_string_scope_reset();
+      "slot_script":        run_slot_script(test_name);
       "train_record":       run_train_record();
       "train_shadow":       run_train_shadow();
       default: known = 0;

@@ -12,6 +12,7 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from partmodel.core import REFUSAL_CODES, Descriptor, DescriptorError
+import slot_scripts
 
 CASES = os.path.join(ROOT, "tests", "cases")
 LINE_SPACE = 1 << 32
@@ -89,9 +90,11 @@ SMOKE = [
     ("boundary_core", "boundary_core", ["mixed_p7", "mixed_p1"], {}),
     ("boundary_board", "boundary_board", ["mixed_p7", "mixed_p1"], {}),
     ("identify", "identify", ["mixed_p7", "scope_string_p7"], {}),
-    ("string_scope", "string_scope", ["scope_string_p7", "scope_string_p7", "scope_fixed_p7"], {}),
-    ("string_scope_reset", "string_scope_reset",
-     ["scope_string_p7", "scope_string_p7", "scope_fixed_p7", "scope_string_p7", "scope_fixed_p7"], {}),
+    ("string_scope", "slot_script", ["scope_string_p7", "scope_string_p7", "scope_fixed_p7"],
+     {"script": 1}),
+    ("string_scope_reset", "slot_script",
+     ["scope_string_p7", "scope_string_p7", "scope_fixed_p7", "scope_string_p7", "scope_fixed_p7"],
+     {"script": 1}),
     ("train_record", "train_record", ["mixed_p7"], {}),
     ("train_shadow", "train_shadow", ["mixed_p7", "mixed_p1"], {}),
 ]
@@ -212,6 +215,7 @@ def run_test(test, binaries, out_root, seed, model_env, wall_limit):
         jobs = [expand_job(test_dir, k, case, model_env) for k, case in enumerate(cases)]
         check_regions([(base, length) for _, base, length in jobs])
         refused = [refused_job(test_dir, k, table) for k, table in enumerate(settings.get("refused", []))]
+        script = settings.get("script") and slot_scripts.write_script(name, test_dir, [j[0] for j in jobs])
     except (RuntimeError, OSError, ValueError, KeyError) as error:
         return name, 0, 1, "cannot start: %s" % error, 0.0, []
     command = [binary, "+test=" + scenario, "+seed=%d" % seed, "+jobs=%d" % len(jobs)]
@@ -223,6 +227,7 @@ def run_test(test, binaries, out_root, seed, model_env, wall_limit):
         command.append("+release_host")
     command += ["+refused=%d" % len(refused)] if refused else []
     command += ["+refused%d=%s" % (k, job_dir) for k, job_dir in enumerate(refused)]
+    command += ["+script=" + script] if script else []
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
