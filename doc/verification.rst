@@ -1056,6 +1056,47 @@ The tolerance is that of the arithmetic above and says nothing of the
 board, whose budget is in the interface timing budgets (ingress LVDS
 inputs).
 
+The five release 2.1 tests pass on the tree of commit 98ad378 (seed 1,
+``run_tb.py --set smoke --only`` with the five names, four at once on a
+loaded machine): ``identify`` 3 checks in 49 s for 1,088 us of simulated
+time, ``string_scope`` 4 in 34 s for 674 us, ``string_scope_reset`` 6 in
+55 s for 1,233 us, ``train_record`` 2 in 27 s for 602 us and
+``train_shadow`` 3 in 52 s for 1,729 us. The record of
+the first training in ``train_record`` reads as below, and every later
+training of ``train_shadow`` with the same settings reads the same.
+
+====  ==========================  ============  ===========  ===========  ======
+Lane  Bits + delay, jitter (ps)   Window        Tap          Eye (taps)   Offset
+====  ==========================  ============  ===========  ===========  ======
+0     2 + 289, 0                  57.5 - 119.4  89 (88.4)    62 (61.9)    0
+1     1 + 161, 25                 62.6 - 123.5  93 (93.1)    61 (60.9)    -1
+2     3 + 889, 50                 33.5 - 93.4   64 (63.4)    60 (59.9)    1
+3     0 + 1189, 75                21.5 - 80.4   51 (50.9)    59 (58.9)    -2
+4     4 + 489, 100                49.5 - 107.4  79 (78.4)    58 (57.9)    2
+5     1 + 689, 125                41.5 - 98.4   70 (69.9)    57 (56.9)    -1
+6     2 + 189, 150                61.5 - 117.4  90 (89.4)    56 (55.9)    0
+7     0 + 439, 200                51.5 - 105.4  79 (78.4)    54 (53.9)    -2
+====  ==========================  ============  ===========  ===========  ======
+
+The window is in taps, and the tap and eye columns give the value read with
+the window's centre and width in parentheses. In ``train_shadow`` lanes 4 to
+7 move to 1 + 1,089 ps with 200 ps, 3 + 289 ps with none, 4 + 889 ps with
+150 ps and 2 + 161 ps with 100 ps, and read taps 53, 89, 62 and 92, eyes 54,
+62, 56 and 58 and offsets -1, 1, 2 and 0 after the retrain, as the windows
+give. The count reads 1 after power-on, 2 and 3 after the two retrains and 4
+after the core reset, whose retrain the record counts. A retrain by CONTROL
+bit 0 between batches consumes a batch number, which the history reports as
+failed with ``LINK_ERROR`` and slot 0, as the interface manual gives.
+
+The first runs of ``train_record`` read eyes two to five taps narrower than
+their windows on the lanes with 400 to 700 ps of jitter. Those lanes' edges
+then fell on fractions of a picosecond, and a delay of less than 0.5 ps
+between two lanes' edges became a ``#0``, after which Verilator ran the
+DELAYF model's input process only at the next event, up to 400 ps late. The
+sender now draws jitter in whole picoseconds, and a standalone sweep of the
+DELAYF and IDDRX2F models over all 128 taps with the settings above gives
+exactly the runs of the windows.
+
 The full set runs with ``make tb-full``, outside CI.
 
 ======================  ==============================================  =============================================

@@ -70,11 +70,10 @@
     return {26'd0, 2'(job.columns - 1), 4'b0001};
   endfunction
 
-  // columns, partitions and base; a release 1.1 host may set the unnamed
-  // column bits and never writes SLOT_STRING
-  task automatic write_columns(batch_job job, int slot, bit release_host);
+  // columns, partitions and base
+  task automatic write_columns(batch_job job, int slot);
     for (int k = 0; k < 4; k++)
-      spi.write_reg(slot_reg(slot, 1 + k), column_register(job, k) | (release_host ? 32'h8000_3F00 : 32'd0));
+      spi.write_reg(slot_reg(slot, 1 + k), column_register(job, k));
     spi.write_reg(slot_reg(slot, 5), 32'(job.partitions));
     spi.write_reg(slot_reg(slot, 6), job.base[31:0]);
   endtask
@@ -101,7 +100,7 @@
   endtask
 
   task automatic write_string_host(batch_job job, int slot, string step);
-    write_columns(job, slot, 0);
+    write_columns(job, slot);
     spi.write_reg(slot_reg(slot, 7), string_register(job));
     validate(slot, control_register(job), control_register(job) | CONTROL_STRING, step);
   endtask
@@ -169,7 +168,7 @@
     while (!(ingress.running() && egress.link_up))
       #(5.0 * US);
 
-    write_columns(fixed, 0, 0);
+    write_columns(fixed, 0);
     spi.write_reg(slot_reg(0, 7), 32'd0);
     validate(0, control_register(fixed), control_register(fixed), "fixed descriptor");
     write_string_host(text, 1, "string descriptor");
