@@ -1187,8 +1187,8 @@ for 57 ms of simulated time). The 32 MiB batch fails with
 Planted faults in the smoke set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rows 5 to 7 and 9 of the planted-fault table use ``make tb-smoke`` as their
-check.
+Rows 5 to 7, 9 and 10 of the planted-fault table use ``make tb-smoke`` as
+their check.
 Each row copies the tree, plants its fault, builds the testbench again and
 runs the smoke set, and counts as caught only when the set reports a failed
 check. Rows 5 and 6 were caught by the whole set (``TB_RUN_JOBS=4 python3
@@ -1221,6 +1221,9 @@ Row  Fault                                       Failing tests                  
                                                  ``ingress_clock_stop``,
                                                  ``egress_replay``,
                                                  ``slot_invalid``
+10   ``ing_train`` copies the record count back  ``train_record``,               149 passed, 2 failed
+     on ``link_up || !link_up_last`` instead of  ``train_shadow``
+     only as the link comes up
 ===  ==========================================  ==============================  ====================
 
 Row 9 lies in the string words of the key gather. It was drawn with
@@ -1235,6 +1238,24 @@ first-release tests fail before a string test starts. The six string tests, run 
 same build, fail as well (5 passed, 20 failed). Only the four malformed
 batches of ``string_errors``, whose causes rank above the overrun, and the
 refusals pass.
+
+Row 10 lies in the count of the training record. It was drawn with
+``python3 scripts/mutants.py draw --file rtl/ing_train.v --check tb-smoke
+--seed 56``. Seeds 1 to 55, tried on a scratch copy of the table, had drawn
+lines outside the record, except seed 2, which moves the bound of the
+record's generate loop past lane 7 and so only adds a lane that does not
+exist, and seed 46, which inverts the record's write enable. That record is
+then rewritten while the link is up and during the sweep instead of in the
+ready and done states, but the core copy loads only as ``train_valid``
+rises, a few rx clocks after the rewrite with the final values, so no
+register read can see the difference. Neither was run or listed. Row 10 was
+caught on the tree of commit 4f4c576 (``TB_RUN_JOBS=4 TB_BUILD_JOBS=4
+python3 scripts/mutants.py run --only 10``, 535 s for the smoke set
+without the probe tests). While the link is down, the trainer then copies
+the count back on every clock and adds one on every clock of ready and done,
+so the first training reads count 230 (0xE6) against 1, and
+``train_shadow`` reads 39 (0x27) after its first retrain against 231. All
+the other tests of the set pass, as no other test reads the record.
 
 Row 8 plants ``batch_open || !frame_end`` in the open flag that a committed
 frame leaves, so that a batch stays open after its END frame. The smoke set
