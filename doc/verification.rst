@@ -1056,14 +1056,16 @@ The tolerance is that of the arithmetic above and says nothing of the
 board, whose budget is in the interface timing budgets (ingress LVDS
 inputs).
 
-The five release 2.1 tests pass on the tree of commit 98ad378 (seed 1,
-``run_tb.py --set smoke --only`` with the five names, four at once on a
-loaded machine): ``identify`` 3 checks in 49 s for 1,088 us of simulated
-time, ``string_scope`` 4 in 34 s for 674 us, ``string_scope_reset`` 6 in
-55 s for 1,233 us, ``train_record`` 2 in 27 s for 602 us and
-``train_shadow`` 3 in 52 s for 1,729 us. The record of
-the first training in ``train_record`` reads as below, and every later
-training of ``train_shadow`` with the same settings reads the same.
+The smoke set passes on the tree of commit 74080db with the release 2.1
+RTL of both branches merged (``run_tb.py --set smoke`` with both binaries
+and the listed misses, seed 1, four at once): 172 passed, 0 failed, 572 s
+of wall time, with every release 2.0 string test unchanged. The five new
+tests took ``identify`` 3 checks in 34 s for 1,088 us of simulated time,
+``string_scope`` 4 in 22 s for 674 us, ``string_scope_reset`` 6 in 36 s
+for 1,233 us, ``train_record`` 2 in 18 s for 602 us and ``train_shadow`` 3
+in 46 s for 1,729 us. The record of the first training in ``train_record``
+reads as below, and every later training of ``train_shadow`` with the same
+settings reads the same.
 
 ====  ==========================  ============  ===========  ===========  ======
 Lane  Bits + delay, jitter (ps)   Window        Tap          Eye (taps)   Offset
