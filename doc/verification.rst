@@ -938,13 +938,14 @@ failure in a table wait   ``egress_failure_table_wait``: ACKs held from      eve
                           to another partition (S5)                          batch region, the corrupted word was read,
                                                                              the other three batches complete
 ``identify``              the identification steps of the interface manual   VERSION reads 0x02010001 before and after
-                          (ID, then VERSION), a write to VERSION and a read  the reset and ignores the write, the unnamed
-                          of an unnamed address, VERSION and ID read with    address reads zero, VERSION and ID read zero
-                          ``rst_n`` held low and the steps again after its   with ``rst_n`` low, each probe reads
-                          release, then the SLOT_STRING probe of steps 3     0x00000100 and then the kept value back and
-                          and 4 on a slot with a fixed descriptor, one with  leaves its slot invalid, the fixed slot
-                          a string one and an empty one, the first two       validates with bit 3 clear, the string slot
-                          validated again and sent a batch (V3)              with bit 3 set, and both batches complete
+                          (ID, RESET_CAUSE bit 0 cleared, VERSION, then ID   the reset and ignores the write, ID and
+                          and RESET_CAUSE), a write to VERSION and a read    RESET_CAUSE show no core reset within the
+                          of an unnamed address, VERSION and ID read with    steps, the unnamed address reads zero,
+                          ``rst_n`` held low and the steps again after its   VERSION and ID read zero with ``rst_n`` low,
+                          release, then the SLOT_STRING probe of steps 3 to  each probe reads 0x00000100 and then the
+                          5 on a slot with a fixed descriptor, one with a    kept value back, each slot's SLOT_CONTROL
+                          string one and an empty one, and a batch on the    reads as before the probe after the write-back
+                          first two (V3)                                     of step 4, and both batches complete
 ``string_scope``          the slot script below: the manual's example        every read gives the model's value, among
                           refused with column 1 at offset 10 and at 9, then  them 0x00000814, 0x00000019 and 0x00000801
                           corrected by SLOT_COLUMN1 alone, a release 1.1     as the manual gives them,

@@ -19,39 +19,59 @@
       fail($sformatf("%s: ID reads %08x after %0d reads", step, value, reads));
   endtask
 
+  // a core reset within the steps shows as ID not reading its value or as
+  // RESET_CAUSE bit 0, and none falls in these tests
+  task automatic check_no_reset(string step);
+    logic [31:0] value;
+    spi.read_reg(REG_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("%s: ID reads %08x", step, value));
+    spi.read_reg(REG_RESET_CAUSE, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("%s: RESET_CAUSE reads %08x", step, value));
+  endtask
+
+  // steps 1 and 2 of the identification
   task automatic identify_card(string step);
     logic [31:0] version;
     int reads;
     read_id_until_valid(step, reads);
+    spi.write_reg(REG_RESET_CAUSE, 32'h0000_0001);
     spi.read_reg(REG_VERSION, version);
+    check_no_reset(step);
     note($sformatf("%s: ID after %0d reads, VERSION %08x (release %0d.%0d, features %04x)", step, reads,
                    version, version[31:24], version[23:16], version[15:0]));
     if (version !== VERSION_VALUE)
       fail($sformatf("%s: VERSION reads %08x, expected %08x", step, version, VERSION_VALUE));
   endtask
 
-  // steps 3 and 4 of the identification, which a host of release 2.1 needs
-  // only on a card whose VERSION reads zero
+  // steps 3 to 5, which a host of release 2.1 needs only on a card whose
+  // VERSION reads zero
   task automatic probe_string_register(int slot);
     logic [31:0] control, kept, value;
     spi.read_reg(slot_reg(slot, 0), control);
     if (control[1] !== 1'b0)
       fail($sformatf("slot %0d is busy (%08x) at the SLOT_STRING probe", slot, control));
     spi.read_reg(slot_reg(slot, 7), kept);
+    check_no_reset("SLOT_STRING probe");
     spi.write_reg(slot_reg(slot, 7), STRING_PROBE);
     spi.read_reg(slot_reg(slot, 7), value);
     if (value !== STRING_PROBE)
       fail($sformatf("slot %0d SLOT_STRING reads %08x after a write of %08x", slot, value, STRING_PROBE));
     spi.write_reg(slot_reg(slot, 7), kept);
+    if (control[0])
+      spi.write_reg(slot_reg(slot, 0), control);
+    check_no_reset("SLOT_STRING probe");
     spi.read_reg(slot_reg(slot, 7), value);
     if (value !== kept)
       fail($sformatf("slot %0d SLOT_STRING reads %08x after the kept %08x was written back", slot, value,
                      kept));
-    spi.read_reg(slot_reg(slot, 0), control);
-    if (control[0] !== 1'b0 || control[3] !== 1'b0 || control[11:8] === 4'd1)
-      fail($sformatf("slot %0d control reads %08x after the SLOT_STRING probe", slot, control));
+    spi.read_reg(slot_reg(slot, 0), value);
+    if (value !== control)
+      fail($sformatf("slot %0d control reads %08x after the SLOT_STRING probe, %08x before", slot, value,
+                     control));
     note($sformatf("slot %0d SLOT_STRING probe: kept %08x, read %08x back, control %08x", slot, kept,
-                   STRING_PROBE, control));
+                   STRING_PROBE, value));
   endtask
 
   // descriptor registers as the interface manual gives them
@@ -175,9 +195,6 @@
     probe_string_register(0);
     probe_string_register(1);
     probe_string_register(2);
-    validate(0, control_register(fixed), control_register(fixed), "fixed descriptor after the probe");
-    validate(1, control_register(text), control_register(text) | CONTROL_STRING,
-             "string descriptor after the probe");
     check_string(1, string_register(text), "string descriptor after the probe");
     check_directed("identify", errors_before);
 
