@@ -1060,11 +1060,14 @@ inputs).
 The smoke set passes on the tree of commit 74080db with the release 2.1
 RTL of both branches merged (``run_tb.py --set smoke`` with both binaries
 and the listed misses, seed 1, four at once): 172 passed, 0 failed, 572 s
-of wall time, with every release 2.0 string test unchanged. The five new
-tests took ``identify`` 3 checks in 34 s for 1,088 us of simulated time,
-``string_scope`` 4 in 22 s for 674 us, ``string_scope_reset`` 6 in 36 s
-for 1,233 us, ``train_record`` 2 in 18 s for 602 us and ``train_shadow`` 3
-in 46 s for 1,729 us. The record of the first training in ``train_record``
+of wall time, with every release 2.0 string test unchanged. After the
+register port's own training count and string held rule of commit 3fd2ecd
+and b20454b were merged, the five new tests pass again on the tree of
+commit 75c3cb5, one at a time: ``identify`` 3 checks in 31 s for 1,088 us
+of simulated time, ``string_scope`` 4 in 19 s for 674 us,
+``string_scope_reset`` 6 in 33 s for 1,233 us, ``train_record`` 2 in 17 s
+for 602 us and ``train_shadow`` 3 in 44 s for 1,729 us. The rest of the
+smoke set was not run again on that tree. The record of the first training in ``train_record``
 reads as below, and every later training of ``train_shadow`` with the same
 settings reads the same.
 
@@ -1190,7 +1193,7 @@ for 57 ms of simulated time). The 32 MiB batch fails with
 Planted faults in the smoke set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rows 5 to 7, 9 and 10 of the planted-fault table use ``make tb-smoke`` as
+Rows 5 to 7, 9 and 11 of the planted-fault table use ``make tb-smoke`` as
 their check.
 Each row copies the tree, plants its fault, builds the testbench again and
 runs the smoke set, and counts as caught only when the set reports a failed
@@ -1224,9 +1227,9 @@ Row  Fault                                       Failing tests                  
                                                  ``ingress_clock_stop``,
                                                  ``egress_replay``,
                                                  ``slot_invalid``
-10   ``ing_train`` copies the record count back  ``train_record``,               149 passed, 2 failed
-     on ``link_up || !link_up_last`` instead of  ``train_shadow``
-     only as the link comes up
+11   ``ing_train`` sets its settled flag on      ``train_record``,               3 passed, 2 failed
+     ``S_READY && S_DONE``, so the record is     ``train_shadow``                (the two tests alone)
+     never written
 ===  ==========================================  ==============================  ====================
 
 Row 9 lies in the string words of the key gather. It was drawn with
@@ -1242,23 +1245,33 @@ same build, fail as well (5 passed, 20 failed). Only the four malformed
 batches of ``string_errors``, whose causes rank above the overrun, and the
 refusals pass.
 
-Row 10 lies in the count of the training record. It was drawn with
-``python3 scripts/mutants.py draw --file rtl/ing_train.v --check tb-smoke
---seed 56``. Seeds 1 to 55, tried on a scratch copy of the table, had drawn
-lines outside the record, except seed 2, which moves the bound of the
-record's generate loop past lane 7 and so only adds a lane that does not
-exist, and seed 46, which inverts the record's write enable. That record is
-then rewritten while the link is up and during the sweep instead of in the
-ready and done states, but the core copy loads only as ``train_valid``
-rises, a few rx clocks after the rewrite with the final values, so no
-register read can see the difference. Neither was run or listed. Row 10 was
-caught on the tree of commit 4f4c576 (``TB_RUN_JOBS=4 TB_BUILD_JOBS=4
-python3 scripts/mutants.py run --only 10``, 535 s for the smoke set
-without the probe tests). While the link is down, the trainer then copies
-the count back on every clock and adds one on every clock of ready and done,
-so the first training reads count 230 (0xE6) against 1, and
-``train_shadow`` reads 39 (0x27) after its first retrain against 231. All
-the other tests of the set pass, as no other test reads the record.
+Row 10 lies in the trainer's count of the training record. It was drawn
+with ``python3 scripts/mutants.py draw --file rtl/ing_train.v --check
+tb-smoke --seed 56``. Seeds 1 to 55, tried on a scratch copy of the table,
+had drawn lines outside the record, except seed 2, which moves the bound of
+the record's generate loop past lane 7 and so only adds a lane that does
+not exist, and seed 46, which inverts the record's write enable. That
+record is then rewritten while the link is up and during the sweep, but the
+core copy loads only as ``train_valid`` rises, a few rx clocks after the
+rewrite with the final values, so no register read can see the difference.
+Neither was run or listed. Row 10 was caught by the smoke set on the tree
+of commit 4f4c576 (``TB_RUN_JOBS=4 TB_BUILD_JOBS=4 python3
+scripts/mutants.py run --only 10``, 149 passed and 2 failed in 535 s
+without the probe tests), where the first training read count 230 against
+1 in ``train_record`` and ``train_shadow``. The register port of commit
+3fd2ecd then took its own count of trainings and stopped reading the
+trainer's, so the smoke set cannot see row 10 any more, and, as for row 8,
+its check is now the ingress unit test, which catches it on the tree of
+commit 75c3cb5 (``make ing-test`` in a copy with the fault, 95 passed and 6
+failed, among them "training count 1 after the first training" and
+"record changed 8065 rx clocks after link_up fell").
+
+Row 11 takes the next draw in the record, seed 78 (seed 74 again moves the
+generate bound). Its settled flag never rises, so the record keeps its
+zeros and every lane reads tap 0, eye 0 and offset 0. It was caught by
+``train_record`` and ``train_shadow`` on the tree of commit 75c3cb5 (main
+build of a copy with the fault, the two tests alone, 3 passed and 2
+failed). The whole smoke set has not been run on it.
 
 Row 8 plants ``batch_open || !frame_end`` in the open flag that a committed
 frame leaves, so that a batch stays open after its END frame. The smoke set
