@@ -1063,7 +1063,7 @@ and the listed misses, seed 1, four at once): 172 passed, 0 failed, 572 s
 of wall time, with every release 2.0 string test unchanged. After the
 register port's own training count and string held rule of commit 3fd2ecd
 and b20454b were merged, the five new tests pass again on the tree of
-commit 75c3cb5, one at a time: ``identify`` 3 checks in 31 s for 1,088 us
+commit 75c3cb5, one at a time: ``identify`` 3 checks in 31 s for 1,165 us
 of simulated time, ``string_scope`` 4 in 19 s for 674 us,
 ``string_scope_reset`` 6 in 33 s for 1,233 us, ``train_record`` 2 in 17 s
 for 602 us and ``train_shadow`` 3 in 44 s for 1,729 us. The rest of the
