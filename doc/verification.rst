@@ -332,6 +332,8 @@ File                  Content
 ``tb_boundary.svh``   lost alignment, resets at the crossing boundary and the
                       planted faults of the crossing checks (included by
                       ``tb_top.sv``)
+``tb_release21.svh``  identification, the slot register scripts and the
+                      training record (included by ``tb_top.sv``)
 ``tb_crossings.sv``   crossing checks, bound into the card's modules
 ``tb_reset.sv``       four-state reset check and ``rst_n`` filter check
                       (Icarus)
@@ -375,6 +377,12 @@ clock for a given time, and can add one bit or one word (four bits) to the
 whole-bit delay of the lane that has the least, which keeps the spread
 between lanes within four bits. A test can also hold back every new begin frame,
 while the batch in progress goes on.
+
+A test can set a lane's whole-bit delay, its delay within the bit and a
+jitter span J. Each edge of the lane then lands at a point drawn uniformly
+from J after its delay, from a generator of its own, so the draws of the
+traffic stay as in other runs. Delay and J together must stay under the bit
+time less 60 ps.
 
 Egress receiver
 ~~~~~~~~~~~~~~~
@@ -956,6 +964,39 @@ overrun at the port       ``hash_overrun_pass2_port``: as                    lan
                           ``hash_overrun_pass2``, with the overrun followed  bit 6 of pass two reaches the manager, both
                           to the batch manager's port (T3). Build with       are clear once the next batch has passed, and
                           probes only.                                       the batches pass as in ``hash_overrun_pass2``
+``identify``              the identification steps of the interface manual   VERSION reads 0x02010001 before and after
+                          (ID, RESET_CAUSE bit 0 cleared, VERSION, then ID   the reset and ignores the write, ID and
+                          and RESET_CAUSE), a write to VERSION and a read    RESET_CAUSE show no core reset within the
+                          of an unnamed address, VERSION and ID read with    steps, the unnamed address reads zero,
+                          ``rst_n`` held low and the steps again after its   VERSION and ID read zero with ``rst_n`` low,
+                          release, then the SLOT_STRING probe of steps 3 to  each probe reads 0x00000100 and then the
+                          5 on a slot with a fixed descriptor, one with a    kept value back, each slot's SLOT_CONTROL
+                          string one and an empty one, and a batch on the    reads as before the probe after the write-back
+                          first two (V3)                                     of step 4, and both batches complete
+``string_scope``          the slot script below: the manual's example        every read gives the model's value, among
+                          refused with column 1 at offset 10 and at 9, then  them 0x00000814, 0x00000019 and 0x00000801
+                          corrected by SLOT_COLUMN1 alone, a release 1.1     as the manual gives them,
+                          host after a string host on one slot, and a bare   ``WRITE_REFUSED`` grows by the script's two
+                          re-validation after SLOT_CONTROL cleared valid     refusals, and the three batches complete
+                          (V1)                                               with the descriptor the model selected
+``string_scope_reset``    one core reset between SLOT_STRING and             as ``string_scope``, every slot reads
+                          SLOT_CONTROL, before a bare re-validation of a     invalid after the reset with SLOT_STRING
+                          string and of a fixed descriptor that followed a   kept, and the four batches sent after the
+                          string one, and between a string host's batch and  reset complete
+                          a release 1.1 host on one slot (V1)
+``train_record``          lanes set before power-on to 0 to 4 bits, 160 to   every lane reads zero before the first
+                          1,240 ps and 0 to 700 ps of jitter, TRAIN_LANE     training and before the first read of 0x30,
+                          read during the first training, lane 1 before the  then each lane's tap and eye width lie within
+                          first read of 0x30, then lanes 0 to 7 (V4)         one tap of the window its settings give, its
+                                                                             offset is exact, the count is 1 in all
+                                                                             eight, and a batch completes
+``train_shadow``          0x30 to 0x37 and 0x30 to 0x33 read, a retrain by   lanes 4 to 7 give the first training and its
+                          CONTROL bit 0 that moves lanes 4 to 7, a read of   count until 0x30 is read, then every lane
+                          lane 4 in it, lanes 4 to 7, then 0x30 to 0x37. A   gives the second with the count one up. The
+                          second retrain with a read of 0x30 in it, a read   read in the second retrain leaves the copy,
+                          of 0x30 cut after its address byte, and a core     the cut read refreshes it, the core reset
+                          reset (V4)                                         leaves it, the next read of 0x30 gives the
+                                                                             count three up, and both batches complete
 ========================  =================================================  =============================================
 
 The six string tests pass in ``make tb-smoke`` on the tree of commit 3788397
@@ -995,6 +1036,99 @@ because rows behind the lost keys ask for offsets past their regions, so
 the manager's choice of ``HASH_OVERRUN`` at the end of pass two is not
 reached at the top level. The check that lane 0's overrun flag is set
 after the hold fails on a planted fault (limits of the table latency, below).
+
+Slot scripts
+~~~~~~~~~~~~
+
+The string column scope tests run a register script that ``run_tb.py``
+writes through ``tests/top/slot_scripts.py``. The script's writes are
+replayed on the reference model's slots (``partmodel.Slot``), every read is
+given the value that the model's slot returns, and a batch is sent only if
+the descriptor that the model's slot selected equals the one of the batch's
+case, from which the model computed its table and writes. A script that
+breaks this, or a read that the interface manual gives and the model does
+not, stops the test before the simulation starts. The testbench performs
+the lines in order and fails on any read that differs.
+
+Training record
+~~~~~~~~~~~~~~~
+
+The expected record follows from the testbench's own models. A DELAYF tap
+is 25 ps, and the IDDRX2F model gives a random bit when the data changed
+within 60 ps either side of the sampling edge. A lane with delay d within
+the bit and jitter J is therefore stable at tap t when (d + 25 t) mod UI
+lies between 60 ps and UI - 60 - J, UI being 1,666.7 ps, so its window is
+E = (UI - 120 - J) / 25 taps wide, and the test takes the longest window in
+taps 0 to 127. The lane's run holds every tap inside the window, so each end
+of the run lies within one tap of the window's end and the eye width is
+within one tap of E. The trained tap is the run's first tap plus half its
+width rounded down, which lies between half a tap below and one tap above
+the window's centre, so the tap must lie within one tap of the centre. The
+bit offset is exact: the lane's lateness in whole bits is
+floor((b UI + d + 25 t + J / 2) / UI) at its trained tap t for b whole bits
+of delay, and the offset is the lane's lateness less lane 0's.
+
+The ends of a window are sharp only without jitter. A tap outside a window
+still passes a dwell if none of the lane's edges during it lands in the
+aperture. A dwell of 256 rx_clk cycles holds 64 periods of the 16-bit
+training sequence, whose six edges give 384 samples beside an edge, and a
+sample is random only when its edge was drawn into the aperture, so a tap
+x taps outside the window passes with the probability exp(-4800 x / J),
+J in ps. The test refuses settings unless the taps just outside both ends
+of each lane's window lie at least half a tap away, J is at most 200 ps and
+the longest window is three taps longer than any other. Both settings of
+the tests give 0.51 to 0.63 of a tap at each end, so a run one tap too long
+comes with a probability of at most 6e-6 per lane and training (J of
+200 ps).
+The tolerance is that of the arithmetic above and says nothing of the
+board, whose budget is in the interface timing budgets (ingress LVDS
+inputs).
+
+The smoke set passes on the tree of commit 74080db with the release 2.1
+RTL of both branches merged (``run_tb.py --set smoke`` with both binaries
+and the listed misses, seed 1, four at once): 172 passed, 0 failed, 572 s
+of wall time, with every release 2.0 string test unchanged. After the
+register port's own training count and string held rule of commit 3fd2ecd
+and b20454b were merged, the five new tests pass again on the tree of
+commit 75c3cb5, one at a time: ``identify`` 3 checks in 31 s for 1,165 us
+of simulated time, ``string_scope`` 4 in 19 s for 674 us,
+``string_scope_reset`` 6 in 33 s for 1,233 us, ``train_record`` 2 in 17 s
+for 602 us and ``train_shadow`` 3 in 44 s for 1,729 us. The rest of the
+smoke set was not run again on that tree. The record of the first training in ``train_record``
+reads as below, and every later training of ``train_shadow`` with the same
+settings reads the same.
+
+====  ==========================  ============  ===========  ===========  ======
+Lane  Bits + delay, jitter (ps)   Window        Tap          Eye (taps)   Offset
+====  ==========================  ============  ===========  ===========  ======
+0     2 + 289, 0                  57.5 - 119.4  89 (88.4)    62 (61.9)    0
+1     1 + 161, 25                 62.6 - 123.5  93 (93.1)    61 (60.9)    -1
+2     3 + 889, 50                 33.5 - 93.4   64 (63.4)    60 (59.9)    1
+3     0 + 1189, 75                21.5 - 80.4   51 (50.9)    59 (58.9)    -2
+4     4 + 489, 100                49.5 - 107.4  79 (78.4)    58 (57.9)    2
+5     1 + 689, 125                41.5 - 98.4   70 (69.9)    57 (56.9)    -1
+6     2 + 189, 150                61.5 - 117.4  90 (89.4)    56 (55.9)    0
+7     0 + 439, 200                51.5 - 105.4  79 (78.4)    54 (53.9)    -2
+====  ==========================  ============  ===========  ===========  ======
+
+The window is in taps, and the tap and eye columns give the value read with
+the window's centre and width in parentheses. In ``train_shadow`` lanes 4 to
+7 move to 1 + 1,089 ps with 200 ps, 3 + 289 ps with none, 4 + 889 ps with
+150 ps and 2 + 161 ps with 100 ps, and read taps 53, 89, 62 and 92, eyes 54,
+62, 56 and 58 and offsets -1, 1, 2 and 0 after the retrain, as the windows
+give. The count reads 1 after power-on, 2 and 3 after the two retrains and 4
+after the core reset, whose retrain the record counts. A retrain by CONTROL
+bit 0 between batches consumes a batch number, which the history reports as
+failed with ``LINK_ERROR`` and slot 0, as the interface manual gives.
+
+The first runs of ``train_record`` read eyes two to five taps narrower than
+their windows on the lanes with 400 to 700 ps of jitter. Those lanes' edges
+then fell on fractions of a picosecond, and a delay of less than 0.5 ps
+between two lanes' edges became a ``#0``, after which Verilator ran the
+DELAYF model's input process only at the next event, up to 400 ps late. The
+sender now draws jitter in whole picoseconds, and a standalone sweep of the
+DELAYF and IDDRX2F models over all 128 taps with the settings above gives
+exactly the runs of the windows.
 
 The full set runs with ``make tb-full``, outside CI.
 
@@ -1099,8 +1233,8 @@ for 57 ms of simulated time). The 32 MiB batch fails with
 Planted faults in the smoke set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rows 5 to 7 and 9 of the planted-fault table use ``make tb-smoke`` as their
-check, and share one testbench build. ``scripts/mutants.py`` copies the tree
+Rows 5 to 7, 9, 10 and 12 of the planted-fault table use ``make tb-smoke``
+as their check, and share one testbench build. ``scripts/mutants.py`` copies the tree
 once and rewrites each row's line in the copy so that the line chooses
 between the row's fault and its original text by the row number, which the
 package ``plant_select`` of the copy reads from ``+plant=N``. Row 7's line,
@@ -1150,6 +1284,9 @@ Row  Fault                                       Failing tests                  
                                                  ``ingress_clock_stop``,
                                                  ``egress_replay``,
                                                  ``slot_invalid``
+12   ``ing_train`` sets its settled flag on      ``train_record``,               3 passed, 2 failed
+     ``S_READY && S_DONE``, so the record is     ``train_shadow``                (the two tests alone)
+     never written
 ===  ==========================================  ==============================  ====================
 
 Row 9 lies in the string words of the key gather. It was drawn with
@@ -1173,6 +1310,34 @@ python3 scripts/mutants.py run --only 10``, 660 s): the timer expires on
 every clock but one, and every test that had ended when the set stopped
 failed its batches with no write received, 0 passed and 6 failed in the
 first of them.
+
+Row 11 lies in the trainer's count of the training record. It was drawn
+with ``python3 scripts/mutants.py draw --file rtl/ing_train.v --check
+tb-smoke --seed 56``. Seeds 1 to 55, tried on a scratch copy of the table,
+had drawn lines outside the record, except seed 2, which moves the bound of
+the record's generate loop past lane 7 and so only adds a lane that does
+not exist, and seed 46, which inverts the record's write enable. That
+record is then rewritten while the link is up and during the sweep, but the
+core copy loads only as ``train_valid`` rises, a few rx clocks after the
+rewrite with the final values, so no register read can see the difference.
+Neither was run or listed. Row 11 was caught by the smoke set on the tree
+of commit 4f4c576 (``TB_RUN_JOBS=4 TB_BUILD_JOBS=4 python3
+scripts/mutants.py run --only 10`` when it was numbered 10, 149 passed and 2 failed in 535 s
+without the probe tests), where the first training read count 230 against
+1 in ``train_record`` and ``train_shadow``. The register port of commit
+3fd2ecd then took its own count of trainings and stopped reading the
+trainer's, so the smoke set cannot see row 11 any more, and, as for row 8,
+its check is now the ingress unit test, which catches it on the tree of
+commit 75c3cb5 (``make ing-test`` in a copy with the fault, 95 passed and 6
+failed, among them "training count 1 after the first training" and
+"record changed 8065 rx clocks after link_up fell").
+
+Row 12 takes the next draw in the record, seed 78 (seed 74 again moves the
+generate bound). Its settled flag never rises, so the record keeps its
+zeros and every lane reads tap 0, eye 0 and offset 0. It was caught by
+``train_record`` and ``train_shadow`` on the tree of commit 75c3cb5 (main
+build of a copy with the fault, the two tests alone, 3 passed and 2
+failed). The whole smoke set has not been run on it.
 
 Row 8 plants ``batch_open || !frame_end`` in the open flag that a committed
 frame leaves, so that a batch stays open after its END frame. The smoke set

@@ -13,6 +13,7 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from partmodel.core import REFUSAL_CODES, Descriptor, DescriptorError
+import slot_scripts
 
 CASES = os.path.join(ROOT, "tests", "cases")
 LINE_SPACE = 1 << 32
@@ -94,6 +95,14 @@ SMOKE = [
     ("egress_probe_ack_burst", "probe_ack_burst", ["rows4096_p64_64k"], {}),
     ("string_n200", "string_n200", ["str_n200_m8", "str_n8_row300", "str_len3"], {}),
     ("hash_overrun_pass2_port", "hash_overrun_port", ["str_k1_p512", "str_len3"], {}),
+    ("identify", "identify", ["mixed_p7", "scope_string_p7"], {}),
+    ("string_scope", "slot_script", ["scope_string_p7", "scope_string_p7", "scope_fixed_p7"],
+     {"script": 1}),
+    ("string_scope_reset", "slot_script",
+     ["scope_string_p7", "scope_string_p7", "scope_fixed_p7", "scope_string_p7", "scope_fixed_p7"],
+     {"script": 1}),
+    ("train_record", "train_record", ["mixed_p7"], {}),
+    ("train_shadow", "train_shadow", ["mixed_p7", "mixed_p1"], {}),
 ]
 SMOKE = [(name, scenario, cases, dict({"timeout_us": SMOKE_TIMEOUT_US}, **settings))
          for name, scenario, cases, settings in SMOKE]
@@ -230,6 +239,7 @@ def run_test(test, binaries, out_root, seed, model_env, wall_limit, plusargs=())
         jobs = [expand_job(test_dir, k, case, model_env) for k, case in enumerate(cases)]
         check_regions([(base, length) for _, base, length in jobs])
         refused = [refused_job(test_dir, k, table) for k, table in enumerate(settings.get("refused", []))]
+        script = settings.get("script") and slot_scripts.write_script(name, test_dir, [j[0] for j in jobs])
     except (RuntimeError, OSError, ValueError, KeyError) as error:
         return name, 0, 1, "cannot start: %s" % error, 0.0, []
     command = [binary, "+test=" + scenario, "+seed=%d" % seed, "+jobs=%d" % len(jobs)]
@@ -241,6 +251,7 @@ def run_test(test, binaries, out_root, seed, model_env, wall_limit, plusargs=())
         command.append("+release_host")
     command += ["+refused=%d" % len(refused)] if refused else []
     command += ["+refused%d=%s" % (k, job_dir) for k, job_dir in enumerate(refused)]
+    command += ["+script=" + script] if script else []
     command += list(plusargs)
     if STOP.is_set():
         raise Stopped(name)
