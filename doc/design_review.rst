@@ -471,8 +471,11 @@ passes.
        (``make prs-string-test``, pass); parser unit test of n = 200 under m
        = 8 expecting STRING_LENGTH (pass); top-level cases of both (the hold
        in pass one, ``hash_overrun``, pass with HASH_OVERRUN; in pass two,
-       ``hash_overrun_pass2``, pass with REGION_BOUND; n = 200 under m = 8
-       not yet built)
+       ``hash_overrun_pass2``, pass with REGION_BOUND; the port's view of
+       lane 0's flag in ``hash_overrun_pass2_port``, pass, seen failing with
+       the flag never set); top-level ``string_n200`` (n = 200 under m = 8
+       with STRING_LENGTH in pass one and its length byte read back as 200
+       in pass two, pass)
    * - T4
      - The parser ports (Unit interfaces, Parsers) still carry the release 1.1
        descriptor and a 4-bit error without string or overrun causes, and the
@@ -651,8 +654,12 @@ the egress unit tests named below run in ``make egr-test``.
      - Egress unit tests in make egr-test: table frames go ahead of status
        frames (no status frame between 32 table frames, four with the
        previous alternation) and table frames at 90 MHz (1,120 tx_clk
-       cycles for 16). The top-level variant of egress_ack_hold_two_tables
-       with one table frame corrupted is not yet written.
+       cycles for 16). Full-length ``egress_ack_hold_two_tables_nak`` and
+       ``egress_two_tables_nak``, one refused table frame with a 10 us NAK
+       round trip, with and without a hold (pass, 20.5 us). They do not
+       fill the ingress frame buffer ahead of the last row, so the budget's
+       worst case is not reached by a test. With 16 frame places the
+       budget is 46.1 us (V2).
    * - L3
      - A hold of more than about 360 us makes tables late, although the
        specification says that the tables of all four slots go out however
@@ -679,8 +686,12 @@ the egress unit tests named below run in ``make egr-test``.
        a table whose batch's last row comes within about 360 us of it still
        meets 50 us, and a longer hold is a link failure with a full replay,
        listed as a known limit. The receiver is unchanged.
-     - Not yet written (a 450 us hold with a table queued at 370 us).
-       egress_ack_hold (120 us, no retrain) was not run on this RTL.
+     - Full-length ``egress_ack_hold_retrain`` (last row at 367.96 us of
+       the hold, table 9.27 us, one retrain, pass) and
+       ``egress_ack_hold_retrain_due`` (a table that meets the retrain,
+       38.16 us, every frame once and in order, pass). The testbench's
+       receiver keeps its alignment through a retrain, so its training
+       lasts only until its next link state report.
    * - L4
      - An egress retrain or a tx reset while a table is due is not in the
        table latency budget. The receiver reports link state 0 as batch D's
@@ -701,8 +712,9 @@ the egress unit tests named below run in ``make egr-test``.
        training, after a hold of more than 400 us to about 70 us plus the
        training (a replay of up to 5,633 words), and a tx reset adds the
        training and a round trip before the first frame.
-     - Not yet written (link state 0 during a table). reset_tx in the smoke
-       set does not report table latency.
+     - Top-level ``egress_link_down_table`` (link state 0 as the first
+       table frame arrives, table 33.67 us, no duplicate, pass), with the
+       same short training as L3.
    * - L5
      - A batch that fails in pass two before its batch end is queued frees
        its slot at once with its table unacknowledged. With ACKs held, the
@@ -727,7 +739,11 @@ the egress unit tests named below run in ``make egr-test``.
      - Listed in the specification as a known limit (priority and
        completion) with these figures. The batch manager is unchanged, so a
        failed batch still frees its slot with its table unacknowledged.
-     - Not yet written.
+     - Top-level ``egress_hold_slot_reuse`` (two pass-two failures in slot 3
+       under a hold, highest frame start 6,929 words, at most 7,063 of 7,168
+       words unacknowledged, no frame lost, pass). The case's 2,330 words of
+       lines beside four unacknowledged tables was not reached, because
+       lines start only while all unacknowledged words are below 2,304.
    * - held
      - Worked and held: the buffer (lines at most about 2,330 words, the
        last starting below 2,304 with 15 words and about 11 in the framer,
@@ -761,8 +777,12 @@ the egress unit tests named below run in ``make egr-test``.
        the probe has been read, not by the free words ahead of the write
        pointer.
      - Link model, both configurations (make murphi-link). The top-level
-       tests of two, three and four tables under one hold and of a probe
-       acknowledged during its burst were not run on this RTL.
+       tests of two, three and four tables under one hold were not run on
+       this RTL. Top-level ``egress_probe_ack_burst`` takes ACKs 13 and 33
+       ns into a probe's burst (pass), but it and ``egress_hold_slot_reuse``
+       still pass with the probe guard removed from the sender, because a
+       frame started in the burst fills the free words ahead of the write
+       pointer first, so the guard has no test that fails without it.
 
 Findings on the release 2.1 plan
 --------------------------------
@@ -800,7 +820,14 @@ values.
        re-validation of a string descriptor keeps its string, and both
        conditions are cleared only at power-on (specification, descriptor;
        interface manual, string column scope).
-     - TOPTESTS_V1
+     - Top-level ``string_scope`` (the refusal retry column by column, a
+       release 1.1 host after a string host, a bare re-validation) and
+       ``string_scope_reset`` (a core reset between SLOT_STRING and
+       SLOT_CONTROL, before a bare re-validation and between hosts), both
+       passing with the reference model's values on the tree of 75c3cb5;
+       the release 2.0 string tests unchanged; batch manager unit tests of
+       each case, seen failing with a refused write that consumes
+       SLOT_STRING
    * - V2
      - Twelve frame places carry 4.24 Gb/s and thirteen 4.59 Gb/s, because
        a place returns only after the core has read the frame's last entry,
@@ -818,7 +845,11 @@ values.
      - Ingress unit tests (``make ing-test``, the buffer filled to its
        credit limit and drained at one word a clock); full-length
        ``rate_4m_mixed`` (4.726 Gb/s of ingress payload on 355832b);
-       RATE32_V2; ONEERR_V2
+       full-length ``rate_32m_mixed``, ``str_32m_mixed``, ``str_32m_k1`` and
+       ``str_32m_short`` on 355832b (4.726 Gb/s of ingress payload each);
+       full-length ``egress_ack_hold_two_tables_nak`` and
+       ``egress_two_tables_nak`` (20.5 us, pass), which do not fill the
+       ingress buffer, so the derived 46.1 us is not reached by a test
    * - V3
      - VERSION reads zero on a release 2.0 card, as on release 1.1, so a
        host that trusts bit 0 takes string keys as missing, and one that
@@ -828,7 +859,8 @@ values.
      - Zero means release 1.1 or 2.0, told apart by a SLOT_STRING write and
        read-back on an idle slot, and VERSION is trusted only after ID reads
        its value (interface manual, identification).
-     - TOPTESTS_V3
+     - Top-level ``identify`` (the manual's steps, VERSION in a board
+       reset, the SLOT_STRING probe on a fixed, a string and an empty slot)
    * - V4
      - A host reads TRAIN_LANE of lanes 0 to 3, a CRC error retrains the
        link, and it reads lanes 4 to 7 from the new training with nothing
@@ -839,7 +871,9 @@ values.
        (interface manual, training record).
      - Ingress unit tests (the record against the delay model, the count on
        every training, the record held while the link is up); batch
-       manager unit tests (the copy and the count); TOPTESTS_V4
+       manager unit tests (the copy and the count); top-level ``train_record``
+       (lanes at different delays, skews and jitter, within one tap) and
+       ``train_shadow`` (a retrain between reads), planted row 12 caught
    * - V5
      - Out of context the egress link's worst paths are block RAM reads
        into a flop, whose 4.26 ns clock-to-out leaves 0.74 ns of a 200 MHz

@@ -33,7 +33,8 @@ first edge clock of the bank that holds its gearboxes.
 Block RAM
 ---------
 
-The card uses 206 of the 208 EBR. On the LFE5U-85F the EBR sites form four
+The card uses 204 of the 208 EBR (206 in release 2.0, whose ingress frame
+buffer took 6). On the LFE5U-85F the EBR sites form four
 rows (Y = 22, 46, 70 and 82) of 52 sites each, from X = 4 to X = 120, as
 read from the device database by nextpnr. Left to the placer, the memories
 placed last take whatever sites remain, so single combiner memories of 16
@@ -61,7 +62,7 @@ The script works in three steps.
 =========================  =====================================  =======  ==========
 Memories                   Anchor                                 EBR      Step
 =========================  =====================================  =======  ==========
-ingress frame buffer       mean of the rx_data pins (left)        6        1
+ingress frame buffer       mean of the rx_data pins (left)        4        1
 egress sender              mean of the tx_data pins (right)       18       1
 staging channel k          mean of the sdramk pins                2 each   1
 scan entries               middle column, Y = 30                  2        1
@@ -69,12 +70,13 @@ lane k combiner            lane column, Y = 76                    31 each  2, 3
 (16 slot, 15 queue)
 lane k histogram           lane column, Y = 34                    8 each   2, 3
 pass-two lane k ring       lane column, Y = 34                    4 each   2, 3
-Total                                                             206
+Total                                                             204
 =========================  =====================================  =======  ==========
 
 The counts are those of the synthesized card (`make synth` on the tree
 based on commit ccf21bd with the replay buffer for four tables and the
-staging write FIFOs in distributed RAM), and the script matches memories by
+staging write FIFOs in distributed RAM, with the frame buffer of 355832b),
+and the script matches memories by
 their hierarchy names. The staging channels keep only their read FIFOs in
 block RAM.
 
@@ -86,7 +88,7 @@ gives the sites below. Row Y = 22 is the top row of EBR.
 =====================  ===========  =====================================
 Memories               Columns (X)  Rows (Y) and EBR in each
 =====================  ===========  =====================================
-ingress                4 to 13      22: 1, 46: 5
+ingress                4 to 13      22: 1, 46: 5 (6 EBR of release 2.0)
 egress                 98 to 120    22: 11, 46: 7
 staging channel 0      31 to 33     22: 2
 staging channel 1      91 to 93     22: 2

@@ -97,13 +97,48 @@ release 1.1 (273d456), on the same pins:
 The figures below name their run and commit. Where none is named they come
 from the release run of 2267c7f.
 
+### Release 2.1, not yet released
+
+The tree after release 2.0 carries the RTL of release 2.1 on the same pins.
+`make release` has not run on it, and the release stays open until it has
+passed on a clean checkout. It adds:
+
+- VERSION at 0x0F (0x02010001, bit 0 string keys), and the identification
+  steps that tell release 1.1 from release 2.0, where VERSION reads zero
+  (interface manual, identification; design review V3).
+- The scope of the string column: a validation takes SLOT_STRING only if it
+  was written since the slot's last accepted validation, or that validation
+  used it and no column or SLOT_STRING write came since, and SLOT_CONTROL
+  bit 3 shows a string column (interface manual, string column scope;
+  design review V1 and W1). A release 1.1 host that takes over a slot writes
+  its columns and so gets fixed columns.
+- The ingress training record: each lane's trained tap, eye width and bit
+  offset from lane 0 with a count of trainings, in TRAIN_LANE 0 to 7 at 0x30
+  to 0x37, read from a core_clk copy that a read of 0x30 refreshes
+  (interface manual, training record; design review V4). The record crosses
+  from rx_clk as one held record behind a synchronized valid flag (clock and
+  reset plan, training record).
+- An ingress frame buffer of 16 frame places (1,024 entries, 4 EBR) in place
+  of 24, sized to the credit loop, with a skid of two entries to the batch
+  manager, which brings the budget of a table with one egress frame error
+  from 50.8 to 46.1 us (specification, frame credit loop and table latency;
+  design review V2).
+- The egress blocks read through their output registers, the sender's own
+  copy of the sequence load, and the replay and retrain pulses counted
+  through a flop (design review V5).
+- Top-level tests of the identification, the string column scope, the
+  training record, table latency under one frame error, a long hold, link
+  state 0 at a table, a pass-two failure under a hold, an ACK in a probe's
+  burst, n = 200 under m = 8 and the overrun flag at the port.
+
 ### String keys for host software
 
 One key column can be a string of up to 32 bytes, a length byte followed by
 the string. Host software written for release 1.1 needs no change, because
 it never writes SLOT_STRING and its descriptors are checked and hashed as
 before, as long as no string-key software has written SLOT_STRING of its
-slot since power-on. Software that uses string keys follows the interface
+slot since power-on (release 2.0) or left such a write without an accepted
+validation after it (release 2.1, interface manual, string column scope). Software that uses string keys follows the interface
 manual, section "Describing a key and computing its partition", for the
 register writes, the refusal codes, the steps that compute a row's partition
 as the card does and the rows that fail a batch. One key is checked against
@@ -253,14 +288,29 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   parser unit tests alone; the 32 MiB string tests show it at the egress
   limit. A hasher held in pass two fails its batch with REGION_BOUND, which
   ranks above HASH_OVERRUN, so the manager's pass-two overrun branch is
-  reached in unit tests only, and the top-level check that lane 0's overrun
-  flag was set has not been seen to fail. The top-level case of n = 200
-  under m = 8 (design review T3) is not built. A pass-two lane now stalls
-  the splitter at seven rows instead of five.
+  reached in unit tests only. The top-level check that lane 0's overrun flag
+  was set fails on a planted flag that is never set
+  (`hash_overrun_pass2_port`). A pass-two lane now stalls the splitter at
+  seven rows instead of five.
 - SLOT_STRING keeps its value through a core reset and clears only at
-  power-on, so a host written for release 1.1 gets fixed columns only while
-  no string-key software has written SLOT_STRING of its slot since power-on
-  (interface manual, writing a descriptor).
+  power-on. In release 2.1 a host written for release 1.1 still gets a
+  string column when string-key software left a SLOT_STRING write that no
+  accepted validation followed, when it validates a string descriptor that
+  it did not write, or when it writes only SLOT_BASE or SLOT_PARTITIONS of
+  such a slot (interface manual, string column scope). The identification
+  steps miss two core resets within them when one covers the RESET_CAUSE
+  read, and the host steps that bracket a descriptor write with
+  RESET_CAUSE and WRITE_REFUSED (design review W2 to W5) have no test. The
+  expected values of the string column scope tests come from the reference
+  model's slot, which was written with the RTL.
+- The training record tests compare the record with the testbench's own
+  models of DELAYF and IDDRX2F (25 ps a tap, a 120 ps aperture), within one
+  tap, so they say nothing of a real board. No top-level test checks that
+  the record stays fixed while `train_valid` is high; a planted write enable
+  that rewrites the record while the link is up would pass the smoke set
+  (caught by neither test, judged from the trainer's code). The trainer and
+  the register port each keep a core_clk copy of the record (160 flops
+  each).
 - The SDRAM device model of the testbench takes a gap of more than 7.8 us
   between refreshes as legal when the controller initializes the device
   again after it, which it does when it leaves a reset (boundary_board gives
@@ -268,19 +318,27 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   No controller can refresh while held in reset, and a reset drops every
   staged batch, but a real device's behaviour over such a gap was not
   checked (verification plan, SDRAM devices).
-- A table misses 50 us when an egress frame error falls just ahead of it:
-  the NAK replay puts the frames after the bad one ahead of the table, which
-  ends 50.8 us after its batch's last row with a NAK round trip of 10 us
-  (specification, table latency; design review L2). The budget meets 50 us
-  only if the NAK returns within 9.2 us of the start of the bad frame. A
-  retrain or a tx reset while a table is due (L4), a hold longer than about
-  360 us, which the eighth expiry turns into a retrain (L3), and a batch that
-  fails in pass two under a hold, which frees its slot while its table is
-  unacknowledged so that the next table of that slot can wait for the hold
-  to end (L5), are also outside the 50 us, each stated in the
-  specification. No test covers L3, L4 or L5, and none makes an
-  acknowledgement arrive during a probe's resync burst, so the guard on the
-  probe frame's buffer words has no test.
+- With one egress frame error just ahead of a table, the budget gives 46.1
+  us with 16 frame places at a NAK round trip of 10 us, so 50 us holds for a
+  round trip up to 13.9 us (specification, table latency; design review L2
+  and V2). This is derived, not measured: the one-error tests
+  (`egress_ack_hold_two_tables_nak`, `egress_two_tables_nak`, 20.5 us) do
+  not fill the ingress frame buffer ahead of the last row, which the budget's
+  largest term assumes. The stall allowance of 16 places is 2.19 us within a
+  batch, but only 0.51 us at a batch boundary, where the wait for staging's
+  last bursts is derived at up to 1.81 us, so the link can idle up to 1.30
+  us once a batch (0.20% of the smallest full-rate batch); the longest stall
+  measured at a boundary was 0.51 us. A retrain or a tx reset while a table
+  is due (L4), a hold longer than about 360 us (L3) and a batch that fails
+  in pass two under a hold (L5) are outside the 50 us, each stated in the
+  specification. Their tests pass (`egress_link_down_table`,
+  `egress_ack_hold_retrain`, `egress_ack_hold_retrain_due`,
+  `egress_hold_slot_reuse`), but the testbench's receiver keeps its
+  alignment through a retrain, so its training lasts only until its next
+  link state report, and L5's case of 2,330 line words beside four tables
+  was not reached. `egress_probe_ack_burst` takes ACKs inside a probe's
+  burst, but it still passes with the guard on the probe frame's words
+  removed, so that guard has no test that fails without it.
 - The smoke set does not catch the planted fault `batch_open || !frame_end`
   in the ingress framer's open flag after a committed frame: no top-level
   test depends on the open flag that a committed END frame leaves. The
@@ -340,12 +398,16 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   on five plants in its own testbench outside the card (`make cdc-checks`,
   in CI). The first-clock probes cover the 16 FIFO crossings on an idle
   card, by forcing signals inside it, and not the synchronizers.
-- Out of context, the egress link reaches 182.22 to 189.72 MHz on tx_clk
-  over five seeds of the RTL of 5ff72dd against its 200 MHz aim
-  (runs/ooc_egr.md), and 183.28 MHz on seed 1 of d3be9fb. In the whole card
-  its control paths cross the sender's memories, and tx_clk keeps 1.0% to
-  9.9% margin on the seeds of release 2.0. The ingress link misses its 200 MHz aim
-  on rx_clk (197.67 MHz on seed 1), and the trainer's phase counter,
+- Out of context, the egress link reaches 184.84, 182.22, 196.31, 193.12
+  and 192.57 MHz on tx_clk over seeds 1 to 5 of 48f38a4, whose 18 blocks
+  are read through their output registers, against its 200 MHz aim (run 41,
+  runs/ooc_egr.md). No block RAM read is the worst path any more, and the
+  limits are control paths of 5.09 to 5.49 ns, 3.2 to 4.2 ns of it routing.
+  The ingress link reaches 213.45, 224.52, 201.01 and 195.16 MHz on rx_clk
+  over seeds 1 to 4 of a54707e (the training record, run 18) and 214.96 and
+  213.68 MHz on seeds 1 and 2 of 355832b (the frame buffer, run 19), so
+  seed 4 of a54707e misses the 200 MHz aim on a framer path. The two changes
+  together were not run out of context. The trainer's phase counter,
   time-out timer and training-word flag keep 6 to 9 LUT levels
   (runs/ooc_ing.md).
 - LUT estimates are exceeded: staging 7,416 LUT cells against 6,000 since
@@ -386,12 +448,10 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   DOMAIN_RESET as well (never complete wrongly). The SPI port leaves reset
   with the core reset itself rather than through a reset copy. The link
   counters are never reset, and increments during a core reset are lost.
-- Out of context the batch manager of release 2.1 routes at 133.42 to
-  146.95 MHz over seeds 1 to 3, against 147.73 to 153.63 MHz before its
-  pass-two read queue, and the whole card has not been routed with the
-  register port change (runs/ooc_bm.md). The training record inputs of
-  core_top are wired in irbid_top to nets that the ingress link does not
-  drive yet, so TRAIN_LANE reads zero on the card until it does.
+- Out of context the batch manager routes at 153.52 MHz on seed 1 of
+  e04861b against 154.13 MHz before release 2.1, and at 133.42 to 146.95
+  MHz over seeds 1 to 3 of 5935d25, the first commit of its pass-two read
+  queue (runs/ooc_bm.md). Only seed 1 was routed on e04861b.
 - The histogram lane's Murphi model runs with two banks, one bank user at a
   time, every row length 1 and entries mod 2 (runs/murphi_hst.md). The link
   model leaves out the sequence continuity after a reset, its second

@@ -374,3 +374,23 @@ changed, and the 2,400-row copy gave the same figures as
 | `egress_ack_hold_timer` | fail | 9.65, 9.34 and 9.27 us (81.64 us) |
 
 The line rates are those of release 1.1, so the line share of 2,304 words still carries full rate with the acknowledgements of the testbench's receiver, which return over the egress status pair model. `egress_ack_hold_timer` met its table latency but failed its own check that the timer's resync burst fall between the third batch's last row and its first table frame: the expiry now waits while a table frame is due, so the probe came 7.63 us after the first table frame. The check was written before that rule. Commit 7836f90 lets the probe either start ahead of the table with at most one frame or follow the table's first frame, as the specification gives, and `make tb-full` with `TB_FULL_ONLY` set to the five held-acknowledgement tests on the RTL of 7836f90 gave 21 passed and 0 failed, with the same table latencies, and the note that the probe waited for the table. The 32 MiB tests were not run again on 7836f90, whose RTL differs from 5ff72dd only in the framer's own count of the header sequence number.
+
+## Frame buffer of 16 places (355832b)
+
+The ingress frame buffer was cut from 24 frame places to 16 (1,024 entries, 4 EBR), the size that the specification derives from the credit loop (frame credit loop). `make tb-full TB_FULL_ONLY="rate_32m_mixed str_32m_mixed str_32m_k1 str_32m_short"` ran on a clone of 355832b, the four tests side by side on a machine loaded by other runs, and gave 4 passed and 0 failed in 6,306 to 6,400 s each.
+
+| Test | Ingress payload | Egress payload | Table |
+|---|---|---|---|
+| `rate_32m_mixed` | 4.726 Gb/s | 5.111 Gb/s | 9.70 us |
+| `str_32m_mixed` | 4.726 Gb/s | 5.111 Gb/s | 9.70 us |
+| `str_32m_k1` | 4.726 Gb/s | 5.108 Gb/s | 9.70 us |
+| `str_32m_short` | 4.726 Gb/s | 5.108 Gb/s | 9.70 us |
+
+```
+rate_32m_mixed         ok    1 passed, 0 failed  6306 s
+    ingress payload rate 4.726 Gb/s
+str_32m_short          ok    1 passed, 0 failed  6343 s
+    egress payload rate 5.108 Gb/s, with headers 5.995 Gb/s of 6.0 Gb/s (99.9%), 526326 frames over 52550.3 us
+```
+
+The figures equal those of release 2.0 with 24 places, so 16 places keep the link at its own limit with the testbench's status round trip. The other 32 MiB tests, `alternate_32m_1m` and the held-acknowledgement tests were not run on this RTL. The skid of two entries that 5c6a0d8 puts between the buffer and the batch manager was not run at 32 MiB. `rate_4m_mixed` (four batches of 1,075,742 bytes) gave 4.726 Gb/s on 355832b.
