@@ -1869,6 +1869,13 @@ Test                       Case                                           Passes
 ``event_burst_N``          ACKs held while N batches of one short line    one slot event for each end marker, in order,
                            and an end marker each are queued, then one    none during the hold and no egress failure
                            ACK covers every frame sent
+``probe_ack_burst_N``      ACKs held, 200 full writes and then six        the ACK reaches the sender within the burst,
+                           tables of 512 partitions queued, so lines      the probe is the newest frame, no frame is
+                           stop at their share and tables at 7,040        written from the replay's start until the
+                           words with more of both waiting. At the        probe has been read, the probe arrives as the
+                           second timer probe an ACK of every frame,      words first sent and with a good CRC, and
+                           the probe's included, is timed to reach the    after the hold every frame arrives once, in
+                           sender N - 1 clocks after the replay starts    order within its kind, with no egress failure
 ``event_reset``            an ACK covering one end marker, with a core    no event while the core side is blocked (from
                            reset or a tx reset started at each clock      the clock after the link takes the reset
                            from 30 clocks before to 4 clocks after the    request until it takes transfers again), no
@@ -1877,8 +1884,28 @@ Test                       Case                                           Passes
 =========================  =============================================  ==============================================
 
 The set runs ``status_reserve`` with 27, 48 and 64 status frames,
-``status_queue_full`` with 100, ``status_ack_one`` with 27 and 30, and
+``status_queue_full`` with 100, ``status_ack_one`` with 27 and 30,
+``probe_ack_burst`` with 2 and 10 (the first and last clock of the burst), and
 ``event_burst`` with 4 and 16 end markers.
+In ``probe_ack_burst_N`` the probe is a table frame of 67 words just behind
+the write pointer, so 7,101 words are free ahead of the write pointer up to
+the probe's words when the ACK arrives (commit 258a467 with this test, ``make
+egr-test``). The ACK reaches the sender on clock 1 or 9 of the replay, and the
+probe is read on clocks 10 to 76. In a copy of that tree with ``probe_hold``
+taken out of ``frame_allowed`` and ``line_allowed``, a table frame starts 15
+clocks after the ACK and 61 words (N = 2) or 53 words (N = 10) are written
+before the probe has been read, the last of them 7,041 or 7,049 words short of
+the probe's first word. Only the check that no frame is written fails, and the
+probe still arrives intact. No order of frames can make the probe's words
+reachable in that time. A frame that starts at 7,039 unacknowledged words
+ends by about 7,117, so at least 51 words are free ahead of the write pointer
+up to the oldest unacknowledged frame, and no fewer up to the probe's frame,
+which is not older. Word i of
+the probe is read on clock 10 + i of the replay, and the framer writes at most
+one word a clock, starting at least 15 clocks after the ACK in these runs.
+The hold on new frames is therefore not needed to keep the probe intact at
+the specification's buffer sizes, and the test checks the hold itself.
+
 An event shown while core_rst is high goes to a core in reset and is not
 checked. The specification gives the fate of an event around a reset only
 through its rules for crossings, so the test accepts an event that reaches

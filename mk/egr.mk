@@ -17,10 +17,11 @@ EGR_BUILD_JOBS ?= 2
 EGR_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(EGR_BUILD_JOBS) -I$(EGR_ROOT)/tb/unit/egr
 
 # held acknowledgements: status frames ahead of a table in the reserve (design review E2), a full
-# status queue holding the table back, event bursts, and an ACK that meets a reset
+# status queue holding the table back, event bursts, an ACK that meets a reset, and an ACK on the
+# first and last clock of a probe's resync burst with the buffer at the frame limit
 EGR_HOLD_TB := $(EGR_ROOT)/tb/unit/egr/egr_hold_tb.sv
 EGR_HOLD_TESTS := status_reserve_27 status_reserve_48 status_reserve_64 status_queue_full_100 status_ack_one_27 \
-	status_ack_one_30 event_burst_4 event_burst_16 event_reset
+	status_ack_one_30 probe_ack_burst_2 probe_ack_burst_10 event_burst_4 event_burst_16 event_reset
 
 # shortened retrain limit, production replay timer, replay limit and buffer sizes. Every test
 # runs, and the target fails if any of them fails.

@@ -214,8 +214,9 @@ module egr_hold_tb;
     // of the block. double_count counts every frame twice in the unacknowledged words,
     // status_order expects the first two status frames the other way round, drop_status and
     // drop_table lose the 30th status frame and the 10th table frame that the receiver takes,
-    // ack_leak lets one ACK out once the hold has brought 26 status frames, and hold_messages keeps
-    // back every message after the 80th status message until the hold ends.
+    // ack_leak lets one ACK out once the hold has brought 26 status frames, hold_messages keeps
+    // back every message after the 80th status message until the hold ends, and probe_copy takes
+    // the probe's copy as different from the first.
     string plant = "";
     integer plant_count = 0;
     bit plant_pending = 1'b0;
@@ -441,13 +442,26 @@ module egr_hold_tb;
         check(link_up === 1'b1, {what, ": link up"});
     endtask
 
+    // ACKs held and full writes queued until the lines stop at their share
+    task automatic hold_and_fill_lines(input integer lines, input [31:0] address);
+        integer last;
+        block_acks = 1'b1;
+        watch_reserve = 1'b1;
+        for (int i = 0; i < lines; i++)
+            queue_full_line(2'd2, address + i);
+        last = -1;
+        for (int i = 0; i < 2000 && last != delivered[KIND_LINE]; i++) begin
+            last = delivered[KIND_LINE];
+            core_cycles(200);
+        end
+    endtask
+
     // Lines fill their share with acknowledgements held, then status frames are queued ahead of a
     // table of 512 partitions. With more than 90 of them (status_queue_full_N) the first one that
     // finds the status queue full waits at the head of the message stream with the table behind
     // it, so the table goes out only after the hold.
     task automatic status_reserve(input integer statuses, input bit queue_full);
         integer tables_before;
-        integer last;
         integer tables_in_hold;
         integer statuses_in_hold;
         integer failures_before;
@@ -456,15 +470,7 @@ module egr_hold_tb;
 
         failures_before = failure_events;
         wait_acknowledged();
-        block_acks = 1'b1;
-        watch_reserve = 1'b1;
-        for (int i = 0; i < 300; i++)
-            queue_full_line(2'd2, 32'h400 + i);
-        last = -1;
-        for (int i = 0; i < 2000 && last != delivered[KIND_LINE]; i++) begin
-            last = delivered[KIND_LINE];
-            core_cycles(200);
-        end
+        hold_and_fill_lines(300, 32'h400);
         $display("lines stopped after %0d full writes, %0d words unacknowledged", delivered[KIND_LINE], unacked_words);
         check(unacked_words >= LINE_SHARE_WORDS - 15,
               $sformatf("lines fill their share of %0d words (%0d)", LINE_SHARE_WORDS, unacked_words));
@@ -720,7 +726,239 @@ module egr_hold_tb;
         check(failure_events == failures_before, "no egress failure after the hold");
     endtask
 
-    // +test=status_reserve_N, status_queue_full_N, status_ack_one_N, event_burst_N or event_reset
+    // sender state for the probe tests, sampled on its own clock
+    integer tx_clock = 0;
+    realtime tx_edge_time = 0;
+    realtime tx_period = 0;
+    realtime check_byte_time = 0;
+    realtime advance_time = 0;
+    bit probe_armed = 1'b0;
+    bit probe_open = 1'b0;
+    bit probe_found = 1'b0;
+    integer replay_start_clock = -1;
+    integer reply_clock = -1;
+    integer ack_clock = -1;
+    integer probe_read_clock = -1;
+    integer probe_end_clock = -1;
+    reg [12:0] probe_address = 13'd0;
+    integer probe_words = 0;
+    reg [15:0] probe_seq = 16'd0;
+    reg [12:0] write_at_ack = 13'd0;
+    integer write_addresses [$];
+    integer write_clocks [$];
+    integer frames_started = 0;
+    integer acks_in_probe = 0;
+
+    always @(ack_check_byte)
+        check_byte_time = $realtime;
+
+    always @(posedge dut.core.sender.clk) begin
+        tx_clock = tx_clock + 1;
+        if (tx_edge_time != 0)
+            tx_period = $realtime - tx_edge_time;
+        tx_edge_time = $realtime;
+        if (dut.core.sender.advance)
+            advance_time = $realtime;
+
+        if (probe_armed && dut.core.sender.replay_start && dut.core.sender.probe_newest) begin
+            probe_armed = 1'b0;
+            probe_open = 1'b1;
+            replay_start_clock = tx_clock;
+            write_addresses.delete();
+            write_clocks.delete();
+        end
+        if (probe_open) begin
+            if (dut.core.sender.reply_valid && dut.core.sender.reply_type == 8'h11 && reply_clock < 0)
+                reply_clock = tx_clock;
+            if (dut.core.sender.advance) begin
+                acks_in_probe = acks_in_probe + 1;
+                if (ack_clock < 0) begin
+                    ack_clock = tx_clock;
+                    write_at_ack = dut.core.sender.write_addr;
+                end
+            end
+            if (dut.core.sender.word_valid && dut.core.sender.word_first)
+                frames_started = frames_started + 1;
+            if (dut.core.sender.word_valid) begin
+                write_addresses.push_back(dut.core.sender.write_addr);
+                write_clocks.push_back(tx_clock);
+            end
+            if (dut.core.sender.start_frame && !probe_found) begin
+                probe_found = 1'b1;
+                probe_read_clock = tx_clock;
+                probe_address = dut.core.sender.prefetch_entry[12:0];
+                probe_words = dut.core.sender.prefetch_entry[19:13];
+                probe_seq = dut.core.sender.tx_seq;
+            end
+            if (probe_found && dut.core.sender.sending && dut.core.sender.send_last) begin
+                probe_open = 1'b0;
+                probe_end_clock = tx_clock;
+            end
+        end
+    end
+
+    // every copy of a frame after the first must be the words that were sent first
+    typedef bit [7:0] frame_copy_t [$];
+    frame_copy_t first_copies [int];
+    integer copies_compared = 0;
+    integer copies_differing = 0;
+    integer probe_copies = 0;
+    integer probe_copies_same = 0;
+
+    always @(frames_seen) begin
+        reg [15:0] seq;
+        frame_copy_t copy;
+        bit same;
+        seq = {frame_bytes[2], frame_bytes[1]};
+        copy.delete();
+        for (int i = 0; i < frame_length + 4; i++)
+            copy.push_back(frame_bytes[i]);
+        if (frame_length < 8) begin
+        end else if (first_copies.exists(int'(seq))) begin
+            same = first_copies[int'(seq)].size() == copy.size()
+                   && !(plant == "probe_copy" && probe_found && seq == probe_seq);
+            for (int i = 0; i < copy.size() && same; i++)
+                same = first_copies[int'(seq)][i] == copy[i];
+            copies_compared = copies_compared + 1;
+            if (!same) begin
+                copies_differing = copies_differing + 1;
+                $display("frame %0d of type %02x received again at %0t with other words (%0d bytes, first copy %0d)",
+                         seq, frame_bytes[0], $time, copy.size(), first_copies[int'(seq)].size());
+            end
+            if (probe_found && seq == probe_seq && (probe_open || probe_end_clock >= 0)) begin
+                probe_copies = probe_copies + 1;
+                if (same)
+                    probe_copies_same = probe_copies_same + 1;
+            end
+        end else if (received_crc_good()) begin
+            first_copies[int'(seq)] = copy;
+        end
+    end
+
+    function automatic bit received_crc_good();
+        return {frame_bytes[frame_length + 3], frame_bytes[frame_length + 2], frame_bytes[frame_length + 1],
+                frame_bytes[frame_length]} == crc32(frame_length);
+    endfunction
+
+    // With the ACKs held, lines fill their share and tables the rest of the replay buffer up to the
+    // frame limit, with more of both waiting. The second timer probe sends the newest frame, and an
+    // ACK of every frame, the probe's included, is timed to reach the sender on clock N after the
+    // replay starts. Its message is started from the timer count, using the delay from check byte
+    // to acknowledgement that the last ACK before the hold took.
+    task automatic probe_ack_burst(input integer ack_offset);
+        localparam integer LEAD_CLOCKS = 1000;
+        integer last;
+        integer failures_before;
+        integer replays_before;
+        realtime reply_delay;
+        realtime launch_delay;
+        integer free_at_ack;
+        integer reached;
+        integer nearest;
+        integer offset;
+        integer frames_after_ack;
+        integer overwritten;
+        reg [15:0] newest;
+
+        failures_before = failure_events;
+        wait_acknowledged();
+        queue_short_line(2'd1, 32'h5FF);
+        @(ack_check_byte);
+        wait (advance_time > check_byte_time);
+        reply_delay = advance_time - check_byte_time;
+        wait_acknowledged();
+        $display("ACK check byte to acknowledgement: %0.1f ns, tx_clk period %0.3f ns", reply_delay / 1000.0,
+                 tx_period / 1000.0);
+        check(reply_delay > 0 && reply_delay < 2000000, "delay from an ACK's check byte to the sender measured");
+
+        hold_and_fill_lines(200, 32'h600);
+        for (int t = 0; t < 6; t++)
+            queue_table_512(2'(t), 16'h0400 + 16'(t));
+
+        // the first expiry may meet the buffer still filling
+        replays_before = replay_count;
+        for (int i = 0; i < 20000 && replay_count == replays_before; i++)
+            core_cycles(1);
+        check(replay_count == replays_before + 1, "first timer probe during the hold");
+        last = -1;
+        for (int i = 0; i < 100 && last != delivered[KIND_TABLE]; i++) begin
+            last = delivered[KIND_TABLE];
+            core_cycles(200);
+        end
+        $display("hold: %0d full writes and %0d table frames sent, %0d words unacknowledged (peak %0d, frame starts up to %0d), %0d lines and %0d table frames waiting",
+                 delivered[KIND_LINE], delivered[KIND_TABLE], unacked_words, unacked_peak, start_peak,
+                 expected_lines.size(), expected_tables.size());
+        check(unacked_words >= FRAME_LIMIT_WORDS - 67,
+              $sformatf("the buffer is filled to the frame limit of %0d words (%0d)", FRAME_LIMIT_WORDS, unacked_words));
+        check(expected_lines.size() != 0 && expected_tables.size() != 0, "lines and table frames wait for room");
+
+        // the ACK is launched from the timer count of the second expiry
+        wait (dut.core.sender.replay_timer == TIMER_CYCLES - LEAD_CLOCKS);
+        @(posedge dut.core.sender.clk);
+        probe_armed = 1'b1;
+        launch_delay = (LEAD_CLOCKS + ack_offset) * tx_period - 4 * 10 * BIT_PS - reply_delay;
+        #(launch_delay);
+        newest = expected_seq - 16'd1;
+        send_message(8'h11, newest);
+        for (int i = 0; i < 2000 && probe_end_clock < 0; i++)
+            core_cycles(1);
+        core_cycles(200);
+
+        free_at_ack = BUFFER_WORDS - (int'(write_at_ack) - int'(probe_address) + BUFFER_WORDS) % BUFFER_WORDS;
+        reached = 0;
+        overwritten = 0;
+        nearest = BUFFER_WORDS;
+        frames_after_ack = 0;
+        foreach (write_addresses[i]) begin
+            offset = (write_addresses[i] - int'(probe_address) + BUFFER_WORDS) % BUFFER_WORDS;
+            if (offset < probe_words) begin
+                reached = reached + 1;
+                if (write_clocks[i] <= probe_read_clock + offset)
+                    overwritten = overwritten + 1;
+            end else if (BUFFER_WORDS - offset < nearest) begin
+                nearest = BUFFER_WORDS - offset;
+            end
+        end
+        $display("probe of frame %0d (%0d words at %0d): replay start on clock %0d, ACK at the status receiver %s and at the sender on clock %0d of the replay, probe read from clock %0d to %0d",
+                 probe_seq, probe_words, probe_address, replay_start_clock,
+                 reply_clock < 0 ? "before the replay" : $sformatf("on clock %0d", reply_clock - replay_start_clock),
+                 ack_clock - replay_start_clock, probe_read_clock - replay_start_clock,
+                 probe_end_clock - replay_start_clock);
+        $display("free words ahead of the write pointer up to the probe's words at the ACK: %0d; %0d frames and %0d words written from the replay start to the end of the probe, the nearest %0d words short of the probe; %0d written over probe words, %0d of them before their read",
+                 free_at_ack, frames_started, write_addresses.size(), nearest, reached, overwritten);
+        if (write_clocks.size() != 0)
+            $display("first word written on clock %0d of the replay, %0d clocks after the ACK",
+                     write_clocks[0] - replay_start_clock, write_clocks[0] - ack_clock);
+        check(ack_clock > replay_start_clock && ack_clock <= replay_start_clock + 9,
+              $sformatf("the ACK reaches the sender within the resync burst (clock %0d)", ack_clock - replay_start_clock));
+        check(probe_seq == newest, $sformatf("the probe is the newest frame (%0d of %0d)", probe_seq, newest));
+        check(frames_started == 0,
+              $sformatf("no frame written from the replay start until the probe has been read (%0d frames, %0d words)",
+                        frames_started, write_addresses.size()));
+        check(reached == 0, $sformatf("no word of the probe's frame written before it was read (%0d)", reached));
+        check(probe_copies == 1 && probe_copies_same == 1,
+              $sformatf("the probe reaches the receiver as the words first sent (%0d copies, %0d the same)",
+                        probe_copies, probe_copies_same));
+
+        watch_reserve = 1'b0;
+        release_acks();
+        wait_drained(400000, "after the probe");
+        $display("after the hold: %0d full writes and %0d table frames delivered, %0d copies compared with the first, %0d differing, %0d duplicates",
+                 delivered[KIND_LINE], delivered[KIND_TABLE], copies_compared, copies_differing, duplicates);
+        check(delivered[KIND_LINE] == 201 && delivered[KIND_TABLE] == 96,
+              $sformatf("every frame delivered once (%0d of 201 lines, %0d of 96 table frames)",
+                        delivered[KIND_LINE], delivered[KIND_TABLE]));
+        check(copies_differing == 0, $sformatf("every repeated frame is the copy first sent (%0d differ)", copies_differing));
+        check(content_errors == 0, "lines and table frames in order and intact");
+        check(frame_start_faults == 0,
+              $sformatf("every frame started below %0d unacknowledged words (%0d not, first %s)", FRAME_LIMIT_WORDS,
+                        frame_start_faults, first_frame_fault));
+        check(unacked_peak <= BUFFER_WORDS,
+              $sformatf("unacknowledged words within the replay buffer (peak %0d of %0d)", unacked_peak, BUFFER_WORDS));
+        check(failure_events == failures_before, "no egress failure");
+    endtask
+
+    // +test=status_reserve_N, status_queue_full_N, status_ack_one_N, probe_ack_burst_N, event_burst_N or event_reset
     function automatic bit named(input string prefix, output integer count);
         if (test_name.len() <= prefix.len() || test_name.substr(0, prefix.len() - 1) != prefix)
             return 1'b0;
@@ -756,6 +994,8 @@ module egr_hold_tb;
             status_reserve(count, queue_full);
         end else if (named("status_ack_one_", count)) begin
             status_ack_one(count);
+        end else if (named("probe_ack_burst_", count)) begin
+            probe_ack_burst(count);
         end else if (named("event_burst_", count)) begin
             event_burst(count);
         end else if (test_name == "event_reset") begin
