@@ -779,10 +779,13 @@ the egress unit tests named below run in ``make egr-test``.
      - Link model, both configurations (make murphi-link). The top-level
        tests of two, three and four tables under one hold were not run on
        this RTL. Top-level ``egress_probe_ack_burst`` takes ACKs 13 and 33
-       ns into a probe's burst (pass), but it and ``egress_hold_slot_reuse``
-       still pass with the probe guard removed from the sender, because a
-       frame started in the burst fills the free words ahead of the write
-       pointer first, so the guard has no test that fails without it.
+       ns into a probe's burst (pass). Egress unit tests
+       ``probe_ack_burst_2`` and ``_10`` (the buffer at the 7,040-word
+       frame limit, an ACK on clock 1 or 9 of the burst) pass, and with the
+       guard removed fail only on their check that no frame is written
+       until the probe has been read. The probe still arrives intact,
+       because at least 51 words lie ahead of the write pointer up to the
+       probe's frame, so the guard protects no data at these sizes.
 
 Findings on the release 2.1 plan
 --------------------------------
@@ -886,7 +889,9 @@ values.
        not met.
      - Egress out of context, run 41 (tx_clk 182.22 to 196.31 MHz on seeds
        1 to 5, 200 MHz not met); ingress out of context, runs 18 and 19;
-       PNR_V5
+       whole card on 5590d66 (runs/pnr.md), where the frame buffer's read
+       path is no longer a worst path, seeds 1, 3 and 4 meet every clock
+       and seed 2 misses tx_clk (147.80 MHz)
 
 .. list-table::
    :header-rows: 1
@@ -966,4 +971,4 @@ values.
      - minor
      - The row is in the specification's crossing table, which the
        routed-delay check reads.
-     - ``make cdc-delays`` on a routed card (PNR_V5)
+     - ``make cdc-delays`` on the seeds of 5590d66 (runs/pnr.md)

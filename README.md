@@ -123,9 +123,8 @@ passed on a clean checkout. It adds:
   manager, which brings the budget of a table with one egress frame error
   from 50.8 to 46.1 us (specification, frame credit loop and table latency;
   design review V2).
-- The egress blocks read through their output registers, the sender's own
-  copy of the sequence load, and the replay and retrain pulses counted
-  through a flop (design review V5).
+- The egress blocks read through their output registers and the sender's
+  own copy of the sequence load (design review V5).
 - Top-level tests of the identification, the string column scope, the
   training record, table latency under one frame error, a long hold, link
   state 0 at a table, a pass-two failure under a hold, an ACK in a probe's
@@ -258,15 +257,18 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 
 ### Known issues
 
-- The least timing margins in release 2.0 are tx_clk on seed 3 (151.49
-  MHz, 1.0%), on one net of 6.03 ns from the framer's registered `seq_load`
-  to the `build_seq` enable beside the sender, and core_clk on seeds 2 and 4
-  (92.63 and 92.67 MHz, 2.9% and 3.0%), on paths with 8.6 to 9.0 ns of
-  routing across the lanes (place and route record, section "String keys
-  with registered egress control (d3be9fb)"). The RTL of 360b17f missed
-  tx_clk on all four seeds (136.99 to 149.63 MHz) before d3be9fb registered
-  four egress control terms, so a change of placement from any RTL change
-  can take tx_clk or core_clk below its constraint.
+- The release 2.1 RTL misses tx_clk on seed 2 of the whole card (147.80
+  MHz against 150), and its least core_clk (92.55 MHz, seed 2) and tx_clk
+  fall below release 2.0's 92.63 and 151.49 MHz, against the aim of release
+  2.1 (place and route record, section "Release 2.1 RTL before release
+  (5590d66)"). Seeds 1, 3 and 4 meet every clock. The worst core_clk paths
+  run inside the batch manager's pass-one CRC with 8.3 to 8.5 ns of
+  routing, and the worst tx_clk paths are sender control with 4.8 to 5.5 ns
+  of routing. A flop on the retrain and replay pulses met tx_clk on every
+  seed but moved the placement so that core_clk missed on two seeds, and was
+  reverted. The least timing margins in release 2.0 itself are tx_clk on
+  seed 3 (151.49 MHz, 1.0%) and core_clk on seeds 2 and 4 (92.63 and 92.67
+  MHz).
 - tx_clk on seed 3 of release 2.0 does not cover the jitter that general
   routing adds to the tx PLL's reference. Its 0.066 ns of slack (151.49 MHz)
   is less than the 0.124 ns that the assumed 422 ps p-p can take from one
@@ -337,8 +339,14 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   alignment through a retrain, so its training lasts only until its next
   link state report, and L5's case of 2,330 line words beside four tables
   was not reached. `egress_probe_ack_burst` takes ACKs inside a probe's
-  burst, but it still passes with the guard on the probe frame's words
-  removed, so that guard has no test that fails without it.
+  burst at the top level. The egress unit tests `probe_ack_burst_2` and
+  `_10` fail with the guard on the probe frame's words removed, but only on
+  their check that no frame is written until the probe has been read: the
+  probe itself still arrives intact, because at least 51 words lie ahead of
+  the write pointer up to the probe's frame and the probe is read 39 or more
+  clocks before a new frame could reach it, so the guard protects no data
+  at the specification's sizes (verification plan, egress link under held
+  acknowledgements).
 - The smoke set does not catch the planted fault `batch_open || !frame_end`
   in the ingress framer's open flag after a committed frame: no top-level
   test depends on the open flag that a committed END frame leaves. The
@@ -348,15 +356,14 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 - The 32 MiB full-length tests take about 90 minutes each (5,345 to 5,634
   s) and `alternate_32m_1m` 7,392 s, side by side in the release run of
   2267c7f, which took about 137 minutes in all. CI (`.ci/run` on a clean
-  clone with an empty HOME) took about 24 minutes on 591e3e9 alone, against
-  the 20 minutes that it aims at, mostly in five testbench builds of about
-  ten minutes each. The smoke builds now compile the testbench's 9 MB
-  coroutine at -O0 and the planted rows of the smoke set share one build
-  (verification plan, CI time). On b75aa91 CI passed in 1,201 s, one
-  second over the aim, while other runs loaded the machine (load average
-  22 to 47), with the whole-design synthesis for the pack check (1,183 s)
-  as its longest step, and on 2789f40 in 695 s (load average 10 to 52).
-  No time on an idle machine has been taken since.
+  clone with an empty HOME) took about 24 minutes on 591e3e9 alone, mostly
+  in five testbench builds of about ten minutes each. The smoke builds now
+  compile the testbench's 9 MB coroutine at -O0 and the planted rows of the
+  smoke set share one build (verification plan, CI time). With the tests of
+  release 2.1 in (48 smoke tests, 192 checks, 12 planted rows), CI passed in
+  941 s on the tree of 877c6df while four place and route seeds and an
+  egress test ran beside it. No time on an idle machine has been taken
+  since 591e3e9.
 - Status frames keep to 78 words of the replay buffer and wait in a status
   queue of 64 that table frames pass (E2). A table still waits behind a full
   status queue, which takes more than 90 status frames at once, about 300
@@ -417,7 +424,7 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   (each from its unit's out-of-context record). The whole card places in
   60,915 of 83,640 LUT cells (release 2.0). The egress sender uses 18
   EBR against the estimate of 10, and staging 8 against 16.
-- The card uses 206 of the 208 EBR, and the floorplan binds every one, so a
+- The card uses 204 of the 208 EBR (206 in release 2.0), and the floorplan binds every one, so a
   memory that grows needs the floorplan changed. The staging write FIFOs
   hold 32 entries, derived in the SDRAM interface budget for a worst case of
   21 that no test reaches (the unit test peaks at 10).

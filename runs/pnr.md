@@ -660,3 +660,27 @@ copies beside the controllers close sdram_clk on seed 2 as well. The margin
 left is now smallest on rx_clk, in the ingress framer's `write_data` input
 (8 LUT levels, 1.5% to spare on seed 1), and on core_clk in the pass-two
 ring's fill compare and the ingress marker take.
+
+## Release 2.1 RTL before release (5590d66)
+
+`make -k pnr-seeds` ran on the tree of 5590d66, whose RTL is that of release 2.1 as it stands: the frame buffer of 16 places with its skid, the training record and its crossing, the register port of VERSION, the string column scope and the training copy, and the egress blocks read through their output registers beside the sender's own copy of the sequence load. The machine was loaded by other runs. Seeds 1, 3 and 4 meet every clock. Seed 2 misses tx_clk.
+
+| Clock (constraint) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Least, release 2.0 |
+|---|---|---|---|---|---|
+| core_clk (90 MHz) | 94.44 | 92.55 | 93.84 | 93.93 | 92.63 |
+| sdram_clk (125 MHz) | 147.36 | 152.91 | 148.24 | 150.99 | 149.30 |
+| rx_clk (150 MHz) | 163.24 | 154.27 | 153.40 | 151.45 | 158.18 |
+| tx_clk (150 MHz) | 155.01 | **147.80** | 151.33 | 151.98 | 151.49 |
+
+```
+ERROR: Max frequency for clock  '$glbnet$egress.tx_clk': 147.80 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock       '$glbnet$core_clk': 92.55 MHz (PASS at 90.00 MHz)
+```
+
+The worst core_clk path on every seed is now inside the batch manager's pass-one CRC, `pass_one_crc.tail_count` to `tail_data` (10.59 to 10.80 ns, 8.29 to 8.50 ns of it routing). The seq_load net of release 2.0 is gone from the worst tx_clk paths, which are now sender control into `retrain_pulse`, `replay_probe` and `fetch_seq` (6.45 to 6.77 ns, 4.80 to 5.47 ns routing). The worst rx_clk paths run from the trainer's `skew_good` and `word_index` into its time-out timer (6.13 to 6.60 ns). The card takes 61,301 TRELLIS_COMB, 39,613 TRELLIS_FF and 204 of 208 DP16KD (206 in release 2.0).
+
+Before the skid of 5590d66, the frame buffer of 355832b alone missed core_clk on all four seeds (78.56 to 84.78 MHz): the manager's pass-one control ran to the buffer's output queue by the rx pins and back. The closure changes alone (a5202fa) gave core_clk 91.67 to 96.63 MHz and missed rx_clk on seed 2 (138.20 MHz, an ingress framer path), and the sequence load copy alone met every clock on seeds 2 and 3.
+
+One attempt at the seed 2 miss put the replay and retrain pulses through a flop of their own before their counters (1a7a197), since `retrain_pulse` only feeds a counter. The placement moved everywhere: tx_clk met on all four seeds (151.01 to 167.67 MHz), but core_clk missed on seeds 2 and 3 (87.14 and 84.63 MHz) and rx_clk on seed 3 (142.88 MHz). The change was reverted (4de7a89), so the tree's RTL is again that of the table above.
+
+Not met or not checked: tx_clk on seed 2, the release 2.1 aim of no least margin below release 2.0's on tx_clk (147.80 against 151.49 MHz) and core_clk (92.55 against 92.63 MHz), and the least rx_clk falls from 158.18 to 151.45 MHz. Hold, reset timing and crossing delays of these seeds are given below where they ran. The netlist smoke set, coverage and the full-length set were not run on this RTL. runs/pnr_5590d66_seed1.png is the placement of seed 1.
