@@ -268,7 +268,9 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   seed but moved the placement so that core_clk missed on two seeds, and was
   reverted. The least timing margins in release 2.0 itself are tx_clk on
   seed 3 (151.49 MHz, 1.0%) and core_clk on seeds 2 and 4 (92.63 and 92.67
-  MHz).
+  MHz). On the four seeds of 5590d66 hold, reset timing and every crossing
+  pass, with 0.035 ns of IDDRX2F hold slack on seed 1 after the assumed
+  skews.
 - tx_clk on seed 3 of release 2.0 does not cover the jitter that general
   routing adds to the tx PLL's reference. Its 0.066 ns of slack (151.49 MHz)
   is less than the 0.124 ns that the assumed 422 ps p-p can take from one

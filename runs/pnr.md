@@ -683,4 +683,11 @@ Before the skid of 5590d66, the frame buffer of 355832b alone missed core_clk on
 
 One attempt at the seed 2 miss put the replay and retrain pulses through a flop of their own before their counters (1a7a197), since `retrain_pulse` only feeds a counter. The placement moved everywhere: tx_clk met on all four seeds (151.01 to 167.67 MHz), but core_clk missed on seeds 2 and 3 (87.14 and 84.63 MHz) and rx_clk on seed 3 (142.88 MHz). The change was reverted (4de7a89), so the tree's RTL is again that of the table above.
 
-Not met or not checked: tx_clk on seed 2, the release 2.1 aim of no least margin below release 2.0's on tx_clk (147.80 against 151.49 MHz) and core_clk (92.55 against 92.63 MHz), and the least rx_clk falls from 158.18 to 151.45 MHz. Hold, reset timing and crossing delays of these seeds are given below where they ran. The netlist smoke set, coverage and the full-length set were not run on this RTL. runs/pnr_5590d66_seed1.png is the placement of seed 1.
+Not met or not checked: tx_clk on seed 2, the release 2.1 aim of no least margin below release 2.0's on tx_clk (147.80 against 151.49 MHz) and core_clk (92.55 against 92.63 MHz), and the least rx_clk falls from 158.18 to 151.45 MHz. The netlist smoke set, coverage and the full-length set were not run on this RTL. runs/pnr_5590d66_seed1.png is the placement of seed 1.
+
+`make hold-check`, `make reset-timing` and `make cdc-delays` then ran on each of the four routed seeds of 5590d66 and passed. Hold within one clock keeps 0.357 ns of slack at fast delays on every seed. The IDDRX2F transfers keep 0.035 ns on seed 1 and 0.099 to 0.105 ns on seeds 2 to 4 after the assumed skews (0.057 ns on seed 2 of release 2.0). The crossing check reads 1,525 crossing paths a seed, the training record's among them, all listed and within their bounds.
+
+```
+cdc_delays: pass, every crossing is listed and within its bound
+gearbox hold 1: fast delays, slack 0.035 ns
+```
