@@ -364,7 +364,8 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   smoke set share one build (verification plan, CI time). With the tests of
   release 2.1 in (48 smoke tests, 192 checks, 12 planted rows), CI passed in
   941 s on the tree of 877c6df while four place and route seeds and an
-  egress test ran beside it. No time on an idle machine has been taken
+  egress test ran beside it, and in 665 s on 1dbfedc while the hold, reset
+  timing and crossing checks of four seeds ran beside it. No time on an idle machine has been taken
   since 591e3e9.
 - Status frames keep to 78 words of the replay buffer and wait in a status
   queue of 64 that table frames pass (E2). A table still waits behind a full
