@@ -531,7 +531,9 @@ descriptor check                      on the slot that the SPI address names, fi
 
 The staging CRC of a full word is taken over two clocks (data terms first,
 then the state), so the CRC lags the last full word by a clock. A short last
-word still holds off the next word through ``busy``. Pass one waits six
+word goes through a byte a clock and holds off the next word through the
+manager's own copy of the tail count, which the testbench compares with the
+CRC's ``busy`` on every clock. Pass one waits six
 clocks for the writer idle flag and pass two for the flush, so neither reads
 the CRC early.
 

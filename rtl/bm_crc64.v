@@ -100,14 +100,16 @@ module bm_crc64 (
             state <= word_next;
         else if (busy) begin
             state      <= crc_bytes(state, {8'd0, tail_data}, 1);
-            tail_data  <= tail_data >> 8;
             tail_count <= tail_count - 3'd1;
         end
-        if (!start && !busy && word_valid && !word_count[3]) begin
-            tail_data  <= word_data[55:0];
+        if (!start && !busy && word_valid && !word_count[3])
             tail_count <= word_count[2:0];
-        end
     end
+
+    // The tail is loaded on every idle clock and read only after a load, so its enable is the local
+    // count alone and stays off the caller's input decision.
+    always @(posedge clk)
+        tail_data <= busy ? tail_data >> 8 : word_data[55:0];
 
 endmodule
 

@@ -512,7 +512,9 @@ module bm_unit #(
     wire out_clear  = out_valid && (!p1_in_valid || prs_take) && (!stage_write_valid || stage_take);
     wire out_free   = !out_valid || out_clear;
 
-    wire p1_crc_busy;
+    reg  [2:0]  p1_tail_left;
+    wire        p1_crc_busy = p1_tail_left != 3'd0;
+    wire        p1_crc_tail;
     wire [31:0] p1_crc;
 
     wire init_done = !state[0][B_INITCLR] && !state[1][B_INITCLR]
@@ -592,8 +594,26 @@ module bm_unit #(
 
     bm_crc64 pass_one_crc (
         .clk(clk), .start(begin_ok), .word_valid(data_accept), .word_data(batch_data),
-        .word_count(batch_count), .busy(p1_crc_busy), .crc(p1_crc)
+        .word_count(batch_count), .busy(p1_crc_tail), .crc(p1_crc)
     );
+
+    // The input decision keeps its own copy of the CRC's tail count, so the CRC can be placed apart from
+    // it without a path there and back. Both are kept, or synthesis merges them.
+    initial p1_tail_left = 3'd0;
+    (* keep *)
+    always @(posedge clk)
+        if (begin_ok)
+            p1_tail_left <= 3'd0;
+        else if (p1_crc_busy)
+            p1_tail_left <= p1_tail_left - 3'd1;
+        else if (data_accept && !batch_count[3])
+            p1_tail_left <= batch_count[2:0];
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (p1_crc_busy !== p1_crc_tail)
+            $error("bm_unit: tail copy %0d against the pass-one CRC's busy %b", p1_tail_left, p1_crc_tail);
+`endif
 
     // The parser's walk reports at most one of its row and string causes, the first in stream order.
     // A hasher overrun has no place in the stream and counts only when nothing else failed the pass.

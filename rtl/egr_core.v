@@ -381,6 +381,13 @@ module egr_core #(
     // counters, cleared only at power-on, cross in Gray code
     reg [15:0] tx_replays;
     reg [15:0] tx_retrains;
+
+    // the sender's pulses are taken through a flop of their own, so the
+    // pulse flops stay beside the sender's control and the counters can be
+    // placed apart from it
+    reg replay_counted;
+    reg retrain_counted;
+
     reg [15:0] replay_gray;
     reg [15:0] retrain_gray;
 
@@ -389,12 +396,16 @@ module egr_core #(
         tx_retrains = 16'd0;
         replay_gray = 16'd0;
         retrain_gray = 16'd0;
+        replay_counted = 1'b0;
+        retrain_counted = 1'b0;
     end
 
     always @(posedge tx_clk) begin
-        if (replay_pulse)
+        replay_counted <= replay_pulse;
+        retrain_counted <= retrain_pulse;
+        if (replay_counted)
             tx_replays <= tx_replays + 16'd1;
-        if (retrain_pulse)
+        if (retrain_counted)
             tx_retrains <= tx_retrains + 16'd1;
         replay_gray <= tx_replays ^ (tx_replays >> 1);
         retrain_gray <= tx_retrains ^ (tx_retrains >> 1);

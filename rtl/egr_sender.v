@@ -213,9 +213,9 @@ module egr_sender #(
 
     reg reply_ack;
     reg reply_ack_ok;
-    reg reply_ack_moves;
+    reg reply_ack_advance;
     reg reply_nak_ok;
-    reg reply_nak_moves;
+    reg reply_nak_advance;
     reg reply_link_up;
     reg reply_link_down;
     reg [15:0] reply_argument_q;
@@ -224,9 +224,11 @@ module egr_sender #(
     always @(posedge clk) begin
         reply_ack <= reply_held && reply_held_type == REPLY_ACK && !rst;
         reply_ack_ok <= reply_held && reply_held_type == REPLY_ACK && ack_advance <= window && !rst;
-        reply_ack_moves <= ack_advance != 16'd0;
+        reply_ack_advance <= reply_held && reply_held_type == REPLY_ACK && ack_advance <= window
+                             && ack_advance != 16'd0 && !rst;
         reply_nak_ok <= reply_held && reply_held_type == REPLY_NAK && nak_advance <= window && !rst;
-        reply_nak_moves <= nak_advance != 16'd0;
+        reply_nak_advance <= reply_held && reply_held_type == REPLY_NAK && nak_advance <= window
+                             && nak_advance != 16'd0 && !rst;
         reply_link_up <= reply_held && reply_held_type == REPLY_LINK && reply_held_argument[0] && !rst;
         reply_link_down <= reply_held && reply_held_type == REPLY_LINK && !reply_held_argument[0] && !rst;
         reply_argument_q <= reply_held_argument;
@@ -249,7 +251,7 @@ module egr_sender #(
     wire nak_in_window = base_known && reply_nak_ok;
     wire base_reply = !base_known && !training && !train_pending && !replay_pending && burst_idle
                       && reply_ack;
-    wire advance = (ack_in_window && reply_ack_moves) || (nak_in_window && reply_nak_moves);
+    wire advance = base_known && (reply_ack_advance || reply_nak_advance);
     wire [15:0] advance_to = ack_in_window ? reply_next_q : reply_argument_q;
     wire link_report_up = reply_link_up;
     wire link_report_down = reply_link_down;

@@ -179,8 +179,6 @@ module ing_train #(
             state <= S_WAIT;
             link_up <= 1'b0;
             start <= 1'b1;
-            timer <= 18'd0;
-            timed_out <= 1'b0;
             arm(WAIT_LENGTH);
         end
     endtask
@@ -401,6 +399,13 @@ module ing_train #(
         if (reset_seen && !rst)
             start <= 1'b1;
         reset_seen <= rst;
+
+        // The time-out restarts on the registered start, a clock after the state that began training,
+        // so that no state decode reaches the 18 timer flops.
+        if (start || rst) begin
+            timer <= 18'd0;
+            timed_out <= 1'b0;
+        end
 
         if (rst) begin
             begin_training;
