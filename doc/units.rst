@@ -520,7 +520,9 @@ link error marker between batches     the number is consumed a clock after the m
                                       is taken, and no frame is taken on that clock
 SPI write to a descriptor slot        applied a clock after the write strobe (see the
                                       interface manual)
-register read                         the value passes two registers
+register read                         the address is registered again beside the
+                                      read multiplexers, and the value passes two
+                                      registers after them
 status message                        the status queue's fill flag is a clock late
 descriptor check                      on the slot that the SPI address names, five
                                       clocks after the address or a descriptor register

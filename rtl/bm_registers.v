@@ -568,15 +568,21 @@ module bm_registers (
                        train_eyes_copy[8*address[2:0] +: 8], 1'b0, train_taps_copy[7*address[2:0] +: 7]};
     end
 
-    // The read value passes two registers, the first holding the status and descriptor groups apart.
-    // The address is set eight SCLK edges before the read is captured, so both have settled by then.
-    wire [1:0] read_slot = address[4:3] - 2'd2;
+    // The address is registered again beside the read multiplexers, which the SPI unit's own flop
+    // cannot reach in a clock across the die. The read value then passes two registers, the first
+    // holding the status and descriptor groups apart. The address is set eight SCLK edges before the
+    // read is captured, so all three have settled by then.
+    reg [7:0] read_address;
+    always @(posedge clk)
+        read_address <= address;
+
+    wire [1:0] read_slot = read_address[4:3] - 2'd2;
     reg [31:0] status_value;
     reg [31:0] descriptor_value;
 
     always @(*) begin
         status_value = 32'd0;
-        case (address)
+        case (read_address)
             ADDRESS_ID:               status_value = ID_VALUE;
             ADDRESS_LINK:             status_value = {next_batch, 4'd0, slot_busy, 5'd0, link_now};
             ADDRESS_RESET_CAUSE:      status_value = {23'd0, reset_cause};
@@ -593,20 +599,20 @@ module bm_registers (
             ADDRESS_REFUSED:          status_value = writes_refused;
             ADDRESS_VERSION:          status_value = VERSION_VALUE;
             default:
-                if (address[7:3] == ADDRESS_TRAIN[7:3])
+                if (read_address[7:3] == ADDRESS_TRAIN[7:3])
                     status_value = train_word;
         endcase
     end
 
     always @(*) begin
         descriptor_value = 32'd0;
-        case (address[2:0])
+        case (read_address[2:0])
             3'd0: descriptor_value = {20'd0, refusal[read_slot], 2'd0, columns_minus1[read_slot],
                                       slot_valid[read_slot] && string_held[read_slot], refused[read_slot],
                                       slot_busy[read_slot], slot_valid[read_slot]};
             3'd1, 3'd2, 3'd3, 3'd4:
-                descriptor_value = {4'd0, column_offset[4*read_slot + address[2:0] - 1], 11'd0,
-                                    column_width[4*read_slot + address[2:0] - 1]};
+                descriptor_value = {4'd0, column_offset[4*read_slot + read_address[2:0] - 1], 11'd0,
+                                    column_width[4*read_slot + read_address[2:0] - 1]};
             3'd5: descriptor_value = {22'd0, partitions[read_slot]};
             3'd6: descriptor_value = base[read_slot];
             default: descriptor_value = {18'd0, string_maximum[read_slot], 4'd0, string_column[read_slot]};

@@ -339,7 +339,8 @@ module core_top #(
             clk_reset_copy histogram_reset (.clk(clk), .set(rst), .early(rst), .rst(rst_histogram));
             clk_reset_copy combiner_reset  (.clk(clk), .set(rst), .early(rst), .rst(rst_combiner));
 
-            // bank selects, base, row lead and flush registered again at each lane
+            // Bank selects, base, row lead and flush are registered again at each lane. The copies are
+            // kept, or synthesis merges them into lane 0's and its nets cross the die to lane 3.
             reg  [1:0]  lane_count_bank;
             reg  [1:0]  lane_offset_bank;
             reg  [31:0] lane_region_base;
@@ -347,6 +348,7 @@ module core_top #(
             reg  [2:0]  lane_row_lead;
             reg         lane_flush_start;
 
+            (* keep *)
             always @(posedge clk) begin
                 lane_count_bank  <= count_bank;
                 lane_offset_bank <= offset_bank;
