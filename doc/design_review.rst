@@ -887,11 +887,12 @@ values.
        the frame buffer's read side and its path to the batch manager are
        rebuilt. The 200 MHz aim stays listed with its figure where it is
        not met.
-     - Egress out of context, run 41 (tx_clk 182.22 to 196.31 MHz on seeds
-       1 to 5, 200 MHz not met); ingress out of context, runs 18 and 19;
-       whole card on 5590d66 (runs/pnr.md), where the frame buffer's read
-       path is no longer a worst path, seeds 1, 3 and 4 meet every clock
-       and seed 2 misses tx_clk (147.80 MHz)
+     - Egress out of context, run 42 on 645ba12 (tx_clk 187.02 to 198.29
+       MHz on seeds 1 to 5, 200 MHz not met); ingress out of context, run
+       20 on the RTL of 645ba12 (rx_clk 193.31 to 206.06 MHz, seed 3 below
+       200 MHz); whole card on 645ba12 (runs/pnr.md, section "Release 2.1
+       closure (645ba12)"), where the frame buffer's read path is no longer
+       a worst path and every clock meets on all four seeds
 
 .. list-table::
    :header-rows: 1

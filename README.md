@@ -257,30 +257,35 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 
 ### Known issues
 
-- The release 2.1 RTL misses tx_clk on seed 2 of the whole card (147.80
-  MHz against 150), and its least core_clk (92.55 MHz, seed 2) and tx_clk
-  fall below release 2.0's 92.63 and 151.49 MHz, against the aim of release
-  2.1 (place and route record, section "Release 2.1 RTL before release
-  (5590d66)"). Seeds 1, 3 and 4 meet every clock. The worst core_clk paths
-  run inside the batch manager's pass-one CRC with 8.3 to 8.5 ns of
-  routing, and the worst tx_clk paths are sender control with 4.8 to 5.5 ns
-  of routing. A flop on the retrain and replay pulses met tx_clk on every
-  seed but moved the placement so that core_clk missed on two seeds, and was
-  reverted. The least timing margins in release 2.0 itself are tx_clk on
-  seed 3 (151.49 MHz, 1.0%) and core_clk on seeds 2 and 4 (92.63 and 92.67
-  MHz). On the four seeds of 5590d66 hold, reset timing and every crossing
-  pass, with 0.035 ns of IDDRX2F hold slack on seed 1 after the assumed
-  skews.
-- tx_clk on seed 3 of release 2.0 does not cover the jitter that general
-  routing adds to the tx PLL's reference. Its 0.066 ns of slack (151.49 MHz)
-  is less than the 0.124 ns that the assumed 422 ps p-p can take from one
-  tx_clk period, which leaves -0.058 ns, so it needs 152.84 MHz in nextpnr's
-  figure. Seeds 1, 2 and 4 keep 0.469, 0.243 and 0.477 ns, and sdram_clk keeps
-  1.261 ns or more. nextpnr includes no clock jitter. The PLL's own period
-  jitter is charged against no sdram_clk or tx_clk path either, and at the
-  0.3 ns p-p that the budgets assume for core_clk it would alone exceed the
-  seed 3 slack (clock and reset plan, reference jitter from general
-  routing).
+- Closure of release 2.1 rests on a placement that moves with every change.
+  Of the seven RTL variants placed and routed on the way to 645ba12, six
+  missed one clock on at least one seed, each on a path that another
+  variant had met (place and route record, section "Release 2.1 closure
+  (645ba12)"). On 645ba12 every clock meets on all four seeds, and the
+  least figures are core_clk 99.97, sdram_clk 152.04, rx_clk 164.15 and
+  tx_clk 155.26 MHz. The worst rx_clk path on three seeds is the ingress
+  trainer's phase counter `remaining`, with nine or ten LUT levels in the
+  card's netlist where it missed, and the worst tx_clk path on two seeds is
+  the sender's `train_pending` or `training` into `fetch_seq`. A change that
+  chose the fetch flush number from flops alone removed that tx_clk path
+  but is not in the tree, because every run that carried it missed another
+  clock on some seed.
+- Out of context the egress link reaches 187.02 to 198.29 MHz on tx_clk
+  over seeds 1 to 5 of 645ba12 (run 42, runs/ooc_egr.md), and the ingress
+  link 202.96, 204.58, 193.31 and 206.06 MHz on rx_clk over seeds 1 to 4
+  (run 20, runs/ooc_ing.md), against the 200 MHz aim of each. The egress
+  limits are status queue, skid and packer control paths of 5.04 to 5.35
+  ns, 3.4 to 4.1 ns of it routing, and the ingress miss of seed 3 is the
+  trainer's phase counter.
+- nextpnr includes no clock jitter. On 645ba12 the least tx_clk slack is
+  0.225 ns (seed 2, 155.26 MHz against 150.01), which keeps 0.101 ns after
+  the 0.124 ns that the assumed 422 ps p-p of reference jitter from general
+  routing can take from one tx_clk period, and sdram_clk keeps 1.423 ns or
+  more. Seed 3 of release 2.0 (151.49 MHz, 0.066 ns) did not cover it and
+  would need 152.84 MHz. The PLL's own period jitter is charged against no
+  sdram_clk or tx_clk path, and at the 0.3 ns p-p that the budgets assume
+  for core_clk it would alone exceed the tx_clk slack of seed 2 (clock and
+  reset plan, reference jitter from general routing).
 - String key tests: the parser unit tests deal a row that breaks a string
   rule and a truncated last row without checking their partitions, a
   reading the specification does not settle, and force the hasher busy
@@ -408,18 +413,11 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   on five plants in its own testbench outside the card (`make cdc-checks`,
   in CI). The first-clock probes cover the 16 FIFO crossings on an idle
   card, by forcing signals inside it, and not the synchronizers.
-- Out of context, the egress link reaches 184.84, 182.22, 196.31, 193.12
-  and 192.57 MHz on tx_clk over seeds 1 to 5 of 48f38a4, whose 18 blocks
-  are read through their output registers, against its 200 MHz aim (run 41,
-  runs/ooc_egr.md). No block RAM read is the worst path any more, and the
-  limits are control paths of 5.09 to 5.49 ns, 3.2 to 4.2 ns of it routing.
-  The ingress link reaches 213.45, 224.52, 201.01 and 195.16 MHz on rx_clk
-  over seeds 1 to 4 of a54707e (the training record, run 18) and 214.96 and
-  213.68 MHz on seeds 1 and 2 of 355832b (the frame buffer, run 19), so
-  seed 4 of a54707e misses the 200 MHz aim on a framer path. The two changes
-  together were not run out of context. The trainer's phase counter,
-  time-out timer and training-word flag keep 6 to 9 LUT levels
-  (runs/ooc_ing.md).
+- The ingress trainer's phase counter, time-out timer and training-word
+  flag kept 6 to 9 LUT levels in the out-of-context runs up to run 19
+  (runs/ooc_ing.md). ing_train of 645ba12 synthesized alone with
+  `synth_ecp5 -nowidelut` gives the phase counter five, and no level count
+  of the whole card's netlist is made.
 - LUT estimates are exceeded: staging 7,416 LUT cells against 6,000 since
   its write FIFOs moved to distributed RAM (6,602 before; the staging
   out-of-context target fails its area check, runs/ooc_sdr.md), egress

@@ -634,3 +634,16 @@ On ae09a85 the worst tx_clk path of seed 3 is the sender's `train_pending` into 
 ### Not checked
 
 The rx_clk miss of seed 2 is not fixed, and core_clk's least margin stays below release 2.0's. The `-nowidelut` flow was not run out of context. The model's output register follows the primitive's documented function (loaded from the read latch while OCE is high, cleared by the port's reset). The installed cells_sim.v declares DP16KD as an empty blackbox, so the model could not be compared with another simulation of the primitive, and the reset and OCE of the output register are not exercised because the egress ties them.
+
+## Sender advance flags and counter pulse flops (run 42)
+
+Run 42 is `make -k -j5 egr-ooc-seeds` on 645ba12, whose egress RTL is that of f9da9d0. The sender registers ACK and NAK advance as one flag each (window check and nonzero advance taken together before the register), and the replay and retrain pulses reach their counters through a flop of their own. Run 42a is the same command on a copy of f9da9d0 whose sender also chose the sequence number of a fetch flush from flops alone, a change that is not in the tree (place and route record, section "Release 2.1 closure (645ba12)").
+
+| Figure | Run 41 (48f38a4) | Run 42a | Run 42 (645ba12) | Target |
+|---|---|---|---|---|
+| tx_clk seeds 1 to 5 (MHz) | 184.84, 182.22, 196.31, 193.12, 192.57 | 181.09, 190.11, 177.34, 182.62, 193.57 | 187.02, 189.57, 191.09, 198.29, 195.39 | 200 |
+| tx_clk mean, worst (MHz) | 189.81, 182.22 | 184.95, 177.34 | 192.27, 187.02 | |
+| core_clk seeds 1 to 5 (MHz) | 252.08, 239.64, 237.93, 250.06, 248.57 | 230.47, 247.95, 225.68, 243.90, 244.38 | 238.66, 233.81, 243.07, 230.20, 244.56 | 120 |
+| TRELLIS_COMB, TRELLIS_FF (nextpnr) | 5,282, 2,858 | | 5,296, 2,860 | |
+
+tx_clk still misses 200 MHz on every seed, so `make egr-ooc` exits non-zero. Run 42 gains 2.5 MHz on the mean and 4.8 MHz on the worst seed over run 41, within the 8 MHz that this record takes as placement noise. Its worst paths are the same kinds as in run 41: the framer's message prefix into `head_word` (seed 1, 5.35 ns, 4.05 ns routing), the status queue into the message and merged skids (seeds 2 and 3), the packer into `stage_data` (seed 4) and `ack_seq` into `tx_seq_next` (seed 5). None starts at a block RAM or in the changed sender control. Hold was not checked.

@@ -202,3 +202,16 @@ The worst core_clk path on both seeds is now the block RAM read into the output 
 - `-nowidelut` was tried twice (on the RTL of runs 5 and 9). In both the static placer did not converge (RAM overlap stuck at 33%, stopped after 4,000 to 4,500 iterations), so it has no figure and the default was kept.
 - Hold was not checked, and the cross-domain paths that nextpnr lists (core_clk to rx_clk through `hold_rx` into the rx reset chain, rx_clk to core_clk through the link state synchronizer) were not bounded.
 - The I/O primitives, the ECLK to SCLK transfer in IDDRX2F and the DELAYF controls are outside this run.
+
+## Frame buffer, skid and training record together (run 20)
+
+Run 20 is `make ing-ooc` with `ING_SEED` 1 to 4 on f9da9d0, each seed in a build folder of its own (`ING_BUILD=build/ing_ooc1` and so on), side by side with the card's place and route. Its ingress RTL is that of 645ba12: the frame buffer of run 19, the two-entry skid to the batch manager, the training record of run 18 and the trainer's time-out restarted on the registered `start`.
+
+| Seed | rx_clk (MHz) | core_clk (MHz) | Worst rx_clk path | ns (routing) |
+|---|---|---|---|---|
+| 1 | 202.96 | 160.57 | framer `halted` to `next_number` | 4.93 (3.63) |
+| 2 | 204.58 | 162.15 | buffer `read_blocked` to framer `committed_frames` | 4.89 (3.58) |
+| 3 | **193.31** | 160.05 | trainer `tap` to `remaining` | 5.17 (3.42) |
+| 4 | 206.06 | 163.43 | framer `halted` to `next_number` | 4.85 (3.56) |
+
+Seed 3 misses the 200 MHz aim on the trainer's phase counter, which is also the worst rx_clk path of the whole card on three of its four seeds (place and route record, section "Release 2.1 closure (645ba12)"), and `make ing-ooc ING_SEED=3` exits non-zero. Seeds 1, 2 and 4 pass with 1.5% to 3.0% to spare. Every seed uses 3,076 TRELLIS_COMB, 2,363 TRELLIS_FF and 4 DP16KD. Hold was not checked.

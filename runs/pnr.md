@@ -691,3 +691,50 @@ Not met or not checked: tx_clk on seed 2, the release 2.1 aim of no least margin
 cdc_delays: pass, every crossing is listed and within its bound
 gearbox hold 1: fast delays, slack 0.035 ns
 ```
+
+## Release 2.1 closure (645ba12)
+
+Each run below is `make -k pnr-seeds` on the four seeds, on the tree named in its row or on a copy of f9da9d0 with the changes listed applied. The runs went side by side, up to twelve place and route jobs at once. Every change moved the placement of the whole card, so each row is a new placement and not a step from the one above it.
+
+| Run | RTL | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|---|
+| 5590d66 | as in the section above | 92.55 to 94.44 | 147.36 to 152.91 | 151.45 to 163.24 | **147.80** to 155.01 |
+| A | f9da9d0: CRC tail copy, sender advance flops, pulse flop, trainer time-out on `start` | 98.53 to 101.67 | 149.99 to 154.87 | 167.36 to 174.06 | **145.48** (seed 3) to 166.22 |
+| B | A and the flush number from flops alone | **89.24** (seed 1) to 93.20 | 146.65 to 157.08 | 166.86 to 175.93 | 159.21 to 164.77 |
+| C1 | B and the lane copies kept | **88.01** (seed 3) to 104.60 | 147.28 to 159.82 | **143.99** (seed 2), **148.79** (seed 4) to 156.99 | 153.19 to 157.65 |
+| C2 | A and the lane copies kept | 96.02 to 102.54 | 149.32 to 155.67 | **144.70** (seed 2) to 174.76 | **149.25** (seed 3) to 165.02 |
+| D1 | C1 and the read address register | 101.46 to 104.48 | 146.95 to 156.20 | 162.50 to 178.64 | **148.63** (seed 2) to 165.10 |
+| D2 | B and the read address register | 94.88 to 100.88 | 143.74 to 157.68 | **138.56** (seed 4) to 172.27 | 152.09 to 165.26 |
+| D3 | C2 and the read address register, the RTL of 645ba12 | 99.97 to 100.64 | 152.04 to 163.35 | 164.15 to 172.27 | 155.26 to 167.03 |
+
+Run D3 meets every clock on every seed, and each clock's least figure is above release 2.0's (core_clk 92.63, sdram_clk 149.30, rx_clk 158.18 and tx_clk 151.49 MHz). Its RTL is that of 645ba12, which is the release candidate.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|
+| 1 | 100.64 | 154.44 | 168.98 | 167.03 |
+| 2 | 99.97 | 152.04 | 165.54 | 155.26 |
+| 3 | 100.04 | 163.35 | 164.15 | 161.79 |
+| 4 | 100.02 | 159.06 | 172.27 | 157.63 |
+
+The changes, by the path that each removes:
+
+- Pass-one CRC (core_clk, every seed of 5590d66). The manager's input decision read the CRC's `busy`, and the CRC's tail register loaded on that decision, so the path ran from the CRC to the manager and back (10.6 to 10.8 ns). The manager now keeps its own copy of the tail count, kept apart from the CRC's by `keep` and compared with it by an assertion on every clock, and the tail shifts or loads on the local count alone.
+- Sender control (tx_clk, seed 2 of 5590d66). ACK and NAK advance are each one registered flag, in place of a window flag and a moved flag combined after the register, and the replay and retrain pulses reach their counters through a flop of their own.
+- Trainer time-out (rx_clk, the worst path on every seed of 5590d66). The 18-bit time-out restarts on the registered `start`, a clock after the state that begins a training, rather than from the state decode.
+- Lane copies (core_clk, seed 1 of run B). core_top registers bank selects, base, row lead and flush again at each lane, but synthesis merged the four copies into lane 0's, so lane 3's combiner read `lane[0].lane_row_lead` across the die (3.50 ns in one net, 11.21 ns in all). The copies now carry `keep`, and the card has 126 more flops in the lanes' registers.
+- Read address (core_clk, seed 3 of run C1). The register port's read multiplexers took the SPI unit's address flop, which sat by the SPI pins, 2.62 and 3.13 ns of routing away (11.36 ns to `descriptor_held`). The address is now registered again beside the multiplexers, which adds a clock to a read that has eight SCLK edges to settle.
+
+Run B's change, which chose the sequence number of a fetch flush from flops alone, removed the path that failed tx_clk on seed 3 of run A (`train_pending` to `fetch_seq`, 6.87 ns with six LUT levels). It is not in 645ba12, because the runs that carried it missed another clock on some seed. In D3 that path is again the worst tx_clk path on seeds 2 and 4 (6.44 and 6.34 ns).
+
+The worst paths of D3 on seed 2:
+
+```
+rx_clk   6.04 ns (1.66 logic, 4.39 routing) ingress.core.train.tap to ingress.core.train.remaining
+core_clk 10.00 ns (2.02 logic, 7.99 routing) ingress.core.batch_skid.head to ingress.core.batch_skid.tail_next
+tx_clk   6.44 ns (1.66 logic, 4.79 routing) egress.core.sender.train_pending to egress.core.sender.fetch_seq
+sdram_clk 6.58 ns (2.02 logic, 4.56 routing) staging.channel[1].read_fifo.read_pointer_sync.stage1 to read_pointer_w
+```
+
+The trainer's phase counter `remaining` is the worst rx_clk path on three seeds of D3 and on both rx_clk misses of C1 and C2, where it had nine or ten LUT levels in the card's netlist. Synthesized alone, ing_train gives it five. The card takes 61,326 TRELLIS_COMB, 39,914 TRELLIS_FF and 204 of 208 DP16KD on every seed of D3. runs/pnr_645ba12_seed1.png is the placement of seed 1.
+
+Hold, reset timing and the crossing check were not run on D3 outside the release run, which runs them on the same RTL.
