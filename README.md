@@ -61,14 +61,16 @@ against release 1.1 (`make parser-size`) and the port sites against release
 
 ## Status
 
-Release 2.0 is commit 2267c7f, whose RTL is that of d3be9fb. `make release`
-ran on a fresh clone of it whose build folder started empty (runs/release.md,
-section "Release 2.0"), and its summary passed every check: every clock met
-on all four seeds, hold, reset timing and every crossing were met, the
-netlist smoke set, line coverage, the full-length set, the four-state reset
-run, the protocol models and the pin check passed, the parsers grew by 9.4%
-against the tenth allowed, and the ports are those of release 1.1. The
-commits after 2267c7f add tests and documents and change no RTL.
+Release 2.1 is commit 645ba12. `make release` ran on a fresh clone of it
+whose build folder started empty (runs/release.md, section "Release 2.1"),
+and its summary passed every check: every clock met on all four seeds, each
+clock's least figure above release 2.0's, hold, reset timing and every
+crossing met, the netlist smoke set, line coverage, the full-length set, the
+four-state reset run, the protocol models and the pin check passed, the
+parsers grew by 9.4% against the tenth allowed, and the ports are those of
+release 1.1. The commits after 645ba12 add records and documents and change
+no RTL. Release 2.0 is commit 2267c7f, whose RTL is that of d3be9fb
+(runs/release.md, section "Release 2.0").
 
 Release 2.0 adds string keys and the tables under held acknowledgements to
 release 1.1 (273d456), on the same pins:
@@ -95,13 +97,11 @@ release 1.1 (273d456), on the same pins:
   tx_clk needed once the string keys moved the placement.
 
 The figures below name their run and commit. Where none is named they come
-from the release run of 2267c7f.
+from the release run of 2267c7f (release 2.0).
 
-### Release 2.1, not yet released
+### Release 2.1
 
-The tree after release 2.0 carries the RTL of release 2.1 on the same pins.
-`make release` has not run on it, and the release stays open until it has
-passed on a clean checkout. It adds:
+Release 2.1 (645ba12) keeps the pins of release 2.0 and adds:
 
 - VERSION at 0x0F (0x02010001, bit 0 string keys), and the identification
   steps that tell release 1.1 from release 2.0, where VERSION reads zero
@@ -125,6 +125,16 @@ passed on a clean checkout. It adds:
   design review V2).
 - The egress blocks read through their output registers and the sender's
   own copy of the sequence load (design review V5).
+- Closure on the same pins: the pass-one CRC's tail count copied beside the
+  manager's input decision, the sender's advance flags and counter pulse
+  flops, the trainer's time-out restarted on a registered start, the lane
+  copies of core_top kept apart, and the register port's read address
+  registered beside its multiplexers (place and route record, section
+  "Release 2.1 closure (645ba12)"). On the release run core_clk reaches
+  100.64, 99.97, 100.04 and 100.02 MHz on seeds 1 to 4 (90 MHz), sdram_clk
+  154.44, 152.04, 163.35 and 159.06 MHz (125), rx_clk 168.98, 165.54, 164.15
+  and 172.27 MHz and tx_clk 167.03, 155.26, 161.79 and 157.63 MHz (150),
+  with 61,326 TRELLIS_COMB, 39,914 TRELLIS_FF and 204 of 208 DP16KD.
 - Top-level tests of the identification, the string column scope, the
   training record, table latency under one frame error, a long hold, link
   state 0 at a table, a pass-two failure under a hold, an ACK in a probe's
@@ -146,51 +156,55 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 
 ### Met
 
-- Timing, release 2.0 (`make release` on 2267c7f, runs/pnr.md, section
-  "String keys with registered egress control (d3be9fb)", and
-  runs/release.md): every clock meets its constraint on all four seeds, with
-  no allow-fail or allow-unconstrained option, on the pins of release 1.1
-  (`make frozen-ports`: 46 ports, 241 sites and 241 I/O settings unchanged
-  against 273d456). core_clk reaches 96.19, 92.63, 95.74 and 92.67 MHz on
-  seeds 1 to 4 (90 MHz), sdram_clk 154.27, 150.90, 149.30 and 161.47 MHz
-  (125), rx_clk 173.61, 158.18, 174.22 and 175.50 MHz and tx_clk 164.64,
-  158.73, 151.49 and 164.85 MHz (150). The same four seeds gave the same
-  figures in a separate clone of the same RTL before the release run.
+- Timing, release 2.1 (release run of 645ba12, runs/release.md): every
+  clock meets its constraint on all four seeds, with no allow-fail or
+  allow-unconstrained option, on the pins of release 1.1 (`make
+  frozen-ports`: 46 ports, 241 sites and 241 I/O settings unchanged against
+  273d456). The least figures over the four seeds are core_clk 99.97 MHz
+  (90), sdram_clk 152.04 MHz (125), rx_clk 164.15 MHz and tx_clk 155.26 MHz
+  (150), each above release 2.0's 92.63, 149.30, 158.18 and 151.49 MHz. The
+  same four seeds gave the same figures in a separate tree of the same RTL
+  before the release run.
 - Hold is met on every register-to-register path within one clock on all
-  four seeds, worst slack 0.357 ns at fast delays and 0.471 ns at slow
-  delays (`make hold-check`). nextpnr 0.11.1 prints nothing for hold when no
-  path fails and takes the delay between related clocks with the wrong sign,
-  so the figures come from the project's own check over nextpnr's SDF and
-  the Trellis cell database, which rejects a planted violation and 12
-  planted input faults (`make hold-selftest`, in CI, runs/hold.md).
-- Reset recovery and removal at 139 reset registers, 16 synchronizer stages
-  and hold on the 32 IDDRX2F transfers pass on every seed (`make
-  reset-timing`; worst removal slack 0.255 ns on seed 1 and IDDRX2F hold
-  slack 0.057 ns on seed 2, both at fast delays after the assumed skews).
+  four seeds of 645ba12, worst slack 0.316 ns at fast delays and 0.391 ns at
+  slow delays (`make hold-check`). nextpnr 0.11.1 prints nothing for hold
+  when no path fails and takes the delay between related clocks with the
+  wrong sign, so the figures come from the project's own check over
+  nextpnr's SDF and the Trellis cell database, which rejects a planted
+  violation and 12 planted input faults (`make hold-selftest`, in CI,
+  runs/hold.md).
+- Reset recovery and removal at 142 reset registers, 16 synchronizer stages
+  and hold on the 32 IDDRX2F transfers pass on every seed of 645ba12 (`make
+  reset-timing`; worst removal slack 0.252 ns on seed 1 and IDDRX2F hold
+  slack 0.038 ns on seed 4, both at fast delays after the assumed skews).
 - Every clock crossing is listed in the specification and meets its routed
-  delay and skew bound on all four seeds, 1,374 crossing paths a seed
-  (`make cdc-delays`, runs/cdc_delays.md). The check catches eight planted
-  faults.
+  delay and skew bound on all four seeds of 645ba12, 1,525 crossing paths a
+  seed (`make cdc-delays`, runs/cdc_delays.md). The check catches eight
+  planted faults.
 - ecppack packs a bitstream of every seed, and the routed clock primitives
   sit on the sites of the clock and reset plan (`make pnr`). None is
   committed.
-- Utilization on every seed: 60,915 TRELLIS_COMB and 38,840 TRELLIS_FF of
-  83,640, 634 TRELLIS_RAMW, 206 of 208 DP16KD, 56 MULT18X18D, 3 EHXPLLL and
-  241 TRELLIS_IO.
-- Parser growth: both passes take 19,684 LUT cells against the 17,993 of
+- Utilization on every seed of 645ba12: 61,326 TRELLIS_COMB and 39,914
+  TRELLIS_FF of 83,640 and 204 of 208 DP16KD. Release 2.0 took 60,915 and
+  38,840, 634 TRELLIS_RAMW, 206 DP16KD, 56 MULT18X18D, 3 EHXPLLL and 241
+  TRELLIS_IO.
+- Parser growth (release runs of 2267c7f and 645ba12 alike): both passes take 19,684 LUT cells against the 17,993 of
   release 1.1 at 273d456, +1,691 (+9.4%) against a limit of +10% (19,792),
   by the same count script (`make parser-size`, runs/parser_baseline.md).
   MULT18X18D go from 32 to 56, three more in each of the eight lanes for
   the second key word a clock (design review K1), and no EBR or pin is
   added.
-- The smoke set passes on the synthesized netlist: all 34 tests that a
-  netlist can run, 130 checks (`make gate-smoke`, runs/gate_smoke.md gives
-  the method). The boundary and hasher overrun tests force and probe RTL
+- The smoke set passes on the synthesized netlist of 645ba12: all 41 tests
+  that a netlist can run, 162 checks (`make gate-smoke`, runs/gate_smoke.md
+  gives the method). The boundary and hasher overrun tests force and probe RTL
   signals and run on the RTL only.
-- Line coverage of the RTL by the smoke set is 96.5% (1,813 of 1,878 lines,
-  nothing excluded), against the 90% that a release needs (`make coverage`).
-- Full-length set (`make tb-full`): 18 tests, 67 checks, all passing with no
-  listed miss. Every 32 MiB rate test gives 4.726 Gb/s of ingress payload
+- Line coverage of the RTL of 645ba12 by the smoke set is 96.7% (1,868 of
+  1,931 lines, nothing excluded), against the 90% that a release needs
+  (`make coverage`).
+- Full-length set (`make tb-full`) on 645ba12: 24 tests, 93 checks, all
+  passing with no listed miss, every table within 38.15 us of its batch's
+  last row (runs/release.md, section "Release 2.1"). The figures that
+  follow are those of release 2.0's 18 tests and 67 checks. Every 32 MiB rate test gives 4.726 Gb/s of ingress payload
   and 5.108 to 5.119 Gb/s of egress payload with its table within 9.70 us:
   8-byte, 4,096-byte and mixed rows, one partition, a skewed key, and the
   string keys of mixed lengths 0 to 32 at 512 partitions (`str_32m_mixed`,

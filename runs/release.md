@@ -1,3 +1,84 @@
+# Release 2.1
+
+Release 2.1 is commit 645ba12. `make release` ran on a fresh clone of that
+commit whose build folder started empty, and ended after about 124 minutes
+with exit code 0. Every check passed. The summary below is the script's own
+output (build/release/summary.md of that clone).
+
+```
+release summary, commit 645ba12b91429f077dab81e9f080144d10f14d0c
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | LUT | FF | EBR | Result |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 100.64 | 154.44 | 168.98 | 167.03 | 61326 | 39914 | 204 | met |
+| 2 | 99.97 | 152.04 | 165.54 | 155.26 | 61326 | 39914 | 204 | met |
+| 3 | 100.04 | 163.35 | 164.15 | 161.79 | 61326 | 39914 | 204 | met |
+| 4 | 100.02 | 159.06 | 172.27 | 157.63 | 61326 | 39914 | 204 | met |
+
+full-length set: 93 passed, 0 failed
+netlist smoke set, without the RTL-only tests boundary_board, boundary_core, boundary_rx, boundary_sdram, boundary_tx, egress_probe_ack_burst, hash_overrun, hash_overrun_pass2, hash_overrun_pass2_port, string_n200: 162 passed, 0 failed
+line coverage: 96.7%
+four-state reset run: passed
+protocol models: passed
+pin check: passed
+parser growth within a tenth: passed
+port sites and I/O settings of release 1.1: passed
+parser size: All parsers: 19,684 LUT cells against 17,993 in the baseline, growth +1691 (+9.4%), at most 19,792 allowed.
+
+release: PASS
+```
+
+| Step | Exit code | Wall time | Result |
+|---|---|---|---|
+| pnr | 0 | 2,229 s | four seeds routed and packed, every clock met |
+| hold, seeds 1 to 4 | 0 | 107 to 120 s | met, worst slack 0.316 ns fast and 0.391 ns slow (core_clk, seed 2), no violation |
+| reset timing, seeds 1 to 4 | 0 | 18 to 19 s | met at 142 reset registers, 16 synchronizer stages and 32 IDDRX2F transfers; worst removal slack 0.252 ns (seed 1), worst IDDRX2F hold slack 0.038 ns (seed 4), fast delays, after the assumed skews |
+| crossings, seeds 1 to 4 | 0 | 9 to 14 s | 1,525 crossing paths, every crossing listed and within its bound |
+| gate | 0 | 3,408 s | 41 tests, 162 passed, 0 failed |
+| coverage | 0 | 1,356 s | 96.7% (1,868 of 1,931 lines) |
+| full length | 0 | 7,419 s | 24 tests, 93 passed, 0 failed, no listed miss (its build included) |
+| reset run | 0 | 21 s | 2,400 samples, none with an unknown output |
+| models | 0 | 283 s | both Murphi models pass and catch their planted faults |
+| pins | 0 | 0 s | 46 ports, 241 port bits on 241 sites, 7 clock primitive sites |
+| parser size | 0 | 461 s | 19,684 LUT cells against 17,993 at 273d456 (+9.4%), limit 19,792 |
+| frozen ports | 0 | 0 s | 46 ports, 241 sites and 241 IOBUF settings unchanged against 273d456 |
+
+The seed figures equal those of run D3 in the place and route record
+(section "Release 2.1 closure (645ba12)"), a separate tree with the same
+RTL, to the hundredth. Every clock's least figure is above release 2.0's:
+core_clk 99.97 against 92.63, sdram_clk 152.04 against 149.30, rx_clk
+164.15 against 158.18 and tx_clk 155.26 against 151.49 MHz.
+
+The full-length set ran its 24 tests side by side, with the netlist and
+coverage runs beside them. Its results, as run_tb.py printed them:
+
+| Test | Result | Wall time | Figures |
+|---|---|---|---|
+| batch_32m | pass | 4,613 s | 33,554,432 bytes, 526,080 writes, 16 table frames |
+| rate_32m | pass | 4,543 s | ingress 4.726 Gb/s, egress payload 5.110 Gb/s |
+| rate_32m_rows4096 | pass | 4,746 s | ingress 4.726 Gb/s, egress payload 5.119 Gb/s, table 9.72 us |
+| rate_32m_mixed | pass | 4,759 s | ingress 4.726 Gb/s, egress payload 5.111 Gb/s, table 9.72 us |
+| rate_32m_p1 | pass | 4,632 s | ingress 4.726 Gb/s, egress payload 5.119 Gb/s, table 1.70 us |
+| rate_32m_skew | pass | 4,605 s | ingress 4.726 Gb/s, egress payload 5.114 Gb/s, table 9.72 us |
+| str_32m_mixed | pass | 4,640 s | ingress 4.726 Gb/s, egress payload 5.111 Gb/s, table 9.71 us |
+| str_32m_k1 | pass | 4,689 s | ingress 4.726 Gb/s, egress payload 5.108 Gb/s, table 9.71 us |
+| str_32m_short | pass | 4,655 s | ingress 4.726 Gb/s, egress payload 5.108 Gb/s, table 9.71 us |
+| str_32m_last_byte | pass | 2,304 s | STRING_LENGTH at byte 2^25 - 1, next batch's table 2.58 us |
+| alternate_32m_1m | pass | 6,735 s | 4 batches, ingress 4.726 Gb/s, egress payload 4.907 Gb/s |
+| rate_4m_mixed | pass | 465 s | ingress 4.726 Gb/s, egress payload 4.761 Gb/s |
+| line_burst | pass | 71 s | 262,144 bytes, 4,096 writes |
+| min_sustain_p512 | pass | 573 s | 16 batches of 382,033 bytes, ingress 4.725 Gb/s, egress payload 4.599 Gb/s |
+| below_sustain_p512 | pass | 551 s | 16 batches of 367,260 bytes, ingress 4.726 Gb/s, egress payload 4.590 Gb/s |
+| egress_ack_hold, _two_tables, _three_tables, _four_tables, _timer | pass | 33 to 55 s | tables within 16.89 us |
+| egress_ack_hold_two_tables_nak, egress_two_tables_nak | pass | 34 and 35 s | the table after the bad frame at 20.48 and 20.49 us |
+| egress_ack_hold_retrain | pass | 73 s | tables within 16.87 us |
+| egress_ack_hold_retrain_due | pass | 62 s | the table due at the retrain at 38.15 us |
+
+Every table in the set reached the pins within 38.15 us of its batch's last
+row, against 50 us. The one-error tests do not fill the ingress frame
+buffer ahead of the last row, so the 46.1 us budget of that case is derived
+in the specification and not measured.
+
 # Release 2.0
 
 Release 2.0 is commit 2267c7f, whose RTL is that of d3be9fb. `make release`
