@@ -625,10 +625,25 @@ field, the sequence number and the CRC included, is little-endian. When the
 link comes up after training, the card sends a resync burst (see below)
 before its first frame, and the receiver accepts frames only after a start
 word. The receiver answers every start word with ACK e - 1, where e is the
-sequence number that it expects next. After any reset the card builds no
-frame until that acknowledgement arrives and numbers its first frame e, so
-the sequence stays continuous across a reset of the tx or core domain and
-the host never has to guess a restart.
+sequence number that it expects next.
+
+After a reset of the tx or core domain the card does not know e, and builds
+no frame until it does. Until then every resync burst ends with the base
+request word 0x3C3C3C3C3C in place of the start word. The receiver takes a
+base request word as a start word, but answers it with base e - 1 (type
+0x14 on the egress status pair) in place of the ACK, and sends that answer
+at once, as it sends a NAK. Base e - 1 acknowledges every frame up to e - 1,
+as ACK e - 1 does. The card ignores ACK and NAK while it waits, takes the
+first base message that arrives after its base request word and numbers its
+first frame e. It ignores base messages at any other time. The sequence
+therefore stays continuous across a reset of the tx or core domain, and the
+host never has to guess a restart. An ACK cannot serve as this answer,
+because an ACK e - 2 that the receiver queued or held before the request can
+arrive first, and a first frame numbered e - 1 is discarded by the receiver
+while the card counts it as delivered. Every base message that can arrive
+while the card waits carries the same e, because base request words are
+sent only while no frame is built, and at most one every 50 us (the replay
+timer).
 
 ======  =============  =================================================  =========
 Type    Frame          Header bytes after type and sequence number        Payload
@@ -856,6 +871,8 @@ Type   Pair        Name            Argument
 0x11   egress      ACK             sequence number
 0x12   egress      NAK             sequence number
 0x13   egress      link state      0 receiver not aligned (retrain), 1 link up
+0x14   egress      base            sequence number e - 1, the answer to a base
+                                   request word (egress link, frames)
 =====  ==========  ==============  ============================================
 
 Outside training the ingress status transmitter alternates frame credit and
@@ -1492,7 +1509,7 @@ of more than about 400 us (acknowledgement and replay) up to 2,330 + 78 +
 the training. A tx reset fails every batch with a frame queued or
 unacknowledged, so the tables in the buffer need no replay, but the table of
 a batch that was in pass one at the reset waits for the training and for
-the receiver's ACK to the start word, a round trip, before any frame is
+the receiver's base answer to the base request word, a round trip, before any frame is
 built. These cases miss the 50 us and are known limits.
 
 Retrain time
