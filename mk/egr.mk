@@ -18,10 +18,13 @@ EGR_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 
 
 # held acknowledgements: status frames ahead of a table in the reserve (design review E2), a full
 # status queue holding the table back, event bursts, an ACK that meets a reset, and an ACK on the
-# first and last clock of a probe's resync burst with the buffer at the frame limit
+# first and last clock of a probe's resync burst with the buffer at the frame limit. The sequence
+# base: an older ACK ahead of the base answer after a tx and a core reset, and base messages while
+# the base is known.
 EGR_HOLD_TB := $(EGR_ROOT)/tb/unit/egr/egr_hold_tb.sv
 EGR_HOLD_TESTS := status_reserve_27 status_reserve_48 status_reserve_64 status_queue_full_100 status_ack_one_27 \
-	status_ack_one_30 probe_ack_burst_2 probe_ack_burst_10 event_burst_4 event_burst_16 event_reset
+	status_ack_one_30 probe_ack_burst_2 probe_ack_burst_10 event_burst_4 event_burst_16 event_reset \
+	base_stale_ack base_while_known
 
 # shortened retrain limit, production replay timer, replay limit and buffer sizes. Every test
 # runs, and the target fails if any of them fails.

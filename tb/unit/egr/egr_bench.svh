@@ -5,6 +5,7 @@
     localparam integer BIT_PS = 66000;
     localparam [39:0] IDLE_WORD = 40'hB4B4B4B4B4;
     localparam [39:0] START_WORD = 40'hC3C3C3C3C3;
+    localparam [39:0] BASE_WORD = 40'h3C3C3C3C3C;
 
     reg tx_eclk = 1'b0;
     reg core_clk = 1'b0;
@@ -147,8 +148,13 @@
     bit pending_link = 1'b0;
     bit pending_ack = 1'b0;
     bit pending_exact_ack = 1'b0;
+    bit pending_base = 1'b0;
+    bit pending_stale = 1'b0;
+    integer stale_sent = 0;
     bit sending = 1'b0;
     reg [15:0] nak_value;
+    reg [15:0] base_value;
+    reg [15:0] stale_value;
     reg [15:0] ack_value;
     reg [15:0] exact_ack_value;
     event ack_check_byte;
@@ -190,6 +196,15 @@
                 pending_ack = 1'b0;
                 pending_link = 1'b0;
                 pending_exact_ack = 1'b0;
+                pending_base = 1'b0;
+                pending_stale = 1'b0;
+            end else if (pending_stale) begin
+                pending_stale = 1'b0;
+                stale_sent = stale_sent + 1;
+                send_message(8'h11, stale_value);
+            end else if (pending_base) begin
+                pending_base = 1'b0;
+                send_message(8'h14, base_value);
             end else if (pending_nak) begin
                 pending_nak = 1'b0;
                 send_message(8'h12, nak_value);
@@ -276,6 +291,34 @@
         pending_ack = 1'b1;
     endtask
 
+    // a test can have an ACK e - 2 sent ahead of the answer to the next start or base request
+    // word, as if the receiver had queued or held it before the word
+    bit stale_armed = 1'b0;
+    integer starts_seen = 0;
+    reg [39:0] start_kind;
+    reg [15:0] start_expected;
+    bit start_waiting = 1'b0;
+    reg [15:0] start_first;
+
+    // a base request word is taken as a start word, and answered with base e - 1 at once
+    task automatic take_start(input [39:0] word);
+        if (stale_armed) begin
+            stale_armed = 1'b0;
+            stale_value = expected_seq - 16'd2;
+            pending_stale = 1'b1;
+        end
+        if (word == BASE_WORD) begin
+            base_value = expected_seq - 16'd1;
+            pending_base = 1'b1;
+        end else begin
+            send_ack();
+        end
+        starts_seen = starts_seen + 1;
+        start_kind = word;
+        start_expected = expected_seq;
+        start_waiting = 1'b1;
+    endtask
+
     // link rate probe: every received word is one tx_clk, and frame starts are noted by word index
     integer words_received = 0;
     bit probe_on = 1'b0;
@@ -303,9 +346,9 @@
                 if (training_words >= 16)
                     receiver_state = RX_HUNT;
             RX_HUNT:
-                if (word == START_WORD) begin
+                if (word == START_WORD || word == BASE_WORD) begin
                     receiver_state = RX_RUN;
-                    send_ack();
+                    take_start(word);
                 end
             RX_RUN:
                 if (word == IDLE_WORD) begin
@@ -381,6 +424,10 @@
         if (!padding_good)
             check(0, $sformatf("nonzero padding in a frame of type %02x", frame_bytes[0]));
         seq = {frame_bytes[2], frame_bytes[1]};
+        if (start_waiting) begin
+            start_waiting = 1'b0;
+            start_first = seq;
+        end
         distance = seq - expected_seq;
         if (distance == 16'd0) begin
             deliver();

@@ -367,8 +367,8 @@ module egr_hold_tb;
 
     // receiver model hooks
     task automatic status_sent(input [7:0] type_byte, input [15:0] argument);
-        if (type_byte == 8'h11 || type_byte == 8'h12)
-            acknowledged(type_byte == 8'h11 ? argument : argument - 16'd1);
+        if (type_byte == 8'h11 || type_byte == 8'h12 || type_byte == 8'h14)
+            acknowledged(type_byte == 8'h12 ? argument - 16'd1 : argument);
     endtask
 
     task automatic deliver();
@@ -585,6 +585,18 @@ module egr_hold_tb;
         check(content_errors == 0, "lines in order and intact");
     endtask
 
+    task automatic pulse_reset(input bit tx_only);
+        if (tx_only) begin
+            @(posedge core_clk) tx_rst_request <= 1'b1;
+            core_cycles(5);
+            @(posedge core_clk) tx_rst_request <= 1'b0;
+        end else begin
+            @(negedge core_clk) core_rst = 1'b1;
+            core_cycles(4);
+            @(negedge core_clk) core_rst = 1'b0;
+        end
+    endtask
+
     // an ACK that covers a batch end marker arrives around a reset of the core or tx domain. The
     // event may reach the core before the reset or be lost with the emptied crossing, but it never
     // shows while the core side is held and never for a marker taken before the reset.
@@ -625,15 +637,7 @@ module egr_hold_tb;
 
         core_cycles(offset);
         reset_window = 1'b1;
-        if (tx_only) begin
-            @(posedge core_clk) tx_rst_request <= 1'b1;
-            core_cycles(5);
-            @(posedge core_clk) tx_rst_request <= 1'b0;
-        end else begin
-            @(negedge core_clk) core_rst = 1'b1;
-            core_cycles(4);
-            @(negedge core_clk) core_rst = 1'b0;
-        end
+        pulse_reset(tx_only);
         for (int i = 0; i < 2000 && core_side_held; i++)
             core_cycles(1);
         check(!core_side_held, {what, ": link takes transfers again"});
@@ -958,7 +962,104 @@ module egr_hold_tb;
         check(failure_events == failures_before, "no egress failure");
     endtask
 
-    // +test=status_reserve_N, status_queue_full_N, status_ack_one_N, probe_ack_burst_N, event_burst_N or event_reset
+    // An ACK e - 2 reaches the card after its base request word and ahead of the base answer,
+    // following a reset of the tx or of the core domain. The card must number its first frame e.
+    task automatic base_after_reset(input bit tx_only);
+        string what;
+        string word_name;
+        integer duplicates_before;
+        integer stale_before;
+        integer starts_before;
+
+        what = tx_only ? "tx reset" : "core reset";
+        wait_link_up(what);
+        for (int i = 0; i < 6; i++)
+            queue_short_line(2'd1, 32'hC00 + i);
+        queue_status(2'd1, 16'h400);
+        wait_drained(200000, {what, ": traffic ahead of the reset"});
+        wait_acknowledged();
+
+        reset_window = 1'b1;
+        pulse_reset(tx_only);
+        stale_before = stale_sent;
+        starts_before = starts_seen;
+        duplicates_before = duplicates;
+        stale_armed = 1'b1;
+        forget_queued();
+        for (int i = 0; i < 4; i++)
+            queue_short_line(2'd2, 32'hD00 + i);
+        queue_status(2'd2, 16'h401);
+        queue_end(2'd2, 16'h401);
+
+        for (int i = 0; i < 5000 && (starts_seen == starts_before || start_waiting); i++)
+            core_cycles(10);
+        check(starts_seen != starts_before && !start_waiting, {what, ": a frame after the resync burst"});
+        check(stale_sent == stale_before + 1, {what, ": the older ACK was sent ahead of the answer"});
+        check(start_kind == BASE_WORD,
+              $sformatf("%s: the resync burst ends with the base request word (%010x)", what, start_kind));
+        check(start_first == start_expected,
+              $sformatf("%s: the first frame is numbered %0d, the receiver expects %0d (older ACK %0d)", what,
+                        start_first, start_expected, stale_value));
+        wait_drained(50000, what);
+        check(duplicates == duplicates_before,
+              $sformatf("%s: no frame discarded as a duplicate (%0d)", what, duplicates - duplicates_before));
+        word_name = start_kind == BASE_WORD ? "base request" : "start";
+        $display("%s: %0d expected at the %s word, older ACK %0d, first frame %0d", what, start_expected,
+                 word_name, stale_value, start_first);
+        core_cycles(1000);
+        reset_window = 1'b0;
+    endtask
+
+    // Base messages while the base is known: one far above the expected number on an idle link,
+    // and one below it while full writes are on their way. The card must ignore both.
+    task automatic base_while_known();
+        integer naks_before;
+        integer duplicates_before;
+        integer replays_before;
+        integer retrains_before;
+        integer failures_before;
+        integer lines_before;
+
+        wait_link_up("base while known");
+        wait_acknowledged();
+        naks_before = naks_sent;
+        duplicates_before = duplicates;
+        replays_before = replay_count;
+        retrains_before = retrain_count;
+        failures_before = failure_events;
+
+        base_value = expected_seq + 16'd40;
+        pending_base = 1'b1;
+        wait (!pending_base);
+        wait (!sending);
+        core_cycles(200);
+        lines_before = delivered[KIND_LINE];
+        for (int i = 0; i < 200; i++)
+            queue_full_line(2'd3, 32'hE00 + i);
+        for (int i = 0; i < 2000 && delivered[KIND_LINE] < lines_before + 10; i++)
+            core_cycles(10);
+        base_value = expected_seq - 16'd5;
+        pending_base = 1'b1;
+        wait (!pending_base);
+        wait (!sending);
+        $display("base while known: the second base message ends after %0d of 200 full writes",
+                 delivered[KIND_LINE] - lines_before);
+        check(delivered[KIND_LINE] < lines_before + 200, "the second base message arrives while lines are sent");
+        wait_drained(200000, "base while known");
+        wait_acknowledged();
+        check(delivered[KIND_LINE] == lines_before + 200,
+              $sformatf("every line delivered once (%0d of 200)", delivered[KIND_LINE] - lines_before));
+        check(content_errors == 0, "lines in order and intact");
+        check(naks_sent == naks_before, $sformatf("no NAK (%0d)", naks_sent - naks_before));
+        check(duplicates == duplicates_before, $sformatf("no duplicate (%0d)", duplicates - duplicates_before));
+        check(replay_count == replays_before && retrain_count == retrains_before,
+              $sformatf("no replay or retrain (%0d, %0d)", replay_count - replays_before,
+                        retrain_count - retrains_before));
+        check(failure_events == failures_before, "no egress failure");
+    endtask
+
+    // +test=status_reserve_N, status_queue_full_N, status_ack_one_N, probe_ack_burst_N, event_burst_N, event_reset,
+    // base_stale_ack or base_while_known
     function automatic bit named(input string prefix, output integer count);
         if (test_name.len() <= prefix.len() || test_name.substr(0, prefix.len() - 1) != prefix)
             return 1'b0;
@@ -998,6 +1099,11 @@ module egr_hold_tb;
             probe_ack_burst(count);
         end else if (named("event_burst_", count)) begin
             event_burst(count);
+        end else if (test_name == "base_stale_ack") begin
+            base_after_reset(1'b1);
+            base_after_reset(1'b0);
+        end else if (test_name == "base_while_known") begin
+            base_while_known();
         end else if (test_name == "event_reset") begin
             ack_around_reset(1'b0, 0, 1'b0);
             for (int tx_only = 0; tx_only < 2; tx_only++) begin
