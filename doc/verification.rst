@@ -318,26 +318,29 @@ The top-level testbench ``tb_top`` (``tb/top/``) drives only the pins of
 short testbench ``tb_reset`` runs in Icarus for the four-state reset check.
 Both use a timescale of 1 ps.
 
-====================  ==========================================================
-File                  Content
-====================  ==========================================================
-``tb_pkg.sv``         CRC-32 and CRC-8, cause codes, the batch job class, the
-                      sender's queue and the host memory
-``tb_clocks.sv``      100 MHz reference oscillator and ``rst_n``
-``spi_master.sv``     register reads and writes at 10 MHz, mode 0
-``ing_sender.sv``     ingress link sender and ingress status receiver
-``egr_receiver.sv``   egress link receiver and egress status transmitter
-``tb_top.sv``         the card, four ``sdram_model`` devices, the scenarios and
-                      the checkers
-``tb_boundary.svh``   lost alignment, resets at the crossing boundary and the
-                      planted faults of the crossing checks (included by
-                      ``tb_top.sv``)
-``tb_release21.svh``  identification, the slot register scripts and the
-                      training record (included by ``tb_top.sv``)
-``tb_crossings.sv``   crossing checks, bound into the card's modules
-``tb_reset.sv``       four-state reset check and ``rst_n`` filter check
-                      (Icarus)
-====================  ==========================================================
+========================  ==========================================================
+File                      Content
+========================  ==========================================================
+``tb_pkg.sv``             CRC-32 and CRC-8, cause codes, the batch job class, the
+                          sender's queue and the host memory
+``tb_clocks.sv``          100 MHz reference oscillator and ``rst_n``
+``spi_master.sv``         register reads and writes at 10 MHz, mode 0
+``ing_sender.sv``         ingress link sender and ingress status receiver
+``egr_receiver.sv``       egress link receiver and egress status transmitter
+``tb_top.sv``             the card, four ``sdram_model`` devices, the scenarios and
+                          the checkers
+``tb_boundary.svh``       lost alignment, resets at the crossing boundary and the
+                          planted faults of the crossing checks (included by
+                          ``tb_top.sv``)
+``tb_release21.svh``      identification, the slot register scripts and the
+                          training record (included by ``tb_top.sv``)
+``tb_sequence_base.svh``  the egress sequence base after a tx or core reset, with
+                          an older ACK ahead of the base answer (included by
+                          ``tb_top.sv``)
+``tb_crossings.sv``       crossing checks, bound into the card's modules
+``tb_reset.sv``           four-state reset check and ``rst_n`` filter check
+                          (Icarus)
+========================  ==========================================================
 
 The primitive models are in ``tb/prim/``. ``EHXPLLL.v`` measures two CLKI
 periods, starts its outputs at VCO / CLKx_DIV with VCO = f(CLKI) CLKFB_DIV
@@ -390,15 +393,20 @@ Egress receiver
 The receiver samples every lane half a bit after each edge of ``tx_clk``. It
 finds the word phase when all ten lanes have just received the training
 sequence 0000 1111 1100 1010, and reports the link up after four such
-periods. It then waits for the start word and parses frames. It sends NAK on
-a bad CRC, an unknown type, a sequence number above the expected one, a
+periods. It then waits for the start word or the base request word and parses
+frames. It answers a start word with ACK e - 1, and a base request word with
+base e - 1, which it sends at once, as it sends a NAK, even while its ACKs are
+held. It sends NAK on a bad CRC, an unknown type, a sequence number above the expected one, a
 malformed header or a word that is neither idle, training nor a frame start,
 and then waits for the next start word. A frame below the expected sequence
 number is dropped and acknowledged again. ACK carries the last accepted
 number and is sent after 8 unacknowledged frames or 2 us after the last
 one. Link state is sent when it changes and every 20 us. The status
 transmitter runs 0.3% slow. A test can corrupt the next received frames or
-hold back every ACK for a time.
+hold back every ACK for a time. A test can also have an ACK e - 2 sent ahead
+of the answer to the next start or base request word, as if it had been
+queued or held before that word. The receiver then keeps the word, the
+expected number e and the number of the first frame with a good CRC after it.
 The receiver counts the link words of the accepted frames that no ACK or NAK
 sent so far covers, and notes the start of every frame and every training
 word between frames, which begins a resync burst or a retrain.
@@ -997,6 +1005,18 @@ overrun at the port       ``hash_overrun_pass2_port``: as                    lan
                           of 0x30 cut after its address byte, and a core     the cut read refreshes it, the core reset
                           reset (V4)                                         leaves it, the next read of 0x30 gives the
                                                                              count three up, and both batches complete
+older ACK ahead of the    ``base_tx_pass_two``: ``mixed_p1`` completes,      the burst ends with the base request word,
+base answer               then a tx reset by CONTROL bit 5 while             the base answer follows the older ACK, the
+                          ``odd_lengths_p7`` is in pass two, and ACK e - 2   first frame after it is numbered e, no frame
+                          sent ahead of the answer to the word that ends     is discarded as a duplicate from the reset
+                          the first resync burst after the reset             on, the caught batch follows the reset rules
+                                                                             and ``mixed_p7`` completes after the reset
+``base_tx_pass_one``      as ``base_tx_pass_two`` with ``rows4096_p64`` in   as ``base_tx_pass_two``, and ``rows4096_p64``
+                          pass one at the reset, so that its first table     completes with its whole table
+                          frame is the first frame after the burst
+``base_core_pass_two``    as ``base_tx_pass_two`` with a core reset by       as ``base_tx_pass_two``, ``RESET_CAUSE`` bit 0
+                          CONTROL bit 7                                      is set and the caught batch is recorded with
+                                                                             ``CORE_RESET``
 ========================  =================================================  =============================================
 
 The six string tests pass in ``make tb-smoke`` on the tree of commit 3788397
@@ -1881,6 +1901,14 @@ Test                       Case                                           Passes
                            from 30 clocks before to 4 clocks after the    request until it takes transfers again), no
                            event would reach the core                     event for the marker after the reset, and one
                                                                           event for the next batch
+``base_stale_ack``         after traffic, a tx reset and then a core      the burst ends with the base request word, the
+                           reset, each with ACK e - 2 sent ahead of the   first frame after it is numbered e, every
+                           answer to the first resync burst's word, and   frame queued after the reset arrives once, no
+                           four short writes, a status frame and an end   frame is discarded as a duplicate, and the
+                           marker queued after the reset                  end marker's slot event follows
+``base_while_known``       base e + 40 on an idle link, then base e - 5   every write arrives once and in order, with no
+                           while 200 full writes are sent                 NAK, duplicate, replay, retrain or egress
+                                                                          failure
 =========================  =============================================  ==============================================
 
 The set runs ``status_reserve`` with 27, 48 and 64 status frames,

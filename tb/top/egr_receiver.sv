@@ -9,6 +9,7 @@ module egr_receiver (
 
   localparam bit [39:0] IDLE_WORD = 40'hB4B4_B4B4_B4;
   localparam bit [39:0] START_WORD = 40'hC3C3_C3C3_C3;
+  localparam bit [39:0] BASE_WORD = 40'h3C3C_3C3C_3C;
   localparam bit [15:0] PATTERN = 16'b0000_1111_1100_1010;
   localparam realtime BIT_PS = 1.0e6 / 600.0;
   localparam realtime ACK_DELAY = 2.0e6;
@@ -31,9 +32,25 @@ module egr_receiver (
   bit ack_pending;
   bit nak_pending;
   longint nak_value;
+  bit base_pending;
+  int bases_sent;
   bit hold_acks;
   int corrupt_count;
   bit allow_restart;
+
+  // armed by a test: on the next start or base request word, an ACK e - 2 goes out ahead of
+  // the answer, as if it had been queued or held before the word arrived. The word, the number
+  // expected at it and the number of the first frame with a good crc after it are kept.
+  bit stale_ack_armed;
+  bit stale_pending;
+  longint stale_value;
+  realtime stale_time;
+  realtime answer_time;
+  bit [39:0] hook_word;
+  realtime hook_time;
+  longint hook_expected = -1;
+  longint hook_first = -1;
+  bit hook_waiting;
 
   // a broken link: every word is ignored, nothing is acknowledged and the
   // link state reads 0 until the test clears force_down
@@ -266,6 +283,11 @@ module egr_receiver (
       return;
     end
 
+    if (hook_waiting) begin
+      hook_waiting = 0;
+      hook_first = seq16;
+    end
+
     // a restarted card numbers from zero after its own reset
     if (allow_restart && seq16 == 0 && expected[15:0] != 0) begin
       note($sformatf("egress frame_number restarts at 0 (was expecting %0d)", expected));
@@ -334,21 +356,40 @@ module egr_receiver (
     endcase
   endfunction
 
+  // a base request word is taken as a start word, and answered with base e - 1 at once
+  function automatic void take_start(bit [39:0] word);
+    if (stale_ack_armed) begin
+      stale_ack_armed = 0;
+      stale_pending = 1;
+      stale_value = expected - 2;
+      hook_word = word;
+      hook_time = $realtime;
+      hook_expected = expected;
+      hook_first = -1;
+      hook_waiting = 1;
+    end
+    if (word == BASE_WORD)
+      base_pending = 1;
+    else
+      ack_pending = 1;
+  endfunction
+
   function automatic void take_word(bit [39:0] word);
     if (state == R_WAIT_START) begin
-      if (word == START_WORD) begin
+      if (word == START_WORD || word == BASE_WORD) begin
         state = R_NORMAL;
-        ack_pending = 1;
-        debug("egress receiver saw the start word");
+        take_start(word);
+        debug(word == BASE_WORD ? "egress receiver saw the base request word"
+                                : "egress receiver saw the start word");
       end
       return;
     end
 
     // between frames
     if (frame.size() == 0) begin
-      if (word == START_WORD)
-        ack_pending = 1;
-      if (word == IDLE_WORD || word == START_WORD)
+      if (word == START_WORD || word == BASE_WORD)
+        take_start(word);
+      if (word == IDLE_WORD || word == START_WORD || word == BASE_WORD)
         return;
       if (is_training(word)) begin
         resync_times.push_back($realtime);
@@ -485,12 +526,31 @@ module egr_receiver (
       if (force_down) begin
         nak_pending = 0;
         ack_pending = 0;
+        base_pending = 0;
+        stale_pending = 0;
         if (reported || $realtime - last_state_time > 20.0e6) begin
           reported = 0;
           last_state_time = $realtime;
           send_message(8'h13, 16'd0);
         end else
           #(50000);
+      end else if (stale_pending) begin
+        stale_pending = 0;
+        stale_time = $realtime;
+        note($sformatf("egress receiver sends the older ACK %0d ahead of its answer", stale_value));
+        send_message(8'h11, 16'(stale_value));
+      end else if (base_pending) begin
+        base_pending = 0;
+        value = expected - 1;
+        ack_pending = 0;
+        unacked = 0;
+        ack_sending = value;
+        answer_time = $realtime;
+        send_message(8'h14, 16'(value));
+        release_held(value);
+        bases_sent++;
+        if (value > acked_upto)
+          acked_upto = value;
       end else if (nak_pending && $realtime < nak_not_before) begin
         #(50000);
       end else if (nak_pending) begin

@@ -103,6 +103,9 @@ SMOKE = [
      {"script": 1}),
     ("train_record", "train_record", ["mixed_p7"], {}),
     ("train_shadow", "train_shadow", ["mixed_p7", "mixed_p1"], {}),
+    ("base_tx_pass_two", "base_tx_pass_two", ["mixed_p1", "odd_lengths_p7", "mixed_p7"], {}),
+    ("base_tx_pass_one", "base_tx_pass_one", ["mixed_p1", "rows4096_p64", "mixed_p7"], {}),
+    ("base_core_pass_two", "base_core_pass_two", ["mixed_p1", "odd_lengths_p7", "mixed_p7"], {}),
 ]
 SMOKE = [(name, scenario, cases, dict({"timeout_us": SMOKE_TIMEOUT_US}, **settings))
          for name, scenario, cases, settings in SMOKE]
