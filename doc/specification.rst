@@ -886,7 +886,8 @@ Each of the four channels has a 16M x 32 SDR SDRAM of four banks, 8,192 rows
 and 512 columns, so one row is 2 KiB and one bank 16 MiB. The board ties DQM
 low and CKE high, so every write is a whole BL8 burst of 32 bytes and a write
 after a read waits for the read burst to end. The controllers run at 125 MHz
-with CAS latency 3.
+with CAS latency 3, and load the mode register with 0x033 (burst length 8,
+sequential, CAS latency 3, burst writes).
 
 Staging deals the batch in 32-byte bursts round-robin across the channels.
 Burst k of the batch in slot s goes to channel k mod 4, bank s, row

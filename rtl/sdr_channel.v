@@ -55,7 +55,8 @@ module sdr_channel #(
     localparam WRITE_TO_READ  = 7;
     localparam READ_TO_PRE    = 7;
     localparam WRITE_TO_PRE   = 8;
-    localparam [12:0] MODE = 13'h032;
+    // burst length 8 (A2-A0 = 011), sequential, CAS latency 3
+    localparam [12:0] MODE = 13'h033;
 
     localparam [3:0] CMD_DESELECT  = 4'b1111;
     localparam [3:0] CMD_ACTIVE    = 4'b0011;
