@@ -229,11 +229,15 @@ module prs_split (
     wire [7:0] new_byte = work_data[{string_lane[2:0], 3'b000} +: 8];
     wire [8:0] new_end  = {6'd0, string_lane[2:0]} + {1'b0, new_byte} + 9'd1;
 
-    // the ends are below 512, so only the low bits of gap take a compare
+    // the ends are below 512, so only the low bits of gap take a compare. A row that starts in
+    // its word is checked against its own distance, kept in check_gap, because the last word of
+    // a batch clears gap before the check.
+    reg  [12:0] check_gap;
     wire gap_short = gap[12:9] == 4'd0;
+    wire check_short = check_gap[12:9] == 4'd0;
     wire old_fault = !stopped && near_here && (near_long || (gap_short && near_end > gap[8:0]));
     wire new_fault = check_new && word_start
-                     && (check_long || (check_big && gap_short && check_less > gap[8:0]));
+                     && (check_long || (check_big && check_short && check_less > check_gap[8:0]));
 
     wire go_on = !stopped && !old_fault && !new_fault;
 
@@ -276,6 +280,8 @@ module prs_split (
             near_long <= near_byte > {2'b00, string_maximum};
             near_end  <= {6'd0, near_pos} + {1'b0, near_byte} + 9'd1;
         end
+        if (work_go)
+            check_gap <= next_start - 13'd8;
         check_long <= new_byte > {2'b00, string_maximum};
         check_big  <= new_end > 9'd8;
         check_less <= new_end - 9'd8;
