@@ -49,9 +49,11 @@ module egr_sender #(
 
     localparam [39:0] IDLE_WORD = 40'hB4B4B4B4B4;
     localparam [39:0] START_WORD = 40'hC3C3C3C3C3;
+    localparam [39:0] BASE_WORD = 40'h3C3C3C3C3C;
     localparam [7:0] REPLY_ACK = 8'h11;
     localparam [7:0] REPLY_NAK = 8'h12;
     localparam [7:0] REPLY_LINK = 8'h13;
+    localparam [7:0] REPLY_BASE = 8'h14;
     localparam [3:0] BURST_WORDS = 4'd9;
     localparam [12:0] BUFFER_WORDS = 13'd7168;
     localparam [12:0] BUFFER_MARGIN = 13'd128;
@@ -211,18 +213,17 @@ module egr_sender #(
         window_zero <= sent_high == ack_seq;
     end
 
-    reg reply_ack;
     reg reply_ack_ok;
     reg reply_ack_advance;
     reg reply_nak_ok;
     reg reply_nak_advance;
     reg reply_link_up;
     reg reply_link_down;
+    reg reply_base;
     reg [15:0] reply_argument_q;
     reg [15:0] reply_next_q;
 
     always @(posedge clk) begin
-        reply_ack <= reply_held && reply_held_type == REPLY_ACK && !rst;
         reply_ack_ok <= reply_held && reply_held_type == REPLY_ACK && ack_advance <= window && !rst;
         reply_ack_advance <= reply_held && reply_held_type == REPLY_ACK && ack_advance <= window
                              && ack_advance != 16'd0 && !rst;
@@ -231,6 +232,7 @@ module egr_sender #(
                              && nak_advance != 16'd0 && !rst;
         reply_link_up <= reply_held && reply_held_type == REPLY_LINK && reply_held_argument[0] && !rst;
         reply_link_down <= reply_held && reply_held_type == REPLY_LINK && !reply_held_argument[0] && !rst;
+        reply_base <= reply_held && reply_held_type == REPLY_BASE && !rst;
         reply_argument_q <= reply_held_argument;
         reply_next_q <= reply_next;
     end
@@ -249,8 +251,10 @@ module egr_sender #(
 
     wire ack_in_window = base_known && reply_ack_ok;
     wire nak_in_window = base_known && reply_nak_ok;
+    // the base comes only from the answer to a base request word, because an ACK queued or held
+    // before the request can arrive first
     wire base_reply = !base_known && !training && !train_pending && !replay_pending && burst_idle
-                      && reply_ack;
+                      && reply_base;
     wire advance = base_known && (reply_ack_advance || reply_nak_advance);
     wire [15:0] advance_to = ack_in_window ? reply_next_q : reply_argument_q;
     wire link_report_up = reply_link_up;
@@ -493,7 +497,8 @@ module egr_sender #(
             train_pending <= 1'b0;
             train_index <= 2'd0;
         end else if (burst_left != 4'd0) begin
-            generated_q <= burst_left == 4'd1 ? START_WORD : training_word(train_index);
+            generated_q <= burst_left != 4'd1 ? training_word(train_index)
+                         : base_known ? START_WORD : BASE_WORD;
             train_index <= train_index + 2'd1;
             burst_left <= burst_left - 4'd1;
             burst_idle <= burst_left == 4'd1;

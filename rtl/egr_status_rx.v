@@ -98,7 +98,7 @@ module egr_status_rx (
     // registered ahead of it
     always @(posedge clk) begin
         fields_crc <= crc8(fields);
-        fields_known <= fields[7:4] == 4'h1 && fields[3:0] >= 4'h1 && fields[3:0] <= 4'h3;
+        fields_known <= fields[7:4] == 4'h1 && fields[3:0] >= 4'h1 && fields[3:0] <= 4'h4;
     end
 
     always @(posedge clk) begin
