@@ -94,7 +94,7 @@ Address     Name                  Access  Content
 0x0E        WRITE_REFUSED         RO      descriptor writes refused
 0x0F        VERSION               RO      31-24 major, 23-16 minor, 15-0
                                           feature bits (0 string keys),
-                                          0x02010001 (see identification)
+                                          0x02020001 (see identification)
 0x10+8s     SLOT_CONTROL (s)      RW      0 valid, 1 busy (RO), 2 refused (RO,
                                           last write to the slot refused),
                                           3 string column (RO, the valid
@@ -409,7 +409,13 @@ Release  VERSION     String keys
 1.1      0x00000000  no
 2.0      0x00000000  yes
 2.1      0x02010001  yes (bit 0)
+2.2      0x02020001  yes (bit 0)
 =======  ==========  =====================================
+
+Release 2.2 does everything that this manual says of release 2.1. After
+power-on and after a tx or core reset it sends no frame until the host's
+egress receiver answers its base request word (specification, egress link,
+frames), which a receiver built for an earlier release does not.
 
 The host takes these steps:
 

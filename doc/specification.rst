@@ -386,7 +386,7 @@ Register port
 
 The SPI register port is in the core domain, and its registers are listed
 in the interface manual (registers). A host identifies the card by VERSION,
-which release 2.1 reads as 0x02010001 (release 2, minor 1, string keys).
+which release 2.2 reads as 0x02020001 (release 2, minor 2, string keys).
 Releases 1.1 and 2.0 read it as zero, because their unnamed addresses read
 zero, and a host tells them apart by writing the string register of an idle
 slot, which release 1.1 ignores (interface manual, identification). The

@@ -964,7 +964,7 @@ overrun at the port       ``hash_overrun_pass2_port``: as                    lan
                           ``hash_overrun_pass2``, with the overrun followed  bit 6 of pass two reaches the manager, both
                           to the batch manager's port (T3). Build with       are clear once the next batch has passed, and
                           probes only.                                       the batches pass as in ``hash_overrun_pass2``
-``identify``              the identification steps of the interface manual   VERSION reads 0x02010001 before and after
+``identify``              the identification steps of the interface manual   VERSION reads 0x02020001 before and after
                           (ID, RESET_CAUSE bit 0 cleared, VERSION, then ID   the reset and ignores the write, ID and
                           and RESET_CAUSE), a write to VERSION and a read    RESET_CAUSE show no core reset within the
                           of an unnamed address, VERSION and ID read with    steps, the unnamed address reads zero,

@@ -61,7 +61,7 @@ module bm_registers (
 );
 
     localparam [31:0] ID_VALUE      = 32'h49524250;
-    localparam [31:0] VERSION_VALUE = 32'h02010001;
+    localparam [31:0] VERSION_VALUE = 32'h02020001;
 
     localparam [7:0] ADDRESS_ID               = 8'h00;
     localparam [7:0] ADDRESS_CONTROL          = 8'h01;

@@ -2,7 +2,7 @@
   localparam bit [7:0] REG_TRAIN_LANE = 8'h30;
   localparam bit [7:0] REG_UNNAMED = 8'h38;
   localparam bit [31:0] ID_VALUE = 32'h4952_4250;
-  localparam bit [31:0] VERSION_VALUE = 32'h0201_0001;
+  localparam bit [31:0] VERSION_VALUE = 32'h0202_0001;
   localparam bit [31:0] STRING_PROBE = 32'h0000_0100;
   localparam bit [31:0] CONTROL_STRING = 32'h0000_0008;
 

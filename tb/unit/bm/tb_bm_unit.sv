@@ -1094,9 +1094,9 @@ module tb_bm_unit;
         end
 
         // identification
-        expect_register(8'h0F, 32'hFFFFFFFF, 32'h02010001, "VERSION");
+        expect_register(8'h0F, 32'hFFFFFFFF, 32'h02020001, "VERSION");
         spi_write(8'h0F, 32'h0);
-        expect_register(8'h0F, 32'hFFFFFFFF, 32'h02010001, "VERSION ignores writes");
+        expect_register(8'h0F, 32'hFFFFFFFF, 32'h02020001, "VERSION ignores writes");
         expect_register(8'h38, 32'hFFFFFFFF, 32'h0, "address past the training registers reads zero");
 
         // String column scope on slot 1, with the interface manual's example descriptor. A refused
