@@ -233,7 +233,8 @@ sdram_rst            SDRAM PLL unlocked, board_rst,     three flops on sdram_clk
                                                         one for the FIFO sides
 tx_rst               core_rst, board_rst, CONTROL bit   core_clk sequence of 16 clocks,     every tx_clk register (framer, sender,
                      5, tx PLL unlocked (through two    then two flops on tx_clk, with      replay buffer, status receiver) and the
-                     flops on core_clk)                 copies for the sender and framer    tx side of the egress FIFOs
+                     flops on core_clk)                 copies for the sender and framer    tx side of the egress FIFOs, but
+                                                                                            not the replay and retrain counters
 rx_rst               core_rst, board_rst, CONTROL bit   core_clk sequence of about 18       every rx_clk register (training, framer,
                      4                                  clocks, then two flops on rx_clk    write side of the frame buffer)
 ===================  =================================  ==================================  =========================================

@@ -492,7 +492,7 @@ module bm_registers (
     reg [15:0] egr_replay_last;
     reg [15:0] egr_retrain_last;
 
-    // the link counters restart with the core reset, so the deltas are ignored while it is asserted.
+    // the deltas are ignored while the core reset is asserted
     wire [15:0] ing_error_step   = core_rst ? 16'd0 : ing_error_count - ing_error_last;
     wire [15:0] ing_retrain_step = core_rst ? 16'd0 : ing_retrain_count - ing_retrain_last;
     wire [15:0] egr_replay_step  = core_rst ? 16'd0 : egr_replay_count - egr_replay_last;
