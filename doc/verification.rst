@@ -776,7 +776,10 @@ result of some check if the card reads it otherwise.
   does after a retrain, and the receiver accepts frames only after a start
   word.
 * After a reset of the tx or core domain the card may number egress frames
-  from zero again. The receiver accepts one restart at zero in those tests.
+  from zero again. The receiver accepts one restart at zero in those tests,
+  apart from ``base_tx_pass_two``, ``base_tx_pass_one`` and
+  ``base_core_pass_two``, which accept none and require the first frame after
+  the reset to carry the number that the receiver expects.
 * A batch that fails in pass one because of a reset of the rx, tx or SDRAM
   domain reports ``DOMAIN_RESET``, and a board reset acts as a core reset
   (``CORE_RESET``).
