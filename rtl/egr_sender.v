@@ -180,6 +180,10 @@ module egr_sender #(
     // frame_allowed rises a clock after base_known, so the registered copies of seq_load have set
     // build_seq and header_seq before the first frame is chosen
     reg base_known_q;
+    // the first base request waits 50 us from the reset, so the answer to every request sent
+    // before the reset has arrived or been lost
+    reg [TIMER_BITS-1:0] base_timer;
+    reg base_waited;
     wire failure_taken;
 
     reg training;
@@ -301,7 +305,7 @@ module egr_sender #(
     reg [2:0] queue_count;
 
     wire at_gap = !sending;
-    wire replay_start = at_gap && !training && !train_pending && burst_idle && replay_pending;
+    wire replay_start = at_gap && !training && !train_pending && burst_idle && replay_pending && base_waited;
     wire fetch_flush = replay_start || base_reply || rst;
     wire tx_lookup = fetch_ready && !fetch_blocked;
     wire ack_stale = ack_seq != committed_seq;
@@ -502,7 +506,7 @@ module egr_sender #(
             train_index <= train_index + 2'd1;
             burst_left <= burst_left - 4'd1;
             burst_idle <= burst_left == 4'd1;
-        end else if (replay_pending) begin
+        end else if (replay_pending && base_waited) begin
             replay_pending <= 1'b0;
             burst_left <= BURST_WORDS;
             burst_idle <= 1'b0;
@@ -567,6 +571,11 @@ module egr_sender #(
             committed_seq <= reply_next_q;
         end
 
+        if (!base_waited) begin
+            base_timer <= base_timer + 1'b1;
+            base_waited <= base_timer == TIMER_LAST;
+        end
+
         failure_due <= 1'b0;
         if (failure_taken)
             failure_pending <= 1'b0;
@@ -628,6 +637,8 @@ module egr_sender #(
         if (rst) begin
             base_known <= 1'b0;
             base_known_q <= 1'b0;
+            base_timer <= {TIMER_BITS{1'b0}};
+            base_waited <= 1'b0;
             seq_load <= 1'b0;
             committed_seq <= 16'd0;
             ack_seq <= 16'd0;
