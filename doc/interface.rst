@@ -79,6 +79,7 @@ Address     Name                  Access  Content
                                           8 power-on
 0x04        IRQ_STATUS            W1C     0 batch complete, 1 batch failed,
                                           2 history overflow, 3 link event
+                                          (LINK bit 0, 1 or 2 changed)
 0x05        IRQ_ENABLE            RW      same bits as IRQ_STATUS
 0x06        HISTORY_LEVEL         RO      entries in the status history (0 to 16)
 0x07        HISTORY               RO      oldest entry, removed by a read that
@@ -86,11 +87,17 @@ Address     Name                  Access  Content
                                           31 valid, 30 failed, 27-24 cause,
                                           21-20 slot, 15-0 batch number
 0x08        INGRESS_ERRORS        RO      framing and CRC errors
-0x09        INGRESS_RETRAINS      RO      retrain starts
+0x09        INGRESS_RETRAINS      RO      training starts, those after power-on
+                                          and after rx and core resets included
 0x0A        EGRESS_REPLAYS        RO      replays
-0x0B        EGRESS_RETRAINS       RO      retrain starts
-0x0C        BATCHES_COMPLETE      RO
-0x0D        BATCHES_FAILED        RO
+0x0B        EGRESS_RETRAINS       RO      retrain starts (CONTROL bit 1, link
+                                          state 0, replay limit) and 1 ms
+                                          restarts, not the training after
+                                          power-on or a tx or core reset
+0x0C        BATCHES_COMPLETE      RO      batches completed
+0x0D        BATCHES_FAILED        RO      batches failed, refused begin frames
+                                          and batch numbers consumed by a link
+                                          error included
 0x0E        WRITE_REFUSED         RO      descriptor writes refused
 0x0F        VERSION               RO      31-24 major, 23-16 minor, 15-0
                                           feature bits (0 string keys),
@@ -115,11 +122,14 @@ Address     Name                  Access  Content
                                           training count (see training record)
 ==========  ====================  ======  =========================================
 
-Counters wrap and reset only at power-on. The status history, the counters,
-RESET_CAUSE and the IRQ registers reset only at power-on. RESET_CAUSE bit 0
-is set by every core reset after power-on, including one caused by the
-board reset pin (which also sets bit 4) or by CONTROL bit 7. The link
-counters add up the links' own counts, which restart with the core reset.
+Counters wrap. BATCHES_COMPLETE and BATCHES_FAILED count every batch that
+ends, also when the history drops its entry. The status history, the
+counters, RESET_CAUSE and the IRQ registers reset only at power-on.
+RESET_CAUSE bit 0 is set by every core reset after power-on, including one
+caused by the board reset pin (which also sets bit 4) or by CONTROL bit 7.
+Bits 1 to 3 are set by CONTROL bits 4 to 6 and by a lost tx or SDRAM PLL
+lock (bit 2 for the tx PLL, bit 3 for the SDRAM PLL), never by a core or
+board reset.
 
 The four LEDs are driven high while their condition holds.
 
@@ -332,9 +342,12 @@ the slot it named, and a batch number consumed by a link error between
 batches with slot 0. After a core reset every batch that was in flight is
 recorded as failed with CORE_RESET and its old batch number, before any
 batch begun after the reset. Each entry is also sent as a status frame,
-unless 16 status frames are already waiting in the manager's queue. That
-queue fills only while the egress link takes no messages, for example while
-its own status queue of 64 is full (specification, status frames).
+unless 16 status frames are already waiting in the manager's queue or a
+reset of the tx domain empties the message FIFO or the link's status queue
+before it is sent, and the history entry stays. A core reset resets the tx
+domain and also empties the manager's queue. The manager's queue fills only
+while the egress link takes no messages, for example while its own status
+queue of 64 is full (specification, status frames).
 
 Cause codes
 ~~~~~~~~~~~
@@ -674,10 +687,9 @@ Code   Name                Row that causes it
 A legal row under a string column is therefore at least max(8, e + 1,
 o + 1 + n) bytes long, e being the last byte of any fixed column. When a
 batch holds several malformed rows, the first in stream order is reported,
-and within one string a length over m ranks ahead of a string past the row's
-end (specification, errors). A row or string rule broken in pass two comes
-from damaged staged data and fails its batch with STAGING, not with the codes
-above.
+and the specification (errors) ranks the causes that become visible at the
+same byte. A row or string rule broken in pass two comes from damaged
+staged data and fails its batch with STAGING, not with the codes above.
 
 Requests that meet
 ------------------

@@ -26,6 +26,14 @@ tOH, output hold from clock (min)                      2.5 ns      assumed
 tHZ, output to high impedance (max)                    5.4 ns      assumed
 tIS, input setup (min)                                 1.5 ns      assumed
 tIH, input hold (min)                                  0.8 ns      assumed
+tRCD, ACTIVE to READ or WRITE (min)                    18 ns       assumed
+tRP, PRECHARGE to ACTIVE (min)                         18 ns       assumed
+tRAS, ACTIVE to PRECHARGE (min)                        42 ns       assumed
+tRC, ACTIVE to ACTIVE in one bank (min)                60 ns       assumed
+tRFC, REFRESH to the next command (min)                60 ns       assumed
+tWR, last write data to PRECHARGE (min)                12 ns       assumed
+tRRD, ACTIVE to ACTIVE in another bank (min)           12 ns       assumed
+tMRD, mode register set to the next command (min)      2 clocks    assumed
 FPGA clock-to-pad, I/O register or ODDRX1F, LVCMOS33   3.5-5.0 ns  assumed
 Skew of those outputs within one bank                  0.5 ns      assumed
 Extra delay of a fabric register driving a pad         0.5-1.5 ns  assumed
@@ -80,6 +88,32 @@ read word is driven until tHZ after the device edge of cycle CL + 7, and the
 controller drives write data from the edge after it. A WRITE command is
 therefore issued at least 12 cycles after a READ, which leaves more than
 4 ns of bus turnaround.
+
+Command timing
+--------------
+
+The controller keeps its command spacing with timers in whole sdram_clk
+cycles (sdr_channel), each loaded with the spacing minus one. The table
+gives the least spacing that the timers allow.
+
+======  ==========  ===================  ======
+Figure  Assumed     Controller           Margin
+======  ==========  ===================  ======
+tRCD    18 ns       3 cycles, 24 ns      6 ns
+tRP     18 ns       3 cycles, 24 ns      6 ns
+tRAS    42 ns       6 cycles, 48 ns      6 ns
+tRC     60 ns       8 cycles, 64 ns      4 ns
+tRFC    60 ns       8 cycles, 64 ns      4 ns
+tWR     12 ns       2 cycles, 16 ns      4 ns
+tRRD    12 ns       2 cycles, 16 ns      4 ns
+tMRD    2 clocks    2 cycles             0
+======  ==========  ===================  ======
+
+A PRECHARGE follows a WRITE by at least 9 cycles, and the last of the eight
+data words is on the pins in cycle 7 of the burst, which gives the 2 cycles
+of tWR. The reference jitter takes at most 0.044 x 64 x 118 ps = 0.33 ns
+from the longest spacing. The testbench's SDRAM model checks each of these
+figures on every command that it applies to.
 
 Resets
 ------

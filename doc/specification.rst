@@ -582,8 +582,8 @@ due), 4 frame buffer overrun, 5 lost clock and 6 retrain requested. A marker
 is written only when the link was up, so a restart during training writes
 none and consumes no batch number. Markers count as frame places in F. Begin,
 end and marker entries carry a byte count of zero. A data frame outside a
-batch and a begin frame inside an open batch are passed on, and the batch
-manager fails the batch concerned.
+batch is discarded. A begin frame inside an open batch fails the open batch
+with LINK_ERROR and begins its own batch.
 
 Loss of clock and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -940,11 +940,11 @@ length or a key column beyond the row (a string's length byte included) at
 the second byte of the row's length field, a string longer than its maximum
 or past the row's end at the string's length byte, and BATCH_SIZE at byte
 2^25, which wins a tie with a length field or a string's length byte on the
-same byte. A string longer than its maximum is reported ahead of one past
-the row's end. At the end frame a truncated last row is reported before an
-end length mismatch, so a bad string in a truncated last row is reported
-when its length byte was received. A line address that passes 2^32 - 1
-wraps.
+same byte. A row length out of range ranks ahead of a key column beyond the
+row, and a string longer than its maximum ahead of one past the row's end.
+At the end frame a truncated last row is reported before an end length
+mismatch, so a bad string in a truncated last row is reported when its
+length byte was received. A line address that passes 2^32 - 1 wraps.
 
 In both passes a lane takes at most min(n, m) string bytes of a row and none
 past the row's end. A row whose n is above m is therefore reported as
@@ -1047,11 +1047,11 @@ Domain   What a reset of this domain alone does
 rx       The frame buffer empties on both sides. The open pass-one batch
          fails, and the sender treats every batch numbered from the next
          batch number on that it had begun as failed. The link retrains.
-tx       The line and message FIFOs and the replay buffer empty. Every
-         batch with a frame queued or unacknowledged fails, and a batch
-         whose end marker the link had taken frees its slot at once,
-         because its slot-acknowledged event is lost with the buffer. The
-         link retrains.
+tx       The line and message FIFOs, the status queue and the replay
+         buffer empty. Every batch with a frame queued or unacknowledged
+         fails, and a batch whose end marker the link had taken frees its
+         slot at once, because its slot-acknowledged event is lost with the
+         buffer. The link retrains.
 sdram    The staging FIFOs empty and the staged data is lost. Every batch
          in pass one, waiting for pass two or in pass two fails. The
          controllers initialize the SDRAM again.
