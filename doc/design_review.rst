@@ -704,8 +704,9 @@ the egress unit tests named below run in ``make egr-test``.
        tables unacknowledged (L3). A tx reset fails every batch with a
        frame queued or unacknowledged, so the four tables in the buffer
        need no replay, but the table of a batch that was in pass one at
-       the reset waits for the training and for the receiver's ACK to the
-       start word, a round trip, before any frame is built.
+       the reset waits for the training and for the receiver's base
+       answer to the base request word, a round trip, before any frame is
+       built.
      - minor
      - Applied in the specification as a known limit (table latency): a
        retrain without a hold takes a table to 42.3 us plus the receiver's
