@@ -135,6 +135,71 @@ def run_all(out, flow, seeds, smoke):
     return steps
 
 
+def summarize(commit, dirty, flow, seed_numbers, committed_seed, steps, rtl_only):
+    misses = []
+    lines = [f"release summary, commit {commit}" + (" with uncommitted changes" if dirty else "")]
+    if dirty:
+        misses.append("uncommitted changes in the checkout")
+
+    seeds = [seed_result(flow, seed, steps) for seed in seed_numbers]
+    lines.append("")
+    lines.append("| Seed | " + " | ".join(f"{clock} ({target:.0f})" for clock, target in CLOCKS.items())
+                 + " | LUT | FF | EBR | Result |")
+    lines.append("|---" * (len(CLOCKS) + 5) + "|")
+    for seed in seeds:
+        clocks = " | ".join(f"{seed['clocks'][clock]:.2f}" if clock in seed["clocks"] else "-" for clock in CLOCKS)
+        use = seed.get("utilization", {})
+        verdict = "met" if not seed["problems"] else "; ".join(seed["problems"])
+        lines.append(f"| {seed['seed']} | {clocks} | {use.get('TRELLIS_COMB', '-')} | {use.get('TRELLIS_FF', '-')} "
+                     f"| {use.get('DP16KD', '-')} | {verdict} |")
+    met = [seed["seed"] for seed in seeds if not seed["problems"]]
+    if committed_seed not in met:
+        misses.append(f"committed seed {committed_seed} does not meet every clock, hold, crossing and reset check")
+    if not [seed for seed in met if seed != committed_seed]:
+        misses.append("no other seed meets every clock, hold, crossing and reset check")
+
+    lines.append("")
+    full_text = steps["full_length"]["text"]
+    total = re.findall(r"^(\d+) passed, (\d+) failed$", full_text, re.M)
+    listed = re.findall(r"^(\S+)\s+MISS\b", full_text, re.M)
+    if steps["full_length"]["rc"] != 0 or not total or total[-1][1] != "0":
+        misses.append("full-length set failed or did not end")
+    if listed:
+        misses.append("full-length listed misses: " + ", ".join(listed))
+    lines.append("full-length set: " + (f"{total[-1][0]} passed, {total[-1][1]} failed" if total else "no result")
+                 + (", listed misses " + ", ".join(listed) if listed else ""))
+
+    gate_total = re.findall(r"^(\d+) passed, (\d+) failed$", steps["gate"]["text"], re.M)
+    if steps["gate"]["rc"] != 0 or not gate_total or gate_total[-1][1] != "0":
+        misses.append("netlist smoke set failed or did not end")
+    lines.append("netlist smoke set, without the RTL-only tests " + ", ".join(sorted(rtl_only)) + ": " + (f"{gate_total[-1][0]} passed, {gate_total[-1][1]} failed"
+                                           if gate_total else "no result"))
+
+    coverage = re.findall(r"rtl line coverage ([\d.]+)%", steps["coverage"]["text"])
+    if steps["coverage"]["rc"] != 0 or not coverage or float(coverage[-1]) < COVERAGE_LIMIT:
+        misses.append("line coverage below 90% or not measured")
+    lines.append("line coverage: " + (coverage[-1] + "%" if coverage else "no result"))
+
+    for name, label in (("reset_run", "four-state reset run"), ("models", "protocol models"),
+                        ("pins", "pin check"), ("parser_size", "parser growth within a tenth"),
+                        ("frozen_ports", "port sites and I/O settings of release 1.1")):
+        verdict = "passed" if steps[name]["rc"] == 0 else f"FAILED (see {steps[name]['log']})"
+        if steps[name]["rc"] == -1:
+            verdict = "did not run"
+        if steps[name]["rc"] != 0:
+            misses.append(f"{label} failed")
+        lines.append(f"{label}: {verdict}")
+
+    growth = re.findall(r"^All parsers: .*$", steps["parser_size"]["text"], re.M)
+    lines.append("parser size: " + (growth[-1] if growth else "no result"))
+
+    lines.append("")
+    for miss in misses:
+        lines.append("miss: " + miss)
+    lines.append("release: " + ("PASS" if not misses else f"FAIL, {len(misses)} misses"))
+    return "\n".join(lines) + "\n", misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/release")
@@ -177,68 +242,7 @@ def main():
             steps[name]["rc"] = -1
             steps[name]["text"] += "\nrelease: this check did not run\n"
 
-    misses = []
-    lines = [f"release summary, commit {commit}" + (" with uncommitted changes" if dirty else "")]
-    if dirty:
-        misses.append("uncommitted changes in the checkout")
-
-    seeds = [seed_result(flow, seed, steps) for seed in args.seeds]
-    lines.append("")
-    lines.append("| Seed | " + " | ".join(f"{clock} ({target:.0f})" for clock, target in CLOCKS.items())
-                 + " | LUT | FF | EBR | Result |")
-    lines.append("|---" * (len(CLOCKS) + 5) + "|")
-    for seed in seeds:
-        clocks = " | ".join(f"{seed['clocks'][clock]:.2f}" if clock in seed["clocks"] else "-" for clock in CLOCKS)
-        use = seed.get("utilization", {})
-        verdict = "met" if not seed["problems"] else "; ".join(seed["problems"])
-        lines.append(f"| {seed['seed']} | {clocks} | {use.get('TRELLIS_COMB', '-')} | {use.get('TRELLIS_FF', '-')} "
-                     f"| {use.get('DP16KD', '-')} | {verdict} |")
-    met = [seed["seed"] for seed in seeds if not seed["problems"]]
-    if args.committed_seed not in met:
-        misses.append(f"committed seed {args.committed_seed} does not meet every clock, hold, crossing and reset check")
-    if not [seed for seed in met if seed != args.committed_seed]:
-        misses.append("no other seed meets every clock, hold, crossing and reset check")
-
-    lines.append("")
-    full_text = steps["full_length"]["text"]
-    total = re.findall(r"^(\d+) passed, (\d+) failed$", full_text, re.M)
-    listed = re.findall(r"^(\S+)\s+MISS\b", full_text, re.M)
-    if steps["full_length"]["rc"] != 0 or not total or total[-1][1] != "0":
-        misses.append("full-length set failed or did not end")
-    if listed:
-        misses.append("full-length listed misses: " + ", ".join(listed))
-    lines.append("full-length set: " + (f"{total[-1][0]} passed, {total[-1][1]} failed" if total else "no result")
-                 + (", listed misses " + ", ".join(listed) if listed else ""))
-
-    gate_total = re.findall(r"^(\d+) passed, (\d+) failed$", steps["gate"]["text"], re.M)
-    if steps["gate"]["rc"] != 0 or not gate_total or gate_total[-1][1] != "0":
-        misses.append("netlist smoke set failed or did not end")
-    lines.append("netlist smoke set, without the RTL-only tests " + ", ".join(sorted(run_tb_rtl_only)) + ": " + (f"{gate_total[-1][0]} passed, {gate_total[-1][1]} failed"
-                                           if gate_total else "no result"))
-
-    coverage = re.findall(r"rtl line coverage ([\d.]+)%", steps["coverage"]["text"])
-    if steps["coverage"]["rc"] != 0 or not coverage or float(coverage[-1]) < COVERAGE_LIMIT:
-        misses.append("line coverage below 90% or not measured")
-    lines.append("line coverage: " + (coverage[-1] + "%" if coverage else "no result"))
-
-    for name, label in (("reset_run", "four-state reset run"), ("models", "protocol models"),
-                        ("pins", "pin check"), ("parser_size", "parser growth within a tenth"),
-                        ("frozen_ports", "port sites and I/O settings of release 1.1")):
-        verdict = "passed" if steps[name]["rc"] == 0 else f"FAILED (see {steps[name]['log']})"
-        if steps[name]["rc"] == -1:
-            verdict = "did not run"
-        if steps[name]["rc"] != 0:
-            misses.append(f"{label} failed")
-        lines.append(f"{label}: {verdict}")
-
-    growth = re.findall(r"^All parsers: .*$", steps["parser_size"]["text"], re.M)
-    lines.append("parser size: " + (growth[-1] if growth else "no result"))
-
-    lines.append("")
-    for miss in misses:
-        lines.append("miss: " + miss)
-    lines.append("release: " + ("PASS" if not misses else f"FAIL, {len(misses)} misses"))
-    text = "\n".join(lines) + "\n"
+    text, misses = summarize(commit, dirty, flow, args.seeds, args.committed_seed, steps, run_tb_rtl_only)
     with open(os.path.join(out, "summary.md"), "w") as handle:
         handle.write(text)
     print(text, end="")
