@@ -33,7 +33,9 @@ pack-check: synth
 
 # one full place and route, outside ci, placed and routed in two steps so that a
 # placement can be routed again. nextpnr writes its results before it fails on a missed clock,
-# so the bitstream is packed either way and the run fails afterwards on nextpnr's exit code.
+# so the bitstream is packed either way and the run fails afterwards on nextpnr's exit code or
+# on the routed clock primitive sites. Both codes stay in the seed folder (route.rc, sites.rc)
+# for the release summary. The codes, picture and bitstream of an earlier run are removed first.
 FLOW_SEED_OUT = $(FLOW_OUT)/seed$(FLOW_SEED)
 
 # nextpnr's placement and routing move with its heap layout, which shifts with the length of its
@@ -43,22 +45,23 @@ FLOW_SEED_NEXTPNR := env -i PATH="$$PATH" LC_ALL=C nextpnr-ecp5 --85k --package 
 
 pnr: synth
 	mkdir -p $(FLOW_SEED_OUT)
+	rm -f $(addprefix $(FLOW_SEED_OUT)/,route.rc sites.rc placement.png irbid_top.bit)
 	cp constraints/irbid.lpf flow/clocks.py flow/floorplan.py $(FLOW_SEED_OUT)/
 	python3 scripts/stage.py $(FLOW_SEED_OUT)/place.stamp -i $(FLOW_JSON) -i constraints/irbid.lpf -i flow/clocks.py -i flow/floorplan.py \
 		-o $(FLOW_SEED_OUT)/placed.json -C $(FLOW_SEED_OUT) -- \
 		$(FLOW_SEED_NEXTPNR) --pre-pack clocks.py --json ../irbid_top.json --seed $(FLOW_SEED) --placer static \
 		--pre-place floorplan.py --no-route --write placed.json -l place.log
-	rm -f $(FLOW_SEED_OUT)/route.rc
 	python3 scripts/stage.py $(FLOW_SEED_OUT)/route.stamp -i $(FLOW_SEED_OUT)/placed.json -i constraints/irbid.lpf -i flow/clocks.py \
 		-o $(FLOW_SEED_OUT)/report.json -C $(FLOW_SEED_OUT) -- \
 		$(FLOW_SEED_NEXTPNR) --pre-route clocks.py --json placed.json --no-pack --no-place \
 		--report report.json --detailed-timing-report --write routed.json --textcfg irbid_top.config \
 		-l route.log; echo $$? > $(FLOW_SEED_OUT)/route.rc
+	python3 scripts/check_pins.py constraints/irbid.lpf --netlist $(FLOW_SEED_OUT)/routed.json \
+		> $(FLOW_SEED_OUT)/sites.log 2>&1; echo $$? > $(FLOW_SEED_OUT)/sites.rc; cat $(FLOW_SEED_OUT)/sites.log
 	python3 scripts/placement_png.py $(FLOW_SEED_OUT)/routed.json $(FLOW_SEED_OUT)/placement.png
-	rm -f $(FLOW_SEED_OUT)/irbid_top.bit
 	ecppack --compress $(FLOW_SEED_OUT)/irbid_top.config $(FLOW_SEED_OUT)/irbid_top.bit
-	python3 scripts/check_pins.py constraints/irbid.lpf --netlist $(FLOW_SEED_OUT)/routed.json
 	@test "$$(cat $(FLOW_SEED_OUT)/route.rc)" = 0 || { echo "pnr: nextpnr failed on seed $(FLOW_SEED), see $(FLOW_SEED_OUT)/route.log"; exit 1; }
+	@test "$$(cat $(FLOW_SEED_OUT)/sites.rc)" = 0 || { echo "pnr: clock primitive sites wrong on seed $(FLOW_SEED), see $(FLOW_SEED_OUT)/sites.log"; exit 1; }
 
 pnr-seeds: synth
 	$(MAKE) -j4 $(addprefix pnr-seed-,$(FLOW_SEEDS))

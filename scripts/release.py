@@ -53,6 +53,18 @@ def clock_name(net):
     return None
 
 
+def record_problem(path, missing, failed):
+    if not os.path.isfile(path):
+        return missing
+    with open(path) as handle:
+        code = handle.read().strip()
+    if not re.fullmatch(r"-?\d+", code):
+        return f"{os.path.basename(path)} holds no exit code"
+    if int(code) != 0:
+        return failed.format(code=int(code))
+    return None
+
+
 def seed_result(flow, seed, steps):
     folder = os.path.join(flow, f"seed{seed}")
     result = {"seed": seed, "problems": [], "clocks": {}}
@@ -76,8 +88,12 @@ def seed_result(flow, seed, steps):
         result["clocks"][clock] = mhz
         if verdict != "PASS" or mhz < target:
             result["problems"].append(f"{clock} {mhz:.2f} MHz against {target:.0f}")
-    if not os.path.isfile(os.path.join(folder, "route.rc")):
-        result["problems"].append("routing did not end")
+    for problem in (record_problem(os.path.join(folder, "route.rc"), "routing did not end (no route.rc)",
+                                   "nextpnr exit code {code}"),
+                    record_problem(os.path.join(folder, "sites.rc"), "clock sites not checked (no sites.rc)",
+                                   "clock sites check exit code {code} (see sites.log)")):
+        if problem:
+            result["problems"].append(problem)
     if not os.path.isfile(os.path.join(folder, "irbid_top.bit")):
         result["problems"].append("no bitstream")
     if not os.path.isfile(os.path.join(folder, "placement.png")):
@@ -135,6 +151,16 @@ def run_all(out, flow, seeds, smoke):
     return steps
 
 
+def step_verdict(step, label, misses):
+    if step["rc"] == 0:
+        return f"{label}: passed"
+    if step["rc"] == -1:
+        misses.append(f"{label} did not run")
+        return f"{label}: did not run"
+    misses.append(f"{label} failed with exit code {step['rc']}")
+    return f"{label}: FAILED with exit code {step['rc']} (see {step['log']})"
+
+
 def summarize(commit, dirty, flow, seed_numbers, committed_seed, steps, rtl_only):
     misses = []
     lines = [f"release summary, commit {commit}" + (" with uncommitted changes" if dirty else "")]
@@ -152,6 +178,8 @@ def summarize(commit, dirty, flow, seed_numbers, committed_seed, steps, rtl_only
         verdict = "met" if not seed["problems"] else "; ".join(seed["problems"])
         lines.append(f"| {seed['seed']} | {clocks} | {use.get('TRELLIS_COMB', '-')} | {use.get('TRELLIS_FF', '-')} "
                      f"| {use.get('DP16KD', '-')} | {verdict} |")
+    lines.append("")
+    lines.append(step_verdict(steps["pnr"], "place and route of every seed", misses))
     met = [seed["seed"] for seed in seeds if not seed["problems"]]
     if committed_seed not in met:
         misses.append(f"committed seed {committed_seed} does not meet every clock, hold, crossing and reset check")
@@ -183,12 +211,7 @@ def summarize(commit, dirty, flow, seed_numbers, committed_seed, steps, rtl_only
     for name, label in (("reset_run", "four-state reset run"), ("models", "protocol models"),
                         ("pins", "pin check"), ("parser_size", "parser growth within a tenth"),
                         ("frozen_ports", "port sites and I/O settings of release 1.1")):
-        verdict = "passed" if steps[name]["rc"] == 0 else f"FAILED (see {steps[name]['log']})"
-        if steps[name]["rc"] == -1:
-            verdict = "did not run"
-        if steps[name]["rc"] != 0:
-            misses.append(f"{label} failed")
-        lines.append(f"{label}: {verdict}")
+        lines.append(step_verdict(steps[name], label, misses))
 
     growth = re.findall(r"^All parsers: .*$", steps["parser_size"]["text"], re.M)
     lines.append("parser size: " + (growth[-1] if growth else "no result"))
