@@ -10,7 +10,7 @@ CI_CHECKS := tb-smoke mutants core-boundaries pack-check \
 	cdc-test cdc-checks cmb-test scn-test hst-test prs-test prs-string-test egr-test ing-test sdr-test \
 	bm-lint core-lint bm-test \
 	tb-icarus-reset hold-selftest core-boundaries-selftest \
-	parser-size-selftest frozen-ports frozen-ports-selftest reset-timing-selftest
+	parser-size-selftest frozen-ports frozen-ports-selftest reset-timing-selftest release-selftest
 
 .PHONY: test model mutants
 test: $(CI_CHECKS)

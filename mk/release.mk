@@ -1,6 +1,6 @@
 RELEASE_OUT ?= build/release
 
-.PHONY: release release-tools
+.PHONY: release release-tools release-selftest
 
 # the protocol models (make model) need rumur, which the machine image lacks; apt gives it
 release-tools:
@@ -13,3 +13,7 @@ release-tools:
 # reset run, the protocol models and the pin check
 release: release-tools
 	python3 scripts/release.py --out $(RELEASE_OUT) --seeds $(FLOW_SEEDS) --committed-seed $(FLOW_SEED)
+
+# good and planted seed folders and step codes, each must get its own verdict
+release-selftest:
+	python3 tests/cases/release/selftest.py build/release-selftest

@@ -45,13 +45,15 @@ its planted faults, the top-level smoke set in Verilator with
 its crossing assertions and the gearbox clock check, synthesis of the whole
 design packed for the device, the unit-boundary check and its planted
 netlists, the hold check on its planted cases, the self-tests of the
-parser size count, the frozen-port check and the reset timing check, the
-frozen-port check itself, and the planted-fault table.
+parser size count, the frozen-port check, the reset timing check and the
+release summary, the frozen-port check itself, and the planted-fault table.
 
 Outside CI, `make release` runs every full-size check from a clean checkout
 and ends with a summary that fails on any miss or any check that could not
 run: `make pnr-seeds` (four seeds placed and routed side by side, each packed
-into a bitstream, with the routed clock primitive sites checked), `make
+into a bitstream, with the routed clock primitive sites checked, a seed met
+only where nextpnr and the site check each left an exit code of 0 in its
+folder, and a nonzero exit code of the whole step a miss), `make
 hold-check`, `make reset-timing` and `make cdc-delays` on every seed, the
 smoke set on the synthesized netlist (`make gate-smoke`), line coverage
 (`make coverage`), the full-length set (`make tb-full`), the four-state reset
