@@ -640,10 +640,18 @@ therefore stays continuous across a reset of the tx or core domain, and the
 host never has to guess a restart. An ACK cannot serve as this answer,
 because an ACK e - 2 that the receiver queued or held before the request can
 arrive first, and a first frame numbered e - 1 is discarded by the receiver
-while the card counts it as delivered. Every base message that can arrive
-while the card waits carries the same e, because base request words are
-sent only while no frame is built, and at most one every 50 us (the replay
-timer).
+while the card counts it as delivered.
+
+The card sends its first base request word no earlier than 50 us after the
+reset, and further ones at most one every 50 us (the replay timer). The
+receiver sends every base message at once, so by then the answer to every
+base request word sent before the reset has arrived or been lost. Every
+base message that can arrive after a base request word therefore carries
+the same e, because base request words are sent only while no frame is
+built. Without the wait, an answer to a request sent before a second reset
+can still be on its way after the card has taken an earlier answer and sent
+frames. It then arrives after the new request with an e that those frames
+have passed, and the card numbers its first frame below e (protocol models).
 
 ======  =============  =================================================  =========
 Type    Frame          Header bytes after type and sequence number        Payload
@@ -1508,9 +1516,10 @@ of more than about 400 us (acknowledgement and replay) up to 2,330 + 78 +
 3,216 words and the burst go ahead (5,633 words, 37.6 us), about 65 us plus
 the training. A tx reset fails every batch with a frame queued or
 unacknowledged, so the tables in the buffer need no replay, but the table of
-a batch that was in pass one at the reset waits for the training and for
-the receiver's base answer to the base request word, a round trip, before any frame is
-built. These cases miss the 50 us and are known limits.
+a batch that was in pass one at the reset waits for the training, for
+50 us from the reset and for the receiver's base answer to the base request
+word, a round trip, before any frame is built. These cases miss the 50 us
+and are known limits.
 
 Retrain time
 ~~~~~~~~~~~~
@@ -1543,9 +1552,8 @@ the ingress frame and batch credits. It reduces sequence numbers to four
 values with a replay window of three frames, and has two batches, one slot,
 a frame buffer of two frames, a replay limit of two and a link that can lose
 or corrupt any frame, resync burst or status message. It leaves out ingress
-errors and retrain, domain resets, SDRAM and pass two, tables and batches of
-more than one frame each, and the sequence base that the card takes from the
-receiver after a reset, which only the egress unit test covers. It forced
+errors and retrain, SDRAM and pass two, and tables and batches of more than
+one frame each, and only its third configuration resets. It forced
 these rules, all now in this specification: an egress failure keeps the
 replay buffer and its sequence numbers, every batch end marker yields
 exactly one slot-acknowledged event and a failed batch keeps its slot until
@@ -1592,6 +1600,30 @@ the probe. The model has at most two tables, and no time, so it leaves out
 three and four tables under one hold, the table latency, the retrain after
 a long hold and the time that a lost NAK costs. The egress unit tests
 measure a lost NAK under a hold and on an idle link.
+
+A third configuration of the link model checks the sequence base. It starts
+as at power-on with the base unknown and allows two resets of the tx domain.
+Each reset loses the sender's sequence numbers, replay buffer and queues and
+fails every batch with a frame queued or unacknowledged, while the frames
+already on the link still arrive. The status pair holds the message being
+sent and one behind it, which a newer message replaces, so an ACK taken
+before a base request word can arrive ahead of the base answer. The model
+checks that the card counts no frame as delivered that the receiver did not
+accept, that the receiver never discards the first frame after a reset
+before it has been delivered, and that every batch can still finish with
+the base known. Three planted faults are caught: the earlier rule, which
+took the base from the first ACK after the burst, a base message taken
+before the base request word was sent, and a first base request sent
+without the wait. The third was the model's own finding, and the 50 us wait
+after a reset was added to the egress link's rules because of it. The model
+has no time, so the wait is modelled as every earlier base request having
+been answered and its answer having arrived or been lost. To finish within
+five minutes the third configuration has one slot, one line frame a batch,
+batches that begin at the core and no egress failure, so it does not check
+a failed batch that waits for its end marker when a reset frees its slot. A
+core reset is checked only through its effect on the egress sender, and an
+ACK that a receiver sends after its base answer with a value taken before
+it is outside the model, because the status pair keeps its order.
 
 The histogram lane model steps one lane a clock at a time with the stages of
 the RTL's counting and offset pipelines, the scan port and the hand-over of

@@ -24,13 +24,19 @@ const
   -- 4 the replay buffer is discarded at an egress failure,
   -- 5 line frames may take the places kept for messages, 6 status frames ignore their limit,
   -- 7 the timer replays every unacknowledged frame, 8 a probe moves the next sequence number,
-  -- 9 the probe is the oldest unacknowledged frame
+  -- 9 the probe is the oldest unacknowledged frame, 10 the base is taken from the first ACK
+  -- after the base request word, 11 a base message that came before the base request word is taken,
+  -- 12 the first base request word after a reset does not wait for a timer period
   PLANTED_BUG: 0;
   SEND_WINDOW: WINDOW;
   -- the second configuration: batches begin at the core without the ingress link, pass two
   -- sends its lines one at a time, and a retrain never times out
   DIRECT: 0;
   FAILURES: 1;
+  -- the third configuration: resets of the card's tx domain, each losing the sender's sequence
+  -- state, replay buffer and queues, and a status pair that holds the message being sent and the next
+  RESETS: 0;
+  REPLIES: 1;
 
 type
   seq_t: 0..SEQ_MOD - 1;
@@ -51,7 +57,8 @@ type
     ghost: ghost_t;
   end;
 
-  item_kind_t: enum { ITEM_FRAME, ITEM_BURST, ITEM_TRAIN };
+  -- ITEM_REQUEST is a resync burst that ends in the base request word
+  item_kind_t: enum { ITEM_FRAME, ITEM_BURST, ITEM_REQUEST, ITEM_TRAIN };
   -- a probe carries the count of new frames sent before it, for the receiver's check
   item_t: record
     what: item_kind_t;
@@ -62,9 +69,8 @@ type
 
   fault_t: enum { INTACT, CORRUPTED, LOST };
 
-  reply_kind_t: enum { ACK, NAK, LINK_UP };
+  reply_kind_t: enum { ACK, NAK, LINK_UP, BASE };
   reply_t: record
-    valid: boolean;
     kind: reply_kind_t;
     seq: seq_t;
   end;
@@ -148,11 +154,17 @@ var
   failure_reported: boolean;
   marks: array [0..BATCHES - 1] of mark_t;
   mark_count: 0..BATCHES;
+  resets: 0..RESETS;
+  base_known: boolean;
+  base_requested: boolean;
+  -- the ghost that the first frame after the last reset takes
+  reset_ghost: ghost_count_t;
 
   -- link
   channel: array [0..CHANNEL - 1] of item_t;
   channel_count: 0..CHANNEL;
-  reply: reply_t;
+  replies: array [0..REPLIES - 1] of reply_t;
+  reply_count: 0..REPLIES;
 
   -- host receiver
   rx_state: receiver_state_t;
@@ -201,6 +213,26 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+-- a timer period after a reset every base request word sent before it has been answered, and the
+-- answer has arrived or been lost, because the receiver sends a base message at once
+function earlier_requests_settled(): boolean;
+begin
+  if PLANTED_BUG = 12 then
+    return true;
+  endif;
+  for i: 0..CHANNEL - 1 do
+    if i < channel_count then
+      if channel[i].what = ITEM_REQUEST then return false; endif;
+    endif;
+  endfor;
+  for i: 0..REPLIES - 1 do
+    if i < reply_count then
+      if replies[i].kind = BASE then return false; endif;
+    endif;
+  endfor;
+  return true;
 end;
 
 function status_room(): boolean;
@@ -332,15 +364,33 @@ begin
   channel_count := channel_count - 1;
 end;
 
+-- a new message replaces the one waiting behind the message being sent, as a newer ACK would
 procedure send_reply(kind: reply_kind_t; seq: seq_t);
+var index: 0..REPLIES - 1;
 begin
-  reply.valid := true;
-  reply.kind := kind;
-  if kind = LINK_UP then
-    undefine reply.seq;
+  if reply_count < REPLIES then
+    index := reply_count;
+    reply_count := reply_count + 1;
   else
-    reply.seq := seq;
+    index := REPLIES - 1;
   endif;
+  replies[index].kind := kind;
+  if kind = LINK_UP then
+    undefine replies[index].seq;
+  else
+    replies[index].seq := seq;
+  endif;
+end;
+
+procedure drop_reply();
+begin
+  for i: 0..REPLIES - 1 do
+    if i + 1 < reply_count then
+      replies[i] := replies[i + 1];
+    endif;
+  endfor;
+  undefine replies[reply_count - 1];
+  reply_count := reply_count - 1;
 end;
 
 -- egress sender
@@ -400,20 +450,25 @@ begin
   endif;
 end;
 
+procedure start_retrain();
+begin
+  egress_state := EGRESS_RETRAIN;
+  train_sent := false;
+  replays := 0;
+  burst_due := false;
+  probe_due := false;
+  undefine probe_seq;
+  undefine probe_frame;
+  timer_replay := false;
+  resend := outstanding;
+end;
+
 -- a NAK replays every frame from the oldest, the timer resends only the newest as a probe
 -- and leaves the send pointer where it was
 procedure start_replay(full: boolean);
 begin
   if replays + 1 >= REPLAY_LIMIT then
-    egress_state := EGRESS_RETRAIN;
-    train_sent := false;
-    replays := 0;
-    burst_due := false;
-    probe_due := false;
-    undefine probe_seq;
-    undefine probe_frame;
-    timer_replay := false;
-    resend := outstanding;
+    start_retrain();
   else
     replays := replays + 1;
     burst_due := true;
@@ -442,6 +497,15 @@ begin
   next_ghost := next_ghost + 1;
   next_seq := seq_add(next_seq, 1);
   outstanding := outstanding + 1;
+end;
+
+procedure take_base(seq: seq_t);
+begin
+  base_known := true;
+  undefine base_requested;
+  ack_base := seq_add(seq, 1);
+  next_seq := ack_base;
+  reset_ghost := next_ghost;
 end;
 
 -- host receiver
@@ -478,7 +542,7 @@ begin
      | line_count != 0 then
     return false;
   endif;
-  if event_count != 0 | outstanding != 0 | mark_count != 0 | egress_state != EGRESS_RUN then
+  if event_count != 0 | outstanding != 0 | mark_count != 0 | egress_state != EGRESS_RUN | !base_known then
     return false;
   endif;
   for s: slot_t do
@@ -520,9 +584,20 @@ begin
   undefine events;
   event_count := 0;
 
-  egress_state := EGRESS_RUN;
-  ack_base := 0;
-  next_seq := 0;
+  -- with resets the card starts as at power-on, training with its base unknown
+  if RESETS = 0 then
+    egress_state := EGRESS_RUN;
+    ack_base := 0;
+    next_seq := 0;
+    base_known := true;
+    undefine base_requested;
+  else
+    egress_state := EGRESS_RETRAIN;
+    undefine ack_base;
+    undefine next_seq;
+    base_known := false;
+    base_requested := false;
+  endif;
   outstanding := 0;
   resend := 0;
   undefine replay;
@@ -536,12 +611,13 @@ begin
   failure_reported := false;
   undefine marks;
   mark_count := 0;
+  resets := 0;
+  undefine reset_ghost;
 
   undefine channel;
   channel_count := 0;
-  reply.valid := false;
-  undefine reply.kind;
-  undefine reply.seq;
+  undefine replies;
+  reply_count := 0;
 
   rx_state := RX_RUN;
   expected := 0;
@@ -754,9 +830,15 @@ end;
 -- during the burst does not move it, and with nothing outstanding the card goes on with new frames
 rule "egress sends a resync burst"
   egress_state = EGRESS_RUN & burst_due & channel_count < CHANNEL
+  & (base_known | base_requested | earlier_requests_settled())
 ==>
 begin
-  push_item(ITEM_BURST);
+  if base_known then
+    push_item(ITEM_BURST);
+  else
+    push_item(ITEM_REQUEST);
+    base_requested := true;
+  endif;
   burst_due := false;
   if probe_due then
     if outstanding = 0 then
@@ -806,7 +888,7 @@ begin
 end;
 
 rule "egress sends a table frame"
-  egress_state = EGRESS_RUN & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
+  egress_state = EGRESS_RUN & base_known & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
   & table_waiting() & outstanding < SEND_WINDOW
 ==>
 var found: boolean;
@@ -826,7 +908,7 @@ begin
 end;
 
 rule "egress sends a status frame"
-  egress_state = EGRESS_RUN & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
+  egress_state = EGRESS_RUN & base_known & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
   & message_count > 0 & outstanding < SEND_WINDOW & status_room()
   & message_queue[0].kind = STATUS
 ==>
@@ -837,7 +919,7 @@ end;
 
 -- a status frame held back by its limit lets lines go
 rule "egress sends a line"
-  egress_state = EGRESS_RUN & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
+  egress_state = EGRESS_RUN & base_known & !burst_due & !probe_due & resend = 0 & channel_count < CHANNEL
   & !table_waiting() & (message_count = 0 | !status_room()) & line_count > 0 & line_room()
   & line_queue[0].kind = LINE_DATA
 ==>
@@ -881,6 +963,14 @@ begin
   endif;
 end;
 
+-- with nothing outstanding a full replay is the resync burst alone
+rule "base timer expires"
+  egress_state = EGRESS_RUN & !base_known & !burst_due
+==>
+begin
+  start_replay(true);
+end;
+
 rule "egress sends training"
   egress_state = EGRESS_RETRAIN & !train_sent & channel_count < CHANNEL
 ==>
@@ -919,52 +1009,113 @@ begin
   train_sent := false;
 end;
 
+-- tx reset
+
+-- frames already on the link still arrive, and every batch with a frame queued or unacknowledged
+-- fails, a batch whose end marker the link had taken too, since its event is lost with the buffer
+rule "tx reset"
+  resets < RESETS
+==>
+begin
+  resets := resets + 1;
+
+  for i: 0..SEQ_MOD - 1 do
+    if i < outstanding then
+      ghost_discarded[replay[seq_add(ack_base, i)].ghost] := true;
+    endif;
+  endfor;
+  undefine replay;
+  undefine ack_base;
+  undefine next_seq;
+  outstanding := 0;
+  start_retrain();
+  failure_reported := false;
+  undefine marks;
+  mark_count := 0;
+  base_known := false;
+  base_requested := false;
+  undefine reset_ghost;
+
+  undefine message_queue;
+  message_count := 0;
+  undefine line_queue;
+  line_count := 0;
+  undefine events;
+  event_count := 0;
+
+  for s: slot_t do
+    switch slot_state[s]
+    case PASS_TWO, AWAIT_ACK:
+      batch_done[slot_batch[s]] := true;
+      push_message(STATUS, slot_batch[s], true);
+      slot_state[s] := FREE;
+      undefine slot_batch[s];
+      undefine slot_lines[s];
+    case FAILED_AWAIT_END:
+      slot_state[s] := FREE;
+      undefine slot_batch[s];
+    else
+    endswitch;
+  endfor;
+end;
+
+-- ACK and NAK are ignored while the base is unknown, and base messages at any other time
 rule "egress takes a reply"
-  reply.valid
+  reply_count > 0
 ==>
 var d: seq_t;
 begin
-  switch reply.kind
-  case LINK_UP:
-    if egress_state = EGRESS_RETRAIN then
-      egress_state := EGRESS_RUN;
-      burst_due := true;
-      resend := outstanding;
-    endif;
-  case ACK:
-    d := seq_diff(seq_add(reply.seq, 1), ack_base);
-    if d <= outstanding then
-      advance(d);
-    else
-      error "ACK outside the window";
-    endif;
-  case NAK:
-    d := seq_diff(reply.seq, ack_base);
-    if PLANTED_BUG = 1 & d < outstanding then
-      d := d + 1;
-    endif;
-    if d <= outstanding then
-      advance(d);
-      if egress_state = EGRESS_RUN then
-        timer_replay := false;
-        start_replay(true);
+  alias reply: replies[0] do
+    switch reply.kind
+    case LINK_UP:
+      if egress_state = EGRESS_RETRAIN then
+        egress_state := EGRESS_RUN;
+        burst_due := true;
+        resend := outstanding;
       endif;
-    else
-      error "NAK outside the window";
-    endif;
-  endswitch;
-  reply.valid := false;
-  undefine reply.kind;
-  undefine reply.seq;
+    case BASE:
+      if !base_known & (base_requested | PLANTED_BUG = 11) then
+        take_base(reply.seq);
+      endif;
+    case ACK:
+      if !base_known then
+        if PLANTED_BUG = 10 & base_requested then
+          take_base(reply.seq);
+        endif;
+      else
+        d := seq_diff(seq_add(reply.seq, 1), ack_base);
+        if d <= outstanding then
+          advance(d);
+        else
+          error "ACK outside the window";
+        endif;
+      endif;
+    case NAK:
+      if base_known then
+        d := seq_diff(reply.seq, ack_base);
+        if PLANTED_BUG = 1 & d < outstanding then
+          d := d + 1;
+        endif;
+        if d <= outstanding then
+          advance(d);
+          if egress_state = EGRESS_RUN then
+            timer_replay := false;
+            start_replay(true);
+          endif;
+        else
+          error "NAK outside the window";
+        endif;
+      endif;
+    endswitch;
+  endalias;
+  drop_reply();
 end;
 
 rule "reply lost"
-  reply.valid
+  reply_count > 0
 ==>
 begin
-  reply.valid := false;
-  undefine reply.kind;
-  undefine reply.seq;
+  drop_reply();
 end;
 
 -- host receiver
@@ -987,6 +1138,9 @@ begin
       send_reply(LINK_UP, 0);
     case ITEM_BURST:
       rx_state := RX_RUN;
+    case ITEM_REQUEST:
+      rx_state := RX_RUN;
+      send_reply(BASE, seq_add(expected, SEQ_MOD - 1));
     case ITEM_FRAME:
       switch rx_state
       case RX_RUN:
@@ -1002,6 +1156,10 @@ begin
           send_reply(NAK, expected);
           rx_state := RX_HUNT;
         else
+          if !isundefined(reset_ghost) then
+            assert head.frame.ghost != reset_ghost | head.frame.ghost < delivered
+              "the receiver never discards the first frame after a reset before delivering it";
+          endif;
           send_reply(ACK, seq_add(expected, SEQ_MOD - 1));
         endif;
         if !isundefined(head.sent_before) & fault = INTACT & rx_state = RX_RUN then
@@ -1018,7 +1176,7 @@ end;
 endruleset;
 
 rule "receiver repeats its link state"
-  rx_state = RX_ALIGNED & !reply.valid
+  rx_state = RX_ALIGNED & reply_count = 0
 ==>
 begin
   send_reply(LINK_UP, 0);
@@ -1060,25 +1218,26 @@ liveness "every batch can finish"
 cover "every batch complete at the host"
   forall b: batch_t do host_status[b] = COMPLETE endforall;
 
--- the second configuration has no egress failure, so these two hold there trivially
+-- the second configuration has no egress failure or reset, so these two hold there trivially
 cover "a failed batch reported at the host"
-  FAILURES = 0 | exists b: batch_t do host_status[b] = FAILED endexists;
+  (FAILURES = 0 & RESETS = 0) | exists b: batch_t do host_status[b] = FAILED endexists;
 
 cover "a slot reused after a failure"
-  FAILURES = 0 | (host_status[0] = FAILED & host_status[1] = COMPLETE);
+  (FAILURES = 0 & RESETS = 0) | (host_status[0] = FAILED & host_status[1] = COMPLETE);
 
+-- the third configuration never has more than the line share outstanding after a wrap
 cover "sequence wrapped with frames outstanding"
-  next_ghost > SEQ_MOD & outstanding > LINE_PLACES;
+  next_ghost > SEQ_MOD & (outstanding > LINE_PLACES | (RESETS > 0 & outstanding > 0));
 
 -- only the second configuration has two batches in flight on the egress link
 cover "a table sent while the lines hold their whole share"
-  DIRECT = 0 | (kind_outstanding(TABLE) > 0 & lines_outstanding() = LINE_PLACES);
+  SLOTS = 1 | (kind_outstanding(TABLE) > 0 & lines_outstanding() = LINE_PLACES);
 
 cover "two tables unacknowledged with the lines stopped by their share"
   SLOTS = 1 | (kind_outstanding(TABLE) = 2 & lines_outstanding() > 0 & !line_room());
 
 cover "an acknowledgement held over two tables with the lines stopped"
-  SLOTS = 1 | (reply.valid & reply.kind = ACK & kind_outstanding(TABLE) = 2 & !line_room());
+  SLOTS = 1 | (reply_count > 0 & replies[0].kind = ACK & kind_outstanding(TABLE) = 2 & !line_room());
 
 cover "a probe due with a table waiting"
   probe_due & table_waiting();
@@ -1091,6 +1250,21 @@ cover "a probe on its way to a receiver that lost frames before it"
     i < channel_count & !isundefined(channel[i].sent_before)
     & rx_state = RX_HUNT & channel[i].sent_before > delivered + 1
   endexists;
+
+-- only the third configuration resets, and it starts with the base unknown as at power-on
+cover "a frame lost with the replay buffer at a reset"
+  RESETS = 0 | exists g: ghost_t do ghost_discarded[g] endexists;
+
+cover "the first frame after a reset delivered"
+  RESETS = 0 | (resets > 0 & !isundefined(reset_ghost) & delivered > reset_ghost);
+
+cover "an ACK taken before the base request ahead of the base answer"
+  RESETS = 0 | (!base_known & reply_count = REPLIES & replies[0].kind = ACK
+                & replies[REPLIES - 1].kind = BASE & replies[0].seq != replies[REPLIES - 1].seq);
+
+cover "a base answer to an earlier request before the base request word is sent"
+  RESETS = 0 | (!base_known & !base_requested
+                & exists i: 0..REPLIES - 1 do i < reply_count & replies[i].kind = BASE endexists);
 
 cover "a probe due with a replay in progress"
   probe_due & resend > 0;
