@@ -1,6 +1,6 @@
 # Link protocol model
 
-The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in two configurations and `make murphi-link-planted` checks that nine planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last four sections describe the reserve, the status queue, the timer probe with a place for every slot's table, and the probe of the newest frame.
+The model in `formal/murphi/link.m` checks the egress acknowledgement and replay protocol together with the ingress frame and batch credits. It was written before the egress RTL. `make murphi-link` runs it in three configurations and `make murphi-link-planted` checks that twelve planted faults are caught. The sections up to "Decisions the model forced" describe the first runs, before the replay buffer kept a reserve for table and status frames, and the last five sections describe the reserve, the status queue, the timer probe with a place for every slot's table, the probe of the newest frame, and the sequence base after a reset.
 
 ## Run
 
@@ -256,3 +256,83 @@ Faults 2 and 5 are now caught differently. With a window as large as the sequenc
 ### Not covered
 
 The model has no time, so recovery within one timer period is shown by the egress unit tests (a lost NAK under a hold and on an idle link), not here. The probe's frame is copied at the burst, so the model cannot show the RTL's rule that no frame starts in the framer until the probe has been read. The status queue's wait of 31 tx_clk cycles after each table frame and the message stream's pace are not modelled.
+
+## Sequence base after a reset
+
+After a reset of the tx or core domain the card took the first ACK after its resync burst as the receiver's answer to the start word and numbered its first frame from it. An ACK e - 2 that the receiver had queued or held before the start word could arrive first, and the first frame, numbered e - 1, was then discarded by the receiver and counted as delivered. The specification now ends every resync burst with a base request word while the base is unknown, and the card takes its base only from the receiver's base answer (type 0x14), which the receiver sends at once. The earlier model left the sequence base out. It was extended as follows:
+
+* A third configuration starts as at power-on, training with the base unknown, and allows two tx resets (`RESETS`). A reset loses the sender's sequence numbers, replay buffer, probe and batch end marks, empties the line, message and event queues, fails every batch in pass two or waiting for its acknowledgement, frees the slot of a batch that had already failed, and starts a retrain. Items already on the link still arrive.
+* While the base is unknown the card builds no frame, ends each resync burst with the base request word (`ITEM_REQUEST`), ignores ACK and NAK, and sends the burst again at each timer expiry, which counts toward the replay limit. It takes the first base message that arrives after its request word and numbers its next frame e. Base messages at any other time are ignored.
+* The receiver takes a base request word as a start word and answers it with base e - 1.
+* The status pair (`REPLIES = 2`) holds the message being sent and one behind it, which a newer message replaces. It keeps its order and can lose any message, so an ACK taken before a base request word arrives ahead of the base answer. The first two configurations keep a status pair of one message and are unchanged.
+* The receiver asserts "the receiver never discards the first frame after a reset before delivering it". The card's own check, "acknowledged a frame that the host never received", covers a frame counted as delivered, and the liveness property now also needs the base known.
+
+| Configuration | Slots | Lines a batch | Resets | Status pair | Other |
+|---|---|---|---|---|---|
+| third | 1 | 1 | 2, after a power-on with the base unknown | 2 messages | batches begin at the core, no egress failure |
+
+### A base answer from before the second reset
+
+The first run had the first configuration with two resets, the base known at the start and no wait after a reset. It stopped at "ACK outside the window" after 10,272,803 states in 67 s (working tree based on commit 8cbcc0b). After the first reset the card sent two base request words, retrained, and took the answer to the second one (base 3, e = 0). Its third request, sent at the end of the retrain, was still on the link when the card sent batch 0's failure status as frame 0, and the second reset came before the receiver had taken either. The retrain after the second reset ended at once on a link-up message that the receiver repeated from the earlier training, which the model allows. The receiver answered the third request with base 3. The card, which had sent its new request meanwhile, took base 3 as its answer and numbered its next frame 0, and the receiver then accepted frame 0 from before the reset, so the card's base lay one below the receiver's e. The receiver's ACK 0 fell outside the card's window. The card's RTL ignores such an ACK, so its first frame, numbered 0, would be discarded by the receiver and counted as delivered.
+
+The specification's argument that every base message carries the same e holds within one wait, but not for an answer to a request sent before the reset. The card now sends its first base request word no earlier than 50 us after the reset. The receiver sends a base answer at once, behind at most the message in progress (two messages, 6.7 us), so by then every earlier answer has arrived or been lost. The model has no time, and takes the wait as a guard on the first request after a reset: no base request word is on the link and no base message is on the status pair. Planted fault 12 removes the guard.
+
+| Model | Wait after a reset | States | Result |
+|---|---|---|---|
+| first configuration with two resets, base known at the start | none | 10,272,803 | "ACK outside the window" |
+| third configuration, planted fault 12 | none | 108,712 | "ACK outside the window" |
+| third configuration | 50 us | 4,029,906 | No error found, liveness proved |
+
+### Size of the third configuration
+
+These were run on the working tree based on commit 8cbcc0b with the wait, each with `--threads 4`, while other runs loaded the machine.
+
+| Variant | States | Time | Result |
+|---|---|---|---|
+| batches begin at the core, egress failures, two resets, base known at the start | more than 33,140,000 | stopped at 224 s | no error by then |
+| the same with the power-on start and one reset | 22,741,914 | 176 s | no error, but the cover "a table sent while the lines hold their whole share" could not be hit, so the run failed |
+| no egress failure, two resets, base known at the start | 4,024,097 | 27 s | no error, two covers then written for other configurations not hit |
+| no egress failure, two resets, power-on start (committed) | 4,029,906 | 43 s | no error found, liveness proved |
+
+The variant with egress failures would fit in 300 s only on a quiet machine, and it would check a rule that the card does not have: with batches begun at the core, an egress failure in the model fails only batches waiting for their acknowledgement, while the card also fails the batch in pass two and frees its slot before that batch's table is acknowledged. That is the known limit of the specification (priority and completion) which the model leaves out, so the third configuration has no egress failure.
+
+### Runs
+
+```
+make model
+make murphi-link-planted
+```
+
+Both were run on commit f4be6b4, one after the other, on a machine shared with other runs (load about 12 on 15 cores).
+
+| Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| first | 8,704,729 | 57,395,296 | 150 s | No error found, liveness proved |
+| second | 1,351,763 | 6,576,688 | 23 s | No error found, liveness proved |
+| third | 4,029,906 | 19,404,137 | 53 s | No error found, liveness proved |
+
+`make model` took 7 min 8 s with the histogram lane model (7,878,199 states in 95 s, three variants caught). The first and second configurations have the same state counts as before the change. Covers of the third configuration: every batch complete 39,492, a failed batch reported 2,306,901, a slot reused after a failure 139,062, a sequence wrap with a frame outstanding 704,584, a probe due with a table waiting 29,766, a probe of a frame acknowledged during its burst 43,394, a probe on its way to a receiver that lost frames before it 19,267, a frame lost with the replay buffer at a reset 2,656,253, the first frame after a reset delivered 2,521,852, an ACK taken before the base request ahead of the base answer 1,524, a base answer to an earlier request before the base request word is sent 31,013, a probe due with a replay in progress 362,290 and a retrain 333,491. The three covers on two tables hold trivially there, because it has one slot, and the four reset covers hold trivially in the first two configurations.
+
+| Fault | Configuration | Caught by | States |
+|---|---|---|---|
+| 10: the base is taken from the first ACK after the base request word | third | "ACK outside the window" | 296,021 |
+| 11: a base message that came before the base request word is taken | third | "ACK outside the window" | 9,761 |
+| 12: the first base request after a reset does not wait | third | "ACK outside the window" | 108,712 |
+
+`make murphi-link-planted` took 105 s, and faults 1 to 9 were caught with their messages as before. Faults 10 to 12 are caught by the card's window check before their first frame goes out. In a copy of the third configuration in which the card ignores an ACK outside its window, as the RTL does, faults 10 and 12 were caught by "acknowledged a frame that the host never received" (468,822 and 60,511 states) and fault 11 by "NAK outside the window" (19,900). With that assertion also removed, fault 10 was caught by "the receiver never discards the first frame after a reset before delivering it" (259,901 states). The copy without a fault found no error in 4,029,906 states. These copies were made with `sed` from commit f4be6b4 and are not part of a make target.
+
+### Counterexamples
+
+* Fault 10: after the second reset, frame 0 (batch 1's table) has been delivered and its ACK 0 waits on the status pair, while frame 1 (batch 0's failure status, from the first reset) is still on the link. The card sends its base request word and takes ACK 0 as its answer, so it expects to number its next frame 1. The receiver then accepts frame 1 and its ACK 1 falls outside the card's window. This is the earlier rule's defect with a frame from before the reset in place of a held ACK.
+* Fault 11: after the first reset the card sends two base request words and takes the answer to the first, then sends batch 0's failure status as frame 0. The second reset comes while the second request and frame 0 are on the link. The receiver answers that request with base 3 (e = 0), and the card takes it before it has sent a request of its own, while frame 0 is still to arrive.
+* Fault 12: as in the first run above.
+
+### Decisions
+
+* The card takes the first base message after its request word in any state, also while a further burst is due or during a retrain, as the specification says. The sender's RTL takes its base only while no burst or retrain is pending, which accepts a subset of those messages and otherwise waits for the next answer.
+* Expiries of the timer while the base is unknown count toward the replay limit, as in the RTL, so two of them start a retrain in the model.
+* A reset frees every slot that waits for its end marker's event, failed or not, because the event crossing resets with the tx domain and the marks are lost with the replay buffer. A completion status that waits in the message queue at a reset is lost, and the model does not require every batch to report.
+
+### Not covered
+
+The third configuration has one slot, one line frame a batch, no ingress link or credits and no egress failure, so a failed batch that waits for its end marker when a reset frees its slot is checked only by the batch manager tests (`egress_failure_ack_reset`). A core reset is checked only through its effect on the egress sender. The model has no time, so the 50 us wait is the guard above and the training is not timed. The receiver does not answer a start word with an ACK in any configuration. The status pair keeps its order, so an ACK whose value was taken before a base answer and which is sent after it is not modelled. The card ignores such an ACK because it lies below the base and outside its window of 1,000 frames. The RTL (`rtl/egr_sender.v`) still takes its base from the first ACK after the burst, sends no base request word and has no wait after a reset, so none of these counterexamples has a directed test yet.
