@@ -1614,8 +1614,7 @@ before it has been delivered, and that every batch can still finish with
 the base known. Three planted faults are caught: the earlier rule, which
 took the base from the first ACK after the burst, a base message taken
 before the base request word was sent, and a first base request sent
-without the wait. The third was the model's own finding, and the 50 us wait
-after a reset was added to the egress link's rules because of it. The model
+without the wait. The model
 has no time, so the wait is modelled as every earlier base request having
 been answered and its answer having arrived or been lost. To finish within
 five minutes the third configuration has one slot, one line frame a batch,
