@@ -386,7 +386,7 @@ Register port
 
 The SPI register port is in the core domain, and its registers are listed
 in the interface manual (registers). A host identifies the card by VERSION,
-which release 2.1 reads as 0x02010001 (release 2, minor 1, string keys).
+which release 2.2 reads as 0x02020001 (release 2, minor 2, string keys).
 Releases 1.1 and 2.0 read it as zero, because their unnamed addresses read
 zero, and a host tells them apart by writing the string register of an idle
 slot, which release 1.1 ignores (interface manual, identification). The
@@ -894,7 +894,8 @@ Each of the four channels has a 16M x 32 SDR SDRAM of four banks, 8,192 rows
 and 512 columns, so one row is 2 KiB and one bank 16 MiB. The board ties DQM
 low and CKE high, so every write is a whole BL8 burst of 32 bytes and a write
 after a read waits for the read burst to end. The controllers run at 125 MHz
-with CAS latency 3.
+with CAS latency 3, and load the mode register with 0x033 (burst length 8,
+sequential, CAS latency 3, burst writes).
 
 Staging deals the batch in 32-byte bursts round-robin across the channels.
 Burst k of the batch in slot s goes to channel k mod 4, bank s, row

@@ -49,9 +49,11 @@ module egr_sender #(
 
     localparam [39:0] IDLE_WORD = 40'hB4B4B4B4B4;
     localparam [39:0] START_WORD = 40'hC3C3C3C3C3;
+    localparam [39:0] BASE_WORD = 40'h3C3C3C3C3C;
     localparam [7:0] REPLY_ACK = 8'h11;
     localparam [7:0] REPLY_NAK = 8'h12;
     localparam [7:0] REPLY_LINK = 8'h13;
+    localparam [7:0] REPLY_BASE = 8'h14;
     localparam [3:0] BURST_WORDS = 4'd9;
     localparam [12:0] BUFFER_WORDS = 13'd7168;
     localparam [12:0] BUFFER_MARGIN = 13'd128;
@@ -178,6 +180,10 @@ module egr_sender #(
     // frame_allowed rises a clock after base_known, so the registered copies of seq_load have set
     // build_seq and header_seq before the first frame is chosen
     reg base_known_q;
+    // the first base request waits 50 us from the reset, so the answer to every request sent
+    // before the reset has arrived or been lost
+    reg [TIMER_BITS-1:0] base_timer;
+    reg base_waited;
     wire failure_taken;
 
     reg training;
@@ -211,18 +217,17 @@ module egr_sender #(
         window_zero <= sent_high == ack_seq;
     end
 
-    reg reply_ack;
     reg reply_ack_ok;
     reg reply_ack_advance;
     reg reply_nak_ok;
     reg reply_nak_advance;
     reg reply_link_up;
     reg reply_link_down;
+    reg reply_base;
     reg [15:0] reply_argument_q;
     reg [15:0] reply_next_q;
 
     always @(posedge clk) begin
-        reply_ack <= reply_held && reply_held_type == REPLY_ACK && !rst;
         reply_ack_ok <= reply_held && reply_held_type == REPLY_ACK && ack_advance <= window && !rst;
         reply_ack_advance <= reply_held && reply_held_type == REPLY_ACK && ack_advance <= window
                              && ack_advance != 16'd0 && !rst;
@@ -231,6 +236,7 @@ module egr_sender #(
                              && nak_advance != 16'd0 && !rst;
         reply_link_up <= reply_held && reply_held_type == REPLY_LINK && reply_held_argument[0] && !rst;
         reply_link_down <= reply_held && reply_held_type == REPLY_LINK && !reply_held_argument[0] && !rst;
+        reply_base <= reply_held && reply_held_type == REPLY_BASE && !rst;
         reply_argument_q <= reply_held_argument;
         reply_next_q <= reply_next;
     end
@@ -249,8 +255,10 @@ module egr_sender #(
 
     wire ack_in_window = base_known && reply_ack_ok;
     wire nak_in_window = base_known && reply_nak_ok;
+    // the base comes only from the answer to a base request word, because an ACK queued or held
+    // before the request can arrive first
     wire base_reply = !base_known && !training && !train_pending && !replay_pending && burst_idle
-                      && reply_ack;
+                      && reply_base;
     wire advance = base_known && (reply_ack_advance || reply_nak_advance);
     wire [15:0] advance_to = ack_in_window ? reply_next_q : reply_argument_q;
     wire link_report_up = reply_link_up;
@@ -297,7 +305,7 @@ module egr_sender #(
     reg [2:0] queue_count;
 
     wire at_gap = !sending;
-    wire replay_start = at_gap && !training && !train_pending && burst_idle && replay_pending;
+    wire replay_start = at_gap && !training && !train_pending && burst_idle && replay_pending && base_waited;
     wire fetch_flush = replay_start || base_reply || rst;
     wire tx_lookup = fetch_ready && !fetch_blocked;
     wire ack_stale = ack_seq != committed_seq;
@@ -493,11 +501,12 @@ module egr_sender #(
             train_pending <= 1'b0;
             train_index <= 2'd0;
         end else if (burst_left != 4'd0) begin
-            generated_q <= burst_left == 4'd1 ? START_WORD : training_word(train_index);
+            generated_q <= burst_left != 4'd1 ? training_word(train_index)
+                         : base_known ? START_WORD : BASE_WORD;
             train_index <= train_index + 2'd1;
             burst_left <= burst_left - 4'd1;
             burst_idle <= burst_left == 4'd1;
-        end else if (replay_pending) begin
+        end else if (replay_pending && base_waited) begin
             replay_pending <= 1'b0;
             burst_left <= BURST_WORDS;
             burst_idle <= 1'b0;
@@ -562,6 +571,11 @@ module egr_sender #(
             committed_seq <= reply_next_q;
         end
 
+        if (!base_waited) begin
+            base_timer <= base_timer + 1'b1;
+            base_waited <= base_timer == TIMER_LAST;
+        end
+
         failure_due <= 1'b0;
         if (failure_taken)
             failure_pending <= 1'b0;
@@ -623,6 +637,8 @@ module egr_sender #(
         if (rst) begin
             base_known <= 1'b0;
             base_known_q <= 1'b0;
+            base_timer <= {TIMER_BITS{1'b0}};
+            base_waited <= 1'b0;
             seq_load <= 1'b0;
             committed_seq <= 16'd0;
             ack_seq <= 16'd0;
