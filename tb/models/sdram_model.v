@@ -17,7 +17,7 @@ module sdram_model #(
     parameter real    T_REFI  = 7800.0,    // ns, longest gap between refreshes
     parameter real    T_INIT  = 200000.0,  // ns from the first clock to the first command
     parameter integer INIT_REFRESHES = 8,
-    parameter [12:0]  MODE    = 13'h032,   // CL3, sequential, BL8, burst writes
+    parameter [12:0]  MODE    = 13'h033,   // CL3, sequential, BL8, burst writes
     parameter integer INDEX   = 0,
     parameter integer STORE_LOG2 = 20,
     parameter integer PROGRESS_US = 0
@@ -32,8 +32,53 @@ module sdram_model #(
     inout  wire [31:0] dq
 );
 
-    localparam CL = 3;
-    localparam BL = 8;
+    localparam PAGE = 512;
+
+    // the controller moves bursts of eight words in sequence, so the model expects no other mode
+    initial
+        if (MODE[2:0] != 3'b011 || MODE[3] || MODE[9] || (MODE[6:4] != 3'd2 && MODE[6:4] != 3'd3))
+            $fatal(1, "sdram%0d: MODE %h is not burst length 8, sequential, CAS latency 2 or 3, burst writes",
+                   INDEX, MODE);
+
+    // mode register fields
+    function automatic int unsigned burst_words(input logic [2:0] code);
+        case (code)
+            3'b000:  burst_words = 1;
+            3'b001:  burst_words = 2;
+            3'b010:  burst_words = 4;
+            3'b011:  burst_words = 8;
+            3'b111:  burst_words = PAGE;
+            // reserved codes move no data
+            default: burst_words = 0;
+        endcase
+    endfunction
+
+    function automatic string mode_text(input logic [12:0] value);
+        string burst_type;
+        string write_mode;
+        burst_type = "sequential";
+        if (value[3])
+            burst_type = "interleaved";
+        write_mode = "burst writes";
+        if (value[9])
+            write_mode = "single writes";
+        mode_text = $sformatf("burst length %0d, %s, CAS latency %0d, %s", burst_words(value[2:0]), burst_type,
+                              value[6:4], write_mode);
+    endfunction
+
+    int unsigned burst_length = burst_words(MODE[2:0]);
+    bit          interleaved = MODE[3];
+    int unsigned cas_latency = MODE[6:4];
+    bit          single_writes = MODE[9];
+
+    // column of word n of a burst; a full page wraps within the row
+    function automatic logic [8:0] burst_column(input logic [8:0] start, input int unsigned n);
+        logic [8:0] mask;
+        if (burst_length >= PAGE)
+            return start + n[8:0];
+        mask = 9'(burst_length - 1);
+        burst_column = (start & ~mask) | ((interleaved ? start ^ n[8:0] : start + n[8:0]) & mask);
+    endfunction
 
     // direct-mapped store on bank, low row bits and column. Each slot keeps a
     // written flag and the full row, so a read of a word never written, or of a
@@ -92,7 +137,6 @@ module sdram_model #(
     realtime     last_activate [0:3];
     realtime     last_precharge [0:3];
     realtime     last_write_data [0:3];
-    longint      last_read_cycle [0:3];
     realtime     last_refresh = -1.0e9;
     realtime     refresh_due_from = -1.0e9;
     // A gap over T_REFI is an error unless the controller initializes the device again after
@@ -109,8 +153,6 @@ module sdram_model #(
     int unsigned gap_refreshes = 0;
     int unsigned reinitialized = 0;
     longint      last_mode_cycle = -100;
-    longint      last_read_command = -100;
-    longint      last_write_command = -100;
 
     initial
         for (int b = 0; b < 4; b++) begin
@@ -118,7 +160,6 @@ module sdram_model #(
             last_activate[b] = -1.0e9;
             last_precharge[b] = -1.0e9;
             last_write_data[b] = -1.0e9;
-            last_read_cycle[b] = -100;
         end
 
     // read data output
@@ -137,10 +178,19 @@ module sdram_model #(
     int unsigned corrupt_reads = 0;
     logic [31:0] corrupt_original = '0;
 
-    // write data input
+    // bursts in progress, each ended early by a command that interrupts it. A
+    // full page burst keeps one word left and runs until such a command.
+    int unsigned read_left = 0;
+    int unsigned read_index = 0;
+    logic [1:0]  read_bank = '0;
+    logic [12:0] read_row = '0;
+    logic [8:0]  read_start = '0;
+    longint      read_last_launch = -100;
     int unsigned write_left = 0;
-    logic [23:0] write_address;
-    logic [1:0]  write_bank;
+    int unsigned write_index = 0;
+    logic [1:0]  write_bank = '0;
+    logic [12:0] write_row = '0;
+    logic [8:0]  write_start = '0;
 
     function automatic logic [23:0] address_of(input logic [1:0] bank, input logic [12:0] row, input logic [8:0] column);
         address_of = {bank, row, column};
@@ -175,17 +225,6 @@ module sdram_model #(
                     drive_value = 'z;
                 end
             join_none
-        end
-
-        // write data of this edge
-        if (write_left > 0) begin
-            if ((^(dq) === 1'bx))
-                fail($sformatf("write data unknown (%h)", dq));
-            store(write_address, dq);
-            write_address[2:0] = write_address[2:0] + 1'b1;
-            write_left--;
-            if (write_left == 0)
-                last_write_data[write_bank] = now;
         end
 
         // the pins may float until the controller leaves its first reset;
@@ -265,28 +304,14 @@ module sdram_model #(
                     fail("tRCD violated by read");
                 if (a[10])
                     fail("auto precharge not supported by the model");
-                if (cycle - last_read_command < BL || cycle - last_write_command < BL)
+                if (read_left > 0 || write_left > 0)
                     fail("burst interrupted by read");
-                for (int n = 0; n < BL; n++) begin
-                    logic [23:0] address;
-                    address = address_of(ba, bank_row[ba], {a[8:3], a[2:0] + n[2:0]});
-                    launch[(cycle + CL - 1 + n) % 16] = 1;
-                    launch_data[(cycle + CL - 1 + n) % 16] = fetch(address);
-                    if (!holds(address)) begin
-                        string reason;
-                        reason = evictions > 0 ? ", and the store has evicted rows" : "";
-                        stale_reads++;
-                        fail($sformatf("read of bank %0d row %0d column %0d, which holds no written data%s",
-                                       address[23:22], address[21:9], address[8:0], reason));
-                    end
-                    if (corrupt_mask != 0 && address == corrupt_address) begin
-                        corrupt_reads++;
-                        corrupt_original = launch_data[(cycle + CL - 1 + n) % 16];
-                        launch_data[(cycle + CL - 1 + n) % 16] = corrupt_original ^ corrupt_mask;
-                    end
-                end
-                last_read_command = cycle;
-                last_read_cycle[ba] = cycle;
+                write_left = 0;
+                read_left = burst_length;
+                read_index = 0;
+                read_bank = ba;
+                read_row = bank_row[ba];
+                read_start = a[8:0];
             end
             3'b100: begin : write
                 writes++;
@@ -296,20 +321,16 @@ module sdram_model #(
                     fail("tRCD violated by write");
                 if (a[10])
                     fail("auto precharge not supported by the model");
-                if (cycle - last_write_command < BL)
+                if (write_left > 0)
                     fail("burst interrupted by write");
-                if (cycle - last_read_command < BL + CL)
+                if (read_last_launch >= cycle - 1)
                     fail("write while read data is due");
-                write_address = address_of(ba, bank_row[ba], a[8:0]);
+                read_left = 0;
+                write_left = single_writes ? 1 : burst_length;
+                write_index = 0;
                 write_bank = ba;
-                write_left = BL;
-                // first word is taken on this edge
-                if ((^(dq) === 1'bx))
-                    fail($sformatf("write data unknown (%h)", dq));
-                store(write_address, dq);
-                write_address[2:0] = write_address[2:0] + 1'b1;
-                write_left--;
-                last_write_command = cycle;
+                write_row = bank_row[ba];
+                write_start = a[8:0];
             end
             3'b010: begin : precharge
                 for (int b = 0; b < 4; b++)
@@ -318,8 +339,12 @@ module sdram_model #(
                             fail($sformatf("tRAS violated on bank %0d", b));
                         if (now - last_write_data[b] < T_WR || (write_left > 0 && write_bank == b))
                             fail($sformatf("tWR violated on bank %0d", b));
-                        if (cycle - last_read_cycle[b] < BL)
+                        if (read_left > 0 && read_bank == b)
                             fail($sformatf("read burst on bank %0d cut by precharge", b));
+                        if (read_bank == b)
+                            read_left = 0;
+                        if (write_bank == b)
+                            write_left = 0;
                         bank_open[b] = 0;
                         last_precharge[b] = now;
                     end else if (a[10] || b == ba)
@@ -352,15 +377,63 @@ module sdram_model #(
                 if (init_refreshes < INIT_REFRESHES)
                     fail("mode register set before the initial refreshes");
                 if (a !== MODE || ba !== 2'b00)
-                    fail($sformatf("mode register value %h", a));
+                    fail($sformatf("mode register value %h (%s), expected %h (%s)", a, mode_text(a), MODE,
+                                   mode_text(MODE)));
+                // the device follows what it was given, so a wrong mode also shows in the data
+                burst_length = burst_words(a[2:0]);
+                interleaved = a[3];
+                if (a[6:4] == 3'd2 || a[6:4] == 3'd3)
+                    cas_latency = a[6:4];
+                single_writes = a[9];
                 mode_set = 1;
                 initialized = 1;
                 refresh_due_from = now;
                 last_mode_cycle = cycle;
             end
-            3'b110: fail("burst terminate not expected");
+            3'b110: begin
+                fail("burst terminate not expected");
+                read_left = 0;
+                write_left = 0;
+            end
             default: ;
         endcase
+
+        // write word of this edge, the first one on the WRITE edge
+        if (write_left > 0) begin
+            if ((^(dq) === 1'bx))
+                fail($sformatf("write data unknown (%h)", dq));
+            store(address_of(write_bank, write_row, burst_column(write_start, write_index)), dq);
+            last_write_data[write_bank] = now;
+            write_index++;
+            if (single_writes || burst_length < PAGE)
+                write_left--;
+        end
+
+        // read word of this edge, on the pins CAS latency - 1 edges later
+        if (read_left > 0) begin
+            logic [23:0] address;
+            longint      slot;
+            address = address_of(read_bank, read_row, burst_column(read_start, read_index));
+            slot = (cycle + cas_latency - 1) % 16;
+            launch[slot] = 1;
+            launch_data[slot] = fetch(address);
+            if (!holds(address)) begin
+                string reason;
+                reason = evictions > 0 ? ", and the store has evicted rows" : "";
+                stale_reads++;
+                fail($sformatf("read of bank %0d row %0d column %0d, which holds no written data%s",
+                               address[23:22], address[21:9], address[8:0], reason));
+            end
+            if (corrupt_mask != 0 && address == corrupt_address) begin
+                corrupt_reads++;
+                corrupt_original = launch_data[slot];
+                launch_data[slot] = corrupt_original ^ corrupt_mask;
+            end
+            read_last_launch = cycle + cas_latency - 1;
+            read_index++;
+            if (burst_length < PAGE)
+                read_left--;
+        end
     end
 
     // progress of long runs
