@@ -71,11 +71,15 @@ SDR_SYNTH_OPTIONS ?=
 
 # full run at 90 MHz with resets; both streams saturated with a 200 MHz core
 # clock; the read capture clock moved 2 ns within its window; a CONTROL reset
-# of the SDRAM domain that the core side sees for two clocks
+# of the SDRAM domain that the core side sees for two clocks; the device model
+# alone under each mode register value that it decodes
 sdr-test:
 	rm -rf $(SDR_OUT)/test
 	mkdir -p $(SDR_OUT)/test
-	iverilog -g2012 -Itb/prim -o $(SDR_OUT)/test/tb_stage $(SDR_TB) $(SDR_RTL)
+	iverilog -g2012 -Itb/prim -Itb/unit/sdr -o $(SDR_OUT)/test/tb_stage $(SDR_TB) $(SDR_RTL)
+	iverilog -g2012 -Itb/unit/sdr -o $(SDR_OUT)/test/tb_model tb/unit/sdr/tb_sdram_model.sv tb/models/sdram_model.v
+	vvp -n $(SDR_OUT)/test/tb_model > $(SDR_OUT)/test/model.log 2>&1 \
+		&& echo 0 > $(SDR_OUT)/test/model.log.rc || echo 1 > $(SDR_OUT)/test/model.log.rc
 	for run in "full:" "saturated:+quick +core_period=5000 +length=131072" "late_capture:+quick +capture_phase=3500 +length=20000" \
 		"control_reset:+control_reset"; do \
 		log=$(SDR_OUT)/test/$${run%%:*}.log; \
@@ -94,7 +98,7 @@ sdr-plant:
 	mkdir -p $(SDR_PLANT_OUT)
 	sed "/ stage_skid (/,/\.clear/ s/(sdram_in_reset)/(1'b0)/" rtl/sdr_stage.v > $(SDR_PLANT_OUT)/sdr_stage.v
 	test "$$(diff rtl/sdr_stage.v $(SDR_PLANT_OUT)/sdr_stage.v | grep -c '^>')" = 1
-	iverilog -g2012 -Itb/prim -o $(SDR_PLANT_OUT)/tb_stage $(SDR_TB) $(SDR_PLANT_OUT)/sdr_stage.v \
+	iverilog -g2012 -Itb/prim -Itb/unit/sdr -o $(SDR_PLANT_OUT)/tb_stage $(SDR_TB) $(SDR_PLANT_OUT)/sdr_stage.v \
 		$(filter-out rtl/sdr_stage.v,$(SDR_RTL))
 	! vvp -n $(SDR_PLANT_OUT)/tb_stage +control_reset > $(SDR_PLANT_OUT)/control_reset.log 2>&1
 	grep -m 4 -E "^control reset|^FAIL" $(SDR_PLANT_OUT)/control_reset.log

@@ -54,6 +54,7 @@ module sdram_model #(
     endfunction
 
     function automatic string mode_text(input logic [12:0] value);
+        string length;
         string burst_type;
         string write_mode;
         burst_type = "sequential";
@@ -62,8 +63,12 @@ module sdram_model #(
         write_mode = "burst writes";
         if (value[9])
             write_mode = "single writes";
-        mode_text = $sformatf("burst length %0d, %s, CAS latency %0d, %s", burst_words(value[2:0]), burst_type,
-                              value[6:4], write_mode);
+        length = $sformatf("burst length %0d", burst_words(value[2:0]));
+        if (value[2:0] == 3'b111)
+            length = "full page burst";
+        else if (burst_words(value[2:0]) == 0)
+            length = "reserved burst length";
+        mode_text = $sformatf("%s, %s, CAS latency %0d, %s", length, burst_type, value[6:4], write_mode);
     endfunction
 
     int unsigned burst_length = burst_words(MODE[2:0]);

@@ -117,18 +117,7 @@ module tb_sdr_stage;
         end
     endgenerate
 
-    int unsigned passed = 0;
-    int unsigned failed = 0;
-
-    task automatic check(input bit condition, input string what);
-        if (condition)
-            passed++;
-        else begin
-            failed++;
-            if (failed <= 30)
-                $display("FAIL at %0t ps: %s", $time, what);
-        end
-    endtask
+    `include "checks.svh"
 
     initial forever #(core_period / 2) core_clk = !core_clk;
     initial begin
