@@ -10,10 +10,13 @@ data is captured in the DQ input registers on sdram_capture_clk, a
 phase-shifted copy of sdram_clk from the same PLL, and passed to sdram_clk in
 the next fabric register.
 
-Every board and device figure below is assumed. The device figures are those
-of a -6 speed grade class part and are the parameters of the testbench's SDRAM
-model. No board has been measured, and no vendor timing report was run for the
-I/O paths, because the flow has no static timing of pads.
+Every board and device figure below is assumed. The device figures are those of
+a -6 speed grade class part and are the parameters of the testbench's SDRAM
+model. The model moves data in the burst length, burst type and CAS latency of
+the mode register value that it is given, and reports any value other than the
+controller's (specification, SDRAM staging) as an error. No board has been
+measured, and no vendor timing report was run for the I/O paths, because the
+flow has no static timing of pads.
 
 Assumed figures
 ---------------

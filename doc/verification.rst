@@ -417,11 +417,45 @@ SDRAM devices
 ~~~~~~~~~~~~~
 
 Each channel has one ``sdram_model``, which checks the command timing and
-stores what is written. For the staging corruption test the testbench sets
-``corrupt_address`` and ``corrupt_mask`` in one device. Every read of that
-word then returns it with the mask's bits flipped, while the stored word
-stays intact. The device counts these reads in ``corrupt_reads`` and keeps
-the clean word in ``corrupt_original``.
+stores what is written. Like a standard part, it takes the burst length,
+burst type, CAS latency and write burst mode from the mode register set that
+it receives, stores only the words of that burst and leaves DQ undriven
+after the last word that it drives. A mode register value other than its
+parameter MODE, whose default is the value in the specification (SDRAM
+staging), is a model error. Because the data still move as programmed, a
+wrong burst length also fails the batches.
+
+``make sdr-test`` also runs ``tb_sdram_model``, which drives one device
+alone through ten mode register values: burst lengths 1, 2, 4 and 8, burst
+lengths 4 and 8 interleaved, a reserved burst length, single location
+writes, CAS latency 2, and a full page burst that a READ and then a
+PRECHARGE end. It checks the columns that each write stores, the word on DQ
+at every edge of each read, that DQ floats outside the burst, and that every
+value other than MODE gives a model error. On commit 007b0b8 it passes 196
+checks, and with the model of commit 8cbcc0b, which moved eight words
+whatever the mode, 85 of them fail.
+
+The check was seen to fail on commit 3ae3f70, whose controller still loaded
+burst length 4 (0x032). ``make sdr-test`` failed 33,710 of 136,690 checks
+there. Every device reported the mode register value, and pass two read Z in
+place of words 4 to 7 of every burst. With a copy of the model whose mode
+check was removed, 33,706 checks failed, all on the data. The top-level
+tests ``mixed_stalls`` and ``pass_one_errors`` (``tests/top/run_tb.py
+--only``) failed 5 of 6 and 2 of 6 checks. Every batch that reached pass two
+failed, four with STAGING and ``mixed_p512`` with REGION_BOUND, because its
+damaged rows overflowed a partition's offsets before the staging CRC was
+checked. Without the mode check they failed 4 of 5 and 1 of 5. With the
+controller's mode register value corrected (commit 29e8f2c) ``make
+sdr-test`` passed 136,690 checks. The smoke set (``make tb-smoke
+TB_RUN_JOBS=4``) passed its 53 tests (192 checks) on commit 007b0b8 with
+``egr_sender.v`` and ``egr_status_rx.v`` taken from commit 3ae3f70, because
+the egress receiver of that testbench sends no base answer.
+
+For the staging corruption test the testbench sets ``corrupt_address`` and
+``corrupt_mask`` in one device. Every read of that word then returns it with
+the mask's bits flipped, while the stored word stays intact. The device
+counts these reads in ``corrupt_reads`` and keeps the clean word in
+``corrupt_original``.
 
 A device stores 2^STORE_LOG2 words, each with its row and a written flag.
 A read of a word never written, or since overwritten by another row,
