@@ -1888,7 +1888,10 @@ cases in one simulation. ``egr_hold_tb`` (``tb/unit/egr/egr_hold_tb.sv``) runs
 each of its tests from power-on in a simulation of its own
 (``+test=NAME``), with a receiver model that holds its acknowledgements on
 request. The target runs every test and fails if any of them fails, and each
-test prints a line ``NAME: PASS`` or ``NAME: FAIL``.
+test prints a line ``NAME: PASS`` or ``NAME: FAIL``. A test starts its
+traffic after power-on or a reset only once the sender knows its sequence
+base, because the first base request goes out no earlier than 50 us after
+the reset.
 
 The receiver counts the unacknowledged words as the card does. A frame
 counts at its padded length on the link from its arrival until an ACK that

@@ -436,10 +436,15 @@ module egr_hold_tb;
         pending_ack = 1'b1;
     endtask
 
+    // the first base request goes out 50 us after a reset, and no frame before its answer, so the
+    // tests start their traffic only once the base is known
     task automatic wait_link_up(input string what);
         for (int i = 0; i < 2000 && link_up !== 1'b1; i++)
             core_cycles(100);
         check(link_up === 1'b1, {what, ": link up"});
+        for (int i = 0; i < 2000 && dut.core.sender.base_known !== 1'b1; i++)
+            core_cycles(100);
+        check(dut.core.sender.base_known === 1'b1, {what, ": sequence base known"});
     endtask
 
     // ACKs held and full writes queued until the lines stop at their share
@@ -1128,7 +1133,7 @@ module egr_hold_tb;
     end
 
     initial begin
-        #5000000000;
+        #10000000000;
         $display("FAIL: time limit");
         $display("%s: FAIL (time limit)", test_name);
         $display("%0d passed, %0d failed", passed, failed + 1);
