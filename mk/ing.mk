@@ -20,7 +20,7 @@ ing-test:
 	iverilog -g2012 -Wall -Wno-timescale -o $(ING_BUILD)/sim/ing_link_tb.vvp -s ing_link_tb \
 		$(ING_TB) $(ING_PRIMS) $(ING_RTL)
 	cd $(ING_BUILD)/sim && vvp -n ing_link_tb.vvp >ing_link_tb.log 2>&1; status=$$?; \
-		cat ing_link_tb.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' ing_link_tb.log
+		cat ing_link_tb.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' ing_link_tb.log && ! grep -q '^ERROR' ing_link_tb.log
 
 ing-test-verilator:
 	mkdir -p $(ING_BUILD)/verilator
@@ -28,14 +28,14 @@ ing-test-verilator:
 		--Mdir $(ING_BUILD)/verilator/obj $(ING_TB) $(ING_PRIMS) $(ING_RTL) >$(ING_BUILD)/verilator/build.log 2>&1 \
 		|| (cat $(ING_BUILD)/verilator/build.log; exit 1)
 	cd $(ING_BUILD)/verilator && ./obj/Ving_link_tb >ing_link_tb.log 2>&1; status=$$?; \
-		cat ing_link_tb.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' ing_link_tb.log
+		cat ing_link_tb.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' ing_link_tb.log && ! grep -q '^ERROR' ing_link_tb.log
 
 ing-test-full:
 	mkdir -p $(ING_BUILD)/sim
 	iverilog -g2012 -Wall -Wno-timescale -DFULL_CONSTANTS -o $(ING_BUILD)/sim/ing_link_tb_full.vvp \
 		-s ing_link_tb $(ING_TB) $(ING_PRIMS) $(ING_RTL)
 	cd $(ING_BUILD)/sim && vvp -n ing_link_tb_full.vvp >ing_link_tb_full.log 2>&1; status=$$?; \
-		cat ing_link_tb_full.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' ing_link_tb_full.log
+		cat ing_link_tb_full.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' ing_link_tb_full.log && ! grep -q '^ERROR' ing_link_tb_full.log
 
 # the I/O primitives need pins, so the logic behind them is timed alone as ing_core
 ing-ooc:

@@ -120,6 +120,9 @@ module ing_train #(
     reg [12:0] remaining;
     reg last;
     reg [6:0] tap;
+    // tap == 127, a clock old. tap moves only in the step state, which follows a settle and a
+    // dwell, and every other clock of the centring, so the flag is current wherever it is read.
+    reg tap_top;
     reg move_phase;
     reg [2:0] scan_lane;
     reg [1:0] cycle_phase;
@@ -193,6 +196,7 @@ module ing_train #(
         remaining <= remaining - 13'd1;
         last <= remaining == 13'd1;
         eyes_good <= &eye_good;
+        tap_top <= tap == 7'd127;
         skew_good <= &lane_found && latest - earliest <= 5'sd7;
 
         case (state)
@@ -245,7 +249,7 @@ module ing_train #(
                         run_length[lane] <= 8'd0;
                     end
                 end
-                if (tap == 7'd127) begin
+                if (tap_top) begin
                     state <= S_LOAD;
                     arm(13'd4);
                 end else begin
@@ -277,7 +281,7 @@ module ing_train #(
                     for (lane = 0; lane < 8; lane = lane + 1)
                         delay_move[lane] <= tap < target[lane];
                     tap <= tap + 7'd1;
-                    if (tap == 7'd127) begin
+                    if (tap_top) begin
                         state <= S_FIND_SETTLE;
                         arm(13'd16);
                     end
@@ -462,6 +466,12 @@ module ing_train #(
         else
             state_code <= CODE_TRAIN;
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && (state == S_STEP || (state == S_CENTRE && move_phase)) && tap_top !== (tap == 7'd127))
+            $error("ing_train: tap_top %b with tap %0d", tap_top, tap);
+`endif
 
 endmodule
 
