@@ -41,6 +41,14 @@ RUNS = [
 VECTORS = ["@vector%dp%d" % (number, size) for number in range(1, 7) for size in (1, 7, 512)]
 BUILT_IN = ["@order", "@both", "@length", "@long", "@fixed_beyond", "@truncated", "str_len3"]
 STRING_ERRORS = ["str_too_long", "str_past_end", "str_lenbyte_beyond", "str_truncated_bad", "str_len1"]
+# a last row that starts in the last word: legal rows whose string runs past that word, rows whose
+# string passes the row's end, and last words of fewer than 8 bytes
+CUT_SHAPES = ((20, 3), (20, 12), (23, 7), (167, 6), (300, 3), (300, 12))
+CUT_LEGAL = ["@cut-p%d-l%d-n%d-s%d" % (position, length, n, 8 - position)
+             for position in (0, 1, 2) for length, n in CUT_SHAPES]
+CUT_OTHER = ["@cut-p0-l8-n3-s8", "@cut-p0-l8-n12-s8", "@cut-p0-l8-n2-s8", "@cut-p1-l12-n7-s7",
+             "@cut-p2-l9-n3-s6", "@cut-p2-l9-n4-s6", "@cut-p0-l40-n4-s7", "@cut-p1-l100-n5-s6", "@cut-p2-l64-n12-s6",
+             "@cut-p3-l20-n3-s5"]
 STRING_RUNS = []
 for bench in ("string1", "string2"):
     STRING_RUNS += [
@@ -52,6 +60,8 @@ for bench in ("string1", "string2"):
         (bench, ["str_worst_p512"], ["+rate"]),
         (bench, STRING_ERRORS, []),
         (bench, BUILT_IN, []),
+        (bench, CUT_LEGAL + ["str_len3"], []),
+        (bench, CUT_OTHER + ["str_len3"], []),
         (bench, VECTORS, []),
         (bench, ["str_seq1_fixed", "str_seq2_string", "str_seq1_fixed"], []),
         (bench, ["str_rows8_p512", "str_len3"], ["+hold_after=200", "+hold_clocks=8"]),

@@ -294,6 +294,49 @@ task automatic check_vectors();
     end
 endtask
 
+// @cut-pP-lL-nN-sS: a string column (5, 12) at P = 512, legal rows up to byte 8q + P, then a row of
+// L bytes with n = N of which only S bytes are sent, all in the last word
+task automatic build_cut(input string name);
+    int position, length, n, sent, count, failing, fill;
+    count = $sscanf(name.substr(4, name.len() - 1), "-p%d-l%d-n%d-s%d", position, length, n, sent);
+    if (count != 4 || position < 0 || position > 7 || sent < 1 || position + sent > 8 ||
+        sent > length || length < 8 || length > 4096 || n < 0 || n > 255)
+        give_up({"unknown built-in case ", name});
+    partitions_value = 512;
+    add_string(5, 12);
+    repeat (12 + draw(7)) put_short_row();
+    fill = 8 + ((position - build_length) % 8 + 8) % 8;
+    put_row(fill, 0);
+    failing = build_length;
+    put_row(length, n);
+    build_length = failing + sent;
+    finish_build();
+
+    // outcome by the rules of the interface manual, in the order the walk meets them
+    if (sent >= length && string_offset + 1 + n <= length && n <= string_limit) begin
+        walk_rows(batch_length);
+        case_complete = 1'b1;
+        return;
+    end
+    walk_rows(failing);
+    optional_row = 1;
+    if (sent <= string_offset) begin
+        expected_error[TRUNCATED] = 1'b1;
+        cause_byte = batch_length - 1;
+    end else if (n > string_limit || string_offset + 1 + n > length) begin
+        expected_error[(n > string_limit) ? STRING_LENGTH : STRING_BEYOND] = 1'b1;
+        cause_byte = failing + string_offset;
+    end else begin
+        expected_error[TRUNCATED] = 1'b1;
+        cause_byte = batch_length - 1;
+    end
+    open_partition = !expected_error[TRUNCATED] || string_offset + 1 + n > sent;
+    case_length[row_total]    = length;
+    case_start[row_total]     = failing;
+    case_partition[row_total] = open_partition ? 0 : partition_of(hash_of(failing));
+    case_target[row_total]    = -1;
+endtask
+
 task automatic build_case(input string name);
     int number, size, failing, count;
     string tail;
@@ -324,6 +367,10 @@ task automatic build_case(input string name);
     build_seed = 1;
     for (int i = 0; i < name.len(); i++)
         build_seed = build_seed * 31 + name[i];
+    if (name.substr(0, 3) == "@cut") begin
+        build_cut(name);
+        return;
+    end
     if (name == "@order") begin
         // two bad rows in consecutive lanes: the first in stream order is reported
         add_string(2, 8);
