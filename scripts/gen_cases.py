@@ -345,6 +345,38 @@ case("str_order_lanes", "a 10-byte row with n = 8 past its end in lane 0, then a
       recipe("str_order_lanes/after", 6, {"fixed": 11}, string={"fixed": 8})],
      expect="FAILED STRING_BEYOND_ROW")
 
+# a last word that holds the start of a row and its string's length byte
+CUT_COLUMNS = [text(5, 12)]
+CUT_ROWS = {"uniform": [18, 183]}
+CUT_STRINGS = {"uniform": [0, 12]}
+
+case("str_cut_frame5", "40-byte rows to byte 2,039, then a 167-byte row with n = 6 whose string crosses the end "
+     "of data frame 4, then rows of 18 to 183 bytes",
+     CUT_COLUMNS, 512, 0,
+     [recipe("str_cut_frame5", 51, {"fixed": 40}, string=CUT_STRINGS),
+      {"hex": [string_row_hex(167, 5, 6)]},
+      recipe("str_cut_frame5/after", 40, CUT_ROWS, string=CUT_STRINGS)])
+
+
+def cut_last(seed, position, length, n):
+    # rows ending at a byte 8q + position, then the last 8 - position bytes of the batch
+    rows = recipe(seed, 30, CUT_ROWS, string=CUT_STRINGS)
+    total = sum(recipe_lengths(rows["recipe"], Descriptor(CUT_COLUMNS, 512)))
+    fill = 8 + (position - total) % 8
+    cut = string_row_hex(length, 5, n)[:2 * (8 - position)]
+    return [rows, {"hex": [string_row_hex(fill, 5, 0), cut]}]
+
+
+for position, length, n in ((0, 167, 6), (1, 20, 12), (2, 300, 3)):
+    case("str_cut_last_p%d" % position,
+         "a last row of %d bytes with n = %d, of which the %d bytes from byte 8q + %d are sent"
+         % (length, n, 8 - position, position),
+         CUT_COLUMNS, 512, 0, cut_last("str_cut_last_p%d" % position, position, length, n),
+         expect="FAILED ROW_LENGTH")
+
+case("str_cut_last_l8", "a last row of 8 bytes at byte 8q with n = 3, past its end",
+     CUT_COLUMNS, 512, 0, cut_last("str_cut_last_l8", 0, 8, 3), expect="FAILED STRING_BEYOND_ROW")
+
 case("str_32m_mixed", "exactly 32 MiB of rows of 35 to 300 bytes with strings of 0 to 32 bytes, 512 partitions",
      [text(2, 32)], 512, 0,
      filled_to_limit("str_32m_mixed", {"uniform": [35, 300]}, [text(2, 32)], {"uniform": [0, 32]}))

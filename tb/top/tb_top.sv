@@ -444,6 +444,7 @@ module tb_top #(
 
   `include "tb_boundary.svh"
   `include "tb_release21.svh"
+  `include "tb_row_cut.svh"
 
   // status history, read over SPI
   task automatic read_history();
@@ -1771,6 +1772,8 @@ module tb_top #(
       run_limits_test(test_name, extra);
     if (errors == 0 && !extra)
       run_release21_test(test_name, extra);
+    if (errors == 0 && !extra)
+      run_row_cut_test(test_name, extra);
     if (errors == 0 && !extra)
       case (test_name)
         "bringup":             check_directed("bringup", 0);

@@ -18,8 +18,8 @@ FULL_SIZE = {"batch_32m": MAX_BATCH, "batch_32m_plus8": MAX_BATCH + 8, "batch_32
 
 def test_case_set():
     names = {os.path.basename(path)[:-5] for path in CASES}
-    assert len(names) == 62
-    assert len([name for name in names if name.startswith("str_")]) == 28
+    assert len(names) == 67
+    assert len([name for name in names if name.startswith("str_")]) == 33
     assert set(FULL_SIZE) <= names
 
 

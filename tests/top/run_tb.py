@@ -103,6 +103,12 @@ SMOKE = [
      {"script": 1}),
     ("train_record", "train_record", ["mixed_p7"], {}),
     ("train_shadow", "train_shadow", ["mixed_p7", "mixed_p1"], {}),
+    ("row_cut_last", "batches",
+     ["str_cut_last_p0", "str_cut_last_p1", "str_cut_last_p2", "str_cut_last_l8", "str_len3"], {}),
+    ("row_cut_crc", "row_cut_crc", ["str_cut_frame5", "str_len3"], {"stall": 0}),
+    ("row_cut_clock_stop", "row_cut_clock_stop", ["str_cut_frame5"] * 3 + ["str_len3"], {"stall": 0}),
+    ("row_cut_retrain", "row_cut_retrain", ["str_cut_frame5"] * 3 + ["str_len3"], {"stall": 0}),
+    ("row_cut_reset_rx", "row_cut_reset_rx", ["str_cut_frame5"] * 4 + ["str_len3"], {"stall": 0}),
 ]
 SMOKE = [(name, scenario, cases, dict({"timeout_us": SMOKE_TIMEOUT_US}, **settings))
          for name, scenario, cases, settings in SMOKE]
