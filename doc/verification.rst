@@ -288,6 +288,22 @@ Case                    KiB     Purpose
 ``str_lane0_rows4096``  64      the lengths of ``lane0_rows4096`` under a
                                 fixed byte at 2 and a string at offset 3
                                 with m = 32, so every row has a shift of 5
+``str_cut_frame5``      6.1     51 rows of 40 bytes, then a 167-byte row at
+                                byte 2,040 with n = 6 under a string (5, 12),
+                                whose string crosses the end of the fourth
+                                512-byte data frame, then rows of 18 to 183
+                                bytes, P = 512
+``str_cut_last_p0``     2.8     legal rows to a byte 8q, then the first 8
+                                bytes of a 167-byte row with n = 6, so its
+                                length byte is sent and its string is not
+                                (``ROW_LENGTH``)
+``str_cut_last_p1``     3.0     as ``str_cut_last_p0`` from byte 8q + 1, 7
+                                bytes of a 20-byte row with n = 12
+``str_cut_last_p2``     2.8     as ``str_cut_last_p0`` from byte 8q + 2, 6
+                                bytes of a 300-byte row with n = 3
+``str_cut_last_l8``     2.9     as ``str_cut_last_p0`` with a whole 8-byte
+                                row and n = 3, past its end
+                                (``STRING_BEYOND_ROW``)
 ``str_32m_mixed``       32768   2^25 bytes, rows of 35 to 300 bytes, n from
                                 0 to 32, P = 512
 ``str_32m_k1``          32768   2^25 bytes of the pattern of ``str_k1_p512``
@@ -997,7 +1013,71 @@ overrun at the port       ``hash_overrun_pass2_port``: as                    lan
                           of 0x30 cut after its address byte, and a core     the cut read refreshes it, the core reset
                           reset (V4)                                         leaves it, the next read of 0x30 gives the
                                                                              count three up, and both batches complete
+``row_cut_last``          ``str_cut_last_p0`` to ``str_cut_last_p2``, last   the first three fail with ``ROW_LENGTH`` and
+                          rows sent up to their string's length byte from    the fourth with ``STRING_BEYOND_ROW`` in the
+                          bytes 8q to 8q + 2, then ``str_cut_last_l8`` and   status frame and the history, and the last
+                          ``str_len3``                                       completes
+``row_cut_crc``           ``str_cut_frame5`` with a bad CRC on data frame    the cut batch fails with ``LINK_ERROR`` in
+                          5, so the last word the parser gets holds the row  the status frame and the history, the link is
+                          at byte 2,040 and the start of its string, then    up again within 1 ms, and the last batch
+                          ``str_len3``, no stalls                            completes
+``row_cut_clock_stop``    as ``row_cut_crc`` in three batches, the ingress   as ``row_cut_crc``
+                          clock stopped 217, 433 and 650 ns into data frame
+                          5 for 5, 17.5 and 30 us
+``row_cut_retrain``       as ``row_cut_crc`` in three batches, CONTROL bit   as ``row_cut_crc``, and every write is taken
+                          0 taken (last SCLK rising edge) 217, 433 and 650   inside data frame 5
+                          ns into data frame 5 at the sender's pins
+``row_cut_reset_rx``      as ``row_cut_retrain`` in four batches with        as ``row_cut_retrain`` with ``DOMAIN_RESET``
+                          CONTROL bit 4 taken 805 to 859 ns into data frame
+                          5, where frame 4 has left the frame buffer
 ========================  =================================================  =============================================
+
+The five row cut tests were added on commit 52eba67, whose row walk
+reported a legal string that runs past the last word of a batch as
+``STRING_BEYOND_ROW`` (parser unit tests with string keys). The manager
+ranks that cause above the link error and the truncated row, so every cut
+batch reported it. They were run with ``run_tb.py --set smoke --only
+row_cut_last row_cut_crc row_cut_clock_stop row_cut_retrain
+row_cut_reset_rx --seed N`` for seeds 1 to 3 on that commit and on a copy
+of it with only the row walk's mend (commit 1a31dc8), and each seed gave
+the same causes.
+
+======================  =======  ============================  ===================
+Test                    Batches  52eba67                       With the mend
+                        cut
+======================  =======  ============================  ===================
+``row_cut_last``        4        ``STRING_BEYOND_ROW`` for     as expected
+                                 all four, three of them
+                                 wrong
+``row_cut_crc``         1        ``STRING_BEYOND_ROW``         ``LINK_ERROR``
+``row_cut_clock_stop``  3        ``STRING_BEYOND_ROW``         ``LINK_ERROR``
+``row_cut_retrain``     3        ``STRING_BEYOND_ROW``         ``LINK_ERROR``
+``row_cut_reset_rx``    4        ``STRING_BEYOND_ROW``         ``DOMAIN_RESET``
+Checks                           10 passed, 14 failed          24 passed, 0 failed
+======================  =======  ============================  ===================
+
+An rx reset drops the frames that the frame buffer still holds, so where it
+falls in data frame 5 decides the parser's last word. In a run on the same
+RTL with a probe on the parser's input and the placements set by
+plusargs, neither in the tree, resets taken 715 to 775 ns into the frame
+ended the batch at a word of frame 4 and reported ``DOMAIN_RESET`` before the mend, apart from
+one at 736 ns whose last word starts a 40-byte row with n = 7 and reported
+``STRING_BEYOND_ROW`` by the same fault. From 793 ns on the last word held
+the row at byte 2,040, so ``row_cut_reset_rx`` takes its resets from
+805 ns (802, 816, 836 and 855 ns in the runs above). A retrain or a clock
+stop taken inside frame 5 ends the batch only after frame 4 has been passed
+on, so those tests place their events across the whole frame.
+
+The whole smoke set passes on that copy with the mend (``make tb-smoke
+TB_RUN_JOBS=4``, 58 tests, 216 passed and 0 failed, 702 s for the
+simulations), where the row cut tests take 27 to 63 s each.
+
+On commit 79f3ee5, which also brings the egress sender's base request
+(commit 8809a34 and later), the smoke set fails all 58 tests, the row cut
+tests among them (``make tb-smoke TB_RUN_JOBS=4``, 6 passed and 294
+failed), because the egress link sends no frame. The sender waits
+for the receiver's base answer (status type 0x14), which the egress
+receiver model does not send.
 
 The six string tests pass in ``make tb-smoke`` on the tree of commit 3788397
 with them (``TB_RUN_JOBS=6``, 145 passed and 1 failed, 326 s for the
@@ -2254,6 +2334,20 @@ The testbenches take the following points as stated here.
    * - ``@order`` to ``@truncated``, then ``str_len3``
      - the built-in malformed batches below
      - each with its bit at its byte, then a clean batch
+   * - the 18 batches ``@cut-p0-l20-n3-s8`` to
+       ``@cut-p2-l300-n12-s6``, then ``str_len3``
+     - a last row from byte 8q + p (p = 0, 1, 2) with L of 20 to 300
+       and n of 3 to 12, sent to the end of its word, so its length
+       byte is seen and its string runs past the last word
+     - each with bit 2 at the last byte, then a clean batch
+   * - ``@cut-p0-l8-n3-s8`` to ``@cut-p3-l20-n3-s5`` (ten
+       batches), then ``str_len3``
+     - 8-byte rows whose string passes the row's end, cut rows whose
+       string passes or ends at the row's end, two last words of 7
+       bytes, a length byte that is the batch's last byte and one
+       that is not sent
+     - each with the bit of the built-in table below, then a clean
+       batch
    * - ``@vector1p1`` to ``@vector6p512``
      - the six hash vectors at P = 1, 7 and 512, one row a batch
      - each row in the partition that the specification gives
@@ -2285,11 +2379,16 @@ The testbenches take the following points as stated here.
      - 20% idle input clocks, row_ready 70%, offset latency 2
      - every batch as above
 
-The malformed built-in batches use a string column (2, 8) at P = 7 and
-rows drawn from a fixed seed. The outcome of each was confirmed with the
-model by printing the batch with ``+dump``, expanding it as a case of one
-hex segment and loading the result as a case directory, which gave the same
-cause, the same rows ahead of the failing one and no hash difference.
+The malformed built-in batches other than ``@cut`` use a string column
+(2, 8) at P = 7 and rows drawn from a fixed seed. The outcome of each was
+confirmed with the model by printing the batch with ``+dump``, expanding it
+as a case of one hex segment and loading the result as a case directory,
+which gave the same cause, the same rows ahead of the failing one and no
+hash difference. The 28 ``@cut`` batches were printed with ``+dump`` from
+``tb_prs_string1`` and their bytes given to ``partmodel.run_batch`` under
+the same descriptor, which gave the testbench's outcome for every one
+(``ROW_LENGTH`` for bit 2). Their rows and hashes were not compared with
+the model's.
 
 .. list-table::
    :header-rows: 1
@@ -2324,6 +2423,13 @@ cause, the same rows ahead of the failing one and no hash difference.
      - 10 rows, then a last row that declares 40 bytes and holds
        20, with a whole string
      - 2, at the last byte
+   * - ``@cut-pP-lL-nN-sS``
+     - under a string (5, 12) at P = 512, 12 to 19 rows, a fill row
+       that ends them at a byte 8q + p, then S bytes of a row of L
+       bytes with n = N, all in the last word
+     - 5 where o + 1 + n is over L (L = 8 with n = 3 and 12, L = 12
+       with n = 7, L = 9 with n = 4), none for L = 8 with n = 2, and
+       2 at the last byte for every other batch
 
 The release 1.1 parsers (commit 26c04f0) do not build with these
 testbenches, because they lack key_string and string_maximum, have a 4-bit
@@ -2351,6 +2457,18 @@ raises its bit 4 to 6 clocks after the word that holds its cause's byte is
 taken. Under both holds the held batch ends with done, with bit 6 alone in
 pass one and bits 6 and 3 in pass two, where rows behind the lost keys ask
 for offsets past their regions, and the next batch is clean.
+
+The 28 ``@cut`` batches were added on commit f575683. There the row walk
+checked the string of a row that starts in its word a clock after that
+word, against the distance to the row's end, which the last word of a
+batch had already cleared. Every ``@cut`` batch that is truncated with a
+string running past the last word therefore reported bit 5 in place of
+bit 2 in both passes, and the four runs with them failed (``make
+prs-string-test PRS_STRING_JOBS=3``, 30 passed and 4 failed, with 36 and
+8 failed checks in each pass). The batches that are due bit 5 or none,
+and the one whose length byte is not sent, passed. With the row walk's
+mend merged (commit 79f3ee5) all 34 runs pass, and ``make prs-test``
+passes its 25 runs.
 
 Two faults planted in copies of that RTL were caught. The first ran
 through the target with ``PRS_PASS1`` and ``PRS_PASS2`` pointed at the copy,
