@@ -106,6 +106,12 @@ SMOKE = [
     ("base_tx_pass_two", "base_tx_pass_two", ["mixed_p1", "odd_lengths_p7", "mixed_p7"], {}),
     ("base_tx_pass_one", "base_tx_pass_one", ["mixed_p1", "rows4096_p64", "mixed_p7"], {}),
     ("base_core_pass_two", "base_core_pass_two", ["mixed_p1", "odd_lengths_p7", "mixed_p7"], {}),
+    ("row_cut_last", "batches",
+     ["str_cut_last_p0", "str_cut_last_p1", "str_cut_last_p2", "str_cut_last_l8", "str_len3"], {}),
+    ("row_cut_crc", "row_cut_crc", ["str_cut_frame5", "str_len3"], {"stall": 0}),
+    ("row_cut_clock_stop", "row_cut_clock_stop", ["str_cut_frame5"] * 3 + ["str_len3"], {"stall": 0}),
+    ("row_cut_retrain", "row_cut_retrain", ["str_cut_frame5"] * 3 + ["str_len3"], {"stall": 0}),
+    ("row_cut_reset_rx", "row_cut_reset_rx", ["str_cut_frame5"] * 4 + ["str_len3"], {"stall": 0}),
 ]
 SMOKE = [(name, scenario, cases, dict({"timeout_us": SMOKE_TIMEOUT_US}, **settings))
          for name, scenario, cases, settings in SMOKE]
