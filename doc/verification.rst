@@ -825,11 +825,9 @@ result of some check if the card reads it otherwise.
 * The card sends a resync burst before its first frame after power-up as it
   does after a retrain, and the receiver accepts frames only after a start
   word.
-* After a reset of the tx or core domain the card may number egress frames
-  from zero again. The receiver accepts one restart at zero in those tests,
-  apart from ``base_tx_pass_two``, ``base_tx_pass_one`` and
-  ``base_core_pass_two``, which accept none and require the first frame after
-  the reset to carry the number that the receiver expects.
+* After a reset of the tx or core domain the card numbers its first egress
+  frame with the number that the receiver expects, and the receiver accepts
+  no restart of the numbering in any test.
 * A batch that fails in pass one because of a reset of the rx, tx or SDRAM
   domain reports ``DOMAIN_RESET``, and a board reset acts as a core reset
   (``CORE_RESET``).

@@ -36,7 +36,6 @@ module egr_receiver (
   int bases_sent;
   bit hold_acks;
   int corrupt_count;
-  bit allow_restart;
 
   // armed by a test: on the next start or base request word, an ACK e - 2 goes out ahead of
   // the answer, as if it had been queued or held before the word arrived. The word, the number
@@ -288,12 +287,6 @@ module egr_receiver (
       hook_first = seq16;
     end
 
-    // a restarted card numbers from zero after its own reset
-    if (allow_restart && seq16 == 0 && expected[15:0] != 0) begin
-      note($sformatf("egress frame_number restarts at 0 (was expecting %0d)", expected));
-      expected = (expected | 64'hFFFF) + 1;
-      allow_restart = 0;
-    end
     distance = seq16 - expected[15:0];
     if (distance >= 16'h8000) begin
       duplicates++;

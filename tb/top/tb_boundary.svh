@@ -312,7 +312,6 @@
     wait_final(first);
     #(20.0 * US);
 
-    egress.allow_restart = tx || core || board;
     arm_probes(rx || board, tx || board, sdram || board, core || board);
     if ($value$plusargs("plant=%s", plant))
       fork

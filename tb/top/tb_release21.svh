@@ -141,7 +141,6 @@
         wait_final(jobs[k]);
     read_history();
     poll_history = 0;
-    egress.allow_restart = 1;
     spi.write_reg(REG_CONTROL, 32'h0000_0080);
     while (ingress.trainings == trainings || !(ingress.running() && egress.link_up))
       #(5.0 * US);
@@ -171,7 +170,6 @@
       fail($sformatf("unnamed address %02x reads %08x", REG_UNNAMED, value));
 
     poll_history = 0;
-    egress.allow_restart = 1;
     clocks.rst_n_low();
     #(3.0 * US);
     spi.read_reg(REG_VERSION, value);

@@ -1008,7 +1008,6 @@ module tb_top #(
     wait_begun(jobs[jobs.size() - 2]);
     #(20.0 * US);
 
-    egress.allow_restart = (bit_index == 5 || bit_index == 7);
     spi.write_reg(REG_CONTROL, 32'(1) << bit_index);
     catch_batches(cause, core, $realtime, caught);
     note($sformatf("reset of domain bit %0d with %0d batches in flight", bit_index, caught.size()));
@@ -1047,7 +1046,6 @@ module tb_top #(
     // the sender goes on until the card asks it to train, so a begin frame
     // can still enter while the card is held in reset
     poll_history = 0;
-    egress.allow_restart = 1;
     clocks.rst_n_low();
     reset_time = $realtime;
     #(3.0 * US);
@@ -1222,7 +1220,6 @@ module tb_top #(
     end
     if (valid_before[2:0] !== 3'b111)
       fail($sformatf("slots 0 to 2 read valid %03b before the 100 ns pulse", valid_before[2:0]));
-    egress.allow_restart = 1;
     trainings_before = ingress.trainings;
     quiet_spi();
     pulse_rst_n(BOARD_PULSE);
@@ -1466,7 +1463,6 @@ module tb_top #(
     // a tx reset frees the slot while the link is still down, without the
     // acknowledgement, whose event the reset loses
     if (tx_reset) begin
-      egress.allow_restart = 1;
       spi.write_reg(REG_CONTROL, 32'(1) << 5);
       reset_time = $realtime;
       forever begin

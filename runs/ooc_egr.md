@@ -647,3 +647,16 @@ Run 42 is `make -k -j5 egr-ooc-seeds` on 645ba12, whose egress RTL is that of f9
 | TRELLIS_COMB, TRELLIS_FF (nextpnr) | 5,282, 2,858 | | 5,296, 2,860 | |
 
 tx_clk still misses 200 MHz on every seed, so `make egr-ooc` exits non-zero. Run 42 gains 2.5 MHz on the mean and 4.8 MHz on the worst seed over run 41, within the 8 MHz that this record takes as placement noise. Its worst paths are the same kinds as in run 41: the framer's message prefix into `head_word` (seed 1, 5.35 ns, 4.05 ns routing), the status queue into the message and merged skids (seeds 2 and 3), the packer into `stage_data` (seed 4) and `ack_seq` into `tx_seq_next` (seed 5). None starts at a block RAM or in the changed sender control. Hold was not checked.
+
+## Base request word and reset wait (run 43)
+
+Run 43 is `make -k -j5 egr-ooc-seeds` on 42b4f68. While its sequence base is unknown the sender ends each resync burst with the base request word, takes the base only from a status message of type 0x14, and holds its first base request until 7,500 clocks (50 us) after the reset (`base_timer`, `base_waited`). Run 43a is the same command on 8809a34, the same change without the wait.
+
+| Figure | Run 42 (645ba12) | Run 43a (8809a34) | Run 43 (42b4f68) | Target |
+|---|---|---|---|---|
+| tx_clk seeds 1 to 5 (MHz) | 187.02, 189.57, 191.09, 198.29, 195.39 | 187.23, 196.77, 190.08, 187.16, 187.97 | 195.31, 197.59, 191.31, 178.54, 193.05 | 200 |
+| tx_clk mean, worst (MHz) | 192.27, 187.02 | 189.84, 187.16 | 191.16, 178.54 | |
+| core_clk seeds 1 to 5 (MHz) | 238.66, 233.81, 243.07, 230.20, 244.56 | 241.02, 231.91, 219.73, 222.77, 229.36 | 250.38, 251.57, 241.20, 233.48, 242.25 | 120 |
+| TRELLIS_COMB, TRELLIS_FF (nextpnr) | 5,296, 2,860 | 5,280, 2,860 | 5,330, 2,874 | |
+
+tx_clk misses 200 MHz on every seed, as in run 42. The worst path of seed 4 (178.54 MHz, 5.60 ns with 4.11 ns of routing) runs from the status queue's `mode` through the merged skid's input multiplexer into the message FIFO's write room, which neither change touches. The other seeds end at the framer's `head_word` and `crc_state`, the merged skid's `head` and, on seed 5, the sender's `tx_seq_next` from `ack_seq`, the path that run 42 also gave on seed 5. No worst path starts or ends in the base request logic or the reset wait. Hold was not checked, and the whole card was placed and routed with this RTL (place and route record, section "Release 2.2").

@@ -373,3 +373,19 @@ of both passes among them. The copied benches above also ran every string case o
 fits them in both passes and 240 random batches with planted string faults in pass one, whose
 causes, dealt rows and partitions matched the model. The whole card was not placed and routed with
 the change, and no full-length run was made.
+
+## Row distance of the string check (1a31dc8)
+
+The split checks the string of a row that starts in its word one clock after that word. It compared the string's end with `gap`, which the last word of a batch clears, so a legal string running past that word was reported as past its row. The check now reads `check_gap`, the row's own distance, which loads on every word and is not cleared. `make -f mk/prs.mk -j2 prs-ooc-prs_pass1 prs-ooc-prs_pass2` on the tree of 1a31dc8 gave:
+
+| Unit | Fmax | TRELLIS_COMB | FF | Before (string keys) |
+|---|---|---|---|---|
+| prs_pass1 | 119.46 MHz | 8,805 | 4,671 | 123.00 MHz |
+| prs_pass2 | 120.57 MHz | 11,103 | 6,381 | 123.84 MHz |
+
+```
+ERROR: Max frequency for clock 'clk': 119.46 MHz (FAIL at 120.00 MHz)
+prs_pass2: clock clk 120.57 MHz at a 120.00 MHz target
+```
+
+prs_pass1 misses the 120 MHz target by 0.54 MHz, so `make prs-ooc` fails on it. Its worst path (8.37 ns, 6.45 ns of it routing) runs from lane 2's aligner `out_index` through the key gather's `take_byte` into the hasher's `overrun` enable, with nets of 1.70 and 2.16 ns, and does not pass through the split. Only seed 1, the seed that the target uses, was run. The whole card meets core_clk with this change (place and route record, section "Release 2.2").
