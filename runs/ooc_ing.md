@@ -215,3 +215,14 @@ Run 20 is `make ing-ooc` with `ING_SEED` 1 to 4 on f9da9d0, each seed in a build
 | 4 | 206.06 | 163.43 | framer `halted` to `next_number` | 4.85 (3.56) |
 
 Seed 3 misses the 200 MHz aim on the trainer's phase counter, which is also the worst rx_clk path of the whole card on three of its four seeds (place and route record, section "Release 2.1 closure (645ba12)"), and `make ing-ooc ING_SEED=3` exits non-zero. Seeds 1, 2 and 4 pass with 1.5% to 3.0% to spare. Every seed uses 3,076 TRELLIS_COMB, 2,363 TRELLIS_FF and 4 DP16KD. Hold was not checked.
+
+## Registered tap flag (run 21)
+
+The trainer compared `tap` with 127 on the way to its phase counter `remaining`, the worst rx_clk path of seed 3 in run 20 and of seed 3 of the whole card on 42b4f68 (place and route record, section "Release 2.2"). It now reads `tap_top`, registered a clock earlier, and an assertion checks the flag wherever it is read. Run 21 is `make ing-ooc` with `ING_SEED` 1 and 3 on cbc9b04 (`ING_BUILD=build/ing_ooc1` and `build/ing_ooc3`), side by side with the release run of 65ac207, whose ingress RTL is the same. Seeds 2 and 4 were not run.
+
+| Seed | rx_clk (MHz) | core_clk (MHz) | Worst rx_clk path | ns (routing) |
+|---|---|---|---|---|
+| 1 | **192.68** | 164.42 | trainer `link_up` to framer `next_number` | 5.19 (3.89) |
+| 3 | 202.55 | 164.64 | buffer `tentative` to `level_one_short` | 4.94 (3.12) |
+
+Seed 3 now passes the 200 MHz aim, and the phase counter is the worst path of neither seed. Seed 1 misses it on the framer's frame number, whose enable takes the trainer's `link_up` (202.96 MHz on the same seed in run 20, with `halted` as its source), so `make ing-ooc ING_SEED=1` exits non-zero. Both seeds use 3,083 TRELLIS_COMB, 2,364 TRELLIS_FF and 4 DP16KD. Hold was not checked.

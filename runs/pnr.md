@@ -738,3 +738,33 @@ sdram_clk 6.58 ns (2.02 logic, 4.56 routing) staging.channel[1].read_fifo.read_p
 The trainer's phase counter `remaining` is the worst rx_clk path on three seeds of D3 and on both rx_clk misses of C1 and C2, where it had nine or ten LUT levels in the card's netlist. Synthesized alone, ing_train gives it five. The card takes 61,326 TRELLIS_COMB, 39,914 TRELLIS_FF and 204 of 208 DP16KD on every seed of D3. runs/pnr_645ba12_seed1.png is the placement of seed 1.
 
 Hold, reset timing and the crossing check were not run on D3 outside the release run, which runs them on the same RTL.
+
+## Release 2.2 (65ac207)
+
+Release 2.2 mends three defects of release 2.1 and keeps its pins: the SDRAM mode register (burst length 8), the string check of a row that starts in the last word handed to the parser, and the sequence base after a tx or core reset (base request word, base answer and a 50 us wait). VERSION reads 0x02020001. Each run below is `make -k pnr-seeds` on the four seeds in a tree of the commit named, and each commit is a new placement of the whole card.
+
+| Run | RTL | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|---|
+| P1 | 8809a34: mode register, split distance, base request and answer | 94.84 to 100.95 | 151.58 to 164.83 | 163.43 to 177.27 | 156.57 to 159.85 |
+| P2 | 42b4f68: P1, VERSION and the 50 us wait | 102.36 to 105.50 | 146.97 to 157.63 | **149.97** (seed 3) to 177.62 | 156.42 to 167.56 |
+| P3 | cbc9b04: P2 and the trainer's registered tap flag, the RTL of 65ac207 | 97.76 to 105.12 | 151.91 to 164.23 | 171.61 to 181.32 | 152.14 to 160.26 |
+
+P2 missed rx_clk on seed 3 by 0.04 MHz on the path that release 2.1 already named, the ingress trainer's tap into its phase counter `remaining` (6.67 ns, 5.01 ns of it routing, seven LUT levels and the counter's carry chain). No rx_clk logic changed between P1 and P2, so the miss came with the new placement. The trainer compared `tap` with 127 on the way to the counter's load. It now reads a flag registered a clock earlier (`tap_top`), which is current wherever it is read because `tap` moves only in the step state, after a settle and a dwell, and on every other clock of the centring. An assertion in the RTL checks the flag on every clock that reads it, and `make ing-test` failed on it with the flag planted at tap 126. In P3 the counter is no longer the worst rx_clk path on any seed, and rx_clk gains 20 MHz on its least seed.
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|
+| 1 | 103.91 | 152.07 | 177.05 | 159.16 |
+| 2 | 105.12 | 151.91 | 181.32 | 159.67 |
+| 3 | 103.15 | 161.94 | 176.87 | 152.14 |
+| 4 | 97.76 | 164.23 | 171.61 | 160.26 |
+
+The worst paths of P3 on seed 3:
+
+```
+rx_clk   5.65 ns (1.30 logic, 4.36 routing) ingress.core.train.link_up to ingress.core.framer.next_number
+tx_clk   6.57 ns (1.66 logic, 4.92 routing) egress.core.sender.train_pending to egress.core.sender.fetch_seq
+core_clk 9.70 ns (3.18 logic, 6.52 routing) core.pass_one.splitter.gap to core.pass_one.splitter.check_big
+sdram_clk 6.18 ns (1.48 logic, 4.70 routing) staging.channel[2].controller.precharge_all_ok to hit
+```
+
+tx_clk on seed 3 keeps 0.093 ns of slack on the sender's fetch flush path, whose decision now also waits for `base_waited`. That is less than the 0.124 ns that the assumed reference jitter from general routing can take from a tx_clk period, which release 2.1 covered with 0.225 ns. The card takes 61,295 TRELLIS_COMB, 39,955 TRELLIS_FF and 204 of 208 DP16KD on every seed of P3. runs/pnr_65ac207_seed1.png is the placement of seed 1.
