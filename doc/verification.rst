@@ -470,10 +470,8 @@ failed, four with STAGING and ``mixed_p512`` with REGION_BOUND, because its
 damaged rows overflowed a partition's offsets before the staging CRC was
 checked. Without the mode check they failed 4 of 5 and 1 of 5. With the
 controller's mode register value corrected (commit 29e8f2c) ``make
-sdr-test`` passed 136,690 checks. The smoke set (``make tb-smoke
-TB_RUN_JOBS=4``) passed its 53 tests (192 checks) on commit 007b0b8 with
-``egr_sender.v`` and ``egr_status_rx.v`` taken from commit 3ae3f70, because
-the egress receiver of that testbench sends no base answer.
+sdr-test`` passed 136,690 checks, and the smoke set passed its 61 tests
+(228 checks) on commit 65ac207 with the model.
 
 For the staging corruption test the testbench sets ``corrupt_address`` and
 ``corrupt_mask`` in one device. Every read of that word then returns it with

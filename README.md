@@ -63,16 +63,16 @@ against release 1.1 (`make parser-size`) and the port sites against release
 
 ## Status
 
-Release 2.1 is commit 645ba12. `make release` ran on a fresh clone of it
-whose build folder started empty (runs/release.md, section "Release 2.1"),
-and its summary passed every check: every clock met on all four seeds, each
-clock's least figure above release 2.0's, hold, reset timing and every
-crossing met, the netlist smoke set, line coverage, the full-length set, the
-four-state reset run, the protocol models and the pin check passed, the
-parsers grew by 9.4% against the tenth allowed, and the ports are those of
-release 1.1. The commits after 645ba12 add records and documents and change
-no RTL. Release 2.0 is commit 2267c7f, whose RTL is that of d3be9fb
-(runs/release.md, section "Release 2.0").
+Release 2.2 is commit 65ac207. `make release` ran on a fresh clone of it
+whose build folder started empty (runs/release.md, section "Release 2.2"),
+and its summary passed every check: every clock met on all four seeds,
+hold, reset timing and every crossing met, the netlist smoke set, line
+coverage, the full-length set, the four-state reset run, the protocol models
+and the pin check passed, the parsers grew by 9.5% against the tenth
+allowed, and the ports are those of release 1.1. The commits after 65ac207
+add records and documents and change no RTL. Release 2.1 is commit 645ba12
+and release 2.0 is commit 2267c7f (runs/release.md, sections "Release 2.1"
+and "Release 2.0").
 
 Release 2.0 adds string keys and the tables under held acknowledgements to
 release 1.1 (273d456), on the same pins:
@@ -100,6 +100,48 @@ release 1.1 (273d456), on the same pins:
 
 The figures below name their run and commit. Where none is named they come
 from the release run of 2267c7f (release 2.0).
+
+### Release 2.2
+
+Release 2.2 (65ac207) mends three defects of release 2.1 on the same pins,
+and VERSION reads 0x02020001:
+
+- SDRAM mode register. Every channel loaded 0x032, which sets burst length
+  4, while the controller moves bursts of eight. It now loads 0x033 (burst
+  length 8, sequential, CAS latency 3; specification, SDRAM staging). The
+  testbench's SDRAM model takes its burst from the mode register as the
+  standard does, and `make sdr-test` drives it alone through ten mode
+  values.
+- A legal row whose string starts in the last word handed to the parser.
+  The split compared that string's end with a row distance that the last
+  word of a batch had already cleared, so a batch cut by a link error, a
+  retrain or an rx reset, or ended with a truncated last row, was reported
+  as STRING_BEYOND_ROW. The check now keeps the row's own distance. Both
+  passes use the split.
+- The sequence base after a tx or core reset. The card took the first ACK
+  after its resync burst as the receiver's answer, so an ACK queued or held
+  before the start word could number the first frame one below the number
+  that the receiver expects, and that frame was lost while counted as
+  delivered. While its base is unknown the card now ends every resync
+  burst with the base request word, takes its base only from the
+  receiver's base answer (status type 0x14), and sends its first request no
+  earlier than 50 us after the reset (specification, egress link, frames).
+  This changes the host's egress receiver, which must answer the base
+  request word, and a receiver built for release 2.1 gets no frame from a
+  release 2.2 card (interface manual, identification). The link model's
+  third configuration covers the base after two resets.
+- `make release` counts a seed as met only where nextpnr and the routed
+  clock site check each left exit code 0, and a nonzero exit code of the
+  place and route step is a miss (`make release-selftest`, in CI).
+- The ingress trainer reads `tap == 127` from a registered flag, which took
+  the worst rx_clk path of release 2.1 off the phase counter (place and
+  route record, section "Release 2.2").
+- Top-level tests of each defect, seen failing on the tree before its mend:
+  the stale ACK ahead of the base answer after a tx reset in pass one and
+  in pass two and after a core reset, and batches cut in data frame 5 by a
+  CRC error, a clock stop, a retrain and an rx reset, with truncated last
+  rows at bytes 8q to 8q + 2. The testbench's receiver no longer accepts a
+  restart of the egress numbering at zero in any test.
 
 ### Release 2.1
 
@@ -158,17 +200,18 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 
 ### Met
 
-- Timing, release 2.1 (release run of 645ba12, runs/release.md): every
+- Timing, release 2.2 (release run of 65ac207, runs/release.md): every
   clock meets its constraint on all four seeds, with no allow-fail or
   allow-unconstrained option, on the pins of release 1.1 (`make
   frozen-ports`: 46 ports, 241 sites and 241 I/O settings unchanged against
-  273d456). The least figures over the four seeds are core_clk 99.97 MHz
-  (90), sdram_clk 152.04 MHz (125), rx_clk 164.15 MHz and tx_clk 155.26 MHz
-  (150), each above release 2.0's 92.63, 149.30, 158.18 and 151.49 MHz. The
+  273d456). The least figures over the four seeds are core_clk 97.76 MHz
+  (90), sdram_clk 151.91 MHz (125), rx_clk 171.61 MHz and tx_clk 152.14 MHz
+  (150), against release 2.1's 99.97, 152.04, 164.15 and 155.26 MHz. The
   same four seeds gave the same figures in a separate tree of the same RTL
-  before the release run.
+  before the release run (run P3 of the place and route record, section
+  "Release 2.2").
 - Hold is met on every register-to-register path within one clock on all
-  four seeds of 645ba12, worst slack 0.316 ns at fast delays and 0.391 ns at
+  four seeds of 65ac207, worst slack 0.316 ns at fast delays and 0.391 ns at
   slow delays (`make hold-check`). nextpnr 0.11.1 prints nothing for hold
   when no path fails and takes the delay between related clocks with the
   wrong sign, so the figures come from the project's own check over
@@ -176,36 +219,42 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   violation and 12 planted input faults (`make hold-selftest`, in CI,
   runs/hold.md).
 - Reset recovery and removal at 142 reset registers, 16 synchronizer stages
-  and hold on the 32 IDDRX2F transfers pass on every seed of 645ba12 (`make
-  reset-timing`; worst removal slack 0.252 ns on seed 1 and IDDRX2F hold
-  slack 0.038 ns on seed 4, both at fast delays after the assumed skews).
+  and hold on the 32 IDDRX2F transfers pass on every seed of 65ac207 (`make
+  reset-timing`; worst removal slack 0.252 ns on seeds 1 and 2 and IDDRX2F
+  hold slack 0.147 ns on seed 4, both at fast delays after the assumed
+  skews).
 - Every clock crossing is listed in the specification and meets its routed
-  delay and skew bound on all four seeds of 645ba12, 1,525 crossing paths a
+  delay and skew bound on all four seeds of 65ac207, 1,525 crossing paths a
   seed (`make cdc-delays`, runs/cdc_delays.md). The check catches eight
   planted faults.
 - ecppack packs a bitstream of every seed, and the routed clock primitives
-  sit on the sites of the clock and reset plan (`make pnr`). None is
+  sit on the sites of the clock and reset plan (`make pnr`, which keeps
+  both exit codes in each seed's folder for the release summary). None is
   committed.
-- Utilization on every seed of 645ba12: 61,326 TRELLIS_COMB and 39,914
-  TRELLIS_FF of 83,640 and 204 of 208 DP16KD. Release 2.0 took 60,915 and
+- Utilization on every seed of 65ac207: 61,295 TRELLIS_COMB and 39,955
+  TRELLIS_FF of 83,640 and 204 of 208 DP16KD. Release 2.1 took 61,326 and
+  39,914, release 2.0 60,915 and
   38,840, 634 TRELLIS_RAMW, 206 DP16KD, 56 MULT18X18D, 3 EHXPLLL and 241
   TRELLIS_IO.
-- Parser growth (release runs of 2267c7f and 645ba12 alike): both passes take 19,684 LUT cells against the 17,993 of
-  release 1.1 at 273d456, +1,691 (+9.4%) against a limit of +10% (19,792),
+- Parser growth (release run of 65ac207): both passes take 19,702 LUT
+  cells against the 17,993 of release 1.1 at 273d456, +1,709 (+9.5%)
+  against a limit of +10% (19,792), 18 more than in release 2.1 for the
+  split's own row distance,
   by the same count script (`make parser-size`, runs/parser_baseline.md).
   MULT18X18D go from 32 to 56, three more in each of the eight lanes for
   the second key word a clock (design review K1), and no EBR or pin is
   added.
-- The smoke set passes on the synthesized netlist of 645ba12: all 41 tests
-  that a netlist can run, 162 checks (`make gate-smoke`, runs/gate_smoke.md
+- The smoke set passes on the synthesized netlist of 65ac207: all 51 tests
+  that a netlist can run, 198 checks (`make gate-smoke`, runs/gate_smoke.md
   gives the method). The boundary and hasher overrun tests force and probe RTL
   signals and run on the RTL only.
-- Line coverage of the RTL of 645ba12 by the smoke set is 96.7% (1,868 of
-  1,931 lines, nothing excluded), against the 90% that a release needs
+- Line coverage of the RTL of 65ac207 by the smoke set is 96.7% (1,871 of
+  1,934 lines, nothing excluded), against the 90% that a release needs
   (`make coverage`).
-- Full-length set (`make tb-full`) on 645ba12: 24 tests, 93 checks, all
+- Full-length set (`make tb-full`) on 65ac207: 24 tests, 93 checks, all
   passing with no listed miss, every table within 38.15 us of its batch's
-  last row (runs/release.md, section "Release 2.1"). The figures that
+  last row, ingress payload 4.726 Gb/s and egress payload 4.590 to 5.119
+  Gb/s (runs/release.md, section "Release 2.2"). The figures that
   follow are those of release 2.0's 18 tests and 67 checks. Every 32 MiB rate test gives 4.726 Gb/s of ingress payload
   and 5.108 to 5.119 Gb/s of egress payload with its table within 9.70 us:
   8-byte, 4,096-byte and mixed rows, one partition, a skewed key, and the
@@ -220,13 +269,15 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   The 32 MiB tests took 5,345 to 5,634 s each and `alternate_32m_1m` 7,392
   s, side by side with the netlist and coverage runs.
 - Protocol models pass and catch their planted faults (`make model`: the
-  link model with nine, the histogram lane model with three;
+  link model in three configurations with twelve, the third of which resets
+  the tx domain twice and checks the sequence base after each reset, the
+  histogram lane model with three;
   runs/murphi_link.md, runs/murphi_hst.md). The pin check passes (`make
   pins-check`: 46 ports, 241 port bits on 241 sites, 7 clock primitive
   sites), and the four-state reset run shows no unknown output in 2,400
   samples (`make tb-icarus-reset`).
-- Top-level smoke set in CI, 43 tests and 154 checks (the CI run of
-  d3d98fe): batches cross the card end to end through the real pins and
+- Top-level smoke set in CI, 61 tests and 228 checks (the CI run of
+  65ac207): batches cross the card end to end through the real pins and
   match the reference model. Beside the tests of release 1.1 (ingress CRC
   errors, a lost ingress clock, lane skew steps, an egress replay, invalid
   and busy slots, refused SPI writes, short tables, full-rate 8-byte rows,
@@ -241,20 +292,25 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   release 1.1 descriptor written as a release 1.1 host writes it ahead of a
   string descriptor, two malformed strings in two lanes reported in stream
   order, 4,096-byte rows at a string's shift in lane 0, and a held hasher in
-  either pass. Assertions bound into every crossing port and the SDRAM
+  either pass. The tests of release 2.2 add an ACK older than the base
+  answer after a tx reset in pass one and in pass two and after a core
+  reset, batches cut in data frame 5 by a CRC error, a clock stop, a
+  retrain and an rx reset while the parser holds a row whose string runs
+  past its last word, and truncated last rows whose length byte was
+  received. Assertions bound into every crossing port and the SDRAM
   device models fail a test on any violation, each seen failing on a
   planted fault (verification plan).
-- Planted-fault table (`make mutants`, in CI): nine rows, among them one in
+- Planted-fault table (`make mutants`, in CI): twelve rows, among them one in
   the string words of the key gather whose check is the smoke set, and
   each is caught.
-- Reference model: 192 pytest checks, including hash vectors worked out by
-  hand for fixed and string keys, and 56 generated cases, 26 of them with
+- Reference model: 243 pytest checks, including hash vectors worked out by
+  hand for fixed and string keys, and 67 generated cases, 33 of them with
   string keys (`make model-test`, `make cases`). Every case of release 1.1
   expands byte for byte as before. A script that follows the interface
   manual's partition steps literally matched the model on every row of the
   23 string cases of c499ecd (4,091,552 rows); the script is not in the
   tree.
-- Parser unit tests of string keys, 30 runs, pass in CI (`make
+- Parser unit tests of string keys, 34 runs, pass in CI (`make
   prs-string-test`), and every unit's tests pass (`make test`).
 - A table reaches the pins within 50 us of its batch's last row, also while
   the receiver holds its acknowledgements, for the tables of all four slots
@@ -273,35 +329,39 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 
 ### Known issues
 
-- Closure of release 2.1 rests on a placement that moves with every change.
-  Of the seven RTL variants placed and routed on the way to 645ba12, six
-  missed one clock on at least one seed, each on a path that another
-  variant had met (place and route record, section "Release 2.1 closure
-  (645ba12)"). On 645ba12 every clock meets on all four seeds, and the
-  least figures are core_clk 99.97, sdram_clk 152.04, rx_clk 164.15 and
-  tx_clk 155.26 MHz. The worst rx_clk path on three seeds is the ingress
-  trainer's phase counter `remaining`, with nine or ten LUT levels in the
-  card's netlist where it missed, and the worst tx_clk path on two seeds is
-  the sender's `train_pending` or `training` into `fetch_seq`. A change that
-  chose the fetch flush number from flops alone removed that tx_clk path
-  but is not in the tree, because every run that carried it missed another
-  clock on some seed.
-- Out of context the egress link reaches 187.02 to 198.29 MHz on tx_clk
-  over seeds 1 to 5 of 645ba12 (run 42, runs/ooc_egr.md), and the ingress
-  link 202.96, 204.58, 193.31 and 206.06 MHz on rx_clk over seeds 1 to 4
-  (run 20, runs/ooc_ing.md), against the 200 MHz aim of each. The egress
-  limits are status queue, skid and packer control paths of 5.04 to 5.35
-  ns, 3.4 to 4.1 ns of it routing, and the ingress miss of seed 3 is the
-  trainer's phase counter.
-- nextpnr includes no clock jitter. On 645ba12 the least tx_clk slack is
-  0.225 ns (seed 2, 155.26 MHz against 150.01), which keeps 0.101 ns after
-  the 0.124 ns that the assumed 422 ps p-p of reference jitter from general
-  routing can take from one tx_clk period, and sdram_clk keeps 1.423 ns or
-  more. Seed 3 of release 2.0 (151.49 MHz, 0.066 ns) did not cover it and
-  would need 152.84 MHz. The PLL's own period jitter is charged against no
-  sdram_clk or tx_clk path, and at the 0.3 ns p-p that the budgets assume
-  for core_clk it would alone exceed the tx_clk slack of seed 2 (clock and
-  reset plan, reference jitter from general routing).
+- Closure rests on a placement that moves with every change. Of the three
+  RTL versions placed and routed on the way to 65ac207, 42b4f68 missed
+  rx_clk on seed 3 by 0.04 MHz on the trainer's phase counter, with no
+  rx_clk logic changed, and the registered tap flag of 65ac207 took that
+  path away (place and route record, section "Release 2.2"). The worst
+  tx_clk path of seed 3 of 65ac207 is the sender's `train_pending` into
+  `fetch_seq` (6.57 ns), whose flush decision now also takes the reset
+  wait's `base_waited`. A change that chose the fetch flush number from
+  flops alone removed that path in release 2.1's closure but is not in the
+  tree, because every run that carried it missed another clock on some
+  seed. No fourth variant was placed for this release.
+- Out of context the egress link reaches 178.54 to 197.59 MHz on tx_clk
+  over seeds 1 to 5 of 42b4f68 (run 43, runs/ooc_egr.md), whose egress RTL
+  is that of 65ac207, and the ingress link 192.68 and 202.55 MHz on rx_clk
+  on seeds 1 and 3 of cbc9b04 (run 21, runs/ooc_ing.md, seeds 2 and 4 not
+  run), against the 200 MHz aim of each. The egress limits are status
+  queue, skid, framer and packer control paths of 5.06 to 5.60 ns, 3.9 to
+  4.1 ns of it routing, and the ingress miss of seed 1 is the framer's
+  frame number behind the trainer's `link_up`. The first pass of the
+  parser reaches 119.46 MHz against its 120 MHz target on the tree of
+  1a31dc8 (runs/ooc_prs.md, section "Row distance of the string check"), on
+  a lane's gather-to-hasher path with 6.45 ns of routing; the second pass
+  reaches 120.57 MHz.
+- nextpnr includes no clock jitter. On 65ac207 the least tx_clk slack is
+  0.093 ns (seed 3, 152.14 MHz against 150.01), less than the 0.124 ns that
+  the assumed 422 ps p-p of reference jitter from general routing can take
+  from one tx_clk period, so seed 3 does not cover it and would need 152.85
+  MHz, as seed 3 of release 2.0 (151.49 MHz) would have. Release 2.1 kept 0.101
+  ns after it (0.225 ns on seed 2). sdram_clk keeps 1.417 ns or more. The
+  PLL's own period jitter is charged against no sdram_clk or tx_clk path,
+  and at the 0.3 ns p-p that the budgets assume for core_clk it would alone
+  exceed the tx_clk slack of seed 3 (clock and reset plan, reference
+  jitter from general routing).
 - String key tests: the parser unit tests deal a row that breaks a string
   rule and a truncated last row without checking their partitions, a
   reading the specification does not settle, and force the hasher busy
@@ -376,9 +436,9 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   ingress unit test catches it (row 8 of the planted-fault table, 51 passed,
   7 failed on the tree of 273d456), and row 7 plants a fault in the commit
   condition that the smoke set catches.
-- The 32 MiB full-length tests take about 90 minutes each (5,345 to 5,634
-  s) and `alternate_32m_1m` 7,392 s, side by side in the release run of
-  2267c7f, which took about 137 minutes in all. CI (`.ci/run` on a clean
+- The 32 MiB full-length tests take about 85 minutes each (5,088 to 5,279
+  s) and `alternate_32m_1m` 7,348 s, side by side in the release run of
+  65ac207, which took about 145 minutes in all. CI (`.ci/run` on a clean
   clone with an empty HOME) took about 24 minutes on 591e3e9 alone, mostly
   in five testbench builds of about ten minutes each. The smoke builds now
   compile the testbench's 9 MB coroutine at -O0 and the planted rows of the
@@ -386,8 +446,10 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   release 2.1 in (48 smoke tests, 192 checks, 12 planted rows), CI passed in
   941 s on the tree of 877c6df while four place and route seeds and an
   egress test ran beside it, and in 665 s on 1dbfedc while the hold, reset
-  timing and crossing checks of four seeds ran beside it. No time on an idle machine has been taken
-  since 591e3e9.
+  timing and crossing checks of four seeds ran beside it. With the tests of
+  release 2.2 (61 smoke tests, 228 checks), CI passed on 65ac207 in about 25
+  minutes while the release run's place and route and full-length set ran
+  beside it. No time on an idle machine has been taken since 591e3e9.
 - Status frames keep to 78 words of the replay buffer and wait in a status
   queue of 64 that table frames pass (E2). A table still waits behind a full
   status queue, which takes more than 90 status frames at once, about 300
@@ -432,8 +494,10 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 - The ingress trainer's phase counter, time-out timer and training-word
   flag kept 6 to 9 LUT levels in the out-of-context runs up to run 19
   (runs/ooc_ing.md). ing_train of 645ba12 synthesized alone with
-  `synth_ecp5 -nowidelut` gives the phase counter five, and no level count
-  of the whole card's netlist is made.
+  `synth_ecp5 -nowidelut` gives the phase counter five. Since 65ac207 the
+  counter reads the registered tap flag, and it is the worst rx_clk path of
+  no seed in runs 21 and P3. No level count of the whole card's netlist is
+  made.
 - LUT estimates are exceeded: staging 7,416 LUT cells against 6,000 since
   its write FIFOs moved to distributed RAM (6,602 before; the staging
   out-of-context target fails its area check, runs/ooc_sdr.md), egress
@@ -478,10 +542,42 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   queue (runs/ooc_bm.md). Only seed 1 was routed on e04861b.
 - The histogram lane's Murphi model runs with two banks, one bank user at a
   time, every row length 1 and entries mod 2 (runs/murphi_hst.md). The link
-  model leaves out the sequence continuity after a reset, its second
-  configuration leaves out the ingress link, credits and egress failures,
-  and it takes a batch end marker without the line-share check that the RTL
-  applies.
+  model's second configuration leaves out the ingress link, credits and
+  egress failures, and it takes a batch end marker without the line-share
+  check that the RTL applies. Its third configuration, the sequence base
+  after a reset, has one slot, one line frame a batch, batches that begin
+  at the core and no egress failure, so a failed batch whose slot a reset
+  frees is checked only by the egress unit test. It has no time, so the 50
+  us wait is modelled as every earlier base request answered and its answer
+  arrived or lost, a core reset is covered only through the egress sender,
+  and it takes a base message in any state where the RTL takes one only
+  after its burst (runs/murphi_link.md).
+- A host egress receiver built for release 2.1 answers no base request
+  word, so a release 2.2 card sends it no frame after power-on or a reset
+  (interface manual, identification). The top-level tests of the sequence
+  base put an older ACK ahead of the base answer after a tx reset in pass
+  one and pass two and after a core reset. No test sends a base message
+  before the base request word or during the 50 us wait, resets the card
+  twice within 50 us (the link model's case) or leaves an older ACK behind
+  a NAK and a link state report as its own case. The egress unit test
+  `base_while_known` cannot fail on release 2.1, whose status receiver
+  drops type 0x14, and was seen failing only on a copy of the sender that
+  takes a base while the base is known.
+- The row cut test with an rx reset (`row_cut_reset_rx`) shows the fault
+  only when the CONTROL write lands from about 793 ns of the 867 ns data
+  frame 5, because an earlier reset drops frame 4 from the frame buffer and
+  cuts the batch at an earlier word. Its four resets are placed 805 to 859
+  ns into the frame from the SPI model's fixed timing, and a placement
+  outside the frame fails the test. The window was found with a probe on
+  the parser input that is not in the tree. The reference model has no link
+  events, so the test sets the expected LINK_ERROR or DOMAIN_RESET itself.
+- The SDRAM device model's burst lengths other than 8, interleaved bursts,
+  single-location writes and CAS latency 2 are checked only by the model's
+  own testbench (`make sdr-test`), since the controller uses none of them,
+  and a burst terminate is reported as a model error.
+- The documents do not say that an end frame outside a batch is discarded.
+  A begin frame inside an open batch whose pass one has already found a row
+  or string fault fails that batch with that cause, not with LINK_ERROR.
 - The block RAM model behind the netlist smoke set has not been compared
   with the vendor's model or with hardware (runs/gate_smoke.md). The netlist
   run is zero-delay.

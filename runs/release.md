@@ -1,3 +1,68 @@
+# Release 2.2
+
+Release 2.2 is commit 65ac207. `make release` ran on a fresh clone of that
+commit whose build folder started empty, and ended after about 145 minutes
+with exit code 0, while CI ran beside it for its first 25 minutes. Every
+check passed. The summary below is the script's own output
+(build/release/summary.md of that clone). It is the first release whose
+summary reads each seed's nextpnr and routed clock site exit codes and the
+place and route step's own exit code.
+
+```
+release summary, commit 65ac207ca43a63303c2f165984df7a808b719b07
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | LUT | FF | EBR | Result |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 103.91 | 152.07 | 177.05 | 159.16 | 61295 | 39955 | 204 | met |
+| 2 | 105.12 | 151.91 | 181.32 | 159.67 | 61295 | 39955 | 204 | met |
+| 3 | 103.15 | 161.94 | 176.87 | 152.14 | 61295 | 39955 | 204 | met |
+| 4 | 97.76 | 164.23 | 171.61 | 160.26 | 61295 | 39955 | 204 | met |
+
+place and route of every seed: passed
+
+full-length set: 93 passed, 0 failed
+netlist smoke set, without the RTL-only tests boundary_board, boundary_core, boundary_rx, boundary_sdram, boundary_tx, egress_probe_ack_burst, hash_overrun, hash_overrun_pass2, hash_overrun_pass2_port, string_n200: 198 passed, 0 failed
+line coverage: 96.7%
+four-state reset run: passed
+protocol models: passed
+pin check: passed
+parser growth within a tenth: passed
+port sites and I/O settings of release 1.1: passed
+parser size: All parsers: 19,702 LUT cells against 17,993 in the baseline, growth +1709 (+9.5%), at most 19,792 allowed.
+
+release: PASS
+```
+
+| Step | Exit code | Wall time | Result |
+|---|---|---|---|
+| pnr | 0 | 2,491 s | four seeds routed and packed, every clock met, route.rc and sites.rc 0 on every seed |
+| hold, seeds 1 to 4 | 0 | 90 to 101 s | met, worst slack 0.316 ns fast and 0.391 ns slow (core_clk, seeds 1 to 3), no violation |
+| reset timing, seeds 1 to 4 | 0 | 19 to 22 s | met at 142 reset registers, 16 synchronizer stages and 32 IDDRX2F transfers; worst removal slack 0.252 ns (seeds 1 and 2), worst IDDRX2F hold slack 0.147 ns (seed 4), fast delays, after the assumed skews |
+| crossings, seeds 1 to 4 | 0 | 7 to 12 s | 1,525 crossing paths, every crossing listed and within its bound |
+| gate | 0 | 3,713 s | 51 tests, 198 passed, 0 failed, the tests of release 2.2 included |
+| coverage | 0 | 1,523 s | 96.7% (1,871 of 1,934 lines) |
+| full length | 0 | 8,393 s | 24 tests, 93 passed, 0 failed, no listed miss (its build included) |
+| reset run | 0 | 17 s | 2,400 samples, none with an unknown output |
+| models | 0 | 537 s | both Murphi models pass, the link model in three configurations, and catch their planted faults |
+| pins | 0 | 0 s | 46 ports, 241 port bits on 241 sites, 7 clock primitive sites |
+| parser size | 0 | 467 s | 19,702 LUT cells against 17,993 at 273d456 (+9.5%), limit 19,792 |
+| frozen ports | 0 | 0 s | 46 ports, 241 sites and 241 IOBUF settings unchanged against 273d456 |
+
+The seed figures equal those of run P3 in the place and route record
+(section "Release 2.2"), a separate tree with the same RTL, to the
+hundredth. Against release 2.1 the least core_clk figure fell from 99.97
+to 97.76 MHz and tx_clk from 155.26 to 152.14 MHz, and rx_clk rose from
+164.15 to 171.61 MHz. The tx_clk slack of seed 3 (0.093 ns) is below the
+0.124 ns that the assumed reference jitter can take (known issues).
+
+The full-length set passed all 24 tests. The 32 MiB tests took 5,088 to
+5,279 s each, `alternate_32m_1m` 7,348 s and `str_32m_last_byte` 2,574 s.
+Ingress payload stayed at 4.726 Gb/s and egress payload ranged from 4.590
+(`below_sustain_p512`) to 5.119 Gb/s, as in release 2.1. Every table
+reached the pins within 38.15 us of its batch's last row, against 50 us.
+The one-error tests still do not fill the ingress frame buffer ahead of the
+last row, so the 46.1 us budget of that case stays derived.
+
 # Release 2.1
 
 Release 2.1 is commit 645ba12. `make release` ran on a fresh clone of that
