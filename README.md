@@ -449,7 +449,7 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   timing and crossing checks of four seeds ran beside it. With the tests of
   release 2.2 (61 smoke tests, 228 checks), CI passed on 65ac207 in about 25
   minutes while the release run's place and route and full-length set ran
-  beside it. No time on an idle machine has been taken since 591e3e9.
+  beside it, and on 8ad5c46 in 906 s on an otherwise idle machine.
 - Status frames keep to 78 words of the replay buffer and wait in a status
   queue of 64 that table frames pass (E2). A table still waits behind a full
   status queue, which takes more than 90 status frames at once, about 300
