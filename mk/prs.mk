@@ -7,7 +7,7 @@ PRS_CASES := rows8_p512 minlen_key16 minlen_key9 key16_end4095 lane0_rows4096 ro
 	bad_length_4097 key_beyond_row truncated_row empty_p7
 PRS_TARGET_MHZ := 120
 
-.PHONY: prs-lint prs-test prs-ooc prs-cases
+.PHONY: prs-lint prs-test prs-ooc prs-cases prs-equiv
 
 prs-lint:
 	verilator --lint-only -Wall tb/unit/prs/lint.vlt $(PRS_PASS1) --top-module prs_pass1
@@ -28,6 +28,9 @@ prs-test: prs-cases
 
 # out of context at a third above core_clk: the hasher, one lane of each pass and both passes
 PRS_OOC_UNITS := prs_hash prs_lane1 prs_lane2 prs_pass1 prs_pass2
+# the target's seed is 1; other seeds go to folders of their own for the run records
+PRS_OOC_SEED ?= 1
+PRS_OOC_DIR ?= $(PRS_BUILD)/ooc
 PRS_OOC_FILES_prs_hash := rtl/prs_hash.v
 PRS_OOC_FILES_prs_lane1 := rtl/prs_align.v rtl/prs_key.v rtl/prs_hash.v rtl/prs_lane1.v
 PRS_OOC_FILES_prs_lane2 := rtl/prs_align.v rtl/prs_key.v rtl/prs_hash.v rtl/prs_ring.v rtl/prs_lane2.v
@@ -46,17 +49,26 @@ PRS_OOC_CELLS_prs_pass2 := --mult 28 --ebr 16
 prs-ooc: $(addprefix prs-ooc-,$(PRS_OOC_UNITS))
 
 $(addprefix prs-ooc-,$(PRS_OOC_UNITS)): prs-ooc-%:
-	mkdir -p $(PRS_BUILD)/ooc
-	yosys -q -l $(PRS_BUILD)/ooc/$*.yosys.log \
-		-p "read_verilog $(PRS_OOC_FILES_$*); synth_ecp5 -top $* -json $(PRS_BUILD)/ooc/$*.json"
+	mkdir -p $(PRS_OOC_DIR)
+	yosys -q -l $(PRS_OOC_DIR)/$*.yosys.log \
+		-p "read_verilog $(PRS_OOC_FILES_$*); synth_ecp5 -top $* -json $(PRS_OOC_DIR)/$*.json"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-		--json $(PRS_BUILD)/ooc/$*.json --freq $(PRS_TARGET_MHZ) --placer static \
-		--report $(PRS_BUILD)/ooc/$*_report.json --seed 1 \
-		-l $(PRS_BUILD)/ooc/$*.nextpnr.log --quiet || \
-		{ grep "Max frequency" $(PRS_BUILD)/ooc/$*.nextpnr.log | tail -1; exit 1; }
+		--json $(PRS_OOC_DIR)/$*.json --freq $(PRS_TARGET_MHZ) --placer static \
+		--report $(PRS_OOC_DIR)/$*_report.json --seed $(PRS_OOC_SEED) \
+		-l $(PRS_OOC_DIR)/$*.nextpnr.log --quiet || \
+		{ grep "Max frequency" $(PRS_OOC_DIR)/$*.nextpnr.log | tail -1; exit 1; }
 	python3 tb/unit/prs/ooc_check.py $* --target $(PRS_TARGET_MHZ) $(PRS_OOC_CELLS_$*) \
-		--yosys-log $(PRS_BUILD)/ooc/$*.yosys.log --nextpnr-log $(PRS_BUILD)/ooc/$*.nextpnr.log \
-		--report $(PRS_BUILD)/ooc/$*_report.json
+		--yosys-log $(PRS_OOC_DIR)/$*.yosys.log --nextpnr-log $(PRS_OOC_DIR)/$*.nextpnr.log \
+		--report $(PRS_OOC_DIR)/$*_report.json
+
+# the split against release 2.2, whose string check reads the row's length in place of a distance
+# kept from the walk, and the proof seen failing on a planted off-by-one
+PRS_EQUIV_COMMIT := 65ac207
+
+prs-equiv:
+	python3 tb/unit/prs/equiv_check.py prs_split --commit $(PRS_EQUIV_COMMIT) --out $(PRS_BUILD)/equiv/prs_split
+	python3 tb/unit/prs/equiv_check.py prs_split --commit $(PRS_EQUIV_COMMIT) --out $(PRS_BUILD)/equiv/plant \
+		--plant "check_byte >= check_room[7:0]" "check_byte > check_room[7:0]"
 
 # string keys, kept apart from prs-test
 PRS_STRING_BUILD := build/prs-string

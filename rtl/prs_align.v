@@ -16,6 +16,7 @@ module prs_align (
     input  wire [9:0]  mark,
     output reg         out_valid,
     output reg  [9:0]  out_index,
+    output wire [9:0]  next_index,
     output reg  [63:0] out_data,
     output reg         out_first,
     output reg         out_last,
@@ -76,6 +77,9 @@ module prs_align (
 
     assign busy = in_valid || active || flush;
 
+    // out_index on the next clock, for compares that the lane takes behind a flop of its own
+    assign next_index = start_emit ? 10'd0 : index;
+
     // A row still open at the end of the batch is padded with zero bytes to its length, so
     // every row dealt to a lane completes and the lanes drain.
     always @(posedge clk) begin
@@ -127,12 +131,11 @@ module prs_align (
         out_first  <= start_emit || (!in_start && index == 10'd0);
         out_length <= in_start ? in_length : length;
         out_data   <= joined;
+        out_index  <= next_index;
         if (start_emit) begin
-            out_index <= 10'd0;
             out_last  <= in_final == 10'd0;
             out_mark  <= mark == 10'd0;
         end else begin
-            out_index <= index;
             out_last  <= index == final_index;
             out_mark  <= index == mark;
         end

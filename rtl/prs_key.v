@@ -6,6 +6,7 @@ module prs_key (
     input  wire         clear,
     input  wire         in_valid,
     input  wire [9:0]   in_index,
+    input  wire [9:0]   next_index,
     input  wire [63:0]  in_data,
     input  wire         in_last,
     input  wire         in_mark,
@@ -30,7 +31,11 @@ module prs_key (
     // Key bytes past the fixed key are never written and are zero from the clear at the
     // batch's first word, which pads the key without a mask. Each key byte takes its lane of
     // the word through a one-hot pick, an AND-OR that maps to fewer LUTs than a multiplexer.
+    // The word index of each key byte is compared a clock ahead, with the aligner's next
+    // in_index, so that the gather's writes and key_write come from flops. byte_word holds
+    // still while the lane takes words (checked in simulation below).
     wire [15:0] take_byte;
+    reg  [15:0] take_word;
     genvar k;
     integer l;
 
@@ -38,7 +43,10 @@ module prs_key (
         for (k = 0; k < 16; k = k + 1) begin : gather
             reg [7:0] picked;
 
-            assign take_byte[k] = in_valid && byte_valid[k] && in_index == byte_word[10*k +: 10];
+            always @(posedge clk)
+                take_word[k] <= next_index == byte_word[10*k +: 10];
+
+            assign take_byte[k] = in_valid && byte_valid[k] && take_word[k];
 
             always @(*) begin
                 picked = 8'd0;
@@ -55,6 +63,18 @@ module prs_key (
     endgenerate
 
     assign key_write = |take_byte;
+
+`ifndef SYNTHESIS
+    reg [159:0] byte_word_before;
+
+    always @(posedge clk) begin
+        byte_word_before <= byte_word;
+        for (l = 0; l < 16; l = l + 1)
+            if (!rst && in_valid && byte_valid[l]
+                    && byte_word[10*l +: 10] != byte_word_before[10*l +: 10])
+                $error("prs_key: key byte %0d changed its word while the lane takes words", l);
+    end
+`endif
 
     always @(posedge clk) begin
         if (rst)

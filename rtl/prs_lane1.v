@@ -31,6 +31,7 @@ module prs_lane1 (
 
     wire        row_valid;
     wire [9:0]  row_index;
+    wire [9:0]  next_row_index;
     wire [63:0] row_data;
     wire        row_first;
     wire        row_last;
@@ -44,7 +45,8 @@ module prs_lane1 (
         .word_shift(word_shift), .word_early(word_early), .word_span(word_span),
         .word_final(word_final), .word_length(word_length), .word_end(word_end), .hold(1'b0),
         .mark(string_word),
-        .out_valid(row_valid), .out_index(row_index), .out_data(row_data),
+        .out_valid(row_valid), .out_index(row_index), .next_index(next_row_index),
+        .out_data(row_data),
         .out_first(row_first), .out_last(row_last), .out_length(row_length),
         .out_mark(row_mark),
         .busy(align_busy)
@@ -61,7 +63,8 @@ module prs_lane1 (
 
     prs_key gather (
         .clk(clk), .rst(rst), .clear(clear),
-        .in_valid(row_valid), .in_index(row_index), .in_data(row_data), .in_last(row_last),
+        .in_valid(row_valid), .in_index(row_index), .next_index(next_row_index),
+        .in_data(row_data), .in_last(row_last),
         .in_mark(row_mark),
         .in_length(row_length),
         .byte_word(byte_word), .byte_pick(byte_pick), .byte_valid(byte_valid),

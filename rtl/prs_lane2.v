@@ -51,6 +51,7 @@ module prs_lane2 (
     reg         ring_tight;
     wire        aligned_valid;
     wire [9:0]  aligned_index;
+    wire [9:0]  next_aligned_index;
     wire [63:0] aligned_data;
     wire        aligned_first;
     wire        aligned_last;
@@ -64,7 +65,8 @@ module prs_lane2 (
         .word_shift(word_shift), .word_early(word_early), .word_span(word_span),
         .word_final(word_final), .word_length(word_length), .word_end(word_end), .hold(ring_tight),
         .mark(string_word),
-        .out_valid(aligned_valid), .out_index(aligned_index), .out_data(aligned_data),
+        .out_valid(aligned_valid), .out_index(aligned_index), .next_index(next_aligned_index),
+        .out_data(aligned_data),
         .out_first(aligned_first), .out_last(aligned_last), .out_length(aligned_length),
         .out_mark(aligned_mark),
         .busy(align_busy)
@@ -91,7 +93,8 @@ module prs_lane2 (
 
     prs_key gather (
         .clk(clk), .rst(rst), .clear(clear),
-        .in_valid(aligned_valid), .in_index(aligned_index), .in_data(aligned_data),
+        .in_valid(aligned_valid), .in_index(aligned_index), .next_index(next_aligned_index),
+        .in_data(aligned_data),
         .in_last(aligned_last), .in_mark(aligned_mark), .in_length(aligned_length),
         .byte_word(byte_word), .byte_pick(byte_pick), .byte_valid(byte_valid),
         .last_word(last_word),

@@ -204,9 +204,9 @@ module prs_split (
     reg  [8:0]  near_end;
     reg         check_new;
     reg         check_last;
-    reg         check_long;
-    reg         check_big;
-    reg  [8:0]  check_less;
+    reg  [5:0]  check_maximum;
+    reg  [7:0]  check_byte;
+    reg  [12:0] check_room;
     reg         end_found;
 
     wire [3:0] string_lane  = {1'b0, position} + {1'b0, string_offset[2:0]};
@@ -227,17 +227,19 @@ module prs_split (
     wire       near_valid = {1'b0, near_pos} < hold_count;
 
     wire [7:0] new_byte = work_data[{string_lane[2:0], 3'b000} +: 8];
-    wire [8:0] new_end  = {6'd0, string_lane[2:0]} + {1'b0, new_byte} + 9'd1;
 
-    // the ends are below 512, so only the low bits of gap take a compare. A row that starts in
-    // its word is checked against its own distance, kept in check_gap, because the last word of
-    // a batch clears gap before the check.
-    reg  [12:0] check_gap;
-    wire gap_short = gap[12:9] == 4'd0;
-    wire check_short = check_gap[12:9] == 4'd0;
+    // The ends are below 512, so only the low bits of gap take a compare. A row that starts in
+    // its word holds its string byte at an offset below 8, and the string ends past the row where
+    // offset + byte + 1 > length, that is, where the byte is at least the room, length - offset.
+    // The room is taken from the row's own length field, so the check needs no distance from
+    // the walk, which the last word of a batch clears.
+    // Both compares of that byte are taken a clock late, behind its flop.
+    wire gap_short  = gap[12:9] == 4'd0;
+    wire room_short = check_room[12:8] == 5'd0;
+    wire check_long = check_byte > {2'b00, check_maximum};
     wire old_fault = !stopped && near_here && (near_long || (gap_short && near_end > gap[8:0]));
     wire new_fault = check_new && word_start
-                     && (check_long || (check_big && check_short && check_less > check_gap[8:0]));
+                     && (check_long || (room_short && check_byte >= check_room[7:0]));
 
     wire go_on = !stopped && !old_fault && !new_fault;
 
@@ -280,11 +282,9 @@ module prs_split (
             near_long <= near_byte > {2'b00, string_maximum};
             near_end  <= {6'd0, near_pos} + {1'b0, near_byte} + 9'd1;
         end
-        if (work_go)
-            check_gap <= next_start - 13'd8;
-        check_long <= new_byte > {2'b00, string_maximum};
-        check_big  <= new_end > 9'd8;
-        check_less <= new_end - 9'd8;
+        check_maximum <= string_maximum;
+        check_byte    <= new_byte;
+        check_room    <= length[12:0] - {10'd0, string_offset[2:0]};
     end
 
     // a string longer than its maximum ranks ahead of one past its row's end

@@ -123,6 +123,12 @@ def main():
             print("FAIL %s: exit %d, see %s" % (label, status, log))
             failed += 1
             continue
+        # an assertion of the RTL ($error) fails the run, whatever the bench counted
+        errors = [line for line in lines if line.startswith("ERROR")]
+        if errors:
+            print("FAIL %s: %s, see %s" % (label, errors[0], log))
+            failed += 1
+            continue
         run_passed, run_failed = int(summary[0].group(1)), int(summary[0].group(2))
         if run_failed or not run_passed:
             print("FAIL %s: %d passed, %d failed, see %s" % (label, run_passed, run_failed, log))
