@@ -2300,7 +2300,8 @@ with the reference model into ``build/prs-string/cases/``, builds the Icarus
 testbenches ``tb_prs_string1`` (``prs_pass1``) and ``tb_prs_string2``
 (``prs_pass2``) and runs ``tb/unit/prs/run_tests.py --set string``. Each run
 is one simulation that sends its batches in order, and the target fails if
-any run fails, times out or prints no result line. A batch is either a
+any run fails, times out, prints no result line or prints an ERROR line from
+an assertion of the RTL (as in ``make prs-test``). A batch is either a
 case directory or a batch that the testbench builds itself, named with a
 leading ``@``. The testbenches drive the ports of the unit interfaces
 (Parsers), key_string and string_maximum included.
@@ -2562,3 +2563,24 @@ Not covered by these tests:
   runs with 20% and 30% idle clocks, which check data and not rate.
 * The hold depends on the internal name ``hasher.take`` and forces lane 0
   only.
+
+Parser split against release 2.2
+--------------------------------
+
+``make prs-equiv`` (not in CI) proves with yosys that ``prs_split`` gives
+the outputs of the split of 65ac207 (release 2.2) on every clock where the
+registers of the same name hold the same values
+(``tb/unit/prs/equiv_check.py``: ``equiv_make``, ``equiv_simple -seq 3``,
+``equiv_induct -seq 3``). The string check of a row that starts in its
+word now compares the string byte with the row's room, its length less the
+byte's offset, where 65ac207 kept the row's distance in a register of its
+own. On commit 4cbf0e7 the proof holds for all 860 compared bits, and the
+target's second step, which plants ``>`` in place of ``>=`` in the room
+compare, leaves one bit unproven, as it must.
+
+``prs_key`` compares each key byte's word with ``next_index``, the
+aligner's ``out_index`` of the next clock, a clock ahead. That equals the
+compare of ``out_index`` while no key byte's word changes between two
+clocks in which the lane takes a word, which ``prs_key`` asserts in
+simulation. With the assertion's previous word planted one off, all 25 runs
+of ``make prs-test`` failed on its ERROR line; the plant is not in the tree.

@@ -63,14 +63,17 @@ against release 1.1 (`make parser-size`) and the port sites against release
 
 ## Status
 
-Release 2.2 is commit 65ac207. `make release` ran on a fresh clone of it
-whose build folder started empty (runs/release.md, section "Release 2.2"),
-and its summary passed every check: every clock met on all four seeds,
-hold, reset timing and every crossing met, the netlist smoke set, line
-coverage, the full-length set, the four-state reset run, the protocol models
-and the pin check passed, the parsers grew by 9.5% against the tenth
-allowed, and the ports are those of release 1.1. The commits after 65ac207
-add records and documents and change no RTL. Release 2.1 is commit 645ba12
+Release 2.2 is commit 4cbf0e7. `make release` ran on a fresh clone of it
+whose build folder started empty (runs/release.md, section "Release 2.2,
+4cbf0e7"), and its summary passed every check: every clock met on all four
+seeds, hold, reset timing and every crossing met, the netlist smoke set,
+line coverage, the full-length set, the four-state reset run, the protocol
+models and the pin check passed, the parsers grew by 7.9% against the tenth
+allowed, and the ports are those of release 1.1. 4cbf0e7 changes the
+parsers' timing and not their function from 65ac207, the first build of
+release 2.2 (section "Release 2.2" below), and VERSION still reads
+0x02020001. The commits after 4cbf0e7 add records and documents and change
+no RTL. Release 2.1 is commit 645ba12
 and release 2.0 is commit 2267c7f (runs/release.md, sections "Release 2.1"
 and "Release 2.0").
 
@@ -103,8 +106,9 @@ from the release run of 2267c7f (release 2.0).
 
 ### Release 2.2
 
-Release 2.2 (65ac207) mends three defects of release 2.1 on the same pins,
-and VERSION reads 0x02020001:
+Release 2.2 mends three defects of release 2.1 on the same pins, and
+VERSION reads 0x02020001. It was first built from 65ac207 and is now built
+from 4cbf0e7, whose parser timing is the last item below:
 
 - SDRAM mode register. Every channel loaded 0x032, which sets burst length
   4, while the controller moves bursts of eight. It now loads 0x033 (burst
@@ -116,8 +120,9 @@ and VERSION reads 0x02020001:
   The split compared that string's end with a row distance that the last
   word of a batch had already cleared, so a batch cut by a link error, a
   retrain or an rx reset, or ended with a truncated last row, was reported
-  as STRING_BEYOND_ROW. The check now keeps the row's own distance. Both
-  passes use the split.
+  as STRING_BEYOND_ROW. The check now compares the string's length byte
+  with the row's room, its length less the byte's offset. Both passes use
+  the split.
 - The sequence base after a tx or core reset. The card took the first ACK
   after its resync burst as the receiver's answer, so an ACK queued or held
   before the start word could number the first frame one below the number
@@ -142,6 +147,13 @@ and VERSION reads 0x02020001:
   CRC error, a clock stop, a retrain and an rx reset, with truncated last
   rows at bytes 8q to 8q + 2. The testbench's receiver no longer accepts a
   restart of the egress numbering at zero in any test.
+- Parser timing (4cbf0e7). The string check of a row that starts in its
+  word compares the length byte with the row's room and the string maximum
+  a clock after the byte is selected, and each lane's key gather compares
+  its key bytes' words with the aligner's index a clock ahead. The split's
+  outputs equal those of 65ac207 (`make prs-equiv`), both passes meet 120
+  MHz out of context on the target's seed, which the first pass of
+  65ac207 missed, and the parsers take 284 LUT cells fewer.
 
 ### Release 2.1
 
@@ -200,18 +212,17 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
 
 ### Met
 
-- Timing, release 2.2 (release run of 65ac207, runs/release.md): every
+- Timing, release 2.2 (release run of 4cbf0e7, runs/release.md): every
   clock meets its constraint on all four seeds, with no allow-fail or
   allow-unconstrained option, on the pins of release 1.1 (`make
   frozen-ports`: 46 ports, 241 sites and 241 I/O settings unchanged against
-  273d456). The least figures over the four seeds are core_clk 97.76 MHz
-  (90), sdram_clk 151.91 MHz (125), rx_clk 171.61 MHz and tx_clk 152.14 MHz
-  (150), against release 2.1's 99.97, 152.04, 164.15 and 155.26 MHz. The
-  same four seeds gave the same figures in a separate tree of the same RTL
-  before the release run (run P3 of the place and route record, section
-  "Release 2.2").
+  273d456). The least figures over the four seeds are core_clk 103.89 MHz
+  (90), sdram_clk 152.98 MHz (125), rx_clk 165.51 MHz and tx_clk 152.77 MHz
+  (150), against 97.76, 151.91, 171.61 and 152.14 MHz on 65ac207 and
+  release 2.1's 99.97, 152.04, 164.15 and 155.26 MHz (place and route
+  record, section "Release 2.2 parser timing").
 - Hold is met on every register-to-register path within one clock on all
-  four seeds of 65ac207, worst slack 0.316 ns at fast delays and 0.391 ns at
+  four seeds of 4cbf0e7, worst slack 0.316 ns at fast delays and 0.391 ns at
   slow delays (`make hold-check`). nextpnr 0.11.1 prints nothing for hold
   when no path fails and takes the delay between related clocks with the
   wrong sign, so the figures come from the project's own check over
@@ -219,42 +230,41 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   violation and 12 planted input faults (`make hold-selftest`, in CI,
   runs/hold.md).
 - Reset recovery and removal at 142 reset registers, 16 synchronizer stages
-  and hold on the 32 IDDRX2F transfers pass on every seed of 65ac207 (`make
-  reset-timing`; worst removal slack 0.252 ns on seeds 1 and 2 and IDDRX2F
-  hold slack 0.147 ns on seed 4, both at fast delays after the assumed
-  skews).
+  and hold on the 32 IDDRX2F transfers pass on every seed of 4cbf0e7 (`make
+  reset-timing`; worst removal slack 0.252 ns on seed 2 and IDDRX2F hold
+  slack 0.098 ns on seed 1, both at fast delays after the assumed skews).
 - Every clock crossing is listed in the specification and meets its routed
-  delay and skew bound on all four seeds of 65ac207, 1,525 crossing paths a
+  delay and skew bound on all four seeds of 4cbf0e7, 1,525 crossing paths a
   seed (`make cdc-delays`, runs/cdc_delays.md). The check catches eight
   planted faults.
 - ecppack packs a bitstream of every seed, and the routed clock primitives
   sit on the sites of the clock and reset plan (`make pnr`, which keeps
   both exit codes in each seed's folder for the release summary). None is
   committed.
-- Utilization on every seed of 65ac207: 61,295 TRELLIS_COMB and 39,955
-  TRELLIS_FF of 83,640 and 204 of 208 DP16KD. Release 2.1 took 61,326 and
+- Utilization on every seed of 4cbf0e7: 61,004 TRELLIS_COMB and 40,089
+  TRELLIS_FF of 83,640 and 204 of 208 DP16KD. 65ac207 took 61,295 and
+  39,955, release 2.1 61,326 and
   39,914, release 2.0 60,915 and
   38,840, 634 TRELLIS_RAMW, 206 DP16KD, 56 MULT18X18D, 3 EHXPLLL and 241
   TRELLIS_IO.
-- Parser growth (release run of 65ac207): both passes take 19,702 LUT
-  cells against the 17,993 of release 1.1 at 273d456, +1,709 (+9.5%)
-  against a limit of +10% (19,792), 18 more than in release 2.1 for the
-  split's own row distance,
+- Parser growth (release run of 4cbf0e7): both passes take 19,418 LUT
+  cells against the 17,993 of release 1.1 at 273d456, +1,425 (+7.9%)
+  against a limit of +10% (19,792), 284 fewer than on 65ac207,
   by the same count script (`make parser-size`, runs/parser_baseline.md).
   MULT18X18D go from 32 to 56, three more in each of the eight lanes for
   the second key word a clock (design review K1), and no EBR or pin is
   added.
-- The smoke set passes on the synthesized netlist of 65ac207: all 51 tests
+- The smoke set passes on the synthesized netlist of 4cbf0e7: all 51 tests
   that a netlist can run, 198 checks (`make gate-smoke`, runs/gate_smoke.md
   gives the method). The boundary and hasher overrun tests force and probe RTL
   signals and run on the RTL only.
-- Line coverage of the RTL of 65ac207 by the smoke set is 96.7% (1,871 of
-  1,934 lines, nothing excluded), against the 90% that a release needs
+- Line coverage of the RTL of 4cbf0e7 by the smoke set is 96.8% (1,879 of
+  1,942 lines, nothing excluded), against the 90% that a release needs
   (`make coverage`).
-- Full-length set (`make tb-full`) on 65ac207: 24 tests, 93 checks, all
+- Full-length set (`make tb-full`) on 4cbf0e7: 24 tests, 93 checks, all
   passing with no listed miss, every table within 38.15 us of its batch's
-  last row, ingress payload 4.726 Gb/s and egress payload 4.590 to 5.119
-  Gb/s (runs/release.md, section "Release 2.2"). The figures that
+  last row, ingress payload 4.725 to 4.726 Gb/s and egress payload 4.590 to
+  5.119 Gb/s (runs/release.md, section "Release 2.2, 4cbf0e7"). The figures that
   follow are those of release 2.0's 18 tests and 67 checks. Every 32 MiB rate test gives 4.726 Gb/s of ingress payload
   and 5.108 to 5.119 Gb/s of egress payload with its table within 9.70 us:
   8-byte, 4,096-byte and mixed rows, one partition, a skewed key, and the
@@ -277,7 +287,7 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   sites), and the four-state reset run shows no unknown output in 2,400
   samples (`make tb-icarus-reset`).
 - Top-level smoke set in CI, 61 tests and 228 checks (the CI run of
-  65ac207): batches cross the card end to end through the real pins and
+  4cbf0e7): batches cross the card end to end through the real pins and
   match the reference model. Beside the tests of release 1.1 (ingress CRC
   errors, a lost ingress clock, lane skew steps, an egress replay, invalid
   and busy slots, refused SPI writes, short tables, full-rate 8-byte rows,
@@ -312,6 +322,11 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   tree.
 - Parser unit tests of string keys, 34 runs, pass in CI (`make
   prs-string-test`), and every unit's tests pass (`make test`).
+- Parsers out of context at 120 MHz, a third above core_clk (`make
+  prs-ooc`, seed 1, on 4cbf0e7): hasher 152.39 MHz, lanes 154.06 and
+  164.47 MHz, first pass 131.20 MHz and second pass 129.99 MHz
+  (runs/ooc_prs.md, section "Row distance from the row's length"). The
+  split's outputs equal those of 65ac207 (`make prs-equiv`, 860 bits).
 - A table reaches the pins within 50 us of its batch's last row, also while
   the receiver holds its acknowledgements, for the tables of all four slots
   (full-length set above). The table latency budget is 40.3 us on an
@@ -334,9 +349,9 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   rx_clk on seed 3 by 0.04 MHz on the trainer's phase counter, with no
   rx_clk logic changed, and the registered tap flag of 65ac207 took that
   path away (place and route record, section "Release 2.2"). The worst
-  tx_clk path of seed 3 of 65ac207 is the sender's `train_pending` into
-  `fetch_seq` (6.57 ns), whose flush decision now also takes the reset
-  wait's `base_waited`. A change that chose the fetch flush number from
+  tx_clk path of seed 3 of 65ac207 and of 4cbf0e7 is the sender's
+  `train_pending` into `fetch_seq` (6.57 and 6.55 ns), whose flush decision
+  now also takes the reset wait's `base_waited`. A change that chose the fetch flush number from
   flops alone removed that path in release 2.1's closure but is not in the
   tree, because every run that carried it missed another clock on some
   seed. No fourth variant was placed for this release.
@@ -347,21 +362,30 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   run), against the 200 MHz aim of each. The egress limits are status
   queue, skid, framer and packer control paths of 5.06 to 5.60 ns, 3.9 to
   4.1 ns of it routing, and the ingress miss of seed 1 is the framer's
-  frame number behind the trainer's `link_up`. The first pass of the
-  parser reaches 119.46 MHz against its 120 MHz target on the tree of
-  1a31dc8 (runs/ooc_prs.md, section "Row distance of the string check"), on
-  a lane's gather-to-hasher path with 6.45 ns of routing; the second pass
-  reaches 120.57 MHz.
-- nextpnr includes no clock jitter. On 65ac207 the least tx_clk slack is
-  0.093 ns (seed 3, 152.14 MHz against 150.01), less than the 0.124 ns that
+  frame number behind the trainer's `link_up`. The parsers meet 120 MHz on
+  the target's seed (`make prs-ooc` on 4cbf0e7: first pass 131.20 MHz,
+  second pass 129.99 MHz), but the second pass gives 119.99 MHz on seed 3
+  of seeds 1 to 7, on the split's row walk, and the first pass 121.79 MHz
+  at least (runs/ooc_prs.md, section "Row distance from the row's
+  length").
+- nextpnr includes no clock jitter. On 4cbf0e7 the least tx_clk slack is
+  0.120 ns (seed 3, 152.77 MHz against 150.01), less than the 0.124 ns that
   the assumed 422 ps p-p of reference jitter from general routing can take
   from one tx_clk period, so seed 3 does not cover it and would need 152.85
-  MHz, as seed 3 of release 2.0 (151.49 MHz) would have. Release 2.1 kept 0.101
+  MHz, as seed 3 of 65ac207 (152.14 MHz, 0.093 ns) and of release 2.0
+  (151.49 MHz) would have. Release 2.1 kept 0.101
   ns after it (0.225 ns on seed 2). sdram_clk keeps 1.417 ns or more. The
   PLL's own period jitter is charged against no sdram_clk or tx_clk path,
   and at the 0.3 ns p-p that the budgets assume for core_clk it would alone
   exceed the tx_clk slack of seed 3 (clock and reset plan, reference
   jitter from general routing).
+- The key gather compares each key byte's word with the aligner's index of
+  the next clock and registers the result, which equals the compare of the
+  index itself only while no key byte's word changes between two clocks in
+  which the lane takes a word. The descriptor decode that sets those words
+  runs while the split holds a batch's first word, after the pass has ended
+  the batch before, and `prs_key` asserts the rule in simulation; no proof
+  covers it.
 - String key tests: the parser unit tests deal a row that breaks a string
   rule and a truncated last row without checking their partitions, a
   reading the specification does not settle, and force the hasher busy
@@ -436,9 +460,9 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   ingress unit test catches it (row 8 of the planted-fault table, 51 passed,
   7 failed on the tree of 273d456), and row 7 plants a fault in the commit
   condition that the smoke set catches.
-- The 32 MiB full-length tests take about 85 minutes each (5,088 to 5,279
-  s) and `alternate_32m_1m` 7,348 s, side by side in the release run of
-  65ac207, which took about 145 minutes in all. CI (`.ci/run` on a clean
+- The 32 MiB full-length tests take about 85 minutes each (5,026 to 5,198
+  s) and `alternate_32m_1m` 7,153 s, side by side in the release run of
+  4cbf0e7, which took about 136 minutes in all. CI (`.ci/run` on a clean
   clone with an empty HOME) took about 24 minutes on 591e3e9 alone, mostly
   in five testbench builds of about ten minutes each. The smoke builds now
   compile the testbench's 9 MB coroutine at -O0 and the planted rows of the
@@ -449,7 +473,8 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   timing and crossing checks of four seeds ran beside it. With the tests of
   release 2.2 (61 smoke tests, 228 checks), CI passed on 65ac207 in about 25
   minutes while the release run's place and route and full-length set ran
-  beside it, and on 8ad5c46 in 906 s on an otherwise idle machine.
+  beside it, on 8ad5c46 in 906 s on an otherwise idle machine, and on
+  4cbf0e7 in about 17 minutes beside its release run.
 - Status frames keep to 78 words of the replay buffer and wait in a status
   queue of 64 that table frames pass (E2). A table still waits behind a full
   status queue, which takes more than 90 status frames at once, about 300
@@ -496,8 +521,9 @@ the reference model with `PYTHONPATH=model python3 -m partmodel hash
   (runs/ooc_ing.md). ing_train of 645ba12 synthesized alone with
   `synth_ecp5 -nowidelut` gives the phase counter five. Since 65ac207 the
   counter reads the registered tap flag, and it is the worst rx_clk path of
-  no seed in runs 21 and P3. No level count of the whole card's netlist is
-  made.
+  no seed in runs 21 and P3. On 4cbf0e7 the counter's load from the
+  training-word flag is again the worst rx_clk path of seed 2 (5.58 ns,
+  179.37 MHz). No level count of the whole card's netlist is made.
 - LUT estimates are exceeded: staging 7,416 LUT cells against 6,000 since
   its write FIFOs moved to distributed RAM (6,602 before; the staging
   out-of-context target fails its area check, runs/ooc_sdr.md), egress

@@ -389,3 +389,90 @@ prs_pass2: clock clk 120.57 MHz at a 120.00 MHz target
 ```
 
 prs_pass1 misses the 120 MHz target by 0.54 MHz, so `make prs-ooc` fails on it. Its worst path (8.37 ns, 6.45 ns of it routing) runs from lane 2's aligner `out_index` through the key gather's `take_byte` into the hasher's `overrun` enable, with nets of 1.70 and 2.16 ns, and does not pass through the split. Only seed 1, the seed that the target uses, was run. The whole card meets core_clk with this change (place and route record, section "Release 2.2").
+
+## Row distance from the row's length (4cbf0e7)
+
+The string check of release 2.2 (65ac207) kept the row's own distance in `check_gap`, a 13-bit
+register loaded with `next_start - 8` on every word beside `gap`. With it the first pass missed
+its 120 MHz target on its own seed (119.46 MHz, section above), and on six of seven seeds:
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 | 7 | Mean |
+|---|---|---|---|---|---|---|---|---|
+| prs_pass1, release 2.1 (645ba12) | 123.00 | 127.98 | 123.72 | 124.55 | 120.89 | 122.28 | 121.08 | 123.4 |
+| prs_pass1, release 2.2 (65ac207) | 119.46 | 118.13 | 120.79 | 111.57 | 119.53 | 111.22 | 117.65 | 116.9 |
+| prs_pass2, release 2.2 (65ac207) | 120.57 | 120.41 | 124.19 | 121.77 | 113.17 | 115.25 | 121.18 | 119.5 |
+
+Every figure in this section is the final "Max frequency" line of nextpnr, from
+`make prs-ooc-<unit> PRS_OOC_SEED=<s> PRS_OOC_DIR=<folder>` (the flow of `make prs-ooc`, seed
+and folder set). The release rows were placed in trees of 645ba12 and 65ac207 with this flow's
+mk/prs.mk, except seed 1 of the prs_pass2 row, which is the run of the section above. Five RTL versions were placed on seeds 1 to 7,
+each adding to or replacing a part of the one before. None of the four before the last was
+committed.
+
+| Version | Change | prs_pass1 seeds 1 to 7 (MHz) | Mean | prs_pass2 seed 1 (MHz) |
+|---|---|---|---|---|
+| A | split: the room, length - offset, replaces `check_gap`; the string byte is compared with the maximum at all eight byte positions | 119.98, 128.73, 123.55, 120.06, 126.26, 130.65, 129.53 | 125.5 | 119.82 |
+| B | A, and kept nets (`keep`) for the hasher's phase selects, string constant and byte mask | 129.60, 135.03, 121.29, 129.05, 121.60, 125.41, 125.22 | 126.7 | 126.29 |
+| C | A without the eight compares | 125.50, 130.34, 121.95, 118.60, 123.69, 126.98, 127.65 | 125.0 | 111.51 |
+| D | C, and the gather's key word compares taken a clock ahead | 119.73, 128.65, 124.05, 123.66, 123.40, 120.54, 122.41 | 123.2 | 125.03 |
+| E | D, and the string byte's compares taken behind its flop | 131.20, 122.99, 130.50, 121.79, 128.98, 129.12, 122.01 | 126.7 | 129.99 |
+
+Version E is the tree of 4cbf0e7. On seeds 2 to 7 prs_pass2 gave 128.24, 119.99, 125.38,
+124.77, 127.91 and 120.42 MHz (mean 125.2), and versions B, C and D gave means of 122.2, 116.4
+and 124.0 MHz over seeds 1 to 7.
+
+- A: the worst path of seed 1 ran from a lane hasher's `phase` through the byte mask into the
+  `operand` reset (1.94 ns logic, 6.39 ns routing), a path the split change does not touch. The
+  eight compares cost about 80 LUT cells a split (1,054 against 968 in a synthesis of `prs_split`
+  alone with `-nowidelut`).
+- B met the target on every seed of pass one but `make parser-size` gave 20,266 LUT cells, 12.6%
+  over release 1.1 against the tenth that the requirements allow, and the kept nets did not bound
+  the selects' depth: synthesis built the 64 bits of the kept string constant from one another, in
+  chains five LUTs deep. B without the kept byte mask gave 125.42, 126.63, 125.49, 118.43,
+  132.35, 125.03 and 123.03 MHz (seed 4 on the same `operand` reset as A) and 121.55 MHz for
+  pass two on seed 1; its size was not measured.
+- C: pass one met its seed (the split alone synthesizes to 953 LUT cells, 968 at 65ac207), but pass two fell
+  to 111.51 MHz on seed 1 and missed on six of seven seeds, on a lane's aligner `out_index`
+  through the gather's 16 word compares (`take_byte`) into the hasher's `overrun` enable, with
+  a 2.61 ns net (1.86 ns logic, 7.11 ns routing). The same path limited pass one of release 2.2 on
+  seed 1.
+- D: the gather compares `next_index`, the aligner's `out_index` of the next clock, with each key
+  byte's word and registers the result (`take_word`), so the gather's writes and `key_write` come
+  from flops. Pass two met its seed; pass one missed seed 1 by 0.27 MHz on the split's
+  `gap` through the string lane and byte select into the 8-bit compare of `check_long`
+  (2.28 ns logic, 6.07 ns routing).
+- E: the split registers the string byte (`check_byte`) and the maximum (`check_maximum`) and
+  compares them a clock later, beside the room compare, so no compare follows the byte select.
+  The worst paths of seed 1 are a lane hasher's `queue_tail` into the pass's `ending` enable
+  (pass one, 7.62 ns, 5.95 ns of it routing) and the split's row walk `gap` into `stopped`
+  (pass two, 7.69 ns).
+
+`make prs-ooc` on the tree of 4cbf0e7 (seed 1):
+
+| Unit | Fmax | TRELLIS_COMB | FF |
+|---|---|---|---|
+| prs_hash | 152.39 MHz | 540 | 564 |
+| prs_lane1 | 154.06 MHz | 1,821 | 1,017 |
+| prs_lane2 | 164.47 MHz | 2,387 | 1,443 |
+| prs_pass1 | 131.20 MHz | 8,599 | 4,738 |
+| prs_pass2 | 129.99 MHz | 10,856 | 6,448 |
+
+Against 65ac207 pass one has 206 fewer TRELLIS_COMB (8,805) and pass two 247 fewer (11,103).
+`make parser-size` gave 19,418 LUT cells for both passes, +7.9% over release 1.1 (19,684 and
++9.4% at 65ac207).
+
+### Checks
+
+- The split gives the outputs of 65ac207's split: `make prs-equiv` proves the two equal with
+  yosys (`equiv_make`, `equiv_simple -seq 3`, `equiv_induct -seq 3`; 860 compared bits, 0
+  unproven) and fails with `>` in place of `>=` in the room compare (1 unproven). The room
+  compare with `>` failed 4 of the 34 runs of `make prs-string-test`, the room taken as short at
+  any size failed 2, and `check_long` with `>=` in place of `>` failed 32.
+- The gather's compare a clock ahead equals the old compare while no key byte's word changes
+  between two clocks in which the lane takes a word. `prs_key` asserts that in simulation
+  (`$error`), and `tb/unit/prs/run_tests.py` fails a run that prints an ERROR line. With the
+  assertion's previous word planted one off, all 25 runs of `make prs-test` failed on it; with
+  the compare planted on `in_index` in place of `next_index`, all 25 failed their checks.
+- `make prs-test` (25 runs), `make prs-string-test` (34 runs, the @cut runs included) and
+  `make tb-smoke` (61 tests, 228 checks, the five row cut tests included) pass on the tree of
+  4cbf0e7.

@@ -768,3 +768,26 @@ sdram_clk 6.18 ns (1.48 logic, 4.70 routing) staging.channel[2].controller.prech
 ```
 
 tx_clk on seed 3 keeps 0.093 ns of slack on the sender's fetch flush path, whose decision now also waits for `base_waited`. That is less than the 0.124 ns that the assumed reference jitter from general routing can take from a tx_clk period, which release 2.1 covered with 0.225 ns. The card takes 61,295 TRELLIS_COMB, 39,955 TRELLIS_FF and 204 of 208 DP16KD on every seed of P3. runs/pnr_65ac207_seed1.png is the placement of seed 1.
+
+## Release 2.2 parser timing (4cbf0e7)
+
+4cbf0e7 changes the parsers' timing and not their function, on the pins and with the VERSION of 65ac207: the split's string check compares the length byte with the row's room behind its flops, and each lane's key gather compares key byte words a clock ahead (out-of-context record, section "Row distance from the row's length"). It is a new placement of the whole card, placed and routed once, by `make release` on a fresh clone (runs/release.md, section "Release 2.2, 4cbf0e7").
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) |
+|---|---|---|---|---|
+| 1 | 107.39 | 155.64 | 171.03 | 163.19 |
+| 2 | 105.50 | 154.46 | 179.37 | 160.41 |
+| 3 | 107.00 | 153.82 | 168.63 | 152.77 |
+| 4 | 103.89 | 152.98 | 165.51 | 155.35 |
+
+Against 65ac207 the least core_clk figure rose from 97.76 to 103.89 MHz, and the split is no longer the worst core_clk path of seed 3. The worst paths of seeds 3 and 4:
+
+```
+seed 3 core_clk 9.35 ns (2.84 logic, 6.50 routing) core.pass_one.splitter.work_data to core.pass_one.splitter.end_found
+seed 3 tx_clk   6.55 ns (1.66 logic, 4.89 routing) egress.core.sender.train_pending to egress.core.sender.fetch_seq
+seed 3 rx_clk   5.93 ns (1.30 logic, 4.64 routing) ingress.core.train.link_up to ingress.core.framer.next_number
+seed 4 core_clk 9.63 ns (2.74 logic, 6.88 routing) core.manager.end_valid to core.merge.owner
+seed 4 sdram_clk 6.54 ns (1.84 logic, 4.70 routing) staging.channel[0].controller.exec_write to staging.channel[0].controller.current_valid
+```
+
+tx_clk on seed 3 keeps 0.120 ns of slack on the sender's fetch flush path (0.093 ns on 65ac207), still below the 0.124 ns that the assumed reference jitter from general routing can take; 152.85 MHz would cover it. The card takes 61,004 TRELLIS_COMB, 40,089 TRELLIS_FF and 204 of 208 DP16KD on every seed (61,295 and 39,955 on 65ac207). runs/pnr_4cbf0e7_seed1.png is the placement of seed 1.

@@ -1,3 +1,66 @@
+# Release 2.2, 4cbf0e7
+
+Release 2.2 is built from commit 4cbf0e7, which changes the parsers' timing
+and not their function from 65ac207 (section "Release 2.2" below) and keeps
+its pins and VERSION (0x02020001). `make release` ran on a fresh clone of
+4cbf0e7 whose build folder started empty, and ended after about 136 minutes
+with exit code 0, while CI ran beside it for its first 17 minutes. Every
+check passed. The summary below is the script's own output
+(build/release/summary.md of that clone).
+
+```
+release summary, commit 4cbf0e7e68366e70c4af1d245d8748e1b3c95aae
+
+| Seed | core_clk (90) | sdram_clk (125) | rx_clk (150) | tx_clk (150) | LUT | FF | EBR | Result |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 107.39 | 155.64 | 171.03 | 163.19 | 61004 | 40089 | 204 | met |
+| 2 | 105.50 | 154.46 | 179.37 | 160.41 | 61004 | 40089 | 204 | met |
+| 3 | 107.00 | 153.82 | 168.63 | 152.77 | 61004 | 40089 | 204 | met |
+| 4 | 103.89 | 152.98 | 165.51 | 155.35 | 61004 | 40089 | 204 | met |
+
+place and route of every seed: passed
+
+full-length set: 93 passed, 0 failed
+netlist smoke set, without the RTL-only tests boundary_board, boundary_core, boundary_rx, boundary_sdram, boundary_tx, egress_probe_ack_burst, hash_overrun, hash_overrun_pass2, hash_overrun_pass2_port, string_n200: 198 passed, 0 failed
+line coverage: 96.8%
+four-state reset run: passed
+protocol models: passed
+pin check: passed
+parser growth within a tenth: passed
+port sites and I/O settings of release 1.1: passed
+parser size: All parsers: 19,418 LUT cells against 17,993 in the baseline, growth +1425 (+7.9%), at most 19,792 allowed.
+
+release: PASS
+```
+
+| Step | Exit code | Wall time | Result |
+|---|---|---|---|
+| pnr | 0 | 2,388 s | four seeds routed and packed, every clock met, route.rc and sites.rc 0 on every seed |
+| hold, seeds 1 to 4 | 0 | 100 to 112 s | met, worst slack 0.316 ns fast and 0.391 ns slow (core_clk, seeds 2 and 4), no violation |
+| reset timing, seeds 1 to 4 | 0 | 19 to 21 s | met at 142 reset registers, 16 synchronizer stages and 32 IDDRX2F transfers; worst removal slack 0.252 ns (seed 2), worst IDDRX2F hold slack 0.098 ns (seed 1), fast delays, after the assumed skews |
+| crossings, seeds 1 to 4 | 0 | 8 to 14 s | 1,525 crossing paths, every crossing listed and within its bound |
+| gate | 0 | 3,755 s | 51 tests, 198 passed, 0 failed |
+| coverage | 0 | 1,496 s | 96.8% (1,879 of 1,942 lines) |
+| full length | 0 | 8,128 s | 24 tests, 93 passed, 0 failed, no listed miss (its build included) |
+| reset run | 0 | 16 s | passed |
+| models | 0 | 653 s | both Murphi models pass, the link model in three configurations, and catch their planted faults |
+| pins | 0 | 0 s | passed |
+| parser size | 0 | 484 s | 19,418 LUT cells against 17,993 at 273d456 (+7.9%), limit 19,792 |
+| frozen ports | 0 | 0 s | passed |
+
+Against 65ac207 the least core_clk figure rose from 97.76 to 103.89 MHz,
+tx_clk from 152.14 to 152.77 MHz and sdram_clk from 151.91 to 152.98 MHz,
+and rx_clk fell from 171.61 to 165.51 MHz with no rx_clk logic changed. The
+tx_clk slack of seed 3 (0.120 ns) is still below the 0.124 ns that the
+assumed reference jitter can take (known issues). The least IDDRX2F hold slack
+fell from 0.147 ns (65ac207, seed 4) to 0.098 ns (seed 1), still met.
+
+The full-length set passed all 24 tests. The 32 MiB rate tests took 5,026
+to 5,198 s each, `alternate_32m_1m` 7,153 s and `str_32m_last_byte`
+2,447 s. Ingress payload stayed at 4.725 to 4.726 Gb/s and egress payload
+ranged from 4.590 to 5.119 Gb/s, and every table reached the pins within
+38.15 us of its batch's last row.
+
 # Release 2.2
 
 Release 2.2 is commit 65ac207. `make release` ran on a fresh clone of that
